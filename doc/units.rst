@@ -191,3 +191,190 @@ with the prefix ``fin_end_``, and:
 
 A frame's end comes out in a later cycle than its last signature. Latency from
 the last hand-off word to ``sig_valid`` is at most 24 cycles.
+
+csc_link
+--------
+
+The link takes the raw ``core_rst_n`` and ``fabric_rst_n`` pins and makes its
+own resets. The AND of both pins is released by one ``csc_reset_sync`` in each
+domain, and holds both FIFOs' pointers, the decoder and the encoder. A third
+``csc_reset_sync`` releases ``fabric_rst_n`` alone in the fabric domain; it
+resets the outbound word register and the packet framing of both directions,
+which therefore survive a core reset. The core side's link reset reaches the
+fabric side through a ``csc_sync``, and ``msg_in_ready`` stays low until it is
+seen released.
+
+Each direction has a ``csc_link_fifo`` of 16 words of 33 bits (data and
+``last``). The write side keeps the words in flip-flops and a Gray pointer,
+which the read side synchronizes. The read side reads the word at its pointer
+and only takes it when the synchronized write pointer shows it written.
+
+Besides the pins of the top, the core side has these ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``reg_write_valid``
+     - out
+     - 1
+     - pulse: write ``reg_write_data`` to ``reg_address``
+   * - ``reg_address``
+     - out
+     - 16
+     - address of the last register packet, held until the next one
+   * - ``reg_write_data``
+     - out
+     - 32
+     - write data
+   * - ``reg_read_data``
+     - in
+     - 32
+     - value of the register at ``reg_address``, without delay
+   * - ``mask_write_valid``, ``mask_write_channel``, ``mask_write_bits``
+     - out
+     - 1, 2, 255
+     - pulse with a whole overlay mask, bit ``b`` for block ``b``
+   * - ``verdict_valid``, ``verdict_words``
+     - in
+     - 1, 128
+     - a verdict is offered, word ``k`` in [32k+31:32k]
+   * - ``verdict_taken``, ``verdict_dropped``
+     - out
+     - 1, 1
+     - pulse: the offered verdict is sent, or dropped for lack of room or a
+       link reset
+
+The decoder takes one word a cycle. A read response or an error packet waits
+in the decoder until the encoder starts it, and the decoder takes no word
+meanwhile. The encoder is idle between packets for at least one cycle, starts
+a waiting response first, and otherwise starts or drops the offered verdict in
+the same cycle as it decides. A verdict is dropped when the outbound FIFO has
+fewer than four free words while the encoder is idle, or at once while the
+link is in reset.
+
+After a core reset that cut an outbound packet, the fabric side sends
+0xF0000000 with ``last`` as soon as the word in its output register (if any)
+is taken. A fabric reset leaves both directions closed.
+
+csc_control
+-----------
+
+The register file, the overlay masks, the pairing of display frames and the
+history bookkeeping. It takes the link's register ports, the lanes'
+``frame_start``, ``line_end`` and ``setting_changed`` (all taps), the camera
+lanes' ``frame_number`` and ``frame_slot`` (``camera_frame_number``,
+``camera_frame_slot``), all lanes' ``event_valid`` and ``event_truncated``,
+and the finalizer's ``fin_end_*`` ports. ``reg_write_data`` is 24 bits wide,
+the widest register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``channel_enable``, ``edge_threshold``, ``match_limit``, ``max_delay``,
+       ``frozen_margin``, ``warmup_limit``
+     - C, 10, 8, 3, 20, 8
+     - register values
+   * - ``block_threshold``, ``mask``
+     - 10 C, 255 C
+     - taken at the channel's display ``frame_start``
+   * - ``pair_valid``, ``pair_number``, ``pair_slot``
+     - C, 10 C, 3 C
+     - paired camera frame of the channel's latest decided display frame;
+       ``pair_valid`` is low while the camera has taken no ``sof``
+   * - ``candidate_valid``
+     - 5 C
+     - bit ``d - 1`` for delay ``d``, registered, for the current pairing
+   * - ``camera_stalled``
+     - C
+     - the camera watchdog expired and no camera ``sof`` came since
+   * - ``camera_geometry_known``, ``camera_columns``, ``camera_rows``
+     - C, 4 C, 5 C
+     - geometry of the last camera frame that ended valid
+   * - ``camera_error_seen``
+     - C
+     - a camera frame ended with a geometry error since the last judged frame
+       verdict; cleared by ``verdict_judged``
+   * - ``display_watchdog``
+     - C
+     - pulse: the display watchdog expired
+   * - ``verdict_judged``
+     - C, in
+     - pulse from the matcher when it takes a display frame end
+   * - ``alarm_bits``
+     - C, in
+     - read back as ``ALARM_STATUS``
+
+The pairing is decided on the display's ``GUARD_LINES``-th ``line_end``, on its
+lane ``event_valid`` of an ``eof``, or on the next ``frame_start`` if the frame
+is cut before either. The camera's ``frame_start`` in the same cycle counts.
+
+Validity is kept as one bit a slot. A clean camera end sets its slot's bit. A
+truncated or faulty end clears all bits, and a geometry change leaves only the
+ending frame's bit set. A new ``EDGE_THRESHOLD`` at a camera ``sof`` clears
+all bits and ignores the ends of older frames until that frame ends. The
+candidates are then the bits of slots ``p - 1`` to ``p - 5``.
+
+Each watchdog counts from the release of the core reset, restarts on its tap's
+``frame_start`` and on expiry, and is held at 0 while its channel is disabled.
+It expires in the cycle in which the count would reach ``WATCHDOG_CYCLES``.
+
+csc_history
+-----------
+
+``ceil(6 x 256 x C / 1024)`` ``csc_sram_1p1024x64`` banks with address
+``(6 c + slot) x 256 + block``, bank ``A[12:10]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``write_valid``, ``write_channel``, ``write_slot``, ``write_block``,
+       ``write_data``
+     - 1, 2, 3, 8, 64
+     - camera signature write, always taken
+   * - ``read_valid``, ``read_channel``, ``read_slot``, ``read_block``,
+       ``read_tag``
+     - 1, 2, 3, 8, ``TAG_WIDTH``
+     - read request, held until accepted
+   * - ``read_accept``
+     - 1
+     - the read is taken; low when a write is requested in the same cycle
+   * - ``result_valid``, ``result_data``, ``result_tag``
+     - 1, 64, ``TAG_WIDTH``
+     - read data, three cycles after ``read_accept``, with its tag
+
+The request is registered before the macros. Each bank's output goes into a
+register of its own, and the result is the selected bank's register.
+
+csc_matcher
+-----------
+
+The matcher takes the finalizer's ``sig_*`` and ``fin_end_*`` ports (without
+``sig_frame_number`` and ``fin_end_frame_slot``), the settings and channel
+state of ``csc_control``, the display lanes' ``frame_number``
+(``display_frame_number``), the history ports under the names
+``history_write_*``, ``history_read_*`` and ``history_result_*``, and the
+link's verdict ports. It gives ``alarm_bits`` (C) and ``alarm``.
+
+A camera signature is written to the history two cycles after ``sig_valid``.
+A display signature that its mask does not skip becomes a job, with the pair
+slot of that moment, in a queue of two. A job issues five reads, delays 1 to
+5, one a cycle when accepted. The read tag carries the display signature, the
+channel and the delay (69 bits). Two registered stages give the distance and
+the next adds it to the score and mismatched count of its channel and delay.
+
+A display frame end is judged when no job of its channel is queued or in
+flight. Judges run one at a time over five cycles, lowest channel first, and
+only while the verdict register is empty. A display watchdog expiry is judged
+the same way, after a frame end of the same channel that is ready. The verdict
+register holds one verdict until the link takes or drops it. Word 1 [31:24]
+carries the channel's dropped count when the verdict is judged.

@@ -1,0 +1,870 @@
+// Front-end lane of one tap: luma, gradient, magnitude and segment sums.
+module csc_lane #(
+    parameter int TAP = 0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         tap_valid,
+    input  logic         tap_sof,
+    input  logic         tap_eol,
+    input  logic         tap_eof,
+    input  logic [47:0]  tap_pixels,
+    input  logic [9:0]   edge_threshold,
+
+    output logic         frame_start,
+    output logic         line_end,
+    output logic         setting_changed,
+    output logic [9:0]   frame_number,
+    output logic [2:0]   frame_slot,
+
+    output logic         flush_pending,
+    output logic [14:0]  flush_luma,
+    output logic [7:0]   flush_edges,
+    output logic [135:0] flush_bins,
+    output logic [3:0]   flush_column,
+    output logic [4:0]   flush_row,
+    output logic         flush_row_start,
+    output logic [9:0]   flush_frame_number,
+    output logic [2:0]   flush_frame_slot,
+    input  logic         flush_taken,
+
+    output logic         event_valid,
+    output logic         event_truncated,
+    output logic         event_error,
+    output logic [3:0]   event_columns,
+    output logic [4:0]   event_rows,
+    output logic [6:0]   event_last_lines,
+    output logic [9:0]   event_frame_number,
+    output logic [2:0]   event_frame_slot
+);
+
+    localparam int MAX_LINES = 1088;
+    localparam int MAX_BEATS = 960;
+    localparam logic [9:0] THRESHOLD_RESET = 10'd64;
+
+    // Control fields that travel with a beat from stage 1 to stage 8.
+    typedef struct packed {
+        logic       live;          // beat inside the frame's columns and rows
+        logic       segment_first;
+        logic       segment_last;
+        logic       sof;
+        logic       finish;        // beat ends a frame
+        logic       truncated;
+        logic       error;
+        logic [3:0] columns;
+        logic [4:0] rows;
+        logic [6:0] last_lines;
+        logic [3:0] column;
+        logic [4:0] row;
+        logic       row_start;
+        logic [9:0] number;
+        logic [2:0] slot;
+    } beat_tag_t;
+
+    // Tan 22.5 and tan 67.5 degrees in 1/256
+    localparam logic [9:0] TAN_LOW  = 10'd106;
+    localparam logic [9:0] TAN_HIGH = 10'd618;
+
+    function automatic logic [7:0] luma_of(input logic [23:0] pixel);
+        return 8'((16'd54 * pixel[23:16] + 16'd183 * pixel[15:8] + 16'd19 * pixel[7:0] + 16'd128) >> 8);
+    endfunction
+
+    // One restoring step of the square root: two radicand bits in, one root bit out.
+    function automatic logic [21:0] root_step(
+        input logic [11:0] remainder,
+        input logic [9:0]  root,
+        input logic [1:0]  pair
+    );
+        logic [11:0] shifted;
+        logic [12:0] difference;
+        shifted = {remainder[9:0], pair};
+        difference = {1'b0, shifted} - {1'b0, root, 2'b01};
+        if (difference[12]) begin
+            return {shifted, root[8:0], 1'b0};
+        end
+        return {difference[11:0], root[8:0], 1'b1};
+    endfunction
+
+    // ---------------------------------------------------------------
+    // STAGE 0: INPUT REGISTER
+    // ---------------------------------------------------------------
+
+    logic        clk_input;
+    logic        input_valid;
+    logic        input_sof;
+    logic        input_eol;
+    logic        input_eof;
+    logic [47:0] input_pixels;
+
+    csc_clock_gate u_gate_input (
+        .clk         (clk),
+        .enable      (tap_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_input)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= tap_valid;
+        end
+    end
+
+    always_ff @(posedge clk_input) begin
+        input_sof <= tap_sof;
+        input_eol <= tap_eol;
+        input_eof <= tap_eof;
+        input_pixels <= tap_pixels;
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 0: FRAME GEOMETRY
+    // ---------------------------------------------------------------
+
+    logic        frame_open;
+    logic [9:0]  line_beats;      // beats taken so far in the line
+    logic [10:0] line_count;      // lines ended so far in the frame
+    logic [10:0] first_length;
+    logic [3:0]  frame_columns;
+    logic        frame_error;
+
+    logic        taken;
+    logic        take_sof;
+    logic        take_cut;
+    logic        take_eol;
+    logic        take_eof;
+    logic [9:0]  beat_index;
+    logic [10:0] line_index;
+    logic [10:0] line_length;
+    logic [3:0]  beat_column;
+    logic        first_line;
+    logic        in_rows;
+    logic        in_columns;
+    logic        beat_live;
+    logic        length_error;
+    logic        error_now;
+    logic [4:0]  length_columns;
+    logic [3:0]  columns_now;
+    logic [10:0] lines_now;
+    logic [10:0] event_lines;
+    logic [10:0] event_lines_less;
+    logic [9:0]  next_number;
+    logic [2:0]  next_slot;
+
+    assign taken = input_valid & (input_sof | frame_open);
+    assign take_sof = taken & input_sof;
+    assign take_cut = take_sof & frame_open;
+    assign take_eol = taken & (input_eol | input_eof);
+    assign take_eof = taken & input_eof;
+
+    assign beat_index = input_sof ? 10'd0 : line_beats;
+    assign line_index = input_sof ? 11'd0 : line_count;
+    assign line_length = {1'b0, beat_index} + 11'd1;
+    assign beat_column = beat_index[9:6];
+    assign first_line = (line_index == 11'd0);
+    assign in_rows = (line_index < 11'(MAX_LINES));
+    assign in_columns = first_line ? (beat_column != 4'd15) : (beat_column < frame_columns);
+    assign beat_live = taken & in_rows & in_columns;
+
+    // first line sets the geometry, later lines must repeat it
+    assign length_error = first_line ? ((line_length[5:0] != 6'd0) | (line_length > 11'(MAX_BEATS))) : (line_length != first_length);
+    assign error_now = (frame_error & ~input_sof) | ~in_rows | (take_eol & length_error);
+    assign length_columns = line_length[10:6];
+    assign columns_now = (take_eol & first_line) ? ((length_columns > 5'd15) ? 4'd15 : length_columns[3:0]) : (input_sof ? 4'd0 : frame_columns);
+
+    assign lines_now = in_rows ? (line_index + 11'd1) : 11'(MAX_LINES);
+    assign event_lines = take_cut ? line_count : lines_now;
+    assign event_lines_less = event_lines - 11'd1;
+
+    assign next_number = frame_number + 10'd1;
+    assign next_slot = (frame_slot == 3'd5) ? 3'd0 : (frame_slot + 3'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_open <= 1'b0;
+            line_beats <= '0;
+            line_count <= '0;
+            first_length <= '0;
+            frame_columns <= '0;
+            frame_error <= 1'b0;
+        end else if (taken) begin
+            frame_open <= ~take_eof;
+            if (take_eol) begin
+                line_beats <= '0;
+            end else if (beat_index != 10'd1023) begin
+                line_beats <= beat_index + 10'd1;
+            end else begin
+                line_beats <= beat_index;
+            end
+            if (take_eof) begin
+                line_count <= '0;
+            end else if (take_eol & in_rows) begin
+                line_count <= line_index + 11'd1;
+            end else begin
+                line_count <= line_index;
+            end
+            if (take_eol & first_line) begin
+                first_length <= line_length;
+            end
+            frame_columns <= columns_now;
+            frame_error <= error_now;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 1: FRAME COUNTERS AND SETTINGS
+    // ---------------------------------------------------------------
+
+    logic [9:0] threshold_taken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_start <= 1'b0;
+            line_end <= 1'b0;
+            setting_changed <= 1'b0;
+            frame_number <= 10'd1023;
+            frame_slot <= 3'd5;
+            threshold_taken <= THRESHOLD_RESET;
+        end else begin
+            frame_start <= take_sof;
+            line_end <= take_eol;
+            setting_changed <= take_sof & (edge_threshold != threshold_taken);
+            if (take_sof) begin
+                frame_number <= next_number;
+                frame_slot <= next_slot;
+                threshold_taken <= edge_threshold;
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 0: LINE BUFFER READ
+    // ---------------------------------------------------------------
+
+    // Each even beat fetches the word of the beat pair after it, so the word
+    // waits in a register at the macro pins before its beat arrives. Word 0
+    // of the next line is read back once the current line has written it.
+
+    logic        read_next;
+    logic        read_first;
+    logic        read_next_done;
+    logic        read_first_done;
+    logic        first_pending;
+    logic        buffer_read;
+    logic [8:0]  buffer_read_address;
+    logic [31:0] buffer_read_data;
+    logic        buffer_write;
+    logic [8:0]  buffer_write_address;
+    logic [31:0] buffer_write_data;
+
+    assign read_next = beat_live & ~beat_index[0];
+    assign read_first = first_pending & ~read_next;
+    assign buffer_read = read_next | read_first;
+    assign buffer_read_address = read_next ? (beat_index[9:1] + 9'd1) : 9'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_next_done <= 1'b0;
+            read_first_done <= 1'b0;
+            first_pending <= 1'b0;
+        end else begin
+            read_next_done <= read_next;
+            read_first_done <= read_first;
+            if (buffer_write & (buffer_write_address == 9'd0)) begin
+                first_pending <= 1'b1;
+            end else if (read_first) begin
+                first_pending <= 1'b0;
+            end
+        end
+    end
+
+    csc_sram_2p512x32 u_line_buffer (
+        .clk           (clk),
+        .read_enable   (buffer_read),
+        .read_address  (buffer_read_address),
+        .read_data     (buffer_read_data),
+        .write_enable  (buffer_write),
+        .write_address (buffer_write_address),
+        .write_data    (buffer_write_data)
+    );
+
+    // macro pin registers
+    logic        clk_next_word;
+    logic        clk_first_word;
+    logic [31:0] next_word;
+    logic [31:0] first_word;
+
+    csc_clock_gate u_gate_next_word (
+        .clk         (clk),
+        .enable      (read_next_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_next_word)
+    );
+
+    csc_clock_gate u_gate_first_word (
+        .clk         (clk),
+        .enable      (read_first_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_first_word)
+    );
+
+    always_ff @(posedge clk_next_word) begin
+        next_word <= buffer_read_data;
+    end
+
+    always_ff @(posedge clk_first_word) begin
+        first_word <= buffer_read_data;
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 1: LUMA
+    // ---------------------------------------------------------------
+
+    beat_tag_t   tag_0;
+    logic        valid_1;
+    logic        clk_1;
+    logic        clk_above;
+    beat_tag_t   tag_1;
+    logic [7:0]  luma_0_1;
+    logic [7:0]  luma_1_1;
+    logic [31:0] above_word;
+    logic [8:0]  word_1;
+    logic        odd_1;
+    logic        left_edge_1;
+    logic        top_edge_1;
+
+    always_comb begin
+        tag_0.live = beat_live;
+        tag_0.segment_first = (beat_index[5:0] == 6'd0);
+        tag_0.segment_last = (beat_index[5:0] == 6'd63);
+        tag_0.sof = take_sof;
+        tag_0.finish = take_eof | take_cut;
+        tag_0.truncated = take_cut;
+        tag_0.error = take_cut ? frame_error : error_now;
+        tag_0.columns = take_cut ? frame_columns : columns_now;
+        tag_0.rows = event_lines[10:6] + {4'd0, (event_lines[5:0] != 6'd0)};
+        tag_0.last_lines = (event_lines == 11'd0) ? 7'd0 : ({1'b0, event_lines_less[5:0]} + 7'd1);
+        tag_0.column = beat_column;
+        tag_0.row = line_index[10:6];
+        tag_0.row_start = (line_index[5:0] == 6'd0);
+        tag_0.number = (take_sof & ~take_cut) ? next_number : frame_number;
+        tag_0.slot = (take_sof & ~take_cut) ? next_slot : frame_slot;
+    end
+
+    csc_clock_gate u_gate_1 (
+        .clk         (clk),
+        .enable      (taken),
+        .test_enable (scan_en),
+        .gated_clk   (clk_1)
+    );
+
+    // above word loads on even beats only
+    csc_clock_gate u_gate_above (
+        .clk         (clk),
+        .enable      (taken & ~beat_index[0]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_above)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+        end else begin
+            valid_1 <= taken;
+        end
+    end
+
+    always_ff @(posedge clk_1) begin
+        tag_1 <= tag_0;
+        luma_0_1 <= luma_of(input_pixels[23:0]);
+        luma_1_1 <= luma_of(input_pixels[47:24]);
+        word_1 <= beat_index[9:1];
+        odd_1 <= beat_index[0];
+        left_edge_1 <= (beat_index == 10'd0);
+        top_edge_1 <= first_line;
+    end
+
+    always_ff @(posedge clk_above) begin
+        above_word <= (beat_index == 10'd0) ? first_word : next_word;
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 2: GRADIENT
+    // ---------------------------------------------------------------
+
+    logic        valid_2;
+    logic        clk_2;
+    beat_tag_t   tag_2;
+    logic [7:0]  luma_left;
+    logic [7:0]  above_left;
+    logic [7:0]  above_0;
+    logic [7:0]  above_1;
+    logic [8:0]  luma_pair_2;
+    logic [8:0]  gx_abs_0_2;
+    logic [8:0]  gy_abs_0_2;
+    logic        mirror_0_2;
+    logic [8:0]  gx_abs_1_2;
+    logic [8:0]  gy_abs_1_2;
+    logic        mirror_1_2;
+
+    logic signed [9:0] gx_0;
+    logic signed [9:0] gy_0;
+    logic signed [9:0] gx_1;
+    logic signed [9:0] gy_1;
+    logic              zero_0;
+    logic              zero_1;
+
+    assign above_0 = odd_1 ? above_word[23:16] : above_word[7:0];
+    assign above_1 = odd_1 ? above_word[31:24] : above_word[15:8];
+
+    assign gx_0 = $signed({2'b0, luma_0_1}) - $signed({2'b0, luma_left}) + $signed({2'b0, above_0}) - $signed({2'b0, above_left});
+    assign gy_0 = $signed({2'b0, luma_0_1}) + $signed({2'b0, luma_left}) - $signed({2'b0, above_0}) - $signed({2'b0, above_left});
+    assign gx_1 = $signed({2'b0, luma_1_1}) - $signed({2'b0, luma_0_1}) + $signed({2'b0, above_1}) - $signed({2'b0, above_0});
+    assign gy_1 = $signed({2'b0, luma_1_1}) + $signed({2'b0, luma_0_1}) - $signed({2'b0, above_1}) - $signed({2'b0, above_0});
+
+    // first line and first column have no gradient
+    assign zero_0 = top_edge_1 | left_edge_1;
+    assign zero_1 = top_edge_1;
+
+    csc_clock_gate u_gate_2 (
+        .clk         (clk),
+        .enable      (valid_1),
+        .test_enable (scan_en),
+        .gated_clk   (clk_2)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    always_ff @(posedge clk_2) begin
+        tag_2 <= tag_1;
+        luma_pair_2 <= {1'b0, luma_0_1} + {1'b0, luma_1_1};
+        luma_left <= luma_1_1;
+        above_left <= above_1;
+        gx_abs_0_2 <= zero_0 ? 9'd0 : (gx_0[9] ? 9'(-gx_0) : gx_0[8:0]);
+        gy_abs_0_2 <= zero_0 ? 9'd0 : (gy_0[9] ? 9'(-gy_0) : gy_0[8:0]);
+        mirror_0_2 <= ~zero_0 & (gx_0 != 10'sd0) & (gy_0 != 10'sd0) & (gx_0[9] ^ gy_0[9]);
+        gx_abs_1_2 <= zero_1 ? 9'd0 : (gx_1[9] ? 9'(-gx_1) : gx_1[8:0]);
+        gy_abs_1_2 <= zero_1 ? 9'd0 : (gy_1[9] ? 9'(-gy_1) : gy_1[8:0]);
+        mirror_1_2 <= ~zero_1 & (gx_1 != 10'sd0) & (gy_1 != 10'sd0) & (gx_1[9] ^ gy_1[9]);
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 2: LINE BUFFER WRITE
+    // ---------------------------------------------------------------
+
+    logic        clk_pack;
+    logic        clk_write;
+    logic [15:0] pack_low;
+    logic        write_even;
+    logic        write_odd;
+
+    assign write_even = valid_1 & tag_1.live & ~odd_1;
+    assign write_odd = valid_1 & tag_1.live & odd_1;
+
+    csc_clock_gate u_gate_pack (
+        .clk         (clk),
+        .enable      (write_even),
+        .test_enable (scan_en),
+        .gated_clk   (clk_pack)
+    );
+
+    csc_clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (write_odd),
+        .test_enable (scan_en),
+        .gated_clk   (clk_write)
+    );
+
+    always_ff @(posedge clk_pack) begin
+        pack_low <= {luma_1_1, luma_0_1};
+    end
+
+    always_ff @(posedge clk_write) begin
+        buffer_write_address <= word_1;
+        buffer_write_data <= {luma_1_1, luma_0_1, pack_low};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            buffer_write <= 1'b0;
+        end else begin
+            buffer_write <= write_odd;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 3: SQUARES AND ORIENTATION
+    // ---------------------------------------------------------------
+
+    logic        valid_3;
+    logic        clk_3;
+    beat_tag_t   tag_3;
+    logic [8:0]  luma_pair_3;
+    logic [18:0] square_sum_0_3;
+    logic [18:0] square_sum_1_3;
+    logic [2:0]  bin_0_3;
+    logic [2:0]  bin_1_3;
+
+    function automatic logic [2:0] bin_of(input logic [8:0] ax, input logic [8:0] ay, input logic mirror);
+        logic [16:0] ay_scaled;
+        logic [1:0]  sector;
+        ay_scaled = {ay, 8'd0};
+        if (ay_scaled < 17'(TAN_LOW * ax)) begin
+            sector = 2'd0;
+        end else if (ay < ax) begin
+            sector = 2'd1;
+        end else if ({2'b0, ay_scaled} < 19'(TAN_HIGH * ax)) begin
+            sector = 2'd2;
+        end else begin
+            sector = 2'd3;
+        end
+        return mirror ? {1'b1, ~sector} : {1'b0, sector};
+    endfunction
+
+    csc_clock_gate u_gate_3 (
+        .clk         (clk),
+        .enable      (valid_2),
+        .test_enable (scan_en),
+        .gated_clk   (clk_3)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= valid_2;
+        end
+    end
+
+    always_ff @(posedge clk_3) begin
+        tag_3 <= tag_2;
+        luma_pair_3 <= luma_pair_2;
+        square_sum_0_3 <= 19'(gx_abs_0_2 * gx_abs_0_2) + 19'(gy_abs_0_2 * gy_abs_0_2);
+        square_sum_1_3 <= 19'(gx_abs_1_2 * gx_abs_1_2) + 19'(gy_abs_1_2 * gy_abs_1_2);
+        bin_0_3 <= bin_of(gx_abs_0_2, gy_abs_0_2, mirror_0_2);
+        bin_1_3 <= bin_of(gx_abs_1_2, gy_abs_1_2, mirror_1_2);
+    end
+
+    // ---------------------------------------------------------------
+    // STAGES 4 TO 7: SQUARE ROOT
+    // ---------------------------------------------------------------
+
+    // Four root bits in stage 4 and two in each later stage, because the
+    // first steps work on narrow remainders.
+
+    logic        valid_4;
+    logic        valid_5;
+    logic        valid_6;
+    logic        valid_7;
+    logic        clk_4;
+    logic        clk_5;
+    logic        clk_6;
+    logic        clk_7;
+    beat_tag_t   tag_4;
+    beat_tag_t   tag_5;
+    beat_tag_t   tag_6;
+    beat_tag_t   tag_7;
+    logic [8:0]  luma_pair_4;
+    logic [8:0]  luma_pair_5;
+    logic [8:0]  luma_pair_6;
+    logic [8:0]  luma_pair_7;
+    logic [2:0]  bin_0_4;
+    logic [2:0]  bin_0_5;
+    logic [2:0]  bin_0_6;
+    logic [7:0]  bin_0_7;           // one-hot
+    logic [2:0]  bin_1_4;
+    logic [2:0]  bin_1_5;
+    logic [2:0]  bin_1_6;
+    logic [7:0]  bin_1_7;           // one-hot
+
+    logic [21:0] step_0_4a;
+    logic [21:0] step_0_4b;
+    logic [21:0] step_0_4c;
+    logic [21:0] step_0_4d;
+    logic [21:0] step_1_4a;
+    logic [21:0] step_1_4b;
+    logic [21:0] step_1_4c;
+    logic [21:0] step_1_4d;
+    logic [4:0]  remainder_0_4;
+    logic [3:0]  root_0_4;
+    logic [11:0] radicand_0_4;
+    logic [4:0]  remainder_1_4;
+    logic [3:0]  root_1_4;
+    logic [11:0] radicand_1_4;
+
+    assign step_0_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_0_3[18]});
+    assign step_0_4b = root_step(step_0_4a[21:10], step_0_4a[9:0], square_sum_0_3[17:16]);
+    assign step_0_4c = root_step(step_0_4b[21:10], step_0_4b[9:0], square_sum_0_3[15:14]);
+    assign step_0_4d = root_step(step_0_4c[21:10], step_0_4c[9:0], square_sum_0_3[13:12]);
+    assign step_1_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_1_3[18]});
+    assign step_1_4b = root_step(step_1_4a[21:10], step_1_4a[9:0], square_sum_1_3[17:16]);
+    assign step_1_4c = root_step(step_1_4b[21:10], step_1_4b[9:0], square_sum_1_3[15:14]);
+    assign step_1_4d = root_step(step_1_4c[21:10], step_1_4c[9:0], square_sum_1_3[13:12]);
+
+    csc_clock_gate u_gate_4 (
+        .clk         (clk),
+        .enable      (valid_3),
+        .test_enable (scan_en),
+        .gated_clk   (clk_4)
+    );
+
+    always_ff @(posedge clk_4) begin
+        tag_4 <= tag_3;
+        luma_pair_4 <= luma_pair_3;
+        bin_0_4 <= bin_0_3;
+        bin_1_4 <= bin_1_3;
+        remainder_0_4 <= step_0_4d[14:10];
+        root_0_4 <= step_0_4d[3:0];
+        radicand_0_4 <= square_sum_0_3[11:0];
+        remainder_1_4 <= step_1_4d[14:10];
+        root_1_4 <= step_1_4d[3:0];
+        radicand_1_4 <= square_sum_1_3[11:0];
+    end
+
+    logic [21:0] step_0_5a;
+    logic [21:0] step_0_5b;
+    logic [21:0] step_1_5a;
+    logic [21:0] step_1_5b;
+    logic [6:0]  remainder_0_5;
+    logic [5:0]  root_0_5;
+    logic [7:0]  radicand_0_5;
+    logic [6:0]  remainder_1_5;
+    logic [5:0]  root_1_5;
+    logic [7:0]  radicand_1_5;
+
+    assign step_0_5a = root_step({7'd0, remainder_0_4}, {6'd0, root_0_4}, radicand_0_4[11:10]);
+    assign step_0_5b = root_step(step_0_5a[21:10], step_0_5a[9:0], radicand_0_4[9:8]);
+    assign step_1_5a = root_step({7'd0, remainder_1_4}, {6'd0, root_1_4}, radicand_1_4[11:10]);
+    assign step_1_5b = root_step(step_1_5a[21:10], step_1_5a[9:0], radicand_1_4[9:8]);
+
+    csc_clock_gate u_gate_5 (
+        .clk         (clk),
+        .enable      (valid_4),
+        .test_enable (scan_en),
+        .gated_clk   (clk_5)
+    );
+
+    always_ff @(posedge clk_5) begin
+        tag_5 <= tag_4;
+        luma_pair_5 <= luma_pair_4;
+        bin_0_5 <= bin_0_4;
+        bin_1_5 <= bin_1_4;
+        remainder_0_5 <= step_0_5b[16:10];
+        root_0_5 <= step_0_5b[5:0];
+        radicand_0_5 <= radicand_0_4[7:0];
+        remainder_1_5 <= step_1_5b[16:10];
+        root_1_5 <= step_1_5b[5:0];
+        radicand_1_5 <= radicand_1_4[7:0];
+    end
+
+    logic [21:0] step_0_6a;
+    logic [21:0] step_0_6b;
+    logic [21:0] step_1_6a;
+    logic [21:0] step_1_6b;
+    logic [8:0]  remainder_0_6;
+    logic [7:0]  root_0_6;
+    logic [3:0]  radicand_0_6;
+    logic [8:0]  remainder_1_6;
+    logic [7:0]  root_1_6;
+    logic [3:0]  radicand_1_6;
+
+    assign step_0_6a = root_step({5'd0, remainder_0_5}, {4'd0, root_0_5}, radicand_0_5[7:6]);
+    assign step_0_6b = root_step(step_0_6a[21:10], step_0_6a[9:0], radicand_0_5[5:4]);
+    assign step_1_6a = root_step({5'd0, remainder_1_5}, {4'd0, root_1_5}, radicand_1_5[7:6]);
+    assign step_1_6b = root_step(step_1_6a[21:10], step_1_6a[9:0], radicand_1_5[5:4]);
+
+    csc_clock_gate u_gate_6 (
+        .clk         (clk),
+        .enable      (valid_5),
+        .test_enable (scan_en),
+        .gated_clk   (clk_6)
+    );
+
+    always_ff @(posedge clk_6) begin
+        tag_6 <= tag_5;
+        luma_pair_6 <= luma_pair_5;
+        bin_0_6 <= bin_0_5;
+        bin_1_6 <= bin_1_5;
+        remainder_0_6 <= step_0_6b[18:10];
+        root_0_6 <= step_0_6b[7:0];
+        radicand_0_6 <= radicand_0_5[3:0];
+        remainder_1_6 <= step_1_6b[18:10];
+        root_1_6 <= step_1_6b[7:0];
+        radicand_1_6 <= radicand_1_5[3:0];
+    end
+
+    logic [21:0] step_0_7a;
+    logic [21:0] step_0_7b;
+    logic [21:0] step_1_7a;
+    logic [21:0] step_1_7b;
+    logic [9:0]  magnitude_0_7;
+    logic [9:0]  magnitude_1_7;
+
+    assign step_0_7a = root_step({3'd0, remainder_0_6}, {2'd0, root_0_6}, radicand_0_6[3:2]);
+    assign step_0_7b = root_step(step_0_7a[21:10], step_0_7a[9:0], radicand_0_6[1:0]);
+    assign step_1_7a = root_step({3'd0, remainder_1_6}, {2'd0, root_1_6}, radicand_1_6[3:2]);
+    assign step_1_7b = root_step(step_1_7a[21:10], step_1_7a[9:0], radicand_1_6[1:0]);
+
+    csc_clock_gate u_gate_7 (
+        .clk         (clk),
+        .enable      (valid_6),
+        .test_enable (scan_en),
+        .gated_clk   (clk_7)
+    );
+
+    always_ff @(posedge clk_7) begin
+        tag_7 <= tag_6;
+        luma_pair_7 <= luma_pair_6;
+        bin_0_7 <= 8'd1 << bin_0_6;
+        bin_1_7 <= 8'd1 << bin_1_6;
+        magnitude_0_7 <= step_0_7b[9:0];
+        magnitude_1_7 <= step_1_7b[9:0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_4 <= 1'b0;
+            valid_5 <= 1'b0;
+            valid_6 <= 1'b0;
+            valid_7 <= 1'b0;
+        end else begin
+            valid_4 <= valid_3;
+            valid_5 <= valid_4;
+            valid_6 <= valid_5;
+            valid_7 <= valid_6;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 8: SEGMENT ACCUMULATOR
+    // ---------------------------------------------------------------
+
+    // The edge threshold follows the sof beat down the pipeline, so the
+    // beats of the previous frame still in flight keep the old value.
+    logic [9:0] threshold_active;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold_active <= THRESHOLD_RESET;
+        end else if (valid_6 & tag_6.sof) begin
+            threshold_active <= threshold_taken;
+        end
+    end
+
+    logic         accumulate;
+    logic         clk_sum;
+    logic [14:0]  sum_luma;
+    logic [7:0]   sum_edges;
+    logic [135:0] sum_bins;
+    logic [14:0]  next_luma;
+    logic [7:0]   next_edges;
+    logic [135:0] next_bins;
+    logic [1:0]   edges_in;
+
+    assign accumulate = valid_7 & tag_7.live;
+    assign edges_in = {1'b0, (magnitude_0_7 >= threshold_active)} + {1'b0, (magnitude_1_7 >= threshold_active)};
+    assign next_luma = (tag_7.segment_first ? 15'd0 : sum_luma) + {6'd0, luma_pair_7};
+    assign next_edges = (tag_7.segment_first ? 8'd0 : sum_edges) + {6'd0, edges_in};
+
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            next_bins[17*k +: 17] = (tag_7.segment_first ? 17'd0 : sum_bins[17*k +: 17])
+                                  + (bin_0_7[k] ? {7'd0, magnitude_0_7} : 17'd0)
+                                  + (bin_1_7[k] ? {7'd0, magnitude_1_7} : 17'd0);
+        end
+    end
+
+    csc_clock_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (accumulate),
+        .test_enable (scan_en),
+        .gated_clk   (clk_sum)
+    );
+
+    always_ff @(posedge clk_sum) begin
+        sum_luma <= next_luma;
+        sum_edges <= next_edges;
+        sum_bins <= next_bins;
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 8: FLUSH BUFFER
+    // ---------------------------------------------------------------
+
+    logic flush_load;
+    logic clk_flush;
+
+    assign flush_load = accumulate & tag_7.segment_last;
+
+    csc_clock_gate u_gate_flush (
+        .clk         (clk),
+        .enable      (flush_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_flush)
+    );
+
+    always_ff @(posedge clk_flush) begin
+        flush_luma <= next_luma;
+        flush_edges <= next_edges;
+        flush_bins <= next_bins;
+        flush_column <= tag_7.column;
+        flush_row <= tag_7.row;
+        flush_row_start <= tag_7.row_start;
+        flush_frame_number <= tag_7.number;
+        flush_frame_slot <= tag_7.slot;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush_pending <= 1'b0;
+        end else if (flush_load) begin
+            flush_pending <= 1'b1;
+        end else if (flush_taken) begin
+            flush_pending <= 1'b0;
+        end
+    end
+
+    // ---------------------------------------------------------------
+    // STAGE 8: FRAME END
+    // ---------------------------------------------------------------
+
+    logic finish_load;
+    logic clk_finish;
+
+    assign finish_load = valid_7 & tag_7.finish;
+
+    csc_clock_gate u_gate_finish (
+        .clk         (clk),
+        .enable      (finish_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_finish)
+    );
+
+    always_ff @(posedge clk_finish) begin
+        event_truncated <= tag_7.truncated;
+        event_error <= tag_7.error;
+        event_columns <= tag_7.columns;
+        event_rows <= tag_7.rows;
+        event_last_lines <= tag_7.last_lines;
+        event_frame_number <= tag_7.number;
+        event_frame_slot <= tag_7.slot;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_valid <= 1'b0;
+        end else begin
+            event_valid <= finish_load;
+        end
+    end
+
+endmodule
