@@ -1,0 +1,667 @@
+"""Timed scenarios of the testbench: tap frames, link traffic and resets, and their expected results."""
+
+import copy
+import itertools
+from dataclasses import dataclass, field
+
+import csc_model as m
+
+FULL = 0xFFFFFFFF
+NO_LINE = 0xFFFFFFFF
+LINK_LATENCY = 60               # core cycles from a request's time to its decode, at most
+FIFO_ROOM = 16
+
+# TAP FRAMES
+
+@dataclass
+class Frame:
+    tap: int
+    start: int
+    content: int
+    seed: int = 0
+    beats: int = 128
+    lines: int = 64
+    hblank: int = 0
+    gap_every: int = 0
+    sent: int = -1              # lines sent; fewer than `lines` leaves the frame open
+    bad_line: int = -1
+    bad_beats: int = 0
+
+    def __post_init__(self):
+        if self.sent < 0:
+            self.sent = self.lines
+
+    def line_beats(self, line):
+        return self.bad_beats if line == self.bad_line else self.beats
+
+    def line_cycles(self, line):
+        beats = self.line_beats(line)
+        gaps = (beats - 1) // self.gap_every if self.gap_every else 0
+        return beats + gaps
+
+    def eol_times(self):
+        times = []
+        t = self.start
+        for line in range(self.sent):
+            t += self.line_cycles(line)
+            times.append(t - 1)
+            t += self.hblank
+        return times
+
+    def end_of_beats(self):
+        eols = self.eol_times()
+        return eols[-1] if eols else self.start
+
+    @property
+    def has_eof(self):
+        return self.sent == self.lines
+
+    def geometry(self):
+        first = self.line_beats(0)
+        columns = min(first // 64, m.MAX_COLUMNS)
+        error = first % 64 != 0 or first > 960 or first < 64
+        for line in range(1, min(self.sent, m.MAX_LINES)):
+            if self.line_beats(line) != first:
+                error = True
+        if self.sent > m.MAX_LINES:
+            error = True
+        return columns, min(self.sent, m.MAX_LINES), error
+
+    def record(self):
+        return [self.tap, self.start, self.content, self.seed, self.beats, self.lines,
+                self.hblank, self.gap_every, self.sent,
+                NO_LINE if self.bad_line < 0 else self.bad_line, self.bad_beats, 0]
+
+
+@dataclass
+class Interval:
+    lo: int
+    hi: int
+
+    def before(self, other):
+        return self.hi < other.lo
+
+    def after(self, other):
+        return self.lo > other.hi
+
+
+@dataclass
+class TapFrame:
+    """One frame as a lane sees it."""
+    frame: Frame
+    number: int
+    epoch: int
+    sof: int
+    end: Interval = None
+    ended: bool = False
+    truncated: bool = False
+    error: bool = False
+    late: object = False        # True, False or None when the slot phase decides
+    geometry: tuple = None
+    edge_threshold: int = 64
+    threshold_changed: bool = False
+    decision: int = None
+    paired: object = None       # camera TapFrame or None
+    signatures: dict = None
+    mask: int = 0
+    block_threshold: int = 64
+
+# LINK COMMANDS
+
+OP_SEND = 1
+OP_EXPECT = 2
+OP_READY = 3
+OP_IN_GAPS = 4
+OP_ALARM = 5
+OP_RESET = 6
+OP_WAIT_IDLE = 7
+OP_END = 8
+OP_XCHECK = 9
+OP_PAUSE_OUT = 10
+
+RESET_CORE = 1
+RESET_FABRIC = 2
+RESET_BOTH = 3
+
+TRIGGER_NOW = 0
+TRIGGER_OUT_WORDS = 1           # after the manager has taken N words of an outbound packet
+TRIGGER_IN_WORDS = 2            # after N words of the next inbound packet were taken
+TRIGGER_SENT_LAST = 3           # N fabric cycles after the last word of an inbound packet
+
+RESET_EXPECT_ABORT = 1
+RESET_ACCESS_AFTER = 2
+RESET_FILL_FIFO = 4
+
+
+@dataclass
+class Command:
+    time: int
+    op: int
+    args: list = field(default_factory=list)
+
+    def record(self):
+        args = (self.args + [0] * 6)[:6]
+        return [self.time, self.op] + [a & FULL for a in args]
+
+
+@dataclass
+class ResetEvent:
+    kind: int
+    window: Interval
+
+
+@dataclass
+class Verdict:
+    channel: int
+    words: list
+    masks: list
+    judged: Interval
+    droppable: bool = False
+    deadline: int = 0
+    watchdog: bool = False
+
+    def record(self):
+        flags = (1 if self.droppable else 0)
+        return [self.channel, flags, self.deadline] + self.words + self.masks
+
+# SCENARIO
+
+class Scenario:
+    def __init__(self, name, channels=m.CHANNELS):
+        self.name = name
+        self.channels = channels
+        self.frames = []
+        self.commands = []
+        self.writes = []            # (time, address, data)
+        self.mask_writes = []       # (time, channel, mask)
+        self.resets = []            # core resets split the run into epochs
+        self.link_down = []         # intervals in which a verdict may be dropped
+        self.alarm_times = []
+        self.end_time = 0
+        self.verdicts = []
+        self.ready_low = []
+
+    # stimulus
+
+    def add_frame(self, **kwargs):
+        frame = Frame(**kwargs)
+        self.frames.append(frame)
+        return frame
+
+    def command(self, time, op, *args):
+        self.commands.append(Command(time, op, list(args)))
+
+    def send_packet(self, time, words, expect=None):
+        for k, word in enumerate(words):
+            self.command(time, OP_SEND, word, 1 if k == len(words) - 1 else 0)
+        for k, word in enumerate(expect or []):
+            self.command(time, OP_EXPECT, word, 1 if k == len(expect) - 1 else 0)
+
+    def write(self, time, address, data):
+        self.writes.append((time + LINK_LATENCY, address, data))
+        self.send_packet(time, m.register_write_packet(address, data))
+
+    def read(self, time, address):
+        value = self.register_value(time + LINK_LATENCY, address)
+        self.send_packet(time, m.register_read_packet(address),
+                         m.read_response_packet(address, value))
+
+    def mask_write(self, time, channel, mask):
+        self.mask_writes.append((time + LINK_LATENCY, channel, mask))
+        self.send_packet(time, m.mask_write_packet(channel, mask))
+
+    def raw_packet(self, time, words):
+        registers = self.registers_at(time + LINK_LATENCY)
+        response = m.decode_inbound(words, registers)
+        kind = words[0] >> 28
+        if not response and kind == 0x1:
+            self.writes.append((time + LINK_LATENCY, words[0] & 0xFFFF, words[1]))
+        if not response and kind == 0x3:
+            self.mask_writes.append((time + LINK_LATENCY, (words[0] >> 16) & 3,
+                                     registers.masks[(words[0] >> 16) & 3]))
+        self.send_packet(time, words, response)
+
+    def core_reset(self, time, kind=RESET_CORE, trigger=TRIGGER_NOW, count=0, offset=0,
+                   flags=0, window=None, length_ns=50):
+        self.command(time, OP_RESET, kind, length_ns, trigger, count, offset, flags)
+        window = window or Interval(time, time + 40)
+        if kind & RESET_CORE:
+            self.resets.append(ResetEvent(kind, window))
+        self.link_down.append(Interval(window.lo - 300, window.hi + 300))
+
+    def check_alarm_at(self, time):
+        self.alarm_times.append(time)
+
+    # register state
+
+    def epoch_start(self, time):
+        start = 0
+        for reset in self.resets:
+            if reset.window.hi <= time:
+                start = reset.window.hi
+        return start
+
+    def registers_at(self, time):
+        registers = m.RegisterFile(self.channels)
+        start = self.epoch_start(time)
+        for t, address, data in sorted(self.writes, key=lambda w: w[0]):
+            if start <= t <= time:
+                registers.write(address, data)
+        for t, channel, mask in sorted(self.mask_writes, key=lambda w: w[0]):
+            if start <= t <= time:
+                registers.masks[channel] = mask & ((1 << 255) - 1)
+        return registers
+
+    def register_value(self, time, address):
+        registers = self.registers_at(time)
+        return registers.read(address, 0)
+
+    # lanes
+
+    def epoch_of(self, time):
+        epoch = 0
+        for k, reset in enumerate(sorted(self.resets, key=lambda r: r.window.lo)):
+            if time >= reset.window.hi:
+                epoch = k + 1
+            elif time >= reset.window.lo:
+                raise ValueError(f"{self.name}: event at {time} inside a core reset")
+        return epoch
+
+    def epoch_end(self, epoch):
+        resets = sorted(self.resets, key=lambda r: r.window.lo)
+        return resets[epoch].window.lo if epoch < len(resets) else 1 << 40
+
+    def lane_frames(self, tap):
+        frames = sorted((f for f in self.frames if f.tap == tap), key=lambda f: f.start)
+        result = []
+        counts = {}
+        last_threshold = {}
+        for k, frame in enumerate(frames):
+            epoch = self.epoch_of(frame.start)
+            number = counts.get(epoch, 0)
+            counts[epoch] = number + 1
+            registers = self.registers_at(frame.start)
+            threshold = registers.values["EDGE_THRESHOLD"]
+            tap_frame = TapFrame(frame, number, epoch, frame.start,
+                                 edge_threshold=threshold)
+            tap_frame.threshold_changed = (threshold != last_threshold.get(epoch, 64))
+            last_threshold[epoch] = threshold
+            columns, lines, error = frame.geometry()
+            tap_frame.geometry = (columns, lines)
+            tap_frame.error = error
+            following = frames[k + 1].start if k + 1 < len(frames) else None
+            if following is not None and following <= frame.end_of_beats():
+                raise ValueError(f"{self.name}: tap {tap} frames overlap at {following}")
+            reset_cut = self.epoch_end(epoch)
+            if following is not None and self.epoch_of(following) != epoch:
+                following = None
+            drain = 54 * max(columns, 1)
+            if frame.has_eof:
+                eof = frame.end_of_beats()
+                if eof >= reset_cut:
+                    result.append(tap_frame)
+                    continue
+                tap_frame.ended = True
+                blank = None if following is None else following - eof
+                if blank is None or blank >= drain + 80:
+                    tap_frame.late = False
+                    tap_frame.end = Interval(eof + 17, eof + drain + 135)
+                elif blank <= 2:
+                    # the drain can overlap the last flushes, so only back-to-back frames are surely late
+                    tap_frame.late = True
+                    tap_frame.end = Interval(following, following + frame.line_cycles(0) + 260)
+                else:
+                    tap_frame.late = None
+                    tap_frame.end = Interval(eof + 17, following + frame.line_cycles(0) + 260)
+            elif following is not None:
+                tap_frame.ended = True
+                tap_frame.truncated = True
+                tap_frame.end = Interval(following, following + 60)
+            if tap_frame.ended and tap_frame.end.lo >= reset_cut:
+                tap_frame.ended = False
+            result.append(tap_frame)
+        return result
+
+    def frame_signatures(self, tap_frame):
+        frame = tap_frame.frame
+        columns, lines = tap_frame.geometry
+        if tap_frame.error:
+            return None
+        if tap_frame.truncated:
+            rows = frame.sent // 64
+            if frame.sent % 64 < 3:
+                raise ValueError(f"{self.name}: tap {frame.tap} cut too near a row boundary")
+            lines = rows * 64
+            if rows == 0:
+                return {}
+        return m.frame_signatures(frame.content, frame.seed, columns * 128, lines,
+                                  tap_frame.edge_threshold)
+
+    # watchdog
+
+    def watchdog_expiries(self, tap, tap_frames, until):
+        """Expiry times of a tap's sof watchdog, per epoch, up to `until`."""
+        expiries = []
+        epochs = len(self.resets) + 1
+        resets = sorted(self.resets, key=lambda r: r.window.lo)
+        for epoch in range(epochs):
+            start = resets[epoch - 1].window.hi if epoch else 0
+            end = min(self.epoch_end(epoch), until)
+            cycles = self.registers_at(start + LINK_LATENCY * 4).values["WATCHDOG_CYCLES"]
+            sofs = [f.sof for f in tap_frames if f.epoch == epoch]
+            t = start
+            for sof in sofs + [end]:
+                while t + cycles < sof and t + cycles < end:
+                    t += cycles
+                    expiries.append((epoch, t))
+                t = sof
+        return expiries
+
+    # judging
+
+    def run(self):
+        taps = {t: self.lane_frames(t) for t in range(2 * self.channels)}
+        for tap_frames in taps.values():
+            for tap_frame in tap_frames:
+                tap_frame.signatures = self.frame_signatures(tap_frame)
+        self.verdicts = []
+        for channel in range(self.channels):
+            self.verdicts += self.judge_channel(channel, taps[2 * channel], taps[2 * channel + 1])
+        self.verdicts.sort(key=lambda v: v.judged.lo)
+        self.mark_droppable()
+        self.add_alarm_checks()
+        return self.verdicts
+
+    def judge_channel(self, channel, cameras, displays):
+        events = []
+        for display in displays:
+            frame = display.frame
+            registers = self.registers_at(display.sof)
+            guard = registers.guard_lines()
+            eols = frame.eol_times()
+            if len(eols) >= guard:
+                display.decision = eols[guard - 1]
+            elif frame.has_eof:
+                display.decision = eols[-1]
+            display.mask = registers.masks[channel]
+            display.block_threshold = registers.values["BLOCK_THRESHOLD"]
+            if display.ended:
+                events.append((display.end.lo, "frame", display))
+        expiries = self.watchdog_expiries(2 * channel + 1, displays, self.end_time)
+        for epoch, t in expiries:
+            events.append((t, "watchdog", (epoch, t)))
+        camera_expiries = self.watchdog_expiries(2 * channel, cameras, self.end_time)
+        events.sort(key=lambda e: e[0])
+
+        verdicts = []
+        states = {epoch: [m.ChannelJudge()] for epoch in range(len(self.resets) + 1)}
+        previous_paired = {}
+        previous_judged = {}
+        for _, kind, item in events:
+            if kind == "watchdog":
+                epoch, t = item
+                shown = [d for d in displays if d.epoch == epoch and d.sof <= t]
+                if not shown:
+                    raise ValueError(f"{self.name}: display watchdog before any display frame")
+                words = m.watchdog_words(channel, shown[-1].number)
+                masks = [FULL, 0x00FFFFFF, FULL, FULL]
+                judged = Interval(t - 20, t + 40)
+                verdicts.append(Verdict(channel, words, masks, judged, watchdog=True))
+                # the next verdicts may or may not count this one as incomplete
+                new_states = []
+                for state in states[epoch]:
+                    new_states.append(state)
+                    counted = copy.deepcopy(state)
+                    counted.previous_complete = False
+                    counted.incomplete_run += 1
+                    new_states.append(counted)
+                states[epoch] = dedupe(new_states)
+                previous_judged[epoch] = judged
+                continue
+            display = item
+            epoch = display.epoch
+            verdict, states[epoch] = self.judge_display(
+                channel, display, cameras, camera_expiries, states[epoch],
+                previous_paired.get(epoch, "none"), previous_judged.get(epoch))
+            previous_paired[epoch] = display.paired
+            previous_judged[epoch] = verdict.judged
+            verdicts.append(verdict)
+        return verdicts
+
+    def judge_display(self, channel, display, cameras, camera_expiries, states,
+                      previous_paired, previous_judged):
+        frame = display.frame
+        late_fuzz = frame.line_cycles(0) + 260
+        if display.truncated:
+            judged = Interval(display.end.lo, display.end.lo + 60)
+        elif display.late is False:
+            columns = max(display.geometry[0], 1)
+            judged = Interval(frame.end_of_beats() + 17, frame.end_of_beats() + 54 * columns + 200)
+        else:
+            judged = Interval(frame.end_of_beats() + 17, display.end.hi + late_fuzz)
+        epoch_cameras = [c for c in cameras if c.epoch == display.epoch]
+        if display.decision is None:
+            raise ValueError(f"{self.name}: display frame {display.number} has no pairing decision")
+        paired = None
+        for camera in epoch_cameras:
+            if camera.sof <= display.decision:
+                paired = camera
+        display.paired = paired
+
+        # camera events that the judging may or may not see yet
+        uncertain = []
+        for camera in epoch_cameras:
+            if camera.ended and not camera.end.before(judged) and not camera.end.after(judged):
+                uncertain.append(("end", camera))
+        for epoch, t in camera_expiries:
+            if epoch == display.epoch:
+                window = Interval(t - 20, t + 40)
+                if not window.before(judged) and not window.after(judged):
+                    uncertain.append(("expiry", t))
+        if len(uncertain) > 3:
+            raise ValueError(f"{self.name}: too many uncertain events at display {display.number}")
+
+        outcomes = []
+        new_states = []
+        for chosen in itertools.product([False, True], repeat=len(uncertain)):
+            seen = {id(item): c for (kind, item), c in zip(uncertain, chosen) if kind == "end"}
+            seen_expiry = {item: c for (kind, item), c in zip(uncertain, chosen) if kind == "expiry"}
+
+            def ended(camera):
+                if not camera.ended:
+                    return False
+                if id(camera) in seen:
+                    return seen[id(camera)]
+                return camera.end.before(judged)
+
+            def expired(t):
+                if t in seen_expiry:
+                    return seen_expiry[t]
+                return Interval(t - 20, t + 40).before(judged)
+
+            for state in states:
+                state = copy.deepcopy(state)
+                words, masks = self.judge_once(channel, display, epoch_cameras, paired, state,
+                                               ended, expired, camera_expiries, judged,
+                                               previous_paired, previous_judged)
+                outcomes.append((words, masks))
+                new_states.append(state)
+
+        words, masks = outcomes[0]
+        masks = list(masks)
+        for other, other_masks in outcomes[1:]:
+            for k in range(4):
+                masks[k] &= other_masks[k] & ~(words[k] ^ other[k]) & FULL
+        deadline = 0
+        return Verdict(channel, words, masks, judged, deadline=deadline), dedupe(new_states)
+
+    def judge_once(self, channel, display, cameras, paired, state, ended, expired,
+                   camera_expiries, judged, previous_paired, previous_judged):
+        frame = display.frame
+        settings = self.registers_at(judged.lo).settings()
+        masks = [FULL, FULL, FULL, FULL]
+
+        # restarts seen at judging time
+        restart = -1
+        previous = None
+        for camera in cameras:
+            if camera.threshold_changed and camera.sof <= judged.hi:
+                restart = max(restart, camera.sof)
+            if previous is not None and camera.geometry != previous.geometry and ended(camera):
+                restart = max(restart, camera.sof)
+            # the frame that cuts a camera frame is the first valid one
+            if ended(camera) and camera.truncated:
+                restart = max(restart, camera.end.lo)
+            elif ended(camera) and camera.error:
+                restart = max(restart, camera.end.hi)
+            previous = camera
+
+        def valid(camera):
+            return (ended(camera) and not camera.truncated and not camera.error
+                    and camera.sof >= restart)
+
+        candidates = []
+        unknown_scores = display.error or display.signatures is None
+        for d in range(1, 6):
+            camera = None
+            if paired is not None and paired.number - d >= 0:
+                matches = [c for c in cameras if c.number == paired.number - d]
+                camera = matches[0] if matches else None
+            if camera is None or not valid(camera):
+                candidates.append(None)
+                continue
+            if camera.geometry != display.geometry and not display.truncated:
+                unknown_scores = True
+            if camera.signatures is None:
+                unknown_scores = True
+            elif display.signatures is not None and any(b not in camera.signatures
+                                                        for b in display.signatures):
+                unknown_scores = True
+            candidates.append(camera.signatures)
+
+        if unknown_scores:
+            fake = {b: 0 for b in (display.signatures or {})}
+            candidates = [None if c is None else fake for c in candidates]
+            display_signatures = fake
+        else:
+            display_signatures = display.signatures
+        blocks, checksum, results = m.score_frame(display_signatures, candidates,
+                                                  display.mask, display.block_threshold)
+
+        camera_stalled = False
+        camera_tap_expiries = [t for epoch, t in camera_expiries if epoch == display.epoch]
+        for t in camera_tap_expiries:
+            if expired(t):
+                later_sofs = [c for c in cameras if t < c.sof <= judged.lo]
+                if not later_sofs:
+                    camera_stalled = True
+        same_pair = (paired is not None and previous_paired is not None
+                     and previous_paired != "none" and paired is previous_paired)
+        stalled = camera_stalled or same_pair
+
+        geometry = display.error
+        last_valid = None
+        for camera in cameras:
+            if ended(camera) and not camera.truncated and not camera.error:
+                last_valid = camera
+        if last_valid is not None and last_valid.geometry != display.geometry:
+            geometry = True
+        geometry_unknown = False
+        for camera in cameras:
+            if camera.error and ended(camera):
+                if previous_judged is None or camera.end.after(previous_judged):
+                    geometry = True
+                elif not camera.end.before(previous_judged):
+                    geometry_unknown = True
+
+        flags, valid_bits, delay, score, mismatched = state.judge(
+            results, checksum, settings, stalled=stalled, geometry=geometry,
+            late=bool(display.late), truncated=display.truncated)
+        words = m.verdict_words(channel, display.number, flags, 0, valid_bits, delay, blocks,
+                                mismatched, score, checksum)
+        if display.late is None:
+            masks[0] &= ~m.FLAG_LATE
+        if paired is None:
+            masks[0] &= ~m.FLAG_STALLED
+        if display.truncated or (geometry_unknown and not geometry):
+            masks[0] &= ~m.FLAG_GEOMETRY
+        if unknown_scores:
+            masks[0] &= ~(m.FLAG_NO_MATCH | m.FLAG_OVER_DELAY | m.FLAG_FROZEN)
+            masks[1] &= 0x00F80000
+            masks[2] = 0
+            masks[3] = 0
+            state.previous_checksum = "unknown"
+            state.frozen = False
+        masks[1] &= 0x00FFFFFF
+        return words, masks
+
+    # link drops and alarm
+
+    def mark_droppable(self):
+        for verdict in self.verdicts:
+            for window in self.link_down + self.ready_low:
+                if not verdict.judged.before(window) and not verdict.judged.after(window):
+                    verdict.droppable = True
+            if verdict.judged.hi + 400 > self.end_time:
+                verdict.droppable = True
+        self.verdicts = [v for v in self.verdicts
+                         if v.judged.lo < self.end_time]
+        # the dropped count is fixed at 0 only after a verdict that surely went out
+        for channel in range(self.channels):
+            previous_sent = True
+            for verdict in self.verdicts:
+                if verdict.channel != channel:
+                    continue
+                if previous_sent and not verdict.droppable:
+                    verdict.masks[1] |= 0xFF000000
+                previous_sent = not verdict.droppable
+
+    def alarm_at(self, time):
+        """Expected alarm pin at `time`, or None when it is not fixed."""
+        epoch_start = self.epoch_start(time)
+        for reset in self.resets:
+            if reset.window.lo - 10 <= time <= reset.window.hi + 10:
+                return None
+        registers = self.registers_at(time)
+        alarm = 0
+        for channel in range(self.channels):
+            if not (registers.values["CHANNEL_ENABLE"] >> channel) & 1:
+                continue
+            latest = None
+            for verdict in self.verdicts:
+                if verdict.channel != channel or verdict.judged.hi + 4 < epoch_start:
+                    continue
+                if verdict.judged.lo <= time <= verdict.judged.hi + 4:
+                    return None
+                if verdict.judged.hi + 4 < time:
+                    latest = verdict
+            if latest is None:
+                continue
+            certain = latest.masks[0] & m.ALARM_FLAGS
+            if latest.words[0] & certain:
+                alarm = 1
+            elif certain != m.ALARM_FLAGS:
+                return None
+        return alarm
+
+    def add_alarm_checks(self):
+        for time in sorted(self.alarm_times):
+            expected = self.alarm_at(time)
+            if expected is not None:
+                self.command(time, OP_ALARM, expected)
+
+    # files
+
+    def records(self):
+        frames = sorted(self.frames, key=lambda f: (f.start, f.tap))
+        commands = sorted(self.commands, key=lambda c: c.time)
+        return frames, commands
+
+
+def dedupe(states):
+    unique = {}
+    for state in states:
+        key = (state.previous_complete, state.previous_checksum, state.frozen,
+               state.incomplete_run)
+        unique.setdefault(key, state)
+    return list(unique.values())
