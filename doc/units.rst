@@ -267,9 +267,17 @@ The register file, the overlay masks, the pairing of display frames and the
 history bookkeeping. It takes the link's register ports, the lanes'
 ``frame_start``, ``line_end`` and ``setting_changed`` (all taps), the camera
 lanes' ``frame_number`` and ``frame_slot`` (``camera_frame_number``,
-``camera_frame_slot``), all lanes' ``event_valid`` and ``event_truncated``,
-and the finalizer's ``fin_end_*`` ports. ``reg_write_data`` is 24 bits wide,
-the widest register.
+``camera_frame_slot``), the display lanes' ``frame_number``
+(``display_frame_number``), all lanes' ``event_valid`` and
+``event_truncated``, and the finalizer's ``fin_end_*`` ports.
+``reg_write_data`` is 24 bits wide, the widest register.
+
+A late or truncated display frame is judged after the next frame of its
+channel has started, so each channel keeps a record for each of two display
+frames. Record ``2c + p`` belongs to the display frame of channel ``c`` whose
+frame number has parity ``p``. It holds the frame's pairing, candidates,
+``BLOCK_THRESHOLD`` and mask, and is only written again by the frame two
+later.
 
 .. list-table::
    :header-rows: 1
@@ -282,15 +290,15 @@ the widest register.
      - C, 10, 8, 3, 20, 8
      - register values
    * - ``block_threshold``, ``mask``
-     - 10 C, 255 C
-     - taken at the channel's display ``frame_start``
+     - 20 C, 510 C
+     - by record, taken at the display ``frame_start`` of the record's frame
    * - ``pair_valid``, ``pair_number``, ``pair_slot``
-     - C, 10 C, 3 C
-     - paired camera frame of the channel's latest decided display frame;
-       ``pair_valid`` is low while the camera has taken no ``sof``
+     - 2 C, 20 C, 6 C
+     - by record, the paired camera frame; ``pair_valid`` is low while the
+       camera has taken no ``sof``
    * - ``candidate_valid``
-     - 5 C
-     - bit ``d - 1`` for delay ``d``, registered, for the current pairing
+     - 10 C
+     - by record, bit ``d - 1`` for delay ``d``, registered
    * - ``camera_stalled``
      - C
      - the camera watchdog expired and no camera ``sof`` came since
@@ -314,6 +322,8 @@ the widest register.
 The pairing is decided on the display's ``GUARD_LINES``-th ``line_end``, on its
 lane ``event_valid`` of an ``eof``, or on the next ``frame_start`` if the frame
 is cut before either. The camera's ``frame_start`` in the same cycle counts.
+The lane shows the new frame number in the cycle of its ``frame_start``, so a
+decision taken on a ``frame_start`` goes to the other record.
 
 Validity is kept as one bit a slot. A clean camera end sets its slot's bit. A
 truncated or faulty end clears all bits, and a geometry change leaves only the
@@ -359,22 +369,26 @@ csc_matcher
 -----------
 
 The matcher takes the finalizer's ``sig_*`` and ``fin_end_*`` ports (without
-``sig_frame_number`` and ``fin_end_frame_slot``), the settings and channel
+``fin_end_frame_slot``), the settings and channel
 state of ``csc_control``, the display lanes' ``frame_number``
 (``display_frame_number``), the history ports under the names
 ``history_write_*``, ``history_read_*`` and ``history_result_*``, and the
 link's verdict ports. It gives ``alarm_bits`` (C) and ``alarm``.
 
 A camera signature is written to the history two cycles after ``sig_valid``.
-A display signature that its mask does not skip becomes a job, with the pair
-slot of that moment, in a queue of two. A job issues five reads, delays 1 to
-5, one a cycle when accepted. The read tag carries the display signature, the
-channel and the delay (69 bits). Two registered stages give the distance and
-the next adds it to the score and mismatched count of its channel and delay.
+A display signature selects its record by the parity of
+``sig_frame_number``. If the record's mask does not skip the block, it
+becomes a job with the record's pair slot, in a queue of two. A job issues
+five reads, delays 1 to 5, one a cycle when accepted. The read tag carries
+the display signature, the record and the delay (70 bits). Two registered
+stages give the distance, and the next adds it to the score and mismatched
+count of its record and delay, against the record's ``BLOCK_THRESHOLD``. The
+checksum and block count are also kept by record.
 
-A display frame end is judged when no job of its channel is queued or in
-flight. Judges run one at a time over five cycles, lowest channel first, and
-only while the verdict register is empty. A display watchdog expiry is judged
+A display frame end goes to the record of its ``fin_end_frame_number`` and
+is judged when no job of that record is queued or in flight. The older of a
+channel's two ends is judged first. Judges run one at a time over five
+cycles, lowest channel first, and only while the verdict register is empty. A display watchdog expiry is judged
 the same way, after a frame end of the same channel that is ready. The verdict
 register holds one verdict until the link takes or drops it. Word 1 [31:24]
 carries the channel's dropped count when the verdict is judged.

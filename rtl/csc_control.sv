@@ -1,7 +1,8 @@
 // Registers, overlay masks, frame pairing, history bookkeeping and watchdogs.
 module csc_control #(
     parameter int CHANNELS = 3,
-    localparam int TAPS = 2 * CHANNELS
+    localparam int TAPS = 2 * CHANNELS,
+    localparam int RECORDS = 2 * CHANNELS
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -19,6 +20,7 @@ module csc_control #(
     input  logic [TAPS-1:0]         setting_changed,
     input  logic [CHANNELS*10-1:0]  camera_frame_number,
     input  logic [CHANNELS*3-1:0]   camera_frame_slot,
+    input  logic [CHANNELS*10-1:0]  display_frame_number,
     input  logic [TAPS-1:0]         event_valid,
     input  logic [TAPS-1:0]         event_truncated,
 
@@ -40,13 +42,13 @@ module csc_control #(
     output logic [2:0]              max_delay,
     output logic [19:0]             frozen_margin,
     output logic [7:0]              warmup_limit,
-    output logic [CHANNELS*10-1:0]  block_threshold,    // taken at display sof
-    output logic [CHANNELS*255-1:0] mask,               // taken at display sof
+    output logic [RECORDS*10-1:0]   block_threshold,    // record 2c + frame parity
+    output logic [RECORDS*255-1:0]  mask,
 
-    output logic [CHANNELS-1:0]     pair_valid,
-    output logic [CHANNELS*10-1:0]  pair_number,
-    output logic [CHANNELS*3-1:0]   pair_slot,
-    output logic [CHANNELS*5-1:0]   candidate_valid,    // delay d in bit d-1
+    output logic [RECORDS-1:0]      pair_valid,
+    output logic [RECORDS*10-1:0]   pair_number,
+    output logic [RECORDS*3-1:0]    pair_slot,
+    output logic [RECORDS*5-1:0]    candidate_valid,    // delay d in bit d-1
     output logic [CHANNELS-1:0]     camera_stalled,
     output logic [CHANNELS-1:0]     camera_geometry_known,
     output logic [CHANNELS*4-1:0]   camera_columns,     // last valid camera frame
@@ -229,6 +231,8 @@ module csc_control #(
         logic [3:0] lines_needed;
         logic       guard_reached;
         logic       decide;
+        logic       display_parity;
+        logic       decide_parity;
 
         assign guard_reached = line_end[DISPLAY] && lines_seen + 4'd1 == lines_needed;
         // A sof that cuts an undecided frame decides it before the new frame starts.
@@ -236,22 +240,16 @@ module csc_control #(
                         && (frame_start[DISPLAY]
                             || guard_reached
                             || (event_valid[DISPLAY] && !event_truncated[DISPLAY]));
+        assign display_parity = display_frame_number[c*10];
+        // The lane shows the new number with its start pulse, so a frame cut by that sof is the other record.
+        assign decide_parity = frame_start[DISPLAY] ? !display_parity : display_parity;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 undecided <= 1'b0;
                 lines_seen <= '0;
                 lines_needed <= 4'd1;
-                pair_valid[c] <= 1'b0;
-                pair_number[c*10 +: 10] <= '0;
-                pair_slot[c*3 +: 3] <= '0;
             end else begin
-                if (decide) begin
-                    pair_valid[c] <= camera_started || frame_start[CAMERA];
-                    pair_number[c*10 +: 10] <= camera_number;
-                    pair_slot[c*3 +: 3] <= camera_slot;
-                end
-
                 if (frame_start[DISPLAY]) begin
                     undecided <= 1'b1;
                     lines_seen <= '0;
@@ -264,43 +262,63 @@ module csc_control #(
             end
         end
 
-        // candidate validity
-        logic [4:0] candidate;
-
-        always_comb begin
-            for (int d = 1; d <= 5; d++) begin
-                logic [3:0] slot;
-                slot = {1'b0, pair_slot[c*3 +: 3]} + 4'd6 - 4'(d);
-                if (slot >= 4'd6) begin
-                    slot = slot - 4'd6;
-                end
-                candidate[d-1] = pair_valid[c] && slot_ok[slot[2:0]];
-            end
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                candidate_valid[c*5 +: 5] <= '0;
-            end else begin
-                candidate_valid[c*5 +: 5] <= candidate;
-            end
-        end
-
-        // settings taken at display sof
+        // Each display frame keeps its own record until it is judged, because a late or cut frame
+        // is judged after the next frame has started.
         logic [254:0] mask_written;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 mask_written <= '0;
-                mask[c*255 +: 255] <= '0;
-                block_threshold[c*10 +: 10] <= 10'd64;
-            end else begin
-                if (mask_write_valid && mask_write_channel == 2'(c)) begin
-                    mask_written <= mask_write_bits;
+            end else if (mask_write_valid && mask_write_channel == 2'(c)) begin
+                mask_written <= mask_write_bits;
+            end
+        end
+
+        for (genvar p = 0; p < 2; p++) begin : g_record
+            localparam int R = 2 * c + p;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pair_valid[R] <= 1'b0;
+                    pair_number[R*10 +: 10] <= '0;
+                    pair_slot[R*3 +: 3] <= '0;
+                end else if (decide && decide_parity == 1'(p)) begin
+                    pair_valid[R] <= camera_started || frame_start[CAMERA];
+                    pair_number[R*10 +: 10] <= camera_number;
+                    pair_slot[R*3 +: 3] <= camera_slot;
                 end
-                if (frame_start[DISPLAY]) begin
-                    mask[c*255 +: 255] <= mask_written;
-                    block_threshold[c*10 +: 10] <= block_threshold_setting;
+            end
+
+            // candidate validity
+            logic [4:0] candidate;
+
+            always_comb begin
+                for (int d = 1; d <= 5; d++) begin
+                    logic [3:0] slot;
+                    slot = {1'b0, pair_slot[R*3 +: 3]} + 4'd6 - 4'(d);
+                    if (slot >= 4'd6) begin
+                        slot = slot - 4'd6;
+                    end
+                    candidate[d-1] = pair_valid[R] && slot_ok[slot[2:0]];
+                end
+            end
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    candidate_valid[R*5 +: 5] <= '0;
+                end else begin
+                    candidate_valid[R*5 +: 5] <= candidate;
+                end
+            end
+
+            // settings taken at display sof
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    mask[R*255 +: 255] <= '0;
+                    block_threshold[R*10 +: 10] <= 10'd64;
+                end else if (frame_start[DISPLAY] && display_parity == 1'(p)) begin
+                    mask[R*255 +: 255] <= mask_written;
+                    block_threshold[R*10 +: 10] <= block_threshold_setting;
                 end
             end
         end

@@ -1,7 +1,8 @@
 // Display block scoring against the camera history, and verdicts.
 module csc_matcher #(
     parameter int CHANNELS = 3,
-    localparam int TAG_WIDTH = 69
+    localparam int RECORDS = 2 * CHANNELS,
+    localparam int TAG_WIDTH = 70
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -9,6 +10,7 @@ module csc_matcher #(
     input  logic                    sig_valid,
     input  logic [2:0]              sig_tap,
     input  logic [7:0]              sig_block,
+    input  logic [9:0]              sig_frame_number,
     input  logic [2:0]              sig_frame_slot,
     input  logic [63:0]             sig_data,
 
@@ -26,13 +28,13 @@ module csc_matcher #(
     input  logic [2:0]              max_delay,
     input  logic [19:0]             frozen_margin,
     input  logic [7:0]              warmup_limit,
-    input  logic [CHANNELS*10-1:0]  block_threshold,
-    input  logic [CHANNELS*255-1:0] mask,
+    input  logic [RECORDS*10-1:0]   block_threshold,    // record 2c + frame parity
+    input  logic [RECORDS*255-1:0]  mask,
 
-    input  logic [CHANNELS-1:0]     pair_valid,
-    input  logic [CHANNELS*10-1:0]  pair_number,
-    input  logic [CHANNELS*3-1:0]   pair_slot,
-    input  logic [CHANNELS*5-1:0]   candidate_valid,
+    input  logic [RECORDS-1:0]      pair_valid,
+    input  logic [RECORDS*10-1:0]   pair_number,
+    input  logic [RECORDS*3-1:0]    pair_slot,
+    input  logic [RECORDS*5-1:0]    candidate_valid,
     input  logic [CHANNELS-1:0]     camera_stalled,
     input  logic [CHANNELS-1:0]     camera_geometry_known,
     input  logic [CHANNELS*4-1:0]   camera_columns,
@@ -70,6 +72,7 @@ module csc_matcher #(
     logic        in_valid;
     logic [2:0]  in_tap;
     logic [7:0]  in_block;
+    logic        in_parity;
     logic [2:0]  in_slot;
     logic [63:0] in_data;
     logic        in_end_valid;
@@ -81,6 +84,7 @@ module csc_matcher #(
             in_valid <= 1'b0;
             in_tap <= '0;
             in_block <= '0;
+            in_parity <= 1'b0;
             in_slot <= '0;
             in_end_valid <= 1'b0;
             in_end_tap <= '0;
@@ -90,6 +94,7 @@ module csc_matcher #(
             if (sig_valid) begin
                 in_tap <= sig_tap;
                 in_block <= sig_block;
+                in_parity <= sig_frame_number[0];
                 in_slot <= sig_frame_slot;
             end
             in_end_valid <= fin_end_valid;
@@ -118,35 +123,41 @@ module csc_matcher #(
     assign history_write_data = in_data;
 
     // DISPLAY SIGNATURES
+    logic [2:0]   in_record;
+    logic [254:0] in_mask;
     logic         in_masked;
     logic         push;
     logic [2:0]   push_pair_slot;
     logic [31:0]  push_fold;
 
+    assign in_record = {in_channel, in_parity};
+
     always_comb begin
-        in_masked = 1'b1;
+        in_mask = '1;
         push_pair_slot = '0;
-        for (int c = 0; c < CHANNELS; c++) begin
-            if (in_channel == 2'(c)) begin
-                in_masked = {1'b1, mask[c*255 +: 255]}[in_block];
-                push_pair_slot = pair_slot[c*3 +: 3];
+        for (int r = 0; r < RECORDS; r++) begin
+            if (in_record == 3'(r)) begin
+                in_mask = mask[r*255 +: 255];
+                push_pair_slot = pair_slot[r*3 +: 3];
             end
         end
     end
+
+    assign in_masked = {1'b1, in_mask}[in_block];
 
     assign push = in_valid && in_tap[0] && !in_masked;
     assign push_fold = in_data[63:32] ^ in_data[31:0];
 
     // job queue, two deep
     logic         job_valid;
-    logic [1:0]   job_channel;
+    logic [2:0]   job_record;
     logic [7:0]   job_block;
     logic [2:0]   job_pair_slot;
     logic [63:0]  job_data;
     logic [2:0]   job_delay;
     logic         job_done;
     logic         next_valid;
-    logic [1:0]   next_channel;
+    logic [2:0]   next_record;
     logic [7:0]   next_block;
     logic [2:0]   next_pair_slot;
     logic [63:0]  next_data;
@@ -160,23 +171,23 @@ module csc_matcher #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_valid <= 1'b0;
-            job_channel <= '0;
+            job_record <= '0;
             job_block <= '0;
             job_pair_slot <= '0;
             job_delay <= 3'd1;
             next_valid <= 1'b0;
-            next_channel <= '0;
+            next_record <= '0;
             next_block <= '0;
             next_pair_slot <= '0;
         end else begin
             if (take_push) begin
                 job_valid <= 1'b1;
-                job_channel <= in_channel;
+                job_record <= in_record;
                 job_block <= in_block;
                 job_pair_slot <= push_pair_slot;
                 job_delay <= 3'd1;
             end else if (take_next) begin
-                job_channel <= next_channel;
+                job_record <= next_record;
                 job_block <= next_block;
                 job_pair_slot <= next_pair_slot;
                 job_delay <= 3'd1;
@@ -189,7 +200,7 @@ module csc_matcher #(
 
             if (push && !take_push) begin
                 next_valid <= 1'b1;
-                next_channel <= in_channel;
+                next_record <= in_record;
                 next_block <= in_block;
                 next_pair_slot <= push_pair_slot;
             end else if (take_next) begin
@@ -214,21 +225,21 @@ module csc_matcher #(
 
     assign read_slot_wide = {1'b0, job_pair_slot} + 4'd6 - {1'b0, job_delay};
     assign history_read_valid = job_valid;
-    assign history_read_channel = job_channel;
+    assign history_read_channel = job_record[2:1];
     assign history_read_slot = read_slot_wide >= 4'd6 ? 3'(read_slot_wide - 4'd6) : read_slot_wide[2:0];
     assign history_read_block = job_block;
-    assign history_read_tag = {job_data, job_channel, job_delay};
+    assign history_read_tag = {job_data, job_record, job_delay};
 
     // DISTANCE
     logic [63:0] display_data;
     logic [63:0] camera_data;
     logic [7:0]  field_difference [11];
     logic        difference_valid;
-    logic [1:0]  difference_channel;
+    logic [2:0]  difference_record;
     logic [2:0]  difference_delay;
     logic [7:0]  difference [11];
 
-    assign display_data = history_result_tag[68:5];
+    assign display_data = history_result_tag[69:6];
     assign camera_data = history_result_data;
 
     function automatic logic [7:0] distance8(input logic [7:0] a, input logic [7:0] b);
@@ -248,7 +259,7 @@ module csc_matcher #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             difference_valid <= 1'b0;
-            difference_channel <= '0;
+            difference_record <= '0;
             difference_delay <= '0;
             for (int k = 0; k < 11; k++) begin
                 difference[k] <= '0;
@@ -256,7 +267,7 @@ module csc_matcher #(
         end else begin
             difference_valid <= history_result_valid;
             if (history_result_valid) begin
-                difference_channel <= history_result_tag[4:3];
+                difference_record <= history_result_tag[5:3];
                 difference_delay <= history_result_tag[2:0];
                 for (int k = 0; k < 11; k++) begin
                     difference[k] <= field_difference[k];
@@ -267,7 +278,7 @@ module csc_matcher #(
 
     logic [9:0] distance_sum;
     logic       distance_valid;
-    logic [1:0] distance_channel;
+    logic [2:0] distance_record;
     logic [2:0] distance_delay;
     logic [9:0] distance;
 
@@ -281,13 +292,13 @@ module csc_matcher #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             distance_valid <= 1'b0;
-            distance_channel <= '0;
+            distance_record <= '0;
             distance_delay <= '0;
             distance <= '0;
         end else begin
             distance_valid <= difference_valid;
             if (difference_valid) begin
-                distance_channel <= difference_channel;
+                distance_record <= difference_record;
                 distance_delay <= difference_delay;
                 distance <= distance_sum;
             end
@@ -295,28 +306,28 @@ module csc_matcher #(
     end
 
     // ACCUMULATION
-    logic [19:0] score [CHANNELS][5];
-    logic [7:0]  mismatched [CHANNELS][5];
-    logic [31:0] checksum [CHANNELS];
-    logic [7:0]  blocks [CHANNELS];
-    logic [2:0]  in_flight [CHANNELS];     // jobs not yet fully scored
+    logic [19:0] score [RECORDS][5];
+    logic [7:0]  mismatched [RECORDS][5];
+    logic [31:0] checksum [RECORDS];
+    logic [7:0]  blocks [RECORDS];
+    logic [2:0]  in_flight [RECORDS];      // jobs not yet fully scored
     logic [19:0] score_selected;
     logic [7:0]  mismatched_selected;
     logic [9:0]  threshold_selected;
     logic        over_threshold;
-    logic [CHANNELS-1:0] judge_clear;
+    logic [RECORDS-1:0] judge_clear;
 
     always_comb begin
         score_selected = '0;
         mismatched_selected = '0;
         threshold_selected = '0;
-        for (int c = 0; c < CHANNELS; c++) begin
-            if (distance_channel == 2'(c)) begin
-                threshold_selected = block_threshold[c*10 +: 10];
+        for (int r = 0; r < RECORDS; r++) begin
+            if (distance_record == 3'(r)) begin
+                threshold_selected = block_threshold[r*10 +: 10];
                 for (int d = 0; d < 5; d++) begin
                     if (distance_delay == 3'(d + 1)) begin
-                        score_selected = score[c][d];
-                        mismatched_selected = mismatched[c][d];
+                        score_selected = score[r][d];
+                        mismatched_selected = mismatched[r][d];
                     end
                 end
             end
@@ -325,50 +336,50 @@ module csc_matcher #(
 
     assign over_threshold = distance > threshold_selected;
 
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_accumulate
-        logic channel_push;
-        logic channel_scored;
-        logic channel_distance;
+    for (genvar r = 0; r < RECORDS; r++) begin : g_accumulate
+        logic record_push;
+        logic record_scored;
+        logic record_distance;
 
-        assign channel_push = push && in_channel == 2'(c);
-        assign channel_distance = distance_valid && distance_channel == 2'(c);
-        assign channel_scored = channel_distance && distance_delay == 3'd5;
+        assign record_push = push && in_record == 3'(r);
+        assign record_distance = distance_valid && distance_record == 3'(r);
+        assign record_scored = record_distance && distance_delay == 3'd5;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                checksum[c] <= '0;
-                blocks[c] <= '0;
-                in_flight[c] <= '0;
+                checksum[r] <= '0;
+                blocks[r] <= '0;
+                in_flight[r] <= '0;
                 for (int d = 0; d < 5; d++) begin
-                    score[c][d] <= '0;
-                    mismatched[c][d] <= '0;
+                    score[r][d] <= '0;
+                    mismatched[r][d] <= '0;
                 end
             end else begin
-                // a push in the judging cycle belongs to the next frame
-                if (judge_clear[c] && channel_push) begin
-                    checksum[c] <= push_fold;
-                    blocks[c] <= 8'd1;
-                end else if (judge_clear[c]) begin
-                    checksum[c] <= '0;
-                    blocks[c] <= '0;
-                end else if (channel_push) begin
-                    checksum[c] <= checksum[c] + push_fold;
-                    blocks[c] <= blocks[c] + 8'd1;
+                // a push in the judging cycle belongs to the next frame of this record
+                if (judge_clear[r] && record_push) begin
+                    checksum[r] <= push_fold;
+                    blocks[r] <= 8'd1;
+                end else if (judge_clear[r]) begin
+                    checksum[r] <= '0;
+                    blocks[r] <= '0;
+                end else if (record_push) begin
+                    checksum[r] <= checksum[r] + push_fold;
+                    blocks[r] <= blocks[r] + 8'd1;
                 end
 
-                if (channel_push && !channel_scored) begin
-                    in_flight[c] <= in_flight[c] + 3'd1;
-                end else if (!channel_push && channel_scored) begin
-                    in_flight[c] <= in_flight[c] - 3'd1;
+                if (record_push && !record_scored) begin
+                    in_flight[r] <= in_flight[r] + 3'd1;
+                end else if (!record_push && record_scored) begin
+                    in_flight[r] <= in_flight[r] - 3'd1;
                 end
 
                 for (int d = 0; d < 5; d++) begin
-                    if (judge_clear[c]) begin
-                        score[c][d] <= '0;
-                        mismatched[c][d] <= '0;
-                    end else if (channel_distance && distance_delay == 3'(d + 1)) begin
-                        score[c][d] <= score_selected + 20'(distance);
-                        mismatched[c][d] <= mismatched_selected + 8'(over_threshold);
+                    if (judge_clear[r]) begin
+                        score[r][d] <= '0;
+                        mismatched[r][d] <= '0;
+                    end else if (record_distance && distance_delay == 3'(d + 1)) begin
+                        score[r][d] <= score_selected + 20'(distance);
+                        mismatched[r][d] <= mismatched_selected + 8'(over_threshold);
                     end
                 end
             end
@@ -376,38 +387,66 @@ module csc_matcher #(
     end
 
     // FRAME ENDS
-    logic [CHANNELS-1:0] end_pending;
+    // Ends are kept by record, and the oldest of a channel is judged first so that verdicts keep frame order.
+    logic [RECORDS-1:0]  end_pending;
+    logic [21:0]         end_info [RECORDS];
+    logic [CHANNELS-1:0] oldest;            // parity of the channel's older pending end
     logic [CHANNELS-1:0] watchdog_pending;
-    logic [21:0]         end_info [CHANNELS];
     logic [CHANNELS-1:0] frame_ready;
     logic [CHANNELS-1:0] judge_ready;
     logic [CHANNELS-1:0] judge_pick;
+    logic [1:0]          judge_channel;
+    logic [2:0]          judge_record;
     logic                judge_start;
 
     always_comb begin
         judge_pick = '0;
+        judge_channel = '0;
+        judge_record = '0;
         for (int c = CHANNELS - 1; c >= 0; c--) begin
-            frame_ready[c] = end_pending[c] && in_flight[c] == 3'd0;
+            frame_ready[c] = end_pending[2*c + oldest[c]] && in_flight[2*c + oldest[c]] == 3'd0;
             judge_ready[c] = frame_ready[c] || watchdog_pending[c];
             if (judge_ready[c]) begin
                 judge_pick = '0;
                 judge_pick[c] = 1'b1;
+                judge_channel = 2'(c);
+                judge_record = {2'(c), oldest[c]};
             end
         end
     end
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_end
+        logic arrival;
+        logic arrival_parity;
+        logic other_waits;
+
+        assign arrival = in_end_valid && in_end_tap == 3'(2 * c + 1);
+        assign arrival_parity = in_end_info[0];
+        assign other_waits = end_pending[2*c + !arrival_parity] && !judge_clear[2*c + !arrival_parity];
+
+        for (genvar p = 0; p < 2; p++) begin : g_parity
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    end_pending[2*c + p] <= 1'b0;
+                    end_info[2*c + p] <= '0;
+                end else if (arrival && arrival_parity == 1'(p)) begin
+                    end_pending[2*c + p] <= 1'b1;
+                    end_info[2*c + p] <= in_end_info;
+                end else if (judge_clear[2*c + p]) begin
+                    end_pending[2*c + p] <= 1'b0;
+                end
+            end
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                end_pending[c] <= 1'b0;
+                oldest[c] <= 1'b0;
                 watchdog_pending[c] <= 1'b0;
-                end_info[c] <= '0;
             end else begin
-                if (in_end_valid && in_end_tap == 3'(2 * c + 1)) begin
-                    end_pending[c] <= 1'b1;
-                    end_info[c] <= in_end_info;
-                end else if (judge_clear[c]) begin
-                    end_pending[c] <= 1'b0;
+                if (arrival && !other_waits) begin
+                    oldest[c] <= arrival_parity;
+                end else if (judge_clear[2*c +: 2] != 2'b00) begin
+                    oldest[c] <= !oldest[c];
                 end
 
                 if (display_watchdog[c]) begin
@@ -417,6 +456,8 @@ module csc_matcher #(
                 end
             end
         end
+
+        assign verdict_judged[c] = judge_clear[2*c +: 2] != 2'b00;
     end
 
     // JUDGE
@@ -424,8 +465,13 @@ module csc_matcher #(
     logic [3:0] judge_stage;        // one-hot
 
     assign judge_start = judge_ready != '0 && judge_stage == '0 && !verdict_valid;
-    assign judge_clear = judge_start ? (judge_pick & frame_ready) : '0;
-    assign verdict_judged = judge_clear;
+
+    always_comb begin
+        judge_clear = '0;
+        if (judge_start && (judge_pick & frame_ready) != '0) begin
+            judge_clear[judge_record] = 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -435,7 +481,7 @@ module csc_matcher #(
         end
     end
 
-    // capture the channel
+    // capture the channel and its record
     logic        j_frame;           // frame verdict, else watchdog verdict
     logic [1:0]  j_channel;
     logic [19:0] j_score [5];
@@ -455,20 +501,24 @@ module csc_matcher #(
 
     always_ff @(posedge clk) begin
         if (judge_start) begin
+            j_frame <= (judge_pick & frame_ready) != '0;
+            j_channel <= judge_channel;
+            for (int r = 0; r < RECORDS; r++) begin
+                if (judge_record == 3'(r)) begin
+                    for (int d = 0; d < 5; d++) begin
+                        j_score[d] <= score[r][d];
+                        j_mismatched[d] <= mismatched[r][d];
+                    end
+                    j_valid <= candidate_valid[r*5 +: 5];
+                    j_checksum <= checksum[r];
+                    j_blocks <= blocks[r];
+                    j_end <= end_info[r];
+                    j_pair_valid <= pair_valid[r];
+                    j_pair_number <= pair_number[r*10 +: 10];
+                end
+            end
             for (int c = 0; c < CHANNELS; c++) begin
                 if (judge_pick[c]) begin
-                    j_frame <= frame_ready[c];
-                    j_channel <= 2'(c);
-                    for (int d = 0; d < 5; d++) begin
-                        j_score[d] <= score[c][d];
-                        j_mismatched[d] <= mismatched[c][d];
-                    end
-                    j_valid <= candidate_valid[c*5 +: 5];
-                    j_checksum <= checksum[c];
-                    j_blocks <= blocks[c];
-                    j_end <= end_info[c];
-                    j_pair_valid <= pair_valid[c];
-                    j_pair_number <= pair_number[c*10 +: 10];
                     j_camera_stalled <= camera_stalled[c];
                     j_geometry_known <= camera_geometry_known[c];
                     j_columns <= camera_columns[c*4 +: 4];

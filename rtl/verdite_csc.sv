@@ -36,6 +36,7 @@ module verdite_csc #(
 );
 
     localparam int TAPS = 2 * CHANNELS;
+    localparam int RECORDS = 2 * CHANNELS;     // two display frames a channel
 
     // scan chains are stitched after placement
     assign scan_out = '0;
@@ -57,8 +58,8 @@ module verdite_csc #(
     logic [2:0]              max_delay;
     logic [19:0]             frozen_margin;
     logic [7:0]              warmup_limit;
-    logic [CHANNELS*10-1:0]  block_threshold;
-    logic [CHANNELS*255-1:0] mask;
+    logic [RECORDS*10-1:0]   block_threshold;
+    logic [RECORDS*255-1:0]  mask;
 
     // LANES
     logic [TAPS-1:0]     frame_start;
@@ -262,10 +263,10 @@ module verdite_csc #(
     logic                   mask_write_valid;
     logic [1:0]             mask_write_channel;
     logic [254:0]           mask_write_bits;
-    logic [CHANNELS-1:0]    pair_valid;
-    logic [CHANNELS*10-1:0] pair_number;
-    logic [CHANNELS*3-1:0]  pair_slot;
-    logic [CHANNELS*5-1:0]  candidate_valid;
+    logic [RECORDS-1:0]     pair_valid;
+    logic [RECORDS*10-1:0]  pair_number;
+    logic [RECORDS*3-1:0]   pair_slot;
+    logic [RECORDS*5-1:0]   candidate_valid;
     logic [CHANNELS-1:0]    camera_stalled;
     logic [CHANNELS-1:0]    camera_geometry_known;
     logic [CHANNELS*4-1:0]  camera_columns;
@@ -292,6 +293,7 @@ module verdite_csc #(
         .setting_changed       (setting_changed),
         .camera_frame_number   (camera_frame_number),
         .camera_frame_slot     (camera_frame_slot),
+        .display_frame_number  (display_frame_number),
         .event_valid           (event_valid),
         .event_truncated       (event_truncated),
         .fin_end_valid         (fin_end_valid),
@@ -325,7 +327,7 @@ module verdite_csc #(
     );
 
     // HISTORY AND MATCHER
-    localparam int TAG_WIDTH = 69;
+    localparam int TAG_WIDTH = 70;
 
     logic                 history_write_valid;
     logic [1:0]           history_write_channel;
@@ -376,6 +378,7 @@ module verdite_csc #(
         .sig_valid             (sig_valid),
         .sig_tap               (sig_tap),
         .sig_block             (sig_block),
+        .sig_frame_number      (sig_frame_number),
         .sig_frame_slot        (sig_frame_slot),
         .sig_data              (sig_data),
         .fin_end_valid         (fin_end_valid),

@@ -67,7 +67,7 @@ module verdite_csc_tb;
         assign disp_pixels[48*c +: 48] = tap_pixels[2*c+1];
     end
 
-    verdite_csc #(.CHANNELS(CHANNELS)) dut (
+    verdite_csc dut (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
         .cam_valid     (cam_valid),
