@@ -130,7 +130,8 @@ Link
 Both directions carry packets of 32-bit words, header first, with ``last`` on
 the final word. A word moves in a cycle of ``fabric_clk`` where ``valid`` and
 ``ready`` are both high. Once ``msg_out_valid`` is high, the word and ``last``
-hold until taken. ``msg_in_ready`` is low while either side of the link is in
+hold until taken, and ``msg_out_data`` and ``msg_out_last`` are 0 while
+``msg_out_valid`` is low. ``msg_in_ready`` is low while either side of the link is in
 reset, and while the inbound FIFO is full.
 
 Header

@@ -393,6 +393,30 @@ no watchdog.
 Verdicts are issued in the order their frames end; verdicts that end in the
 same cycle go out lowest channel first.
 
+Corner cases
+~~~~~~~~~~~~
+
+* Candidate validity is judged with the verdict, not at the pairing.
+* A display frame with no paired camera frame (no camera ``sof`` yet) has no
+  valid candidate. The same-camera-frame rule applies only when this frame and
+  the previous one were both paired.
+* The previous camera frame's geometry, for a restart, is that of the previous
+  camera frame end of any kind. Geometry is the column and block row count.
+* A watchdog verdict sets the channel's alarm bit. It is not the channel's
+  previous verdict for the checksum, frozen, warm-up or pairing rules.
+* No history counts the verdict being judged, so with ``WARMUP_LIMIT = 12`` it
+  rises on the 13th incomplete verdict in a row.
+* A disabled channel's frame ends change no state.
+* A watchdog expires in the cycle its count reaches ``WATCHDOG_CYCLES``.
+* A verdict judged while the link is in reset is dropped and counted.
+* An outbound packet is cut by a core reset, and closed by the abort word, when
+  its header or a later word was offered and its ``last`` word was not yet
+  offered. A packet whose ``last`` word is on offer completes.
+* Each channel keeps two display-frame records, so a late or truncated frame
+  and its successor never share pairing, mask, threshold or scores. Three
+  display frames of one channel open at once are not supported; that needs a
+  frame cut within a few lines of its ``sof``.
+
 Settings
 --------
 
