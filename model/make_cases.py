@@ -227,14 +227,19 @@ def stalls():
         # ch0: display stops in blanking from frame 19 to 22
         if n < 19 or n >= 22:
             scenario.add_frame(tap=1, start=t + LINE, content=20 + n - 1, seed=14, lines=32)
-        # ch1: display stops in mid-frame 6 and comes back at 12
+        # ch1: display stops in mid-frame 6 and comes back at 12, then stops with ch0's display
         scenario.add_frame(tap=2, start=t, content=40 + n, seed=15, lines=32)
-        if n < 6 or n >= 12:
+        if n == 18:
+            scenario.add_frame(tap=3, start=t + LINE, content=40 + n - 2, seed=15, lines=32)
+        elif n < 6 or 12 <= n < 19 or n >= 22:
             scenario.add_frame(tap=3, start=t + 6, content=40 + n - 2, seed=15, lines=32)
         elif n == 6:
             scenario.add_frame(tap=3, start=t + 6, content=40 + n - 2, seed=15, lines=32, sent=21)
-        # ch2: camera dead from reset
-        scenario.add_frame(tap=5, start=t + 3, content=60 + n, seed=16, lines=32)
+        # ch2: camera dead from reset, display stops with ch1's, so both watchdogs expire together
+        if n < 6 or n >= 12:
+            scenario.add_frame(tap=5, start=t + 3, content=60 + n, seed=16, lines=32)
+        elif n == 6:
+            scenario.add_frame(tap=5, start=t + 6, content=60 + n, seed=16, lines=32)
         scenario.check_alarm_at(t + 1700)
     scenario.end_time = START + count * period + 1500
     scenario.run()
@@ -242,9 +247,11 @@ def stalls():
     assert any(v["flags"] & m.FLAG_STALLED for v in ch0)
     assert any(v["flags"] & m.FLAG_WATCHDOG for v in ch0)
     ch1 = flags_of(scenario, 1)
-    assert any(v["flags"] & m.FLAG_WATCHDOG for v in ch1)
+    assert sum(1 for v in ch1 if v["flags"] & m.FLAG_WATCHDOG) == 2
     assert any(v["flags"] & m.FLAG_TRUNCATED for v in ch1)
-    assert any(v["flags"] & m.FLAG_NO_HISTORY for v in flags_of(scenario, 2))
+    ch2 = flags_of(scenario, 2)
+    assert any(v["flags"] & m.FLAG_NO_HISTORY for v in ch2)
+    assert any(v["flags"] & m.FLAG_WATCHDOG for v in ch2)
     return scenario
 
 
@@ -283,17 +290,35 @@ def blanking():
     scenario = s.Scenario("blanking")
     sweep = [BLANK_MIN, 0, 0, 40, 120, 200, 300, 415, BLANK_MIN, BLANK_MIN, 1, 208, BLANK_MIN]
     t = START
+    displays = {}
     for n, blank in enumerate(sweep):
         for channel in range(3):
             seed = 31 + channel
             scenario.add_frame(tap=2 * channel, start=t, content=20 + n, seed=seed)
-            scenario.add_frame(tap=2 * channel + 1, start=t + 3 * channel, content=20 + n - channel - 1,
-                               seed=seed)
+            displays[channel] = scenario.add_frame(tap=2 * channel + 1, start=t + 3 * channel,
+                                                   content=20 + n - channel - 1, seed=seed)
+        # new edge threshold at the sof after a blanking of 1, while the frames before still drain
+        if blank == 1:
+            scenario.write(t + 3000, 0x2, 60)
         t += 64 * LINE + blank
+    # a two-line frame of 32 beats ends on display 0 before the late frame ahead of it
+    scenario.add_frame(tap=1, start=displays[0].end_of_beats() + 2, content=0, seed=31, beats=32,
+                       lines=2)
+    n = len(sweep)
+    for channel in range(3):
+        seed = 31 + channel
+        scenario.add_frame(tap=2 * channel, start=t, content=20 + n, seed=seed)
+        scenario.add_frame(tap=2 * channel + 1, start=t + 3 * channel, content=20 + n - channel - 1,
+                           seed=seed)
+    t += 64 * LINE + BLANK_MIN
     scenario.end_time = t + 3000
     scenario.run()
     for verdict in scenario.verdicts:
-        assert m.decode_verdict(verdict.words)["blocks"] == 2
+        fields = m.decode_verdict(verdict.words)
+        if verdict.masks[1] & 0xFF00:
+            assert fields["blocks"] == 2
+    ch0 = flags_of(scenario, 0)
+    assert any(v["flags"] & m.FLAG_GEOMETRY for v in ch0)
     return scenario
 
 
@@ -384,10 +409,17 @@ def link():
         ft = video_start + n * period
         for channel in range(3):
             seed = 51 + channel
+            # one foreign display frame, so the only candidate has a mismatched block
+            content = 20 + n - 1 if (channel, n) != (0, 1) else 70
             scenario.add_frame(tap=2 * channel, start=ft + channel, content=20 + n, seed=seed,
                                beats=64, lines=16)
-            scenario.add_frame(tap=2 * channel + 1, start=ft + 2 * channel + 5, content=20 + n - 1,
+            scenario.add_frame(tap=2 * channel + 1, start=ft + 2 * channel + 5, content=content,
                                seed=seed, beats=64, lines=16)
+    # reads every few cycles while verdicts are judged, so verdicts meet a busy encoder
+    for n in range(15, 19):
+        eof = video_start + n * period + 16 * 64
+        for k in range(60):
+            scenario.read(eof + 6 * k, 0x0)
     # outbound back-pressure: ready low for many frames, then random
     low_from = video_start + 5 * period
     low_to = video_start + 14 * period
@@ -403,7 +435,10 @@ def link():
     scenario.command(random_to, s.OP_READY, 0, 100)
     scenario.ready_low.append(s.Interval(random_from - 400, random_to + 400))
     scenario.end_time = video_start + count * period + 1500
+    scenario.capture_access(scenario.end_time - 100, 0x4, 0x1A5)
     scenario.run()
+    first = flags_of(scenario, 0)[1]
+    assert first["delay"] == 1 and first["mismatched"] == 1, first
     return scenario
 
 

@@ -100,6 +100,7 @@ class TapFrame:
     geometry: tuple = None
     edge_threshold: int = 64
     threshold_changed: bool = False
+    blocks_lost: bool = False   # a late end whose last row the next frame never hands over
     decision: int = None
     paired: object = None       # camera TapFrame or None
     signatures: dict = None
@@ -118,6 +119,7 @@ OP_WAIT_IDLE = 7
 OP_END = 8
 OP_XCHECK = 9
 OP_PAUSE_OUT = 10
+OP_CAPTURE = 11
 
 RESET_CORE = 1
 RESET_FABRIC = 2
@@ -229,6 +231,12 @@ class Scenario:
             self.resets.append(ResetEvent(kind, window))
         self.link_down.append(Interval(window.lo - 300, window.hi + 300))
 
+    def capture_access(self, time, address, data):
+        """After the run, a write and a read back with test_mode high, from a core reset."""
+        registers = m.RegisterFile(self.channels)
+        registers.write(address, data)
+        self.command(time, OP_CAPTURE, address, data, registers.read(address))
+
     def check_alarm_at(self, time):
         self.alarm_times.append(time)
 
@@ -313,6 +321,8 @@ class Scenario:
                 else:
                     tap_frame.late = None
                     tap_frame.end = Interval(eof + 17, following + frame.line_cycles(0) + 260)
+                if tap_frame.late is not False and frames[k + 1].line_beats(0) < 64:
+                    tap_frame.blocks_lost = True
             elif following is not None:
                 tap_frame.ended = True
                 tap_frame.truncated = True
@@ -325,7 +335,7 @@ class Scenario:
     def frame_signatures(self, tap_frame):
         frame = tap_frame.frame
         columns, lines = tap_frame.geometry
-        if tap_frame.error:
+        if tap_frame.error or tap_frame.blocks_lost:
             return None
         if tap_frame.truncated:
             rows = frame.sent // 64

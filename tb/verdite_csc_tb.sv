@@ -21,6 +21,9 @@ module verdite_csc_tb;
     logic fabric_clk = 1'b0;
     logic core_rst_n = 1'b1;
     logic fabric_rst_n = 1'b1;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    bit fabric_stopped = 1'b0;
     string test_name = "workload";
 
     initial begin
@@ -31,7 +34,10 @@ module verdite_csc_tb;
     // the fabric clock starts off the core clock's phase
     initial begin
         #3.1;
-        forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+            #(fabric_period / 2.0);
+            if (!fabric_stopped) fabric_clk = ~fabric_clk;
+        end
     end
 
     // DUT PORTS
@@ -91,8 +97,8 @@ module verdite_csc_tb;
         .msg_out_last  (msg_out_last),
         .msg_out_ready (msg_out_ready),
         .alarm         (alarm),
-        .test_mode     (1'b0),
-        .scan_en       (1'b0),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .scan_in       (16'd0),
         .scan_out      (scan_out)
     );
@@ -452,8 +458,12 @@ module verdite_csc_tb;
 
     int verdict_next [CHANNELS];
     int verdicts_checked = 0;
+    bit reset_since [CHANNELS];             // a reset came after the channel's last verdict
 
-    initial foreach (verdict_next[c]) verdict_next[c] = 0;
+    initial foreach (verdict_next[c]) begin
+        verdict_next[c] = 0;
+        reset_since[c] = 1'b0;
+    end
 
     function automatic logic [31:0] expected_field(int index, int word);
         return verdict_table[index * VERDICT_WORDS + word];
@@ -531,6 +541,19 @@ module verdite_csc_tb;
                                channel, w0[25:16], k, got[k], want, care));
             end
         end
+        // dropped count: the verdicts of this channel that never came since its last one
+        if (!reset_since[channel]) begin
+            int skipped;
+            skipped = 0;
+            for (int i = verdict_next[channel]; i < found; i++) begin
+                if (int'(expected_field(i, 0)) == channel) skipped++;
+            end
+            if (int'(w1[31:24]) != (skipped > 255 ? 255 : skipped)) begin
+                fail($sformatf("channel %0d frame %0d: dropped count %0d, but %0d verdicts were lost",
+                               channel, w0[25:16], w1[31:24], skipped));
+            end
+        end
+        reset_since[channel] = 1'b0;
         // R5: out before the display's next sof
         if (expected_field(found, 2) != 0 && cycle >= expected_field(found, 2)) begin
             fail($sformatf("channel %0d frame %0d verdict left at cycle %0d, after the next sof at %0d",
@@ -586,6 +609,7 @@ module verdite_csc_tb;
         #1;
         // R6, S4: every outstanding response may be lost with the link
         foreach (expected_droppable[i]) expected_droppable[i] = 1'b1;
+        foreach (reset_since[c]) reset_since[c] = 1'b1;
         offer_last = msg_out_valid && msg_out_last;
         if (kind[0]) begin
             core_rst_n = 1'b0;
@@ -625,6 +649,68 @@ module verdite_csc_tb;
         end
         receive_paused = 1'b0;
         receive_pause_after = -1;
+    endtask
+
+    // CAPTURE MODE
+
+    bit capture_requested = 1'b0;
+    logic [31:0] capture_address, capture_data, capture_expected;
+
+    // A register write and two reads with test_mode high and scan_en low. The fabric clock is stopped,
+    // since the fabric side now runs on core_clk, and the link pins are driven here at the falling edge.
+    task automatic capture_access();
+        logic [32:0] request [4];
+        logic [32:0] expected [4];
+        logic [32:0] received [$];
+        int sent, cycles;
+        request = '{{1'b0, 32'h1000_0000 | capture_address}, {1'b1, capture_data},
+                    {1'b1, 32'h2000_0000 | capture_address}, {1'b1, 32'h2000_0000}};
+        expected = '{{1'b0, 32'h9000_0000 | capture_address}, {1'b1, capture_expected},
+                     {1'b0, 32'h9000_0000}, {1'b1, ID_VALUE}};
+        @(negedge core_clk);
+        fabric_stopped = 1'b1;
+        core_rst_n = 1'b0;
+        fabric_rst_n = 1'b0;
+        msg_in_valid = 1'b0;
+        msg_in_data = '0;
+        msg_in_last = 1'b0;
+        msg_out_ready = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b0;
+        core_period = 40.0;
+        repeat (4) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        fabric_rst_n = 1'b1;
+        repeat (4) @(negedge core_clk);
+
+        sent = 0;
+        cycles = 0;
+        while ((sent < 4 || received.size() < 4) && cycles < 400) begin
+            bit handshake, output_word;
+            msg_in_valid = sent < 4;
+            msg_in_data = sent < 4 ? request[sent][31:0] : '0;
+            msg_in_last = sent < 4 && request[sent][32];
+            #1;
+            handshake = msg_in_valid && msg_in_ready;
+            output_word = msg_out_valid;
+            @(posedge core_clk);
+            if (handshake) sent++;
+            if (output_word) received.push_back({msg_out_last, msg_out_data});
+            @(negedge core_clk);
+            cycles++;
+        end
+        msg_in_valid = 1'b0;
+        msg_in_data = '0;
+        msg_in_last = 1'b0;
+        if (sent < 4) fail($sformatf("capture mode: %0d of 4 request words taken", sent));
+        for (int k = 0; k < 4; k++) begin
+            if (k >= received.size()) begin
+                fail($sformatf("capture mode: response word %0d never came", k));
+            end else if (received[k] !== expected[k]) begin
+                fail($sformatf("capture mode: response word %0d is %09x, expected %09x", k, received[k],
+                               expected[k]));
+            end
+        end
     endtask
 
     // SEQUENCER
@@ -700,6 +786,7 @@ module verdite_csc_tb;
         for (int i = 0; i < expected_droppable.size(); i++) begin
             if (!expected_droppable[i]) fail($sformatf("response never came: %08x", expected_words[0]));
         end
+        if (capture_requested) capture_access();
         if (test_name == "workload") begin
             real least;
             least = 1.0e9;
@@ -769,6 +856,12 @@ module verdite_csc_tb;
                 end
                 6: run_reset(index);
                 7: wait_idle(int'(a0) == 0 ? 100000 : int'(a0));
+                11: begin
+                    capture_requested = 1'b1;
+                    capture_address = a0;
+                    capture_data = a1;
+                    capture_expected = command_table[index * COMMAND_WORDS + 4];
+                end
                 8: begin
                     finish_run();
                     forever @(posedge core_clk);
