@@ -93,11 +93,11 @@ module csc_history #(
             .read_data  (bank_read[b])
         );
 
-        // output register at the macro pins
+        // Output register at the macro pins, loaded every cycle. An enable decoded
+        // from the central bank register reached five macros spread over the core
+        // and missed the clock; only the captured bank's word is ever selected.
         always_ff @(posedge clk) begin
-            if (macro_read && macro_bank == 3'(b)) begin
-                bank_data[b] <= bank_read[b];
-            end
+            bank_data[b] <= bank_read[b];
         end
     end
 
