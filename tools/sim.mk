@@ -68,6 +68,7 @@ VERILATOR_ARGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCT
     --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR)
 
 $(VERILATOR_BIN): $(DESIGN_FILES) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES)
+	@mkdir -p $(VERILATOR_DIR)
 	$(VERILATOR) $(VERILATOR_ARGS) $(KIT_MODELS) $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
 	    > $(SIM_BUILD)/verilator_build.log 2>&1 || (tail -40 $(SIM_BUILD)/verilator_build.log; false)
 
