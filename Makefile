@@ -1,0 +1,91 @@
+BUILD_DIR ?= build
+export BUILD_DIR
+
+# build may be a link to a cache folder that a new machine lacks.
+$(shell if [ -L $(BUILD_DIR) ]; then mkdir -p "$$(readlink $(BUILD_DIR))"; fi)
+DESIGN := verdite_csc
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+STAMPS := $(BUILD_DIR)/stamps
+
+.PHONY: all synth floorplan pdn scan place early check-floorplan check-floorplan-fault FORCE
+all: place check-floorplan
+
+include tools/tools.mk
+-include tools/sim.mk
+
+# CONTENT STAMPS
+
+# A stamp holds one hash over the names and contents of a stage's inputs, and is
+# rewritten only when that hash changes, so a stage reruns on new content, not on
+# new dates.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl constraints/$(DESIGN).func.sdc
+
+$(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc FORCE
+	$(content_stamp)
+$(STAMPS)/floorplan.sum: $(BUILD_DIR)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/pdn.sum: $(BUILD_DIR)/floorplan/floorplan.def flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/scan.sum: $(BUILD_DIR)/pdn/pdn.def flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+	$(content_stamp)
+
+# STAGES
+
+synth: $(BUILD_DIR)/synth/$(DESIGN).v
+$(BUILD_DIR)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(BUILD_DIR)/synth,$(RTL_FILES))
+
+floorplan: $(BUILD_DIR)/floorplan/floorplan.def
+$(BUILD_DIR)/floorplan/floorplan.def: $(STAMPS)/floorplan.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
+
+pdn: $(BUILD_DIR)/pdn/pdn.def
+$(BUILD_DIR)/pdn/pdn.def: $(STAMPS)/pdn.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/pdn.tcl,$(BUILD_DIR)/pdn/pdn.log)
+
+scan: $(BUILD_DIR)/scan/scan.def
+$(BUILD_DIR)/scan/scan.def: $(STAMPS)/scan.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/scan_swap.tcl,$(BUILD_DIR)/scan/scan_swap.log)
+
+place: $(BUILD_DIR)/place/placed.def
+$(BUILD_DIR)/place/placed.def: $(STAMPS)/place.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/place.tcl,$(BUILD_DIR)/place/place.log)
+	@cat $(BUILD_DIR)/place/timing.rpt | sed -n '1,16p'
+
+# SIGN-OFF, EARLY
+
+early: $(BUILD_DIR)/place/placed.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# FLOORPLAN CHECKS
+
+CHECK_FLOORPLAN = openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD_DIR)/place/placed.def
+	CHECK_DEF=$< $(CHECK_FLOORPLAN)
+
+# The fault case breaks the aspect, the utilization, a halo, a macro's facing, pin
+# sides and layers, the south order, TopMetal2 and the scan swap. The check must exit
+# with 1 and name every one of those faults.
+FAULT_CASE := tests/cases/floorplan_fault
+check-floorplan-fault:
+	@mkdir -p $(BUILD_DIR)
+	@CHECK_DEF=$(FAULT_CASE)/placed.def $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_floorplan_fault.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_floorplan ended with $$status on the fault case, not 1"; exit 1; fi; \
+	missing=$$(grep -F -x -v -f $(BUILD_DIR)/check_floorplan_fault.log $(FAULT_CASE)/expected.txt); \
+	if [ -n "$$missing" ]; then echo "check_floorplan missed:"; echo "$$missing"; exit 1; fi; \
+	echo "check_floorplan refused the fault case as expected"

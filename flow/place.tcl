@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build_dir/scan/scan.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+
+# TIES
+
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# GLOBAL PLACEMENT
+
+global_placement -timing_driven -density $place_density \
+    -pad_left $cell_padding -pad_right $cell_padding
+
+# REPAIR
+
+estimate_parasitics -placement
+repair_design
+
+# scan_en is constant in the functional constraints, so its fan-out is checked here.
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+set scan_loads [llength [get_pins -of_objects $scan_enable -filter "direction == input"]]
+puts "scan_en drives $scan_loads pins"
+if {$scan_loads > $max_fanout} {
+    repair_design -max_fanout $max_fanout
+}
+
+# DETAILED PLACEMENT
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+file mkdir $build_dir/place
+write_db $build_dir/place/place.odb
+write_def $build_dir/place/placed.def
+
+source $flow_dir/report_timing.tcl

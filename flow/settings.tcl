@@ -1,0 +1,77 @@
+# COMMON
+
+set design verdite_csc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set thread_count 8
+
+set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+# Sign-off reads the platform's LEFs, whose via rules differ from the kit's, so the
+# layout is made with those too. SRAMs the platform lacks come from the kit.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters {
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$master.lef }
+    lappend cell_lefs $lef
+}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters { lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
+set func_sdc $root_dir/constraints/verdite_csc.func.sdc
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# Scan twins of the flops that synthesis uses.
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# FLOORPLAN
+
+set core_utilization 0.64    ;# scan-mapped standard cells over the core left by macros and halos
+set die_aspect 2.5           ;# die width over height, long edge south
+set core_margin 40.0         ;# core to die on every side, room for the ring
+set max_die_area 7.0e6       ;# um2
+set macro_halo 20.0          ;# keep-out from every macro edge
+set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, as no strap may reach them
+set lane_share 0.55          ;# share of the free height under the line buffers given to the lanes
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# The platform's tracks miss the cell grid. These pitches fit it and route faster.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set routing_layers Metal1-Metal5
+set layer_adjustment 0.3
+set pin_layer_south Metal2
+set pin_layer_west Metal3
+
+# PDN
+
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_offset 4.0
+set rail_width 0.44
+set strap_width_top 2.2      ;# TopMetal1, vertical
+set strap_pitch_top 50.4
+set strap_width_m5 2.0       ;# Metal5, horizontal
+set strap_pitch_m5 120.96    ;# 32 rows
+# Metal5 straps placed between the rows' rails stop the rails' vias up to TopMetal1
+# and pdngen fails on the channels left. These sit on a row edge instead.
+set strap_offset_m5 1.89
+set strap_spacing_m5 1.78
+set sram_strap_width 2.0     ;# Metal5 across the SRAMs' Metal4 supply pins
+set sram_strap_pitch 20.0
+
+# PLACE
+
+set place_density 0.76
+set cell_padding 1           ;# sites each side in placement
+set max_fanout 8             ;# Liberty's limit, also on clock nets
