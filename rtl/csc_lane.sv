@@ -63,12 +63,22 @@ module csc_lane #(
         logic [2:0] slot;
     } beat_tag_t;
 
-    // Tan 22.5 and tan 67.5 degrees in 1/256
-    localparam logic [9:0] TAN_LOW  = 10'd106;
-    localparam logic [9:0] TAN_HIGH = 10'd618;
+    // Tan 22.5 degrees in 1/256
+    localparam logic [9:0] TAN_LOW = 10'd106;
 
     function automatic logic [7:0] luma_of(input logic [23:0] pixel);
         return 8'((16'd54 * pixel[23:16] + 16'd183 * pixel[15:8] + 16'd19 * pixel[7:0] + 16'd128) >> 8);
+    endfunction
+
+    // Trial subtraction of a square root step, returned as {shifted, difference}.
+    function automatic logic [24:0] root_trial(
+        input logic [11:0] remainder,
+        input logic [9:0]  root,
+        input logic [1:0]  pair
+    );
+        logic [11:0] shifted;
+        shifted = {remainder[9:0], pair};
+        return {shifted, {1'b0, shifted} - {1'b0, root, 2'b01}};
     endfunction
 
     // One restoring step of the square root: two radicand bits in, one root bit out.
@@ -77,14 +87,12 @@ module csc_lane #(
         input logic [9:0]  root,
         input logic [1:0]  pair
     );
-        logic [11:0] shifted;
-        logic [12:0] difference;
-        shifted = {remainder[9:0], pair};
-        difference = {1'b0, shifted} - {1'b0, root, 2'b01};
-        if (difference[12]) begin
-            return {shifted, root[8:0], 1'b0};
+        logic [24:0] trial;
+        trial = root_trial(remainder, root, pair);
+        if (trial[12]) begin
+            return {trial[24:13], root[8:0], 1'b0};
         end
-        return {difference[11:0], root[8:0], 1'b1};
+        return {trial[11:0], root[8:0], 1'b1};
     endfunction
 
     // ---------------------------------------------------------------
@@ -330,7 +338,9 @@ module csc_lane #(
     beat_tag_t   tag_1;
     logic [7:0]  luma_0_1;
     logic [7:0]  luma_1_1;
-    logic [31:0] above_word;
+    logic [31:0] above_fetch;
+    logic [15:0] above_high_1;      // upper half of the word, for the odd beat
+    logic [15:0] above_pair_1;
     logic [8:0]  word_1;
     logic        odd_1;
     logic        left_edge_1;
@@ -385,10 +395,13 @@ module csc_lane #(
         odd_1 <= beat_index[0];
         left_edge_1 <= (beat_index == 10'd0);
         top_edge_1 <= first_line;
+        above_pair_1 <= beat_index[0] ? above_high_1 : above_fetch[15:0];
     end
 
+    assign above_fetch = (beat_index == 10'd0) ? first_word : next_word;
+
     always_ff @(posedge clk_above) begin
-        above_word <= (beat_index == 10'd0) ? first_word : next_word;
+        above_high_1 <= above_fetch[31:16];
     end
 
     // ---------------------------------------------------------------
@@ -417,8 +430,8 @@ module csc_lane #(
     logic              zero_0;
     logic              zero_1;
 
-    assign above_0 = odd_1 ? above_word[23:16] : above_word[7:0];
-    assign above_1 = odd_1 ? above_word[31:24] : above_word[15:8];
+    assign above_0 = above_pair_1[7:0];
+    assign above_1 = above_pair_1[15:8];
 
     assign gx_0 = $signed({2'b0, luma_0_1}) - $signed({2'b0, luma_left}) + $signed({2'b0, above_0}) - $signed({2'b0, above_left});
     assign gy_0 = $signed({2'b0, luma_0_1}) + $signed({2'b0, luma_left}) - $signed({2'b0, above_0}) - $signed({2'b0, above_left});
@@ -502,33 +515,37 @@ module csc_lane #(
     end
 
     // ---------------------------------------------------------------
-    // STAGE 3: SQUARES AND ORIENTATION
+    // STAGE 3: SQUARES AND ORIENTATION BOUNDS
     // ---------------------------------------------------------------
+
+    // The bound is 106 ax in units of 256 with a sticky bit for the fraction,
+    // so 256 ay < 106 ax becomes {ay, 0} < bound. The steep compare
+    // 256 ay < 618 ax is 256 (ay - 2 ax) < 106 ax and uses the same bound.
 
     logic        valid_3;
     logic        clk_3;
     beat_tag_t   tag_3;
     logic [8:0]  luma_pair_3;
-    logic [18:0] square_sum_0_3;
-    logic [18:0] square_sum_1_3;
-    logic [2:0]  bin_0_3;
-    logic [2:0]  bin_1_3;
+    logic [17:0] square_x_0_3;
+    logic [17:0] square_y_0_3;
+    logic [17:0] square_x_1_3;
+    logic [17:0] square_y_1_3;
+    logic [8:0]  ay_0_3;
+    logic [8:0]  ay_1_3;
+    logic [8:0]  low_bound_0_3;
+    logic [8:0]  low_bound_1_3;
+    logic [10:0] excess_0_3;        // ay - 2 ax, signed
+    logic [10:0] excess_1_3;
+    logic        below_diagonal_0_3;
+    logic        below_diagonal_1_3;
+    logic        mirror_0_3;
+    logic        mirror_1_3;
 
-    function automatic logic [2:0] bin_of(input logic [8:0] ax, input logic [8:0] ay, input logic mirror);
-        logic [16:0] ay_scaled;
-        logic [1:0]  sector;
-        ay_scaled = {ay, 8'd0};
-        if (ay_scaled < 17'(TAN_LOW * ax)) begin
-            sector = 2'd0;
-        end else if (ay < ax) begin
-            sector = 2'd1;
-        end else if ({2'b0, ay_scaled} < 19'(TAN_HIGH * ax)) begin
-            sector = 2'd2;
-        end else begin
-            sector = 2'd3;
-        end
-        return mirror ? {1'b1, ~sector} : {1'b0, sector};
-    endfunction
+    logic [15:0] low_product_0;
+    logic [15:0] low_product_1;
+
+    assign low_product_0 = 16'(TAN_LOW * gx_abs_0_2);
+    assign low_product_1 = 16'(TAN_LOW * gx_abs_1_2);
 
     csc_clock_gate u_gate_3 (
         .clk         (clk),
@@ -548,18 +565,30 @@ module csc_lane #(
     always_ff @(posedge clk_3) begin
         tag_3 <= tag_2;
         luma_pair_3 <= luma_pair_2;
-        square_sum_0_3 <= 19'(gx_abs_0_2 * gx_abs_0_2) + 19'(gy_abs_0_2 * gy_abs_0_2);
-        square_sum_1_3 <= 19'(gx_abs_1_2 * gx_abs_1_2) + 19'(gy_abs_1_2 * gy_abs_1_2);
-        bin_0_3 <= bin_of(gx_abs_0_2, gy_abs_0_2, mirror_0_2);
-        bin_1_3 <= bin_of(gx_abs_1_2, gy_abs_1_2, mirror_1_2);
+        square_x_0_3 <= gx_abs_0_2 * gx_abs_0_2;
+        square_y_0_3 <= gy_abs_0_2 * gy_abs_0_2;
+        square_x_1_3 <= gx_abs_1_2 * gx_abs_1_2;
+        square_y_1_3 <= gy_abs_1_2 * gy_abs_1_2;
+        ay_0_3 <= gy_abs_0_2;
+        ay_1_3 <= gy_abs_1_2;
+        low_bound_0_3 <= {low_product_0[15:8], (low_product_0[7:0] != 8'd0)};
+        low_bound_1_3 <= {low_product_1[15:8], (low_product_1[7:0] != 8'd0)};
+        excess_0_3 <= {2'b0, gy_abs_0_2} - {1'b0, gx_abs_0_2, 1'b0};
+        excess_1_3 <= {2'b0, gy_abs_1_2} - {1'b0, gx_abs_1_2, 1'b0};
+        below_diagonal_0_3 <= (gy_abs_0_2 < gx_abs_0_2);
+        below_diagonal_1_3 <= (gy_abs_1_2 < gx_abs_1_2);
+        mirror_0_3 <= mirror_0_2;
+        mirror_1_3 <= mirror_1_2;
     end
 
     // ---------------------------------------------------------------
-    // STAGES 4 TO 7: SQUARE ROOT
+    // STAGES 4 TO 7: SQUARE ROOT AND BIN
     // ---------------------------------------------------------------
 
-    // Four root bits in stage 4 and two in each later stage, because the
-    // first steps work on narrow remainders.
+    // Stage 4 adds the squares and takes three root bits, stage 5 three more
+    // and stages 6 and 7 two each. The last trial of stages 5 and 6 is
+    // registered with both remainders, and the next stage selects by its root
+    // bit, to even out stages 5 to 7.
 
     logic        valid_4;
     logic        valid_5;
@@ -586,29 +615,50 @@ module csc_lane #(
     logic [2:0]  bin_1_6;
     logic [7:0]  bin_1_7;           // one-hot
 
+    logic [18:0] square_sum_0;
+    logic [18:0] square_sum_1;
     logic [21:0] step_0_4a;
     logic [21:0] step_0_4b;
     logic [21:0] step_0_4c;
-    logic [21:0] step_0_4d;
     logic [21:0] step_1_4a;
     logic [21:0] step_1_4b;
     logic [21:0] step_1_4c;
-    logic [21:0] step_1_4d;
-    logic [4:0]  remainder_0_4;
-    logic [3:0]  root_0_4;
-    logic [11:0] radicand_0_4;
-    logic [4:0]  remainder_1_4;
-    logic [3:0]  root_1_4;
-    logic [11:0] radicand_1_4;
+    logic [3:0]  remainder_0_4;
+    logic [2:0]  root_0_4;
+    logic [13:0] radicand_0_4;
+    logic [3:0]  remainder_1_4;
+    logic [2:0]  root_1_4;
+    logic [13:0] radicand_1_4;
 
-    assign step_0_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_0_3[18]});
-    assign step_0_4b = root_step(step_0_4a[21:10], step_0_4a[9:0], square_sum_0_3[17:16]);
-    assign step_0_4c = root_step(step_0_4b[21:10], step_0_4b[9:0], square_sum_0_3[15:14]);
-    assign step_0_4d = root_step(step_0_4c[21:10], step_0_4c[9:0], square_sum_0_3[13:12]);
-    assign step_1_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_1_3[18]});
-    assign step_1_4b = root_step(step_1_4a[21:10], step_1_4a[9:0], square_sum_1_3[17:16]);
-    assign step_1_4c = root_step(step_1_4b[21:10], step_1_4b[9:0], square_sum_1_3[15:14]);
-    assign step_1_4d = root_step(step_1_4c[21:10], step_1_4c[9:0], square_sum_1_3[13:12]);
+    function automatic logic [2:0] bin_of(
+        input logic [8:0]  ay,
+        input logic [8:0]  low_bound,
+        input logic [10:0] excess,
+        input logic        below_diagonal,
+        input logic        mirror
+    );
+        logic [1:0] sector;
+        if ({ay, 1'b0} < {1'b0, low_bound}) begin
+            sector = 2'd0;
+        end else if (below_diagonal) begin
+            sector = 2'd1;
+        end else if (excess[10] | ({excess[9:0], 1'b0} < {2'b0, low_bound})) begin
+            sector = 2'd2;
+        end else begin
+            sector = 2'd3;
+        end
+        return mirror ? {1'b1, ~sector} : {1'b0, sector};
+    endfunction
+
+    assign square_sum_0 = {1'b0, square_x_0_3} + {1'b0, square_y_0_3};
+    assign square_sum_1 = {1'b0, square_x_1_3} + {1'b0, square_y_1_3};
+
+    assign step_0_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_0[18]});
+    assign step_0_4b = root_step(step_0_4a[21:10], step_0_4a[9:0], square_sum_0[17:16]);
+    assign step_0_4c = root_step(step_0_4b[21:10], step_0_4b[9:0], square_sum_0[15:14]);
+    assign step_1_4a = root_step(12'd0, 10'd0, {1'b0, square_sum_1[18]});
+    assign step_1_4b = root_step(step_1_4a[21:10], step_1_4a[9:0], square_sum_1[17:16]);
+    assign step_1_4c = root_step(step_1_4b[21:10], step_1_4b[9:0], square_sum_1[15:14]);
 
     csc_clock_gate u_gate_4 (
         .clk         (clk),
@@ -620,31 +670,37 @@ module csc_lane #(
     always_ff @(posedge clk_4) begin
         tag_4 <= tag_3;
         luma_pair_4 <= luma_pair_3;
-        bin_0_4 <= bin_0_3;
-        bin_1_4 <= bin_1_3;
-        remainder_0_4 <= step_0_4d[14:10];
-        root_0_4 <= step_0_4d[3:0];
-        radicand_0_4 <= square_sum_0_3[11:0];
-        remainder_1_4 <= step_1_4d[14:10];
-        root_1_4 <= step_1_4d[3:0];
-        radicand_1_4 <= square_sum_1_3[11:0];
+        bin_0_4 <= bin_of(ay_0_3, low_bound_0_3, excess_0_3, below_diagonal_0_3, mirror_0_3);
+        bin_1_4 <= bin_of(ay_1_3, low_bound_1_3, excess_1_3, below_diagonal_1_3, mirror_1_3);
+        remainder_0_4 <= step_0_4c[13:10];
+        root_0_4 <= step_0_4c[2:0];
+        radicand_0_4 <= square_sum_0[13:0];
+        remainder_1_4 <= step_1_4c[13:10];
+        root_1_4 <= step_1_4c[2:0];
+        radicand_1_4 <= square_sum_1[13:0];
     end
 
     logic [21:0] step_0_5a;
     logic [21:0] step_0_5b;
+    logic [24:0] trial_0_5;
     logic [21:0] step_1_5a;
     logic [21:0] step_1_5b;
-    logic [6:0]  remainder_0_5;
+    logic [24:0] trial_1_5;
+    logic [6:0]  kept_0_5;
+    logic [6:0]  reduced_0_5;
     logic [5:0]  root_0_5;
     logic [7:0]  radicand_0_5;
-    logic [6:0]  remainder_1_5;
+    logic [6:0]  kept_1_5;
+    logic [6:0]  reduced_1_5;
     logic [5:0]  root_1_5;
     logic [7:0]  radicand_1_5;
 
-    assign step_0_5a = root_step({7'd0, remainder_0_4}, {6'd0, root_0_4}, radicand_0_4[11:10]);
-    assign step_0_5b = root_step(step_0_5a[21:10], step_0_5a[9:0], radicand_0_4[9:8]);
-    assign step_1_5a = root_step({7'd0, remainder_1_4}, {6'd0, root_1_4}, radicand_1_4[11:10]);
-    assign step_1_5b = root_step(step_1_5a[21:10], step_1_5a[9:0], radicand_1_4[9:8]);
+    assign step_0_5a = root_step({8'd0, remainder_0_4}, {7'd0, root_0_4}, radicand_0_4[13:12]);
+    assign step_0_5b = root_step(step_0_5a[21:10], step_0_5a[9:0], radicand_0_4[11:10]);
+    assign trial_0_5 = root_trial(step_0_5b[21:10], step_0_5b[9:0], radicand_0_4[9:8]);
+    assign step_1_5a = root_step({8'd0, remainder_1_4}, {7'd0, root_1_4}, radicand_1_4[13:12]);
+    assign step_1_5b = root_step(step_1_5a[21:10], step_1_5a[9:0], radicand_1_4[11:10]);
+    assign trial_1_5 = root_trial(step_1_5b[21:10], step_1_5b[9:0], radicand_1_4[9:8]);
 
     csc_clock_gate u_gate_5 (
         .clk         (clk),
@@ -658,29 +714,37 @@ module csc_lane #(
         luma_pair_5 <= luma_pair_4;
         bin_0_5 <= bin_0_4;
         bin_1_5 <= bin_1_4;
-        remainder_0_5 <= step_0_5b[16:10];
-        root_0_5 <= step_0_5b[5:0];
+        kept_0_5 <= trial_0_5[19:13];
+        reduced_0_5 <= trial_0_5[6:0];
+        root_0_5 <= {step_0_5b[4:0], ~trial_0_5[12]};
         radicand_0_5 <= radicand_0_4[7:0];
-        remainder_1_5 <= step_1_5b[16:10];
-        root_1_5 <= step_1_5b[5:0];
+        kept_1_5 <= trial_1_5[19:13];
+        reduced_1_5 <= trial_1_5[6:0];
+        root_1_5 <= {step_1_5b[4:0], ~trial_1_5[12]};
         radicand_1_5 <= radicand_1_4[7:0];
     end
 
+    logic [6:0]  remainder_0_5;
+    logic [6:0]  remainder_1_5;
     logic [21:0] step_0_6a;
-    logic [21:0] step_0_6b;
+    logic [24:0] trial_0_6;
     logic [21:0] step_1_6a;
-    logic [21:0] step_1_6b;
-    logic [8:0]  remainder_0_6;
+    logic [24:0] trial_1_6;
+    logic [8:0]  kept_0_6;
+    logic [8:0]  reduced_0_6;
     logic [7:0]  root_0_6;
     logic [3:0]  radicand_0_6;
-    logic [8:0]  remainder_1_6;
+    logic [8:0]  kept_1_6;
+    logic [8:0]  reduced_1_6;
     logic [7:0]  root_1_6;
     logic [3:0]  radicand_1_6;
 
+    assign remainder_0_5 = root_0_5[0] ? reduced_0_5 : kept_0_5;
+    assign remainder_1_5 = root_1_5[0] ? reduced_1_5 : kept_1_5;
     assign step_0_6a = root_step({5'd0, remainder_0_5}, {4'd0, root_0_5}, radicand_0_5[7:6]);
-    assign step_0_6b = root_step(step_0_6a[21:10], step_0_6a[9:0], radicand_0_5[5:4]);
+    assign trial_0_6 = root_trial(step_0_6a[21:10], step_0_6a[9:0], radicand_0_5[5:4]);
     assign step_1_6a = root_step({5'd0, remainder_1_5}, {4'd0, root_1_5}, radicand_1_5[7:6]);
-    assign step_1_6b = root_step(step_1_6a[21:10], step_1_6a[9:0], radicand_1_5[5:4]);
+    assign trial_1_6 = root_trial(step_1_6a[21:10], step_1_6a[9:0], radicand_1_5[5:4]);
 
     csc_clock_gate u_gate_6 (
         .clk         (clk),
@@ -694,14 +758,18 @@ module csc_lane #(
         luma_pair_6 <= luma_pair_5;
         bin_0_6 <= bin_0_5;
         bin_1_6 <= bin_1_5;
-        remainder_0_6 <= step_0_6b[18:10];
-        root_0_6 <= step_0_6b[7:0];
+        kept_0_6 <= trial_0_6[21:13];
+        reduced_0_6 <= trial_0_6[8:0];
+        root_0_6 <= {step_0_6a[6:0], ~trial_0_6[12]};
         radicand_0_6 <= radicand_0_5[3:0];
-        remainder_1_6 <= step_1_6b[18:10];
-        root_1_6 <= step_1_6b[7:0];
+        kept_1_6 <= trial_1_6[21:13];
+        reduced_1_6 <= trial_1_6[8:0];
+        root_1_6 <= {step_1_6a[6:0], ~trial_1_6[12]};
         radicand_1_6 <= radicand_1_5[3:0];
     end
 
+    logic [8:0]  remainder_0_6;
+    logic [8:0]  remainder_1_6;
     logic [21:0] step_0_7a;
     logic [21:0] step_0_7b;
     logic [21:0] step_1_7a;
@@ -709,6 +777,8 @@ module csc_lane #(
     logic [9:0]  magnitude_0_7;
     logic [9:0]  magnitude_1_7;
 
+    assign remainder_0_6 = root_0_6[0] ? reduced_0_6 : kept_0_6;
+    assign remainder_1_6 = root_1_6[0] ? reduced_1_6 : kept_1_6;
     assign step_0_7a = root_step({3'd0, remainder_0_6}, {2'd0, root_0_6}, radicand_0_6[3:2]);
     assign step_0_7b = root_step(step_0_7a[21:10], step_0_7a[9:0], radicand_0_6[1:0]);
     assign step_1_7a = root_step({3'd0, remainder_1_6}, {2'd0, root_1_6}, radicand_1_6[3:2]);
