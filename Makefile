@@ -12,6 +12,7 @@ all: place check-floorplan
 
 include tools/tools.mk
 -include tools/sim.mk
+include ci.mk
 
 # CONTENT STAMPS
 

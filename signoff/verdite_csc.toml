@@ -34,3 +34,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# SHIFT-MODE PORT BUDGETS
+
+# The specification gives port delays without a mode. Shift keeps the functional
+# budgets on the functional ports, and scan ports get a quarter of the 40 ns period.
+[[timing.port]]
+name = "cam_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "msg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "alarm"
+modes = ["shift"]
+output_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+optional = true

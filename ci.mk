@@ -1,0 +1,5 @@
+# CI
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs every CI step, counts the passes and failures, and fails if any step fails.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build}
+logs=$build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $((SECONDS - start)) s  (log: $logs/$name.log)"
+        tail -15 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# The sign-off command's verdict is its last line; OPEN and PARTIAL exit 0 and fail nothing.
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/verdite_csc.toml "$@" --out "$out"
+}
+
+# FUNCTION
+
+step model_tests make model-test
+step signoff_function signoff_step "$build/signoff/ci-function" --only lock,design,bench,coverage,mutants
+
+# LAYOUT
+
+step flow_place make place
+step check_floorplan make check-floorplan
+step check_floorplan_fault make check-floorplan-fault
+step signoff_early signoff_step "$build/signoff/ci-early" --early "$build/place/placed.def"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
