@@ -154,4 +154,5 @@ Second review
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 40 ns) joins hold repair
        and our own hold check at both corners.
-     - capture-mode timing script
+     - ``link`` (a capture-mode link access); capture-mode hold check after
+       the clock tree (open)
