@@ -7,7 +7,7 @@ DESIGN := verdite_csc
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place early check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts route finish hold-fast early check-floorplan check-floorplan-fault FORCE
 all: place check-floorplan
 
 include tools/tools.mk
@@ -37,6 +37,15 @@ $(STAMPS)/scan.sum: $(BUILD_DIR)/pdn/pdn.def flow/scan_swap.tcl $(FLOW_COMMON) F
 	$(content_stamp)
 $(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
+LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl $(wildcard tools/layout_hooks.tcl)
+$(STAMPS)/stitch.sum: $(BUILD_DIR)/place/placed.def flow/scan_stitch.tcl $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/cts.sum: $(BUILD_DIR)/stitch/stitch.def flow/cts.tcl constraints/$(DESIGN).shift.sdc $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/route.sum: $(BUILD_DIR)/cts/cts.def flow/route.tcl $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/finish.sum: $(BUILD_DIR)/route/route.def flow/finish.tcl scripts/def_to_gds.py scripts/layout_png.py $(LATE_COMMON) FORCE
+	$(content_stamp)
 
 # STAGES
 
@@ -65,6 +74,50 @@ $(BUILD_DIR)/place/placed.def: $(STAMPS)/place.sum
 	@mkdir -p $(dir $@)
 	$(call run_layout,flow/place.tcl,$(BUILD_DIR)/place/place.log)
 	@cat $(BUILD_DIR)/place/timing.rpt | sed -n '1,16p'
+
+stitch: $(BUILD_DIR)/stitch/stitch.def
+$(BUILD_DIR)/stitch/stitch.def: $(STAMPS)/stitch.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/scan_stitch.tcl,$(BUILD_DIR)/stitch/stitch.log)
+	@cat $(BUILD_DIR)/stitch/summary.txt
+
+cts: $(BUILD_DIR)/cts/cts.def
+$(BUILD_DIR)/cts/cts.def: $(STAMPS)/cts.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
+	@cat $(BUILD_DIR)/cts/summary.txt
+
+route: $(BUILD_DIR)/route/route.def
+$(BUILD_DIR)/route/route.def: $(STAMPS)/route.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/route/route.log)
+	@cat $(BUILD_DIR)/route/summary.txt
+
+# GDS AND PICTURE
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT = klayout -zz
+
+finish: $(BUILD_DIR)/finish/final.gds $(BUILD_DIR)/finish/layout.png
+$(BUILD_DIR)/finish/final.def: $(STAMPS)/finish.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/finish.tcl,$(BUILD_DIR)/finish/finish.log)
+	@cat $(BUILD_DIR)/finish/summary.txt
+$(BUILD_DIR)/finish/final.gds: $(BUILD_DIR)/finish/final.def scripts/def_to_gds.py
+	$(KLAYOUT) -rd def_file=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	    -r scripts/def_to_gds.py > $(BUILD_DIR)/finish/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/gds.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/finish/gds.log
+$(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/final.gds scripts/layout_png.py
+	$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd width=900 \
+	    -r scripts/layout_png.py > $(BUILD_DIR)/finish/png.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/png.log; exit 1; }
+
+# Hold at the fast corner, in a session of its own with only the fast libraries.
+hold-fast: $(BUILD_DIR)/finish/final.def
+	for mode in func shift; do \
+	    HOLD_MODE=$$mode BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init -no_splash -threads 8 scripts/hold_fast.tcl \
+	        > $(BUILD_DIR)/finish/hold_fast_$$mode.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/hold_fast_$$mode.log; exit 1; }; \
+	    tail -2 $(BUILD_DIR)/finish/hold_fast_$$mode.log; \
+	done
 
 # SIGN-OFF, EARLY
 

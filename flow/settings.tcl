@@ -21,6 +21,15 @@ foreach master $macro_masters {
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters { lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
 set func_sdc $root_dir/constraints/verdite_csc.func.sdc
+set shift_sdc $root_dir/constraints/verdite_csc.shift.sdc
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters { lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
+
+# Steps that only one place-and-route tool takes are kept in tools/ and run by name.
+proc layout_hook {name} {
+    if {[llength [info procs ::hook_$name]]} { ::hook_$name }
+}
+if {[file exists $root_dir/tools/layout_hooks.tcl]} { source $root_dir/tools/layout_hooks.tcl }
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 
@@ -75,3 +84,26 @@ set sram_strap_pitch 20.0
 set place_density 0.76
 set cell_padding 1           ;# sites each side in placement
 set max_fanout 8             ;# Liberty's limit, also on clock nets
+
+# STITCH
+
+set lane_max_sinks 16        ;# loads of a lane register, through buffers, before it is copied
+set scan_chains 16
+set scan_length_spread 0.05  ;# longest chain over shortest, less one
+
+# CTS
+
+set cts_cluster_size 8       ;# leaves per clock buffer, Liberty's fanout limit
+set cts_max_skew 0.15        ;# ns
+set hold_margin 0.1          ;# ns, the SRAMs' input hold at the slow corner needs it
+set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture register
+
+# ROUTE
+
+set route_layer_adjustments [list $routing_layers $layer_adjustment]
+set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
+set rcx_rules $platform/rcx_patterns.rules
+
+# FINISH
+
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_report.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build_dir/stitch/stitch.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+layout_hook before_repair
+
+set block [ord::get_db_block]
+set stage_dir $build_dir/cts
+file mkdir $stage_dir
+
+# CLOCK TREES
+
+# Clock gates stay in the trees as their own branches. Skew is bounded, as the
+# builder would otherwise spend it on setup.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# A clock with ten registers or fewer can be left without a tree, so each net
+# that runs from a port or the clock mux straight to registers gets one buffer.
+set clock_roots [list [get_nets -of_objects [get_ports core_clk]] [get_nets -of_objects [get_ports fabric_clk]] \
+    [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical *u_fabric_clock*] -filter "direction == output"]]]
+foreach net $clock_roots {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set registers [lsearch -all -inline [lmap pin $loads { expr {[get_property $pin is_clock] && ![get_property [get_cells -of_objects $pin] is_buffer] ? $pin : ""} }] ?*]
+    if {[llength $registers] && [llength $loads] <= 10} {
+        set name [get_full_name $net]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name clock_root -net_name ${name}_root
+        puts "clock net $name drove [llength $loads] pins without a tree: buffered"
+    }
+}
+
+# SRAM CLOCKS
+
+proc clock_arrival {pin} {
+    set scene [expr {[info exists ::arrival_scene] ? [list -scene $::arrival_scene] : {}}]
+    with_output_to_variable text [list report_arrival {*}$scene -digits 4 $pin]
+    if {[regexp {\((\S+) \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { return [list $clock $early $late] }
+    return ""
+}
+
+# {sram port clock_pin first_capture last_capture} for every SRAM port whose read
+# data is captured by registers.
+proc sram_reads {} {
+    set reads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set cell [get_cells [$inst getName]]
+        foreach port {A B} {
+            set clock_pin [get_pins -quiet [get_full_name $cell]/${port}_CLK]
+            set outputs [get_pins -quiet [get_full_name $cell]/${port}_DOUT*]
+            if {![llength $clock_pin] || ![llength $outputs]} continue
+            set captures {}
+            foreach end [get_fanout -from $outputs -endpoints_only] {
+                foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
+                    set arrival [clock_arrival $pin]
+                    if {$arrival ne ""} { lappend captures [lindex $arrival 1] }
+                }
+            }
+            if {![llength $captures]} continue
+            lappend reads [list $inst $port $clock_pin [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
+        }
+    }
+    return $reads
+}
+
+# An SRAM must not be clocked later than the registers that capture its read
+# data. The tree balances its clock pin with the registers, and it can land later
+# than they do, so the pin moves up the tree one buffer at a time until it is
+# early enough. The buffer left without loads goes.
+proc pull_sram_clocks {} {
+    set moves 0
+    foreach read [sram_reads] {
+        lassign $read inst port clock_pin first
+        set iterm [$inst findITerm ${port}_CLK]
+        for {set level 0} {$level < 8} {incr level} {
+            if {[lindex [clock_arrival $clock_pin] 2] <= $first - $::sram_clock_lead} break
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} break
+            set parent [[$driver findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $parent
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+            incr moves
+            estimate_parasitics -placement
+        }
+    }
+    return $moves
+}
+
+proc check_sram_clocks {file} {
+    set failures 0
+    set channel [open $file w]
+    puts $channel [format "%-46s %-6s %9s %9s %9s %s" sram pin "sram ns" "first ns" "last ns" result]
+    foreach read [sram_reads] {
+        lassign $read inst port clock_pin first last
+        set late [lindex [clock_arrival $clock_pin] 2]
+        set result [expr {$late <= $first ? "ok" : "LATE"}]
+        if {$result ne "ok"} { incr failures }
+        puts $channel [format "%-46s %-6s %9.3f %9.3f %9.3f %s" [get_full_name $clock_pin] ${port}_CLK $late $first $last $result]
+    }
+    puts $channel "(late arrival at the SRAM clock pin against the early arrivals at the capture registers)"
+    close $channel
+    return $failures
+}
+
+estimate_parasitics -placement
+check_sram_clocks $stage_dir/sram_clocks_tree.rpt
+set sram_moves [pull_sram_clocks]
+set late_srams [check_sram_clocks $stage_dir/sram_clocks.rpt]
+puts "SRAM clock pins moved up the tree $sram_moves times, later than their capture registers: $late_srams"
+report_clock_skew > $stage_dir/clock_skew.rpt
+
+# CONSTRAINTS AFTER THE TREE
+
+# Port budgets now count from the mean arrival at the registers. Shift mode is
+# read too, so that hold repair sees the scan paths.
+set ::clock_tree_built 1
+set_mode func
+read_sdc $func_sdc
+define_scene slow_func -mode func -liberty $slow_libs
+read_sdc -mode shift $shift_sdc
+define_scene slow_shift -mode shift -liberty $slow_libs
+set_mode func
+set arrival_scene slow_func
+puts "timing scenes: [lmap scene [get_scenes] { get_property $scene name }]"
+
+# REPAIR
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+incr sram_moves [pull_sram_clocks]
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew > $stage_dir/clock_skew.rpt
+set late_srams [check_sram_clocks $stage_dir/sram_clocks.rpt]
+
+write_db $stage_dir/cts.odb
+write_def $stage_dir/cts.def
+
+report_stage cts [list "SRAM clock pins moved up the tree: $sram_moves" "SRAM clock pins later than their capture registers: $late_srams"]

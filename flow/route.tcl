@@ -1,0 +1,83 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_report.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build_dir/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $rcx_rules
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+layout_hook before_repair
+
+set stage_dir $build_dir/route
+file mkdir $stage_dir
+
+# GLOBAL ROUTE
+
+# A route that still overflows the real capacity stops here, before detailed
+# routing. Overflow against the adjusted capacity alone is reported and goes on.
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set grt_setup [sta::worst_slack -max]
+set grt_hold [sta::worst_slack -min]
+puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt_hold]
+
+# ANTENNAS
+
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+set antennas_global [check_antennas -report_file $stage_dir/antenna_global.rpt]
+detailed_placement
+check_placement -verbose
+
+# DETAILED ROUTE
+
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set wiring_faults [check_wiring]
+
+set drc_count 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+    set file [open $stage_dir/route_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+write_db $stage_dir/route.odb
+write_def $stage_dir/route.def
+
+# TIMING ON EXTRACTED WIRES
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/route.spef
+read_spef $stage_dir/route.spef
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt
+report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/timing.rpt
+
+report_stage route [list \
+    [format "%-28s %.3f ns" "setup WNS at global route" $grt_setup] \
+    [format "%-28s %.3f ns" "hold WNS at global route" $grt_hold] \
+    "antenna faults after global route: $antennas_global" \
+    "antenna faults after detailed route: $antennas" \
+    "router DRC markers: $drc_count" \
+    "wiring faults: $wiring_faults" \
+    "unrouted nets: $unrouted"]
