@@ -143,14 +143,15 @@ set memory_height [height_of $memory]
 set memory_y $stack_y
 if {$moved_bank ne ""} {
     if {$bank_width + $gap > $slot_width} { error "the moved history bank is wider than the east slot" }
-    set highest [expr {$middle_top - $bank_height - $gap - $memory_height}]
+    set moved_y [expr {$bank_y - $moved_bank_channel - $bank_height}]
+    set moved_y [expr {$core_ly + floor(($moved_y - $core_ly) / $row_height) * $row_height}]
+    set highest [expr {$moved_y - $gap - $memory_height}]
     if {$highest < $core_ly + $gap} { error "the moved history bank does not fit above the sum memory" }
     set memory_y [expr {min($memory_y, $highest)}]
 }
 put_macro $memory [expr {$core_lx + 3.5 * $slot_width - $memory_width / 2.0}] $memory_y R0
 if {$moved_bank ne ""} {
-    put_macro $moved_bank [expr {$core_lx + 3.5 * $slot_width - $bank_width / 2.0}] \
-        [expr {$memory_y + $memory_height + $gap}] MX
+    put_macro $moved_bank [expr {$core_lx + 3.5 * $slot_width - $bank_width / 2.0}] $moved_y MX
 }
 
 # HALOS AND KEEP-OUTS
@@ -161,6 +162,13 @@ foreach inst $macros {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+# The channel between the fourth bank and the mirrored fifth carries both banks' pins
+# and is kept free of cells, so that its mouths have tracks to spare.
+if {$moved_bank ne ""} {
+    set box [$moved_bank getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] \
+        [expr {[$box xMax] + $halo}] [expr {round($bank_y * $dbu)}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 

@@ -48,6 +48,10 @@ set die_aspect 2.5           ;# die width over height, long edge south
 set core_margin 40.0         ;# core to die on every side, room for the ring
 set max_die_area 7.0e6       ;# um2
 set macro_halo 20.0          ;# keep-out from every macro edge
+# The mirrored fifth bank and the fourth face each other, so both banks' pins share
+# this channel, kept free of cells. At 40 um global routing overflowed at its two
+# mouths, and at 120 um with cells in it more so.
+set moved_bank_channel 80.0
 set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, as no strap may reach them
 set lane_share 0.55          ;# share of the free height under the line buffers given to the lanes
 set site CoreSite
@@ -100,7 +104,10 @@ set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture
 
 # ROUTE
 
-set route_layer_adjustments [list $routing_layers $layer_adjustment]
+# The last global-route overflow sat on vertical Metal2 and Metal4 edges at the
+# mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
+# layers keep less in reserve, so the router can lift wires off Metal2 there.
+set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
 

@@ -66,3 +66,9 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 optional = true
+
+# DECKS
+
+# Over 10,000 cells a release runs the main rules alone, and so does every run here.
+[decks]
+extra_rules = false
