@@ -118,7 +118,8 @@ has R in [23:16], G in [15:8] and B in [7:0].
      - 16
      - core_clk
      - west
-     - scan chain outputs; tied low in the RTL, stitched by the flow
+     - scan chain outputs; tied low in the RTL, stitched by the flow, so their
+       value outside shift is not specified
 
 South pins are placed in tap order: cam0, disp0, cam1, disp1, cam2, disp2
 (each tap's 52 pins under its own lane), then ``core_clk`` and ``core_rst_n``,

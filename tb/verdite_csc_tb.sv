@@ -584,7 +584,6 @@ module verdite_csc_tb;
         if (!core_rst_n) core_released = 0;
         else if (core_released < 1000000) core_released++;
         if (started && core_released > 3) begin
-            if (scan_out !== 16'd0) fail("scan_out is not 0");
             if ($isunknown(alarm)) fail("alarm is unknown after reset");
         end
     end
