@@ -51,6 +51,15 @@ set link_outputs [get_ports {msg_in_ready msg_out_valid msg_out_data* msg_out_la
 set_output_delay {*}$fabric_outside -max 5.0 $link_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $link_outputs
 
+# SCAN
+
+# The chains are stitched by the flow. Outside shift the scan inputs reach only
+# deselected scan data pins, and the outputs carry the chains' last flops.
+set_input_delay {*}$core_outside -max 4.6 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 4.6 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
 # RESETS
 
 # Both resets are asserted asynchronously and released through a synchronizer in

@@ -38,7 +38,8 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 # SHIFT-MODE PORT BUDGETS
 
 # The specification gives port delays without a mode. Shift keeps the functional
-# budgets on the functional ports, and scan ports get a quarter of the 40 ns period.
+# budgets on the functional ports. Scan ports get half the period in function and
+# a quarter of the 40 ns period in shift.
 [[timing.port]]
 name = "cam_*"
 modes = ["shift"]
@@ -62,6 +63,13 @@ output_ns = [0.0, 4.6]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+optional = true
+
+[[timing.port]]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
@@ -72,3 +80,39 @@ optional = true
 # Over 10,000 cells a release runs the main rules alone, and so does every run here.
 [decks]
 extra_rules = false
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_inbound.read_gray", "u_link.u_inbound.write_gray", "u_link.u_outbound.read_gray", "u_link.u_outbound.write_gray"]
+reason = "FIFO pointers cross in Gray code through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_link_core_reset.second"]
+reason = "the core side's link reset is passed to the fabric side as a level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_link.u_fabric_reset.first", "u_link.u_fabric_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
+reason = "the link resets as a unit: either reset pin is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
+reason = "the core reset is released through a synchronizer, and joins the link's release in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_inbound.store"]
+to = ["u_link.word_data", "u_link.word_last"]
+reason = "inbound FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_outbound.store"]
+to = ["u_link.out_data", "u_link.out_last"]
+reason = "outbound FIFO words are read only below the synchronized write pointer"
