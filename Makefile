@@ -37,7 +37,7 @@ $(STAMPS)/scan.sum: $(BUILD_DIR)/pdn/pdn.def flow/scan_swap.tcl $(FLOW_COMMON) F
 	$(content_stamp)
 $(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl $(wildcard tools/layout_hooks.tcl)
+LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl flow/scenes.tcl constraints/$(DESIGN).shift.sdc $(wildcard tools/layout_hooks.tcl)
 $(STAMPS)/stitch.sum: $(BUILD_DIR)/place/placed.def flow/scan_stitch.tcl $(LATE_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/cts.sum: $(BUILD_DIR)/stitch/stitch.def flow/cts.tcl constraints/$(DESIGN).shift.sdc $(LATE_COMMON) FORCE

@@ -128,15 +128,7 @@ report_clock_skew > $stage_dir/clock_skew.rpt
 
 # CONSTRAINTS AFTER THE TREE
 
-# Port budgets now count from the mean arrival at the registers. Shift mode is
-# read too, so that hold repair sees the scan paths.
-set ::clock_tree_built 1
-set_mode func
-read_sdc $func_sdc
-define_scene slow_func -mode func -liberty $slow_libs
-read_sdc -mode shift $shift_sdc
-define_scene slow_shift -mode shift -liberty $slow_libs
-set_mode func
+source $flow_dir/scenes.tcl
 set arrival_scene slow_func
 puts "timing scenes: [lmap scene [get_scenes] { get_property $scene name }]"
 

@@ -6,9 +6,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/cts/cts.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+source $flow_dir/scenes.tcl
 source $platform/setRC.tcl
 set_extraction_rules_file $rcx_rules
 
@@ -32,6 +30,22 @@ estimate_parasitics -global_routing
 set grt_setup [sta::worst_slack -max]
 set grt_hold [sta::worst_slack -min]
 puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt_hold]
+
+# REPAIR ON ROUTED ESTIMATES
+
+# The first sign-off pass found SRAM address pins over their slew limit and SRAM
+# outputs over their load, which placement estimates missed, and hold into the
+# input registers short at the fast corner.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+set repair_setup [sta::worst_slack -max]
+set repair_hold [sta::worst_slack -min]
+puts [format "after repair: setup WNS %.3f ns, hold WNS %.3f ns" $repair_setup $repair_hold]
 
 # ANTENNAS
 
@@ -76,6 +90,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_d
 report_stage route [list \
     [format "%-28s %.3f ns" "setup WNS at global route" $grt_setup] \
     [format "%-28s %.3f ns" "hold WNS at global route" $grt_hold] \
+    [format "%-28s %.3f ns" "setup WNS after repair" $repair_setup] \
+    [format "%-28s %.3f ns" "hold WNS after repair" $repair_hold] \
     "antenna faults after global route: $antennas_global" \
     "antenna faults after detailed route: $antennas" \
     "router DRC markers: $drc_count" \
