@@ -8,11 +8,12 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 STAMPS := $(BUILD_DIR)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch cts route finish hold-fast early check-floorplan check-floorplan-fault FORCE
-all: place check-floorplan
+all: finish check-floorplan
 
 include tools/tools.mk
 -include tools/sim.mk
 include ci.mk
+include checks.mk
 
 # CONTENT STAMPS
 

@@ -91,7 +91,9 @@ set max_fanout 8             ;# Liberty's limit, also on clock nets
 
 # STITCH
 
-set lane_max_sinks 16        ;# loads of a lane register, through buffers, before it is copied
+# A lane register may drive 16 sinks. Copies are sized to 15 functional loads,
+# since stitching then adds the next flop's scan input to each.
+set lane_max_sinks 15
 set scan_chains 16
 set scan_length_spread 0.05  ;# longest chain over shortest, less one
 

@@ -44,6 +44,25 @@ step check_floorplan make check-floorplan
 step check_floorplan_fault make check-floorplan-fault
 step signoff_early signoff_step "$build/signoff/ci-early" --early "$build/place/placed.def"
 
+# ROUTED LAYOUT
+
+step flow_finish make finish
+step check_route make check-route
+step check_route_fault make check-route-fault
+
+# OWN CHECKS
+
+step check_stage_balance make check-stage-balance
+step check_stage_balance_fault make check-stage-balance-fault
+step check_fanout make check-fanout
+step check_fanout_fault make check-fanout-fault
+step check_topmetal2 make check-topmetal2
+step check_topmetal2_fault make check-topmetal2-fault
+step check_reset_x make check-reset-x
+step check_reset_x_fault make check-reset-x-fault
+step check_scan_shift make check-scan-shift
+step check_scan_shift_fault make check-scan-shift-fault
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,113 @@
+# OWN CHECKS
+
+# Limits that the sign-off command does not measure. Each check reads what the
+# build holds now and never starts a flow stage. A missing input fails.
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_TOOL ?= openroad
+CHECK_THREADS := 4
+CHECK_RUN = $(CHECK_TOOL) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+PYTHON_EXE ?= python3
+
+PLACED_DEF := $(BUILD_DIR)/place/placed.def
+STITCHED_DEF := $(BUILD_DIR)/stitch/stitch.def
+ROUTED_DEF := $(BUILD_DIR)/route/route.def
+ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
+routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
+
+OWN_CHECKS := check-route check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
+
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
+
+# Every check and fault case runs, and the target fails if any of them does.
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# STAGE BALANCE
+
+# The routed layout with its parasitics once both exist, the placed one before.
+STAGE_DEF ?= $(if $(routed),$(ROUTED_DEF),$(PLACED_DEF))
+STAGE_SPEF ?= $(if $(routed),$(ROUTED_SPEF))
+STAGE_SDC ?= constraints/$(DESIGN).func.sdc
+
+check-stage-balance:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(STAGE_DEF) CHECK_SPEF=$(STAGE_SPEF) CHECK_SDC=$(STAGE_SDC) $(CHECK_RUN) scripts/check_stage_balance.tcl \
+	    > $(CHECKS_DIR)/stage_balance.log 2>&1; status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/stage_balance.log; exit $$status
+
+check-stage-balance-fault:
+	@CHECK_DEF=tests/cases/stage_balance_fault/placed.def CHECK_SDC=tests/cases/stage_balance_fault/constraints.sdc \
+	    scripts/expect_failure.sh check_stage_balance tests/cases/stage_balance_fault/expected.txt \
+	    $(CHECKS_DIR)/stage_balance_fault.log $(CHECK_RUN) scripts/check_stage_balance.tcl
+
+# REGISTER FANOUT
+
+FANOUT_DEF ?= $(firstword $(wildcard $(ROUTED_DEF) $(BUILD_DIR)/cts/cts.def $(STITCHED_DEF)) $(PLACED_DEF))
+
+check-fanout:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(FANOUT_DEF) $(CHECK_RUN) scripts/check_fanout.tcl > $(CHECKS_DIR)/fanout.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/fanout.log; exit $$status
+
+check-fanout-fault:
+	@CHECK_DEF=tests/cases/fanout_fault/placed.def \
+	    scripts/expect_failure.sh check_fanout tests/cases/fanout_fault/expected.txt \
+	    $(CHECKS_DIR)/fanout_fault.log $(CHECK_RUN) scripts/check_fanout.tcl
+
+# TOPMETAL2
+
+TOPMETAL2_GDS ?= $(BUILD_DIR)/finish/final.gds
+
+check-topmetal2:
+	CHECK_GDS=$(TOPMETAL2_GDS) $(PYTHON_EXE) scripts/check_topmetal2.py
+
+check-topmetal2-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON_EXE) tests/cases/topmetal2_fault/make_gds.py $(CHECKS_DIR)/topmetal2_fault.gds
+	@CHECK_GDS=$(CHECKS_DIR)/topmetal2_fault.gds \
+	    scripts/expect_failure.sh check_topmetal2 tests/cases/topmetal2_fault/expected.txt \
+	    $(CHECKS_DIR)/topmetal2_fault.log $(PYTHON_EXE) scripts/check_topmetal2.py
+
+# SCAN SHIFT NETLIST
+
+SCAN_DEF ?= $(STITCHED_DEF)
+SCAN_CHAINS ?= $(BUILD_DIR)/stitch/scan_chains.txt
+SCAN_NETLIST ?= $(CHECKS_DIR)/scan_shift/stitched.v
+
+$(CHECKS_DIR)/scan_shift/stitched.v: FORCE
+	@mkdir -p $(dir $@)
+	CHECK_DEF=$(SCAN_DEF) CHECK_NETLIST=$@ $(CHECK_RUN) scripts/write_netlist.tcl > $(dir $@)/write_netlist.log 2>&1 \
+	    || { tail -5 $(dir $@)/write_netlist.log; exit 1; }
+
+include tools/checks.mk
+
+# ROUTED DATABASE
+
+# Router DRC markers, wiring faults, unrouted nets and negative slack fail unless
+# signoff/pending lists them.
+check-route:
+	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt signoff/pending
+
+check-route-fault:
+	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \
+	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/pending
+
+# HAND-OFF PIN ORDER
+
+pin-order: $(BUILD_DIR)/finish/final.def
+	python3 scripts/pin_order.py $< doc/pin_order.txt
+
+# SIGN-OFF
+
+# Every stage from a clean checkout to GDS, the sign-off command in full, then the
+# checks it does not make. Its verdict is its last line.
+.PHONY: signoff pin-order
+signoff: finish
+	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
+	$(MAKE) --no-print-directory own-checks

@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Fail on router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list."""
+import re
+import sys
+
+# summary line label, pending key that covers a miss, and how a value misses
+RULES = [
+    ("router DRC markers", "verdite_csc:routing", lambda value: value > 0),
+    ("wiring faults", "route_wiring", lambda value: value > 0),
+    ("unrouted nets", "verdite_csc:routing", lambda value: value > 0),
+    ("setup WNS (slow)", "verdite_csc:slack", lambda value: value < 0),
+    ("hold WNS (slow)", "verdite_csc:slack", lambda value: value < 0),
+]
+
+def pending_keys(path):
+    keys = []
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+def listed(key, keys):
+    return any(entry == key or entry.startswith(key + ":") for entry in keys)
+
+def main():
+    summary_path, pending_path = sys.argv[1], sys.argv[2]
+    text = open(summary_path).read()
+    keys = pending_keys(pending_path)
+    failures = 0
+    for label, key, misses in RULES:
+        found = re.search(r"^" + re.escape(label) + r":?\s+(-?[0-9.]+)", text, re.MULTILINE)
+        if not found:
+            print(f"FAIL: '{label}' is missing from {summary_path}")
+            failures += 1
+            continue
+        value = float(found.group(1))
+        if not misses(value):
+            print(f"ok: {label} {value:g}")
+        elif listed(key, keys):
+            print(f"pending: {label} {value:g}, listed under {key}")
+        else:
+            print(f"FAIL: {label} {value:g}, not listed in {pending_path}")
+            failures += 1
+    sys.exit(1 if failures else 0)
+
+if __name__ == "__main__":
+    main()

@@ -68,6 +68,7 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make bench` | the twelve testbench runs in Verilator |
 | `make sim` | the same runs in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make own-checks` | our own checks of what the sign-off command does not measure (stage balance, register fanout, TopMetal2, reset, scan shift), each with its fault case |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
 of its inputs changes.
