@@ -90,6 +90,14 @@ proc pull_sram_clocks {} {
             }
             if {$driver eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} break
             set parent [[$driver findITerm A] getNet]
+
+            # A move that leaves the old buffer other loads adds one to the parent,
+            # which must stay within the fanout limit.
+            set parent_loads 0
+            foreach other [$parent getITerms] {
+                if {![$other isOutputSignal]} { incr parent_loads }
+            }
+            if {[llength [$net getITerms]] > 2 && $parent_loads >= $::max_fanout} break
             $iterm disconnect
             $iterm connect $parent
             if {[llength [$net getITerms]] == 1} {

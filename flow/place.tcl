@@ -24,6 +24,10 @@ global_placement -timing_driven -density $place_density \
 
 # REPAIR
 
+# Every switching port gets its own buffer, which sign-off asks for. Ports under
+# case analysis (test_mode, scan_en) are left out by the command and are static.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -37,7 +37,7 @@ puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt
 # outputs over their load, which placement estimates missed, and hold into the
 # input registers short at the fast corner.
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

@@ -110,6 +110,9 @@ set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture
 # mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
 set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
+# Extracted loads came out about 8% over the routed estimates on SRAM outputs.
+set route_cap_margin 15      ;# percent under Liberty's capacitance limits
+set route_slew_margin 10     ;# percent under the slew limits
 set route_hold_margin 0.05   ;# ns, on routed estimates; 0.03 left nothing after extraction
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
