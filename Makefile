@@ -8,7 +8,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 STAMPS := $(BUILD_DIR)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch cts route finish hold-fast early check-floorplan check-floorplan-fault FORCE
-all: finish check-floorplan
+all: finish check-floorplan views
 
 include tools/tools.mk
 -include tools/sim.mk

@@ -111,3 +111,19 @@ pin-order: $(BUILD_DIR)/finish/final.def
 signoff: finish
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
+
+# HAND-OFF VIEWS
+
+# LEF, Liberty at the slow and fast corners, GDS, the scan-stitched netlist with
+# its chain order, parasitics, constraints and the pin order.
+.PHONY: views
+views: $(BUILD_DIR)/finish/final.gds
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(BUILD_DIR)/views/views_$$corner.log) || exit 1; \
+	done
+	cp $(BUILD_DIR)/finish/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
+	cp $(BUILD_DIR)/finish/final.v $(BUILD_DIR)/views/$(DESIGN).v
+	cp $(BUILD_DIR)/finish/final.spef $(BUILD_DIR)/views/$(DESIGN).spef
+	cp $(BUILD_DIR)/stitch/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).scan_chains.txt
+	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(BUILD_DIR)/views/$(DESIGN).pin_order.txt
+	ls -l $(BUILD_DIR)/views
