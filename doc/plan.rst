@@ -578,3 +578,15 @@ macros, and the die from the core with a 40 um margin for the ring.
   SRAM clock pins must not be clocked later than their capture registers.
 * Signals route on Metal1 to Metal5. The power grid is on Metal5 and TopMetal1
   with a core ring. TopMetal2 carries nothing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5f770dd, the lane rebalance. The first full
+sign-off passes called for no further RTL change: their misses lay in the
+testbench, the constraints and the flow. From here an RTL change is an ECO: a
+patch under ``eco/`` that make applies to a copy, with its own sign-off
+configuration. The south-edge pin order for hand-off is written from the final
+layout into the pin order file (``doc/pin_order.txt``): cam0, disp0, cam1,
+disp1, cam2, disp2, then ``core_clk`` and ``core_rst_n``, the link with
+``fabric_clk`` and ``fabric_rst_n``, then ``alarm``.
