@@ -1,10 +1,13 @@
 Verdite-CSC runs
 ================
 
-Every run is at full size (``CHANNELS = 3``, 12 SRAMs) at the slow corner
-(``slow_1p08V_125C``) with the functional constraints: 5% derates, 0.28 ns
-setup uncertainty. Until the clock tree is built, clocks are ideal and hold
-figures are not final. Setup and hold are worst slacks in ns; area is the die.
+Every run is at full size (``CHANNELS = 3``, 12 SRAMs). Setup and hold are worst
+slacks in ns at the slow corner (``slow_1p08V_125C``) with the functional
+constraints (5% derates, 0.28 ns setup uncertainty), except for sign-off runs,
+whose hold is the worst over both modes and all three corners. Until the clock
+tree is built, clocks are ideal and hold is not final. Overflow is tracks over
+the adjusted capacity at the end of global routing; DRC counts router markers
+(and, for sign-off runs, the kit's deck). Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +67,85 @@ figures are not final. Setup and hold are worst slacks in ns; area is the die.
      - 
      - 6.23
      - `place-3 <place-3.rst>`_
+   * - route-1
+     - 0d7f912
+     - GDS
+     - 102,837
+     - +0.645
+     - 0.00
+     - +0.018
+     - 44
+     - 0
+     - 6.23
+     - `route-1 <route-1.rst>`_
+   * - signoff-1
+     - 0d7f912
+     - sign-off, 21 of 29 checks pass
+     - 102,825
+     - +0.635
+     - 0.00
+     - -0.047
+     - 
+     - 0
+     - 6.23
+     - `signoff-1 <signoff-1.rst>`_
+   * - route-2
+     - bda6673 (120 um channel)
+     - GDS
+     - 102,353
+     - +0.703
+     - 0.00
+     - -0.021
+     - 870
+     - 0
+     - 6.23
+     - `route-1 <route-1.rst>`_
+   * - route-3
+     - bda6673 (80 um, no cells)
+     - GDS
+     - 101,713
+     - +0.655
+     - 0.00
+     - +0.019
+     - 3
+     - 0
+     - 6.23
+     - `route-1 <route-1.rst>`_
+   * - route-4
+     - bda6673
+     - GDS
+     - 101,715
+     - +0.653
+     - 0.00
+     - +0.011
+     - 0
+     - 0
+     - 6.23
+     - `route-1 <route-1.rst>`_
+   * - signoff-2
+     - 87a08cd
+     - sign-off, 27 of 28 checks pass
+     - 106,085
+     - +0.640
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 6.23
+     - `signoff-2 <signoff-2.rst>`_
+   * - route-5
+     - 2428f36
+     - GDS
+     - 105,220
+     - +0.835
+     - 0.00
+     - +0.073
+     - 0
+     - 0
+     - 6.23
+     - `signoff-2 <signoff-2.rst>`_
 
-Commits name the RTL; the flow scripts of place-1 and place-2 are those that
-landed in 409cafe. Cells are synthesized cells. Placement adds about 10,400 tie, buffer and
-repair cells (97,830 placed instances in place-3).
+Commits name the tree that was built; the flow scripts of place-1 and place-2
+are those that landed in 409cafe. Cells are synthesized cells to place-3 and
+placed cells (without fill) from route-1 on. Slack of route runs is after
+extraction with the flow's own RC rules; sign-off extracts afresh.
