@@ -18,40 +18,39 @@ run_layout = $(LAYOUT) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1
 # EQUIVALENCE
 
 EQUIVALENCE ?= eqcheck
-EQUIVALENCE_THREADS := 8
+EQUIVALENCE_THREADS := 6
+EQUIVALENCE_WALL := 570
+EQUIVALENCE_DIR := $(BUILD_DIR)/equivalence
 comma := ,
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
         $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# The checker refuses a path through a link and inputs in its own folder, so it runs
-# in the resolved build folder with its inputs one folder below. The pipeline
-# registers have no reset, so they start from values chosen after the reset.
-.PHONY: equivalence
-equivalence: $(BUILD_DIR)/synth/verdite_csc.v
-	rm -rf $(BUILD_DIR)/equivalence
-	mkdir -p $(BUILD_DIR)/equivalence/in
+# $(call prove,NETLIST,FOLDER): the netlist is proved against the RTL, with scan_en
+# and test_mode held low. The scan outputs come off the reference and off a copy
+# of the netlist, since the RTL ties them low. The checker refuses a path through a
+# link and inputs in its own folder, so it runs in the resolved folder with its
+# inputs in in/. Only exit 0 passes.
+define prove
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	$(SYNTHESIS) ref --top verdite_csc -G CHANNELS=3 --threads $(SYNTHESIS_THREADS) $(addprefix --lib ,$(KIT_LIBS)) \
-	    -o $(BUILD_DIR)/equivalence/in/ref.v $(RTL_FILES)
-	cp $(BUILD_DIR)/synth/verdite_csc.v $(BUILD_DIR)/equivalence/in/net.v
-	cp -r $(BUILD_DIR)/synth/stages $(BUILD_DIR)/equivalence/in/stages
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'verdite_csc'" \
-	    "verilog_design2_top: 'verdite_csc'" \
-	    "liberty_files: [$(subst $() ,$(comma) ,$(strip $(KIT_LIBS)))]" \
-	    "mode: replace" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: [core_clk, fabric_clk]" \
-	    "control_rule: off" \
-	    "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
-	    "reset_cycles: 5" \
-	    "unset_registers: chosen_after_reset" \
-	    "hints: ['in/stages']" \
-	    "threads: $(EQUIVALENCE_THREADS)" > $(BUILD_DIR)/equivalence/job.yaml
-	cd $$(realpath $(BUILD_DIR)/equivalence) && $(EQUIVALENCE) --config job.yaml \
+	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES) \
+	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/^(\s*)output(\s+\[15:0\])?\s+scan_out;/$$1wire$$2 scan_out;/m' \
+	    $(1) > $(2)/in/net.v
+	! grep -q -E '^\s*output.*\bscan_out\b' $(2)/in/net.v
+	cp -r $(BUILD_DIR)/synth/stages $(2)/in/stages
+	sed -e 's|@LIBERTY@|$(subst $() ,$(comma) ,$(strip $(KIT_LIBS)))|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+	    -e 's|@WALL@|$(EQUIVALENCE_WALL)|' tools/equivalence.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml \
 	    > equivalence.log 2>&1 || { tail -20 equivalence.log; exit 1; }
-	tail -5 $(BUILD_DIR)/equivalence/equivalence.log
+	tail -5 $(2)/equivalence.log
+endef
+
+# The synthesized netlist against the RTL, then the final one against the RTL.
+.PHONY: equivalence equivalence-synth
+equivalence-synth: $(BUILD_DIR)/synth/verdite_csc.v tools/equivalence.yaml
+	$(call prove,$(BUILD_DIR)/synth/verdite_csc.v,$(EQUIVALENCE_DIR)/synth)
+equivalence: $(BUILD_DIR)/finish/final.def tools/equivalence.yaml
+	$(call prove,$(BUILD_DIR)/finish/final.v,$(EQUIVALENCE_DIR)/final)
