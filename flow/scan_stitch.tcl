@@ -279,6 +279,19 @@ set longest [tcl::mathfunc::max {*}$lengths]
 puts "scan chains: $scan_chains over $flop_count flops, lengths $shortest to $longest, $moved tails moved off a synchronizer"
 if {$longest > $shortest * (1.0 + $scan_length_spread)} { error "scan chain lengths $shortest to $longest spread over [expr {100 * $scan_length_spread}]%" }
 
+# PORT BUFFERS
+
+# The scan outputs were constant when the ports were buffered, and the reset pins
+# are left out by that command, so each gets its buffer here.
+set port_nets {}
+foreach port [concat [get_ports {core_rst_n fabric_rst_n}] [get_ports scan_out*]] {
+    lappend port_nets [get_full_name [get_nets -of_objects $port]]
+}
+foreach name $port_nets {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name port_buffer -net_name ${name}_port
+}
+puts "port buffers added: [llength $port_nets]"
+
 # REPAIR
 
 # scan_en is held constant in the constraints, so repair skips its net unless
