@@ -14,7 +14,7 @@ ROUTED_DEF := $(BUILD_DIR)/route/route.def
 ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-route check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
@@ -127,3 +127,23 @@ views: $(BUILD_DIR)/finish/final.gds
 	cp $(BUILD_DIR)/stitch/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).scan_chains.txt
 	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(BUILD_DIR)/views/$(DESIGN).pin_order.txt
 	ls -l $(BUILD_DIR)/views
+
+# CAPTURE-MODE HOLD
+
+# In capture (test_mode 1, scan_en 0) the link's crossings are paths inside
+# core_clk, which neither func nor shift times. Hold is checked at both corners.
+FINAL_DEF := $(BUILD_DIR)/finish/final.def
+FINAL_SPEF := $(BUILD_DIR)/finish/final.spef
+
+check-capture-hold:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow fast; do \
+	    HOLD_CORNER=$$corner HOLD_SDC=constraints/$(DESIGN).capture.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	        $(CHECK_RUN) scripts/check_hold.tcl > $(CHECKS_DIR)/capture_hold_$$corner.log 2>&1; status=$$?; \
+	    grep -E '^(ok|FAIL)' $(CHECKS_DIR)/capture_hold_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+check-capture-hold-fault:
+	@HOLD_CORNER=fast HOLD_SDC=tests/cases/hold_fault/capture_tight.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    scripts/expect_failure.sh check_hold tests/cases/hold_fault/expected.txt \
+	    $(CHECKS_DIR)/capture_hold_fault.log $(CHECK_RUN) scripts/check_hold.tcl

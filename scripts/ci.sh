@@ -74,6 +74,8 @@ step check_route_fault make check-route-fault
 
 # OWN CHECKS
 
+step check_capture_hold make check-capture-hold
+step check_capture_hold_fault make check-capture-hold-fault
 step check_stage_balance make check-stage-balance
 step check_stage_balance_fault make check-stage-balance-fault
 step check_fanout make check-fanout
