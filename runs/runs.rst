@@ -144,6 +144,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.23
      - `signoff-2 <signoff-2.rst>`_
+   * - signoff-3
+     - fc3ad1c
+     - sign-off, 27 of 28 checks pass
+     - 105,208
+     - +0.816
+     - 0.00
+     - +0.088
+     - 0
+     - 0
+     - 6.23
+     - `signoff-3 <signoff-3.rst>`_
+   * - route-6
+     - 4de022b
+     - GDS
+     - 104,424
+     - +0.237
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 6.23
+     - `signoff-3 <signoff-3.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -10,49 +10,50 @@ packets on a 32-bit link, and the `alarm` pin rises on a faulty channel.
 
 It is one flat block, `verdite_csc`, in IHP SG13G2 at 108 MHz, with 12 kit
 SRAMs. The specification is [doc/plan.rst](doc/plan.rst), the ports, packets
-and registers are in [doc/interface.rst](doc/interface.rst), and the review
-table is [doc/design_review.rst](doc/design_review.rst).
+and registers are in [doc/interface.rst](doc/interface.rst), the review table
+is [doc/design_review.rst](doc/design_review.rst) and the known weaknesses are
+in [doc/known_issues.rst](doc/known_issues.rst).
 
-![Placed layout, place-3](doc/images/placed.png)
+![Routed layout, route-6](doc/images/layout.png)
 
-The picture is the placed design of run place-3: history banks on the north
-edge (the fifth mirrored beside the sum memory in the east slot), each
-channel's two line buffers stacked in its column, tap pins along the south
-edge and scan pins on the west edge.
+The picture is the routed layout of run route-6: history banks on the north
+edge (the fifth mirrored below the fourth in the east slot, across a cell-free
+channel), each channel's two line buffers stacked in its column, the sum memory
+in the east slot, tap and link pins along the south edge and scan pins on the
+west edge.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit 5f770dd
-(RTL) with the flow as of commit 8325279; the run names are those of
+The design is **not signed off**. The sign-off command's last full run,
+signoff-4, is on route-6 (commit e107ee1); its figures, and those of our own
+checks on the same layout, are below. Run names are those of
 [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, slow corner, setup | 9.259 ns, 0.28 ns uncertainty, 5% OCV | WNS +0.014 ns at placement, ideal clocks | place-3 |
-| fabric clock, setup | 10 ns, 0.3 ns uncertainty | WNS +0.97 ns at placement | place-3 |
-| hold, slow and fast corners | 50 ps | not yet: no clock tree (-0.63 ns into SRAM inputs before the tree) | place-3 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, all verdicts equal to the model | bench `workload` |
-| front-end stage balance | worst stage paths within 1.9 ns, routed | 0.90 ns at placement (not yet routed) | place-3 |
-| outline | rectangle 2.5:1, long edge south, within 7 mm2 | 3945 x 1578 um, 6.23 mm2 | place-3 |
-| starting utilization | 64% | 63.95% of scan-mapped cells | place-3 |
-| pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met, floorplan check | place-3 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met at placement, floorplan check | place-3 |
-| scan | 16 chains within 5% | flops swapped (18,146); chains not yet stitched | place-3 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | see signoff-4 below; +0.237 ns in the flow's own extraction | route-6 |
+| hold, both corners and modes | 50 ps uncertainty | see signoff-4 below | route-6 |
+| fabric clock | 10 ns, 0.3 ns uncertainty | met (within the setup figure above) | signoff-4 |
+| scan shift mode | 40 ns | met, +2.1 ns in signoff-3 | signoff-3 |
+| scan capture hold | our capture mode, both corners | +0.141 ns slow, +0.058 ns fast | route-6 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | bench `workload` |
+| front-end stage balance | worst stage paths within 1.9 ns, routed | 1.24 ns routed, slow corner (stage 2 at 9.50 ns against stage 6 at 8.25 ns) | route-6 |
+| register fanout | at most 16 sinks in the front end | met after copies (240 copies of 186 registers, each listed with its slack gain) | route-6 |
+| scan | 16 chains within 5% | 16 chains of 1149 to 1150 flops, shifted through in simulation | route-6 |
 | clock gating | throughout | 104 clock gates, one per pipeline stage and register group | synthesis |
-| register fanout | at most 16 sinks in the front end | not yet measured | |
-| static IR drop | 3% per rail | not yet run | |
-| cells | about 105,000 placed | 87,411 synthesized, 97,830 placed before the tree | place-3 |
-| sign-off in modes func and shift | SIGNOFF PASS | `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` pass; the rest needs the routed layout | CI |
+| static IR drop | 3% per rail | 0.08% at 138 mW, grid fed at its TopMetal1 pins | signoff-3 |
+| outline | 2.5:1, long edge south, within 7 mm2 | 3945 x 1578 um, 6.23 mm2 | route-6 |
+| starting utilization | 64% | 63.95% of the scan-mapped cells | route-6 |
+| pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met ([doc/pin_order.txt](doc/pin_order.txt)) | route-6 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met; no TopMetal2 shape in the GDS | route-6 |
+| DRC and LVS | kit decks, no waiver | pass (main rules, as a release over 10,000 cells runs them) | signoff-3 |
+| equivalence | final netlist equal to the RTL | the synthesized netlist is proved; the final one is undecided (open) | CI |
+| cells | about 105,000 placed | 104,424 placed (87,399 synthesized) | route-6 |
 
-Closed: the specification and interface, the reference model, the full RTL at
-`CHANNELS = 3`, the self-checking testbench (12 runs), constraints for the
-`func`, `shift` and `capture` modes, the flow through placement with the
-floorplan check, and CI.
-
-Open: scan stitching, clock trees, routing, GDS, the full sign-off run in both
-modes, equivalence, and our own checks of the routed layout (stage balance,
-register fanout, scan shift, clock-pin slew, TopMetal2). Weaknesses found so far
-are listed in [doc/known_issues.rst](doc/known_issues.rst).
+Open items stand in [signoff/pending](signoff/pending). Closed: the
+specification, model, RTL (frozen at 5f770dd), testbench, constraints by mode,
+the flow to GDS with hand-off views, sign-off in both modes, our own checks,
+and CI.
 
 ## Using it
 
@@ -63,12 +64,13 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to placement, the floorplan check and its fault case, and the early sign-off |
-| `make place` | synthesis, floorplan, power grid, scan-flop swap and placement into `build/` |
-| `make bench` | the twelve testbench runs in Verilator |
-| `make sim` | the same runs in the four-state simulator |
+| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, and equivalence |
+| `make` | every stage to GDS, the floorplan check and the hand-off views |
+| `make signoff` | every stage from a clean build to GDS, the sign-off command in full, then `make own-checks` |
+| `make own-checks` | the checks that sign-off does not make, each with its fault case |
+| `make views` | LEF, Liberty at the slow and fast corners, SDC, GDS, netlist with scan chain order, SPEF and pin order in `build/views` |
+| `make bench` / `make sim` | the twelve testbench runs in Verilator / in the four-state simulator |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make own-checks` | our own checks of what the sign-off command does not measure (stage balance, register fanout, TopMetal2, reset, scan shift), each with its fault case |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
 of its inputs changes.
