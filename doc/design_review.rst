@@ -154,5 +154,5 @@ Second review
      - serious
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 40 ns) joins hold repair
        and our own hold check at both corners.
-     - ``link`` (a capture-mode link access); capture-mode hold check after
-       the clock tree (open)
+     - ``link`` (a capture-mode link access); ``make check-capture-hold`` on
+       the routed layout at both corners

@@ -44,11 +44,20 @@ change nothing that the specification defines:
 Layout
 ------
 
-* After placement, 12 slew and 39 capacitance violations remain on SRAM pins.
-* Only 11 of 348 history bank pins lie on the Metal2 track grid, which may
-  hurt pin access at routing.
-* The fifth history bank sits directly under the fourth, mirrored, so both
-  banks' pins face the same 40 um channel. The routed congestion there must be
-  checked.
-* Equivalence of the synthesized netlist to the RTL is undecided: the checker
-  ran out of its budget without a proof three times.
+* The capture registers of the fourth and fifth history banks sit beyond the
+  cell-free channel that both banks' pins face, so each of those outputs has a
+  buffer at its pin, and the read paths of the east-slot banks are the slowest
+  setup paths (+0.237 ns in route-6).
+* Global routing ends with no overflow, but the incremental route after repair
+  reports a small local overflow that it reroutes without saying how it ended;
+  detailed routing then leaves no marker.
+* The static IR drop is taken with the grid fed over all its TopMetal1 supply
+  pins. A chip grid that lands on fewer points will show more drop.
+
+Equivalence
+-----------
+
+* The equivalence checker proves the synthesized netlist equal to the RTL, but
+  leaves the final netlist undecided: the register copies made before scan
+  stitching have no partner in the RTL. The sign-off command's ``equiv`` and
+  ``rtl`` checks pass on the final netlist.
