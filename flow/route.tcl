@@ -41,7 +41,9 @@ repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 
 # Repair leaves nets that a macro drives alone, and the capture registers of the
 # history banks at the cell-free channel sit too far from their pins. An SRAM
-# output whose net spans more than the reach gets a buffer at its pin.
+# output whose net spans more than the reach, or that drives more than one pin,
+# gets a buffer at its pin (route-6 left line buffer outputs that feed the
+# above-byte select at 108 fF against 64).
 set sram_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -49,7 +51,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} continue
         set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] <= $sram_output_reach * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+        set near [expr {[$box dx] + [$box dy] <= $sram_output_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        if {$near && [llength [$net getITerms]] <= 2} continue
         lassign [$iterm getAvgXY] found x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
         insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

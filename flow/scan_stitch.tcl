@@ -287,8 +287,11 @@ set port_nets {}
 foreach port [concat [get_ports {core_rst_n fabric_rst_n}] [get_ports scan_out*]] {
     lappend port_nets [get_full_name [get_nets -of_objects $port]]
 }
+# Later repair takes a buffer on a port without a delay out again (the resets
+# lost theirs in route-6), so these are kept.
 foreach name $port_nets {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name port_buffer -net_name ${name}_port
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net $name -buffer_name port_buffer -net_name ${name}_port]
+    set_dont_touch [get_cells [get_full_name $buffer]]
 }
 puts "port buffers added: [llength $port_nets]"
 

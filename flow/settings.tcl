@@ -113,7 +113,7 @@ set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
-set sram_output_reach 150.0  ;# um of net span an SRAM output drives unbuffered
+set sram_output_reach 150.0  ;# um of net span an SRAM output drives unbuffered; 60 buffered 298 and left 25 over
 set route_hold_margin 0.05   ;# ns, on routed estimates; 0.03 left nothing after extraction
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
