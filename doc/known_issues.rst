@@ -44,6 +44,14 @@ change nothing that the specification defines:
 Layout
 ------
 
+* The lane's above-byte select reads the line buffer outputs directly, so those
+  outputs drive logic rather than one capture register at the macro. Three of
+  them load 65 to 67 fF against the SRAM's 64 fF limit (route-7), and the miss
+  is listed as pending. The fix is one capture register per output, an RTL
+  change after freeze.
+* Hold in scan capture is checked at both corners and met, but the flow's hold
+  repair times only ``func`` and ``shift``.
+
 * The capture registers of the fourth and fifth history banks sit beyond the
   cell-free channel that both banks' pins face, so each of those outputs has a
   buffer at its pin, and the read paths of the east-slot banks are the slowest

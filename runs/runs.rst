@@ -166,6 +166,39 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.23
      - `signoff-3 <signoff-3.rst>`_
+   * - signoff-4
+     - e107ee1
+     - sign-off, 27 of 28 checks pass
+     - 104,412
+     - +0.109
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 6.23
+     - `signoff-4 <signoff-4.rst>`_
+   * - route-7
+     - 091a6e1
+     - GDS
+     - 105,502
+     - +0.557
+     - 0.00
+     - +0.062
+     - 0
+     - 0
+     - 6.23
+     - `signoff-4 <signoff-4.rst>`_
+   * - route-8
+     - 091a6e1 (60 um reach)
+     - GDS
+     - 105,040
+     - +0.560
+     - 0.00
+     - +0.056
+     - 0
+     - 0
+     - 6.23
+     - `signoff-4 <signoff-4.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
