@@ -199,6 +199,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.23
      - `signoff-4 <signoff-4.rst>`_
+   * - signoff-5
+     - f90a6bf
+     - sign-off OPEN, 27 pass, electrical open
+     - 105,490
+     - +0.499
+     - 0.00
+     - +0.056
+     - 0
+     - 0
+     - 6.23
+     - `signoff-5 <signoff-5.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

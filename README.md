@@ -14,9 +14,9 @@ and registers are in [doc/interface.rst](doc/interface.rst), the review table
 is [doc/design_review.rst](doc/design_review.rst) and the known weaknesses are
 in [doc/known_issues.rst](doc/known_issues.rst).
 
-![Routed layout, route-6](doc/images/layout.png)
+![Routed layout, route-7](doc/images/layout.png)
 
-The picture is the routed layout of run route-6: history banks on the north
+The picture is the routed layout of run route-7: history banks on the north
 edge (the fifth mirrored below the fourth in the east slot, across a cell-free
 channel), each channel's two line buffers stacked in its column, the sum memory
 in the east slot, tap and link pins along the south edge and scan pins on the
@@ -24,36 +24,39 @@ west edge.
 
 ## Status
 
-The design is **not signed off**. The sign-off command's last full run,
-signoff-4, is on route-6 (commit e107ee1); its figures, and those of our own
-checks on the same layout, are below. Run names are those of
-[runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The last full sign-off run, signoff-5 on
+route-7 (commit f90a6bf), ends `SIGNOFF OPEN`: 27 checks pass and one,
+`electrical`, is open with the SRAM output load below. The figures are from
+that run and from our own checks on CI's clean build of the same commit. Run
+names are those of [runs/runs.rst](runs/runs.rst); open items stand in
+[signoff/pending](signoff/pending).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | see signoff-4 below; +0.237 ns in the flow's own extraction | route-6 |
-| hold, both corners and modes | 50 ps uncertainty | see signoff-4 below | route-6 |
-| fabric clock | 10 ns, 0.3 ns uncertainty | met (within the setup figure above) | signoff-4 |
-| scan shift mode | 40 ns | met, +2.1 ns in signoff-3 | signoff-3 |
-| scan capture hold | our capture mode, both corners | +0.141 ns slow, +0.058 ns fast | route-6 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.499 ns | signoff-5 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.056 ns worst (func, fast corner) | signoff-5 |
+| fabric clock | 10 ns, 0.3 ns uncertainty | met (within the setup figure above) | signoff-5 |
+| scan shift mode | 40 ns | +1.368 ns setup, hold as above | signoff-5 |
+| scan capture hold | our capture mode, slow and fast corners | +0.196 ns, +0.047 ns | route-7 |
 | sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | bench `workload` |
-| front-end stage balance | worst stage paths within 1.9 ns, routed | 1.24 ns routed, slow corner (stage 2 at 9.50 ns against stage 6 at 8.25 ns) | route-6 |
-| register fanout | at most 16 sinks in the front end | met after copies (240 copies of 186 registers, each listed with its slack gain) | route-6 |
-| scan | 16 chains within 5% | 16 chains of 1149 to 1150 flops, shifted through in simulation | route-6 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.255 ns (stage 2 at 9.25 ns, stage 6 at 7.99 ns) | route-7 |
+| register fanout | at most 16 sinks in the front end | worst 16, after 261 copies listed with their slack gains | route-7 |
+| scan | 16 chains within 5% | 1150 to 1151 flops, shifted through in simulation | route-7 |
 | clock gating | throughout | 104 clock gates, one per pipeline stage and register group | synthesis |
-| static IR drop | 3% per rail | 0.08% at 138 mW, grid fed at its TopMetal1 pins | signoff-3 |
-| outline | 2.5:1, long edge south, within 7 mm2 | 3945 x 1578 um, 6.23 mm2 | route-6 |
-| starting utilization | 64% | 63.95% of the scan-mapped cells | route-6 |
-| pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met ([doc/pin_order.txt](doc/pin_order.txt)) | route-6 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met; no TopMetal2 shape in the GDS | route-6 |
-| DRC and LVS | kit decks, no waiver | pass (main rules, as a release over 10,000 cells runs them) | signoff-3 |
-| equivalence | final netlist equal to the RTL | the synthesized netlist is proved; the final one is undecided (open) | CI |
-| cells | about 105,000 placed | 104,424 placed (87,399 synthesized) | route-6 |
+| electrical limits | Liberty slew, capacitance, fanout | **open**: three line buffer outputs at 65 to 67 fF against 64 | signoff-5 |
+| static IR drop | 3% per rail | 0.08% at 137.6 mW, grid fed at its TopMetal1 pins | signoff-5 |
+| outline | 2.5:1, long edge south, within 7 mm2 | 3945 x 1578 um, 6.23 mm2 | route-7 |
+| starting utilization | 64% | 63.95% of the scan-mapped cells | route-7 |
+| pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met ([doc/pin_order.txt](doc/pin_order.txt)) | route-7 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met; nothing on TopMetal2 in the GDS | route-7 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-5 |
+| equivalence | final netlist equal to the RTL | **open**: synthesized netlist proved; final netlist undecided | CI |
+| cells | about 105,000 placed | 105,490 placed (87,399 synthesized) | signoff-5 |
 
-Open items stand in [signoff/pending](signoff/pending). Closed: the
-specification, model, RTL (frozen at 5f770dd), testbench, constraints by mode,
-the flow to GDS with hand-off views, sign-off in both modes, our own checks,
-and CI.
+Closed: the specification, model, RTL (frozen at 5f770dd), testbench,
+constraints by mode, the flow to GDS with hand-off views, sign-off in both
+modes, our own checks, and CI. Open: the two items above, both listed with
+their cause.
 
 ## Using it
 
