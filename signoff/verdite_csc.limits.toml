@@ -68,9 +68,12 @@ load_ff = 10
 
 # GOALS
 
+# Outline: 2.5:1 at 64% starting utilization of the frozen RTL gave a die of
+# 3945 x 1578 um (6,225,210 um2). The bound holds that outline, with about 1%
+# for registers that closure adds, well inside the 7 mm2 budget.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6300000
 
 # Sustained workload: two pixels per cycle on every tap
 [[goal]]
