@@ -53,15 +53,21 @@ foreach pin [all_registers -edge_triggered -data_pins] {
 }
 
 # Launching only from register clock pins leaves out the SRAM outputs and the ports.
-# Every stage path runs from the core clock's rising edge at 0, so the path delay
-# is the data arrival less the launching register's clock latency.
+# The data arrival counts from the clock edge at the port, so the insertion delay
+# up to the launching register's clock pin is taken off. The path end's own source
+# latency is only the latency set in the SDC, which is zero here.
 set launch [all_registers -edge_triggered -clock_pins]
+
+proc launch_latency {startpoint} {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $startpoint] -filter "is_clock"]
+    return [get_property [lindex $clock_pin 0] arrival_max_rise]
+}
 
 # WORST PATH OF EACH STAGE
 
 puts "stage balance of $def_file"
 puts "SDC $sdc_file, slow corner, parasitics $parasitics"
-puts "path delay: data arrival at the endpoint less the clock latency of the launching register, clock-to-output included"
+puts "path delay: data arrival at the endpoint less the clock arrival at the launching register, clock-to-output included"
 puts ""
 puts [format "%-6s %9s %10s %10s  %s" stage endpoints "delay ns" "slack ns" "worst endpoint (by delay)"]
 
@@ -80,14 +86,18 @@ for {set stage 1} {$stage <= 8} {incr stage} {
     set worst_delay ""
     set worst_slack ""
     set worst_pin ""
-    set timed {}
+    # Path ends go stale at the next timing query, so their figures are read first.
+    set figures {}
     foreach end $ends {
-        set delay [sta::time_sta_ui [expr {[$end data_arrival_time] - [$end source_clk_latency]}]]
-        set slack [sta::time_sta_ui [$end slack]]
-        dict set timed [get_full_name [$end pin]] 1
+        lappend figures [list [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end slack]] \
+            [get_full_name [$end pin]] [get_property $end startpoint]]
+    }
+    foreach figure $figures {
+        lassign $figure arrival slack pin startpoint
+        set delay [expr {$arrival - [launch_latency $startpoint]}]
         if {$worst_delay eq "" || $delay > $worst_delay} {
             set worst_delay $delay
-            set worst_pin [get_full_name [$end pin]]
+            set worst_pin $pin
         }
         if {$worst_slack eq "" || $slack < $worst_slack} { set worst_slack $slack }
     }
