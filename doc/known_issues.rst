@@ -36,8 +36,18 @@ change nothing that the specification defines:
 * ``csc_lane`` ``first_pending`` without reset: at most one extra line buffer
   read of word 0, whose register is reloaded before use.
 * A display lane's ``frame_slot``: only camera slots are used.
-* ``csc_matcher`` ``take_next`` stuck: the second job entry never fills at the
-  finalizer's rate of one block every nine cycles.
+* ``csc_matcher`` ``take_next`` stuck at 0: no legal input fills the second
+  job entry. The finalizer gives a signature 9 cycles after a block's last
+  word, and the sum memory hands over last words only in word 8 slots, so
+  signatures come at least 9 cycles apart. Jobs come from display
+  signatures, which belong to the odd taps, whose slots lie 18 cycles apart.
+  The only access that can refuse a read is a camera signature write, and
+  none falls in the 5 cycles after a push, so every job ends 5 cycles after
+  its push. The second entry would fill only if reads were refused in 14 of
+  the 17 cycles before the next display signature, and camera writes refuse
+  at most one.
+  This holds for every geometry, blanking, late frame and drain, since all
+  hand-overs use the tap's own slots, and at either channel count.
 * ``csc_sum_memory`` emit while a flush is pending: moves a camera frame end
   by up to one round, inside the bound that the specification gives.
 
