@@ -7,7 +7,7 @@ DESIGN := verdite_csc
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 STAMPS := $(BUILD_DIR)/stamps
 
-.PHONY: all synth floorplan pdn scan place stitch cts route finish hold-fast early check-floorplan check-floorplan-fault FORCE
+.PHONY: all synth floorplan pdn scan place stitch cts route eco finish hold-fast early check-floorplan check-floorplan-fault FORCE
 all: finish check-floorplan views
 
 include tools/tools.mk
@@ -38,14 +38,16 @@ $(STAMPS)/scan.sum: $(BUILD_DIR)/pdn/pdn.def flow/scan_swap.tcl $(FLOW_COMMON) F
 	$(content_stamp)
 $(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl flow/scenes.tcl constraints/$(DESIGN).shift.sdc $(wildcard tools/layout_hooks.tcl)
+LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl flow/scenes.tcl constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc $(wildcard tools/layout_hooks.tcl)
 $(STAMPS)/stitch.sum: $(BUILD_DIR)/place/placed.def flow/scan_stitch.tcl $(LATE_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/cts.sum: $(BUILD_DIR)/stitch/stitch.def flow/cts.tcl constraints/$(DESIGN).shift.sdc $(LATE_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/route.sum: $(BUILD_DIR)/cts/cts.def flow/route.tcl $(LATE_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/finish.sum: $(BUILD_DIR)/route/route.def flow/finish.tcl scripts/def_to_gds.py scripts/layout_png.py $(LATE_COMMON) FORCE
+$(STAMPS)/eco.sum: $(BUILD_DIR)/route/route.def flow/eco.tcl $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(STAMPS)/finish.sum: $(BUILD_DIR)/eco/eco.def flow/finish.tcl scripts/def_to_gds.py scripts/layout_png.py $(LATE_COMMON) FORCE
 	$(content_stamp)
 
 # STAGES
@@ -93,6 +95,14 @@ $(BUILD_DIR)/route/route.def: $(STAMPS)/route.sum
 	@mkdir -p $(dir $@)
 	$(call run_layout,flow/route.tcl,$(BUILD_DIR)/route/route.log)
 	@cat $(BUILD_DIR)/route/summary.txt
+
+# The scripted ECO on the routed database: the last fixes, each cell and net listed
+# in build/eco/changes.rpt. Later metal fixes start from here.
+eco: $(BUILD_DIR)/eco/eco.def
+$(BUILD_DIR)/eco/eco.def: $(STAMPS)/eco.sum
+	@mkdir -p $(dir $@)
+	$(call run_layout,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
+	@cat $(BUILD_DIR)/eco/summary.txt
 
 # GDS AND PICTURE
 

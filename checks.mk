@@ -10,8 +10,8 @@ PYTHON_EXE ?= python3
 
 PLACED_DEF := $(BUILD_DIR)/place/placed.def
 STITCHED_DEF := $(BUILD_DIR)/stitch/stitch.def
-ROUTED_DEF := $(BUILD_DIR)/route/route.def
-ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
+ROUTED_DEF := $(BUILD_DIR)/eco/eco.def
+ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
@@ -89,14 +89,15 @@ include tools/checks.mk
 
 # ROUTED DATABASE
 
-# Router DRC markers, wiring faults, unrouted nets and negative slack fail unless
-# signoff/pending lists them.
+# Overflow, router DRC markers, wiring faults, unrouted nets and negative slack of
+# the route and the ECO fail unless signoff/pending lists them.
 check-route:
-	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt signoff/pending
+	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt signoff/pending
 
 check-route-fault:
 	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \
-	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/pending
+	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/eco_summary.txt \
+	    tests/cases/route_fault/pending
 
 # HAND-OFF PIN ORDER
 
@@ -107,7 +108,7 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # Every stage from a clean checkout to GDS, the sign-off command in full, then the
 # checks it does not make. Its verdict is its last line.
-.PHONY: signoff pin-order
+.PHONY: signoff pin-order clock-gating
 signoff: finish
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
@@ -147,3 +148,9 @@ check-capture-hold-fault:
 	@HOLD_CORNER=fast HOLD_SDC=tests/cases/hold_fault/capture_tight.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    scripts/expect_failure.sh check_hold tests/cases/hold_fault/expected.txt \
 	    $(CHECKS_DIR)/capture_hold_fault.log $(CHECK_RUN) scripts/check_hold.tcl
+
+# CLOCK GATING
+
+# Share of the final netlist's registers whose clock passes a clock gate.
+clock-gating: $(BUILD_DIR)/finish/final.def
+	python3 scripts/clock_gating.py $(BUILD_DIR)/finish/final.v

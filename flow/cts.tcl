@@ -146,7 +146,15 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
-incr sram_moves [pull_sram_clocks]
+
+# Repair can leave an SRAM clock pin later than its capture registers again. The
+# pin then moves and both repairs run once more, since a move after the hold fixes
+# would cost their paths into the SRAM inputs setup (route-10: -1.39 ns).
+if {[check_sram_clocks $stage_dir/sram_clocks_repair.rpt]} {
+    incr sram_moves [pull_sram_clocks]
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

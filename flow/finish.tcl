@@ -5,7 +5,7 @@ set_thread_count $thread_count
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/route/route.odb
+read_db $build_dir/eco/eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

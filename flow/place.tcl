@@ -22,6 +22,37 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 global_placement -timing_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
+# SRAM CAPTURE REGISTERS
+
+# Each SRAM output goes straight into one register, which the placer pulls towards
+# that register's loads. It is put back at its pin, just outside the halo, so that
+# the output drives a short net. Legalization then finds it the nearest free site.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set moved_registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set sinks [lsearch -all -inline -not [$net getITerms] $iterm]
+        if {[llength $sinks] != 1 || [llength [$net getBTerms]]} continue
+        set register [[lindex $sinks 0] getInst]
+        if {![regexp {^sg13g2_s?df} [[$register getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        set height [[$register getMaster] getHeight]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $halo - $height}]
+        } else {
+            set y [expr {[$box yMax] + $halo}]
+        }
+        $register setLocation $x $y
+        incr moved_registers
+    }
+}
+puts "SRAM capture registers put at their pins: $moved_registers"
+
 # REPAIR
 
 # Every switching port gets its own buffer, which sign-off asks for. Ports under

@@ -22,10 +22,22 @@ file mkdir $stage_dir
 
 # GLOBAL ROUTE
 
+# The congestion report lists each gcell edge over its adjusted capacity. A stale
+# report from an earlier run must not be counted.
+proc overflow_edges {file} {
+    if {![file exists $file]} { return 0 }
+    set channel [open $file]
+    set edges [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $edges
+}
+file delete $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
+
 # A route that still overflows the real capacity stops here, before detailed
 # routing. Overflow against the adjusted capacity alone is reported and goes on.
 global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
 
+set grt_overflow [overflow_edges $stage_dir/congestion.rpt]
 estimate_parasitics -global_routing
 set grt_setup [sta::worst_slack -max]
 set grt_hold [sta::worst_slack -min]
@@ -65,6 +77,7 @@ repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+set repair_overflow [overflow_edges $stage_dir/congestion_repair.rpt]
 estimate_parasitics -global_routing
 set repair_setup [sta::worst_slack -max]
 set repair_hold [sta::worst_slack -min]
@@ -111,6 +124,8 @@ report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/timing.rpt
 
 report_stage route [list \
+    [format "%-28s %d gcell edges" "global route overflow" $grt_overflow] \
+    [format "%-28s %d gcell edges" "overflow after repair" $repair_overflow] \
     [format "%-28s %.3f ns" "setup WNS at global route" $grt_setup] \
     [format "%-28s %.3f ns" "hold WNS at global route" $grt_hold] \
     [format "%-28s %.3f ns" "setup WNS after repair" $repair_setup] \

@@ -22,6 +22,7 @@ set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters { lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }
 set func_sdc $root_dir/constraints/verdite_csc.func.sdc
 set shift_sdc $root_dir/constraints/verdite_csc.shift.sdc
+set capture_sdc $root_dir/constraints/verdite_csc.capture.sdc
 set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters { lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }
 
@@ -117,6 +118,14 @@ set sram_output_reach 150.0  ;# um of net span an SRAM output drives unbuffered;
 set route_hold_margin 0.05   ;# ns, on routed estimates; 0.03 left nothing after extraction
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
+
+# ECO
+
+# The routed database is repaired on its extracted wires, so less margin is kept
+# than at global route.
+set eco_cap_margin 5         ;# percent under Liberty's capacitance limits
+set eco_slew_margin 5        ;# percent under the slew limits
+set eco_hold_margin 0.05     ;# ns
 
 # FINISH
 

@@ -15,16 +15,17 @@ proc report_stage {stage lines} {
     puts $file [format "%-28s %.0f s" "run time" $seconds]
     puts $file [format "%-28s %d" cells $cells]
     if {$fill} { puts $file [format "%-28s %d" "fill cells" $fill] }
-    puts $file [format "%-28s %.3f ns" "setup WNS (slow)" [sta::worst_slack -max]]
-    puts $file [format "%-28s %.3f ns" "setup TNS (slow)" [sta::total_negative_slack -max]]
-    puts $file [format "%-28s %.3f ns" "hold WNS (slow)" [sta::worst_slack -min]]
-    foreach mode [get_modes] {
-        set name [get_property $mode name]
-        if {[llength [get_modes]] < 2} break
-        foreach side {max min} label {setup hold} {
-            set paths [find_timing_paths -path_delay $side -scenes [get_scenes -modes $name] -group_path_count 1 -sort_by_slack]
-            if {[llength $paths]} {
-                puts $file [format "%-28s %.3f ns" "$label WNS $name (slow)" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    puts $file [format "%-28s %.3f ns" "setup WNS (all scenes)" [sta::worst_slack -max]]
+    puts $file [format "%-28s %.3f ns" "setup TNS (all scenes)" [sta::total_negative_slack -max]]
+    puts $file [format "%-28s %.3f ns" "hold WNS (all scenes)" [sta::worst_slack -min]]
+    if {[llength [get_scenes]] > 1} {
+        foreach scene [get_scenes] {
+            set name [get_property $scene name]
+            foreach side {max min} label {setup hold} {
+                set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+                if {[llength $paths]} {
+                    puts $file [format "%-28s %.3f ns" "$label WNS $name" [sta::time_sta_ui [[lindex $paths 0] slack]]]
+                }
             }
         }
     }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list."""
+"""Fail on overflow, router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list."""
 import re
 import sys
 
@@ -8,8 +8,11 @@ RULES = [
     ("router DRC markers", "verdite_csc:routing", lambda value: value > 0),
     ("wiring faults", "route_wiring", lambda value: value > 0),
     ("unrouted nets", "verdite_csc:routing", lambda value: value > 0),
-    ("setup WNS (slow)", "verdite_csc:slack", lambda value: value < 0),
-    ("hold WNS (slow)", "verdite_csc:slack", lambda value: value < 0),
+    ("global route overflow", "verdite_csc:routing", lambda value: value > 0),
+    ("overflow after repair", "verdite_csc:routing", lambda value: value > 0),
+    ("ECO route overflow", "verdite_csc:routing", lambda value: value > 0),
+    ("setup WNS (all scenes)", "verdite_csc:slack", lambda value: value < 0),
+    ("hold WNS (all scenes)", "verdite_csc:slack", lambda value: value < 0),
 ]
 
 def pending_keys(path):
@@ -28,17 +31,21 @@ def listed(key, keys):
     return any(entry == key or entry.startswith(key + ":") for entry in keys)
 
 def main():
-    summary_path, pending_path = sys.argv[1], sys.argv[2]
-    text = open(summary_path).read()
+    # The summaries go in stage order, and a later stage's figure replaces an earlier one.
+    summary_paths, pending_path = sys.argv[1:-1], sys.argv[-1]
+    texts = [(path, open(path).read()) for path in summary_paths]
     keys = pending_keys(pending_path)
     failures = 0
     for label, key, misses in RULES:
-        found = re.search(r"^" + re.escape(label) + r":?\s+(-?[0-9.]+)", text, re.MULTILINE)
-        if not found:
-            print(f"FAIL: '{label}' is missing from {summary_path}")
+        value = None
+        for path, text in texts:
+            found = re.search(r"^" + re.escape(label) + r":?\s+(-?[0-9.]+)", text, re.MULTILINE)
+            if found:
+                value = float(found.group(1))
+        if value is None:
+            print(f"FAIL: '{label}' is missing from {' and '.join(summary_paths)}")
             failures += 1
             continue
-        value = float(found.group(1))
         if not misses(value):
             print(f"ok: {label} {value:g}")
         elif listed(key, keys):
