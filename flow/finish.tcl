@@ -32,6 +32,29 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
 
+# PARASITICS BY CORNER
+
+# The kit's rules are nominal. Sign-off times the slow corner with every
+# capacitance 12% up and the fast one 12% down, so these copies do the same by
+# their unit line. final.spef stays nominal for the scripts that read it.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $stage_dir/final.spef]
+    set scaled [open $stage_dir/final.$corner.spef w]
+    set found 0
+    while {[gets $nominal line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $scaled "*C_UNIT $scale PF"
+            set found 1
+            break
+        }
+        puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    if {!$found} { error "final.spef has no *C_UNIT 1 PF line to scale for the $corner corner" }
+}
+
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt
 report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt
