@@ -105,28 +105,47 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # SIGN-OFF
 
-# Every stage from a clean checkout to GDS, the sign-off command in full, then the
-# checks it does not make. Its verdict is its last line.
+# Every stage from a clean checkout to GDS and the views, the sign-off command in
+# full, then the checks it does not make. Its verdict is its last line.
 .PHONY: signoff pin-order
-signoff: finish
+signoff: finish views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 
 # HAND-OFF VIEWS
 
-# LEF, Liberty at the slow and fast corners, GDS, the scan-stitched netlist with
-# its chain order, parasitics, constraints and the pin order.
-.PHONY: views
-views: $(BUILD_DIR)/finish/final.gds
+# LEF, Liberty at the slow and fast corners and the SDC of each mode come from
+# sessions of the place-and-route tool, the pin and chain order from scripts.
+# GDS, netlist and parasitics are copied. The text views are committed under
+# views/ (make views-update) and sign-off compares them with these.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_MODES := func shift capture
+VIEW_TEXT := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(addprefix $(DESIGN).,$(addsuffix .sdc,$(VIEW_MODES))) \
+    $(DESIGN).pin_order.txt $(DESIGN).scan_chains.txt
+
+.PHONY: views views-update
+# Four threads a session, for the views alone and not the stages they wait on.
+views: private LAYOUT_THREADS := 4
+views: $(BUILD_DIR)/finish/final.gds scripts/abstract_lef.py scripts/chain_order.py scripts/pin_order.py
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/work
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(BUILD_DIR)/views/views_$$corner.log) || exit 1; \
+	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(VIEW_DIR)/work/views_$$corner.log) || exit 1; \
 	done
-	cp $(BUILD_DIR)/finish/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
-	cp $(BUILD_DIR)/finish/final.v $(BUILD_DIR)/views/$(DESIGN).v
-	cp $(BUILD_DIR)/finish/final.spef $(BUILD_DIR)/views/$(DESIGN).spef
-	cp $(BUILD_DIR)/stitch/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).scan_chains.txt
-	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(BUILD_DIR)/views/$(DESIGN).pin_order.txt
-	ls -l $(BUILD_DIR)/views
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(call run_layout,flow/view_sdc.tcl,$(VIEW_DIR)/work/sdc_$$mode.log) || exit 1; \
+	done
+	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).pin_order.txt
+	python3 scripts/chain_order.py $(BUILD_DIR)/stitch/scan_chains.txt $(VIEW_DIR)/$(DESIGN).scan_chains.txt
+	cp $(BUILD_DIR)/finish/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/finish/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/finish/final.slow.spef $(VIEW_DIR)/$(DESIGN).slow.spef
+	cp $(BUILD_DIR)/finish/final.fast.spef $(VIEW_DIR)/$(DESIGN).fast.spef
+	@ls -l $(VIEW_DIR) | grep -v ' work$$'
+
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
+	cp $(VIEW_DIR)/$(DESIGN).pin_order.txt doc/pin_order.txt
 
 # CAPTURE-MODE HOLD
 
