@@ -35,6 +35,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
+# HAND-OFF VIEWS
+
+# The text views are committed by make views-update and must equal what make
+# views builds from the final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/views/*.txt"
+
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/views/verdite_csc.pin_order.txt"
+
 # SHIFT-MODE PORT BUDGETS
 
 # The specification gives port delays without a mode. Shift keeps the functional
