@@ -14,7 +14,8 @@ ROUTED_DEF := $(BUILD_DIR)/route/route.def
 ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+    check-lef check-liberty
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
@@ -146,6 +147,38 @@ views-update: views
 	mkdir -p views
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
 	cp $(VIEW_DIR)/$(DESIGN).pin_order.txt doc/pin_order.txt
+
+# VIEWS AGAINST THE BLOCK
+
+# The views are checked as built by make views, against the final layout.
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SITE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+
+check-lef:
+	@python3 scripts/check_lef.py --lef $(VIEW_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/finish/final.def --sites $(SITE_LEFS)
+
+check-lef-fault:
+	@scripts/expect_failure.sh check_lef tests/cases/lef_fault/expected.txt $(CHECKS_DIR)/lef_fault.log \
+	    python3 scripts/check_lef.py --lef tests/cases/lef_fault/block.lef --def tests/cases/lef_fault/block.def --sites $(SITE_LEFS)
+
+# Each corner's model is timed in a wrapper and the routed block flat, each in a
+# session of its own, under the functional constraints less their driving cells.
+# The log lists every port, the output the worst of each kind.
+LIBERTY_CORNERS = $(foreach corner,slow fast,$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).lib:$(BUILD_DIR)/finish/final.$(corner).spef)
+
+check-liberty:
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/check_liberty.sh $(CHECKS_DIR)/liberty $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).v $(LIBERTY_CORNERS) \
+	    > $(CHECKS_DIR)/liberty.log 2>&1; status=$$?; grep -v '^FAIL: .* ps$$' $(CHECKS_DIR)/liberty.log; exit $$status
+
+# The fault case is the slow model with a late alarm arc and a cam_pixels[0]
+# setup each 100 ps short, and msg_in_ready stripped of its arcs.
+check-liberty-fault:
+	@mkdir -p $(CHECKS_DIR)/liberty_fault
+	@python3 tests/cases/liberty_fault/make_lib.py $(VIEW_DIR)/$(DESIGN)_slow.lib $(CHECKS_DIR)/liberty_fault/$(DESIGN)_slow.lib
+	@scripts/expect_failure.sh check_liberty tests/cases/liberty_fault/expected.txt $(CHECKS_DIR)/liberty_fault.log \
+	    scripts/check_liberty.sh $(CHECKS_DIR)/liberty_fault $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).v \
+	    slow:$(CHECKS_DIR)/liberty_fault/$(DESIGN)_slow.lib:$(BUILD_DIR)/finish/final.slow.spef
 
 # CAPTURE-MODE HOLD
 
