@@ -23,3 +23,18 @@ check-scan-shift-fault:
 	@scripts/expect_failure.sh check_scan_shift tests/cases/scan_shift_fault/expected.txt $(CHECKS_DIR)/scan_shift_fault.log \
 	    tools/scan_shift.sh tests/cases/scan_shift_fault/netlist.v tests/cases/scan_shift_fault/scan_chains.txt \
 	    $(CHECKS_DIR)/scan_shift_fault
+
+# Chain order of the views against their netlist, traced and then shifted.
+CHAINS_NETLIST ?= $(VIEW_DIR)/$(DESIGN).v
+CHAINS_ORDER ?= $(VIEW_DIR)/$(DESIGN).scan_chains.txt
+CHAINS_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+check-chains:
+	@mkdir -p $(CHECKS_DIR)
+	@tools/check_chains.sh $(CHAINS_NETLIST) $(CHAINS_ORDER) $(CHAINS_LIBERTY) $(CHECKS_DIR)/chains \
+	    > $(CHECKS_DIR)/chains.log 2>&1; status=$$?; grep -v '^ok:   chain ' $(CHECKS_DIR)/chains.log; exit $$status
+
+check-chains-fault:
+	@scripts/expect_failure.sh check_chains tests/cases/chains_fault/expected.txt $(CHECKS_DIR)/chains_fault.log \
+	    tools/check_chains.sh tests/cases/chains_fault/netlist.v tests/cases/chains_fault/scan_chains.txt \
+	    $(CHAINS_LIBERTY) $(CHECKS_DIR)/chains_fault
