@@ -87,6 +87,16 @@ step check_reset_x_fault make check-reset-x-fault
 step check_scan_shift make check-scan-shift
 step check_scan_shift_fault make check-scan-shift-fault
 
+# HAND-OFF VIEWS
+
+step views make views
+step check_lef make check-lef
+step check_lef_fault make check-lef-fault
+step check_liberty make check-liberty
+step check_liberty_fault make check-liberty-fault
+step check_chains make check-chains
+step check_chains_fault make check-chains-fault
+
 # EQUIVALENCE
 
 step equivalence_synth make equivalence-synth
