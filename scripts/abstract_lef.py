@@ -170,7 +170,9 @@ def obstruction_lines(die, pins, pitches, units):
     for layer in BLOCKED_LAYERS:
         # Each pin is left open by one pitch of its layer on every side, so the
         # chip's wire can reach it from outside the die without a spacing fault.
-        clearance = round(pitches.get(layer, 0.5) * units)
+        if layer not in pitches:
+            raise SystemExit(f"abstract_lef: the technology LEF gives {layer} no pitch")
+        clearance = round(pitches[layer] * units)
         holes = []
         for pin in pins.values():
             for shape_layer, box in pin["shapes"]:
@@ -185,8 +187,7 @@ def obstruction_lines(die, pins, pitches, units):
 
 
 def micron(value, units):
-    text = f"{value / units:.4f}".rstrip("0").rstrip(".")
-    return text if text != "-0" else "0"
+    return f"{value / units:.4f}".rstrip("0").rstrip(".")
 
 
 # REWRITE
