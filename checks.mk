@@ -14,7 +14,8 @@ ROUTED_DEF := $(BUILD_DIR)/eco/eco.def
 ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+    check-lef check-liberty check-chains
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
@@ -106,28 +107,79 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # SIGN-OFF
 
-# Every stage from a clean checkout to GDS, the sign-off command in full, then the
-# checks it does not make. Its verdict is its last line.
+# Every stage from a clean checkout to GDS and the views, the sign-off command in
+# full, then the checks it does not make. Its verdict is its last line.
 .PHONY: signoff pin-order clock-gating
-signoff: finish
+signoff: finish views
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 
 # HAND-OFF VIEWS
 
-# LEF, Liberty at the slow and fast corners, GDS, the scan-stitched netlist with
-# its chain order, parasitics, constraints and the pin order.
-.PHONY: views
-views: $(BUILD_DIR)/finish/final.gds
+# LEF, Liberty at the slow and fast corners and the SDC of each mode come from
+# sessions of the place-and-route tool, the pin and chain order from scripts.
+# GDS, netlist and parasitics are copied. The text views are committed under
+# views/ (make views-update) and sign-off compares them with these.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_MODES := func shift capture
+VIEW_TEXT := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(addprefix $(DESIGN).,$(addsuffix .sdc,$(VIEW_MODES))) \
+    $(DESIGN).pin_order.txt $(DESIGN).scan_chains.txt
+
+.PHONY: views views-update
+# Four threads a session, for the views alone and not the stages they wait on.
+views: private LAYOUT_THREADS := 4
+views: $(BUILD_DIR)/finish/final.gds scripts/abstract_lef.py scripts/chain_order.py scripts/pin_order.py
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/work
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(BUILD_DIR)/views/views_$$corner.log) || exit 1; \
+	    VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(VIEW_DIR)/work/views_$$corner.log) || exit 1; \
 	done
-	cp $(BUILD_DIR)/finish/final.gds $(BUILD_DIR)/views/$(DESIGN).gds
-	cp $(BUILD_DIR)/finish/final.v $(BUILD_DIR)/views/$(DESIGN).v
-	cp $(BUILD_DIR)/finish/final.spef $(BUILD_DIR)/views/$(DESIGN).spef
-	cp $(BUILD_DIR)/stitch/scan_chains.txt $(BUILD_DIR)/views/$(DESIGN).scan_chains.txt
-	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(BUILD_DIR)/views/$(DESIGN).pin_order.txt
-	ls -l $(BUILD_DIR)/views
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode $(call run_layout,flow/view_sdc.tcl,$(VIEW_DIR)/work/sdc_$$mode.log) || exit 1; \
+	done
+	python3 scripts/pin_order.py $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).pin_order.txt
+	python3 scripts/chain_order.py $(BUILD_DIR)/stitch/scan_chains.txt $(VIEW_DIR)/$(DESIGN).scan_chains.txt
+	cp $(BUILD_DIR)/finish/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/finish/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/finish/final.slow.spef $(VIEW_DIR)/$(DESIGN).slow.spef
+	cp $(BUILD_DIR)/finish/final.fast.spef $(VIEW_DIR)/$(DESIGN).fast.spef
+	@ls -l $(VIEW_DIR) | grep -v ' work$$'
+
+views-update: views
+	mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
+	cp $(VIEW_DIR)/$(DESIGN).pin_order.txt doc/pin_order.txt
+
+# VIEWS AGAINST THE BLOCK
+
+# The views are checked as built by make views, against the final layout.
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SITE_LEFS := $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef
+
+check-lef:
+	@python3 scripts/check_lef.py --lef $(VIEW_DIR)/$(DESIGN).lef --def $(BUILD_DIR)/finish/final.def --sites $(SITE_LEFS)
+
+check-lef-fault:
+	@scripts/expect_failure.sh check_lef tests/cases/lef_fault/expected.txt $(CHECKS_DIR)/lef_fault.log \
+	    python3 scripts/check_lef.py --lef tests/cases/lef_fault/block.lef --def tests/cases/lef_fault/block.def --sites $(SITE_LEFS)
+
+# Each corner's model is timed in a wrapper and the routed block flat, each in a
+# session of its own, under the functional constraints less their driving cells.
+# The log lists every port, the output the worst of each kind.
+LIBERTY_CORNERS = $(foreach corner,slow fast,$(corner):$(VIEW_DIR)/$(DESIGN)_$(corner).lib:$(BUILD_DIR)/finish/final.$(corner).spef)
+
+check-liberty:
+	@mkdir -p $(CHECKS_DIR)
+	@scripts/check_liberty.sh $(CHECKS_DIR)/liberty $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).v $(LIBERTY_CORNERS) \
+	    > $(CHECKS_DIR)/liberty.log 2>&1; status=$$?; grep -v '^FAIL: .* ps$$' $(CHECKS_DIR)/liberty.log; exit $$status
+
+# The fault case is the slow model with a late alarm arc and a cam_pixels[0]
+# setup each 100 ps short, and msg_in_ready stripped of its arcs.
+check-liberty-fault:
+	@mkdir -p $(CHECKS_DIR)/liberty_fault
+	@python3 tests/cases/liberty_fault/make_lib.py $(VIEW_DIR)/$(DESIGN)_slow.lib $(CHECKS_DIR)/liberty_fault/$(DESIGN)_slow.lib
+	@scripts/expect_failure.sh check_liberty tests/cases/liberty_fault/expected.txt $(CHECKS_DIR)/liberty_fault.log \
+	    scripts/check_liberty.sh $(CHECKS_DIR)/liberty_fault $(BUILD_DIR)/finish/final.def $(VIEW_DIR)/$(DESIGN).v \
+	    slow:$(CHECKS_DIR)/liberty_fault/$(DESIGN)_slow.lib:$(BUILD_DIR)/finish/final.slow.spef
 
 # CAPTURE-MODE HOLD
 
