@@ -186,18 +186,18 @@ check-liberty-fault:
 # In capture (test_mode 1, scan_en 0) the link's crossings are paths inside
 # core_clk, which neither func nor shift times. Hold is checked at both corners.
 FINAL_DEF := $(BUILD_DIR)/finish/final.def
-FINAL_SPEF := $(BUILD_DIR)/finish/final.spef
+FINAL_SPEF = $(BUILD_DIR)/finish/final.$(1).spef
 
 check-capture-hold:
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in slow fast; do \
-	    HOLD_CORNER=$$corner HOLD_SDC=constraints/$(DESIGN).capture.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    HOLD_CORNER=$$corner HOLD_SDC=constraints/$(DESIGN).capture.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD_DIR)/finish/final.$$corner.spef \
 	        $(CHECK_RUN) scripts/check_hold.tcl > $(CHECKS_DIR)/capture_hold_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^(ok|FAIL)' $(CHECKS_DIR)/capture_hold_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
 check-capture-hold-fault:
-	@HOLD_CORNER=fast HOLD_SDC=tests/cases/hold_fault/capture_tight.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	@HOLD_CORNER=fast HOLD_SDC=tests/cases/hold_fault/capture_tight.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(call FINAL_SPEF,fast) \
 	    scripts/expect_failure.sh check_hold tests/cases/hold_fault/expected.txt \
 	    $(CHECKS_DIR)/capture_hold_fault.log $(CHECK_RUN) scripts/check_hold.tcl
 
