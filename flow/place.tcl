@@ -25,33 +25,81 @@ global_placement -timing_driven -density $place_density \
 # SRAM CAPTURE REGISTERS
 
 # Each SRAM output goes straight into one register, which the placer pulls towards
-# that register's loads. It is put back at its pin, just outside the halo, so that
-# the output drives a short net. Legalization then finds it the nearest free site.
+# that register's loads, and timing-driven placement may buffer the long net that
+# results. The buffers go, and the register is put back at its pin just outside
+# the halo, so that the output drives a short net. Legalization then finds it the
+# nearest free site.
+proc capture_register {net} {
+    set buffers {}
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set sinks [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? "" : $iterm}
+        }] {^$}]
+        if {[llength $sinks] != 1 || [llength [$net getBTerms]]} { return "" }
+        set sink [lindex $sinks 0]
+        set master [[$sink getInst] getMaster]
+        if {[regexp {^sg13g2_s?df} [$master getName]]} { return [list $sink $buffers] }
+        if {![regexp {^sg13g2_buf_} [$master getName]]} { return "" }
+        lappend buffers [$sink getInst]
+        set net [[[$sink getInst] findITerm X] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set moved_registers 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+set removed_buffers 0
+set macros [lsearch -all -inline -not [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+}] {}]
+foreach inst $macros {
     set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        set sinks [lsearch -all -inline -not [$net getITerms] $iterm]
-        if {[llength $sinks] != 1 || [llength [$net getBTerms]]} continue
-        set register [[lindex $sinks 0] getInst]
-        if {![regexp {^sg13g2_s?df} [[$register getMaster] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
+        set found [capture_register $net]
+        if {$found eq ""} continue
+        lassign $found data_pin buffers
+
+        # A pin that faces another macro's halo, as in a line buffer stack, has
+        # no site near it, and the register stays where the placer put it.
+        set register [$data_pin getInst]
+        lassign [$iterm getAvgXY] ok x y
         set height [[$register getMaster] getHeight]
         if {$y - [$box yMin] < [$box yMax] - $y} {
             set y [expr {[$box yMin] - $halo - $height}]
         } else {
             set y [expr {[$box yMax] + $halo}]
         }
+        set blocked 0
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$x >= [$other_box xMin] - $halo && $x <= [$other_box xMax] + $halo &&
+                $y + $height > [$other_box yMin] - $halo && $y < [$other_box yMax] + $halo} {
+                set blocked 1
+            }
+        }
+        if {$blocked} continue
+        if {[llength $buffers]} {
+            set buffered [lmap buffer $buffers { [$buffer findITerm X] getNet }]
+            $data_pin disconnect
+            $data_pin connect $net
+            foreach buffer $buffers { odb::dbInst_destroy $buffer }
+            foreach name [lmap other $buffered { $other getName }] {
+                set other [[ord::get_db_block] findNet $name]
+                if {$other ne "NULL" && ![llength [$other getITerms]] && ![llength [$other getBTerms]]} {
+                    odb::dbNet_destroy $other
+                }
+            }
+            incr removed_buffers [llength $buffers]
+        }
         $register setLocation $x $y
         incr moved_registers
     }
 }
-puts "SRAM capture registers put at their pins: $moved_registers"
+puts "SRAM capture registers put at their pins: $moved_registers, buffers before them removed: $removed_buffers"
 
 # REPAIR
 

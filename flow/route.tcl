@@ -50,29 +50,6 @@ puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt
 # input registers short at the fast corner.
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
-
-# Repair leaves nets that a macro drives alone, and the capture registers of the
-# history banks at the cell-free channel sit too far from their pins. An SRAM
-# output whose net spans more than the reach, or that drives more than one pin,
-# gets a buffer at its pin (route-6 left line buffer outputs that feed the
-# above-byte select at 108 fF against 64).
-set sram_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-        set box [$net getTermBBox]
-        set near [expr {[$box dx] + [$box dy] <= $sram_output_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
-        if {$near && [llength [$net getITerms]] <= 2} continue
-        lassign [$iterm getAvgXY] found x y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name sram_output -net_name [$net getName]_far
-        incr sram_buffers
-    }
-}
-puts "SRAM outputs buffered at their pins: $sram_buffers"
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

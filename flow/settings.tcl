@@ -53,6 +53,8 @@ set macro_halo 20.0          ;# keep-out from every macro edge
 # this channel, kept free of cells. At 40 um global routing overflowed at its two
 # mouths, and at 120 um with cells in it more so.
 set moved_bank_channel 80.0
+set mouth_depth 40.0          ;# um into the logic from a macro channel's mouth
+set mouth_density 50.0       ;# percent, placement density there
 set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, as no strap may reach them
 set lane_share 0.55          ;# share of the free height under the line buffers given to the lanes
 set site CoreSite
@@ -114,7 +116,6 @@ set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
-set sram_output_reach 150.0  ;# um of net span an SRAM output drives unbuffered; 60 buffered 298 and left 25 over
 set route_hold_margin 0.05   ;# ns, on routed estimates; 0.03 left nothing after extraction
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
