@@ -15,7 +15,7 @@ ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
-OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -147,3 +147,23 @@ check-capture-hold-fault:
 	@HOLD_CORNER=fast HOLD_SDC=tests/cases/hold_fault/capture_tight.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    scripts/expect_failure.sh check_hold tests/cases/hold_fault/expected.txt \
 	    $(CHECKS_DIR)/capture_hold_fault.log $(CHECK_RUN) scripts/check_hold.tcl
+
+# RUN RECORD
+
+# Timing excerpts of a sign-off run: its own reports, our sessions on its layout and
+# parasitics, and a copy of the layout picture beside the record.
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
+RUN_PICTURE ?= $(BUILD_DIR)/finish/layout.png
+
+.PHONY: run-record
+run-record:
+	@test -n "$(RUN)" || { echo "name the run, as in make run-record RUN=signoff-6"; exit 1; }
+	$(PYTHON_EXE) scripts/run_record.py $(SIGNOFF_OUT) $(RUN) --picture $(RUN_PICTURE) --sta "$(CHECK_RUN)" \
+	    --work $(BUILD_DIR)/record/$(RUN) --output runs/$(RUN).timing.rst
+
+# The fault case has a cut setup report, a missing figure and missing reports.
+run-record-fault:
+	@scripts/expect_failure.sh run_record tests/cases/run_record_fault/expected.txt $(CHECKS_DIR)/run_record_fault.log \
+	    $(PYTHON_EXE) scripts/run_record.py tests/cases/run_record_fault/signoff fault \
+	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
+	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
