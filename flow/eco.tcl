@@ -63,6 +63,8 @@ write_spef $stage_dir/before.spef
 read_spef $stage_dir/before.spef
 set before_slacks [scene_slacks]
 set before_electrical [electrical_misses]
+set wiring_nets {}
+if {[has_layout_hook wiring_faults]} { set wiring_nets [layout_hook wiring_faults] }
 set before_masters [cell_masters]
 set before_nets [dict create]
 foreach inst [$block getInsts] { dict set before_nets [$inst getName] [cell_nets $inst] }
@@ -133,6 +135,8 @@ foreach name $removed {
         if {[$block findNet $net] ne "NULL"} { dict set rerouted $net 1 }
     }
 }
+# Nets with a wiring fault, such as a loop that the router left, are routed again.
+foreach net $wiring_nets { dict set rerouted $net 1 }
 set rerouted [dict keys $rerouted]
 foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
@@ -159,7 +163,8 @@ if {[llength $rerouted]} {
     }
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults "not checked"
+if {[has_layout_hook wiring_faults]} { set wiring_faults [llength [layout_hook wiring_faults]] }
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -212,7 +217,7 @@ report_stage eco [list \
     "cells added: [llength $added]" \
     "cells resized: [llength $resized]" \
     "cells removed: [llength $removed]" \
-    "nets rerouted: [llength $rerouted]" \
+    "nets rerouted: [llength $rerouted], [llength $wiring_nets] of them for wiring faults" \
     [format "%-28s %s" "ECO route overflow" $overflow] \
     "repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none needed}}]" \
     "electrical misses: $after_electrical" \

@@ -120,7 +120,10 @@ set middle_top [expr {$bank_y - $gap}]
 set slot_width [expr {$core_width / 4.0}]
 set buffer_width [width_of [lindex $line_buffers 0]]
 set buffer_height [height_of [lindex $line_buffers 0]]
-set stack_height [expr {2.0 * $buffer_height + $gap}]
+# The upper buffer's pins face the lower one, so the gap between them keeps a few
+# rows for the upper buffer's capture registers.
+set stack_gap [expr {$gap + $stack_gap_rows * $row_height}]
+set stack_height [expr {2.0 * $buffer_height + $stack_gap}]
 set free_height [expr {$middle_top - $core_ly - $stack_height}]
 if {$free_height < $gap} { error "the line buffer stack does not fit under the history banks" }
 set stack_y [expr {$core_ly + $lane_share * $free_height}]
@@ -132,7 +135,7 @@ foreach inst $line_buffers {
     }
     set column [expr {$tap / 2}]
     set x [expr {$core_lx + ($column + 0.5) * $slot_width - $buffer_width / 2.0}]
-    set y [expr {$tap % 2 ? $stack_y : $stack_y + $buffer_height + $gap}]
+    set y [expr {$tap % 2 ? $stack_y : $stack_y + $buffer_height + $stack_gap}]
     put_macro $inst $x $y R0
 }
 
@@ -171,34 +174,6 @@ if {$moved_bank ne ""} {
     set channel [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] \
         [expr {[$box xMax] + $halo}] [expr {round($bank_y * $dbu)}]]
     $channel setSoft
-}
-# Global routing overflowed by a track at the mouths of the macro channels: the gaps
-# between the north banks where they open south, and the ends of the gap inside
-# each line buffer stack. Placement packs cells there against the halos, among the
-# pin wires, so those mouths take cells at a lower density.
-proc mouth {lx ly ux uy} {
-    set box [odb::dbBlockage_create $::block [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
-        [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]]
-    $box setMaxDensity $::mouth_density
-}
-set north_edges [lsort -real -index 0 [lmap inst $north_banks {
-    set box [$inst getBBox]
-    list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
-}]]
-foreach left [lrange $north_edges 0 end-1] right [lrange $north_edges 1 end] {
-    set gap_lx [expr {[lindex $left 1] + $macro_halo}]
-    set gap_ux [expr {[lindex $right 0] - $macro_halo}]
-    if {$gap_ux > $gap_lx} { mouth $gap_lx [expr {$bank_y - $macro_halo - $mouth_depth}] $gap_ux $core_uy }
-}
-foreach inst $line_buffers {
-    if {![regexp {lane\\?\[([0-9]+)\\?\]} [$inst getName] -> tap] || $tap % 2} continue
-    set box [$inst getBBox]
-    set gap_ly [expr {double([$box yMin]) / $dbu - $gap}]
-    set gap_uy [expr {double([$box yMin]) / $dbu}]
-    set left [expr {double([$box xMin]) / $dbu - $macro_halo}]
-    set right [expr {double([$box xMax]) / $dbu + $macro_halo}]
-    mouth [expr {$left - $mouth_depth}] [expr {$gap_ly - $mouth_depth / 2.0}] $left [expr {$gap_uy + $mouth_depth / 2.0}]
-    mouth $right [expr {$gap_ly - $mouth_depth / 2.0}] [expr {$right + $mouth_depth}] [expr {$gap_uy + $mouth_depth / 2.0}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 

@@ -71,7 +71,10 @@ check_placement -verbose
 
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-set wiring_faults [check_wiring]
+# The wiring check is the router's own. Without it the figure is left unstated,
+# which the route check refuses.
+set wiring_faults "not checked"
+if {[has_layout_hook wiring_faults]} { set wiring_faults [llength [layout_hook wiring_faults]] }
 
 set drc_count 0
 if {[file exists $stage_dir/route_drc.rpt]} {

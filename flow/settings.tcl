@@ -28,8 +28,9 @@ foreach master $macro_masters { lappend fast_libs $kit/sg13g2_sram/lib/${master}
 
 # Steps that only one place-and-route tool takes are kept in tools/ and run by name.
 proc layout_hook {name} {
-    if {[llength [info procs ::hook_$name]]} { ::hook_$name }
+    if {[llength [info procs ::hook_$name]]} { return [::hook_$name] }
 }
+proc has_layout_hook {name} { llength [info procs ::hook_$name] }
 if {[file exists $root_dir/tools/layout_hooks.tcl]} { source $root_dir/tools/layout_hooks.tcl }
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
@@ -53,9 +54,8 @@ set macro_halo 20.0          ;# keep-out from every macro edge
 # this channel, kept free of cells. At 40 um global routing overflowed at its two
 # mouths, and at 120 um with cells in it more so.
 set moved_bank_channel 80.0
-set mouth_depth 40.0          ;# um into the logic from a macro channel's mouth
-set mouth_density 50.0       ;# percent, placement density there
 set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, as no strap may reach them
+set stack_gap_rows 3          ;# rows between the halos of a line buffer stack
 set lane_share 0.55          ;# share of the free height under the line buffers given to the lanes
 set site CoreSite
 set row_height 3.78
