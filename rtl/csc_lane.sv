@@ -252,14 +252,17 @@ module csc_lane #(
     // STAGE 0: LINE BUFFER READ
     // ---------------------------------------------------------------
 
-    // Each even beat fetches the word of the beat pair after it, so the word
-    // waits in a register at the macro pins before its beat arrives. Word 0
-    // of the next line is read back once the current line has written it.
+    // Each even beat fetches the word of the beat pair after it. The word lands
+    // in the capture register at the macro pins and moves on to next_word, where
+    // stage 2 of that pair's first beat selects it. Word 0 of the next line is
+    // read back once the current line has written it.
 
     logic        read_next;
     logic        read_first;
     logic        read_next_done;
     logic        read_first_done;
+    logic        next_ready;
+    logic        first_ready;
     logic        first_pending;
     logic        buffer_read;
     logic [8:0]  buffer_read_address;
@@ -277,10 +280,14 @@ module csc_lane #(
         if (!rst_n) begin
             read_next_done <= 1'b0;
             read_first_done <= 1'b0;
+            next_ready <= 1'b0;
+            first_ready <= 1'b0;
             first_pending <= 1'b0;
         end else begin
             read_next_done <= read_next;
             read_first_done <= read_first;
+            next_ready <= read_next_done;
+            first_ready <= read_first_done;
             if (buffer_write & (buffer_write_address == 9'd0)) begin
                 first_pending <= 1'b1;
             end else if (read_first) begin
@@ -299,7 +306,22 @@ module csc_lane #(
         .write_data    (buffer_write_data)
     );
 
-    // macro pin registers
+    // macro pin register
+    logic        clk_read_word;
+    logic [31:0] read_word;
+
+    csc_clock_gate u_gate_read_word (
+        .clk         (clk),
+        .enable      (read_next_done | read_first_done),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read_word)
+    );
+
+    always_ff @(posedge clk_read_word) begin
+        read_word <= buffer_read_data;
+    end
+
+    // words waiting for their beats
     logic        clk_next_word;
     logic        clk_first_word;
     logic [31:0] next_word;
@@ -307,24 +329,24 @@ module csc_lane #(
 
     csc_clock_gate u_gate_next_word (
         .clk         (clk),
-        .enable      (read_next_done),
+        .enable      (next_ready),
         .test_enable (scan_en),
         .gated_clk   (clk_next_word)
     );
 
     csc_clock_gate u_gate_first_word (
         .clk         (clk),
-        .enable      (read_first_done),
+        .enable      (first_ready),
         .test_enable (scan_en),
         .gated_clk   (clk_first_word)
     );
 
     always_ff @(posedge clk_next_word) begin
-        next_word <= buffer_read_data;
+        next_word <= read_word;
     end
 
     always_ff @(posedge clk_first_word) begin
-        first_word <= buffer_read_data;
+        first_word <= read_word;
     end
 
     // ---------------------------------------------------------------
@@ -334,13 +356,9 @@ module csc_lane #(
     beat_tag_t   tag_0;
     logic        valid_1;
     logic        clk_1;
-    logic        clk_above;
     beat_tag_t   tag_1;
     logic [7:0]  luma_0_1;
     logic [7:0]  luma_1_1;
-    logic [31:0] above_fetch;
-    logic [15:0] above_high_1;      // upper half of the word, for the odd beat
-    logic [15:0] above_pair_1;
     logic [8:0]  word_1;
     logic        odd_1;
     logic        left_edge_1;
@@ -371,14 +389,6 @@ module csc_lane #(
         .gated_clk   (clk_1)
     );
 
-    // above word loads on even beats only
-    csc_clock_gate u_gate_above (
-        .clk         (clk),
-        .enable      (taken & ~beat_index[0]),
-        .test_enable (scan_en),
-        .gated_clk   (clk_above)
-    );
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
@@ -395,13 +405,6 @@ module csc_lane #(
         odd_1 <= beat_index[0];
         left_edge_1 <= (beat_index == 10'd0);
         top_edge_1 <= first_line;
-        above_pair_1 <= beat_index[0] ? above_high_1 : above_fetch[15:0];
-    end
-
-    assign above_fetch = (beat_index == 10'd0) ? first_word : next_word;
-
-    always_ff @(posedge clk_above) begin
-        above_high_1 <= above_fetch[31:16];
     end
 
     // ---------------------------------------------------------------
@@ -410,9 +413,13 @@ module csc_lane #(
 
     logic        valid_2;
     logic        clk_2;
+    logic        clk_above;
     beat_tag_t   tag_2;
     logic [7:0]  luma_left;
     logic [7:0]  above_left;
+    logic [31:0] above_word;
+    logic [15:0] above_pair;
+    logic [15:0] above_high_2;      // upper half of the word, for the odd beat
     logic [7:0]  above_0;
     logic [7:0]  above_1;
     logic [8:0]  luma_pair_2;
@@ -430,8 +437,13 @@ module csc_lane #(
     logic              zero_0;
     logic              zero_1;
 
-    assign above_0 = above_pair_1[7:0];
-    assign above_1 = above_pair_1[15:8];
+    // The above word is selected here rather than in stage 1, because with
+    // back-to-back beats next_word loads only as the pair's first beat enters
+    // stage 1.
+    assign above_word = left_edge_1 ? first_word : next_word;
+    assign above_pair = odd_1 ? above_high_2 : above_word[15:0];
+    assign above_0 = above_pair[7:0];
+    assign above_1 = above_pair[15:8];
 
     assign gx_0 = $signed({2'b0, luma_0_1}) - $signed({2'b0, luma_left}) + $signed({2'b0, above_0}) - $signed({2'b0, above_left});
     assign gy_0 = $signed({2'b0, luma_0_1}) + $signed({2'b0, luma_left}) - $signed({2'b0, above_0}) - $signed({2'b0, above_left});
@@ -447,6 +459,14 @@ module csc_lane #(
         .enable      (valid_1),
         .test_enable (scan_en),
         .gated_clk   (clk_2)
+    );
+
+    // upper half loads on even beats only
+    csc_clock_gate u_gate_above (
+        .clk         (clk),
+        .enable      (valid_1 & ~odd_1),
+        .test_enable (scan_en),
+        .gated_clk   (clk_above)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -468,6 +488,10 @@ module csc_lane #(
         gx_abs_1_2 <= zero_1 ? 9'd0 : (gx_1[9] ? 9'(-gx_1) : gx_1[8:0]);
         gy_abs_1_2 <= zero_1 ? 9'd0 : (gy_1[9] ? 9'(-gy_1) : gy_1[8:0]);
         mirror_1_2 <= ~zero_1 & (gx_1 != 10'sd0) & (gy_1 != 10'sd0) & (gx_1[9] ^ gy_1[9]);
+    end
+
+    always_ff @(posedge clk_above) begin
+        above_high_2 <= above_word[31:16];
     end
 
     // ---------------------------------------------------------------
