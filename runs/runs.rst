@@ -184,7 +184,7 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - +0.557
      - 0.00
      - +0.062
-     - 0
+     - 2, 2 after repair
      - 0
      - 6.23
      - `signoff-4 <signoff-4.rst>`_
@@ -210,6 +210,83 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.23
      - `signoff-5 <signoff-5.rst>`_
+   * - route-9
+     - 713c265 on 5f770dd RTL (mouth blockages)
+     - ECO
+     - 104,430
+     - -0.049 (+0.395 routed)
+     - 
+     - +0.072
+     - 3, 2 after repair
+     - 0
+     - 6.23
+     - `route-9 <route-9.rst>`_
+   * - route-10
+     - 713c265 on e5e6d58
+     - ECO
+     - 
+     - -0.077 (+0.384 routed)
+     - 
+     - +0.052
+     - 2, 3 after repair
+     - 0
+     - 6.23
+     - `route-10 <route-10.rst>`_
+   * - route-11
+     - a197e7a, no SRAM output buffers
+     - GDS
+     - 104,353
+     - +1.142
+     - 0.00
+     - +0.041
+     - 1, 1 after repair
+     - 0
+     - 6.23
+     - `route-11 <route-11.rst>`_
+   * - route-12
+     - a197e7a, SRAM output buffers
+     - GDS
+     - 104,446
+     - +0.605 (+0.774 routed)
+     - 0.00
+     - +0.042
+     - 1, 1 after repair
+     - 0
+     - 6.23
+     - `route-11 <route-11.rst>`_
+   * - route-13
+     - a197e7a with buffer removal
+     - GDS
+     - 105,795
+     - +0.261
+     - 0.00
+     - +0.074
+     - 2, 3 after repair
+     - 0
+     - 6.23
+     - `route-13 <route-13.rst>`_
+   * - route-14
+     - a197e7a with mouth blockages
+     - GDS
+     - 105,122
+     - +0.398
+     - 0.00
+     - +0.078
+     - 52, 53 after repair
+     - 0
+     - 6.23
+     - `route-13 <route-13.rst>`_
+   * - route-15
+     - 95363a9
+     - GDS
+     - 105,749
+     - +1.089
+     - 0.00
+     - +0.065
+     - 0, 0 after repair
+     - 0
+     - 6.23
+     - `route-15 <route-15.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
