@@ -110,9 +110,13 @@ pin-order: $(BUILD_DIR)/finish/final.def
 # Every stage from a clean checkout to GDS and the views, the sign-off command in
 # full, then the checks it does not make. Its verdict is its last line.
 .PHONY: signoff pin-order clock-gating
+# SIGNOFF_ARGS passes options such as --record or --release. The own checks run
+# whatever the verdict, and the target fails if either fails.
 signoff: finish views
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff/$(DESIGN) | tee $(BUILD_DIR)/signoff.log
-	$(MAKE) --no-print-directory own-checks
+	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
+	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; status=$$(cat $(BUILD_DIR)/signoff.status); \
+	    echo "sign-off command exit $$status, own checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # HAND-OFF VIEWS
 
