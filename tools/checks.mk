@@ -38,3 +38,26 @@ check-chains-fault:
 	@scripts/expect_failure.sh check_chains tests/cases/chains_fault/expected.txt $(CHECKS_DIR)/chains_fault.log \
 	    tools/check_chains.sh tests/cases/chains_fault/netlist.v tests/cases/chains_fault/scan_chains.txt \
 	    $(CHAINS_LIBERTY) $(CHECKS_DIR)/chains_fault
+
+# Stage 0 to stage 8 of each of the six lanes, in a bench of their own.
+LANE_LATENCY_DIR := $(SIM_BUILD)/lane_latency
+LANE_LATENCY_FAULT := $(CHECKS_DIR)/lane_latency_fault
+LANE_LATENCY_RTL := rtl/csc_clock_gate.sv rtl/csc_sram_2p512x32.sv rtl/csc_lane.sv
+LANE_LATENCY_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+$(LANE_LATENCY_DIR)/files.f: $(LANE_LATENCY_RTL) tb/cells/sg13g2_slgcp_1.sv tb/lane_latency_tb.sv
+	@mkdir -p $(dir $@)
+	@printf '%s\n' -DFUNCTIONAL $(LANE_LATENCY_MODELS) $(abspath tb/cells/sg13g2_slgcp_1.sv $(LANE_LATENCY_RTL) tb/lane_latency_tb.sv) > $@
+
+check-lane-latency: $(LANE_LATENCY_DIR)/files.f
+	@tools/lane_latency.sh $< $(CHECKS_DIR)/lane_latency.log
+
+# The fault case is the same bench on a patched copy of the lane.
+check-lane-latency-fault: $(LANE_LATENCY_DIR)/files.f
+	@rm -rf $(LANE_LATENCY_FAULT) && mkdir -p $(LANE_LATENCY_FAULT)/rtl
+	@cp rtl/csc_lane.sv $(LANE_LATENCY_FAULT)/rtl/
+	@patch -s -p1 -d $(LANE_LATENCY_FAULT) < tests/cases/lane_latency_fault/csc_lane.patch
+	@sed 's|$(abspath rtl)/csc_lane.sv|$(abspath $(LANE_LATENCY_FAULT))/rtl/csc_lane.sv|' $< > $(LANE_LATENCY_FAULT)/files.f
+	@grep -q '$(abspath $(LANE_LATENCY_FAULT))/rtl/csc_lane.sv' $(LANE_LATENCY_FAULT)/files.f
+	@scripts/expect_failure.sh check_lane_latency tests/cases/lane_latency_fault/expected.txt $(LANE_LATENCY_FAULT)/run.log \
+	    tools/lane_latency.sh $(LANE_LATENCY_FAULT)/files.f $(LANE_LATENCY_FAULT)/sim.log
