@@ -15,7 +15,7 @@ ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
-    check-lef check-liberty check-chains
+    check-lef check-liberty check-chains check-lane-latency
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)

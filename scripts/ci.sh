@@ -86,6 +86,8 @@ step check_reset_x make check-reset-x
 step check_reset_x_fault make check-reset-x-fault
 step check_scan_shift make check-scan-shift
 step check_scan_shift_fault make check-scan-shift-fault
+step check_lane_latency make check-lane-latency
+step check_lane_latency_fault make check-lane-latency-fault
 
 # HAND-OFF VIEWS
 

@@ -39,6 +39,7 @@ names are those of [runs/runs.rst](runs/runs.rst); open items stand in
 | scan shift mode | 40 ns | +1.368 ns setup, hold as above | signoff-5 |
 | scan capture hold | our capture mode, slow and fast corners | +0.196 ns, +0.047 ns | route-7 |
 | sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | bench `workload` |
+| lane latency | 8 cycles from the input register (stage 0) to the block accumulator (stage 8), equal on all six taps | 8 on every tap | `make check-lane-latency` |
 | front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.255 ns (stage 2 at 9.25 ns, stage 6 at 7.99 ns) | route-7 |
 | register fanout | at most 16 sinks in the front end | worst 16, after 261 copies listed with their slack gains | route-7 |
 | scan | 16 chains within 5% | 1150 to 1151 flops, shifted through in simulation | route-7 |
