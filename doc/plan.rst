@@ -484,9 +484,9 @@ Lane pipeline
      - input register at the pin; line buffer read address
    * - 1
      - luma of both pixels; line buffer write packing, four lumas a word, one
-       write every second beat; line buffer data register
+       write every second beat
    * - 2
-     - gradient of both pixels, absolute values and signs
+     - above word select; gradient of both pixels, absolute values and signs
    * - 3
      - ``Gx^2 + Gy^2``; orientation compares and mirror
    * - 4 to 7
@@ -494,6 +494,15 @@ Lane pipeline
    * - 8
      - block accumulator: bin sum, luma sum, edge count; segment end moves the
        sums to the flush buffer
+
+Each even beat reads the line buffer word of the next beat pair in stage 0.
+The word is captured at the macro's pins in the cycle after the read and moves
+to the next-word register a cycle later, which with back-to-back beats is the
+cycle in which the pair's first beat enters stage 1. Stage 2 selects the above
+word from that register, or for a line's first beat from the first-word
+register, which is read back once the line above has written word 0. The
+capture and word registers carry no stage number and are not part of the
+stage balance.
 
 Every stage's registers sit behind a ``csc_clock_gate`` enabled by that
 stage's valid. The segment-end restart selects load instead of add on the
@@ -582,11 +591,15 @@ macros, and the die from the core with a 40 um margin for the ring.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5f770dd, the lane rebalance. The first full
-sign-off passes called for no further RTL change: their misses lay in the
-testbench, the constraints and the flow. From here an RTL change is an ECO: a
-patch under ``eco/`` that make applies to a copy, with its own sign-off
-configuration. The south-edge pin order for hand-off is written from the final
-layout into the pin order file (``doc/pin_order.txt``): cam0, disp0, cam1,
-disp1, cam2, disp2, then ``core_clk`` and ``core_rst_n``, the link with
-``fabric_clk`` and ``fabric_rst_n``, then ``alarm``.
+The RTL is frozen at commit e5e6d58, which gives each line buffer output one
+capture register at the macro. The freeze was first set at 5f770dd, the lane
+rebalance, and was moved because the sign-off report's electrical check found
+line buffer read-data pins loaded over the SRAM's limit, which called for one
+capture register per SRAM output. The first full sign-off passes called for no
+other RTL change: their misses lay in the testbench, the constraints and the
+flow. From here an RTL change is an ECO: a patch under ``eco/`` that make
+applies to a copy, with its own sign-off configuration. The south-edge pin
+order for hand-off is written from the final layout into the pin order file
+(``doc/pin_order.txt``): cam0, disp0, cam1, disp1, cam2, disp2, then
+``core_clk`` and ``core_rst_n``, the link with ``fabric_clk`` and
+``fabric_rst_n``, then ``alarm``.
