@@ -44,11 +44,15 @@ change nothing that the specification defines:
 Layout
 ------
 
-* The lane's above-byte select reads the line buffer outputs directly, so those
-  outputs drive logic rather than one capture register at the macro. Three of
-  them load 65 to 67 fF against the SRAM's 64 fF limit (route-7), and the miss
-  is listed as pending. The fix is one capture register per output, an RTL
-  change after freeze.
+* Each line buffer output drives one capture register, but a camera line
+  buffer's pins face the display buffer stacked below it across a 40 um gap
+  that the two halos fill. Neither the capture registers nor the route stage's
+  pin buffers can be placed at those pins, so the nets run around the macro. A
+  trial route of this RTL left twelve outputs of the camera buffers
+  (bits 16 to 19, in the middle of the pin edge) over the SRAM's 64 fF, the
+  worst at 131.5 fF, and the miss stays listed as pending. Six rows between the
+  stacked buffers let the registers sit at the pins, and a trial route with
+  them left no line buffer output over the limit.
 * Hold in scan capture is checked at both corners and met, but the flow's hold
   repair times only ``func`` and ``shift``.
 
