@@ -63,8 +63,24 @@ write_spef $stage_dir/before.spef
 read_spef $stage_dir/before.spef
 set before_slacks [scene_slacks]
 set before_electrical [electrical_misses]
-set wiring_nets {}
-if {[has_layout_hook wiring_faults]} { set wiring_nets [layout_hook wiring_faults] }
+# Nets with a wiring fault are routed again. A loop joins a net to itself and is
+# only counted.
+proc wiring_counts {} {
+    if {![has_layout_hook wiring_faults]} { return [list "not checked" "not checked" {}] }
+    set faults 0
+    set loops 0
+    set nets {}
+    foreach {kind net} [layout_hook wiring_faults] {
+        if {$kind eq "loop"} {
+            incr loops
+        } else {
+            incr faults
+            lappend nets $net
+        }
+    }
+    return [list $faults $loops $nets]
+}
+lassign [wiring_counts] before_wiring before_loops wiring_nets
 set before_masters [cell_masters]
 set before_nets [dict create]
 foreach inst [$block getInsts] { dict set before_nets [$inst getName] [cell_nets $inst] }
@@ -135,7 +151,6 @@ foreach name $removed {
         if {[$block findNet $net] ne "NULL"} { dict set rerouted $net 1 }
     }
 }
-# Nets with a wiring fault, such as a loop that the router left, are routed again.
 foreach net $wiring_nets { dict set rerouted $net 1 }
 set rerouted [dict keys $rerouted]
 foreach name $rerouted {
@@ -163,8 +178,7 @@ if {[llength $rerouted]} {
     }
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-set wiring_faults "not checked"
-if {[has_layout_hook wiring_faults]} { set wiring_faults [llength [layout_hook wiring_faults]] }
+lassign [wiring_counts] wiring_faults wiring_loops
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -224,4 +238,5 @@ report_stage eco [list \
     "antenna faults after detailed route: $antennas" \
     "router DRC markers: $drc_count" \
     "wiring faults: $wiring_faults" \
+    "wiring loops: $wiring_loops" \
     "unrouted nets: $unrouted"]

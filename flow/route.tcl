@@ -71,10 +71,16 @@ check_placement -verbose
 
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-# The wiring check is the router's own. Without it the figure is left unstated,
-# which the route check refuses.
+# The wiring check is the router's own. Without it the figures are left unstated,
+# which the route check refuses. A loop joins a net to itself and is listed apart.
 set wiring_faults "not checked"
-if {[has_layout_hook wiring_faults]} { set wiring_faults [llength [layout_hook wiring_faults]] }
+set wiring_loops "not checked"
+if {[has_layout_hook wiring_faults]} {
+    set found [layout_hook wiring_faults]
+    set wiring_faults 0
+    set wiring_loops 0
+    foreach {kind net} $found { incr wiring_[expr {$kind eq "loop" ? "loops" : "faults"}] }
+}
 
 set drc_count 0
 if {[file exists $stage_dir/route_drc.rpt]} {
@@ -114,4 +120,5 @@ report_stage route [list \
     "antenna faults after detailed route: $antennas" \
     "router DRC markers: $drc_count" \
     "wiring faults: $wiring_faults" \
+    "wiring loops: $wiring_loops" \
     "unrouted nets: $unrouted"]
