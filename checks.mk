@@ -14,7 +14,8 @@ ROUTED_DEF := $(BUILD_DIR)/route/route.def
 ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+    check-register-copies
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
@@ -59,6 +60,34 @@ check-fanout-fault:
 	@CHECK_DEF=tests/cases/fanout_fault/placed.def \
 	    scripts/expect_failure.sh check_fanout tests/cases/fanout_fault/expected.txt \
 	    $(CHECKS_DIR)/fanout_fault.log $(CHECK_RUN) scripts/check_fanout.tcl
+
+# REGISTER COPIES
+
+# The stitch stage copies lane registers with many sinks. For the equivalence
+# proof each copy is checked against its original (same cell function, and D,
+# clock, reset and scan enable from the same sources through buffers and
+# inverters) and folded into it, so that the final netlist pairs one to one with
+# the synthesized one. The fault case moves a copy's D and inverts a copy's
+# clock, among others, and must be refused.
+FINAL_NETLIST := $(BUILD_DIR)/finish/final.v
+REGISTER_COPIES := $(BUILD_DIR)/stitch/register_copies.rpt
+FOLDED_NETLIST := $(BUILD_DIR)/folded/final.v
+STDCELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FOLD_COPIES = $(PYTHON_EXE) scripts/fold_register_copies.py --liberty $(STDCELL_SLOW_LIB)
+
+$(FOLDED_NETLIST): $(BUILD_DIR)/finish/final.def $(REGISTER_COPIES) scripts/fold_register_copies.py
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(FOLD_COPIES) $(FINAL_NETLIST) $(REGISTER_COPIES) $@ > $(@D)/fold.log 2>&1; \
+	    status=$$?; tail -3 $(@D)/fold.log; exit $$status
+
+check-register-copies: $(FOLDED_NETLIST)
+	@tail -1 $(<D)/fold.log
+
+check-register-copies-fault:
+	@scripts/expect_failure.sh fold_register_copies tests/cases/register_copies_fault/expected.txt \
+	    $(CHECKS_DIR)/register_copies_fault.log $(FOLD_COPIES) tests/cases/register_copies_fault/final.v \
+	    tests/cases/register_copies_fault/register_copies.rpt $(CHECKS_DIR)/register_copies_fault.v
 
 # TOPMETAL2
 
