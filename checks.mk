@@ -64,11 +64,11 @@ check-fanout-fault:
 # REGISTER COPIES
 
 # The stitch stage copies lane registers with many sinks. For the equivalence
-# proof each copy is checked against its original (same cell function, and D,
-# clock, reset and scan enable from the same sources through buffers and
-# inverters) and folded into it, so that the final netlist pairs one to one with
-# the synthesized one. The fault case moves a copy's D and inverts a copy's
-# clock, among others, and must be refused.
+# proof each copy is checked against its original (the same cell apart from drive
+# strength, and D, clock, reset and scan enable from the same sources through
+# buffers and inverters) and folded into it, so that the final netlist pairs one
+# to one with the synthesized one. The fault case moves a copy's D and inverts a
+# copy's clock, among others, and must be refused.
 FINAL_NETLIST := $(BUILD_DIR)/finish/final.v
 REGISTER_COPIES := $(BUILD_DIR)/stitch/register_copies.rpt
 FOLDED_NETLIST := $(BUILD_DIR)/folded/final.v

@@ -65,7 +65,24 @@ Layout
 Equivalence
 -----------
 
-* The equivalence checker proves the synthesized netlist equal to the RTL, but
-  leaves the final netlist undecided: the register copies made before scan
-  stitching have no partner in the RTL. The sign-off command's ``equiv`` and
-  ``rtl`` checks pass on the final netlist.
+The final netlist is proved equal to the RTL in two steps: the synthesized
+netlist against the RTL, then the final netlist against the synthesized one.
+For the second step the 261 register copies that the stitch stage makes are
+folded into their 201 originals, because the equivalence checker found no
+relation for them on its own.
+
+* The fold is sound once each copy has loaded. A copy is folded only if it is
+  its original's cell apart from drive strength, and its D, clock, reset and
+  scan enable come from the same sources as the original's (through buffers,
+  and through inverters of the same parity) or from tie cells of the same
+  value. With scan enable low, as the proof holds it, both then load the same
+  value at the same edges and are cleared by the same reset, so they stay
+  equal from the first load or reset on. Before that, a copy of a register
+  without a reset holds its own power-up value, and 253 of the 261 copies are
+  such registers behind a clock gate. The RTL leaves these registers undefined
+  until their first load as well, but no check shows that a copy and its
+  original are not read apart in that window.
+* The scan data pins of copies differ by chain order and are not compared.
+  Scan shift is checked by simulation instead.
+* The two steps are two certificates. Their composition is not checked by the
+  tool.

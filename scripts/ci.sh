@@ -9,7 +9,6 @@ mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
-pending=()
 
 step() {
     local name=$1
@@ -18,27 +17,6 @@ step() {
     if "$@" > "$logs/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name  $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  $((SECONDS - start)) s  (log: $logs/$name.log)"
-        tail -15 "$logs/$name.log" | sed 's/^/      /'
-    fi
-}
-
-# A step whose miss stands in signoff/pending under KEY is reported as pending, not
-# passed, and fails nothing; unlisted, it fails.
-pending_step() {
-    local name=$1 key=$2
-    shift 2
-    local start=$SECONDS
-    if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  $((SECONDS - start)) s"
-    elif grep -q "^$key[[:space:]]" signoff/pending 2> /dev/null; then
-        pending+=("$name")
-        echo "OPEN  $name  $((SECONDS - start)) s  (listed in signoff/pending as $key; log: $logs/$name.log)"
-        tail -3 "$logs/$name.log" | sed 's/^/      /'
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -86,13 +64,14 @@ step check_reset_x make check-reset-x
 step check_reset_x_fault make check-reset-x-fault
 step check_scan_shift make check-scan-shift
 step check_scan_shift_fault make check-scan-shift-fault
+step check_register_copies make check-register-copies
+step check_register_copies_fault make check-register-copies-fault
 
 # EQUIVALENCE
 
 step equivalence_synth make equivalence-synth
-pending_step equivalence_final equivalence_final make equivalence
+step equivalence_final make equivalence
 
-echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
