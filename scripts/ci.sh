@@ -66,9 +66,9 @@ step check_scan_shift make check-scan-shift
 step check_scan_shift_fault make check-scan-shift-fault
 step check_lane_latency make check-lane-latency
 step check_lane_latency_fault make check-lane-latency-fault
-
 step check_register_copies make check-register-copies
 step check_register_copies_fault make check-register-copies-fault
+
 # HAND-OFF VIEWS
 
 step views make views
