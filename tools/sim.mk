@@ -1,6 +1,6 @@
 # Simulation of the top-level testbench: `make sim` (Poppy) and `make bench` (Verilator as sign-off runs it)
 
-SIM_BUILD   ?= /var/cache/verdite-tb
+SIM_BUILD   ?= $(BUILD_DIR)/sim
 PDK_ROOT    ?= /opt/pdk
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
