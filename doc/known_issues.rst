@@ -54,25 +54,18 @@ change nothing that the specification defines:
 Layout
 ------
 
-* Each line buffer output drives one capture register, but a camera line
-  buffer's pins face the display buffer stacked below it across a 40 um gap
-  that the two halos fill. Neither the capture registers nor the route stage's
-  pin buffers can be placed at those pins, so the nets run around the macro. A
-  trial route of this RTL left twelve outputs of the camera buffers
-  (bits 16 to 19, in the middle of the pin edge) over the SRAM's 64 fF, the
-  worst at 131.5 fF, and the miss stays listed as pending. Six rows between the
-  stacked buffers let the registers sit at the pins, and a trial route with
-  them left no line buffer output over the limit.
-* Hold in scan capture is checked at both corners and met, but the flow's hold
-  repair times only ``func`` and ``shift``.
-
-* The capture registers of the fourth and fifth history banks sit beyond the
-  cell-free channel that both banks' pins face, so each of those outputs has a
-  buffer at its pin, and the read paths of the east-slot banks are the slowest
-  setup paths (+0.237 ns in route-6).
-* Global routing ends with no overflow, but the incremental route after repair
-  reports a small local overflow that it reroutes without saying how it ended;
-  detailed routing then leaves no marker.
+* The fourth and fifth history banks face each other across an 80 um channel
+  that placement keeps free of logic. Their capture registers are placed at
+  their pins, inside the channel, after global placement, and the register
+  outputs then run to the channel's ends.
+* The router leaves a loop on one net (a ring on Metal1 beside its pins,
+  route-15 and every later route of that layout). The router does not count it
+  as a violation and the sign-off routing check passes. Rerouting the net
+  brings the same loop back, so it is counted apart from the wiring faults.
+* The flow times and repairs with the kit's standard-cell Liberty files, while
+  sign-off reads the flow platform's older copies. Our own figures (capture
+  hold, port groups in the run records) come out up to 35 ps worse than
+  sign-off would give them.
 * The static IR drop is taken with the grid fed over all its TopMetal1 supply
   pins. A chip grid that lands on fewer points will show more drop.
 
