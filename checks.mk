@@ -14,7 +14,8 @@ ROUTED_DEF := $(BUILD_DIR)/route/route.def
 ROUTED_SPEF := $(BUILD_DIR)/route/route.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+    check-antenna-strict
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
@@ -73,6 +74,61 @@ check-topmetal2-fault:
 	@CHECK_GDS=$(CHECKS_DIR)/topmetal2_fault.gds \
 	    scripts/expect_failure.sh check_topmetal2 tests/cases/topmetal2_fault/expected.txt \
 	    $(CHECKS_DIR)/topmetal2_fault.log $(PYTHON_EXE) scripts/check_topmetal2.py
+
+# STRICT ANTENNA DECK
+
+# The kit's antenna deck takes a driver that only a higher metal joins as a diode
+# for the whole net. The copy built here zeroes a layer's ratio only where a
+# diffusion is joined up to that layer, and a ratio up to 1.1 times the rule's
+# limit may stand (220 against 200). A run on the final GDS takes over half an
+# hour, so a report newer than the GDS and the deck is read again, not rerun.
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR := $(CHECKS_DIR)/antenna
+ANTENNA_DECK := $(ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_GDS ?= $(BUILD_DIR)/finish/final.gds
+ANTENNA_DEF ?= $(BUILD_DIR)/finish/final.def
+ANTENNA_REPORT ?= $(ANTENNA_DIR)/final.lyrdb
+ANTENNA_ALLOWED := 1.1
+ANTENNA_TIMEOUT := 7200
+ANTENNA_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(ANTENNA_MACROS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef \
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)))
+ANTENNA_RUN = timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd topcell=$(DESIGN) -rd threads=$(CHECK_THREADS)
+
+# A kit deck that no longer takes every edit fails here, rather than passing as
+# the lenient deck.
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECK)
+	@mkdir -p $(dir $@)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(<D)'|" $< > $@.next
+	@grep -q "put('has_diode', 0)" $@.next && grep -q '{ "d" => diode, var =>' $@.next \
+	    && grep -q 'area(d) > 0.16 ? 0 : area(#{var}) / area' $@.next && grep -q "^script_dir = '/" $@.next \
+	    || { echo "FAIL: $< no longer takes the strict edits"; rm -f $@.next; exit 1; }
+	@mv $@.next $@
+
+check-antenna-strict: $(ANTENNA_DECK)
+	@test -r $(ANTENNA_GDS) || { echo "FAIL: no GDS at $(ANTENNA_GDS)"; exit 2; }
+	@if [ $(ANTENNA_REPORT) -nt $(ANTENNA_GDS) ] && [ $(ANTENNA_REPORT) -nt $(ANTENNA_DECK) ]; then \
+	    echo "reading $(ANTENNA_REPORT) again, as it is newer than the GDS and the deck"; \
+	else \
+	    rm -f $(ANTENNA_REPORT); \
+	    echo "strict antenna deck on $(ANTENNA_GDS), log $(ANTENNA_REPORT:.lyrdb=.log)"; \
+	    $(ANTENNA_RUN) -rd input=$(ANTENNA_GDS) -rd report=$(abspath $(ANTENNA_REPORT)) > $(ANTENNA_REPORT:.lyrdb=.log) 2>&1 \
+	        || { status=$$?; tail -5 $(ANTENNA_REPORT:.lyrdb=.log); echo "FAIL: the antenna deck ended with $$status"; exit 2; }; \
+	fi
+	@$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_REPORT) --summary $(ANTENNA_DIR)/summary.txt \
+	    --allowed $(ANTENNA_ALLOWED) --def $(ANTENNA_DEF) --lef $(ANTENNA_LEFS)
+
+# Two gates on 300 um of Metal1 each. The deck must flag the one whose driver is
+# joined on Metal2 alone, and pass the one joined on Metal1.
+check-antenna-strict-fault: $(ANTENNA_DECK)
+	@$(PYTHON_EXE) tests/cases/antenna_fault/make_gds.py $(ANTENNA_DIR)/fault.gds > /dev/null
+	@$(ANTENNA_RUN) -rd input=$(ANTENNA_DIR)/fault.gds -rd report=$(abspath $(ANTENNA_DIR)/fault.lyrdb) \
+	    > $(ANTENNA_DIR)/fault_deck.log 2>&1 || { tail -5 $(ANTENNA_DIR)/fault_deck.log; exit 1; }
+	@scripts/expect_failure.sh check_antenna_strict tests/cases/antenna_fault/expected.txt $(ANTENNA_DIR)/fault.log \
+	    $(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/fault.lyrdb --summary $(ANTENNA_DIR)/fault_summary.txt \
+	    --allowed $(ANTENNA_ALLOWED)
 
 # SCAN SHIFT NETLIST
 
