@@ -116,3 +116,60 @@ scheme = "qualified"
 from = ["u_link.u_outbound.store"]
 to = ["u_link.out_data", "u_link.out_last"]
 reason = "outbound FIFO words are read only below the synchronized write pointer"
+
+# FAULTS
+
+# Each own check passes on a clean copy and must refuse its fault, which damages
+# one built file of the copy or patches one input. The floorplan check's target
+# has the placement as a prerequisite, and a copy with new dates would remake it,
+# so its script is called directly. The other targets have no flow stage among
+# their prerequisites.
+
+[[fault]]
+name = "floorplan_bank_flipped"
+build = "python3 tests/faults/damage_build.py floorplan build/place/placed.def"
+command = "CHECK_DEF=build/place/placed.def openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl"
+says = "on the north edge is MX, pins not facing south"
+
+[[fault]]
+name = "route_drc_markers"
+build = "python3 tests/faults/damage_build.py route build/route/summary.txt"
+command = "make check-route"
+says = "FAIL: router DRC markers 3, not listed in signoff/pending"
+
+[[fault]]
+name = "capture_hold_uncertainty"
+patch = "tests/faults/capture_hold_uncertainty.patch"
+command = "make check-capture-hold"
+says = "FAIL: hold of verdite_csc.capture at the slow corner"
+
+[[fault]]
+name = "stage_two_loaded"
+build = "python3 tests/faults/damage_build.py stage build/route/route.spef"
+command = "make check-stage-balance"
+says = "check_stage_balance: 1 failures"
+
+[[fault]]
+name = "fanout_loads_merged"
+build = "python3 tests/faults/damage_build.py fanout build/route/route.def"
+command = "make check-fanout"
+says = "front-end registers drive more than 16 sinks"
+
+[[fault]]
+name = "topmetal2_strap"
+build = "python3 tests/faults/damage_build.py topmetal2 build/finish/final.gds"
+command = "make check-topmetal2"
+says = "shapes on TopMetal2"
+
+# The simulator's file list goes into the copy's build, not the shared one.
+[[fault]]
+name = "reset_x_out_valid"
+patch = "tests/cases/reset_x_fault/csc_link.patch"
+command = "make check-reset-x SIM_BUILD=build/checks/sim"
+says = "FAIL: a control output is unknown after reset"
+
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/damage_build.py scan build/stitch/stitch.def build/stitch/scan_chains.txt"
+command = "make check-scan-shift"
+says = "check_scan_shift: chains fail in"

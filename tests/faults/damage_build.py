@@ -1,0 +1,211 @@
+#!/usr/bin/env python3
+"""Plant one fault in a built file of a copied build, for the sign-off faults check."""
+import argparse
+import re
+import sys
+
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK"}
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+
+
+def fail(message):
+    print(f"damage_build: {message}")
+    sys.exit(2)
+
+
+def read(path):
+    with open(path) as file:
+        return file.read().split("\n")
+
+
+def write(path, lines):
+    with open(path, "w") as file:
+        file.write("\n".join(lines))
+
+
+def net_headers(lines):
+    """Index of each net's first line in the NETS section, where its connections stand."""
+    start = next((index for index, line in enumerate(lines) if line.startswith("NETS ")), None)
+    if start is None:
+        fail("no NETS section")
+    headers = []
+    for index in range(start + 1, len(lines)):
+        line = lines[index]
+        if line.startswith("END NETS"):
+            break
+        if line.lstrip().startswith("- "):
+            headers.append(index)
+    return headers
+
+
+def move_connection(lines, headers, connection, target_line):
+    """Take ( INST PIN ) off its net and add it to the net on target_line."""
+    text = f"( {connection[0]} {connection[1]} ) "
+    for index in headers:
+        if text in lines[index]:
+            lines[index] = lines[index].replace(text, "", 1)
+            break
+    else:
+        fail(f"no net connects {connection[0]} {connection[1]}")
+    header = lines[target_line]
+    cut = header.find(" + ")
+    lines[target_line] = header + " " + text.strip() if cut < 0 else header[:cut] + " " + text.strip() + header[cut:]
+
+
+# FLOORPLAN
+
+def floorplan(args):
+    """Turn the first north-edge history bank upside down, so its pins face north."""
+    lines = read(args.file)
+    for index, line in enumerate(lines):
+        if "u_history." in line and ".u_macro RM_" in line and " ) N + " in line:
+            lines[index] = line.replace(" ) N + ", " ) FS + ", 1)
+            write(args.file, lines)
+            print(f"turned {line.split()[1]} to FS")
+            return
+    fail("no history bank placed N")
+
+
+# ROUTE SUMMARY
+
+def route(args):
+    lines = read(args.file)
+    for index, line in enumerate(lines):
+        if line.startswith("router DRC markers"):
+            lines[index] = "router DRC markers: 3"
+            write(args.file, lines)
+            print("router DRC markers set to 3")
+            return
+    fail("no line of router DRC markers")
+
+
+# REGISTER FANOUT
+
+def fanout(args):
+    """Give the first front-end register's output net 17 more input pins from other nets."""
+    lines = read(args.file)
+    headers = net_headers(lines)
+    register = re.compile(r"^g_lane\\\[\d+\\\]\.u_lane\.\S+\$_DFF")
+    target = None
+    for index in headers:
+        for instance, pin in CONNECTION.findall(lines[index]):
+            if pin == "Q" and register.match(instance):
+                target = (index, instance)
+                break
+        if target:
+            break
+    if target is None:
+        fail("no front-end register drives a net")
+    moved = []
+    for index in headers:
+        if len(moved) == 17:
+            break
+        if index == target[0] or "u_macro" in lines[index]:
+            continue
+        connections = CONNECTION.findall(lines[index].split(" + ")[0])
+        loads = [(instance, pin) for instance, pin in connections
+                 if instance != "PIN" and pin not in OUTPUT_PINS and pin not in ("CLK", "GATE")]
+        # only nets with loads to spare, so no net is left without a load
+        if len(loads) >= 3:
+            moved.append(loads[0])
+    if len(moved) < 17:
+        fail("too few loads to move")
+    for connection in moved:
+        move_connection(lines, headers, connection, target[0])
+    write(args.file, lines)
+    print(f"moved 17 input pins onto the output net of {target[1]}")
+
+
+# SCAN CHAIN
+
+def scan(args):
+    """Feed the third flop of chain 0 from the first, so the second drops out of the chain."""
+    flops = []
+    with open(args.chains) as file:
+        for line in file:
+            if line.startswith("chain ") and flops:
+                break
+            if line.startswith("  "):
+                flops.append(line.strip())
+    if len(flops) < 3:
+        fail(f"chain 0 in {args.chains} has fewer than three flops")
+    lines = read(args.file)
+    headers = net_headers(lines)
+    feeding = f"( {flops[1]} SCD )"
+    target = next((index for index in headers if feeding in lines[index]), None)
+    if target is None:
+        fail(f"no net feeds {flops[1]} SCD")
+    move_connection(lines, headers, (flops[2], "SCD"), target)
+    write(args.file, lines)
+    print(f"{flops[2]} now shifts from the net into {flops[1]}")
+
+
+# STAGE PARASITICS
+
+def stage(args):
+    """Load the data pin net of the first stage-2 register with 2 pF."""
+    stage_register = re.compile(r"u_lane\.[a-z_0-9]*_2(\[[0-9]+\])*\$")
+    lines = read(args.file)
+    names = {}
+    for line in lines:
+        if line.startswith("*D_NET"):
+            break
+        found = re.match(r"^\*(\d+) (\S+)$", line)
+        if found and stage_register.search(found.group(2).replace("\\", "")):
+            names[found.group(1)] = found.group(2)
+    net = None
+    for index, line in enumerate(lines):
+        if line.startswith("*D_NET"):
+            net = index
+        elif net is not None and line.startswith("*I *") and line.split()[2] == "I":
+            node = line.split()[1]
+            owner, pin = node[1:].split(":")
+            if pin == "D" and owner in names:
+                break
+    else:
+        fail("no stage-2 register data pin in the parasitics")
+    for index in range(net, len(lines)):
+        fields = lines[index].split()
+        if len(fields) == 3 and fields[1] == node:
+            lines[index] = f"{fields[0]} {node} 2.0"
+            break
+        if lines[index].startswith("*END"):
+            fail(f"{node} has no ground capacitance")
+    head = lines[net].split()
+    lines[net] = f"{head[0]} {head[1]} {float(head[2]) + 2.0:g}"
+    write(args.file, lines)
+    print(f"2 pF on the data pin of {names[owner]}")
+
+
+# TOPMETAL2
+
+def topmetal2(args):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.file)
+    top = layout.top_cell()
+    strap = db.DBox(100.0, 100.0, 102.0, 300.0)
+    top.shapes(layout.layer(134, 0)).insert(strap)
+    layout.write(args.file)
+    print(f"TopMetal2 strap at {strap} in {top.name}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    faults = parser.add_subparsers(dest="fault", required=True)
+    for name, action in (("floorplan", floorplan), ("route", route), ("fanout", fanout),
+                         ("stage", stage), ("topmetal2", topmetal2)):
+        command = faults.add_parser(name)
+        command.add_argument("file")
+        command.set_defaults(action=action)
+    command = faults.add_parser("scan")
+    command.add_argument("file")
+    command.add_argument("chains")
+    command.set_defaults(action=scan)
+    args = parser.parse_args()
+    args.action(args)
+
+
+if __name__ == "__main__":
+    main()
