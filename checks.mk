@@ -117,7 +117,7 @@ check-antenna-strict: $(ANTENNA_DECK)
 	    $(ANTENNA_RUN) -rd input=$(ANTENNA_GDS) -rd report=$(abspath $(ANTENNA_REPORT)) > $(ANTENNA_REPORT:.lyrdb=.log) 2>&1 \
 	        || { status=$$?; tail -5 $(ANTENNA_REPORT:.lyrdb=.log); echo "FAIL: the antenna deck ended with $$status"; exit 2; }; \
 	fi
-	@$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_REPORT) --summary $(ANTENNA_DIR)/summary.txt \
+	@$(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_REPORT) --summary $(ANTENNA_REPORT:.lyrdb=_summary.txt) \
 	    --allowed $(ANTENNA_ALLOWED) --def $(ANTENNA_DEF) --lef $(ANTENNA_LEFS)
 
 # Two gates on 300 um of Metal1 each. The deck must flag the one whose driver is

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Summarize a KLayout antenna report, and fail on any gate over its allowed ratio."""
 import argparse
 import math
 import re
@@ -159,18 +158,18 @@ def locate(gates, def_path, lef_paths):
     """Instance and nearest input pin of each gate, and that pin's net."""
     macros = read_lef(lef_paths)
     components = read_def_components(def_path)
-    boxes = []
+    outlines = []
     for name, master, x, y, orient in components:
         size = macros.get(master, {}).get("size", (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             size = (size[1], size[0])
-        boxes.append((x, y, x + size[0], y + size[1], name, master, orient))
+        outlines.append((x, y, x + size[0], y + size[1], name, master, orient))
     placed = {}
     for gate in gates:
         x = (gate[0] + gate[2]) / 2
         y = (gate[1] + gate[3]) / 2
         best = None
-        for left, bottom, right, top, name, master, orient in boxes:
+        for left, bottom, right, top, name, master, orient in outlines:
             if left <= x <= right and bottom <= y <= top:
                 area = (right - left) * (top - bottom)
                 if best is None or area < best[0]:
@@ -180,8 +179,8 @@ def locate(gates, def_path, lef_paths):
         _, name, master, orient, origin = best
         size = macros[master]["size"]
         pins = []
-        for pin, boxes in macros[master]["pins"].items():
-            pins.append((min(distance(gate, place(box, origin, orient, size)) for box in boxes), pin))
+        for pin, rectangles in macros[master]["pins"].items():
+            pins.append((min(distance(gate, place(box, origin, orient, size)) for box in rectangles), pin))
         pin = min(pins)[1] if pins else None
         placed[gate] = (name, master, pin)
     wanted = {(name, pin) for name, _, pin in placed.values() if pin}

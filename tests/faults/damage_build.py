@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Plant one fault in a built file of a copied build, for the sign-off faults check."""
 import argparse
 import re
 import sys
