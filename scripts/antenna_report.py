@@ -13,6 +13,7 @@ CUMULATIVE = {
     "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
 }
 LAYER_ORDER = list(CUMULATIVE)
+BAND = 20.0
 
 
 class Unreadable(Exception):
@@ -140,9 +141,8 @@ def read_def_nets(path, wanted):
             stripped = line.lstrip()
             if stripped.startswith("- "):
                 net = stripped.split()[1]
-            if "+" in stripped and not stripped.startswith("- "):
-                continue
-            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", stripped):
+            connections = stripped.split("+", 1)[0]
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
                 if (instance, pin) in wanted:
                     nets[(instance, pin)] = net
     return nets
@@ -158,18 +158,21 @@ def locate(gates, def_path, lef_paths):
     """Instance and nearest input pin of each gate, and that pin's net."""
     macros = read_lef(lef_paths)
     components = read_def_components(def_path)
-    outlines = []
+    # outlines by 20 um row band, so a gate is matched against its neighbours only
+    bands = {}
     for name, master, x, y, orient in components:
         size = macros.get(master, {}).get("size", (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             size = (size[1], size[0])
-        outlines.append((x, y, x + size[0], y + size[1], name, master, orient))
+        outline = (x, y, x + size[0], y + size[1], name, master, orient)
+        for band in range(int(y // BAND), int((y + size[1]) // BAND) + 1):
+            bands.setdefault(band, []).append(outline)
     placed = {}
     for gate in gates:
         x = (gate[0] + gate[2]) / 2
         y = (gate[1] + gate[3]) / 2
         best = None
-        for left, bottom, right, top, name, master, orient in outlines:
+        for left, bottom, right, top, name, master, orient in bands.get(int(y // BAND), []):
             if left <= x <= right and bottom <= y <= top:
                 area = (right - left) * (top - bottom)
                 if best is None or area < best[0]:
