@@ -161,7 +161,8 @@ build = "python3 tests/faults/damage_build.py topmetal2 build/finish/final.gds"
 command = "make check-topmetal2"
 says = "shapes on TopMetal2"
 
-# The simulator's file list goes into the copy's build, not the shared one.
+# The simulator's file list is written into the copy's build, because its default
+# folder lies outside the build and other worktrees read it.
 [[fault]]
 name = "reset_x_out_valid"
 patch = "tests/cases/reset_x_fault/csc_link.patch"
