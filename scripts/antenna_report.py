@@ -255,6 +255,7 @@ def main():
         sys.exit(1)
     print(f"ok:   no gate exceeds {args.allowed:.2f} times its antenna limit")
 
+
 if __name__ == "__main__":
     # A crash or an unreadable report must not look like the expected failure, which exits 1.
     try:
