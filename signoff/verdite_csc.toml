@@ -157,7 +157,7 @@ says = "on the north edge is MX, pins not facing south"
 
 [[fault]]
 name = "route_drc_markers"
-build = "python3 tests/faults/damage_build.py route build/route/summary.txt"
+build = "python3 tests/faults/damage_build.py route build/eco/summary.txt"
 command = "make check-route"
 says = "FAIL: router DRC markers 3, not listed in signoff/pending"
 
@@ -169,13 +169,13 @@ says = "FAIL: hold of verdite_csc.capture at the slow corner"
 
 [[fault]]
 name = "stage_two_loaded"
-build = "python3 tests/faults/damage_build.py stage build/route/route.spef"
+build = "python3 tests/faults/damage_build.py stage build/eco/eco.spef"
 command = "make check-stage-balance"
 says = "check_stage_balance: 1 failures"
 
 [[fault]]
 name = "fanout_loads_merged"
-build = "python3 tests/faults/damage_build.py fanout build/route/route.def"
+build = "python3 tests/faults/damage_build.py fanout build/eco/eco.def"
 command = "make check-fanout"
 says = "front-end registers drive more than 16 sinks"
 
