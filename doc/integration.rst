@@ -1,0 +1,596 @@
+Verdite-CSC integration
+=======================
+
+``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
+105,490 placed cells on a die of 3945 x 1578 um (signoff-5, route-7). Its long
+edge faces south. The video taps, both clocks and resets, the message link and
+``alarm`` have their pins on the south edge, and the scan and test pins are on
+the west edge. The north and east edges have no signal pins. The supplies are
+VDD and VSS, with their pins on TopMetal1.
+
+The behaviour behind the ports is given in the Verdite-CSC specification and
+the Verdite-CSC interface. Measured figures below come from the last full
+sign-off run, signoff-5 on layout route-7 (commit f90a6bf), or from our own
+checks on the same layout, and each names its run. That run ended open, so the
+block is not signed off yet (see Open items).
+
+Pins
+----
+
+Pin positions are in um along the edge from the die's south-west corner. Each
+pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
+on Metal3 at the west edge, touching the die edge. Every port meets a buffer
+just inside its pin (signoff-5). The exact place of every pin is in the pin
+order list, which ``make pin-order`` writes from the final layout.
+
+South edge, west to east (route-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, in order
+     - first (um)
+     - last (um)
+     - layer
+   * - camera tap 0
+     - ``cam_valid[0]``, ``cam_sof[0]``, ``cam_eol[0]``, ``cam_eof[0]``,
+       ``cam_pixels[0]`` up to ``cam_pixels[47]``
+     - 45.12
+     - 518.88
+     - Metal2
+   * - display tap 0
+     - ``disp_valid[0]``, ``disp_sof[0]``, ``disp_eol[0]``, ``disp_eof[0]``,
+       ``disp_pixels[0]`` up to ``disp_pixels[47]``
+     - 528.00
+     - 1001.76
+     - Metal2
+   * - camera tap 1
+     - as tap 0 with index 1, ``cam_pixels[48]`` up to ``cam_pixels[95]``
+     - 1010.88
+     - 1484.64
+     - Metal2
+   * - display tap 1
+     - as tap 0 with index 1, ``disp_pixels[48]`` up to ``disp_pixels[95]``
+     - 1494.24
+     - 1968.00
+     - Metal2
+   * - camera tap 2
+     - as tap 0 with index 2, ``cam_pixels[96]`` up to ``cam_pixels[143]``
+     - 1977.12
+     - 2450.88
+     - Metal2
+   * - display tap 2
+     - as tap 0 with index 2, ``disp_pixels[96]`` up to ``disp_pixels[143]``
+     - 2460.48
+     - 2934.24
+     - Metal2
+   * - clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+     - 2945.28
+     - 2983.68
+     - Metal2
+   * - inbound link
+     - ``msg_in_valid``, ``msg_in_data[0]`` up to ``msg_in_data[31]``,
+       ``msg_in_last``, ``msg_in_ready``
+     - 2996.64
+     - 3434.40
+     - Metal2
+   * - outbound link
+     - ``msg_out_valid``, ``msg_out_data[0]`` up to ``msg_out_data[31]``,
+       ``msg_out_last``, ``msg_out_ready``
+     - 3447.36
+     - 3885.60
+     - Metal2
+   * - alarm
+     - ``alarm``
+     - 3898.56
+     - 3898.56
+     - Metal2
+
+Each tap's 52 pins sit under its own lane, at a pitch of 9.12 or 9.60 um. The
+clock, reset, link and alarm pins are at 12.48 or 12.96 um.
+
+West edge, south to north (route-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins, in order
+     - first (um)
+     - last (um)
+     - layer
+   * - scan inputs
+     - ``scan_in[0]`` up to ``scan_in[15]``
+     - 63.42
+     - 722.40
+     - Metal3
+   * - scan outputs
+     - ``scan_out[0]`` up to ``scan_out[15]``
+     - 766.08
+     - 1425.06
+     - Metal3
+   * - test
+     - ``scan_en``, ``test_mode``
+     - 1468.74
+     - 1512.84
+     - Metal3
+
+The west pins are 43.68 or 44.10 um apart.
+
+Signals inside the block route on Metal1 to Metal5, and the grid takes Metal5
+and TopMetal1. TopMetal2 is left free for the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup, hold uncertainty
+     - drives
+   * - ``core_clk``
+     - 9.259 ns (108 MHz)
+     - 0.28 ns, 0.05 ns
+     - video logic, SRAMs, registers, the link's core side
+   * - ``fabric_clk``
+     - 10 ns (100 MHz)
+     - 0.3 ns, 0.05 ns
+     - the link's fabric side only
+
+The two clocks are asynchronous to each other and the chip must not relate
+them. Inside the block they meet only in the link, through two-stage
+synchronizers and Gray-coded FIFO pointers, with each direction bounded to
+9.259 ns. There are no generated clocks. Timing used 5% derates on cells and
+wires, early and late.
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip's clock should therefore reach the ``core_clk``
+and ``fabric_clk`` pins earlier than the chip's own flops by the insertion
+delay below, at each corner, or the difference comes out of the budgets. The
+insertion delay is the mean arrival over the clock pins of the block's
+registers, and the offset is the largest distance of a port register's
+arrival from that mean.
+
+.. list-table:: Clock insertion, signoff-5, route-7
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - corner
+     - insertion delay
+     - worst port register offset
+   * - ``core_clk``
+     - func
+     - slow_1p08V_125C
+     - 2.097 ns
+     - 0.070 ns
+   * - ``core_clk``
+     - func
+     - typ_1p20V_25C
+     - 1.339 ns
+     - 0.036 ns
+   * - ``core_clk``
+     - func
+     - fast_1p32V_m40C
+     - 0.907 ns
+     - 0.034 ns
+   * - ``fabric_clk``
+     - func
+     - slow_1p08V_125C
+     - 1.198 ns
+     - 0.083 ns
+   * - ``fabric_clk``
+     - func
+     - typ_1p20V_25C
+     - 0.775 ns
+     - 0.040 ns
+   * - ``fabric_clk``
+     - func
+     - fast_1p32V_m40C
+     - 0.533 ns
+     - 0.014 ns
+   * - ``core_clk``
+     - shift
+     - slow_1p08V_125C
+     - 2.095 ns
+     - 0.093 ns
+   * - ``core_clk``
+     - shift
+     - typ_1p20V_25C
+     - 1.338 ns
+     - 0.048 ns
+   * - ``core_clk``
+     - shift
+     - fast_1p32V_m40C
+     - 0.907 ns
+     - 0.034 ns
+
+Over all register clock pins of ``core_clk`` the skew is 0.265 ns at the slow
+corner, and the worst clock pin slew is 74 ps at the typical corner
+(signoff-5, route-7).
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and clears every
+control register at once, and each is released through a two-stage
+synchronizer (``csc_reset_sync``) in every clock domain it reaches. A reset
+must be held low for at least 50 ns, five cycles of either clock, with both
+clocks running, so that every release synchronizer sees it.
+
+The two resets are independent, and either can be asserted or released alone
+in any order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - All core logic restarts. Registers and masks return to their reset
+       values, history and pairing are empty, and each tap is ignored until
+       its first ``sof``. The link resets as a unit, but the fabric side keeps
+       its packet framing. An outbound packet cut by the reset is closed by an
+       abort word, and the rest of an open inbound packet is dropped up to its
+       ``last``.
+   * - ``fabric_rst_n``
+     - The fabric side restarts and the link resets as a unit. Video logic,
+       history, registers and masks keep running. Verdicts judged while the
+       link is in reset are dropped and counted.
+   * - both
+     - Both of the above, and the fabric side starts with no open packet.
+
+The link resets as a unit. Either reset, synchronized into both domains, holds
+both FIFOs and both packet machines until each side has seen its release.
+``msg_in_ready`` is low while either side is in reset. The safety manager must
+reset its own packet state on the same ``fabric_rst_n``, so that the first
+word after the reset is a header on both sides.
+
+The chip has no budget to meet on the reset pins. Inside the block they are
+bounded to 9.259 ns from the pin, with no hold check. In ``test_mode`` they
+bypass the synchronizers and drive the flops' clears directly, so they must be
+held high during shift.
+
+Port budgets
+------------
+
+A budget is the chip's share of the period. For an input it is the latest
+arrival at the pin after the launching edge, and for an output the time the
+chip needs from the pin to its capturing edge. Every minimum delay is 0 ns,
+for inputs and outputs alike. Every port was timed with a ``sg13g2_buf_4``
+driving it and a 10 fF load. In shift, ``core_clk`` runs at 40 ns and clocks
+the link's fabric side as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - direction
+     - clock in function
+     - func budget
+     - shift budget
+   * - ``cam_*``, ``disp_*``
+     - input
+     - ``core_clk``
+     - 3.7 ns
+     - 3.7 ns
+   * - ``msg_in_valid``, ``msg_in_data``, ``msg_in_last``, ``msg_out_ready``
+     - input
+     - ``fabric_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``msg_in_ready``, ``msg_out_valid``, ``msg_out_data``, ``msg_out_last``
+     - output
+     - ``fabric_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``alarm``
+     - output
+     - ``core_clk``
+     - 4.6 ns
+     - 4.6 ns
+   * - ``scan_in``
+     - input
+     - ``core_clk``
+     - 4.6 ns
+     - 10.0 ns
+   * - ``scan_out``
+     - output
+     - ``core_clk``
+     - 4.6 ns
+     - 10.0 ns
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - input
+     - asynchronous
+     - none
+     - none
+   * - ``test_mode``, ``scan_en``
+     - input
+     - static
+     - none
+     - none
+
+The block met these budgets in signoff-5 (route-7) with a worst setup slack of
++0.499 ns in function and +1.368 ns in shift, both at the slow corner, and a
+worst hold slack of +0.056 ns at the fast corner.
+
+``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
+them is timed. In function the chip must hold both low. ``scan_en`` must
+settle before the next ``core_clk`` edge whenever the tester changes it.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
+the vertical TopMetal1 shapes of the grid: the straps over the full height of
+the ring, and the ring's east and west sides. VDD has 78 pin shapes and VSS
+has 79 (signoff-5, route-7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - layer
+     - direction
+     - width
+     - pitch
+   * - rails
+     - Metal1
+     - horizontal, on the rows
+     - 0.44 um
+     - 3.78 um (row height)
+   * - core straps
+     - Metal5
+     - horizontal, on a row edge
+     - 2.0 um
+     - 120.96 um (32 rows)
+   * - core straps and supply pins
+     - TopMetal1
+     - vertical
+     - 2.2 um
+     - 50.4 um a net, VDD and VSS alternating 25.2 um apart
+   * - core ring
+     - Metal5 and TopMetal1
+     - horizontal and vertical sides
+     - 10 um
+     - 4 um spacing, 4 um outside the core, within the 40 um core margin
+   * - SRAM straps
+     - Metal5
+     - horizontal, across each SRAM's Metal4 supply pins
+     - 2.0 um
+     - 20 um
+
+TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
+(own check on the build of f90a6bf, route-7). It is left to the chip, whose
+grid lands on the TopMetal1 pins from above.
+
+.. list-table:: Power and IR drop, signoff-5, route-7
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power at the workload, mode func, corner typ_1p20V_25C
+     - 137.6 mW
+   * - of which internal, switching, leakage
+     - 107.3 mW, 30.3 mW, 0.03 mW
+   * - of which clock network, SRAMs
+     - 30.4 mW, 18.1 mW
+   * - mean supply current at 1.2 V
+     - about 115 mA
+   * - static IR drop, worst rail (VSS)
+     - 0.08% (0.95 mV), limit 3% per rail
+   * - static IR drop, VDD
+     - 0.07% (0.81 mV)
+
+The workload is the testbench's ``workload`` run, with two pixels a cycle on
+all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
+switching activity comes from a simulation without cell delays, so glitch
+power is left out.
+
+The IR analysis fed each net with an ideal supply over every one of its
+TopMetal1 pin shapes along their whole length, straps and ring sides alike.
+The figure holds only for a chip grid that connects to every strap. A chip
+grid that lands on fewer points will show more drop.
+
+Scan
+----
+
+The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The flops are the kit's scan flops, swapped in before
+placement and stitched by location after global placement, and the chains are
+within 5% of each other in length.
+
+.. list-table:: Chain lengths, route-7
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - chain
+     - flops
+   * - 0
+     - 1150
+     - 8
+     - 1150
+   * - 1
+     - 1150
+     - 9
+     - 1151
+   * - 2
+     - 1151
+     - 10
+     - 1150
+   * - 3
+     - 1150
+     - 11
+     - 1151
+   * - 4
+     - 1151
+     - 12
+     - 1150
+   * - 5
+     - 1150
+     - 13
+     - 1151
+   * - 6
+     - 1151
+     - 14
+     - 1150
+   * - 7
+     - 1150
+     - 15
+     - 1151
+
+Every chain was shifted through in simulation on route-7. The order of the
+flops in each chain is one of the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+   * - func
+     - 0
+     - 0
+     - 9.259 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns (25 MHz)
+   * - capture
+     - 1
+     - 0
+     - 40 ns
+
+With ``test_mode`` high, ``csc_clock_mux`` feeds the link's fabric side from
+``core_clk``, so the whole block shifts on the one clock pin, and the reset
+pins pass straight through their synchronizers. ``scan_en`` drives the test
+enable of every clock gate, so gated registers shift too. Outside shift
+``scan_in`` reaches only deselected scan inputs, and the value of
+``scan_out`` is not specified.
+
+Sign-off times func and shift. Capture is our own mode, with its own
+constraints. In capture the link's crossings become paths inside ``core_clk``,
+which neither func nor shift times, and we check their hold at the slow and
+fast corners. Only hold is checked in capture.
+
+.. list-table:: Capture hold, route-7 (own check on the build of f90a6bf)
+   :header-rows: 1
+
+   * - corner
+     - hold slack
+   * - slow_1p08V_125C
+     - +0.196 ns
+   * - fast_1p32V_m40C
+     - +0.047 ns
+
+The SRAMs' BIST ports are tied idle inside the block and are not brought out,
+so the memories cannot be tested from the block's pins.
+
+Link and taps
+-------------
+
+The message link carries packets of 32-bit words on ``fabric_clk`` with a
+valid and ready handshake, header first and ``last`` on the final word. The
+chip connects it to the safety manager. These sections give the protocol:
+
+* Verdite-CSC interface, section Link: the handshake, what ``msg_out`` holds
+  while it waits, and when ``msg_in_ready`` is low.
+* Verdite-CSC interface, sections Header, Inbound packets and Outbound
+  packets: register write, register read and mask write packets in, and
+  verdict, read response, error and abort packets out, with the verdict flags.
+* Verdite-CSC interface, section Ordering on the link: no interleaving,
+  priorities, dropped verdicts, and back-pressure from ``msg_out`` to
+  ``msg_in``.
+* Verdite-CSC interface, sections Registers and Overlay masks: the register
+  map with reset values, and the masks.
+* Verdite-CSC interface, section Shared resources: the 16-word FIFO in each
+  direction.
+* Verdite-CSC specification, section Resets: the link's reset as a unit.
+
+Each video tap delivers two pixels a beat on ``core_clk`` with valid and frame
+markers and no ready. Verdite-CSC specification, sections Video input and
+Frame geometry, give the tap protocol, and section Minimum vertical blanking
+gives the blanking that the taps must keep. With that blanking, and with
+``msg_out_ready`` held high, every verdict leaves ``msg_out`` before the
+display's next ``sof``.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views`` from committed files,
+and builds the layout first if it is out of date.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - committed
+   * - LEF
+     - abstract with every pin at its place, layer and size, supply pins on
+       TopMetal1, obstructions on Metal1 to Metal5
+     - yes
+   * - Liberty, slow and fast
+     - port timing of the routed, extracted block, clock insertion included,
+       at slow_1p08V_125C and fast_1p32V_m40C
+     - yes
+   * - GDS
+     - the block, with the kit's cell and SRAM layouts merged in
+     - no
+   * - netlist
+     - the scan-stitched final netlist in Verilog
+     - no
+   * - chain order
+     - each chain's scan input, its flops in shift order, its scan output and
+       its length
+     - yes
+   * - SPEF, slow and fast
+     - parasitics at the slow and fast corners
+     - no
+   * - SDC
+     - func, shift and capture constraints
+     - yes
+   * - pin order
+     - every pin with its edge, position and layer
+     - yes
+
+Each Liberty corner is written in a session of its own, because with both
+corners loaded the fast view would take the slow clock-to-output. The
+Liberty views are written from the functional constraints without their
+driving cells.
+
+The text views are committed under ``views/`` as generated files. Sign-off's
+``rebuilt`` check compares each with the one it has just built, so every
+sign-off run that passes proves them current. The GDS, netlist and SPEF are
+not committed, and ``make views`` rebuilds them.
+
+Open items
+----------
+
+The known weaknesses are listed in Verdite-CSC known issues. These touch
+integration:
+
+* Sign-off is open on one item. Three line buffer SRAM outputs load 65 to
+  67 fF against the SRAM's 64 fF limit at the slow corner (signoff-5,
+  route-7). The fix is one capture register per output, an RTL change after
+  the freeze, which will change the netlist, the views and the figures here.
+* The equivalence checker leaves the final netlist undecided, because the
+  register copies made before scan stitching have no partner in the RTL. The
+  synthesized netlist is proved equal to the RTL, and sign-off's own
+  equivalence checks pass on the final netlist (signoff-5).
+* The IR figure assumes a feed at every TopMetal1 pin (Verdite-CSC known
+  issues, section Layout).
+* Hold in capture is checked and met, but the flow's hold repair times only
+  func and shift.
+* DRC ran the kit's main rules only. The extra rules and metal density were
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-5).
+* The link decoder takes a ``last`` word at most every second cycle
+  (Verdite-CSC known issues, section Function).
+* signoff-5 ran before the views were listed for its ``rebuilt`` check, which
+  was therefore not applicable. The next full run is the first to prove them.
