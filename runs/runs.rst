@@ -287,6 +287,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.23
      - `route-15 <route-15.rst>`_
+   * - signoff-6
+     - 0cec8a8
+     - sign-off FAIL, 29 pass, rebuilt and record failed
+     - 105,737
+     - +1.078
+     - 0.00
+     - +0.039
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-6 <signoff-6.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
