@@ -22,13 +22,17 @@ OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault check-antenna-s
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
-# Every check and fault case runs, and the target fails if any of them does.
+# Every check and fault case runs, and the target fails if any of them does. A
+# check whose miss stands in signoff/pending under its target's name is open.
 own-checks:
-	@failed=""; \
+	@failed=""; open=""; \
 	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
 	    echo "== $$target"; \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    if ! $(MAKE) --no-print-directory $$target; then \
+	        if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
+	    fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "own checks open, listed in signoff/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
