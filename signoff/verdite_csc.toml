@@ -148,12 +148,15 @@ reason = "outbound FIFO words are read only below the synchronized write pointer
 # has the placement as a prerequisite, and a copy with new dates would remake it,
 # so its script is called directly. The other targets have no flow stage among
 # their prerequisites.
+# Once the project passes 3 GB, a copy holds only the large built files that this
+# file names, so each fault lists under needs those that its check reads.
 
 [[fault]]
 name = "floorplan_bank_flipped"
 build = "python3 tests/faults/damage_build.py floorplan build/place/placed.def"
 command = "CHECK_DEF=build/place/placed.def openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl"
 says = "on the north edge is MX, pins not facing south"
+needs = ["build/place/placed.def"]
 
 [[fault]]
 name = "route_drc_markers"
@@ -166,18 +169,21 @@ name = "capture_hold_uncertainty"
 patch = "tests/faults/capture_hold_uncertainty.patch"
 command = "make check-capture-hold"
 says = "FAIL: hold of verdite_csc.capture at the slow corner"
+needs = ["build/finish/final.slow.spef", "build/finish/final.fast.spef"]
 
 [[fault]]
 name = "stage_two_loaded"
 build = "python3 tests/faults/damage_build.py stage build/eco/eco.spef"
 command = "make check-stage-balance"
 says = "check_stage_balance: 1 failures"
+needs = ["build/eco/eco.def", "build/eco/eco.spef"]
 
 [[fault]]
 name = "fanout_loads_merged"
 build = "python3 tests/faults/damage_build.py fanout build/eco/eco.def"
 command = "make check-fanout"
 says = "front-end registers drive more than 16 sinks"
+needs = ["build/eco/eco.def"]
 
 [[fault]]
 name = "topmetal2_strap"
@@ -198,3 +204,4 @@ name = "scan_flop_skipped"
 build = "python3 tests/faults/damage_build.py scan build/stitch/stitch.def build/stitch/scan_chains.txt"
 command = "make check-scan-shift"
 says = "check_scan_shift: chains fail in"
+needs = ["build/stitch/stitch.def", "build/stitch/scan_chains.txt"]
