@@ -145,9 +145,9 @@ reason = "outbound FIFO words are read only below the synchronized write pointer
 
 # Each own check passes on a clean copy and must refuse its fault, which damages
 # one built file of the copy or patches one input. The floorplan check's target
-# has the placement as a prerequisite, and a copy with new dates would remake it,
-# so its script is called directly. The other targets have no flow stage among
-# their prerequisites.
+# has the placement as a prerequisite, and the register copy check's has the
+# final layout, and a copy with new dates would remake them, so their scripts are
+# called directly. The other targets have no flow stage among their prerequisites.
 # Once the project passes 3 GB, a copy holds only the large built files that this
 # file names, so each fault lists under needs those that its check reads.
 
@@ -205,3 +205,38 @@ build = "python3 tests/faults/damage_build.py scan build/stitch/stitch.def build
 command = "make check-scan-shift"
 says = "check_scan_shift: chains fail in"
 needs = ["build/stitch/stitch.def", "build/stitch/scan_chains.txt"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/faults/damage_build.py lef build/views/verdite_csc.lef"
+command = "make check-lef"
+says = "FAIL: pin alarm differs"
+
+[[fault]]
+name = "liberty_output_early"
+build = "python3 tests/faults/damage_build.py liberty build/views/verdite_csc_slow.lib"
+command = "make check-liberty"
+says = "FAIL: slow link_output late clock-to-output"
+needs = ["build/views/verdite_csc.v", "build/finish/final.slow.spef", "build/finish/final.fast.spef"]
+
+[[fault]]
+name = "chain_flops_swapped"
+build = "python3 tests/faults/damage_build.py chains build/views/verdite_csc.scan_chains.txt"
+command = "make check-chains"
+says = "FAIL: chain 1: shift position 1 holds"
+needs = ["build/views/verdite_csc.v"]
+
+[[fault]]
+name = "lane_tap_late"
+patch = "tests/faults/lane_tap_late.patch"
+command = "make check-lane-latency SIM_BUILD=build/checks/sim"
+says = "FAIL: lane latency differs"
+
+[[fault]]
+name = "register_copy_data_moved"
+build = "python3 tests/faults/damage_build.py copies build/finish/final.v build/stitch/register_copies.rpt"
+command = """mkdir -p build/checks && python3 scripts/fold_register_copies.py \
+    --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    build/finish/final.v build/stitch/register_copies.rpt build/checks/register_copies_folded.v"""
+says = "pin D is on"
+needs = ["build/finish/final.v"]

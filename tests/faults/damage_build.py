@@ -190,11 +190,134 @@ def topmetal2(args):
     print(f"TopMetal2 strap at {strap} in {top.name}")
 
 
+# BLOCK LEF
+
+def lef(args):
+    """Slide the alarm pin 2 um along its edge."""
+    lines = read(args.file)
+    size = next((line.split() for line in lines if line.strip().startswith("SIZE ")), None)
+    if size is None:
+        fail("no SIZE in the LEF")
+    width, height = float(size[1]), float(size[3])
+    inside = False
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:2] == ["PIN", "alarm"]:
+            inside = True
+        elif inside and words[:2] == ["END", "alarm"]:
+            break
+        elif inside and words[:1] == ["RECT"]:
+            box = [float(value) for value in words[1:5]]
+            # On the south or north edge the pin slides in x, on the others in y.
+            axis = 0 if box[1] <= 0 or box[3] >= height else 1
+            limit = width if axis == 0 else height
+            step = 2.0 if box[axis + 2] + 2.0 <= limit else -2.0
+            box[axis] += step
+            box[axis + 2] += step
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[index] = f"{indent}RECT  {' '.join(f'{value:.3f}'.rstrip('0').rstrip('.') for value in box)} ;"
+            write(args.file, lines)
+            print(f"alarm moved by {step:+g} um in {'xy'[axis]}")
+            return
+    fail("no shape of pin alarm")
+
+
+# LIBERTY MODEL
+
+def group_end(text, start):
+    """Index just past the group whose brace is the first at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    fail("unbalanced braces")
+
+
+def liberty(args):
+    """Take 100 ps off both clock-to-output arcs of msg_out_valid."""
+    with open(args.file) as file:
+        text = file.read()
+    start = text.find('pin("msg_out_valid")')
+    if start < 0:
+        fail("no pin msg_out_valid")
+    end = group_end(text, start)
+
+    def earlier(match):
+        values = re.sub(r"-?\d+\.?\d*(?:e-?\d+)?", lambda number: f"{float(number.group()) - 0.1:.5f}", match.group(2))
+        return f"{match.group(1)}values({values})"
+
+    pin, arcs = re.subn(r"((?:cell_rise|cell_fall)\([^)]*\)\s*\{\s*)values\(([^)]*)\)", earlier, text[start:end])
+    if arcs == 0:
+        fail("msg_out_valid has no clock-to-output arc")
+    with open(args.file, "w") as file:
+        file.write(text[:start] + pin + text[end:])
+    print(f"{arcs} delay tables of msg_out_valid 100 ps short")
+
+
+# CHAIN ORDER
+
+def chains(args):
+    """Swap the second and third flops of chain 1."""
+    lines = read(args.file)
+    start = next((index for index, line in enumerate(lines) if line.split()[:2] == ["chain", "1"]), None)
+    if start is None or not all(lines[index].startswith("  ") for index in (start + 2, start + 3)):
+        fail("chain 1 has fewer than three flops")
+    first, second = start + 2, start + 3
+    lines[first], lines[second] = lines[second], lines[first]
+    write(args.file, lines)
+    print(f"swapped {lines[second].strip()} and {lines[first].strip()} in chain 1")
+
+
+# REGISTER COPIES
+
+def register_copies(args):
+    """Put the first register copy's D pin on the D net of another register's copy."""
+    copy_suffix = re.compile(r"_copy\d+$")
+    names = []
+    with open(args.copies) as file:
+        for line in file:
+            fields = line.split()
+            if fields and copy_suffix.search(fields[0]):
+                names.append(fields[0].replace("\\", ""))
+    lines = read(args.file)
+    escaped = {f"\\{name}": name for name in names}
+    data_lines = {}
+    instance = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) > 1 and words[1] in escaped:
+            instance = escaped[words[1]]
+        if instance and ".D(" in line:
+            data_lines[instance] = index
+        if line.rstrip().endswith(");"):
+            instance = None
+    if not names or names[0] not in data_lines:
+        fail(f"no D pin of the first copy in {args.copies}")
+
+    data_pin = re.compile(r"\.D\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    moved = names[0]
+    old_net = data_pin.search(lines[data_lines[moved]]).group(1).strip()
+    other = next((name for name in names[1:] if name in data_lines
+                  and copy_suffix.sub("", name) != copy_suffix.sub("", moved)
+                  and data_pin.search(lines[data_lines[name]]).group(1).strip() != old_net), None)
+    if other is None:
+        fail("no other copy with a D net of its own")
+    new_net = data_pin.search(lines[data_lines[other]]).group(1)
+    lines[data_lines[moved]] = data_pin.sub(lambda _: f".D({new_net})", lines[data_lines[moved]], count=1)
+    write(args.file, lines)
+    print(f"D of {moved} moved from {old_net} to {new_net.strip()}, the D net of {other}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     faults = parser.add_subparsers(dest="fault", required=True)
     for name, action in (("floorplan", floorplan), ("route", route), ("fanout", fanout),
-                         ("stage", stage), ("topmetal2", topmetal2)):
+                         ("stage", stage), ("topmetal2", topmetal2), ("lef", lef), ("liberty", liberty),
+                         ("chains", chains)):
         command = faults.add_parser(name)
         command.add_argument("file")
         command.set_defaults(action=action)
@@ -202,6 +325,10 @@ def main():
     command.add_argument("file")
     command.add_argument("chains")
     command.set_defaults(action=scan)
+    command = faults.add_parser("copies")
+    command.add_argument("file")
+    command.add_argument("copies")
+    command.set_defaults(action=register_copies)
     args = parser.parse_args()
     args.action(args)
 
