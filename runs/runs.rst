@@ -298,6 +298,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-6 <signoff-6.rst>`_
+   * - route-16
+     - cca4bab
+     - GDS and views
+     - 105,737
+     - +1.089
+     - 0.00
+     - +0.065
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-7 <signoff-7.rst>`_
+   * - signoff-7
+     - ea0eacc
+     - sign-off PASS, 31 pass
+     - 105,737
+     - +1.078
+     - 0.00
+     - +0.039
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-7 <signoff-7.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
