@@ -54,4 +54,5 @@ Not judged: ``frozen`` (no ECO patch freezes anything), ``levels`` (one level),
 ``record`` (written, not compared, as --record does). The sign-off DRC ran the
 kit's main rules, not the extra ones or density, as a design over 10,000 cells
 does at a release, with the SRAMs as black boxes. Eight of the thirteen own
-checks had fault entries then; five more joined after this run.
+checks had fault entries then. Four more joined after this run, and the Liberty
+check's waits while its miss is listed.
