@@ -264,7 +264,7 @@ columns:
      - ``54 K + 200``
 
 The specification's minimum vertical blanking is ``54 (K + 2) + 200`` core
-cycles: 416 at 256-pixel lines and 1118 at 1920. It leaves one round of
+cycles: 416 at 256-pixel lines and 1118 at 1920. It leaves two rounds of
 margin. With ``msg_out_ready`` high, every verdict has left ``msg_out`` before
 the display's next ``sof`` when the blanking is at least this.
 
