@@ -2,17 +2,17 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-105,490 placed cells on a die of 3945 x 1578 um (signoff-5, route-7). Its long
+105,737 placed cells on a die of 3950 x 1580 um (signoff-7, route-16). Its long
 edge faces south. The video taps, both clocks and resets, the message link and
 ``alarm`` have their pins on the south edge, and the scan and test pins are on
 the west edge. The north and east edges have no signal pins. The supplies are
 VDD and VSS, with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. Measured figures below come from the last full
-sign-off run, signoff-5 on layout route-7 (commit f90a6bf), or from our own
-checks on the same layout, and each names its run. That run ended open, so the
-block is not signed off yet (see Open items).
+the Verdite-CSC interface. Measured figures below come from the sign-off run
+signoff-7 on layout route-16 (commit ea0eacc), or from our own checks on the
+same layout, and each names its run. That run passed, so the block is signed
+off. Our own Liberty check still misses by 4.9 ps at one pin (see Open items).
 
 Pins
 ----
@@ -20,10 +20,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-5). The exact place of every pin is in the pin
+just inside its pin (signoff-7). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-7):
+South edge, west to east (route-16):
 
 .. list-table::
    :header-rows: 1
@@ -37,61 +37,61 @@ South edge, west to east (route-7):
      - ``cam_valid[0]``, ``cam_sof[0]``, ``cam_eol[0]``, ``cam_eof[0]``,
        ``cam_pixels[0]`` up to ``cam_pixels[47]``
      - 45.12
-     - 518.88
+     - 519.36
      - Metal2
    * - display tap 0
      - ``disp_valid[0]``, ``disp_sof[0]``, ``disp_eol[0]``, ``disp_eof[0]``,
        ``disp_pixels[0]`` up to ``disp_pixels[47]``
-     - 528.00
-     - 1001.76
+     - 528.48
+     - 1003.20
      - Metal2
    * - camera tap 1
      - as tap 0 with index 1, ``cam_pixels[48]`` up to ``cam_pixels[95]``
-     - 1010.88
-     - 1484.64
+     - 1012.32
+     - 1486.56
      - Metal2
    * - display tap 1
      - as tap 0 with index 1, ``disp_pixels[48]`` up to ``disp_pixels[95]``
-     - 1494.24
-     - 1968.00
+     - 1496.16
+     - 1970.40
      - Metal2
    * - camera tap 2
      - as tap 0 with index 2, ``cam_pixels[96]`` up to ``cam_pixels[143]``
-     - 1977.12
-     - 2450.88
+     - 1979.52
+     - 2453.76
      - Metal2
    * - display tap 2
      - as tap 0 with index 2, ``disp_pixels[96]`` up to ``disp_pixels[143]``
-     - 2460.48
-     - 2934.24
+     - 2463.36
+     - 2937.60
      - Metal2
    * - clocks and resets
      - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
-     - 2945.28
-     - 2983.68
+     - 2948.64
+     - 2987.52
      - Metal2
    * - inbound link
      - ``msg_in_valid``, ``msg_in_data[0]`` up to ``msg_in_data[31]``,
        ``msg_in_last``, ``msg_in_ready``
-     - 2996.64
-     - 3434.40
+     - 3000.48
+     - 3438.72
      - Metal2
    * - outbound link
      - ``msg_out_valid``, ``msg_out_data[0]`` up to ``msg_out_data[31]``,
        ``msg_out_last``, ``msg_out_ready``
-     - 3447.36
-     - 3885.60
+     - 3451.68
+     - 3890.40
      - Metal2
    * - alarm
      - ``alarm``
-     - 3898.56
-     - 3898.56
+     - 3903.36
+     - 3903.36
      - Metal2
 
 Each tap's 52 pins sit under its own lane, at a pitch of 9.12 or 9.60 um. The
 clock, reset, link and alarm pins are at 12.48 or 12.96 um.
 
-West edge, south to north (route-7):
+West edge, south to north (route-16):
 
 .. list-table::
    :header-rows: 1
@@ -104,17 +104,17 @@ West edge, south to north (route-7):
    * - scan inputs
      - ``scan_in[0]`` up to ``scan_in[15]``
      - 63.42
-     - 722.40
+     - 724.08
      - Metal3
    * - scan outputs
      - ``scan_out[0]`` up to ``scan_out[15]``
-     - 766.08
-     - 1425.06
+     - 768.18
+     - 1428.42
      - Metal3
    * - test
      - ``scan_en``, ``test_mode``
-     - 1468.74
-     - 1512.84
+     - 1472.52
+     - 1516.62
      - Metal3
 
 The west pins are 43.68 or 44.10 um apart.
@@ -155,7 +155,7 @@ insertion delay is the mean arrival over the clock pins of the block's
 registers, and the offset is the largest distance of a port register's
 arrival from that mean.
 
-.. list-table:: Clock insertion, signoff-5, route-7
+.. list-table:: Clock insertion, signoff-7, route-16
    :header-rows: 1
 
    * - clock
@@ -166,52 +166,52 @@ arrival from that mean.
    * - ``core_clk``
      - func
      - slow_1p08V_125C
-     - 2.097 ns
-     - 0.070 ns
+     - 2.239 ns
+     - 0.200 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
-     - 1.339 ns
-     - 0.036 ns
+     - 1.434 ns
+     - 0.128 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
-     - 0.907 ns
-     - 0.034 ns
+     - 0.974 ns
+     - 0.081 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
-     - 1.198 ns
-     - 0.083 ns
+     - 1.459 ns
+     - 0.054 ns
    * - ``fabric_clk``
      - func
      - typ_1p20V_25C
-     - 0.775 ns
-     - 0.040 ns
+     - 0.913 ns
+     - 0.044 ns
    * - ``fabric_clk``
      - func
      - fast_1p32V_m40C
-     - 0.533 ns
-     - 0.014 ns
+     - 0.600 ns
+     - 0.038 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
-     - 2.095 ns
-     - 0.093 ns
+     - 2.235 ns
+     - 0.204 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
-     - 1.338 ns
-     - 0.048 ns
+     - 1.431 ns
+     - 0.131 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
-     - 0.907 ns
-     - 0.034 ns
+     - 0.973 ns
+     - 0.082 ns
 
-Over all register clock pins of ``core_clk`` the skew is 0.265 ns at the slow
-corner, and the worst clock pin slew is 74 ps at the typical corner
-(signoff-5, route-7).
+Over all register clock pins of ``core_clk`` the skew is 0.381 ns at the slow
+corner, and the worst clock pin slew is 69 ps at the typical corner
+(signoff-7, route-16).
 
 Resets
 ------
@@ -314,9 +314,36 @@ the link's fabric side as well.
      - none
      - none
 
-The block met these budgets in signoff-5 (route-7) with a worst setup slack of
-+0.499 ns in function and +1.368 ns in shift, both at the slow corner, and a
-worst hold slack of +0.056 ns at the fast corner.
+Sign-off timed the block against these budgets in signoff-7 (route-16). Over
+all paths the worst setup slack is +1.078 ns in function and +1.946 ns in
+shift, both at the slow corner, and the worst hold slack is +0.039 ns at the
+fast corner. The table gives the worst port path of each group in our own
+timing of the same layout and parasitics, with the port it starts or ends at.
+
+.. list-table:: Worst port paths, route-16 (own timing)
+   :header-rows: 1
+
+   * - port group
+     - setup slack, slow corner
+     - hold slack, fast corner
+   * - tap inputs
+     - +3.132 ns (``cam_sof[0]``)
+     - +0.080 ns (``cam_eol[0]``)
+   * - link inputs
+     - +1.534 ns (``msg_in_valid``)
+     - +0.162 ns (``msg_in_data[28]``)
+   * - link outputs
+     - +2.339 ns (``msg_in_ready``)
+     - +0.328 ns (``msg_out_data[17]``)
+   * - ``alarm``
+     - +2.423 ns
+     - +0.495 ns
+   * - ``scan_in``, shift
+     - +28.269 ns (``scan_in[15]``)
+     - +0.109 ns (``scan_in[8]``)
+   * - ``scan_out``, shift
+     - +28.713 ns (``scan_out[13]``)
+     - +0.236 ns (``scan_out[10]``)
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -328,7 +355,7 @@ Power
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
 the ring, and the ring's east and west sides. VDD has 78 pin shapes and VSS
-has 79 (signoff-5, route-7).
+has 79 (signoff-7, route-16).
 
 .. list-table::
    :header-rows: 1
@@ -365,26 +392,26 @@ has 79 (signoff-5, route-7).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on the build of f90a6bf, route-7). It is left to the chip, whose
+(own check on the build of ea0eacc, route-16). It is left to the chip, whose
 grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power and IR drop, signoff-5, route-7
+.. list-table:: Power and IR drop, signoff-7, route-16
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 137.6 mW
+     - 139.8 mW
    * - of which internal, switching, leakage
-     - 107.3 mW, 30.3 mW, 0.03 mW
+     - 111.2 mW, 28.6 mW, 0.03 mW
    * - of which clock network, SRAMs
-     - 30.4 mW, 18.1 mW
+     - 32.8 mW, 18.0 mW
    * - mean supply current at 1.2 V
-     - about 115 mA
-   * - static IR drop, worst rail (VSS)
-     - 0.08% (0.95 mV), limit 3% per rail
-   * - static IR drop, VDD
-     - 0.07% (0.81 mV)
+     - about 116 mA
+   * - static IR drop, worst rail (VDD)
+     - 0.066% (0.795 mV), limit 3% per rail
+   * - static IR drop, VSS
+     - 0.065% (0.78 mV)
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
@@ -404,7 +431,7 @@ The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
 placement and stitched by location after global placement, and the chains are
 within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-7
+.. list-table:: Chain lengths, route-16
    :header-rows: 1
 
    * - chain
@@ -412,39 +439,39 @@ within 5% of each other in length.
      - chain
      - flops
    * - 0
-     - 1150
+     - 1158
      - 8
-     - 1150
+     - 1158
    * - 1
-     - 1150
+     - 1158
      - 9
-     - 1151
+     - 1159
    * - 2
-     - 1151
+     - 1159
      - 10
-     - 1150
+     - 1158
    * - 3
-     - 1150
+     - 1158
      - 11
-     - 1151
+     - 1159
    * - 4
-     - 1151
+     - 1159
      - 12
-     - 1150
+     - 1158
    * - 5
-     - 1150
+     - 1158
      - 13
-     - 1151
+     - 1159
    * - 6
-     - 1151
+     - 1159
      - 14
-     - 1150
+     - 1158
    * - 7
-     - 1150
+     - 1158
      - 15
-     - 1151
+     - 1159
 
-Every chain was shifted through in simulation on route-7. The order of the
+Every chain was shifted through in simulation on route-16. The order of the
 flops in each chain is one of the views.
 
 .. list-table::
@@ -477,17 +504,18 @@ enable of every clock gate, so gated registers shift too. Outside shift
 Sign-off times func and shift. Capture is our own mode, with its own
 constraints. In capture the link's crossings become paths inside ``core_clk``,
 which neither func nor shift times, and we check their hold at the slow and
-fast corners. Only hold is checked in capture.
+fast corners. Only hold is checked in capture. The flow's hold repair covers
+capture too, at both corners.
 
-.. list-table:: Capture hold, route-7 (own check on the build of f90a6bf)
+.. list-table:: Capture hold, route-16 (own check on the build of ea0eacc)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.196 ns
+     - +0.262 ns
    * - fast_1p32V_m40C
-     - +0.047 ns
+     - +0.037 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -533,8 +561,9 @@ and builds the layout first if it is out of date.
      - contents
      - committed
    * - LEF
-     - abstract with every pin at its place, layer and size, supply pins on
-       TopMetal1, obstructions on Metal1 to Metal5
+     - abstract with every pin at its place, layer and size, antenna gate and
+       diffusion areas on every signal pin, supply pins on TopMetal1,
+       obstructions on Metal1 to Metal5
      - yes
    * - Liberty, slow and fast
      - port timing of the routed, extracted block, clock insertion included,
@@ -565,32 +594,40 @@ corners loaded the fast view would take the slow clock-to-output. The
 Liberty views are written from the functional constraints without their
 driving cells.
 
-The text views are committed under ``views/`` as generated files. Sign-off's
+The text views are committed under ``views/`` as generated files, written by
+``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. The GDS, netlist and SPEF are
-not committed, and ``make views`` rebuilds them.
+sign-off run that passes proves them current. In signoff-7 it passed 9 of 9,
+the pin order list included. Our own LEF check also passes on route-16. The
+GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
 
 Open items
 ----------
 
-The known weaknesses are listed in Verdite-CSC known issues. These touch
+Sign-off passes on route-16, the electrical check included (signoff-7). The
+known weaknesses are listed in Verdite-CSC known issues. These touch
 integration:
 
-* Sign-off is open on one item. Three line buffer SRAM outputs load 65 to
-  67 fF against the SRAM's 64 fF limit at the slow corner (signoff-5,
-  route-7). The fix is one capture register per output, an RTL change after
-  the freeze, which will change the netlist, the views and the figures here.
-* The equivalence checker leaves the final netlist undecided, because the
-  register copies made before scan stitching have no partner in the RTL. The
-  synthesized netlist is proved equal to the RTL, and sign-off's own
-  equivalence checks pass on the final netlist (signoff-5).
+* Our own Liberty check misses by 4.9 ps. The slow view gives ``msg_out_ready``
+  a hold slack 24.9 ps below flat timing of the routed block (model
+  -0.6546 ns, flat -0.6297 ns, route-16), against the check's 20 ps tolerance.
+  Every other arc agrees within 8.4 ps. The cause is not found. The view is
+  the more pessimistic of the two, so the error is on the safe side for the
+  chip. The miss is listed in ``signoff/pending`` under ``check-liberty``.
+* The final netlist is proved equal to the RTL in two steps (``make
+  equivalence``), the synthesized netlist against the RTL and then the final
+  netlist against the synthesized one, with the register copies folded into
+  their originals. The limits of that fold are given in Verdite-CSC known
+  issues, section Equivalence. Sign-off's own equivalence checks pass on the
+  final netlist as well (signoff-7).
+* Our own timing (port paths, capture hold) reads the kit's standard-cell
+  Liberty files, and sign-off reads the flow platform's older copies, so our
+  figures come out worse than sign-off's on the same path (Verdite-CSC known
+  issues, section Layout). On route-16 ``msg_in_valid`` has +1.534 ns setup in
+  ours and +1.694 ns in sign-off.
 * The IR figure assumes a feed at every TopMetal1 pin (Verdite-CSC known
   issues, section Layout).
-* Hold in capture is checked and met, but the flow's hold repair times only
-  func and shift.
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-5).
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-7).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
-* signoff-5 ran before the views were listed for its ``rebuilt`` check, which
-  was therefore not applicable. The next full run is the first to prove them.
