@@ -64,8 +64,9 @@ Layout
   brings the same loop back, so it is counted apart from the wiring faults.
 * The flow times and repairs with the kit's standard-cell Liberty files, while
   sign-off reads the flow platform's older copies. Our own figures (capture
-  hold, port groups in the run records) come out up to 35 ps worse than
-  sign-off would give them.
+  hold, port groups in the run records) come out worse than sign-off would
+  give them: on route-16 setup by up to 0.16 ns (``msg_in_valid`` +1.534 ns
+  against +1.694 ns) and hold by up to 14 ps.
 * The static IR drop is taken with the grid fed over all its TopMetal1 supply
   pins. A chip grid that lands on fewer points will show more drop.
 
