@@ -320,6 +320,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-7 <signoff-7.rst>`_
+   * - signoff-8
+     - c532b80 (v1.0)
+     - release, sign-off PASS, 32 pass
+     - 105,737
+     - +1.078
+     - 0.00
+     - +0.039
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-8 <signoff-8.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
