@@ -12,7 +12,10 @@ The behaviour behind the ports is given in the Verdite-CSC specification and
 the Verdite-CSC interface. Measured figures below come from the sign-off run
 signoff-7 on layout route-16 (commit ea0eacc), or from our own checks on the
 same layout, and each names its run. That run passed, so the block is signed
-off. Our own Liberty check still misses by 4.9 ps at one pin (see Open items).
+off. The release run signoff-8 (commit c532b80, tag ``v1.0``) rebuilt the same
+layout byte for byte and passed with the release bars, with every figure
+unchanged. Our own Liberty check still misses its tolerance by 4.9 ps at one
+pin (see Open items).
 
 Pins
 ----
