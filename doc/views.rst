@@ -157,18 +157,21 @@ constraints.
    * - corner
      - worst difference
      - where
-     - inputs, worst
+     - route-7
    * - slow
-     - 14.4 ps
-     - ``msg_in_ready``, late clock-to-output
-     - 9.4 ps (``msg_in_last`` hold)
+     - 24.9 ps, over the tolerance
+     - ``msg_out_ready`` hold (model -0.6546 ns, flat -0.6297 ns)
+     - 14.4 ps (``msg_in_ready``, late clock-to-output)
    * - fast
-     - 7.5 ps
-     - ``msg_in_ready``, late clock-to-output
-     - 4.8 ps (``msg_out_ready`` hold)
+     - 10.6 ps
+     - ``msg_out_ready`` hold
+     - 7.5 ps (``msg_in_ready``, late clock-to-output)
 
-The taps and ``alarm`` agree within 1 ps. The link's outputs on ``fabric_clk``
-differ most, with the model's late arcs 5 to 14 ps early at the slow corner.
+On route-16 every other arc agrees within 8.4 ps, and the taps and ``alarm``
+within 1.6 ps. The slow hold at ``msg_out_ready`` misses the tolerance and
+stands in the pending list. The model is the more pessimistic side there, and
+the cause is not found: flat timing without clock reconvergence pessimism
+removal gives the same slack.
 
 Run times with four threads: ``make views`` 22 s, ``check-lef`` 2 s,
 ``check-liberty`` 110 s (the flat sessions take most), ``check-chains`` 7 s.
