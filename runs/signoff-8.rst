@@ -25,5 +25,7 @@ the views, the sign-off command and our own checks.
 The final DEF and the layout picture are byte for byte those of signoff-7's
 build (route-16), so the flow repeats from a clean clone, and every figure of
 signoff-7 comes back unchanged: setup +1.078 ns, hold +0.039 ns, 139.8 mW,
-0.07% IR drop, 105,737 placed cells on 6,241,000 um2. The one open own check,
+0.07% IR drop, 105,737 placed cells on 6,241,000 um2. The worst paths, hold by
+mode and corner, port groups and clock latencies are in the timing record
+(signoff-8 timing), with the layout picture beside it. The one open own check,
 the Liberty view's hold at ``msg_out_ready``, stands in the pending list.
