@@ -58,7 +58,7 @@ flat timing, against the check's 20 ps tolerance. The view errs on the safe side
 | static IR drop | 3% per rail | 0.07% (0.8 mV), grid fed at its TopMetal1 pins | signoff-8 |
 | outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2 | signoff-8 |
 | routing | no overflow, no router marker | overflow 0 at global route and after repair, 0 markers | route-16 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck 0 gates over 200 | signoff-8, route-16 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck 0 gates over 200, worst ratio 199.7 | signoff-8, route-16 |
 | pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met ([doc/pin_order.txt](doc/pin_order.txt)) | route-16 |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met; nothing on TopMetal2 in the GDS | route-16 |
 | DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-8 |
