@@ -28,6 +28,6 @@ to 100 (32 minutes):
       199.7     100  Metal3      2950.80, 1188.07       Ant.b_Metal4     u_history.bank_data\[4\]\[61\], _075858_/A (sg13g2_inv_1)
       199.3     100  Metal3      1631.53, 904.38        Ant.b_Metal4     net26174, g_lane\[5\].u_lane.flush_column\[2\]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
 
-The worst net is a history bank output, 199.7 on Metal4, just under the limit:
-the router repairs to the limit itself, so ratios gather below 200 (211 gates
-at 180 or more). No net needs a repair.
+The worst net is the output of a history bank's capture register, 199.7 on
+Metal4, just under the limit. The router repairs to the limit itself, so ratios
+gather below 200 (211 gates at 180 or more). No net needs a repair.
