@@ -154,3 +154,11 @@ check-floorplan-fault:
 	missing=$$(grep -F -x -v -f $(BUILD_DIR)/check_floorplan_fault.log $(FAULT_CASE)/expected.txt); \
 	if [ -n "$$missing" ]; then echo "check_floorplan missed:"; echo "$$missing"; exit 1; fi; \
 	echo "check_floorplan refused the fault case as expected"
+
+# SUPPLY FEED POINTS
+
+# Sign-off feeds each rail where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps (integration notes, Power grid). The generated file is committed.
+.PHONY: power-sources
+power-sources: $(BUILD_DIR)/finish/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< signoff/$(DESIGN).power.toml

@@ -6,11 +6,11 @@ verdite_csc,core_area_um2,5.79185e+06
 verdite_csc,die_area_um2,6.241e+06
 verdite_csc,excepted_endpoints,15524
 verdite_csc,exceptions,12
-verdite_csc,hold_slack_ns,0.039124
+verdite_csc,hold_slack_ns,0.028838
 verdite_csc,max_delays_ns,9.259
 verdite_csc,period_ns,9.259
-verdite_csc,power_mw,139.788
-verdite_csc,setup_slack_ns,1.07773
+verdite_csc,power_mw,141.031
+verdite_csc,setup_slack_ns,0.959513
 verdite_csc,synth_cells,87687
 verdite_csc,timed_endpoints,89916
 verdite_csc,wire_length_um,7.11332e+06
