@@ -5,15 +5,17 @@ source [file join [file dirname [info script]] settings.tcl]
 # corner with its port budgets resolved against the routed clock tree, so the
 # view needs no helper script to be read.
 set mode $::env(VIEW_MODE)
-set view_dir $build_dir/views
+# The released layout by default; VIEW_LAYOUT and VIEW_OUT name an ECO's.
+set layout_dir [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$build_dir/finish"}]
+set view_dir [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build_dir/views"}]
 set work_dir $view_dir/work
 file mkdir $work_dir
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build_dir/finish/final.odb
-read_spef $build_dir/finish/final.slow.spef
+read_db $layout_dir/final.odb
+read_spef $layout_dir/final.slow.spef
 set ::clock_tree_built 1
 read_sdc $root_dir/constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]

@@ -6,7 +6,9 @@ if {[file exists $view_hooks]} { source $view_hooks }
 # takes the slow clock-to-output and hides hold misses at the chip level.
 set corner $::env(VIEW_CORNER)
 set libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
-set view_dir $build_dir/views
+# The released layout by default; VIEW_LAYOUT and VIEW_OUT name an ECO's.
+set layout_dir [expr {[info exists ::env(VIEW_LAYOUT)] ? $::env(VIEW_LAYOUT) : "$build_dir/finish"}]
+set view_dir [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build_dir/views"}]
 set work_dir $view_dir/work
 file mkdir $work_dir
 
@@ -25,8 +27,8 @@ proc stamp {raw view header} {
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
-read_db $build_dir/finish/final.odb
-read_spef $build_dir/finish/final.$corner.spef
+read_db $layout_dir/final.odb
+read_spef $layout_dir/final.$corner.spef
 
 # The model is written from the functional constraints less their driving cells,
 # which name the slow library and would add its delay into every arc.
@@ -57,7 +59,7 @@ stamp $work_dir/${design}_$corner.lib $view_dir/${design}_$corner.lib \
 # computes both areas for every pin from the final DEF.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $work_dir/$design.lef
-    exec python3 $root_dir/scripts/abstract_lef.py --raw $work_dir/$design.lef --def $build_dir/finish/final.def \
+    exec python3 $root_dir/scripts/abstract_lef.py --raw $work_dir/$design.lef --def $layout_dir/final.def \
         --tech $tech_lef --cells {*}$cell_lefs --out $view_dir/$design.lef
 }
 puts "views of $corner written to $view_dir"
