@@ -162,3 +162,82 @@ check-floorplan-fault:
 .PHONY: power-sources
 power-sources: $(BUILD_DIR)/finish/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< signoff/$(DESIGN).power.toml
+
+# ECO 1: THE ONE-BEAT FRAME
+
+# Release 1.1 is release 1.0 with one functional ECO. Its RTL, model and testbench
+# change is a patch applied to a copy of the released sources, and the layout
+# change is a script on the released routed database. make eco1 builds it and
+# writes the change list to build/eco1/changes.rpt.
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCH := eco/one_beat_frame.patch
+ECO1_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/cells/*.sv model/*.py tests/cases/*.hex)) design.json
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist,\
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: eco1 eco1-src
+eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/layout.png
+eco1-src: $(ECO1_SRC)/applied
+
+$(STAMPS)/eco1_src.sum: $(ECO1_SOURCES) $(ECO1_PATCH) FORCE
+	$(content_stamp)
+$(ECO1_SRC)/applied: $(STAMPS)/eco1_src.sum
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
+	echo "$(ECO1_PATCH) applied to the released sources" > $@
+$(ECO1_RTL): $(ECO1_SRC)/applied
+
+$(STAMPS)/eco1_synth.sum: $(ECO1_RTL) tools/synth.tcl constraints/$(DESIGN).func.sdc FORCE
+	$(content_stamp)
+$(ECO1_DIR)/synth/$(DESIGN).v: $(STAMPS)/eco1_synth.sum
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(ECO1_DIR)/synth,$(ECO1_RTL))
+
+$(ECO1_DIR)/patch.tcl: $(BUILD_DIR)/synth/$(DESIGN).v $(ECO1_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/finish/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(BUILD_DIR)/synth/$(DESIGN).v --new $(ECO1_DIR)/synth/$(DESIGN).v \
+	    --liberty $(ECO1_LIBERTY) --layout $(BUILD_DIR)/finish/final.v --out $@ --report $(ECO1_DIR)/cones.rpt
+
+$(STAMPS)/eco1.sum: $(ECO1_DIR)/patch.tcl $(BUILD_DIR)/eco/eco.def $(BUILD_DIR)/stitch/scan_chains.txt flow/eco1.tcl $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(ECO1_DIR)/final.def: $(STAMPS)/eco1.sum
+	$(call run_layout,flow/eco1.tcl,$(ECO1_DIR)/eco1.log)
+	@cat $(ECO1_DIR)/summary.txt
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def scripts/def_to_gds.py
+	$(KLAYOUT) -rd def_file=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	    -r scripts/def_to_gds.py > $(ECO1_DIR)/gds.log 2>&1 || { tail -20 $(ECO1_DIR)/gds.log; exit 1; }
+	@tail -1 $(ECO1_DIR)/gds.log
+$(ECO1_DIR)/layout.png: $(ECO1_DIR)/final.gds scripts/layout_png.py
+	$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd width=900 \
+	    -r scripts/layout_png.py > $(ECO1_DIR)/png.log 2>&1 || { tail -20 $(ECO1_DIR)/png.log; exit 1; }
+
+# 1.1's views: LEF, SDC and pin order must stay 1.0's, and Liberty and chain order
+# follow the ECO. make eco1-views-update commits the two that change.
+ECO1_VIEWS := $(ECO1_DIR)/views
+.PHONY: eco1-views eco1-views-update
+eco1-views: private LAYOUT_THREADS := 4
+eco1-views: $(ECO1_DIR)/final.gds scripts/abstract_lef.py scripts/chain_order.py scripts/pin_order.py scripts/eco_frozen.py
+	@rm -rf $(ECO1_VIEWS) && mkdir -p $(ECO1_VIEWS)/work
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_LAYOUT=$(ECO1_DIR) VIEW_OUT=$(ECO1_VIEWS) \
+	        $(call run_layout,flow/views.tcl,$(ECO1_VIEWS)/work/views_$$corner.log) || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEW_LAYOUT=$(ECO1_DIR) VIEW_OUT=$(ECO1_VIEWS) \
+	        $(call run_layout,flow/view_sdc.tcl,$(ECO1_VIEWS)/work/sdc_$$mode.log) || exit 1; \
+	done
+	python3 scripts/pin_order.py $(ECO1_DIR)/final.def $(ECO1_VIEWS)/$(DESIGN).pin_order.txt
+	python3 scripts/chain_order.py $(ECO1_DIR)/scan_chains.txt $(ECO1_VIEWS)/$(DESIGN).scan_chains.txt
+	python3 scripts/eco_frozen.py $(ECO1_DIR)/changes.rpt $(BUILD_DIR)/eco/eco.def $(ECO1_DIR)/frozen.toml
+	cp $(ECO1_DIR)/final.gds $(ECO1_VIEWS)/$(DESIGN).gds
+	cp $(ECO1_DIR)/final.v $(ECO1_VIEWS)/$(DESIGN).v
+	cp $(ECO1_DIR)/final.slow.spef $(ECO1_VIEWS)/$(DESIGN).slow.spef
+	cp $(ECO1_DIR)/final.fast.spef $(ECO1_VIEWS)/$(DESIGN).fast.spef
+
+eco1-views-update: eco1-views
+	mkdir -p views/eco1
+	cp $(ECO1_VIEWS)/$(DESIGN)_slow.lib $(ECO1_VIEWS)/$(DESIGN)_fast.lib $(ECO1_VIEWS)/$(DESIGN).scan_chains.txt views/eco1/
+	cp $(ECO1_DIR)/frozen.toml signoff/verdite_csc-eco1.frozen.toml

@@ -278,13 +278,14 @@ check-liberty-fault:
 
 # In capture (test_mode 1, scan_en 0) the link's crossings are paths inside
 # core_clk, which neither func nor shift times. Hold is checked at both corners.
-FINAL_DEF := $(BUILD_DIR)/finish/final.def
-FINAL_SPEF = $(BUILD_DIR)/finish/final.$(1).spef
+FINAL_DIR ?= $(BUILD_DIR)/finish
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_SPEF = $(FINAL_DIR)/final.$(1).spef
 
 check-capture-hold:
 	@mkdir -p $(CHECKS_DIR)
 	@for corner in slow fast; do \
-	    HOLD_CORNER=$$corner HOLD_SDC=constraints/$(DESIGN).capture.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(BUILD_DIR)/finish/final.$$corner.spef \
+	    HOLD_CORNER=$$corner HOLD_SDC=constraints/$(DESIGN).capture.sdc CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_DIR)/final.$$corner.spef \
 	        $(CHECK_RUN) scripts/check_hold.tcl > $(CHECKS_DIR)/capture_hold_$$corner.log 2>&1; status=$$?; \
 	    grep -E '^(ok|FAIL)' $(CHECKS_DIR)/capture_hold_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -319,3 +320,29 @@ run-record-fault:
 	    $(PYTHON_EXE) scripts/run_record.py tests/cases/run_record_fault/signoff fault \
 	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
 	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
+
+# OWN CHECKS OF ECO 1
+
+# The checks that the sign-off command does not make, on the ECO's layout and
+# the patched sources. The strict antenna deck runs once, as its own target.
+ECO1_CHECKS_DIR := $(BUILD_DIR)/eco1/checks
+ECO1_CHECK_ARGS := CHECKS_DIR=$(ECO1_CHECKS_DIR) FINAL_DIR=$(BUILD_DIR)/eco1 \
+    STAGE_DEF=$(BUILD_DIR)/eco1/final.def STAGE_SPEF=$(BUILD_DIR)/eco1/final.spef FANOUT_DEF=$(BUILD_DIR)/eco1/final.def \
+    CHAINS_NETLIST=$(BUILD_DIR)/eco1/final.v CHAINS_ORDER=$(BUILD_DIR)/eco1/views/$(DESIGN).scan_chains.txt \
+    SIM_BUILD=$(BUILD_DIR)/eco1/sim LANE_LATENCY_RTL="$(addprefix $(BUILD_DIR)/eco1/src/rtl/,csc_clock_gate.sv csc_sram_2p512x32.sv csc_lane.sv)"
+ECO1_OWN_CHECKS := check-capture-hold check-stage-balance check-fanout check-chains check-lane-latency
+
+.PHONY: eco1-checks eco1-antenna
+eco1-checks:
+	@failed=""; \
+	for target in $(ECO1_OWN_CHECKS); do \
+	    echo "== $$target (ECO 1)"; \
+	    $(MAKE) --no-print-directory $$target $(ECO1_CHECK_ARGS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO 1 own checks failed:$$failed"; exit 1; fi; \
+	echo "ECO 1 own checks passed: $(ECO1_OWN_CHECKS)"
+
+eco1-antenna:
+	@mkdir -p $(ECO1_CHECKS_DIR)/antenna
+	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(BUILD_DIR)/eco1/final.gds \
+	    ANTENNA_DEF=$(BUILD_DIR)/eco1/final.def ANTENNA_REPORT=$(ECO1_CHECKS_DIR)/antenna/final.lyrdb

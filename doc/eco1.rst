@@ -1,0 +1,93 @@
+ECO 1: the one-beat frame
+=========================
+
+Release 1.1 is release 1.0 with one functional ECO. A beat whose ``sof`` cuts
+an open frame and that also carries ``eof`` ended only the cut frame in 1.0,
+and the one-beat frame's end was lost. The specification (Frame geometry) ends
+the open frame as truncated and then the new frame, whose single beat is a line
+of one beat and so a geometry error. A display frame then gets its own
+verdict, and a camera frame restarts its channel's history.
+
+The change is a patch, ``eco/one_beat_frame.patch``, to a copy of the released
+RTL, model and testbench (``make eco1-src`` writes the copy under
+``build/eco1/src``), and a script on the released routed database
+(``flow/eco1.tcl``, ``make eco1``). The released sources and scripts are not
+edited, so ``make`` still rebuilds 1.0 byte for byte.
+
+RTL change
+----------
+
+Stage 0 of each lane gains one register and changes the beat tag that enters
+stage 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``end_pending`` (new, one a lane)
+     - Set by a taken ``sof`` with ``eof`` while a frame is open, or while an
+       end is already pending. Cleared otherwise.
+   * - ``valid_1``, and the enable of ``u_gate_1``
+     - Also set while ``end_pending`` is set, so that a pending end enters stage
+       1 in the next cycle even with no beat taken.
+   * - ``tag_1.finish``, ``.error``, ``.columns``, ``.rows``, ``.last_lines``
+     - With ``end_pending`` the tag carries the one-beat frame's end: finish,
+       geometry error, no columns, one row of one line.
+   * - ``tag_1.number``, ``.slot``
+     - With ``end_pending`` the tag carries the frame counter as it stands,
+       which is the one-beat frame's number and slot.
+
+If the cycle after the cutting beat takes a ``sof``, the pending end rides on
+that beat as a cut's end does on the cutting beat. A second ``sof`` with
+``eof`` in that cycle ends the next one-beat frame in the cycle after.
+
+Why latency and slots do not move
+---------------------------------
+
+* A beat that only carries a pending end is not live: it writes no line buffer
+  word, adds nothing in the accumulator and loads no flush buffer. The pixel
+  path from the input register to the accumulator is untouched, so the lane
+  latency stays 8 cycles on every tap (``make check-lane-latency`` runs on the
+  patched lane).
+* The sum memory's slots are assigned by tap and column from a free-running
+  counter, and a lane reaches the memory only through its flush buffer and its
+  frame end. The ECO adds frame ends, one a cycle at most as before, on the same
+  port. The slot schedule and the flush timing are unchanged.
+* The one-beat frame's end leaves the lane one cycle after the truncation and
+  the sum memory one round later, which is two ends in the tap's end queue. The
+  queue is two deep, so a third end within the same round is still dropped
+  (known issues, Function).
+
+Planned size
+------------
+
+The patched RTL synthesizes to 87,697 cells against 1.0's 87,687. Synthesis
+restructures the changed cones, so the ECO copies them whole from the new
+netlist and removes what is left dead in the layout. ``scripts/eco_cones.py``
+finds the changed endpoints by simulating both netlists on the same random leaf
+values (a quarter of the values mostly 0 and a quarter mostly 1, so that rare
+conditions show), and reuses a released net only where both cones are proved
+equal over every value of their leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+   * - new flops
+     - 6, scan flops on the chain of the nearest stitched flop
+   * - changed endpoints
+     - 190: 174 tag bits, 6 ``valid_1``, 6 clock gate enables, and the 8 bits
+       of ``u_matcher.verdict_words[63:56]``
+   * - copied gates
+     - about 700
+   * - removed cells
+     - about 420, the released cones and the buffers before the changed pins
+   * - rerouted nets
+     - about 1,500
+
+The matcher's bits take the dropped count of the verdict's channel. Both
+netlists are correct for every channel that exists, and differ only for a
+channel number of 3, which the design never produces (an index that the RTL
+leaves unknown). They are copied so that the layout equals the new netlist.

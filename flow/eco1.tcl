@@ -1,0 +1,747 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/stage_report.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build_dir/eco/eco.odb
+source $flow_dir/scenes.tcl
+source $platform/setRC.tcl
+set_extraction_rules_file $rcx_rules
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+layout_hook before_repair
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set stage_dir $build_dir/eco1
+file mkdir $stage_dir
+
+# The patch of scripts/eco_cones.py: new flops, copied gates and the endpoints
+# that they drive, each net given as a reference into this database.
+source $stage_dir/patch.tcl
+
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
+
+set new_nets [dict create]
+
+# A reference is "net NAME" (made here), "pin INSTANCE PIN" (the net on a cell's
+# pin) or "port NAME".
+proc reference_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+                dict set ::new_nets $name 1
+            }
+        }
+        pin {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "ECO reference to a missing cell $name" }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} { error "ECO reference to the unconnected pin $name/$pin" }
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+        }
+        default { error "ECO reference not understood: $reference" }
+    }
+    return $net
+}
+
+proc is_clock_buffer {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# The cell or port at the root of a clock net, through the tree's buffers.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![is_clock_buffer $driver]} {
+            return [expr {$driver eq "" ? [[lindex [$net getBTerms] 0] getName] : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set before_masters [cell_masters]
+set before_locations [dict create]
+foreach inst [$block getInsts] { dict set before_locations [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+
+# NEW FLOPS
+
+# Each new register is the scan twin of its synthesized flop, with reset and scan
+# enable from a released flop of its own module on the same clock and reset.
+set new_insts {}
+set flop_siblings [dict create]
+foreach {name master sibling data} $eco_new_flops {
+    set twin [$db findMaster [dict get $scan_twins $master]]
+    set flop [odb::dbInst_create $block $twin $name]
+    set sibling_inst [$block findInst $sibling]
+    if {$sibling_inst eq "NULL"} { error "no sibling $sibling for $name" }
+    foreach pin {RESET_B SCE} {
+        [$flop findITerm $pin] connect [[$sibling_inst findITerm $pin] getNet]
+    }
+    [$flop findITerm Q] connect [odb::dbNet_create $block "${name}_q"]
+    dict set new_nets "${name}_q" 1
+    lappend new_insts $flop
+    dict set flop_siblings $name $sibling_inst
+}
+
+# COPIED GATES
+
+foreach {name master connections} $eco_cells {
+    set cell [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$cell eq "NULL"} { error "could not create $name ($master)" }
+    lappend new_insts $cell
+}
+foreach {name master connections} $eco_cells {
+    set cell [$block findInst $name]
+    foreach {pin reference} $connections {
+        [$cell findITerm $pin] connect [reference_net $reference]
+    }
+}
+foreach {name master sibling data} $eco_new_flops {
+    [[$block findInst $name] findITerm D] connect [reference_net $data]
+}
+global_connect
+
+# ENDPOINTS
+
+# A changed register must have no copy from the stitch stage, which would keep the
+# released logic.
+set copies_file [open $build_dir/stitch/register_copies.rpt]
+set copies [read $copies_file]
+close $copies_file
+foreach {name pin reference} $eco_endpoints {
+    if {[string first "${name}_copy" $copies] >= 0} { error "$name has register copies, which the ECO does not handle" }
+}
+
+set released_nets {}
+foreach {name pin reference} $eco_endpoints {
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend released_nets [$old getName]
+    }
+    $iterm connect [reference_net $reference]
+}
+
+# DEAD LOGIC
+
+# Gates and buffers left without loads are removed, back through their inputs. A
+# net with only antenna diodes on it counts as unloaded.
+set removed {}
+set dead_nets {}
+set lost_loads [dict create]
+while {[llength $released_nets]} {
+    set net [$block findNet [lindex $released_nets 0]]
+    set released_nets [lrange $released_nets 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match sg13g2_antennanp [[$inst getMaster] getName]]} {
+            lappend diodes $inst
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0} continue
+    if {$driver ne ""} {
+        set driver_master [[$driver getMaster] getName]
+        if {[$driver isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $driver_master]} continue
+        foreach input [signal_nets $driver] {
+            if {$input ne $net} {
+                lappend released_nets [$input getName]
+                dict set lost_loads [$input getName] 1
+            }
+        }
+        lappend removed [list [$driver getName] $driver_master]
+        odb::dbInst_destroy $driver
+    }
+    foreach diode $diodes {
+        lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+        odb::dbInst_destroy $diode
+    }
+    lappend dead_nets [$net getName]
+    odb::dbNet_destroy $net
+}
+
+# CLOCK
+
+# A new flop joins the leaf of its sibling's tree if that leaf has room under the
+# fanout limit, else the nearest leaf of the same root that has.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [dict exists $leaves [$clock getName]]} continue
+    dict set leaves [$clock getName] $clock
+}
+set root_of [dict create]
+proc leaf_root {net} {
+    global root_of
+    if {![dict exists $root_of [$net getName]]} { dict set root_of [$net getName] [clock_root $net] }
+    dict get $root_of [$net getName]
+}
+set clock_joins {}
+foreach {name master sibling data} $eco_new_flops {
+    set flop [$block findInst $name]
+    set leaf [[[dict get $flop_siblings $name] findITerm CLK] getNet]
+    if {[sink_count $leaf] >= $max_fanout} {
+        set root [leaf_root $leaf]
+        lassign [inst_center [dict get $flop_siblings $name]] x y
+        set best ""
+        set best_distance 1e12
+        dict for {leaf_name candidate} $leaves {
+            if {[sink_count $candidate] >= $max_fanout} continue
+            set driver ""
+            foreach iterm [$candidate getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq "" || ![is_clock_buffer $driver] || [leaf_root $candidate] ne $root} continue
+            lassign [inst_center $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+        }
+        if {$best eq ""} { error "no clock leaf of $root has room for $name" }
+        set leaf $best
+    }
+    [$flop findITerm CLK] connect $leaf
+    lappend clock_joins [list $name [$leaf getName] [sink_count $leaf]]
+}
+
+# PLACEMENT
+
+# A new flop starts at its sibling. A new gate starts at the mean of the pins that
+# it joins on released cells, or, with none, of the new cells placed so far, and
+# all settle over two more rounds. Legalization then moves only the new cells,
+# with every other cell locked.
+set new_names [dict create]
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+set anchored [dict create]
+proc pin_mean {inst include} {
+    global new_names anchored max_fanout
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach net [signal_nets $inst] {
+        if {[sink_count $net] > $max_fanout * 4} continue
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            set name [$other getName]
+            if {$other eq $inst} continue
+            if {[dict exists $new_names $name] && !($include && [dict exists $anchored $name])} continue
+            lassign [inst_center $other] px py
+            incr sum_x $px
+            incr sum_y $py
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+# A point inside a macro or its halo goes to the nearest released pin that the
+# cell joins, which lies on a row.
+set macro_boxes {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach macro [$block getInsts] {
+    if {![$macro isBlock]} continue
+    set box [$macro getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc off_macros {inst point} {
+    global macro_boxes new_names
+    lassign $point x y
+    set inside 0
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set inside 1 }
+    }
+    if {!$inside} { return $point }
+    set best $point
+    set best_distance 1e15
+    foreach net [signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $inst || [$other isBlock] || [dict exists $new_names [$other getName]]} continue
+            lassign [inst_center $other] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} { set best [list $px $py]; set best_distance $distance }
+        }
+    }
+    return $best
+}
+proc place_at {inst point} {
+    lassign [off_macros $inst $point] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+}
+# A copied gate sits with the released cells that its cone feeds, as the
+# released cone did: its released loads, found forward through the new gates.
+proc released_loads {inst} {
+    global new_names
+    set seen [dict create [$inst getName] 1]
+    set front [list $inst]
+    set loads {}
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set other [$load getInst]
+                    set name [$other getName]
+                    if {[dict exists $seen $name]} continue
+                    dict set seen $name 1
+                    if {[dict exists $new_names $name]} { lappend next $other } else { lappend loads $other }
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
+}
+foreach inst $new_insts {
+    if {[dict exists $anchored [$inst getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach load [released_loads $inst] {
+        if {[$load isBlock]} continue
+        lassign [inst_center $load] px py
+        incr sum_x $px
+        incr sum_y $py
+        incr count
+    }
+    set point [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : [pin_mean $inst 0]}]
+    if {$point eq ""} { error "new cell [$inst getName] has no released load and no released pin" }
+    place_at $inst $point
+    dict set anchored [$inst getName] 1
+}
+
+# A new gate takes a leaf register's value from the nearest point of the
+# register's buffer tree, copies from the stitch stage included, where the value
+# has the same sense, as the released gates do.
+set copy_file [open $build_dir/stitch/register_copies.rpt]
+set register_copies [dict create]
+foreach line [lrange [split [read $copy_file] \n] 1 end] {
+    if {[regexp {^((\S+)_copy\d+)\s} $line -> copy original]} { dict lappend register_copies $original $copy }
+}
+close $copy_file
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+# the nets of a register's value through buffers and inverter pairs
+proc value_taps {register} {
+    global register_copies block
+    set roots [list $register]
+    if {[dict exists $register_copies [$register getName]]} {
+        foreach name [dict get $register_copies [$register getName]] { lappend roots [$block findInst $name] }
+    }
+    set taps {}
+    set front {}
+    foreach root $roots { lappend front [list [[$root findITerm Q] getNet] 0] }
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net inverted
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            if {!$inverted} { lappend taps $net }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set master [[[$load getInst] getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv)_\d+$} $master kind]} {
+                    set out [[[$load getInst] findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]] getNet]
+                    lappend next [list $out [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $taps
+}
+set copy_loads 0
+foreach inst $new_insts {
+    lassign [inst_center $inst] x y
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || [dict exists $new_names [$driver getName]] || ![regexp {^sg13g2_s?df} [[$driver getMaster] getName]]} continue
+        set best [$iterm getNet]
+        set best_distance 1e15
+        foreach tap [value_taps $driver] {
+            set tap_driver [net_driver $tap]
+            lassign [inst_center $tap_driver] tx ty
+            set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+            if {$distance < $best_distance} { set best $tap; set best_distance $distance }
+        }
+        if {$best ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $best
+            incr copy_loads
+        }
+    }
+}
+puts "new gate inputs moved to a nearer point of their register's tree: $copy_loads"
+
+# The placement's padding of one site a side stays in the database and leaves
+# the released rows with gaps too small for it, which sent new cells hundreds of
+# microns away. The new cells may abut the released ones.
+set_placement_padding -global -left 0 -right 0
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# SCAN
+
+# Each new flop enters the chain of the nearest stitched flop, just after it.
+set chain_file [open $build_dir/stitch/scan_chains.txt]
+set chain_lines [split [string trimright [read $chain_file]] \n]
+close $chain_file
+set chain_flops {}
+foreach line $chain_lines {
+    if {[regexp {^  (\S+)$} $line -> flop]} { lappend chain_flops $flop }
+}
+set stitched {}
+foreach {name master sibling data} $eco_new_flops {
+    set flop [$block findInst $name]
+    lassign [inst_center $flop] x y
+    set best ""
+    set best_distance 1e12
+    foreach candidate $chain_flops {
+        lassign [inst_center [$block findInst $candidate]] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} { set best $candidate; set best_distance $distance }
+    }
+    # the flop after the nearest one, or the chain's scan output
+    set index [lsearch -exact $chain_lines "  $best"]
+    set next [lindex $chain_lines [expr {$index + 1}]]
+    if {[regexp {^  (\S+)$} $next -> next_flop]} {
+        set next_pin [[$block findInst $next_flop] findITerm SCD]
+        set shift_net [$next_pin getNet]
+        $next_pin disconnect
+        $next_pin connect [[$flop findITerm Q] getNet]
+    } else {
+        for {set k $index} {$k >= 0} {incr k -1} {
+            if {[regexp {^chain \S+ \S+ (\S+)} [lindex $chain_lines $k] -> scan_out]} break
+        }
+        set port [$block findBTerm $scan_out]
+        set shift_net [$port getNet]
+        # the scan output keeps its port net; the last flop now drives the new one
+        error "stitching after the last flop of a chain is not handled ($name after $best)"
+    }
+    [$flop findITerm SCD] connect $shift_net
+    set chain_lines [linsert $chain_lines [expr {$index + 1}] "  $name"]
+    lappend chain_flops $name
+    lappend stitched [list $name $best [expr {double($best_distance) / $dbu}]]
+}
+# chain headers carry the new lengths
+set output [open $stage_dir/scan_chains.txt w]
+set lengths {}
+for {set k 0} {$k < [llength $chain_lines]} {incr k} {
+    set line [lindex $chain_lines $k]
+    if {[regexp {^chain (\S+) (\S+) (\S+) \d+$} $line -> chain scan_in scan_out]} {
+        set count 0
+        for {set j [expr {$k + 1}]} {$j < [llength $chain_lines] && [string match "  *" [lindex $chain_lines $j]]} {incr j} { incr count }
+        set line "chain $chain $scan_in $scan_out $count"
+        lappend lengths $count
+    }
+    puts $output $line
+}
+close $output
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > $shortest * (1.0 + $scan_length_spread)} { error "chains of $shortest to $longest flops after the ECO" }
+
+write_db $stage_dir/placed.odb
+write_def $stage_dir/placed.def
+
+# ROUTE
+
+set rerouted [dict create]
+foreach inst $new_insts {
+    foreach net [signal_nets $inst] { dict set rerouted [$net getName] 1 }
+}
+foreach {name pin reference} $eco_endpoints {
+    dict set rerouted [[[[$block findInst $name] findITerm $pin] getNet] getName] 1
+}
+# nets that lost a load to a removed cell, where they still exist
+dict for {name flag} $lost_loads {
+    if {[$block findNet $name] ne "NULL"} { dict set rerouted $name 1 }
+}
+set rerouted [lsort [dict keys $rerouted]]
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+set overflow 0
+if {[file exists $stage_dir/congestion.rpt]} {
+    set file [open $stage_dir/congestion.rpt]
+    set overflow [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
+# Antenna repair adds diodes at the new wires and routes them.
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+set antenna_rounds 0
+while {$antennas > 0 && $antenna_rounds < 3} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    incr antenna_rounds
+}
+set drc_count 0
+if {[file exists $stage_dir/route_drc.rpt]} {
+    set file [open $stage_dir/route_drc.rpt]
+    set drc_count [regexp -all -line {^violation type} [read $file]]
+    close $file
+}
+
+write_db $stage_dir/routed.odb
+
+# TIMING
+
+# A repair round runs only for a class that misses on the extracted wires. The
+# released cells are held, so that it sizes and buffers only the new logic.
+set eco1_max_wire 200        ;# um, a buffer at least this often on the ECO's own nets
+proc timing_misses {} {
+    set misses {}
+    if {[sta::worst_slack -max] < 0} { lappend misses setup }
+    if {[sta::worst_slack -min] < 0} { lappend misses hold }
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {[regexp -all -line {\(VIOLATED\)} $text]} { lappend misses electrical }
+    return $misses
+}
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/routed.spef
+read_spef $stage_dir/routed.spef
+set misses [timing_misses]
+set routed_setup [sta::worst_slack -max]
+set routed_hold [sta::worst_slack -min]
+puts "ECO timing on the routed wires: setup [format %.3f $routed_setup] ns, hold [format %.3f $routed_hold] ns, misses: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/routed_timing.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/routed_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/routed_timing.rpt
+set repairs {}
+if {[llength $misses]} {
+    # Released cells and nets are held: the round buffers and sizes only the
+    # ECO's own gates and nets. Long new wires get buffers first.
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    set before_repair [cell_masters]
+    global_route -start_incremental
+    if {"electrical" in $misses || "setup" in $misses} {
+        repair_design -max_wire_length $eco1_max_wire -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+        lappend repairs electrical
+    }
+    if {"setup" in $misses} {
+        repair_timing -setup -setup_margin 0
+        lappend repairs setup
+    }
+    if {"hold" in $misses} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+        lappend repairs hold
+    }
+    set repaired {}
+    dict for {name master} [cell_masters] {
+        if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $master} { lappend repaired $name }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $repaired [$inst getName]] >= 0} {
+            $inst setPlacementStatus PLACED
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+    foreach net [$block getNets] { $net setDoNotTouch 0 }
+    set repair_nets [dict create]
+    foreach name $repaired {
+        set inst [$block findInst $name]
+        dict set new_names $name 1
+        foreach net [signal_nets $inst] { dict set repair_nets [$net getName] 1 }
+    }
+    foreach name [dict keys $repair_nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion_repair.rpt
+    if {[file exists $stage_dir/congestion_repair.rpt]} {
+        set file [open $stage_dir/congestion_repair.rpt]
+        incr overflow [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+    if {[file exists $stage_dir/route_drc.rpt]} {
+        set file [open $stage_dir/route_drc.rpt]
+        set drc_count [regexp -all -line {^violation type} [read $file]]
+        close $file
+    }
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $stage_dir/routed.spef
+    read_spef $stage_dir/routed.spef
+    set misses [timing_misses]
+    if {[llength $misses]} { error "the ECO still misses [join $misses {, }] after its repair round" }
+}
+
+# FILL AND OUTPUTS
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $stage_dir/final.spef]
+    set scaled [open $stage_dir/final.$corner.spef w]
+    set found 0
+    while {[gets $nominal line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            puts $scaled "*C_UNIT $scale PF"
+            set found 1
+            break
+        }
+        puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    if {!$found} { error "final.spef has no *C_UNIT 1 PF line to scale for the $corner corner" }
+}
+
+# CHANGE LIST
+
+set after_masters [cell_masters]
+set added {}
+set resized {}
+dict for {name master} $after_masters {
+    if {[string match sg13g2_fill_* $master]} continue
+    if {![dict exists $before_masters $name]} {
+        lappend added $name
+    } elseif {[dict get $before_masters $name] ne $master} {
+        lappend resized $name
+    }
+}
+set moved 0
+dict for {name location} $before_locations {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $location} { incr moved }
+}
+
+set report [open $stage_dir/changes.rpt w]
+puts $report "added cells: [llength $added]"
+foreach name $added {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $report [format "  %-52s %-18s %10.2f %10.2f" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $report "resized cells: [llength $resized]"
+foreach name $resized {
+    puts $report [format "  %-52s %s -> %s" $name [dict get $before_masters $name] [dict get $after_masters $name]]
+}
+puts $report "removed cells: [llength $removed]"
+foreach entry $removed {
+    lassign $entry name master
+    lassign [dict get $before_locations $name] x y
+    puts $report [format "  %-52s %-18s %10.2f %10.2f" $name $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+puts $report "moved cells: $moved"
+puts $report "new clock sinks: [llength $clock_joins]"
+foreach entry $clock_joins { puts $report "  [lindex $entry 0] on [lindex $entry 1], [lindex $entry 2] sinks" }
+puts $report "new scan flops: [llength $stitched]"
+foreach entry $stitched { puts $report [format "  %s after %s (%.1f um)" {*}$entry] }
+puts $report "rerouted nets: [llength $rerouted]"
+foreach name $rerouted { puts $report "  $name" }
+puts $report "removed nets: [llength $dead_nets]"
+foreach name $dead_nets { puts $report "  $name" }
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
+report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/timing.rpt
+
+report_stage eco1 [list \
+    "cells added: [llength $added]" \
+    "cells resized: [llength $resized]" \
+    "cells removed: [llength $removed]" \
+    "cells moved: $moved" \
+    "nets rerouted: [llength $rerouted]" \
+    [format "%-28s %s" "ECO route overflow" "$overflow gcell edges"] \
+    "repairs: [expr {[llength $repairs] ? [join $repairs {, }] : {none needed}}]" \
+    "antenna faults after detailed route: $antennas, $antenna_rounds repair rounds" \
+    "router DRC markers: $drc_count" \
+    "chains: $shortest to $longest flops"]
