@@ -214,8 +214,9 @@ $(ECO1_DIR)/layout.png: $(ECO1_DIR)/final.gds scripts/layout_png.py
 	$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd width=900 \
 	    -r scripts/layout_png.py > $(ECO1_DIR)/png.log 2>&1 || { tail -20 $(ECO1_DIR)/png.log; exit 1; }
 
-# 1.1's views: LEF, SDC and pin order must stay 1.0's, and Liberty and chain order
-# follow the ECO. make eco1-views-update commits the two that change.
+# 1.1's views: LEF and pin order must stay 1.0's. Liberty, chain order and the
+# constraints, whose port budgets count from a register of mean clock arrival,
+# follow the ECO. make eco1-views-update copies those into views/eco1.
 ECO1_VIEWS := $(ECO1_DIR)/views
 .PHONY: eco1-views eco1-views-update
 eco1-views: private LAYOUT_THREADS := 4
@@ -239,5 +240,6 @@ eco1-views: $(ECO1_DIR)/final.gds scripts/abstract_lef.py scripts/chain_order.py
 
 eco1-views-update: eco1-views
 	mkdir -p views/eco1
-	cp $(ECO1_VIEWS)/$(DESIGN)_slow.lib $(ECO1_VIEWS)/$(DESIGN)_fast.lib $(ECO1_VIEWS)/$(DESIGN).scan_chains.txt views/eco1/
+	cp $(ECO1_VIEWS)/$(DESIGN)_slow.lib $(ECO1_VIEWS)/$(DESIGN)_fast.lib $(ECO1_VIEWS)/$(DESIGN).scan_chains.txt \
+	    $(addprefix $(ECO1_VIEWS)/$(DESIGN).,$(addsuffix .sdc,$(VIEW_MODES))) views/eco1/
 	cp $(ECO1_DIR)/frozen.toml signoff/verdite_csc-eco1.frozen.toml

@@ -82,10 +82,19 @@ equal over every value of their leaves.
        of ``u_matcher.verdict_words[63:56]``
    * - copied gates
      - about 700
+   * - buffers on the new nets
+     - about 750
    * - removed cells
-     - about 420, the released cones and the buffers before the changed pins
+     - about 450, the released cones and the buffers before the changed pins
    * - rerouted nets
-     - about 1,500
+     - about 2,250
+
+The buffers were not in the first plan. A lane's stage-0 registers lie on both
+sides of its line buffer, with the input registers at the pins and the frame
+state and tag registers above the SRAM, so a copied cone placed with the
+registers that it feeds reads some of its values over 500 um and more. The
+released cones had their own buffers on those wires, which go with them. The
+ECO buffers every new wire longer than 200 um, and wires that miss a limit.
 
 The matcher's bits take the dropped count of the verdict's channel. Both
 netlists are correct for every channel that exists, and differ only for a

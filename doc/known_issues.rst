@@ -7,11 +7,13 @@ fixed yet. Each stays listed until a change removes it.
 Function
 --------
 
-* A beat that carries a ``sof`` cutting an open frame and also ``eof`` is taken
-  as the truncation only, so that one-beat frame's end is lost.
 * Frames a few beats long can queue more than two frame ends in a tap of the
   sum memory; further ends are dropped. Such frames always have a geometry
   error, so their signatures are unspecified, but their verdicts can be lost.
+  Since release 1.1 a cut followed by two one-beat frames on consecutive
+  cycles is such a case: the own check ``check-end-burst`` runs it on the
+  patched copy (the ``end_burst`` run, outside the twelve that sign-off runs),
+  fails on the lost third end, and stands in the pending list.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
@@ -62,13 +64,11 @@ Layout
   route-15 and every later route of that layout). The router does not count it
   as a violation and the sign-off routing check passes. Rerouting the net
   brings the same loop back, so it is counted apart from the wiring faults.
-* The flow times and repairs with the kit's standard-cell Liberty files, while
-  sign-off reads the flow platform's older copies. Our own figures (capture
-  hold, port groups in the run records) come out worse than sign-off would
-  give them: on route-16 setup by up to 0.16 ns (``msg_in_valid`` +1.534 ns
-  against +1.694 ns) and hold by up to 14 ps.
-* The static IR drop is taken with the grid fed over all its TopMetal1 supply
-  pins. A chip grid that lands on fewer points will show more drop.
+* ECO 1's incremental global route ends with one vertical gcell edge over its
+  capacity by one track (capacity 3, usage 4, at (929, 576) um beside the
+  first lane's logic, on released nets that the ECO reroutes). Detailed routing
+  completes it with no marker, and sign-off's routing check passes, but the
+  global figure is not zero.
 
 Equivalence
 -----------
@@ -94,3 +94,20 @@ relation for them on its own.
   Scan shift is checked by simulation instead.
 * The two steps are two certificates. Their composition is not checked by the
   tool.
+
+Fixed in release 1.1
+--------------------
+
+* A beat that carries a ``sof`` cutting an open frame and also ``eof`` was
+  taken as the truncation only, so that one-beat frame's end was lost. ECO 1
+  ends the one-beat frame too, one cycle after the truncation, with a geometry
+  error (the ECO note).
+* Sign-off read the flow platform's standard-cell Liberty (0.1.3) while the
+  flow timed and repaired with the kit's (0.1.4). Sign-off reads the kit's
+  files since signoff-9.
+* The static IR drop was taken with the grid fed over all its TopMetal1
+  supply pins. Since signoff-9 each rail is fed at the crossings of the chip's
+  TopMetal2 straps with the block's TopMetal1 straps (integration notes).
+* The slow Liberty view gave ``msg_out_ready`` a hold 24.9 ps more pessimistic
+  than flat timing. The view session timed two inputs of one gate carrying the
+  same signal as switching together, and now times each alone.

@@ -530,6 +530,7 @@ foreach name $rerouted {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+file delete $stage_dir/congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 set overflow 0
 if {[file exists $stage_dir/congestion.rpt]} {
@@ -582,13 +583,29 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/routed_timing.rpt
 set repairs {}
 if {[llength $misses]} {
-    # Released cells and nets are held: the round buffers and sizes only the
-    # ECO's own gates and nets. Long new wires get buffers first.
+    # Released cells are held, and so are the released nets that no new cell
+    # joins: the round buffers and sizes only the ECO's gates and the nets that
+    # they join. A new gate sits with the registers that its cone feeds, while
+    # the released values that it reads may come from the other side of a line
+    # buffer, so long wires get buffers first.
+    set touched_nets [dict create]
     foreach inst [$block getInsts] {
-        if {![dict exists $new_names [$inst getName]]} { $inst setDoNotTouch 1 }
+        if {[dict exists $new_names [$inst getName]]} {
+            foreach net [signal_nets $inst] { dict set touched_nets [$net getName] 1 }
+        } else {
+            $inst setDoNotTouch 1
+        }
     }
     foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
+        if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} { $net setDoNotTouch 1 }
+    }
+    # Held in place before the repair too, which legalizes its buffers as it goes.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
     }
     set before_repair [cell_masters]
     global_route -start_incremental
@@ -608,7 +625,6 @@ if {[llength $misses]} {
     dict for {name master} [cell_masters] {
         if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $master} { lappend repaired $name }
     }
-    set held {}
     foreach inst [$block getInsts] {
         if {[lsearch -exact $repaired [$inst getName]] >= 0} {
             $inst setPlacementStatus PLACED
@@ -632,10 +648,13 @@ if {[llength $misses]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
     }
+    file delete $stage_dir/congestion_repair.rpt
     global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion_repair.rpt
+    # the overflow that stands is the last session's
+    set overflow 0
     if {[file exists $stage_dir/congestion_repair.rpt]} {
         set file [open $stage_dir/congestion_repair.rpt]
-        incr overflow [regexp -all -line {^violation type} [read $file]]
+        set overflow [regexp -all -line {^violation type} [read $file]]
         close $file
     }
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1

@@ -12,26 +12,26 @@ gds = "build/eco1/final.gds"
 
 # ECO SIZE
 
-# The ECO note plans 6 flops, about 700 copied gates and the antenna diodes that
-# their wires need, and about 1,500 nets rerouted (the new gates' nets, the
-# rewired endpoints and the nets that lost a load to a removed cell). The bounds
-# leave a fifth over that, and no released cell may move.
+# The ECO note plans 6 flops, about 700 copied gates and 750 buffers on their
+# long wires, and about 2,250 nets rerouted (the new gates' nets, the rewired
+# endpoints and the nets that lost a load to a removed cell). The bounds leave a
+# fifth over that, and no released cell may move.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 1750
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1800
+max = 2700
 
 # HAND-OFF VIEWS
 
-# 1.1's Liberty and chain order are committed under views/eco1; LEF and pin order
-# stay 1.0's.
+# 1.1's Liberty, chain order and constraints are committed under views/eco1; LEF
+# and pin order stay 1.0's.
 [[rebuilt]]
 committed = "views/eco1/*.lib"
 built = "build/eco1/views/*.lib"
@@ -49,7 +49,7 @@ committed = "views/verdite_csc.pin_order.txt"
 built = "build/eco1/views/verdite_csc.pin_order.txt"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/eco1/*.sdc"
 built = "build/eco1/views/*.sdc"
 
 [[rebuilt]]
