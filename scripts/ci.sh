@@ -96,10 +96,16 @@ step check_register_copies_fault make check-register-copies-fault
 step views make views
 step check_lef make check-lef
 step check_lef_fault make check-lef-fault
-pending_step check_liberty check-liberty make check-liberty
+step check_liberty make check-liberty
 step check_liberty_fault make check-liberty-fault
 step check_chains make check-chains
 step check_chains_fault make check-chains-fault
+
+# ECO 1: THE PATCHED COPY
+
+step eco1_patch make eco1-src
+step signoff_eco1_bench signoff run signoff/verdite_csc-eco1.toml --only lock,design,bench --out "$build/signoff/ci-eco1"
+pending_step check_end_burst check-end-burst make check-end-burst
 
 # EQUIVALENCE
 
