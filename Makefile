@@ -243,3 +243,15 @@ eco1-views-update: eco1-views
 	cp $(ECO1_VIEWS)/$(DESIGN)_slow.lib $(ECO1_VIEWS)/$(DESIGN)_fast.lib $(ECO1_VIEWS)/$(DESIGN).scan_chains.txt \
 	    $(addprefix $(ECO1_VIEWS)/$(DESIGN).,$(addsuffix .sdc,$(VIEW_MODES))) views/eco1/
 	cp $(ECO1_DIR)/frozen.toml signoff/verdite_csc-eco1.frozen.toml
+
+# The ECO's final netlist, its register copies folded, against the patched RTL's
+# synthesized netlist.
+ECO1_FOLDED := $(ECO1_DIR)/folded/final.v
+$(ECO1_FOLDED): $(ECO1_DIR)/final.def scripts/fold_register_copies.py
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(FOLD_COPIES) $(ECO1_DIR)/final.v $(ECO1_DIR)/register_copies.rpt $@ > $(@D)/fold.log 2>&1; \
+	    status=$$?; tail -3 $(@D)/fold.log; exit $$status
+.PHONY: eco1-equivalence
+eco1-equivalence: $(ECO1_FOLDED) $(ECO1_DIR)/synth/$(DESIGN).v tools/equivalence_layout.yaml
+	$(call prove_layout,$(ECO1_DIR)/synth/$(DESIGN).v,$(ECO1_FOLDED),$(EQUIVALENCE_DIR)/eco1)

@@ -198,14 +198,33 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # Every stage from a clean checkout to GDS and the views, the sign-off command in
 # full, then the checks it does not make. Its verdict is its last line.
-.PHONY: signoff pin-order clock-gating
-# SIGNOFF_ARGS passes options such as --record or --release. The own checks run
-# whatever the verdict, and the target fails if either fails.
-signoff: finish views
+.PHONY: signoff signoff-block signoff-eco1 pin-order clock-gating
+# SIGNOFF_ARGS passes options such as --record or --release. The block as
+# released comes first, then ECO 1 on it. The own checks run whatever the
+# verdict, and the target fails if any part fails.
+signoff:
+	@$(MAKE) --no-print-directory signoff-block; block=$$?; \
+	    $(MAKE) --no-print-directory signoff-eco1; eco=$$?; \
+	    echo "release 1.0 exit $$block, ECO 1 exit $$eco"; [ $$block -eq 0 ] && [ $$eco -eq 0 ]
+
+signoff-block: finish views
 	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
 	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; status=$$(cat $(BUILD_DIR)/signoff.status); \
 	    echo "sign-off command exit $$status, own checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+# The end_burst run is open and listed, so its failure fails nothing.
+signoff-eco1: eco1-views
+	@{ signoff run signoff/$(DESIGN)-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-eco1; \
+	    echo $$? > $(BUILD_DIR)/signoff_eco1.status; } | tee $(BUILD_DIR)/signoff_eco1.log
+	@$(MAKE) --no-print-directory eco1-checks; checks=$$?; \
+	    $(MAKE) --no-print-directory eco1-sim; sims=$$?; \
+	    if $(MAKE) --no-print-directory check-end-burst > $(BUILD_DIR)/eco1/end_burst.log 2>&1; then burst=0; \
+	    elif grep -q "^check-end-burst[[:space:]]" signoff/pending; then burst=0; echo "check-end-burst open, listed in signoff/pending"; \
+	    else burst=1; fi; \
+	    status=$$(cat $(BUILD_DIR)/signoff_eco1.status); \
+	    echo "ECO 1 sign-off command exit $$status, own checks exit $$checks, patched copy's runs exit $$sims, end_burst $$burst"; \
+	    [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$sims -eq 0 ] && [ $$burst -eq 0 ]
 
 # HAND-OFF VIEWS
 

@@ -2,12 +2,12 @@
 """Functional ECO patch: the fan-in cones that changed between two synthesized netlists.
 
 Every register, clock gate, macro input and output port of the new netlist is an
-endpoint. Each net gets a structural hash over its cone down to register and
-macro outputs, ports and constants, buffers seen through. An endpoint whose hash
-differs from the released netlist's, or that is new, has changed. Its new cone
-is copied gate by gate until it meets a net whose hash the released netlist also
-has, which the layout still carries under the released driver's name and is
-reused.
+endpoint. An endpoint has changed when a new register reaches it through logic,
+or when simulation of both netlists on the same random leaf values (register
+and macro outputs, ports, constants) tells them apart. Its new cone is copied
+gate by gate until it meets a net of the released layout that is proved equal
+over every value of the leaves of both cones and has room under the fanout
+limit; that net is reused.
 
 usage: eco_cones.py --old OLD.v --new NEW.v --liberty LIB... --layout LAYOUT.v --out PATCH.tcl --report REPORT.txt
 """
@@ -62,8 +62,9 @@ def read_liberty(paths):
 # NETLIST
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, port_assigns=False):
         self.cells = cells
+        self.port_assigns = port_assigns
         self.instances = {}     # name -> (master, {pin: net})
         self.drivers = {}       # net -> (instance, pin) or ("port", name) or ("const", value)
         self.inputs = set()
@@ -84,7 +85,7 @@ class Netlist:
                     high, low = map(int, re.findall(r"\d+", width))
                     bits = [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
                 (self.inputs if kind == "input" else self.outputs).update(bits)
-        if re.search(r"^\s*assign\b", text, re.M):
+        if not self.port_assigns and re.search(r"^\s*assign\b", text, re.M):
             raise SystemExit(f"eco_cones: {path} has assign statements, which this script does not read")
         pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
         for master, name, connections in pattern.findall(text):
@@ -179,10 +180,11 @@ def compile_function(text, inputs):
 class Signatures:
     """Each net's values over the same random leaf values in both netlists."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, fold_copies=False):
         self.netlist = netlist
         self.memo = {}
         self.code = {}
+        self.fold_copies = fold_copies
 
     def leaf(self, net):
         driver = self.netlist.drivers.get(net)
@@ -195,6 +197,9 @@ class Signatures:
         instance, pin = driver
         master = self.netlist.instances[instance][0]
         if self.netlist.is_state(instance):
+            # a register copy of the layout holds its original's value
+            if self.fold_copies:
+                instance = re.sub(r"_copy\d+$", "", instance)
             return ("state", instance, pin)
         return None
 
@@ -266,6 +271,7 @@ class Signatures:
 
 
 EXACT_LIMIT = 16
+FANOUT_LIMIT = 8
 
 
 def same_function(first, first_net, second, second_net):
@@ -316,24 +322,36 @@ def main():
     cells = read_liberty(args.liberty)
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
-    layout_instances = set()
-    for found in re.finditer(r"^\s*\w+\s+(\\\S+|\w+)\s*\(", open(args.layout).read(), re.M):
-        layout_instances.add(found.group(1).lstrip("\\"))
+    # The layout's netlist drives its scan outputs by assign statements, which
+    # play no part here.
+    layout = Netlist(args.layout, cells, port_assigns=True)
+    layout_instances = set(layout.instances)
+    # loads of each layout net, antenna diodes aside, for Liberty's fanout limit
+    layout_loads = {}
+    for name, (master, pins) in layout.instances.items():
+        if master == "sg13g2_antennanp":
+            continue
+        for pin, net in pins.items():
+            if pin.split("[")[0] in cells[master]["inputs"]:
+                layout_loads[net] = layout_loads.get(net, 0) + 1
     old_hash = Signatures(old)
     new_hash = Signatures(new)
 
-    # Released nets by hash, each with its driver, where the layout still has it.
-    # Nets that random values leave nearly constant are never reused: a rare
+    # Nets of the released layout by hash, each with its driver. The layout's
+    # repairs restructured some of the synthesized logic, so a net is taken from
+    # the layout itself and proved there, not from the synthesized netlist. Nets
+    # that random values leave nearly constant are never reused: a rare
     # condition and a constant look alike there.
+    layout_hash = Signatures(layout, fold_copies=True)
     reusable = {}
-    for net, driver in old.drivers.items():
+    for net, driver in layout.drivers.items():
         if driver[0] in ("port", "const"):
             continue
         instance, pin = driver
-        master = old.instances[instance][0]
-        if is_buffer(master) or is_tie(master) or instance not in layout_instances:
+        master = layout.instances[instance][0]
+        if is_tie(master) or layout.is_state(instance):
             continue
-        value = old_hash.net(net)
+        value = layout_hash.net(net)
         if min(bin(value).count("1"), WIDTH - bin(value).count("1")) < WIDTH // 64:
             continue
         reusable.setdefault(value, []).append((instance, pin, net))
@@ -353,6 +371,36 @@ def main():
         old_net = old_points[(instance, pin)]
         if new_hash.net(net) != old_hash.net(old_net):
             changed.append((instance, pin, net))
+    # Every endpoint that a new register reaches through logic has changed, since
+    # random values can miss a difference that needs a long carry to show.
+    changed_pins = {(instance, pin) for instance, pin, net in changed}
+    loads = {}
+    for name, (master, pins) in new.instances.items():
+        for pin, net in pins.items():
+            if pin.split("[")[0] in cells[master]["inputs"]:
+                loads.setdefault(net, []).append((name, pin))
+    front = [new.instances[name][1]["Q"] for name in new_registers if "Q" in new.instances[name][1]]
+    seen = set(front)
+    while front:
+        following = []
+        for net in front:
+            for name, pin in loads.get(net, []):
+                if new.is_state(name):
+                    if (name, pin) not in changed_pins and name not in new_registers:
+                        changed.append((name, pin, new.instances[name][1][pin]))
+                        changed_pins.add((name, pin))
+                    continue
+                master, pins = new.instances[name]
+                for out_pin in cells[master]["outputs"]:
+                    out = pins.get(out_pin)
+                    if out is not None and out not in seen:
+                        seen.add(out)
+                        following.append(out)
+        front = following
+    for port in new.outputs:
+        if port in seen and ("port", port) not in changed_pins:
+            changed.append(("port", port, port))
+    changed.sort()
     removed_registers = [name for name in old.instances if old.is_state(name) and name not in new.instances]
     if removed_registers:
         raise SystemExit("eco_cones: registers removed, which this patch does not handle: " + ", ".join(removed_registers[:10]))
@@ -370,14 +418,30 @@ def main():
     # values of their leaves.
     proved = {}
 
+    # A released net with no room left under the fanout limit in the layout is not
+    # reused: the gate is copied instead.
+    added_loads = {}
+
     def reuse(net, value):
         if net not in proved:
             proved[net] = None
-            for instance, pin, old_net in reusable[value]:
-                if same_function(new_hash, net, old_hash, old_net):
+            for instance, pin, layout_net in reusable[value]:
+                if layout_loads.get(layout_net, 0) + added_loads.get(layout_net, 0) + loads_of(net) > FANOUT_LIMIT:
+                    continue
+                if same_function(new_hash, net, layout_hash, layout_net):
                     proved[net] = (instance, pin)
+                    added_loads[layout_net] = added_loads.get(layout_net, 0) + loads_of(net)
                     break
         return proved[net]
+
+    def loads_of(net):
+        return new_loads.get(net, 1)
+
+    new_loads = {}
+    for name, (master, pins) in new.instances.items():
+        for pin, net in pins.items():
+            if pin.split("[")[0] in cells[master]["inputs"]:
+                new_loads[net] = new_loads.get(net, 0) + 1
 
     def reference(net):
         if net in net_refs:

@@ -12,21 +12,23 @@ gds = "build/eco1/final.gds"
 
 # ECO SIZE
 
-# The ECO note plans 6 flops, about 700 copied gates and 750 buffers on their
-# long wires, and about 2,250 nets rerouted (the new gates' nets, the rewired
-# endpoints and the nets that lost a load to a removed cell). The bounds leave a
-# fifth over that, and no released cell may move.
+# The ECO note plans about 12 flops, 800 copied gates and 150 buffers, and about
+# 1,750 nets rerouted (the new gates' nets, the rewired endpoints and the nets
+# that lost a load to a removed cell). Sign-off counts every net whose wiring
+# changed, and the router also shifts wires of neighbouring nets: on the first
+# routed try it counted 3,518 nets where the ECO had rerouted 2,235. The bounds
+# leave a fifth over the plan, and no released cell may move.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1750
+max = 1150
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2700
+max = 3300
 
 # HAND-OFF VIEWS
 
