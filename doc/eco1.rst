@@ -65,36 +65,56 @@ Planned size
 The patched RTL synthesizes to 87,697 cells against 1.0's 87,687. Synthesis
 restructures the changed cones, so the ECO copies them whole from the new
 netlist and removes what is left dead in the layout. ``scripts/eco_cones.py``
-finds the changed endpoints by simulating both netlists on the same random leaf
-values (a quarter of the values mostly 0 and a quarter mostly 1, so that rare
-conditions show), and reuses a released net only where both cones are proved
-equal over every value of their leaves.
+finds the changed endpoints by following the new registers' outputs through
+the logic and by simulating both netlists on the same random leaf values (a
+quarter of the values mostly 0 and a quarter mostly 1).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - planned
+     - built (eco1)
    * - new flops
-     - 6, scan flops on the chain of the nearest stitched flop
+     - 6 ``end_pending``, and a copy of each register whose copies are all at
+       the front end's limit of 16 sinks (about 10)
+     - 6 and 10, scan flops stitched after the nearest stitched flop
    * - changed endpoints
-     - 190: 174 tag bits, 6 ``valid_1``, 6 clock gate enables, and the 8 bits
+     - every register input that a new register reaches, and every one that
+       simulation tells apart
+     - 206: 186 tag bits, 6 ``valid_1``, 6 clock gate enables, and the 8 bits
        of ``u_matcher.verdict_words[63:56]``
    * - copied gates
-     - about 700
-   * - buffers on the new nets
-     - about 750
-   * - removed cells
-     - about 450, the released cones and the buffers before the changed pins
+     - about 800
+     - 833
+   * - buffers
+     - about 150
+     - 138 branch buffers, 13 clock leaf buffers, 3 on full reset and scan
+       enable nets, 9 from the repair of new nets over the fanout limit
+   * - cells added, removed, moved
+     - about 1,000, 500, 0
+     - 1,029, 503, 0
    * - rerouted nets
-     - about 2,250
+     - about 1,850
+     - 1,849
 
-The buffers were not in the first plan. A lane's stage-0 registers lie on both
-sides of its line buffer, with the input registers at the pins and the frame
-state and tag registers above the SRAM, so a copied cone placed with the
-registers that it feeds reads some of its values over 500 um and more. The
-released cones had their own buffers on those wires, which go with them. The
-ECO buffers every new wire longer than 200 um, and wires that miss a limit.
+A released net is reused only where it is proved equal to the new cone over
+every value of the leaves of both, and only if it has room under the fanout
+limit of 8. The reuse is taken from the layout's own netlist, because the
+layout's repairs restructured some of the synthesized logic under the same
+names: a first try that reused synthesized nets by name was not equivalent.
+An endpoint that a new register reaches is taken as changed without
+simulation, because random values missed differences that need a long carry
+(the frame number bits) to show.
+
+A lane's stage-0 registers lie on both sides of its line buffer, with the
+input registers at the pins and the frame state and tag registers above the
+SRAM. The copied gates sit with the registers that their cones feed, and read
+released values from the nearest point of each value's buffer tree, so that
+released nets keep their loads and wires. A value that is still far away, or
+whose nets are full, reaches the new gates through a branch buffer of their
+own. The first plan of about 700 gates had none of the buffers and copies, and
+it missed timing (the ECO run record).
 
 The matcher's bits take the dropped count of the verdict's channel. Both
 netlists are correct for every channel that exists, and differ only for a

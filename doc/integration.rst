@@ -9,13 +9,45 @@ the west edge. The north and east edges have no signal pins. The supplies are
 VDD and VSS, with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. Measured figures below come from the sign-off run
-signoff-7 on layout route-16 (commit ea0eacc), or from our own checks on the
-same layout, and each names its run. That run passed, so the block is signed
-off. The release run signoff-8 (commit c532b80, tag ``v1.0``) rebuilt the same
-layout byte for byte and passed with the release bars, with every figure
-unchanged. Our own Liberty check still misses its tolerance by 4.9 ps at one
-pin (see Open items).
+the Verdite-CSC interface. Release 1.1 is release 1.0 with one functional ECO
+(see Release 1.1 below). The figures of the sections after it come from the
+1.0 layout, route-16: the sign-off run signoff-7 (commit ea0eacc), or our own
+checks on that layout, as each names its run. signoff-9 repeated sign-off on
+the same layout with the kit's current standard-cell Liberty (0.1.4), which
+implementation also reads, and with the supplies fed at the chip grid of the
+Power section.
+
+Release 1.1
+-----------
+
+ECO 1 ends a one-beat frame whose ``sof`` cuts an open frame, which 1.0 lost
+(the ECO note, Verdite-CSC ECO 1). It rewires 190 register inputs in the six
+lanes and the matcher to copied logic, adds one scan flop to each lane and
+reroutes the nets it touches. Released cells keep their places, and sign-off's
+frozen check holds the layout to 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or property
+     - in 1.1
+   * - LEF, pins, pin order, outline
+     - unchanged, equal to 1.0's (sign-off's rebuilt and frozen checks)
+   * - constraints (``constraints/``)
+     - unchanged
+   * - SDC views
+     - the same budgets and exceptions; each port budget's reference register
+       (the one at the mean clock arrival) is another flop, because the ECO
+       adds six clock sinks (``views/eco1``)
+   * - Liberty views, slow and fast
+     - new, written from the ECO's layout (``views/eco1``)
+   * - netlist
+     - new, the ECO's final netlist (``make eco1-views``)
+   * - chain order
+     - new: the six flops join four chains, now 1158 to 1161 flops long
+       (``views/eco1/verdite_csc.scan_chains.txt``)
+   * - GDS, SPEF
+     - new (``make eco1-views``)
 
 Pins
 ----
@@ -398,7 +430,7 @@ TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
 (own check on the build of ea0eacc, route-16). It is left to the chip, whose
 grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power and IR drop, signoff-7, route-16
+.. list-table:: Power and IR drop, signoff-7, route-16, grid fed at every TopMetal1 pin
    :header-rows: 1
 
    * - figure
@@ -421,10 +453,37 @@ all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
 switching activity comes from a simulation without cell delays, so glitch
 power is left out.
 
-The IR analysis fed each net with an ideal supply over every one of its
-TopMetal1 pin shapes along their whole length, straps and ring sides alike.
-The figure holds only for a chip grid that connects to every strap. A chip
-grid that lands on fewer points will show more drop.
+Chip power grid
+~~~~~~~~~~~~~~~
+
+The block requires the chip to feed it from horizontal TopMetal2 straps that
+cross its TopMetal1 pins, with TopVia2 arrays at every crossing of a strap and a
+pin of the same net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal2 strap centres, from the block's origin
+     - width
+     - pitch
+   * - VDD
+     - y = 45 + k x 100 um, k = 0 to 15
+     - 10 um
+     - 100 um
+   * - VSS
+     - y = 95 + k x 100 um, k = 0 to 14
+     - 10 um
+     - 100 um
+
+VDD and VSS straps then alternate 50 um apart, which keeps the 5 um spacing
+that the kit's TM2.bR asks between wide TopMetal2 lines. A denser grid is
+allowed, a sparser one is not. Sign-off feeds each rail at exactly these
+crossings (1,248 VDD points on 78 pins, 1,185 VSS points on 79), which are
+listed in ``signoff/verdite_csc.power.toml`` (written by ``make
+power-sources``). The worst static drop is then 0.070% on VDD (0.835 mV) and
+0.067% on VSS (0.806 mV) against 3% a rail (signoff-9, 1.0 layout). The drop
+in the chip's own grid down to the crossings comes on top and is the chip's.
 
 Scan
 ----
@@ -607,30 +666,19 @@ GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
 Open items
 ----------
 
-Sign-off passes on route-16, the electrical check included (signoff-7). The
-known weaknesses are listed in Verdite-CSC known issues. These touch
-integration:
+Sign-off passes on route-16 (signoff-7, signoff-9) and on the ECO's layout
+(signoff-10). The known weaknesses are listed in Verdite-CSC known issues.
+These touch integration:
 
-* Our own Liberty check misses by 4.9 ps. The slow view gives ``msg_out_ready``
-  a hold slack 24.9 ps below flat timing of the routed block (model
-  -0.6546 ns, flat -0.6297 ns, route-16), against the check's 20 ps tolerance.
-  Every other arc agrees within 8.4 ps. The cause is not found. The view is
-  the more pessimistic of the two, so the error is on the safe side for the
-  chip. The miss is listed in ``signoff/pending`` under ``check-liberty``.
-* The final netlist is proved equal to the RTL in two steps (``make
-  equivalence``), the synthesized netlist against the RTL and then the final
-  netlist against the synthesized one, with the register copies folded into
-  their originals. The limits of that fold are given in Verdite-CSC known
-  issues, section Equivalence. Sign-off's own equivalence checks pass on the
-  final netlist as well (signoff-7).
-* Our own timing (port paths, capture hold) reads the kit's standard-cell
-  Liberty files, and sign-off reads the flow platform's older copies, so our
-  figures come out worse than sign-off's on the same path (Verdite-CSC known
-  issues, section Layout). On route-16 ``msg_in_valid`` has +1.534 ns setup in
-  ours and +1.694 ns in sign-off.
-* The IR figure assumes a feed at every TopMetal1 pin (Verdite-CSC known
-  issues, section Layout).
+* The final netlist of 1.0 is proved equal to the RTL in two steps (``make
+  equivalence``), with the register copies folded into their originals; the
+  limits of that fold are given in Verdite-CSC known issues, section
+  Equivalence. Sign-off's own equivalence checks pass on the final netlists of
+  1.0 and 1.1.
+* Three frame ends of one tap within a round of the sum memory (a cut followed
+  by two one-beat frames, for example) lose the third end. ``check-end-burst``
+  shows it and stands in the pending list.
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-7).
+  not checked, and DRC and LVS treat the SRAMs as black boxes.
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).

@@ -155,23 +155,24 @@ constraints.
    :header-rows: 1
 
    * - corner
-     - worst difference
+     - worst difference, route-16
      - where
-     - route-7
    * - slow
-     - 24.9 ps, over the tolerance
-     - ``msg_out_ready`` hold (model -0.6546 ns, flat -0.6297 ns)
-     - 14.4 ps (``msg_in_ready``, late clock-to-output)
+     - 8.8 ps
+     - ``msg_in_data[31]`` hold (model 0.1839 ns, flat 0.1751 ns)
    * - fast
-     - 10.6 ps
-     - ``msg_out_ready`` hold
-     - 7.5 ps (``msg_in_ready``, late clock-to-output)
+     - 4.1 ps
+     - ``msg_in_last`` hold (model -0.2039 ns, flat -0.2080 ns)
 
-On route-16 every other arc agrees within 8.4 ps, and the taps and ``alarm``
-within 1.6 ps. The slow hold at ``msg_out_ready`` misses the tolerance and
-stands in the pending list. The model is the more pessimistic side there, and
-the cause is not found: flat timing without clock reconvergence pessimism
-removal gives the same slack.
+The taps and ``alarm`` agree within 1.6 ps. Until the views of commit 6ae0c72
+the slow hold at ``msg_out_ready`` was 24.9 ps more pessimistic than flat
+timing. The view session timed two inputs of one gate carrying the same signal
+(an a22oi on the path into ``u_link.out_open``) as switching together, which
+the router does by default and the chip's timer does not, and the views are
+now written with each input timed alone (the record of route-16's Liberty
+views). What is left on the fabric clock's arcs, about 8.6 ps with the model
+the less pessimistic side, comes from the clock mux of ``fabric_clk``, whose
+output slew flat timing takes from its select arc held by case analysis.
 
 Run times with four threads: ``make views`` 22 s, ``check-lef`` 2 s,
 ``check-liberty`` 110 s (the flat sessions take most), ``check-chains`` 7 s.

@@ -331,6 +331,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-8 <signoff-8.rst>`_
+   * - signoff-9
+     - a3c588c
+     - sign-off PASS, 31 pass, kit Liberty 0.1.4, chip grid feed
+     - 105,737
+     - +0.960
+     - 0.00
+     - +0.029
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-9 <signoff-9.rst>`_
+   * - eco1
+     - (see signoff-10)
+     - ECO 1 routed, 1,029 added, 503 removed, 0 moved, equivalent
+     - 106,275
+     - +1.018
+     - 0.00
+     - +0.051
+     - 2 gcell edges (one track each)
+     - 0
+     - 6.24
+     - `eco1 <eco1.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -26,50 +26,57 @@ along the south edge and scan pins on the west edge.
 
 ## Status
 
-The block is **signed off** and released as 1.0 ([doc/release.rst](doc/release.rst)).
-The release run, signoff-8, is `make signoff SIGNOFF_ARGS=--release` on a clean
-clone of commit c532b80 (tag `v1.0`) with the lock beside it: it rebuilt every
-stage and ended `SIGNOFF PASS` with 32 checks passed in modes func and shift,
-the release bars met and all 17 recorded figures matched (frozen and levels not
-applicable). The record it matched is that of signoff-7 (`--record`, commit
-ea0eacc), whose layout signoff-8 repeats exactly. The figures below come from
-signoff-8 and from our own checks on its layout, route-16, as the run column
-says. Run names are those of [runs/runs.rst](runs/runs.rst).
+Release 1.1 is release 1.0 with one functional ECO, which ends a one-beat
+frame whose `sof` cuts an open frame as the specification asks (the ECO note,
+[doc/eco1.rst](doc/eco1.rst)). The RTL and scripts of 1.0 are unchanged, and
+`make` rebuilds the 1.0 database byte for byte. The fix is a patch in
+[eco/](eco) that make applies to a copy of the sources, and a script on the
+released routed database (`make eco1`). Both levels are signed off on the
+kit's current standard-cell Liberty (0.1.4) at all three corners, with the
+supplies fed where the chip's TopMetal2 grid lands.
 
-One own check is open and stands in [signoff/pending](signoff/pending): the slow
-corner's Liberty view gives `msg_out_ready` a hold 24.9 ps more pessimistic than
-flat timing, against the check's 20 ps tolerance. The view errs on the safe side.
+* 1.0 on the kit's libraries: signoff-9, `--record` on commit a3c588c, SIGNOFF
+  PASS, 31 passed. The release bars on a clean clone of 0081234: signoff-11.
+* 1.1 (the ECO): signoff-10, `--record` on commit 16a3501, with its own
+  configuration, [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml),
+  whose frozen table holds ports, pins, pin order, outline, placement and
+  clock tree to 1.0's. Figures and verdict in [runs/signoff-10.rst](runs/signoff-10.rst).
+
+The table gives 1.1's figures where the ECO changed them, each with its run.
+Run names are those of [runs/runs.rst](runs/runs.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +1.078 ns (history bank 2 into its capture registers) | signoff-8 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.039 ns worst (func, fast corner) | signoff-8 |
-| fabric clock, own paths | 10 ns, 0.3 ns uncertainty | setup +1.694 ns (slow), hold +0.161 ns (fast), +0.467 ns (slow) | signoff-8 |
-| scan shift mode | 40 ns | +1.946 ns setup, hold +0.039 ns | signoff-8 |
-| scan capture hold | our capture mode, slow and fast corners | +0.262 ns, +0.037 ns (the flow repairs it as a scene of its own) | route-16 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-8, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps (`make check-lane-latency`) | e5e6d58 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 0.854 ns (stage 8 at 6.714 ns, stage 6 at 5.859 ns) | route-16 |
-| register fanout | at most 16 sinks in the front end | worst 16, after 281 copies | route-16 |
-| scan | 16 chains within 5% | 1158 to 1159 flops, shifted through in simulation | route-16 |
-| clock gating | throughout | 51.9% of the registers (9,611 of 18,535) behind 110 clock gates | route-16 |
-| electrical limits | Liberty slew, capacitance, fanout | pass, every SRAM output into one register at its pin | signoff-8 |
-| power | at the workload | 139.8 mW, bench `workload`, mode func, typical corner | signoff-8 |
-| static IR drop | 3% per rail | 0.07% (0.8 mV), grid fed at its TopMetal1 pins | signoff-8 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2 | signoff-8 |
-| routing | no overflow, no router marker | overflow 0 at global route and after repair, 0 markers | route-16 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck 0 gates over 200, worst ratio 199.7 | signoff-8, route-16 |
-| pins | taps, link, alarm, clock on the south edge in tap order; scan and test west | met ([doc/pin_order.txt](doc/pin_order.txt)) | route-16 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | met; nothing on TopMetal2 in the GDS | route-16 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-8 |
-| equivalence | final netlist equal to the RTL | proved, in two steps through the synthesized netlist (`make equivalence`) | route-16 |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | built by `make views`, text views in [views/](views), proved current | signoff-8 |
-| cells | about 105,000 placed | 105,737 placed (87,687 synthesized) | signoff-8 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | 1.1: see signoff-10; 1.0: +0.960 ns | signoff-10, signoff-9 |
+| hold, three corners, both modes | 50 ps uncertainty | 1.1: see signoff-10; 1.0: +0.029 ns (func, fast) | signoff-10, signoff-9 |
+| scan shift mode | 40 ns | 1.0: +1.911 ns setup | signoff-9 |
+| scan capture hold | our capture mode, slow and fast corners | see the ECO's own checks | eco1 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the patched model | signoff-10, bench `workload` |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps, patched lane (`make eco1-checks`) | eco1 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | see the ECO's own checks | eco1 |
+| register fanout | at most 16 sinks in the front end | see the ECO's own checks | eco1 |
+| scan | 16 chains within 5% | 1158 to 1161 flops, the 6 new flops stitched in, shifted through the ECO's final netlist | eco1 |
+| power | at the workload | 1.0: 141.0 mW, bench `workload`, mode func, typical corner | signoff-9 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 1.0: VDD 0.070%, VSS 0.067% | signoff-9 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, unchanged by the ECO | signoff-10 |
+| ECO size | the note's plan | 1,487 cells added, 449 removed, 0 moved, 2,235 nets rerouted | eco1 |
+| routing | no overflow, no router marker | ECO: 0 markers; 1 gcell edge over by one track at global route (known issues) | eco1 |
+| antennas | kit rules, and the kit's stricter deck | 1.0: strict deck 0 gates over 200; ECO: see eco1 | route-16, eco1 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, unchanged by the ECO ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-10 |
+| DRC and LVS | kit decks, no waiver | see signoff-10 (main rules, as a release over 10,000 cells runs them) | signoff-10 |
+| equivalence | final netlist equal to the RTL | 1.1: sign-off's equiv and rtl checks on the ECO's final netlist | signoff-10 |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1: Liberty, chain order and SDC in [views/eco1](views/eco1), LEF and pin order 1.0's | signoff-10 |
+| cells | about 105,000 placed | 1.1: 106,787 placed | eco1 |
 
 Closed: the specification, model, RTL (frozen at e5e6d58), testbench,
 constraints by mode, the flow to GDS with a scripted ECO stage and hand-off
-views, sign-off in both modes, our own checks and their fault cases, and CI.
-Open: the Liberty view's hold at `msg_out_ready` above.
+views, sign-off in both modes on the kit's libraries, the Liberty check, our
+own checks and their fault cases, ECO 1 and CI. Open: the `end_burst` run
+(`make check-end-burst`), which loses the third of three frame ends in one
+round at the sum memory's two-deep end queue and stands in
+[signoff/pending](signoff/pending); the ECO's one-track global-route overflow;
+the release run of 1.1. The figures of this README come from commit 16a3501
+and the runs it names.
 
 ## Using it
 
@@ -82,8 +89,10 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, and equivalence |
 | `make` | every stage to GDS, the floorplan check and the hand-off views |
-| `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on), then `make own-checks` |
+| `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on) and `make own-checks`; then ECO 1, its sign-off and its own checks |
 | `make eco` | the scripted ECO on the routed database, its changes in `build/eco/changes.rpt` |
+| `make eco1` / `make eco1-views` | ECO 1 (release 1.1) on the released routed database, its change list in `build/eco1/changes.rpt` / its views in `build/eco1/views` |
+| `make eco1-checks` / `make eco1-sim` / `make eco1-antenna` | our own checks on the ECO's layout / the twelve runs in both simulators on the patched copy / the strict antenna deck on the ECO's GDS |
 | `make own-checks` | the checks that sign-off does not make, each with its fault case |
 | `make views` / `make views-update` | the hand-off views in `build/views` / copied into `views/` |
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
