@@ -21,10 +21,12 @@ Release 1.1
 -----------
 
 ECO 1 ends a one-beat frame whose ``sof`` cuts an open frame, which 1.0 lost
-(the ECO note, Verdite-CSC ECO 1). It rewires 190 register inputs in the six
-lanes and the matcher to copied logic, adds one scan flop to each lane and
-reroutes the nets it touches. Released cells keep their places, and sign-off's
-frozen check holds the layout to 1.0's.
+(the ECO note, Verdite-CSC ECO 1). It rewires 206 register inputs in the six
+lanes and the matcher to copied logic, adds one scan flop to each lane and ten
+register copies, and reroutes the nets it touches. Released cells keep their
+places, and sign-off's frozen check holds the layout to 1.0's (signoff-10).
+Setup at the slow corner is +0.492 ns and hold +0.006 ns at the fast corner,
+against +0.960 ns and +0.029 ns for 1.0 on the same libraries (signoff-9).
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +40,13 @@ frozen check holds the layout to 1.0's.
    * - SDC views
      - the same budgets and exceptions; each port budget's reference register
        (the one at the mean clock arrival) is another flop, because the ECO
-       adds six clock sinks (``views/eco1``)
+       adds 16 clock sinks and 13 leaf buffers (``views/eco1``)
    * - Liberty views, slow and fast
      - new, written from the ECO's layout (``views/eco1``)
    * - netlist
      - new, the ECO's final netlist (``make eco1-views``)
    * - chain order
-     - new: the six flops join four chains, now 1158 to 1161 flops long
+     - new: the 16 new flops join the chains, now 1158 to 1164 flops long
        (``views/eco1/verdite_csc.scan_chains.txt``)
    * - GDS, SPEF
      - new (``make eco1-views``)

@@ -1,5 +1,76 @@
-Verdite-CSC release 1.0
-=======================
+Verdite-CSC releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, which ends a one-beat frame whose
+``sof`` cuts an open frame as the specification asks (Verdite-CSC ECO 1). The
+1.0 sources and scripts are unchanged. The change is the patch
+``eco/one_beat_frame.patch`` to a copy of the RTL, model and testbench, and the
+script ``flow/eco1.tcl`` on 1.0's routed database, which ``make eco1`` runs.
+
+* Sign-off of the ECO: signoff-10, ``signoff run
+  signoff/verdite_csc-eco1.toml --record`` on the build of commit b5014f2 (the
+  configuration's name is ``verdite_csc-eco1``, so the block's locked limits
+  bind). Its frozen table holds ports, pins, pin order, outline, placement and
+  clock tree to 1.0's, with the removed cells and the added flops and clock
+  buffers named as exceptions.
+* 1.0 under the release bars on the kit's libraries: signoff-11, ``make
+  signoff SIGNOFF_ARGS=--release`` on a clean clone of 0081234, SIGNOFF PASS
+  with 32 checks passed, record 17 of 17 and faults 13 of 13, layout byte for
+  byte route-16.
+* The ECO under the release bars from a clean clone (the second half of ``make
+  signoff SIGNOFF_ARGS=--release``) has not been run: see Open items.
+
+.. list-table:: Release 1.1 figures
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (ECO 1)
+     - 1.0
+   * - setup, func, slow corner
+     - +0.492 ns
+     - +0.960 ns
+   * - hold, worst (fast corner)
+     - +0.006 ns
+     - +0.029 ns
+   * - shift setup, slow corner
+     - +1.912 ns
+     - +1.911 ns
+   * - power, workload, typical
+     - 141.5 mW
+     - 141.0 mW
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.070% / 0.067%
+     - 0.070% / 0.067%
+   * - placed cells
+     - 106,263
+     - 105,737
+   * - ECO: cells added, removed, moved; nets rerouted
+     - 1,029, 503, 0; 3,096 as sign-off counts them
+     - 
+   * - stage balance, fanout, capture hold (own checks)
+     - 1.700 ns; worst 16 sinks; +0.143 / +0.027 ns
+     - 0.854 ns; 16; +0.262 / +0.037 ns
+
+What the chip sees change is in Verdite-CSC integration, section Release 1.1:
+new netlist, Liberty views and chain order, SDC views whose port budgets keep
+their values but take another reference register; LEF, pins, pin order and
+outline unchanged.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+* The ECO's release run from a clean clone did not fit into this work and is
+  the next step.
+* ``check-end-burst`` (in the pending list): a cut followed by two one-beat
+  frames loses the third frame end at the sum memory's two-deep end queue.
+* The ECO's global route leaves two gcell edges one track over (known issues).
+* Hold at the fast corner is +6 ps on the ECO against +29 ps on 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``verdite_csc`` is commit c532b80, tagged ``v1.0``. It was
 built from a clean clone with the lock beside it by ``make signoff
@@ -9,7 +80,7 @@ That run is signoff-8. It ended ``SIGNOFF PASS`` with 32 checks passed, the
 release bars met and the record of signoff-7 matched in all 17 figures.
 
 What it holds
--------------
+~~~~~~~~~~~~~
 
 * The RTL frozen at e5e6d58, where each SRAM output goes into one capture
   register at the macro, the reference model, the generated cases and the
@@ -27,7 +98,7 @@ What it holds
   sign-off's fault check.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +144,7 @@ The layout of signoff-8 repeats route-16 exactly, and the timing record of
 signoff-7 holds its worst paths.
 
 Open items
-----------
+~~~~~~~~~~
 
 * ``check-liberty`` (in the pending list): the slow Liberty view gives
   ``msg_out_ready`` a hold 24.9 ps more pessimistic than flat timing of the

@@ -16,9 +16,9 @@ needs is in [doc/integration.rst](doc/integration.rst), the review table is
 [doc/known_issues.rst](doc/known_issues.rst) and the views are described in
 [doc/views.rst](doc/views.rst).
 
-![Released layout, route-16](doc/images/layout.png)
+![Release 1.1 layout, eco1](runs/eco1.png)
 
-The picture is the released layout, route-16: history banks on the north edge
+The picture is release 1.1's layout, eco1, which keeps route-16's placement: history banks on the north edge
 (the fifth mirrored below the fourth in the east slot), each channel's two line
 buffers stacked in its column with three rows between them for the upper
 buffer's capture registers, the sum memory in the east slot, tap and link pins
@@ -31,52 +31,53 @@ frame whose `sof` cuts an open frame as the specification asks (the ECO note,
 [doc/eco1.rst](doc/eco1.rst)). The RTL and scripts of 1.0 are unchanged, and
 `make` rebuilds the 1.0 database byte for byte. The fix is a patch in
 [eco/](eco) that make applies to a copy of the sources, and a script on the
-released routed database (`make eco1`). Both levels are signed off on the
-kit's current standard-cell Liberty (0.1.4) at all three corners, with the
-supplies fed where the chip's TopMetal2 grid lands.
+released routed database (`make eco1`). Both are signed off on the kit's
+current standard-cell Liberty (0.1.4) at all three corners, with the supplies
+fed where the chip's TopMetal2 grid lands ([doc/release.rst](doc/release.rst)).
 
-* 1.0 on the kit's libraries: signoff-9, `--record` on commit a3c588c, SIGNOFF
-  PASS, 31 passed. The release bars on a clean clone of 0081234: signoff-11.
-* 1.1 (the ECO): signoff-10, `--record` on commit 16a3501, with its own
-  configuration, [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml),
-  whose frozen table holds ports, pins, pin order, outline, placement and
-  clock tree to 1.0's. Figures and verdict in [runs/signoff-10.rst](runs/signoff-10.rst).
+* 1.1: signoff-10, the ECO's own configuration
+  [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml) with `--record`
+  on the build of commit b5014f2, SIGNOFF PASS in modes func and shift, with
+  frozen, equiv and rtl judged ([runs/signoff-10.rst](runs/signoff-10.rst)).
+* 1.0: signoff-11, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+  0081234, SIGNOFF PASS with the release bars, record and faults matched,
+  layout byte for byte route-16 ([runs/signoff-11.rst](runs/signoff-11.rst)).
 
-The table gives 1.1's figures where the ECO changed them, each with its run.
-Run names are those of [runs/runs.rst](runs/runs.rst).
+The figures below are 1.1's, from signoff-10 and from our own checks on the
+ECO's layout (eco1); run names are those of [runs/runs.rst](runs/runs.rst).
+This README's figures come from commit b5014f2 and its build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | 1.1: see signoff-10; 1.0: +0.960 ns | signoff-10, signoff-9 |
-| hold, three corners, both modes | 50 ps uncertainty | 1.1: see signoff-10; 1.0: +0.029 ns (func, fast) | signoff-10, signoff-9 |
-| scan shift mode | 40 ns | 1.0: +1.911 ns setup | signoff-9 |
-| scan capture hold | our capture mode, slow and fast corners | see the ECO's own checks | eco1 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.492 ns (a rebuilt stage-1 path of the third lane) | signoff-10 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.006 ns worst (fast corner) | signoff-10 |
+| scan shift mode | 40 ns | +1.912 ns setup | signoff-10 |
+| scan capture hold | our capture mode, slow and fast corners | +0.143 ns, +0.027 ns (`make eco1-checks`) | eco1 |
 | sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the patched model | signoff-10, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps, patched lane (`make eco1-checks`) | eco1 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | see the ECO's own checks | eco1 |
-| register fanout | at most 16 sinks in the front end | see the ECO's own checks | eco1 |
-| scan | 16 chains within 5% | 1158 to 1161 flops, the 6 new flops stitched in, shifted through the ECO's final netlist | eco1 |
-| power | at the workload | 1.0: 141.0 mW, bench `workload`, mode func, typical corner | signoff-9 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 1.0: VDD 0.070%, VSS 0.067% | signoff-9 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, unchanged by the ECO | signoff-10 |
-| ECO size | the note's plan | 1,487 cells added, 449 removed, 0 moved, 2,235 nets rerouted | eco1 |
-| routing | no overflow, no router marker | ECO: 0 markers; 1 gcell edge over by one track at global route (known issues) | eco1 |
-| antennas | kit rules, and the kit's stricter deck | 1.0: strict deck 0 gates over 200; ECO: see eco1 | route-16, eco1 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, unchanged by the ECO ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-10 |
-| DRC and LVS | kit decks, no waiver | see signoff-10 (main rules, as a release over 10,000 cells runs them) | signoff-10 |
-| equivalence | final netlist equal to the RTL | 1.1: sign-off's equiv and rtl checks on the ECO's final netlist | signoff-10 |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1: Liberty, chain order and SDC in [views/eco1](views/eco1), LEF and pin order 1.0's | signoff-10 |
-| cells | about 105,000 placed | 1.1: 106,787 placed | eco1 |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps of the patched lane | eco1 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.700 ns (stage 1 at 7.562 ns, stage 6 at 5.861 ns) | eco1 |
+| register fanout | at most 16 sinks in the front end | worst 16, with 10 new register copies | eco1 |
+| scan | 16 chains within 5% | 1158 to 1164 flops, shifted through the ECO's final netlist | eco1 |
+| power | at the workload | 141.5 mW, bench `workload`, mode func, typical corner | signoff-10 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.070%, VSS 0.067% | signoff-10 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, as 1.0 | signoff-10 |
+| ECO size | the note's plan, no released cell moved | 1,029 cells added, 503 removed, 0 moved, 3,096 nets rerouted | signoff-10 |
+| routing | no overflow, no router marker | 0 markers; 2 gcell edges one track over at global route (known issues) | eco1 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on the ECO's GDS: no gate over 1.1 times the limit (`make eco1-antenna`) | signoff-10, eco1 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, LEF and pin order equal to 1.0's ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-10 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-10 |
+| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; `make eco1-equivalence` proves the final netlist equal to the patched synthesis | signoff-10, eco1 |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1's Liberty, chain order and SDC in [views/eco1](views/eco1), proved current | signoff-10 |
+| cells | about 105,000 placed | 106,263 placed (87,697 synthesized) | signoff-10 |
 
 Closed: the specification, model, RTL (frozen at e5e6d58), testbench,
 constraints by mode, the flow to GDS with a scripted ECO stage and hand-off
 views, sign-off in both modes on the kit's libraries, the Liberty check, our
-own checks and their fault cases, ECO 1 and CI. Open: the `end_burst` run
-(`make check-end-burst`), which loses the third of three frame ends in one
-round at the sum memory's two-deep end queue and stands in
-[signoff/pending](signoff/pending); the ECO's one-track global-route overflow;
-the release run of 1.1. The figures of this README come from commit 16a3501
-and the runs it names.
+own checks and their fault cases, ECO 1 and CI. Open: the ECO's release run
+from a clean clone; the `end_burst` run (`make check-end-burst`), which loses
+the third of three frame ends in one round at the sum memory's two-deep end
+queue and stands in [signoff/pending](signoff/pending); the ECO's one-track
+global-route overflow on two gcell edges.
 
 ## Using it
 
