@@ -30,8 +30,9 @@ Function
 Mutants that no test reaches
 ----------------------------
 
-The sign-off mutant check passes (27 of 30 and 18 of 20), but these survivors
-change nothing that the specification defines:
+The sign-off mutant check passes (27 of 30 and 18 of 20 on 1.0, the same on
+the patched copy of 1.1 in signoff-10), but these survivors change nothing
+that the specification defines:
 
 * ``csc_lane`` ``in_columns`` with ``first_line`` stuck: only frames that already
   carry a geometry error change, and their signatures are unspecified.

@@ -343,7 +343,7 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 6.24
      - `signoff-9 <signoff-9.rst>`_
    * - eco1
-     - (see signoff-10)
+     - b5014f2
      - ECO 1 routed, 1,029 added, 503 removed, 0 moved, equivalent
      - 106,275
      - +1.018
@@ -353,6 +353,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `eco1 <eco1.rst>`_
+   * - signoff-10
+     - b5014f2
+     - ECO 1 sign-off, verdite_csc-eco1, frozen, equiv and rtl judged
+     - 106,263
+     - +0.492
+     - 0.00
+     - +0.006
+     - 2 gcell edges (one track each)
+     - 0
+     - 6.24
+     - `signoff-10 <signoff-10.rst>`_
+   * - signoff-11
+     - 0081234
+     - release bars, 1.0 on the kit's libraries, sign-off PASS, 32 pass
+     - 105,737
+     - +0.960
+     - 0.00
+     - +0.029
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `signoff-11 <signoff-11.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
