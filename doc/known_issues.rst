@@ -65,11 +65,6 @@ Layout
   route-15 and every later route of that layout). The router does not count it
   as a violation and the sign-off routing check passes. Rerouting the net
   brings the same loop back, so it is counted apart from the wiring faults.
-* ECO 1's incremental global route ends with two vertical gcell edges over
-  their capacity by one track each (at (918, 565) um and (954, 853) um, in the
-  stage-0 logic of the first two lanes, on ECO nets among released ones).
-  Detailed routing completes them with no marker, and sign-off's routing check
-  passes, but the global figure is not zero.
 
 Equivalence
 -----------

@@ -103,6 +103,41 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Ends the open incremental route session and returns the gcell edges over
+# capacity, counted from the global route markers that this session stored
+# (the older ones are cleared first, since a session without overflow stores
+# none and would otherwise leave the last session's in place). While edges
+# stay over, a further session reroutes the nets around them, since each
+# session's passes rip up the neighbours of the crowded edges: up to
+# eco1_route_rounds sessions in all. The report file holds the last markers.
+set eco1_route_rounds 4
+proc route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} { return 0 }
+    return [$category getMarkerCount]
+}
+proc clear_route_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}
+proc eco_end_route {report} {
+    file delete $report
+    clear_route_markers
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+    set overflow [route_markers]
+    set round 1
+    while {$overflow > 0 && $round < $::eco1_route_rounds} {
+        puts "ECO route session $round left $overflow gcell edges over capacity; rerouting around them"
+        clear_route_markers
+        global_route -start_incremental
+        global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+        set overflow [route_markers]
+        incr round
+    }
+    puts "ECO route: $overflow gcell edges over capacity after $round session(s)"
+    return $overflow
+}
+
 set before_masters [cell_masters]
 set before_locations [dict create]
 foreach inst [$block getInsts] { dict set before_locations [$inst getName] [$inst getLocation] }
@@ -828,14 +863,7 @@ foreach name $rerouted {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-file delete $stage_dir/congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
-set overflow 0
-if {[file exists $stage_dir/congestion.rpt]} {
-    set file [open $stage_dir/congestion.rpt]
-    set overflow [regexp -all -line {^violation type} [read $file]]
-    close $file
-}
+set overflow [eco_end_route $stage_dir/congestion.rpt]
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
 # Antenna repair adds diodes at the new wires and routes them.
@@ -956,15 +984,8 @@ if {[llength $misses]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         if {[lsearch -exact $rerouted $name] < 0} { lappend rerouted $name }
     }
-    file delete $stage_dir/congestion_repair.rpt
-    global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion_repair.rpt
     # the overflow that stands is the last session's
-    set overflow 0
-    if {[file exists $stage_dir/congestion_repair.rpt]} {
-        set file [open $stage_dir/congestion_repair.rpt]
-        set overflow [regexp -all -line {^violation type} [read $file]]
-        close $file
-    }
+    set overflow [eco_end_route $stage_dir/congestion_repair.rpt]
     detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
     if {[file exists $stage_dir/route_drc.rpt]} {

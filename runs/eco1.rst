@@ -90,25 +90,56 @@ the ECO's final netlist against the patched RTL's synthesized netlist
        1.700 ns, fanout worst 16, 0 markers, 0 antenna faults, 0 released
        cells moved; 2 gcell edges over by one track at global route
 
-Try 11 is the ECO as committed. Its figures in our own timing (extraction with
-the flow's nominal rules, six scenes):
+Try 11's global route ended with 2 gcell edges over by one track each. They
+were vertical, in the first and second lanes' stage-0 logic (capacity 3 and
+13, usage 4 and 14), on ECO nets among released ones. A session's passes rip
+up the nets around a crowded edge, but the first session, with 1,845 nets
+to route, ran out of its passes there. A scratch session on try 11's placed
+database showed the cause and the cure: more rounds in the same session
+(``-congestion_iterations 100``) left the same 2 edges, while a second
+incremental session, with no new edits, rerouted the nets around them and
+ended with 0 over on every layer. The router's congestion report had also
+hidden this: a session that stores no markers keeps the last session's in
+the report, so the script now clears the global route markers before each
+session and counts the markers that the session stored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - result
+   * - 12
+     - after a session that leaves edges over, further sessions (up to 4 in
+       all) reroute the nets around them; overflow counted from the markers
+       that the last session stored
+     - 0 gcell edges over after 2 sessions (and after the one session of the
+       repair), equivalent (exit 0), setup +1.006 ns, hold +0.051 ns, 0
+       markers, 0 antenna faults, 0 released cells moved
+
+Try 12 is the ECO as committed. Its figures in our own timing (extraction with
+the flow's nominal rules, six scenes; ``build/eco1/summary.txt``):
 
 .. code-block:: text
 
-   setup WNS (all scenes)       1.018 ns
+   setup WNS (all scenes)       1.006 ns
    hold WNS (all scenes)        0.051 ns
    cells added: 1029
    cells removed: 503
    cells moved: 0
    nets rerouted: 1849
-   ECO route overflow           2 gcell edges
+   ECO route overflow           0 gcell edges
    repairs: electrical
    antenna faults after detailed route: 0, 0 repair rounds
    router DRC markers: 0
    chains: 1158 to 1164 flops
 
-The two gcell edges are vertical, in the first and second lanes' stage-0 logic
-(capacity 3 and 13, usage 4 and 14), on ECO nets among released ones. The
-detailed router completes them without a marker. Tries 7 and 8 ended with none
-over, and the copies and taps of later tries moved a few nets; the figure is
-not zero, and the known issues list it.
+The global route's table for the first session, then the second
+(``build/eco1/eco1.log``):
+
+.. code-block:: text
+
+   Total          2875822         36467            1.27%             0 /  1 /  2
+   ECO route session 1 left 2 gcell edges over capacity; rerouting around them
+   Total          2875822         36477            1.27%             0 /  0 /  0
+   ECO route: 0 gcell edges over capacity after 2 session(s)
