@@ -342,7 +342,7 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-9 <signoff-9.rst>`_
-   * - eco1
+   * - eco1, try 11
      - b5014f2
      - ECO 1 routed, 1,029 added, 503 removed, 0 moved, equivalent
      - 106,275
@@ -375,6 +375,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-11 <signoff-11.rst>`_
+   * - eco1
+     - dc3fb3e
+     - ECO 1 (try 12) routed, 1,029 added, 503 removed, 0 moved, equivalent
+     - 106,275
+     - +1.006
+     - 0.00
+     - +0.051
+     - 0 (2 edges after the first session, 0 after the second)
+     - 0
+     - 6.24
+     - `eco1 <eco1.rst>`_
+   * - signoff-12
+     - dc3fb3e
+     - ECO 1 sign-off (try 12), verdite_csc-eco1, sign-off PASS, 31 pass
+     - 106,263
+     - +0.474
+     - 0.00
+     - +0.004
+     - 0
+     - 0
+     - 6.24
+     - `signoff-12 <signoff-12.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

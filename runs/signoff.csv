@@ -21,11 +21,11 @@ verdite_csc-eco1,core_area_um2,5.79185e+06
 verdite_csc-eco1,die_area_um2,6.241e+06
 verdite_csc-eco1,excepted_endpoints,15536
 verdite_csc-eco1,exceptions,12
-verdite_csc-eco1,hold_slack_ns,0.005647
+verdite_csc-eco1,hold_slack_ns,0.004122
 verdite_csc-eco1,max_delays_ns,9.259
 verdite_csc-eco1,period_ns,9.259
-verdite_csc-eco1,power_mw,141.453
-verdite_csc-eco1,setup_slack_ns,0.491776
+verdite_csc-eco1,power_mw,141.454
+verdite_csc-eco1,setup_slack_ns,0.474212
 verdite_csc-eco1,synth_cells,87697
 verdite_csc-eco1,timed_endpoints,89992
-verdite_csc-eco1,wire_length_um,7.26605e+06
+verdite_csc-eco1,wire_length_um,7.26609e+06
