@@ -98,6 +98,12 @@ quarter of the values mostly 0 and a quarter mostly 1).
      - about 1,850
      - 1,849
 
+The rerouted nets are those that the script changes. The global route of those
+nets is incremental. Where its first session leaves a gcell edge over
+capacity, a further session reroutes the nets around that edge. Sign-off
+counts 3,111 nets rerouted against 1.0's wiring, the router's moves of
+neighbouring nets included. The global route ends with no edge over (runs/eco1.rst, try 12).
+
 A released net is reused only where it is proved equal to the new cone over
 every value of the leaves of both, and only if it has room under the fanout
 limit of 8. The reuse is taken from the layout's own netlist, because the

@@ -24,9 +24,12 @@ ECO 1 ends a one-beat frame whose ``sof`` cuts an open frame, which 1.0 lost
 (the ECO note, Verdite-CSC ECO 1). It rewires 206 register inputs in the six
 lanes and the matcher to copied logic, adds one scan flop to each lane and ten
 register copies, and reroutes the nets it touches. Released cells keep their
-places, and sign-off's frozen check holds the layout to 1.0's (signoff-10).
-Setup at the slow corner is +0.492 ns and hold +0.006 ns at the fast corner,
+places, and sign-off's frozen check holds the layout to 1.0's (signoff-12).
+Setup at the slow corner is +0.474 ns and hold +0.004 ns at the fast corner,
 against +0.960 ns and +0.029 ns for 1.0 on the same libraries (signoff-9).
+Release 1.1 was built and signed off from a clean clone of c03c6e9 (tag
+``v1.1``) by ``make signoff SIGNOFF_ARGS=--release`` (signoff-13), which
+rebuilt 1.0 byte for byte first.
 
 .. list-table::
    :header-rows: 1
@@ -669,7 +672,7 @@ Open items
 ----------
 
 Sign-off passes on route-16 (signoff-7, signoff-9) and on the ECO's layout
-(signoff-10). The known weaknesses are listed in Verdite-CSC known issues.
+(signoff-10, signoff-12). The known weaknesses are listed in Verdite-CSC known issues.
 These touch integration:
 
 * The final netlist of 1.0 is proved equal to the RTL in two steps (``make

@@ -31,8 +31,8 @@ Mutants that no test reaches
 ----------------------------
 
 The sign-off mutant check passes (27 of 30 and 18 of 20 on 1.0, the same on
-the patched copy of 1.1 in signoff-10), but these survivors change nothing
-that the specification defines:
+the patched copy of 1.1 in signoff-10, signoff-12 and signoff-13), but these
+survivors change nothing that the specification defines:
 
 * ``csc_lane`` ``in_columns`` with ``first_line`` stuck: only frames that already
   carry a geometry error change, and their signatures are unspecified.

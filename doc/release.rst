@@ -10,18 +10,26 @@ Release 1.1 is release 1.0 with ECO 1, which ends a one-beat frame whose
 ``eco/one_beat_frame.patch`` to a copy of the RTL, model and testbench, and the
 script ``flow/eco1.tcl`` on 1.0's routed database, which ``make eco1`` runs.
 
-* Sign-off of the ECO: signoff-10, ``signoff run
-  signoff/verdite_csc-eco1.toml --record`` on the build of commit b5014f2 (the
-  configuration's name is ``verdite_csc-eco1``, so the block's locked limits
-  bind). Its frozen table holds ports, pins, pin order, outline, placement and
-  clock tree to 1.0's, with the removed cells and the added flops and clock
-  buffers named as exceptions.
-* 1.0 under the release bars on the kit's libraries: signoff-11, ``make
-  signoff SIGNOFF_ARGS=--release`` on a clean clone of 0081234, SIGNOFF PASS
-  with 32 checks passed, record 17 of 17 and faults 13 of 13, layout byte for
-  byte route-16.
-* The ECO under the release bars from a clean clone (the second half of ``make
-  signoff SIGNOFF_ARGS=--release``) has not been run: see Open items.
+Release 1.1 is commit c03c6e9, tagged ``v1.1``. It was built from a clean
+clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``, which
+rebuilt 1.0 and signed it off with the release bars, then built ECO 1 on 1.0's
+routed database and signed it off with the ECO's configuration and the release
+bars, with our own checks on both layouts. That run is signoff-13, 71 minutes.
+
+* 1.0 half: SIGNOFF PASS, 32 checks passed, record 17 of 17 (signoff-9's
+  figures, each equal), faults 13 of 13; final DEF and layout picture byte for
+  byte route-16's; own checks passed.
+* ECO half: SIGNOFF PASS in func and shift, 32 checks passed, frozen, equiv
+  and rtl judged, goals 5 of 5, record 17 of 17 (signoff-12's figures, each
+  equal). The configuration's name is ``verdite_csc-eco1``, so the block's
+  locked limits bind. Its frozen table holds ports, pins, pin order, outline,
+  placement and clock tree to 1.0's, with the removed cells and the added flops
+  and clock buffers named as exceptions. Our own checks on the ECO's layout,
+  the patched copy's model tests and twelve runs in both simulators passed; the
+  ``end_burst`` run failed as listed.
+* The ECO's record run is signoff-12 (``--record`` on the build of dc3fb3e),
+  after the ECO script's global route was made to end with no gcell edge over
+  (runs/eco1.rst, try 12). signoff-10 was the same ECO before that change.
 
 .. list-table:: Release 1.1 figures
    :header-rows: 1
@@ -30,10 +38,10 @@ script ``flow/eco1.tcl`` on 1.0's routed database, which ``make eco1`` runs.
      - 1.1 (ECO 1)
      - 1.0
    * - setup, func, slow corner
-     - +0.492 ns
+     - +0.474 ns
      - +0.960 ns
    * - hold, worst (fast corner)
-     - +0.006 ns
+     - +0.004 ns
      - +0.029 ns
    * - shift setup, slow corner
      - +1.912 ns
@@ -42,16 +50,19 @@ script ``flow/eco1.tcl`` on 1.0's routed database, which ``make eco1`` runs.
      - 141.5 mW
      - 141.0 mW
    * - IR drop VDD / VSS, chip grid feed
-     - 0.070% / 0.067%
+     - 0.070% / 0.068%
      - 0.070% / 0.067%
    * - placed cells
      - 106,263
      - 105,737
    * - ECO: cells added, removed, moved; nets rerouted
-     - 1,029, 503, 0; 3,096 as sign-off counts them
-     - 
+     - 1,029, 503, 0; 3,111 as sign-off counts them
+     -
+   * - global route overflow
+     - 0 gcell edges
+     - 0
    * - stage balance, fanout, capture hold (own checks)
-     - 1.700 ns; worst 16 sinks; +0.143 / +0.027 ns
+     - 1.714 ns; worst 16 sinks; +0.142 / +0.026 ns
      - 0.854 ns; 16; +0.262 / +0.037 ns
 
 What the chip sees change is in Verdite-CSC integration, section Release 1.1:
@@ -62,12 +73,11 @@ outline unchanged.
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~
 
-* The ECO's release run from a clean clone did not fit into this work and is
-  the next step.
 * ``check-end-burst`` (in the pending list): a cut followed by two one-beat
   frames loses the third frame end at the sum memory's two-deep end queue.
-* The ECO's global route leaves two gcell edges one track over (known issues).
-* Hold at the fast corner is +6 ps on the ECO against +29 ps on 1.0.
+* Hold at the fast corner is +4 ps on the ECO (a line buffer's write data in
+  the third lane, a path that the ECO did not list) against +29 ps on 1.0. It
+  passes; no hold repair runs, since repair runs only where a class misses.
 
 Release 1.0
 -----------

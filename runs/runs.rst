@@ -397,6 +397,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-12 <signoff-12.rst>`_
+   * - signoff-13
+     - c03c6e9
+     - release 1.1: make signoff --release, 1.0 and ECO 1, both sign-off PASS, 32 pass each
+     - 105,737 / 106,263
+     - +0.960 / +0.474
+     - 0.00
+     - +0.029 / +0.004
+     - 0 / 0
+     - 0
+     - 6.24
+     - `signoff-13 <signoff-13.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -35,49 +35,54 @@ released routed database (`make eco1`). Both are signed off on the kit's
 current standard-cell Liberty (0.1.4) at all three corners, with the supplies
 fed where the chip's TopMetal2 grid lands ([doc/release.rst](doc/release.rst)).
 
-* 1.1: signoff-10, the ECO's own configuration
-  [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml) with `--record`
-  on the build of commit b5014f2, SIGNOFF PASS in modes func and shift, with
-  frozen, equiv and rtl judged ([runs/signoff-10.rst](runs/signoff-10.rst)).
-* 1.0: signoff-11, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-  0081234, SIGNOFF PASS with the release bars, record and faults matched,
-  layout byte for byte route-16 ([runs/signoff-11.rst](runs/signoff-11.rst)).
+* Release 1.1 (tag `v1.1`, commit c03c6e9): signoff-13, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it. It rebuilt
+  1.0 byte for byte and signed it off (SIGNOFF PASS, 32 passed, record 17 of
+  17, faults 13 of 13), then built ECO 1 and signed it off with its own
+  configuration [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml)
+  (SIGNOFF PASS in func and shift, 32 passed, frozen, equiv and rtl judged,
+  record 17 of 17), and ran our own checks on both layouts
+  ([runs/signoff-13.rst](runs/signoff-13.rst)).
+* The ECO's record is signoff-12 (`--record` on the build of dc3fb3e,
+  [runs/signoff-12.rst](runs/signoff-12.rst)); 1.0's on these libraries is
+  signoff-9.
 
-The figures below are 1.1's, from signoff-10 and from our own checks on the
-ECO's layout (eco1); run names are those of [runs/runs.rst](runs/runs.rst).
-This README's figures come from commit b5014f2 and its build.
+The figures below are 1.1's, from signoff-12 (equal in signoff-13) and from
+our own checks on the ECO's layout (eco1); run names are those of
+[runs/runs.rst](runs/runs.rst). This README's figures come from commit c03c6e9
+and its build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.492 ns (a rebuilt stage-1 path of the third lane) | signoff-10 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.006 ns worst (fast corner) | signoff-10 |
-| scan shift mode | 40 ns | +1.912 ns setup | signoff-10 |
-| scan capture hold | our capture mode, slow and fast corners | +0.143 ns, +0.027 ns (`make eco1-checks`) | eco1 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the patched model | signoff-10, bench `workload` |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.474 ns (a rebuilt stage-1 path of the third lane) | signoff-12 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.004 ns worst (fast corner, a line buffer's write data) | signoff-12 |
+| scan shift mode | 40 ns | +1.912 ns setup | signoff-12 |
+| scan capture hold | our capture mode, slow and fast corners | +0.142 ns, +0.026 ns (`make eco1-checks`) | eco1 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the patched model | signoff-12, bench `workload` |
 | lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps of the patched lane | eco1 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.700 ns (stage 1 at 7.562 ns, stage 6 at 5.861 ns) | eco1 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.714 ns (stage 1 at 7.575 ns, stage 6 at 5.861 ns) | eco1 |
 | register fanout | at most 16 sinks in the front end | worst 16, with 10 new register copies | eco1 |
 | scan | 16 chains within 5% | 1158 to 1164 flops, shifted through the ECO's final netlist | eco1 |
-| power | at the workload | 141.5 mW, bench `workload`, mode func, typical corner | signoff-10 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.070%, VSS 0.067% | signoff-10 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, as 1.0 | signoff-10 |
-| ECO size | the note's plan, no released cell moved | 1,029 cells added, 503 removed, 0 moved, 3,096 nets rerouted | signoff-10 |
-| routing | no overflow, no router marker | 0 markers; 2 gcell edges one track over at global route (known issues) | eco1 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on the ECO's GDS: no gate over 1.1 times the limit (`make eco1-antenna`) | signoff-10, eco1 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, LEF and pin order equal to 1.0's ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-10 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-10 |
-| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; `make eco1-equivalence` proves the final netlist equal to the patched synthesis | signoff-10, eco1 |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1's Liberty, chain order and SDC in [views/eco1](views/eco1), proved current | signoff-10 |
-| cells | about 105,000 placed | 106,263 placed (87,697 synthesized) | signoff-10 |
+| power | at the workload | 141.5 mW, bench `workload`, mode func, typical corner | signoff-12 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.070%, VSS 0.068% | signoff-12 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, as 1.0 | signoff-12 |
+| ECO size | the note's plan, no released cell moved | 1,029 cells added, 503 removed, 0 moved, 3,111 nets rerouted | signoff-12 |
+| routing | no overflow, no router marker | 0 gcell edges over at global route (after a second incremental session), 0 markers | eco1, signoff-12 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on the ECO's GDS: no gate over 1.1 times the limit (`make eco1-antenna`) | signoff-12, eco1 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, LEF and pin order equal to 1.0's ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-12 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-12 |
+| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; `make eco1-equivalence` proves the final netlist equal to the patched synthesis | signoff-12, eco1 |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1's Liberty, chain order and SDC in [views/eco1](views/eco1), proved current | signoff-12 |
+| cells | about 105,000 placed | 106,263 placed (87,697 synthesized) | signoff-12 |
 
 Closed: the specification, model, RTL (frozen at e5e6d58), testbench,
 constraints by mode, the flow to GDS with a scripted ECO stage and hand-off
 views, sign-off in both modes on the kit's libraries, the Liberty check, our
-own checks and their fault cases, ECO 1 and CI. Open: the ECO's release run
-from a clean clone; the `end_burst` run (`make check-end-burst`), which loses
-the third of three frame ends in one round at the sum memory's two-deep end
-queue and stands in [signoff/pending](signoff/pending); the ECO's one-track
-global-route overflow on two gcell edges.
+own checks and their fault cases, ECO 1 with no global-route overflow, release
+1.1 and CI. Open: the `end_burst` run (`make check-end-burst`), which loses the
+third of three frame ends in one round at the sum memory's two-deep end queue
+and stands in [signoff/pending](signoff/pending); hold at the fast corner is
++4 ps on the ECO's layout (a pass, with no margin to spare).
 
 ## Using it
 
