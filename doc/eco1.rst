@@ -102,7 +102,8 @@ The rerouted nets are those that the script changes. The global route of those
 nets is incremental. Where its first session leaves a gcell edge over
 capacity, a further session reroutes the nets around that edge. Sign-off
 counts 3,111 nets rerouted against 1.0's wiring, the router's moves of
-neighbouring nets included. The global route ends with no edge over (runs/eco1.rst, try 12).
+neighbouring nets included. The global route ends with no edge over (the ECO
+run record, try 12).
 
 A released net is reused only where it is proved equal to the new cone over
 every value of the leaves of both, and only if it has room under the fanout

@@ -29,7 +29,7 @@ bars, with our own checks on both layouts. That run is signoff-13, 71 minutes.
   ``end_burst`` run failed as listed.
 * The ECO's record run is signoff-12 (``--record`` on the build of dc3fb3e),
   after the ECO script's global route was made to end with no gcell edge over
-  (runs/eco1.rst, try 12). signoff-10 was the same ECO before that change.
+  (the ECO run record, try 12). signoff-10 was the same ECO before that change.
 
 .. list-table:: Release 1.1 figures
    :header-rows: 1
