@@ -134,12 +134,11 @@ the flow's nominal rules, six scenes; ``build/eco1/summary.txt``):
    router DRC markers: 0
    chains: 1158 to 1164 flops
 
-The global route's table for the first session, then the second
-(``build/eco1/eco1.log``):
+The script's own lines on the two sessions (``build/eco1/eco1.log``); the
+router's congestion table gave 2 edges over on Metal2 after the first and 0 on
+every layer after the second:
 
 .. code-block:: text
 
-   Total          2875822         36467            1.27%             0 /  1 /  2
    ECO route session 1 left 2 gcell edges over capacity; rerouting around them
-   Total          2875822         36477            1.27%             0 /  0 /  0
    ECO route: 0 gcell edges over capacity after 2 session(s)
