@@ -60,6 +60,12 @@ def flags_of(scenario, channel):
             result.append(fields)
     return result
 
+
+def verdicts_from(scenario, channel, time):
+    """Decoded verdicts of a channel judged from `time` on."""
+    judged = [v.judged.lo for v in scenario.verdicts if v.channel == channel]
+    return [v for v, lo in zip(flags_of(scenario, channel), judged) if lo >= time]
+
 # RUNS
 
 def workload():
@@ -323,7 +329,7 @@ def blanking():
 
 
 def geometry():
-    """S3: full line width, a partial last block row, bad line lengths, cut frames."""
+    """S3: full line width, a partial last block row, bad line lengths, cut and one-beat frames."""
     scenario = s.Scenario("geometry")
     full = 128 * 960 + 54 * 17 + 200
     for n in range(2):
@@ -350,11 +356,118 @@ def geometry():
         scenario.add_frame(tap=5, start=t + LINE, content=60 + n - 1, seed=43, **shape)
         scenario.check_alarm_at(t + 2000)
         t += short_period(32) + 200
+
+    # one-beat frames whose sof cuts an open frame, on camera 2 and display 1
+    t = START + 9 * tall
+    camera_cut = None
+    for n in range(9, 15):
+        camera = dict(lines=32, sent=20) if n == 10 else dict(lines=32)
+        scenario.add_frame(tap=4, start=t, content=60 + n, seed=43, **camera)
+        if n == 10:
+            camera_cut = t + 20 * LINE + 200
+            scenario.add_frame(tap=4, start=camera_cut, content=0, seed=43, beats=1, lines=1)
+        scenario.add_frame(tap=5, start=t + LINE, content=60 + n - 1, seed=43, lines=32)
+        scenario.check_alarm_at(t + 2000)
+        t += short_period(32) + 200
+    t = START + 9 * tall
+    for n in range(9, 12):
+        display = dict(lines=100, sent=80) if n == 9 else dict(lines=100)
+        scenario.add_frame(tap=2, start=t, content=40 + n, seed=42, lines=100)
+        cut = scenario.add_frame(tap=3, start=t + 7, content=40 + n - 1, seed=42, **display)
+        if n == 9:
+            # the one-beat frame takes the beat slot right after the cut frame's last line
+            scenario.add_frame(tap=3, start=cut.end_of_beats() + 1, content=0, seed=42, beats=1,
+                               lines=1)
+        t += tall
+
+    # a new frame on display 2 in the cycle after a one-beat cut
+    period = short_period(32) + 200
+    t = START + 9 * tall + 6 * period
+    follow_cut = None
+    for n in range(15, 28):
+        scenario.add_frame(tap=4, start=t, content=60 + n, seed=43, lines=32)
+        if n == 18:
+            # the frame after the one-beat frame runs in the place of display frame 19
+            cut = scenario.add_frame(tap=5, start=t + LINE, content=60 + n - 1, seed=43, lines=32,
+                                     sent=20)
+            follow_cut = cut.end_of_beats() + 41
+            scenario.add_frame(tap=5, start=follow_cut, content=0, seed=43, beats=1, lines=1)
+            scenario.add_frame(tap=5, start=follow_cut + 1, content=60 + n - 1, seed=43, lines=32)
+        elif n != 19:
+            scenario.add_frame(tap=5, start=t + LINE, content=60 + n - 1, seed=43, lines=32)
+        scenario.check_alarm_at(t + 2000)
+        t += period
+    t = START + 12 * tall
+    for n in range(12, 17):
+        scenario.add_frame(tap=2, start=t, content=40 + n, seed=42, lines=100)
+        scenario.add_frame(tap=3, start=t + 7, content=40 + n - 1, seed=42, lines=100)
+        t += tall
+
     scenario.end_time = START + 2 * full + 1500
     scenario.run()
+
     ch1 = flags_of(scenario, 1)
-    assert sum(1 for v in ch1 if v["flags"] & m.FLAG_TRUNCATED) == 2
-    assert any(v["flags"] & m.FLAG_GEOMETRY for v in flags_of(scenario, 2))
+    assert sum(1 for v in ch1 if v["flags"] & m.FLAG_TRUNCATED) == 3
+    one_beat = [v for v in ch1 if v["blocks"] == 0]
+    assert len(one_beat) == 1 and one_beat[0]["flags"] & m.FLAG_GEOMETRY, one_beat
+    assert not one_beat[0]["flags"] & m.FLAG_TRUNCATED, one_beat
+    ch2 = flags_of(scenario, 2)
+    assert any(v["flags"] & m.FLAG_GEOMETRY for v in ch2)
+
+    # channel 2 verdicts after the camera cut see the restart, with no candidate from before it
+    after = verdicts_from(scenario, 2, camera_cut + 1)
+    assert after[0]["flags"] & m.FLAG_GEOMETRY and after[0]["valid"] == 0, after[0]
+    assert after[1]["valid"] == 0 and after[2]["valid"] == 1, after[:3]
+
+    # display 2: truncated, one-beat, then the frame that started a cycle later matches; it is
+    # stalled only because the two frames before it paired with the same camera frame
+    cut, one_beat, following = verdicts_from(scenario, 2, follow_cut)[:3]
+    assert cut["flags"] & m.FLAG_TRUNCATED and one_beat["blocks"] == 0, (cut, one_beat)
+    assert one_beat["flags"] & m.FLAG_GEOMETRY and not one_beat["flags"] & m.FLAG_TRUNCATED
+    assert following["flags"] == m.FLAG_STALLED and following["valid"] == 0x1F, following
+    assert following["delay"] == 1 and following["blocks"] == 2, following
+
+    return scenario
+
+
+def end_burst():
+    """A cut and two one-beat frames in three cycles, on display 1 and camera 2."""
+    scenario = s.Scenario("end_burst")
+    period = short_period(32) + 200
+    count = 12
+    cuts = {}
+    for n in range(count):
+        t = START + n * period
+        for channel in range(3):
+            seed = 51 + channel
+            for tap, start, content in ((2 * channel, t + 3 * channel, 20 + n),
+                                        (2 * channel + 1, t + LINE + 5 * channel, 20 + n - 1)):
+                # the first one-beat frame cuts the open frame after its line 20
+                cut = (tap, n) in ((3, 5), (4, 7))
+                shape = dict(lines=32, sent=20) if cut else dict(lines=32)
+                frame = scenario.add_frame(tap=tap, start=start, content=content, seed=seed,
+                                           **shape)
+                if cut:
+                    cuts[tap] = frame.end_of_beats() + 1
+                    for k in range(2):
+                        scenario.add_frame(tap=tap, start=cuts[tap] + k, content=0, seed=seed,
+                                           beats=1, lines=1)
+        scenario.check_alarm_at(t + 2000)
+    scenario.end_time = START + count * period + 1500
+    scenario.run()
+
+    # display 1: truncated, two one-beat frames, then a clean frame
+    after = verdicts_from(scenario, 1, cuts[3])[:4]
+    assert after[0]["flags"] & m.FLAG_TRUNCATED, after[0]
+    for v in after[1:3]:
+        assert v["blocks"] == 0 and v["flags"] & m.FLAG_GEOMETRY, v
+        assert not v["flags"] & m.FLAG_TRUNCATED, v
+    assert after[3]["flags"] == 0 and after[3]["valid"] == 0x1F, after[3]
+
+    # channel 2 restarts its history after both one-beat camera frames
+    after = verdicts_from(scenario, 2, cuts[4])
+    assert after[0]["flags"] & m.FLAG_GEOMETRY and after[0]["valid"] == 0, after[0]
+    assert after[1]["valid"] == 0 and after[2]["valid"] == 1, after[:3]
     return scenario
 
 
@@ -546,6 +659,7 @@ RUNS = {
     "settings": settings_run,
     "blanking": blanking,
     "geometry": geometry,
+    "end_burst": end_burst,
     "link": link,
     "resets": resets,
     "reset_random": reset_random,

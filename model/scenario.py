@@ -101,6 +101,7 @@ class TapFrame:
     edge_threshold: int = 64
     threshold_changed: bool = False
     blocks_lost: bool = False   # a late end whose last row the next frame never hands over
+    cuts_open: bool = False     # a one-beat frame whose sof cut an open frame
     decision: int = None
     paired: object = None       # camera TapFrame or None
     signatures: dict = None
@@ -304,6 +305,7 @@ class Scenario:
             if following is not None and self.epoch_of(following) != epoch:
                 following = None
             drain = 54 * max(columns, 1)
+            cut = result[-1] if result else None
             if frame.has_eof:
                 eof = frame.end_of_beats()
                 if eof >= reset_cut:
@@ -311,7 +313,13 @@ class Scenario:
                     continue
                 tap_frame.ended = True
                 blank = None if following is None else following - eof
-                if blank is None or blank >= drain + 80:
+                if (frame.lines == 1 and frame.line_beats(0) == 1 and cut is not None
+                        and cut.truncated and cut.end.lo == frame.start):
+                    # sof and eof on one beat: the truncation goes first, this end a round later
+                    tap_frame.cuts_open = True
+                    tap_frame.late = False
+                    tap_frame.end = Interval(cut.end.lo + 1, cut.end.hi + 60)
+                elif blank is None or blank >= drain + 80:
                     tap_frame.late = False
                     tap_frame.end = Interval(eof + 17, eof + drain + 135)
                 elif blank <= 2:
@@ -326,7 +334,9 @@ class Scenario:
             elif following is not None:
                 tap_frame.ended = True
                 tap_frame.truncated = True
-                tap_frame.end = Interval(following, following + 60)
+                # a flush still pending from the last line holds the end back by a round
+                settled = max(following, frame.end_of_beats() + 80)
+                tap_frame.end = Interval(following, settled + 60)
             if tap_frame.ended and tap_frame.end.lo >= reset_cut:
                 tap_frame.ended = False
             result.append(tap_frame)
@@ -442,8 +452,8 @@ class Scenario:
                       previous_paired, previous_judged):
         frame = display.frame
         late_fuzz = frame.line_cycles(0) + 260
-        if display.truncated:
-            judged = Interval(display.end.lo, display.end.lo + 60)
+        if display.truncated or display.cuts_open:
+            judged = Interval(display.end.lo, display.end.hi)
         elif display.late is False:
             columns = max(display.geometry[0], 1)
             judged = Interval(frame.end_of_beats() + 17, frame.end_of_beats() + 54 * columns + 200)

@@ -138,6 +138,88 @@ class Scene(unittest.TestCase):
         self.assertEqual(frame.eol_times(), [104, 112])
 
 
+class OneBeatCut(unittest.TestCase):
+    """A sof that cuts an open frame and also carries eof ends two frames."""
+
+    def scenario(self, tap, blank_after=2000, one_beats=1):
+        scenario = s.Scenario("one_beat")
+        period = 32 * 128 + 1200
+        for n in range(4):
+            scenario.add_frame(tap=tap ^ 1, start=103 + n * period, content=20 + n, seed=9,
+                               lines=32)
+        for n in range(2):
+            scenario.add_frame(tap=tap, start=100 + n * period, content=20 + n, seed=9, lines=32)
+        cut = scenario.add_frame(tap=tap, start=100 + 2 * period, content=22, seed=9, lines=32,
+                                 sent=20)
+        one_beat = cut.end_of_beats() + 1
+        for k in range(one_beats):
+            scenario.add_frame(tap=tap, start=one_beat + k, content=0, seed=9, beats=1, lines=1)
+        scenario.add_frame(tap=tap, start=one_beat + one_beats - 1 + blank_after, content=23,
+                           seed=9, lines=32)
+        scenario.end_time = 100 + 5 * period
+        return scenario
+
+    def test_two_ends_in_order(self):
+        scenario = self.scenario(0, blank_after=30)
+        frames = scenario.lane_frames(0)
+        cut, one_beat = frames[2], frames[3]
+        self.assertTrue(cut.ended and cut.truncated)
+        self.assertTrue(one_beat.ended and one_beat.error and not one_beat.truncated)
+        self.assertIs(one_beat.late, False)
+        self.assertGreater(one_beat.end.lo, cut.end.lo)
+
+    def test_display_verdict_of_its_own(self):
+        scenario = self.scenario(1)
+        verdicts = [m.decode_verdict(v.words) for v in scenario.run()]
+        flags = {v["frame"]: v["flags"] for v in verdicts}
+        self.assertEqual(sorted(flags), [0, 1, 2, 3, 4])
+        self.assertTrue(flags[2] & m.FLAG_TRUNCATED)
+        self.assertTrue(flags[3] & m.FLAG_GEOMETRY)
+        self.assertFalse(flags[3] & m.FLAG_TRUNCATED)
+
+    def test_camera_restarts_history(self):
+        scenario = self.scenario(0)
+        verdicts = [m.decode_verdict(v.words) for v in scenario.run()]
+        verdicts = {v["frame"]: v for v in verdicts}
+        self.assertEqual(verdicts[1]["valid"], 0b1)
+        # the display frame ending next sees the error and no candidate from before it
+        self.assertTrue(verdicts[2]["flags"] & m.FLAG_GEOMETRY)
+        self.assertEqual(verdicts[2]["valid"], 0)
+        self.assertEqual(verdicts[3]["valid"], 0)
+
+    def test_sof_in_the_next_cycle(self):
+        scenario = self.scenario(1, blank_after=1)
+        frames = scenario.lane_frames(1)
+        one_beat, following = frames[3], frames[4]
+        self.assertTrue(one_beat.cuts_open and one_beat.error)
+        self.assertEqual(following.sof, one_beat.sof + 1)
+        self.assertFalse(following.error or following.truncated)
+        verdicts = {v["frame"]: v for v in (m.decode_verdict(v.words) for v in scenario.run())}
+        self.assertTrue(verdicts[3]["flags"] & m.FLAG_GEOMETRY)
+        self.assertFalse(verdicts[4]["flags"] & (m.FLAG_GEOMETRY | m.FLAG_TRUNCATED))
+        self.assertEqual(verdicts[4]["blocks"], 2)
+
+    def test_second_one_beat_frame(self):
+        scenario = self.scenario(1, one_beats=2)
+        frames = scenario.lane_frames(1)
+        first, second = frames[3], frames[4]
+        self.assertTrue(first.cuts_open)
+        self.assertFalse(second.cuts_open or second.truncated)
+        self.assertTrue(second.error and second.late is False)
+        verdicts = [m.decode_verdict(v.words) for v in scenario.run()]
+        flags = {v["frame"]: v["flags"] for v in verdicts}
+        self.assertEqual(sorted(flags), [0, 1, 2, 3, 4, 5])
+        self.assertTrue(flags[3] & flags[4] & m.FLAG_GEOMETRY)
+        self.assertFalse((flags[3] | flags[4]) & m.FLAG_TRUNCATED)
+
+    def test_camera_restarts_after_both(self):
+        scenario = self.scenario(0, one_beats=2)
+        verdicts = {v["frame"]: v for v in (m.decode_verdict(v.words) for v in scenario.run())}
+        self.assertTrue(verdicts[2]["flags"] & m.FLAG_GEOMETRY)
+        self.assertEqual(verdicts[2]["valid"], 0)
+        self.assertEqual(verdicts[3]["valid"], 0)
+
+
 class CheckerCatchesFaults(unittest.TestCase):
     """A wrong value must fail the checks above; each is run once on a bad input."""
 

@@ -161,6 +161,7 @@ module csc_lane #(
     logic [10:0] event_lines_less;
     logic [9:0]  next_number;
     logic [2:0]  next_slot;
+    logic        end_pending;     // a one-beat frame has ended, its end not yet sent
 
     assign taken = input_valid & (input_sof | frame_open);
     assign take_sof = taken & input_sof;
@@ -184,7 +185,7 @@ module csc_lane #(
     assign columns_now = (take_eol & first_line) ? ((length_columns > 5'd15) ? 4'd15 : length_columns[3:0]) : (input_sof ? 4'd0 : frame_columns);
 
     assign lines_now = in_rows ? (line_index + 11'd1) : 11'(MAX_LINES);
-    assign event_lines = take_cut ? line_count : lines_now;
+    assign event_lines = take_cut ? line_count : (end_pending ? 11'd1 : lines_now);
     assign event_lines_less = event_lines - 11'd1;
 
     assign next_number = frame_number + 10'd1;
@@ -219,6 +220,18 @@ module csc_lane #(
             end
             frame_columns <= columns_now;
             frame_error <= error_now;
+        end
+    end
+
+    // A sof that cuts an open frame and also carries eof ends two frames: the
+    // beat takes the truncation down the pipeline, and the one-beat frame's end
+    // (a geometry error) follows on the next cycle. If that cycle brings a sof,
+    // the end rides on it as a cut's does.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_pending <= 1'b0;
+        end else begin
+            end_pending <= take_sof & input_eof & (frame_open | end_pending);
         end
     end
 
@@ -369,22 +382,22 @@ module csc_lane #(
         tag_0.segment_first = (beat_index[5:0] == 6'd0);
         tag_0.segment_last = (beat_index[5:0] == 6'd63);
         tag_0.sof = take_sof;
-        tag_0.finish = take_eof | take_cut;
+        tag_0.finish = take_eof | take_cut | end_pending;
         tag_0.truncated = take_cut;
-        tag_0.error = take_cut ? frame_error : error_now;
-        tag_0.columns = take_cut ? frame_columns : columns_now;
+        tag_0.error = take_cut ? frame_error : (end_pending | error_now);
+        tag_0.columns = take_cut ? frame_columns : (end_pending ? 4'd0 : columns_now);
         tag_0.rows = event_lines[10:6] + {4'd0, (event_lines[5:0] != 6'd0)};
         tag_0.last_lines = (event_lines == 11'd0) ? 7'd0 : ({1'b0, event_lines_less[5:0]} + 7'd1);
         tag_0.column = beat_column;
         tag_0.row = line_index[10:6];
         tag_0.row_start = (line_index[5:0] == 6'd0);
-        tag_0.number = (take_sof & ~take_cut) ? next_number : frame_number;
-        tag_0.slot = (take_sof & ~take_cut) ? next_slot : frame_slot;
+        tag_0.number = (take_sof & ~take_cut & ~end_pending) ? next_number : frame_number;
+        tag_0.slot = (take_sof & ~take_cut & ~end_pending) ? next_slot : frame_slot;
     end
 
     csc_clock_gate u_gate_1 (
         .clk         (clk),
-        .enable      (taken),
+        .enable      (taken | end_pending),
         .test_enable (scan_en),
         .gated_clk   (clk_1)
     );
@@ -393,7 +406,7 @@ module csc_lane #(
         if (!rst_n) begin
             valid_1 <= 1'b0;
         end else begin
-            valid_1 <= taken;
+            valid_1 <= taken | end_pending;
         end
     end
 

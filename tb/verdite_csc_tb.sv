@@ -25,6 +25,7 @@ module verdite_csc_tb;
     logic scan_en = 1'b0;
     bit fabric_stopped = 1'b0;
     string test_name = "workload";
+    string cases_dir = "tests/cases";
 
     initial begin
         void'($value$plusargs("period_ns=%f", core_period));
@@ -151,7 +152,8 @@ module verdite_csc_tb;
     initial begin
         string base;
         void'($value$plusargs("test=%s", test_name));
-        base = {"tests/cases/", test_name};
+        void'($value$plusargs("cases=%s", cases_dir));
+        base = {cases_dir, "/", test_name};
         foreach (frame_table[i]) frame_table[i] = '1;
         foreach (command_table[i]) command_table[i] = '1;
         foreach (verdict_table[i]) verdict_table[i] = '1;
@@ -269,6 +271,82 @@ module verdite_csc_tb;
             end
         end
     end
+
+    // ONE-BEAT CUTS
+
+    // sof with eof on a tap whose frame is open, counted while every other tap is inside a frame
+    bit tap_open [TAPS];
+    bit cut_before [TAPS];                  // the last cycle carried such a beat
+    int one_beat_cuts [TAPS];
+    int cuts_then_sof [TAPS];               // next cycle a sof that opens a frame
+    int cuts_then_one_beat [TAPS];          // next cycle another sof with eof
+
+    initial foreach (tap_open[t]) begin
+        tap_open[t] = 1'b0;
+        cut_before[t] = 1'b0;
+        one_beat_cuts[t] = 0;
+        cuts_then_sof[t] = 0;
+        cuts_then_one_beat[t] = 0;
+    end
+
+    always @(posedge core_clk) begin
+        for (int t = 0; t < TAPS; t++) begin
+            bit cut_now;
+            cut_now = 1'b0;
+            if (cut_before[t] && tap_valid[t] && tap_sof[t]) begin
+                if (tap_eof[t]) cuts_then_one_beat[t]++;
+                else cuts_then_sof[t]++;
+            end
+            if (tap_valid[t] && tap_sof[t] && tap_eof[t] && tap_open[t]) begin
+                bit others_open;
+                others_open = 1'b1;
+                for (int o = 0; o < TAPS; o++) if (o != t && !tap_open[o]) others_open = 1'b0;
+                if (others_open) begin
+                    one_beat_cuts[t]++;
+                    cut_now = 1'b1;
+                end
+            end
+            cut_before[t] = cut_now;
+        end
+        for (int t = 0; t < TAPS; t++) begin
+            if (tap_valid[t] && (tap_sof[t] || tap_eof[t])) tap_open[t] = tap_sof[t] && !tap_eof[t];
+        end
+        if (!core_rst_n) foreach (tap_open[t]) begin
+            tap_open[t] = 1'b0;
+            cut_before[t] = 1'b0;
+        end
+    end
+
+    // S3: the vectors must cut a camera frame and a display frame of another channel this way,
+    // and follow such a cut on a display at once by a new frame
+    task automatic check_one_beat_cuts();
+        bit covered;
+        bit followed;
+        covered = 1'b0;
+        followed = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            for (int d = 0; d < CHANNELS; d++) begin
+                if (c != d && one_beat_cuts[2*c] > 0 && one_beat_cuts[2*d+1] > 0) covered = 1'b1;
+            end
+            if (cuts_then_sof[2*c+1] > 0) followed = 1'b1;
+        end
+        if (!covered) fail("no one-beat frame cut a camera frame and a display frame of another channel");
+        if (!followed) fail("no display frame started in the cycle after a one-beat cut");
+    endtask
+
+    // three frame ends in three cycles: a cut followed at once by a second one-beat frame
+    task automatic check_end_bursts();
+        bit camera_repeated;
+        bit display_repeated;
+        camera_repeated = 1'b0;
+        display_repeated = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+            if (cuts_then_one_beat[2*c] > 0) camera_repeated = 1'b1;
+            if (cuts_then_one_beat[2*c+1] > 0) display_repeated = 1'b1;
+        end
+        if (!camera_repeated) fail("no one-beat camera frame came in the cycle after a one-beat cut");
+        if (!display_repeated) fail("no one-beat display frame came in the cycle after a one-beat cut");
+    endtask
 
     // INBOUND LINK
 
@@ -786,6 +864,8 @@ module verdite_csc_tb;
             if (!expected_droppable[i]) fail($sformatf("response never came: %08x", expected_words[0]));
         end
         if (capture_requested) capture_access();
+        if (test_name == "geometry") check_one_beat_cuts();
+        if (test_name == "end_burst") check_end_bursts();
         if (test_name == "workload") begin
             real least;
             least = 1.0e9;
