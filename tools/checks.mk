@@ -62,19 +62,11 @@ check-lane-latency-fault: $(LANE_LATENCY_DIR)/files.f
 	@scripts/expect_failure.sh check_lane_latency tests/cases/lane_latency_fault/expected.txt $(LANE_LATENCY_FAULT)/run.log \
 	    tools/lane_latency.sh $(LANE_LATENCY_FAULT)/files.f $(LANE_LATENCY_FAULT)/sim.log
 
-# PATCHED COPY OF ECO 1
-
-# The twelve runs in both simulators and the model tests on the patched sources,
-# with sim.mk run inside the copy so that its relative paths name the copy.
-ECO1_SIM = $(MAKE) --no-print-directory -f $(CURDIR)/tools/sim.mk -C $(BUILD_DIR)/eco1/src SIM_BUILD=$(abspath $(BUILD_DIR)/eco1/sim)
-.PHONY: eco1-sim check-end-burst
-eco1-sim: $(BUILD_DIR)/eco1/src/applied
-	cd $(BUILD_DIR)/eco1/src/model && python3 -m unittest 2>&1 | tail -3
-	$(ECO1_SIM) bench
-	$(ECO1_SIM) sim
+# END BURST
 
 # Three frame ends of one tap within a round: a cut and two one-beat frames. The
 # sum memory's end queue is two deep, so the third end is dropped (known issues),
 # and the run is listed in signoff/pending until that is fixed.
-check-end-burst: $(BUILD_DIR)/eco1/src/applied
-	$(ECO1_SIM) bench-end_burst RUN_NAMES=end_burst RUN_ARGS_end_burst=+test=end_burst
+.PHONY: check-end-burst
+check-end-burst:
+	$(MAKE) --no-print-directory -f tools/sim.mk bench-end_burst RUN_NAMES=end_burst RUN_ARGS_end_burst=+test=end_burst
