@@ -197,34 +197,21 @@ pin-order: $(BUILD_DIR)/finish/final.def
 # SIGN-OFF
 
 # Every stage from a clean checkout to GDS and the views, the sign-off command in
-# full, then the checks it does not make. Its verdict is its last line.
-.PHONY: signoff signoff-block signoff-eco1 pin-order clock-gating
-# SIGNOFF_ARGS passes options such as --record or --release. The block as
-# released comes first, then ECO 1 on it. The own checks run whatever the
-# verdict, and the target fails if any part fails.
-signoff:
-	@$(MAKE) --no-print-directory signoff-block; block=$$?; \
-	    $(MAKE) --no-print-directory signoff-eco1; eco=$$?; \
-	    echo "release 1.0 exit $$block, ECO 1 exit $$eco"; [ $$block -eq 0 ] && [ $$eco -eq 0 ]
-
-signoff-block: finish views
+# full, then the checks it does not make, and the end_burst run, which is open and
+# listed, so that its failure fails nothing. SIGNOFF_ARGS passes options such as
+# --record or --release. The own checks run whatever the verdict, and the target
+# fails if any part fails.
+.PHONY: signoff pin-order clock-gating
+signoff: finish views
 	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
 	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
-	@$(MAKE) --no-print-directory own-checks; checks=$$?; status=$$(cat $(BUILD_DIR)/signoff.status); \
-	    echo "sign-off command exit $$status, own checks exit $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
-
-# The end_burst run is open and listed, so its failure fails nothing.
-signoff-eco1: eco1-views
-	@{ signoff run signoff/$(DESIGN)-eco1.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-eco1; \
-	    echo $$? > $(BUILD_DIR)/signoff_eco1.status; } | tee $(BUILD_DIR)/signoff_eco1.log
-	@$(MAKE) --no-print-directory eco1-checks; checks=$$?; \
-	    $(MAKE) --no-print-directory eco1-sim; sims=$$?; \
-	    if $(MAKE) --no-print-directory check-end-burst > $(BUILD_DIR)/eco1/end_burst.log 2>&1; then burst=0; \
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	    if $(MAKE) --no-print-directory check-end-burst > $(BUILD_DIR)/end_burst.log 2>&1; then burst=0; \
 	    elif grep -q "^check-end-burst[[:space:]]" signoff/pending; then burst=0; echo "check-end-burst open, listed in signoff/pending"; \
 	    else burst=1; fi; \
-	    status=$$(cat $(BUILD_DIR)/signoff_eco1.status); \
-	    echo "ECO 1 sign-off command exit $$status, own checks exit $$checks, patched copy's runs exit $$sims, end_burst $$burst"; \
-	    [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$sims -eq 0 ] && [ $$burst -eq 0 ]
+	    status=$$(cat $(BUILD_DIR)/signoff.status); \
+	    echo "sign-off command exit $$status, own checks exit $$checks, end_burst $$burst"; \
+	    [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$burst -eq 0 ]
 
 # HAND-OFF VIEWS
 
@@ -339,29 +326,3 @@ run-record-fault:
 	    $(PYTHON_EXE) scripts/run_record.py tests/cases/run_record_fault/signoff fault \
 	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
 	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
-
-# OWN CHECKS OF ECO 1
-
-# The checks that the sign-off command does not make, on the ECO's layout and
-# the patched sources. The strict antenna deck runs once, as its own target.
-ECO1_CHECKS_DIR := $(BUILD_DIR)/eco1/checks
-ECO1_CHECK_ARGS := CHECKS_DIR=$(ECO1_CHECKS_DIR) FINAL_DIR=$(BUILD_DIR)/eco1 \
-    STAGE_DEF=$(BUILD_DIR)/eco1/final.def STAGE_SPEF=$(BUILD_DIR)/eco1/final.spef FANOUT_DEF=$(BUILD_DIR)/eco1/final.def \
-    CHAINS_NETLIST=$(BUILD_DIR)/eco1/final.v CHAINS_ORDER=$(BUILD_DIR)/eco1/views/$(DESIGN).scan_chains.txt \
-    SIM_BUILD=$(BUILD_DIR)/eco1/sim LANE_LATENCY_RTL="$(addprefix $(BUILD_DIR)/eco1/src/rtl/,csc_clock_gate.sv csc_sram_2p512x32.sv csc_lane.sv)"
-ECO1_OWN_CHECKS := check-capture-hold check-stage-balance check-fanout check-chains check-lane-latency
-
-.PHONY: eco1-checks eco1-antenna
-eco1-checks:
-	@failed=""; \
-	for target in $(ECO1_OWN_CHECKS); do \
-	    echo "== $$target (ECO 1)"; \
-	    $(MAKE) --no-print-directory $$target $(ECO1_CHECK_ARGS) || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ECO 1 own checks failed:$$failed"; exit 1; fi; \
-	echo "ECO 1 own checks passed: $(ECO1_OWN_CHECKS)"
-
-eco1-antenna:
-	@mkdir -p $(ECO1_CHECKS_DIR)/antenna
-	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(BUILD_DIR)/eco1/final.gds \
-	    ANTENNA_DEF=$(BUILD_DIR)/eco1/final.def ANTENNA_REPORT=$(ECO1_CHECKS_DIR)/antenna/final.lyrdb

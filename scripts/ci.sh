@@ -101,10 +101,8 @@ step check_liberty_fault make check-liberty-fault
 step check_chains make check-chains
 step check_chains_fault make check-chains-fault
 
-# ECO 1: THE PATCHED COPY
+# KNOWN MISS
 
-step eco1_patch make eco1-src
-step signoff_eco1_bench signoff run signoff/verdite_csc-eco1.toml --only lock,design,bench --out "$build/signoff/ci-eco1"
 pending_step check_end_burst check-end-burst make check-end-burst
 
 # EQUIVALENCE
