@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# CORE SIZE
+# STARTING UTILIZATION
 
 # Each flop counts at the area of its scan twin, which replaces it before placement,
 # and each macro with its halo, where no cell may go.
@@ -37,18 +37,12 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
-set core_area [expr {$cell_area / $core_utilization + $macro_area}]
-
-# The die is 2.5 times as wide as it is high, with the core 40 um inside on every side.
-set growth [expr {($die_aspect - 1.0) * 2.0 * $core_margin}]
-set core_height [expr {(-$growth + sqrt($growth * $growth + 4.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
-set die_height [expr {ceil(($core_height + 2.0 * $core_margin) / 2.0) * 2.0}]
-set die_width [expr {$die_aspect * $die_height}]
+set core_area [expr {($die_width - 2.0 * $core_margin) * ($die_height - 2.0 * $core_margin)}]
 if {$die_width * $die_height > $max_die_area} {
     error "die of [format %.0f $die_width] x [format %.0f $die_height] um is over [format %.0f $max_die_area] um2"
 }
-puts [format "floorplan: cells %.0f um2 (scan-mapped), macros and halos %.0f um2, die %.1f x %.1f um" \
-    $cell_area $macro_area $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 (scan-mapped), macros and halos %.0f um2, die %.1f x %.1f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \

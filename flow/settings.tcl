@@ -45,7 +45,10 @@ set scan_twins {
 
 # FLOORPLAN
 
-set core_utilization 0.64    ;# scan-mapped standard cells over the core left by macros and halos
+# Release 1.1's outline, which the chip's floorplan holds. It came from a start of
+# 64% of the core left by macros and halos, at 2.5:1, with 1.1's cells.
+set die_width 3950.0
+set die_height 1580.0
 set die_aspect 2.5           ;# die width over height, long edge south
 set core_margin 40.0         ;# core to die on every side, room for the ring
 set max_die_area 7.0e6       ;# um2

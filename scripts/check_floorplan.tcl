@@ -24,7 +24,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # SETTINGS
 
-if {$core_utilization != 0.64} { fail "starting utilization setting is $core_utilization, not 0.64" }
+if {$die_width != 3950.0 || $die_height != 1580.0} { fail "die setting is $die_width x $die_height um, not release 1.1's 3950 x 1580" }
 if {$die_aspect != 2.5} { fail "die aspect setting is $die_aspect, not 2.5" }
 if {$routing_layers ne "Metal1-Metal5"} { fail "signal layers are $routing_layers, not Metal1-Metal5" }
 if {$thread_count != 8} { fail "thread count is $thread_count, not 8" }
@@ -35,7 +35,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {abs($die_width / $die_height - 2.5) > 0.001} {
+if {abs($die_width - 3950.0) > 0.001 || abs($die_height - 1580.0) > 0.001} {
+    fail [format "die %.2f x %.2f um is not release 1.1's outline of 3950 x 1580 um" $die_width $die_height]
+} elseif {abs($die_width / $die_height - 2.5) > 0.001} {
     fail [format "die %.2f x %.2f um is %.4f:1, not 2.5:1" $die_width $die_height [expr {$die_width / $die_height}]]
 } else {
     pass [format "die %.2f x %.2f um, 2.5:1, long edge south" $die_width $die_height]
