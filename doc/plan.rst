@@ -559,9 +559,12 @@ after global placement. Clock gates take ``scan_en`` on their test enable.
 Floorplan
 ---------
 
-The die is a rectangle of 2.5:1 with its long edge south, within 7 mm2. The
-core is sized from 64% starting utilization of the scan-mapped cells plus the
-macros, and the die from the core with a 40 um margin for the ring.
+The die is a rectangle of 2.5:1 with its long edge south, within 7 mm2. In
+release 1.0 the core was sized from 64% starting utilization of the
+scan-mapped cells plus the macros, and the die from the core with a 40 um
+margin for the ring, which gave 3950 x 1580 um. The chip's floorplan holds that
+outline, so release 2.0 keeps it as a fixed die with the same macro and pin
+places, and its fewer cells start at a lower utilization (Clock gating).
 
 .. code-block:: text
 

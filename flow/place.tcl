@@ -22,6 +22,37 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 global_placement -timing_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
+# CLOCK GATES
+
+# A gate's latch is clocked at the top of its subtree, and its output net is the
+# subtree's root, so each gate goes to the centroid of the registers it clocks
+# before legalization. The spread of each group is reported.
+set moved_gates 0
+set widest_group 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set count [llength $xs]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
+    $inst setLocation $x $y
+    incr moved_gates
+    set spread [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$spread > $widest_group} { set widest_group $spread }
+}
+puts [format "clock gates put at the centroid of their registers: %d, widest group %.0f um" $moved_gates $widest_group]
+
 # SRAM CAPTURE REGISTERS
 
 # Each SRAM output goes straight into one register, which the placer pulls towards

@@ -145,7 +145,7 @@ def run_session(command, mode, corner, signoff, work, problems):
 
 
 def collect(rows, problems):
-    found = {"wns": {}, "port": {}, "hold": {}, "latency": {}}
+    found = {"wns": {}, "port": {}, "hold": {}, "latency": {}, "gating": {}, "insertion": {}}
     for row in rows:
         try:
             if row[0] == "wns":
@@ -156,6 +156,12 @@ def collect(rows, problems):
                 found["hold"][tuple(row[1:3])] = (float(row[3]), row[4], row[5])
             elif row[0] == "latency":
                 found["latency"][tuple(row[1:3])] = (int(row[3]), *map(float, row[4:7]))
+            elif row[0] == "gating":
+                found["gating"][tuple(row[1:3])] = (int(row[3]), float(row[4]), row[5], float(row[6]), row[7])
+            elif row[0] == "insertion":
+                found["insertion"][tuple(row[1:5])] = (int(row[5]), *map(float, row[6:9]))
+            elif row[0] != "done":
+                raise ValueError(row[0])
         except (IndexError, ValueError):
             problems.append(f"unparsed session line: {' '.join(row)}")
     return found
@@ -239,6 +245,30 @@ def render(run, verdict, reports, found, figures, picture):
             rows.append([clock, corner, f"{count:,}", slack(low), slack(high), slack(high - low), slack(mean),
                          slack(figures[f"clock_arrival_{clock}_func_{CORNERS[corner]}_ns"])])
     lines += table(["clock", "corner", "flip-flops", "min", "max", "skew", "mean", "mean (sign-off)"], rows)
+
+    lines += section("Clock gating checks")
+    lines += ["The worst setup and hold of the gating check at a clock gate's enable, in each mode and corner,",
+              "from our sessions.", ""]
+    rows = []
+    for mode in SESSION_MODES:
+        for corner in CORNERS:
+            gates, setup, setup_pin, hold, hold_pin = found["gating"][mode, corner]
+            rows.append([mode, corner, f"{gates:,}", slack(setup), literal(instance(setup_pin)), slack(hold),
+                         literal(instance(hold_pin))])
+    lines += table(["mode", "corner", "gates", "setup", "at", "hold", "at"], rows)
+
+    lines += section("Clock insertion at the gates and registers, func")
+    lines += ["Insertion is the midway of early and late arrival at a clock pin: at the gates' clock inputs, at",
+              "registers behind a gate and at registers that no gate reaches.", ""]
+    rows = []
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            for kind in ("gates", "gated", "ungated"):
+                if ("func", corner, clock, kind) not in found["insertion"]:
+                    continue
+                count, low, mean, high = found["insertion"]["func", corner, clock, kind]
+                rows.append([clock, corner, kind, f"{count:,}", slack(low), slack(mean), slack(high)])
+    lines += table(["clock", "corner", "pins", "count", "min", "mean", "max"], rows)
 
     lines += section("Our sessions against sign-off")
     lines += ["Our sessions read the Liberty files of the flow settings and sign-off reads its own, so the",
@@ -336,6 +366,11 @@ def main():
         for clock in CLOCKS:
             if (clock, corner) not in found["latency"]:
                 problems.append(f"no latency of {clock} at the {corner} corner")
+            if not any(("func", corner, clock, kind) in found["insertion"] for kind in ("gated", "ungated")):
+                problems.append(f"no clock insertion of {clock} at the {corner} corner")
+        for mode in SESSION_MODES:
+            if (mode, corner) not in found["gating"]:
+                problems.append(f"no gating check of {mode} at the {corner} corner")
     problems.stop_if_any()
 
     # RECORD

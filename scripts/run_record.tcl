@@ -98,5 +98,83 @@ if {$mode eq "func"} {
     }
 }
 
+# CLOCK GATES
+
+# The gating check at each gate's enable, and the clock insertion (the midway of
+# the early and late arrival) at the gates, at the registers behind a gate and at
+# those that no gate reaches, found back through the tree's buffers and inverters
+# and the link's clock mux.
+set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
+if {![llength $gates]} { puts "FAIL: no clock gate in the layout"; incr failed }
+set worst_setup {}
+set worst_hold {}
+foreach gate $gates {
+    set pin [get_pins [get_full_name $gate]/GATE]
+    foreach {side property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e20} {
+            puts "FAIL: no $side check timed at [get_full_name $pin]"
+            incr failed
+            continue
+        }
+        set worst [expr {$side eq "setup" ? "worst_setup" : "worst_hold"}]
+        if {![llength [set $worst]] || $slack < [lindex [set $worst] 0]} { set $worst [list $slack [get_full_name $pin]] }
+    }
+}
+if {[llength $worst_setup] && [llength $worst_hold]} {
+    row gating $mode $corner [llength $gates] [ns [lindex $worst_setup 0]] [lindex $worst_setup 1] \
+        [ns [lindex $worst_hold 0]] [lindex $worst_hold 1]
+}
+
+proc behind_gate {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} { return 1 }
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set iterm [[$driver getInst] findITerm A]
+        } elseif {[regexp {^sg13g2_mux2_} $master]} {
+            set iterm [[$driver getInst] findITerm A0]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+proc insertion_row {mode corner clock kind values} {
+    if {![llength $values]} { return }
+    row insertion $mode $corner $clock $kind [llength $values] [ns [tcl::mathfunc::min {*}$values]] \
+        [ns [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] [ns [tcl::mathfunc::max {*}$values]]
+}
+foreach clock [lmap reaching [all_clocks] { get_name $reaching }] {
+    set at_gates {}
+    foreach gate $gates {
+        set pin [get_pins [get_full_name $gate]/CLK]
+        if {[lmap reaching [get_property $pin clocks] { get_name $reaching }] ne $clock} continue
+        lappend at_gates [midway $pin]
+    }
+    set gated {}
+    set ungated {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[lmap reaching [get_property $pin clocks] { get_name $reaching }] ne $clock} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { puts "FAIL: no database pin for [get_full_name $pin]"; incr failed; break }
+        if {[behind_gate $iterm]} { lappend gated [midway $pin] } else { lappend ungated [midway $pin] }
+    }
+    insertion_row $mode $corner $clock gates $at_gates
+    insertion_row $mode $corner $clock gated $gated
+    insertion_row $mode $corner $clock ungated $ungated
+}
+
 if {$failed} { exit 1 }
 row done $mode $corner
