@@ -15,10 +15,10 @@ ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
-    check-lef check-liberty check-chains check-lane-latency check-register-copies
+    check-lef check-liberty check-chains check-lane-latency check-register-copies check-clock-gating
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
-OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault check-antenna-strict-fault
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -201,7 +201,7 @@ pin-order: $(BUILD_DIR)/finish/final.def
 # listed, so that its failure fails nothing. SIGNOFF_ARGS passes options such as
 # --record or --release. The own checks run whatever the verdict, and the target
 # fails if any part fails.
-.PHONY: signoff pin-order clock-gating
+.PHONY: signoff pin-order
 signoff: finish views
 	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
 	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
@@ -303,9 +303,25 @@ check-capture-hold-fault:
 
 # CLOCK GATING
 
-# Share of the final netlist's registers whose clock passes a clock gate.
-clock-gating: $(BUILD_DIR)/finish/final.def
-	python3 scripts/clock_gating.py $(BUILD_DIR)/finish/final.v
+# Registers whose clock passes a clock gate, by unit and group, on the synthesized
+# and the final netlist. Below 95% of all registers fails. The full reports, with
+# every ungated group, are kept under the checks folder.
+GATING_NETLISTS := synth:$(BUILD_DIR)/synth/$(DESIGN).v final:$(BUILD_DIR)/finish/final.v
+
+check-clock-gating:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for pair in $(GATING_NETLISTS); do \
+	    stage=$${pair%%:*}; report=$(CHECKS_DIR)/clock_gating_$$stage.txt; \
+	    $(PYTHON_EXE) scripts/clock_gating.py $${pair#*:} > $$report 2>&1 || status=1; \
+	    echo "$$stage netlist (report $$report)"; \
+	    sed -n '/^unit /,/^all /p; /^behind a clock gate/p; /^FAIL/p; /^ok/p' $$report; \
+	done; exit $$status
+
+# Seven registers of which four are gated, with a clock mux, a register copy and
+# one of each fault that the reader must refuse.
+check-clock-gating-fault:
+	@scripts/expect_failure.sh clock_gating tests/cases/clock_gating_fault/expected.txt \
+	    $(CHECKS_DIR)/clock_gating_fault.log $(PYTHON_EXE) scripts/clock_gating.py tests/cases/clock_gating_fault/netlist.v
 
 # RUN RECORD
 
@@ -326,3 +342,21 @@ run-record-fault:
 	    $(PYTHON_EXE) scripts/run_record.py tests/cases/run_record_fault/signoff fault \
 	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
 	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
+
+# POWER BY GROUP
+
+# The power of a sign-off run by group, from its instance list and the final
+# netlist of the layout that it signed off.
+POWER_NETLIST ?= $(BUILD_DIR)/finish/final.v
+POWER_RUN ?= $(notdir $(SIGNOFF_OUT))
+
+.PHONY: power-table
+power-table:
+	$(PYTHON_EXE) scripts/power_groups.py $(SIGNOFF_OUT) $(POWER_NETLIST) --run "$(POWER_RUN)" \
+	    --output $(BUILD_DIR)/record/power_groups.rst
+
+# An instance list with an unparsed line and rows that do not sum to the report.
+power-table-fault:
+	@scripts/expect_failure.sh power_groups tests/cases/power_table_fault/expected.txt $(CHECKS_DIR)/power_table_fault.log \
+	    $(PYTHON_EXE) scripts/power_groups.py tests/cases/power_table_fault/signoff tests/cases/power_table_fault/final.v \
+	    --output $(CHECKS_DIR)/power_table_fault.rst
