@@ -90,7 +90,7 @@ step check_lane_latency make check-lane-latency
 step check_lane_latency_fault make check-lane-latency-fault
 step check_register_copies make check-register-copies
 step check_register_copies_fault make check-register-copies-fault
-pending_step check_clock_gating check-clock-gating make check-clock-gating
+step check_clock_gating make check-clock-gating
 step check_clock_gating_fault make check-clock-gating-fault
 
 # HAND-OFF VIEWS
