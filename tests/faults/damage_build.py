@@ -312,12 +312,32 @@ def register_copies(args):
     print(f"D of {moved} moved from {old_net} to {new_net.strip()}, the D net of {other}")
 
 
+def gating(args):
+    """Clock every register of the first lane straight from core_clk, past its gates."""
+    lines = read(args.file)
+    instance = None
+    moved = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) > 1 and re.match(r"sg13g2_s?dfrbpq?_\d", words[0]):
+            instance = words[1]
+        if instance and instance.startswith("\\g_lane[0].") and ".CLK(" in line:
+            lines[index] = re.sub(r"\.CLK\([^()]*\)", ".CLK(core_clk)", line, count=1)
+            moved += 1
+        if line.rstrip().endswith(");"):
+            instance = None
+    if not moved:
+        fail("no register of the first lane")
+    write(args.file, lines)
+    print(f"{moved} registers of the first lane clocked from core_clk")
+
+
 def main():
     parser = argparse.ArgumentParser()
     faults = parser.add_subparsers(dest="fault", required=True)
     for name, action in (("floorplan", floorplan), ("route", route), ("fanout", fanout),
                          ("stage", stage), ("topmetal2", topmetal2), ("lef", lef), ("liberty", liberty),
-                         ("chains", chains)):
+                         ("chains", chains), ("gating", gating)):
         command = faults.add_parser(name)
         command.add_argument("file")
         command.set_defaults(action=action)
