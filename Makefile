@@ -118,9 +118,17 @@ $(BUILD_DIR)/finish/final.gds: $(BUILD_DIR)/finish/final.def scripts/def_to_gds.
 	$(KLAYOUT) -rd def_file=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
 	    -r scripts/def_to_gds.py > $(BUILD_DIR)/finish/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/gds.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/finish/gds.log
-$(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/final.gds scripts/layout_png.py
-	$(KLAYOUT) -rd gds=$< -rd png=$@ -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd width=900 \
-	    -r scripts/layout_png.py > $(BUILD_DIR)/finish/png.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/png.log; exit 1; }
+
+# The picture is drawn from the placement, with cell sizes from the same LEFs as
+# the layout.
+MACRO_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACRO_MASTERS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) \
+        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
+$(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/final.def $(PICTURE_LEFS) scripts/layout_png.py
+	$(PYTHON_EXE) scripts/layout_png.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --png $@ --width 1800 \
+	    > $(BUILD_DIR)/finish/png.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/png.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/finish/png.log
 
 # Hold at the fast corner, in a session of its own with only the fast libraries.
 hold-fast: $(BUILD_DIR)/finish/final.def
