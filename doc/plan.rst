@@ -554,7 +554,1156 @@ clock there, and their hold is checked at both corners by the project's own
 timing script.
 
 Scan has 16 chains of lengths within 5% of each other, stitched by location
-after global placement. Clock gates take ``scan_en`` on their test enable.
+after global placement. Clock gates take ``scan_en`` on their test enable
+(Clock gating).
+
+Clock gating
+------------
+
+Release 2.0 gates the clock of every register that holds its value on some
+cycle. Each register group is clocked through a ``csc_clock_gate`` whose enable
+is the group's load condition, and the group's D input is the loaded value
+alone, with no hold multiplexer. The rules are:
+
+* A group of fewer than 8 registers joins a gate with the same enable, or keeps
+  its hold multiplexer.
+* Registers that load every cycle stay ungated: synchronizers, reset
+  synchronizers, free-running slot and cycle counters and pipeline valid bits.
+  Every ungated group is listed below with its reason.
+* An enable is a register or one level of decode of registers and inputs. The
+  gate's latch is clocked at the top of its subtree, so its enable has a
+  shorter cycle than a flop's data.
+* A synchronous clear is part of the gate's enable (enable = load or clear, and
+  D selects the reset value on a clear). Asynchronous resets clear a gated
+  register with its clock stopped.
+* A gate whose registers take an asynchronous reset that the function reads
+  also opens while the unit's reset is asserted. A two-state simulation, and a
+  gate-level run from a random start, can begin with the reset already low and
+  so see no reset edge; the open gate clocks the clear in. In the equivalence
+  proof the reset release is taken as never falling on a clock edge, which the
+  reset synchronizer ensures.
+* The test enable of every gate is ``scan_en``, so that shift clocks every
+  flop. In capture mode the gates follow their functional enables.
+* Inbound FIFO words are gated on the fabric side's clock after
+  ``csc_clock_mux``, and outbound words on ``core_clk``. A gate stays in the
+  domain of the registers behind it.
+* A gate is placed at the centroid of the registers behind it. A group that
+  spreads over more than one region of the floorplan (a channel's column, the
+  sum memory's corner, the back end's tier) has a gate in each region.
+
+The target is at least 95% of the registers behind a gate, counted on the
+synthesized and on the final netlist by the gating share check, and at most
+115 mW at the workload at the typical corner. Release 1.1 had 8,917 of its
+18,254 synthesized registers outside any gate. Release 2.0 has 714 of 18,268:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - behind a gate
+     - not behind a gate
+     - 1.1 not behind a gate
+   * - lanes (six)
+     - 8,910
+     - 8,796
+     - 114
+     - 534
+   * - sum memory
+     - 822
+     - 703
+     - 119
+     - 603
+   * - finalizer
+     - 849
+     - 836
+     - 13
+     - 101
+   * - control
+     - 2,853
+     - 2,609
+     - 244
+     - 2,850
+   * - history
+     - 622
+     - 553
+     - 69
+     - 617
+   * - matcher
+     - 2,243
+     - 2,191
+     - 52
+     - 2,243
+   * - link
+     - 1,967
+     - 1,866
+     - 101
+     - 1,967
+   * - core reset synchronizer
+     - 2
+     - 0
+     - 2
+     - 2
+   * - all
+     - 18,268
+     - 17,554 (96.1%)
+     - 714
+     - 8,917
+
+Of the 714, about 300 load every cycle (watchdog counters, synchronizers,
+valid bits and slot counters). The rest are groups of fewer than 8 registers
+that keep their multiplexer, and the history's bank 0 result register, which
+must follow its macro on every cycle (History below). Each unit's gates and
+ungated groups follow. Counts are registers of the synthesized netlist at
+``CHANNELS = 3``.
+
+Lane
+~~~~
+
+The lane's pipeline stages were gated by stage valid from the first release.
+In 2.0 the frame state of stages 0 and 1 and the active edge threshold of
+stage 8 are gated too. These registers load only when the lane takes a beat, a
+marker or a ``sof``, so each group gets a gate enabled by that condition and
+loses its hold mux. Lane latency (8 cycles from the input register to the
+accumulator on every tap) and the order of the flush requests do not change.
+
+All gates are on ``core_clk`` and take ``scan_en`` on their test enable. The
+lane already had a ``scan_en`` input, so no port is added. The asynchronous
+resets of the frame state are kept and clear it with the clock stopped.
+
+The five new gates also open while ``rst_n`` is low. The hardware does not need
+this, but a simulator that starts from two-state values applies an
+asynchronous clear only at an edge of the clock or the reset. After power-up
+``rst_n`` comes out of the reset synchronizer already low, so it has no edge,
+and a gate that stayed closed would leave the frame state at its power-up value
+(``frame_number`` at 0 instead of 1023, for example). Without the term ten of
+the twelve testbench runs fail in the two-state simulator, and the run from a
+random start state (``reset_random``) fails in the four-state one. The gate is
+then open at the edge where the reset ends, so these registers rely on the
+reset's removal check, as every register with a reset does.
+
+Gates
+^^^^^
+
+The first five gates are added in 2.0. Counts are registers of one lane in the
+synthesized netlist. The stage 7 copy of the tag's ``sof`` bit is unused and is
+removed by synthesis, so ``tag_7`` has 45 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - count
+   * - ``u_gate_beat``
+     - ``taken | ~rst_n``
+     - ``line_beats``, ``frame_error``
+     - 11
+   * - ``u_gate_line``
+     - ``take_sof | take_eol | ~rst_n``
+     - ``line_count``, ``frame_columns``, ``frame_open``
+     - 16
+   * - ``u_gate_first_length``
+     - ``take_eol & first_line | ~rst_n``
+     - ``first_length``
+     - 11
+   * - ``u_gate_frame``
+     - ``take_sof | ~rst_n``
+     - ``frame_number``, ``frame_slot``, ``threshold_taken``
+     - 23
+   * - ``u_gate_threshold``
+     - ``valid_6 & tag_6.sof | ~rst_n``
+     - ``threshold_active``
+     - 10
+   * - ``u_gate_input``
+     - ``tap_valid``
+     - ``input_sof``, ``input_eol``, ``input_eof``, ``input_pixels``
+     - 51
+   * - ``u_gate_read_word``
+     - ``read_next_done | read_first_done``
+     - ``read_word``
+     - 32
+   * - ``u_gate_next_word``
+     - ``next_ready``
+     - ``next_word``
+     - 32
+   * - ``u_gate_first_word``
+     - ``first_ready``
+     - ``first_word``
+     - 32
+   * - ``u_gate_1``
+     - ``taken | end_pending``
+     - stage 1
+     - 74
+   * - ``u_gate_2``
+     - ``valid_1``
+     - stage 2 except ``above_high_2``
+     - 109
+   * - ``u_gate_above``
+     - ``valid_1 & ~odd_1``
+     - ``above_high_2``
+     - 16
+   * - ``u_gate_pack``
+     - ``valid_1 & tag_1.live & ~odd_1``
+     - ``pack_low``
+     - 16
+   * - ``u_gate_write``
+     - ``valid_1 & tag_1.live & odd_1``
+     - ``buffer_write_address``, ``buffer_write_data``
+     - 41
+   * - ``u_gate_3`` to ``u_gate_7``
+     - ``valid_2`` to ``valid_6``
+     - stages 3 to 7
+     - 189, 103, 117, 121, 90
+   * - ``u_gate_sum``
+     - ``valid_7 & tag_7.live``
+     - ``sum_luma``, ``sum_edges``, ``sum_bins``
+     - 159
+   * - ``u_gate_flush``
+     - ``valid_7 & tag_7.live & tag_7.segment_last``
+     - flush buffer
+     - 182
+   * - ``u_gate_finish``
+     - ``valid_7 & tag_7.finish``
+     - frame end event fields
+     - 31
+
+Here ``taken`` is ``input_valid & (input_sof | frame_open)``, ``take_sof`` and
+``take_eol`` are ``taken`` with ``input_sof`` and with ``input_eol | input_eof``,
+and ``first_line`` is ``input_sof | (line_count == 0)``.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - reason
+   * - ``input_valid``, ``valid_1`` to ``valid_7``
+     - 8
+     - pipeline valid bits
+   * - ``read_next_done``, ``read_first_done``, ``next_ready``,
+       ``first_ready``, ``buffer_write``
+     - 5
+     - valid bits of the line buffer read and write
+   * - ``frame_start``, ``event_valid``, ``end_pending``, and ``line_end`` or
+       ``setting_changed``
+     - 4
+     - pulses that load every cycle
+   * - ``first_pending``, ``flush_pending``
+     - 2
+     - single set and clear flags with no gate of their own enable, so they
+       keep their muxes
+
+``line_end`` is read only on the display taps and ``setting_changed`` only on
+the camera taps, so synthesis keeps one of them in each lane.
+
+Counts
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - registers
+     - gated
+     - ungated
+   * - one lane, 1.1
+     - 1,485
+     - 1,395
+     - 90
+   * - one lane, 2.0
+     - 1,485
+     - 1,466
+     - 19
+   * - six lanes (``CHANNELS = 3``), 1.1
+     - 8,910
+     - 8,370
+     - 540
+   * - six lanes (``CHANNELS = 3``), 2.0
+     - 8,910
+     - 8,796
+     - 114
+
+Enables
+^^^^^^^
+
+The new enables come from the input and frame registers through one level of
+decode, and from ``rst_n``, which leaves the reset synchronizer's register. The
+deepest is that of ``u_gate_first_length``, which adds the zero compare of the
+11-bit ``line_count`` to the marker decode. Its paths start at registers, so
+it has a full cycle less the gate's subtree delay.
+
+The gates add one sink to the nets of ``taken``, ``take_sof``, ``first_line``
+and ``valid_6 & tag_6.sof``, and ``take_sof | take_eol`` is a new net with one
+sink. The hold muxes that they replace took 71 select loads from the same nets.
+``rst_n`` gains five sinks in each lane. In the synthesized netlist the
+registers behind the enables drive these sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - sinks in 1.1
+     - sinks in 2.0
+   * - ``input_valid``
+     - 1 to 3
+     - 2 to 5
+   * - ``input_sof``
+     - 25 to 27
+     - 25 to 30
+   * - ``input_eol``
+     - 1 to 2
+     - 1
+   * - ``input_eof``
+     - 2 to 4
+     - 2 to 5
+   * - ``frame_open``
+     - 4 to 5
+     - 3 to 4
+   * - ``line_count`` (each bit)
+     - 3 to 5
+     - 2 to 3
+   * - ``valid_6``, ``tag_6.sof``
+     - 3, 1
+     - 3, 1
+
+``input_sof`` was over the front end's limit of 16 sinks before the change and
+is still copied from placed timing. No other register behind an enable comes
+near the limit.
+
+Sum memory and finalizer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 the sum memory's shared pipeline and the finalizer's datapath were
+already gated by stage. Release 2.0 adds gates for the state that 1.1 clocked
+on every cycle: the frame fields of each tap's last row, the two entries of
+each tap's end queue, the round's flags, the finalizer's two waiting rows and
+its end output. We also move the finalizer's bin sums, divider setup and bin
+steps onto gates of their own load, because 1.1 clocked them on the wider
+capture and divide enables and kept a hold multiplexer behind the gate. Every
+gate is on ``core_clk``. No port is added, since both units already take
+``scan_en``.
+
+A tap's last row is split in two. Its frame fields (``row_frame``) load only
+from a frame end event that opens a drain, so their gate has an exact enable
+and D is the event's fields alone. Its progress bits (``row_active``,
+``row_late``, ``row_drained``) and the queue's count stay ungated.
+
+The two queue entries are enabled in the cycles in which they can change: the
+tap's decision cycle (``my_turn``) while a row drains or an end waits, and its
+end event (``event_valid``). Whether an end is pushed is settled in the
+decision cycle itself, from the lane's flush registers, through the frame
+number compare and the drain count, about a dozen gate levels. It cannot be
+decoded a cycle earlier, because the flush may arrive in the decision cycle.
+These two gates therefore keep the queue's next-state logic as D, which holds
+the value in an enabled cycle where nothing is pushed. Every other gate below
+is enabled by its exact load, and its D is the loaded value alone.
+
+Counts are registers of the synthesized netlist, which drops the bits that
+nothing reads (for example 9 of the 10 frame number bits of the round, data
+and hand registers). Per-tap gates are ``g_tap[t]`` of the sum memory,
+``t = 0`` to ``2C - 1``.
+
+.. list-table:: Gates of the sum memory and finalizer
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - a tap
+     - C = 3
+   * - ``u_sum_memory.u_gate_round``
+     - ``decide`` (``slot_word == 8``)
+     - ``round_*`` except ``round_address``, ``end_*`` except ``end_valid``
+     -
+     - 52
+   * - ``u_sum_memory.u_gate_data``
+     - ``round_read | round_write``
+     - ``data_*`` except the three valid bits
+     -
+     - 69
+   * - ``u_sum_memory.u_gate_sum_read``
+     - ``data_read``
+     - ``stored``
+     -
+     - 32
+   * - ``u_sum_memory.u_gate_write``
+     - ``data_read | data_write``
+     - ``write_*``, ``sum_write_address``, ``hand_*`` except ``hand_valid``
+     -
+     - 70
+   * - ``g_tap[t].u_gate_row_frame``
+     - ``event_valid[t] & ~event_short`` (short: truncated, or no rows or
+       columns)
+     - ``row_frame``
+     - 30
+     - 180
+   * - ``g_tap[t].u_gate_queue_head``
+     - ``event_valid[t] | my_turn & (row_active | queue_count != 0)``
+     - ``queue_head``
+     - 25
+     - 150
+   * - ``g_tap[t].u_gate_queue_tail``
+     - ``event_valid[t] | my_turn & row_active``
+     - ``queue_tail``
+     - 25
+     - 150
+   * - ``u_finalizer.u_gate_header``
+     - ``hand_valid & hand_index == 0``
+     - ``luma_sum``, ``edge_sum``, ``lines``, ``tap``, ``block``,
+       ``frame_number``, ``frame_slot``
+     -
+     - 48
+   * - ``u_finalizer.u_gate_capture``
+     - ``hand_valid``
+     - ``total``
+     -
+     - 26
+   * - ``u_finalizer.g_bin[k].u_gate_bin_sum``
+     - ``hand_valid & hand_index == k + 1``
+     - ``g_bin[k].sum``, 23 each
+     -
+     - 184
+   * - ``u_finalizer.u_gate_setup``
+     - ``collected``
+     - ``line_divisor``, ``energy_full``, ``bin_divisor``, ``no_total``,
+       ``edge_byte``, ``work_*``
+     -
+     - 71
+   * - ``u_finalizer.u_gate_divide``
+     - ``collected | busy``
+     - ``mean_*`` and ``energy_*`` remainders and quotients, ``busy``, ``step``
+     -
+     - 48
+   * - ``u_finalizer.u_gate_bin_divide``
+     - ``collected | busy & step < 5``
+     - ``bin_remainder``, ``bin_quotient``
+     -
+     - 296
+   * - ``u_finalizer.u_gate_signature``
+     - ``busy & step == 7``
+     - ``sig_*`` except ``sig_valid``
+     -
+     - 79
+   * - ``u_finalizer.u_gate_waiting_head``
+     - ``release_end | end_valid & wait_count == 0``
+     - ``waiting_head``
+     -
+     - 28
+   * - ``u_finalizer.u_gate_waiting_tail``
+     - ``end_valid & (release_end ? wait_count[1] : wait_count[0])``
+     - ``waiting_tail``
+     -
+     - 28
+   * - ``u_finalizer.u_gate_release``
+     - ``release_end`` (``wait_count != 0 & wait_time[0] == 0``)
+     - ``fin_end_*`` except ``fin_end_valid``
+     -
+     - 28
+
+``round_read``, ``round_write``, ``round_hand`` and ``round_flush`` join the
+round's gate, and ``busy`` and ``step`` join the divider's, because each is a
+group of fewer than 8 with the same enable. They keep their asynchronous reset.
+
+.. list-table:: Registers of the sum memory and finalizer that stay ungated
+   :header-rows: 1
+
+   * - registers
+     - a tap
+     - C = 3
+     - reason
+   * - ``slot_tap``, ``slot_word``
+     -
+     - 7
+     - free-running slot counter, which sets the slot schedule
+   * - ``round_address``
+     -
+     - 10
+     - loads or steps on every cycle
+   * - ``end_valid``, ``data_read``, ``data_write``, ``data_hand``,
+       ``sum_write``, ``hand_valid``, ``flush_taken``
+     -
+     - 12
+     - pipeline valid bits and per-tap taken pulses
+   * - ``g_tap[t].start_line``
+     - 7
+     - 42
+     - delay line of the lane's start pulse, shifts on every cycle
+   * - ``g_tap[t].row_active``, ``row_late``, ``row_drained``,
+       ``queue_count``
+     - 8
+     - 48
+     - fewer than 8 in each group, and they must clear from any start state
+       (below)
+   * - ``collected``, ``sig_valid``, ``fin_end_valid``
+     -
+     - 3
+     - pipeline valid bits
+   * - ``wait_time[0]``, ``wait_time[1]``
+     -
+     - 8
+     - countdowns that step on every cycle while an end waits, 4 each
+   * - ``wait_count``
+     -
+     - 2
+     - fewer than 8, and no gate has its enable
+
+.. list-table:: Totals at C = 3
+   :header-rows: 1
+
+   * - unit
+     - gated
+     - ungated
+     - 1.1 ungated
+   * - sum memory, shared pipeline
+     - 223
+     - 29
+     - 33
+   * - sum memory, per-tap state
+     - 480
+     - 90
+     - 570
+   * - finalizer
+     - 836
+     - 13
+     - 101
+   * - both
+     - 1,539
+     - 132
+     - 704
+
+The progress bits and the count are kept on the plain clock because a gated
+flop with an asynchronous reset is not cleared in simulation when the reset
+starts low: there is no falling edge, and its clock does not run. With the
+count behind the head entry's gate, the ``reset_random`` run in the simulator
+reported verdicts for ends that were never queued (seeds 1 and 2 of four). The
+other gated registers with an asynchronous reset are safe. The round's flags
+and ``busy`` are clocked during reset, since the slot counter's reset value
+holds ``decide`` high and a set ``busy`` opens its own gate, and the rest are
+not read before a load that the cleared registers allow.
+
+Control and history
+~~~~~~~~~~~~~~~~~~~
+
+Control holds the registers, the overlay masks, the frame pairing and the
+history bookkeeping, and history holds the request, macro and result stages of
+the signature banks. In 1.1 none of their registers was behind a gate. In 2.0
+each group that holds its value on some cycle gets a gate enabled by its load
+condition and loses its hold mux: a configuration register at its decoded
+write, a channel's mask written word at the link's mask write for that
+channel, a record's mask and ``BLOCK_THRESHOLD`` at the display ``sof`` of its
+parity, a record's pairing at its decision, the camera geometry and restart
+state at a camera frame end or restart, and the history stages at the access
+that feeds them. From a reset on, the ports of both units show the same
+values as in 1.1 on every cycle.
+
+All gates are on ``core_clk`` and take ``scan_en`` on their test enable. Both
+units gain a ``scan_en`` input for this, connected to the top's ``scan_en`` at
+``u_control`` and ``u_history``. The asynchronous resets are kept and clear a
+gated register with its clock stopped.
+
+A gate whose registers have a reset also opens while ``rst_n`` is low, so its
+enable is the load condition in the table OR ``~rst_n``. A simulation that
+starts with ``rst_n`` already low sees no falling edge, and its gated
+registers would keep their start values until the first load. The term makes
+them take their reset values on the clock edges during the reset. In hardware
+the release of ``rst_n`` comes from its synchronizer after the clock edge, so
+the release edge does not load them.
+
+Gates
+^^^^^
+
+Counts are registers behind one gate, and the design's total at
+``CHANNELS = 3``. A gate in ``g_channel[c]`` is repeated for each channel, one
+in ``g_record[p]`` for each of the two records of a channel, and one in
+``g_bank[b].g_gated`` for each of banks 1 to 4. History counts are at the top's
+``TAG_WIDTH`` of 70. Registers are named as in the synthesized netlist. The
+records and the camera geometry drive the output ports of the same meaning
+(``pair_valid``, ``mask``, ``camera_columns`` and so on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - count
+     - at C = 3
+   * - ``u_gate_edge_threshold``
+     - ``reg_write_valid & (reg_address == 16'h0002)``
+     - ``edge_threshold``
+     - 10
+     - 10
+   * - ``u_gate_block_threshold``
+     - ``reg_write_valid & (reg_address == 16'h0003)``
+     - ``block_threshold_setting``
+     - 10
+     - 10
+   * - ``u_gate_match_limit``
+     - ``reg_write_valid & (reg_address == 16'h0004)``
+     - ``match_limit``
+     - 8
+     - 8
+   * - ``u_gate_frozen_margin``
+     - ``reg_write_valid & (reg_address == 16'h0006)``
+     - ``frozen_margin``
+     - 20
+     - 20
+   * - ``u_gate_watchdog_cycles``
+     - ``reg_write_valid & (reg_address == 16'h0008)``
+     - ``watchdog_cycles``
+     - 24
+     - 24
+   * - ``u_gate_warmup_limit``
+     - ``reg_write_valid & (reg_address == 16'h0009)``
+     - ``warmup_limit``
+     - 8
+     - 8
+   * - ``g_channel[c].u_gate_armed``
+     - ``restart``
+     - ``armed_number``
+     - 10
+     - 30
+   * - ``g_channel[c].u_gate_previous``
+     - ``camera_take``
+     - ``previous_known``, ``previous_columns``, ``previous_rows``
+     - 10
+     - 30
+   * - ``g_channel[c].u_gate_geometry``
+     - ``camera_take & camera_clean & ~end_is_stale``
+     - ``geometry_known``, ``geometry_columns``, ``geometry_rows``
+     - 10
+     - 30
+   * - ``g_channel[c].u_gate_mask_written``
+     - ``mask_write_valid & (mask_write_channel == c)``
+     - ``mask_written``
+     - 255
+     - 765
+   * - ``g_record[p].u_gate_pair``
+     - ``decide & (decide_parity == p)``
+     - ``record_valid``, ``record_number``, ``record_slot``
+     - 14
+     - 84
+   * - ``g_record[p].u_gate_mask``
+     - ``frame_start[2c+1] & (display_parity == p)``
+     - ``record_mask``, ``record_threshold``
+     - 265
+     - 1,590
+   * - ``u_gate_access``
+     - ``write_valid | read_valid``
+     - ``access_bank``, ``access_word``, ``access_tag``
+     - 83
+     - 83
+   * - ``u_gate_access_data``
+     - ``write_valid``
+     - ``access_data``
+     - 64
+     - 64
+   * - ``u_gate_macro``
+     - ``access_valid``
+     - ``macro_bank``, ``macro_select``, ``macro_tag``
+     - 77
+     - 77
+   * - ``u_gate_captured``
+     - ``macro_valid``
+     - ``captured_bank``, ``captured_tag``
+     - 73
+     - 73
+   * - ``g_bank[b].g_gated.u_gate_bank``
+     - ``macro_select[b]``
+     - ``g_bank[b].data``
+     - 64
+     - 256
+
+The terms of a channel ``c`` are:
+
+* ``restart`` is ``frame_start[2c] & setting_changed[2c]``, a new
+  ``EDGE_THRESHOLD`` at the camera ``sof``.
+* ``camera_take`` is ``fin_end_valid & (fin_end_tap == 2c) & ~restart``.
+* ``camera_clean`` is ``~fin_end_truncated & ~fin_end_error``, and
+  ``end_is_stale`` is ``armed & (fin_end_frame_number != armed_number)``.
+* ``decide`` is ``undecided & (frame_start[2c+1] | line_end[2c+1] & guard_due
+  | event_valid[2c+1] & ~event_truncated[2c+1])``.
+* ``display_parity`` is bit 0 of the display lane's ``frame_number``, and
+  ``decide_parity`` is ``display_parity ^ frame_start[2c+1]``.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - at C = 3
+     - reason
+   * - ``g_watchdog[t].count``
+     - 24 a tap
+     - 144
+     - watchdog counters, which count or clear on every cycle
+   * - ``candidate_valid``
+     - 5 a record
+     - 30
+     - registered candidate decode, loaded on every cycle
+   * - ``channel_enable``, ``max_delay``, ``guard_lines``
+     - 3, 3, 4
+     - 10
+     - fewer than 8 registers on their own write decode, so they keep their
+       muxes
+   * - ``camera_started``, ``armed``, ``slot_ok``, ``camera_error_seen``,
+       ``camera_stalled``
+     - 10 a channel
+     - 30
+     - set and clear flags and slot validity, each with a load condition of
+       its own and fewer than 8 registers, so they keep their muxes
+   * - ``undecided``, ``lines_seen``, ``lines_needed``, ``guard_due``
+     - 10 a channel
+     - 30
+     - pairing state, each with a load condition of its own and fewer than 8
+       registers, so they keep their muxes
+   * - ``access_valid``, ``access_write``, ``macro_read``, ``macro_valid``,
+       ``captured_read``
+     - 5
+     - 5
+     - pipeline valid bits of the history
+   * - ``g_bank[0].data``
+     - 64
+     - 64
+     - result register of bank 0, which a reset selects at once, so it
+       follows its macro on every cycle
+
+``candidate_valid`` could be gated by a registered flag of the previous
+cycle's record and slot validity loads, but at 5 registers a record that
+saves little and adds a register a channel, so it stays a plain register.
+
+Counts
+^^^^^^
+
+Control and history are one instance each.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - registers
+     - gated
+     - ungated
+   * - control, 1.1
+     - 2,850
+     - 0
+     - 2,850
+   * - control, 2.0
+     - 2,853
+     - 2,609
+     - 244
+   * - history, 1.1
+     - 617
+     - 0
+     - 617
+   * - history, 2.0
+     - 622
+     - 553
+     - 69
+
+The new registers are ``guard_due`` in each channel, and ``macro_select`` (4)
+and ``macro_valid`` in history.
+
+Enables
+^^^^^^^
+
+Every enable comes from registers through one level of decode. Two load
+conditions of 1.1 were restructured for this.
+
+* The pairing decision of 1.1 compared ``lines_seen + 1`` with
+  ``lines_needed`` in the same cycle. ``guard_due`` holds that compare,
+  computed a line earlier, so ``decide`` is an AND-OR of registers.
+* A bank's result register is read on the cycle after ``macro_bank`` names it,
+  since ``captured_bank`` follows ``macro_bank``. It must load on every cycle
+  in which ``macro_bank`` names its bank, read or not, for ``result_data`` to
+  match 1.1 whatever the macro drives. The enable comes from
+  ``macro_select``, a decode of ``macro_bank`` with a register for each bank,
+  rather than from a decode of the central ``macro_bank``, which reached the
+  banks late in 1.1.
+
+A reset sets ``captured_bank`` to 0 at once, so ``result_data`` shows bank 0's
+register in the same cycle. That register stays ungated, and at most two of
+the five result registers are clocked in a cycle.
+
+The deepest enable is that of ``u_gate_geometry``, which adds the 10-bit
+compare of ``fin_end_frame_number`` with ``armed_number`` to the frame end
+decode. Both are registers, and the frame end cannot be decoded a cycle
+earlier, since it arrives with ``fin_end_valid``.
+
+Matcher
+~~~~~~~
+
+The matcher holds 812 + 477 C registers, 2,243 at C = 3, all on ``core_clk``.
+We clock 2,191 of them (97.7%) through 58 gates and leave 52 on the free clock.
+Every group that holds on some cycle gets a gate enabled by its load, with the
+loaded value alone on its D pins. Each job entry and each record has its own
+gate, and the pipeline stages load on their valid.
+
+``csc_matcher`` gains the input ``scan_en``, which drives the test enable of
+every gate and is connected to the pin of the same name at the top.
+
+Gates
+^^^^^
+
+All gates are on ``core_clk``. Indices run over the records ``r`` (0 to
+2C - 1), the delays ``d`` (0 to 4, for delay d + 1) and the channels ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - a gate
+     - at C = 3
+   * - ``u_gate_signature``
+     - ``sig_valid``
+     - ``in_tap``, ``in_block``, ``in_parity``, ``in_slot``, ``in_data``
+     - 79
+     - 79
+   * - ``u_gate_end``
+     - ``fin_end_valid``
+     - ``in_end_tap``, ``in_end_info``
+     - 25
+     - 25
+   * - ``u_gate_job``
+     - ``take_push | take_next``
+     - ``job_record``, ``job_block``, ``job_pair_slot``, ``job_data``
+     - 78
+     - 78
+   * - ``u_gate_next``
+     - ``push & !take_push``
+     - ``next_record``, ``next_block``, ``next_pair_slot``, ``next_data``
+     - 78
+     - 78
+   * - ``u_gate_difference``
+     - ``history_result_valid``
+     - ``difference_record``, ``difference_delay``, ``difference``
+     - 94
+     - 94
+   * - ``u_gate_distance``
+     - ``difference_valid``
+     - ``distance_record``, ``distance_delay``, ``distance``
+     - 16
+     - 16
+   * - ``g_accumulate[r].u_gate_checksum``
+     - ``record_push | judge_clear[r] | !rst_n``
+     - ``record_checksum``, ``record_blocks``
+     - 40
+     - 240
+   * - ``g_accumulate[r].g_delay[d].u_gate_score``
+     - ``judge_clear[r] | distance_valid & distance_record == r &
+       distance_delay == d + 1 | !rst_n``
+     - ``delay_score``, ``delay_mismatched``
+     - 28
+     - 840
+   * - ``g_end[c].g_parity[p].u_gate_end_info``
+     - ``in_end_valid & in_end_tap == 2c + 1 & in_end_info[0] == p``
+     - ``record_end_info``
+     - 22
+     - 132
+   * - ``u_gate_judge``
+     - ``judge_start``
+     - ``j_*``, the judged record and channel state
+     - 243
+     - 243
+   * - ``u_gate_compare``
+     - ``judge_stage[0]``
+     - ``k_*``
+     - 21
+     - 21
+   * - ``u_gate_winner``
+     - ``judge_stage[2]``
+     - ``n_delay``, ``n_score``, ``n_mismatched``
+     - 31
+     - 31
+   * - ``u_gate_verdict``
+     - ``judge_stage[3] & channel_enable[j_channel]``
+     - ``verdict_words``
+     - 128
+     - 128
+   * - ``g_channel[c].u_gate_previous``
+     - ``judge_stage[3] & channel_enable[j_channel] & j_frame &
+       j_channel == c | !rst_n``
+     - ``channel_checksum``, ``channel_checksum_known``,
+       ``channel_all_valid``, ``channel_pair_valid``,
+       ``channel_pair_number``, ``channel_frozen``,
+       ``channel_incomplete_run``
+     - 54
+     - 162
+   * - ``g_channel[c].u_gate_dropped``
+     - ``verdict_valid & verdict_words[27:26] == c & (verdict_taken |
+       verdict_dropped & channel_dropped != 8'hFF) | !rst_n``
+     - ``channel_dropped``
+     - 8
+     - 24
+
+Registers inside a generate block keep the name of the block in the netlist
+(``g_accumulate[2].g_delay[4].delay_score[7]``). The module's arrays
+(``score``, ``checksum``, ``end_info``, ``previous_checksum``, ``dropped`` and
+the rest) are wires onto them, so that no array is written on two clocks.
+
+The judge's clear of a record is part of the enables of its checksum, block
+count, scores and mismatched counts. D then takes zero, or the first block's
+values when a push of the same record comes in the judging cycle. A taken
+verdict clears ``channel_dropped`` the same way.
+
+The gates of the accumulators and of the channel state also open while
+``rst_n`` is low. In silicon the reset clears these registers with the clock
+stopped, but their reset values are read by the first frame and the first
+verdict, and a simulation that starts with ``rst_n`` already low sees no edge
+on it. They must therefore see clock edges during the reset, as in 1.1. While
+``rst_n`` is low their D is the reset value, so an edge that meets the release
+of the reset changes nothing. The channel state and the dropped count select
+the reset value whenever they do not load, and the accumulators add nothing
+because the registers before them are in reset.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count at C = 3
+     - reason
+   * - ``in_valid``, ``in_end_valid``, ``difference_valid``,
+       ``distance_valid``, ``judge_stage``
+     - 8
+     - pipeline valid bits, load every cycle
+   * - ``alarm``
+     - 1
+     - the pin's register, loads every cycle
+   * - ``job_valid``, ``job_delay``, ``next_valid``
+     - 5
+     - queue state under three load conditions, fewer than 8
+   * - ``in_flight[r]``
+     - 18
+     - 3 a record, a counter that keeps its mux
+   * - ``end_pending[r]``
+     - 6
+     - 1 a record
+   * - ``oldest[c]``, ``watchdog_pending[c]``
+     - 6
+     - 2 a channel
+   * - ``m_winner_valid``, ``m_winner_delay``
+     - 4
+     - stage 1 data, fewer than 8 and no other group loads on
+       ``judge_stage[1]``
+   * - ``verdict_valid``, ``alarm_bits[c]``
+     - 4
+     - 1 each, set and cleared under different conditions
+
+Per instance this is 19 + 11 C registers on the free clock.
+
+Enable depth
+^^^^^^^^^^^^
+
+Most enables are registers or one decode of them. The deeper ones stay as
+they are, because the load must match release 1.1 on every cycle at the
+unit's ports:
+
+* ``push``, and with it the enables of the job entries and of
+  ``u_gate_checksum``, contains the mask lookup, one bit of the 1,530-bit
+  ``mask`` port selected by the registered record and block. The port may
+  change in the cycle of the lookup, so the bit cannot be taken a cycle
+  early.
+* ``judge_start`` and ``judge_clear`` are decoded from the matcher's own
+  registers over about six levels (ready, priority by channel, stage and
+  verdict register free).
+* The ``u_gate_dropped`` enables take ``verdict_taken`` and
+  ``verdict_dropped``, which the link decodes in the same cycle from its
+  outbound FIFO's synchronized read pointer. This is the longest enable.
+* ``!rst_n`` reaches 42 enables, so the core reset's buffer tree is also
+  timed into these gates.
+
+Link
+~~~~
+
+Every register group of ``csc_link`` that can hold its value is clocked
+through a ``csc_clock_gate`` enabled by its load, and its D is the loaded value
+alone. Each FIFO word has its own gate, enabled by a push at its address. The
+inbound FIFO's words are written on the fabric side, so their gates take the
+clock after ``csc_clock_mux`` and decode their enable from the write side's
+own registers and its synchronized read pointer. The outbound FIFO's words are
+written on ``core_clk``. Every gate takes ``scan_en`` on its test enable, and
+the asynchronous resets are kept as they are.
+
+The Gray pointers stay as in 1.1, each a plain register with a hold mux that
+loads on a push or a pop, since they are the sources of the FIFO crossings.
+The binary pointers share their load and keep their mux beside them, because
+five registers are too few for a gate of their own.
+
+``csc_link`` and ``csc_link_fifo`` gain the input ``scan_en``. The top connects
+it to its own ``scan_en``.
+
+Gates
+^^^^^
+
+In the enables, ``push`` is ``write_enable && !write_full`` and ``last word``
+is ``word_valid && word_last``. The FIFO rows are for one instance, and the
+link has two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - count
+     - clock
+   * - ``u_inbound.g_word[i].u_gate_word``, i = 0 to 15
+     - ``push && write_pointer[3:0] == i``
+     - ``store[i]``
+     - 16 x 33
+     - fabric side
+   * - ``u_outbound.g_word[i].u_gate_word``, i = 0 to 15
+     - as above
+     - ``store[i]``
+     - 16 x 33
+     - ``core_clk``
+   * - ``u_gate_out_word``
+     - ``!out_valid || msg_out_ready``
+     - ``out_valid``, ``out_data``, ``out_last``
+     - 34
+     - fabric side
+   * - ``u_gate_word``
+     - ``inbound_read && inbound_valid``
+     - ``word_data``, ``word_last``
+     - 33
+     - ``core_clk``
+   * - ``u_gate_header``
+     - ``word_valid && word_count == 0``
+     - ``header``
+     - 22
+     - ``core_clk``
+   * - ``u_gate_mask_buffer``
+     - ``word_valid && word_count != 0``
+     - ``mask_buffer``
+     - 224
+     - ``core_clk``
+   * - ``u_gate_reg_address``
+     - last word
+     - ``reg_address``
+     - 16
+     - ``core_clk``
+   * - ``u_gate_reg_write_data``
+     - last word and ``write_accepted``
+     - ``reg_write_data``
+     - 32
+     - ``core_clk``
+   * - ``u_gate_mask_write``
+     - last word and ``mask_accepted``
+     - ``mask_write_channel``, ``mask_write_bits``
+     - 257
+     - ``core_clk``
+   * - ``u_gate_response_header``
+     - last word, neither ``write_accepted`` nor ``mask_accepted``
+     - ``response_long``, ``response_header``
+     - 33
+     - ``core_clk``
+   * - ``u_gate_response_data``
+     - ``response_state == RESPONSE_FETCH``
+     - ``response_data``
+     - 32
+     - ``core_clk``
+   * - ``u_gate_encoder``
+     - ``encoder_busy || response_start || verdict_start``
+     - ``encoder_busy``, ``encoder_left``, ``encoder_words``
+     - 135
+     - ``core_clk``
+
+A packet is only acted on when its length is right, and the length fixes
+which register holds the header on its last word. We therefore decode the
+accepted packets from ``header`` and ``word_count`` alone, rather than through
+the header select and the error code:
+
+* ``write_accepted`` needs ``word_count == 1``, type 1 in ``header`` and an
+  address from 1 to 9.
+* ``mask_accepted`` needs ``word_count == 8``, type 3 in ``header`` and a
+  channel below ``CHANNELS``.
+* ``fetch_accepted`` needs ``word_count == 0``, type 2 in ``word_data`` and an
+  address up to 10.
+
+Each is the same function as the 1.1 decode, so the enables are exact. The
+encoder's enable is the one deep enable of the link, since both starts compare
+the outbound FIFO's free words, which come from the synchronized read pointer
+through its Gray decode. It cannot be decoded a cycle earlier without reading
+the synchronizer's first stage or changing when a verdict is taken. The
+inbound word gates and ``u_gate_out_word`` take a pin into their enables
+(``msg_in_valid``, ``msg_out_ready``), after that port's input delay, as the
+1.1 hold muxes did.
+
+Ungated registers
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - count
+     - reason
+   * - ``write_pointer``, ``write_gray``, ``read_pointer``, ``read_gray``
+       (each FIFO)
+     - 4 x 5
+     - crossing sources with their binary pointers, kept as in 1.1
+   * - ``u_read_sync``, ``u_write_sync`` (each FIFO)
+     - 2 x 10
+     - synchronizers
+   * - ``u_fabric_reset``, ``u_link_fabric_reset``, ``u_link_core_reset``
+     - 6
+     - reset synchronizers
+   * - ``u_core_active_sync``
+     - 2
+     - synchronizer
+   * - ``word_valid``, ``reg_write_valid``, ``mask_write_valid``
+     - 3
+     - valid bit and pulses, loaded every cycle
+   * - ``inbound_open``, ``inbound_drop``, ``out_open``, ``out_cut``
+     - 4
+     - framing bits, each with its own load, kept with their mux
+   * - ``word_count``
+     - 4
+     - fewer than 8 and no gate with its load (``word_valid``)
+   * - ``response_state``
+     - 2
+     - fewer than 8, kept with its mux
+
+Counts
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - gated
+     - ungated
+     - total
+   * - one FIFO
+     - 528
+     - 40
+     - 568
+   * - link RTL (two FIFOs)
+     - 1,874
+     - 101
+     - 1,975
+   * - link in the design at CHANNELS = 3
+     - 1,866
+     - 101
+     - 1,967
+
+``CHANNELS`` does not change the link's registers. The design's count is lower
+by the 8 upper bits of ``reg_write_data``, which ``csc_control`` does not read
+and synthesis removes. Of the 101 ungated registers, 51 load every cycle.
+
 
 Floorplan
 ---------

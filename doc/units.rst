@@ -4,7 +4,8 @@ Verdite-CSC units
 These are the ports between the units of ``verdite_csc``, as the top wires
 them. Every unit runs on ``core_clk`` (``clk``) with the synchronized core
 reset (``rst_n``, active low, asynchronous assert), except the fabric side of
-``csc_link``. ``scan_en`` goes to the test enable of every ``csc_clock_gate``.
+``csc_link``. Every unit takes ``scan_en``, which goes to the test enable of
+every ``csc_clock_gate``.
 ``T = 2 x CHANNELS`` is the tap count; per-tap buses are packed, tap ``t`` in
 the ``t``-th slice.
 
