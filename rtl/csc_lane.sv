@@ -162,6 +162,11 @@ module csc_lane #(
     logic [9:0]  next_number;
     logic [2:0]  next_slot;
     logic        end_pending;     // a one-beat frame has ended, its end not yet sent
+    logic        take_line;
+    logic        first_end;
+    logic        clk_beat;
+    logic        clk_line;
+    logic        clk_first_length;
 
     assign taken = input_valid & (input_sof | frame_open);
     assign take_sof = taken & input_sof;
@@ -191,16 +196,39 @@ module csc_lane #(
     assign next_number = frame_number + 10'd1;
     assign next_slot = (frame_slot == 3'd5) ? 3'd0 : (frame_slot + 3'd1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign take_line = take_sof | take_eol;
+    assign first_end = take_eol & first_line;
+
+    // Gates of registers with a reset also open while rst_n is low. The clear
+    // needs no clock, but a two-state simulator applies it only at an edge,
+    // and after power-up rst_n is low from the start.
+    csc_clock_gate u_gate_beat (
+        .clk         (clk),
+        .enable      (taken | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_beat)
+    );
+
+    csc_clock_gate u_gate_line (
+        .clk         (clk),
+        .enable      (take_line | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_line)
+    );
+
+    csc_clock_gate u_gate_first_length (
+        .clk         (clk),
+        .enable      (first_end | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_first_length)
+    );
+
+    // beat count and error, every beat taken
+    always_ff @(posedge clk_beat or negedge rst_n) begin
         if (!rst_n) begin
-            frame_open <= 1'b0;
             line_beats <= '0;
-            line_count <= '0;
-            first_length <= '0;
-            frame_columns <= '0;
             frame_error <= 1'b0;
-        end else if (taken) begin
-            frame_open <= ~take_eof;
+        end else begin
             if (take_eol) begin
                 line_beats <= '0;
             end else if (beat_index != 10'd1023) begin
@@ -208,6 +236,18 @@ module csc_lane #(
             end else begin
                 line_beats <= beat_index;
             end
+            frame_error <= error_now;
+        end
+    end
+
+    // line count and columns, at markers only
+    always_ff @(posedge clk_line or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_open <= 1'b0;
+            line_count <= '0;
+            frame_columns <= '0;
+        end else begin
+            frame_open <= ~take_eof;
             if (take_eof) begin
                 line_count <= '0;
             end else if (take_eol & in_rows) begin
@@ -215,11 +255,16 @@ module csc_lane #(
             end else begin
                 line_count <= line_index;
             end
-            if (take_eol & first_line) begin
-                first_length <= line_length;
-            end
             frame_columns <= columns_now;
-            frame_error <= error_now;
+        end
+    end
+
+    // length of the first line
+    always_ff @(posedge clk_first_length or negedge rst_n) begin
+        if (!rst_n) begin
+            first_length <= '0;
+        end else begin
+            first_length <= line_length;
         end
     end
 
@@ -240,24 +285,36 @@ module csc_lane #(
     // ---------------------------------------------------------------
 
     logic [9:0] threshold_taken;
+    logic       clk_frame;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_start <= 1'b0;
             line_end <= 1'b0;
             setting_changed <= 1'b0;
-            frame_number <= 10'd1023;
-            frame_slot <= 3'd5;
-            threshold_taken <= THRESHOLD_RESET;
         end else begin
             frame_start <= take_sof;
             line_end <= take_eol;
             setting_changed <= take_sof & (edge_threshold != threshold_taken);
-            if (take_sof) begin
-                frame_number <= next_number;
-                frame_slot <= next_slot;
-                threshold_taken <= edge_threshold;
-            end
+        end
+    end
+
+    csc_clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      (take_sof | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_frame)
+    );
+
+    always_ff @(posedge clk_frame or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_number <= 10'd1023;
+            frame_slot <= 3'd5;
+            threshold_taken <= THRESHOLD_RESET;
+        end else begin
+            frame_number <= next_number;
+            frame_slot <= next_slot;
+            threshold_taken <= edge_threshold;
         end
     end
 
@@ -858,11 +915,22 @@ module csc_lane #(
     // The edge threshold follows the sof beat down the pipeline, so the
     // beats of the previous frame still in flight keep the old value.
     logic [9:0] threshold_active;
+    logic       threshold_load;
+    logic       clk_threshold;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign threshold_load = valid_6 & tag_6.sof;
+
+    csc_clock_gate u_gate_threshold (
+        .clk         (clk),
+        .enable      (threshold_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_threshold)
+    );
+
+    always_ff @(posedge clk_threshold or negedge rst_n) begin
         if (!rst_n) begin
             threshold_active <= THRESHOLD_RESET;
-        end else if (valid_6 & tag_6.sof) begin
+        end else begin
             threshold_active <= threshold_taken;
         end
     end
