@@ -85,12 +85,25 @@ module csc_finalizer (
         frame_slot <= hand_frame_slot;
     end
 
-    always_ff @(posedge clk_capture) begin
-        for (int k = 0; k < 8; k++) begin
-            if (hand_index == 4'(k + 1)) begin
-                bin_sum[k] <= hand_word[22:0];
-            end
+    for (genvar k = 0; k < 8; k++) begin : g_bin
+        logic        clk_bin_sum;
+        logic [22:0] sum;
+
+        csc_clock_gate u_gate_bin_sum (
+            .clk         (clk),
+            .enable      (hand_valid & (hand_index == 4'(k + 1))),
+            .test_enable (scan_en),
+            .gated_clk   (clk_bin_sum)
+        );
+
+        always_ff @(posedge clk_bin_sum) begin
+            sum <= hand_word[22:0];
         end
+
+        assign bin_sum[k] = sum;
+    end
+
+    always_ff @(posedge clk_capture) begin
         if (hand_index == 4'd1) begin
             total <= {3'd0, hand_word[22:0]};
         end else begin
@@ -120,7 +133,9 @@ module csc_finalizer (
     assign mean_numerator = luma_sum + {8'd0, lines, 6'd0};
     assign energy_numerator = total + {13'd0, lines, 6'd0};
 
+    logic        clk_setup;
     logic        clk_divide;
+    logic        clk_bin_divide;
     logic        busy;
     logic [2:0]  step;
     logic [13:0] line_divisor;
@@ -139,6 +154,13 @@ module csc_finalizer (
     logic [9:0]  work_number;
     logic [2:0]  work_slot;
 
+    csc_clock_gate u_gate_setup (
+        .clk         (clk),
+        .enable      (collected),
+        .test_enable (scan_en),
+        .gated_clk   (clk_setup)
+    );
+
     csc_clock_gate u_gate_divide (
         .clk         (clk),
         .enable      (collected | busy),
@@ -146,17 +168,36 @@ module csc_finalizer (
         .gated_clk   (clk_divide)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    csc_clock_gate u_gate_bin_divide (
+        .clk         (clk),
+        .enable      (collected | (busy & (step < 3'd5))),
+        .test_enable (scan_en),
+        .gated_clk   (clk_bin_divide)
+    );
+
+    always_ff @(posedge clk_divide or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             step <= '0;
         end else if (collected) begin
             busy <= 1'b1;
             step <= '0;
-        end else if (busy) begin
+        end else begin
             busy <= (step != 3'd7);
             step <= step + 3'd1;
         end
+    end
+
+    always_ff @(posedge clk_setup) begin
+        line_divisor <= {lines, 7'd0};
+        energy_full <= (energy_numerator[25:7] >= {4'd0, lines, 8'd0});
+        bin_divisor <= {1'b0, total, 5'd0};
+        no_total <= (total == 26'd0);
+        edge_byte <= (edge_sum > 11'd255) ? 8'd255 : edge_sum[7:0];
+        work_tap <= tap;
+        work_block <= block;
+        work_number <= frame_number;
+        work_slot <= frame_slot;
     end
 
     // ---------------------------------------------------------------
@@ -184,38 +225,29 @@ module csc_finalizer (
 
     always_ff @(posedge clk_divide) begin
         if (collected) begin
-            line_divisor <= {lines, 7'd0};
             mean_remainder <= {1'b0, mean_numerator[20:7]};
             mean_quotient <= '0;
-            energy_full <= (energy_numerator[25:7] >= {4'd0, lines, 8'd0});
             energy_remainder <= energy_numerator[21:7];
             energy_quotient <= '0;
-            bin_divisor <= {1'b0, total, 5'd0};
-            no_total <= (total == 26'd0);
-            for (int k = 0; k < 8; k++) begin
-                bin_remainder[k] <= {3'd0, bin_sum[k], 6'd0} - {8'd0, bin_sum[k], 1'b0} + {6'd0, total};
-                bin_quotient[k] <= '0;
-            end
-            edge_byte <= (edge_sum > 11'd255) ? 8'd255 : edge_sum[7:0];
-            work_tap <= tap;
-            work_block <= block;
-            work_number <= frame_number;
-            work_slot <= frame_slot;
         end else begin
             mean_remainder <= {mean_difference[13:0], 1'b0};
             mean_quotient <= {mean_quotient[6:0], mean_fits};
             energy_remainder <= {energy_difference[13:0], 1'b0};
             energy_quotient <= {energy_quotient[6:0], energy_fits};
-            if (step < 3'd5) begin
-                for (int k = 0; k < 8; k++) begin
-                    if (bin_difference[k][32]) begin
-                        bin_remainder[k] <= {bin_remainder[k][30:0], 1'b0};
-                        bin_quotient[k] <= {bin_quotient[k][3:0], 1'b0};
-                    end else begin
-                        bin_remainder[k] <= {bin_difference[k][30:0], 1'b0};
-                        bin_quotient[k] <= {bin_quotient[k][3:0], 1'b1};
-                    end
-                end
+        end
+    end
+
+    always_ff @(posedge clk_bin_divide) begin
+        for (int k = 0; k < 8; k++) begin
+            if (collected) begin
+                bin_remainder[k] <= {3'd0, bin_sum[k], 6'd0} - {8'd0, bin_sum[k], 1'b0} + {6'd0, total};
+                bin_quotient[k] <= '0;
+            end else if (bin_difference[k][32]) begin
+                bin_remainder[k] <= {bin_remainder[k][30:0], 1'b0};
+                bin_quotient[k] <= {bin_quotient[k][3:0], 1'b0};
+            end else begin
+                bin_remainder[k] <= {bin_difference[k][30:0], 1'b0};
+                bin_quotient[k] <= {bin_quotient[k][3:0], 1'b1};
             end
         end
     end
@@ -279,10 +311,17 @@ module csc_finalizer (
     } frame_end_t;
 
     frame_end_t arriving;
-    frame_end_t waiting [2];
+    frame_end_t waiting_head;
+    frame_end_t waiting_tail;
     logic [3:0] wait_time [2];
     logic [1:0] wait_count;
     logic       release_end;
+    logic       head_load;
+    logic       head_from_tail;
+    logic       tail_load;
+    logic       clk_head;
+    logic       clk_tail;
+    logic       clk_release;
 
     assign arriving.tap = end_tap;
     assign arriving.truncated = end_truncated;
@@ -295,21 +334,61 @@ module csc_finalizer (
 
     assign release_end = (wait_count != 2'd0) & (wait_time[0] == 4'd0);
 
+    // waiting row loads
+    assign head_load = release_end | (end_valid & (wait_count == 2'd0));
+    // an end that arrives as the only waiting one leaves goes straight to the head
+    assign head_from_tail = release_end & ~(end_valid & ~wait_count[1]);
+    assign tail_load = end_valid & (release_end ? wait_count[1] : wait_count[0]);
+
+    csc_clock_gate u_gate_waiting_head (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_head)
+    );
+
+    csc_clock_gate u_gate_waiting_tail (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tail)
+    );
+
+    csc_clock_gate u_gate_release (
+        .clk         (clk),
+        .enable      (release_end),
+        .test_enable (scan_en),
+        .gated_clk   (clk_release)
+    );
+
+    always_ff @(posedge clk_head or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting_head <= '0;
+        end else begin
+            waiting_head <= head_from_tail ? waiting_tail : arriving;
+        end
+    end
+
+    always_ff @(posedge clk_tail or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting_tail <= '0;
+        end else begin
+            waiting_tail <= arriving;
+        end
+    end
+
+    // wait timers and count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wait_count <= '0;
             wait_time[0] <= '0;
             wait_time[1] <= '0;
-            waiting[0] <= '0;
-            waiting[1] <= '0;
             fin_end_valid <= 1'b0;
         end else begin
             fin_end_valid <= release_end;
             if (release_end) begin
-                waiting[0] <= waiting[1];
                 wait_time[0] <= (wait_time[1] == 4'd0) ? 4'd0 : (wait_time[1] - 4'd1);
                 if (end_valid) begin
-                    waiting[wait_count[1]] <= arriving;
                     wait_time[wait_count[1]] <= END_DELAY;
                 end else begin
                     wait_count <= wait_count - 2'd1;
@@ -321,7 +400,6 @@ module csc_finalizer (
                     end
                 end
                 if (end_valid & (wait_count != 2'd2)) begin
-                    waiting[wait_count[0]] <= arriving;
                     wait_time[wait_count[0]] <= END_DELAY;
                     wait_count <= wait_count + 2'd1;
                 end
@@ -329,7 +407,7 @@ module csc_finalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_release or negedge rst_n) begin
         if (!rst_n) begin
             fin_end_tap <= '0;
             fin_end_truncated <= 1'b0;
@@ -339,15 +417,15 @@ module csc_finalizer (
             fin_end_rows <= '0;
             fin_end_frame_number <= '0;
             fin_end_frame_slot <= '0;
-        end else if (release_end) begin
-            fin_end_tap <= waiting[0].tap;
-            fin_end_truncated <= waiting[0].truncated;
-            fin_end_late <= waiting[0].late;
-            fin_end_error <= waiting[0].error;
-            fin_end_columns <= waiting[0].columns;
-            fin_end_rows <= waiting[0].rows;
-            fin_end_frame_number <= waiting[0].number;
-            fin_end_frame_slot <= waiting[0].slot;
+        end else begin
+            fin_end_tap <= waiting_head.tap;
+            fin_end_truncated <= waiting_head.truncated;
+            fin_end_late <= waiting_head.late;
+            fin_end_error <= waiting_head.error;
+            fin_end_columns <= waiting_head.columns;
+            fin_end_rows <= waiting_head.rows;
+            fin_end_frame_number <= waiting_head.number;
+            fin_end_frame_slot <= waiting_head.slot;
         end
     end
 

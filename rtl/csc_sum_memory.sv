@@ -62,28 +62,32 @@ module csc_sum_memory #(
         logic [2:0] slot;
     } frame_end_t;
 
-    // A frame whose last block row waits in memory to be handed over.
     typedef struct packed {
-        logic       active;
-        logic       late;
-        logic [3:0] drained;       // columns handed over so far
         logic [3:0] columns;
         logic [4:0] rows;
         logic [6:0] lines;
         logic       error;
         logic [9:0] number;
         logic [2:0] slot;
+    } row_frame_t;
+
+    // A frame whose last block row waits in memory to be handed over.
+    typedef struct packed {
+        logic       active;
+        logic       late;
+        logic [3:0] drained;       // columns handed over so far
+        row_frame_t frame;
     } last_row_t;
 
-    function automatic frame_end_t end_of(input last_row_t row, input logic late);
+    function automatic frame_end_t end_of(input row_frame_t frame, input logic late);
         frame_end_t result;
         result.truncated = 1'b0;
         result.late = late;
-        result.error = row.error;
-        result.columns = row.columns;
-        result.rows = row.rows;
-        result.number = row.number;
-        result.slot = row.slot;
+        result.error = frame.error;
+        result.columns = frame.columns;
+        result.rows = frame.rows;
+        result.number = frame.number;
+        result.slot = frame.slot;
         return result;
     endfunction
 
@@ -158,7 +162,13 @@ module csc_sum_memory #(
 
         assign started = start_line[START_DELAY-1];
 
-        last_row_t  last_row;
+        last_row_t  last_row;       // progress and frame fields together
+        logic       row_active;
+        logic       row_late;
+        logic [3:0] row_drained;
+        row_frame_t row_frame;
+        frame_end_t queue_head;
+        frame_end_t queue_tail;
         frame_end_t queue [QUEUE_DEPTH];
         logic [1:0] queue_count;
 
@@ -175,15 +185,15 @@ module csc_sum_memory #(
 
         assign my_turn = decide & (next_tap == 3'(t));
         // a flush of a later frame stops the drain even when the start pulse is missed
-        assign new_frame_flush = pending & last_row.active & (number != last_row.number);
+        assign new_frame_flush = pending & last_row.active & (number != last_row.frame.number);
         assign first_line = row_start & (row == 5'd0);
-        assign late_hand = new_frame_flush & first_line & (column < last_row.columns) & (column >= last_row.drained);
+        assign late_hand = new_frame_flush & first_line & (column < last_row.frame.columns) & (column >= last_row.drained);
         assign late_skip = new_frame_flush & first_line & (column < last_row.drained);
         assign late_close = new_frame_flush & ~late_hand & ~late_skip;
         assign drain = ~pending & last_row.active & ~last_row.late;
         assign emit = ~pending & (queue_count != 2'd0);
-        assign drained_all = ((late_hand ? column : last_row.drained) + 4'd1) == last_row.columns;
-        assign block_row = (late_hand | drain) ? (last_row.rows - 5'd1) : (row - 5'd1);
+        assign drained_all = ((late_hand ? column : last_row.drained) + 4'd1) == last_row.frame.columns;
+        assign block_row = (late_hand | drain) ? (last_row.frame.rows - 5'd1) : (row - 5'd1);
 
         assign tap_read[t] = pending | drain;
         assign tap_write[t] = pending;
@@ -192,17 +202,24 @@ module csc_sum_memory #(
         assign tap_flush[t] = pending;
         assign tap_column[t] = pending ? column : last_row.drained;
         assign tap_block[t] = 8'(block_row * 5'd15) + {4'd0, tap_column[t]};
-        assign tap_lines[t] = (late_hand | drain) ? last_row.lines : 7'd64;
-        assign tap_number[t] = (late_hand | drain) ? last_row.number : number;
-        assign tap_slot[t] = (late_hand | drain) ? last_row.slot : slot;
+        assign tap_lines[t] = (late_hand | drain) ? last_row.frame.lines : 7'd64;
+        assign tap_number[t] = (late_hand | drain) ? last_row.frame.number : number;
+        assign tap_slot[t] = (late_hand | drain) ? last_row.frame.slot : slot;
         assign tap_emit[t] = emit;
-        assign tap_end[t] = queue[0];
+        assign tap_end[t] = queue_head;
+        assign last_row = {row_active, row_late, row_drained, row_frame};
+        assign queue[0] = queue_head;
+        assign queue[1] = queue_tail;
 
         // Ends are queued in order: the round's own, then an event's.
         frame_end_t push     [2];
         logic [1:0] pushes;
         last_row_t  row_next;
         frame_end_t event_end;
+        row_frame_t event_frame;
+        logic       event_short;
+
+        assign event_short = event_truncated[t] | (event_rows[5*t +: 5] == 5'd0) | (event_columns[4*t +: 4] == 4'd0);
 
         always_comb begin
             event_end.truncated = event_truncated[t];
@@ -212,6 +229,13 @@ module csc_sum_memory #(
             event_end.rows = event_rows[5*t +: 5];
             event_end.number = event_frame_number[10*t +: 10];
             event_end.slot = event_frame_slot[3*t +: 3];
+
+            event_frame.columns = event_end.columns;
+            event_frame.rows = event_end.rows;
+            event_frame.lines = event_last_lines[7*t +: 7];
+            event_frame.error = event_end.error;
+            event_frame.number = event_end.number;
+            event_frame.slot = event_end.slot;
 
             row_next = last_row;
             pushes = 2'd0;
@@ -224,13 +248,13 @@ module csc_sum_memory #(
             if (my_turn & (late_hand | drain)) begin
                 row_next.drained = tap_column[t] + 4'd1;
                 if (drained_all) begin
-                    push[0] = end_of(last_row, late_hand);
+                    push[0] = end_of(last_row.frame, late_hand);
                     pushes = 2'd1;
                     row_next.active = 1'b0;
                 end
             end
             if (my_turn & late_close) begin
-                push[0] = end_of(last_row, 1'b1);
+                push[0] = end_of(last_row.frame, 1'b1);
                 pushes = 2'd1;
                 row_next.active = 1'b0;
             end
@@ -238,23 +262,17 @@ module csc_sum_memory #(
             if (event_valid[t]) begin
                 // a frame that ends while the one before drains makes that one late
                 if (row_next.active) begin
-                    push[0] = end_of(row_next, 1'b1);
+                    push[0] = end_of(last_row.frame, 1'b1);
                     pushes = 2'd1;
                     row_next.active = 1'b0;
                 end
-                if (event_truncated[t] | (event_end.rows == 5'd0) | (event_end.columns == 4'd0)) begin
+                if (event_short) begin
                     push[pushes[0]] = event_end;
                     pushes = pushes + 2'd1;
                 end else begin
                     row_next.active = 1'b1;
                     row_next.late = 1'b0;
                     row_next.drained = 4'd0;
-                    row_next.columns = event_end.columns;
-                    row_next.rows = event_end.rows;
-                    row_next.lines = event_last_lines[7*t +: 7];
-                    row_next.error = event_end.error;
-                    row_next.number = event_end.number;
-                    row_next.slot = event_end.slot;
                 end
             end else if (started & row_next.active) begin
                 row_next.late = 1'b1;
@@ -280,17 +298,81 @@ module csc_sum_memory #(
             end
         end
 
+        // row and queue gates
+        logic frame_load;
+        logic head_load;
+        logic tail_load;
+        logic clk_frame;
+        logic clk_head;
+        logic clk_tail;
+
+        assign frame_load = event_valid[t] & ~event_short;
+
+        // The queue gates open in every cycle in which an entry can change, not
+        // only on a push. The push is settled too deep in the decision cycle to
+        // drive a gate, so D stays the next state and holds when nothing moves.
+        assign head_load = event_valid[t] | (my_turn & (row_active | (queue_count != 2'd0)));
+        assign tail_load = event_valid[t] | (my_turn & row_active);
+
+        csc_clock_gate u_gate_row_frame (
+            .clk         (clk),
+            .enable      (frame_load),
+            .test_enable (scan_en),
+            .gated_clk   (clk_frame)
+        );
+
+        csc_clock_gate u_gate_queue_head (
+            .clk         (clk),
+            .enable      (head_load),
+            .test_enable (scan_en),
+            .gated_clk   (clk_head)
+        );
+
+        csc_clock_gate u_gate_queue_tail (
+            .clk         (clk),
+            .enable      (tail_load),
+            .test_enable (scan_en),
+            .gated_clk   (clk_tail)
+        );
+
+        // Progress and count stay on the plain clock. They must clear from any start
+        // state, and in simulation a reset that starts low gives no edge, so only a
+        // running clock clears them.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                last_row <= '0;
+                row_active <= 1'b0;
+                row_late <= 1'b0;
+                row_drained <= '0;
                 queue_count <= '0;
-                for (int k = 0; k < QUEUE_DEPTH; k++) begin
-                    queue[k] <= '0;
-                end
             end else begin
-                last_row <= row_next;
+                row_active <= row_next.active;
+                row_late <= row_next.late;
+                row_drained <= row_next.drained;
                 queue_count <= count_next;
-                queue <= queue_next;
+            end
+        end
+
+        always_ff @(posedge clk_frame or negedge rst_n) begin
+            if (!rst_n) begin
+                row_frame <= '0;
+            end else begin
+                row_frame <= event_frame;
+            end
+        end
+
+        always_ff @(posedge clk_head or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_head <= '0;
+            end else begin
+                queue_head <= queue_next[0];
+            end
+        end
+
+        always_ff @(posedge clk_tail or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_tail <= '0;
+            end else begin
+                queue_tail <= queue_next[1];
             end
         end
 
@@ -321,23 +403,29 @@ module csc_sum_memory #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            round_read <= 1'b0;
-            round_write <= 1'b0;
-            round_hand <= 1'b0;
-            round_flush <= 1'b0;
             round_address <= '0;
             end_valid <= 1'b0;
         end else begin
             if (decide) begin
-                round_read <= tap_read[next_tap];
-                round_write <= tap_write[next_tap];
-                round_hand <= tap_hand[next_tap];
-                round_flush <= tap_flush[next_tap];
                 round_address <= 10'(8'd135 * next_tap) + 10'(4'd9 * tap_column[next_tap]);
             end else begin
                 round_address <= round_address + 10'd1;
             end
             end_valid <= decide & tap_emit[next_tap];
+        end
+    end
+
+    always_ff @(posedge clk_round or negedge rst_n) begin
+        if (!rst_n) begin
+            round_read <= 1'b0;
+            round_write <= 1'b0;
+            round_hand <= 1'b0;
+            round_flush <= 1'b0;
+        end else begin
+            round_read <= tap_read[next_tap];
+            round_write <= tap_write[next_tap];
+            round_hand <= tap_hand[next_tap];
+            round_flush <= tap_flush[next_tap];
         end
     end
 
