@@ -6,6 +6,7 @@ module csc_control #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic                    reg_write_valid,
     input  logic [15:0]             reg_address,
@@ -64,30 +65,131 @@ module csc_control #(
     logic [3:0]  guard_lines;
     logic [23:0] watchdog_cycles;
 
+    // narrow registers keep their muxes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             channel_enable <= '1;
-            edge_threshold <= 10'd64;
-            block_threshold_setting <= 10'd64;
-            match_limit <= 8'd16;
             max_delay <= 3'd3;
-            frozen_margin <= 20'd256;
             guard_lines <= 4'd1;
-            watchdog_cycles <= 24'd2_250_000;
-            warmup_limit <= 8'd12;
         end else if (reg_write_valid) begin
             case (reg_address)
                 16'h0001: channel_enable <= reg_write_data[CHANNELS-1:0];
-                16'h0002: edge_threshold <= reg_write_data[9:0];
-                16'h0003: block_threshold_setting <= reg_write_data[9:0];
-                16'h0004: match_limit <= reg_write_data[7:0];
                 16'h0005: max_delay <= reg_write_data[2:0];
-                16'h0006: frozen_margin <= reg_write_data[19:0];
                 16'h0007: guard_lines <= reg_write_data[3:0];
-                16'h0008: watchdog_cycles <= reg_write_data[23:0];
-                16'h0009: warmup_limit <= reg_write_data[7:0];
                 default: ;
             endcase
+        end
+    end
+
+    logic write_edge_threshold;
+    logic write_block_threshold;
+    logic write_match_limit;
+    logic write_frozen_margin;
+    logic write_watchdog_cycles;
+    logic write_warmup_limit;
+    logic clk_edge_threshold;
+    logic clk_block_threshold;
+    logic clk_match_limit;
+    logic clk_frozen_margin;
+    logic clk_watchdog_cycles;
+    logic clk_warmup_limit;
+
+    assign write_edge_threshold = reg_write_valid && reg_address == 16'h0002;
+    assign write_block_threshold = reg_write_valid && reg_address == 16'h0003;
+    assign write_match_limit = reg_write_valid && reg_address == 16'h0004;
+    assign write_frozen_margin = reg_write_valid && reg_address == 16'h0006;
+    assign write_watchdog_cycles = reg_write_valid && reg_address == 16'h0008;
+    assign write_warmup_limit = reg_write_valid && reg_address == 16'h0009;
+
+    // Every gate also opens while rst_n is low, so that a simulation that starts
+    // with rst_n already low, and sees no falling edge, still clears its registers.
+    csc_clock_gate u_gate_edge_threshold (
+        .clk         (clk),
+        .enable      (write_edge_threshold || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_edge_threshold)
+    );
+
+    csc_clock_gate u_gate_block_threshold (
+        .clk         (clk),
+        .enable      (write_block_threshold || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_block_threshold)
+    );
+
+    csc_clock_gate u_gate_match_limit (
+        .clk         (clk),
+        .enable      (write_match_limit || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_match_limit)
+    );
+
+    csc_clock_gate u_gate_frozen_margin (
+        .clk         (clk),
+        .enable      (write_frozen_margin || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_frozen_margin)
+    );
+
+    csc_clock_gate u_gate_watchdog_cycles (
+        .clk         (clk),
+        .enable      (write_watchdog_cycles || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_watchdog_cycles)
+    );
+
+    csc_clock_gate u_gate_warmup_limit (
+        .clk         (clk),
+        .enable      (write_warmup_limit || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_warmup_limit)
+    );
+
+    always_ff @(posedge clk_edge_threshold or negedge rst_n) begin
+        if (!rst_n) begin
+            edge_threshold <= 10'd64;
+        end else begin
+            edge_threshold <= reg_write_data[9:0];
+        end
+    end
+
+    always_ff @(posedge clk_block_threshold or negedge rst_n) begin
+        if (!rst_n) begin
+            block_threshold_setting <= 10'd64;
+        end else begin
+            block_threshold_setting <= reg_write_data[9:0];
+        end
+    end
+
+    always_ff @(posedge clk_match_limit or negedge rst_n) begin
+        if (!rst_n) begin
+            match_limit <= 8'd16;
+        end else begin
+            match_limit <= reg_write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge clk_frozen_margin or negedge rst_n) begin
+        if (!rst_n) begin
+            frozen_margin <= 20'd256;
+        end else begin
+            frozen_margin <= reg_write_data[19:0];
+        end
+    end
+
+    always_ff @(posedge clk_watchdog_cycles or negedge rst_n) begin
+        if (!rst_n) begin
+            watchdog_cycles <= 24'd2_250_000;
+        end else begin
+            watchdog_cycles <= reg_write_data[23:0];
+        end
+    end
+
+    always_ff @(posedge clk_warmup_limit or negedge rst_n) begin
+        if (!rst_n) begin
+            warmup_limit <= 8'd12;
+        end else begin
+            warmup_limit <= reg_write_data[7:0];
         end
     end
 
@@ -140,6 +242,8 @@ module csc_control #(
         logic       camera_started;
         logic       camera_end;
         logic       camera_clean;
+        logic       restart;
+        logic       camera_take;
         logic       geometry_changed;
         logic       end_is_armed;
         logic       end_is_stale;
@@ -149,11 +253,19 @@ module csc_control #(
         logic       previous_known;
         logic [3:0] previous_columns;
         logic [4:0] previous_rows;
+        logic       geometry_known;
+        logic [3:0] geometry_columns;
+        logic [4:0] geometry_rows;
+        logic       clk_armed;
+        logic       clk_previous;
+        logic       clk_geometry;
 
         assign camera_number = camera_frame_number[c*10 +: 10];
         assign camera_slot = camera_frame_slot[c*3 +: 3];
         assign camera_end = fin_end_valid && fin_end_tap == 3'(CAMERA);
         assign camera_clean = !fin_end_truncated && !fin_end_error;
+        assign restart = frame_start[CAMERA] && setting_changed[CAMERA];
+        assign camera_take = camera_end && !restart;
         assign geometry_changed = previous_known
                                   && (fin_end_columns != previous_columns || fin_end_rows != previous_rows);
         assign end_is_armed = armed && fin_end_frame_number == armed_number;
@@ -166,27 +278,16 @@ module csc_control #(
                 camera_started <= 1'b0;
                 slot_ok <= '0;
                 armed <= 1'b0;
-                armed_number <= '0;
-                previous_known <= 1'b0;
-                previous_columns <= '0;
-                previous_rows <= '0;
-                camera_geometry_known[c] <= 1'b0;
-                camera_columns[c*4 +: 4] <= '0;
-                camera_rows[c*5 +: 5] <= '0;
                 camera_error_seen[c] <= 1'b0;
             end else begin
                 if (frame_start[CAMERA]) begin
                     camera_started <= 1'b1;
                 end
 
-                if (frame_start[CAMERA] && setting_changed[CAMERA]) begin
+                if (restart) begin
                     slot_ok <= '0;
                     armed <= 1'b1;
-                    armed_number <= camera_number;
                 end else if (camera_end) begin
-                    previous_known <= 1'b1;
-                    previous_columns <= fin_end_columns;
-                    previous_rows <= fin_end_rows;
                     if (end_is_armed) begin
                         armed <= 1'b0;
                     end
@@ -197,11 +298,6 @@ module csc_control #(
                     end else if (!end_is_stale) begin
                         slot_ok[fin_end_frame_slot] <= 1'b1;
                     end
-                    if (camera_clean && !end_is_stale) begin
-                        camera_geometry_known[c] <= 1'b1;
-                        camera_columns[c*4 +: 4] <= fin_end_columns;
-                        camera_rows[c*5 +: 5] <= fin_end_rows;
-                    end
                 end
 
                 if (camera_end && fin_end_error) begin
@@ -211,6 +307,63 @@ module csc_control #(
                 end
             end
         end
+
+        csc_clock_gate u_gate_armed (
+            .clk         (clk),
+            .enable      (restart || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (clk_armed)
+        );
+
+        csc_clock_gate u_gate_previous (
+            .clk         (clk),
+            .enable      (camera_take || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (clk_previous)
+        );
+
+        csc_clock_gate u_gate_geometry (
+            .clk         (clk),
+            .enable      ((camera_take && camera_clean && !end_is_stale) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (clk_geometry)
+        );
+
+        always_ff @(posedge clk_armed or negedge rst_n) begin
+            if (!rst_n) begin
+                armed_number <= '0;
+            end else begin
+                armed_number <= camera_number;
+            end
+        end
+
+        always_ff @(posedge clk_previous or negedge rst_n) begin
+            if (!rst_n) begin
+                previous_known <= 1'b0;
+                previous_columns <= '0;
+                previous_rows <= '0;
+            end else begin
+                previous_known <= 1'b1;
+                previous_columns <= fin_end_columns;
+                previous_rows <= fin_end_rows;
+            end
+        end
+
+        always_ff @(posedge clk_geometry or negedge rst_n) begin
+            if (!rst_n) begin
+                geometry_known <= 1'b0;
+                geometry_columns <= '0;
+                geometry_rows <= '0;
+            end else begin
+                geometry_known <= 1'b1;
+                geometry_columns <= fin_end_columns;
+                geometry_rows <= fin_end_rows;
+            end
+        end
+
+        assign camera_geometry_known[c] = geometry_known;
+        assign camera_columns[c*4 +: 4] = geometry_columns;
+        assign camera_rows[c*5 +: 5] = geometry_rows;
 
         // stalled camera
         always_ff @(posedge clk or negedge rst_n) begin
@@ -229,12 +382,13 @@ module csc_control #(
         logic       undecided;
         logic [3:0] lines_seen;
         logic [3:0] lines_needed;
+        logic       guard_due;          // the next line end is the guard line
         logic       guard_reached;
         logic       decide;
         logic       display_parity;
         logic       decide_parity;
 
-        assign guard_reached = line_end[DISPLAY] && lines_seen + 4'd1 == lines_needed;
+        assign guard_reached = line_end[DISPLAY] && guard_due;
         // A sof that cuts an undecided frame decides it before the new frame starts.
         assign decide = undecided
                         && (frame_start[DISPLAY]
@@ -244,20 +398,24 @@ module csc_control #(
         // The lane shows the new number with its start pulse, so a frame cut by that sof is the other record.
         assign decide_parity = frame_start[DISPLAY] ? !display_parity : display_parity;
 
+        // The guard compare is taken a line ahead to keep it out of the record gates' enable.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 undecided <= 1'b0;
                 lines_seen <= '0;
                 lines_needed <= 4'd1;
+                guard_due <= 1'b1;
             end else begin
                 if (frame_start[DISPLAY]) begin
                     undecided <= 1'b1;
                     lines_seen <= '0;
                     lines_needed <= guard_lines == 4'd0 ? 4'd1 : guard_lines;
+                    guard_due <= guard_lines[3:1] == 3'd0;
                 end else if (decide) begin
                     undecided <= 1'b0;
                 end else if (line_end[DISPLAY]) begin
                     lines_seen <= lines_seen + 4'd1;
+                    guard_due <= lines_seen + 4'd2 == lines_needed;
                 end
             end
         end
@@ -265,11 +423,19 @@ module csc_control #(
         // Each display frame keeps its own record until it is judged, because a late or cut frame
         // is judged after the next frame has started.
         logic [254:0] mask_written;
+        logic         clk_mask_written;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        csc_clock_gate u_gate_mask_written (
+            .clk         (clk),
+            .enable      ((mask_write_valid && mask_write_channel == 2'(c)) || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (clk_mask_written)
+        );
+
+        always_ff @(posedge clk_mask_written or negedge rst_n) begin
             if (!rst_n) begin
                 mask_written <= '0;
-            end else if (mask_write_valid && mask_write_channel == 2'(c)) begin
+            end else begin
                 mask_written <= mask_write_bits;
             end
         end
@@ -277,17 +443,36 @@ module csc_control #(
         for (genvar p = 0; p < 2; p++) begin : g_record
             localparam int R = 2 * c + p;
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            logic         record_valid;
+            logic [9:0]   record_number;
+            logic [2:0]   record_slot;
+            logic [254:0] record_mask;
+            logic [9:0]   record_threshold;
+            logic         clk_pair;
+            logic         clk_mask;
+
+            csc_clock_gate u_gate_pair (
+                .clk         (clk),
+                .enable      ((decide && decide_parity == 1'(p)) || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (clk_pair)
+            );
+
+            always_ff @(posedge clk_pair or negedge rst_n) begin
                 if (!rst_n) begin
-                    pair_valid[R] <= 1'b0;
-                    pair_number[R*10 +: 10] <= '0;
-                    pair_slot[R*3 +: 3] <= '0;
-                end else if (decide && decide_parity == 1'(p)) begin
-                    pair_valid[R] <= camera_started || frame_start[CAMERA];
-                    pair_number[R*10 +: 10] <= camera_number;
-                    pair_slot[R*3 +: 3] <= camera_slot;
+                    record_valid <= 1'b0;
+                    record_number <= '0;
+                    record_slot <= '0;
+                end else begin
+                    record_valid <= camera_started || frame_start[CAMERA];
+                    record_number <= camera_number;
+                    record_slot <= camera_slot;
                 end
             end
+
+            assign pair_valid[R] = record_valid;
+            assign pair_number[R*10 +: 10] = record_number;
+            assign pair_slot[R*3 +: 3] = record_slot;
 
             // candidate validity
             logic [4:0] candidate;
@@ -295,11 +480,11 @@ module csc_control #(
             always_comb begin
                 for (int d = 1; d <= 5; d++) begin
                     logic [3:0] slot;
-                    slot = {1'b0, pair_slot[R*3 +: 3]} + 4'd6 - 4'(d);
+                    slot = {1'b0, record_slot} + 4'd6 - 4'(d);
                     if (slot >= 4'd6) begin
                         slot = slot - 4'd6;
                     end
-                    candidate[d-1] = pair_valid[R] && slot_ok[slot[2:0]];
+                    candidate[d-1] = record_valid && slot_ok[slot[2:0]];
                 end
             end
 
@@ -312,15 +497,25 @@ module csc_control #(
             end
 
             // settings taken at display sof
-            always_ff @(posedge clk or negedge rst_n) begin
+            csc_clock_gate u_gate_mask (
+                .clk         (clk),
+                .enable      ((frame_start[DISPLAY] && display_parity == 1'(p)) || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (clk_mask)
+            );
+
+            always_ff @(posedge clk_mask or negedge rst_n) begin
                 if (!rst_n) begin
-                    mask[R*255 +: 255] <= '0;
-                    block_threshold[R*10 +: 10] <= 10'd64;
-                end else if (frame_start[DISPLAY] && display_parity == 1'(p)) begin
-                    mask[R*255 +: 255] <= mask_written;
-                    block_threshold[R*10 +: 10] <= block_threshold_setting;
+                    record_mask <= '0;
+                    record_threshold <= 10'd64;
+                end else begin
+                    record_mask <= mask_written;
+                    record_threshold <= block_threshold_setting;
                 end
             end
+
+            assign mask[R*255 +: 255] = record_mask;
+            assign block_threshold[R*10 +: 10] = record_threshold;
         end
     end
 

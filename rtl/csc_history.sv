@@ -5,6 +5,7 @@ module csc_history #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
 
     input  logic                 write_valid,
     input  logic [1:0]           write_channel,
@@ -44,40 +45,116 @@ module csc_history #(
     logic [9:0]           access_word;
     logic [63:0]          access_data;
     logic [TAG_WIDTH-1:0] access_tag;
+    logic                 clk_access;
+    logic                 clk_access_data;
+
+    // A gate of reset registers also opens while rst_n is low, so that a simulation
+    // that starts with rst_n already low, and sees no falling edge, still clears them.
+    csc_clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (write_valid || read_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_access)
+    );
+
+    csc_clock_gate u_gate_access_data (
+        .clk         (clk),
+        .enable      (write_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_access_data)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_valid <= 1'b0;
             access_write <= 1'b0;
+        end else begin
+            access_valid <= write_valid || read_valid;
+            access_write <= write_valid;
+        end
+    end
+
+    always_ff @(posedge clk_access or negedge rst_n) begin
+        if (!rst_n) begin
             access_bank <= '0;
             access_word <= '0;
             access_tag <= '0;
         end else begin
-            access_valid <= write_valid || read_valid;
-            access_write <= write_valid;
-            if (write_valid || read_valid) begin
-                access_bank <= row[4:2];
-                access_word <= {row[1:0], block};
-                access_tag <= read_tag;
-            end
+            access_bank <= row[4:2];
+            access_word <= {row[1:0], block};
+            access_tag <= read_tag;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_valid) begin
-            access_data <= write_data;
-        end
+    always_ff @(posedge clk_access_data) begin
+        access_data <= write_data;
     end
 
     // BANKS
-    logic [63:0] bank_read [BANKS];
-    logic [63:0] bank_data [BANKS];
-    logic        macro_read;
-    logic [2:0]  macro_bank;
+    logic [63:0]          bank_read [BANKS];
+    logic [63:0]          bank_data [BANKS];
+    logic                 macro_valid;
+    logic                 macro_read;
+    logic [2:0]           macro_bank;
+    logic [BANKS-1:1]     macro_select;     // macro_bank decoded, bank 0 aside
     logic [TAG_WIDTH-1:0] macro_tag;
-    logic        captured_read;
-    logic [2:0]  captured_bank;
+    logic                 captured_read;
+    logic [2:0]           captured_bank;
     logic [TAG_WIDTH-1:0] captured_tag;
+    logic                 clk_macro;
+    logic                 clk_captured;
+
+    // The stages after the access load only when the one before them did, so they
+    // hold what an ungated pipeline would show on every cycle.
+    csc_clock_gate u_gate_macro (
+        .clk         (clk),
+        .enable      (access_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_macro)
+    );
+
+    csc_clock_gate u_gate_captured (
+        .clk         (clk),
+        .enable      (macro_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_captured)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_valid <= 1'b0;
+            macro_read <= 1'b0;
+            captured_read <= 1'b0;
+        end else begin
+            macro_valid <= access_valid;
+            macro_read <= access_valid && !access_write;
+            captured_read <= macro_read;
+        end
+    end
+
+    always_ff @(posedge clk_macro or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_bank <= '0;
+            macro_select <= '0;
+            macro_tag <= '0;
+        end else begin
+            macro_bank <= access_bank;
+            for (int b = 1; b < BANKS; b++) begin
+                macro_select[b] <= access_bank == 3'(b);
+            end
+            macro_tag <= access_tag;
+        end
+    end
+
+    always_ff @(posedge clk_captured or negedge rst_n) begin
+        if (!rst_n) begin
+            captured_bank <= '0;
+            captured_tag <= '0;
+        end else begin
+            captured_bank <= macro_bank;
+            captured_tag <= macro_tag;
+        end
+    end
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         logic selected;
@@ -93,30 +170,32 @@ module csc_history #(
             .read_data  (bank_read[b])
         );
 
-        // Output register at the macro pins, loaded every cycle. An enable decoded
-        // from the central bank register reached five macros spread over the core
-        // and missed the clock; only the captured bank's word is ever selected.
-        always_ff @(posedge clk) begin
-            bank_data[b] <= bank_read[b];
-        end
-    end
+        // Output register at the macro pins. Bank 0's loads on every cycle, since a
+        // reset selects it for the result at once. Any other loads on every cycle in
+        // which macro_bank names its bank, read or not, since the result shows it in
+        // the next cycle whatever the macro drove.
+        logic [63:0] data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            macro_read <= 1'b0;
-            macro_bank <= '0;
-            macro_tag <= '0;
-            captured_read <= 1'b0;
-            captured_bank <= '0;
-            captured_tag <= '0;
-        end else begin
-            macro_read <= access_valid && !access_write;
-            macro_bank <= access_bank;
-            macro_tag <= access_tag;
-            captured_read <= macro_read;
-            captured_bank <= macro_bank;
-            captured_tag <= macro_tag;
+        if (b == 0) begin : g_direct
+            always_ff @(posedge clk) begin
+                data <= bank_read[b];
+            end
+        end else begin : g_gated
+            logic clk_bank;
+
+            csc_clock_gate u_gate_bank (
+                .clk         (clk),
+                .enable      (macro_select[b]),
+                .test_enable (scan_en),
+                .gated_clk   (clk_bank)
+            );
+
+            always_ff @(posedge clk_bank) begin
+                data <= bank_read[b];
+            end
         end
+
+        assign bank_data[b] = data;
     end
 
     // RESULT
