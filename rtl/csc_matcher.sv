@@ -6,6 +6,7 @@ module csc_matcher #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic                    sig_valid,
     input  logic [2:0]              sig_tap,
@@ -78,37 +79,59 @@ module csc_matcher #(
     logic        in_end_valid;
     logic [2:0]  in_end_tap;
     logic [21:0] in_end_info;   // truncated, late, error, columns, rows, frame number
+    logic        clk_signature;
+    logic        clk_end;
+
+    csc_clock_gate u_gate_signature (
+        .clk         (clk),
+        .enable      (sig_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_signature)
+    );
+
+    csc_clock_gate u_gate_end (
+        .clk         (clk),
+        .enable      (fin_end_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_end)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
+            in_end_valid <= 1'b0;
+        end else begin
+            in_valid <= sig_valid;
+            in_end_valid <= fin_end_valid;
+        end
+    end
+
+    always_ff @(posedge clk_signature or negedge rst_n) begin
+        if (!rst_n) begin
             in_tap <= '0;
             in_block <= '0;
             in_parity <= 1'b0;
             in_slot <= '0;
-            in_end_valid <= 1'b0;
-            in_end_tap <= '0;
-            in_end_info <= '0;
         end else begin
-            in_valid <= sig_valid;
-            if (sig_valid) begin
-                in_tap <= sig_tap;
-                in_block <= sig_block;
-                in_parity <= sig_frame_number[0];
-                in_slot <= sig_frame_slot;
-            end
-            in_end_valid <= fin_end_valid;
-            if (fin_end_valid) begin
-                in_end_tap <= fin_end_tap;
-                in_end_info <= {fin_end_truncated, fin_end_late, fin_end_error,
-                                fin_end_columns, fin_end_rows, fin_end_frame_number};
-            end
+            in_tap <= sig_tap;
+            in_block <= sig_block;
+            in_parity <= sig_frame_number[0];
+            in_slot <= sig_frame_slot;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sig_valid) begin
-            in_data <= sig_data;
+    always_ff @(posedge clk_signature) begin
+        in_data <= sig_data;
+    end
+
+    always_ff @(posedge clk_end or negedge rst_n) begin
+        if (!rst_n) begin
+            in_end_tap <= '0;
+            in_end_info <= '0;
+        end else begin
+            in_end_tap <= fin_end_tap;
+            in_end_info <= {fin_end_truncated, fin_end_late, fin_end_error,
+                            fin_end_columns, fin_end_rows, fin_end_frame_number};
         end
     end
 
@@ -163,33 +186,37 @@ module csc_matcher #(
     logic [63:0]  next_data;
     logic         take_push;
     logic         take_next;
+    logic         clk_job;
+    logic         clk_next;
 
     assign job_done = job_valid && history_read_accept && job_delay == 3'd5;
     assign take_next = job_done && next_valid;
     assign take_push = push && (!job_valid || (job_done && !next_valid));
 
+    csc_clock_gate u_gate_job (
+        .clk         (clk),
+        .enable      (take_push | take_next),
+        .test_enable (scan_en),
+        .gated_clk   (clk_job)
+    );
+
+    csc_clock_gate u_gate_next (
+        .clk         (clk),
+        .enable      (push & !take_push),
+        .test_enable (scan_en),
+        .gated_clk   (clk_next)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_valid <= 1'b0;
-            job_record <= '0;
-            job_block <= '0;
-            job_pair_slot <= '0;
             job_delay <= 3'd1;
             next_valid <= 1'b0;
-            next_record <= '0;
-            next_block <= '0;
-            next_pair_slot <= '0;
         end else begin
             if (take_push) begin
                 job_valid <= 1'b1;
-                job_record <= in_record;
-                job_block <= in_block;
-                job_pair_slot <= push_pair_slot;
                 job_delay <= 3'd1;
             end else if (take_next) begin
-                job_record <= next_record;
-                job_block <= next_block;
-                job_pair_slot <= next_pair_slot;
                 job_delay <= 3'd1;
             end else if (job_done) begin
                 job_valid <= 1'b0;
@@ -200,24 +227,46 @@ module csc_matcher #(
 
             if (push && !take_push) begin
                 next_valid <= 1'b1;
-                next_record <= in_record;
-                next_block <= in_block;
-                next_pair_slot <= push_pair_slot;
             end else if (take_next) begin
                 next_valid <= 1'b0;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take_push) begin
-            job_data <= in_data;
-        end else if (take_next) begin
-            job_data <= next_data;
+    always_ff @(posedge clk_job or negedge rst_n) begin
+        if (!rst_n) begin
+            job_record <= '0;
+            job_block <= '0;
+            job_pair_slot <= '0;
+        end else if (take_push) begin
+            job_record <= in_record;
+            job_block <= in_block;
+            job_pair_slot <= push_pair_slot;
+        end else begin
+            job_record <= next_record;
+            job_block <= next_block;
+            job_pair_slot <= next_pair_slot;
         end
-        if (push && !take_push) begin
-            next_data <= in_data;
+    end
+
+    always_ff @(posedge clk_job) begin
+        job_data <= take_push ? in_data : next_data;
+    end
+
+    always_ff @(posedge clk_next or negedge rst_n) begin
+        if (!rst_n) begin
+            next_record <= '0;
+            next_block <= '0;
+            next_pair_slot <= '0;
+        end else begin
+            next_record <= in_record;
+            next_block <= in_block;
+            next_pair_slot <= push_pair_slot;
         end
+    end
+
+    always_ff @(posedge clk_next) begin
+        next_data <= in_data;
     end
 
     // history reads, delays 1 to 5
@@ -238,6 +287,7 @@ module csc_matcher #(
     logic [2:0]  difference_record;
     logic [2:0]  difference_delay;
     logic [7:0]  difference [11];
+    logic        clk_difference;
 
     assign display_data = history_result_tag[69:6];
     assign camera_data = history_result_data;
@@ -256,22 +306,33 @@ module csc_matcher #(
         field_difference[10] = distance8(display_data[7:0], camera_data[7:0]);
     end
 
+    csc_clock_gate u_gate_difference (
+        .clk         (clk),
+        .enable      (history_result_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_difference)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             difference_valid <= 1'b0;
+        end else begin
+            difference_valid <= history_result_valid;
+        end
+    end
+
+    always_ff @(posedge clk_difference or negedge rst_n) begin
+        if (!rst_n) begin
             difference_record <= '0;
             difference_delay <= '0;
             for (int k = 0; k < 11; k++) begin
                 difference[k] <= '0;
             end
         end else begin
-            difference_valid <= history_result_valid;
-            if (history_result_valid) begin
-                difference_record <= history_result_tag[5:3];
-                difference_delay <= history_result_tag[2:0];
-                for (int k = 0; k < 11; k++) begin
-                    difference[k] <= field_difference[k];
-                end
+            difference_record <= history_result_tag[5:3];
+            difference_delay <= history_result_tag[2:0];
+            for (int k = 0; k < 11; k++) begin
+                difference[k] <= field_difference[k];
             end
         end
     end
@@ -281,6 +342,7 @@ module csc_matcher #(
     logic [2:0] distance_record;
     logic [2:0] distance_delay;
     logic [9:0] distance;
+    logic       clk_distance;
 
     always_comb begin
         distance_sum = '0;
@@ -289,57 +351,67 @@ module csc_matcher #(
         end
     end
 
+    csc_clock_gate u_gate_distance (
+        .clk         (clk),
+        .enable      (difference_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_distance)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             distance_valid <= 1'b0;
+        end else begin
+            distance_valid <= difference_valid;
+        end
+    end
+
+    always_ff @(posedge clk_distance or negedge rst_n) begin
+        if (!rst_n) begin
             distance_record <= '0;
             distance_delay <= '0;
             distance <= '0;
         end else begin
-            distance_valid <= difference_valid;
-            if (difference_valid) begin
-                distance_record <= difference_record;
-                distance_delay <= difference_delay;
-                distance <= distance_sum;
-            end
+            distance_record <= difference_record;
+            distance_delay <= difference_delay;
+            distance <= distance_sum;
         end
     end
 
     // ACCUMULATION
+    // The gates of the accumulators and of the channel state also open while rst_n is low. Their
+    // reset values are read, and a simulation that starts with rst_n already low sees no edge on it.
+    // Their D stays at the reset value while rst_n is low, so that an edge that meets the release of
+    // the reset leaves them as the reset did.
+    logic        reset_held;
     logic [19:0] score [RECORDS][5];
     logic [7:0]  mismatched [RECORDS][5];
     logic [31:0] checksum [RECORDS];
     logic [7:0]  blocks [RECORDS];
     logic [2:0]  in_flight [RECORDS];      // jobs not yet fully scored
-    logic [19:0] score_selected;
-    logic [7:0]  mismatched_selected;
     logic [9:0]  threshold_selected;
     logic        over_threshold;
     logic [RECORDS-1:0] judge_clear;
 
     always_comb begin
-        score_selected = '0;
-        mismatched_selected = '0;
         threshold_selected = '0;
         for (int r = 0; r < RECORDS; r++) begin
             if (distance_record == 3'(r)) begin
                 threshold_selected = block_threshold[r*10 +: 10];
-                for (int d = 0; d < 5; d++) begin
-                    if (distance_delay == 3'(d + 1)) begin
-                        score_selected = score[r][d];
-                        mismatched_selected = mismatched[r][d];
-                    end
-                end
             end
         end
     end
 
     assign over_threshold = distance > threshold_selected;
+    assign reset_held = !rst_n;
 
     for (genvar r = 0; r < RECORDS; r++) begin : g_accumulate
-        logic record_push;
-        logic record_scored;
-        logic record_distance;
+        logic        record_push;
+        logic        record_scored;
+        logic        record_distance;
+        logic        clk_checksum;
+        logic [31:0] record_checksum;
+        logic [7:0]  record_blocks;
 
         assign record_push = push && in_record == 3'(r);
         assign record_distance = distance_valid && distance_record == 3'(r);
@@ -347,42 +419,64 @@ module csc_matcher #(
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                checksum[r] <= '0;
-                blocks[r] <= '0;
                 in_flight[r] <= '0;
-                for (int d = 0; d < 5; d++) begin
-                    score[r][d] <= '0;
-                    mismatched[r][d] <= '0;
-                end
+            end else if (record_push && !record_scored) begin
+                in_flight[r] <= in_flight[r] + 3'd1;
+            end else if (!record_push && record_scored) begin
+                in_flight[r] <= in_flight[r] - 3'd1;
+            end
+        end
+
+        // checksum and block count
+        csc_clock_gate u_gate_checksum (
+            .clk         (clk),
+            .enable      (record_push | judge_clear[r] | reset_held),
+            .test_enable (scan_en),
+            .gated_clk   (clk_checksum)
+        );
+
+        // a push in the judging cycle belongs to the next frame of this record
+        always_ff @(posedge clk_checksum or negedge rst_n) begin
+            if (!rst_n) begin
+                record_checksum <= '0;
+                record_blocks <= '0;
             end else begin
-                // a push in the judging cycle belongs to the next frame of this record
-                if (judge_clear[r] && record_push) begin
-                    checksum[r] <= push_fold;
-                    blocks[r] <= 8'd1;
+                record_checksum <= (judge_clear[r] ? 32'd0 : record_checksum) + (record_push ? push_fold : 32'd0);
+                record_blocks <= (judge_clear[r] ? 8'd0 : record_blocks) + 8'(record_push);
+            end
+        end
+
+        assign checksum[r] = record_checksum;
+        assign blocks[r] = record_blocks;
+
+        // score and mismatched count by delay
+        for (genvar d = 0; d < 5; d++) begin : g_delay
+            logic        clk_score;
+            logic [19:0] delay_score;
+            logic [7:0]  delay_mismatched;
+
+            csc_clock_gate u_gate_score (
+                .clk         (clk),
+                .enable      (judge_clear[r] | (record_distance & (distance_delay == 3'(d + 1))) | reset_held),
+                .test_enable (scan_en),
+                .gated_clk   (clk_score)
+            );
+
+            always_ff @(posedge clk_score or negedge rst_n) begin
+                if (!rst_n) begin
+                    delay_score <= '0;
+                    delay_mismatched <= '0;
                 end else if (judge_clear[r]) begin
-                    checksum[r] <= '0;
-                    blocks[r] <= '0;
-                end else if (record_push) begin
-                    checksum[r] <= checksum[r] + push_fold;
-                    blocks[r] <= blocks[r] + 8'd1;
-                end
-
-                if (record_push && !record_scored) begin
-                    in_flight[r] <= in_flight[r] + 3'd1;
-                end else if (!record_push && record_scored) begin
-                    in_flight[r] <= in_flight[r] - 3'd1;
-                end
-
-                for (int d = 0; d < 5; d++) begin
-                    if (judge_clear[r]) begin
-                        score[r][d] <= '0;
-                        mismatched[r][d] <= '0;
-                    end else if (record_distance && distance_delay == 3'(d + 1)) begin
-                        score[r][d] <= score_selected + 20'(distance);
-                        mismatched[r][d] <= mismatched_selected + 8'(over_threshold);
-                    end
+                    delay_score <= '0;
+                    delay_mismatched <= '0;
+                end else begin
+                    delay_score <= delay_score + 20'(distance);
+                    delay_mismatched <= delay_mismatched + 8'(over_threshold);
                 end
             end
+
+            assign score[r][d] = delay_score;
+            assign mismatched[r][d] = delay_mismatched;
         end
     end
 
@@ -425,17 +519,38 @@ module csc_matcher #(
         assign other_waits = end_pending[2*c + !arrival_parity] && !judge_clear[2*c + !arrival_parity];
 
         for (genvar p = 0; p < 2; p++) begin : g_parity
+            logic        record_arrival;
+            logic        clk_end_info;
+            logic [21:0] record_end_info;
+
+            assign record_arrival = arrival && arrival_parity == 1'(p);
+
+            csc_clock_gate u_gate_end_info (
+                .clk         (clk),
+                .enable      (record_arrival),
+                .test_enable (scan_en),
+                .gated_clk   (clk_end_info)
+            );
+
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     end_pending[2*c + p] <= 1'b0;
-                    end_info[2*c + p] <= '0;
-                end else if (arrival && arrival_parity == 1'(p)) begin
+                end else if (record_arrival) begin
                     end_pending[2*c + p] <= 1'b1;
-                    end_info[2*c + p] <= in_end_info;
                 end else if (judge_clear[2*c + p]) begin
                     end_pending[2*c + p] <= 1'b0;
                 end
             end
+
+            always_ff @(posedge clk_end_info or negedge rst_n) begin
+                if (!rst_n) begin
+                    record_end_info <= '0;
+                end else begin
+                    record_end_info <= in_end_info;
+                end
+            end
+
+            assign end_info[2*c + p] = record_end_info;
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -498,36 +613,35 @@ module csc_matcher #(
     logic [4:0]  j_rows;
     logic        j_camera_error;
     logic [9:0]  j_display_number;
+    logic        clk_judge;
 
-    always_ff @(posedge clk) begin
-        if (judge_start) begin
-            j_frame <= (judge_pick & frame_ready) != '0;
-            j_channel <= judge_channel;
-            for (int r = 0; r < RECORDS; r++) begin
-                if (judge_record == 3'(r)) begin
-                    for (int d = 0; d < 5; d++) begin
-                        j_score[d] <= score[r][d];
-                        j_mismatched[d] <= mismatched[r][d];
-                    end
-                    j_valid <= candidate_valid[r*5 +: 5];
-                    j_checksum <= checksum[r];
-                    j_blocks <= blocks[r];
-                    j_end <= end_info[r];
-                    j_pair_valid <= pair_valid[r];
-                    j_pair_number <= pair_number[r*10 +: 10];
-                end
-            end
-            for (int c = 0; c < CHANNELS; c++) begin
-                if (judge_pick[c]) begin
-                    j_camera_stalled <= camera_stalled[c];
-                    j_geometry_known <= camera_geometry_known[c];
-                    j_columns <= camera_columns[c*4 +: 4];
-                    j_rows <= camera_rows[c*5 +: 5];
-                    j_camera_error <= camera_error_seen[c];
-                    j_display_number <= display_frame_number[c*10 +: 10];
-                end
-            end
+    csc_clock_gate u_gate_judge (
+        .clk         (clk),
+        .enable      (judge_start),
+        .test_enable (scan_en),
+        .gated_clk   (clk_judge)
+    );
+
+    // judge_record and judge_channel always name an existing record and channel
+    always_ff @(posedge clk_judge) begin
+        j_frame <= (judge_pick & frame_ready) != '0;
+        j_channel <= judge_channel;
+        for (int d = 0; d < 5; d++) begin
+            j_score[d] <= score[judge_record][d];
+            j_mismatched[d] <= mismatched[judge_record][d];
         end
+        j_valid <= candidate_valid[judge_record*5 +: 5];
+        j_checksum <= checksum[judge_record];
+        j_blocks <= blocks[judge_record];
+        j_end <= end_info[judge_record];
+        j_pair_valid <= pair_valid[judge_record];
+        j_pair_number <= pair_number[judge_record*10 +: 10];
+        j_camera_stalled <= camera_stalled[judge_channel];
+        j_geometry_known <= camera_geometry_known[judge_channel];
+        j_columns <= camera_columns[judge_channel*4 +: 4];
+        j_rows <= camera_rows[judge_channel*5 +: 5];
+        j_camera_error <= camera_error_seen[judge_channel];
+        j_display_number <= display_frame_number[judge_channel*10 +: 10];
     end
 
     // per-channel judging state
@@ -553,28 +667,34 @@ module csc_matcher #(
     logic [7:0]  k_incomplete_run;
     logic        k_first12;
     logic        k_first34;
+    logic        clk_compare;
 
     assign k_first12 = j_valid[0] && (!j_valid[1] || j_score[0] <= j_score[1]);
     assign k_first34 = j_valid[2] && (!j_valid[3] || j_score[2] <= j_score[3]);
 
-    always_ff @(posedge clk) begin
-        if (judge_stage[0]) begin
-            k_winner12_valid <= j_valid[0] || j_valid[1];
-            k_winner12_delay <= k_first12 ? 3'd1 : 3'd2;
-            k_winner34_valid <= j_valid[2] || j_valid[3];
-            k_winner34_delay <= k_first34 ? 3'd3 : 3'd4;
-            k_same_checksum <= previous_checksum_known[j_channel]
-                               && previous_checksum[j_channel] == j_checksum;
-            k_stalled <= j_camera_stalled
-                         || (j_pair_valid && previous_pair_valid[j_channel]
-                             && previous_pair_number[j_channel] == j_pair_number);
-            k_geometry <= j_end[19]
-                          || j_camera_error
-                          || (j_geometry_known && (j_end[18:15] != j_columns || j_end[14:10] != j_rows));
-            k_incomplete <= !(&j_valid && previous_all_valid[j_channel]);
-            k_previous_frozen <= frozen_state[j_channel];
-            k_incomplete_run <= incomplete_run[j_channel];
-        end
+    csc_clock_gate u_gate_compare (
+        .clk         (clk),
+        .enable      (judge_stage[0]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_compare)
+    );
+
+    always_ff @(posedge clk_compare) begin
+        k_winner12_valid <= j_valid[0] || j_valid[1];
+        k_winner12_delay <= k_first12 ? 3'd1 : 3'd2;
+        k_winner34_valid <= j_valid[2] || j_valid[3];
+        k_winner34_delay <= k_first34 ? 3'd3 : 3'd4;
+        k_same_checksum <= previous_checksum_known[j_channel]
+                           && previous_checksum[j_channel] == j_checksum;
+        k_stalled <= j_camera_stalled
+                     || (j_pair_valid && previous_pair_valid[j_channel]
+                         && previous_pair_number[j_channel] == j_pair_number);
+        k_geometry <= j_end[19]
+                      || j_camera_error
+                      || (j_geometry_known && (j_end[18:15] != j_columns || j_end[14:10] != j_rows));
+        k_incomplete <= !(&j_valid && previous_all_valid[j_channel]);
+        k_previous_frozen <= frozen_state[j_channel];
+        k_incomplete_run <= incomplete_run[j_channel];
     end
 
     // second compare
@@ -601,25 +721,31 @@ module csc_matcher #(
     logic [2:0]  n_delay;
     logic [19:0] n_score;
     logic [7:0]  n_mismatched;
+    logic        clk_winner;
 
     assign n_score_winner = j_score[m_winner_delay - 3'd1];
     assign n_first = m_winner_valid && (!j_valid[4] || n_score_winner <= j_score[4]);
 
-    always_ff @(posedge clk) begin
-        if (judge_stage[2]) begin
-            if (n_first) begin
-                n_delay <= m_winner_delay;
-                n_score <= n_score_winner;
-                n_mismatched <= j_mismatched[m_winner_delay - 3'd1];
-            end else if (j_valid[4]) begin
-                n_delay <= 3'd5;
-                n_score <= j_score[4];
-                n_mismatched <= j_mismatched[4];
-            end else begin
-                n_delay <= 3'd0;
-                n_score <= '0;
-                n_mismatched <= '0;
-            end
+    csc_clock_gate u_gate_winner (
+        .clk         (clk),
+        .enable      (judge_stage[2]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_winner)
+    );
+
+    always_ff @(posedge clk_winner) begin
+        if (n_first) begin
+            n_delay <= m_winner_delay;
+            n_score <= n_score_winner;
+            n_mismatched <= j_mismatched[m_winner_delay - 3'd1];
+        end else if (j_valid[4]) begin
+            n_delay <= 3'd5;
+            n_score <= j_score[4];
+            n_mismatched <= j_mismatched[4];
+        end else begin
+            n_delay <= 3'd0;
+            n_score <= '0;
+            n_mismatched <= '0;
         end
     end
 
@@ -630,6 +756,8 @@ module csc_matcher #(
     logic [15:0] flags;
     logic        flags_alarm;
     logic        verdict_enabled;
+    logic        verdict_load;
+    logic        clk_verdict;
 
     always_comb begin
         if (!k_same_checksum) begin
@@ -664,62 +792,128 @@ module csc_matcher #(
         verdict_enabled = channel_enable[j_channel];
     end
 
+    assign verdict_load = judge_stage[3] && verdict_enabled;
+
+    csc_clock_gate u_gate_verdict (
+        .clk         (clk),
+        .enable      (verdict_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_verdict)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             verdict_valid <= 1'b0;
-            verdict_words <= '0;
             alarm_bits <= '0;
-            previous_checksum_known <= '0;
-            previous_all_valid <= '0;
-            previous_pair_valid <= '0;
-            frozen_state <= '0;
-            for (int c = 0; c < CHANNELS; c++) begin
-                previous_checksum[c] <= '0;
-                previous_pair_number[c] <= '0;
-                incomplete_run[c] <= '0;
-                dropped[c] <= '0;
-            end
         end else begin
             if (verdict_taken || verdict_dropped) begin
                 verdict_valid <= 1'b0;
             end
-
-            for (int c = 0; c < CHANNELS; c++) begin
-                if (verdict_valid && verdict_words[27:26] == 2'(c)) begin
-                    if (verdict_taken) begin
-                        dropped[c] <= '0;
-                    end else if (verdict_dropped && dropped[c] != 8'hFF) begin
-                        dropped[c] <= dropped[c] + 8'd1;
-                    end
-                end
-            end
-
-            if (judge_stage[3] && verdict_enabled) begin
+            if (verdict_load) begin
                 verdict_valid <= 1'b1;
                 alarm_bits[j_channel] <= flags_alarm;
-                if (j_frame) begin
-                    verdict_words <= {j_checksum,
-                                      12'd0, n_score,
-                                      dropped[j_channel], j_valid, n_delay, j_blocks, n_mismatched,
-                                      4'h8, j_channel, j_end[9:0], flags};
-                end else begin
-                    verdict_words <= {32'd0,
-                                      32'd0,
-                                      dropped[j_channel], 24'd0,
-                                      4'h8, j_channel, j_display_number, flags};
-                end
-            end
-
-            if (judge_stage[3] && verdict_enabled && j_frame) begin
-                previous_checksum[j_channel] <= j_checksum;
-                previous_checksum_known[j_channel] <= 1'b1;
-                previous_all_valid[j_channel] <= &j_valid;
-                previous_pair_valid[j_channel] <= j_pair_valid;
-                previous_pair_number[j_channel] <= j_pair_number;
-                frozen_state[j_channel] <= frozen_next;
-                incomplete_run[j_channel] <= incomplete_run_next;
             end
         end
+    end
+
+    always_ff @(posedge clk_verdict or negedge rst_n) begin
+        if (!rst_n) begin
+            verdict_words <= '0;
+        end else if (j_frame) begin
+            verdict_words <= {j_checksum,
+                              12'd0, n_score,
+                              dropped[j_channel], j_valid, n_delay, j_blocks, n_mismatched,
+                              4'h8, j_channel, j_end[9:0], flags};
+        end else begin
+            verdict_words <= {32'd0,
+                              32'd0,
+                              dropped[j_channel], 24'd0,
+                              4'h8, j_channel, j_display_number, flags};
+        end
+    end
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+        logic        previous_load;
+        logic        dropped_load;
+        logic        clk_previous;
+        logic        clk_dropped;
+        logic [31:0] channel_checksum;
+        logic        channel_checksum_known;
+        logic        channel_all_valid;
+        logic        channel_pair_valid;
+        logic [9:0]  channel_pair_number;
+        logic        channel_frozen;
+        logic [7:0]  channel_incomplete_run;
+        logic [7:0]  channel_dropped;
+
+        // previous frame verdict
+        assign previous_load = verdict_load && j_frame && j_channel == 2'(c);
+
+        csc_clock_gate u_gate_previous (
+            .clk         (clk),
+            .enable      (previous_load | reset_held),
+            .test_enable (scan_en),
+            .gated_clk   (clk_previous)
+        );
+
+        always_ff @(posedge clk_previous or negedge rst_n) begin
+            if (!rst_n) begin
+                channel_checksum <= '0;
+                channel_checksum_known <= 1'b0;
+                channel_all_valid <= 1'b0;
+                channel_pair_valid <= 1'b0;
+                channel_pair_number <= '0;
+                channel_frozen <= 1'b0;
+                channel_incomplete_run <= '0;
+            end else if (previous_load) begin
+                channel_checksum <= j_checksum;
+                channel_checksum_known <= 1'b1;
+                channel_all_valid <= &j_valid;
+                channel_pair_valid <= j_pair_valid;
+                channel_pair_number <= j_pair_number;
+                channel_frozen <= frozen_next;
+                channel_incomplete_run <= incomplete_run_next;
+            end else begin
+                channel_checksum <= '0;
+                channel_checksum_known <= 1'b0;
+                channel_all_valid <= 1'b0;
+                channel_pair_valid <= 1'b0;
+                channel_pair_number <= '0;
+                channel_frozen <= 1'b0;
+                channel_incomplete_run <= '0;
+            end
+        end
+
+        assign previous_checksum[c] = channel_checksum;
+        assign previous_checksum_known[c] = channel_checksum_known;
+        assign previous_all_valid[c] = channel_all_valid;
+        assign previous_pair_valid[c] = channel_pair_valid;
+        assign previous_pair_number[c] = channel_pair_number;
+        assign frozen_state[c] = channel_frozen;
+        assign incomplete_run[c] = channel_incomplete_run;
+
+        // dropped verdicts, saturating
+        assign dropped_load = verdict_valid && verdict_words[27:26] == 2'(c)
+                              && (verdict_taken || (verdict_dropped && channel_dropped != 8'hFF));
+
+        csc_clock_gate u_gate_dropped (
+            .clk         (clk),
+            .enable      (dropped_load | reset_held),
+            .test_enable (scan_en),
+            .gated_clk   (clk_dropped)
+        );
+
+        always_ff @(posedge clk_dropped or negedge rst_n) begin
+            if (!rst_n) begin
+                channel_dropped <= '0;
+            end else if (dropped_load && !verdict_taken) begin
+                channel_dropped <= channel_dropped + 8'd1;
+            end else begin
+                channel_dropped <= '0;
+            end
+        end
+
+        assign dropped[c] = channel_dropped;
     end
 
     // ALARM
