@@ -7,6 +7,7 @@ module csc_link #(
     input  logic         fabric_clk,
     input  logic         fabric_rst_pin_n,    // raw pin, released here
     input  logic         test_mode,
+    input  logic         scan_en,
 
     input  logic         msg_in_valid,
     input  logic [31:0]  msg_in_data,
@@ -106,7 +107,8 @@ module csc_link #(
         .read_rst_n   (link_core_rst_n),
         .read_enable  (inbound_read),
         .read_valid   (inbound_valid),
-        .read_data    (inbound_word)
+        .read_data    (inbound_word),
+        .scan_en      (scan_en)
     );
 
     csc_link_fifo #(
@@ -122,7 +124,8 @@ module csc_link #(
         .read_rst_n   (link_fabric_rst_n),
         .read_enable  (outbound_read),
         .read_valid   (outbound_valid),
-        .read_data    (outbound_word)
+        .read_data    (outbound_word),
+        .scan_en      (scan_en)
     );
 
     // FABRIC SIDE, INBOUND
@@ -162,36 +165,43 @@ module csc_link #(
     logic out_open_after;
     logic out_cut;
     logic out_load;
+    logic clk_out_word;
 
     assign out_taken = out_valid && msg_out_ready;
     assign out_open_after = out_valid ? !out_last : out_open;
     assign out_load = !out_valid || out_taken;
     assign outbound_read = out_load && !out_cut;
 
-    always_ff @(posedge fabric_side_clk or negedge fabric_rst_n) begin
+    csc_clock_gate u_gate_out_word (
+        .clk         (fabric_side_clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_out_word)
+    );
+
+    always_ff @(posedge clk_out_word or negedge fabric_rst_n) begin
         if (!fabric_rst_n) begin
             out_valid <= 1'b0;
             out_data <= '0;
             out_last <= 1'b0;
+        end else if (out_cut) begin
+            out_valid <= 1'b1;
+            out_data <= ABORT_WORD;
+            out_last <= 1'b1;
+        end else begin
+            out_valid <= outbound_valid;
+            out_data <= outbound_valid ? outbound_word[31:0] : '0;
+            out_last <= outbound_valid && outbound_word[32];
+        end
+    end
+
+    always_ff @(posedge fabric_side_clk or negedge fabric_rst_n) begin
+        if (!fabric_rst_n) begin
             out_open <= 1'b0;
             out_cut <= 1'b0;
         end else begin
             if (out_taken) begin
                 out_open <= !out_last;
-            end
-
-            if (out_load && out_cut) begin
-                out_valid <= 1'b1;
-                out_data <= ABORT_WORD;
-                out_last <= 1'b1;
-            end else if (out_load && outbound_valid) begin
-                out_valid <= 1'b1;
-                out_data <= outbound_word[31:0];
-                out_last <= outbound_word[32];
-            end else if (out_load) begin
-                out_valid <= 1'b0;
-                out_data <= '0;
-                out_last <= 1'b0;
             end
 
             if (out_load && out_cut) begin
@@ -230,20 +240,32 @@ module csc_link #(
     logic [21:0] header;            // type and bits [17:0]
     logic [223:0] mask_buffer;      // words 1 to 7
     logic [255:0] mask_shifted;
+    logic        clk_word;
 
     assign inbound_read = response_state == RESPONSE_NONE && !(word_valid && word_last);
+
+    csc_clock_gate u_gate_word (
+        .clk         (core_clk),
+        .enable      (inbound_read && inbound_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_word)
+    );
 
     always_ff @(posedge core_clk or negedge link_core_rst_n) begin
         if (!link_core_rst_n) begin
             word_valid <= 1'b0;
+        end else begin
+            word_valid <= inbound_read && inbound_valid;
+        end
+    end
+
+    always_ff @(posedge clk_word or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
             word_data <= '0;
             word_last <= 1'b0;
         end else begin
-            word_valid <= inbound_read && inbound_valid;
-            if (inbound_read && inbound_valid) begin
-                word_data <= inbound_word[31:0];
-                word_last <= inbound_word[32];
-            end
+            word_data <= inbound_word[31:0];
+            word_last <= inbound_word[32];
         end
     end
 
@@ -256,6 +278,10 @@ module csc_link #(
     logic        address_writable;
     logic        length_wrong;
     logic [7:0]  error_code;
+    logic        last_word;
+    logic        write_accepted;
+    logic        fetch_accepted;
+    logic        mask_accepted;
 
     assign packet_header = word_count == 4'd0 ? {word_data[31:28], word_data[17:0]} : header;
     assign packet_type = packet_header[21:18];
@@ -300,32 +326,33 @@ module csc_link #(
         endcase
     end
 
+    // The length check fixes which register holds the header on the last word.
+    // The accepted packets are decoded from there rather than through the
+    // header select, which keeps the gate enables short.
+    assign last_word = word_valid && word_last;
+    assign write_accepted = word_count == 4'd1
+                            && header[21:18] == 4'h1
+                            && header[15:0] != 16'h0000
+                            && header[15:0] < 16'h000A;
+    assign fetch_accepted = word_count == 4'd0
+                            && word_data[31:28] == 4'h2
+                            && word_data[15:0] <= 16'h000A;
+    assign mask_accepted = word_count == 4'd8
+                           && header[21:18] == 4'h3
+                           && 32'(header[17:16]) < CHANNELS;
+
+    // packet state
     always_ff @(posedge core_clk or negedge link_core_rst_n) begin
         if (!link_core_rst_n) begin
             word_count <= '0;
-            header <= '0;
-            mask_buffer <= '0;
             reg_write_valid <= 1'b0;
-            reg_address <= '0;
-            reg_write_data <= '0;
             mask_write_valid <= 1'b0;
-            mask_write_channel <= '0;
-            mask_write_bits <= '0;
             response_state <= RESPONSE_NONE;
-            response_long <= 1'b0;
-            response_header <= '0;
-            response_data <= '0;
         end else begin
-            reg_write_valid <= 1'b0;
-            mask_write_valid <= 1'b0;
+            reg_write_valid <= last_word && write_accepted;
+            mask_write_valid <= last_word && mask_accepted;
 
             if (word_valid) begin
-                if (word_count == 4'd0) begin
-                    header <= packet_header;
-                end else begin
-                    mask_buffer <= mask_shifted[255:32];
-                end
-
                 if (word_last) begin
                     word_count <= '0;
                 end else if (word_count != 4'hF) begin
@@ -333,36 +360,141 @@ module csc_link #(
                 end
             end
 
-            // act on the last word
-            if (word_valid && word_last) begin
-                reg_address <= packet_address;
-                if (error_code != 8'd0) begin
-                    response_state <= RESPONSE_READY;
-                    response_long <= 1'b0;
-                    response_header <= {4'hE, 4'h0, error_code, packet_header[15:0]};
-                end else if (packet_type == 4'h1) begin
-                    reg_write_valid <= 1'b1;
-                    reg_write_data <= word_data;
-                end else if (packet_type == 4'h2) begin
-                    response_state <= RESPONSE_FETCH;
-                    response_long <= 1'b1;
-                    response_header <= {4'h9, 12'h000, packet_address};
-                end else begin
-                    mask_write_valid <= 1'b1;
-                    mask_write_channel <= packet_channel;
-                    mask_write_bits <= mask_shifted[254:0];
-                end
+            if (last_word && fetch_accepted) begin
+                response_state <= RESPONSE_FETCH;
+            end else if (last_word && !write_accepted && !mask_accepted) begin
+                response_state <= RESPONSE_READY;
             end
 
             // read data one cycle after the address is presented
             if (response_state == RESPONSE_FETCH) begin
-                response_data <= reg_read_data;
                 response_state <= RESPONSE_READY;
             end
 
             if (response_start) begin
                 response_state <= RESPONSE_NONE;
             end
+        end
+    end
+
+    // packet words
+    logic clk_header;
+    logic clk_mask_buffer;
+    logic clk_reg_address;
+    logic clk_reg_write_data;
+    logic clk_mask_write;
+    logic clk_response_header;
+    logic clk_response_data;
+
+    csc_clock_gate u_gate_header (
+        .clk         (core_clk),
+        .enable      (word_valid && word_count == 4'd0),
+        .test_enable (scan_en),
+        .gated_clk   (clk_header)
+    );
+
+    csc_clock_gate u_gate_mask_buffer (
+        .clk         (core_clk),
+        .enable      (word_valid && word_count != 4'd0),
+        .test_enable (scan_en),
+        .gated_clk   (clk_mask_buffer)
+    );
+
+    csc_clock_gate u_gate_reg_address (
+        .clk         (core_clk),
+        .enable      (last_word),
+        .test_enable (scan_en),
+        .gated_clk   (clk_reg_address)
+    );
+
+    csc_clock_gate u_gate_reg_write_data (
+        .clk         (core_clk),
+        .enable      (last_word && write_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (clk_reg_write_data)
+    );
+
+    csc_clock_gate u_gate_mask_write (
+        .clk         (core_clk),
+        .enable      (last_word && mask_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (clk_mask_write)
+    );
+
+    csc_clock_gate u_gate_response_header (
+        .clk         (core_clk),
+        .enable      (last_word && !write_accepted && !mask_accepted),
+        .test_enable (scan_en),
+        .gated_clk   (clk_response_header)
+    );
+
+    csc_clock_gate u_gate_response_data (
+        .clk         (core_clk),
+        .enable      (response_state == RESPONSE_FETCH),
+        .test_enable (scan_en),
+        .gated_clk   (clk_response_data)
+    );
+
+    always_ff @(posedge clk_header or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            header <= '0;
+        end else begin
+            header <= {word_data[31:28], word_data[17:0]};
+        end
+    end
+
+    always_ff @(posedge clk_mask_buffer or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            mask_buffer <= '0;
+        end else begin
+            mask_buffer <= mask_shifted[255:32];
+        end
+    end
+
+    always_ff @(posedge clk_reg_address or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            reg_address <= '0;
+        end else begin
+            reg_address <= packet_address;
+        end
+    end
+
+    always_ff @(posedge clk_reg_write_data or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            reg_write_data <= '0;
+        end else begin
+            reg_write_data <= word_data;
+        end
+    end
+
+    always_ff @(posedge clk_mask_write or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            mask_write_channel <= '0;
+            mask_write_bits <= '0;
+        end else begin
+            mask_write_channel <= header[17:16];
+            mask_write_bits <= mask_shifted[254:0];
+        end
+    end
+
+    always_ff @(posedge clk_response_header or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            response_long <= 1'b0;
+            response_header <= '0;
+        end else if (fetch_accepted) begin
+            response_long <= 1'b1;
+            response_header <= {4'h9, 12'h000, word_data[15:0]};
+        end else begin
+            response_long <= 1'b0;
+            response_header <= {4'hE, 4'h0, error_code, packet_header[15:0]};
+        end
+    end
+
+    always_ff @(posedge clk_response_data or negedge link_core_rst_n) begin
+        if (!link_core_rst_n) begin
+            response_data <= '0;
+        end else begin
+            response_data <= reg_read_data;
         end
     end
 
@@ -383,30 +515,40 @@ module csc_link #(
     assign outbound_write = encoder_busy;
     assign outbound_write_word = encoder_words[32:0];
 
-    always_ff @(posedge core_clk or negedge link_core_rst_n) begin
+    logic clk_encoder;
+
+    csc_clock_gate u_gate_encoder (
+        .clk         (core_clk),
+        .enable      (encoder_busy || response_start || verdict_start),
+        .test_enable (scan_en),
+        .gated_clk   (clk_encoder)
+    );
+
+    // An idle encoder is clocked only on a start. A response starts only in
+    // RESPONSE_READY and a verdict only outside it, which lets the state select
+    // the packet.
+    always_ff @(posedge clk_encoder or negedge link_core_rst_n) begin
         if (!link_core_rst_n) begin
             encoder_busy <= 1'b0;
             encoder_left <= '0;
             encoder_words <= '0;
+        end else if (encoder_busy) begin
+            encoder_busy <= encoder_left != 2'd0;
+            encoder_left <= encoder_left - 2'd1;
+            encoder_words <= {33'd0, encoder_words[131:33]};
+        end else if (response_state == RESPONSE_READY) begin
+            encoder_busy <= 1'b1;
+            encoder_left <= response_long ? 2'd1 : 2'd0;
+            encoder_words <= {66'd0,
+                              1'b1, response_data,
+                              !response_long, response_header};
         end else begin
-            if (response_start) begin
-                encoder_busy <= 1'b1;
-                encoder_left <= response_long ? 2'd1 : 2'd0;
-                encoder_words <= {66'd0,
-                                  1'b1, response_data,
-                                  !response_long, response_header};
-            end else if (verdict_start) begin
-                encoder_busy <= 1'b1;
-                encoder_left <= 2'd3;
-                encoder_words <= {1'b1, verdict_words[127:96],
-                                  1'b0, verdict_words[95:64],
-                                  1'b0, verdict_words[63:32],
-                                  1'b0, verdict_words[31:0]};
-            end else if (encoder_busy) begin
-                encoder_busy <= encoder_left != 2'd0;
-                encoder_left <= encoder_left - 2'd1;
-                encoder_words <= {33'd0, encoder_words[131:33]};
-            end
+            encoder_busy <= 1'b1;
+            encoder_left <= 2'd3;
+            encoder_words <= {1'b1, verdict_words[127:96],
+                              1'b0, verdict_words[95:64],
+                              1'b0, verdict_words[63:32],
+                              1'b0, verdict_words[31:0]};
         end
     end
 

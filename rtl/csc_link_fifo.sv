@@ -13,7 +13,9 @@ module csc_link_fifo #(
     input  logic             read_rst_n,
     input  logic             read_enable,
     output logic             read_valid,
-    output logic [WIDTH-1:0] read_data
+    output logic [WIDTH-1:0] read_data,
+
+    input  logic             scan_en
 );
 
     logic [WIDTH-1:0] store [16];
@@ -28,22 +30,34 @@ module csc_link_fifo #(
     logic [4:0] write_pointer_next;
     logic [4:0] read_pointer_next;
 
+    logic        push;
+    logic [15:0] word_clk;
+
     // WRITE SIDE
+    assign push = write_enable && !write_full;
     assign write_pointer_next = write_pointer + 5'd1;
 
     always_ff @(posedge write_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
             write_pointer <= '0;
             write_gray <= '0;
-        end else if (write_enable && !write_full) begin
+        end else if (push) begin
             write_pointer <= write_pointer_next;
             write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
 
-    always_ff @(posedge write_clk) begin
-        if (write_enable && !write_full) begin
-            store[write_pointer[3:0]] <= write_data;
+    // one gate a word, on the write clock
+    for (genvar i = 0; i < 16; i++) begin : g_word
+        csc_clock_gate u_gate_word (
+            .clk         (write_clk),
+            .enable      (push && write_pointer[3:0] == 4'(i)),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk[i])
+        );
+
+        always_ff @(posedge word_clk[i]) begin
+            store[i] <= write_data;
         end
     end
 

@@ -375,7 +375,6 @@ module verdite_csc #(
     ) u_matcher (
         .clk                   (core_clk),
         .rst_n                 (rst_n),
-        .scan_en               (scan_en),
         .sig_valid             (sig_valid),
         .sig_tap               (sig_tap),
         .sig_block             (sig_block),
@@ -440,6 +439,7 @@ module verdite_csc #(
         .fabric_clk         (fabric_clk),
         .fabric_rst_pin_n   (fabric_rst_n),
         .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .msg_in_valid       (msg_in_valid),
         .msg_in_data        (msg_in_data),
         .msg_in_last        (msg_in_last),
