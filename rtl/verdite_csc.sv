@@ -281,6 +281,7 @@ module verdite_csc #(
     ) u_control (
         .clk                   (core_clk),
         .rst_n                 (rst_n),
+        .scan_en               (scan_en),
         .reg_write_valid       (reg_write_valid),
         .reg_address           (reg_address),
         .reg_write_data        (reg_write_data[23:0]),
@@ -354,6 +355,7 @@ module verdite_csc #(
     ) u_history (
         .clk           (core_clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .write_valid   (history_write_valid),
         .write_channel (history_write_channel),
         .write_slot    (history_write_slot),
@@ -375,6 +377,7 @@ module verdite_csc #(
     ) u_matcher (
         .clk                   (core_clk),
         .rst_n                 (rst_n),
+        .scan_en               (scan_en),
         .sig_valid             (sig_valid),
         .sig_tap               (sig_tap),
         .sig_block             (sig_block),
