@@ -50,9 +50,9 @@ foreach {side gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[
 
 # UTILIZATION
 
-# The start is 64% of the core left by the macros and their halos. Rounding the die
-# up to 2 um steps lowers that by under a point, and repairs in placement add cells,
-# so the placed design must lie between 62% and 70%.
+# Release 1.0 sized its core from a start of 64% of the area left by the macros and
+# their halos. Release 2.0 keeps that outline with fewer cells, which start at 59.7%,
+# and repairs in placement add cells, so the placed design must lie between 59% and 70%.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -71,8 +71,8 @@ set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
 set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 0.0}]
 if {$free_area <= 0} {
     fail "the macros and their halos fill the core"
-} elseif {$utilization < 62.0 || $utilization > 70.0} {
-    fail [format "standard cell utilization %.1f%% lies outside 62 to 70%% (start 64%%)" $utilization]
+} elseif {$utilization < 59.0 || $utilization > 70.0} {
+    fail [format "standard cell utilization %.1f%% lies outside 59 to 70%% (start 59.7%%)" $utilization]
 } else {
     pass [format "standard cell utilization %.1f%% of the core left by macros and halos" $utilization]
 }
