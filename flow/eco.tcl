@@ -91,8 +91,14 @@ foreach inst [$block getInsts] { dict set before_nets [$inst getName] [cell_nets
 # limit is missed: the repair would otherwise pad every endpoint that it finds
 # narrow. Each change then moves only its own cells and reroutes only the nets on
 # its pins.
-set worst_setup [sta::time_sta_ui [sta::worst_slack -max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack -min]]
+# The worst of every scene: worst_slack alone reads the current mode's.
+set worst_setup 1e9
+set worst_hold 1e9
+foreach {scene side slack} $before_slacks {
+    if {$slack eq "none"} continue
+    if {$side eq "max" && $slack < $worst_setup} { set worst_setup $slack }
+    if {$side eq "min" && $slack < $worst_hold} { set worst_hold $slack }
+}
 set repairs {}
 global_route -start_incremental
 if {$before_electrical > 0} {

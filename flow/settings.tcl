@@ -129,7 +129,10 @@ set rcx_rules $platform/rcx_patterns.rules
 # than at global route.
 set eco_cap_margin 5         ;# percent under Liberty's capacitance limits
 set eco_slew_margin 5        ;# percent under the slew limits
-set eco_hold_margin 0.05     ;# ns
+# Sign-off times the fast corner on minimum RC. Its worst hold there came out 71 ps
+# below this stage's worst (-5 ps from a lane register to one behind another gate's
+# slow branch, against +66 ps here).
+set eco_hold_margin 0.12     ;# ns
 
 # FINISH
 
