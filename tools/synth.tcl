@@ -5,7 +5,7 @@ set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
-set_thread_count 8    ;# as SYNTHESIS_THREADS in tools.mk
+set_thread_count [expr {[info exists env(SYNTHESIS_THREADS)] ? $env(SYNTHESIS_THREADS) : 8}]    ;# SYNTHESIS_THREADS of tools.mk
 file mkdir $out_dir
 
 # LIBRARIES
@@ -42,7 +42,11 @@ set_design_rules -same_polarity -keep_cells
 
 # DESIGN
 
-read_rtl -top $top -parameter CHANNELS=3 {*}$rtl_files
+# A read past the end of a table is free by default, and each run picks what serves it
+# best. Two netlists then differ there, which a proof of one against the other refuses,
+# so the release proof asks for the values of the text (SYNTHESIS_UNDEFINED=fixed).
+set undefined [expr {[info exists env(SYNTHESIS_UNDEFINED)] ? $env(SYNTHESIS_UNDEFINED) : "free"}]
+read_rtl -top $top -parameter CHANNELS=3 -undefined $undefined {*}$rtl_files
 link_design $top
 
 # Clock gates and the link's clock mux are instantiated kit cells. An always

@@ -5,7 +5,7 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_THREADS := 8
 
 # $(call synthesize,OUTPUT_DIR,RTL_FILES)
-synthesize = $(SYNTHESIS) --run-record $(1)/synth.run.json $(SYNTHESIS_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1
+synthesize = SYNTHESIS_THREADS=$(SYNTHESIS_THREADS) $(SYNTHESIS) --run-record $(1)/synth.run.json $(SYNTHESIS_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1
 
 # PLACE AND ROUTE
 
@@ -78,3 +78,45 @@ equivalence-synth: $(BUILD_DIR)/synth/verdite_csc.v tools/equivalence.yaml
 	$(call prove,$(BUILD_DIR)/synth/verdite_csc.v,$(EQUIVALENCE_DIR)/synth)
 equivalence: equivalence-synth $(BUILD_DIR)/folded/final.v tools/equivalence_layout.yaml
 	$(call prove_layout,$(BUILD_DIR)/synth/verdite_csc.v,$(BUILD_DIR)/folded/final.v,$(EQUIVALENCE_DIR)/final)
+
+# RELEASE EQUIVALENCE
+
+# The RTL against 1.1's, each synthesized by the same script with the values of the
+# text at reads past an end, and the clock gates taken as load enables. 1.0 lacks the
+# one-beat frame fix, so the same proof with 1.0 as the golden must show a difference.
+RELEASE_COMMIT := 9e5b545fa608bc28149bfb7a841d44365bbdf26a
+RELEASE_FAULT_COMMIT := c03c6e9817e3de3bac8896efa75d3e0c51049512
+RELEASE_DIR := $(EQUIVALENCE_DIR)/rtl
+RELEASE_CANDIDATE := $(RELEASE_DIR)/candidate/$(DESIGN).v
+
+# $(call synthesize_release,OUTPUT_DIR,RTL_FILES)
+synthesize_release = SYNTHESIS_UNDEFINED=fixed $(call synthesize,$(1),$(2)) || { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call prepare_release,COMMIT,FOLDER): rtl/ of that commit from git as the golden,
+# both netlists in in/ and the job beside them
+define prepare_release
+	rm -rf $(2)
+	mkdir -p $(2)/golden $(2)/in
+	git archive -o $(2)/golden/rtl.tar $(1) rtl || { echo "FAIL: no rtl/ of commit $(1) from git"; exit 1; }
+	tar -x -f $(2)/golden/rtl.tar -C $(2)/golden
+	$(call synthesize_release,$(2)/golden,$$(LC_ALL=C ls $(2)/golden/rtl/*.sv))
+	cp $(2)/golden/$(DESIGN).v $(2)/in/golden.v
+	cp $(RELEASE_CANDIDATE) $(2)/in/net.v
+	sed -e 's|@LIBERTY@|$(subst $() ,$(comma) ,$(strip $(KIT_LIBS)))|' -e 's|@THREADS@|$(EQUIVALENCE_THREADS)|' \
+	    -e 's|@WALL@|$(EQUIVALENCE_WALL)|' tools/equivalence_rtl.yaml > $(2)/job.yaml
+endef
+
+$(RELEASE_CANDIDATE): $(STAMPS)/synth.sum
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call synthesize_release,$(@D),$(RTL_FILES))
+
+.PHONY: equivalence-rtl equivalence-rtl-fault
+equivalence-rtl: $(RELEASE_CANDIDATE) tools/equivalence_rtl.yaml tools/equivalence_rtl.sh
+	$(call prepare_release,$(RELEASE_COMMIT),$(RELEASE_DIR)/release)
+	@tools/equivalence_rtl.sh $(RELEASE_DIR)/release
+
+equivalence-rtl-fault: $(RELEASE_CANDIDATE) tools/equivalence_rtl.yaml tools/equivalence_rtl.sh
+	$(call prepare_release,$(RELEASE_FAULT_COMMIT),$(RELEASE_DIR)/fault)
+	@scripts/expect_failure.sh equivalence_rtl tests/cases/equivalence_rtl_fault/expected.txt \
+	    $(RELEASE_DIR)/fault/verdict.log tools/equivalence_rtl.sh $(RELEASE_DIR)/fault
