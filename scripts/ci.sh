@@ -109,6 +109,8 @@ pending_step check_end_burst check-end-burst make check-end-burst
 
 step equivalence_synth make equivalence-synth
 step equivalence_final make equivalence
+step equivalence_rtl make equivalence-rtl
+step equivalence_rtl_fault make equivalence-rtl-fault
 
 echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
