@@ -53,8 +53,13 @@ def judge(report):
         first = differences[0]
         print(f"FAIL: the netlists differ, shown by a trace: {first['golden']} at step {first['frames']} "
               f"({wall:.0f} s, waves in difference.vcd)")
-        for register in sorted(diagnosis.get("unmatched") or [], key=lambda entry: entry["register"]):
-            print(f"      register of the {register['design']} alone: {register_name(register['register'])}")
+        unmatched = sorted(diagnosis.get("unmatched") or [], key=lambda entry: entry["register"])
+        gates = [entry for entry in unmatched if entry["cause"].startswith("gate")]
+        for register in unmatched:
+            if register not in gates:
+                print(f"      register of the {register['design']} alone: {register_name(register['register'])}")
+        if gates:
+            print(f"      clock gates without partner, taken as enables: {len(gates)}")
         for suspect in (diagnosis.get("suspects") or [])[:4]:
             print(f"      suspect {suspect['cell']} ({suspect['type']})")
         return 1
