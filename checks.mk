@@ -15,7 +15,7 @@ ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
-    check-lef check-liberty check-chains check-lane-latency check-register-copies check-clock-gating
+    check-lef check-lef-released check-liberty check-chains check-lane-latency check-register-copies check-clock-gating
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault
@@ -260,6 +260,19 @@ check-lef:
 check-lef-fault:
 	@scripts/expect_failure.sh check_lef tests/cases/lef_fault/expected.txt $(CHECKS_DIR)/lef_fault.log \
 	    python3 scripts/check_lef.py --lef tests/cases/lef_fault/block.lef --def tests/cases/lef_fault/block.def --sites $(SITE_LEFS)
+
+# Release 2.0 is a drop-in for 1.1, so its LEF keeps 1.1's size, pins and
+# obstructions. Only the pins' antenna figures follow the new layout's wires. The
+# fault case moves the alarm pin by one site.
+RELEASED_LEF := c03c6e9:views/$(DESIGN).lef
+check-lef-released:
+	@python3 scripts/compare_lef.py $(RELEASED_LEF) $(VIEW_DIR)/$(DESIGN).lef
+
+check-lef-released-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@git show $(RELEASED_LEF) | sed 's/RECT  3903.26 0 3903.46 0.72 ;/RECT  3903.74 0 3903.94 0.72 ;/' > $(CHECKS_DIR)/lef_released_fault.lef
+	@scripts/expect_failure.sh check_lef_released tests/cases/lef_released_fault/expected.txt $(CHECKS_DIR)/lef_released_fault.log \
+	    python3 scripts/compare_lef.py $(RELEASED_LEF) $(CHECKS_DIR)/lef_released_fault.lef
 
 # Each corner's model is timed in a wrapper and the routed block flat, each in a
 # session of its own, under the functional constraints less their driving cells.
