@@ -37,7 +37,8 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 if {abs($die_width - 3950.0) > 0.001 || abs($die_height - 1580.0) > 0.001} {
     fail [format "die %.2f x %.2f um is not release 1.1's outline of 3950 x 1580 um" $die_width $die_height]
-} elseif {abs($die_width / $die_height - 2.5) > 0.001} {
+}
+if {abs($die_width / $die_height - 2.5) > 0.001} {
     fail [format "die %.2f x %.2f um is %.4f:1, not 2.5:1" $die_width $die_height [expr {$die_width / $die_height}]]
 } else {
     pass [format "die %.2f x %.2f um, 2.5:1, long edge south" $die_width $die_height]
