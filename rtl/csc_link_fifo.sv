@@ -18,7 +18,7 @@ module csc_link_fifo #(
     input  logic             scan_en
 );
 
-    logic [WIDTH-1:0] store [16];
+    logic [15:0][WIDTH-1:0] store;  // packed, since each word has a clock of its own
 
     logic [4:0] write_pointer;
     logic [4:0] write_gray;
