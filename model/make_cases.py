@@ -555,6 +555,67 @@ def link():
     return scenario
 
 
+def corners():
+    """A full outbound FIFO, pairing at eight guard lines, a core reset in a last-row drain."""
+    scenario = s.Scenario("corners")
+    settings(scenario, 40, GUARD_LINES=8)
+
+    # outbound FIFO: eleven words bring the write pointer to word 11
+    t = 60
+    for address in range(5):
+        scenario.read(t, address)
+        t += 40
+    scenario.raw_packet(t, m.register_read_packet(0xB))
+    t += 200
+    scenario.command(t, s.OP_WAIT_IDLE, 3000)
+    # with ready low, one word goes to the output register and sixteen fill the FIFO from
+    # word 12 round to it
+    t += 100
+    low_from = t
+    scenario.command(low_from, s.OP_READY, 1, 0)
+    scenario.raw_packet(t + 10, m.register_read_packet(0xC))
+    for address in range(1, 9):
+        scenario.read(t + 10, address)
+    low_to = t + 1200
+    scenario.command(low_to, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(low_from - 400, low_to + 400))
+
+    # guard lines: camera 0 starts between the display's guard line and its eof, camera 1
+    # within the guard line
+    start = 2400
+    period = short_period(16, 1)
+    shape = dict(beats=64, lines=16)
+    count = 5
+    for n in range(count):
+        t = start + n * period
+        scenario.add_frame(tap=1, start=t, content=20 + n - 2, seed=91, **shape)
+        scenario.add_frame(tap=0, start=t + 8 * 64 + 100, content=20 + n, seed=91, **shape)
+        scenario.add_frame(tap=3, start=t, content=40 + n - 1, seed=92, **shape)
+        scenario.add_frame(tap=2, start=t + 7 * 64 + 32, content=40 + n, seed=92, **shape)
+    guard_end = start + count * period
+
+    # last-row drain: four columns take four turns of the tap, so the reset lands in the drain
+    shape = dict(beats=256, lines=8)
+    camera = scenario.add_frame(tap=2, start=guard_end + 1500, content=60, seed=93, **shape)
+    reset_at = camera.end_of_beats() + 60
+    scenario.core_reset(reset_at, window=s.Interval(reset_at, reset_at + 300))
+    # the display is judged before the first camera frame after the reset has ended
+    t = reset_at + 400
+    scenario.add_frame(tap=3, start=t, content=61, seed=93, **shape)
+    scenario.add_frame(tap=2, start=t + 1100, content=61, seed=93, **shape)
+    scenario.end_time = t + 1100 + 8 * 256 + 1500
+    scenario.run()
+
+    for channel in range(2):
+        verdicts = [v for v in flags_of(scenario, channel) if v["blocks"] == 1]
+        assert len(verdicts) == count, (channel, verdicts)
+        assert all(v["delay"] == 1 and v["score"] == 0 for v in verdicts[2:]), (channel, verdicts)
+    after = verdicts_from(scenario, 1, reset_at)
+    assert len(after) == 1 and after[0]["valid"] == 0, after
+    assert not after[0]["flags"] & m.FLAG_GEOMETRY, after
+    return scenario
+
+
 def reset_sweeps(scenario, t, kinds, full_states, mask_counts, read_offsets):
     """R6, S4: resets in each cycle of a mask write and of a read and its response."""
     marker = 1
@@ -663,6 +724,7 @@ RUNS = {
     "link": link,
     "resets": resets,
     "reset_random": reset_random,
+    "corners": corners,
 }
 
 # OUTPUT
