@@ -54,6 +54,35 @@ survivors change nothing that the specification defines:
 * ``csc_sum_memory`` emit while a flush is pending: moves a camera frame end
   by up to one round, inside the bound that the specification gives.
 
+Release 2.0's draw leaves the first, second and last of these again (lane 2
+and tap 2), and the arguments hold for its RTL. The lane's column test and
+line buffer reads are 1.1's, and the sum memory's emit and end queue keep
+1.1's function behind their new gates.
+
+Mutants that change only when registers are clocked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These survivors of release 2.0 change when a register is clocked or cleared,
+but never the value it holds when it is read. We simulated each beside the
+unmutated design in every bench run and compared all outputs at every core
+and fabric clock edge, and found no difference.
+
+* ``csc_lane`` stage 1 gate (``u_gate_1``) held open: the stage 1 registers
+  also load in cycles without a beat. Every reader of them (the stage 2
+  gates and the line buffer write enables) is qualified by ``valid_1``, which
+  is registered from the gate's own enable, so a value loaded outside those
+  cycles is overwritten before it is read.
+* ``csc_control`` camera geometry gate without its reset term: the geometry
+  registers have an asynchronous clear, so a reset clears them without an
+  edge. The term matters only to a two-state simulator that starts with
+  ``core_rst_n`` already low and applies the clear at an edge.
+* ``csc_link_fifo`` inbound read pointer synchronizer (``u_read_sync``)
+  without reset: every link reset clears the core side's read pointer at
+  once, and the pointer stays zero until the fabric side has left reset and
+  written a word. A reset held for the 50 ns that the integration notes ask
+  for in their Resets section, with both clocks running, shifts that zero
+  through both stages, so they hold their reset value when the reset ends.
+
 Layout
 ------
 
