@@ -284,10 +284,29 @@ def settings_run():
     scenario.write(START + 13 * period + 750, 0x7, 3)
     scenario.write(START + 15 * period + 16 * 128 + 1500, 0x4, 0)
     scenario.read(START + 15 * period + 16 * 128 + 1600, 0x4)
-    scenario.end_time = START + count * period + 1500
+
+    # eight guard lines: camera 0 starts between the display's guard line and its eof, camera 1
+    # within the guard line
+    guard_from = START + count * period
+    scenario.write(guard_from - 1500, 0x7, 8)
+    guard_period = short_period(16)
+    guard_count = 4
+    for n in range(count, count + guard_count):
+        t = guard_from + (n - count) * guard_period
+        # display 0 now pairs a frame later, so it skips a frame rather than repeat a pairing
+        if n > count:
+            scenario.add_frame(tap=1, start=t, content=20 + n - 2, seed=21, lines=16)
+        scenario.add_frame(tap=0, start=t + 8 * 128 + 100, content=20 + n, seed=21, lines=16)
+        scenario.add_frame(tap=3, start=t, content=20 + n - 1, seed=22, lines=16)
+        scenario.add_frame(tap=2, start=t + 7 * 128 + 64, content=20 + n, seed=22, lines=16)
+    scenario.end_time = guard_from + guard_count * guard_period + 1500
     scenario.run()
     for channel in range(3):
         assert not any(v["flags"] & m.ALARM_FLAGS for v in flags_of(scenario, channel))
+    for channel in range(2):
+        paired = verdicts_from(scenario, channel, guard_from)
+        assert len(paired) == guard_count - 1 + channel, (channel, paired)
+        assert all(v["delay"] == 1 and v["score"] == 0 for v in paired), (channel, paired)
     return scenario
 
 
@@ -475,7 +494,28 @@ def link():
     """Register map, malformed packets and back-pressure on both link directions."""
     scenario = s.Scenario("link")
     period = short_period(16, 1)
+
+    # full outbound FIFO: eleven words bring the write pointer to word 11, then with ready low
+    # one word goes to the output register and sixteen fill the FIFO from word 12 round to it
     t = 60
+    for address in range(5):
+        scenario.read(t, address)
+        t += 40
+    scenario.raw_packet(t, m.register_read_packet(0xB))
+    t += 200
+    scenario.command(t, s.OP_WAIT_IDLE, 3000)
+    t += 100
+    low_from = t
+    scenario.command(low_from, s.OP_READY, 1, 0)
+    scenario.raw_packet(t + 10, m.register_read_packet(0xC))
+    for address in range(1, 9):
+        scenario.read(t + 10, address)
+    t += 1200
+    scenario.command(t, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(low_from - 400, t + 400))
+    t += 500
+
+    # register map
     for address in range(0x10):
         scenario.raw_packet(t, m.register_read_packet(address))
         t += 30
@@ -555,67 +595,6 @@ def link():
     return scenario
 
 
-def corners():
-    """A full outbound FIFO, pairing at eight guard lines, a core reset in a last-row drain."""
-    scenario = s.Scenario("corners")
-    settings(scenario, 40, GUARD_LINES=8)
-
-    # outbound FIFO: eleven words bring the write pointer to word 11
-    t = 60
-    for address in range(5):
-        scenario.read(t, address)
-        t += 40
-    scenario.raw_packet(t, m.register_read_packet(0xB))
-    t += 200
-    scenario.command(t, s.OP_WAIT_IDLE, 3000)
-    # with ready low, one word goes to the output register and sixteen fill the FIFO from
-    # word 12 round to it
-    t += 100
-    low_from = t
-    scenario.command(low_from, s.OP_READY, 1, 0)
-    scenario.raw_packet(t + 10, m.register_read_packet(0xC))
-    for address in range(1, 9):
-        scenario.read(t + 10, address)
-    low_to = t + 1200
-    scenario.command(low_to, s.OP_READY, 0, 100)
-    scenario.ready_low.append(s.Interval(low_from - 400, low_to + 400))
-
-    # guard lines: camera 0 starts between the display's guard line and its eof, camera 1
-    # within the guard line
-    start = 2400
-    period = short_period(16, 1)
-    shape = dict(beats=64, lines=16)
-    count = 5
-    for n in range(count):
-        t = start + n * period
-        scenario.add_frame(tap=1, start=t, content=20 + n - 2, seed=91, **shape)
-        scenario.add_frame(tap=0, start=t + 8 * 64 + 100, content=20 + n, seed=91, **shape)
-        scenario.add_frame(tap=3, start=t, content=40 + n - 1, seed=92, **shape)
-        scenario.add_frame(tap=2, start=t + 7 * 64 + 32, content=40 + n, seed=92, **shape)
-    guard_end = start + count * period
-
-    # last-row drain: four columns take four turns of the tap, so the reset lands in the drain
-    shape = dict(beats=256, lines=8)
-    camera = scenario.add_frame(tap=2, start=guard_end + 1500, content=60, seed=93, **shape)
-    reset_at = camera.end_of_beats() + 60
-    scenario.core_reset(reset_at, window=s.Interval(reset_at, reset_at + 300))
-    # the display is judged before the first camera frame after the reset has ended
-    t = reset_at + 400
-    scenario.add_frame(tap=3, start=t, content=61, seed=93, **shape)
-    scenario.add_frame(tap=2, start=t + 1100, content=61, seed=93, **shape)
-    scenario.end_time = t + 1100 + 8 * 256 + 1500
-    scenario.run()
-
-    for channel in range(2):
-        verdicts = [v for v in flags_of(scenario, channel) if v["blocks"] == 1]
-        assert len(verdicts) == count, (channel, verdicts)
-        assert all(v["delay"] == 1 and v["score"] == 0 for v in verdicts[2:]), (channel, verdicts)
-    after = verdicts_from(scenario, 1, reset_at)
-    assert len(after) == 1 and after[0]["valid"] == 0, after
-    assert not after[0]["flags"] & m.FLAG_GEOMETRY, after
-    return scenario
-
-
 def reset_sweeps(scenario, t, kinds, full_states, mask_counts, read_offsets):
     """R6, S4: resets in each cycle of a mask write and of a read and its response."""
     marker = 1
@@ -685,8 +664,21 @@ def resets():
     kinds = [s.RESET_CORE, s.RESET_FABRIC, s.RESET_BOTH]
     t = reset_sweeps(scenario, 200, kinds, (False, True), range(1, 9), range(0, 14))
     t = verdict_resets(scenario, t + 500, kinds, (1, 2, 3), 61)
-    scenario.end_time = t + 1000
+
+    # core reset in a last block row's drain: four columns take four turns of the tap
+    shape = dict(beats=256, lines=8)
+    camera = scenario.add_frame(tap=2, start=t + 500, content=60, seed=93, **shape)
+    reset_at = camera.end_of_beats() + 60
+    scenario.core_reset(reset_at, window=s.Interval(reset_at, reset_at + 300))
+    # the display is judged before the first camera frame after the reset has ended
+    t = reset_at + 400
+    scenario.add_frame(tap=3, start=t, content=61, seed=93, **shape)
+    scenario.add_frame(tap=2, start=t + 1100, content=61, seed=93, **shape)
+    scenario.end_time = t + 1100 + 8 * 256 + 1500
     scenario.run()
+    after = verdicts_from(scenario, 1, reset_at)
+    assert len(after) == 1 and after[0]["valid"] == 0, after
+    assert not after[0]["flags"] & m.FLAG_GEOMETRY, after
     return scenario
 
 
@@ -724,7 +716,6 @@ RUNS = {
     "link": link,
     "resets": resets,
     "reset_random": reset_random,
-    "corners": corners,
 }
 
 # OUTPUT
