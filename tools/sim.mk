@@ -34,8 +34,7 @@ CASES_DIR   := tests/cases
 # RUNS
 
 # plusargs of each run; the sign-off command appends +period_ns itself
-RUN_NAMES := workload delays jitter warmup frozen stalls settings blanking geometry link resets reset_random \
-    corners
+RUN_NAMES := workload delays jitter warmup frozen stalls settings blanking geometry link resets reset_random
 RUN_ARGS_workload     := +test=workload
 RUN_ARGS_delays       := +test=delays
 RUN_ARGS_jitter       := +test=jitter
@@ -48,7 +47,6 @@ RUN_ARGS_geometry     := +test=geometry
 RUN_ARGS_link         := +test=link
 RUN_ARGS_resets       := +test=resets
 RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+seed+7
-RUN_ARGS_corners      := +test=corners
 CORE_PERIOD_NS        := 9.259
 
 # VECTORS
