@@ -150,9 +150,9 @@ CHECK_FLOORPLAN = openroad -exit -no_init -no_splash -threads 8 scripts/check_fl
 check-floorplan: $(BUILD_DIR)/place/placed.def
 	CHECK_DEF=$< $(CHECK_FLOORPLAN)
 
-# The fault case breaks the aspect, the utilization, a halo, a macro's facing, pin
-# sides and layers, the south order, TopMetal2 and the scan swap. The check must exit
-# with 1 and name every one of those faults.
+# The fault case breaks the outline, the aspect, the utilization, a halo, a macro's
+# facing, pin sides and layers, the south order, TopMetal2, the scan swap and a gated
+# group's region. The check must exit with 1 and name every one of those faults.
 FAULT_CASE := tests/cases/floorplan_fault
 check-floorplan-fault:
 	@mkdir -p $(BUILD_DIR)

@@ -24,12 +24,86 @@ global_placement -timing_driven -density $place_density \
 
 # CLOCK GATES
 
+# A group that spreads over more than one region of the floorplan gets a copy of
+# its gate in each region that holds at least gate_region_min of its registers, on
+# the same clock, enable and test enable. Fewer join the nearest such region.
+# Regions are the four columns (three channels and the east slot) in a south and
+# a north half.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region_width [expr {double([$core dx]) / 4}]
+set region_height [expr {double([$core dy]) / 2}]
+proc region_of {x y} {
+    set column [expr {min(3, max(0, int(($x - [$::core xMin]) / $::region_width)))}]
+    set half [expr {min(1, max(0, int(($y - [$::core yMin]) / $::region_height)))}]
+    return [expr {2 * $column + $half}]
+}
+proc region_centre {region} {
+    list [expr {[$::core xMin] + ($region / 2 + 0.5) * $::region_width}] \
+        [expr {[$::core yMin] + ($region % 2 + 0.5) * $::region_height}]
+}
+
+set gates [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : ""}
+}] {}]
+set split_gates 0
+set gate_copies 0
+foreach inst $gates {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set members [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend members [region_of $x $y] $iterm
+    }
+    if {[dict size $members] < 2} continue
+
+    # The region with most registers keeps the gate.
+    set kept [lsort -integer -decreasing -index 1 [lmap region [dict keys $members] {
+        list $region [llength [dict get $members $region]]
+    }]]
+    set own [lmap item $kept { expr {[lindex $item 1] >= $gate_region_min ? [lindex $item 0] : ""} }]
+    set own [lsearch -all -inline -not $own {}]
+    if {[llength $own] < 2} continue
+    set groups [dict create]
+    foreach region [dict keys $members] {
+        set target $region
+        if {$region ni $own} {
+            lassign [region_centre $region] x y
+            set best_distance 1e18
+            foreach other $own {
+                lassign [region_centre $other] other_x other_y
+                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$distance < $best_distance} { set target $other; set best_distance $distance }
+            }
+        }
+        dict lappend groups $target {*}[dict get $members $region]
+    }
+
+    incr split_gates
+    foreach region [lrange $own 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$region"]
+        foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set copy_net [odb::dbNet_create $block "[$net getName]_region$region"]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm [dict get $groups $region] {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+global_connect
+puts "clock gates split by region: $split_gates gates, $gate_copies copies"
+
 # A gate's latch is clocked at the top of its subtree, and its output net is the
 # subtree's root, so each gate goes to the centroid of the registers it clocks
 # before legalization. The spread of each group is reported.
 set moved_gates 0
 set widest_group 0.0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue

@@ -93,6 +93,7 @@ set sram_strap_pitch 20.0
 
 set place_density 0.76
 set cell_padding 1           ;# sites each side in placement
+set gate_region_min 8        ;# registers of a gated group that a region needs for a gate of its own
 set max_fanout 8             ;# Liberty's limit, also on clock nets
 
 # STITCH

@@ -274,6 +274,39 @@ foreach inst [$block getInsts] {
 if {$loose} { fail "$loose scan flops have SE off the scan_en tree" }
 if {$scan_flops && ![llength $plain_flops] && !$loose} { pass "$scan_flops scan flops, all on scan_en" }
 
+# CLOCK GATES
+
+# A gated group may keep fewer than gate_region_min registers in a region other
+# than its main one; more get a gate of their own in placement. Regions are the four
+# columns of the core in a south and a north half.
+set gate_failures $failures
+set gate_count 0
+set region_width [expr {double([$core dx]) / 4}]
+set region_height [expr {double([$core dy]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gate_count
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { fail "clock gate [$inst getName] drives nothing"; continue }
+    set counts [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set column [expr {min(3, max(0, int(($x - [$core xMin]) / $region_width)))}]
+        set half [expr {min(1, max(0, int(($y - [$core yMin]) / $region_height)))}]
+        dict incr counts [expr {2 * $column + $half}]
+    }
+    set large [lsearch -all -inline -not [lmap {region count} $counts {
+        expr {$count >= $gate_region_min ? "$region ($count registers)" : ""}
+    }] {}]
+    if {[llength $large] > 1} {
+        fail "clock gate [$inst getName] clocks groups in [llength $large] regions: [join $large {, }]"
+    }
+}
+if {$gate_count && $failures == $gate_failures} {
+    pass "$gate_count clock gates, each with its registers in one region"
+}
+
 if {$failures} {
     puts "check_floorplan: $failures failures in $::env(CHECK_DEF)"
     exit 1
