@@ -570,31 +570,57 @@ alone, with no hold multiplexer. The rules are:
 * Registers that load every cycle stay ungated: synchronizers, reset
   synchronizers, free-running slot and cycle counters and pipeline valid bits.
   Every ungated group is listed below with its reason.
-* An enable is a register or one level of decode of registers and inputs. The
-  gate's latch is clocked at the top of its subtree, so its enable has a
-  shorter cycle than a flop's data.
+* An enable is made from registers and inputs with as little logic as the
+  function allows. The gate's latch is clocked at the top of its subtree, so its
+  enable has a shorter cycle than a flop's data. The budget is the gating check
+  at every gate's enable in every mode and corner, after the gate's own earlier
+  clock, which sign-off times and the run record lists. Most enables are one
+  decode deep. The deep ones, and their sources, are the matcher's job, checksum
+  and score enables (the lookup of one bit of the 1,530-bit mask, up to 30 cells
+  from a register), the judge's priority behind its clear and dropped count, the
+  link's encoder (the outbound FIFO's free count through the Gray decode) and the
+  reset term below, which comes through the core reset's buffer tree.
 * A synchronous clear is part of the gate's enable (enable = load or clear, and
   D selects the reset value on a clear). Asynchronous resets clear a gated
   register with its clock stopped.
-* A gate whose registers take an asynchronous reset that the function reads
-  also opens while the unit's reset is asserted. A two-state simulation, and a
-  gate-level run from a random start, can begin with the reset already low and
-  so see no reset edge; the open gate clocks the clear in. In the equivalence
-  proof the reset release is taken as never falling on a clock edge, which the
-  reset synchronizer ensures.
+* A gate whose registers take an asynchronous reset whose value reaches the
+  block's pins also opens while the unit's reset is asserted. A two-state
+  simulation, and a gate-level run from a random start, can begin with the reset
+  already low and so see no reset edge; the open gate clocks the clear in. A
+  register whose reset value is always loaded over before it is read (the link's
+  ``reg_address``, which every fetch loads first) needs no term, though the unit's
+  internal ports can then differ from 1.1's until that load.
+* Such a gate is still open at the clock edge on which the reset is released, and
+  its registers load D there if the release comes before the edge, where 1.1's
+  hold multiplexer kept the reset value. In function mode the release comes from
+  the reset synchronizer, and sign-off's removal check at every gated register,
+  at every corner, keeps it after the edge. In ``test_mode`` the reset pins pass
+  straight through, as in 1.1, so the tester must release them with the clock
+  stopped (integration notes, Scan). The equivalence proof of 2.0 against 1.1
+  takes the release as never falling on an edge for the same reason.
 * The test enable of every gate is ``scan_en``, so that shift clocks every
   flop. In capture mode the gates follow their functional enables.
 * Inbound FIFO words are gated on the fabric side's clock after
   ``csc_clock_mux``, and outbound words on ``core_clk``. A gate stays in the
   domain of the registers behind it.
 * A gate is placed at the centroid of the registers behind it. A group that
-  spreads over more than one region of the floorplan (a channel's column, the
-  sum memory's corner, the back end's tier) has a gate in each region.
+  spreads over more than one region of the floorplan has a gate in each region.
+  The regions are the four columns of the core (the three channels and the east
+  slot), each in a south and a north half. Placement copies a gate into each
+  region that holds 8 or more of its group's registers after global placement,
+  and fewer join the nearest such region (in the first 2.0 placement, 120 gates
+  gained 160 copies). The floorplan check fails a gate whose registers form
+  groups in two regions.
 
 The target is at least 95% of the registers behind a gate, counted on the
 synthesized and on the final netlist by the gating share check, and at most
-115 mW at the workload at the typical corner. Release 1.1 had 8,917 of its
-18,254 synthesized registers outside any gate. Release 2.0 has 714 of 18,268:
+115 mW at the workload at the typical corner. Release 1.1 (commit 9e5b545,
+whose function 2.0 keeps) had 8,923 of its 18,260 synthesized registers outside
+any gate; the counts and the 141.0 mW breakdown of the release 2.0 plan came
+from the 1.0 layout of commit 776073d, which lacks the lanes' six ``end_pending``
+registers (18,254 and 8,917). Release 2.0 has 714 of 18,268, the eight more
+being control's ``guard_due`` (3) and history's one-hot bank select with
+``macro_valid`` (5 more in its count):
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +634,7 @@ synthesized and on the final netlist by the gating share check, and at most
      - 8,910
      - 8,796
      - 114
-     - 534
+     - 540
    * - sum memory
      - 822
      - 703
@@ -648,12 +674,16 @@ synthesized and on the final netlist by the gating share check, and at most
      - 18,268
      - 17,554 (96.1%)
      - 714
-     - 8,917
+     - 8,923
 
-Of the 714, about 300 load every cycle (watchdog counters, synchronizers,
-valid bits and slot counters). The rest are groups of fewer than 8 registers
-that keep their multiplexer, and the history's bank 0 result register, which
-must follow its macro on every cycle (History below). Each unit's gates and
+Of the 714, 481 load every cycle: the lanes' valid bits and pulses (102), the
+sum memory's slot counter, round address, valid bits and start line delay (71),
+the finalizer's valid bits (3), control's watchdogs and candidate decode (174),
+history's valid bits and bank 0's result register (69), which must follow its
+macro on every cycle, the matcher's valid bits and alarm (9), the link's
+synchronizers, pulses and pointers that load with them (51) and the core reset
+synchronizer (2). The other 233 are groups of fewer than 8 registers that keep
+their multiplexer. The share's floor is therefore 481 of 18,268 (2.6%). Each unit's gates and
 ungated groups follow. Counts are registers of the synthesized netlist at
 ``CHANNELS = 3``.
 
@@ -1098,8 +1128,8 @@ write, a channel's mask written word at the link's mask write for that
 channel, a record's mask and ``BLOCK_THRESHOLD`` at the display ``sof`` of its
 parity, a record's pairing at its decision, the camera geometry and restart
 state at a camera frame end or restart, and the history stages at the access
-that feeds them. From a reset on, the ports of both units show the same
-values as in 1.1 on every cycle.
+that feeds them. From a reset on, and given the same inputs, the ports of both
+units show the same values as in 1.1 on every cycle.
 
 All gates are on ``core_clk`` and take ``scan_en`` on their test enable. Both
 units gain a ``scan_en`` input for this, connected to the top's ``scan_en`` at
