@@ -156,3 +156,117 @@ Second review
        and our own hold check at both corners.
      - ``link`` (a capture-mode link access); ``make check-capture-hold`` on
        the routed layout at both corners
+
+Release 2.0 review
+------------------
+
+The release 2.0 plan, clock gating throughout, was reviewed from the
+requirements and the plan (R16, R17). The specification's clock gating section
+and the RTL of 2.0 were then reviewed by one reviewer who had no part in the
+change, with the requirements, the specification's change and the RTL, working
+configuration writes, FIFO traffic across the clocks, matcher jobs, end queue
+entries, each reset in mid-traffic, shift and capture, enable timing and hold
+between gated and ungated registers at the fast corner, with lockstep
+simulations of 2.0 against 1.1, an equivalence run and a placement of 2.0 to
+the clock tree (T1 to T7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The register counts did not support the 95% target: 977 registers lay in
+       no unit and the finalizer's and sum memory's gates were left out, so the
+       allowance of about 910 ungated registers could not be checked against
+       what must stay ungated.
+     - serious
+     - Counts by unit, gated and ungated, and the registers that load every
+       cycle counted (specification, Clock gating).
+     - ``make check-clock-gating`` on the synthesized and final netlists, every
+       ungated group listed with its size, failing below 95%
+   * - R17
+     - The 1.1 power breakdown summed to 140.0 mW against 141.0 mW: hold
+       buffers (0.6 mW) and clock gates (0.5 mW) were left out.
+     - minor
+     - Every group in the breakdown, and the 115 mW budget taken after the new
+       gates' own power.
+     - ``make power-table`` from the sign-off power report's instance list, for
+       1.1 and 2.0 in the run record
+   * - T1
+     - A gate with the reset term is open at the edge where the reset is
+       released. A release just before that edge lets its registers load D,
+       where 1.1's hold multiplexer kept the reset value. With the gated clocks
+       0.3 ns late in that cycle only, a simulation of ``workload`` came out of
+       reset with the lane's frame state and control's settings loaded and sent
+       watchdog verdicts.
+     - serious
+     - The release is kept after the edge: in function mode by the reset
+       synchronizer and sign-off's removal check at every gated register and
+       corner, in ``test_mode`` by the tester, which must release the reset pins
+       with the clock stopped (integration notes). The specification says so,
+       and the proof's release assumption names that reason.
+     - sign-off removal slack at every corner; the equivalence proof of 2.0
+       against 1.1 with the release taken after the edge
+   * - T2
+     - None of the link's gates has the reset term. From a random start,
+       ``reg_address`` kept its start value through reset in 7 of 40 seeds, so
+       control's read data port differed from 1.1 until the first packet.
+     - minor
+     - The term is needed only where a reset value reaches the pins; every
+       fetch loads ``reg_address`` first, so no pin differs. The specification
+       says that unit ports may differ until such a load.
+     - ``reset_random`` and ``resets`` at the pins
+   * - T3
+     - The rule of one level of decode is not kept: the matcher's checksum and
+       job enables run up to 30 cells from a register, the link's encoder 15,
+       and the reset term brings the core reset's buffer tree into 105 enables.
+     - minor
+     - A budget instead of the rule: the gating check at every enable in every
+       mode and corner, with the deep enables and their sources named.
+     - sign-off's gating slack; the run record's gating check table
+   * - T4
+     - A group spreading over several regions kept one gate: the sum memory's
+       data gate clocked 69 registers over 2,700 um, and each record mask
+       group 265 registers over 1,820 by 1,100 um.
+     - minor
+     - Placement copies a gate into each floorplan region that holds 8 or more
+       of its registers; the floorplan check fails a group in two regions.
+     - ``make check-floorplan`` and its fault case
+   * - T5
+     - The specification put the registers that load every cycle at about 300,
+       where its own tables list 481.
+     - minor
+     - The split from the tables: 481 that load every cycle and 233 in small
+       groups.
+     - ``make check-clock-gating`` report
+   * - T6
+     - The counts mixed two baselines for 1.1: 776073d (18,254 registers,
+       8,917 ungated) and 9e5b545 (18,260 and 8,923, with the one-beat frame
+       patch).
+     - minor
+     - 9e5b545 is the baseline of every count; the plan's 141.0 mW breakdown is
+       named as 776073d's.
+     - ``make check-clock-gating`` on both commits' synthesized netlists
+   * - T7
+     - No target proves 2.0 equal to 1.1; a whole-design proof ended undecided
+       after 1,500 s with the renamed register groups unpaired.
+     - serious
+     - A unit-by-unit proof of 2.0's RTL against 1.1's, each unit synthesized
+       alone on both sides, with the top's wiring shown unchanged.
+     - ``make equivalence-rtl`` and its fault case against 1.0's lane
+
+Cases worked without a fault: a configuration register write and a mask
+write; a FIFO push and pop in both directions, where the tree balanced the
+gated words with the ungated Gray pointers (1.69 and 1.70 ns at the slow
+corner); a matcher job from the push to the score gates; an end queue entry
+through the sum memory's and the finalizer's gates; each reset alone and both
+together in mid-traffic, with no difference from 1.1 in a lockstep run of
+eleven runs; shift and capture with every gate on ``scan_en`` and the inbound
+words clocked after ``csc_clock_mux``; hold between gated and ungated registers
+at the fast corner (gated leaves at a mean of 1.31 ns, ungated 1.30 ns, gates'
+clock pins 1.00 ns, worst hold 0.071 ns at the clock tree).
