@@ -64,6 +64,14 @@ def judge(report):
             print(f"      suspect {suspect['cell']} ({suspect['type']})")
         return 1
 
+    # Paired points (registers and box pins by name) that differ show no run from a
+    # start that both designs share, so this is no trace either.
+    if status == 1 and comparison.get("difference_kind") == "differs-under-names" and differences:
+        first = differences[0]
+        print(f"FAIL: the netlists differ at paired points, with no trace: {first['golden']} "
+              f"in frame {first['frames']}, {comparison['differences_found']} points in all ({wall:.0f} s)")
+        return 2
+
     print(f"FAIL: undecided, neither a proof nor a trace after {wall:.0f} s: {report.get('why', verdict)}")
     print(f"      {verdict}")
     return 2
