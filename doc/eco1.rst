@@ -1,6 +1,11 @@
 ECO 1: the one-beat frame
 =========================
 
+This note describes release 1.1. ECO 1's patch, script, configuration, views
+and make targets are at commit c03c6e9 (tag ``v1.1``), where ``make signoff``
+rebuilds 1.0 and then ECO 1. Main holds 1.1's function in its base sources
+since commit 9e5b545, and release 2.0 is built from them.
+
 Release 1.1 is release 1.0 with one functional ECO. A beat whose ``sof`` cuts
 an open frame and that also carries ``eof`` ended only the cut frame in 1.0,
 and the one-beat frame's end was lost. The specification (Frame geometry) ends

@@ -11,9 +11,10 @@ Function
   sum memory; further ends are dropped. Such frames always have a geometry
   error, so their signatures are unspecified, but their verdicts can be lost.
   Since release 1.1 a cut followed by two one-beat frames on consecutive
-  cycles is such a case: the own check ``check-end-burst`` runs it on the
-  patched copy (the ``end_burst`` run, outside the twelve that sign-off runs),
-  fails on the lost third end, and stands in the pending list.
+  cycles is such a case: the own check ``check-end-burst`` runs it (the
+  ``end_burst`` run, outside the twelve that sign-off runs), fails on the lost
+  third end, and stands in the pending list. Release 2.0 keeps the two-deep
+  queue.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
@@ -91,18 +92,33 @@ Layout
   their pins, inside the channel, after global placement, and the register
   outputs then run to the channel's ends.
 * The router leaves a loop on one net (a ring on Metal1 beside its pins,
-  route-15 and every later route of that layout). The router does not count it
-  as a violation and the sign-off routing check passes. Rerouting the net
-  brings the same loop back, so it is counted apart from the wiring faults.
+  route-15 and every later route of 1.0's layout, and one net of 2.0's
+  route-19). The router does not count it as a violation and the sign-off
+  routing check passes. Rerouting the net brings the same loop back, so it is
+  counted apart from the wiring faults.
+* The lanes of channels 1 and 2 are not placed in their own columns. The back
+  end (control, link, matcher, finalizer and the sum memory's pipeline) needs
+  more area than the east slot and spills into the third column, so lanes 4
+  and 5 sit mostly in the middle column and lanes 2 and 3 west of it (the
+  layout picture; in route-17 the median of lane 4's registers lay at
+  x = 1,112 um against its column from 1,975 to 2,942 um). The taps' and line
+  buffers' nets then run up to about 1.5 mm. Timing meets with over 1 ns to
+  spare. Placement regions for the lanes were not tried, since after flat
+  synthesis 60% of the cells carry no unit name to put them into one.
+* The ECO stage repairs hold with a margin of 0.12 ns, because sign-off's
+  fast corner on minimum RC came out 71 ps below the stage's own view
+  (route-17). It adds about 4,400 hold buffers, more than a view of the fast
+  corner on minimum RC inside the flow would need.
 
 Equivalence
 -----------
 
 The final netlist is proved equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the final netlist against the synthesized one.
-For the second step the 261 register copies that the stitch stage makes are
-folded into their 201 originals, because the equivalence checker found no
-relation for them on its own.
+For the second step the register copies that the stitch stage makes (286 of
+220 registers in route-19, 261 of 201 in 1.0) are folded into their
+originals, because the equivalence checker found no relation for them on its
+own.
 
 * The fold is sound once each copy has loaded. A copy is folded only if it is
   its original's cell apart from drive strength, and its D, clock, reset and
@@ -111,14 +127,53 @@ relation for them on its own.
   value. With scan enable low, as the proof holds it, both then load the same
   value at the same edges and are cleared by the same reset, so they stay
   equal from the first load or reset on. Before that, a copy of a register
-  without a reset holds its own power-up value, and 253 of the 261 copies are
-  such registers behind a clock gate. The RTL leaves these registers undefined
+  without a reset holds its own power-up value, and most copies are such
+  registers behind a clock gate (253 of 261 in 1.0). The RTL leaves these registers undefined
   until their first load as well, but no check shows that a copy and its
   original are not read apart in that window.
 * The scan data pins of copies differ by chain order and are not compared.
   Scan shift is checked by simulation instead.
 * The two steps are two certificates. Their composition is not checked by the
   tool.
+* 2.0's RTL is proved equal to 1.1's unit by unit (``make equivalence-rtl``),
+  each unit from a reset or settled as its job says, with the top's wiring
+  proved with the units as boxes. The units' proofs compose into the whole
+  design's because each unit sees the same inputs through that wiring; the
+  tool does not check the composition. The lane is proved at ``TAP = 0``, and
+  stands for all six lanes because the lane never reads ``TAP``. A proof of
+  the whole design in one job ended undecided after 1,500 s.
+* The proofs of control, history and the lane take a reset's release as never
+  falling on a clock edge. A gate with the reset term is open at that edge, so
+  a release before it would let the registers load D where 1.1 held their
+  reset values. In function mode the reset synchronizer and sign-off's removal
+  check keep the release after the edge; in ``test_mode`` the reset pins pass
+  straight through and the tester must release them with the clock stopped
+  (integration notes, Resets).
+
+Clock gating
+------------
+
+* Registers whose reset value is always loaded over before it is read keep no
+  reset term in their gate, so a unit's internal ports can differ from 1.1's
+  until that load. The link's ``reg_address`` kept its power-up value through
+  a reset from a random start in 7 of 40 seeds, so control's read data port
+  showed another value than 1.1's until the first packet; every fetch loads
+  the address first, and no pin differs.
+* Enables are held to the gating check's slack rather than to one level of
+  decode. The matcher's job, checksum and score enables run through the lookup
+  of one bit of the 1,530-bit mask (up to 30 cells from a register), and the
+  reset term brings the core reset's buffer tree into 105 enables.
+* The gates of the sum memory's two end queue entries open whenever an entry
+  could change, since whether an end is pushed is known only a dozen gate
+  levels into the decision cycle, so their D keeps the next-state logic with
+  its hold.
+
+Release 1.1
+-----------
+
+* ECO 1's fast-corner hold is +4 ps (signoff-12), a pass with no margin, on a
+  released line buffer write path that the ECO did not list. It stays as 1.1's
+  record gives it; release 2.0 is a new layout.
 
 Fixed in release 1.1
 --------------------

@@ -1773,14 +1773,22 @@ places, and its fewer cells start at a lower utilization (Clock gating).
 RTL freeze
 ----------
 
-The RTL is frozen at commit e5e6d58, which gives each line buffer output one
+Release 2.0's RTL is 1.1's function with clock gating throughout. It was
+written after the clock gating section of this specification (commit 9606501),
+reviewed with it, and frozen at commit 0acc2c2, after sign-off's RTL reader
+asked for the link's FIFO words as one packed array. It is proved equal to
+1.1's unit by unit. Releases 1.0 and 1.1 are rebuilt from commit c03c6e9.
+
+Release 1.0's RTL was frozen at commit e5e6d58, which gives each line buffer output one
 capture register at the macro. The freeze was first set at 5f770dd, the lane
 rebalance, and was moved because the sign-off report's electrical check found
 line buffer read-data pins loaded over the SRAM's limit, which called for one
 capture register per SRAM output. The first full sign-off passes called for no
 other RTL change: their misses lay in the testbench, the constraints and the
-flow. From here an RTL change is an ECO: a patch under ``eco/`` that make
-applies to a copy, with its own sign-off configuration. The south-edge pin
+flow. An RTL change to a released layout was an ECO from there: a patch under
+``eco/`` that make applied to a copy, with its own sign-off configuration, as
+ECO 1 made release 1.1. A change to release 2.0's RTL after its sign-off is an ECO in the
+same way. The south-edge pin
 order for hand-off is written from the final layout into the pin order file
 (``doc/pin_order.txt``): cam0, disp0, cam1, disp1, cam2, disp2, then
 ``core_clk`` and ``core_rst_n``, the link with ``fabric_clk`` and
