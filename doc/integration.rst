@@ -293,7 +293,11 @@ word after the reset is a header on both sides.
 The chip has no budget to meet on the reset pins. Inside the block they are
 bounded to 9.259 ns from the pin, with no hold check. In ``test_mode`` they
 bypass the synchronizers and drive the flops' clears directly, so they must be
-held high during shift.
+held high during shift. Since release 2.0 a gated register that takes a reset is
+clocked while its reset is asserted, so in ``test_mode`` a reset pin must also
+be released with ``core_clk`` stopped: a release just before a clock edge would
+let those registers load at that edge. In function mode the synchronizers
+release the resets after an edge, which sign-off's removal check holds.
 
 Port budgets
 ------------
