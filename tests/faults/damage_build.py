@@ -38,11 +38,15 @@ def net_headers(lines):
 
 
 def move_connection(lines, headers, connection, target_line):
-    """Take ( INST PIN ) off its net and add it to the net on target_line."""
-    text = f"( {connection[0]} {connection[1]} ) "
-    for index in headers:
+    """Take ( INST PIN ) off its net, on whichever line of the net it stands, and add
+    it to the net on target_line."""
+    text = f"( {connection[0]} {connection[1]} )"
+    last = len(lines) if not headers else next(
+        (index for index in range(headers[-1], len(lines)) if lines[index].startswith("END NETS")), len(lines))
+    for index in range(headers[0] if headers else 0, last):
         if text in lines[index]:
-            lines[index] = lines[index].replace(text, "", 1)
+            lines[index] = lines[index].replace(text + " ", "", 1) if text + " " in lines[index] \
+                else lines[index].replace(text, "", 1)
             break
     else:
         fail(f"no net connects {connection[0]} {connection[1]}")
