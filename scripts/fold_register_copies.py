@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fold the layout's register copies back into their originals in a flat netlist, after checking that each pair matches."""
+"""Fold the layout's register copies and clock gate copies back into their originals in a flat netlist, after checking that each pair matches."""
 import argparse
 import re
 import sys
@@ -7,6 +7,8 @@ import sys
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+[ \t]|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s{}]*)\s*\)")
 COPY_SUFFIX = re.compile(r"_copy\d+$")
+GATE_COPY_SUFFIX = re.compile(r"_region\d+$")
+GATE_CELL = "sg13g2_slgcp_1"
 
 
 def read_liberty(paths):
@@ -72,7 +74,11 @@ def main():
 
     directions, buffers, inverters, ties = read_liberty(args.liberty)
     text, instances = read_netlist(args.netlist)
-    copies = read_copies(args.copies)
+    register_copies = read_copies(args.copies)
+    # Placement copies a clock gate into each region of its group, named after it.
+    gate_copies = sorted(name for name, (cell, _, _, _) in instances.items()
+                         if GATE_COPY_SUFFIX.search(name) and cell == GATE_CELL)
+    copies = register_copies + gate_copies
 
     # NET DRIVERS
 
@@ -102,7 +108,7 @@ def main():
     # PAIR CHECK
 
     failures = []
-    listed = set(copies)
+    listed = set(register_copies)
     for name, (cell, _, _, _) in instances.items():
         if COPY_SUFFIX.search(name) and name not in listed and any(
                 value == "output" for value in directions.get(cell, {}).values()):
@@ -110,7 +116,7 @@ def main():
 
     folds = []
     for copy in copies:
-        original = COPY_SUFFIX.sub("", copy)
+        original = GATE_COPY_SUFFIX.sub("", COPY_SUFFIX.sub("", copy))
         if copy not in instances:
             failures.append(f"{copy}: not in the netlist")
             continue
@@ -147,7 +153,8 @@ def main():
     if failures:
         for line in failures:
             print(f"FAIL: {line}")
-        print(f"FAIL: {len(failures)} faults in {len(copies)} register copies, no netlist written")
+        print(f"FAIL: {len(failures)} faults in {len(register_copies)} register copies and {len(gate_copies)} "
+              "clock gate copies, no netlist written")
         return 1
 
     # FOLDED NETLIST
@@ -165,8 +172,10 @@ def main():
     end = folded.rindex("endmodule")
     with open(args.output, "w") as out:
         out.write(folded[:end] + assigns + folded[end:])
-    originals = len({COPY_SUFFIX.sub("", copy) for copy in copies})
-    print(f"ok: {len(copies)} register copies of {originals} registers folded, each on the same cell and sources")
+    originals = len({COPY_SUFFIX.sub("", copy) for copy in register_copies})
+    gates = len({GATE_COPY_SUFFIX.sub("", copy) for copy in gate_copies})
+    print(f"ok: {len(register_copies)} register copies of {originals} registers and {len(gate_copies)} clock gate "
+          f"copies of {gates} gates folded, each on the same cell and sources")
     return 0
 
 
