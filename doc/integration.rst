@@ -2,20 +2,71 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-105,737 placed cells on a die of 3950 x 1580 um (signoff-7, route-16). Its long
+95,056 placed cells on a die of 3950 x 1580 um (release 2.0, signoff-15,
+route-19). Its long
 edge faces south. The video taps, both clocks and resets, the message link and
 ``alarm`` have their pins on the south edge, and the scan and test pins are on
 the west edge. The north and east edges have no signal pins. The supplies are
 VDD and VSS, with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. Release 1.1 is release 1.0 with one functional ECO
-(see Release 1.1 below). The figures of the sections after it come from the
-1.0 layout, route-16: the sign-off run signoff-7 (commit ea0eacc), or our own
-checks on that layout, as each names its run. signoff-9 repeated sign-off on
-the same layout with the kit's current standard-cell Liberty (0.1.4), which
-implementation also reads, and with the supplies fed at the chip grid of the
-Power section.
+the Verdite-CSC interface. Release 2.0 is release 1.1's function with clock
+gating throughout, a drop-in for 1.1 (see Release 2.0 below, which gives its
+figures). Release 1.1 is release 1.0 with one functional ECO (see Release 1.1).
+The figures of the sections after those two come from the 1.0 layout,
+route-16: the sign-off run signoff-7 (commit ea0eacc), or our own checks on
+that layout, as each names its run, except where Release 2.0 gives 2.0's.
+signoff-9 repeated sign-off on the same layout with the kit's current
+standard-cell Liberty (0.1.4), which implementation also reads, and with the
+supplies fed at the chip grid of the Power section.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps 1.1's function and its place in the chip: the same outline,
+pins and pin order, the same LEF shapes and obstructions, the same port
+budgets and constraints. Inside, every register group that holds its value on
+some cycle is clocked through a clock gate enabled by its load, and the whole
+block was implemented again from its RTL (signoff-15, route-19). Power at the
+workload falls from 141.5 mW to 95.4 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view or property
+     - in 2.0
+   * - outline, pins, pin order
+     - unchanged, 1.1's (the floorplan check and ``doc/pin_order.txt``)
+   * - LEF
+     - the same size, pin shapes, layers and obstructions as 1.1's
+       (``make check-lef-released``); the pins' antenna gate, diffusion and
+       metal figures are 2.0's, from its own wires, and the chip's antenna
+       check must read them
+   * - constraints (``constraints/``), port budgets
+     - unchanged
+   * - SDC views
+     - the same budgets and exceptions; each port budget's reference register
+       (the one at the mean clock arrival) is another flop
+   * - Liberty views, slow and fast
+     - new, written from 2.0's layout
+   * - netlist, GDS, SPEF
+     - new; 469 clock gates (309 in the RTL, copied by region in placement)
+       and 18,554 flops, 96.1% of them behind a gate
+   * - chain order
+     - new: 16 chains of 1,159 to 1,160 flops
+   * - power at the workload, typical corner
+     - 95.4 mW (141.5 mW in 1.1); clock tree 21.9 mW, flops 42.3 mW, SRAMs
+       18.1 mW, gates 1.4 mW, hold buffers 0.9 mW, other logic 10.8 mW
+   * - IR drop at the chip's TopMetal2 crossings
+     - VDD 0.062%, VSS 0.074%, against 3%
+   * - clock arrival at the registers, func
+     - core_clk mean 2.229 ns slow, 1.021 ns fast; fabric_clk 1.559 ns slow,
+       0.673 ns fast; skew 0.407 ns
+   * - test mode
+     - a reset pin must be released with ``core_clk`` stopped (Resets)
+
+Setup at the slow corner is +0.980 ns and hold +0.081 ns at the fast corner.
+The port budgets' sign-off timing is in the record of signoff-15.
 
 Release 1.1
 -----------

@@ -408,6 +408,61 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-13 <signoff-13.rst>`_
+   * - route-17
+     - 6bf0149
+     - release 2.0 from RTL, gated; partial sign-off: hold -5 ps at the fast corner, 95.9 mW
+     - 93,324
+     - +1.141
+     - 0.00
+     - -0.005
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `route-17 <route-17.rst>`_
+   * - route-18
+     - a7d0db3
+     - ECO stage repairs hold on every scene's worst with 0.12 ns; partial sign-off passes
+     - 98,292
+     - +1.132
+     - 0.00
+     - +0.045
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `route-17 <route-17.rst>`_
+   * - route-19
+     - 8cdc6c8
+     - gates copied by region (160 copies), FIFO words packed
+     - 95,068
+     - +1.045
+     - 0.00
+     - +0.120
+     - 0, 0 after repair
+     - 0
+     - 6.24
+     - `route-17 <route-17.rst>`_
+   * - signoff-14
+     - 0043588
+     - 2.0 with --record: faults 13 of 14 (a fault's damage script failed), 30 pass
+     - 95,056
+     - +0.980
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 6.24
+     - `signoff-15 <signoff-15.rst>`_
+   * - signoff-15
+     - 544836d
+     - 2.0 with --record: 30 pass, faults not run (disk full while copying the project 14 times)
+     - 95,056
+     - +0.980
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 6.24
+     - `signoff-15 <signoff-15.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
