@@ -13,76 +13,80 @@ SRAMs. The specification is [doc/plan.rst](doc/plan.rst), the ports, packets
 and registers are in [doc/interface.rst](doc/interface.rst), what the chip team
 needs is in [doc/integration.rst](doc/integration.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst), the known weaknesses are in
-[doc/known_issues.rst](doc/known_issues.rst) and the views are described in
+[doc/known_issues.rst](doc/known_issues.rst), the releases in
+[doc/release.rst](doc/release.rst) and the views are described in
 [doc/views.rst](doc/views.rst).
 
-![Release 1.1 layout, eco1](runs/eco1.png)
+![Release 2.0 placement by unit, signoff-15](runs/signoff-15.png)
 
-The picture is release 1.1's layout, eco1, which keeps route-16's placement: history banks on the north edge
-(the fifth mirrored below the fourth in the east slot), each channel's two line
-buffers stacked in its column with three rows between them for the upper
-buffer's capture registers, the sum memory in the east slot, tap and link pins
-along the south edge and scan pins on the west edge.
+The picture is release 2.0's placement (route-19, recorded as signoff-15),
+cells shaded by unit and macros outlined: history banks on the north edge (the
+fifth mirrored below the fourth in the east slot), each channel's two line
+buffers stacked in its column, the sum memory in the east slot, tap and link
+pins along the south edge and scan pins on the west edge. The back end spills
+from the east slot into the third column, so the lanes of channels 1 and 2 sit
+west of their own columns (known issues, Layout).
 
 ## Status
 
-Release 1.1 is release 1.0 with one functional ECO, which ends a one-beat
-frame whose `sof` cuts an open frame as the specification asks (the ECO note,
-[doc/eco1.rst](doc/eco1.rst)). The RTL and scripts of 1.0 are unchanged, and
-`make` rebuilds the 1.0 database byte for byte. The fix is a patch in
-[eco/](eco) that make applies to a copy of the sources, and a script on the
-released routed database (`make eco1`). Both are signed off on the kit's
-current standard-cell Liberty (0.1.4) at all three corners, with the supplies
-fed where the chip's TopMetal2 grid lands ([doc/release.rst](doc/release.rst)).
+Release 2.0 is release 1.1's function with clock gating throughout,
+re-implemented from RTL and signed off as a drop-in for 1.1: same outline,
+pins, pin order and LEF shapes, with the port budgets unchanged. Every register
+group that holds its value on some cycle is clocked through a clock gate
+enabled by its load, and its hold multiplexer is gone (specification, Clock
+gating). 96.1% of the registers sit behind a gate, and power at the workload
+falls from 141.5 mW to POWER mW.
 
-* Release 1.1 (tag `v1.1`, commit c03c6e9): signoff-13, `make signoff
-  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it. It rebuilt
-  1.0 byte for byte and signed it off (SIGNOFF PASS, 32 passed, record 17 of
-  17, faults 13 of 13), then built ECO 1 and signed it off with its own
-  configuration [signoff/verdite_csc-eco1.toml](signoff/verdite_csc-eco1.toml)
-  (SIGNOFF PASS in func and shift, 32 passed, frozen, equiv and rtl judged,
-  record 17 of 17), and ran our own checks on both layouts
-  ([runs/signoff-13.rst](runs/signoff-13.rst)).
-* The ECO's record is signoff-12 (`--record` on the build of dc3fb3e,
-  [runs/signoff-12.rst](runs/signoff-12.rst)); 1.0's on these libraries is
-  signoff-9.
+* Release 2.0's record is signoff-15 (`make signoff SIGNOFF_ARGS=--record` on
+  the build of route-19, commit 544836d, [runs/signoff-15.rst](runs/signoff-15.rst)):
+  every check passed but faults, which could not copy the project for lack of
+  disk; faults passed 14 of 14 alone on the same build (faults1), and our own
+  checks passed. Release 2.0 itself, `make signoff SIGNOFF_ARGS=--release` on a
+  clean clone of 6c096d7 with the lock beside it, is running as signoff-16.
+* Releases 1.0 and 1.1 are rebuilt from commit c03c6e9 (tag `v1.1`): `make
+  signoff` on a checkout of it rebuilds 1.0, then ECO 1 on it, and signs off
+  both, as signoff-13 did. Main holds 1.1's function in its base since commit
+  9e5b545, and ECO 1's script, patch and configuration have left it.
 
-The figures below are 1.1's, from signoff-12 (equal in signoff-13) and from
-our own checks on the ECO's layout (eco1); run names are those of
-[runs/runs.rst](runs/runs.rst). This README's figures come from commit c03c6e9
-and its build.
+The figures below are 2.0's, from signoff-15 and from our own checks on its
+layout (route-19); run names are those of [runs/runs.rst](runs/runs.rst). This
+README's figures come from commit 544836d and its build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.474 ns (a rebuilt stage-1 path of the third lane) | signoff-12 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.004 ns worst (fast corner, a line buffer's write data) | signoff-12 |
-| scan shift mode | 40 ns | +1.912 ns setup | signoff-12 |
-| scan capture hold | our capture mode, slow and fast corners | +0.142 ns, +0.026 ns (`make eco1-checks`) | eco1 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the patched model | signoff-12, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps of the patched lane | eco1 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.714 ns (stage 1 at 7.575 ns, stage 6 at 5.861 ns) | eco1 |
-| register fanout | at most 16 sinks in the front end | worst 16, with 10 new register copies | eco1 |
-| scan | 16 chains within 5% | 1158 to 1164 flops, shifted through the ECO's final netlist | eco1 |
-| power | at the workload | 141.5 mW, bench `workload`, mode func, typical corner | signoff-12 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.070%, VSS 0.068% | signoff-12 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, as 1.0 | signoff-12 |
-| ECO size | the note's plan, no released cell moved | 1,029 cells added, 503 removed, 0 moved, 3,111 nets rerouted | signoff-12 |
-| routing | no overflow, no router marker | 0 gcell edges over at global route (after a second incremental session), 0 markers | eco1, signoff-12 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on the ECO's GDS: no gate over 1.1 times the limit (`make eco1-antenna`) | signoff-12, eco1 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met, LEF and pin order equal to 1.0's ([doc/pin_order.txt](doc/pin_order.txt)) | signoff-12 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-12 |
-| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; `make eco1-equivalence` proves the final netlist equal to the patched synthesis | signoff-12, eco1 |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 1.1's Liberty, chain order and SDC in [views/eco1](views/eco1), proved current | signoff-12 |
-| cells | about 105,000 placed | 106,263 placed (87,697 synthesized) | signoff-12 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV | +0.980 ns | signoff-15 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.081 ns worst (fast corner) | signoff-15 |
+| scan shift mode | 40 ns | +1.901 ns setup | signoff-15 |
+| scan capture hold | our capture mode, slow and fast corners | +0.341 ns, +0.112 ns (`make check-capture-hold`) | route-19 |
+| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.1% on the synthesized (17,554 of 18,268) and final (17,831 of 18,554) netlists; 309 gates in the RTL, 469 placed (`make check-clock-gating`) | route-19 |
+| gating checks | setup and hold at every gate's enable, all modes and corners | worst +1.150 ns setup, +0.138 ns hold over 469 gates; mean insertion at the slow corner 1.695 ns at the gates, 2.229 ns at gated and 2.235 ns at ungated registers | signoff-15 |
+| power | at most 115 mW at the workload, typical corner (2.0's budget) | 95.4 mW (1.1: 141.5 mW); table by group in the run record | signoff-15 |
+| function | 1.1's | the twelve runs pass in both simulators, bit-exact; RTL proved equal to 1.1's unit by unit (`make equivalence-rtl`) | signoff-15, route-19 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-15, bench `workload` |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-19 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 0.901 ns | route-19 |
+| register fanout | at most 16 sinks in the front end | worst 16 | route-19 |
+| scan | 16 chains within 5% | 1159 to 1160 flops, shifted through the final netlist | route-19 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.062%, VSS 0.074% | signoff-15 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most, starting utilization 64% | 3950 x 1580 um, 6,241,000 um2, 1.1's outline; 2.0's cells start at 59.7% in it (64% sized 1.0) | signoff-15 |
+| routing | no overflow, no router marker | 0 gcell edges over, 0 markers | route-19, signoff-15 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on 2.0's GDS: no gate over 1.1 times the limit (`make check-antenna-strict`) | signoff-15, route-19 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; LEF shapes and pin order equal to 1.1's (`make check-lef-released`) | signoff-15 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-15 |
+| equivalence | final netlist equal to the RTL | sign-off's equiv and rtl pass; `make equivalence` proves the final netlist, copies folded, equal to the synthesized one | signoff-15, CI |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 2.0's Liberty, chain order and SDC in [views](views), proved current | signoff-15 |
+| cells | about 105,000 placed | 95,056 placed (72,919 synthesized): the hold multiplexers are gone | signoff-15 |
 
-Closed: the specification, model, RTL (frozen at e5e6d58), testbench,
-constraints by mode, the flow to GDS with a scripted ECO stage and hand-off
-views, sign-off in both modes on the kit's libraries, the Liberty check, our
-own checks and their fault cases, ECO 1 with no global-route overflow, release
-1.1 and CI. Open: the `end_burst` run (`make check-end-burst`), which loses the
-third of three frame ends in one round at the sum memory's two-deep end queue
-and stands in [signoff/pending](signoff/pending); hold at the fast corner is
-+4 ps on the ECO's layout (a pass, with no margin to spare).
+Closed: the specification with its clock gating section and its review, the
+RTL of 2.0 (proved equal to 1.1's unit by unit), the testbench's twelve runs
+(with new stimuli in three of them for the mutants that 2.0's gates left),
+constraints by mode, the flow from synthesis to GDS in 1.1's outline with gate
+copies by region, the hand-off views, sign-off in both modes, our own checks
+with their fault cases, the gating share and the power table by group, and
+CI. Open: the `end_burst` run (`make check-end-burst`), which loses the third of three
+frame ends in one round at the sum memory's two-deep end queue and stands in
+[signoff/pending](signoff/pending); the lanes of channels 1 and 2 are placed
+west of their own columns (known issues).
 
 ## Using it
 
@@ -93,17 +97,19 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, and equivalence |
+| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, the listed `end_burst` run, and equivalence |
 | `make` | every stage to GDS, the floorplan check and the hand-off views |
-| `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on) and `make own-checks`; then ECO 1, its sign-off and its own checks |
-| `make eco` | the scripted ECO on the routed database, its changes in `build/eco/changes.rpt` |
-| `make eco1` / `make eco1-views` | ECO 1 (release 1.1) on the released routed database, its change list in `build/eco1/changes.rpt` / its views in `build/eco1/views` |
-| `make eco1-checks` / `make eco1-sim` / `make eco1-antenna` | our own checks on the ECO's layout / the twelve runs in both simulators on the patched copy / the strict antenna deck on the ECO's GDS |
+| `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on), `make own-checks` and the listed `end_burst` run |
+| `make eco` | the scripted ECO stage on the routed database, its changes in `build/eco/changes.rpt` |
 | `make own-checks` | the checks that sign-off does not make, each with its fault case |
+| `make check-clock-gating` | the gating share by unit and group on the synthesized and final netlists, failing below 95% |
+| `make equivalence-rtl` | the proof of the RTL against release 1.1's, unit by unit, with clock gates taken as load enables |
+| `make power-table` | power by group from a sign-off run's instance list (`SIGNOFF_OUT=`, `POWER_NETLIST=`) |
 | `make views` / `make views-update` | the hand-off views in `build/views` / copied into `views/` |
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
-| `make run-record RUN=NAME` | timing excerpts of a sign-off run into `runs/NAME.timing.rst` |
+| `make run-record RUN=NAME` | timing excerpts of a sign-off run into `runs/NAME.timing.rst`, with the gating checks and clock insertion |
 | `make bench` / `make sim` | the twelve testbench runs in Verilator / in the four-state simulator |
+| `make check-end-burst` | the `end_burst` run, a listed miss |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
