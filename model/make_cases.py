@@ -299,13 +299,24 @@ def settings_run():
         scenario.add_frame(tap=0, start=t + 8 * 128 + 100, content=20 + n, seed=21, lines=16)
         scenario.add_frame(tap=3, start=t, content=20 + n - 1, seed=22, lines=16)
         scenario.add_frame(tap=2, start=t + 7 * 128 + 64, content=20 + n, seed=22, lines=16)
-    scenario.end_time = guard_from + guard_count * guard_period + 1500
+
+    # camera 1 then starts after the guard line too, and display 1 skips a frame as display 0 did
+    late_from = guard_from + guard_count * guard_period
+    late_count = 2
+    for n in range(late_count):
+        t = late_from + n * guard_period
+        if n > 0:
+            scenario.add_frame(tap=3, start=t, content=20 + count + guard_count + n - 2, seed=22,
+                               lines=16)
+        scenario.add_frame(tap=2, start=t + 8 * 128 + 100, content=20 + count + guard_count + n,
+                           seed=22, lines=16)
+    scenario.end_time = late_from + late_count * guard_period + 1500
     scenario.run()
     for channel in range(3):
         assert not any(v["flags"] & m.ALARM_FLAGS for v in flags_of(scenario, channel))
     for channel in range(2):
         paired = verdicts_from(scenario, channel, guard_from)
-        assert len(paired) == guard_count - 1 + channel, (channel, paired)
+        assert len(paired) == guard_count - 1 + channel * late_count, (channel, paired)
         assert all(v["delay"] == 1 and v["score"] == 0 for v in paired), (channel, paired)
     return scenario
 
@@ -573,6 +584,11 @@ def link():
         eof = video_start + n * period + 16 * 64
         for k in range(60):
             scenario.read(eof + 6 * k, 0x0)
+    # back-to-back reads from a display's eof, so a verdict waits for the encoder to finish a response
+    for n in range(34, 36):
+        eof = video_start + n * period + 16 * 64
+        for k in range(40):
+            scenario.read(eof, 0x0)
     # outbound back-pressure: ready low for many frames, then random
     low_from = video_start + 5 * period
     low_to = video_start + 14 * period
