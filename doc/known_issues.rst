@@ -32,8 +32,13 @@ Mutants that no test reaches
 ----------------------------
 
 The sign-off mutant check passes (27 of 30 and 18 of 20 on 1.0, the same on
-the patched copy of 1.1 in signoff-10, signoff-12 and signoff-13), but these
-survivors change nothing that the specification defines:
+the patched copy of 1.1 in signoff-10, signoff-12 and signoff-13, and 28 of 30
+and 17 of 20 on 2.0 in signoff-15), but these survivors change nothing that
+the specification defines. The survivors of 2.0 that did change function
+(the guard line count and compare, a word gate of the outbound FIFO, the
+drain's active bit without reset, and in signoff-15's draw the verdict drop
+stuck at 1) got stimuli in the ``settings``, ``link`` and ``resets`` runs,
+which now catch them; the last two came after release 2.0's run.
 
 * ``csc_lane`` ``in_columns`` with ``first_line`` stuck: only frames that already
   carry a geometry error change, and their signatures are unspecified.
