@@ -80,7 +80,8 @@ Setup at the slow corner is +0.474 ns and hold +0.004 ns at the fast corner,
 against +0.960 ns and +0.029 ns for 1.0 on the same libraries (signoff-9).
 Release 1.1 was built and signed off from a clean clone of c03c6e9 (tag
 ``v1.1``) by ``make signoff SIGNOFF_ARGS=--release`` (signoff-13), which
-rebuilt 1.0 byte for byte first.
+rebuilt 1.0 byte for byte first. The paths and targets in the table below are
+those of that commit.
 
 .. list-table::
    :header-rows: 1
