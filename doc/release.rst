@@ -1,6 +1,93 @@
 Verdite-CSC releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function with clock gating throughout,
+re-implemented from RTL as a drop-in for 1.1. Every register group that holds
+its value on some cycle is clocked through a clock gate enabled by its load,
+and its hold multiplexer is gone (specification, Clock gating). The RTL is
+proved equal to 1.1's unit by unit with the gates taken as load enables, and
+the testbench is 1.1's, with new stimuli in three of its twelve runs for the
+mutants that the gates left. The whole flow ran from synthesis in 1.1's
+outline, with the macros, pins and LEF shapes in 1.1's places.
+
+Release 2.0 is commit 6c096d7, tagged ``v2.0``. It was built from a clean
+clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``
+(signoff-16). Its record run is signoff-15 (``--record`` on the build of
+commit 544836d), whose faults could not run for lack of disk; signoff-14, the
+same layout, failed only on a fault case whose damage script could not find a
+scan connection written on a continuation line. After the release, commit
+f8a79f1 added stimuli to the ``link`` and ``settings`` runs for the two
+survivors of signoff-15's mutant draw that change function; the RTL and
+layout are unchanged.
+
+.. list-table:: Release 2.0 figures
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 1.1 (ECO 1)
+   * - registers behind a clock gate, synthesized / final netlist
+     - 96.1% / 96.1% (17,554 of 18,268 / 17,831 of 18,554)
+     - 51.1% (9,337 of 18,260)
+   * - clock gates, synthesized / placed
+     - 309 / 469 (copies by region)
+     - 110
+   * - power, workload, typical
+     - 95.4 mW
+     - 141.5 mW
+   * - setup, func, slow corner
+     - +0.980 ns
+     - +0.474 ns
+   * - hold, worst (fast corner)
+     - +0.081 ns
+     - +0.004 ns
+   * - shift setup, slow corner
+     - +1.901 ns
+     - +1.912 ns
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.062% / 0.074%
+     - 0.070% / 0.068%
+   * - synthesized / placed cells
+     - 72,919 / 95,056
+     - 87,697 / 106,263
+   * - starting utilization in 3950 x 1580 um
+     - 59.7%
+     - 63.8%
+   * - scan chains
+     - 16, 1159 to 1160 flops
+     - 16, 1158 to 1164 flops
+   * - stage balance, fanout, capture hold (own checks)
+     - 0.901 ns; worst 16 sinks; +0.341 / +0.112 ns
+     - 1.714 ns; 16; +0.142 / +0.026 ns
+   * - coverage, mutants
+     - 97.5% lines, 96.6% branches; 28 of 30, 17 of 20
+     - 97.6%, 96.5%; 27 of 30, 18 of 20
+
+What the chip sees change is in Verdite-CSC integration, section Release 2.0:
+new netlist, Liberty views, chain order, SDC views with new reference
+registers, power and IR drop, and the pins' antenna figures in the LEF; LEF
+shapes, pins, pin order, outline and port budgets unchanged.
+
+Releases 1.0 and 1.1 are rebuilt from commit c03c6e9 (tag ``v1.1``): ``make
+signoff`` on a checkout of it rebuilds 1.0 and signs it off, then builds ECO 1
+on it and signs that off, as signoff-13 did.
+
+Open items of 2.0
+~~~~~~~~~~~~~~~~~
+
+* ``check-end-burst`` (in the pending list): a cut followed by two one-beat
+  frames loses the third frame end at the sum memory's two-deep end queue, as
+  in 1.1.
+* The lanes of channels 1 and 2 are placed west of their own columns, and
+  their tap and line buffer nets run up to about 1.5 mm (known issues,
+  Layout).
+* The known issues list the rest, among them the clock gating weaknesses that
+  the review found and the mutants that change only when registers are
+  clocked.
+
 Release 1.1
 -----------
 
@@ -9,6 +96,7 @@ Release 1.1 is release 1.0 with ECO 1, which ends a one-beat frame whose
 1.0 sources and scripts are unchanged. The change is the patch
 ``eco/one_beat_frame.patch`` to a copy of the RTL, model and testbench, and the
 script ``flow/eco1.tcl`` on 1.0's routed database, which ``make eco1`` runs.
+These files are at commit c03c6e9; main no longer holds them.
 
 Release 1.1 is commit c03c6e9, tagged ``v1.1``. It was built from a clean
 clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``, which

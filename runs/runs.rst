@@ -463,6 +463,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-15 <signoff-15.rst>`_
+   * - signoff-16
+     - 6c096d7
+     - release 2.0: make signoff --release on a clean clone, sign-off PASS, 32 pass, record 17 of 17, faults 14 of 14
+     - 95,056
+     - +0.980
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 6.24
+     - `signoff-16 <signoff-16.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -41,8 +41,14 @@ falls from 141.5 mW to POWER mW.
   the build of route-19, commit 544836d, [runs/signoff-15.rst](runs/signoff-15.rst)):
   every check passed but faults, which could not copy the project for lack of
   disk; faults passed 14 of 14 alone on the same build (faults1), and our own
-  checks passed. Release 2.0 itself, `make signoff SIGNOFF_ARGS=--release` on a
-  clean clone of 6c096d7 with the lock beside it, is running as signoff-16.
+  checks passed.
+* Release 2.0 (tag `v2.0`, commit 6c096d7): signoff-16, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 54
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-15,
+  faults 14 of 14, the layout byte for byte route-19's, our own checks passed
+  and the `end_burst` run failing as listed ([runs/signoff-16.rst](runs/signoff-16.rst)).
+  Commit f8a79f1, after it, adds stimuli to two runs for two mutants of
+  signoff-15's draw; the RTL and layout are unchanged.
 * Releases 1.0 and 1.1 are rebuilt from commit c03c6e9 (tag `v1.1`): `make
   signoff` on a checkout of it rebuilds 1.0, then ECO 1 on it, and signs off
   both, as signoff-13 did. Main holds 1.1's function in its base since commit
@@ -50,7 +56,8 @@ falls from 141.5 mW to POWER mW.
 
 The figures below are 2.0's, from signoff-15 and from our own checks on its
 layout (route-19); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 544836d and its build.
+README's figures come from commit 544836d and its build, and equal signoff-16's
+on 6c096d7.
 
 | target | required | measured | run |
 |---|---|---|---|
