@@ -35,7 +35,7 @@ pins, pin order and LEF shapes, with the port budgets unchanged. Every register
 group that holds its value on some cycle is clocked through a clock gate
 enabled by its load, and its hold multiplexer is gone (specification, Clock
 gating). 96.1% of the registers sit behind a gate, and power at the workload
-falls from 141.5 mW to POWER mW.
+falls from 141.5 mW to 95.4 mW.
 
 * Release 2.0's record is signoff-15 (`make signoff SIGNOFF_ARGS=--record` on
   the build of route-19, commit 544836d, [runs/signoff-15.rst](runs/signoff-15.rst)):
