@@ -46,6 +46,12 @@ set_design_rules -same_polarity -keep_cells
 # best. Two netlists then differ there, which a proof of one against the other refuses,
 # so the release proof asks for the values of the text (SYNTHESIS_UNDEFINED=fixed).
 set undefined [expr {[info exists env(SYNTHESIS_UNDEFINED)] ? $env(SYNTHESIS_UNDEFINED) : "free"}]
+# Every unit stays a module through mapping, with logic optimised across the
+# borders, and the netlist is written flat with each made-up name under its unit's
+# path (u_matcher._12_), so that placement regions, pictures and power tables find
+# a cell's unit by its name. Only the top's own glue carries no unit.
+set_keep_hierarchy -all -across
+
 read_rtl -top $top -parameter CHANNELS=3 -undefined $undefined {*}$rtl_files
 link_design $top
 
@@ -62,5 +68,5 @@ report_results
 report_cell_usage
 report_design_area
 
-write_netlist $out_dir/verdite_csc.v
+write_netlist -flat -paths $out_dir/verdite_csc.v
 report_cell_usage > $out_dir/cells.rpt
