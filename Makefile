@@ -26,7 +26,7 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl constraints/$(DESIGN).func.sdc
+FLOW_COMMON := flow/settings.tcl flow/parasitics.tcl scripts/extract_rc.tcl constraints/$(DESIGN).func.sdc
 
 $(STAMPS)/synth.sum: $(RTL_FILES) tools/synth.tcl constraints/$(DESIGN).func.sdc FORCE
 	$(content_stamp)
@@ -36,7 +36,7 @@ $(STAMPS)/pdn.sum: $(BUILD_DIR)/floorplan/floorplan.def flow/pdn.tcl $(FLOW_COMM
 	$(content_stamp)
 $(STAMPS)/scan.sum: $(BUILD_DIR)/pdn/pdn.def flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/regions.tcl flow/report_timing.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl flow/scenes.tcl constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc $(wildcard tools/layout_hooks.tcl)
 $(STAMPS)/stitch.sum: $(BUILD_DIR)/place/placed.def flow/scan_stitch.tcl $(LATE_COMMON) FORCE

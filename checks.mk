@@ -11,7 +11,7 @@ PYTHON_EXE ?= python3
 PLACED_DEF := $(BUILD_DIR)/place/placed.def
 STITCHED_DEF := $(BUILD_DIR)/stitch/stitch.def
 ROUTED_DEF := $(BUILD_DIR)/eco/eco.def
-ROUTED_SPEF := $(BUILD_DIR)/eco/eco.spef
+ROUTED_SPEF := $(BUILD_DIR)/eco/eco.slow.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \

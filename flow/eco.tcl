@@ -6,9 +6,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/route/route.odb
-source $flow_dir/scenes.tcl
-source $platform/setRC.tcl
 set_extraction_rules_file $rcx_rules
+source $flow_dir/scenes.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
@@ -58,9 +57,8 @@ proc cell_nets {inst} {
 
 # TIMING ON THE ROUTED WIRES
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/before.spef
-read_spef $stage_dir/before.spef
+extract_by_corner $build_dir/route/route.def $stage_dir/before.spef
+read_spef_by_corner $stage_dir/before.spef
 set before_slacks [scene_slacks]
 set before_electrical [electrical_misses]
 # Nets with a wiring fault are routed again. A loop joins a net to itself and is
@@ -198,9 +196,8 @@ write_def $stage_dir/eco.def
 
 # TIMING AFTER
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/eco.spef
-read_spef $stage_dir/eco.spef
+extract_by_corner $stage_dir/eco.def $stage_dir/eco.spef
+read_spef_by_corner $stage_dir/eco.spef
 set after_slacks [scene_slacks]
 set after_electrical [electrical_misses]
 

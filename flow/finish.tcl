@@ -9,7 +9,8 @@ read_db $build_dir/eco/eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_rc_by_corner
 
 set stage_dir $build_dir/finish
 file mkdir $stage_dir
@@ -28,32 +29,10 @@ write_db $stage_dir/final.odb
 write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
-
-# PARASITICS BY CORNER
-
-# The kit's rules are nominal. Sign-off times the slow corner with every
-# capacitance 12% up and the fast one 12% down, so these copies do the same by
-# their unit line. final.spef stays nominal for the scripts that read it.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set nominal [open $stage_dir/final.spef]
-    set scaled [open $stage_dir/final.$corner.spef w]
-    set found 0
-    while {[gets $nominal line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-            puts $scaled "*C_UNIT $scale PF"
-            set found 1
-            break
-        }
-        puts $scaled $line
-    }
-    fcopy $nominal $scaled
-    close $nominal
-    close $scaled
-    if {!$found} { error "final.spef has no *C_UNIT 1 PF line to scale for the $corner corner" }
-}
+# The slow corner's copy times this session's reports. final.spef stays nominal
+# for the scripts that read it.
+extract_by_corner $stage_dir/final.def $stage_dir/final.spef
+read_spef_by_corner $stage_dir/final.spef
 
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt

@@ -160,15 +160,6 @@ foreach inst $macros {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
-# The channel between the fourth bank and the mirrored fifth carries both banks' pins.
-# Placement keeps logic out of it, so that its mouths have tracks to spare, but
-# legalization may put the banks' capture registers there, at their pins.
-if {$moved_bank ne ""} {
-    set box [$moved_bank getBBox]
-    set channel [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] \
-        [expr {[$box xMax] + $halo}] [expr {round($bank_y * $dbu)}]]
-    $channel setSoft
-}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # PINS

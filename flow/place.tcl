@@ -6,20 +6,29 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/scan/scan.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_rc_by_corner
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # TIES
 
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# REGIONS
+
+source $flow_dir/regions.tcl
+build_regions
+
 # GLOBAL PLACEMENT
 
-global_placement -timing_driven -density $place_density \
+global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
 # CLOCK GATES
@@ -29,7 +38,6 @@ global_placement -timing_driven -density $place_density \
 # the same clock, enable and test enable. Fewer join the nearest such region.
 # Regions are the four columns (three channels and the east slot) in a south and
 # a north half.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set region_width [expr {double([$core dx]) / 4}]
 set region_height [expr {double([$core dy]) / 2}]
@@ -84,6 +92,7 @@ foreach inst $gates {
     incr split_gates
     foreach region [lrange $own 1 end] {
         set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$region"]
+        if {[set group [$inst getGroup]] ne "NULL"} { $group addInst $copy }
         foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
         set copy_net [odb::dbNet_create $block "[$net getName]_region$region"]
         [$copy findITerm GCLK] connect $copy_net
@@ -152,7 +161,6 @@ proc capture_register {net} {
     return ""
 }
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set moved_registers 0
 set removed_buffers 0
@@ -205,6 +213,9 @@ foreach inst $macros {
     }
 }
 puts "SRAM capture registers put at their pins: $moved_registers, buffers before them removed: $removed_buffers"
+
+report_regions $build_dir/place/regions.rpt
+release_regions
 
 # REPAIR
 

@@ -6,9 +6,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/cts/cts.odb
-source $flow_dir/scenes.tcl
-source $platform/setRC.tcl
 set_extraction_rules_file $rcx_rules
+source $flow_dir/scenes.tcl
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
@@ -101,9 +100,8 @@ write_def $stage_dir/route.def
 
 # TIMING ON EXTRACTED WIRES
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/route.spef
-read_spef $stage_dir/route.spef
+extract_by_corner $stage_dir/route.def $stage_dir/route.spef
+read_spef_by_corner $stage_dir/route.spef
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt
 report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt

@@ -7,7 +7,8 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $build_dir/place/place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_rc_by_corner
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers

@@ -18,3 +18,6 @@ define_scene fast_func -mode func -liberty $fast_libs
 define_scene fast_shift -mode shift -liberty $fast_libs
 define_scene fast_capture -mode capture -liberty $fast_libs
 set_mode func
+
+source $flow_dir/parasitics.tcl
+set_rc_by_corner

@@ -91,8 +91,12 @@ set sram_strap_pitch 20.0
 
 # PLACE
 
-set place_density 0.76
+set place_density 0.70
 set cell_padding 1           ;# sites each side in placement
+# Depth of the strips at the macros' pin edges that belong to the unit reading them.
+set history_strip_depth 26.46 ;# 7 rows
+set sum_strip_depth 151.2    ;# 40 rows
+set top_strip_width 9.6     ;# 20 sites
 set gate_region_min 8        ;# registers of a gated group that a region needs for a gate of its own
 set max_fanout 8             ;# Liberty's limit, also on clock nets
 
@@ -108,7 +112,7 @@ set scan_length_spread 0.05  ;# longest chain over shortest, less one
 
 set cts_cluster_size 8       ;# leaves per clock buffer, Liberty's fanout limit
 set cts_max_skew 0.15        ;# ns
-set hold_margin 0.1          ;# ns, the SRAMs' input hold at the slow corner needs it
+set hold_margin 0.05         ;# ns, on placement estimates
 set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture register
 
 # ROUTE
@@ -120,7 +124,7 @@ set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
-set route_hold_margin 0.05   ;# ns, on routed estimates; 0.03 left nothing after extraction
+set route_hold_margin 0.0    ;# ns, on routed estimates
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
 
@@ -133,7 +137,7 @@ set eco_slew_margin 5        ;# percent under the slew limits
 # Sign-off times the fast corner on minimum RC. Its worst hold there came out 71 ps
 # below this stage's worst (-5 ps from a lane register to one behind another gate's
 # slow branch, against +66 ps here).
-set eco_hold_margin 0.12     ;# ns
+set eco_hold_margin 0.05     ;# ns
 
 # FINISH
 

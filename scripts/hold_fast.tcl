@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $fast_libs { read_liberty $lib }
 read_def $build_dir/finish/final.def
-read_spef $build_dir/finish/final.spef
+read_spef $build_dir/finish/final.fast.spef
 
 set mode $::env(HOLD_MODE)
 set ::clock_tree_built 1

@@ -1,0 +1,298 @@
+# Placement regions, found from the placed macros. Each unit's cells join the
+# group of its region. Cells without a unit (the top's own, and the repeaters,
+# clock, hold and repair buffers that later stages add) join none.
+
+# Rectangles that cover an outer box less a list of boxes, in vertical slabs
+# between the boxes' edges. Boxes are {x0 y0 x1 y1} in database units.
+proc boxes_less {outer holes} {
+    lassign $outer ox0 oy0 ox1 oy1
+    set cuts [list $ox0 $ox1]
+    foreach hole $holes {
+        lassign $hole x0 y0 x1 y1
+        if {$x1 <= $ox0 || $x0 >= $ox1 || $y1 <= $oy0 || $y0 >= $oy1} continue
+        lappend cuts [expr {max($x0, $ox0)}] [expr {min($x1, $ox1)}]
+    }
+    set cuts [lsort -integer -unique $cuts]
+    set boxes {}
+    foreach x0 [lrange $cuts 0 end-1] x1 [lrange $cuts 1 end] {
+        set spans {}
+        foreach hole $holes {
+            lassign $hole hx0 hy0 hx1 hy1
+            if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $oy0 || $hy0 >= $oy1} continue
+            lappend spans [list [expr {max($hy0, $oy0)}] [expr {min($hy1, $oy1)}]]
+        }
+        set y $oy0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y0 y1
+            if {$y0 > $y} { lappend boxes [list $x0 $y $x1 $y0] }
+            set y [expr {max($y, $y1)}]
+        }
+        if {$y < $oy1} { lappend boxes [list $x0 $y $x1 $oy1] }
+    }
+
+    # Slabs of equal height side by side are joined again.
+    set joined {}
+    foreach box [lsort -integer -index 0 [lsort -integer -index 1 $boxes]] {
+        set merged 0
+        for {set index 0} {$index < [llength $joined]} {incr index} {
+            lassign [lindex $joined $index] x0 y0 x1 y1
+            lassign $box bx0 by0 bx1 by1
+            if {$by0 == $y0 && $by1 == $y1 && $bx0 == $x1} {
+                lset joined $index [list $x0 $y0 $bx1 $y1]
+                set merged 1
+                break
+            }
+        }
+        if {!$merged} { lappend joined $box }
+    }
+    return $joined
+}
+
+proc box_area {boxes} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    return $area
+}
+
+# A macro's box with its halo, and the side its pins face.
+proc halo_box {inst} {
+    set box [$inst getBBox]
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+proc pin_side {inst} {
+    expr {[$inst getOrient] in {MX FS} ? "north" : "south"}
+}
+
+# A strip of the given depth beyond a macro's halo on its pin side, held back from
+# the halo of any macro it faces, so that two facing strips share the channel.
+proc pin_strip {inst depth macros} {
+    lassign [halo_box $inst] x0 y0 x1 y1
+    set depth [expr {round($depth * $::dbu)}]
+    if {[pin_side $inst] eq "south"} {
+        set strip [list $x0 [expr {$y0 - $depth}] $x1 $y0]
+    } else {
+        set strip [list $x0 $y1 $x1 [expr {$y1 + $depth}]]
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        lassign [halo_box $other] ox0 oy0 ox1 oy1
+        if {$ox1 <= $x0 || $ox0 >= $x1} continue
+        if {[pin_side $inst] eq "south" && $oy1 <= $y0 && $oy1 > [lindex $strip 1]} {
+            lset strip 1 [expr {[pin_side $other] eq "north" ? ($oy1 + $y0) / 2 : $oy1}]
+        }
+        if {[pin_side $inst] eq "north" && $oy0 >= $y1 && $oy0 < [lindex $strip 3]} {
+            lset strip 3 [expr {[pin_side $other] eq "south" ? ($oy0 + $y1) / 2 : $oy0}]
+        }
+    }
+    return $strip
+}
+
+proc macro_lane {inst} {
+    if {![regexp {lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} { return "" }
+    return $lane
+}
+
+# REGIONS
+
+# Returns a dict of region name to boxes, and sets ::region_of_unit, the region of
+# each unit's instance name.
+proc find_regions {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set cx0 [$core xMin]
+    set cy0 [$core yMin]
+    set cx1 [$core xMax]
+    set cy1 [$core yMax]
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] {}]
+    set stacks [dict create]
+    set banks {}
+    set sum_memory ""
+    foreach inst $macros {
+        set name [$inst getName]
+        if {[string match *u_history* $name]} {
+            lappend banks $inst
+        } elseif {[string match *u_sum_memory* $name]} {
+            set sum_memory $inst
+        } elseif {[set lane [macro_lane $inst]] ne ""} {
+            dict lappend stacks [expr {$lane / 2}] $inst
+        } else {
+            error "macro $name belongs to no unit with a region"
+        }
+    }
+    if {[dict size $stacks] != 3 || [llength $banks] != 5 || $sum_memory eq ""} {
+        error "regions need three line buffer stacks, five history banks and the sum memory"
+    }
+
+    # Stacks by channel, west to east, with their halo boxes joined.
+    set stack_boxes [dict create]
+    foreach channel [lsort -integer [dict keys $stacks]] {
+        set boxes [lmap inst [dict get $stacks $channel] { halo_box $inst }]
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+        dict set stack_boxes $channel [list $x0 $y1 $x1 $boxes]
+    }
+
+    # Column edges lie halfway between neighbouring stacks, and the east slot starts
+    # halfway between the last stack and the sum memory.
+    set edges [list $cx0]
+    foreach channel {0 1} {
+        lassign [dict get $stack_boxes $channel] - - east
+        lassign [dict get $stack_boxes [expr {$channel + 1}]] west
+        lappend edges [expr {($east + $west) / 2}]
+    }
+    lassign [dict get $stack_boxes 2] - - east
+    set slot_west [expr {($east + [lindex [halo_box $sum_memory] 0]) / 2}]
+    lappend edges $slot_west
+    set stack_top [tcl::mathfunc::max {*}[lmap channel {0 1 2} { lindex [dict get $stack_boxes $channel] 1 }]]
+
+    set history_strips [lmap bank $banks { pin_strip $bank $::history_strip_depth $macros }]
+
+    # The sum memory's pipeline takes a strip at the memory's pins and the column
+    # west of the memory, up to the macro above it, so that the six lanes' flush
+    # words enter it over that column's height and not only over the strip's.
+    lassign [halo_box $sum_memory] sum_x0 - - sum_y1
+    set above $cy1
+    foreach inst $macros {
+        lassign [halo_box $inst] x0 y0 x1
+        if {$inst ne $sum_memory && $y0 >= $sum_y1 && $x1 > $slot_west && $y0 < $above} { set above $y0 }
+    }
+    set sum_boxes [list [pin_strip $sum_memory $::sum_strip_depth $macros] [list $slot_west $cy0 $sum_x0 $above]]
+    set macro_boxes [lmap inst $macros { halo_box $inst }]
+
+    set regions [dict create]
+    foreach channel {0 1 2} {
+        set outer [list [lindex $edges $channel] $cy0 [lindex $edges [expr {$channel + 1}]] $stack_top]
+        dict set regions lanes_$channel [boxes_less $outer $macro_boxes]
+    }
+    dict set regions back_north [boxes_less [list $cx0 $stack_top $slot_west $cy1] [concat $macro_boxes $history_strips]]
+    # Global placement refuses a top level without rows of its own, so the east slot
+    # leaves it a strip along the core's east edge.
+    set top_strip [list [expr {$cx1 - round($::top_strip_width * $::dbu)}] $cy0 $cx1 $cy1]
+    dict set regions back_east [boxes_less [list $slot_west $cy0 $cx1 $cy1] \
+        [concat $macro_boxes $history_strips $sum_boxes [list $top_strip]]]
+    dict set regions history $history_strips
+    dict set regions sum_memory $sum_boxes
+
+    set ::region_of_unit [dict create \
+        {g_lane[0]} lanes_0 {g_lane[1]} lanes_0 {g_lane[2]} lanes_1 {g_lane[3]} lanes_1 \
+        {g_lane[4]} lanes_2 {g_lane[5]} lanes_2 \
+        u_matcher back_north u_control back_north u_finalizer back_north \
+        u_link back_east u_sum_memory sum_memory u_history history]
+    return $regions
+}
+
+proc unit_of_name {name} {
+    set first [lindex [split $name .] 0]
+    regsub -all {\\} $first {} first
+    return $first
+}
+
+# Creates the regions and their groups, and puts every placeable cell of a unit
+# with a region into its group.
+set ::placement_guests {}
+proc build_regions {} {
+    set block [ord::get_db_block]
+    set regions [find_regions]
+    set groups [dict create]
+    dict for {name boxes} $regions {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            odb::dbBox_create $region $x0 $y0 $x1 $y1
+        }
+        dict set groups $name [odb::dbGroup_create $region $name]
+    }
+    set members [dict create]
+    set loose {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        set unit [unit_of_name [$inst getName]]
+        if {![dict exists $::region_of_unit $unit]} {
+            lappend loose $inst
+            continue
+        }
+        set name [dict get $::region_of_unit $unit]
+        [dict get $groups $name] addInst $inst
+        dict incr members $name
+    }
+
+    # The regions cover the core, and global placement leaves no room outside them,
+    # so while it runs each of the top's own cells joins the region that most of its
+    # neighbours are in.
+    set rounds 0
+    while {[llength $loose] && $rounds < 10} {
+        set left {}
+        foreach inst $loose {
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} continue
+                foreach other [$net getITerms] {
+                    set group [[$other getInst] getGroup]
+                    if {$group ne "NULL"} { dict incr votes [$group getName] }
+                }
+            }
+            if {![dict size $votes]} {
+                lappend left $inst
+                continue
+            }
+            set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            [dict get $groups $best] addInst $inst
+            dict incr members $best
+            lappend ::placement_guests $inst
+        }
+        set loose $left
+        incr rounds
+    }
+    foreach inst $loose {
+        [dict get $groups back_east] addInst $inst
+        lappend ::placement_guests $inst
+    }
+    dict for {name boxes} $regions {
+        set count [expr {[dict exists $members $name] ? [dict get $members $name] : 0}]
+        puts [format "region %-11s %2d boxes %8.0f um2 free, %6d cells" $name [llength $boxes] \
+            [expr {[box_area $boxes] / $::dbu / $::dbu}] $count]
+    }
+    return $regions
+}
+
+# Cell area and utilization of each region, and the share of each unit's cell area
+# that lies outside its region.
+proc report_regions {file} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    puts $channel [format "%-11s %10s %10s %6s" region "free um2" "cells um2" util]
+    foreach region [$block getRegions] {
+        set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set area 0.0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        set free [box_area $boxes]
+        puts $channel [format "%-11s %10.0f %10.0f %5.1f%%" [$region getName] [expr {$free / $::dbu / $::dbu}] \
+            [expr {$area / $::dbu / $::dbu}] [expr {100.0 * $area / $free}]]
+    }
+    close $channel
+}
+
+# Global placement is done: the regions go, so that the cells later stages add may
+# sit anywhere.
+proc release_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
