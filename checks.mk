@@ -357,10 +357,11 @@ run-record-fault:
 	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
 	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
 
-# POWER BY GROUP
+# POWER BY GROUP AND UNIT
 
-# The power of a sign-off run by group, from its instance list and the final
-# netlist of the layout that it signed off.
+# The power of a sign-off run by group and by unit, from its instance list and the
+# final netlist of the layout that it signed off. Both tables must sum to the
+# report's total.
 POWER_NETLIST ?= $(BUILD_DIR)/finish/final.v
 POWER_RUN ?= $(notdir $(SIGNOFF_OUT))
 
@@ -369,7 +370,8 @@ power-table:
 	$(PYTHON_EXE) scripts/power_groups.py $(SIGNOFF_OUT) $(POWER_NETLIST) --run "$(POWER_RUN)" \
 	    --output $(BUILD_DIR)/record/power_groups.rst
 
-# An instance list with an unparsed line and rows that do not sum to the report.
+# An instance list with an unparsed line and rows that do not sum to the report,
+# and a cell whose name gives no unit or kind.
 power-table-fault:
 	@scripts/expect_failure.sh power_groups tests/cases/power_table_fault/expected.txt $(CHECKS_DIR)/power_table_fault.log \
 	    $(PYTHON_EXE) scripts/power_groups.py tests/cases/power_table_fault/signoff tests/cases/power_table_fault/final.v \

@@ -64,3 +64,51 @@ The rows sum to 95.365 mW, and the sign-off report gives 95.365 mW.
 The report splits it as sequential 42.339 mW, clock 23.287 mW, combinational 11.687 mW and macros 18.052 mW.
 
 - clock network cells not named clkbuf_* (``u_link.u_fabric_clock.u_cell``): 1
+
+Power by unit, release 2.0 (signoff-15, route-19)
+=================================================
+
+A cell's unit is the first level of its name, with the SRAMs and clock gates (copies by region included) in their units. The top's own cells are those named after a signal of the top. Cells that the layout flow adds count by kind below the units: the clock tree (``clkbuf_*``), hold buffers, repair buffers and other cells (logic remapped by timing repair, tie, antenna, fill and tap cells).
+
+A synthesized cell whose made-up name carries no unit (``_N_``) is attributed to the unit that most of its nets carry, where a net carries the unit of most of the cells on it, and the rule is applied again until no cell changes. A hold or repair buffer joins the nets on its two sides into one for this, and a tie in either count leaves the cell for a later round. The Attributed columns give the cells and the power that each unit gained so.
+
+================  ====================  =======  ==========  ===========  ============  ==========  ========  =============  ======
+Unit or kind      Part                    Cells  Attributed  Internal mW  Switching mW  Leakage mW  Total mW  Attributed mW   Share
+================  ====================  =======  ==========  ===========  ============  ==========  ========  =============  ======
+``g_lane[0]``                             6,316       4,662        8.232         1.444      0.0020     9.678          1.314   10.1%
+``g_lane[1]``                             6,302       4,651        8.273         1.389      0.0020     9.664          1.265   10.1%
+``g_lane[2]``                             6,210       4,557        8.246         1.440      0.0020     9.688          1.309   10.2%
+``g_lane[3]``                             6,398       4,750        8.220         1.431      0.0020     9.653          1.310   10.1%
+``g_lane[4]``                             6,250       4,594        8.232         1.488      0.0020     9.722          1.294   10.2%
+``g_lane[5]``                             6,311       4,658        8.243         1.427      0.0020     9.672          1.265   10.1%
+``g_lane[*]``     all                    37,787      27,872       49.445         8.619      0.0118    58.076          7.758   60.9%
+``u_sum_memory``                          2,970       2,117        8.317         0.299      0.0014     8.618          0.179    9.0%
+``u_finalizer``                           5,404       4,531        0.425         0.033      0.0012     0.459          0.054    0.5%
+``u_history``                             1,185         550        0.543         0.003      0.0045     0.550          0.001    0.6%
+``u_matcher``                            10,279       7,952        0.384         0.002      0.0025     0.389          0.003    0.4%
+``u_control``                             6,726       3,833        1.163         0.040      0.0024     1.205          0.029    1.3%
+``u_link``                                3,633       1,603        0.683         0.003      0.0015     0.688          0.001    0.7%
+``u_core_reset``                              3           1        0.010         0.000      0.0000     0.010          0.000    0.0%
+Top level                                     0           0        0.000         0.000      0.0000     0.000          0.000    0.0%
+Units             all                    67,987      48,459       60.969         8.999      0.0253    69.994          8.024   73.4%
+Unattributed                                248                    0.004         0.017      0.0000     0.021                   0.0%
+Clock tree        ``clkbuf_*``            4,170                   10.401        11.529      0.0020    21.931                  23.0%
+Hold buffers      ``holdN``               7,104                    0.627         0.286      0.0010     0.913                   1.0%
+Repair buffers    ``rebufferN``           8,617                    0.174         1.303      0.0011     1.478                   1.6%
+Repair buffers    ``inputN``                338                    0.218         0.081      0.0001     0.299                   0.3%
+Repair buffers    ``fanoutN``             1,080                    0.051         0.246      0.0001     0.297                   0.3%
+Repair buffers    ``load_slewN``            293                    0.026         0.186      0.0001     0.212                   0.2%
+Repair buffers    ``max_capN``              111                    0.010         0.108      0.0000     0.118                   0.1%
+Repair buffers    ``port_bufferN``           18                    0.003         0.019      0.0000     0.022                   0.0%
+Repair buffers    ``outputN``                36                    0.000         0.000      0.0000     0.000                   0.0%
+Repair buffers    all                    10,493                    0.482         1.942      0.0014     2.426                   2.5%
+Other             Remapped logic            602                    0.023         0.056      0.0001     0.079                   0.1%
+Other             Tie cells               4,463                    0.000         0.000      0.0003     0.000                   0.0%
+Other             Antenna diodes              1                    0.000         0.000      0.0000     0.000                   0.0%
+Other             Fill and decap cells  141,122                    0.000         0.000      0.0000     0.000                   0.0%
+Other             all                   146,188                    0.023         0.056      0.0003     0.079                   0.1%
+All                                     236,190      48,459       72.506        22.829      0.0302    95.365          8.024  100.0%
+================  ====================  =======  ==========  ===========  ============  ==========  ========  =============  ======
+
+The rows sum to 95.365 mW, and the sign-off report gives 95.365 mW.
+48,707 synthesized cells (8.046 mW) carry no unit in their names. 48,459 of them (8.024 mW) were attributed over their nets in 7 rounds, and 248 (0.021 mW) stay unattributed.

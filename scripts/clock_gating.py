@@ -27,12 +27,13 @@ class NetlistError(Exception):
 
 
 class Instance:
-    __slots__ = ("cell", "name", "pins")
+    __slots__ = ("cell", "name", "pins", "nets")
 
-    def __init__(self, cell, name, pins):
+    def __init__(self, cell, name, pins, nets):
         self.cell = cell
         self.name = name
         self.pins = pins
+        self.nets = nets  # every bit net on its pins, buses included
 
 
 # NETLIST READER
@@ -219,6 +220,7 @@ class Netlist:
         self.take("(")
         pins = {}
         outputs = []
+        nets = []
         while self.peek()[1] != ")":
             if self.peek()[1] != ".":
                 raise NetlistError(f"unparsed instance {display_name(name)} at {self.here()}: "
@@ -231,15 +233,18 @@ class Netlist:
             if pin in pins:
                 raise NetlistError(f"instance {display_name(name)} connects pin {pin} twice")
             pins[pin] = self.net_of(tokens) if tokens else ""
-            if OUTPUT_PIN.match(pin) and tokens:
-                outputs.extend((bit, pin) for bit in self.elements(tokens) if bit is not None)
+            if tokens:
+                bits = [bit for bit in self.elements(tokens) if bit is not None]
+                nets.extend(bits)
+                if OUTPUT_PIN.match(pin):
+                    outputs.extend((bit, pin) for bit in bits)
             if self.peek()[1] == ",":
                 self.take()
         self.take(")")
         self.take(";")
         for bit, pin in outputs:
             self.drive(bit, ("pin", len(self.instances), pin))
-        self.instances.append(Instance(cell, name, pins))
+        self.instances.append(Instance(cell, name, pins, tuple(nets)))
 
     def drive(self, net, driver):
         if net in self.drivers:

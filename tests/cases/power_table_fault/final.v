@@ -17,6 +17,7 @@ module verdite_csc (core_clk,
  wire net1;
  wire net2;
  wire _000101_;
+ wire net3;
 
  sg13g2_buf_8 clkbuf_0_core_clk (.A(core_clk),
     .X(clknet_0_core_clk));
@@ -43,6 +44,8 @@ module verdite_csc (core_clk,
  sg13g2_xor2_1 _070001_ (.A(result[1]),
     .B(data[1]),
     .X(_000101_));
+ sg13g2_inv_1 \u_scaler._070003_  (.A(data[0]),
+    .Y(net3));
  sg13g2_tiehi _070002__1 (.L_HI(net2));
  sg13g2_fill_2 FILLER_0_0 ();
 endmodule
