@@ -374,3 +374,42 @@ power-table-fault:
 	@scripts/expect_failure.sh power_groups tests/cases/power_table_fault/expected.txt $(CHECKS_DIR)/power_table_fault.log \
 	    $(PYTHON_EXE) scripts/power_groups.py tests/cases/power_table_fault/signoff tests/cases/power_table_fault/final.v \
 	    --output $(CHECKS_DIR)/power_table_fault.rst
+
+# HOLD BUFFERS BY CAUSE
+
+# Every hold<N> buffer of a final layout is counted under the first cause that it
+# serves, at the fast corner on the minimum-RC parasitics. The func session writes
+# its paths, and the shift session adds its own and writes the table. HOLD_DEF,
+# HOLD_SPEF and HOLD_RUN name another layout, such as a release's.
+HOLD_DEF ?= $(BUILD_DIR)/finish/final.def
+HOLD_SPEF ?= $(BUILD_DIR)/finish/final.fast.spef
+HOLD_RUN ?= build
+HOLD_OUTPUT ?= $(BUILD_DIR)/record/hold_causes.rst
+HOLD_WORK ?= $(BUILD_DIR)/record/hold_causes
+HOLD_CAUSES = HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_RUN="$(HOLD_RUN)" HOLD_OUTPUT=$(HOLD_OUTPUT) \
+    HOLD_WORK=$(HOLD_WORK) $(CHECK_RUN) scripts/hold_causes.tcl
+
+.PHONY: hold-causes hold-causes-fault
+hold-causes:
+	@mkdir -p $(HOLD_WORK)
+	@for mode in func shift; do \
+	    HOLD_MODE=$$mode $(HOLD_CAUSES) > $(HOLD_WORK)/$$mode.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' $(HOLD_WORK)/$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Four buffers of known causes and two that fit none: one fed by a tie cell and
+# reaching only a gate with no load, and a NAND named hold6. The shift session
+# must name both and write no table.
+HOLD_FAULT_CASE := tests/cases/hold_causes_fault
+HOLD_FAULT = HOLD_DEF=$(HOLD_FAULT_CASE)/placed.def HOLD_SPEF=$(HOLD_FAULT_CASE)/placed.spef \
+    HOLD_WORK=$(CHECKS_DIR)/hold_causes_fault HOLD_OUTPUT=$(CHECKS_DIR)/hold_causes_fault/hold_causes.rst
+
+hold-causes-fault:
+	@mkdir -p $(CHECKS_DIR)/hold_causes_fault
+	@rm -f $(CHECKS_DIR)/hold_causes_fault/hold_causes.rst
+	@HOLD_MODE=func HOLD_SDC=$(HOLD_FAULT_CASE)/func.sdc $(HOLD_FAULT) $(CHECK_RUN) scripts/hold_causes.tcl \
+	    > $(CHECKS_DIR)/hold_causes_fault/func.log 2>&1 || { tail -5 $(CHECKS_DIR)/hold_causes_fault/func.log; exit 1; }
+	@HOLD_MODE=shift HOLD_SDC=$(HOLD_FAULT_CASE)/shift.sdc $(HOLD_FAULT) \
+	    scripts/expect_failure.sh hold_causes $(HOLD_FAULT_CASE)/expected.txt \
+	    $(CHECKS_DIR)/hold_causes_fault/shift.log $(CHECK_RUN) scripts/hold_causes.tcl
+	@test ! -e $(CHECKS_DIR)/hold_causes_fault/hold_causes.rst || { echo "hold_causes wrote a table for its fault case"; exit 1; }

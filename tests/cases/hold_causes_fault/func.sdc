@@ -1,0 +1,8 @@
+create_clock -name core_clk -period 9.259 [get_ports core_clk]
+create_clock -name fabric_clk -period 10.0 [get_ports fabric_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay -clock core_clk 0.0 [get_ports {din enable}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay -clock core_clk 0.0 [get_ports {din enable}]

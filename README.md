@@ -112,6 +112,7 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-clock-gating` | the gating share by unit and group on the synthesized and final netlists, failing below 95% |
 | `make equivalence-rtl` | the proof of the RTL against release 1.1's, unit by unit, with clock gates taken as load enables |
 | `make power-table` | power by group from a sign-off run's instance list (`SIGNOFF_OUT=`, `POWER_NETLIST=`) |
+| `make hold-causes` | hold buffers by cause on the final layout at the fast corner, in `build/record/hold_causes.rst` (`HOLD_DEF=`, `HOLD_SPEF=`, `HOLD_RUN=` for another layout) |
 | `make views` / `make views-update` | the hand-off views in `build/views` / copied into `views/` |
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
 | `make run-record RUN=NAME` | timing excerpts of a sign-off run into `runs/NAME.timing.rst`, with the gating checks and clock insertion |
