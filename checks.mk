@@ -19,7 +19,7 @@ OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance
     equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
-OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -415,3 +415,21 @@ hold-causes-fault:
 	    scripts/expect_failure.sh hold_causes $(HOLD_FAULT_CASE)/expected.txt \
 	    $(CHECKS_DIR)/hold_causes_fault/shift.log $(CHECK_RUN) scripts/hold_causes.tcl
 	@test ! -e $(CHECKS_DIR)/hold_causes_fault/hold_causes.rst || { echo "hold_causes wrote a table for its fault case"; exit 1; }
+
+# HOLD, FLOW AGAINST SIGN-OFF
+
+# The ECO stage's view of hold at the fast corner against sign-off's on the same
+# layout, endpoint by endpoint. The ECO stage's hold margin comes from this gap.
+HOLD_GAP_FLOW ?= $(BUILD_DIR)/eco/hold_fast_func.txt
+HOLD_GAP_SIGNOFF ?= $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/sta.tsv
+
+.PHONY: hold-gap hold-gap-fault
+hold-gap:
+	@mkdir -p $(BUILD_DIR)/record
+	python3 scripts/hold_gap.py $(HOLD_GAP_FLOW) $(HOLD_GAP_SIGNOFF) --run "$(POWER_RUN)" \
+	    --output $(BUILD_DIR)/record/hold_gap.rst
+
+# A flow report with a line that the script can't read.
+hold-gap-fault:
+	@scripts/expect_failure.sh hold_gap tests/cases/hold_gap_fault/expected.txt $(CHECKS_DIR)/hold_gap_fault.log \
+	    python3 scripts/hold_gap.py tests/cases/hold_gap_fault/flow.txt tests/cases/hold_gap_fault/sta.tsv --run fault

@@ -103,8 +103,8 @@ if {$before_electrical > 0} {
     repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
     lappend repairs electrical
 }
-if {$worst_setup < 0} {
-    repair_timing -setup -setup_margin 0
+if {$worst_setup < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target
     lappend repairs setup
 }
 if {$worst_hold < $eco_hold_margin} {
@@ -227,6 +227,9 @@ foreach name $rerouted { puts $report "  $name" }
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format end > $stage_dir/timing.rpt
+# Each endpoint's hold slack at the fast corner, for the comparison with sign-off.
+report_checks -path_delay min -scenes fast_func -group_path_count 100000 -endpoint_path_count 1 -format end -digits 4 \
+    > $stage_dir/hold_fast_func.txt
 report_checks -path_delay min -digits 3 >> $stage_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_dir/timing.rpt
 

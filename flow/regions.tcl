@@ -154,16 +154,22 @@ proc find_regions {} {
 
     set history_strips [lmap bank $banks { pin_strip $bank $::history_strip_depth $macros }]
 
-    # The sum memory's pipeline takes a strip at the memory's pins and the column
-    # west of the memory, up to the macro above it, so that the six lanes' flush
-    # words enter it over that column's height and not only over the strip's.
-    lassign [halo_box $sum_memory] sum_x0 - - sum_y1
-    set above $cy1
-    foreach inst $macros {
-        lassign [halo_box $inst] x0 y0 x1
-        if {$inst ne $sum_memory && $y0 >= $sum_y1 && $x1 > $slot_west && $y0 < $above} { set above $y0 }
+    # The pocket between the last north bank over the columns and the first over the
+    # east slot is left to the top level. The history wires to H3 and H4 and the
+    # control's own leave through its mouth, which overflowed with cells inside.
+    # Global placement also refuses a top level without rows of its own.
+    set pocket_x0 $cx0
+    set pocket_x1 $cx1
+    set pocket_y0 $cy1
+    foreach bank $banks {
+        lassign [halo_box $bank] x0 y0 x1
+        if {[pin_side $bank] ne "south"} continue
+        if {$x1 <= $slot_west && $x1 > $pocket_x0} { set pocket_x0 $x1 }
+        if {$x0 >= $slot_west && $x0 < $pocket_x1} { set pocket_x1 $x0 }
+        set pocket_y0 [expr {min($pocket_y0, $y0)}]
     }
-    set sum_boxes [list [pin_strip $sum_memory $::sum_strip_depth $macros] [list $slot_west $cy0 $sum_x0 $above]]
+    set pocket [list $pocket_x0 $pocket_y0 $pocket_x1 $cy1]
+
     set macro_boxes [lmap inst $macros { halo_box $inst }]
 
     set regions [dict create]
@@ -171,20 +177,19 @@ proc find_regions {} {
         set outer [list [lindex $edges $channel] $cy0 [lindex $edges [expr {$channel + 1}]] $stack_top]
         dict set regions lanes_$channel [boxes_less $outer $macro_boxes]
     }
-    dict set regions back_north [boxes_less [list $cx0 $stack_top $slot_west $cy1] [concat $macro_boxes $history_strips]]
-    # Global placement refuses a top level without rows of its own, so the east slot
-    # leaves it a strip along the core's east edge.
-    set top_strip [list [expr {$cx1 - round($::top_strip_width * $::dbu)}] $cy0 $cx1 $cy1]
+    dict set regions back_north [boxes_less [list $cx0 $stack_top $slot_west $cy1] \
+        [concat $macro_boxes $history_strips [list $pocket]]]
+    # The link and the sum memory's pipeline share the east slot, so that the six
+    # lanes' flush words enter the pipeline over the slot's whole west edge.
     dict set regions back_east [boxes_less [list $slot_west $cy0 $cx1 $cy1] \
-        [concat $macro_boxes $history_strips $sum_boxes [list $top_strip]]]
+        [concat $macro_boxes $history_strips [list $pocket]]]
     dict set regions history $history_strips
-    dict set regions sum_memory $sum_boxes
 
     set ::region_of_unit [dict create \
         {g_lane[0]} lanes_0 {g_lane[1]} lanes_0 {g_lane[2]} lanes_1 {g_lane[3]} lanes_1 \
         {g_lane[4]} lanes_2 {g_lane[5]} lanes_2 \
         u_matcher back_north u_control back_north u_finalizer back_north \
-        u_link back_east u_sum_memory sum_memory u_history history]
+        u_link back_east u_sum_memory back_east u_history history]
     return $regions
 }
 

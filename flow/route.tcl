@@ -49,8 +49,7 @@ puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt
 # input registers short at the fast corner.
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $setup_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 set repair_overflow [overflow_edges $stage_dir/congestion_repair.rpt]

@@ -196,6 +196,29 @@ set flop_count [llength $flops]
 
 # Each chain takes one horizontal band of the die, east along its lower half
 # and back west along its upper half, so both ends stay near the west edge.
+# Along each half, the flops on one clock net (one gate's group) follow each
+# other, groups in the order of their mean place. A hop between two subtrees
+# of the clock is hold-checked across their skew, in every mode, since the
+# flop's scan input check does not depend on the scan enable.
+proc clock_net_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+}
+proc order_by_clock {items decreasing} {
+    set places [dict create]
+    foreach item $items { dict lappend places [clock_net_of [lindex $item 2]] [lindex $item 0] }
+    set keyed {}
+    foreach item $items {
+        set group [clock_net_of [lindex $item 2]]
+        set position [expr {round([tcl::mathop::+ {*}[dict get $places $group]] / double([llength [dict get $places $group]]))}]
+        lappend keyed [list $position $group {*}$item]
+    }
+    set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
+    set keyed [lsort -integer $order -index 2 $keyed]
+    set keyed [lsort -stable -index 1 $keyed]
+    set keyed [lsort -stable -integer $order -index 0 $keyed]
+    lmap item $keyed { lrange $item 2 end }
+}
 set flops [lsort -integer -index 1 $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -203,8 +226,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
     set band [lrange $flops $first $last]
     set middle [expr {[llength $band] / 2}]
-    set out [lsort -integer -index 0 [lrange $band 0 [expr {$middle - 1}]]]
-    set back [lsort -integer -decreasing -index 0 [lrange $band $middle end]]
+    set out [order_by_clock [lrange $band 0 [expr {$middle - 1}]] 0]
+    set back [order_by_clock [lrange $band $middle end] 1]
     lappend chains [lmap item [concat $out $back] { lindex $item 2 }]
 }
 

@@ -93,10 +93,8 @@ set sram_strap_pitch 20.0
 
 set place_density 0.70
 set cell_padding 1           ;# sites each side in placement
-# Depth of the strips at the macros' pin edges that belong to the unit reading them.
+# Depth of the strips at the history banks' pin edges that belong to history.
 set history_strip_depth 26.46 ;# 7 rows
-set sum_strip_depth 151.2    ;# 40 rows
-set top_strip_width 9.6     ;# 20 sites
 set gate_region_min 8        ;# registers of a gated group that a region needs for a gate of its own
 set max_fanout 8             ;# Liberty's limit, also on clock nets
 
@@ -112,7 +110,7 @@ set scan_length_spread 0.05  ;# longest chain over shortest, less one
 
 set cts_cluster_size 8       ;# leaves per clock buffer, Liberty's fanout limit
 set cts_max_skew 0.15        ;# ns
-set hold_margin 0.05         ;# ns, on placement estimates
+set hold_margin 0.0          ;# ns, on placement estimates; the rest is repaired on extracted wires
 set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture register
 
 # ROUTE
@@ -120,11 +118,12 @@ set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture
 # The last global-route overflow sat on vertical Metal2 and Metal4 edges at the
 # mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
-set route_layer_adjustments {Metal1-Metal3 0.3 Metal4-Metal5 0.15}
+set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
-set route_hold_margin 0.0    ;# ns, on routed estimates
+# Setup at the slow corner must stay +0.5 ns. Repairs aim 50 ps above it.
+set setup_target 0.55        ;# ns
 set antenna_margin 30        ;# percent under the antenna ratios, for the wires the router adds
 set rcx_rules $platform/rcx_patterns.rules
 
