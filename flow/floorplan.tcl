@@ -14,18 +14,15 @@ set db [ord::get_db]
 
 # STARTING UTILIZATION
 
-# Each flop counts at the area of its scan twin, which replaces it before placement,
-# and each macro with its halo, where no cell may go.
+# Each flop counts at the area of its scan twin, which replaces it before placement.
+# The free area is the core less the macros and their halos, once the macros are
+# placed.
 set cell_area 0.0
-set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
-        set halo [expr {2.0 * $macro_halo * $dbu}]
-        set area [expr {([$master getWidth] + $halo) * ([$master getHeight] + $halo)}]
-        set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
         continue
     }
@@ -36,13 +33,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set cell_area [expr {$cell_area / $dbu / $dbu}]
-set macro_area [expr {$macro_area / $dbu / $dbu}]
-set core_area [expr {($die_width - 2.0 * $core_margin) * ($die_height - 2.0 * $core_margin)}]
 if {$die_width * $die_height > $max_die_area} {
     error "die of [format %.0f $die_width] x [format %.0f $die_height] um is over [format %.0f $max_die_area] um2"
 }
-puts [format "floorplan: cells %.0f um2 (scan-mapped), macros and halos %.0f um2, die %.1f x %.1f um, starting utilization %.1f%%" \
-    $cell_area $macro_area $die_width $die_height [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
@@ -160,6 +153,22 @@ foreach inst $macros {
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
+# Utilization is cell area over the core less the macros and their halos, each
+# halo taken inside the core only.
+set macro_area 0.0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+    set macro_area [expr {$macro_area + double($x1 - $x0) * ($y1 - $y0)}]
+}
+set macro_area [expr {$macro_area / $dbu / $dbu}]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "floorplan: cells %.0f um2 (scan-mapped), macros and halos %.0f um2, die %.1f x %.1f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $die_width $die_height [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # PINS

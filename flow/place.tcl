@@ -214,7 +214,6 @@ foreach inst $macros {
 }
 puts "SRAM capture registers put at their pins: $moved_registers, buffers before them removed: $removed_buffers"
 
-report_regions $build_dir/place/regions.rpt
 release_regions
 
 # REPAIR

@@ -67,25 +67,40 @@ proc pin_side {inst} {
     expr {[$inst getOrient] in {MX FS} ? "north" : "south"}
 }
 
-# A strip of the given depth beyond a macro's halo on its pin side, held back from
-# the halo of any macro it faces, so that two facing strips share the channel.
+# Region edges across the rows lie on row edges, so that no row is split between
+# two regions.
+proc row_edge {y direction} {
+    set bottom [[ord::get_db_block] getCoreArea]
+    set bottom [$bottom yMin]
+    set height [expr {round($::row_height * $::dbu)}]
+    set rows [expr {double($y - $bottom) / $height}]
+    set rows [expr {$direction eq "down" ? floor($rows) : ($direction eq "up" ? ceil($rows) : round($rows))}]
+    expr {$bottom + int($rows) * $height}
+}
+
+# A strip of whole rows, at least the given depth, beyond a macro's halo on its
+# pin side. Two macros whose pins face each other across a narrower channel
+# share it at the row edge nearest its middle, and a strip stops at the halo of
+# any other macro in its way.
 proc pin_strip {inst depth macros} {
     lassign [halo_box $inst] x0 y0 x1 y1
     set depth [expr {round($depth * $::dbu)}]
-    if {[pin_side $inst] eq "south"} {
-        set strip [list $x0 [expr {$y0 - $depth}] $x1 $y0]
+    set south [expr {[pin_side $inst] eq "south"}]
+    if {$south} {
+        set strip [list $x0 [row_edge [expr {$y0 - $depth}] down] $x1 $y0]
     } else {
-        set strip [list $x0 $y1 $x1 [expr {$y1 + $depth}]]
+        set strip [list $x0 $y1 $x1 [row_edge [expr {$y1 + $depth}] up]]
     }
     foreach other $macros {
         if {$other eq $inst} continue
         lassign [halo_box $other] ox0 oy0 ox1 oy1
         if {$ox1 <= $x0 || $ox0 >= $x1} continue
-        if {[pin_side $inst] eq "south" && $oy1 <= $y0 && $oy1 > [lindex $strip 1]} {
-            lset strip 1 [expr {[pin_side $other] eq "north" ? ($oy1 + $y0) / 2 : $oy1}]
+        set facing [expr {[pin_side $other] ne [pin_side $inst]}]
+        if {$south && $oy1 <= $y0 && $oy1 > [lindex $strip 1] - ($facing ? $depth : 0)} {
+            lset strip 1 [expr {$facing ? [row_edge [expr {($oy1 + $y0) / 2}] nearest] : $oy1}]
         }
-        if {[pin_side $inst] eq "north" && $oy0 >= $y1 && $oy0 < [lindex $strip 3]} {
-            lset strip 3 [expr {[pin_side $other] eq "south" ? ($oy0 + $y1) / 2 : $oy0}]
+        if {!$south && $oy0 >= $y1 && $oy0 < [lindex $strip 3] + ($facing ? $depth : 0)} {
+            lset strip 3 [expr {$facing ? [row_edge [expr {($oy0 + $y1) / 2}] nearest] : $oy0}]
         }
     }
     return $strip
@@ -150,7 +165,7 @@ proc find_regions {} {
     lassign [dict get $stack_boxes 2] - - east
     set slot_west [expr {($east + [lindex [halo_box $sum_memory] 0]) / 2}]
     lappend edges $slot_west
-    set stack_top [tcl::mathfunc::max {*}[lmap channel {0 1 2} { lindex [dict get $stack_boxes $channel] 1 }]]
+    set stack_top [row_edge [tcl::mathfunc::max {*}[lmap channel {0 1 2} { lindex [dict get $stack_boxes $channel] 1 }]] up]
 
     set history_strips [lmap bank $banks { pin_strip $bank $::history_strip_depth $macros }]
 
@@ -168,7 +183,7 @@ proc find_regions {} {
         if {$x0 >= $slot_west && $x0 < $pocket_x1} { set pocket_x1 $x0 }
         set pocket_y0 [expr {min($pocket_y0, $y0)}]
     }
-    set pocket [list $pocket_x0 $pocket_y0 $pocket_x1 $cy1]
+    set pocket [list $pocket_x0 [row_edge $pocket_y0 up] $pocket_x1 $cy1]
 
     set macro_boxes [lmap inst $macros { halo_box $inst }]
 
@@ -267,28 +282,6 @@ proc build_regions {} {
             [expr {[box_area $boxes] / $::dbu / $::dbu}] $count]
     }
     return $regions
-}
-
-# Cell area and utilization of each region, and the share of each unit's cell area
-# that lies outside its region.
-proc report_regions {file} {
-    set block [ord::get_db_block]
-    set channel [open $file w]
-    puts $channel [format "%-11s %10s %10s %6s" region "free um2" "cells um2" util]
-    foreach region [$block getRegions] {
-        set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-        set area 0.0
-        foreach group [$region getGroups] {
-            foreach inst [$group getInsts] {
-                set master [$inst getMaster]
-                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-            }
-        }
-        set free [box_area $boxes]
-        puts $channel [format "%-11s %10.0f %10.0f %5.1f%%" [$region getName] [expr {$free / $::dbu / $::dbu}] \
-            [expr {$area / $::dbu / $::dbu}] [expr {100.0 * $area / $free}]]
-    }
-    close $channel
 }
 
 # Global placement is done: the regions go, so that the cells later stages add may

@@ -215,8 +215,8 @@ proc order_by_clock {items decreasing} {
     }
     set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
     set keyed [lsort -integer $order -index 2 $keyed]
-    set keyed [lsort -stable -index 1 $keyed]
-    set keyed [lsort -stable -integer $order -index 0 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort -integer $order -index 0 $keyed]
     lmap item $keyed { lrange $item 2 end }
 }
 set flops [lsort -integer -index 1 $flops]

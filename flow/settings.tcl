@@ -118,7 +118,7 @@ set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture
 # The last global-route overflow sat on vertical Metal2 and Metal4 edges at the
 # mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
-set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.1}
+set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits

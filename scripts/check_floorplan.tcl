@@ -51,9 +51,10 @@ foreach {side gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[
 
 # UTILIZATION
 
-# Release 1.0 sized its core from a start of 64% of the area left by the macros and
-# their halos. Release 2.0 keeps that outline with fewer cells, which start at 59.7%,
-# and repairs in placement add cells, so the placed design must lie between 59% and 70%.
+# Utilization is cell area over the core less the macros and their halos, each
+# halo taken inside the core only. The synthesized cells start at 58.8%
+# in 1.1's outline, and the flow adds about a tenth by placement, so the placed
+# design must lie between 58% and 70%.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -62,8 +63,13 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend macros $inst
-        set halo [expr {2.0 * $halo_um * $dbu}]
-        set macro_area [expr {$macro_area + ([$master getWidth] + $halo) * ([$master getHeight] + $halo)}]
+        set box [$inst getBBox]
+        set halo [expr {round($halo_um * $dbu)}]
+        set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+        set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+        set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+        set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+        set macro_area [expr {$macro_area + double($x1 - $x0) * ($y1 - $y0)}]
     } elseif {[$master getType] eq "CORE"} {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
@@ -72,8 +78,8 @@ set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
 set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 0.0}]
 if {$free_area <= 0} {
     fail "the macros and their halos fill the core"
-} elseif {$utilization < 59.0 || $utilization > 70.0} {
-    fail [format "standard cell utilization %.1f%% lies outside 59 to 70%% (start 59.7%%)" $utilization]
+} elseif {$utilization < 58.0 || $utilization > 70.0} {
+    fail [format "standard cell utilization %.1f%% lies outside 58 to 70%% (start 58.8%%)" $utilization]
 } else {
     pass [format "standard cell utilization %.1f%% of the core left by macros and halos" $utilization]
 }
