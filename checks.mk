@@ -165,6 +165,39 @@ check-antenna-strict-fault: $(ANTENNA_DECK)
 	    $(PYTHON_EXE) scripts/antenna_report.py $(ANTENNA_DIR)/fault.lyrdb --summary $(ANTENNA_DIR)/fault_summary.txt \
 	    --allowed $(ANTENNA_ALLOWED)
 
+# PLACEMENT REGIONS
+
+# Placement holds each unit to a region found from the placed macros and then
+# releases it, so the layouts carry no regions. The check finds them again from
+# the macros and the depths in flow/settings.tcl, fails a unit with over 5% of its
+# cell area outside its region and a tap net longer than its lane region's depth
+# plus the tap's pin span, and prints release 2.0's nets beside this layout's.
+REGIONS_LEFS = $(ANTENNA_LEFS)
+REGIONS_FIGURES := tests/cases/regions/release_2_0.txt
+CHECK_REGIONS = python3 scripts/check_regions.py --lef $(REGIONS_LEFS) --figures $(REGIONS_FIGURES)
+
+.PHONY: check-regions check-regions-fault check-regions-good regions-reference regions-fault-case
+check-regions:
+	@status=0; for layout in $(PLACED_DEF) $(FINAL_DEF); do $(CHECK_REGIONS) $$layout || status=1; echo; done; exit $$status
+
+# Sampled cells of every unit with the tap and line buffer nets, unmoved in the
+# good case and with lane 4's cells in the north band over its column in the fault.
+check-regions-fault:
+	@scripts/expect_failure.sh check_regions tests/cases/regions_fault/expected.txt $(CHECKS_DIR)/regions_fault.log \
+	    $(CHECK_REGIONS) tests/cases/regions_fault/fault.def
+
+check-regions-good:
+	@$(CHECK_REGIONS) tests/cases/regions_fault/sample.def
+
+regions-fault-case:
+	python3 tests/cases/regions_fault/make_def.py $(PLACED_DEF) --lef $(REGIONS_LEFS)
+
+# Release 2.0's tap and line buffer nets, from its final DEF (REFERENCE_DEF=).
+regions-reference:
+	@test -n "$(REFERENCE_DEF)" || { echo "name release 2.0's final DEF, as in make regions-reference REFERENCE_DEF=path/final.def"; exit 1; }
+	python3 scripts/check_regions.py $(REFERENCE_DEF) --lef $(REGIONS_LEFS) --reference $(REGIONS_FIGURES) \
+	    --label "release 2.0's final DEF (route-19, tag v2.0)"
+
 # SCAN SHIFT NETLIST
 
 SCAN_DEF ?= $(STITCHED_DEF)

@@ -1,0 +1,965 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import hashlib
+import math
+import os
+import re
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SETTINGS = ("macro_halo", "history_strip_depth", "sum_strip_depth", "top_strip_width")
+SHARE_LIMIT = 0.05
+
+REGION_OF_UNIT = {
+    "g_lane[0]": "lanes_0", "g_lane[1]": "lanes_0", "g_lane[2]": "lanes_1", "g_lane[3]": "lanes_1",
+    "g_lane[4]": "lanes_2", "g_lane[5]": "lanes_2",
+    "u_matcher": "back_north", "u_control": "back_north", "u_finalizer": "back_north",
+    "u_link": "back_east", "u_sum_memory": "sum_memory", "u_history": "history",
+}
+REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "back_east", "history", "sum_memory")
+LANES = 6
+LINE_BUFFER = "g_lane[{}].u_lane.u_line_buffer.u_macro"
+
+# Cells that are no unit's logic: fill, decap, taps, ties and diodes.
+SKIPPED_CLASSES = {"SPACER", "WELLTAP", "TIEHIGH", "TIELOW", "ANTENNACELL", "ENDCAP"}
+TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
+REPEATER = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+)$")
+LANE_OF_MACRO = re.compile(r"lane\[(\d+)\]")
+
+
+class Failure(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Clock gate copies (name_region<N>) keep the unit of the gate they copy.
+def unit_of(name):
+    dot = name.find(".")
+    return name[:dot] if dot > 0 else ""
+
+
+def half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+# Lane 2c reads channel c's camera tap and lane 2c+1 its display tap (g_lane in
+# rtl/verdite_csc.sv).
+def tap_ports(lane):
+    kind = "disp" if lane % 2 else "cam"
+    channel = lane // 2
+    names = [f"{kind}_{signal}[{channel}]" for signal in ("valid", "sof", "eol", "eof")]
+    names += [f"{kind}_pixels[{48 * channel + bit}]" for bit in range(48)]
+    return names
+
+
+# SETTINGS
+
+def read_settings(path):
+    values = {}
+    try:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"\s*set\s+(\w+)\s+(-?[0-9.]+)\b", line)
+                if match:
+                    values[match.group(1)] = float(match.group(2))
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise Failure(f"{path} sets no number for {', '.join(missing)}")
+    return {name: values[name] for name in SETTINGS}
+
+
+def read_unit_regions(path):
+    """The region of each unit as flow/regions.tcl gives them to placement."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    start = text.find("region_of_unit [dict create")
+    if start < 0:
+        raise Failure(f"{path} sets no region_of_unit dict")
+    words, word, depth = [], "", 0
+    for character in text[start + len("region_of_unit [dict create"):]:
+        if character == "{":
+            depth += 1
+        elif character == "}":
+            depth -= 1
+        elif depth == 0 and character == "]":
+            break
+        elif depth == 0 and character in " \t\n\\":
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if word:
+        words.append(word)
+    if len(words) % 2:
+        raise Failure(f"{path}: region_of_unit does not pair units with regions")
+    return dict(zip(words[0::2], words[1::2]))
+
+
+# LEF
+
+def read_lefs(paths):
+    """Per master its class, size and the centre and direction of each signal pin, in microns."""
+    masters, sites = {}, {}
+    for path in paths:
+        try:
+            file = open(path)
+        except OSError as error:
+            raise Failure(f"cannot read {path}: {error.strerror}")
+        macro = site = pin = None
+        in_port = in_obs = in_properties = False
+        with file:
+            for number, line in enumerate(file, 1):
+                words = line.replace(";", " ; ").split()
+                if not words or words[0].startswith("#"):
+                    continue
+                keyword = words[0]
+                if keyword == "PROPERTYDEFINITIONS":
+                    in_properties = True
+                elif in_properties:
+                    in_properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                elif keyword == "MACRO":
+                    macro = {"class": "", "size": None, "pins": {}}
+                    masters[words[1]] = macro
+                    name = words[1]
+                elif keyword == "SITE" and macro is None and len(words) == 2:
+                    site = words[1]
+                elif keyword == "SIZE" and (macro is not None or site) and pin is None:
+                    try:
+                        size = (float(words[1]), float(words[3]))
+                    except (IndexError, ValueError):
+                        raise Failure(f"{path}:{number}: unreadable SIZE")
+                    if macro is not None:
+                        macro["size"] = size
+                    else:
+                        sites[site] = size
+                elif keyword == "END" and len(words) > 1:
+                    if site and words[1] == site:
+                        site = None
+                    elif pin is not None and words[1] == pin["name"]:
+                        shapes = pin.pop("shapes")
+                        if pin["use"] not in ("POWER", "GROUND") and shapes:
+                            pin["x"] = (min(box[0] for box in shapes) + max(box[2] for box in shapes)) / 2
+                            pin["y"] = (min(box[1] for box in shapes) + max(box[3] for box in shapes)) / 2
+                            macro["pins"][pin.pop("name")] = pin
+                        pin = None
+                    elif macro is not None and words[1] == name:
+                        if macro["size"] is None:
+                            raise Failure(f"{path}: MACRO {name} has no SIZE")
+                        macro = None
+                elif macro is None:
+                    continue
+                elif keyword == "CLASS" and pin is None and not in_obs:
+                    macro["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif keyword == "PIN":
+                    pin = {"name": words[1], "direction": "", "use": "SIGNAL", "shapes": []}
+                elif keyword == "OBS":
+                    in_obs = True
+                elif keyword == "PORT":
+                    in_port = True
+                elif keyword == "END":
+                    if in_port:
+                        in_port = False
+                    elif in_obs:
+                        in_obs = False
+                elif pin is not None and keyword == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin is not None and keyword == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and in_port and keyword in ("RECT", "POLYGON"):
+                    values = [word for word in words[1:] if word != ";"]
+                    if values[:1] == ["MASK"]:
+                        values = values[2:]
+                    try:
+                        points = [float(value) for value in values]
+                    except ValueError:
+                        raise Failure(f"{path}:{number}: unreadable {keyword}")
+                    xs, ys = points[0::2], points[1::2]
+                    pin["shapes"].append((min(xs), min(ys), max(xs), max(ys)))
+    return masters, sites
+
+
+# DEF
+
+def transform(x, y, width, height, orient):
+    """A point of a master at the origin, placed with its box's lower left corner at the origin."""
+    if orient == "N":
+        return x, y
+    if orient == "S":
+        return width - x, height - y
+    if orient == "FN":
+        return width - x, y
+    if orient == "FS":
+        return x, height - y
+    if orient == "W":
+        return height - y, x
+    if orient == "E":
+        return y, width - x
+    if orient == "FW":
+        return y, x
+    if orient == "FE":
+        return height - y, width - x
+    raise Failure(f"unknown orientation {orient}")
+
+
+def read_def(path, masters):
+    """The parts of a DEF the check needs. Wiring and special nets are skipped."""
+    design = {"units": None, "die": None, "rows": [], "components": {}, "order": [], "pins": {},
+              "blockages": [], "nets": {}, "repeaters": set(), "counts": {}, "sections": set()}
+    components = design["components"]
+    lane_macros = {LINE_BUFFER.format(lane) for lane in range(LANES)}
+    repeaters = design["repeaters"]
+    section = None
+    statement = []
+    declared = {}
+
+    def unreadable(line, index):
+        raise Failure(f"{path}:{index}: cannot read: {line.strip()[:120]}")
+
+    def component(text, index):
+        words = text.split()
+        if len(words) < 3:
+            unreadable(text, index)
+        name = unescape(words[1])
+        entry = [words[2], None, None, "N", None]
+        for position, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                try:
+                    entry[1] = int(words[position + 2])
+                    entry[2] = int(words[position + 3])
+                except (IndexError, ValueError):
+                    unreadable(text, index)
+                entry[3] = words[position + 5]
+            elif word == "HALO":
+                try:
+                    entry[4] = tuple(int(value) for value in words[position + 1:position + 5])
+                except ValueError:
+                    unreadable(text, index)
+        components[name] = entry
+        design["order"].append(name)
+        if not unit_of(name) and REPEATER.match(entry[0]):
+            repeaters.add(name)
+
+    def pin(text, index):
+        words = text.split()
+        name = unescape(words[1])
+        entry = {"net": name, "x": None, "y": None, "direction": ""}
+        rect = place = None
+        for position, word in enumerate(words):
+            if word == "NET":
+                entry["net"] = unescape(words[position + 1])
+            elif word == "DIRECTION":
+                entry["direction"] = words[position + 1]
+            elif word == "LAYER" and rect is None:
+                values = re.findall(r"-?\d+", " ".join(words[position + 2:position + 12]))
+                if len(values) < 4:
+                    unreadable(text, index)
+                rect = [int(value) for value in values[:4]]
+            elif word in ("PLACED", "FIXED", "COVER") and place is None:
+                try:
+                    place = (int(words[position + 2]), int(words[position + 3]), words[position + 5])
+                except (IndexError, ValueError):
+                    unreadable(text, index)
+        if place and rect:
+            x0, y0 = transform(rect[0], rect[1], 0, 0, place[2])
+            x1, y1 = transform(rect[2], rect[3], 0, 0, place[2])
+            entry["x"] = place[0] + (x0 + x1) / 2
+            entry["y"] = place[1] + (y0 + y1) / 2
+            entry["box"] = (place[0] + min(x0, x1), place[1] + min(y0, y1), place[0] + max(x0, x1), place[1] + max(y0, y1))
+        design["pins"][name] = entry
+
+    def net(name, text, use, index):
+        connections = []
+        keep = False
+        for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s*SYNTHESIZED)?\s*\)", text):
+            instance, terminal = match.group(1), match.group(2)
+            if instance == "PIN":
+                connections.append(("PIN", unescape(terminal)))
+                keep = True
+                continue
+            instance = unescape(instance)
+            connections.append((instance, terminal))
+            if instance in repeaters or instance in lane_macros:
+                keep = True
+        if not connections and text.strip():
+            unreadable(text, index)
+        if keep:
+            design["nets"][name] = (connections, use)
+        design["counts"]["NETS"] = design["counts"].get("NETS", 0) + 1
+
+    try:
+        file = open(path)
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    with file:
+        net_name = net_text = None
+        net_use = ""
+        in_wiring = False
+        for index, line in enumerate(file, 1):
+            if section == "NETS":
+                if in_wiring:
+                    if line.rstrip().endswith(";"):
+                        in_wiring = False
+                    continue
+                stripped = line.strip()
+                if not stripped or stripped[0] == "#":
+                    continue
+                if net_name is None:
+                    if stripped.startswith("END NETS"):
+                        section = None
+                        continue
+                    if not stripped.startswith("- "):
+                        unreadable(line, index)
+                    words = stripped.split(None, 2)
+                    net_name = unescape(words[1])
+                    stripped = words[2] if len(words) > 2 else ""
+                    net_text = []
+                    net_use = ""
+                plus = re.search(r"(^|\s)\+\s", stripped + " ")
+                end = stripped.endswith(";")
+                if plus:
+                    net_text.append(stripped[:plus.start()])
+                    if "USE CLOCK" in stripped[plus.start():]:
+                        net_use = "CLOCK"
+                elif end:
+                    net_text.append(stripped[:-1])
+                else:
+                    net_text.append(stripped)
+                    continue
+                net(net_name, " ".join(net_text), net_use, index)
+                net_name = None
+                in_wiring = not end
+                continue
+            if section == "SKIP":
+                if line.lstrip().startswith("END ") and line.split()[1:2] == [skipped]:
+                    section = None
+                continue
+            stripped = line.strip()
+            if not stripped or stripped[0] == "#":
+                continue
+            if section in ("COMPONENTS", "PINS", "BLOCKAGES"):
+                if stripped.startswith("END "):
+                    if stripped.split()[1] != section or statement:
+                        unreadable(line, index)
+                    section = None
+                    continue
+                statement.append(stripped)
+                if not stripped.endswith(";"):
+                    continue
+                text = " ".join(statement)
+                statement = []
+                if not text.startswith("- "):
+                    unreadable(text, index)
+                design["counts"][section] = design["counts"].get(section, 0) + 1
+                if section == "COMPONENTS":
+                    component(text, index)
+                elif section == "PINS":
+                    pin(text, index)
+                elif text.split()[1] == "PLACEMENT":
+                    values = [int(value) for value in re.findall(r"-?\d+", text.split("RECT", 1)[-1])]
+                    if "RECT" not in text or len(values) < 4:
+                        unreadable(text, index)
+                    design["blockages"].append((min(values[0], values[2]), min(values[1], values[3]),
+                                                max(values[0], values[2]), max(values[1], values[3])))
+                continue
+            words = stripped.split()
+            keyword = words[0]
+            if keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+                try:
+                    declared[keyword] = int(words[1])
+                except (IndexError, ValueError):
+                    unreadable(line, index)
+                design["sections"].add(keyword)
+                section = keyword
+            elif keyword in ("SPECIALNETS", "VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS",
+                             "SCANCHAINS", "FILLS", "STYLES", "SLOTS", "PINPROPERTIES"):
+                design["sections"].add(keyword)
+                section = "SKIP"
+                skipped = keyword
+            elif keyword == "UNITS":
+                try:
+                    design["units"] = int(words[3])
+                except (IndexError, ValueError):
+                    unreadable(line, index)
+            elif keyword == "DIEAREA":
+                values = [int(value) for value in re.findall(r"-?\d+", stripped)]
+                if len(values) != 4:
+                    unreadable(line, index)
+                design["die"] = tuple(values)
+            elif keyword == "ROW":
+                try:
+                    row = (words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
+                           int(words[11]), int(words[12]))
+                except (IndexError, ValueError):
+                    unreadable(line, index)
+                design["rows"].append(row)
+            elif keyword == "END" and words[1:2] == ["DESIGN"]:
+                design["sections"].add("END DESIGN")
+        if section or statement or net_name is not None or in_wiring:
+            raise Failure(f"{path} ends inside {section or 'a statement'}")
+
+    # Missing and truncated sections
+    if design["units"] is None:
+        raise Failure(f"{path} has no UNITS")
+    if design["die"] is None:
+        raise Failure(f"{path} has no DIEAREA")
+    for keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+        if keyword not in design["sections"]:
+            raise Failure(f"{path} has no {keyword} section")
+    if "END DESIGN" not in design["sections"]:
+        raise Failure(f"{path} has no END DESIGN, so it may be cut short")
+    for keyword, count in declared.items():
+        if design["counts"].get(keyword, 0) != count:
+            raise Failure(f"{path} declares {count} {keyword} and holds {design['counts'].get(keyword, 0)}")
+    for name, entry in components.items():
+        if entry[0] not in masters:
+            raise Failure(f"master {entry[0]} of {name} is in none of the LEFs")
+    return design
+
+
+# GEOMETRY
+
+def boxes_less(outer, holes):
+    """The outer box less the holes, in vertical slabs between the holes' edges, as the flow cuts it."""
+    ox0, oy0, ox1, oy1 = outer
+    cuts = {ox0, ox1}
+    for x0, y0, x1, y1 in holes:
+        if x1 <= ox0 or x0 >= ox1 or y1 <= oy0 or y0 >= oy1:
+            continue
+        cuts.update((max(x0, ox0), min(x1, ox1)))
+    cuts = sorted(cuts)
+    boxes = []
+    for x0, x1 in zip(cuts, cuts[1:]):
+        spans = sorted((max(hy0, oy0), min(hy1, oy1)) for hx0, hy0, hx1, hy1 in holes
+                       if not (hx1 <= x0 or hx0 >= x1 or hy1 <= oy0 or hy0 >= oy1))
+        y = oy0
+        for y0, y1 in spans:
+            if y0 > y:
+                boxes.append((x0, y, x1, y0))
+            y = max(y, y1)
+        if y < oy1:
+            boxes.append((x0, y, x1, oy1))
+
+    # Slabs of equal height side by side are joined
+    joined = []
+    for box in sorted(boxes, key=lambda box: (box[0], box[1])):
+        for index, (x0, y0, x1, y1) in enumerate(joined):
+            if box[1] == y0 and box[3] == y1 and box[0] == x1:
+                joined[index] = (x0, y0, box[2], y1)
+                break
+        else:
+            joined.append(box)
+    return joined
+
+
+def covered_area(boxes, holes=()):
+    """Area that the boxes cover and no hole does, each point counted once."""
+    xs = sorted({value for box in boxes for value in (box[0], box[2])} |
+                {value for box in holes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])} |
+                {value for box in holes for value in (box[1], box[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        column = [box for box in boxes if box[0] <= x0 and box[2] >= x1]
+        if not column:
+            continue
+        blocked = [box for box in holes if box[0] <= x0 and box[2] >= x1]
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[1] <= y0 and box[3] >= y1 for box in column) and \
+                    not any(box[1] <= y0 and box[3] >= y1 for box in blocked):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+class Locator:
+    """The regions that hold a point, by slabs between the boxes' x edges."""
+
+    def __init__(self, regions):
+        self.edges = sorted({value for boxes in regions.values() for box in boxes for value in (box[0], box[2])})
+        self.slabs = []
+        for x0, x1 in zip(self.edges, self.edges[1:]):
+            self.slabs.append([(box[1], box[3], name) for name, boxes in regions.items() for box in boxes
+                               if box[0] <= x0 and box[2] >= x1])
+
+    def find(self, x, y):
+        index = bisect.bisect_right(self.edges, x) - 1
+        if index < 0 or index >= len(self.slabs):
+            return ()
+        # Boxes are half open: the west and south edges are inside, the others are not.
+        return [name for y0, y1, name in self.slabs[index] if y0 <= y < y1]
+
+
+# REGIONS
+
+def find_core(design, sites):
+    if not design["rows"]:
+        raise Failure("the DEF has no ROW, so the core is unknown")
+    box = None
+    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+        if site not in sites:
+            raise Failure(f"site {site} of the rows is in none of the LEFs")
+        width = half_up(sites[site][0] * design["units"])
+        height = half_up(sites[site][1] * design["units"])
+        row = (x, y, x + (count_x - 1) * step_x + width, y + (count_y - 1) * step_y + height)
+        box = row if box is None else (min(box[0], row[0]), min(box[1], row[1]), max(box[2], row[2]), max(box[3], row[3]))
+    return box
+
+
+def find_regions(design, masters, sites, settings):
+    units = design["units"]
+    core = find_core(design, sites)
+    cx0, cy0, cx1, cy1 = core
+    halo = half_up(settings["macro_halo"] * units)
+    problems = []
+
+    macros = []
+    for name in design["order"]:
+        entry = design["components"][name]
+        master = masters[entry[0]]
+        if master["class"].split()[:1] != ["BLOCK"]:
+            continue
+        if entry[1] is None:
+            raise Failure(f"macro {name} is not placed")
+        width, height = (half_up(value * units) for value in master["size"])
+        rotated = entry[3] in ("E", "W", "FE", "FW")
+        if rotated:
+            width, height = height, width
+        box = (entry[1], entry[2], entry[1] + width, entry[2] + height)
+        if entry[4] != (halo,) * 4:
+            problems.append(f"macro {name} has HALO {entry[4] or 'none'}, not macro_halo of {halo} on every side")
+
+        # The pin side comes from the master's signal pins as placed, and the flow's
+        # rule (pins north when mirrored about the x axis) must agree with it.
+        signal = list(master["pins"].values())
+        if not signal:
+            raise Failure(f"macro master {entry[0]} has no signal pin in its LEF")
+        mean = sum(transform(pin["x"], pin["y"], *master["size"], entry[3])[1] for pin in signal) / len(signal)
+        side = "north" if mean > master["size"][0 if rotated else 1] / 2 else "south"
+        rule = "north" if entry[3] == "FS" else "south"
+        if side != rule:
+            problems.append(f"macro {name} ({entry[3]}) has its pins {side}, the flow takes them {rule}")
+        macros.append({"name": name, "box": box, "halo": (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo),
+                       "side": rule})
+
+    banks, stacks, sum_memory = [], {}, None
+    for macro in macros:
+        lane = LANE_OF_MACRO.search(macro["name"])
+        if "u_history" in macro["name"]:
+            banks.append(macro)
+        elif "u_sum_memory" in macro["name"]:
+            sum_memory = macro
+        elif lane:
+            stacks.setdefault(int(lane.group(1)) // 2, []).append(macro)
+        else:
+            raise Failure(f"macro {macro['name']} belongs to no unit with a region")
+    if sorted(stacks) != [0, 1, 2] or len(banks) != 5 or sum_memory is None:
+        raise Failure(f"regions need three line buffer stacks, five history banks and the sum memory, "
+                      f"found stacks {sorted(stacks)}, {len(banks)} banks and {'a' if sum_memory else 'no'} sum memory")
+
+    def pin_strip(macro, depth):
+        x0, y0, x1, y1 = macro["halo"]
+        depth = half_up(depth * units)
+        strip = [x0, y0 - depth, x1, y0] if macro["side"] == "south" else [x0, y1, x1, y1 + depth]
+        for other in macros:
+            if other is macro:
+                continue
+            ox0, oy0, ox1, oy1 = other["halo"]
+            if ox1 <= x0 or ox0 >= x1:
+                continue
+            if macro["side"] == "south" and y0 >= oy1 > strip[1]:
+                strip[1] = (oy1 + y0) // 2 if other["side"] == "north" else oy1
+            if macro["side"] == "north" and y1 <= oy0 < strip[3]:
+                strip[3] = (oy0 + y1) // 2 if other["side"] == "south" else oy0
+        return tuple(strip)
+
+    # Columns and the east slot
+    stack_boxes = {}
+    for channel, members in stacks.items():
+        stack_boxes[channel] = (min(macro["halo"][0] for macro in members), max(macro["halo"][3] for macro in members),
+                                max(macro["halo"][2] for macro in members))
+    edges = [cx0]
+    for channel in (0, 1):
+        edges.append((stack_boxes[channel][2] + stack_boxes[channel + 1][0]) // 2)
+    slot_west = (stack_boxes[2][2] + sum_memory["halo"][0]) // 2
+    edges.append(slot_west)
+    stack_top = max(box[1] for box in stack_boxes.values())
+
+    history = [pin_strip(bank, settings["history_strip_depth"]) for bank in banks]
+
+    # Sum memory strip and the column west of it
+    sum_x0, _, _, sum_y1 = sum_memory["halo"]
+    above = cy1
+    for macro in macros:
+        x0, y0, x1, _ = macro["halo"]
+        if macro is not sum_memory and y0 >= sum_y1 and x1 > slot_west and y0 < above:
+            above = y0
+    sum_boxes = [pin_strip(sum_memory, settings["sum_strip_depth"]), (slot_west, cy0, sum_x0, above)]
+    macro_boxes = [macro["halo"] for macro in macros]
+
+    regions = {}
+    for channel in (0, 1, 2):
+        regions[f"lanes_{channel}"] = boxes_less((edges[channel], cy0, edges[channel + 1], stack_top), macro_boxes)
+    regions["back_north"] = boxes_less((cx0, stack_top, slot_west, cy1), macro_boxes + history)
+    top_strip = (cx1 - half_up(settings["top_strip_width"] * units), cy0, cx1, cy1)
+    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), macro_boxes + history + sum_boxes + [top_strip])
+    regions["history"] = history
+    regions["sum_memory"] = sum_boxes
+    for name, boxes in regions.items():
+        regions[name] = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
+    layout = {"core": core, "macros": macros, "stack_top": stack_top, "edges": edges, "halo": halo}
+    return regions, layout, problems
+
+
+# NETS
+
+def pin_point(design, masters, instance, terminal):
+    entry = design["components"].get(instance)
+    if entry is None:
+        raise Failure(f"net pin {instance}/{terminal} names no component")
+    master = masters[entry[0]]
+    pin = master["pins"].get(terminal)
+    if pin is None:
+        raise Failure(f"pin {terminal} of {instance} is no signal pin of {entry[0]} in the LEFs")
+    if entry[1] is None:
+        return None, master, entry
+    units = design["units"]
+    x, y = transform(pin["x"], pin["y"], *master["size"], entry[3])
+    return (entry[1] + x * units, entry[2] + y * units), master, entry
+
+
+def half_perimeter(points):
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return (max(xs) - min(xs)) + (max(ys) - min(ys))
+
+
+def index_nets(design):
+    port_nets, instance_nets = {}, {}
+    for name, (connections, _) in design["nets"].items():
+        for instance, terminal in connections:
+            if instance == "PIN":
+                port_nets[terminal] = name
+            else:
+                instance_nets.setdefault(instance, []).append((terminal, name))
+    design["port_nets"] = port_nets
+    design["instance_nets"] = instance_nets
+
+
+def trace_taps(design, masters, lane, problems):
+    """Per tap port of the lane: the port pin and every cell input reached through
+    unitless buffers and inverters, up to the first cell that is not one."""
+    unit = f"g_lane[{lane}]"
+    port_nets = design["port_nets"]
+    driven = design["instance_nets"]
+    taps = []
+    for port in tap_ports(lane):
+        pin = design["pins"].get(port)
+        if pin is None or pin["x"] is None:
+            problems.append(f"tap port {port} of lane {lane} is missing or not placed")
+            continue
+        if port not in port_nets:
+            problems.append(f"tap port {port} of lane {lane} is on no net")
+            continue
+        points = [(pin["x"], pin["y"])]
+        reached = set()
+        strays = set()
+        seen = set()
+        queue = [port_nets[port]]
+        while queue:
+            name = queue.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            for instance, terminal in design["nets"][name][0]:
+                if instance == "PIN":
+                    continue
+                point, master, entry = pin_point(design, masters, instance, terminal)
+                if master["pins"][terminal]["direction"] == "OUTPUT":
+                    continue
+                if point is None:
+                    problems.append(f"{instance} on tap {port} is not placed")
+                    continue
+                points.append(point)
+                owner = unit_of(instance)
+                if instance in design["repeaters"]:
+                    for other_terminal, other_net in driven.get(instance, ()):
+                        other = master["pins"].get(other_terminal)
+                        if other and other["direction"] == "OUTPUT":
+                            queue.append(other_net)
+                elif owner == unit:
+                    reached.add(instance)
+                elif owner:
+                    strays.add(instance)
+                else:
+                    reached.add(instance)
+        taps.append({"port": port, "length": half_perimeter(points), "cells": reached, "strays": strays,
+                     "lane_cells": sum(unit_of(name) == unit for name in reached)})
+    return taps
+
+
+def line_buffer_nets(design, masters, lane):
+    """Signal nets between the lane's own line buffer and cells of the lane or of no unit."""
+    macro = LINE_BUFFER.format(lane)
+    unit = f"g_lane[{lane}]"
+    measured, skipped = [], 0
+    for name, (connections, use) in design["nets"].items():
+        if not any(instance == macro for instance, _ in connections):
+            continue
+        if use == "CLOCK":
+            skipped += 1
+            continue
+        points = []
+        foreign = False
+        for instance, terminal in connections:
+            if instance == "PIN":
+                foreign = True
+                break
+            owner = unit_of(instance)
+            entry = design["components"].get(instance)
+            if entry is None:
+                raise Failure(f"net {name} names no component {instance}")
+            if instance != macro and (masters[entry[0]]["class"].startswith("BLOCK") or owner not in ("", unit)):
+                foreign = True
+                break
+            point, _, _ = pin_point(design, masters, instance, terminal)
+            if point is not None:
+                points.append(point)
+        if foreign or len(points) < 2:
+            skipped += 1
+            continue
+        measured.append((half_perimeter(points), name))
+    return measured, skipped
+
+
+# REFERENCE FIGURES
+
+def read_reference(path):
+    figures = {}
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read the reference figures {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("# Generated by scripts/check_regions.py --reference"):
+        raise Failure(f"{path} does not start with the line that names its generator")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"lane (\d) (tap|line_buffer) (\d+\.\d+) (\S+)", line.strip())
+        if not match:
+            raise Failure(f"{path}:{number}: cannot read: {line.strip()}")
+        figures[(int(match.group(1)), match.group(2))] = (float(match.group(3)), match.group(4))
+    missing = [f"lane {lane} {kind}" for lane in range(LANES) for kind in ("tap", "line_buffer")
+               if (lane, kind) not in figures]
+    if missing:
+        raise Failure(f"{path} lacks {', '.join(missing)}")
+    return figures
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+# REPORT
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path", metavar="DEF")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--regions", default=os.path.join(ROOT, "flow", "regions.tcl"),
+                        help="the flow's regions, whose units and region names must be the check's")
+    parser.add_argument("--figures", default=os.path.join(ROOT, "tests", "cases", "regions", "release_2_0.txt"),
+                        help="release 2.0's figures, printed beside this layout's")
+    parser.add_argument("--reference", metavar="OUTPUT",
+                        help="measure the nets alone and write them as reference figures")
+    parser.add_argument("--label", help="what the reference DEF is, for the first line of OUTPUT")
+    args = parser.parse_args()
+    started = time.time()
+    problems = []
+    try:
+        run(args, problems)
+    except Failure as failure:
+        problems.append(str(failure))
+    except Exception as error:
+        problems.append(f"the check stopped on {type(error).__name__}: {error}")
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    print(f"check_regions: {time.time() - started:.1f} s, {'failed' if problems else 'passed'}")
+    return 1 if problems else 0
+
+
+def run(args, problems):
+    reference_mode = args.reference is not None
+    settings = read_settings(args.settings)
+    flow_units = read_unit_regions(args.regions)
+    if flow_units != REGION_OF_UNIT:
+        raise Failure(f"{args.regions} gives units other regions than the check does: "
+                      f"{sorted(set(flow_units.items()) ^ set(REGION_OF_UNIT.items()))}")
+    figures = None
+    if not reference_mode:
+        try:
+            figures = read_reference(args.figures)
+        except Failure as failure:
+            problems.append(str(failure))
+    masters, sites = read_lefs(args.lef)
+    design = read_def(args.def_path, masters)
+    index_nets(design)
+    units = design["units"]
+    square = float(units * units)
+    print(f"check_regions: {args.def_path}{' (reference, nets alone)' if reference_mode else ''}")
+
+    regions, layout, region_problems = find_regions(design, masters, sites, settings)
+    problems.extend(region_problems)
+    core = layout["core"]
+    print("core from {} rows: ({:.2f} {:.2f}) ({:.2f} {:.2f}) um, {} macros".format(
+        len(design["rows"]), *(value / units for value in core), len(layout["macros"])))
+    print("settings: " + ", ".join(f"{name} {value:g} um" for name, value in settings.items()))
+    for name in REGIONS:
+        if not regions.get(name):
+            raise Failure(f"region {name} has no boxes")
+
+    # REGION SHARES
+
+    if not reference_mode:
+        locator = Locator(regions)
+        unit_area = {unit: 0.0 for unit in REGION_OF_UNIT}
+        unit_outside = {unit: 0.0 for unit in REGION_OF_UNIT}
+        unit_cells = {unit: 0 for unit in REGION_OF_UNIT}
+        region_unit = {name: 0.0 for name in REGIONS}
+        region_all = {name: 0.0 for name in REGIONS}
+        unplaced = 0
+        for name, (master_name, x, y, orient, _) in design["components"].items():
+            master = masters[master_name]
+            kind = master["class"].split()
+            if kind[:1] == ["BLOCK"] or (len(kind) > 1 and kind[1] in SKIPPED_CLASSES) or TIE_CELL.match(master_name):
+                continue
+            if x is None:
+                unplaced += 1
+                continue
+            width, height = master["size"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            area = master["size"][0] * master["size"][1]
+            inside = locator.find(x + width * units / 2, y + height * units / 2)
+            for region in inside:
+                region_all[region] += area
+            unit = unit_of(name)
+            if unit in REGION_OF_UNIT:
+                unit_area[unit] += area
+                unit_cells[unit] += 1
+                if REGION_OF_UNIT[unit] in inside:
+                    region_unit[REGION_OF_UNIT[unit]] += area
+                else:
+                    unit_outside[unit] += area
+        if unplaced:
+            problems.append(f"{unplaced} standard cells are not placed")
+
+        print()
+        print(f"{'region':<11} {'boxes':>5} {'free um2':>10} {'unit um2':>10} {'util':>6} {'all um2':>10} {'util':>6}")
+        for name in REGIONS:
+            boxes = regions[name]
+            free = covered_area(boxes, design["blockages"]) / square
+            if free <= 0:
+                problems.append(f"region {name} has no free area")
+                continue
+            print(f"{name:<11} {len(boxes):>5} {free:>10.0f} {region_unit[name]:>10.0f} "
+                  f"{100 * region_unit[name] / free:>5.1f}% {region_all[name]:>10.0f} "
+                  f"{100 * region_all[name] / free:>5.1f}%")
+            listed = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) / square
+            overlap = listed - covered_area(boxes) / square
+            if overlap > 0.5:
+                print(f"  {name}: its boxes overlap by {overlap:.0f} um2 ({listed:.0f} um2 listed), counted once")
+
+        print()
+        print(f"{'unit':<13} {'region':<11} {'cells':>6} {'cell um2':>10} {'outside um2':>11} {'share':>6}")
+        for unit, region in REGION_OF_UNIT.items():
+            if not unit_cells[unit]:
+                problems.append(f"{unit} has no cells in the DEF")
+                print(f"{unit:<13} {region:<11} {'none':>6}")
+                continue
+            share = unit_outside[unit] / unit_area[unit]
+            verdict = "ok" if share <= SHARE_LIMIT else "over"
+            print(f"{unit:<13} {region:<11} {unit_cells[unit]:>6} {unit_area[unit]:>10.0f} {unit_outside[unit]:>11.0f} "
+                  f"{100 * share:>5.1f}% {verdict}")
+            if share > SHARE_LIMIT:
+                problems.append(f"{unit} has {100 * share:.1f}% of its cell area outside {region} "
+                                f"({unit_outside[unit]:.0f} of {unit_area[unit]:.0f} um2, limit {100 * SHARE_LIMIT:.0f}%)")
+
+    # TAP AND LINE BUFFER NETS
+
+    print()
+    print(f"{'lane':<4} {'longest tap':<18} {'um':>8} {'bound':>8} {'2.0 um':>8}  "
+          f"{'longest line buffer net':<58} {'um':>8} {'2.0 um':>8}")
+    written = []
+    for lane in range(LANES):
+        region = regions[f"lanes_{lane // 2}"]
+        depth = max(box[3] for box in region) - core[1]
+        pins = [design["pins"][port] for port in tap_ports(lane) if port in design["pins"]]
+        placed = [pin for pin in pins if pin["x"] is not None]
+        south = [pin for pin in placed if pin["box"][1] <= design["die"][1]]
+        if len(south) != len(placed):
+            problems.append(f"lane {lane}: {len(placed) - len(south)} tap pins are not on the south edge")
+        span = (max(pin["x"] for pin in placed) - min(pin["x"] for pin in placed)) if placed else None
+        taps = trace_taps(design, masters, lane, problems)
+        for tap in taps:
+            if not tap["cells"]:
+                problems.append(f"lane {lane} tap port {tap['port']} reaches no cell")
+            elif not reference_mode and not tap["lane_cells"]:
+                problems.append(f"lane {lane} tap port {tap['port']} reaches no cell of g_lane[{lane}]")
+            if tap["strays"]:
+                problems.append(f"lane {lane} tap port {tap['port']} reaches cells of other units: "
+                                f"{', '.join(sorted(tap['strays'])[:3])}")
+        nets, _ = line_buffer_nets(design, masters, lane)
+        longest_tap = max(taps, key=lambda tap: tap["length"]) if len(taps) == len(tap_ports(lane)) else None
+        longest_net = max(nets) if nets else None
+        bound = depth + span if span is not None else None
+
+        tap_text = f"{'not measured':<27}"
+        if longest_tap:
+            tap_text = f"{longest_tap['port']:<18} {longest_tap['length'] / units:>8.1f}"
+        bound_text = f"{bound / units:>8.1f}" if bound is not None else f"{'-':>8}"
+        net_text = f"{longest_net[1]:<58} {longest_net[0] / units:>8.1f}" if longest_net else f"{'not measured':<67}"
+        old_tap = old_net = f"{'' if reference_mode else 'none':>8}"
+        if figures:
+            old_tap = f"{figures[(lane, 'tap')][0]:>8.1f}"
+            old_net = f"{figures[(lane, 'line_buffer')][0]:>8.1f}"
+        print(f"{lane:<4} {tap_text} {bound_text} {old_tap}  {net_text} {old_net}")
+
+        if longest_tap is None:
+            problems.append(f"lane {lane}: the tap nets could not all be measured")
+        if longest_net is None:
+            problems.append(f"lane {lane}: no net between the lane and {LINE_BUFFER.format(lane)} could be measured")
+        over = [tap for tap in taps if bound is not None and tap["length"] > bound]
+        if longest_tap and over and not reference_mode:
+            problems.append(f"lane {lane}: {len(over)} of {len(taps)} tap nets over the bound of {bound / units:.1f} um "
+                            f"(region depth {depth / units:.1f} + pin span {span / units:.1f}), longest "
+                            f"{longest_tap['port']} at {longest_tap['length'] / units:.1f} um")
+        if longest_tap and longest_net:
+            written.append(f"lane {lane} tap {longest_tap['length'] / units:.2f} {longest_tap['port']}")
+            written.append(f"lane {lane} line_buffer {longest_net[0] / units:.2f} {longest_net[1]}")
+
+    if reference_mode and not problems:
+        label = args.label or args.def_path
+        with open(args.reference, "w") as file:
+            file.write(f"# Generated by scripts/check_regions.py --reference from {label}, "
+                       f"sha256 {digest(args.def_path)}, do not edit.\n")
+            file.write("\n".join(written) + "\n")
+        print(f"reference figures written to {args.reference}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
