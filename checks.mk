@@ -19,7 +19,7 @@ OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance
     equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
-OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -390,10 +390,11 @@ run-record-fault:
 	    --picture tests/cases/run_record_fault/layout.png --work $(CHECKS_DIR)/run_record_fault \
 	    --output $(CHECKS_DIR)/run_record_fault/fault.timing.rst
 
-# POWER BY GROUP
+# POWER BY GROUP AND UNIT
 
-# The power of a sign-off run by group, from its instance list and the final
-# netlist of the layout that it signed off.
+# The power of a sign-off run by group and by unit, from its instance list and the
+# final netlist of the layout that it signed off. Both tables must sum to the
+# report's total.
 POWER_NETLIST ?= $(BUILD_DIR)/finish/final.v
 POWER_RUN ?= $(notdir $(SIGNOFF_OUT))
 
@@ -402,8 +403,66 @@ power-table:
 	$(PYTHON_EXE) scripts/power_groups.py $(SIGNOFF_OUT) $(POWER_NETLIST) --run "$(POWER_RUN)" \
 	    --output $(BUILD_DIR)/record/power_groups.rst
 
-# An instance list with an unparsed line and rows that do not sum to the report.
+# An instance list with an unparsed line and rows that do not sum to the report,
+# and a cell whose name gives no unit or kind.
 power-table-fault:
 	@scripts/expect_failure.sh power_groups tests/cases/power_table_fault/expected.txt $(CHECKS_DIR)/power_table_fault.log \
 	    $(PYTHON_EXE) scripts/power_groups.py tests/cases/power_table_fault/signoff tests/cases/power_table_fault/final.v \
 	    --output $(CHECKS_DIR)/power_table_fault.rst
+
+# HOLD BUFFERS BY CAUSE
+
+# Every hold<N> buffer of a final layout is counted under the first cause that it
+# serves, at the fast corner on the minimum-RC parasitics. The func session writes
+# its paths, and the shift session adds its own and writes the table. HOLD_DEF,
+# HOLD_SPEF and HOLD_RUN name another layout, such as a release's.
+HOLD_DEF ?= $(BUILD_DIR)/finish/final.def
+HOLD_SPEF ?= $(BUILD_DIR)/finish/final.fast.spef
+HOLD_RUN ?= build
+HOLD_OUTPUT ?= $(BUILD_DIR)/record/hold_causes.rst
+HOLD_WORK ?= $(BUILD_DIR)/record/hold_causes
+HOLD_CAUSES = HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_RUN="$(HOLD_RUN)" HOLD_OUTPUT=$(HOLD_OUTPUT) \
+    HOLD_WORK=$(HOLD_WORK) $(CHECK_RUN) scripts/hold_causes.tcl
+
+.PHONY: hold-causes hold-causes-fault
+hold-causes:
+	@mkdir -p $(HOLD_WORK)
+	@for mode in func shift; do \
+	    HOLD_MODE=$$mode $(HOLD_CAUSES) > $(HOLD_WORK)/$$mode.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO' $(HOLD_WORK)/$$mode.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Four buffers of known causes and two that fit none: one fed by a tie cell and
+# reaching only a gate with no load, and a NAND named hold6. The shift session
+# must name both and write no table.
+HOLD_FAULT_CASE := tests/cases/hold_causes_fault
+HOLD_FAULT = HOLD_DEF=$(HOLD_FAULT_CASE)/placed.def HOLD_SPEF=$(HOLD_FAULT_CASE)/placed.spef \
+    HOLD_WORK=$(CHECKS_DIR)/hold_causes_fault HOLD_OUTPUT=$(CHECKS_DIR)/hold_causes_fault/hold_causes.rst
+
+hold-causes-fault:
+	@mkdir -p $(CHECKS_DIR)/hold_causes_fault
+	@rm -f $(CHECKS_DIR)/hold_causes_fault/hold_causes.rst
+	@HOLD_MODE=func HOLD_SDC=$(HOLD_FAULT_CASE)/func.sdc $(HOLD_FAULT) $(CHECK_RUN) scripts/hold_causes.tcl \
+	    > $(CHECKS_DIR)/hold_causes_fault/func.log 2>&1 || { tail -5 $(CHECKS_DIR)/hold_causes_fault/func.log; exit 1; }
+	@HOLD_MODE=shift HOLD_SDC=$(HOLD_FAULT_CASE)/shift.sdc $(HOLD_FAULT) \
+	    scripts/expect_failure.sh hold_causes $(HOLD_FAULT_CASE)/expected.txt \
+	    $(CHECKS_DIR)/hold_causes_fault/shift.log $(CHECK_RUN) scripts/hold_causes.tcl
+	@test ! -e $(CHECKS_DIR)/hold_causes_fault/hold_causes.rst || { echo "hold_causes wrote a table for its fault case"; exit 1; }
+
+# HOLD, FLOW AGAINST SIGN-OFF
+
+# The ECO stage's view of hold at the fast corner against sign-off's on the same
+# layout, endpoint by endpoint. The ECO stage's hold margin comes from this gap.
+HOLD_GAP_FLOW ?= $(BUILD_DIR)/eco/hold_fast_func.txt
+HOLD_GAP_SIGNOFF ?= $(SIGNOFF_OUT)/timing/func/fast_1p32V_m40C/sta.tsv
+
+.PHONY: hold-gap hold-gap-fault
+hold-gap:
+	@mkdir -p $(BUILD_DIR)/record
+	python3 scripts/hold_gap.py $(HOLD_GAP_FLOW) $(HOLD_GAP_SIGNOFF) --run "$(POWER_RUN)" \
+	    --output $(BUILD_DIR)/record/hold_gap.rst
+
+# A flow report with a line that the script can't read.
+hold-gap-fault:
+	@scripts/expect_failure.sh hold_gap tests/cases/hold_gap_fault/expected.txt $(CHECKS_DIR)/hold_gap_fault.log \
+	    python3 scripts/hold_gap.py tests/cases/hold_gap_fault/flow.txt tests/cases/hold_gap_fault/sta.tsv --run fault
