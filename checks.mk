@@ -169,16 +169,19 @@ check-antenna-strict-fault: $(ANTENNA_DECK)
 
 # Placement holds each unit to a region found from the placed macros and then
 # releases it, so the layouts carry no regions. The check finds them again from
-# the macros and the depths in flow/settings.tcl, fails a unit with over 5% of its
-# cell area outside its region and a tap net longer than its lane region's depth
-# plus the tap's pin span, and prints release 2.0's nets beside this layout's.
+# the macros, rows and the settings in flow/settings.tcl, must find placement's
+# logged regions, and fails a unit with over 5% of its cell area outside its
+# region. A tap net is each net from a tap port through its buffers into the
+# lane, and one longer than the lane region's depth plus the tap's pin span fails.
+# Release 2.0's nets are printed beside this layout's.
 REGIONS_LEFS = $(ANTENNA_LEFS)
 REGIONS_FIGURES := tests/cases/regions/release_2_0.txt
 CHECK_REGIONS = python3 scripts/check_regions.py --lef $(REGIONS_LEFS) --figures $(REGIONS_FIGURES)
 
 .PHONY: check-regions check-regions-fault check-regions-good regions-reference regions-fault-case
 check-regions:
-	@status=0; for layout in $(PLACED_DEF) $(FINAL_DEF); do $(CHECK_REGIONS) $$layout || status=1; echo; done; exit $$status
+	@status=0; for layout in $(PLACED_DEF) $(FINAL_DEF); do \
+	    $(CHECK_REGIONS) --place-log $(BUILD_DIR)/place/place.log $$layout || status=1; echo; done; exit $$status
 
 # Sampled cells of every unit with the tap and line buffer nets, unmoved in the
 # good case and with lane 4's cells in the north band over its column in the fault.

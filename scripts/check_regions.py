@@ -9,17 +9,18 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SETTINGS = ("macro_halo", "history_strip_depth", "sum_strip_depth", "top_strip_width")
+SETTINGS = ("macro_halo", "history_strip_depth", "row_height")
 SHARE_LIMIT = 0.05
 
 REGION_OF_UNIT = {
     "g_lane[0]": "lanes_0", "g_lane[1]": "lanes_0", "g_lane[2]": "lanes_1", "g_lane[3]": "lanes_1",
     "g_lane[4]": "lanes_2", "g_lane[5]": "lanes_2",
     "u_matcher": "back_north", "u_control": "back_north", "u_finalizer": "back_north",
-    "u_link": "back_east", "u_sum_memory": "sum_memory", "u_history": "history",
+    "u_link": "back_east", "u_sum_memory": "back_east", "u_history": "history",
 }
-REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "back_east", "history", "sum_memory")
+REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "back_east", "history")
 LANES = 6
+FIGURES = ("tap", "tap_reach", "line_buffer")
 LINE_BUFFER = "g_lane[{}].u_lane.u_line_buffer.u_macro"
 
 # Cells that are no unit's logic: fill, decap, taps, ties and diodes.
@@ -565,20 +566,36 @@ def find_regions(design, masters, sites, settings):
         raise Failure(f"regions need three line buffer stacks, five history banks and the sum memory, "
                       f"found stacks {sorted(stacks)}, {len(banks)} banks and {'a' if sum_memory else 'no'} sum memory")
 
+    row_height = half_up(settings["row_height"] * units)
+
+    def row_edge(y, direction):
+        rows = (y - cy0) / row_height
+        if direction == "down":
+            rows = math.floor(rows)
+        elif direction == "up":
+            rows = math.ceil(rows)
+        else:
+            rows = math.copysign(math.floor(abs(rows) + 0.5), rows)
+        return cy0 + int(rows) * row_height
+
     def pin_strip(macro, depth):
         x0, y0, x1, y1 = macro["halo"]
         depth = half_up(depth * units)
-        strip = [x0, y0 - depth, x1, y0] if macro["side"] == "south" else [x0, y1, x1, y1 + depth]
+        south = macro["side"] == "south"
+        strip = [x0, row_edge(y0 - depth, "down"), x1, y0] if south else [x0, y1, x1, row_edge(y1 + depth, "up")]
         for other in macros:
             if other is macro:
                 continue
             ox0, oy0, ox1, oy1 = other["halo"]
             if ox1 <= x0 or ox0 >= x1:
                 continue
-            if macro["side"] == "south" and y0 >= oy1 > strip[1]:
-                strip[1] = (oy1 + y0) // 2 if other["side"] == "north" else oy1
-            if macro["side"] == "north" and y1 <= oy0 < strip[3]:
-                strip[3] = (oy0 + y1) // 2 if other["side"] == "south" else oy0
+
+            # Facing pins across a channel narrower than both strips share it
+            reach = depth if other["side"] != macro["side"] else 0
+            if south and y0 >= oy1 > strip[1] - reach:
+                strip[1] = row_edge((oy1 + y0) // 2, "nearest") if reach else oy1
+            if not south and y1 <= oy0 < strip[3] + reach:
+                strip[3] = row_edge((oy0 + y1) // 2, "nearest") if reach else oy0
         return tuple(strip)
 
     # Columns and the east slot
@@ -591,31 +608,35 @@ def find_regions(design, masters, sites, settings):
         edges.append((stack_boxes[channel][2] + stack_boxes[channel + 1][0]) // 2)
     slot_west = (stack_boxes[2][2] + sum_memory["halo"][0]) // 2
     edges.append(slot_west)
-    stack_top = max(box[1] for box in stack_boxes.values())
+    stack_top = row_edge(max(box[1] for box in stack_boxes.values()), "up")
 
     history = [pin_strip(bank, settings["history_strip_depth"]) for bank in banks]
 
-    # Sum memory strip and the column west of it
-    sum_x0, _, _, sum_y1 = sum_memory["halo"]
-    above = cy1
-    for macro in macros:
-        x0, y0, x1, _ = macro["halo"]
-        if macro is not sum_memory and y0 >= sum_y1 and x1 > slot_west and y0 < above:
-            above = y0
-    sum_boxes = [pin_strip(sum_memory, settings["sum_strip_depth"]), (slot_west, cy0, sum_x0, above)]
+    # Pocket between the north banks either side of the slot's west edge
+    pocket = [cx0, cy1, cx1, cy1]
+    for bank in banks:
+        x0, y0, x1, _ = bank["halo"]
+        if bank["side"] != "south":
+            continue
+        if pocket[0] < x1 <= slot_west:
+            pocket[0] = x1
+        if slot_west <= x0 < pocket[2]:
+            pocket[2] = x0
+        pocket[1] = min(pocket[1], y0)
+    pocket[1] = row_edge(pocket[1], "up")
+    pocket = tuple(pocket)
     macro_boxes = [macro["halo"] for macro in macros]
 
     regions = {}
     for channel in (0, 1, 2):
         regions[f"lanes_{channel}"] = boxes_less((edges[channel], cy0, edges[channel + 1], stack_top), macro_boxes)
-    regions["back_north"] = boxes_less((cx0, stack_top, slot_west, cy1), macro_boxes + history)
-    top_strip = (cx1 - half_up(settings["top_strip_width"] * units), cy0, cx1, cy1)
-    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), macro_boxes + history + sum_boxes + [top_strip])
+    regions["back_north"] = boxes_less((cx0, stack_top, slot_west, cy1), macro_boxes + history + [pocket])
+    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), macro_boxes + history + [pocket])
     regions["history"] = history
-    regions["sum_memory"] = sum_boxes
     for name, boxes in regions.items():
         regions[name] = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
-    layout = {"core": core, "macros": macros, "stack_top": stack_top, "edges": edges, "halo": halo}
+    layout = {"core": core, "macros": macros, "stack_top": stack_top, "edges": edges, "halo": halo,
+              "pocket": pocket}
     return regions, layout, problems
 
 
@@ -655,8 +676,9 @@ def index_nets(design):
 
 
 def trace_taps(design, masters, lane, problems):
-    """Per tap port of the lane: the port pin and every cell input reached through
-    unitless buffers and inverters, up to the first cell that is not one."""
+    """Per tap port of the lane: each net from the port through unitless buffers and
+    inverters up to the first cell that is not one, and the reach of that tree (the
+    port pin and every cell input on it)."""
     unit = f"g_lane[{lane}]"
     port_nets = design["port_nets"]
     driven = design["instance_nets"]
@@ -669,7 +691,8 @@ def trace_taps(design, masters, lane, problems):
         if port not in port_nets:
             problems.append(f"tap port {port} of lane {lane} is on no net")
             continue
-        points = [(pin["x"], pin["y"])]
+        reach = [(pin["x"], pin["y"])]
+        nets = []
         reached = set()
         strays = set()
         seen = set()
@@ -679,16 +702,23 @@ def trace_taps(design, masters, lane, problems):
             if name in seen:
                 continue
             seen.add(name)
+            points = []
             for instance, terminal in design["nets"][name][0]:
                 if instance == "PIN":
+                    other = design["pins"].get(terminal)
+                    if other is None or other["x"] is None:
+                        problems.append(f"port {terminal} on tap {port} is missing or not placed")
+                    else:
+                        points.append((other["x"], other["y"]))
                     continue
                 point, master, entry = pin_point(design, masters, instance, terminal)
-                if master["pins"][terminal]["direction"] == "OUTPUT":
-                    continue
                 if point is None:
                     problems.append(f"{instance} on tap {port} is not placed")
                     continue
                 points.append(point)
+                if master["pins"][terminal]["direction"] == "OUTPUT":
+                    continue
+                reach.append(point)
                 owner = unit_of(instance)
                 if instance in design["repeaters"]:
                     for other_terminal, other_net in driven.get(instance, ()):
@@ -701,8 +731,9 @@ def trace_taps(design, masters, lane, problems):
                     strays.add(instance)
                 else:
                     reached.add(instance)
-        taps.append({"port": port, "length": half_perimeter(points), "cells": reached, "strays": strays,
-                     "lane_cells": sum(unit_of(name) == unit for name in reached)})
+            nets.append((half_perimeter(points), name))
+        taps.append({"port": port, "nets": nets, "reach": half_perimeter(reach), "cells": reached,
+                     "strays": strays, "lane_cells": sum(unit_of(name) == unit for name in reached)})
     return taps
 
 
@@ -754,15 +785,34 @@ def read_reference(path):
     for number, line in enumerate(lines[1:], 2):
         if not line.strip() or line.startswith("#"):
             continue
-        match = re.fullmatch(r"lane (\d) (tap|line_buffer) (\d+\.\d+) (\S+)", line.strip())
+        match = re.fullmatch(r"lane (\d) (tap|tap_reach|line_buffer) (\d+\.\d+) (\S+)", line.strip())
         if not match:
             raise Failure(f"{path}:{number}: cannot read: {line.strip()}")
         figures[(int(match.group(1)), match.group(2))] = (float(match.group(3)), match.group(4))
-    missing = [f"lane {lane} {kind}" for lane in range(LANES) for kind in ("tap", "line_buffer")
-               if (lane, kind) not in figures]
+    missing = [f"lane {lane} {kind}" for lane in range(LANES) for kind in FIGURES if (lane, kind) not in figures]
     if missing:
         raise Failure(f"{path} lacks {', '.join(missing)}")
     return figures
+
+
+def read_flow_regions(path):
+    """The region lines that placement logs as it builds the regions."""
+    regions = {}
+    try:
+        with open(path) as file:
+            for line in file:
+                if not line.startswith("region "):
+                    continue
+                match = re.fullmatch(r"region (\S+)\s+(\d+) boxes\s+(\d+) um2 free,\s+(\d+) cells", line.strip())
+                if not match:
+                    raise Failure(f"{path}: cannot read: {line.strip()}")
+                regions[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    except OSError as error:
+        raise Failure(f"cannot read the placement log {path}: {error.strerror}")
+    missing = [name for name in REGIONS if name not in regions]
+    if missing or len(regions) != len(REGIONS):
+        raise Failure(f"{path} logs regions {sorted(regions)}, not {list(REGIONS)}")
+    return regions
 
 
 def digest(path):
@@ -786,6 +836,7 @@ def main():
                         help="release 2.0's figures, printed beside this layout's")
     parser.add_argument("--reference", metavar="OUTPUT",
                         help="measure the nets alone and write them as reference figures")
+    parser.add_argument("--place-log", help="placement's log, whose region lines must equal the regions found here")
     parser.add_argument("--label", help="what the reference DEF is, for the first line of OUTPUT")
     args = parser.parse_args()
     started = time.time()
@@ -827,10 +878,26 @@ def run(args, problems):
     core = layout["core"]
     print("core from {} rows: ({:.2f} {:.2f}) ({:.2f} {:.2f}) um, {} macros".format(
         len(design["rows"]), *(value / units for value in core), len(layout["macros"])))
+    print("pocket left to the top level: ({:.2f} {:.2f}) ({:.2f} {:.2f}) um".format(
+        *(value / units for value in layout["pocket"])))
     print("settings: " + ", ".join(f"{name} {value:g} um" for name, value in settings.items()))
     for name in REGIONS:
         if not regions.get(name):
             raise Failure(f"region {name} has no boxes")
+
+    # PLACEMENT'S REGIONS
+
+    # Placement logs each region's box count and the summed area of its boxes.
+    if args.place_log:
+        flow_regions = read_flow_regions(args.place_log)
+        differ = []
+        for name in REGIONS:
+            listed = sum((box[2] - box[0]) * (box[3] - box[1]) for box in regions[name]) / square
+            if flow_regions[name] != (len(regions[name]), int(f"{listed:.0f}")):
+                differ.append(name)
+                problems.append(f"region {name}: {len(regions[name])} boxes of {listed:.0f} um2 found, "
+                                f"{flow_regions[name][0]} of {flow_regions[name][1]} um2 in {args.place_log}")
+        print(f"regions equal to placement's: {len(REGIONS) - len(differ)} of {len(REGIONS)} ({args.place_log})")
 
     # REGION SHARES
 
@@ -901,10 +968,15 @@ def run(args, problems):
 
     # TAP AND LINE BUFFER NETS
 
-    print()
-    print(f"{'lane':<4} {'longest tap':<18} {'um':>8} {'bound':>8} {'2.0 um':>8}  "
-          f"{'longest line buffer net':<58} {'um':>8} {'2.0 um':>8}")
-    written = []
+    def figure(value):
+        return f"{value / units:>8.1f}" if value is not None else f"{'-':>8}"
+
+    def old(lane, kind):
+        if figures:
+            return f"{figures[(lane, kind)][0]:>8.1f}"
+        return f"{'' if reference_mode else 'none':>8}"
+
+    tap_lines, net_lines, written = [], [], []
     for lane in range(LANES):
         region = regions[f"lanes_{lane // 2}"]
         depth = max(box[3] for box in region) - core[1]
@@ -914,6 +986,8 @@ def run(args, problems):
         if len(south) != len(placed):
             problems.append(f"lane {lane}: {len(placed) - len(south)} tap pins are not on the south edge")
         span = (max(pin["x"] for pin in placed) - min(pin["x"] for pin in placed)) if placed else None
+        bound = depth + span if span is not None else None
+
         taps = trace_taps(design, masters, lane, problems)
         for tap in taps:
             if not tap["cells"]:
@@ -923,34 +997,45 @@ def run(args, problems):
             if tap["strays"]:
                 problems.append(f"lane {lane} tap port {tap['port']} reaches cells of other units: "
                                 f"{', '.join(sorted(tap['strays'])[:3])}")
-        nets, _ = line_buffer_nets(design, masters, lane)
-        longest_tap = max(taps, key=lambda tap: tap["length"]) if len(taps) == len(tap_ports(lane)) else None
-        longest_net = max(nets) if nets else None
-        bound = depth + span if span is not None else None
+        complete = len(taps) == len(tap_ports(lane))
+        tap_nets = sorted({net for tap in taps for net in tap["nets"]}, reverse=True)
+        longest_tap = tap_nets[0] if complete and tap_nets else None
+        widest = max(taps, key=lambda tap: tap["reach"]) if complete else None
+        buffer_nets, _ = line_buffer_nets(design, masters, lane)
+        longest_net = max(buffer_nets) if buffer_nets else None
 
-        tap_text = f"{'not measured':<27}"
         if longest_tap:
-            tap_text = f"{longest_tap['port']:<18} {longest_tap['length'] / units:>8.1f}"
-        bound_text = f"{bound / units:>8.1f}" if bound is not None else f"{'-':>8}"
-        net_text = f"{longest_net[1]:<58} {longest_net[0] / units:>8.1f}" if longest_net else f"{'not measured':<67}"
-        old_tap = old_net = f"{'' if reference_mode else 'none':>8}"
-        if figures:
-            old_tap = f"{figures[(lane, 'tap')][0]:>8.1f}"
-            old_net = f"{figures[(lane, 'line_buffer')][0]:>8.1f}"
-        print(f"{lane:<4} {tap_text} {bound_text} {old_tap}  {net_text} {old_net}")
+            tap_lines.append(f"{lane:<4} {longest_tap[1]:<24} {figure(longest_tap[0])} {figure(bound)} {old(lane, 'tap')}  "
+                             f"{len(tap_nets):>4}  {widest['port']:<18} {figure(widest['reach'])} {old(lane, 'tap_reach')}")
+        else:
+            tap_lines.append(f"{lane:<4} {'not measured':<24}")
+        if longest_net:
+            net_lines.append(f"{lane:<4} {longest_net[1]:<58} {figure(longest_net[0])} {old(lane, 'line_buffer')}")
+        else:
+            net_lines.append(f"{lane:<4} {'not measured':<58}")
 
         if longest_tap is None:
             problems.append(f"lane {lane}: the tap nets could not all be measured")
         if longest_net is None:
             problems.append(f"lane {lane}: no net between the lane and {LINE_BUFFER.format(lane)} could be measured")
-        over = [tap for tap in taps if bound is not None and tap["length"] > bound]
+        over = [net for net in tap_nets if bound is not None and net[0] > bound]
         if longest_tap and over and not reference_mode:
-            problems.append(f"lane {lane}: {len(over)} of {len(taps)} tap nets over the bound of {bound / units:.1f} um "
+            problems.append(f"lane {lane}: {len(over)} of {len(tap_nets)} tap nets over the bound of {bound / units:.1f} um "
                             f"(region depth {depth / units:.1f} + pin span {span / units:.1f}), longest "
-                            f"{longest_tap['port']} at {longest_tap['length'] / units:.1f} um")
+                            f"{longest_tap[1]} at {longest_tap[0] / units:.1f} um")
         if longest_tap and longest_net:
-            written.append(f"lane {lane} tap {longest_tap['length'] / units:.2f} {longest_tap['port']}")
+            written.append(f"lane {lane} tap {longest_tap[0] / units:.2f} {longest_tap[1]}")
+            written.append(f"lane {lane} tap_reach {widest['reach'] / units:.2f} {widest['port']}")
             written.append(f"lane {lane} line_buffer {longest_net[0] / units:.2f} {longest_net[1]}")
+
+    # The reach spans a port's whole fan-out tree and is shown, not bounded.
+    print()
+    print(f"{'lane':<4} {'longest tap net':<24} {'um':>8} {'bound':>8} {'2.0 um':>8}  {'nets':>4}  "
+          f"{'widest tap tree':<18} {'reach um':>8} {'2.0 um':>8}")
+    print("\n".join(tap_lines))
+    print()
+    print(f"{'lane':<4} {'longest line buffer net':<58} {'um':>8} {'2.0 um':>8}")
+    print("\n".join(net_lines))
 
     if reference_mode and not problems:
         label = args.label or args.def_path
