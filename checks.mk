@@ -16,10 +16,10 @@ routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
     check-lef check-lef-released check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
-    equivalence-rtl
+    check-regions equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
-OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault
+OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 

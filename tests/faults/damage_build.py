@@ -336,12 +336,34 @@ def gating(args):
     print(f"{moved} registers of the first lane clocked from core_clk")
 
 
+def regions(args):
+    """Lift lane 4's cells 700 um, out of its column's lane region into the north band."""
+    lines = read(args.file)
+    placed = re.compile(r"^(\s+- g_lane\\\[4\\\]\.\S+ \S+ .*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \).*)$")
+    moved = 0
+    in_components = False
+    for index, line in enumerate(lines):
+        if line.startswith("COMPONENTS "):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = placed.match(line)
+            if match and "u_macro" not in line:
+                lines[index] = f"{match.group(1)}{match.group(2)} {int(match.group(3)) + 700000}{match.group(4)}"
+                moved += 1
+    if not moved:
+        fail("no placed cell of lane 4")
+    write(args.file, lines)
+    print(f"{moved} cells of lane 4 lifted 700 um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     faults = parser.add_subparsers(dest="fault", required=True)
     for name, action in (("floorplan", floorplan), ("route", route), ("fanout", fanout),
                          ("stage", stage), ("topmetal2", topmetal2), ("lef", lef), ("liberty", liberty),
-                         ("chains", chains), ("gating", gating)):
+                         ("chains", chains), ("gating", gating), ("regions", regions)):
         command = faults.add_parser(name)
         command.add_argument("file")
         command.set_defaults(action=action)
