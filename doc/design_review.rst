@@ -270,3 +270,123 @@ eleven runs; shift and capture with every gate on ``scan_en`` and the inbound
 words clocked after ``csc_clock_mux``; hold between gated and ungated registers
 at the fast corner (gated leaves at a mean of 1.31 ns, ungated 1.30 ns, gates'
 clock pins 1.00 ns, worst hold 0.071 ns at the clock tree).
+
+Release 2.1 review
+------------------
+
+The release 2.1 plan, the floorplan held by regions and hold repair at
+sign-off's corners, was reviewed from the requirements and the plan by one
+reviewer, who worked the region areas from the macro sizes, core and halos,
+the distances between regions against the period, the hold plan against the
+corners and modes, the drop-in promises, and the region check against bad and
+good layouts (R18 to R23). The region trials on the way to 2.1's layout showed
+further faults, listed as P1 to P6 with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The plan used two bases for utilization: the floorplan section sized the
+       core on cells plus macros, where the specification's figures are over
+       the core less macros and halos.
+     - serious
+     - One basis, stated once in the specification's floorplan section: cells
+       over the core less macros and halos, each halo clipped to the core
+       (58.8% at the start, where the floorplan line had counted the north
+       banks' halos past the core and read 59.7%).
+     - the floorplan stage's utilization line, ``make check-floorplan`` (58% to
+       70%), and each region's figure in ``make check-regions``
+   * - R19
+     - The region table left out what the flow adds (14% of the cell area in
+       2.0), so the lane regions would stand at 72%, not 64%.
+     - serious
+     - Regions from the placed macro boxes, each with its utilization after the
+       flow and a ceiling of 80% (specification, Placement regions).
+     - ``make check-regions`` on the placed and final layouts, which counts
+       every cell in a region, the flow's own included
+   * - R20
+     - The regions held the interface registers of H3, H4 and the camera line
+       buffers away from their macros: history only in the north band, and
+       the lane region without the channel between its two buffers.
+     - serious
+     - A strip at every macro's pin edge in the region of the unit reading it:
+       history at all five banks, the sum memory's pipeline in the east slot
+       around the memory, each lane's region with the channel between its
+       buffers.
+     - setup at the slow corner on every SRAM output register (sign-off), and
+       the region check on those registers
+   * - R21
+     - The region check would pass a lane placed in its column's north band,
+       and nothing tested the back end's units.
+     - minor
+     - Each unit is tested against its own region, and each tap net is bounded
+       by its lane region's depth plus the tap's pin span.
+     - ``make check-regions`` and its fault case, which moves lane 4 into the
+       north band over its column
+   * - R22
+     - Long nets cross other units' regions (channel 0's flush words, about
+       2.5 mm, and the alarm), so their repeaters cannot sit with their loads.
+     - minor
+     - Cells that the flow adds and that carry no unit belong to no region,
+       and the regions are released after global placement.
+     - setup on those paths at the slow corner (sign-off), and the region
+       check, which counts only unit cells against the 5% limit
+   * - R23
+     - The hold buffer causes had no place for scan shift, where chain hops
+       across the fabric clock mux are checked across its delay.
+     - minor
+     - The count by cause has scan hops in two rows, across the mux or not.
+     - ``make hold-causes`` in 2.1's run record, and for 2.0's route-19
+   * - P1
+     - The placer refused regions that covered the whole core (GPL-0303): the
+       top level had no rows of its own.
+     - serious
+     - The pocket between H2 and H3 is left to the top level, and the top's
+       own cells join a neighbour's region while global placement runs.
+     - the place stage, which stops on the refusal
+   * - P2
+     - History's region was too small (110%, GPL-0301): the soft blockage
+       over the H3 and H4 channel took its rows.
+     - serious
+     - The channel's blockage went, since the region now keeps other cells out
+       of it during placement.
+     - the place stage's region lines and the region check
+   * - P3
+     - A strip of the sum memory's own under the memory made the six lanes'
+       flush words enter at its 238 um west face, and global routing
+       overflowed there on 1,247 gcell edges.
+     - serious
+     - The link and the pipeline share the east slot.
+     - the route stage's overflow lines (0 on the release layout)
+   * - P4
+     - With cells in the pocket between H2 and H3, global routing overflowed at
+       its mouth (control's and history's wires to H3 and H4).
+     - minor
+     - The pocket is left to the top level.
+     - the route stage's overflow lines
+   * - P5
+     - The two history strips in the H3 and H4 channel overlapped by 9.8 um,
+       and strips whose edges missed the row grid left a split row, where
+       placed cells stood 0.8 um outside the region (u_history 6.5% outside).
+     - minor
+     - Region edges on row edges, and facing strips sharing the channel at its
+       middle.
+     - ``make check-regions``, whose derivation is written apart from the
+       flow's and compares its free areas with the flow's
+   * - P6
+     - Scan hops between clock subtrees took 61% of 2.0's hold buffers (4,434),
+       since the scan input's hold check holds in every mode.
+     - serious
+     - Chains visit each clock net's flops in a row along each half band.
+     - ``make hold-causes`` on 2.1's layout
+
+Cases worked without a fault: the macro area of 2.49 mm2, the SRAM read budgets
+of 0.8 to 1.7 ns, the flush timing in its slots, the register copies for the
+accumulator restart, and the pairing of the fast corner with minimum RC and the
+slow corner with maximum RC.

@@ -92,28 +92,29 @@ and fabric clock edge, and found no difference.
 Layout
 ------
 
-* The fourth and fifth history banks face each other across an 80 um channel
-  that placement keeps free of logic. Their capture registers are placed at
-  their pins, inside the channel, after global placement, and the register
-  outputs then run to the channel's ends.
+* The fourth and fifth history banks face each other across an 83 um channel,
+  which is history's region at both banks' pins. The capture registers sit
+  there at their pins, and their outputs run to the channel's west end.
 * The router leaves a loop on one net (a ring on Metal1 beside its pins,
   route-15 and every later route of 1.0's layout, and one net of 2.0's
   route-19). The router does not count it as a violation and the sign-off
   routing check passes. Rerouting the net brings the same loop back, so it is
   counted apart from the wiring faults.
-* The lanes of channels 1 and 2 are not placed in their own columns. The back
-  end (control, link, matcher, finalizer and the sum memory's pipeline) needs
-  more area than the east slot and spills into the third column, so lanes 4
-  and 5 sit mostly in the middle column and lanes 2 and 3 west of it (the
-  layout picture; in route-17 the median of lane 4's registers lay at
-  x = 1,112 um against its column from 1,975 to 2,942 um). The taps' and line
-  buffers' nets then run up to about 1.5 mm. Timing meets with over 1 ns to
-  spare. Placement regions for the lanes were not tried, since after flat
-  synthesis 60% of the cells carry no unit name to put them into one.
-* The ECO stage repairs hold with a margin of 0.12 ns, because sign-off's
-  fast corner on minimum RC came out 71 ps below the stage's own view
-  (route-17). It adds about 4,400 hold buffers, more than a view of the fast
-  corner on minimum RC inside the flow would need.
+* Global routing of release 2.1's layout (route-20) ends with 14 gcell edges
+  over their capacity by one track each, all horizontal, under the corners of
+  the third line buffer stack. Detailed routing leaves no marker and sign-off's
+  routing check passes. Most nets on those edges are the sum memory's buffered
+  outputs, which run west to the finalizer at the north band's west end, and
+  the lanes' flush words into the east slot. Lowering Metal3's reserve from
+  0.15 to 0.1 left 12 edges and cost 0.2 ns of setup, so it was not kept.
+* The ECO stage repairs hold with a margin of 0.05 ns. The flow's view of the
+  fast corner matches sign-off's within 0.002 ns at 99% of endpoints, but input
+  ports read up to 0.043 ns more optimistic with several corners in one
+  session, since the reference pin's latency mixes the corners. A session per
+  corner for the ECO's hold repair would remove that margin.
+* Hold buffers between two gated groups (1,454 of route-20's 3,034) come from
+  the clock tree builder's coarse balance of gated against ungated branches.
+  Useful skew per gate was not tried.
 
 Equivalence
 -----------

@@ -1738,12 +1738,15 @@ and synthesis removes. Of the 101 ungated registers, 51 load every cycle.
 Floorplan
 ---------
 
-The die is a rectangle of 2.5:1 with its long edge south, within 7 mm2. In
-release 1.0 the core was sized from 64% starting utilization of the
-scan-mapped cells plus the macros, and the die from the core with a 40 um
-margin for the ring, which gave 3950 x 1580 um. The chip's floorplan holds that
-outline, so release 2.0 keeps it as a fixed die with the same macro and pin
-places, and its fewer cells start at a lower utilization (Clock gating).
+The die is a rectangle of 2.5:1 with its long edge south, within 7 mm2.
+Utilization throughout this specification is the scan-mapped standard cell
+area over the core less the macros and their 20 um halos, each halo taken
+inside the core only. Release 1.0's core was sized from 64% on that basis, and
+the die from the core with a 40 um margin for the ring, which gave 3950 x 1580
+um. The chip's floorplan holds that outline, so releases 2.0 and 2.1 keep it as
+a fixed die with the same macro and pin places. The core is 3870 x 1500 um
+(5.805 mm2), the macros with their halos take 2.938 mm2, and 2.867 mm2 is free.
+Release 2.1's synthesized cells (1.679 mm2) start at 58.8% there.
 
 .. code-block:: text
 
@@ -1769,6 +1772,115 @@ places, and its fewer cells start at a lower utilization (Clock gating).
   SRAM clock pins must not be clocked later than their capture registers.
 * Signals route on Metal1 to Metal5. The power grid is on Metal5 and TopMetal1
   with a core ring. TopMetal2 carries nothing.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Global placement holds each unit to a region, so that the placement follows the
+floorplan above. The regions are found from the placed macros' boxes, never
+typed as coordinates:
+
+* Column edges lie halfway between neighbouring line buffer stacks, and the
+  east slot starts halfway between the third stack and the sum memory.
+* Each channel's two lanes take their column from the core's south edge up to
+  the top of the stacks' halos: south of the stack, beside it, and in the
+  channel between its two buffers, where the upper buffer's capture registers
+  sit at its pins.
+* The matcher, control and the finalizer take the north band of the three
+  columns, above the stacks, with the gaps between and beside the north banks.
+* The link and the sum memory's pipeline share the east slot beside and below
+  the sum memory and H4. Sharing lets the six lanes' flush words (about 1,300
+  nets) enter the pipeline over the slot's whole west edge. A strip of the sum
+  memory's own was tried first, and global routing overflowed at its west face.
+* History takes a strip of 7 rows at each bank's pin edge, at all five banks.
+  H3 and H4 face each other across the east slot's 43 um channel and share it
+  at its middle.
+* The pocket between H2 and H3 above the north band is left to the top level.
+  With cells inside it, the wires of the history's H3 and H4 and of the
+  control's own cells overflowed at its mouth.
+
+Region edges across the rows lie on row edges. Cells without a unit, which are
+the top's own 626 cells and the repeaters, clock, hold and repair buffers that
+later stages add, belong to no region. While global placement runs, each of the
+top's cells joins the region of most of its neighbours, since the placer
+refuses a top level without cells of its own in the rows left to it. The regions
+are released after global placement, so that every later stage may put its
+cells where their loads are. Long nets, such as channel 0's flush words to the
+sum memory (about 2.5 mm) and the alarm from the matcher to the south-east pin,
+then get repeaters along their route.
+
+.. list-table:: Regions of route-20, release 2.1's layout (make check-regions)
+   :header-rows: 1
+
+   * - region
+     - units
+     - free area
+     - cells placed
+     - after the flow
+     - ceiling
+   * - lanes_0, lanes_1, lanes_2
+     - lanes 2c and 2c+1
+     - 0.453 mm2 each
+     - 63% to 65%
+     - 68% to 70%
+     - 80%
+   * - back_north
+     - matcher, control, finalizer
+     - 0.865 mm2
+     - 68%
+     - 71%
+     - 80%
+   * - back_east
+     - link, sum memory pipeline
+     - 0.471 mm2
+     - 54%
+     - 57%
+     - 80%
+   * - history
+     - history, at all five banks
+     - 0.108 mm2
+     - 48%
+     - 50%
+     - 80%
+
+The utilizations count every cell whose centre lies in the region, the flow's
+own included, on the placed layout and on the final one before fill. The lanes
+stand highest, as planned, and the flow adds 5 to 6 points to each region after
+placement. A ceiling of 80%
+keeps room for the hold and repair buffers of an ECO. The own check
+``make check-regions`` measures each region on the placed and the final layout,
+fails a unit with more than 5% of its cell area outside its own region, and
+bounds each tap net by its lane region's depth plus the tap's pin span.
+
+Timing corners and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the slow corner on maximum RC and the fast corner on minimum RC.
+IHP's extraction rules are nominal only, so both take the nominal extraction
+with every capacitance scaled, by 1.12 and 0.88. The flow does the same in every
+stage that repairs or reports timing. Placement and global-route estimates
+scale the platform's wire capacitance per scene. Routed stages extract with
+OpenROAD's own extractor from the stage's DEF, as sign-off does, and read a
+scaled copy for each corner. The router's built-in extractor gave clock nets
+about half the resistance, which hid up to 74 ps of fast-corner hold on 2.0's
+layout. The flow's nominal extraction is byte for byte sign-off's.
+
+Measured on 2.0's final layout (route-19) against signoff-15, endpoint by
+endpoint over 38,083 hold checks in func at the fast corner, the flow's session
+with sign-off's own parasitics read the worst hold at +0.082 ns against
+sign-off's +0.081 ns. The median gap was 0, and 98% of endpoints lay within
+-0.017 and +0.002 ns. The most optimistic endpoint was an input port path
+(+0.043 ns), where the port's reference-pin latency differs with several
+corners in one session. The ECO stage therefore repairs hold with a margin of
+0.05 ns, which covers that worst gap, against 2.0's 0.12 ns. Hold is repaired
+mainly there, on extracted wires: the clock tree stage repairs only what its
+placement estimates show negative, and global routing repairs no hold. The gap
+on 2.1's own layout is in its run record (``make hold-gap``).
+
+Scan chains visit the flops of one clock net in a row along each half of their
+band. A scan hop between two subtrees of the clock is hold-checked across their
+skew in every mode, since the scan flop's scan-input hold check does not depend
+on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 
 RTL freeze
 ----------
