@@ -106,7 +106,15 @@ Layout
   routing check passes. Most nets on those edges are the sum memory's buffered
   outputs, which run west to the finalizer at the north band's west end, and
   the lanes' flush words into the east slot. Lowering Metal3's reserve from
-  0.15 to 0.1 left 12 edges and cost 0.2 ns of setup, so it was not kept.
+  0.15 to 0.1 left 12 edges and cost 0.2 ns of setup, and the finalizer placed
+  in the east slot left 6 edges at +0.43 ns of setup, so neither was kept. The
+  own route check lists it as ``check-route-overflow`` in the pending list.
+* Release 2.1 has more wire than 2.0 (8.76 m against 6.64 m after the ECO
+  stage), all of it on the horizontal layers, which misses the aim of less. The
+  back end's units spread over their regions, so their own nets grow (the sum
+  memory's pipeline, the matcher and the link), and the lanes' flush words and
+  the sum memory's outputs cross the columns. 2.0's placement settings gave the
+  same (8.58 m), so the regions are the cause (route-20 run record, Wire length).
 * The ECO stage repairs hold with a margin of 0.05 ns. The flow's view of the
   fast corner matches sign-off's within 0.002 ns at 99% of endpoints, but input
   ports read up to 0.043 ns more optimistic with several corners in one

@@ -57,8 +57,8 @@ proc cell_nets {inst} {
 
 # TIMING ON THE ROUTED WIRES
 
-extract_by_corner $build_dir/route/route.def $stage_dir/before.spef
-read_spef_by_corner $stage_dir/before.spef
+# The route stage extracted this same layout.
+read_spef_by_corner $build_dir/route/route.spef
 set before_slacks [scene_slacks]
 set before_electrical [electrical_misses]
 # Nets with a wiring fault are routed again. A loop joins a net to itself and is

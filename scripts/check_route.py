@@ -8,9 +8,9 @@ RULES = [
     ("router DRC markers", "verdite_csc:routing", lambda value: value > 0),
     ("wiring faults", "route_wiring", lambda value: value > 0),
     ("unrouted nets", "verdite_csc:routing", lambda value: value > 0),
-    ("global route overflow", "verdite_csc:routing", lambda value: value > 0),
-    ("overflow after repair", "verdite_csc:routing", lambda value: value > 0),
-    ("ECO route overflow", "verdite_csc:routing", lambda value: value > 0),
+    ("global route overflow", "check-route-overflow", lambda value: value > 0),
+    ("overflow after repair", "check-route-overflow", lambda value: value > 0),
+    ("ECO route overflow", "check-route-overflow", lambda value: value > 0),
     ("setup WNS (all scenes)", "verdite_csc:slack", lambda value: value < 0),
     ("hold WNS (all scenes)", "verdite_csc:slack", lambda value: value < 0),
 ]

@@ -92,6 +92,12 @@ step check_register_copies make check-register-copies
 step check_register_copies_fault make check-register-copies-fault
 step check_clock_gating make check-clock-gating
 step check_clock_gating_fault make check-clock-gating-fault
+step check_regions make check-regions
+step check_regions_fault make check-regions-fault
+step check_regions_good make check-regions-good
+step hold_gap_fault make hold-gap-fault
+step hold_causes_fault make hold-causes-fault
+step power_table_fault make power-table-fault
 
 # HAND-OFF VIEWS
 
