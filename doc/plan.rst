@@ -1744,9 +1744,10 @@ area over the core less the macros and their 20 um halos, each halo taken
 inside the core only. Release 1.0's core was sized from 64% on that basis, and
 the die from the core with a 40 um margin for the ring, which gave 3950 x 1580
 um. The chip's floorplan holds that outline, so releases 2.0 and 2.1 keep it as
-a fixed die with the same macro and pin places. The core is 3870 x 1500 um
-(5.805 mm2), the macros with their halos take 2.938 mm2, and 2.867 mm2 is free.
-Release 2.1's synthesized cells (1.679 mm2) start at 58.8% there.
+a fixed die with the same macro and pin places. The core, snapped to the rows,
+is 3869.28 x 1496.88 um (5.792 mm2), the macros with their halos take 2.938 mm2,
+and 2.854 mm2 is free. Release 2.1's synthesized cells (1.679 mm2) start at
+58.8% there.
 
 .. code-block:: text
 

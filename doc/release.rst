@@ -1,6 +1,84 @@
 Verdite-CSC releases
 ====================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's RTL, re-implemented as a drop-in for 2.0. It
+changes the layout only. Synthesis names every cell by its unit, global
+placement holds each unit to a region found from the placed macros, so every
+lane sits in its own channel's column (specification, Placement regions), and
+the flow times the slow corner on maximum RC and the fast corner on minimum RC,
+extracting as sign-off does (specification, Timing corners and hold repair).
+The scan chains visit each clock net's flops in a row, which removes most of
+2.0's hold buffers. The RTL under ``rtl/`` is unchanged since 2.0's commit, the
+testbench is the locked one, and the final netlist is proved equal to the RTL.
+
+Release 2.1 is commit @RELEASE_COMMIT@, tagged ``v2.1``. It was built from a
+clean clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``
+(signoff-19). Its record run is signoff-18 (``--record`` on the build of
+route-20). signoff-17, on the same layout, failed on two fault cases whose
+checks failed without the fault.
+
+.. list-table:: Release 2.1 figures
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.0
+   * - setup, func, slow corner
+     - +0.582 ns
+     - +0.980 ns
+   * - hold, worst (fast corner)
+     - +0.047 ns
+     - +0.081 ns
+   * - shift setup, slow corner
+     - +1.792 ns
+     - +1.901 ns
+   * - hold buffers
+     - 3,034
+     - 7,104
+   * - power, workload, typical
+     - 94.9 mW
+     - 95.4 mW
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.073% / 0.091%
+     - 0.062% / 0.074%
+   * - synthesized / placed cells
+     - 73,408 / 94,606
+     - 72,919 / 95,056
+   * - cells without a unit in their name, synthesized
+     - 626
+     - 54,341
+   * - starting utilization, core less macros and halos
+     - 58.8%
+     - 58.9% on the same basis (59.7% as 2.0 counted it)
+   * - wire length after the ECO stage
+     - 8.76 m
+     - 6.64 m
+   * - longest tap net, one net
+     - 1,204 um
+     - 1,367 um
+   * - global route overflow
+     - 14 gcell edges, one track each (listed)
+     - 0
+
+What the chip sees change is in Verdite-CSC integration, section History: new
+netlist, Liberty views, chain order, SDC views with new reference registers,
+power and IR drop, and the pins' antenna figures in the LEF; LEF shapes and
+obstructions, pins, pin order, outline and port budgets unchanged.
+
+Open items of 2.1
+~~~~~~~~~~~~~~~~~
+
+* ``check-end-burst`` (in the pending list): a cut followed by two one-beat
+  frames loses the third frame end at the sum memory's two-deep end queue, as
+  in 2.0.
+* ``check-route-overflow`` (in the pending list): global routing ends 14 gcell
+  edges over by one track under the third line buffer stack; detailed routing
+  is clean.
+* More wire than 2.0, which misses the aim (known issues, Layout).
+
 Release 2.0
 -----------
 
