@@ -474,6 +474,39 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-16 <signoff-16.rst>`_
+   * - route-20
+     - c1f8ea5
+     - release 2.1: unit names, placement regions, RC by corner with sign-off's extraction, chains by clock net; 3,034 hold buffers
+     - 94,606
+     - +0.583
+     - 0.00
+     - +0.047
+     - 7, 14 after repair (one track each, listed)
+     - 0
+     - 6.24
+     - `route-20 <route-20.rst>`_
+   * - signoff-17
+     - e8dd6b5
+     - 2.1 with --record: 30 pass, faults 13 of 15 (two checks failed without their fault)
+     - 94,606
+     - +0.582
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 6.24
+     - `signoff-17 <signoff-17.rst>`_
+   * - signoff-18
+     - 7cd45e8
+     - 2.1 with --record: sign-off PASS, 31 pass, faults 15 of 15
+     - 94,606
+     - +0.582
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 6.24
+     - `signoff-18 <signoff-18.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
