@@ -1886,6 +1886,9 @@ on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 RTL freeze
 ----------
 
+Release 2.1 keeps release 2.0's RTL unchanged and changes only its
+implementation.
+
 Release 2.0's RTL is 1.1's function with clock gating throughout. It was
 written after the clock gating section of this specification (commit 9606501),
 reviewed with it, and frozen at commit 0acc2c2, after sign-off's RTL reader
