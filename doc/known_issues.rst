@@ -13,8 +13,8 @@ Function
   Since release 1.1 a cut followed by two one-beat frames on consecutive
   cycles is such a case: the own check ``check-end-burst`` runs it (the
   ``end_burst`` run, outside the twelve that sign-off runs), fails on the lost
-  third end, and stands in the pending list. Release 2.0 keeps the two-deep
-  queue.
+  third end, and stands in the pending list. Releases 2.0 and 2.1 keep the
+  two-deep queue.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
@@ -33,7 +33,8 @@ Mutants that no test reaches
 
 The sign-off mutant check passes (27 of 30 and 18 of 20 on 1.0, the same on
 the patched copy of 1.1 in signoff-10, signoff-12 and signoff-13, and 28 of 30
-and 17 of 20 on 2.0 in signoff-15), but these survivors change nothing that
+and 17 of 20 on 2.0 in signoff-15, 28 of 30 and 19 of 20 on 2.1 in
+signoff-18), but these survivors change nothing that
 the specification defines. The survivors of 2.0 that did change function
 (the guard line count and compare, a word gate of the outbound FIFO, the
 drain's active bit without reset, and in signoff-15's draw the verdict drop
@@ -61,7 +62,8 @@ which now catch them; the last two came after release 2.0's run.
   by up to one round, inside the bound that the specification gives.
 
 Release 2.0's draw leaves the first, second and last of these again (lane 2
-and tap 2), and the arguments hold for its RTL. The lane's column test and
+and tap 2), and so does 2.1's in signoff-18 on the same RTL; the arguments hold
+for it. The lane's column test and
 line buffer reads are 1.1's, and the sum memory's emit and end queue keep
 1.1's function behind their new gates.
 
@@ -97,7 +99,7 @@ Layout
   there at their pins, and their outputs run to the channel's west end.
 * The router leaves a loop on one net (a ring on Metal1 beside its pins,
   route-15 and every later route of 1.0's layout, and one net of 2.0's
-  route-19). The router does not count it as a violation and the sign-off
+  route-19; route-20 has none). The router does not count it as a violation and the sign-off
   routing check passes. Rerouting the net brings the same loop back, so it is
   counted apart from the wiring faults.
 * Global routing of release 2.1's layout (route-20) ends with 14 gcell edges
@@ -129,8 +131,8 @@ Equivalence
 
 The final netlist is proved equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the final netlist against the synthesized one.
-For the second step the register copies that the stitch stage makes (286 of
-220 registers in route-19, 261 of 201 in 1.0) are folded into their
+For the second step the register copies that the stitch stage makes (285 of
+219 registers in route-20, 286 of 220 in route-19, 261 of 201 in 1.0) are folded into their
 originals, because the equivalence checker found no relation for them on its
 own.
 
