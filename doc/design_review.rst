@@ -363,7 +363,8 @@ further faults, listed as P1 to P6 with their fixes.
        overflowed there on 1,247 gcell edges.
      - serious
      - The link and the pipeline share the east slot.
-     - the route stage's overflow lines (0 on the release layout)
+     - the route stage's overflow lines (1,247 edges then; 14 of one track
+       each on route-20, listed as ``check-route-overflow``)
    * - P4
      - With cells in the pocket between H2 and H3, global routing overflowed at
        its mouth (control's and history's wires to H3 and H4).
