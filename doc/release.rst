@@ -14,7 +14,7 @@ The scan chains visit each clock net's flops in a row, which removes most of
 2.0's hold buffers. The RTL under ``rtl/`` is unchanged since 2.0's commit, the
 testbench is the locked one, and the final netlist is proved equal to the RTL.
 
-Release 2.1 is commit @RELEASE_COMMIT@, tagged ``v2.1``. It was built from a
+Release 2.1 is commit 072fafa, tagged ``v2.1``. It was built from a
 clean clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``
 (signoff-19). Its record run is signoff-18 (``--record`` on the build of
 route-20). signoff-17, on the same layout, failed on two fault cases whose
