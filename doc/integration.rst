@@ -2,109 +2,21 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-95,056 placed cells on a die of 3950 x 1580 um (release 2.0, signoff-15,
-route-19). Its long
-edge faces south. The video taps, both clocks and resets, the message link and
-``alarm`` have their pins on the south edge, and the scan and test pins are on
-the west edge. The north and east edges have no signal pins. The supplies are
-VDD and VSS, with their pins on TopMetal1.
+94,606 placed cells on a die of 3950 x 1580 um. Its long edge faces south.
+The video taps, both clocks and resets, the message link and ``alarm`` have
+their pins on the south edge, and the scan and test pins are on the west edge.
+The north and east edges have no signal pins. The supplies are VDD and VSS,
+with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. Release 2.0 is release 1.1's function with clock
-gating throughout, a drop-in for 1.1 (see Release 2.0 below, which gives its
-figures). Release 1.1 is release 1.0 with one functional ECO (see Release 1.1).
-The figures of the sections after those two come from the 1.0 layout,
-route-16: the sign-off run signoff-7 (commit ea0eacc), or our own checks on
-that layout, as each names its run, except where Release 2.0 gives 2.0's.
-signoff-9 repeated sign-off on the same layout with the kit's current
-standard-cell Liberty (0.1.4), which implementation also reads, and with the
-supplies fed at the chip grid of the Power section.
-
-Release 2.0
------------
-
-Release 2.0 keeps 1.1's function and its place in the chip: the same outline,
-pins and pin order, the same LEF shapes and obstructions, the same port
-budgets and constraints. Inside, every register group that holds its value on
-some cycle is clocked through a clock gate enabled by its load, and the whole
-block was implemented again from its RTL (signoff-15, route-19). Power at the
-workload falls from 141.5 mW to 95.4 mW.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view or property
-     - in 2.0
-   * - outline, pins, pin order
-     - unchanged, 1.1's (the floorplan check and ``doc/pin_order.txt``)
-   * - LEF
-     - the same size, pin shapes, layers and obstructions as 1.1's
-       (``make check-lef-released``); the pins' antenna gate, diffusion and
-       metal figures are 2.0's, from its own wires, and the chip's antenna
-       check must read them
-   * - constraints (``constraints/``), port budgets
-     - unchanged
-   * - SDC views
-     - the same budgets and exceptions; each port budget's reference register
-       (the one at the mean clock arrival) is another flop
-   * - Liberty views, slow and fast
-     - new, written from 2.0's layout
-   * - netlist, GDS, SPEF
-     - new; 469 clock gates (309 in the RTL, copied by region in placement)
-       and 18,554 flops, 96.1% of them behind a gate
-   * - chain order
-     - new: 16 chains of 1,159 to 1,160 flops
-   * - power at the workload, typical corner
-     - 95.4 mW (141.5 mW in 1.1); clock tree 21.9 mW, flops 42.3 mW, SRAMs
-       18.1 mW, gates 1.4 mW, hold buffers 0.9 mW, other logic 10.8 mW
-   * - IR drop at the chip's TopMetal2 crossings
-     - VDD 0.062%, VSS 0.074%, against 3%
-   * - clock arrival at the registers, func
-     - core_clk mean 2.229 ns slow, 1.021 ns fast; fabric_clk 1.559 ns slow,
-       0.673 ns fast; skew 0.407 ns
-   * - test mode
-     - a reset pin must be released with ``core_clk`` stopped (Resets)
-
-Setup at the slow corner is +0.980 ns and hold +0.081 ns at the fast corner.
-The port budgets' sign-off timing is in the record of signoff-15.
-
-Release 1.1
------------
-
-ECO 1 ends a one-beat frame whose ``sof`` cuts an open frame, which 1.0 lost
-(the ECO note, Verdite-CSC ECO 1). It rewires 206 register inputs in the six
-lanes and the matcher to copied logic, adds one scan flop to each lane and ten
-register copies, and reroutes the nets it touches. Released cells keep their
-places, and sign-off's frozen check holds the layout to 1.0's (signoff-12).
-Setup at the slow corner is +0.474 ns and hold +0.004 ns at the fast corner,
-against +0.960 ns and +0.029 ns for 1.0 on the same libraries (signoff-9).
-Release 1.1 was built and signed off from a clean clone of c03c6e9 (tag
-``v1.1``) by ``make signoff SIGNOFF_ARGS=--release`` (signoff-13), which
-rebuilt 1.0 byte for byte first. The paths and targets in the table below are
-those of that commit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view or property
-     - in 1.1
-   * - LEF, pins, pin order, outline
-     - unchanged, equal to 1.0's (sign-off's rebuilt and frozen checks)
-   * - constraints (``constraints/``)
-     - unchanged
-   * - SDC views
-     - the same budgets and exceptions; each port budget's reference register
-       (the one at the mean clock arrival) is another flop, because the ECO
-       adds 16 clock sinks and 13 leaf buffers (``views/eco1``)
-   * - Liberty views, slow and fast
-     - new, written from the ECO's layout (``views/eco1``)
-   * - netlist
-     - new, the ECO's final netlist (``make eco1-views``)
-   * - chain order
-     - new: the 16 new flops join the chains, now 1158 to 1164 flops long
-       (``views/eco1/verdite_csc.scan_chains.txt``)
-   * - GDS, SPEF
-     - new (``make eco1-views``)
+the Verdite-CSC interface. These notes describe release 2.1, which is release
+2.0's RTL implemented again in the same outline. It drops in for 2.0 with the
+same pins, pin order, LEF shapes and obstructions, port budgets and SDC
+structure. The chip takes its new netlist, Liberty views, chain order and SDC
+views, and its antenna check must read the new antenna figures of the LEF pins
+(History gives what changed in each release). The figures come from release
+2.1's sign-off record run, signoff-18 on layout route-20, or from our own
+checks that ran with it on that layout, and each names its run.
 
 Pins
 ----
@@ -112,10 +24,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-7). The exact place of every pin is in the pin
+just inside its pin (signoff-18). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-16):
+South edge, west to east (route-20):
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +95,7 @@ South edge, west to east (route-16):
 Each tap's 52 pins sit under its own lane, at a pitch of 9.12 or 9.60 um. The
 clock, reset, link and alarm pins are at 12.48 or 12.96 um.
 
-West edge, south to north (route-16):
+West edge, south to north (route-20):
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +148,7 @@ Clocks
 The two clocks are asynchronous to each other and the chip must not relate
 them. Inside the block they meet only in the link, through two-stage
 synchronizers and Gray-coded FIFO pointers, with each direction bounded to
-9.259 ns. There are no generated clocks. Timing used 5% derates on cells and
+9.259 ns. There are no generated clocks. Timing uses 5% derates on cells and
 wires, early and late.
 
 Port budgets count from the mean clock arrival at the block's registers, not
@@ -244,10 +156,9 @@ from the clock pin. The chip's clock should therefore reach the ``core_clk``
 and ``fabric_clk`` pins earlier than the chip's own flops by the insertion
 delay below, at each corner, or the difference comes out of the budgets. The
 insertion delay is the mean arrival over the clock pins of the block's
-registers, and the offset is the largest distance of a port register's
-arrival from that mean.
+registers.
 
-.. list-table:: Clock insertion, signoff-7, route-16
+.. list-table:: Clock insertion, signoff-18, route-20
    :header-rows: 1
 
    * - clock
@@ -258,52 +169,61 @@ arrival from that mean.
    * - ``core_clk``
      - func
      - slow_1p08V_125C
-     - 2.239 ns
-     - 0.200 ns
+     - 2.638 ns
+     - 0.414 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
-     - 1.434 ns
-     - 0.128 ns
+     - 1.697 ns
+     - 0.264 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
-     - 0.974 ns
-     - 0.081 ns
+     - 1.159 ns
+     - 0.184 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
-     - 1.459 ns
-     - 0.054 ns
-   * - ``fabric_clk``
-     - func
-     - typ_1p20V_25C
-     - 0.913 ns
+     - 1.548 ns
      - 0.044 ns
    * - ``fabric_clk``
      - func
+     - typ_1p20V_25C
+     - 0.961 ns
+     - 0.029 ns
+   * - ``fabric_clk``
+     - func
      - fast_1p32V_m40C
-     - 0.600 ns
-     - 0.038 ns
+     - 0.631 ns
+     - 0.021 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
-     - 2.235 ns
-     - 0.204 ns
+     - 2.636 ns
+     - 0.416 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
-     - 1.431 ns
-     - 0.131 ns
+     - 1.696 ns
+     - 0.266 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
-     - 0.973 ns
-     - 0.082 ns
+     - 1.158 ns
+     - 0.184 ns
 
-Over all register clock pins of ``core_clk`` the skew is 0.381 ns at the slow
-corner, and the worst clock pin slew is 69 ps at the typical corner
-(signoff-7, route-16).
+The offset is the largest distance of a port register's arrival from the mean,
+over the 349 registers that ``core_clk`` ports reach in func (941 in shift)
+and the 593 that ``fabric_clk`` ports reach. The worst ``core_clk`` port
+register at every corner is ``g_lane[5].u_lane.input_valid``, clocked late.
+Sign-off holds the offset to 0.5 ns in func and 1.2 ns in shift. Over all
+register clock pins of ``core_clk`` the skew is 0.713 ns at the slow corner,
+and the worst clock pin slew is 72 ps at the typical corner (signoff-18,
+route-20).
+
+The insertion of ``core_clk`` is 0.409 ns longer at the slow corner than in
+release 2.0 (2.229 ns, signoff-15), so a chip clock tree that was balanced
+against 2.0 must be balanced again against the figures above.
 
 Resets
 ------
@@ -343,13 +263,15 @@ reset its own packet state on the same ``fabric_rst_n``, so that the first
 word after the reset is a header on both sides.
 
 The chip has no budget to meet on the reset pins. Inside the block they are
-bounded to 9.259 ns from the pin, with no hold check. In ``test_mode`` they
-bypass the synchronizers and drive the flops' clears directly, so they must be
-held high during shift. Since release 2.0 a gated register that takes a reset is
-clocked while its reset is asserted, so in ``test_mode`` a reset pin must also
-be released with ``core_clk`` stopped: a release just before a clock edge would
-let those registers load at that edge. In function mode the synchronizers
-release the resets after an edge, which sign-off's removal check holds.
+bounded to 9.259 ns from the pin, with no hold check. In function mode the
+synchronizers release the resets after a clock edge, which sign-off's removal
+check holds at every gated register.
+
+In ``test_mode`` the resets bypass the synchronizers and drive the flops'
+clears directly, so they must be held high during shift. A reset pin must also
+be released with ``core_clk`` stopped. A gated register that takes a reset is
+clocked while its reset is asserted, and a release just before a clock edge
+would let it load at that edge.
 
 Port budgets
 ------------
@@ -357,7 +279,7 @@ Port budgets
 A budget is the chip's share of the period. For an input it is the latest
 arrival at the pin after the launching edge, and for an output the time the
 chip needs from the pin to its capturing edge. Every minimum delay is 0 ns,
-for inputs and outputs alike. Every port was timed with a ``sg13g2_buf_4``
+for inputs and outputs alike. Every port is timed with a ``sg13g2_buf_4``
 driving it and a 10 fF load. In shift, ``core_clk`` runs at 40 ns and clocks
 the link's fabric side as well.
 
@@ -410,36 +332,37 @@ the link's fabric side as well.
      - none
      - none
 
-Sign-off timed the block against these budgets in signoff-7 (route-16). Over
-all paths the worst setup slack is +1.078 ns in function and +1.946 ns in
-shift, both at the slow corner, and the worst hold slack is +0.039 ns at the
-fast corner. The table gives the worst port path of each group in our own
-timing of the same layout and parasitics, with the port it starts or ends at.
+Sign-off timed the block against these budgets in signoff-18 (route-20). Over
+all paths the worst setup slack is +0.582 ns in function and +1.792 ns in
+shift, both at the slow corner, and the worst hold slack is +0.047 ns at the
+fast corner in both modes. The table gives the worst port path of each group
+in our own timing of the same layout and parasitics (the run record of
+signoff-18), with the port it starts or ends at.
 
-.. list-table:: Worst port paths, route-16 (own timing)
+.. list-table:: Worst port paths, signoff-18, route-20 (own timing)
    :header-rows: 1
 
    * - port group
      - setup slack, slow corner
      - hold slack, fast corner
    * - tap inputs
-     - +3.132 ns (``cam_sof[0]``)
-     - +0.080 ns (``cam_eol[0]``)
+     - +3.126 ns (``cam_valid[1]``)
+     - +0.107 ns (``disp_pixels[114]``)
    * - link inputs
-     - +1.534 ns (``msg_in_valid``)
-     - +0.162 ns (``msg_in_data[28]``)
+     - +2.165 ns (``msg_in_valid``)
+     - +0.152 ns (``msg_in_data[1]``)
    * - link outputs
-     - +2.339 ns (``msg_in_ready``)
-     - +0.328 ns (``msg_out_data[17]``)
+     - +2.316 ns (``msg_in_ready``)
+     - +0.293 ns (``msg_out_data[10]``)
    * - ``alarm``
-     - +2.423 ns
-     - +0.495 ns
+     - +2.521 ns
+     - +0.564 ns
    * - ``scan_in``, shift
-     - +28.269 ns (``scan_in[15]``)
-     - +0.109 ns (``scan_in[8]``)
+     - +28.127 ns (``scan_in[11]``)
+     - +0.157 ns (``scan_in[13]``)
    * - ``scan_out``, shift
-     - +28.713 ns (``scan_out[13]``)
-     - +0.236 ns (``scan_out[10]``)
+     - +28.458 ns (``scan_out[6]``)
+     - +0.292 ns (``scan_out[2]``)
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -451,7 +374,7 @@ Power
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
 the ring, and the ring's east and west sides. VDD has 78 pin shapes and VSS
-has 79 (signoff-7, route-16).
+has 79 (route-20).
 
 .. list-table::
    :header-rows: 1
@@ -488,26 +411,26 @@ has 79 (signoff-7, route-16).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on the build of ea0eacc, route-16). It is left to the chip, whose
-grid lands on the TopMetal1 pins from above.
+(own check on route-20's GDS, signoff-18). It is left to the chip, whose grid
+lands on the TopMetal1 pins from above.
 
-.. list-table:: Power and IR drop, signoff-7, route-16, grid fed at every TopMetal1 pin
+.. list-table:: Power, signoff-18, route-20
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 139.8 mW
+     - 94.9 mW
    * - of which internal, switching, leakage
-     - 111.2 mW, 28.6 mW, 0.03 mW
-   * - of which clock network, SRAMs
-     - 32.8 mW, 18.0 mW
+     - 72.0 mW, 22.9 mW, 0.03 mW
+   * - by group: flops, clock buffers, clock gates, SRAMs, hold buffers,
+       other logic
+     - 42.6 mW, 22.0 mW, 1.0 mW, 18.1 mW, 0.6 mW, 10.7 mW
    * - mean supply current at 1.2 V
-     - about 116 mA
-   * - static IR drop, worst rail (VDD)
-     - 0.066% (0.795 mV), limit 3% per rail
-   * - static IR drop, VSS
-     - 0.065% (0.78 mV)
+     - about 79 mA
+
+The groups are those of the power table in the run record of signoff-18, which
+also splits the power by unit.
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
@@ -542,19 +465,21 @@ that the kit's TM2.bR asks between wide TopMetal2 lines. A denser grid is
 allowed, a sparser one is not. Sign-off feeds each rail at exactly these
 crossings (1,248 VDD points on 78 pins, 1,185 VSS points on 79), which are
 listed in ``signoff/verdite_csc.power.toml`` (written by ``make
-power-sources``). The worst static drop is then 0.070% on VDD (0.835 mV) and
-0.067% on VSS (0.806 mV) against 3% a rail (signoff-9, 1.0 layout). The drop
-in the chip's own grid down to the crossings comes on top and is the chip's.
+power-sources``). The worst static drop is then 0.073% on VDD (0.875 mV) and
+0.091% on VSS (1.09 mV) against 3% a rail (signoff-18, route-20). The drop in
+the chip's own grid down to the crossings comes on top and is the chip's.
 
 Scan
 ----
 
-The block has 16 scan chains. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The flops are the kit's scan flops, swapped in before
-placement and stitched by location after global placement, and the chains are
-within 5% of each other in length.
+The block has 16 scan chains over its 18,559 flops. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. The flops are the kit's scan flops, swapped
+in before placement. After global placement each chain is stitched along one
+horizontal band of the die, east along its lower half and back west along its
+upper half, and along each half the flops of one clock net follow each other.
+The chains are within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-16
+.. list-table:: Chain lengths, route-20
    :header-rows: 1
 
    * - chain
@@ -562,40 +487,43 @@ within 5% of each other in length.
      - chain
      - flops
    * - 0
-     - 1158
+     - 1159
      - 8
-     - 1158
+     - 1160
    * - 1
-     - 1158
+     - 1160
      - 9
-     - 1159
+     - 1160
    * - 2
-     - 1159
+     - 1160
      - 10
-     - 1158
+     - 1160
    * - 3
-     - 1158
+     - 1160
      - 11
-     - 1159
+     - 1160
    * - 4
-     - 1159
+     - 1160
      - 12
-     - 1158
+     - 1160
    * - 5
-     - 1158
+     - 1160
      - 13
-     - 1159
+     - 1160
    * - 6
-     - 1159
+     - 1160
      - 14
-     - 1158
+     - 1160
    * - 7
-     - 1158
+     - 1160
      - 15
-     - 1159
+     - 1160
 
-Every chain was shifted through in simulation on route-16. The order of the
-flops in each chain is one of the views.
+Every chain was shifted through in simulation, on the stitched netlist and on
+the final netlist of the views, with 1,256 shifts a chain (own checks on
+route-20, signoff-18). The order of the flops in each chain is one of the
+views. 17,824 of the flops (96.0%) sit behind one of the 379 clock gates, which
+are the RTL's 309 and 70 copies that placement makes by region (route-20).
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +547,10 @@ flops in each chain is one of the views.
 
 With ``test_mode`` high, ``csc_clock_mux`` feeds the link's fabric side from
 ``core_clk``, so the whole block shifts on the one clock pin, and the reset
-pins pass straight through their synchronizers. ``scan_en`` drives the test
-enable of every clock gate, so gated registers shift too. Outside shift
-``scan_in`` reaches only deselected scan inputs, and the value of
-``scan_out`` is not specified.
+pins pass straight through their synchronizers (Resets gives how they must be
+released). ``scan_en`` drives the test enable of every clock gate, so gated
+registers shift too. Outside shift ``scan_in`` reaches only deselected scan
+inputs, and the value of ``scan_out`` is not specified.
 
 Sign-off times func and shift. Capture is our own mode, with its own
 constraints. In capture the link's crossings become paths inside ``core_clk``,
@@ -630,15 +558,15 @@ which neither func nor shift times, and we check their hold at the slow and
 fast corners. Only hold is checked in capture. The flow's hold repair covers
 capture too, at both corners.
 
-.. list-table:: Capture hold, route-16 (own check on the build of ea0eacc)
+.. list-table:: Capture hold, route-20 (own check, signoff-18)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.262 ns
+     - +0.092 ns
    * - fast_1p32V_m40C
-     - +0.037 ns
+     - +0.047 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -717,29 +645,84 @@ corners loaded the fast view would take the slow clock-to-output. The
 Liberty views are written from the functional constraints without their
 driving cells.
 
+The SDC views hold the port budgets as plain port delays against a reference
+register, the one at the mean clock arrival of its clock. In release 2.1's
+views they are ``u_finalizer.wait_time[1][0]`` for ``core_clk`` and
+``u_link.u_inbound.store[432]`` for ``fabric_clk`` in func, and
+``u_link.encoder_words[8]`` in shift and capture, where ``core_clk`` clocks
+every port. The reference register changes with every layout, and the budgets
+do not.
+
 The text views are committed under ``views/`` as generated files, written by
 ``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. In signoff-7 it passed 9 of 9,
-the pin order list included. Our own LEF check also passes on route-16. The
-GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
+sign-off run that passes proves them current. In signoff-18 it passed 9 of 9,
+the pin order list included. Our own view checks passed on route-20 in the same
+run. The LEF agrees with the final layout and equals 2.0's in size, pins,
+shapes and obstructions, with only the antenna figures new
+(``check-lef-released``). The Liberty views agree with flat timing of the
+routed block within 9.5 ps at every port, against a tolerance of 20 ps
+(``check-liberty``). The chain order holds the final netlist's chains
+(``check-chains``). The GDS, netlist and SPEF are not committed, and ``make
+views`` rebuilds them.
+
+History
+-------
+
+Each release kept the outline of 3950 x 1580 um and the pins and pin order of
+1.0. The runs are those of the Verdite-CSC runs table.
+
+* Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
+  hand-off. The chip was to place the block, take every view and feed the
+  block from TopMetal2 straps. Since signoff-9 sign-off feeds the supplies
+  only at the crossings of Chip power grid, which the chip's straps must
+  therefore keep, and reads the kit's standard-cell Liberty (0.1.4).
+* Release 1.1 (tag ``v1.1``, signoff-13, recorded as signoff-12) is 1.0 with
+  ECO 1, which ends a one-beat frame whose ``sof`` cuts an open frame
+  (Verdite-CSC ECO 1). The released cells kept their places, and the LEF
+  stayed 1.0's. The chip took a new netlist, GDS, SPEF, Liberty views and
+  chain order (16 more flops), and SDC views with new reference registers.
+* Release 2.0 (tag ``v2.0``, signoff-16, recorded as signoff-15 on route-19)
+  gates the clock of every register group that holds its value, and was
+  implemented again from its RTL with 1.1's LEF shapes, obstructions and port
+  budgets. Power at the workload fell from 141.5 mW to 95.4 mW. The chip took
+  every view again, had its antenna check read the pins' new antenna figures,
+  and had the tester release the reset pins in ``test_mode`` with
+  ``core_clk`` stopped (Resets).
+* Release 2.1 (recorded as signoff-18 on route-20) is 2.0's RTL implemented
+  again. Synthesis names every cell by its unit, placement holds each unit to
+  a region of the floorplan (each lane in its own channel's column), the flow
+  repairs timing at sign-off's corners and parasitics, and the scan chains
+  visit each clock net's flops in a row, so the hold buffers fall from 7,104 to
+  3,034. The chip takes a new netlist, GDS, SPEF, Liberty views, chain order
+  and SDC views with new reference registers, has its antenna check read the
+  pins' new antenna figures, and leads the block by the new clock insertion
+  (Clocks). Pins, LEF shapes, obstructions, port budgets and the test
+  procedure are 2.0's.
 
 Open items
 ----------
 
-Sign-off passes on route-16 (signoff-7, signoff-9) and on the ECO's layout
-(signoff-10, signoff-12). The known weaknesses are listed in Verdite-CSC known issues.
-These touch integration:
+Sign-off passes on route-20 (signoff-18, faults 15 of 15). The known
+weaknesses are listed in Verdite-CSC known issues. These touch integration:
 
-* The final netlist of 1.0 is proved equal to the RTL in two steps (``make
-  equivalence``), with the register copies folded into their originals; the
-  limits of that fold are given in Verdite-CSC known issues, section
-  Equivalence. Sign-off's own equivalence checks pass on the final netlists of
-  1.0 and 1.1.
 * Three frame ends of one tap within a round of the sum memory (a cut followed
-  by two one-beat frames, for example) lose the third end. ``check-end-burst``
-  shows it and stands in the pending list.
-* DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes.
+  by two one-beat frames, for example) lose the third end, because the sum
+  memory's end queue is two deep. ``check-end-burst`` shows it and stands in
+  the pending list. Release 2.1 keeps 2.0's RTL, and the ``end_burst`` run
+  failed as listed after signoff-18.
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
+* Frame ends of different channels are judged in the order in which they reach
+  the matcher, so verdicts keep the order of frame ends only while scoring
+  keeps up (Verdite-CSC known issues, section Function).
+* The final netlist is proved equal to the RTL in two steps (``make
+  equivalence`` on route-20), with the register copies (285 copies of 219
+  registers) folded into their originals. The limits of that fold are given in
+  Verdite-CSC known issues, section Equivalence. Sign-off's own equivalence
+  checks pass on 2.1's netlists (signoff-18) with ``scan_en`` and
+  ``test_mode`` low, and the chains are checked by simulation. The proofs take
+  a reset's release as never falling on a clock edge, which in ``test_mode``
+  holds only if the tester keeps to Resets.
+* DRC ran the kit's main rules only. The extra rules and metal density were
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-18).
