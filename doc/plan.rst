@@ -596,7 +596,7 @@ alone, with no hold multiplexer. The rules are:
   the reset synchronizer, and sign-off's removal check at every gated register,
   at every corner, keeps it after the edge. In ``test_mode`` the reset pins pass
   straight through, as in 1.1, so the tester must release them with the clock
-  stopped (integration notes, Scan). The equivalence proof of 2.0 against 1.1
+  stopped (integration notes, Resets). The equivalence proof of 2.0 against 1.1
   takes the release as never falling on an edge for the same reason.
 * The test enable of every gate is ``scan_en``, so that shift clocks every
   flop. In capture mode the gates follow their functional enables.

@@ -144,7 +144,7 @@ layout are unchanged.
      - 97.5% lines, 96.6% branches; 28 of 30, 17 of 20
      - 97.6%, 96.5%; 27 of 30, 18 of 20
 
-What the chip sees change is in Verdite-CSC integration, section Release 2.0:
+What the chip sees change is in Verdite-CSC integration, section History:
 new netlist, Liberty views, chain order, SDC views with new reference
 registers, power and IR drop, and the pins' antenna figures in the LEF; LEF
 shapes, pins, pin order, outline and port budgets unchanged.
@@ -231,7 +231,7 @@ bars, with our own checks on both layouts. That run is signoff-13, 71 minutes.
      - 1.714 ns; worst 16 sinks; +0.142 / +0.026 ns
      - 0.854 ns; 16; +0.262 / +0.037 ns
 
-What the chip sees change is in Verdite-CSC integration, section Release 1.1:
+What the chip sees change is in Verdite-CSC integration, section History:
 new netlist, Liberty views and chain order, SDC views whose port budgets keep
 their values but take another reference register; LEF, pins, pin order and
 outline unchanged.
