@@ -689,9 +689,10 @@ Each release kept the outline of 3950 x 1580 um and the pins and pin order of
   every view again, had its antenna check read the pins' new antenna figures,
   and had the tester release the reset pins in ``test_mode`` with
   ``core_clk`` stopped (Resets).
-* Release 2.1 (recorded as signoff-18 on route-20) is 2.0's RTL implemented
-  again. Synthesis names every cell by its unit, placement holds each unit to
-  a region of the floorplan (each lane in its own channel's column), the flow
+* Release 2.1 (tag ``v2.1``, signoff-19, recorded as signoff-18 on route-20)
+  is 2.0's RTL implemented again. Synthesis names every cell by its unit,
+  placement holds each unit to a region of the floorplan (each lane in its own
+  channel's column), the flow
   repairs timing at sign-off's corners and parasitics, and the scan chains
   visit each clock net's flops in a row, so the hold buffers fall from 7,104 to
   3,034. The chip takes a new netlist, GDS, SPEF, Liberty views, chain order
