@@ -507,6 +507,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-18 <signoff-18.rst>`_
+   * - signoff-19
+     - 072fafa
+     - release 2.1: make signoff --release on a clean clone, sign-off PASS, 32 pass, record 17 of 17, faults 15 of 15
+     - 94,606
+     - +0.582
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 6.24
+     - `signoff-19 <signoff-19.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -45,15 +45,19 @@ row.
   failed without the fault: the route check on the residual global-route
   overflow, now listed, and the stage-balance fault, which damaged the nominal
   SPEF that the check no longer reads.
-* Release 2.1: signoff-19, `make signoff SIGNOFF_ARGS=--release` on a clean
-  clone with the lock beside it ([runs/signoff-19.rst](runs/signoff-19.rst)).
+* Release 2.1 (tag `v2.1`, commit 072fafa): signoff-19, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 54
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-18,
+  faults 15 of 15, the layout byte for byte route-20's, our own checks passed,
+  and the `end_burst` run and route-20's global-route overflow open as listed
+  ([runs/signoff-19.rst](runs/signoff-19.rst)).
 * Release 2.0 is rebuilt from commit 6c096d7 (tag `v2.0`), and releases 1.0
   and 1.1 from commit c03c6e9 (tag `v1.1`): `make signoff` on a checkout of
   either rebuilds and signs off what it holds, as signoff-16 and signoff-13 did.
 
 The figures below are 2.1's, from signoff-18 and from our own checks on its
 layout (route-20); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 7cd45e8 (the record's tree; 072fafa adds only the record) and its build.
+README's figures come from commit 7cd45e8 (the record's tree) and its build, and equal signoff-19's on 072fafa.
 
 | target | required | measured | run |
 |---|---|---|---|
