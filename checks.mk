@@ -15,7 +15,7 @@ ROUTED_SPEF := $(BUILD_DIR)/eco/eco.slow.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
-    check-lef check-lef-released check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
+    check-lef check-lef-pins check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
     check-regions equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
@@ -298,10 +298,27 @@ check-lef-fault:
 	@scripts/expect_failure.sh check_lef tests/cases/lef_fault/expected.txt $(CHECKS_DIR)/lef_fault.log \
 	    python3 scripts/check_lef.py --lef tests/cases/lef_fault/block.lef --def tests/cases/lef_fault/block.def --sites $(SITE_LEFS)
 
+# Release 3.0 has a smaller die, so its pins move, but every pin keeps its name,
+# direction, layers, die edge and order along that edge as in release 2.1. Supply
+# pins keep their names, directions and layers, and their shapes are not compared.
+# The fault case is 2.1's LEF with two taps swapped, a pin on another layer and
+# another on another edge, a direction changed, a pin renamed and VSS an input.
+PINS_LEF := 072fafa:views/$(DESIGN).lef
+check-lef-pins:
+	@python3 scripts/compare_pins.py $(PINS_LEF) $(VIEW_DIR)/$(DESIGN).lef
+
+check-lef-pins-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@git show $(PINS_LEF) | sed -f tests/cases/lef_pins_fault/faults.sed > $(CHECKS_DIR)/lef_pins_fault.lef
+	@scripts/expect_failure.sh check_lef_pins tests/cases/lef_pins_fault/expected.txt $(CHECKS_DIR)/lef_pins_fault.log \
+	    python3 scripts/compare_pins.py $(PINS_LEF) $(CHECKS_DIR)/lef_pins_fault.lef
+
 # Release 2.0 is a drop-in for 1.1, so its LEF keeps 1.1's size, pins and
 # obstructions. Only the pins' antenna figures follow the new layout's wires. The
-# fault case moves the alarm pin by one site.
+# fault case moves the alarm pin by one site. Both targets are kept to rebuild 2.1
+# and are not among the own checks.
 RELEASED_LEF := c03c6e9:views/$(DESIGN).lef
+.PHONY: check-lef-released check-lef-released-fault
 check-lef-released:
 	@python3 scripts/compare_lef.py $(RELEASED_LEF) $(VIEW_DIR)/$(DESIGN).lef
 
