@@ -104,8 +104,8 @@ step power_table_fault make power-table-fault
 step views make views
 step check_lef make check-lef
 step check_lef_fault make check-lef-fault
-step check_lef_released make check-lef-released
-step check_lef_released_fault make check-lef-released-fault
+step check_lef_pins make check-lef-pins
+step check_lef_pins_fault make check-lef-pins-fault
 step check_liberty make check-liberty
 step check_liberty_fault make check-liberty-fault
 step check_chains make check-chains
