@@ -313,6 +313,13 @@ check-lef-pins-fault:
 	@scripts/expect_failure.sh check_lef_pins tests/cases/lef_pins_fault/expected.txt $(CHECKS_DIR)/lef_pins_fault.log \
 	    python3 scripts/compare_pins.py $(PINS_LEF) $(CHECKS_DIR)/lef_pins_fault.lef
 
+# Every signal pin's move from 2.1's LEF to the built one, for the release notes.
+# The table is refused unless the pin check passes. PIN_MOVES_LEF names another LEF.
+.PHONY: pin-moves
+PIN_MOVES_LEF ?= $(VIEW_DIR)/$(DESIGN).lef
+pin-moves:
+	python3 scripts/pin_moves.py $(PINS_LEF) $(PIN_MOVES_LEF) doc/pin_moves.rst
+
 # Release 2.0 is a drop-in for 1.1, so its LEF keeps 1.1's size, pins and
 # obstructions. Only the pins' antenna figures follow the new layout's wires. The
 # fault case moves the alarm pin by one site. Both targets are kept to rebuild 2.1
