@@ -115,8 +115,9 @@ the reference pin that was chosen, so the views need no helper script.
 Checks
 ------
 
-These checks compare the views with the block. Each has a fault case that it
-must refuse, and both run in ``make own-checks`` and CI.
+These checks compare the views with the block, and the LEF's pins with those of
+release 2.1. Each has a fault case that it must refuse, and both run in
+``make own-checks`` and CI.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,13 @@ must refuse, and both run in ``make own-checks`` and CI.
        areas on every signal pin (gate area on inputs, diffusion on outputs),
        obstructions over the core on Metal1 to Metal5 and off every pin
      - a small block with nine faults (``tests/cases/lef_fault``)
+   * - ``check-lef-pins``
+     - the LEF against 2.1's (commit 072fafa): every pin's name, direction and
+       layers, and every signal pin's die edge and rank along it, found from the
+       macro size. Supply pin shapes are not compared.
+     - 2.1's LEF with two taps swapped, ``scan_en`` on Metal4, ``alarm`` on the
+       east edge, ``msg_in_ready`` and VSS as inputs and ``disp_eof[2]``
+       renamed (``tests/cases/lef_pins_fault``)
    * - ``check-liberty``
      - at each corner, the slack of every tap and link input (setup, hold) and
        of ``alarm`` and every link output (late and early clock-to-output), once
@@ -174,5 +182,11 @@ views). What is left on the fabric clock's arcs, about 8.6 ps with the model
 the less pessimistic side, comes from the clock mux of ``fabric_clk``, whose
 output slew flat timing takes from its select arc held by case analysis.
 
+The pin moves from 2.1 to a new outline are tabled by ``make pin-moves``,
+which writes the document Pin moves and refuses to when ``check-lef-pins``
+fails. The drop-in check of 2.0 and 2.1 against 1.1 (``check-lef-released``)
+can still be run to rebuild 2.1, but it is no longer among the own checks.
+
 Run times with four threads: ``make views`` 22 s, ``check-lef`` 2 s,
-``check-liberty`` 110 s (the flat sessions take most), ``check-chains`` 7 s.
+``check-lef-pins`` under 1 s, ``check-liberty`` 110 s (the flat sessions take
+most), ``check-chains`` 7 s.
