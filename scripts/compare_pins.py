@@ -150,7 +150,7 @@ def compare(reference, new):
     failures = []
     old_pins, new_pins = reference["pins"], new["pins"]
 
-    # NAMES AND USE
+    # NAMES, USE, DIRECTIONS AND LAYERS
     for name in sorted(set(old_pins) - set(new_pins)):
         failures.append(f"pin {name} is missing")
     for name in sorted(set(new_pins) - set(old_pins)):
