@@ -156,7 +156,7 @@ check-floorplan: $(BUILD_DIR)/place/placed.def
 FAULT_CASE := tests/cases/floorplan_fault
 check-floorplan-fault:
 	@mkdir -p $(BUILD_DIR)
-	@CHECK_DEF=$(FAULT_CASE)/placed.def $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_floorplan_fault.log 2>&1; \
+	@CHECK_DEF=$(FAULT_CASE)/placed.def CHECK_NETLIST=$(FAULT_CASE)/synth.v $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_floorplan_fault.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "check_floorplan ended with $$status on the fault case, not 1"; exit 1; fi; \
 	missing=$$(grep -F -x -v -f $(BUILD_DIR)/check_floorplan_fault.log $(FAULT_CASE)/expected.txt); \

@@ -111,6 +111,17 @@ proc macro_lane {inst} {
     return $lane
 }
 
+# Cell area of one unit's placeable cells, in database units.
+proc unit_area {unit} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [unit_of_name [$inst getName]] ne $unit} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
 # REGIONS
 
 # Returns a dict of region name to boxes, and sets ::region_of_unit, the region of
@@ -192,8 +203,26 @@ proc find_regions {} {
         set outer [list [lindex $edges $channel] $cy0 [lindex $edges [expr {$channel + 1}]] $stack_top]
         dict set regions lanes_$channel [boxes_less $outer $macro_boxes]
     }
-    dict set regions back_north [boxes_less [list $cx0 $stack_top $slot_west $cy1] \
-        [concat $macro_boxes $history_strips [list $pocket]]]
+    # The finalizer takes the north band's east end, beside the east slot, wide
+    # enough for its cells at the ceiling. The matcher and control keep the rest.
+    set band_holes [concat $macro_boxes $history_strips [list $pocket]]
+    set needed [expr {[unit_area u_finalizer] * $::region_growth / $::region_ceiling}]
+    set site [expr {round($::site_width * $::dbu)}]
+    set low $cx0
+    set high $slot_west
+    while {$high - $low > $site} {
+        set middle [expr {($low + $high) / 2}]
+        if {[box_area [boxes_less [list $middle $stack_top $slot_west $cy1] $band_holes]] >= $needed} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    set finalizer_west [expr {$cx0 + (($low - $cx0) / $site) * $site}]
+    puts [format "region finalizer west edge %.2f um, %.0f um2 needed" \
+        [expr {double($finalizer_west) / $::dbu}] [expr {$needed / $::dbu / $::dbu}]]
+    dict set regions back_north [boxes_less [list $cx0 $stack_top $finalizer_west $cy1] $band_holes]
+    dict set regions finalizer [boxes_less [list $finalizer_west $stack_top $slot_west $cy1] $band_holes]
     # The link and the sum memory's pipeline share the east slot, so that the six
     # lanes' flush words enter the pipeline over the slot's whole west edge.
     dict set regions back_east [boxes_less [list $slot_west $cy0 $cx1 $cy1] \
@@ -203,7 +232,7 @@ proc find_regions {} {
     set ::region_of_unit [dict create \
         {g_lane[0]} lanes_0 {g_lane[1]} lanes_0 {g_lane[2]} lanes_1 {g_lane[3]} lanes_1 \
         {g_lane[4]} lanes_2 {g_lane[5]} lanes_2 \
-        u_matcher back_north u_control back_north u_finalizer back_north \
+        u_matcher back_north u_control back_north u_finalizer finalizer \
         u_link back_east u_sum_memory back_east u_history history]
     return $regions
 }

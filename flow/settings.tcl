@@ -45,10 +45,11 @@ set scan_twins {
 
 # FLOORPLAN
 
-# Release 1.1's outline, which the chip's floorplan holds. It came from a start of
-# 64% of the core left by macros and halos, at 2.5:1, with 1.1's cells.
-set die_width 3950.0
-set die_height 1580.0
+# Release 3.0's outline. Its core less macros and halos is sized so that 2.1's
+# synthesized cells (1.679 mm2 scan-mapped) start at 64%, at 2.5:1 with 2.x's
+# margins: 2.62 to 2.63 mm2 free, a die of 3875 x 1550 um, where they start at 63.9%.
+set die_width 3875.0
+set die_height 1550.0
 set die_aspect 2.5           ;# die width over height, long edge south
 set core_margin 40.0         ;# core to die on every side, room for the ring
 set max_die_area 7.0e6       ;# um2
@@ -95,6 +96,11 @@ set place_density 0.70
 set cell_padding 1           ;# sites each side in placement
 # Depth of the strips at the history banks' pin edges that belong to history.
 set history_strip_depth 26.46 ;# 7 rows
+# The finalizer's region is sized so that its cells, with the cells the flow
+# adds among them, fill it to the ceiling. Route-20's north band grew from 533,397
+# um2 of unit cells at placement to 618,235 um2 of all cells after the flow.
+set region_ceiling 0.80
+set region_growth 1.16
 set gate_region_min 8        ;# registers of a gated group that a region needs for a gate of its own
 set max_fanout 8             ;# Liberty's limit, also on clock nets
 

@@ -24,7 +24,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # SETTINGS
 
-if {$die_width != 3950.0 || $die_height != 1580.0} { fail "die setting is $die_width x $die_height um, not release 1.1's 3950 x 1580" }
+if {$die_width != 3875.0 || $die_height != 1550.0} { fail "die setting is $die_width x $die_height um, not release 3.0's 3875 x 1550" }
 if {$die_aspect != 2.5} { fail "die aspect setting is $die_aspect, not 2.5" }
 if {$routing_layers ne "Metal1-Metal5"} { fail "signal layers are $routing_layers, not Metal1-Metal5" }
 if {$thread_count != 8} { fail "thread count is $thread_count, not 8" }
@@ -35,10 +35,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {abs($die_width - 3950.0) > 0.001 || abs($die_height - 1580.0) > 0.001} {
-    fail [format "die %.2f x %.2f um is not release 1.1's outline of 3950 x 1580 um" $die_width $die_height]
+if {abs($die_width - 3875.0) > 0.001 || abs($die_height - 1550.0) > 0.001} {
+    fail [format "die %.2f x %.2f um is not release 3.0's outline of 3875 x 1550 um" $die_width $die_height]
 }
-if {abs($die_width / $die_height - 2.5) > 0.001} {
+if {abs($die_width / $die_height - 2.5) > 1e-6} {
     fail [format "die %.2f x %.2f um is %.4f:1, not 2.5:1" $die_width $die_height [expr {$die_width / $die_height}]]
 } else {
     pass [format "die %.2f x %.2f um, 2.5:1, long edge south" $die_width $die_height]
@@ -52,9 +52,12 @@ foreach {side gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[
 # UTILIZATION
 
 # Utilization is cell area over the core less the macros and their halos, each
-# halo taken inside the core only. The synthesized cells start at 58.8%
-# in 1.1's outline, and the flow adds about a tenth by placement, so the placed
-# design must lie between 58% and 70%.
+# halo taken inside the core only. The outline is sized so that the synthesized
+# cells, each flop at its scan twin's area, start at 63.5% to 64.5%. The flow adds
+# about a tenth by placement, so the placed design must lie between 63.5% and 75%.
+set start_min 63.5
+set start_max 64.5
+set placed_max 75.0
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -75,13 +78,45 @@ foreach inst [$block getInsts] {
     }
 }
 set free_area [expr {double([$core dx]) * [$core dy] - $macro_area}]
+
+# The synthesized cells are counted by master from the netlist.
+set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$build_dir/synth/$design.v"}]
+set start_area 0.0
+set start_cells 0
+if {![file readable $netlist]} {
+    fail "no readable synthesized netlist at $netlist"
+} else {
+    set channel [open $netlist]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*(sg13g2_\w+)\s+\S+\s*\(} $line -> name]} continue
+        if {[dict exists $scan_twins $name]} { set name [dict get $scan_twins $name] }
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            fail "netlist cell $name has no LEF master"
+            continue
+        }
+        set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight]}]
+        incr start_cells
+    }
+    close $channel
+}
+set start [expr {$free_area > 0 ? 100.0 * $start_area / $free_area : 0.0}]
 set utilization [expr {$free_area > 0 ? 100.0 * $cell_area / $free_area : 0.0}]
 if {$free_area <= 0} {
     fail "the macros and their halos fill the core"
-} elseif {$utilization < 58.0 || $utilization > 70.0} {
-    fail [format "standard cell utilization %.1f%% lies outside 58 to 70%% (start 58.8%%)" $utilization]
 } else {
-    pass [format "standard cell utilization %.1f%% of the core left by macros and halos" $utilization]
+    if {$start < $start_min || $start > $start_max} {
+        fail [format "starting utilization %.1f%% (%d synthesized cells, %.0f um2) lies outside %.1f to %.1f%%" \
+            $start $start_cells [expr {$start_area / $dbu / $dbu}] $start_min $start_max]
+    } else {
+        pass [format "starting utilization %.1f%% (%d synthesized cells, %.0f um2, free %.0f um2)" \
+            $start $start_cells [expr {$start_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}]]
+    }
+    if {$utilization < $start_min || $utilization > $placed_max} {
+        fail [format "placed utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $start_min $placed_max]
+    } else {
+        pass [format "placed utilization %.1f%% of the core left by macros and halos" $utilization]
+    }
 }
 
 # MACROS, HALOS AND KEEP-OUTS
