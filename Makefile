@@ -90,6 +90,13 @@ $(BUILD_DIR)/cts/cts.def: $(STAMPS)/cts.sum
 	$(call run_layout,flow/cts.tcl,$(BUILD_DIR)/cts/cts.log)
 	@cat $(BUILD_DIR)/cts/summary.txt
 
+# Global routing and its repair alone, to judge a layout before detailed routing.
+.PHONY: global-route
+global-route: $(BUILD_DIR)/cts/cts.def
+	@mkdir -p $(BUILD_DIR)/route
+	ROUTE_GLOBAL_ONLY=1 $(call run_layout,flow/route.tcl,$(BUILD_DIR)/route/global.log)
+	@grep -E '^global route|^after repair' $(BUILD_DIR)/route/global.log
+
 route: $(BUILD_DIR)/route/route.def
 $(BUILD_DIR)/route/route.def: $(STAMPS)/route.sum
 	@mkdir -p $(dir $@)

@@ -67,6 +67,15 @@ check_placement -verbose
 
 # DETAILED ROUTE
 
+# Detailed routing starts only once global routing leaves no gcell edge over its
+# adjusted capacity. Judging a layout at global route stops here too.
+write_db $stage_dir/global.odb
+puts [format "global route for detailed routing: %d gcell edges over, setup WNS %.3f ns" $repair_overflow $repair_setup]
+if {$repair_overflow > 0} {
+    error "global routing leaves $repair_overflow gcell edges over their adjusted capacity, so detailed routing is not started"
+}
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} { exit 0 }
+
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 # The wiring check is the router's own. Without it the figures are left unstated,
