@@ -51,89 +51,105 @@ proc region_centre {region} {
         [expr {[$::core yMin] + ($region % 2 + 0.5) * $::region_height}]
 }
 
-set gates [lsearch -all -inline -not [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : ""}
-}] {}]
-set split_gates 0
-set gate_copies 0
-foreach inst $gates {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set members [dict create]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        dict lappend members [region_of $x $y] $iterm
-    }
-    if {[dict size $members] < 2} continue
+# Returns the copies made.
+proc split_gated_groups {} {
+    set block [ord::get_db_block]
+    set gates [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : ""}
+    }] {}]
+    set copies {}
+    foreach inst $gates {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set members [dict create]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            dict lappend members [region_of $x $y] $iterm
+        }
+        if {[dict size $members] < 2} continue
 
-    # The region with most registers keeps the gate.
-    set kept [lsort -integer -decreasing -index 1 [lmap region [dict keys $members] {
-        list $region [llength [dict get $members $region]]
-    }]]
-    set own [lmap item $kept { expr {[lindex $item 1] >= $gate_region_min ? [lindex $item 0] : ""} }]
-    set own [lsearch -all -inline -not $own {}]
-    if {[llength $own] < 2} continue
-    set groups [dict create]
-    foreach region [dict keys $members] {
-        set target $region
-        if {$region ni $own} {
-            lassign [region_centre $region] x y
-            set best_distance 1e18
-            foreach other $own {
-                lassign [region_centre $other] other_x other_y
-                set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-                if {$distance < $best_distance} { set target $other; set best_distance $distance }
+        # The region with most registers keeps the gate.
+        set kept [lsort -integer -decreasing -index 1 [lmap region [dict keys $members] {
+            list $region [llength [dict get $members $region]]
+        }]]
+        set own [lmap item $kept { expr {[lindex $item 1] >= $::gate_region_min ? [lindex $item 0] : ""} }]
+        set own [lsearch -all -inline -not $own {}]
+        if {[llength $own] < 2} continue
+        set groups [dict create]
+        foreach region [dict keys $members] {
+            set target $region
+            if {$region ni $own} {
+                lassign [region_centre $region] x y
+                set best_distance 1e18
+                foreach other $own {
+                    lassign [region_centre $other] other_x other_y
+                    set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                    if {$distance < $best_distance} { set target $other; set best_distance $distance }
+                }
             }
+            dict lappend groups $target {*}[dict get $members $region]
         }
-        dict lappend groups $target {*}[dict get $members $region]
-    }
 
-    incr split_gates
-    foreach region [lrange $own 1 end] {
-        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_region$region"]
-        if {[set group [$inst getGroup]] ne "NULL"} { $group addInst $copy }
-        foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
-        set copy_net [odb::dbNet_create $block "[$net getName]_region$region"]
-        [$copy findITerm GCLK] connect $copy_net
-        foreach iterm [dict get $groups $region] {
-            $iterm disconnect
-            $iterm connect $copy_net
+        incr ::split_gates
+        foreach region [lrange $own 1 end] {
+            set name "[$inst getName]_region$region"
+            while {[$block findInst $name] ne "NULL"} { append name _1 }
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            if {[set group [$inst getGroup]] ne "NULL"} { $group addInst $copy }
+            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            set net_name "[$net getName]_region$region"
+            while {[$block findNet $net_name] ne "NULL"} { append net_name _1 }
+            set copy_net [odb::dbNet_create $block $net_name]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm [dict get $groups $region] {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setPlacementStatus PLACED
+            lappend copies $copy
         }
-        $copy setPlacementStatus PLACED
-        incr gate_copies
     }
+    global_connect
+    return $copies
 }
-global_connect
-puts "clock gates split by region: $split_gates gates, $gate_copies copies"
 
 # A gate's latch is clocked at the top of its subtree, and its output net is the
 # subtree's root, so each gate goes to the centroid of the registers it clocks
-# before legalization. The spread of each group is reported.
-set moved_gates 0
-set widest_group 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# before legalization. Returns the widest group's spread in um.
+proc centre_gates {gates} {
+    set widest 0.0
+    foreach inst $gates {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set count [llength $xs]
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double($count))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
+        set spread [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        if {$spread > $widest} { set widest $spread }
     }
-    if {![llength $xs]} continue
-    set count [llength $xs]
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double($count))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
-    $inst setLocation $x $y
-    incr moved_gates
-    set spread [expr {double(max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    if {$spread > $widest_group} { set widest_group $spread }
+    return $widest
 }
+
+set split_gates 0
+set gate_copies [llength [split_gated_groups]]
+puts "clock gates split by region: $split_gates gates, $gate_copies copies"
+
+set gates [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : ""}
+}] {}]
+set moved_gates [llength $gates]
+set widest_group [centre_gates $gates]
 puts [format "clock gates put at the centroid of their registers: %d, widest group %.0f um" $moved_gates $widest_group]
 
 # SRAM CAPTURE REGISTERS
@@ -237,6 +253,15 @@ if {$scan_loads > $max_fanout} {
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
+
+# Legalization can carry a few registers of a group over a region edge. Groups
+# that now hold gate_region_min registers in a second region are split again.
+set late_copies [split_gated_groups]
+puts "clock gates split again after legalization: [llength $late_copies] copies"
+if {[llength $late_copies]} {
+    centre_gates $late_copies
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
