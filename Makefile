@@ -137,6 +137,12 @@ $(BUILD_DIR)/finish/layout.png: $(BUILD_DIR)/finish/final.def $(PICTURE_LEFS) sc
 	    > $(BUILD_DIR)/finish/png.log 2>&1 || { tail -20 $(BUILD_DIR)/finish/png.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/finish/png.log
 
+# The clock tree stage's placement with global routing's overflowed gcell edges.
+.PHONY: congestion-picture
+congestion-picture: $(BUILD_DIR)/cts/cts.def
+	$(PYTHON_EXE) scripts/layout_png.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --png $(BUILD_DIR)/route/congestion.png \
+	    --width 1800 --congestion $(BUILD_DIR)/route/congestion_repair.rpt
+
 # Hold at the fast corner, in a session of its own with only the fast libraries.
 hold-fast: $(BUILD_DIR)/finish/final.def
 	for mode in func shift; do \

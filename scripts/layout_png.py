@@ -417,6 +417,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1800)
+    parser.add_argument("--congestion", help="global routing's congestion report, whose gcell edges are marked")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -463,6 +464,7 @@ def main():
     halos = layer(0xFFFFFF, line=0)
     words = layer(0x000000, line=0)
     quiet_words = layer(0x505050, line=0)
+    overflow_marks = layer(0xFF0000, 0xA00000)
 
     # DIE AND MACROS
     outline.insert(die)
@@ -549,11 +551,27 @@ def main():
                 taken.append(box)
                 break
 
+    # OVERFLOW
+    # Each gcell edge over its capacity is a red square of at least 12 um.
+    overflowed = 0
+    if arguments.congestion:
+        with open(arguments.congestion) as handle:
+            report = handle.read()
+        boxes = re.findall(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", report)
+        if len(boxes) != report.count("violation type:"):
+            fail(f"{arguments.congestion}: {report.count('violation type:')} entries but {len(boxes)} boxes read")
+        for x0, y0, x1, y1 in boxes:
+            box = db.DBox(float(x0), float(y0), float(x1), float(y1))
+            grow = max(0.0, 0.5 * (12.0 - min(box.width(), box.height())))
+            overflow_marks.insert(box.enlarged(grow, grow))
+        overflowed = len(boxes)
+
     # TITLE
     write(words, f"{design['name']} placement by unit", title_size, die.left, die.top + 95.0, align="left", bold=bold)
     note = (f"{len(cells):,} cells and {len(macros)} macros from {os.path.basename(arguments.def_path)}; "
             "colour by unit over 3 x 3 bins, shade by cell area per bin; "
-            "fill, decap, tap and antenna cells and the power grid left out")
+            "fill, decap, tap and antenna cells and the power grid left out"
+            + (f"; red: {overflowed} gcell edges over capacity" if arguments.congestion else ""))
     write(quiet_words, note, legend_size, die.left, die.top + 40.0, align="left")
 
     # LEGEND
