@@ -234,6 +234,11 @@ proc find_regions {} {
         {g_lane[4]} lanes_2 {g_lane[5]} lanes_2 \
         u_matcher back_north u_control back_north u_finalizer finalizer \
         u_link back_east u_sum_memory back_east u_history history]
+
+    # The link's mask staging registers load 32 bits a word and drive 255 bits
+    # into control, so they sit with control and the narrow side crosses the band.
+    set ::region_of_registers [dict create \
+        u_link.mask_buffer back_north u_link.mask_write_bits back_north u_link.mask_write_channel back_north]
     return $regions
 }
 
@@ -241,6 +246,13 @@ proc unit_of_name {name} {
     set first [lindex [split $name .] 0]
     regsub -all {\\} $first {} first
     return $first
+}
+
+# A register's name up to its bit index, such as u_link.mask_buffer.
+proc register_of_name {name} {
+    regsub -all {\\} $name {} name
+    regexp {^[^\[$]*} $name stem
+    return $stem
 }
 
 # Creates the regions and their groups, and puts every placeable cell of a unit
@@ -264,11 +276,15 @@ proc build_regions {} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set unit [unit_of_name [$inst getName]]
-        if {![dict exists $::region_of_unit $unit]} {
+        set register [register_of_name [$inst getName]]
+        if {[dict exists $::region_of_registers $register]} {
+            set name [dict get $::region_of_registers $register]
+        } elseif {[dict exists $::region_of_unit $unit]} {
+            set name [dict get $::region_of_unit $unit]
+        } else {
             lappend loose $inst
             continue
         }
-        set name [dict get $::region_of_unit $unit]
         [dict get $groups $name] addInst $inst
         dict incr members $name
     }
