@@ -171,20 +171,30 @@ check-antenna-strict-fault: $(ANTENNA_DECK)
 # releases it, so the layouts carry no regions. The check finds them again from
 # the macros, rows and the settings in flow/settings.tcl, must find placement's
 # logged regions, and fails a unit with over 5% of its cell area outside its
-# region. A tap net is each net from a tap port through its buffers into the
-# lane, and one longer than the lane region's depth plus the tap's pin span fails.
-# Release 2.0's nets are printed beside this layout's.
+# region. The finalizer's region starts at the west edge in placement's log, which
+# must lie within 5% of the area that the check bisects from the DEF's finalizer
+# cells, since cells are resized after placement. A region whose cells, the
+# flow's own included, fill more than region_ceiling of it fails on the placed and
+# the final layout. A tap net is each net from a tap port through its buffers into
+# the lane, and one longer than the lane region's depth plus the tap's pin span
+# fails. Release 2.0's tap and line buffer nets and release 2.1's back-end nets
+# are printed beside this layout's.
 REGIONS_LEFS = $(ANTENNA_LEFS)
 REGIONS_FIGURES := tests/cases/regions/release_2_0.txt
-CHECK_REGIONS = python3 scripts/check_regions.py --lef $(REGIONS_LEFS) --figures $(REGIONS_FIGURES)
+REGIONS_BACK_END_FIGURES := tests/cases/regions/release_2_1.txt
+CHECK_REGIONS = python3 scripts/check_regions.py --lef $(REGIONS_LEFS) --figures $(REGIONS_FIGURES) \
+    --back-end-figures $(REGIONS_BACK_END_FIGURES)
 
-.PHONY: check-regions check-regions-fault check-regions-good regions-reference regions-fault-case
+.PHONY: check-regions check-regions-fault check-regions-good regions-reference regions-back-end-reference regions-fault-case
 check-regions:
 	@status=0; for layout in $(PLACED_DEF) $(FINAL_DEF); do \
 	    $(CHECK_REGIONS) --place-log $(BUILD_DIR)/place/place.log $$layout || status=1; echo; done; exit $$status
 
-# Sampled cells of every unit with the tap and line buffer nets, unmoved in the
-# good case and with lane 4's cells in the north band over its column in the fault.
+# Sampled cells of every unit with the tap and line buffer nets and some back-end
+# nets, unmoved in the good case and with lane 4's cells in the north band over
+# its column in the fault. Both keep every finalizer cell, since its region is
+# bisected from them without a placement log, and the fault fills the finalizer's
+# region past the ceiling with buffers.
 check-regions-fault:
 	@scripts/expect_failure.sh check_regions tests/cases/regions_fault/expected.txt $(CHECKS_DIR)/regions_fault.log \
 	    $(CHECK_REGIONS) tests/cases/regions_fault/fault.def
@@ -200,6 +210,12 @@ regions-reference:
 	@test -n "$(REFERENCE_DEF)" || { echo "name release 2.0's final DEF, as in make regions-reference REFERENCE_DEF=path/final.def"; exit 1; }
 	python3 scripts/check_regions.py $(REFERENCE_DEF) --lef $(REGIONS_LEFS) --reference $(REGIONS_FIGURES) \
 	    --label "release 2.0's final DEF (route-19, tag v2.0)"
+
+# Release 2.1's back-end nets, from its final DEF (REFERENCE_DEF=).
+regions-back-end-reference:
+	@test -n "$(REFERENCE_DEF)" || { echo "name release 2.1's final DEF, as in make regions-back-end-reference REFERENCE_DEF=path/final.def"; exit 1; }
+	python3 scripts/check_regions.py $(REFERENCE_DEF) --lef $(REGIONS_LEFS) --back-end-reference $(REGIONS_BACK_END_FIGURES) \
+	    --label "release 2.1's final DEF (route-20, tag v2.1)"
 
 # SCAN SHIFT NETLIST
 

@@ -9,16 +9,22 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SETTINGS = ("macro_halo", "history_strip_depth", "row_height")
+SETTINGS = {"macro_halo": "um", "history_strip_depth": "um", "row_height": "um", "site_width": "um",
+            "region_ceiling": "", "region_growth": ""}
 SHARE_LIMIT = 0.05
+# Cells are resized and removed after the regions are found, so the finalizer's
+# cell area in a DEF is a little under placement's: 1.4% on 3.0's placed DEF, and
+# route-20 lost another 1.5% from its placed to its final DEF.
+FINALIZER_TOLERANCE = 0.05
 
 REGION_OF_UNIT = {
     "g_lane[0]": "lanes_0", "g_lane[1]": "lanes_0", "g_lane[2]": "lanes_1", "g_lane[3]": "lanes_1",
     "g_lane[4]": "lanes_2", "g_lane[5]": "lanes_2",
-    "u_matcher": "back_north", "u_control": "back_north", "u_finalizer": "back_north",
+    "u_matcher": "back_north", "u_control": "back_north", "u_finalizer": "finalizer",
     "u_link": "back_east", "u_sum_memory": "back_east", "u_history": "history",
 }
-REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "back_east", "history")
+REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "finalizer", "back_east", "history")
+BACK_END = ("u_sum_memory", "u_matcher", "u_control", "u_finalizer", "u_link", "u_history")
 LANES = 6
 FIGURES = ("tap", "tap_reach", "line_buffer")
 LINE_BUFFER = "g_lane[{}].u_lane.u_line_buffer.u_macro"
@@ -28,6 +34,7 @@ SKIPPED_CLASSES = {"SPACER", "WELLTAP", "TIEHIGH", "TIELOW", "ANTENNACELL", "END
 TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
 REPEATER = re.compile(r"^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_\d+)$")
 LANE_OF_MACRO = re.compile(r"lane\[(\d+)\]")
+CLOCK_PIN = re.compile(r"^(CLK|[AB]_(BIST_)?CLK)$")
 
 
 class Failure(Exception):
@@ -104,6 +111,14 @@ def read_unit_regions(path):
     if len(words) % 2:
         raise Failure(f"{path}: region_of_unit does not pair units with regions")
     return dict(zip(words[0::2], words[1::2]))
+
+
+def sets_region(path, name):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    return re.search(rf"dict set regions {name}\b", text) is not None
 
 
 # LEF
@@ -217,7 +232,6 @@ def read_def(path, masters):
     design = {"units": None, "die": None, "rows": [], "components": {}, "order": [], "pins": {},
               "blockages": [], "nets": {}, "repeaters": set(), "counts": {}, "sections": set()}
     components = design["components"]
-    lane_macros = {LINE_BUFFER.format(lane) for lane in range(LANES)}
     repeaters = design["repeaters"]
     section = None
     statement = []
@@ -280,21 +294,15 @@ def read_def(path, masters):
 
     def net(name, text, use, index):
         connections = []
-        keep = False
         for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s*SYNTHESIZED)?\s*\)", text):
             instance, terminal = match.group(1), match.group(2)
             if instance == "PIN":
                 connections.append(("PIN", unescape(terminal)))
-                keep = True
-                continue
-            instance = unescape(instance)
-            connections.append((instance, terminal))
-            if instance in repeaters or instance in lane_macros:
-                keep = True
+            else:
+                connections.append((unescape(instance), terminal))
         if not connections and text.strip():
             unreadable(text, index)
-        if keep:
-            design["nets"][name] = (connections, use)
+        design["nets"][name] = (connections, use)
         design["counts"]["NETS"] = design["counts"].get("NETS", 0) + 1
 
     try:
@@ -515,7 +523,21 @@ def find_core(design, sites):
     return box
 
 
-def find_regions(design, masters, sites, settings):
+def unit_cell_area(design, masters, unit):
+    """A unit's cell area in database units, every master but the macros, as placement sums it."""
+    units = design["units"]
+    area = 0.0
+    for name, entry in design["components"].items():
+        master = masters[entry[0]]
+        if unit_of(name) != unit or master["class"].split()[:1] == ["BLOCK"]:
+            continue
+        area += float(half_up(master["size"][0] * units)) * half_up(master["size"][1] * units)
+    return area
+
+
+def find_regions(design, masters, sites, settings, finalizer_west=None):
+    """The flow's regions. The finalizer's west edge is placement's when given, else
+    bisected here from the DEF's finalizer cells."""
     units = design["units"]
     core = find_core(design, sites)
     cx0, cy0, cx1, cy1 = core
@@ -630,13 +652,37 @@ def find_regions(design, masters, sites, settings):
     regions = {}
     for channel in (0, 1, 2):
         regions[f"lanes_{channel}"] = boxes_less((edges[channel], cy0, edges[channel + 1], stack_top), macro_boxes)
-    regions["back_north"] = boxes_less((cx0, stack_top, slot_west, cy1), macro_boxes + history + [pocket])
-    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), macro_boxes + history + [pocket])
+
+    # Finalizer at the north band's east end
+    band_holes = macro_boxes + history + [pocket]
+    site = half_up(settings["site_width"] * units)
+
+    def band_free(west):
+        return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes_less((west, stack_top, slot_west, cy1), band_holes))
+
+    def west_edge(needed):
+        low, high = cx0, slot_west
+        while high - low > site:
+            middle = (low + high) // 2
+            if band_free(middle) >= needed:
+                low = middle
+            else:
+                high = middle
+        return cx0 + (low - cx0) // site * site
+
+    finalizer_area = unit_cell_area(design, masters, "u_finalizer")
+    needed = finalizer_area * settings["region_growth"] / settings["region_ceiling"]
+    computed_west = west_edge(needed)
+    west = computed_west if finalizer_west is None else finalizer_west
+    regions["back_north"] = boxes_less((cx0, stack_top, west, cy1), band_holes)
+    regions["finalizer"] = boxes_less((west, stack_top, slot_west, cy1), band_holes)
+    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), band_holes)
     regions["history"] = history
     for name, boxes in regions.items():
         regions[name] = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
     layout = {"core": core, "macros": macros, "stack_top": stack_top, "edges": edges, "halo": halo,
-              "pocket": pocket}
+              "pocket": pocket, "finalizer_area": finalizer_area, "needed": needed, "computed_west": computed_west,
+              "west_edge": west_edge}
     return regions, layout, problems
 
 
@@ -771,7 +817,134 @@ def line_buffer_nets(design, masters, lane):
     return measured, skipped
 
 
+def net_points(design, masters, connections):
+    """Placed pin centres of a net, and the instance and terminal that drive it
+    ("PIN" and the port for a port)."""
+    points, driver = [], None
+    for instance, terminal in connections:
+        if instance == "PIN":
+            pin = design["pins"].get(terminal)
+            if pin is None:
+                raise Failure(f"a net names no port {terminal}")
+            if pin["x"] is not None:
+                points.append((pin["x"], pin["y"]))
+            if pin["direction"] == "INPUT":
+                driver = (instance, terminal)
+            continue
+        point, master, _ = pin_point(design, masters, instance, terminal)
+        if point is not None:
+            points.append(point)
+        if master["pins"][terminal]["direction"] == "OUTPUT":
+            driver = (instance, terminal)
+    return points, driver
+
+
+def back_end_nets(design, masters):
+    """The longest net from the sum memory's pipeline to the finalizer, alone and
+    followed through the flow's buffers, and per back-end unit the half-perimeter
+    of its nets, both of those wholly in the unit and of those whose other pins are
+    on cells of no unit. Clock nets are left out, and tie nets from the longest.
+    The sum memory macro is part of the pipeline only where it drives the net."""
+    components = design["components"]
+    measured = {}
+
+    def measure(name):
+        if name not in measured:
+            points, driver = net_points(design, masters, design["nets"][name][0])
+            measured[name] = (half_perimeter(points) if len(points) > 1 else 0, driver)
+        return measured[name]
+
+    def clock(name):
+        connections, use = design["nets"][name]
+        return use == "CLOCK" or any(instance != "PIN" and CLOCK_PIN.match(terminal) for instance, terminal in connections)
+
+    def block(instance):
+        return masters[components[instance][0]]["class"].startswith("BLOCK")
+
+    single = buffered = None
+    wire = {unit: [0, 0, 0, 0] for unit in BACK_END}
+    for name, (connections, _) in design["nets"].items():
+        owners = {unit_of(instance) if instance != "PIN" else "PIN" for instance, _ in connections}
+        named = owners - {""}
+        alone = len(named) == 1 and next(iter(named)) in wire
+        pipeline = "u_sum_memory" in owners
+        if not (alone or pipeline) or clock(name):
+            continue
+        length, driver = measure(name)
+        if alone:
+            totals = wire[next(iter(named))]
+            totals[2] += length
+            totals[3] += 1
+            if "" not in owners:
+                totals[0] += length
+                totals[1] += 1
+
+        if not pipeline or (driver and driver[0] != "PIN" and TIE_CELL.match(components[driver[0]][0])):
+            continue
+
+        # Single nets
+        if "u_finalizer" in owners and any(unit_of(instance) == "u_sum_memory" and
+                                           (driver == (instance, terminal) or not block(instance))
+                                           for instance, terminal in connections if instance != "PIN"):
+            if single is None or length > single[0]:
+                single = (length, name, driver[0] if driver else "no driver")
+
+        # From a pipeline driver through the flow's buffers
+        if not driver or driver[0] == "PIN" or unit_of(driver[0]) != "u_sum_memory":
+            continue
+        start = pin_point(design, masters, *driver)[0]
+        ends, queue, seen = [], [name], set()
+        while queue:
+            piece = queue.pop()
+            if piece in seen:
+                continue
+            seen.add(piece)
+            for instance, terminal in design["nets"][piece][0]:
+                if instance == "PIN" or (instance, terminal) == measure(piece)[1]:
+                    continue
+                if instance in design["repeaters"]:
+                    master = masters[components[instance][0]]
+                    queue += [net for pin, net in design["instance_nets"][instance]
+                              if master["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+                elif unit_of(instance) == "u_finalizer":
+                    ends.append(pin_point(design, masters, instance, terminal)[0])
+        ends = [point for point in ends if point is not None]
+        if start is not None and ends:
+            span = half_perimeter([start] + ends)
+            if buffered is None or span > buffered[0]:
+                buffered = (span, name, driver[0], sorted(seen))
+    return single, buffered, wire
+
+
 # REFERENCE FIGURES
+
+def read_back_end_reference(path):
+    figures = {}
+    try:
+        with open(path) as file:
+            lines = file.read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read the reference figures {path}: {error.strerror}")
+    if not lines or not lines[0].startswith("# Generated by scripts/check_regions.py --back-end-reference"):
+        raise Failure(f"{path} does not start with the line that names its generator")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip() or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"(sum_to_finalizer|sum_to_finalizer_buffered|wire|wire_with_flow) (\S+) (\d+\.\d+)(?: (\d+))?",
+                             line.strip())
+        if not match or match.group(1).startswith("wire") != (match.group(4) is not None):
+            raise Failure(f"{path}:{number}: cannot read: {line.strip()}")
+        if match.group(1).startswith("wire"):
+            figures[(match.group(1), match.group(2))] = (float(match.group(3)), int(match.group(4)))
+        else:
+            figures[match.group(1)] = (float(match.group(3)), match.group(2))
+    keys = ["sum_to_finalizer", "sum_to_finalizer_buffered"]
+    keys += [(kind, unit) for kind in ("wire", "wire_with_flow") for unit in BACK_END]
+    missing = [key if isinstance(key, str) else " ".join(key) for key in keys if key not in figures]
+    if missing:
+        raise Failure(f"{path} lacks {', '.join(missing)}")
+    return figures
+
 
 def read_reference(path):
     figures = {}
@@ -796,14 +969,23 @@ def read_reference(path):
 
 
 def read_flow_regions(path):
-    """The region lines that placement logs as it builds the regions."""
+    """The region lines that placement logs as it builds the regions, and the
+    finalizer's west edge and needed area (None when the log has no such line)."""
     regions = {}
+    edge = None
     try:
         with open(path) as file:
             for line in file:
                 if not line.startswith("region "):
                     continue
                 match = re.fullmatch(r"region (\S+)\s+(\d+) boxes\s+(\d+) um2 free,\s+(\d+) cells", line.strip())
+                west = re.fullmatch(r"region finalizer west edge (\d+\.\d+) um, (\d+) um2 needed", line.strip())
+                if west:
+                    found = (float(west.group(1)), int(west.group(2)))
+                    if edge not in (None, found):
+                        raise Failure(f"{path} logs two finalizer west edges, {edge[0]:.2f} and {found[0]:.2f} um")
+                    edge = found
+                    continue
                 if not match:
                     raise Failure(f"{path}: cannot read: {line.strip()}")
                 regions[match.group(1)] = (int(match.group(2)), int(match.group(3)))
@@ -812,7 +994,7 @@ def read_flow_regions(path):
     missing = [name for name in REGIONS if name not in regions]
     if missing or len(regions) != len(REGIONS):
         raise Failure(f"{path} logs regions {sorted(regions)}, not {list(REGIONS)}")
-    return regions
+    return regions, edge
 
 
 def digest(path):
@@ -834,8 +1016,12 @@ def main():
                         help="the flow's regions, whose units and region names must be the check's")
     parser.add_argument("--figures", default=os.path.join(ROOT, "tests", "cases", "regions", "release_2_0.txt"),
                         help="release 2.0's figures, printed beside this layout's")
+    parser.add_argument("--back-end-figures", default=os.path.join(ROOT, "tests", "cases", "regions", "release_2_1.txt"),
+                        help="release 2.1's back-end nets, printed beside this layout's")
     parser.add_argument("--reference", metavar="OUTPUT",
-                        help="measure the nets alone and write them as reference figures")
+                        help="measure the nets alone and write the tap and line buffer nets as reference figures")
+    parser.add_argument("--back-end-reference", metavar="OUTPUT",
+                        help="measure the nets alone and write the back-end nets as reference figures")
     parser.add_argument("--place-log", help="placement's log, whose region lines must equal the regions found here")
     parser.add_argument("--label", help="what the reference DEF is, for the first line of OUTPUT")
     args = parser.parse_args()
@@ -854,16 +1040,20 @@ def main():
 
 
 def run(args, problems):
-    reference_mode = args.reference is not None
+    reference_mode = args.reference is not None or args.back_end_reference is not None
     settings = read_settings(args.settings)
     flow_units = read_unit_regions(args.regions)
     if flow_units != REGION_OF_UNIT:
         raise Failure(f"{args.regions} gives units other regions than the check does: "
                       f"{sorted(set(flow_units.items()) ^ set(REGION_OF_UNIT.items()))}")
-    figures = None
+    figures = back_end_figures = None
     if not reference_mode:
         try:
             figures = read_reference(args.figures)
+        except Failure as failure:
+            problems.append(str(failure))
+        try:
+            back_end_figures = read_back_end_reference(args.back_end_figures)
         except Failure as failure:
             problems.append(str(failure))
     masters, sites = read_lefs(args.lef)
@@ -873,23 +1063,55 @@ def run(args, problems):
     square = float(units * units)
     print(f"check_regions: {args.def_path}{' (reference, nets alone)' if reference_mode else ''}")
 
-    regions, layout, region_problems = find_regions(design, masters, sites, settings)
+    # The finalizer's west edge is placement's, and its own bisection must agree.
+    flow_regions = edge = None
+    if args.place_log:
+        flow_regions, edge = read_flow_regions(args.place_log)
+        if edge is None and sets_region(args.regions, "finalizer"):
+            problems.append(f"{args.place_log} logs no west edge for the finalizer region that {args.regions} sizes, "
+                            f"so the edge is bisected here")
+    west = half_up(edge[0] * units) if edge else None
+    regions, layout, region_problems = find_regions(design, masters, sites, settings, west)
     problems.extend(region_problems)
     core = layout["core"]
     print("core from {} rows: ({:.2f} {:.2f}) ({:.2f} {:.2f}) um, {} macros".format(
         len(design["rows"]), *(value / units for value in core), len(layout["macros"])))
     print("pocket left to the top level: ({:.2f} {:.2f}) ({:.2f} {:.2f}) um".format(
         *(value / units for value in layout["pocket"])))
-    print("settings: " + ", ".join(f"{name} {value:g} um" for name, value in settings.items()))
+    print("settings: " + ", ".join(f"{name} {value:g}{' ' if SETTINGS[name] else ''}{SETTINGS[name]}"
+                                   for name, value in settings.items()))
     for name in REGIONS:
         if not regions.get(name):
             raise Failure(f"region {name} has no boxes")
+
+    # FINALIZER'S WEST EDGE
+
+    west_edge = layout["west_edge"]
+    print(f"finalizer cells {layout['finalizer_area'] / square:.0f} um2 in this DEF, so {layout['needed'] / square:.0f} um2 "
+          f"needed, bisected to a west edge of {layout['computed_west'] / units:.2f} um")
+    if edge:
+        widest = west_edge(layout["needed"] * (1 + FINALIZER_TOLERANCE))
+        narrowest = west_edge(layout["needed"] * (1 - FINALIZER_TOLERANCE))
+        print(f"finalizer west edge {edge[0]:.2f} um and {edge[1]} um2 needed in placement's log; cells resized since "
+              f"placement are allowed {100 * FINALIZER_TOLERANCE:.0f}% of the needed area, an edge from "
+              f"{widest / units:.2f} to {narrowest / units:.2f} um")
+        if not widest <= west <= narrowest:
+            problems.append(f"the finalizer's west edge of {edge[0]:.2f} um in {args.place_log} lies outside "
+                            f"{widest / units:.2f} to {narrowest / units:.2f} um, bisected here from "
+                            f"{layout['needed'] / square:.0f} um2 needed within {100 * FINALIZER_TOLERANCE:.0f}%")
+
+        # The log rounds the needed area to 1 um2.
+        low, high = west_edge((edge[1] + 0.5) * square), west_edge((edge[1] - 0.5) * square)
+        if not low <= west <= high:
+            problems.append(f"placement's finalizer west edge of {edge[0]:.2f} um is not what its own {edge[1]} um2 "
+                            f"needed bisects to here ({low / units:.2f} um)")
+    else:
+        print("no placement log, so the finalizer region starts at the edge bisected here")
 
     # PLACEMENT'S REGIONS
 
     # Placement logs each region's box count and the summed area of its boxes.
     if args.place_log:
-        flow_regions = read_flow_regions(args.place_log)
         differ = []
         for name in REGIONS:
             listed = sum((box[2] - box[0]) * (box[3] - box[1]) for box in regions[name]) / square
@@ -935,17 +1157,24 @@ def run(args, problems):
         if unplaced:
             problems.append(f"{unplaced} standard cells are not placed")
 
+        # Every cell counts against the ceiling, the flow's own and other units' too.
+        ceiling = settings["region_ceiling"]
         print()
-        print(f"{'region':<11} {'boxes':>5} {'free um2':>10} {'unit um2':>10} {'util':>6} {'all um2':>10} {'util':>6}")
+        print(f"{'region':<11} {'boxes':>5} {'free um2':>10} {'unit um2':>10} {'util':>6} {'all um2':>10} {'util':>6}  "
+              f"ceiling {100 * ceiling:.0f}%")
         for name in REGIONS:
             boxes = regions[name]
             free = covered_area(boxes, design["blockages"]) / square
             if free <= 0:
                 problems.append(f"region {name} has no free area")
                 continue
+            use = region_all[name] / free
             print(f"{name:<11} {len(boxes):>5} {free:>10.0f} {region_unit[name]:>10.0f} "
                   f"{100 * region_unit[name] / free:>5.1f}% {region_all[name]:>10.0f} "
-                  f"{100 * region_all[name] / free:>5.1f}%")
+                  f"{100 * use:>5.1f}%  {'ok' if use <= ceiling else 'over'}")
+            if use > ceiling:
+                problems.append(f"region {name} is {100 * use:.1f}% full with all its cells ({region_all[name]:.0f} of "
+                                f"{free:.0f} um2), over the ceiling of {100 * ceiling:.0f}%")
             listed = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) / square
             overlap = listed - covered_area(boxes) / square
             if overlap > 0.5:
@@ -965,6 +1194,41 @@ def run(args, problems):
             if share > SHARE_LIMIT:
                 problems.append(f"{unit} has {100 * share:.1f}% of its cell area outside {region} "
                                 f"({unit_outside[unit]:.0f} of {unit_area[unit]:.0f} um2, limit {100 * SHARE_LIMIT:.0f}%)")
+
+    # BACK-END NETS
+
+    def earlier(key, index):
+        return back_end_figures[key][index] if back_end_figures else None
+
+    single, buffered, wire = back_end_nets(design, masters)
+    print()
+    print(f"{'sum memory pipeline to finalizer':<36} {'net':<14} {'um':>8}  {'2.1 net':<14} {'2.1 um':>8}")
+    for label, key, found in (("longest single net", "sum_to_finalizer", single),
+                              ("longest through the flow's buffers", "sum_to_finalizer_buffered", buffered)):
+        if found is None:
+            problems.append(f"no signal net runs from the sum memory's pipeline to the finalizer ({label})")
+            print(f"{label:<36} {'none':<14}")
+            continue
+        old_name = earlier(key, 1) or ("" if reference_mode else "none")
+        old_length = f"{earlier(key, 0):>8.1f}" if back_end_figures else ""
+        print(f"{label:<36} {found[1]:<14} {found[0] / units:>8.1f}  {old_name:<14} {old_length}")
+    if single:
+        print(f"  the single net is driven by {single[2]}")
+    if buffered:
+        print(f"  the buffered one starts at {buffered[2]} and runs through {len(buffered[3])} nets")
+
+    # Own nets lie wholly in the unit. Nets through the flow's buffers and the top's
+    # cells are added in the second pair of columns.
+    print()
+    print(f"{'unit':<13} {'own nets':>8} {'mm':>7} {'2.1 mm':>7}  {'nets with cells of no unit':>26} {'mm':>7} {'2.1 mm':>7}")
+    for unit in BACK_END:
+        own, own_count, with_flow, with_flow_count = wire[unit]
+        if not own_count:
+            problems.append(f"{unit} has no net that lies wholly in it")
+        old = [f"{earlier((kind, unit), 0) / 1000:>7.1f}" if back_end_figures else f"{'':>7}"
+               for kind in ("wire", "wire_with_flow")]
+        print(f"{unit:<13} {own_count:>8} {own / units / 1000:>7.1f} {old[0]}  {with_flow_count:>26} "
+              f"{with_flow / units / 1000:>7.1f} {old[1]}")
 
     # TAP AND LINE BUFFER NETS
 
@@ -1039,11 +1303,19 @@ def run(args, problems):
 
     if reference_mode and not problems:
         label = args.label or args.def_path
-        with open(args.reference, "w") as file:
-            file.write(f"# Generated by scripts/check_regions.py --reference from {label}, "
-                       f"sha256 {digest(args.def_path)}, do not edit.\n")
-            file.write("\n".join(written) + "\n")
-        print(f"reference figures written to {args.reference}")
+        back_end_written = [f"sum_to_finalizer {single[1]} {single[0] / units:.2f}",
+                            f"sum_to_finalizer_buffered {buffered[1]} {buffered[0] / units:.2f}"]
+        back_end_written += [f"wire {unit} {wire[unit][0] / units:.2f} {wire[unit][1]}" for unit in BACK_END]
+        back_end_written += [f"wire_with_flow {unit} {wire[unit][2] / units:.2f} {wire[unit][3]}" for unit in BACK_END]
+        for option, output, lines in (("--reference", args.reference, written),
+                                      ("--back-end-reference", args.back_end_reference, back_end_written)):
+            if output is None:
+                continue
+            with open(output, "w") as file:
+                file.write(f"# Generated by scripts/check_regions.py {option} from {label}, "
+                           f"sha256 {digest(args.def_path)}, do not edit.\n")
+                file.write("\n".join(lines) + "\n")
+            print(f"reference figures written to {output}")
 
 
 if __name__ == "__main__":
