@@ -469,3 +469,18 @@ hold-gap:
 hold-gap-fault:
 	@scripts/expect_failure.sh hold_gap tests/cases/hold_gap_fault/expected.txt $(CHECKS_DIR)/hold_gap_fault.log \
 	    python3 scripts/hold_gap.py tests/cases/hold_gap_fault/flow.txt tests/cases/hold_gap_fault/sta.tsv --run fault
+
+# SRAM CLOCKS
+
+# Every SRAM read path of the final layout keeps a clock skew at or below zero
+# as the setup check takes it (CRPR removed), at the slow corner on maximum RC.
+# SRAM_CLOCKS_DEF and SRAM_CLOCKS_SPEF name another layout, such as a release's.
+SRAM_CLOCKS_DEF ?= $(FINAL_DEF)
+SRAM_CLOCKS_SPEF ?= $(call FINAL_SPEF,slow)
+SRAM_CLOCKS_SDC ?= constraints/$(DESIGN).func.sdc
+SRAM_CLOCKS_INPUTS = CHECK_DEF=$(SRAM_CLOCKS_DEF) CHECK_SPEF=$(SRAM_CLOCKS_SPEF) CHECK_SDC=$(SRAM_CLOCKS_SDC)
+
+check-sram-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@$(SRAM_CLOCKS_INPUTS) $(CHECK_RUN) scripts/check_sram_clocks.tcl > $(CHECKS_DIR)/sram_clocks.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/sram_clocks.log; exit $$status
