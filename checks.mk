@@ -16,7 +16,7 @@ routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
     check-lef check-lef-released check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
-    check-regions equivalence-rtl
+    check-regions check-sram-clocks equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
@@ -474,7 +474,9 @@ hold-gap-fault:
 
 # Every SRAM read path of the final layout keeps a clock skew at or below zero
 # as the setup check takes it (CRPR removed), at the slow corner on maximum RC.
-# SRAM_CLOCKS_DEF and SRAM_CLOCKS_SPEF name another layout, such as a release's.
+# The fault case moves lane 2's line buffer clock pin behind a new buffer on the
+# leaf of its worst capture register in the same layout. SRAM_CLOCKS_DEF and
+# SRAM_CLOCKS_SPEF name another layout, such as a release's.
 SRAM_CLOCKS_DEF ?= $(FINAL_DEF)
 SRAM_CLOCKS_SPEF ?= $(call FINAL_SPEF,slow)
 SRAM_CLOCKS_SDC ?= constraints/$(DESIGN).func.sdc
@@ -484,3 +486,8 @@ check-sram-clocks:
 	@mkdir -p $(CHECKS_DIR)
 	@$(SRAM_CLOCKS_INPUTS) $(CHECK_RUN) scripts/check_sram_clocks.tcl > $(CHECKS_DIR)/sram_clocks.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/sram_clocks.log; exit $$status
+
+check-sram-clocks-fault:
+	@$(SRAM_CLOCKS_INPUTS) CHECK_FAULT=tests/cases/sram_clock_fault/below_leaf.tcl \
+	    scripts/expect_failure.sh check_sram_clocks tests/cases/sram_clock_fault/expected.txt \
+	    $(CHECKS_DIR)/sram_clocks_fault.log $(CHECK_RUN) scripts/check_sram_clocks.tcl

@@ -78,6 +78,8 @@ step check_capture_hold make check-capture-hold
 step check_capture_hold_fault make check-capture-hold-fault
 step check_stage_balance make check-stage-balance
 step check_stage_balance_fault make check-stage-balance-fault
+step check_sram_clocks make check-sram-clocks
+step check_sram_clocks_fault make check-sram-clocks-fault
 step check_fanout make check-fanout
 step check_fanout_fault make check-fanout-fault
 step check_topmetal2 make check-topmetal2
