@@ -41,7 +41,7 @@ $(STAMPS)/place.sum: $(BUILD_DIR)/scan/scan.def flow/place.tcl flow/regions.tcl 
 LATE_COMMON := $(FLOW_COMMON) flow/stage_report.tcl flow/scenes.tcl constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc $(wildcard tools/layout_hooks.tcl)
 $(STAMPS)/stitch.sum: $(BUILD_DIR)/place/placed.def flow/scan_stitch.tcl $(LATE_COMMON) FORCE
 	$(content_stamp)
-$(STAMPS)/cts.sum: $(BUILD_DIR)/stitch/stitch.def flow/cts.tcl constraints/$(DESIGN).shift.sdc $(LATE_COMMON) FORCE
+$(STAMPS)/cts.sum: $(BUILD_DIR)/stitch/stitch.def flow/cts.tcl flow/sram_clocks.tcl constraints/$(DESIGN).shift.sdc $(LATE_COMMON) FORCE
 	$(content_stamp)
 $(STAMPS)/route.sum: $(BUILD_DIR)/cts/cts.def flow/route.tcl $(LATE_COMMON) FORCE
 	$(content_stamp)

@@ -41,49 +41,21 @@ foreach net $clock_roots {
 
 # SRAM CLOCKS
 
-proc clock_arrival {pin} {
-    set scene [expr {[info exists ::arrival_scene] ? [list -scene $::arrival_scene] : {}}]
-    with_output_to_variable text [list report_arrival {*}$scene -digits 4 $pin]
-    if {[regexp {\((\S+) \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> clock early late]} { return [list $clock $early $late] }
-    return ""
-}
-
-# {sram port clock_pin first_capture last_capture} for every SRAM port whose read
-# data is captured by registers.
-proc sram_reads {} {
-    set reads {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set cell [get_cells [$inst getName]]
-        foreach port {A B} {
-            set clock_pin [get_pins -quiet [get_full_name $cell]/${port}_CLK]
-            set outputs [get_pins -quiet [get_full_name $cell]/${port}_DOUT*]
-            if {![llength $clock_pin] || ![llength $outputs]} continue
-            set captures {}
-            foreach end [get_fanout -from $outputs -endpoints_only] {
-                foreach pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
-                    set arrival [clock_arrival $pin]
-                    if {$arrival ne ""} { lappend captures [lindex $arrival 1] }
-                }
-            }
-            if {![llength $captures]} continue
-            lappend reads [list $inst $port $clock_pin [tcl::mathfunc::min {*}$captures] [tcl::mathfunc::max {*}$captures]]
-        }
-    }
-    return $reads
-}
+source $flow_dir/sram_clocks.tcl
 
 # An SRAM must not be clocked later than the registers that capture its read
-# data. The tree balances its clock pin with the registers, and it can land later
-# than they do, so the pin moves up the tree one buffer at a time until it is
-# early enough. The buffer left without loads goes.
+# data, as the setup check sees it with the common tree's pessimism removed. The
+# tree balances its clock pin with the registers, and it can land later than
+# they do, so the pin moves up the tree one buffer at a time until every read
+# path's skew is sram_clock_lead below zero. The buffer left without loads goes.
 proc pull_sram_clocks {} {
     set moves 0
-    foreach read [sram_reads] {
-        lassign $read inst port clock_pin first
+    foreach read [sram_read_ports] {
+        lassign $read inst port clock_pin outputs
         set iterm [$inst findITerm ${port}_CLK]
         for {set level 0} {$level < 8} {incr level} {
-            if {[lindex [clock_arrival $clock_pin] 2] <= $first - $::sram_clock_lead} break
+            set paths [sram_read_paths $clock_pin $outputs]
+            if {![llength $paths] || [lindex $paths 0 4] <= -$::sram_clock_lead} break
             set net [$iterm getNet]
             set driver ""
             foreach other [$net getITerms] {
@@ -112,18 +84,28 @@ proc pull_sram_clocks {} {
     return $moves
 }
 
+# One line per SRAM read port with the worst read path's skew and its parts.
+# Returns the count of ports with a read path whose skew is above zero or with
+# no read path.
 proc check_sram_clocks {file} {
     set failures 0
     set channel [open $file w]
-    puts $channel [format "%-46s %-6s %9s %9s %9s %s" sram pin "sram ns" "first ns" "last ns" result]
-    foreach read [sram_reads] {
-        lassign $read inst port clock_pin first last
-        set late [lindex [clock_arrival $clock_pin] 2]
-        set result [expr {$late <= $first ? "ok" : "LATE"}]
+    puts $channel [format "%-46s %5s %8s %8s %8s %8s %-6s %s" sram paths "skew ns" "sram ns" "reg ns" "crpr ns" result "worst capture register"]
+    foreach read [sram_read_ports] {
+        lassign $read inst port clock_pin outputs
+        set paths [sram_read_paths $clock_pin $outputs]
+        if {![llength $paths]} {
+            incr failures
+            puts $channel [format "%-46s %5d %8s %8s %8s %8s %-6s" [get_full_name $clock_pin] 0 - - - - LATE]
+            continue
+        }
+        lassign [lindex $paths 0] capture source target crpr skew
+        set result [expr {$skew <= 0.0 ? "ok" : "LATE"}]
         if {$result ne "ok"} { incr failures }
-        puts $channel [format "%-46s %-6s %9.3f %9.3f %9.3f %s" [get_full_name $clock_pin] ${port}_CLK $late $first $last $result]
+        puts $channel [format "%-46s %5d %8.3f %8.3f %8.3f %8.3f %-6s %s" [get_full_name $clock_pin] [llength $paths] \
+            $skew $source $target $crpr $result $capture]
     }
-    puts $channel "(late arrival at the SRAM clock pin against the early arrivals at the capture registers)"
+    puts $channel "(skew: late arrival at the SRAM clock pin less early arrival at the capture clock pin, less CRPR; pull target -$::sram_clock_lead ns)"
     close $channel
     return $failures
 }
@@ -132,7 +114,7 @@ estimate_parasitics -placement
 check_sram_clocks $stage_dir/sram_clocks_tree.rpt
 set sram_moves [pull_sram_clocks]
 set late_srams [check_sram_clocks $stage_dir/sram_clocks.rpt]
-puts "SRAM clock pins moved up the tree $sram_moves times, later than their capture registers: $late_srams"
+puts "SRAM clock pins moved up the tree $sram_moves times, read ports with setup skew above zero: $late_srams"
 report_clock_skew > $stage_dir/clock_skew.rpt
 
 # CONSTRAINTS AFTER THE TREE
@@ -169,4 +151,4 @@ set late_srams [check_sram_clocks $stage_dir/sram_clocks.rpt]
 write_db $stage_dir/cts.odb
 write_def $stage_dir/cts.def
 
-report_stage cts [list "SRAM clock pins moved up the tree: $sram_moves" "SRAM clock pins later than their capture registers: $late_srams"]
+report_stage cts [list "SRAM clock pins moved up the tree: $sram_moves" "SRAM read ports with setup skew above zero: $late_srams"]

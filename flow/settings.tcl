@@ -111,7 +111,10 @@ set scan_length_spread 0.05  ;# longest chain over shortest, less one
 set cts_cluster_size 8       ;# leaves per clock buffer, Liberty's fanout limit
 set cts_max_skew 0.15        ;# ns
 set hold_margin 0.0          ;# ns, on placement estimates; the rest is repaired on extracted wires
-set sram_clock_lead 0.02     ;# ns, an SRAM clock pin ahead of its first capture register
+# SRAM read paths are pulled to this setup skew below zero. On route-20 the sum
+# memory's worst read path came out 0.048 ns later on the final layout than on
+# this stage's estimates, more than the 0.02 ns that was kept before.
+set sram_clock_lead 0.05     ;# ns
 
 # ROUTE
 
