@@ -35,10 +35,10 @@ proc sram_read_ports {} {
 # Every read path of a port, the worst skew first, as
 # {capture_pin source target crpr skew slack} in ns. The skew is the one that the
 # setup check sees: the late arrival at the SRAM clock pin less the early arrival
-# at the capture clock pin, less the pessimism credit of their common tree. The
-# path end methods give neither the source clock delay of a propagated clock nor
-# the credit in both tools, so those two are read from the JSON report of the
-# same search.
+# at the capture clock pin, less the pessimism credit of their common tree.
+# OpenROAD's path end methods give neither the source clock delay of a
+# propagated clock nor the credit, so those two are read from the JSON report of
+# the same search.
 proc sram_read_paths {clock_pin outputs} {
     set search [list -from $clock_pin -through $outputs -path_delay max \
         -group_path_count 100000 -endpoint_path_count 1 {*}[sram_scene]]
