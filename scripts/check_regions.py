@@ -23,6 +23,11 @@ REGION_OF_UNIT = {
     "u_matcher": "back_north", "u_control": "back_north", "u_finalizer": "finalizer",
     "u_link": "back_east", "u_sum_memory": "back_east", "u_history": "history",
 }
+# Registers that sit with another unit's region, by name up to the bit index.
+REGION_OF_REGISTERS = {
+    "u_link.mask_buffer": "back_north", "u_link.mask_write_bits": "back_north",
+    "u_link.mask_write_channel": "back_north",
+}
 REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "finalizer", "back_east", "history")
 BACK_END = ("u_sum_memory", "u_matcher", "u_control", "u_finalizer", "u_link", "u_history")
 LANES = 6
@@ -49,6 +54,18 @@ def unescape(name):
 def unit_of(name):
     dot = name.find(".")
     return name[:dot] if dot > 0 else ""
+
+
+def register_of(name):
+    return re.match(r"[^\[$]*", unescape(name)).group(0)
+
+
+# The region a cell's unit or register group belongs to, keyed by that group.
+def group_of(name):
+    register = register_of(name)
+    if register in REGION_OF_REGISTERS:
+        return register
+    return unit_of(name)
 
 
 def half_up(value):
@@ -83,17 +100,17 @@ def read_settings(path):
     return {name: values[name] for name in SETTINGS}
 
 
-def read_unit_regions(path):
-    """The region of each unit as flow/regions.tcl gives them to placement."""
+def read_unit_regions(path, key="region_of_unit"):
+    """The region of each unit (or register group) as flow/regions.tcl gives them to placement."""
     try:
         text = open(path).read()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
-    start = text.find("region_of_unit [dict create")
+    start = text.find(f"{key} [dict create")
     if start < 0:
-        raise Failure(f"{path} sets no region_of_unit dict")
+        raise Failure(f"{path} sets no {key} dict")
     words, word, depth = [], "", 0
-    for character in text[start + len("region_of_unit [dict create"):]:
+    for character in text[start + len(f"{key} [dict create"):]:
         if character == "{":
             depth += 1
         elif character == "}":
@@ -109,7 +126,7 @@ def read_unit_regions(path):
     if word:
         words.append(word)
     if len(words) % 2:
-        raise Failure(f"{path}: region_of_unit does not pair units with regions")
+        raise Failure(f"{path}: {key} does not pair names with regions")
     return dict(zip(words[0::2], words[1::2]))
 
 
@@ -1042,6 +1059,10 @@ def main():
 def run(args, problems):
     reference_mode = args.reference is not None or args.back_end_reference is not None
     settings = read_settings(args.settings)
+    flow_registers = read_unit_regions(args.regions, "region_of_registers")
+    if flow_registers != REGION_OF_REGISTERS:
+        raise Failure(f"{args.regions} gives register groups other regions than this check: "
+                      f"{sorted(set(flow_registers.items()) ^ set(REGION_OF_REGISTERS.items()))}")
     flow_units = read_unit_regions(args.regions)
     if flow_units != REGION_OF_UNIT:
         raise Failure(f"{args.regions} gives units other regions than the check does: "
@@ -1125,9 +1146,10 @@ def run(args, problems):
 
     if not reference_mode:
         locator = Locator(regions)
-        unit_area = {unit: 0.0 for unit in REGION_OF_UNIT}
-        unit_outside = {unit: 0.0 for unit in REGION_OF_UNIT}
-        unit_cells = {unit: 0 for unit in REGION_OF_UNIT}
+        groups = {**REGION_OF_UNIT, **REGION_OF_REGISTERS}
+        unit_area = {unit: 0.0 for unit in groups}
+        unit_outside = {unit: 0.0 for unit in groups}
+        unit_cells = {unit: 0 for unit in groups}
         region_unit = {name: 0.0 for name in REGIONS}
         region_all = {name: 0.0 for name in REGIONS}
         unplaced = 0
@@ -1146,12 +1168,12 @@ def run(args, problems):
             inside = locator.find(x + width * units / 2, y + height * units / 2)
             for region in inside:
                 region_all[region] += area
-            unit = unit_of(name)
-            if unit in REGION_OF_UNIT:
+            unit = group_of(name)
+            if unit in groups:
                 unit_area[unit] += area
                 unit_cells[unit] += 1
-                if REGION_OF_UNIT[unit] in inside:
-                    region_unit[REGION_OF_UNIT[unit]] += area
+                if groups[unit] in inside:
+                    region_unit[groups[unit]] += area
                 else:
                     unit_outside[unit] += area
         if unplaced:
@@ -1181,15 +1203,15 @@ def run(args, problems):
                 print(f"  {name}: its boxes overlap by {overlap:.0f} um2 ({listed:.0f} um2 listed), counted once")
 
         print()
-        print(f"{'unit':<13} {'region':<11} {'cells':>6} {'cell um2':>10} {'outside um2':>11} {'share':>6}")
-        for unit, region in REGION_OF_UNIT.items():
+        print(f"{'unit':<26} {'region':<11} {'cells':>6} {'cell um2':>10} {'outside um2':>11} {'share':>6}")
+        for unit, region in groups.items():
             if not unit_cells[unit]:
                 problems.append(f"{unit} has no cells in the DEF")
-                print(f"{unit:<13} {region:<11} {'none':>6}")
+                print(f"{unit:<26} {region:<11} {'none':>6}")
                 continue
             share = unit_outside[unit] / unit_area[unit]
             verdict = "ok" if share <= SHARE_LIMIT else "over"
-            print(f"{unit:<13} {region:<11} {unit_cells[unit]:>6} {unit_area[unit]:>10.0f} {unit_outside[unit]:>11.0f} "
+            print(f"{unit:<26} {region:<11} {unit_cells[unit]:>6} {unit_area[unit]:>10.0f} {unit_outside[unit]:>11.0f} "
                   f"{100 * share:>5.1f}% {verdict}")
             if share > SHARE_LIMIT:
                 problems.append(f"{unit} has {100 * share:.1f}% of its cell area outside {region} "
