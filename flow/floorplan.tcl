@@ -139,7 +139,10 @@ if {$moved_bank ne ""} {
     if {$highest < $core_ly + $gap} { error "the moved history bank does not fit above the sum memory" }
     set memory_y [expr {min($memory_y, $highest)}]
 }
-put_macro $memory [expr {$core_lx + 3.5 * $slot_width - $memory_width / 2.0}] $memory_y R0
+# The sum memory keeps to the slot's east edge, so that the channel beside the
+# third stack, where its pipeline's block sums go north to the finalizer and the
+# lanes' flush words come in, is as wide as the slot allows.
+put_macro $memory [expr {$core_ux - $macro_halo - $memory_width - $site_width / 2.0}] $memory_y R0
 if {$moved_bank ne ""} {
     put_macro $moved_bank [expr {$core_lx + 3.5 * $slot_width - $bank_width / 2.0}] $moved_y MX
 }
