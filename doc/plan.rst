@@ -1738,41 +1738,131 @@ and synthesis removes. Of the 101 ungated registers, 51 load every cycle.
 Floorplan
 ---------
 
-The die is a rectangle of 2.5:1 with its long edge south, within 7 mm2.
+The die is a rectangle of exactly 2.5:1 with its long edge south, within 7 mm2.
 Utilization throughout this specification is the scan-mapped standard cell
 area over the core less the macros and their 20 um halos, each halo taken
-inside the core only. Release 1.0's core was sized from 64% on that basis, and
-the die from the core with a 40 um margin for the ring, which gave 3950 x 1580
-um. The chip's floorplan holds that outline, so releases 2.0 and 2.1 keep it as
-a fixed die with the same macro and pin places. The core, snapped to the rows,
-is 3869.28 x 1496.88 um (5.792 mm2), the macros with their halos take 2.938 mm2,
-and 2.854 mm2 is free. Release 2.1's synthesized cells (1.679 mm2) start at
-58.8% there.
+inside the core only.
+
+Release 3.0 sizes the core from a start of 64% on that basis, and the die from
+the core with a 40 um margin for the ring, as release 1.0 did. Synthesis gives
+73,408 cells of 1,679,037 um2 with every flop at its scan twin's area, so the
+free area must be 2.62 to 2.63 mm2 at 64%, and 2.603 to 2.644 mm2 for a start
+of 63.5% to 64.5%. The macros with their halos take 2,937,659 um2 of the core.
+A die of 3875 x 1550 um (6.006 mm2) meets this. Its core of 3795 x 1470 um
+snaps to the rows at (40.32, 41.58) and (3834.72, 1508.22) um, which is
+3794.40 x 1466.64 um (5.565 mm2). The site grid alone would give 3794.88 um,
+and the width is one site less because the core's origin snaps up to 40.32 um.
+That leaves 2,627,359 um2 free, where the synthesized cells start at 63.9%.
+The next dies of 2.5:1 in whole microns, 3870 x 1548 and 3880 x 1552 um, would
+start at about 64.4% and 63.4%.
+
+The outline is fixed in the flow settings (``die_width``, ``die_height``) as the
+chip's floorplan will hold it. The floorplan check (``make check-floorplan``)
+fails any other outline, an aspect more than 1e-6 away from 2.5, a start
+outside 63.5% to 64.5% counted from the synthesized netlist, and a placed
+design outside 63.5% to 75%. Its fault case must be refused on each.
+
+Release 2.1's outline of 3950 x 1580 um (6.241 mm2) started the same cells at
+58.8%. Release 3.0 is therefore not a drop-in for 2.1: the outline, the pin
+places and the LEF change. The pins keep their names, directions, edges, layers
+and order along each edge, and the supply pins their names and layers. The pin
+check (``make check-lef-pins``) compares 3.0's LEF with 2.1's on exactly these
+and has a fault case, and ``make pin-moves`` tabulates how far each pin moved.
 
 .. code-block:: text
 
-   north +--------+--------+--------+--------+--------+
-         |   H0   |   H1   |   H2   |   H3   |   H4   |   history, pins south
-         +--------+--------+--------+--------+--------+
-         |   finalizer, matcher, history arbiter, control    |
-         | [LB c0] [LB c1] [LB c2]  [ sum memory ]           |
-         | [LB d0] [LB d1] [LB d2]   read-add-write    link  |
-         | lanes 0,1 | lanes 2,3 | lanes 4,5 |          link  |
-   south +--cam0-disp0-+-cam1-disp1-+-cam2-disp2-+-clk-+-msg-alarm-+
+   north +---------------+---------------+-------------+   +-------------+
+         |      H0       |      H1       |     H2      |   |     H3      |  history, pins south
+         |---------------+---------------+-------------+   +-------------|
+         |  matcher, control and the link's    | final-  | +-----------+ |
+         |  mask staging registers             | izer    | |    H4     | |  pins north
+         |                                               | +-----------+ |
+         |  [ LB c0 ]       [ LB c1 ]       [ LB c2 ]    |               |
+         |  [ LB d0 ]       [ LB d1 ]       [ LB d2 ]    |  [sum memory] |
+         |  lanes 0, 1   |  lanes 2, 3   |  lanes 4, 5   | pipeline, link|
+   south +-cam0---disp0--+-cam1---disp1--+-cam2---disp2--+-clk-msg-alarm-+
    west: scan_in, scan_out, scan_en, test_mode
 
-* History banks sit on the north edge with their pins facing south. They block
-  Metal1 to Metal4 and nothing needs to cross them. If five banks do not fit
-  the core width, H4 moves to the middle tier beside the sum memory, mirrored
-  so that its pins face north.
-* Each channel has a column holding its two lanes at the pin edge and its two
-  line buffers stacked above them, pins facing south.
-* The sum memory sits east of the three columns, with its read-add-write
-  pipeline on its pin side.
+The macros are placed by queries on their sizes and the core, never at typed
+coordinates. A line buffer is 685.49 x 219.77 um, the sum memory 685.49 x
+385.37 um and a history bank 784.48 x 336.46 um.
+
+* The history banks H0 to H3 sit on the north edge at a pitch of a quarter of
+  the core width (948.60 um), each centred in its quarter, with their pins
+  facing south. They block Metal1 to Metal4 and nothing needs to cross them.
+  Five banks with their halos would need 4,122 um of the 3,794 um, so H4 sits
+  80 um under H3, mirrored (MX) so that its pins face north. The two banks
+  share the channel between them for their pins, and no other cells go there.
+* Each channel has a column a quarter of the core wide. Its two line buffers
+  are stacked in the column's centre, display below and camera above, with 3
+  rows between their halos and their pins facing south. The bottom of the
+  stacks lies at 55% of the height that the banks and the stack leave free
+  (595.56 um), and the lanes take the column south of and beside the stack.
+* The sum memory sits in the east slot under H4, at the slot's east edge (the
+  core's east edge less its halo and its width), with its pins south towards
+  its read-add-write pipeline. The channel between the third stack's halo and
+  the memory's is 334 um wide. The lanes' flush words come in through it, and
+  the pipeline's block sums leave through it for the finalizer.
 * Every SRAM output goes straight into a register at the macro's pin edge.
-  SRAM clock pins must not be clocked later than their capture registers.
 * Signals route on Metal1 to Metal5. The power grid is on Metal5 and TopMetal1
   with a core ring. TopMetal2 carries nothing.
+
+The arrangement fits the core from north to south and from west to east as
+follows. The banks stand on the highest row that holds them, 3.74 um under the
+core edge, and the other macros are worked out from there before they snap to
+the nearest row and site.
+
+.. list-table:: Heights from north to south (um), core 1,466.64
+   :header-rows: 1
+
+   * - channel column
+     - um
+     - east slot
+     - um
+   * - core edge to the bank
+     - 3.74
+     - core edge to H3
+     - 3.74
+   * - H0, H1 or H2
+     - 336.46
+     - H3
+     - 336.46
+   * - halos and the north band
+     - 20 + 268.00 + 20
+     - channel between H3 and H4
+     - 80.00
+   * - camera line buffer
+     - 219.77
+     - H4
+     - 336.46
+   * - halos and 3 rows between the buffers
+     - 51.34
+     - halos between H4 and the sum memory
+     - 40.00
+   * - display line buffer
+     - 219.77
+     - sum memory
+     - 385.37
+   * - halo and lanes to the south edge
+     - 20 + 307.56
+     - halo, pipeline and link to the south edge
+     - 20 + 264.61
+
+.. list-table:: Widths from west to east (um), core 3,794.40
+   :header-rows: 1
+
+   * - tier
+     - each of the three channel quarters
+     - east quarter
+   * - north edge
+     - 62.06 + 20 + 784.48 (bank) + 20 + 62.06
+     - 62.06 + 20 + 784.48 (H3) + 20 + 62.06
+   * - under the banks
+     - 948.60 of the north band
+     - 62.06 + 20 + 784.48 (H4) + 20 + 62.06
+   * - line buffers and sum memory
+     - 111.55 + 20 + 685.49 (stack) + 20 + 111.56
+     - 223.11 + 20 + 685.49 (sum memory) + 20
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -1782,21 +1872,35 @@ floorplan above. The regions are found from the placed macros' boxes, never
 typed as coordinates:
 
 * Column edges lie halfway between neighbouring line buffer stacks, and the
-  east slot starts halfway between the third stack and the sum memory.
+  east slot starts halfway between the third stack and the sum memory (at
+  x = 2,942.0 um).
 * Each channel's two lanes take their column from the core's south edge up to
   the top of the stacks' halos: south of the stack, beside it, and in the
   channel between its two buffers, where the upper buffer's capture registers
   sit at its pins.
-* The matcher, control and the finalizer take the north band of the three
+* The finalizer takes the east end of the north band, from a west edge to the
+  east slot, less the halos, the history strips and the pocket. The west edge is
+  found by bisection so that the finalizer's cells, grown by ``region_growth``
+  (1.16) for the cells that the flow adds among them, fill the region to
+  ``region_ceiling`` (0.80). On route-21 they need 145,614 um2, and the edge
+  lies at x = 2,344.80 um. The east slot cannot take the finalizer as well,
+  because it would then stand far over the ceiling.
+* The matcher and control take the rest of the north band of the three
   columns, above the stacks, with the gaps between and beside the north banks.
+  The link's mask staging registers join control's region: ``mask_buffer``
+  (224 bits), ``mask_write_bits`` (255) and ``mask_write_channel`` (2), 481
+  registers of 30,547 um2. They load 32 bits a message word and drive 255 bits
+  into control's three mask registers, so that only the narrow side crosses the
+  band. The region check tests them against ``back_north`` and lists them apart
+  from the link.
 * The link and the sum memory's pipeline share the east slot beside and below
   the sum memory and H4. Sharing lets the six lanes' flush words (about 1,300
   nets) enter the pipeline over the slot's whole west edge. A strip of the sum
   memory's own was tried first, and global routing overflowed at its west face.
 * History takes a strip of 7 rows at each bank's pin edge, at all five banks.
-  H3 and H4 face each other across the east slot's 43 um channel and share it
+  H3 and H4 face each other across the 43 um between their halos and share it
   at its middle.
-* The pocket between H2 and H3 above the north band is left to the top level.
+* The pocket between H2 and H3, beside the banks, is left to the top level.
   With cells inside it, the wires of the history's H3 and H4 and of the
   control's own cells overflowed at its mouth.
 
@@ -1807,51 +1911,84 @@ top's cells joins the region of most of its neighbours, since the placer
 refuses a top level without cells of its own in the rows left to it. The regions
 are released after global placement, so that every later stage may put its
 cells where their loads are. Long nets, such as channel 0's flush words to the
-sum memory (about 2.5 mm) and the alarm from the matcher to the south-east pin,
-then get repeaters along their route.
+sum memory and the alarm from the matcher to the south-east pin, then get
+repeaters along their route.
 
-.. list-table:: Regions of route-20, release 2.1's layout (make check-regions)
+.. list-table:: Regions of route-21, release 3.0's layout (make check-regions), with route-20's after the flow
    :header-rows: 1
 
    * - region
      - units
-     - free area
-     - cells placed
+     - free area (um2)
+     - placed, unit cells
+     - placed, all cells
      - after the flow
-     - ceiling
-   * - lanes_0, lanes_1, lanes_2
-     - lanes 2c and 2c+1
-     - 0.453 mm2 each
-     - 63% to 65%
+     - route-20 after the flow
+   * - lanes_0
+     - lanes 0 and 1
+     - 419,094
+     - 65.5%
+     - 68.0%
+     - 73.9%
      - 68% to 70%
-     - 80%
+   * - lanes_1
+     - lanes 2 and 3
+     - 419,207
+     - 65.6%
+     - 69.0%
+     - 75.4%
+     - 68% to 70%
+   * - lanes_2
+     - lanes 4 and 5
+     - 465,931
+     - 59.2%
+     - 62.6%
+     - 68.5%
+     - 68% to 70%
    * - back_north
-     - matcher, control, finalizer
-     - 0.865 mm2
-     - 68%
-     - 71%
-     - 80%
+     - matcher, control, the link's mask staging registers
+     - 669,679
+     - 70.1%
+     - 76.8%
+     - 83.0%
+     - 71%, with the finalizer
+   * - finalizer
+     - finalizer
+     - 145,784
+     - 67.3%
+     - 74.7%
+     - 79.9%
+     - in back_north
    * - back_east
      - link, sum memory pipeline
-     - 0.471 mm2
-     - 54%
+     - 355,336
+     - 57.2%
+     - 62.3%
+     - 65.0%
      - 57%
-     - 80%
    * - history
      - history, at all five banks
-     - 0.108 mm2
-     - 48%
+     - 107,628
+     - 36.9%
+     - 48.5%
+     - 52.9%
      - 50%
-     - 80%
 
 The utilizations count every cell whose centre lies in the region, the flow's
-own included, on the placed layout and on the final one before fill. The lanes
-stand highest, as planned, and the flow adds 5 to 6 points to each region after
-placement. A ceiling of 80%
-keeps room for the hold and repair buffers of an ECO. The own check
-``make check-regions`` measures each region on the placed and the final layout,
-fails a unit with more than 5% of its cell area outside its own region, and
-bounds each tap net by its lane region's depth plus the tap's pin span.
+own included, on the placed layout and on the final one before fill. Every
+region must stay at or under the ceiling of 80% on both, which keeps room for
+the hold and repair buffers of an ECO. The own check ``make check-regions``
+measures each region on the placed and the final layout, fails a region over
+the ceiling and a unit with more than 5% of its cell area outside its own
+region, and bounds each tap net by its lane region's depth plus the tap's pin
+span.
+
+Route-21 does not meet this yet. Its ``back_north`` ends at 83.0%. With the
+growth that sizes the finalizer's region (1.16), the unit cells placed there
+already come to 81.4%, and the clock tree adds 26,848 um2 of buffers to it.
+History has 5.5% of its cell area outside its strips after the flow (2.6% when
+placed). Both stand open in the design review (Verdite-CSC design review,
+Release 3.0 review).
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
