@@ -1990,6 +1990,51 @@ History has 5.5% of its cell area outside its strips after the flow (2.6% when
 placed). Both stand open in the design review (Verdite-CSC design review,
 Release 3.0 review).
 
+SRAM clocks
+~~~~~~~~~~~
+
+Only the A ports carry read data. The B ports of the line buffers and of the
+sum memory only write. A read path runs from an SRAM's clock pin through a
+``DOUT`` pin to its capture register, and its skew is taken as sign-off's setup
+check takes it: the late arrival at the SRAM clock pin less the early arrival
+at the capture register's clock pin, with the common path pessimism removed,
+in func at the slow corner on maximum RC. No read path may have a skew above
+zero on the final layout, so that no SRAM is clocked later than its capture
+registers.
+
+The clock tree stage pulls SRAM clock pins up the tree until every read path's
+skew is at most -0.05 ns on its own estimates (``sram_clock_lead``). That margin
+covers what routing adds, which came to 0.048 ns on release 2.1's sum memory.
+The own check ``make check-sram-clocks`` reads the final layout and fails any
+read path with a skew above zero and any read port without a path. Its fault
+case moves lane 2's line buffer clock pin behind a buffer on the leaf of its
+capture registers. On route-21 every read path keeps the rule, and the closest
+port is history bank 3 at -0.121 ns.
+
+Global routing
+~~~~~~~~~~~~~~
+
+Detailed routing starts only when global routing, after its repair, leaves no
+gcell edge over its adjusted capacity. ``make global-route`` stops there with
+the database saved, so that a layout is judged before detailed routing. The
+setup repair at global route makes no pin swaps, because they cost hold slack
+that is only repaired later on extracted wires.
+
+Release 3.0's layout does not meet that rule. Route-21's global route leaves 6
+gcell edges over by one track each, against route-20's 14:
+
+* two at the edge between ``lanes_2`` and the east slot (y = 187 and 266 um),
+  where the lanes' flush words enter the sum memory's pipeline,
+* two under H2's history strip in the finalizer's region,
+* one among lane 5's cells south of the third stack,
+* one vertical at the east face of the second stack, level with the gap
+  between its buffers.
+
+The flow setting ``route_overflow_allowed`` (6) lets detailed routing start
+with these, and the pending row ``check-route-overflow`` keeps the overflow
+open with its figure and cause. Detailed routing of route-21 leaves no marker.
+Setup at the slow corner is +0.813 ns after the repair at global route.
+
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
