@@ -609,8 +609,11 @@ alone, with no hold multiplexer. The rules are:
   slot), each in a south and a north half. Placement copies a gate into each
   region that holds 8 or more of its group's registers after global placement,
   and fewer join the nearest such region (in the first 2.0 placement, 120 gates
-  gained 160 copies). The floorplan check fails a gate whose registers form
-  groups in two regions.
+  gained 160 copies). Legalization can carry a few registers over a region
+  edge, so placement splits the groups again after it. A group that then has 8
+  or more registers in a second region gets a gate copy there, centred on them
+  and legalized. The floorplan check fails a gate whose registers form groups
+  in two regions.
 
 The target is at least 95% of the registers behind a gate, counted on the
 synthesized and on the final netlist by the gating share check, and at most
@@ -2067,6 +2070,9 @@ on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 
 RTL freeze
 ----------
+
+Release 3.0 keeps release 2.1's RTL, unchanged since commit 072fafa (tag
+v2.1), in a new outline with the back end placed along its data flow.
 
 Release 2.1 keeps release 2.0's RTL unchanged and changes only its
 implementation.
