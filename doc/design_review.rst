@@ -391,3 +391,65 @@ Cases worked without a fault: the macro area of 2.49 mm2, the SRAM read budgets
 of 0.8 to 1.7 ns, the flush timing in its slots, the register copies for the
 accumulator restart, and the pairing of the fast corner with minimum RC and the
 slow corner with maximum RC.
+
+Release 3.0 review
+------------------
+
+The release 3.0 plan, 2.1's RTL in a new outline sized for a start of 64% with
+the back end placed along its data flow, was reviewed from the requirements
+and the plan. The review worked the plan by arithmetic in the new core: the
+outline and its aspect, the macro arrangement, the region areas and their
+utilization after the flow, and the SRAM clock rule (R24 to R27). It worked
+these cases without a fault: the macro arrangement row by row, the lane regions
+at 74% to 76% after the flow, the north band at 77.3%, the tap pin pitch of
+9.12 um, the port budgets, the margin from history to the matcher, the IR drop
+and the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The finalizer cannot go in the east slot: beside the link and the sum
+       memory's pipeline it would stand at 91.4%.
+     - serious
+     - A region of its own at the north band's east end, whose west edge is
+       bisected so that its cells with the flow's share (1.16) fill it to
+       80% (specification, Placement regions).
+     - ``make check-regions`` on the placed and final layouts (route-21:
+       74.7% and 79.9%), and setup at the slow corner at sign-off
+   * - R25
+     - The SRAM clock rule as the clock tree stage measured it, against the
+       earliest capture register and without CRPR, failed good layouts and
+       passed late ones. On route-20 it read bank 4 0.243 ns and lane 1
+       0.042 ns late, where the setup check's skew is -0.238 and -0.259 ns,
+       and it judged only the stage's estimates, while route-20's sum memory
+       came out 0.048 ns later on the final layout.
+     - serious
+     - The skew of every read path as sign-off's setup check takes it (CRPR
+       removed, func, slow corner, maximum RC). The clock tree stage pulls
+       SRAM clock pins up the tree to -0.05 ns, and our own check fails a read
+       path above zero on the final layout (specification, SRAM clocks).
+     - ``make check-sram-clocks`` on route-21 (closest: bank 3 at -0.121 ns)
+       and route-20 (sum memory at -0.095 ns), and its fault case, lane 2's
+       clock pin behind a buffer on its capture registers' leaf (32 read paths
+       fail, worst +0.158 ns on route-21 and +0.127 ns on route-20)
+   * - R26
+     - Two region figures were wrong: the east slot stands at 64.4%, not 62%,
+       and the history strips lose no area in the new core (107,628 um2 in
+       both cores).
+     - minor
+     - The region table restated from the new core.
+     - ``make check-regions`` on 3.0's placed and final layouts (route-21)
+   * - R27
+     - 3874 x 1549 um is not 2.5:1 (2.50097), and the floorplan check passed
+       it within its tolerance of 0.001.
+     - minor
+     - A die of 3875 x 1550 um, and the check holds 2.5:1 within 1e-6.
+     - ``make check-floorplan``'s outline and utilization lines (route-21:
+       3875.00 x 1550.00 um, 2.5:1, start 63.9%) and its fault case
