@@ -403,7 +403,9 @@ utilization after the flow, and the SRAM clock rule (R24 to R27). It worked
 these cases without a fault: the macro arrangement row by row, the lane regions
 at 74% to 76% after the flow, the north band at 77.3%, the tap pin pitch of
 9.12 um, the port budgets, the margin from history to the matcher, the IR drop
-and the scan chains.
+and the scan chains. The global-route trials on the way to 3.0's layout then
+showed further faults, and route-21's final layout one more, listed as P7 to
+P12 with their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +455,65 @@ and the scan chains.
      - A die of 3875 x 1550 um, and the check holds 2.5:1 within 1e-6.
      - ``make check-floorplan``'s outline and utilization lines (route-21:
        3875.00 x 1550.00 um, 2.5:1, start 63.9%) and its fault case
+   * - P7
+     - With the new outline and the finalizer's region, global routing left
+       145 gcell edges over after repair (setup +0.814 ns), in a column at H2's
+       west corner (x = 2,000 to 2,100 um, y = 850 to 1,150 um), where the
+       north band narrows under H2. Of the 759 nets that crossed there, 208
+       were the link's 255-bit mask bus to control.
+     - serious
+     - The link's mask staging registers join control's region, so that the
+       32-bit side crosses the band.
+     - ``make global-route`` (17 edges, +0.918 ns), and ``make check-regions``,
+       which tests those registers against ``back_north``
+   * - P8
+     - The 17 edges left after P7 lay at the sum memory's south-west corner,
+       where the lanes' flush words come in and the pipeline's block sums go
+       north. Leaving the channel west of the memory to the top level, as the
+       pocket is, raised them to 25 at +0.696 ns, since the pipeline was pushed
+       south and the flush words came in worse.
+     - minor
+     - The channel stays with the east slot and is widened: the sum memory
+       sits at the slot's east edge, which leaves 223 um of the east quarter
+       west of its halo instead of 112 um.
+     - ``make global-route`` (6 edges)
+   * - P9
+     - With the sum memory at the east edge, the repair after global routing
+       took the setup repair back whole, because its pin swaps cost hold
+       slack, and setup stood at +0.136 ns.
+     - serious
+     - The setup repair at global route makes no pin swaps. Hold is repaired
+       later on extracted wires.
+     - the route stage's setup line after repair (route-21: 6 edges,
+       +0.813 ns)
+   * - P10
+     - Legalization carried registers of two gated groups over a region edge
+       (lane 2's gate 4 with 8 registers in column 0, the link's encoder gate
+       with 9 in the north half), and the floorplan check refused the first
+       3.0 placement.
+     - minor
+     - Placement splits gated groups again after legalization, with a gate
+       copy for a group that has 8 or more registers in a second region.
+     - ``make check-floorplan`` and its fault case (route-21: 1 copy after
+       legalization, every gate's registers in one region)
+   * - P11
+     - Global routing of route-21 leaves 6 gcell edges over by one track each
+       (route-20: 14), where detailed routing may only start with none: two at
+       the edge between ``lanes_2`` and the east slot, two under H2's strip in
+       the finalizer's region, one among lane 5's cells and one at the second
+       stack's east face. A whole new global route after repair, in place of
+       the incremental one, also left 6 edges at +0.743 ns and was taken back.
+     - minor
+     - Open. ``route_overflow_allowed`` (6) lets detailed routing start, and
+       the pending row ``check-route-overflow`` holds the figure and cause.
+     - the route stage's overflow lines, and the router's markers (none on
+       route-21)
+   * - P12
+     - After the flow, route-21's ``back_north`` stands at 83.0%, over the
+       ceiling of 80%, against the review's 77.3% for the north band. With the
+       growth of 1.16 its unit cells at placement already come to 81.4%, and
+       the clock tree adds 26,848 um2 of buffers there. History has 5.5% of its
+       cell area outside its strips (limit 5%, 2.6% when placed).
+     - serious
+     - Open.
+     - ``make check-regions`` on route-21's final layout, which fails on both
