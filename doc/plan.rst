@@ -1769,7 +1769,7 @@ Release 2.1's outline of 3950 x 1580 um (6.241 mm2) started the same cells at
 58.8%. Release 3.0 is therefore not a drop-in for 2.1: the outline, the pin
 places and the LEF change. The pins keep their names, directions, edges, layers
 and order along each edge, and the supply pins their names and layers. The pin
-check (``make check-lef-pins``) compares 3.0's LEF with 2.1's on exactly these
+check (``make check-lef-pins``) compares 3.0's LEF with 2.1's on these
 and has a fault case, and ``make pin-moves`` tabulates how far each pin moved.
 
 .. code-block:: text
