@@ -195,6 +195,9 @@ proc find_regions {} {
         set pocket_y0 [expr {min($pocket_y0, $y0)}]
     }
     set pocket [list $pocket_x0 [row_edge $pocket_y0 up] $pocket_x1 $cy1]
+    # Only the pocket's lower half, at the mouth, stays empty: the upper half joins
+    # the north band, whose cells stood at 80.6% after the flow without it.
+    set pocket_mouth [lreplace $pocket 3 3 [row_edge [expr {([lindex $pocket 1] + $cy1) / 2}] nearest]]
 
     set macro_boxes [lmap inst $macros { halo_box $inst }]
 
@@ -205,7 +208,7 @@ proc find_regions {} {
     }
     # The finalizer takes the north band's east end, beside the east slot, wide
     # enough for its cells at the ceiling. The matcher and control keep the rest.
-    set band_holes [concat $macro_boxes $history_strips [list $pocket]]
+    set band_holes [concat $macro_boxes $history_strips [list $pocket_mouth]]
     set needed [expr {[unit_area u_finalizer] * $::region_growth / $::region_ceiling}]
     set site [expr {round($::site_width * $::dbu)}]
     set low $cx0
@@ -237,8 +240,15 @@ proc find_regions {} {
 
     # The link's mask staging registers load 32 bits a word and drive 255 bits
     # into control, so they sit with control and the narrow side crosses the band.
+    # History's request and tag registers serve all five banks for the matcher
+    # and the finalizer, and sit in the band beside them rather than in one strip.
     set ::region_of_registers [dict create \
-        u_link.mask_buffer back_north u_link.mask_write_bits back_north u_link.mask_write_channel back_north]
+        u_link.mask_buffer back_north u_link.mask_write_bits back_north u_link.mask_write_channel back_north \
+        u_history.access_valid back_north u_history.access_write back_north u_history.access_bank back_north \
+        u_history.access_word back_north u_history.access_data back_north u_history.access_tag back_north \
+        u_history.macro_valid back_north u_history.macro_read back_north u_history.macro_bank back_north \
+        u_history.macro_select back_north u_history.macro_tag back_north \
+        u_history.captured_read back_north u_history.captured_bank back_north u_history.captured_tag back_north]
     return $regions
 }
 

@@ -27,6 +27,13 @@ REGION_OF_UNIT = {
 REGION_OF_REGISTERS = {
     "u_link.mask_buffer": "back_north", "u_link.mask_write_bits": "back_north",
     "u_link.mask_write_channel": "back_north",
+    "u_history.access_valid": "back_north", "u_history.access_write": "back_north",
+    "u_history.access_bank": "back_north", "u_history.access_word": "back_north",
+    "u_history.access_data": "back_north", "u_history.access_tag": "back_north",
+    "u_history.macro_valid": "back_north", "u_history.macro_read": "back_north",
+    "u_history.macro_bank": "back_north", "u_history.macro_select": "back_north",
+    "u_history.macro_tag": "back_north", "u_history.captured_read": "back_north",
+    "u_history.captured_bank": "back_north", "u_history.captured_tag": "back_north",
 }
 REGIONS = ("lanes_0", "lanes_1", "lanes_2", "back_north", "finalizer", "back_east", "history")
 BACK_END = ("u_sum_memory", "u_matcher", "u_control", "u_finalizer", "u_link", "u_history")
@@ -60,11 +67,16 @@ def register_of(name):
     return re.match(r"[^\[$]*", unescape(name)).group(0)
 
 
-# The region a cell's unit or register group belongs to, keyed by that group.
+# A unit's registers that sit in another region are tested together, as one
+# group named after the unit and that region.
+def register_group(register):
+    return f"{unit_of(register)} ({REGION_OF_REGISTERS[register]})"
+
+
 def group_of(name):
     register = register_of(name)
     if register in REGION_OF_REGISTERS:
-        return register
+        return register_group(register)
     return unit_of(name)
 
 
@@ -664,6 +676,8 @@ def find_regions(design, masters, sites, settings, finalizer_west=None):
         pocket[1] = min(pocket[1], y0)
     pocket[1] = row_edge(pocket[1], "up")
     pocket = tuple(pocket)
+    # The band takes the pocket's upper half, and only its lower half stays empty.
+    pocket_mouth = (pocket[0], pocket[1], pocket[2], row_edge((pocket[1] + cy1) // 2, "nearest"))
     macro_boxes = [macro["halo"] for macro in macros]
 
     regions = {}
@@ -671,7 +685,7 @@ def find_regions(design, masters, sites, settings, finalizer_west=None):
         regions[f"lanes_{channel}"] = boxes_less((edges[channel], cy0, edges[channel + 1], stack_top), macro_boxes)
 
     # Finalizer at the north band's east end
-    band_holes = macro_boxes + history + [pocket]
+    band_holes = macro_boxes + history + [pocket_mouth]
     site = half_up(settings["site_width"] * units)
 
     def band_free(west):
@@ -693,12 +707,12 @@ def find_regions(design, masters, sites, settings, finalizer_west=None):
     west = computed_west if finalizer_west is None else finalizer_west
     regions["back_north"] = boxes_less((cx0, stack_top, west, cy1), band_holes)
     regions["finalizer"] = boxes_less((west, stack_top, slot_west, cy1), band_holes)
-    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), band_holes)
+    regions["back_east"] = boxes_less((slot_west, cy0, cx1, cy1), macro_boxes + history + [pocket])
     regions["history"] = history
     for name, boxes in regions.items():
         regions[name] = [box for box in boxes if box[0] < box[2] and box[1] < box[3]]
     layout = {"core": core, "macros": macros, "stack_top": stack_top, "edges": edges, "halo": halo,
-              "pocket": pocket, "finalizer_area": finalizer_area, "needed": needed, "computed_west": computed_west,
+              "pocket": pocket_mouth, "finalizer_area": finalizer_area, "needed": needed, "computed_west": computed_west,
               "west_edge": west_edge}
     return regions, layout, problems
 
@@ -1146,7 +1160,8 @@ def run(args, problems):
 
     if not reference_mode:
         locator = Locator(regions)
-        groups = {**REGION_OF_UNIT, **REGION_OF_REGISTERS}
+        groups = {**REGION_OF_UNIT, **{register_group(register): region
+                                       for register, region in REGION_OF_REGISTERS.items()}}
         unit_area = {unit: 0.0 for unit in groups}
         unit_outside = {unit: 0.0 for unit in groups}
         unit_cells = {unit: 0 for unit in groups}
