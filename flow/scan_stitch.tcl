@@ -186,6 +186,51 @@ foreach entry $heavy {
 global_connect
 puts "register copies: [llength $copies] for [llength $heavy] lane registers over $lane_max_sinks sinks, $inverter_count inverters"
 
+# TAP REACH
+
+# Copies of a tap's input register sit with their loads, some beside the line
+# buffer stack, further from the port's buffer than a lane reaches. The loads
+# beyond tap_reach share a buffer halfway to them.
+set reach [expr {round($tap_reach * $dbu)}]
+set reach_buffers 0
+set reach_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || ![regexp {^(cam|disp)_} [$term getName]]} continue
+    set port_net [$term getNet]
+    if {$port_net eq "NULL"} continue
+    foreach port_load [$port_net getITerms] {
+        set buffer [$port_load getInst]
+        if {![is_buffer $buffer]} continue
+        set net [output_of $buffer]
+        if {$net eq "NULL"} continue
+        lassign [center_of $buffer] home_x home_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [center_of [$iterm getInst]] x y
+            if {abs($x - $home_x) + abs($y - $home_y) > $reach} { lappend far [list $x $y $iterm] }
+        }
+        if {![llength $far]} continue
+        set x [expr {([mean [lmap item $far { lindex $item 0 }]] + $home_x) / 2.0}]
+        set y [expr {([mean [lmap item $far { lindex $item 1 }]] + $home_y) / 2.0}]
+        set name "[$buffer getName]_reach"
+        set repeater [odb::dbInst_create $block $reach_master $name]
+        [$repeater findITerm A] connect $net
+        set far_net [odb::dbNet_create $block "${name}_net"]
+        [$repeater findITerm X] connect $far_net
+        foreach item $far {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        incr reach_buffers
+    }
+}
+global_connect
+puts "tap nets beyond [format %.0f $tap_reach] um: $reach_buffers, each given a buffer halfway"
+
 # SCAN CHAINS
 
 set flops {}
