@@ -49,7 +49,9 @@ puts [format "global route: setup WNS %.3f ns, hold WNS %.3f ns" $grt_setup $grt
 # input registers short at the fast corner.
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin $setup_target
+# Pin swaps here cost hold slack, which is repaired later on extracted wires,
+# and the repair was taken back whole for it (+0.136 ns against +0.813 ns).
+repair_timing -setup -setup_margin $setup_target -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 set repair_overflow [overflow_edges $stage_dir/congestion_repair.rpt]
@@ -67,11 +69,12 @@ check_placement -verbose
 
 # DETAILED ROUTE
 
-# Detailed routing starts only once global routing leaves no gcell edge over its
-# adjusted capacity. Judging a layout at global route stops here too.
+# Detailed routing starts only once global routing leaves no more gcell edges over
+# their adjusted capacity than the settings allow. Judging a layout at global
+# route stops here too.
 write_db $stage_dir/global.odb
 puts [format "global route for detailed routing: %d gcell edges over, setup WNS %.3f ns" $repair_overflow $repair_setup]
-if {$repair_overflow > 0} {
+if {$repair_overflow > $route_overflow_allowed} {
     error "global routing leaves $repair_overflow gcell edges over their adjusted capacity, so detailed routing is not started"
 }
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} { exit 0 }

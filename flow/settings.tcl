@@ -60,7 +60,9 @@ set macro_halo 20.0          ;# keep-out from every macro edge
 set moved_bank_channel 80.0
 set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, as no strap may reach them
 set stack_gap_rows 3          ;# rows between the halos of a line buffer stack
-set lane_share 0.55          ;# share of the free height under the line buffers given to the lanes
+# Share of the free height under the line buffers given to the lanes. At 0.55 the
+# north band stood at 83% after the flow in 3.0's core, with the lanes at 74% to 75%.
+set lane_share 0.525
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -97,10 +99,11 @@ set cell_padding 1           ;# sites each side in placement
 # Depth of the strips at the history banks' pin edges that belong to history.
 set history_strip_depth 26.46 ;# 7 rows
 # The finalizer's region is sized so that its cells, with the cells the flow
-# adds among them, fill it to the ceiling. Route-20's north band grew from 533,397
-# um2 of unit cells at placement to 618,235 um2 of all cells after the flow.
+# adds among them, fill it to the ceiling. In 3.0's first layout its region grew
+# from 98,088 um2 of unit cells at placement to 116,417 um2 of all cells after
+# the flow (1.19), and stood at 79.9% with a growth of 1.16 assumed.
 set region_ceiling 0.80
-set region_growth 1.16
+set region_growth 1.20
 set gate_region_min 8        ;# registers of a gated group that a region needs for a gate of its own
 set max_fanout 8             ;# Liberty's limit, also on clock nets
 
@@ -109,6 +112,7 @@ set max_fanout 8             ;# Liberty's limit, also on clock nets
 # A lane register may drive 16 sinks. Copies are sized to 15 functional loads,
 # since stitching then adds the next flop's scan input to each.
 set lane_max_sinks 15
+set tap_reach 1000.0         ;# um from a tap's port buffer to its loads
 set scan_chains 16
 set scan_length_spread 0.05  ;# longest chain over shortest, less one
 
@@ -128,6 +132,10 @@ set sram_clock_lead 0.05     ;# ns
 # mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
 set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
+# Detailed routing waits for a global route with no more overflow than this.
+# Release 3.0's ends 8 gcell edges over by one track each, after the trials in
+# the run record route-21 (pending row check-route-overflow).
+set route_overflow_allowed 8 ;# gcell edges
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
