@@ -45,16 +45,18 @@ def sample_cells(design, masters, regions):
     the unmoved case passes whatever the shares of the layout it comes from."""
     locator = check.Locator(regions)
     units = design["units"]
-    members = {unit: [] for unit in check.REGION_OF_UNIT}
+    groups = {**check.REGION_OF_UNIT, **{check.register_group(register): region
+                                         for register, region in check.REGION_OF_REGISTERS.items()}}
+    members = {unit: [] for unit in groups}
     for name in design["order"]:
-        unit = check.unit_of(name)
+        unit = check.group_of(name)
         master_name, x, y, _, _ = design["components"][name]
         master = masters[master_name]
         kind = master["class"].split()
         if unit not in members or kind != ["CORE"] or check.TIE_CELL.match(master_name) or x is None:
             continue
         centre = (x + master["size"][0] * units / 2, y + master["size"][1] * units / 2)
-        if check.REGION_OF_UNIT[unit] in locator.find(*centre):
+        if groups[unit] in locator.find(*centre):
             members[unit].append(name)
     chosen = set()
     for unit, names in members.items():
@@ -72,11 +74,14 @@ def inside(design, masters, locator, names):
             unit = check.unit_of(instance)
             if instance == "PIN" or unit not in check.REGION_OF_UNIT or unit == WHOLE_UNIT:
                 continue
+            region = check.REGION_OF_UNIT[unit]
+            if check.register_of(instance) in check.REGION_OF_REGISTERS:
+                region = check.REGION_OF_REGISTERS[check.register_of(instance)]
             master_name, x, y, _, _ = design["components"][instance]
             if masters[master_name]["class"].startswith("BLOCK"):
                 continue
             size = masters[master_name]["size"]
-            if x is None or check.REGION_OF_UNIT[unit] not in locator.find(x + size[0] * units / 2, y + size[1] * units / 2):
+            if x is None or region not in locator.find(x + size[0] * units / 2, y + size[1] * units / 2):
                 return False
     return True
 
