@@ -1797,10 +1797,13 @@ coordinates. A line buffer is 685.49 x 219.77 um, the sum memory 685.49 x
   80 um under H3, mirrored (MX) so that its pins face north. The two banks
   share the channel between them for their pins, and no other cells go there.
 * Each channel has a column a quarter of the core wide. Its two line buffers
-  are stacked in the column's centre, display below and camera above, with 3
-  rows between their halos and their pins facing south. The bottom of the
-  stacks lies at 55% of the height that the banks and the stack leave free
+  are stacked in the column's centre, display below and camera above, with
+  their pins facing south. The rule is 3 rows between their halos, for the
+  camera buffer's capture registers. The bottom of the stacks lies at 52.5%
+  (``lane_share``) of the height that the banks and the stack leave free
   (595.56 um), and the lanes take the column south of and beside the stack.
+  At 55% the north band stood over its ceiling after the flow (Placement
+  regions).
 * The sum memory sits in the east slot under H4, at the slot's east edge (the
   core's east edge less its halo and its width), with its pins south towards
   its read-add-write pipeline. The channel between the third stack's halo and
@@ -1831,7 +1834,7 @@ the nearest row and site.
      - H3
      - 336.46
    * - halos and the north band
-     - 20 + 268.00 + 20
+     - 20 + 282.89 + 20
      - channel between H3 and H4
      - 80.00
    * - camera line buffer
@@ -1847,7 +1850,7 @@ the nearest row and site.
      - sum memory
      - 385.37
    * - halo and lanes to the south edge
-     - 20 + 307.56
+     - 20 + 292.67
      - halo, pipeline and link to the south edge
      - 20 + 264.61
 
@@ -1866,6 +1869,16 @@ the nearest row and site.
    * - line buffers and sum memory
      - 111.55 + 20 + 685.49 (stack) + 20 + 111.56
      - 223.11 + 20 + 685.49 (sum memory) + 20
+
+Snapped to the rows, the display buffers stand 83 rows above the core's south
+edge (313.74 um), 4 rows lower than at 55%, and the north band is 4 rows taller
+(284.55 um between the halos). The camera buffer is rounded to a row from the
+stack's unsnapped bottom, not stacked on the snapped display buffer. Its halo
+therefore starts only 8.61 um above the display buffer's, and no row is left
+between them. Release 3.0 does not keep the 3-row rule (release 2.1 kept 2
+rows), and the camera buffers' capture registers sit beside the stacks. The gap
+stands open in the design review (Verdite-CSC design review, Release 3.0
+review).
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
