@@ -1891,16 +1891,18 @@ typed as coordinates:
   east slot starts halfway between the third stack and the sum memory (at
   x = 2,942.0 um).
 * Each channel's two lanes take their column from the core's south edge up to
-  the top of the stacks' halos: south of the stack, beside it, and in the
-  channel between its two buffers, where the upper buffer's capture registers
-  sit at its pins.
+  the top of the stacks' halos, south of the stack and beside it. The gap
+  between a stack's buffers holds no row in 3.0 (Floorplan), so the upper
+  buffer's capture registers sit beside the stack.
 * The finalizer takes the east end of the north band, from a west edge to the
-  east slot, less the halos, the history strips and the pocket. The west edge is
-  found by bisection so that the finalizer's cells, grown by ``region_growth``
-  (1.16) for the cells that the flow adds among them, fill the region to
-  ``region_ceiling`` (0.80). On route-21 they need 145,614 um2, and the edge
-  lies at x = 2,344.80 um. The east slot cannot take the finalizer as well,
-  because it would then stand far over the ceiling.
+  east slot, less the halos, the history strips and the pocket's mouth. The west
+  edge is found by bisection so that the finalizer's cells, grown by
+  ``region_growth`` (1.20) for the cells that the flow adds among them, fill the
+  region to ``region_ceiling`` (0.80). The growth is the one measured on 3.0's
+  first layout, 1.19 from placement to the end of the flow. On route-21 the
+  cells need 150,635 um2, and the edge lies at x = 2,443.20 um, which leaves
+  the region 3 boxes. The east slot cannot take the finalizer as well, because
+  it would then stand far over the ceiling.
 * The matcher and control take the rest of the north band of the three
   columns, above the stacks, with the gaps between and beside the north banks.
   The link's mask staging registers join control's region: ``mask_buffer``
@@ -1909,16 +1911,55 @@ typed as coordinates:
   into control's three mask registers, so that only the narrow side crosses the
   band. The region check tests them against ``back_north`` and lists them apart
   from the link.
+* History's request and tag registers also sit in the band, beside the matcher
+  and the finalizer that they serve. They feed all five banks, so a strip holds
+  them only at its ends, where they left 5.5% of history's cell area outside
+  its region after the flow (limit 5%). The region check tests them against
+  ``back_north`` as one group and lists them apart from history's strips.
 * The link and the sum memory's pipeline share the east slot beside and below
   the sum memory and H4. Sharing lets the six lanes' flush words (about 1,300
   nets) enter the pipeline over the slot's whole west edge. A strip of the sum
   memory's own was tried first, and global routing overflowed at its west face.
-* History takes a strip of 7 rows at each bank's pin edge, at all five banks.
-  H3 and H4 face each other across the 43 um between their halos and share it
-  at its middle.
-* The pocket between H2 and H3, beside the banks, is left to the top level.
-  With cells inside it, the wires of the history's H3 and H4 and of the
-  control's own cells overflowed at its mouth.
+* History takes a strip of 7 rows at each bank's pin edge, at all five banks,
+  for the bank's output registers. H3 and H4 face each other across the 43 um
+  between their halos and share it at its middle.
+* The pocket between H2 and H3 is left to the top level in its lower half, at
+  the mouth beside the banks (x = 2,824 to 2,949 um, y = 1,149 to 1,331 um).
+  With cells there, the wires of history's H3 and H4 and of control's own cells
+  overflowed at the mouth. The upper half belongs to the band, where the
+  finalizer's region reaches into it. Without it the band's cells stood at
+  80.6% after the flow.
+
+.. list-table:: History's registers in ``back_north``
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - load
+   * - ``access_valid``, ``access_write``
+     - 2
+     - every cycle
+   * - ``access_bank``, ``access_word``, ``access_tag``
+     - 83
+     - on a read or write request
+   * - ``access_data``
+     - 64
+     - on a write request
+   * - ``macro_valid``, ``macro_read``
+     - 2
+     - every cycle
+   * - ``macro_bank``, ``macro_select``, ``macro_tag``
+     - 77
+     - with the macro's access
+   * - ``captured_read``
+     - 1
+     - every cycle
+   * - ``captured_bank``, ``captured_tag``
+     - 73
+     - a cycle after the macro's access
+   * - total
+     - 302
+     - 19,184 um2 on route-21
 
 Region edges across the rows lie on row edges. Cells without a unit, which are
 the top's own 626 cells and the repeaters, clock, hold and repair buffers that
@@ -1929,6 +1970,11 @@ are released after global placement, so that every later stage may put its
 cells where their loads are. Long nets, such as channel 0's flush words to the
 sum memory and the alarm from the matcher to the south-east pin, then get
 repeaters along their route.
+
+A tap's input registers have copies beside their loads, some of them beside the
+line buffer stack. At scan stitching, the loads of a tap port's buffer that lie
+further than ``tap_reach`` (1,000 um) from it share a buffer placed halfway to
+them. Route-21 has 3 such buffers, one on each camera's ``sof``.
 
 .. list-table:: Regions of route-21, release 3.0's layout (make check-regions), with route-20's after the flow
    :header-rows: 1
@@ -1942,52 +1988,52 @@ repeaters along their route.
      - route-20 after the flow
    * - lanes_0
      - lanes 0 and 1
-     - 419,094
-     - 65.5%
-     - 68.0%
-     - 73.9%
+     - 404,751
+     - 67.9%
+     - 70.5%
+     - 76.5%
      - 68% to 70%
    * - lanes_1
      - lanes 2 and 3
-     - 419,207
-     - 65.6%
-     - 69.0%
-     - 75.4%
+     - 404,862
+     - 67.9%
+     - 71.3%
+     - 77.4%
      - 68% to 70%
    * - lanes_2
      - lanes 4 and 5
-     - 465,931
-     - 59.2%
-     - 62.6%
-     - 68.5%
+     - 450,745
+     - 61.1%
+     - 64.5%
+     - 71.1%
      - 68% to 70%
    * - back_north
-     - matcher, control, the link's mask staging registers
-     - 669,679
-     - 70.1%
-     - 76.8%
-     - 83.0%
+     - matcher, control, the link's mask staging registers, history's request and tag registers
+     - 729,443
+     - 67.1%
+     - 74.8%
+     - 78.2%
      - 71%, with the finalizer
    * - finalizer
      - finalizer
-     - 145,784
-     - 67.3%
-     - 74.7%
-     - 79.9%
+     - 150,816
+     - 64.8%
+     - 73.3%
+     - 75.2%
      - in back_north
    * - back_east
      - link, sum memory pipeline
      - 355,336
      - 57.2%
-     - 62.3%
-     - 65.0%
+     - 62.0%
+     - 64.7%
      - 57%
    * - history
      - history, at all five banks
      - 107,628
-     - 36.9%
-     - 48.5%
-     - 52.9%
+     - 19.4%
+     - 32.2%
+     - 35.1%
      - 50%
 
 The utilizations count every cell whose centre lies in the region, the flow's
@@ -1999,12 +2045,12 @@ the ceiling and a unit with more than 5% of its cell area outside its own
 region, and bounds each tap net by its lane region's depth plus the tap's pin
 span.
 
-Route-21 does not meet this yet. Its ``back_north`` ends at 83.0%. With the
-growth that sizes the finalizer's region (1.16), the unit cells placed there
-already come to 81.4%, and the clock tree adds 26,848 um2 of buffers to it.
-History has 5.5% of its cell area outside its strips after the flow (2.6% when
-placed). Both stand open in the design review (Verdite-CSC design review,
-Release 3.0 review).
+Route-21 keeps these limits. Its fullest region after the flow is
+``back_north`` at 78.2%, where 3.0's first layout ended at 83.0%. Of the units
+and register groups, the link's mask staging registers have the largest share
+outside their region (4.2%). History has 3.2% of its strip cells outside the
+strips and 3.3% of its registers outside the band. The longest tap net is lane
+2's at 864.2 um, against its bound of 1,289.2 um.
 
 SRAM clocks
 ~~~~~~~~~~~
