@@ -2071,7 +2071,7 @@ The own check ``make check-sram-clocks`` reads the final layout and fails any
 read path with a skew above zero and any read port without a path. Its fault
 case moves lane 2's line buffer clock pin behind a buffer on the leaf of its
 capture registers. On route-21 every read path keeps the rule, and the closest
-port is history bank 3 at -0.121 ns.
+port is history bank 0 at -0.029 ns.
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -2082,20 +2082,25 @@ the database saved, so that a layout is judged before detailed routing. The
 setup repair at global route makes no pin swaps, because they cost hold slack
 that is only repaired later on extracted wires.
 
-Release 3.0's layout does not meet that rule. Route-21's global route leaves 6
-gcell edges over by one track each, against route-20's 14:
+Release 3.0's layout does not meet that rule. Route-21's global route leaves 9
+gcell edges over by one track each, and 8 after its repair, against route-20's
+14:
 
-* two at the edge between ``lanes_2`` and the east slot (y = 187 and 266 um),
-  where the lanes' flush words enter the sum memory's pipeline,
-* two under H2's history strip in the finalizer's region,
-* one among lane 5's cells south of the third stack,
-* one vertical at the east face of the second stack, level with the gap
-  between its buffers.
+* three in ``lanes_2`` south of the third stack, where the lanes' flush words
+  run east,
+* two vertical at the edge between ``lanes_2`` and the east slot (x = 2,942 um,
+  y = 216 to 230 um), where the flush words enter the sum memory's pipeline,
+* two at the pocket's mouth, under H2's history strip and in H2's halo beside
+  it,
+* one in the north band's west end (x = 641 um, y = 1,030 um).
 
-The flow setting ``route_overflow_allowed`` (6) lets detailed routing start
-with these, and the pending row ``check-route-overflow`` keeps the overflow
-open with its figure and cause. Detailed routing of route-21 leaves no marker.
-Setup at the slow corner is +0.813 ns after the repair at global route.
+The count moved between 4 and 20 with small changes of the floorplan, since the
+flush-word corridor under the third stack and the east slot's edge are close to
+their capacity. The flow setting ``route_overflow_allowed`` (8) lets detailed
+routing start with these, and the pending row ``check-route-overflow`` keeps
+the overflow open with its figure and cause. Detailed routing of route-21
+leaves no marker. Setup at the slow corner is +0.661 ns after the repair at
+global route.
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
