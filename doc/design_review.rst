@@ -421,10 +421,10 @@ P12 with their fixes.
        memory's pipeline it would stand at 91.4%.
      - serious
      - A region of its own at the north band's east end, whose west edge is
-       bisected so that its cells with the flow's share (1.16) fill it to
-       80% (specification, Placement regions).
+       bisected so that its cells with the flow's share (1.20, as measured
+       in 3.0) fill it to 80% (specification, Placement regions).
      - ``make check-regions`` on the placed and final layouts (route-21:
-       74.7% and 79.9%), and setup at the slow corner at sign-off
+       73.3% and 75.2%), and setup at the slow corner at sign-off
    * - R25
      - The SRAM clock rule as the clock tree stage measured it, against the
        earliest capture register and without CRPR, failed good layouts and
@@ -437,10 +437,10 @@ P12 with their fixes.
        removed, func, slow corner, maximum RC). The clock tree stage pulls
        SRAM clock pins up the tree to -0.05 ns, and our own check fails a read
        path above zero on the final layout (specification, SRAM clocks).
-     - ``make check-sram-clocks`` on route-21 (closest: bank 3 at -0.121 ns)
+     - ``make check-sram-clocks`` on route-21 (closest: bank 0 at -0.029 ns)
        and route-20 (sum memory at -0.095 ns), and its fault case, lane 2's
        clock pin behind a buffer on its capture registers' leaf (32 read paths
-       fail, worst +0.158 ns on route-21 and +0.127 ns on route-20)
+       fail, worst +0.120 ns on route-21 and +0.127 ns on route-20)
    * - R26
      - Two region figures were wrong: the east slot stands at 64.4%, not 62%,
        and the history strips lose no area in the new core (107,628 um2 in
@@ -484,8 +484,8 @@ P12 with their fixes.
      - serious
      - The setup repair at global route makes no pin swaps. Hold is repaired
        later on extracted wires.
-     - the route stage's setup line after repair (route-21: 6 edges,
-       +0.813 ns)
+     - the route stage's setup line after repair (+0.813 ns on the trial
+       with 6 edges, +0.661 ns on route-21 with 8)
    * - P10
      - Legalization carried registers of two gated groups over a region edge
        (lane 2's gate 4 with 8 registers in column 0, the link's encoder gate
@@ -494,8 +494,8 @@ P12 with their fixes.
      - minor
      - Placement splits gated groups again after legalization, with a gate
        copy for a group that has 8 or more registers in a second region.
-     - ``make check-floorplan`` and its fault case (route-21: 1 copy after
-       legalization, every gate's registers in one region)
+     - ``make check-floorplan`` and its fault case (route-21: no copy after
+       legalization, 380 gates, each with its registers in one region)
    * - P11
      - Global routing of route-21 leaves 6 gcell edges over by one track each
        (route-20: 14), where detailed routing may only start with none: two at
