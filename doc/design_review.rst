@@ -403,9 +403,10 @@ utilization after the flow, and the SRAM clock rule (R24 to R27). It worked
 these cases without a fault: the macro arrangement row by row, the lane regions
 at 74% to 76% after the flow, the north band at 77.3%, the tap pin pitch of
 9.12 um, the port budgets, the margin from history to the matcher, the IR drop
-and the scan chains. The global-route trials on the way to 3.0's layout then
-showed further faults, and route-21's final layout one more, listed as P7 to
-P12 with their fixes.
+and the scan chains. The global-route trials on the way to 3.0's layout, and
+the trials taken through the flow, then showed further faults, listed as P7 to
+P17 with their fixes. Two of the fixes tried were taken back (P15, P16), and
+two faults stay open on route-21 (P11, P17).
 
 .. list-table::
    :header-rows: 1
@@ -497,23 +498,80 @@ P12 with their fixes.
      - ``make check-floorplan`` and its fault case (route-21: no copy after
        legalization, 380 gates, each with its registers in one region)
    * - P11
-     - Global routing of route-21 leaves 6 gcell edges over by one track each
-       (route-20: 14), where detailed routing may only start with none: two at
-       the edge between ``lanes_2`` and the east slot, two under H2's strip in
-       the finalizer's region, one among lane 5's cells and one at the second
-       stack's east face. A whole new global route after repair, in place of
-       the incremental one, also left 6 edges at +0.743 ns and was taken back.
+     - Global routing of route-21 leaves 9 gcell edges over by one track each,
+       and 8 after repair (route-20: 14), where detailed routing may only start
+       with none: five in the third column south of its stack and at its edge
+       with the east slot, where the lanes' flush words cross to the sum
+       memory's pipeline, two at the pocket's mouth under H2's strip and one
+       in the north band's west end. Over the trials the count moved between
+       4 and 20 with small changes of the floorplan, near the capacity of the
+       flush-word corridor under the third stack and of the east slot's edge.
+       A whole new global route after repair, in place of the incremental
+       one, left 6 edges at +0.743 ns where the incremental route left 6 at
+       +0.813 ns, and was taken back.
      - minor
-     - Open. ``route_overflow_allowed`` (6) lets detailed routing start, and
+     - Open. ``route_overflow_allowed`` (8) lets detailed routing start, and
        the pending row ``check-route-overflow`` holds the figure and cause.
      - the route stage's overflow lines, and the router's markers (none on
        route-21)
    * - P12
-     - After the flow, route-21's ``back_north`` stands at 83.0%, over the
-       ceiling of 80%, against the review's 77.3% for the north band. With the
-       growth of 1.16 its unit cells at placement already come to 81.4%, and
-       the clock tree adds 26,848 um2 of buffers there. History has 5.5% of its
-       cell area outside its strips (limit 5%, 2.6% when placed).
+     - With the sum memory at the east edge and the setup repair without pin
+       swaps, the layout taken through the flow left ``back_north`` at 83.0%,
+       over the ceiling of 80%, against the review's 77.3% for the north band.
+       Its unit cells at placement already came to 81.4% with the growth of
+       1.16, and the clock tree added 26,848 um2 of buffers there. Later, with
+       the stacks 4 rows lower and history's registers in the band, the band
+       still stood at 80.6%.
      - serious
+     - The stacks sit 4 rows lower (``lane_share`` 0.525, was 0.55), which
+       makes the band 4 rows taller, and the pocket's upper half joins the
+       band, so that only the lower half at its mouth is left to the top
+       level. The finalizer's region is sized with a growth of 1.20.
+     - ``make check-regions`` on route-21's placed and final layouts
+       (``back_north`` 74.8% and 78.2%, the finalizer 73.3% and 75.2%, every
+       region under 80%)
+   * - P13
+     - History's request and tag registers (``access_*``, ``macro_*`` and
+       ``captured_*``, 302 registers of 19,184 um2) serve all five banks and
+       sat at the strips' ends. After the flow they left 5.5% of history's
+       cell area outside its region (limit 5%, 2.6% when placed), and 6.7%
+       with strips of 8 rows.
+     - serious
+     - Those registers join ``back_north``, beside the matcher and the
+       finalizer that they serve. The strips stay 7 rows.
+     - ``make check-regions``, which tests them against ``back_north`` as one
+       group (route-21 after the flow: 3.2% of the strip cells and 3.3% of
+       the registers outside their regions)
+   * - P14
+     - With the stacks 4 rows lower, a copy of lane 0's ``input_sof``
+       register beside the stack left a tap net of 1,534 um, over the lane's
+       bound of 1,289 um.
+     - serious
+     - At scan stitching, the loads of a tap port's buffer that lie further
+       than ``tap_reach`` (1,000 um) from it get a buffer halfway to them
+       (3 on route-21, one on each camera's ``sof``).
+     - ``make check-regions``' tap net bound (route-21: longest 864.2 um,
+       lane 2, against 1,289.2 um)
+   * - P15
+     - Placing the tap register copies halfway to their loads, to shorten the
+       tap net of P14, crowded the flush-word corridor under the third stack:
+       global routing left 15 gcell edges (+0.560 ns), and 20 with the lanes
+       at 52.5%.
+     - minor
+     - Taken back. The copies stay at their loads (6 edges, +0.745 ns), and
+       the tap net gets the buffer of P14.
+     - ``make global-route`` (route-21: 8 edges)
+   * - P16
+     - A wire limit of 1,000 um in the route stage's repair, tried for the tap
+       net of P14, added 2,226 buffers and left 51 gcell edges.
+     - minor
+     - Taken back. Only the tap nets get a buffer, at scan stitching (P14).
+     - the route stage's overflow lines (route-21: 8 edges)
+   * - P17
+     - The camera buffer's place is rounded from the stack's unsnapped
+       bottom, so the gap between a stack's halos is 8.61 um and holds no
+       row, against the floorplan's 3 rows (release 2.1 kept 2). The camera
+       buffers' capture registers sit beside the stacks.
+     - minor
      - Open.
-     - ``make check-regions`` on route-21's final layout, which fails on both
+     - none yet, since the floorplan check does not measure the gap
