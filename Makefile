@@ -167,7 +167,7 @@ check-floorplan: $(BUILD_DIR)/place/placed.def
 # facing, pin sides and layers, the south order, TopMetal2, the scan swap and a gated
 # group's region. The check must exit with 1 and name every one of those faults.
 FAULT_CASE := tests/cases/floorplan_fault
-check-floorplan-fault:
+check-floorplan-fault: $(BUILD_DIR)/place/placed.def
 	@mkdir -p $(BUILD_DIR)
 	@CHECK_DEF=$(FAULT_CASE)/placed.def CHECK_NETLIST=$(FAULT_CASE)/synth.v $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_floorplan_fault.log 2>&1; \
 	status=$$?; \
@@ -175,6 +175,10 @@ check-floorplan-fault:
 	missing=$$(grep -F -x -v -f $(BUILD_DIR)/check_floorplan_fault.log $(FAULT_CASE)/expected.txt); \
 	if [ -n "$$missing" ]; then echo "check_floorplan missed:"; echo "$$missing"; exit 1; fi; \
 	echo "check_floorplan refused the fault case as expected"
+	@awk '/^    - g_lane\\\[0\\\]\.u_lane\.u_line_buffer\.u_macro RM_/ { $$8 = $$8 - 7560 } { print }' \
+	    $(BUILD_DIR)/place/placed.def > $(BUILD_DIR)/check_floorplan_stack_fault.def
+	@CHECK_DEF=$(BUILD_DIR)/check_floorplan_stack_fault.def scripts/expect_failure.sh check_floorplan_stack \
+	    $(FAULT_CASE)/stack_expected.txt $(BUILD_DIR)/check_floorplan_stack_fault.log $(CHECK_FLOORPLAN)
 
 # SUPPLY FEED POINTS
 

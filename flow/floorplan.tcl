@@ -108,12 +108,16 @@ set slot_width [expr {$core_width / 4.0}]
 set buffer_width [width_of [lindex $line_buffers 0]]
 set buffer_height [height_of [lindex $line_buffers 0]]
 # The upper buffer's pins face the lower one, so the gap between them keeps a few
-# rows for the upper buffer's capture registers.
-set stack_gap [expr {$gap + $stack_gap_rows * $row_height}]
-set stack_height [expr {2.0 * $buffer_height + $stack_gap}]
+# rows for the upper buffer's capture registers. The pitch is counted in whole rows
+# from the lower buffer's snapped place, so that stack_gap_rows rows lie wholly
+# between the two halos (the upper buffer's place rounded on its own had left
+# 8.61 um there, no row).
+set stack_pitch_rows [expr {int(ceil(($buffer_height + $macro_halo) / $row_height - 1e-9)) + $stack_gap_rows \
+    + int(ceil($macro_halo / $row_height - 1e-9))}]
+set stack_height [expr {$stack_pitch_rows * $row_height + $buffer_height}]
 set free_height [expr {$middle_top - $core_ly - $stack_height}]
 if {$free_height < $gap} { error "the line buffer stack does not fit under the history banks" }
-set stack_y [expr {$core_ly + $lane_share * $free_height}]
+set stack_y [expr {$core_ly + [snap [expr {$lane_share * $free_height}] $row_height]}]
 
 # Each lane's line buffer sits in its channel's column: display below, camera above.
 foreach inst $line_buffers {
@@ -122,7 +126,7 @@ foreach inst $line_buffers {
     }
     set column [expr {$tap / 2}]
     set x [expr {$core_lx + ($column + 0.5) * $slot_width - $buffer_width / 2.0}]
-    set y [expr {$tap % 2 ? $stack_y : $stack_y + $buffer_height + $stack_gap}]
+    set y [expr {$tap % 2 ? $stack_y : $stack_y + $stack_pitch_rows * $row_height}]
     put_macro $inst $x $y R0
 }
 

@@ -165,6 +165,32 @@ foreach inst $macros {
 if {$moved_banks > 1} { fail "$moved_banks history banks left the north edge, at most one may" }
 if {[llength $macros] != 12} { fail "[llength $macros] macros, not 12" } else { pass "12 macros placed, orientations and halos as planned" }
 
+# Each channel's two line buffers keep stack_gap_rows whole rows between their
+# halos, for the upper buffer's capture registers.
+set row_dbu [expr {round($row_height * $dbu)}]
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+set stacks [dict create]
+foreach inst $macros {
+    if {[regexp {g_lane\\?\[([0-9]+)\\?\]\.u_lane\.u_line_buffer} [$inst getName] -> lane]} {
+        dict lappend stacks [expr {$lane / 2}] $inst
+    }
+}
+set stack_failures $failures
+dict for {channel pair} $stacks {
+    if {[llength $pair] != 2} { fail "channel $channel has [llength $pair] line buffers, not 2"; continue }
+    set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $pair]
+    set gap_bottom [expr {[[[lindex $pair 0] getBBox] yMax] + $halo_dbu - [$core yMin]}]
+    set gap_top [expr {[[[lindex $pair 1] getBBox] yMin] - $halo_dbu - [$core yMin]}]
+    set rows [expr {int(floor(double($gap_top) / $row_dbu)) - int(ceil(double($gap_bottom) / $row_dbu))}]
+    if {$rows < $stack_gap_rows} {
+        fail [format "channel %d's line buffer stack keeps %d rows between its halos (%.2f um), under %d" \
+            $channel [expr {max(0, $rows)}] [um [expr {$gap_top - $gap_bottom}]] $stack_gap_rows]
+    }
+}
+if {[dict size $stacks] && $failures == $stack_failures} {
+    pass "each line buffer stack keeps $stack_gap_rows rows between its halos"
+}
+
 # PINS
 
 proc tap_group {name} {
