@@ -10,7 +10,7 @@ global-route``, which stops after global routing and its repair, and ``make
 congestion-picture``, which marks the overflowed gcell edges on the placement.
 The nets on the edges were then sorted by the units at their ends. Trials that
 passed there ran through the flow, about 9 minutes at 8 threads, and the region
-check judged their final layout. route-21 is commit 42b3123.
+check judged their final layout. route-21 is commit e9b9d82.
 
 Trials
 ------
@@ -95,22 +95,29 @@ Trials
      - 4
      - +0.620 ns
      - band 80.6% after the flow, over the ceiling
-   * - route-21
+   * - 14
      - the pocket's upper half joins the band, its lower half at the mouth stays
        empty
      - 8 (9 before repair)
      - +0.661 ns
+     - every region under 80% after the flow; sign-off's electrical check
+       refused lane 4's camera buffer (aborted record run on 42b3123)
+   * - route-21
+     - each stack's pitch in whole rows from the lower buffer's place, so that
+       its 3 rows lie between the halos; lanes at 51.9% of the height, the
+       stacks' tops unchanged
+     - 5 (4 before repair)
+     - +0.630 ns
      - every region under 80% after the flow
 
 Small changes of the floorplan moved the overflow between 4 and 20 edges, all
 of one or two tracks, most of them in the flush-word corridor under the third
 stack and at the east slot's edge, where the six lanes' words (about 1,300
-nets) cross into the sum memory's pipeline. route-21 ends with 8 edges over by
-one track each, 4 of them there, 2 under H2's strip at the pocket's mouth, and
-one each in the band's west end and in the third column. Detailed routing
-started with them through the flow setting ``route_overflow_allowed`` and left
-no marker, so ``check-route-overflow`` stays in the pending list with this
-figure. The layouts with 4 and 6 edges left the north band over its ceiling.
+nets) cross into the sum memory's pipeline. route-21 ends with 5 edges over by
+one track each. Detailed routing started with them through the flow setting
+``route_overflow_allowed`` (8, the figure of trial 14) and left no marker, so
+``check-route-overflow`` stays in the pending list. The layouts with 4 and 6
+edges left the north band over its ceiling.
 
 Regions
 -------
@@ -121,18 +128,19 @@ included:
 .. code-block:: text
 
    region      boxes   free um2   unit um2   util    all um2   util  ceiling 80%   (final)
-   lanes_0         5     404751     280162  69.2%     309437  76.5%  ok
-   lanes_1         5     404862     278652  68.8%     313557  77.4%  ok
-   lanes_2         5     450745     280737  62.3%     320507  71.1%  ok
-   back_north      6     729443     481442  66.0%     570453  78.2%  ok
-   finalizer       3     150816      95515  63.3%     113400  75.2%  ok
-   back_east       6     355336     201827  56.8%     229988  64.7%  ok
-   history         5     107628      20880  19.4%      37830  35.1%  ok
+   lanes_0         5     404751     281355  69.5%     307416  76.0%  ok
+   lanes_1         5     404862     279967  69.2%     313434  77.4%  ok
+   lanes_2         5     450745     281609  62.5%     315424  70.0%  ok
+   back_north      6     729443     482405  66.1%     556718  76.3%  ok
+   finalizer       3     150816      96807  64.2%     117384  77.8%  ok
+   back_east       6     355336     201897  56.8%     233731  65.8%  ok
+   history         5     107628      20659  19.2%      36410  33.8%  ok
 
 The band holds the matcher, control, the link's 481 mask staging registers and
 history's 302 request and tag registers. The finalizer's region was sized by
 bisection for 150,635 um2, its west edge at 2,443.20 um. Every unit and register
-group keeps at least 96% of its cell area in its region (u_history 3.8% outside).
+group keeps at least 95% of its cell area in its region (u_history's group in
+the band 5.0% outside, at the limit; u_history 4.3%).
 
 Back-end nets, from the same check on the final layouts, against route-20:
 
@@ -144,33 +152,36 @@ Back-end nets, from the same check on the final layouts, against route-20:
      - route-21 (3.0)
    * - longest net, sum memory pipeline to finalizer, alone
      - 1,426 um
-     - 1,432 um
+     - 1,458 um
    * - the same through the flow's buffers, driver to finalizer pins
      - 4,230 um
-     - 1,942 um
+     - 1,954 um
    * - sum memory pipeline's nets with their buffers (half-perimeter)
      - 1.00 m
-     - 1.03 m
+     - 0.99 m
    * - matcher's
      - 0.89 m
-     - 0.90 m
+     - 0.86 m
    * - control's
      - 0.35 m
-     - 0.30 m
+     - 0.29 m
    * - finalizer's
      - 0.35 m
      - 0.26 m
    * - link's
      - 0.53 m
-     - 0.58 m
+     - 0.57 m
+   * - longest tap net (bound 1,289 um in 3.0)
+     - 1,204 um
+     - 860 um
    * - total wire after the ECO
      - 8.76 m
-     - 8.58 m
+     - 8.31 m
    * - Metal3, Metal5
      - 3.14 m, 2.59 m
-     - 2.95 m, 2.68 m
+     - 2.90 m, 2.57 m
 
-The wire fell by 2% against 2.1, short of 2.0's 6.64 m. The back end now
+The wire fell by 5% against 2.1, short of 2.0's 6.64 m. The back end now
 follows its data flow, but the lanes' flush words still cross the columns to
 the east slot, and the band's units spread over its full width.
 
@@ -179,7 +190,7 @@ SRAM clocks
 
 The clock tree stage pulls SRAM clock pins until every read path's setup skew,
 with the common path pessimism removed, is at most -0.05 ns
-(specification, SRAM clocks); it made 29 moves on route-21. ``make
+(specification, SRAM clocks); it made 22 moves on route-21. ``make
 check-sram-clocks`` reads the final layout at the slow corner on maximum RC:
 every read path of the 12 SRAM ports has its skew at or below zero. The table is
 in signoff-20's record, beside route-20's (``route-20.sram_clocks.rst``).
@@ -195,9 +206,14 @@ port's buffer a buffer halfway to them: 3 on route-21.
 Stack gap
 ---------
 
-The camera buffer's place is rounded from the unsnapped stack bottom, so each
-stack keeps 8.61 um between its halos, no full row, where the floorplan rule
-asks for 3 rows (2.1 kept 2). The camera buffers' capture registers stand
-beside their stacks. Their read paths keep at least +1.26 ns of setup at the
-slow corner (check-sram-clocks), but the rule is not met and is listed in the
-known issues.
+Until trial 14 the upper buffer's place was rounded on its own from the
+unsnapped stack bottom, so each stack kept 8.61 um between its halos and no
+row, where the floorplan rule asks for 3 (2.1 kept 2). Lane 4's camera buffer
+then had its capture registers and the ties of its BIST pins beside the stack:
+sign-off's electrical check found 29 BIST pins over their slew limit behind one
+tie and ``A_DOUT[19]`` at 78.6 fF against 64 fF, and the record run on 42b3123
+was stopped. The stack's pitch is now counted in whole rows from the lower
+buffer's place (73 rows), and the lanes take 51.9% of the free height so that
+the stacks' tops stay where they were. ``make check-floorplan`` counts the rows
+between each stack's halos, and its fault case moves lane 0's camera buffer two
+rows down (1 row, 8.61 um).
