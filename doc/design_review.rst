@@ -406,7 +406,7 @@ at 74% to 76% after the flow, the north band at 77.3%, the tap pin pitch of
 and the scan chains. The global-route trials on the way to 3.0's layout, and
 the trials taken through the flow, then showed further faults, listed as P7 to
 P17 with their fixes. Two of the fixes tried were taken back (P15, P16), and
-two faults stay open on route-21 (P11, P17).
+one fault stays open on route-21 (P11).
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +425,7 @@ two faults stay open on route-21 (P11, P17).
        bisected so that its cells with the flow's share (1.20, as measured
        in 3.0) fill it to 80% (specification, Placement regions).
      - ``make check-regions`` on the placed and final layouts (route-21:
-       73.3% and 75.2%), and setup at the slow corner at sign-off
+       71.9% and 77.8%), and setup at the slow corner at sign-off
    * - R25
      - The SRAM clock rule as the clock tree stage measured it, against the
        earliest capture register and without CRPR, failed good layouts and
@@ -438,10 +438,11 @@ two faults stay open on route-21 (P11, P17).
        removed, func, slow corner, maximum RC). The clock tree stage pulls
        SRAM clock pins up the tree to -0.05 ns, and our own check fails a read
        path above zero on the final layout (specification, SRAM clocks).
-     - ``make check-sram-clocks`` on route-21 (closest: bank 0 at -0.029 ns)
-       and route-20 (sum memory at -0.095 ns), and its fault case, lane 2's
-       clock pin behind a buffer on its capture registers' leaf (32 read paths
-       fail, worst +0.120 ns on route-21 and +0.127 ns on route-20)
+     - ``make check-sram-clocks`` on route-21 (closest: bank 1 at -0.087 ns,
+       and the least setup slack at bank 0, 0.591 ns) and route-20 (sum
+       memory at -0.095 ns), and its fault case, lane 2's clock pin behind a
+       buffer on its capture registers' leaf (32 read paths fail, worst
+       +0.127 ns on route-20)
    * - R26
      - Two region figures were wrong: the east slot stands at 64.4%, not 62%,
        and the history strips lose no area in the new core (107,628 um2 in
@@ -486,7 +487,7 @@ two faults stay open on route-21 (P11, P17).
      - The setup repair at global route makes no pin swaps. Hold is repaired
        later on extracted wires.
      - the route stage's setup line after repair (+0.813 ns on the trial
-       with 6 edges, +0.661 ns on route-21 with 8)
+       with 6 edges, +0.630 ns on route-21 with 5)
    * - P10
      - Legalization carried registers of two gated groups over a region edge
        (lane 2's gate 4 with 8 registers in column 0, the link's encoder gate
@@ -498,14 +499,12 @@ two faults stay open on route-21 (P11, P17).
      - ``make check-floorplan`` and its fault case (route-21: no copy after
        legalization, 380 gates, each with its registers in one region)
    * - P11
-     - Global routing of route-21 leaves 9 gcell edges over by one track each,
-       and 8 after repair (route-20: 14), where detailed routing may only start
-       with none: five in the third column south of its stack and at its edge
-       with the east slot, where the lanes' flush words cross to the sum
-       memory's pipeline, two at the pocket's mouth under H2's strip and one
-       in the north band's west end. Over the trials the count moved between
-       4 and 20 with small changes of the floorplan, near the capacity of the
-       flush-word corridor under the third stack and of the east slot's edge.
+     - Global routing of route-21 leaves 4 gcell edges over by one track each,
+       and 5 after repair (route-20: 14), where detailed routing may only start
+       with none. Over the trials the count moved between 4 and 20 with small
+       changes of the floorplan, near the capacity of the flush-word corridor
+       under the third stack and of the east slot's edge, where the lanes'
+       flush words cross to the sum memory's pipeline.
        A whole new global route after repair, in place of the incremental
        one, left 6 edges at +0.743 ns where the incremental route left 6 at
        +0.813 ns, and was taken back.
@@ -523,12 +522,13 @@ two faults stay open on route-21 (P11, P17).
        the stacks 4 rows lower and history's registers in the band, the band
        still stood at 80.6%.
      - serious
-     - The stacks sit 4 rows lower (``lane_share`` 0.525, was 0.55), which
-       makes the band 4 rows taller, and the pocket's upper half joins the
-       band, so that only the lower half at its mouth is left to the top
-       level. The finalizer's region is sized with a growth of 1.20.
+     - The stacks' tops sit 4 rows lower (``lane_share`` 0.525, was 0.55,
+       and 0.519 with the stack pitch of P17), which makes the band 4 rows
+       taller, and the pocket's upper half joins the band, so that only the
+       lower half at its mouth is left to the top level. The finalizer's
+       region is sized with a growth of 1.20.
      - ``make check-regions`` on route-21's placed and final layouts
-       (``back_north`` 74.8% and 78.2%, the finalizer 73.3% and 75.2%, every
+       (``back_north`` 72.8% and 76.3%, the finalizer 71.9% and 77.8%, every
        region under 80%)
    * - P13
      - History's request and tag registers (``access_*``, ``macro_*`` and
@@ -540,8 +540,8 @@ two faults stay open on route-21 (P11, P17).
      - Those registers join ``back_north``, beside the matcher and the
        finalizer that they serve. The strips stay 7 rows.
      - ``make check-regions``, which tests them against ``back_north`` as one
-       group (route-21 after the flow: 3.2% of the strip cells and 3.3% of
-       the registers outside their regions)
+       group (route-21 after the flow: 4.3% of the strip cells and 5.0% of
+       the registers outside their regions, the registers at the limit)
    * - P14
      - With the stacks 4 rows lower, a copy of lane 0's ``input_sof``
        register beside the stack left a tap net of 1,534 um, over the lane's
@@ -550,8 +550,8 @@ two faults stay open on route-21 (P11, P17).
      - At scan stitching, the loads of a tap port's buffer that lie further
        than ``tap_reach`` (1,000 um) from it get a buffer halfway to them
        (3 on route-21, one on each camera's ``sof``).
-     - ``make check-regions``' tap net bound (route-21: longest 864.2 um,
-       lane 2, against 1,289.2 um)
+     - ``make check-regions``' tap net bound (route-21: longest 860 um,
+       against 1,289 um)
    * - P15
      - Placing the tap register copies halfway to their loads, to shorten the
        tap net of P14, crowded the flush-word corridor under the third stack:
@@ -560,18 +560,28 @@ two faults stay open on route-21 (P11, P17).
      - minor
      - Taken back. The copies stay at their loads (6 edges, +0.745 ns), and
        the tap net gets the buffer of P14.
-     - ``make global-route`` (route-21: 8 edges)
+     - ``make global-route`` (route-21: 5 edges)
    * - P16
      - A wire limit of 1,000 um in the route stage's repair, tried for the tap
        net of P14, added 2,226 buffers and left 51 gcell edges.
      - minor
      - Taken back. Only the tap nets get a buffer, at scan stitching (P14).
-     - the route stage's overflow lines (route-21: 8 edges)
+     - the route stage's overflow lines (route-21: 5 edges)
    * - P17
-     - The camera buffer's place is rounded from the stack's unsnapped
-       bottom, so the gap between a stack's halos is 8.61 um and holds no
-       row, against the floorplan's 3 rows (release 2.1 kept 2). The camera
-       buffers' capture registers sit beside the stacks.
-     - minor
-     - Open.
-     - none yet, since the floorplan check does not measure the gap
+     - The camera buffer's place was rounded from the stack's unsnapped
+       bottom, so the gap between a stack's halos was 8.61 um and held no
+       row, against the floorplan's 3 rows (release 2.1 kept 2). Lane 4's
+       camera buffer had its capture registers and the ties of its BIST pins
+       beside the stack, and sign-off's electrical check found 29 BIST pins
+       over their slew limit behind one tie and ``A_DOUT[19]`` at 78.6 fF
+       against 64 fF. The record run on 42b3123 was stopped.
+     - serious
+     - The stack's pitch is counted in whole rows from the display buffer's
+       snapped place, 73 rows (275.94 um), so that 3 rows (16.17 um) lie
+       between the halos. The lanes take 51.9% of the free height, which
+       keeps the stacks' tops and the north band where they were
+       (specification, Floorplan).
+     - ``make check-floorplan``, which counts the rows between each stack's
+       halos (route-21: 3 in each), and its fault case, lane 0's camera
+       buffer two rows down (1 row, 8.61 um), and sign-off's electrical
+       check (signoff-20)

@@ -1798,12 +1798,15 @@ coordinates. A line buffer is 685.49 x 219.77 um, the sum memory 685.49 x
   share the channel between them for their pins, and no other cells go there.
 * Each channel has a column a quarter of the core wide. Its two line buffers
   are stacked in the column's centre, display below and camera above, with
-  their pins facing south. The rule is 3 rows between their halos, for the
-  camera buffer's capture registers. The bottom of the stacks lies at 52.5%
-  (``lane_share``) of the height that the banks and the stack leave free
-  (595.56 um), and the lanes take the column south of and beside the stack.
-  At 55% the north band stood over its ceiling after the flow (Placement
-  regions).
+  their pins facing south. The rule is 3 whole rows between their halos
+  (``stack_gap_rows``), for the camera buffer's capture registers. The
+  stack's pitch is therefore counted in rows from the display buffer's
+  snapped place: 64 rows for the buffer and its halo, the 3 rows and 6 for
+  the camera buffer's halo, which makes 73 rows (275.94 um). The bottom of the
+  stacks lies at 51.9% (``lane_share``) of the height that the banks and the
+  stack leave free (590.73 um), and the lanes take the column south of the
+  stack, beside it and between its buffers. At 55% the north band stood over
+  its ceiling after the flow (Placement regions).
 * The sum memory sits in the east slot under H4, at the slot's east edge (the
   core's east edge less its halo and its width), with its pins south towards
   its read-add-write pipeline. The channel between the third stack's halo and
@@ -1834,15 +1837,15 @@ the nearest row and site.
      - H3
      - 336.46
    * - halos and the north band
-     - 20 + 282.89 + 20
+     - 20 + 284.14 + 20
      - channel between H3 and H4
      - 80.00
    * - camera line buffer
      - 219.77
      - H4
      - 336.46
-   * - halos and 3 rows between the buffers
-     - 51.34
+   * - halos and the gap of 3 rows between the buffers
+     - 20 + 16.17 + 20
      - halos between H4 and the sum memory
      - 40.00
    * - display line buffer
@@ -1850,7 +1853,7 @@ the nearest row and site.
      - sum memory
      - 385.37
    * - halo and lanes to the south edge
-     - 20 + 292.67
+     - 20 + 286.59
      - halo, pipeline and link to the south edge
      - 20 + 264.61
 
@@ -1870,15 +1873,18 @@ the nearest row and site.
      - 111.55 + 20 + 685.49 (stack) + 20 + 111.56
      - 223.11 + 20 + 685.49 (sum memory) + 20
 
-Snapped to the rows, the display buffers stand 83 rows above the core's south
-edge (313.74 um), 4 rows lower than at 55%, and the north band is 4 rows taller
-(284.55 um between the halos). The camera buffer is rounded to a row from the
-stack's unsnapped bottom, not stacked on the snapped display buffer. Its halo
-therefore starts only 8.61 um above the display buffer's, and no row is left
-between them. Release 3.0 does not keep the 3-row rule (release 2.1 kept 2
-rows), and the camera buffers' capture registers sit beside the stacks. The gap
-stands open in the design review (Verdite-CSC design review, Release 3.0
-review).
+Snapped to the rows, the display buffers stand 81 rows above the core's south
+edge (306.18 um, at y = 347.76 um) and the camera buffers 154 rows
+(at y = 623.70 um). A stack's halos are 16.17 um apart, a gap that holds
+exactly 3 rows, and the north band is 284.55 um between the halos, 4 rows
+taller than in 3.0's first layout at 55%. The floorplan check counts the whole
+rows between each stack's halos and fails a stack with fewer than 3. Its fault
+case for this rule moves lane 0's camera buffer two rows down, which leaves 1
+row (8.61 um), and must be refused. The camera buffer was first rounded to a
+row on its own from the stack's unsnapped bottom, which left 8.61 um between
+the halos and no row. Lane 4's camera buffer then had its capture registers and
+the ties of its BIST pins beside the stack, and sign-off's electrical check
+refused it (Verdite-CSC design review, Release 3.0 review).
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -1891,9 +1897,9 @@ typed as coordinates:
   east slot starts halfway between the third stack and the sum memory (at
   x = 2,942.0 um).
 * Each channel's two lanes take their column from the core's south edge up to
-  the top of the stacks' halos, south of the stack and beside it. The gap
-  between a stack's buffers holds no row in 3.0 (Floorplan), so the upper
-  buffer's capture registers sit beside the stack.
+  the top of the stacks' halos, south of the stack, beside it and in the 3
+  rows between its halos, which are kept for the camera buffer's capture
+  registers.
 * The finalizer takes the east end of the north band, from a west edge to the
   east slot, less the halos, the history strips and the pocket's mouth. The west
   edge is found by bisection so that the finalizer's cells, grown by
@@ -1989,51 +1995,51 @@ them. Route-21 has 3 such buffers, one on each camera's ``sof``.
    * - lanes_0
      - lanes 0 and 1
      - 404,751
-     - 67.9%
-     - 70.5%
-     - 76.5%
+     - 68.2%
+     - 70.6%
+     - 76.0%
      - 68% to 70%
    * - lanes_1
      - lanes 2 and 3
      - 404,862
-     - 67.9%
-     - 71.3%
+     - 68.0%
+     - 71.1%
      - 77.4%
      - 68% to 70%
    * - lanes_2
      - lanes 4 and 5
      - 450,745
-     - 61.1%
-     - 64.5%
-     - 71.1%
+     - 61.2%
+     - 64.4%
+     - 70.0%
      - 68% to 70%
    * - back_north
      - matcher, control, the link's mask staging registers, history's request and tag registers
      - 729,443
      - 67.1%
-     - 74.8%
-     - 78.2%
+     - 72.8%
+     - 76.3%
      - 71%, with the finalizer
    * - finalizer
      - finalizer
      - 150,816
      - 64.8%
-     - 73.3%
-     - 75.2%
+     - 71.9%
+     - 77.8%
      - in back_north
    * - back_east
      - link, sum memory pipeline
      - 355,336
-     - 57.2%
-     - 62.0%
-     - 64.7%
+     - 57.3%
+     - 62.4%
+     - 65.8%
      - 57%
    * - history
      - history, at all five banks
      - 107,628
-     - 19.4%
-     - 32.2%
-     - 35.1%
+     - 19.5%
+     - 31.3%
+     - 33.8%
      - 50%
 
 The utilizations count every cell whose centre lies in the region, the flow's
@@ -2045,12 +2051,14 @@ the ceiling and a unit with more than 5% of its cell area outside its own
 region, and bounds each tap net by its lane region's depth plus the tap's pin
 span.
 
-Route-21 keeps these limits. Its fullest region after the flow is
-``back_north`` at 78.2%, where 3.0's first layout ended at 83.0%. Of the units
-and register groups, the link's mask staging registers have the largest share
-outside their region (4.2%). History has 3.2% of its strip cells outside the
-strips and 3.3% of its registers outside the band. The longest tap net is lane
-2's at 864.2 um, against its bound of 1,289.2 um.
+Route-21 keeps these limits. Its fullest region after the flow is the
+finalizer at 77.8%, and ``back_north``, where 3.0's first layout ended at
+83.0%, stands at 76.3%. Of the units and register groups, history's request and
+tag registers have the largest share outside their region, 5.0% outside the
+band, which is at the limit. History has 4.3% of its strip cells outside the
+strips and the link's mask staging registers 3.3% outside the band, and no
+other unit has more than 1.5% outside. The longest tap net is 860 um, against
+its lane's bound of 1,289 um.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -2071,7 +2079,8 @@ The own check ``make check-sram-clocks`` reads the final layout and fails any
 read path with a skew above zero and any read port without a path. Its fault
 case moves lane 2's line buffer clock pin behind a buffer on the leaf of its
 capture registers. On route-21 every read path keeps the rule, and the closest
-port is history bank 0 at -0.029 ns.
+port is history bank 1 at -0.087 ns. The read path with the least setup slack
+is history bank 0's, at 0.591 ns (+0.091 ns over the 0.5 ns target).
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -2082,25 +2091,16 @@ the database saved, so that a layout is judged before detailed routing. The
 setup repair at global route makes no pin swaps, because they cost hold slack
 that is only repaired later on extracted wires.
 
-Release 3.0's layout does not meet that rule. Route-21's global route leaves 9
-gcell edges over by one track each, and 8 after its repair, against route-20's
-14:
-
-* three in ``lanes_2`` south of the third stack, where the lanes' flush words
-  run east,
-* two vertical at the edge between ``lanes_2`` and the east slot (x = 2,942 um,
-  y = 216 to 230 um), where the flush words enter the sum memory's pipeline,
-* two at the pocket's mouth, under H2's history strip and in H2's halo beside
-  it,
-* one in the north band's west end (x = 641 um, y = 1,030 um).
-
-The count moved between 4 and 20 with small changes of the floorplan, since the
-flush-word corridor under the third stack and the east slot's edge are close to
-their capacity. The flow setting ``route_overflow_allowed`` (8) lets detailed
-routing start with these, and the pending row ``check-route-overflow`` keeps
-the overflow open with its figure and cause. Detailed routing of route-21
-leaves no marker. Setup at the slow corner is +0.661 ns after the repair at
-global route.
+Release 3.0's layout does not meet that rule. Route-21's global route leaves 4
+gcell edges over by one track each, and 5 after its repair, against route-20's
+14. Over route-21's trials the count moved between 4 and 20 with small changes
+of the floorplan, and most of the edges lay in the flush-word corridor under the
+third stack and at the east slot's edge, where the lanes' flush words enter the
+sum memory's pipeline. Both are close to their capacity. The flow setting
+``route_overflow_allowed`` (8) lets detailed routing start with these, and the
+pending row ``check-route-overflow`` keeps the overflow open with its figure
+and cause. Detailed routing of route-21 leaves no marker. Setup at the slow
+corner is +0.630 ns after the repair at global route.
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
