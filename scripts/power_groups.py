@@ -32,6 +32,7 @@ FLOW_NAMES = [
     (re.compile(r"clkbuf_\w+"), "Clock tree", "``clkbuf_*``"),
     (HOLD_NAME, "Hold buffers", "``holdN``"),
     (re.compile(r"(rebuffer|fanout|load_slew|max_cap|input|output|port_buffer)\d+"), "Repair buffers", None),
+    (re.compile(r"input\d+_reach"), "Repair buffers", "tap reach buffers ``inputN_reach``"),
     (re.compile(r"remap\d+"), "Other", "Remapped logic"),
 ]
 FLOW_ORDER = ["Clock tree", "Hold buffers", "Repair buffers", "Other"]
