@@ -133,8 +133,8 @@ set sram_clock_lead 0.05     ;# ns
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
 set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 # Detailed routing waits for a global route with no more overflow than this.
-# Release 3.0's ends 8 gcell edges over by one track each, after the trials in
-# the run record route-21 (pending row check-route-overflow).
+# Release 3.0's trials in the run record route-21 ended with 4 to 20 gcell edges
+# over by one track each, route-21 itself with 5 (pending row check-route-overflow).
 set route_overflow_allowed 8 ;# gcell edges
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
