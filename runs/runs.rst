@@ -518,6 +518,28 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.24
      - `signoff-19 <signoff-19.rst>`_
+   * - route-21
+     - e9b9d82
+     - release 3.0: the outline at 64%, the finalizer's region, the register groups in the band, row-exact stacks; through the ECO and GDS
+     - 95,807
+     - +0.583
+     - 0.00
+     - +0.049
+     - 5
+     - 0
+     - 6.01
+     - `route-21 <route-21.rst>`_
+   * - signoff-20
+     - e9b9d82
+     - 3.0 with --record: sign-off PASS, 31 pass, faults 15 of 15 (a first run on 42b3123 was stopped at its electrical check)
+     - 95,807
+     - +0.591
+     - 0.00
+     - +0.049
+     - 5
+     - 0
+     - 6.01
+     - `signoff-20 <signoff-20.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
