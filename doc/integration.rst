@@ -2,21 +2,23 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-94,606 placed cells on a die of 3950 x 1580 um. Its long edge faces south.
+95,807 placed cells on a die of 3875 x 1550 um. Its long edge faces south.
 The video taps, both clocks and resets, the message link and ``alarm`` have
 their pins on the south edge, and the scan and test pins are on the west edge.
 The north and east edges have no signal pins. The supplies are VDD and VSS,
 with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. These notes describe release 2.1, which is release
-2.0's RTL implemented again in the same outline. It drops in for 2.0 with the
-same pins, pin order, LEF shapes and obstructions, port budgets and SDC
-structure. The chip takes its new netlist, Liberty views, chain order and SDC
-views, and its antenna check must read the new antenna figures of the LEF pins
-(History gives what changed in each release). The figures come from release
-2.1's sign-off record run, signoff-18 on layout route-20, or from our own
-checks that ran with it on that layout, and each names its run.
+the Verdite-CSC interface. These notes describe release 3.0, which is release
+2.1's RTL implemented again in a smaller outline, sized for a start of 64% of
+the core less the macros and their halos, with the back end placed along its
+data flow. Release 3.0 is not a drop-in for
+2.1. The outline, the pin places and the LEF change, while every pin keeps its
+name, direction, edge, layer and order along the edge. The port budgets, the
+SDC structure and the test procedure are 2.1's. Section Changes for the chip
+from 2.1 lists what the chip has to redo. The figures come from release 3.0's
+sign-off record run, signoff-20 on layout route-21, or from our own checks that
+ran with it on that layout, and each names its run.
 
 Pins
 ----
@@ -24,10 +26,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-18). The exact place of every pin is in the pin
+just inside its pin (signoff-20). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-20):
+South edge, west to east (route-21):
 
 .. list-table::
    :header-rows: 1
@@ -41,61 +43,62 @@ South edge, west to east (route-20):
      - ``cam_valid[0]``, ``cam_sof[0]``, ``cam_eol[0]``, ``cam_eof[0]``,
        ``cam_pixels[0]`` up to ``cam_pixels[47]``
      - 45.12
-     - 519.36
+     - 510.24
      - Metal2
    * - display tap 0
      - ``disp_valid[0]``, ``disp_sof[0]``, ``disp_eol[0]``, ``disp_eof[0]``,
        ``disp_pixels[0]`` up to ``disp_pixels[47]``
-     - 528.48
-     - 1003.20
+     - 519.36
+     - 984.48
      - Metal2
    * - camera tap 1
      - as tap 0 with index 1, ``cam_pixels[48]`` up to ``cam_pixels[95]``
-     - 1012.32
-     - 1486.56
+     - 993.60
+     - 1458.72
      - Metal2
    * - display tap 1
      - as tap 0 with index 1, ``disp_pixels[48]`` up to ``disp_pixels[95]``
-     - 1496.16
-     - 1970.40
+     - 1467.84
+     - 1932.96
      - Metal2
    * - camera tap 2
      - as tap 0 with index 2, ``cam_pixels[96]`` up to ``cam_pixels[143]``
-     - 1979.52
-     - 2453.76
+     - 1942.08
+     - 2407.20
      - Metal2
    * - display tap 2
      - as tap 0 with index 2, ``disp_pixels[96]`` up to ``disp_pixels[143]``
-     - 2463.36
-     - 2937.60
+     - 2416.32
+     - 2881.44
      - Metal2
    * - clocks and resets
      - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
-     - 2948.64
-     - 2987.52
+     - 2892.48
+     - 2930.40
      - Metal2
    * - inbound link
      - ``msg_in_valid``, ``msg_in_data[0]`` up to ``msg_in_data[31]``,
        ``msg_in_last``, ``msg_in_ready``
-     - 3000.48
-     - 3438.72
+     - 2942.88
+     - 3372.96
      - Metal2
    * - outbound link
      - ``msg_out_valid``, ``msg_out_data[0]`` up to ``msg_out_data[31]``,
        ``msg_out_last``, ``msg_out_ready``
-     - 3451.68
-     - 3890.40
+     - 3385.92
+     - 3815.52
      - Metal2
    * - alarm
      - ``alarm``
-     - 3903.36
-     - 3903.36
+     - 3828.48
+     - 3828.48
      - Metal2
 
-Each tap's 52 pins sit under its own lane, at a pitch of 9.12 or 9.60 um. The
-clock, reset, link and alarm pins are at 12.48 or 12.96 um.
+The tap pins are 9.12 um apart, and each channel's two taps lie under its own
+column of the floorplan. The clock, reset, link and alarm pins are at 12.48 or
+12.96 um.
 
-West edge, south to north (route-20):
+West edge, south to north (route-21):
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +110,21 @@ West edge, south to north (route-20):
      - layer
    * - scan inputs
      - ``scan_in[0]`` up to ``scan_in[15]``
-     - 63.42
-     - 724.08
+     - 63.00
+     - 710.22
      - Metal3
    * - scan outputs
      - ``scan_out[0]`` up to ``scan_out[15]``
-     - 768.18
-     - 1428.42
+     - 753.48
+     - 1400.28
      - Metal3
    * - test
      - ``scan_en``, ``test_mode``
-     - 1472.52
-     - 1516.62
+     - 1443.54
+     - 1486.80
      - Metal3
 
-The west pins are 43.68 or 44.10 um apart.
+The west pins are 42.84 or 43.26 um apart.
 
 Signals inside the block route on Metal1 to Metal5, and the grid takes Metal5
 and TopMetal1. TopMetal2 is left free for the chip.
@@ -158,7 +161,7 @@ delay below, at each corner, or the difference comes out of the budgets. The
 insertion delay is the mean arrival over the clock pins of the block's
 registers.
 
-.. list-table:: Clock insertion, signoff-18, route-20
+.. list-table:: Clock insertion, signoff-20, route-21
    :header-rows: 1
 
    * - clock
@@ -169,61 +172,63 @@ registers.
    * - ``core_clk``
      - func
      - slow_1p08V_125C
-     - 2.638 ns
-     - 0.414 ns
+     - 2.631 ns
+     - 0.159 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
-     - 1.697 ns
-     - 0.264 ns
+     - 1.689 ns
+     - 0.078 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
-     - 1.159 ns
-     - 0.184 ns
+     - 1.156 ns
+     - 0.043 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
-     - 1.548 ns
-     - 0.044 ns
+     - 1.031 ns
+     - 0.055 ns
    * - ``fabric_clk``
      - func
      - typ_1p20V_25C
-     - 0.961 ns
-     - 0.029 ns
+     - 0.657 ns
+     - 0.036 ns
    * - ``fabric_clk``
      - func
      - fast_1p32V_m40C
-     - 0.631 ns
-     - 0.021 ns
+     - 0.445 ns
+     - 0.031 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
-     - 2.636 ns
-     - 0.416 ns
+     - 2.630 ns
+     - 0.158 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
-     - 1.696 ns
-     - 0.266 ns
+     - 1.688 ns
+     - 0.081 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
-     - 1.158 ns
-     - 0.184 ns
+     - 1.154 ns
+     - 0.080 ns
 
 The offset is the largest distance of a port register's arrival from the mean,
-over the 349 registers that ``core_clk`` ports reach in func (941 in shift)
-and the 593 that ``fabric_clk`` ports reach. The worst ``core_clk`` port
-register at every corner is ``g_lane[5].u_lane.input_valid``, clocked late.
+over the 350 registers that ``core_clk`` ports reach in func (942 in shift)
+and the 593 that ``fabric_clk`` ports reach. At the slow and typical corners
+the worst ``core_clk`` port register in func is ``g_lane[0].u_lane.input_pixels[38]``,
+clocked early (2.472 ns against the mean of 2.631 ns at the slow corner).
 Sign-off holds the offset to 0.5 ns in func and 1.2 ns in shift. Over all
-register clock pins of ``core_clk`` the skew is 0.713 ns at the slow corner,
-and the worst clock pin slew is 72 ps at the typical corner (signoff-18,
-route-20).
+register clock pins of ``core_clk`` the skew is 0.377 ns at the slow corner,
+and the worst clock pin slew is 77 ps at the typical corner (signoff-20,
+route-21).
 
-The insertion of ``core_clk`` is 0.409 ns longer at the slow corner than in
-release 2.0 (2.229 ns, signoff-15), so a chip clock tree that was balanced
-against 2.0 must be balanced again against the figures above.
+The insertion of ``core_clk`` is within 0.01 ns of release 2.1's at every
+corner, but that of ``fabric_clk`` is 0.517 ns shorter at the slow corner
+(2.1: 1.548 ns). A chip clock tree that was balanced against 2.1 must be
+balanced again against the figures above.
 
 Resets
 ------
@@ -332,37 +337,32 @@ the link's fabric side as well.
      - none
      - none
 
-Sign-off timed the block against these budgets in signoff-18 (route-20). Over
-all paths the worst setup slack is +0.582 ns in function and +1.792 ns in
-shift, both at the slow corner, and the worst hold slack is +0.047 ns at the
-fast corner in both modes. The table gives the worst port path of each group
-in our own timing of the same layout and parasitics (the run record of
-signoff-18), with the port it starts or ends at.
+Sign-off timed the block against these budgets in signoff-20 (route-21). Over
+all paths the worst setup slack in function is +0.591 ns at the slow corner,
+and the worst hold slack is +0.049 ns at the fast corner in both modes. In
+shift the worst check at the slow corner is a recovery path from
+``core_rst_n`` to a copy of lane 1's ``flush_pending`` at +1.090 ns, and the
+worst setup path has +1.532 ns. The output groups' worst paths, from sign-off's
+slacks by endpoint, are:
 
-.. list-table:: Worst port paths, signoff-18, route-20 (own timing)
+.. list-table:: Worst output port paths, signoff-20, route-21
    :header-rows: 1
 
    * - port group
      - setup slack, slow corner
      - hold slack, fast corner
-   * - tap inputs
-     - +3.126 ns (``cam_valid[1]``)
-     - +0.107 ns (``disp_pixels[114]``)
-   * - link inputs
-     - +2.165 ns (``msg_in_valid``)
-     - +0.152 ns (``msg_in_data[1]``)
    * - link outputs
-     - +2.316 ns (``msg_in_ready``)
-     - +0.293 ns (``msg_out_data[10]``)
+     - +2.216 ns (``msg_in_ready``)
+     - +0.428 ns (``msg_out_data[16]``)
    * - ``alarm``
-     - +2.521 ns
-     - +0.564 ns
-   * - ``scan_in``, shift
-     - +28.127 ns (``scan_in[11]``)
-     - +0.157 ns (``scan_in[13]``)
+     - +2.128 ns
+     - +0.645 ns
    * - ``scan_out``, shift
-     - +28.458 ns (``scan_out[6]``)
-     - +0.292 ns (``scan_out[2]``)
+     - +28.427 ns (``scan_out[13]``)
+     - +0.323 ns (``scan_out[1]``)
+
+Sign-off does not split the input paths by port group, and our own timing of
+the input groups on route-21 is not recorded yet.
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -373,8 +373,8 @@ Power
 
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
-the ring, and the ring's east and west sides. VDD has 78 pin shapes and VSS
-has 79 (route-20).
+the ring, and the ring's east and west sides. VDD has 77 pin shapes and VSS
+has 77 (route-21).
 
 .. list-table::
    :header-rows: 1
@@ -411,26 +411,27 @@ has 79 (route-20).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on route-20's GDS, signoff-18). It is left to the chip, whose grid
-lands on the TopMetal1 pins from above.
+(own check on route-21's GDS, with signoff-20). It is left to the chip, whose
+grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power, signoff-18, route-20
+.. list-table:: Power, signoff-20, route-21
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 94.9 mW
+     - 91.3 mW
    * - of which internal, switching, leakage
-     - 72.0 mW, 22.9 mW, 0.03 mW
+     - 67.8 mW, 23.5 mW, 0.03 mW
    * - by group: flops, clock buffers, clock gates, SRAMs, hold buffers,
        other logic
-     - 42.6 mW, 22.0 mW, 1.0 mW, 18.1 mW, 0.6 mW, 10.7 mW
+     - 42.5 mW, 18.9 mW, 1.1 mW, 18.1 mW, 0.6 mW, 10.2 mW
    * - mean supply current at 1.2 V
-     - about 79 mA
+     - about 76 mA
 
-The groups are those of the power table in the run record of signoff-18, which
-also splits the power by unit.
+The groups are summed from sign-off's power by instance in signoff-20. Release
+2.1 took 94.9 mW, and most of the 3.6 mW saved is in the clock buffers
+(22.0 mW in 2.1).
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
@@ -452,7 +453,7 @@ pin of the same net:
      - width
      - pitch
    * - VDD
-     - y = 45 + k x 100 um, k = 0 to 15
+     - y = 45 + k x 100 um, k = 0 to 14
      - 10 um
      - 100 um
    * - VSS
@@ -463,10 +464,10 @@ pin of the same net:
 VDD and VSS straps then alternate 50 um apart, which keeps the 5 um spacing
 that the kit's TM2.bR asks between wide TopMetal2 lines. A denser grid is
 allowed, a sparser one is not. Sign-off feeds each rail at exactly these
-crossings (1,248 VDD points on 78 pins, 1,185 VSS points on 79), which are
+crossings (1,155 VDD points on 77 pins, 1,155 VSS points on 77), which are
 listed in ``signoff/verdite_csc.power.toml`` (written by ``make
-power-sources``). The worst static drop is then 0.073% on VDD (0.875 mV) and
-0.091% on VSS (1.09 mV) against 3% a rail (signoff-18, route-20). The drop in
+power-sources``). The worst static drop is then 0.083% on VDD (0.994 mV) and
+0.067% on VSS (0.798 mV) against 3% a rail (signoff-20, route-21). The drop in
 the chip's own grid down to the crossings comes on top and is the chip's.
 
 Scan
@@ -479,7 +480,7 @@ horizontal band of the die, east along its lower half and back west along its
 upper half, and along each half the flops of one clock net follow each other.
 The chains are within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-20
+.. list-table:: Chain lengths, route-21
    :header-rows: 1
 
    * - chain
@@ -521,9 +522,9 @@ The chains are within 5% of each other in length.
 
 Every chain was shifted through in simulation, on the stitched netlist and on
 the final netlist of the views, with 1,256 shifts a chain (own checks on
-route-20, signoff-18). The order of the flops in each chain is one of the
-views. 17,824 of the flops (96.0%) sit behind one of the 379 clock gates, which
-are the RTL's 309 and 70 copies that placement makes by region (route-20).
+route-21, with signoff-20). The order of the flops in each chain is one of the
+views. 17,824 of the flops (96.0%) sit behind one of the 390 clock gates, which
+are the RTL's 309 and 81 copies that placement makes by region (route-21).
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +559,15 @@ which neither func nor shift times, and we check their hold at the slow and
 fast corners. Only hold is checked in capture. The flow's hold repair covers
 capture too, at both corners.
 
-.. list-table:: Capture hold, route-20 (own check, signoff-18)
+.. list-table:: Capture hold, route-21 (own check, with signoff-20)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.092 ns
+     - +0.242 ns
    * - fast_1p32V_m40C
-     - +0.047 ns
+     - +0.049 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -646,31 +647,329 @@ Liberty views are written from the functional constraints without their
 driving cells.
 
 The SDC views hold the port budgets as plain port delays against a reference
-register, the one at the mean clock arrival of its clock. In release 2.1's
-views they are ``u_finalizer.wait_time[1][0]`` for ``core_clk`` and
-``u_link.u_inbound.store[432]`` for ``fabric_clk`` in func, and
-``u_link.encoder_words[8]`` in shift and capture, where ``core_clk`` clocks
-every port. The reference register changes with every layout, and the budgets
-do not.
+register, the one at the mean clock arrival of its clock. In release 3.0's
+views they are ``u_control.g_channel[0].mask_written[121]`` for ``core_clk``
+and ``u_link.u_inbound.u_read_sync.stage[0][1]`` for ``fabric_clk`` in func,
+and ``u_control.candidate_valid[8]`` in shift and capture, where ``core_clk``
+clocks every port. The reference register changes with every layout, and the
+budgets do not.
 
 The text views are committed under ``views/`` as generated files, written by
 ``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. In signoff-18 it passed 9 of 9,
-the pin order list included. Our own view checks passed on route-20 in the same
-run. The LEF agrees with the final layout and equals 2.0's in size, pins,
-shapes and obstructions, with only the antenna figures new
-(``check-lef-released``). The Liberty views agree with flat timing of the
-routed block within 9.5 ps at every port, against a tolerance of 20 ps
-(``check-liberty``). The chain order holds the final netlist's chains
-(``check-chains``). The GDS, netlist and SPEF are not committed, and ``make
-views`` rebuilds them.
+sign-off run that passes proves them current. In signoff-20 it passed 9 of 9,
+the pin order list included. Our own view checks passed on route-21 in the same
+run:
+
+* The LEF agrees with the final layout in its 423 pins, supply pins and
+  obstructions, with nothing on TopMetal2 (``check-lef``).
+* Every pin of 2.1's LEF is in 3.0's with its direction, layers, edge and order
+  along the edge (``check-lef-pins``).
+* The Liberty views agree with flat timing of the routed block within 6.2 ps at
+  every port, against a tolerance of 20 ps (``check-liberty``).
+* The chain order holds the final netlist's chains, and they shift
+  (``check-chains``).
+
+The GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
+
+Changes for the chip from 2.1
+-----------------------------
+
+Release 3.0 has a smaller outline, and with it new places for every signal
+pin, fewer supply pins and one strap row less in the chip's grid. The chip must
+place the block from the new LEF, route to the new pin places, feed the
+crossings below and take every other view again. The RTL, the port budgets,
+the SDC structure, the resets and the test procedure are 2.1's.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (route-20)
+     - 3.0 (route-21)
+   * - die
+     - 3950 x 1580 um (6,241,000 um2)
+     - 3875 x 1550 um (6,006,250 um2)
+   * - core
+     - 3869.28 x 1496.88 um from (40.32, 41.58)
+     - 3794.40 x 1466.64 um from (40.32, 41.58)
+   * - rows
+     - 396 of 8,061 sites
+     - 388 of 7,905 sites
+   * - start of the synthesized cells, core less macros and halos
+     - 58.8%
+     - 63.9%
+
+The core keeps its origin and the 40 um margin for the ring, and the aspect
+stays 2.5:1. The die is 75 um narrower and 30 um lower.
+
+Pin places
+~~~~~~~~~~
+
+Every signal pin keeps its name, direction, edge, layer, shape and rank along
+its edge (``check-lef-pins`` on route-21). Only the positions move. The tap
+pins now stand at one pitch of 9.12 um, where 2.1 mixed 9.12 and 9.60 um, so the
+moves grow from west to east along the south edge, and the pins east of the
+taps move furthest. The west pins close up from 43.68 or 44.10 um to 42.84 or
+43.26 um.
+
+.. list-table:: Pin moves against 2.1 (make pin-moves)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - largest move
+     - at
+     - mean move
+   * - channel 0 taps
+     - 104
+     - 18.72 um
+     - ``disp_pixels[47]``
+     - 9.18 um
+   * - channel 1 taps
+     - 104
+     - 37.44 um
+     - ``disp_pixels[95]``
+     - 28.02 um
+   * - channel 2 taps
+     - 104
+     - 56.16 um
+     - ``disp_pixels[142]``
+     - 46.86 um
+   * - clocks, resets, link and ``alarm``
+     - 75
+     - 74.88 um
+     - ``alarm``
+     - 65.53 um
+   * - west pins
+     - 34
+     - 29.82 um
+     - ``test_mode``
+     - 15.12 um
+
+Each pin's old and new centre is in the generated list Pin moves.
+
+Supply pins
+~~~~~~~~~~~
+
+The TopMetal1 straps keep their x positions and their pitch of 50.4 um a net,
+so every strap that remains sits where it was. The east end loses one VDD strap
+and two VSS straps, and the ring's east sides move 74.88 um west with the die
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (route-20)
+     - 3.0 (route-21)
+   * - VDD pin shapes
+     - 78: straps at x = 90.72 to 3870.72 um (76), ring sides at 17.32 and
+       3932.60 um
+     - 77: straps at x = 90.72 to 3820.32 um (75), ring sides at 17.32 and
+       3857.72 um
+   * - VSS pin shapes
+     - 79: straps at x = 65.52 to 3895.92 um (77), ring sides at 31.32 and
+       3918.60 um
+     - 77: straps at x = 65.52 to 3795.12 um (75), ring sides at 31.32 and
+       3843.72 um
+   * - pin height
+     - y = 13.58 to 1566.46 um (VSS ring sides 27.58 to 1552.46 um)
+     - y = 13.58 to 1536.22 um (VSS ring sides 27.58 to 1522.22 um)
+
+Grid crossings
+~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps keep 2.1's rows, less VDD's row at y = 1545 um,
+which would lie beyond the new pins' top at 1536.22 um and at the die's north
+edge (Chip power grid gives the rule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - rows, 2.1
+     - rows, 3.0
+     - crossings, 2.1
+     - crossings, 3.0
+   * - VDD
+     - 16, y = 45 to 1545 um
+     - 15, y = 45 to 1445 um
+     - 1,248 on 78 pins
+     - 1,155 on 77 pins
+   * - VSS
+     - 15, y = 95 to 1495 um
+     - 15, y = 95 to 1495 um
+     - 1,185 on 79 pins
+     - 1,155 on 77 pins
+
+Obstructions
+~~~~~~~~~~~~
+
+The LEF obstructs the same layers in the same way as 2.1's, over the new die
+and at the new pin places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - obstruction in 3.0
+     - rectangles
+   * - Metal1, Metal4, Metal5
+     - the whole die, 3875 x 1550 um
+     - 1 each
+   * - Metal2
+     - the whole die less a strip 1.2 um deep along the south edge, which is
+       obstructed too except for a 1.16 um opening at each of the 387 south
+       pins
+     - 389
+   * - Metal3
+     - the whole die less a 1.14 x 1.04 um opening at each of the 34 west pins
+     - 69
+   * - TopMetal1, TopMetal2
+     - none, TopMetal1 holding only the supply pins
+     - 0
+
+2.1's obstructions had the same rectangles over 3950 x 1580 um.
+
+Chain order
+~~~~~~~~~~~
+
+The 16 chains keep their scan pins, their lengths and their 18,559 flops, but
+were stitched again on the new placement. 6,596 flops stay in the chain they
+were in, and 1,963 of the 18,543 hops from one flop to the next are kept.
+Chains 0 to 9 run through the lanes and the east slot, and chains 10 to 15
+through the north band, as in 2.1. The band's chains now start and end in
+control's mask records and the link's mask staging registers, where 2.1's
+started and ended in the finalizer, which has moved from the band's west end to
+its east end.
+
+The first and last flop of every chain, in 2.1 and in 3.0:
+
+.. list-table:: Chain ends, route-20 (2.1) and route-21 (3.0)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - first flop, 2.1 and 3.0
+     - last flop, 2.1 and 3.0
+   * - 0
+     - 1159
+     - | ``g_lane[1].u_lane.root_1_5[2]$_DFF_P_``
+       | ``g_lane[1].u_lane.square_x_0_3[13]$_DFF_P_``
+     - | ``g_lane[0].u_lane.input_pixels[13]$_DFF_P_``
+       | ``g_lane[0].u_lane.input_pixels[13]$_DFF_P_``
+   * - 1
+     - 1160
+     - | ``g_lane[1].u_lane.remainder_1_4[1]$_DFF_P_``
+       | ``g_lane[0].u_lane.luma_0_1[0]$_DFF_P_``
+     - | ``g_lane[0].u_lane.luma_0_1[7]$_DFF_P_``
+       | ``g_lane[1].u_lane.low_bound_0_3[3]$_DFF_P_``
+   * - 2
+     - 1160
+     - | ``g_lane[1].u_lane.square_x_1_3[13]$_DFF_P_``
+       | ``g_lane[1].u_lane.low_bound_1_3[5]$_DFF_P_``
+     - | ``g_lane[1].u_lane.square_x_1_3[4]$_DFF_P_``
+       | ``g_lane[1].u_lane.low_bound_1_3[3]$_DFF_P_``
+   * - 3
+     - 1160
+     - | ``g_lane[1].u_lane.gx_abs_1_2[8]$_DFF_P__copy1``
+       | ``g_lane[1].u_lane.ay_1_3[3]$_DFF_P_``
+     - | ``g_lane[0].u_lane.input_eof$_DFF_P_``
+       | ``g_lane[0].u_lane.root_0_4[2]$_DFF_P_``
+   * - 4
+     - 1160
+     - | ``g_lane[0].u_lane.square_y_0_3[12]$_DFF_P_``
+       | ``g_lane[0].u_lane.square_y_0_3[16]$_DFF_P_``
+     - | ``g_lane[0].u_lane.square_y_0_3[15]$_DFF_P_``
+       | ``g_lane[0].u_lane.square_y_0_3[15]$_DFF_P_``
+   * - 5
+     - 1160
+     - | ``g_lane[0].u_lane.square_x_0_3[13]$_DFF_P_``
+       | ``g_lane[0].u_lane.gy_abs_0_2[8]$_DFF_P__copy1``
+     - | ``g_lane[0].u_lane.gy_abs_0_2[3]$_DFF_P__copy1``
+       | ``g_lane[0].u_lane.gy_abs_0_2[7]$_DFF_P__copy1``
+   * - 6
+     - 1160
+     - | ``g_lane[0].u_lane.gx_abs_0_2[7]$_DFF_P__copy1``
+       | ``g_lane[0].u_lane.gx_abs_0_2[5]$_DFF_P__copy1``
+     - | ``g_lane[0].u_lane.gx_abs_0_2[8]$_DFF_P_``
+       | ``g_lane[0].u_lane.gx_abs_0_2[6]$_DFF_P_``
+   * - 7
+     - 1160
+     - | ``g_lane[0].u_lane.above_left[6]$_DFF_P_``
+       | ``g_lane[0].u_lane.luma_left[7]$_DFF_P_``
+     - | ``g_lane[0].u_lane.pack_low[5]$_DFF_P_``
+       | ``g_lane[0].u_lane.next_word[8]$_DFF_P_``
+   * - 8
+     - 1160
+     - | ``g_lane[0].u_lane.next_word[11]$_DFF_P_``
+       | ``g_lane[0].u_lane.above_high_2[8]$_DFF_P_``
+     - | ``g_lane[0].u_lane.above_high_2[12]$_DFF_P_``
+       | ``g_lane[0].u_lane.above_high_2[12]$_DFF_P_``
+   * - 9
+     - 1160
+     - | ``g_lane[0].u_lane.above_high_2[3]$_DFF_P_``
+       | ``g_lane[0].u_lane.next_word[0]$_DFF_P_``
+     - | ``g_lane[0].u_lane.gx_abs_1_2[1]$_DFF_P__copy1``
+       | ``g_lane[0].u_lane.gx_abs_1_2[1]$_DFF_P__copy1``
+   * - 10
+     - 1160
+     - | ``u_finalizer.bin_remainder[7][0]$_DFF_P_``
+       | ``u_control.g_channel[2].g_record[0].record_mask[105]$_DFF_PP0_``
+     - | ``u_finalizer.bin_remainder[7][2]$_DFF_P_``
+       | ``u_control.g_channel[1].g_record[0].record_mask[97]$_DFF_PP0_``
+   * - 11
+     - 1160
+     - | ``u_finalizer.g_bin[4].sum[0]$_DFF_P_``
+       | ``u_control.g_channel[1].g_record[1].record_mask[97]$_DFF_PP0_``
+     - | ``u_finalizer.g_bin[3].sum[0]$_DFF_P_``
+       | ``u_control.g_channel[0].g_record[0].record_mask[96]$_DFF_PP0_``
+   * - 12
+     - 1160
+     - | ``u_finalizer.g_bin[3].sum[2]$_DFF_P_``
+       | ``u_link.mask_write_bits[101]$_DFF_PP0_``
+     - | ``u_finalizer.g_bin[6].sum[1]$_DFF_P_``
+       | ``u_link.mask_buffer[80]$_DFF_PP0_``
+   * - 13
+     - 1160
+     - | ``u_finalizer.g_bin[1].sum[15]$_DFF_P_``
+       | ``u_link.mask_buffer[66]$_DFF_PP0_``
+     - | ``u_finalizer.g_bin[5].sum[15]$_DFF_P_``
+       | ``u_link.mask_buffer[78]$_DFF_PP0_``
+   * - 14
+     - 1160
+     - | ``u_finalizer.bin_remainder[0][23]$_DFF_P_``
+       | ``u_link.mask_write_bits[77]$_DFF_PP0_``
+     - | ``u_finalizer.bin_remainder[0][20]$_DFF_P_``
+       | ``u_link.mask_buffer[65]$_DFF_PP0_``
+   * - 15
+     - 1160
+     - | ``u_finalizer.g_bin[0].sum[8]$_DFF_P_``
+       | ``u_control.g_channel[0].g_record[0].record_mask[67]$_DFF_PP0_``
+     - | ``u_finalizer.g_bin[0].sum[0]$_DFF_P_``
+       | ``u_control.g_channel[0].mask_written[71]$_DFF_PP0_``
+
+Other views
+~~~~~~~~~~~
+
+Every other view is new too: the netlist, GDS, SPEF, both Liberty views, the
+antenna figures of the LEF pins, and the SDC views with their new reference
+registers (Views). The SDC views' port budgets, clocks and exceptions are 2.1's,
+line for line. The insertion of ``fabric_clk`` is 0.517 ns shorter at the slow
+corner than in 2.1, and that of ``core_clk`` 0.007 ns shorter, so the chip's
+clock tree must be balanced again (Clocks). Power at the workload falls from
+94.9 mW to 91.3 mW.
 
 History
 -------
 
-Each release kept the outline of 3950 x 1580 um and the pins and pin order of
-1.0. The runs are those of the Verdite-CSC runs table.
+Releases 1.0 to 2.1 kept the outline of 3950 x 1580 um and the pins and pin
+order of 1.0. Release 3.0 keeps the pins and their order in a new outline. The
+runs are those of the Verdite-CSC runs table.
 
 * Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
   hand-off. The chip was to place the block, take every view and feed the
@@ -692,38 +991,51 @@ Each release kept the outline of 3950 x 1580 um and the pins and pin order of
 * Release 2.1 (tag ``v2.1``, signoff-19, recorded as signoff-18 on route-20)
   is 2.0's RTL implemented again. Synthesis names every cell by its unit,
   placement holds each unit to a region of the floorplan (each lane in its own
-  channel's column), the flow
-  repairs timing at sign-off's corners and parasitics, and the scan chains
-  visit each clock net's flops in a row, so the hold buffers fall from 7,104 to
-  3,034. The chip takes a new netlist, GDS, SPEF, Liberty views, chain order
-  and SDC views with new reference registers, has its antenna check read the
-  pins' new antenna figures, and leads the block by the new clock insertion
-  (Clocks). Pins, LEF shapes, obstructions, port budgets and the test
-  procedure are 2.0's.
+  channel's column), the flow repairs timing at sign-off's corners and
+  parasitics, and the scan chains visit each clock net's flops in a row, so the
+  hold buffers fell from 7,104 to 3,034. The chip took a new netlist, GDS, SPEF,
+  Liberty views, chain order and SDC views with new reference registers, had
+  its antenna check read the pins' new antenna figures, and led the block by
+  the new clock insertion. Pins, LEF shapes, obstructions, port budgets and the
+  test procedure were 2.0's.
+* Release 3.0 (recorded as signoff-20 on route-21) is 2.1's RTL in a new
+  floorplan. The die of 3875 x 1550 um starts the synthesized cells at 63.9%,
+  and the back end follows its data flow: the finalizer has a region of its
+  own at the north band's east end, near the sum memory in the east slot. The
+  chip takes every view again. It places the block from the new LEF, routes to
+  the new pin places, feeds the new supply pins at the grid crossings that
+  remain (VDD's row at y = 1545 um is gone), takes the new chain order and
+  leads the block by the new clock insertion (Changes for the chip from 2.1).
+  Pin names, directions, edges, layers and order, the port budgets and the test
+  procedure are 2.1's.
 
 Open items
 ----------
 
-Sign-off passes on route-20 (signoff-18, faults 15 of 15). The known
+Sign-off passes on route-21 (signoff-20, faults 15 of 15). The known
 weaknesses are listed in Verdite-CSC known issues. These touch integration:
 
 * Three frame ends of one tap within a round of the sum memory (a cut followed
   by two one-beat frames, for example) lose the third end, because the sum
   memory's end queue is two deep. ``check-end-burst`` shows it and stands in
-  the pending list. Release 2.1 keeps 2.0's RTL, and the ``end_burst`` run
-  failed as listed after signoff-18.
+  the pending list. Release 3.0 keeps 2.1's RTL, which is 2.0's, and the ``end_burst`` run
+  failed as listed after signoff-20.
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
 * Frame ends of different channels are judged in the order in which they reach
   the matcher, so verdicts keep the order of frame ends only while scoring
   keeps up (Verdite-CSC known issues, section Function).
-* The final netlist is proved equal to the RTL in two steps (``make
-  equivalence`` on route-20), with the register copies (285 copies of 219
-  registers) folded into their originals. The limits of that fold are given in
-  Verdite-CSC known issues, section Equivalence. Sign-off's own equivalence
-  checks pass on 2.1's netlists (signoff-18) with ``scan_en`` and
-  ``test_mode`` low, and the chains are checked by simulation. The proofs take
-  a reset's release as never falling on a clock edge, which in ``test_mode``
-  holds only if the tester keeps to Resets.
+* Sign-off proves the final netlist equal to the synthesized one and the
+  synthesized netlist equal to the RTL (signoff-20), with ``scan_en`` and
+  ``test_mode`` low, and the chains are checked by simulation. Its RTL proof
+  leaves 157 of its 59,364 compare points (``g_lane[0].u_lane.luma_0_1``
+  among them) to 64 random runs of 20,000 cycles, which found no difference. Our own fold finds each of the 285 register copies (of 219
+  registers) and 81 clock gate copies (of 79 gates) on the same cell and
+  sources as its original (``check-register-copies`` on route-21). The limits
+  of that fold are given in Verdite-CSC known issues, section Equivalence. The
+  proofs take a reset's release as never falling on a clock edge, which in
+  ``test_mode`` holds only if the tester keeps to Resets.
+* The input port groups' worst paths by group are not recorded for route-21
+  (Port budgets).
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-18).
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-20).
