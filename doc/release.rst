@@ -1,6 +1,121 @@
 Verdite-CSC releases
 ====================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's RTL in a new outline, and it is not a drop-in for
+2.1. The die of 3875 x 1550 um starts the synthesized cells at 63.9% of the
+core less macros and halos, where 2.1's 3950 x 1580 um started them at 58.8%
+(specification, Floorplan). The back end is placed along its data flow. The
+sum memory sits at the east slot's east edge, the finalizer has a region of its
+own at the north band's east end, and the link's mask staging registers and
+history's request and tag registers sit in the band beside control and the
+matcher (specification, Placement regions). Each line buffer stack keeps 3
+whole rows between its halos. The clock tree stage pulls SRAM clock pins up the
+tree, and our own check holds the setup skew of every SRAM read path at or
+below zero on the final layout (specification, SRAM clocks). The pins keep
+their names, directions, edges, layers and order, and the port budgets are
+2.1's. The RTL under ``rtl/`` is unchanged since 2.1's commit 072fafa, the
+testbench is the locked one, and the final netlist is proved equal to the RTL.
+
+Release 3.0's commit, tag and release run are recorded in the Verdite-CSC runs
+table. Its record run is signoff-20 (``--record`` on the build of route-21,
+commit e9b9d82). An earlier record run on commit 42b3123 was stopped after
+sign-off's electrical check refused lane 4's camera line buffer: that layout
+left no row between a stack's halos, and 29 BIST pins behind one tie and
+``A_DOUT[19]`` (78.6 fF against 64 fF) were over their limits (route-21 run
+record, Stack gap).
+
+.. list-table:: Release 3.0 figures
+   :header-rows: 1
+
+   * - figure
+     - 3.0
+     - 2.1
+   * - setup, func, slow corner
+     - +0.591 ns
+     - +0.582 ns
+   * - hold, worst (fast corner)
+     - +0.049 ns
+     - +0.047 ns
+   * - shift setup, slow corner
+     - +1.090 ns (a recovery path from ``core_rst_n``)
+     - +1.792 ns
+   * - capture hold, slow / fast (own check)
+     - +0.242 / +0.049 ns
+     - +0.092 / +0.047 ns
+   * - registers behind a clock gate, synthesized / final netlist
+     - 96.1% / 96.0%
+     - 96.1% / 96.0%
+   * - stage balance, spread of the worst stage paths (own check, limit 1.9 ns)
+     - 1.474 ns
+     - 0.863 ns
+   * - fanout, worst front-end register (own check)
+     - 16 sinks
+     - 16 sinks
+   * - scan chains
+     - 16, 1159 to 1160 flops
+     - 16, 1159 to 1160 flops
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.083% / 0.067%
+     - 0.073% / 0.091%
+   * - power, workload, typical
+     - 91.3 mW
+     - 94.9 mW
+   * - hold buffers (SRAM inputs, port paths, scan hops, gated against gated
+       at two gates, other causes)
+     - 3,565 (741, 317, 612, 1,856, 39)
+     - 3,034 (788, 268, 445, 1,454, 79)
+   * - wire length after the ECO stage
+     - 8.31 m
+     - 8.76 m
+   * - die area
+     - 6,006,250 um2 (3875 x 1550 um)
+     - 6,241,000 um2 (3950 x 1580 um)
+   * - starting utilization, core less macros and halos
+     - 63.9%
+     - 58.8%
+   * - global route overflow after repair
+     - 5 gcell edges, one track each (listed)
+     - 14 gcell edges, one track each (listed)
+   * - SRAM read skew, closest read port (own check)
+     - -0.087 ns (history bank 1)
+     - -0.095 ns (sum memory)
+   * - longest tap net, one net
+     - 860 um (lane 4, bound 1,289 um)
+     - 1,204 um
+   * - synthesized / placed cells
+     - 73,408 / 95,807
+     - 73,408 / 94,606
+
+The 3.0 figures come from signoff-20 and from our own checks on route-21 that
+ran with it, and the hold buffers by cause from ``make hold-causes`` on
+route-21's final layout. The shift figure is sign-off's worst over setup,
+recovery and output paths at the slow corner, and in 3.0 a reset recovery
+path sets it. The worst shift setup path proper has +1.532 ns.
+
+What the chip sees change is in Verdite-CSC integration, sections Changes for
+the chip from 2.1 and History: a new outline and LEF, with new pin places,
+supply pins and obstructions, the grid crossings without VDD's row at
+y = 1545 um, a new chain order and clock insertion, and every other view.
+Pin names, directions, edges, layers and order, the port budgets and the test
+procedure are unchanged.
+
+Open items of 3.0
+~~~~~~~~~~~~~~~~~
+
+* ``check-end-burst`` (in the pending list): a cut followed by two one-beat
+  frames loses the third frame end at the sum memory's two-deep end queue, as
+  in 2.1.
+* ``check-route-overflow`` (in the pending list): global routing ends 5 gcell
+  edges over by one track each, four at the east slot's west edge where the
+  lanes' flush words enter the sum memory's pipeline and one under the third
+  stack. Detailed routing starts with them through ``route_overflow_allowed``
+  and is clean.
+* More wire than 2.0 (8.31 m against 6.64 m), which still misses the aim of
+  less (known issues, Layout).
+
 Release 2.1
 -----------
 
