@@ -13,8 +13,8 @@ Function
   Since release 1.1 a cut followed by two one-beat frames on consecutive
   cycles is such a case: the own check ``check-end-burst`` runs it (the
   ``end_burst`` run, outside the twelve that sign-off runs), fails on the lost
-  third end, and stands in the pending list. Releases 2.0 and 2.1 keep the
-  two-deep queue.
+  third end, and stands in the pending list. Releases 2.0, 2.1 and 3.0 keep
+  the two-deep queue.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
@@ -34,7 +34,7 @@ Mutants that no test reaches
 The sign-off mutant check passes (27 of 30 and 18 of 20 on 1.0, the same on
 the patched copy of 1.1 in signoff-10, signoff-12 and signoff-13, and 28 of 30
 and 17 of 20 on 2.0 in signoff-15, 28 of 30 and 19 of 20 on 2.1 in
-signoff-18), but these survivors change nothing that
+signoff-18 and on 3.0 in signoff-20), but these survivors change nothing that
 the specification defines. The survivors of 2.0 that did change function
 (the guard line count and compare, a word gate of the outbound FIFO, the
 drain's active bit without reset, and in signoff-15's draw the verdict drop
@@ -62,8 +62,8 @@ which now catch them; the last two came after release 2.0's run.
   by up to one round, inside the bound that the specification gives.
 
 Release 2.0's draw leaves the first, second and last of these again (lane 2
-and tap 2), and so does 2.1's in signoff-18 on the same RTL; the arguments hold
-for it. The lane's column test and
+and tap 2), and so do 2.1's in signoff-18 and 3.0's in signoff-20 on the same
+RTL. The arguments hold for them. The lane's column test and
 line buffer reads are 1.1's, and the sum memory's emit and end queue keep
 1.1's function behind their new gates.
 
@@ -99,32 +99,63 @@ Layout
   there at their pins, and their outputs run to the channel's west end.
 * The router leaves a loop on one net (a ring on Metal1 beside its pins,
   route-15 and every later route of 1.0's layout, and one net of 2.0's
-  route-19; route-20 has none). The router does not count it as a violation and the sign-off
-  routing check passes. Rerouting the net brings the same loop back, so it is
-  counted apart from the wiring faults.
-* Global routing of release 2.1's layout (route-20) ends with 14 gcell edges
-  over their capacity by one track each, all horizontal, under the corners of
-  the third line buffer stack. Detailed routing leaves no marker and sign-off's
-  routing check passes. Most nets on those edges are the sum memory's buffered
-  outputs, which run west to the finalizer at the north band's west end, and
-  the lanes' flush words into the east slot. Lowering Metal3's reserve from
-  0.15 to 0.1 left 12 edges and cost 0.2 ns of setup, and the finalizer placed
-  in the east slot left 6 edges at +0.43 ns of setup, so neither was kept. The
-  own route check lists it as ``check-route-overflow`` in the pending list.
-* Release 2.1 has more wire than 2.0 (8.76 m against 6.64 m after the ECO
-  stage), all of it on the horizontal layers, which misses the aim of less. The
-  back end's units spread over their regions, so their own nets grow (the sum
-  memory's pipeline, the matcher and the link), and the lanes' flush words and
-  the sum memory's outputs cross the columns. 2.0's placement settings gave the
-  same (8.58 m), so the regions are the cause (route-20 run record, Wire length).
+  route-19; route-20 and route-21 have none). The router does not count it as
+  a violation and the sign-off routing check passes. Rerouting the net brings
+  the same loop back, so it is counted apart from the wiring faults.
+* Global routing of release 3.0's layout (route-21) ends with 5 gcell edges
+  over their capacity by one track each, against route-20's 14. Four are
+  horizontal edges at the east slot's west edge (x = 2,930 um, y = 122 to
+  238 um), where the six lanes' flush words, about 1,300 nets, enter the sum
+  memory's pipeline. One is under the third line buffer stack (x = 2,376 um,
+  y = 288 um). Detailed routing starts with them through the flow setting
+  ``route_overflow_allowed`` and leaves no marker, and sign-off's routing check
+  passes. In the trials towards route-21 small changes of the floorplan moved
+  the overflow between 4 and 20 edges, and the layouts with 4 and 6 edges left
+  the north band over its ceiling (route-21 run record, Trials). The own route
+  check lists it as ``check-route-overflow`` in the pending list.
+* Every region of route-21 keeps the 80% ceiling after the flow, but with
+  little room left for an ECO's buffers (``make check-regions`` on the final
+  layout):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - after the flow
+       - left below 80%
+     * - finalizer
+       - 77.8%
+       - 3,269 um2
+     * - lanes_1
+       - 77.4%
+       - 10,456 um2
+     * - back_north
+       - 76.3%
+       - 26,836 um2
+     * - lanes_0
+       - 76.0%
+       - 16,385 um2
+
+  The north band is ``back_north`` and the finalizer's region at its east end.
+  History's request and tag registers in the band have 5.0% of their cell area
+  outside it, at the limit of 5%.
+* Release 3.0 has 8.31 m of wire after the ECO stage, 5% less than 2.1's
+  8.76 m but still more than 2.0's 6.64 m, so the aim of less wire than 2.0 is
+  missed. Metal3 carries 2.90 m and Metal5 2.57 m (signoff-20). The back end
+  now follows its data flow, and the sum memory pipeline's longest path to the
+  finalizer through the flow's buffers fell from 4.23 mm to 1.95 mm. The lanes'
+  flush words still cross the columns to the east slot, and the band's units
+  spread over its full width (route-21 run record, Regions).
 * The ECO stage repairs hold with a margin of 0.05 ns. The flow's view of the
   fast corner matches sign-off's within 0.002 ns at 99% of endpoints, but input
   ports read up to 0.043 ns more optimistic with several corners in one
   session, since the reference pin's latency mixes the corners. A session per
   corner for the ECO's hold repair would remove that margin.
-* Hold buffers between two gated groups (1,454 of route-20's 3,034) come from
-  the clock tree builder's coarse balance of gated against ungated branches.
-  Useful skew per gate was not tried.
+* Hold buffers between two gated groups (1,856 of route-21's 3,565, and 1,454
+  of route-20's 3,034) come from the clock tree builder's coarse balance of
+  gated against ungated branches. Useful skew per gate was not tried. Of the
+  rest, 741 serve SRAM inputs (route-20: 788) and 612 scan hops (route-20: 445),
+  as ``make hold-causes`` counts them on route-21.
 
 Equivalence
 -----------
@@ -132,9 +163,10 @@ Equivalence
 The final netlist is proved equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the final netlist against the synthesized one.
 For the second step the register copies that the stitch stage makes (285 of
-219 registers in route-20, 286 of 220 in route-19, 261 of 201 in 1.0) are folded into their
-originals, because the equivalence checker found no relation for them on its
-own.
+219 registers in route-21 and in route-20, 286 of 220 in route-19, 261 of 201
+in 1.0) are folded into their originals, because the equivalence checker found
+no relation for them on its own. Route-21 also has 81 clock gate copies of 79
+gates, folded the same way.
 
 * The fold is sound once each copy has loaded. A copy is folded only if it is
   its original's cell apart from drive strength, and its D, clock, reset and
@@ -151,6 +183,10 @@ own.
   Scan shift is checked by simulation instead.
 * The two steps are two certificates. Their composition is not checked by the
   tool.
+* Sign-off's own proof of 3.0's netlist against the RTL (signoff-20) leaves 157
+  of its 59,364 compare points, ``g_lane[0].u_lane.luma_0_1`` among them, to 64
+  random runs of 20,000 cycles. The runs found no difference, but those points
+  are not proved.
 * 2.0's RTL is proved equal to 1.1's unit by unit (``make equivalence-rtl``),
   each unit from a reset or settled as its job says, with the top's wiring
   proved with the units as boxes. The units' proofs compose into the whole
@@ -190,6 +226,31 @@ Release 1.1
 * ECO 1's fast-corner hold is +4 ps (signoff-12), a pass with no margin, on a
   released line buffer write path that the ECO did not list. It stays as 1.1's
   record gives it; release 2.0 is a new layout.
+
+Fixed in release 3.0
+--------------------
+
+* The outline of 3950 x 1580 um started the synthesized cells at 58.8% of the
+  core less macros and halos, well under the specification's 64%. Release
+  3.0's die of 3875 x 1550 um starts them at 63.9%, and ``make
+  check-floorplan`` holds the start to 63.5% to 64.5%.
+* The finalizer sat at the north band's west end, far from the sum memory in
+  the east slot, and the pipeline's block sums ran to it through 4.23 mm of
+  buffered wire. It now has its own region at the band's east end, and the
+  longest path through the buffers is 1.95 mm (route-21).
+* The SRAM clock rule was judged on the clock tree stage's estimates only,
+  against the earliest capture register and without removing the common path
+  pessimism. ``make check-sram-clocks`` now takes every read path's skew on the
+  final layout as sign-off's setup check does. On route-21 every read path
+  keeps its skew at or below zero, the closest port being history bank 1 at
+  -0.087 ns.
+* In 3.0's first layouts the camera buffer of each stack was rounded to a row
+  on its own, which left 8.61 um between the stack's halos and no row, where
+  the floorplan asks for 3. Its capture registers and BIST ties sat beside the
+  stack, and sign-off's electrical check refused lane 4's camera buffer. The
+  stack's pitch is now counted in whole rows from the lower buffer, and ``make
+  check-floorplan`` counts the rows between each stack's halos. The line
+  buffers' read paths on route-21 have at least +1.694 ns of setup slack.
 
 Fixed in release 1.1
 --------------------
