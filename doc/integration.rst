@@ -676,7 +676,7 @@ Changes for the chip from 2.1
 -----------------------------
 
 Release 3.0 has a smaller outline, and with it new places for every signal
-pin, fewer supply pins and one strap row less in the chip's grid. The chip must
+pin, fewer supply pins and one VDD strap row fewer in the chip's grid. The chip must
 place the block from the new LEF, route to the new pin places, feed the
 crossings below and take every other view again. The RTL, the port budgets,
 the SDC structure, the resets and the test procedure are 2.1's.
@@ -709,8 +709,9 @@ stays 2.5:1. The die is 75 um narrower and 30 um lower.
 Pin places
 ~~~~~~~~~~
 
-Every signal pin keeps its name, direction, edge, layer, shape and rank along
-its edge (``check-lef-pins`` on route-21). Only the positions move. The tap
+Every signal pin keeps its name, direction, edge, layer and rank along its
+edge (``check-lef-pins`` on route-21), and its shape of 0.20 x 0.72 um on Metal2
+or 0.72 x 0.20 um on Metal3. Only the positions move. The tap
 pins now stand at one pitch of 9.12 um, where 2.1 mixed 9.12 and 9.60 um, so the
 moves grow from west to east along the south edge, and the pins east of the
 taps move furthest. The west pins close up from 43.68 or 44.10 um to 42.84 or
