@@ -67,6 +67,9 @@ The run record is signoff-20.timing.rst (timing excerpts, gating checks and
 insertion), signoff-20.power.rst (power by group and by unit; signoff-18.power.rst
 holds 2.1's), route-21.hold_causes.rst (3,565 hold buffers by cause, against
 route-20's 3,034) and route-21.rst (the trials, regions and back-end nets).
+The kit's antenna deck in its stricter form (``make check-antenna-strict``, 47
+minutes on route-21's GDS) found no violation: 0 gates on 0 nets, against an
+allowance of 1.1 times each rule's limit.
 
 SRAM read paths on the final layout (``make check-sram-clocks``, func, slow
 corner, maximum RC), beside route-20's worst skew from route-20.sram_clocks.rst:
