@@ -999,7 +999,7 @@ runs are those of the Verdite-CSC runs table.
   its antenna check read the pins' new antenna figures, and led the block by
   the new clock insertion. Pins, LEF shapes, obstructions, port budgets and the
   test procedure were 2.0's.
-* Release 3.0 (recorded as signoff-20 on route-21) is 2.1's RTL in a new
+* Release 3.0 (tag ``v3.0``, commit f54fefd, signoff-21, recorded as signoff-20 on route-21) is 2.1's RTL in a new
   floorplan. The die of 3875 x 1550 um starts the synthesized cells at 63.9%,
   and the back end follows its data flow: the finalizer has a region of its
   own at the north band's east end, near the sum memory in the east slot. The

@@ -19,8 +19,9 @@ their names, directions, edges, layers and order, and the port budgets are
 2.1's. The RTL under ``rtl/`` is unchanged since 2.1's commit 072fafa, the
 testbench is the locked one, and the final netlist is proved equal to the RTL.
 
-Release 3.0's commit, tag and release run are recorded in the Verdite-CSC runs
-table. Its record run is signoff-20 (``--record`` on the build of route-21,
+Release 3.0 is commit f54fefd, tagged ``v3.0``. It was built from a clean clone
+with the lock beside it by ``make signoff SIGNOFF_ARGS=--release`` (signoff-21),
+which passed with the final DEF byte for byte route-21's. Its record run is signoff-20 (``--record`` on the build of route-21,
 commit e9b9d82). An earlier record run on commit 42b3123 was stopped after
 sign-off's electrical check refused lane 4's camera line buffer: that layout
 left no row between a stack's halos, and 29 BIST pins behind one tie and

@@ -540,6 +540,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.01
      - `signoff-20 <signoff-20.rst>`_
+   * - signoff-21
+     - f54fefd
+     - release 3.0: make signoff --release on a clean clone, sign-off PASS, 32 pass, record 17 of 17, faults 15 of 15
+     - 95,807
+     - +0.591
+     - 0.00
+     - +0.049
+     - 5
+     - 0
+     - 6.01
+     - `signoff-21 <signoff-21.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

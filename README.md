@@ -17,85 +17,93 @@ needs is in [doc/integration.rst](doc/integration.rst), the review table is
 [doc/release.rst](doc/release.rst) and the views are described in
 [doc/views.rst](doc/views.rst).
 
-![Release 2.1 placement by unit, signoff-18](runs/signoff-18.png)
+![Release 3.0 placement by unit, signoff-20](runs/signoff-20.png)
 
-The picture is release 2.1's placement (route-20, recorded as signoff-18),
+The picture is release 3.0's placement (route-21, recorded as signoff-20),
 cells shaded by unit and macros outlined: history banks on the north edge (the
 fifth mirrored below the fourth in the east slot), each channel's two line
 buffers stacked in its column with its two lanes around and below them, the
-matcher, control and finalizer in the north band, the link and the sum
-memory's pipeline in the east slot, tap and link pins along the south edge and
-scan pins on the west edge.
+matcher and control in the north band with the finalizer at its east end, the
+sum memory at the east slot's east edge with its pipeline and the link below
+it, tap and link pins along the south edge and scan pins on the west edge.
 
 ## Status
 
-Release 2.1 is release 2.0's RTL re-implemented as a drop-in for 2.0: same
-outline, pins, pin order, LEF shapes and obstructions, with the port budgets
-unchanged. Synthesis names every cell by its unit, global placement holds each
-unit to a region found from the placed macros, so every lane sits in its own
-channel's column (specification, Placement regions), and the flow times the
-slow corner on maximum RC and the fast corner on minimum RC as sign-off does
-(specification, Timing corners and hold repair). Hold buffers fall from 7,104
-to 3,034, mostly because the scan chains now visit each clock net's flops in a
-row.
+Release 3.0 is release 2.1's RTL re-implemented in a new outline of 3875 x 1550
+um, where the synthesized cells start at the specification's 64% (63.9%) of the
+core less macros and halos, with the back end placed along its data flow: the
+finalizer has its own region at the north band's east end beside the east slot,
+the link's mask staging registers and history's request and tag registers sit
+with control and the matcher, and the sum memory keeps to the east slot's east
+edge (specification, Floorplan and Placement regions). SRAM clock pins are
+pulled and checked per read path as sign-off's setup check takes the skew
+(specification, SRAM clocks). It is not a drop-in for 2.1: the outline, the pin
+places and the LEF change, while every pin keeps its name, direction, edge,
+layer and order (Verdite-CSC integration, Changes for the chip from 2.1).
 
-* Release 2.1's record is signoff-18 (`make signoff SIGNOFF_ARGS=--record` on
-  the build of route-20, [runs/signoff-18.rst](runs/signoff-18.rst)).
-  signoff-17, on the same layout, failed on two fault cases whose checks
-  failed without the fault: the route check on the residual global-route
-  overflow, now listed, and the stage-balance fault, which damaged the nominal
-  SPEF that the check no longer reads.
-* Release 2.1 (tag `v2.1`, commit 072fafa): signoff-19, `make signoff
-  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 54
-  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-18,
-  faults 15 of 15, the layout byte for byte route-20's, our own checks passed,
-  and the `end_burst` run and route-20's global-route overflow open as listed
-  ([runs/signoff-19.rst](runs/signoff-19.rst)).
-* Release 2.0 is rebuilt from commit 6c096d7 (tag `v2.0`), and releases 1.0
-  and 1.1 from commit c03c6e9 (tag `v1.1`): `make signoff` on a checkout of
-  either rebuilds and signs off what it holds, as signoff-16 and signoff-13 did.
+* Release 3.0's record is signoff-20 (`make signoff SIGNOFF_ARGS=--record` on
+  the build of route-21, commit e9b9d82, [runs/signoff-20.rst](runs/signoff-20.rst)).
+  A first record run on 42b3123 was stopped after sign-off's electrical check
+  refused lane 4's camera line buffer, whose stack had no row between its
+  halos ([runs/route-21.rst](runs/route-21.rst)).
+* Release 3.0 (tag `v3.0`, commit f54fefd): signoff-21, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 62
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-20,
+  faults 15 of 15, the final DEF byte for byte route-21's, our own checks
+  passed, and the `end_burst` run and the global-route overflow open as listed
+  ([runs/signoff-21.rst](runs/signoff-21.rst)).
+* Earlier releases are rebuilt from their commits (tags where the clone has
+  them): 2.1 from 072fafa (`v2.1`), 2.0 from 6c096d7 (`v2.0`), 1.0 and 1.1 from
+  c03c6e9 (`v1.1`). `make signoff` on a checkout of one rebuilds and signs off
+  what it holds, as signoff-19, signoff-16 and signoff-13 did.
 
-The figures below are 2.1's, from signoff-18 and from our own checks on its
-layout (route-20); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 7cd45e8 (the record's tree) and its build, and equal signoff-19's on 072fafa.
+The figures below are 3.0's, from signoff-20 and from our own checks on its
+layout (route-21); run names are those of [runs/runs.rst](runs/runs.rst). This
+README's figures come from commit e9b9d82 (the record's tree) and its build, and equal signoff-21's on f54fefd.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.582 ns (2.0: +0.980) | signoff-18 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.047 ns worst (fast corner) | signoff-18 |
-| scan shift mode | 40 ns | +1.792 ns setup | signoff-18 |
-| scan capture hold | our capture mode, slow and fast corners | +0.092 ns, +0.047 ns (`make check-capture-hold`) | route-20 |
-| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.1% on the synthesized (17,554 of 18,274) and 96.0% on the final (17,824 of 18,559) netlists; 309 gates in the RTL, 379 placed (`make check-clock-gating`) | route-20 |
-| gating checks | setup and hold at every gate's enable, all modes and corners | worst +1.536 ns setup, +0.169 ns hold over 379 gates; mean insertion at the slow corner 1.991 ns at the gates, 2.637 ns at gated and 2.654 ns at ungated registers | signoff-18 |
-| power | at most 115 mW at the workload, typical corner; aim 2.0's 95.4 mW | 94.9 mW; tables by group and by unit in the run record | signoff-18 |
-| hold buffers | aim at most 1.1's 3,432 | 3,034 (2.0: 7,104), by cause in the run record (`make hold-causes`) | route-20 |
-| placement regions | at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 4.1% worst (history), lanes 0.4%; longest tap net 1,204 um against a bound of 1,332 um (2.0: 1,367 um) (`make check-regions`) | route-20 |
-| wire length | aim: below 2.0's 6.64 m | 8.76 m, missed (known issues, Layout) | signoff-18 |
-| function | 2.0's | the twelve runs pass in both simulators, bit-exact; the RTL is 2.0's, unchanged since its release | signoff-18 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-18, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-20 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 0.863 ns | route-20 |
-| register fanout | at most 16 sinks in the front end | worst 16 | route-20 |
-| scan | 16 chains within 5% | 1159 to 1160 flops, shifted through the final netlist | route-20 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.073%, VSS 0.091% | signoff-18 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most | 3950 x 1580 um, 6,241,000 um2, 2.0's outline; the cells start at 58.8% of the core less macros and halos | signoff-18 |
-| routing | no overflow, no router marker | 0 markers; global routing 14 gcell edges over by one track, open (pending list, `check-route-overflow`) | route-20, signoff-18 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; strict deck on 2.1's GDS: no gate over 1.1 times the limit (`make check-antenna-strict`) | signoff-18, route-20 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; LEF shapes and pin order equal to 2.0's (`make check-lef-released`) | signoff-18 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-18 |
-| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence` proves the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-18, CI |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 2.1's Liberty, chain order and SDC in [views](views), proved current | signoff-18 |
-| cells | about 105,000 placed | 94,606 placed (73,408 synthesized, 626 of them without a unit) | signoff-18 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.591 ns (2.1: +0.582) | signoff-20 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.049 ns worst (fast corner) | signoff-20 |
+| scan shift mode | 40 ns | +1.090 ns setup | signoff-20 |
+| scan capture hold | our capture mode, slow and fast corners | +0.242 ns, +0.049 ns (`make check-capture-hold`) | route-21 |
+| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.1% on the synthesized (17,554 of 18,274) and 96.0% on the final (17,824 of 18,559) netlists; 390 gates placed (`make check-clock-gating`) | route-21 |
+| gating checks | setup and hold at every gate's enable, all modes and corners | worst +0.880 ns setup, +0.132 ns hold over 390 gates; mean insertion at the slow corner 2.136 ns at the gates, 2.631 ns at gated and 2.632 ns at ungated registers | signoff-20 |
+| power | at most 115 mW at the workload, typical corner; aim at most 2.1's 94.9 mW | 91.3 mW; tables by group and by unit in the run record | signoff-20 |
+| hold buffers | aim at most 2.1's 3,034 | 3,565, missed; by cause in the run record (`make hold-causes`) | route-21 |
+| starting utilization | 63.5% to 64.5% of the core less macros and halos, 2.5:1 | 63.9% (73,408 cells, 1,679,037 um2 over 2,627,359 um2) (`make check-floorplan`) | route-21 |
+| placement regions | each under 80% after the flow; at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 77.8% fullest (the finalizer), band 76.3%, lanes 70.0% to 77.4%; 5.0% worst outside (history's registers in the band); longest tap net 860 um against 1,289 um (`make check-regions`) | route-21 |
+| SRAM clocks | no read path's setup skew above zero, pessimism removed, func, slow corner, maximum RC | -0.087 ns closest (bank 1), every read path at or below zero (`make check-sram-clocks`) | route-21 |
+| wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.31 m | signoff-20 |
+| function | 2.1's | the twelve runs pass in both simulators, bit-exact; the RTL is 2.1's, unchanged since its release | signoff-20 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-20, bench `workload` |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-21 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.474 ns (2.1: 0.863 ns) | route-21 |
+| register fanout | at most 16 sinks in the front end | worst 16 | route-21 |
+| scan | 16 chains within 5% | 1159 to 1160 flops, shifted through the final netlist | route-21 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.083%, VSS 0.067%, at 1,155 crossings each | signoff-20 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most (locked goal, within the 7 mm2 budget) | 3875 x 1550 um, 6,006,250 um2 (2.1: 6,241,000) | signoff-20 |
+| routing | no overflow, no router marker | 0 markers; global routing 5 gcell edges over by one track, open (pending list, `check-route-overflow`) | route-21, signoff-20 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; the strict deck on route-21's GDS found no violation (`make check-antenna-strict`, 47 minutes) | signoff-20, route-21 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; every pin's name, direction, edge, layer and order equal to 2.1's (`make check-lef-pins`), positions moved by 74.88 um at most ([doc/pin_moves.rst](doc/pin_moves.rst)) | signoff-20 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers (main rules, as a release over 10,000 cells runs them) | signoff-20 |
+| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence` proves the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-20, CI |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.0's in [views](views), proved current (rebuilt 9 of 9) | signoff-20 |
+| cells | about 105,000 placed | 95,807 placed (73,408 synthesized, 626 of them without a unit) | signoff-20 |
 
-Closed: the specification's region plan and hold repair at sign-off's corners
-with their review, unit names through synthesis, the placement regions and
-their own check, the flow's corners and extraction matched to sign-off's, the
-hold buffers by cause and the power by unit, the hand-off views, sign-off in
-both modes, our own checks with their fault cases, and CI. Open: the `end_burst`
-run (`make check-end-burst`), which loses the third of three frame ends in one
-round at the sum memory's two-deep end queue; route-20's residual global-route
-overflow (`check-route-overflow`), both in [signoff/pending](signoff/pending);
-and the wire length aim, missed (known issues).
+Closed: the outline at 64% with its floorplan check, the finalizer's region and
+the register groups in the band, every region under its ceiling after the
+flow, the row-exact line buffer stacks, the SRAM clock rule per read path in the
+clock tree stage and in its own check on the final layout (also run on
+route-20), the pin check against 2.1's LEF, the specification and review of
+3.0, the integration notes' changes for the chip, sign-off in both modes, our
+own checks with their fault cases, and CI. Open: the `end_burst` run (`make
+check-end-burst`), which loses the third of three frame ends in one round at
+the sum memory's two-deep end queue; the residual global-route overflow of 5
+gcell edges by one track (`check-route-overflow`), both in
+[signoff/pending](signoff/pending); and the aims missed, listed in the known
+issues: the hold buffers (3,565 against 2.1's 3,034) and the wire, which fell to
+8.31 m against 2.1's 8.76 m but stays above 2.0's 6.64 m.
 
 ## Using it
 
@@ -115,7 +123,11 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make equivalence-rtl` | the proof of the RTL against release 1.1's, unit by unit, with clock gates taken as load enables |
 | `make power-table` | power by group and by unit from a sign-off run's instance list (`SIGNOFF_OUT=`, `POWER_NETLIST=`) |
 | `make hold-causes` | hold buffers by cause on the final layout at the fast corner, in `build/record/hold_causes.rst` (`HOLD_DEF=`, `HOLD_SPEF=`, `HOLD_RUN=` for another layout) |
-| `make check-regions` | each unit's cell area outside its placement region, the regions' utilization and each lane's longest tap and line buffer net beside 2.0's, on the placed and final layouts |
+| `make check-regions` | each unit's and register group's cell area outside its placement region, each region's utilization against its 80% ceiling, each lane's longest tap and line buffer net beside 2.0's, and the back end's nets beside 2.1's, on the placed and final layouts |
+| `make check-sram-clocks` | every SRAM read path's setup skew with common path pessimism removed, its slack and the setup slack at the SRAM's inputs, on the final layout at the slow corner |
+| `make check-lef-pins` | the built LEF's pins against 2.1's: names, directions, edges, layers and order along each edge |
+| `make global-route` / `make congestion-picture` | global routing and its repair alone, stopping before detailed routing / the placement with the overflowed gcell edges marked |
+| `make pin-moves` | every pin's place in 2.1's LEF and the built one, into `doc/pin_moves.rst` |
 | `make hold-gap` | the ECO stage's fast-corner hold against a sign-off run's, endpoint by endpoint (`SIGNOFF_OUT=`) |
 | `make views` / `make views-update` | the hand-off views in `build/views` / copied into `views/` |
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
