@@ -268,6 +268,27 @@ cycles: 416 at 256-pixel lines and 1118 at 1920. It leaves two rounds of
 margin. With ``msg_out_ready`` high, every verdict has left ``msg_out`` before
 the display's next ``sof`` when the blanking is at least this.
 
+Frame end queue
+~~~~~~~~~~~~~~~
+
+Each tap queues the ends of its frames in the sum memory, in the order in which
+they end, and hands the oldest to the finalizer in its decision cycle (the
+tap's word-8 slot). A tap therefore emits at most one end a round, and none in
+a round whose decision cycle has a flush pending. A frame that is cut, or has
+no whole block row or column, pushes its end at its end event. Any other frame
+pushes its end when its drain is done, or when it is closed late. One cycle can
+push two ends: the draining frame's own, then the new event's.
+
+The queue is three ends deep on every tap. The ``end_burst`` run sets that
+depth: a cut followed by two one-beat frames on consecutive cycles pushes
+three ends in three cycles, and no emit need fall between them. No input that
+this specification names needs more.
+
+An end that finds three ends queued, after the emit of its cycle, is lost. The
+sum memory keeps no trace of it. One-beat frames can end on every cycle, so no
+finite queue takes every burst. The units after the queue find a lost end from
+the frame numbers (Lost frame ends).
+
 Finalizer
 ---------
 
@@ -311,9 +332,29 @@ channel's last history restart and ended without truncation or geometry error.
 History restart
    The channel's history restarts when a camera frame ends truncated or with a
    geometry error (no frame is valid), when a camera frame's geometry differs
-   from the previous camera frame's (that frame is the first valid one), and
-   when the camera lane takes a new ``EDGE_THRESHOLD`` at its ``sof`` (that
-   frame is the first valid one).
+   from the previous camera frame's (that frame is the first valid one), when
+   the camera lane takes a new ``EDGE_THRESHOLD`` at its ``sof`` (that frame is
+   the first valid one), and when a camera end arrives after lost ones (Lost
+   frame ends).
+
+Records
+   Control keeps four pairing records a channel, chosen by the display frame
+   number modulo 4. Each holds the pairing (valid, camera frame number and
+   slot) and the candidate validity. The deciding frame is the one whose
+   number the display lane shows, less one when the decision is the ``sof``
+   that cuts it. The overlay mask and ``BLOCK_THRESHOLD`` in use are kept in
+   two records a channel, chosen by the frame number's parity and loaded at
+   the display ``sof``. The matcher reads a frame's pairing and candidates at
+   the two low bits of the frame number that comes with its blocks and its
+   end, and its mask by parity.
+
+   A display frame keeps its pairing until the channel decides its fourth next
+   frame. It keeps its mask and ``BLOCK_THRESHOLD`` until the channel's second
+   next display ``sof``, so blocks of frame ``n`` scored after frame
+   ``n + 2``'s ``sof`` use the mask and threshold taken at that ``sof``. A run
+   must not need a frame's pairing after its fourth next decision, nor frame
+   ``n``'s mask after a different mask has reached frame ``n + 2`` while ``n``
+   is unjudged. The model refuses both.
 
 Matching and verdicts
 ---------------------
@@ -364,7 +405,8 @@ Stalled
 Geometry
    Set when the display frame had a geometry error, when its geometry differs
    from the last valid camera frame's, or when a camera frame of the channel
-   ended with a geometry error since the previous verdict.
+   ended with a geometry error, or its end was lost, since the previous
+   verdict.
 
 Late
    The display frame ended late.
@@ -393,6 +435,52 @@ no watchdog.
 Verdicts are issued in the order their frames end; verdicts that end in the
 same cycle go out lowest channel first.
 
+Lost frame ends
+~~~~~~~~~~~~~~~
+
+Every frame of a tap has exactly one end, and frame numbers count the tap's
+``sof`` modulo 1024. The ends that leave a tap's queue (Frame end queue)
+therefore carry consecutive numbers unless some were lost. Every queued end
+reaches control and the matcher in order over the existing end path, from the
+sum memory through the finalizer to its end bus, which carries the frame
+number (``fin_end_frame_number``). No wire between units is added. Control and
+the matcher each keep the number of the last end they took for a channel, and
+a gap in the numbers, modulo 1024, counts lost ends. A loss is acted on when
+the tap's next queued end arrives, so a loss with no later end on that tap is
+never reported.
+
+Display ends
+   The matcher keeps the number of each channel's last judged frame end,
+   whether the channel is enabled or not. The lost count of a frame verdict is
+   the gap from that number to the frame's own, saturated at 255, and 0 for the
+   channel's first judged end after the core reset. The verdict's dropped field
+   is the channel's dropped count plus the lost count, saturating at 255
+   (Verdite-CSC interface, Outbound packets). If the link drops the verdict,
+   the channel's dropped count becomes that field plus one, so the lost ends
+   go out with the next verdict that is sent. A watchdog verdict adds no lost
+   count.
+
+   The channel's enable filters the count as it filters verdicts. A disabled
+   channel's verdict is not issued and its lost count goes with it, while the
+   last end number still follows its ends, so a channel that is enabled again
+   counts nothing of the time it was off.
+
+Camera ends
+   Control keeps the number of each channel's last camera end. The lost frames
+   before an arriving end act as one error end with its own frame number,
+   taken just before the arriving end:
+
+   * A threshold change armed on one of the lost frames is disarmed. The
+     arriving end is then judged stale or armed against the flag as cleared.
+   * The history restarts as for a camera frame with a geometry error. A clean
+     arriving end that is not stale is then the first valid frame, so no
+     display frame is judged against a camera frame whose end was lost.
+   * The channel's next display verdict carries the geometry flag.
+
+   The lost frames leave the previous camera geometry as it was, and the
+   arriving end is compared with the last queued end. A restart by a new
+   ``EDGE_THRESHOLD`` in the same cycle keeps its priority.
+
 Corner cases
 ~~~~~~~~~~~~
 
@@ -406,16 +494,22 @@ Corner cases
   previous verdict for the checksum, frozen, warm-up or pairing rules.
 * No history counts the verdict being judged, so with ``WARMUP_LIMIT = 12`` it
   rises on the 13th incomplete verdict in a row.
-* A disabled channel's frame ends change no state.
+* A disabled channel's frame ends change none of its verdict state, except the
+  matcher's last end number (Lost frame ends).
 * A watchdog expires in the cycle its count reaches ``WATCHDOG_CYCLES``.
 * A verdict judged while the link is in reset is dropped and counted.
 * An outbound packet is cut by a core reset, and closed by the abort word, when
   its header or a later word was offered and its ``last`` word was not yet
   offered. A packet whose ``last`` word is on offer completes.
-* Each channel keeps two display-frame records, so a late or truncated frame
-  and its successor never share pairing, mask, threshold or scores. Three
-  display frames of one channel open at once are not supported; that needs a
-  frame cut within a few lines of its ``sof``.
+* A late or truncated frame and its successor never share pairing, mask,
+  threshold, scores or end record. Further frames of the channel are bounded
+  as in Frame pairing: a frame keeps its pairing until the channel decides its
+  fourth next frame, and its mask and threshold until the channel's second next
+  display ``sof``.
+* The matcher keeps a channel's pending ends in two records by frame parity. A
+  third end of one parity that arrives before the first is judged replaces it.
+  The first frame then gets no verdict, and it shows as a gap in the judged end
+  numbers, so it is counted as a lost end.
 
 Settings
 --------
@@ -690,6 +784,15 @@ their multiplexer. The share's floor is therefore 481 of 18,268 (2.6%). Each uni
 ungated groups follow. Counts are registers of the synthesized netlist at
 ``CHANNELS = 3``.
 
+Release 3.1 adds about 340 registers, counted from the RTL's widths until it is
+synthesized (Release 3.1). About 310 of them are behind gates: the third end
+queue entry of each tap (150), control's last camera end numbers (33) and
+two more pairing records a channel (84), and the matcher's lost count, last
+end numbers and a second frame number bit of the signature stage (42). The
+other 30 are the new records' candidate decode, which stays ungated as before.
+The share stays at about 96.0%. The tables below give 3.1's gates and
+registers where they differ from 2.0's.
+
 Lane
 ~~~~
 
@@ -912,29 +1015,38 @@ Sum memory and finalizer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 In 1.1 the sum memory's shared pipeline and the finalizer's datapath were
-already gated by stage. Release 2.0 adds gates for the state that 1.1 clocked
-on every cycle: the frame fields of each tap's last row, the two entries of
-each tap's end queue, the round's flags, the finalizer's two waiting rows and
-its end output. We also move the finalizer's bin sums, divider setup and bin
-steps onto gates of their own load, because 1.1 clocked them on the wider
-capture and divide enables and kept a hold multiplexer behind the gate. Every
-gate is on ``core_clk``. No port is added, since both units already take
-``scan_en``.
+already gated by stage. Release 2.0 adds gates for the state that 1.1 clocked on
+every cycle: the frame fields of each tap's last row, the entries of each tap's
+end queue (two in 2.0, three in 3.1), the round's flags, the finalizer's two
+waiting rows and its end output. We also move the finalizer's bin sums, divider
+setup and bin steps onto gates of their own load, because 1.1 clocked them on
+the wider capture and divide enables and kept a hold multiplexer behind the
+gate. Every gate is on ``core_clk``. No port is added, since both units already
+take ``scan_en``.
 
 A tap's last row is split in two. Its frame fields (``row_frame``) load only
 from a frame end event that opens a drain, so their gate has an exact enable
 and D is the event's fields alone. Its progress bits (``row_active``,
 ``row_late``, ``row_drained``) and the queue's count stay ungated.
 
-The two queue entries are enabled in the cycles in which they can change: the
+The queue entries are enabled in the cycles in which they can change: the
 tap's decision cycle (``my_turn``) while a row drains or an end waits, and its
 end event (``event_valid``). Whether an end is pushed is settled in the
 decision cycle itself, from the lane's flush registers, through the frame
 number compare and the drain count, about a dozen gate levels. It cannot be
 decoded a cycle earlier, because the flush may arrive in the decision cycle.
-These two gates therefore keep the queue's next-state logic as D, which holds
-the value in an enabled cycle where nothing is pushed. Every other gate below
-is enabled by its exact load, and its D is the loaded value alone.
+The queue gates therefore keep the queue's next-state logic as D, which holds
+the value in an enabled cycle where nothing moves. Every other gate below is
+enabled by its exact load, and its D is the loaded value alone.
+
+In 2.0 the tail's gate opened only on an event or while a row drained. That was
+enough at depth 2, where the tail never shifts. At depth 3 an emit moves the
+third entry into the tail and the tail into the head, and with three ends
+queued and no drain the tail would keep the end that it had just handed on, so
+the head would send it twice. In 3.1 ``u_gate_queue_tail`` therefore takes the
+head's enable, which contains every emit, and clocks both ``queue_tail`` and
+the new ``queue_third``. The gate cells keep their names and no gate is added,
+because the layout ECO matches them by name.
 
 Counts are registers of the synthesized netlist, which drops the bits that
 nothing reads (for example 9 of the 10 frame number bits of the round, data
@@ -981,10 +1093,11 @@ and hand registers). Per-tap gates are ``g_tap[t]`` of the sum memory,
      - 25
      - 150
    * - ``g_tap[t].u_gate_queue_tail``
-     - ``event_valid[t] | my_turn & row_active``
-     - ``queue_tail``
-     - 25
-     - 150
+     - ``event_valid[t] | my_turn & (row_active | queue_count != 0)`` (2.0:
+       ``event_valid[t] | my_turn & row_active``)
+     - ``queue_tail``, ``queue_third`` (3.1)
+     - 50 (2.0: 25)
+     - 300 (2.0: 150)
    * - ``u_finalizer.u_gate_header``
      - ``hand_valid & hand_index == 0``
      - ``luma_sum``, ``edge_sum``, ``lines``, ``tap``, ``block``,
@@ -1071,7 +1184,7 @@ group of fewer than 8 with the same enable. They keep their asynchronous reset.
      - 8
      - 48
      - fewer than 8 in each group, and they must clear from any start state
-       (below)
+       (below). ``queue_count`` counts 0 to 3 in 3.1 on the same 2 bits.
    * - ``collected``, ``sig_valid``, ``fin_end_valid``
      -
      - 3
@@ -1097,7 +1210,7 @@ group of fewer than 8 with the same enable. They keep their asynchronous reset.
      - 29
      - 33
    * - sum memory, per-tap state
-     - 480
+     - 480 (3.1: about 630)
      - 90
      - 570
    * - finalizer
@@ -1105,7 +1218,7 @@ group of fewer than 8 with the same enable. They keep their asynchronous reset.
      - 13
      - 101
    * - both
-     - 1,539
+     - 1,539 (3.1: about 1,689)
      - 132
      - 704
 
@@ -1152,9 +1265,11 @@ Gates
 
 Counts are registers behind one gate, and the design's total at
 ``CHANNELS = 3``. A gate in ``g_channel[c]`` is repeated for each channel, one
-in ``g_record[p]`` for each of the two records of a channel, and one in
-``g_bank[b].g_gated`` for each of banks 1 to 4. History counts are at the top's
-``TAG_WIDTH`` of 70. Registers are named as in the synthesized netlist. The
+in ``g_record[p]`` for each record of a channel, and one in
+``g_bank[b].g_gated`` for each of banks 1 to 4. In 3.1 a channel has four
+records, ``p = 0`` to 3, for the pairing, and the mask part of a record is
+generated only for ``p = 0`` and 1, so every 2.0 register keeps its name.
+History counts are at the top's ``TAG_WIDTH`` of 70. Registers are named as in the synthesized netlist. The
 records and the camera geometry drive the output ports of the same meaning
 (``pair_valid``, ``mask``, ``camera_columns`` and so on).
 
@@ -1211,17 +1326,23 @@ records and the camera geometry drive the output ports of the same meaning
      - ``geometry_known``, ``geometry_columns``, ``geometry_rows``
      - 10
      - 30
+   * - ``g_channel[c].u_gate_last_end`` (3.1)
+     - ``camera_end | ~rst_n``
+     - ``last_end_number``, ``last_end_known``
+     - 11
+     - 33
    * - ``g_channel[c].u_gate_mask_written``
      - ``mask_write_valid & (mask_write_channel == c)``
      - ``mask_written``
      - 255
      - 765
    * - ``g_record[p].u_gate_pair``
-     - ``decide & (decide_parity == p)``
+     - ``decide`` and the deciding frame's number modulo 4 equal to ``p``
+       (2.0: ``decide & (decide_parity == p)``)
      - ``record_valid``, ``record_number``, ``record_slot``
      - 14
-     - 84
-   * - ``g_record[p].u_gate_mask``
+     - 168 (2.0: 84)
+   * - ``g_record[p].u_gate_mask``, ``p`` = 0 and 1
      - ``frame_start[2c+1] & (display_parity == p)``
      - ``record_mask``, ``record_threshold``
      - 265
@@ -1256,13 +1377,19 @@ The terms of a channel ``c`` are:
 
 * ``restart`` is ``frame_start[2c] & setting_changed[2c]``, a new
   ``EDGE_THRESHOLD`` at the camera ``sof``.
-* ``camera_take`` is ``fin_end_valid & (fin_end_tap == 2c) & ~restart``.
+* ``camera_end`` is ``fin_end_valid & (fin_end_tap == 2c)``, and
+  ``camera_take`` is ``camera_end & ~restart``.
 * ``camera_clean`` is ``~fin_end_truncated & ~fin_end_error``, and
-  ``end_is_stale`` is ``armed & (fin_end_frame_number != armed_number)``.
+  ``end_is_stale`` is ``armed & (fin_end_frame_number != armed_number)``. In
+  3.1 ``armed`` is replaced there by ``armed & ~armed_lost``, where
+  ``armed_lost`` is set when the armed frame is one of the lost frames before
+  the arriving end (Lost frame ends).
 * ``decide`` is ``undecided & (frame_start[2c+1] | line_end[2c+1] & guard_due
   | event_valid[2c+1] & ~event_truncated[2c+1])``.
 * ``display_parity`` is bit 0 of the display lane's ``frame_number``, and
-  ``decide_parity`` is ``display_parity ^ frame_start[2c+1]``.
+  ``decide_parity`` is ``display_parity ^ frame_start[2c+1]``. In 3.1 the
+  deciding frame's number is the display lane's ``frame_number``, less one
+  with ``frame_start[2c+1]``.
 
 Ungated registers
 ^^^^^^^^^^^^^^^^^
@@ -1280,7 +1407,7 @@ Ungated registers
      - watchdog counters, which count or clear on every cycle
    * - ``candidate_valid``
      - 5 a record
-     - 30
+     - 60 (2.0: 30)
      - registered candidate decode, loaded on every cycle
    * - ``channel_enable``, ``max_delay``, ``guard_lines``
      - 3, 3, 4
@@ -1333,6 +1460,10 @@ Control and history are one instance each.
      - 2,853
      - 2,609
      - 244
+   * - control, 3.1, from the RTL's widths
+     - about 3,000
+     - about 2,726
+     - about 274
    * - history, 1.1
      - 617
      - 0
@@ -1369,7 +1500,10 @@ the five result registers are clocked in a cycle.
 The deepest enable is that of ``u_gate_geometry``, which adds the 10-bit
 compare of ``fin_end_frame_number`` with ``armed_number`` to the frame end
 decode. Both are registers, and the frame end cannot be decoded a cycle
-earlier, since it arrives with ``fin_end_valid``.
+earlier, since it arrives with ``fin_end_valid``. In 3.1 ``armed_lost`` joins
+that enable through ``end_is_stale``, with two 10-bit differences from
+``last_end_number`` and their compare, so the gating check must cover it.
+``u_gate_last_end`` has a one-level enable.
 
 Matcher
 ~~~~~~~
@@ -1378,7 +1512,9 @@ The matcher holds 812 + 477 C registers, 2,243 at C = 3, all on ``core_clk``.
 We clock 2,191 of them (97.7%) through 58 gates and leave 52 on the free clock.
 Every group that holds on some cycle gets a gate enabled by its load, with the
 loaded value alone on its D pins. Each job entry and each record has its own
-gate, and the pipeline stages load on their valid.
+gate, and the pipeline stages load on their valid. Release 3.1 adds 42 gated
+registers and 3 gates, which makes about 2,285 registers, 2,233 of them behind
+61 gates.
 
 ``csc_matcher`` gains the input ``scan_en``, which drives the test enable of
 every gate and is connected to the pin of the same name at the top.
@@ -1400,8 +1536,9 @@ All gates are on ``core_clk``. Indices run over the records ``r`` (0 to
    * - ``u_gate_signature``
      - ``sig_valid``
      - ``in_tap``, ``in_block``, ``in_parity``, ``in_slot``, ``in_data``
-     - 79
-     - 79
+       (3.1: bit 1 of the frame number joins them, for the pairing record)
+     - 80 (2.0: 79)
+     - 80
    * - ``u_gate_end``
      - ``fin_end_valid``
      - ``in_end_tap``, ``in_end_info``
@@ -1450,9 +1587,9 @@ All gates are on ``core_clk``. Indices run over the records ``r`` (0 to
      - 243
    * - ``u_gate_compare``
      - ``judge_stage[0]``
-     - ``k_*``
-     - 21
-     - 21
+     - ``k_*``, with ``k_lost`` (8) in 3.1
+     - 29 (2.0: 21)
+     - 29
    * - ``u_gate_winner``
      - ``judge_stage[2]``
      - ``n_delay``, ``n_score``, ``n_mismatched``
@@ -1472,9 +1609,15 @@ All gates are on ``core_clk``. Indices run over the records ``r`` (0 to
        ``channel_incomplete_run``
      - 54
      - 162
+   * - ``g_channel[c].u_gate_end_number`` (3.1)
+     - ``judge_stage[3] & j_frame & j_channel == c | !rst_n``
+     - ``channel_end_number``, ``channel_end_known``
+     - 11
+     - 33
    * - ``g_channel[c].u_gate_dropped``
      - ``verdict_valid & verdict_words[27:26] == c & (verdict_taken |
-       verdict_dropped & channel_dropped != 8'hFF) | !rst_n``
+       verdict_dropped & verdict_words[63:56] != 8'hFF) | !rst_n`` (2.0:
+       ``channel_dropped != 8'hFF`` in place of the field)
      - ``channel_dropped``
      - 8
      - 24
@@ -1487,7 +1630,14 @@ the rest) are wires onto them, so that no array is written on two clocks.
 The judge's clear of a record is part of the enables of its checksum, block
 count, scores and mismatched counts. D then takes zero, or the first block's
 values when a push of the same record comes in the judging cycle. A taken
-verdict clears ``channel_dropped`` the same way.
+verdict clears ``channel_dropped`` the same way. A dropped verdict loads its
+own dropped field (``verdict_words[63:56]``) plus one, which equals 2.0's
+increment whenever the verdict carries no lost count.
+
+``u_gate_end_number`` leaves out ``channel_enable``, because the last end
+number must follow a disabled channel's ends (Lost frame ends). ``k_lost`` is
+computed in the first compare stage from ``j_*`` and the channel's last end
+number, and is 0 on a watchdog verdict.
 
 The gates of the accumulators and of the channel state also open while
 ``rst_n`` is low. In silicon the reset clears these registers with the clock
@@ -2132,8 +2282,81 @@ band. A scan hop between two subtrees of the clock is hold-checked across their
 skew in every mode, since the scan flop's scan-input hold check does not depend
 on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with one functional change. Every frame end is
+either queued by its tap or found lost and counted (Frame end queue, Lost frame
+ends), and every queued display end keeps its own pairing (Frame pairing). The
+change is made as one scripted functional ECO on route-21's routed database.
+The ECO adds and resizes cells and reroutes the nets that it touches. It moves
+no cell of 3.0 and keeps every pin, the outline, the LEF and the macro places,
+so 3.1 is a drop-in for 3.0. The sign-off build rebuilds route-21 byte for byte
+and then applies the ECO, and 3.0 stays buildable from its commit.
+
+.. list-table:: Units in release 3.1
+   :header-rows: 1
+
+   * - unit
+     - change
+     - registers
+     - room
+   * - sum memory
+     - third end queue entry a tap, tail gate on the head's enable
+     - about 150
+     - the sum memory's part of the east slot, ``back_east``, at 65.8% after
+       3.0's flow, about 50,500 um2 below the 80% ceiling
+   * - control
+     - four pairing records a channel, last camera end number, lost camera
+       ends
+     - about 147
+     - north band, ``back_north``, 26,836 um2 below 80%
+   * - matcher
+     - lost count, last judged end numbers, pairing read by frame number
+       modulo 4
+     - about 42
+     - north band, with control
+   * - top
+     - pairing buses (``pair_valid``, ``pair_number``, ``pair_slot``,
+       ``candidate_valid``) from 2C to 4C records, mask and threshold buses
+       unchanged
+     - none
+     - wiring only
+   * - finalizer
+     - none, since its end bus already carries the frame number
+     - none
+     - its region has 3,269 um2 left, and nothing is added there
+   * - lanes, history, link, link FIFO, SRAM wrappers, clock gate, mux,
+       synchronizers
+     - none
+     - none
+     -
+
+The end path from the sum memory through the finalizer is unchanged, and no
+wire between units is added. The unchanged units must stay byte for byte
+3.0's. The flop counts are from the RTL's widths until it is synthesized.
+
+* Every existing run passes unchanged, and the regenerated case files equal
+  the committed ones. The ``end_burst`` run keeps its expected verdicts, in
+  which every frame gets its own verdict. It leaves the pending list
+  (``check-end-burst``) and joins sign-off's function runs.
+* The new registers are gated like their neighbours, placed in their unit's
+  region under its ceiling after the ECO, and stitched into the scan chains.
+  With 16 chains of about 1,160 flops within 5%, no chain may take more than
+  about 58 of them, so they are spread over several chains.
+* The ECO's global routing adds no overflowed gcell edge to route-21's five.
+* The ECO's final netlist is proved equal to 3.1's RTL, and 3.1's RTL is
+  proved equal to 3.0's unit by unit. The unchanged units must prove equal,
+  and each changed unit's difference is the one stated here.
+* Setup at the slow corner is at least +0.5 ns, hold is met at the fast corner,
+  clock gating stays at or above 95%, and power at the workload is at most
+  3.0's 91.3 mW plus the new registers' share.
+
 RTL freeze
 ----------
+
+Release 3.1 changes the RTL of the sum memory, control, the matcher and the
+top, and no other unit (Release 3.1).
 
 Release 3.0 keeps release 2.1's RTL, unchanged since commit 072fafa (tag
 v2.1), in a new outline with the back end placed along its data flow.
