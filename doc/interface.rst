@@ -236,8 +236,8 @@ Verdict packet:
      - flags
    * - 1
      - [31:24]
-     - verdicts of this channel dropped since the last one sent, saturating at
-       255
+     - verdicts of this channel dropped, and its display frames whose end
+       was lost, since the last verdict sent, saturating at 255 (below)
    * - 1
      - [23:19]
      - valid candidates, bit 19 for delay 1 up to bit 23 for delay 5
@@ -302,6 +302,23 @@ Verdict flags, word 0:
 A watchdog verdict has flags stalled and watchdog, and every other field 0
 but the channel, the frame number (that of the display's last frame) and the
 dropped count.
+
+The dropped count has two sources:
+
+* Verdicts that the link dropped, because the outbound FIFO had no room for
+  them or the link was in reset.
+* Display frames whose end was lost before it entered the sum memory's frame
+  end queue (Verdite-CSC specification, Frame end queue). The matcher finds
+  them from the gap in display frame numbers at the channel's next judged
+  frame end (Verdite-CSC specification, Lost frame ends), and the next frame
+  verdict reports them.
+
+A watchdog verdict adds no lost ends and carries the count that the channel
+holds. Only the link's drops raise that count, and each drop leaves the dropped
+verdict's own count plus one, so lost ends that a dropped frame verdict carried
+stay in it. A disabled channel sends no verdicts, so its lost ends are not
+counted, and a channel that is enabled again counts none from the time it was
+off. A lost end with no later end on its tap is never reported.
 
 Ordering on the link
 ~~~~~~~~~~~~~~~~~~~~
@@ -434,7 +451,9 @@ Link FIFOs
 Register writes against verdicts
    As in Ordering on the link. ``EDGE_THRESHOLD`` is taken at each lane's
    ``sof``, and ``BLOCK_THRESHOLD`` and the masks at each display ``sof``, so
-   a write in mid-frame never mixes old and new values within a frame.
+   a write in mid-frame never mixes old and new values within a frame. A
+   display frame keeps its mask and threshold until the channel's second next
+   ``sof``, which bounds this rule (Verdite-CSC specification, Frame pairing).
 
 Tap markers
    A ``sof`` in an open frame ends it as truncated before it starts the new
