@@ -585,3 +585,90 @@ one fault stays open on route-21 (P11).
        halos (route-21: 3 in each), and its fault case, lane 0's camera
        buffer two rows down (1 row, 8.61 um), and sign-off's electrical
        check (signoff-20)
+
+Release 3.1 review
+------------------
+
+The release 3.1 plan, every frame end kept or counted as a functional ECO on
+3.0's layout, was reviewed by one reviewer with the requirements, the plan and
+release 3.0's specification, interface and RTL. The review worked frame end
+bursts through the sum memory's queue, control's pairing records and armed
+frame and the matcher's dropped-verdict count, and the ECO's room, gating and
+scan (R28 to R31). No run for these rows has been made yet, so each result is
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - The dropped-verdict count is not in the sum memory. A cut and four
+       one-beat frames on display 1 make five ends in five cycles, so at depth
+       3 two are not queued and channel 1's next verdict must say 2. The count
+       is the matcher's per-channel register, loaded only from the link's
+       taken and dropped verdicts, and the sum memory reaches the rest only
+       through its ends to the finalizer. It does not see the channel's
+       enable, so a disabled channel's lost ends would be counted.
+     - serious
+     - Lost ends are found after the queue from the gap in the frame numbers,
+       which the existing end path carries. The matcher adds a display gap to
+       the channel's next frame verdict, behind the channel's enable. The plan
+       names each unit that changes (sum memory, control, the matcher and the
+       top's pairing buses) with its room, and the finalizer does not change
+       (specification, Lost frame ends and Release 3.1).
+     - ``burst_depth`` and ``burst_disabled``, open (not yet run)
+   * - R29
+     - A third entry gated as the present ones are repeats an end. The tail's
+       gate opens only on an event or a drain, which sufficed at depth 2,
+       where the tail never shifts. With three ends queued and no drain, the
+       first emit moves the second end into the head but leaves it in the
+       tail, and the second emit sends it again. In the ``end_burst`` run
+       channel 1 would get frame 6 twice and frame 7 never.
+     - serious
+     - ``u_gate_queue_tail`` takes the head's enable, which contains every
+       emit, and clocks ``queue_tail`` and the new ``queue_third``. The gate
+       cells keep their names (specification, Clock gating).
+     - the ``end_burst`` run on 3.1's RTL and on the ECO's final netlist, open
+       (not yet run)
+   * - R30
+     - Three display ends of one channel share two pairing records. Display
+       frame n is paired with camera frame p at its guard line, and the
+       camera's next ``sof`` comes in n's last line, which is then cut by two
+       one-beat frames. The second one's decision overwrites n's record
+       (chosen by frame parity) with p + 1 before n's end leaves the queue, so
+       n is judged against p + 1 and the next frame is flagged stalled, while
+       the model judges each frame with its own pairing.
+     - serious
+     - Four pairing records a channel, chosen by the display frame number
+       modulo 4, with the mask and threshold kept in two by parity. The
+       statement that three open display frames are unsupported is replaced
+       by the exact bounds: the pairing until the fourth next decision, the
+       mask and threshold until the second next ``sof`` (specification, Frame
+       pairing and Corner cases).
+     - ``burst_pairing``, open (not yet run)
+   * - R31
+     - A restart alone leaves a lost camera frame armed. If a threshold write
+       arms the fourth one-beat camera frame of a burst and that frame's end
+       is not queued, control's armed flag clears only on an end with the
+       armed number, which never comes. Every later camera end is then stale,
+       the channel stays history-incomplete, and the no-history flag raises
+       the alarm until the 10-bit frame number wraps, about 17 s at 60
+       frames/s.
+     - serious
+     - Control keeps each channel's last camera end number. The lost frames
+       before an arriving end act as one error end with its own frame number,
+       which disarms a threshold change armed on a lost frame, restarts the
+       history and sets the geometry flag of the next display verdict
+       (specification, Lost frame ends).
+     - ``burst_armed``, open (not yet run)
+
+Cases worked without a fault: about 150 entry registers in ``back_east`` at
+65.8% with about 50,500 um2 below the ceiling, the clock gating share (about
+96%), the finalizer's own end queue (ends at least 9 cycles apart, each
+waiting 12), and scan balance, where 5% of 1,160 allows about 58 more flops in
+one chain, so the new registers must be spread over several chains.
