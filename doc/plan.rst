@@ -354,7 +354,11 @@ Records
    ``n + 2``'s ``sof`` use the mask and threshold taken at that ``sof``. A run
    must not need a frame's pairing after its fourth next decision, nor frame
    ``n``'s mask after a different mask has reached frame ``n + 2`` while ``n``
-   is unjudged. The model refuses both.
+   is unjudged. The matcher's scores are also kept in two records by parity,
+   so frame ``n + 2`` must score no block while frame ``n`` is unjudged. Within
+   the queue's depth this holds, because only a frame with no whole block row
+   can end within two rounds of the frame before it. The model refuses a run
+   that breaks any of these bounds.
 
 Matching and verdicts
 ---------------------
@@ -507,9 +511,12 @@ Corner cases
   fourth next frame, and its mask and threshold until the channel's second next
   display ``sof``.
 * The matcher keeps a channel's pending ends in two records by frame parity. A
-  third end of one parity that arrives before the first is judged replaces it.
-  The first frame then gets no verdict, and it shows as a gap in the judged end
-  numbers, so it is counted as a lost end.
+  third end of one parity that arrives before the first is judged replaces it,
+  and the other record is then the channel's older, so verdicts keep frame
+  order. The replaced frame gets no verdict and shows as a gap in the judged
+  end numbers, so it is counted as a lost end. Ends of one tap reach the
+  matcher at least a round apart, so this needs the judge held for two rounds
+  with the first end pending.
 
 Settings
 --------
@@ -784,14 +791,16 @@ their multiplexer. The share's floor is therefore 481 of 18,268 (2.6%). Each uni
 ungated groups follow. Counts are registers of the synthesized netlist at
 ``CHANNELS = 3``.
 
-Release 3.1 adds about 340 registers, counted from the RTL's widths until it is
-synthesized (Release 3.1). About 310 of them are behind gates: the third end
-queue entry of each tap (150), control's last camera end numbers (33) and
-two more pairing records a channel (84), and the matcher's lost count, last
-end numbers and a second frame number bit of the signature stage (42). The
-other 30 are the new records' candidate decode, which stays ungated as before.
-The share stays at about 96.0%. The tables below give 3.1's gates and
-registers where they differ from 2.0's.
+Release 3.1 adds 345 registers to the synthesized netlist (18,619 against
+18,274) and 12 gates (321 against 309). Of the new registers, 315 are behind
+gates: the third end queue entry of each tap (150), control's last camera end
+numbers (33) and two more pairing records a channel (84), the matcher's lost
+count, last end numbers and a second frame number bit of the signature stage
+(42), and 6 frame number bits that synthesis no longer drops, because bit 1
+now reaches the matcher (3 in the sum memory's round and hand registers and 3
+in the finalizer). The other 30 are the new records' candidate decode, which
+stays ungated as before. The share is 96.0% (17,869 of 18,619; 3.0: 96.1%).
+The tables below give 3.1's gates and registers where they differ from 2.0's.
 
 Lane
 ~~~~
@@ -1210,7 +1219,7 @@ group of fewer than 8 with the same enable. They keep their asynchronous reset.
      - 29
      - 33
    * - sum memory, per-tap state
-     - 480 (3.1: about 630)
+     - 480 (3.1: 630)
      - 90
      - 570
    * - finalizer
@@ -1218,7 +1227,7 @@ group of fewer than 8 with the same enable. They keep their asynchronous reset.
      - 13
      - 101
    * - both
-     - 1,539 (3.1: about 1,689)
+     - 1,539 (3.1: 1,689)
      - 132
      - 704
 
@@ -1267,8 +1276,9 @@ Counts are registers behind one gate, and the design's total at
 ``CHANNELS = 3``. A gate in ``g_channel[c]`` is repeated for each channel, one
 in ``g_record[p]`` for each record of a channel, and one in
 ``g_bank[b].g_gated`` for each of banks 1 to 4. In 3.1 a channel has four
-records, ``p = 0`` to 3, for the pairing, and the mask part of a record is
-generated only for ``p = 0`` and 1, so every 2.0 register keeps its name.
+pairing records: ``g_record[p]`` for ``p = 0`` and 1 as in 2.0, with the mask
+and threshold, and ``g_pair[p]`` for ``p = 2`` and 3, with the pairing and its
+candidate decode alone, so every 2.0 register keeps its name.
 History counts are at the top's ``TAG_WIDTH`` of 70. Registers are named as in the synthesized netlist. The
 records and the camera geometry drive the output ports of the same meaning
 (``pair_valid``, ``mask``, ``camera_columns`` and so on).
@@ -1336,7 +1346,7 @@ records and the camera geometry drive the output ports of the same meaning
      - ``mask_written``
      - 255
      - 765
-   * - ``g_record[p].u_gate_pair``
+   * - ``g_record[p].u_gate_pair``, ``g_pair[p].u_gate_pair`` (3.1)
      - ``decide`` and the deciding frame's number modulo 4 equal to ``p``
        (2.0: ``decide & (decide_parity == p)``)
      - ``record_valid``, ``record_number``, ``record_slot``
@@ -1460,10 +1470,10 @@ Control and history are one instance each.
      - 2,853
      - 2,609
      - 244
-   * - control, 3.1, from the RTL's widths
-     - about 3,000
-     - about 2,726
-     - about 274
+   * - control, 3.1
+     - 3,000
+     - 2,726
+     - 274
    * - history, 1.1
      - 617
      - 0
@@ -1513,8 +1523,8 @@ We clock 2,191 of them (97.7%) through 58 gates and leave 52 on the free clock.
 Every group that holds on some cycle gets a gate enabled by its load, with the
 loaded value alone on its D pins. Each job entry and each record has its own
 gate, and the pipeline stages load on their valid. Release 3.1 adds 42 gated
-registers and 3 gates, which makes about 2,285 registers, 2,233 of them behind
-61 gates.
+registers and 3 gates, which makes 2,285 registers, 2,233 of them behind 61
+gates.
 
 ``csc_matcher`` gains the input ``scan_en``, which drives the test enable of
 every gate and is connected to the pin of the same name at the top.
