@@ -349,10 +349,12 @@ Records
    end, and its mask by parity.
 
    A display frame keeps its pairing until the channel decides its fourth next
-   frame. It keeps its mask and ``BLOCK_THRESHOLD`` until the channel's second
+   frame, whose decision takes the same record. That changes the frame's
+   verdict only when the new decision pairs another camera frame. It keeps its mask and ``BLOCK_THRESHOLD`` until the channel's second
    next display ``sof``, so blocks of frame ``n`` scored after frame
    ``n + 2``'s ``sof`` use the mask and threshold taken at that ``sof``. A run
-   must not need a frame's pairing after its fourth next decision, nor frame
+   must not judge a frame after its fourth next decision has paired another
+   camera frame, nor need frame
    ``n``'s mask after a different mask has reached frame ``n + 2`` while ``n``
    is unjudged. The matcher's scores are also kept in two records by parity,
    so frame ``n + 2`` must score no block while frame ``n`` is unjudged. Within
