@@ -350,17 +350,17 @@ Records
 
    A display frame keeps its pairing until the channel decides its fourth next
    frame, whose decision takes the same record. That changes the frame's
-   verdict only when the new decision pairs another camera frame. It keeps its mask and ``BLOCK_THRESHOLD`` until the channel's second
-   next display ``sof``, so blocks of frame ``n`` scored after frame
-   ``n + 2``'s ``sof`` use the mask and threshold taken at that ``sof``. A run
-   must not judge a frame after its fourth next decision has paired another
-   camera frame, nor need frame
-   ``n``'s mask after a different mask has reached frame ``n + 2`` while ``n``
-   is unjudged. The matcher's scores are also kept in two records by parity,
-   so frame ``n + 2`` must score no block while frame ``n`` is unjudged. Within
-   the queue's depth this holds, because only a frame with no whole block row
-   can end within two rounds of the frame before it. The model refuses a run
-   that breaks any of these bounds.
+   verdict only when the new decision pairs another camera frame. It keeps its
+   mask and ``BLOCK_THRESHOLD`` until the channel's second next display
+   ``sof``, so blocks of frame ``n`` scored after frame ``n + 2``'s ``sof`` use
+   the mask and threshold taken at that ``sof``. A run must not judge a frame
+   after its fourth next decision has paired another camera frame, nor need
+   frame ``n``'s mask after a different mask has reached frame ``n + 2`` while
+   ``n`` is unjudged. The matcher's scores are also kept in two records by
+   parity, so frame ``n + 2`` must score no block while frame ``n`` is
+   unjudged. Within the queue's depth this holds, because only a frame with no
+   whole block row can end within two rounds of the frame before it. The model
+   refuses a run that breaks any of these bounds.
 
 Matching and verdicts
 ---------------------
