@@ -2,26 +2,50 @@ Verdite-CSC known issues
 ========================
 
 These are weaknesses found by tests, by reasoning or by the tools, that are not
-fixed yet. Each stays listed until a change removes it.
+fixed yet. Each stays listed until a change removes it. The function items are
+release 3.1's. The layout, timing and hold items are those of release 3.0's
+layout (route-21, signoff-20), on which 3.1 is a functional ECO.
 
 Function
 --------
 
-* Frames a few beats long can queue more than two frame ends in a tap of the
-  sum memory; further ends are dropped. Such frames always have a geometry
-  error, so their signatures are unspecified, but their verdicts can be lost.
-  Since release 1.1 a cut followed by two one-beat frames on consecutive
-  cycles is such a case: the own check ``check-end-burst`` runs it (the
-  ``end_burst`` run, outside the twelve that sign-off runs), fails on the lost
-  third end, and stands in the pending list. Releases 2.0, 2.1 and 3.0 keep
-  the two-deep queue.
+* Each tap's frame end queue in the sum memory holds three ends, which is the
+  burst of the ``end_burst`` run (a cut and two one-beat frames in three
+  cycles). An end that finds three ends queued, after its cycle's emit, is
+  lost, and the sum memory keeps no trace of it. One-beat frames can end on
+  every cycle, so no depth covers every input. The loss is found from the gap
+  in frame numbers when the tap's next queued end reaches control and the
+  matcher, and is acted on there:
+
+  * A lost display end is counted in the dropped field of the channel's next
+    frame verdict (word 1 [31:24]). A disabled channel's losses are not
+    counted.
+  * A lost camera end is taken as an error end. It disarms a threshold change
+    armed on a lost frame, restarts the channel's history and sets the
+    geometry flag of the channel's next display verdict.
+
+  A loss with no later end on its tap is never reported.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
 * A late frame followed by a frame with a narrower first line does not hand
   over the columns that the new line never covers; it still ends, flagged late.
-* Three display frames of one channel open in the matcher at once would share
-  a record. That needs a frame cut within a few lines of its ``sof``.
+* Control keeps four pairing records a channel, chosen by the display frame
+  number modulo 4, so a display frame keeps its pairing and candidate validity
+  until the channel decides its fourth next frame. The mask,
+  ``BLOCK_THRESHOLD`` and the matcher's scores are kept in two records by
+  parity. Frame ``n``'s mask and threshold hold until frame ``n + 2``'s
+  ``sof``, and blocks of ``n`` scored after it take ``n + 2``'s, so frame
+  ``n + 2`` must score no block while ``n`` is unjudged. Within the queue's
+  depth these bounds hold, because only a frame with no whole block row can
+  end within two rounds of the frame before it. The model refuses a run that
+  breaks them.
+* The matcher keeps a channel's pending frame ends in two records by parity. A
+  third end of one parity that arrives before the first is judged replaces it.
+  The replaced frame gets no verdict and is counted as a lost end in the
+  channel's next frame verdict. Ends of one tap reach the matcher at least a
+  round apart, so this needs the judge held for two rounds with the first end
+  pending.
 * Frame ends of different channels are judged in the order they reach the
   matcher, so an end whose last block is still being scored can be overtaken
   by another channel's later end. The specification orders verdicts by frame
@@ -65,7 +89,8 @@ Release 2.0's draw leaves the first, second and last of these again (lane 2
 and tap 2), and so do 2.1's in signoff-18 and 3.0's in signoff-20 on the same
 RTL. The arguments hold for them. The lane's column test and
 line buffer reads are 1.1's, and the sum memory's emit and end queue keep
-1.1's function behind their new gates.
+1.1's function behind their new gates. Release 3.1 changes the end queue,
+control and the matcher, so these arguments do not cover its draw.
 
 Mutants that change only when registers are clocked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,17 +127,23 @@ Layout
   route-19; route-20 and route-21 have none). The router does not count it as
   a violation and the sign-off routing check passes. Rerouting the net brings
   the same loop back, so it is counted apart from the wiring faults.
-* Global routing of release 3.0's layout (route-21) ends with 5 gcell edges
-  over their capacity by one track each, against route-20's 14. Four are
-  horizontal edges at the east slot's west edge (x = 2,930 um, y = 122 to
-  238 um), where the six lanes' flush words, about 1,300 nets, enter the sum
-  memory's pipeline. One is under the third line buffer stack (x = 2,376 um,
-  y = 288 um). Detailed routing starts with them through the flow setting
-  ``route_overflow_allowed`` and leaves no marker, and sign-off's routing check
-  passes. In the trials towards route-21 small changes of the floorplan moved
-  the overflow between 4 and 20 edges, and the layouts with 4 and 6 edges left
-  the north band over its ceiling (route-21 run record, Trials). The own route
-  check lists it as ``check-route-overflow`` in the pending list.
+* Global routing of route-21 ends with 5 gcell edges over their capacity by one
+  track each (route-20: 14). The specification lets detailed routing start
+  only with none, and the flow setting ``route_overflow_allowed`` (8) lets it
+  start with these. Detailed routing leaves no marker, and sign-off's routing
+  check passes. Four of the
+  edges are horizontal edges at the east slot's west edge (x = 2,930 um,
+  y = 122 to 238 um), where the six lanes' nets into the sum memory's pipeline
+  converge. The final netlist has 1,319 such nets: 1,108 flush word bits, 205
+  end event bits and 6 frame starts, which the flow's repeaters cut into 2,539
+  pieces. They are 88 of the 100 nets on those four edges, 79 of them flush
+  words. The fifth edge is under the third line buffer stack (x = 2,376 um,
+  y = 288 um), with 13 flush words among its 21 nets. Over the trials towards
+  route-21 small changes of the floorplan moved the overflow between 4 and 20
+  edges, and the layouts with 4 and 6 edges left the north band over its
+  ceiling (route-21 run record, Trials), so a change of the floorplan alone
+  does not remove it. The own route check lists it as ``check-route-overflow``
+  in the pending list.
 * Every region of route-21 keeps the 80% ceiling after the flow, but with
   little room left for an ECO's buffers (``make check-regions`` on the final
   layout):
@@ -139,6 +170,39 @@ Layout
   The north band is ``back_north`` and the finalizer's region at its east end.
   History's request and tag registers in the band have 5.0% of their cell area
   outside it, at the limit of 5%.
+* The link's cells string north along the east edge, beside H3 and H4. The
+  link's region, ``back_east``, includes the strip of 61.5 um between the two
+  banks' halos and the core's east edge, so the region check passes them. We
+  measured route-21's final DEF from cell centres, with the link's cells as
+  the region check groups them (``u_link``, its mask staging registers
+  apart), and with the Manhattan distance to the nearest ``msg_*`` or
+  ``fabric_*`` pin. The pins lie on the south edge from x = 2,918 to 3,816 um.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - route-21
+     * - the link's cells
+       - 3,264 (112,075 um2)
+     * - half of them within
+       - 195 um of a link pin
+     * - above the sum memory's halo (y > 726.67 um)
+       - 801 cells, 20.9% of the area
+     * - of those, in the strip east of H3 and H4
+       - 681 cells (290 flops), 19.7% of the area, up to y = 1,503 um
+     * - farthest cell in the east slot
+       - ``response_data[26]`` at (3826.3, 1498.8) um, 1,509 um from
+         ``msg_out_ready``
+     * - west of the east slot
+       - 75 cells, 0.9% of the area
+
+  The flops in the strip are the encoder's words, the response data and
+  header, the packet header, the outbound FIFO's store and the register write
+  data and address. The cells west of the slot include the gates of the mask
+  staging registers, which sit in the band with those registers, up to
+  3,472 um from the pins. The link's nets come to 0.57 m, against route-20's
+  0.53 m (route-21 run record, Regions).
 * Release 3.0 has 8.31 m of wire after the ECO stage, 5% less than 2.1's
   8.76 m but still more than 2.0's 6.64 m, so the aim of less wire than 2.0 is
   missed. Metal3 carries 2.90 m and Metal5 2.57 m (signoff-20). The back end
@@ -146,16 +210,34 @@ Layout
   finalizer through the flow's buffers fell from 4.23 mm to 1.95 mm. The lanes'
   flush words still cross the columns to the east slot, and the band's units
   spread over its full width (route-21 run record, Regions).
+
+Timing
+------
+
+* The worst setup path in function at the slow corner is history bank 0's
+  read into its own capture register (``u_history.g_bank[0].data[3]``, depth
+  2, +0.591 ns), and history into the matcher comes next
+  (``u_history.captured_bank[2]`` to ``u_matcher.difference[10][7]``, depth
+  24, +0.654 ns) (signoff-20). In 2.1 history into the matcher was the worst,
+  at +0.582 ns. The read path has two cells, so the repair can do little for
+  it, and it is 0.091 ns above the 0.5 ns target. Release 3.1 changes the
+  matcher, at the capture end of the second path.
 * The ECO stage repairs hold with a margin of 0.05 ns. The flow's view of the
   fast corner matches sign-off's within 0.002 ns at 99% of endpoints, but input
   ports read up to 0.043 ns more optimistic with several corners in one
   session, since the reference pin's latency mixes the corners. A session per
   corner for the ECO's hold repair would remove that margin.
-* Hold buffers between two gated groups (1,856 of route-21's 3,565, and 1,454
-  of route-20's 3,034) come from the clock tree builder's coarse balance of
-  gated against ungated branches. Useful skew per gate was not tried. Of the
-  rest, 741 serve SRAM inputs (route-20: 788) and 612 scan hops (route-20: 445),
-  as ``make hold-causes`` counts them on route-21.
+
+Power and hold
+--------------
+
+* Route-21 has 3,565 hold buffers (route-20, release 2.1: 3,034) of
+  34,336 um2, which draw 0.622 mW of the 91.3 mW at the workload
+  (signoff-20). Of these, 1,856 sit between two gated groups (route-20:
+  1,454) and come from the clock tree builder's coarse balance of gated
+  against ungated branches. Useful skew per gate was not tried. Of the rest,
+  741 serve SRAM inputs (route-20: 788) and 612 scan hops (route-20: 445), as
+  ``make hold-causes`` counts them on route-21.
 
 Equivalence
 -----------
@@ -215,10 +297,11 @@ Clock gating
   decode. The matcher's job, checksum and score enables run through the lookup
   of one bit of the 1,530-bit mask (up to 30 cells from a register), and the
   reset term brings the core reset's buffer tree into 105 enables.
-* The gates of the sum memory's two end queue entries open whenever an entry
+* The gates of the sum memory's end queue entries open whenever an entry
   could change, since whether an end is pushed is known only a dozen gate
   levels into the decision cycle, so their D keeps the next-state logic with
-  its hold.
+  its hold. In 3.1 the tail's gate takes the head's enable and clocks the
+  third entry as well, because at depth 3 every emit shifts the tail.
 
 Release 1.1
 -----------
@@ -226,6 +309,17 @@ Release 1.1
 * ECO 1's fast-corner hold is +4 ps (signoff-12), a pass with no margin, on a
   released line buffer write path that the ECO did not list. It stays as 1.1's
   record gives it; release 2.0 is a new layout.
+
+Fixed in release 3.1
+--------------------
+
+* Frames a few beats long could queue three ends in a tap within a round, and
+  the two-deep queue of releases 1.0 to 3.0 dropped the third without a trace.
+  A cut followed by two one-beat frames on consecutive cycles is such a case,
+  which the own check ``check-end-burst`` (the ``end_burst`` run) kept in the
+  pending list since 1.1. Release 3.1's queue is three deep, so every end of
+  the run is kept and each of its frames gets its own verdict, as the run's
+  expected verdicts give. The new bound is under Function.
 
 Fixed in release 3.0
 --------------------
