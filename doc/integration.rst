@@ -18,7 +18,9 @@ name, direction, edge, layer and order along the edge. The port budgets, the
 SDC structure and the test procedure are 2.1's. Section Changes for the chip
 from 2.1 lists what the chip has to redo. The figures come from release 3.0's
 sign-off record run, signoff-20 on layout route-21, or from our own checks that
-ran with it on that layout, and each names its run.
+ran with it on that layout, and each names its run. Release 3.1 is a drop-in
+for 3.0 that changes the function only, and section Changes for the chip from
+3.0 gives what it changes.
 
 Pins
 ----
@@ -672,6 +674,94 @@ run:
 
 The GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
 
+Changes for the chip from 3.0
+-----------------------------
+
+Release 3.1 is release 3.0 with one functional change, made as an ECO on 3.0's
+routed layout (route-21). The ECO adds and resizes cells and reroutes the nets
+that it touches, but moves no cell of 3.0, so 3.1 is a drop-in for 3.0. The
+outline, the pins and their places, the LEF with its supply pins and
+obstructions, and the macro places are 3.0's, and so are the port budgets, the
+resets and the test procedure. The chip takes a new netlist, GDS, SPEF and
+Liberty views, and a new chain order, because the ECO's new registers join the
+scan chains as scan flops.
+
+Function
+~~~~~~~~
+
+Each tap's frame end queue in the sum memory now holds three ends, so every end
+of a burst of up to three ends a tap in a round is kept, where 3.0 lost the
+third. An end beyond those three is lost before the queue. The block finds the
+loss from the gap in frame numbers when the tap's next end arrives, and reports
+it there:
+
+* A lost display end is counted in the dropped-verdict field (word 1 [31:24])
+  of the channel's next frame verdict. The field now counts both the
+  channel's verdicts that the link dropped and its display frames whose end
+  was lost, saturating at 255 (Verdite-CSC interface, Outbound packets). The
+  safety manager must therefore read it as the verdicts of this channel not
+  received since the last one sent, and not as link drops alone. A watchdog
+  verdict adds no lost ends, and a disabled channel counts none.
+* A lost camera end raises the geometry flag of the channel's next display
+  verdict and restarts that channel's history, as a camera frame with a
+  geometry error does.
+
+A loss with no later end on its tap is never reported. The pins, packet
+formats and registers are otherwise 3.0's.
+
+Figures of 3.1
+~~~~~~~~~~~~~~
+
+3.1's timing, power and cell counts will come from its sign-off record run and
+our own checks on the ECO's layout, which have not run yet. The table names the
+figures that the ECO can change, beside 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (signoff-20, route-21)
+     - 3.1
+   * - setup, func, slow corner
+     - +0.591 ns
+     - [signoff-22]
+   * - hold, fast corner, func and shift
+     - +0.049 ns
+     - [signoff-22]
+   * - setup, shift, slow corner
+     - +1.090 ns
+     - [signoff-22]
+   * - ``core_clk`` insertion, func, slow corner
+     - 2.631 ns
+     - [signoff-22]
+   * - ``fabric_clk`` insertion, func, slow corner
+     - 1.031 ns
+     - [signoff-22]
+   * - power at the workload
+     - 91.3 mW
+     - [signoff-22]
+   * - worst static IR drop, VDD and VSS
+     - 0.083%, 0.067%
+     - [signoff-22]
+   * - placed cells
+     - 95,807
+     - [signoff-22]
+   * - flops, and behind a clock gate
+     - 18,559, 17,824 (96.0%)
+     - [signoff-22]
+   * - chain lengths
+     - 1159 to 1160
+     - [signoff-22]
+   * - hold buffers
+     - 3,565
+     - [signoff-22, make hold-causes]
+   * - wire
+     - 8.31 m
+     - [signoff-22]
+   * - overflowed gcell edges after global routing
+     - 5
+     - [3.1 ECO run]
+
 Changes for the chip from 2.1
 -----------------------------
 
@@ -969,8 +1059,9 @@ History
 -------
 
 Releases 1.0 to 2.1 kept the outline of 3950 x 1580 um and the pins and pin
-order of 1.0. Release 3.0 keeps the pins and their order in a new outline. The
-runs are those of the Verdite-CSC runs table.
+order of 1.0. Release 3.0 keeps the pins and their order in a new outline, and
+release 3.1 keeps 3.0's outline, pins and LEF. The runs are those of the
+Verdite-CSC runs table.
 
 * Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
   hand-off. The chip was to place the block, take every view and feed the
@@ -1009,6 +1100,14 @@ runs are those of the Verdite-CSC runs table.
   leads the block by the new clock insertion (Changes for the chip from 2.1).
   Pin names, directions, edges, layers and order, the port budgets and the test
   procedure are 2.1's.
+* Release 3.1 ([tag and commit], recorded as [signoff-22] on the ECO of
+  route-21) is 3.0 with a frame end queue three deep, lost frame ends counted
+  in the dropped-verdict field or taken as camera error ends, and four pairing
+  records a channel, made as an ECO that moves no cell of 3.0. The chip takes
+  a new netlist, GDS, SPEF, Liberty views and chain order, and has the safety
+  manager read the dropped-verdict field as the verdicts not received (Changes
+  for the chip from 3.0). The outline, pins, LEF, supply pins, obstructions,
+  macro places, port budgets and test procedure are 3.0's.
 
 Open items
 ----------
@@ -1020,7 +1119,8 @@ weaknesses are listed in Verdite-CSC known issues. These touch integration:
   by two one-beat frames, for example) lose the third end, because the sum
   memory's end queue is two deep. ``check-end-burst`` shows it and stands in
   the pending list. Release 3.0 keeps 2.1's RTL, which is 2.0's, and the ``end_burst`` run
-  failed as listed after signoff-20.
+  failed as listed after signoff-20. Release 3.1 keeps every end of such a
+  burst (Changes for the chip from 3.0).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
 * Frame ends of different channels are judged in the order in which they reach
