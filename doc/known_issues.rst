@@ -32,7 +32,8 @@ Function
   over the columns that the new line never covers; it still ends, flagged late.
 * Control keeps four pairing records a channel, chosen by the display frame
   number modulo 4, so a display frame keeps its pairing and candidate validity
-  until the channel decides its fourth next frame. The mask,
+  until the channel decides its fourth next frame, and that decision changes
+  the frame's verdict only when it pairs another camera frame. The mask,
   ``BLOCK_THRESHOLD`` and the matcher's scores are kept in two records by
   parity. Frame ``n``'s mask and threshold hold until frame ``n + 2``'s
   ``sof``, and blocks of ``n`` scored after it take ``n + 2``'s, so frame
