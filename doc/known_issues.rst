@@ -46,7 +46,14 @@ Function
   The replaced frame gets no verdict and is counted as a lost end in the
   channel's next frame verdict. Ends of one tap reach the matcher at least a
   round apart, so this needs the judge held for two rounds with the first end
-  pending.
+  pending. The model neither follows nor refuses this case, and no run
+  reaches it.
+* The model takes the last valid camera geometry from every clean camera end,
+  including the stale ends of frames that started before a threshold change,
+  which control ignores. A run in which such a stale end changes the geometry
+  would expect the wrong geometry flag. The ``burst_armed`` run keeps its
+  display three lines behind its camera, so that no display verdict falls
+  between a stale end and the armed one.
 * Frame ends of different channels are judged in the order they reach the
   matcher, so an end whose last block is still being scored can be overtaken
   by another channel's later end. The specification orders verdicts by frame
