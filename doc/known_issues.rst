@@ -51,9 +51,8 @@ Function
 * The model takes the last valid camera geometry from every clean camera end,
   including the stale ends of frames that started before a threshold change,
   which control ignores. A run in which such a stale end changes the geometry
-  would expect the wrong geometry flag. The ``burst_armed`` run keeps its
-  display three lines behind its camera, so that no display verdict falls
-  between a stale end and the armed one.
+  would expect the wrong geometry flag. The ``burst_armed`` run keeps clear
+  of it by running display 1 three lines behind its camera.
 * Frame ends of different channels are judged in the order they reach the
   matcher, so an end whose last block is still being scored can be overtaken
   by another channel's later end. The specification orders verdicts by frame
