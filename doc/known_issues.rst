@@ -48,6 +48,13 @@ Function
   round apart, so this needs the judge held for two rounds with the first end
   pending. The model neither follows nor refuses this case, and no run
   reaches it.
+* The model compares frame geometry by line count, where the specification
+  and the RTL compare columns and block rows (History restart). A camera whose
+  frame height changes within one block row (32 to 64 lines, for example)
+  restarts the history in the model and not in the RTL, so the model's
+  expected verdicts would be wrong. No committed run contains such a change,
+  and the combined runs were paired to avoid one (``frozen`` followed by
+  ``delays`` would have had it).
 * The model takes the last valid camera geometry from every clean camera end,
   including the stale ends of frames that started before a threshold change,
   which control ignores. A run in which such a stale end changes the geometry
