@@ -62,11 +62,34 @@ check-lane-latency-fault: $(LANE_LATENCY_DIR)/files.f
 	@scripts/expect_failure.sh check_lane_latency tests/cases/lane_latency_fault/expected.txt $(LANE_LATENCY_FAULT)/run.log \
 	    tools/lane_latency.sh $(LANE_LATENCY_FAULT)/files.f $(LANE_LATENCY_FAULT)/sim.log
 
-# END BURST
+# END BURST AND THE BURST RUNS
 
-# Three frame ends of one tap within a round: a cut and two one-beat frames. The
-# sum memory's end queue is two deep, so the third end is dropped (known issues),
-# and the run is listed in signoff/pending until that is fixed.
-.PHONY: check-end-burst
-check-end-burst:
-	$(MAKE) --no-print-directory -f tools/sim.mk bench-end_burst RUN_NAMES=end_burst RUN_ARGS_end_burst=+test=end_burst
+# Release 3.1's sources are the patched copy of make eco2-src. Its end queue
+# keeps the three ends of the end_burst run, and the four burst runs take ends
+# beyond the queue's depth. Both simulators run them.
+ECO2_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SRC_ROOT=$(BUILD_DIR)/eco2/src SIM_BUILD=$(BUILD_DIR)/eco2/sim
+BURSTS_FAULT := $(CHECKS_DIR)/bursts_fault
+
+.PHONY: check-end-burst check-bursts check-bursts-fault eco2-bench eco2-sim eco2-model-test
+check-end-burst: eco2-src
+	$(ECO2_SIM) RUN_NAMES=end_burst bench-end_burst sim-end_burst
+
+check-bursts: eco2-src
+	$(ECO2_SIM) RUN_NAMES="$(BURST_RUNS)" $(addprefix bench-,$(BURST_RUNS)) $(addprefix sim-,$(BURST_RUNS))
+
+# The fault case runs release 3.0's RTL on 3.1's bursts case, which it must fail.
+check-bursts-fault: eco2-src
+	@scripts/expect_failure.sh check_bursts tests/cases/bursts_fault/expected.txt $(BURSTS_FAULT)/run.log \
+	    bash -c '$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BURSTS_FAULT) \
+	        CASES_DIR=$(BUILD_DIR)/eco2/src/tests/cases RUN_NAMES=bursts bench-bursts; status=$$?; \
+	        cat $(BURSTS_FAULT)/logs/bursts.log; test $$status -eq 0 || exit 1'
+
+# Sign-off's twelve runs of 3.1 and the burst runs, in each simulator
+eco2-bench: eco2-src
+	$(ECO2_SIM) RUN_NAMES="$(RUNS_31) $(BURST_RUNS)" $(addprefix bench-,$(RUNS_31) $(BURST_RUNS))
+
+eco2-sim: eco2-src
+	$(ECO2_SIM) RUN_NAMES="$(RUNS_31) $(BURST_RUNS)" $(addprefix sim-,$(RUNS_31) $(BURST_RUNS))
+
+eco2-model-test: eco2-src
+	$(ECO2_SIM) model-test

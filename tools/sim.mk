@@ -6,17 +6,21 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # SOURCES
 
+# SRC_ROOT names a copy of the sources, such as release 3.1's patched copy
+SRC_ROOT ?= .
+SIM_RTL_DIR  := $(SRC_ROOT)/rtl
+
 DESIGN_FILES := \
-    rtl/csc_sync.sv \
-    rtl/csc_reset_sync.sv \
-    rtl/csc_clock_gate.sv \
-    rtl/csc_clock_mux.sv \
-    rtl/csc_sram_2p512x32.sv \
-    rtl/csc_sram_2p1024x32.sv \
-    rtl/csc_sram_1p1024x64.sv \
-    $(filter-out rtl/csc_sync.sv rtl/csc_reset_sync.sv rtl/csc_clock_gate.sv rtl/csc_clock_mux.sv \
-        rtl/csc_sram_%.sv rtl/verdite_csc.sv,$(sort $(wildcard rtl/*.sv))) \
-    rtl/verdite_csc.sv
+    $(SIM_RTL_DIR)/csc_sync.sv \
+    $(SIM_RTL_DIR)/csc_reset_sync.sv \
+    $(SIM_RTL_DIR)/csc_clock_gate.sv \
+    $(SIM_RTL_DIR)/csc_clock_mux.sv \
+    $(SIM_RTL_DIR)/csc_sram_2p512x32.sv \
+    $(SIM_RTL_DIR)/csc_sram_2p1024x32.sv \
+    $(SIM_RTL_DIR)/csc_sram_1p1024x64.sv \
+    $(filter-out $(addprefix $(SIM_RTL_DIR)/,csc_sync.sv csc_reset_sync.sv csc_clock_gate.sv csc_clock_mux.sv \
+        csc_sram_%.sv verdite_csc.sv),$(sort $(wildcard $(SIM_RTL_DIR)/*.sv))) \
+    $(SIM_RTL_DIR)/verdite_csc.sv
 
 KIT_MODELS := \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -29,7 +33,7 @@ CELL_MODELS := tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_mux2_2.sv
 
 BENCH_FILES := tb/verdite_csc_tb.sv
 BENCH_TOP   := verdite_csc_tb
-CASES_DIR   := tests/cases
+CASES_DIR   ?= $(SRC_ROOT)/tests/cases
 
 # RUNS
 
@@ -47,17 +51,26 @@ RUN_ARGS_geometry     := +test=geometry
 RUN_ARGS_link         := +test=link
 RUN_ARGS_resets       := +test=resets
 RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+seed+7
+
+# release 3.1's runs: sign-off's twelve, then the four burst runs alone
+RUNS_31 := workload delays jitter_blanking warmup_frozen stalls settings geometry end_burst bursts link resets reset_random
+BURST_RUNS := burst_depth burst_pairing burst_armed burst_disabled
+RUN_ARGS_jitter_blanking := +test=jitter_blanking
+RUN_ARGS_warmup_frozen   := +test=warmup_frozen
+RUN_ARGS_end_burst       := +test=end_burst
+RUN_ARGS_bursts          := +test=bursts
+$(foreach run,$(BURST_RUNS),$(eval RUN_ARGS_$(run) := +test=$(run)))
 CORE_PERIOD_NS        := 9.259
 
 # VECTORS
 
 .PHONY: cases
 cases:
-	python3 model/make_cases.py
+	cd $(SRC_ROOT) && python3 model/make_cases.py
 
 .PHONY: model-test
 model-test:
-	cd model && python3 -m unittest -v
+	cd $(SRC_ROOT)/model && python3 -m unittest -v
 
 # VERILATOR
 
@@ -78,7 +91,7 @@ bench: $(addprefix bench-,$(RUN_NAMES))
 $(addprefix bench-,$(RUN_NAMES)): bench-%: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
-	$(VERILATOR_BIN) $(RUN_ARGS_$*) +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/logs/$*.log 2>&1; \
+	$(VERILATOR_BIN) $(RUN_ARGS_$*) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/logs/$*.log 2>&1; \
 	status=$$?; end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$*.log | tail -1); \
 	printf '%-14s %6.1f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$last"; \
@@ -104,7 +117,7 @@ POPPY_EXTRA_reset_random := --two-state=random:$(SEED) --two-state-module verdit
 $(addprefix sim-,$(RUN_NAMES)): sim-%: $(POPPY_LIST)
 	@mkdir -p $(SIM_BUILD)/logs
 	$(POPPY) sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(SEED) $(POPPY_EXTRA_$*) \
-	    $(filter-out +verilator+%,$(RUN_ARGS_$*)) +period_ns=$(CORE_PERIOD_NS) \
+	    $(filter-out +verilator+%,$(RUN_ARGS_$*)) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) \
 	    > $(SIM_BUILD)/logs/poppy_$*.log 2>&1; \
 	status=$$?; printf '%-14s %s\n' $* "$$(grep 'BENCH' $(SIM_BUILD)/logs/poppy_$*.log | tail -1)"; \
 	test $$status -eq 0
