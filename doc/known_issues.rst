@@ -54,7 +54,11 @@ Function
   restarts the history in the model and not in the RTL, so the model's
   expected verdicts would be wrong. No committed run contains such a change,
   and the combined runs were paired to avoid one (``frozen`` followed by
-  ``delays`` would have had it).
+  ``delays`` would have had it). The display verdict's geometry flag has the
+  same difference: a display frame of 40 or 64 lines against camera frames of
+  32 lines is one block row on both sides, so the RTL sets no flag where the
+  model expects one. The ``shape_mismatch`` part of ``warmup_frozen`` makes
+  its display frames a column wider for that reason.
 * The model takes the last valid camera geometry from every clean camera end,
   including the stale ends of frames that started before a threshold change,
   which control ignores. A run in which such a stale end changes the geometry
@@ -105,6 +109,42 @@ RTL. The arguments hold for them. The lane's column test and
 line buffer reads are 1.1's, and the sum memory's emit and end queue keep
 1.1's function behind their new gates. Release 3.1 changes the end queue,
 control and the matcher, so these arguments do not cover its draw.
+
+Release 3.1's second draw of the mutant check (``--seed 2``, an extra probe
+beside sign-off's own draw) left nine survivors, so that draw caught fewer than
+the 26 of 30 that sign-off asks of its own. New parts of the combined runs now
+catch four of them: control's geometry gate of channel 1, a disabled channel's
+watchdog, the matcher's delay 4 score gate and the outbound FIFO's read
+pointer synchronizer. Three change nothing that a legal input can show, one
+needs a ``sof`` inside a reset, and one needs a scene that the locked testbench
+cannot draw.
+
+* ``csc_link`` ``address_known`` with its bound 0x000A read as 0x0002: the flag
+  only picks error code 3 for a packet that is not accepted. Reads and writes
+  of the right length to addresses 3 to 10 are accepted by their own decode
+  (``write_accepted``, ``fetch_accepted``), so no error response carries the
+  changed code, and a write to address 10 gets code 3 under both bounds.
+* ``csc_history`` bank 1 select with ``access_bank[2]`` stuck at 0: bank 1 is
+  then also selected for ``access_bank`` 5. The bank is bits [4:2] of the row
+  6 x channel + slot, which is at most 17, so ``access_bank`` never exceeds 4.
+* ``csc_sum_memory`` tap 2 ``row_late`` without reset: the drain and the first
+  line hand-over read it only together with ``row_active``, and every cycle
+  that sets ``row_active`` also clears ``row_late``. A reset clears
+  ``row_active``, so the value that ``row_late`` keeps is never read.
+* ``csc_lane`` lane 5 ``input_valid`` without reset: the register then follows
+  ``tap_valid`` while the core reset is low. Its only reader also needs
+  ``input_sof`` or ``frame_open``, and the reset clears ``frame_open``. Output
+  changes only when a display 2 ``sof`` beat comes in the last core cycle
+  before the lane leaves reset. The mutant then takes that frame, while the
+  design ignores it as the specification asks (a tap waits for its first
+  ``sof`` after a core reset). The model leaves 40 cycles at every reset
+  undefined and refuses a frame there, so no bench run can place that beat.
+  This one changes function and stays open.
+* ``csc_matcher`` ``field_difference`` with bit 4 of ``a - b`` stuck at 0: it
+  shows only for a field difference of 16 or more. The testbench's scene never
+  puts an orientation bin field outside 2 to 8 of 31, so no run reaches such a
+  difference, and the testbench is locked. This one changes function and
+  stays open.
 
 Mutants that change only when registers are clocked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
