@@ -187,3 +187,55 @@ check-floorplan-fault: $(BUILD_DIR)/place/placed.def
 .PHONY: power-sources
 power-sources: $(BUILD_DIR)/finish/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< signoff/$(DESIGN).power.toml
+
+# ECO 2: THE THREE-DEEP END QUEUE
+
+# Release 3.1 is release 3.0 with one functional ECO. Its sources are 3.0's with
+# eco/end_queue.patch applied in a copy, and its layout is a script on route-21's
+# routed database, so that make still rebuilds 3.0 byte for byte.
+ECO2_DIR := $(BUILD_DIR)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCH := eco/end_queue.patch
+ECO2_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/cells/*.sv model/*.py tests/cases/*.hex)) design.json
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+
+.PHONY: eco2 eco2-src eco2-synth
+eco2: $(ECO2_DIR)/final.gds $(ECO2_DIR)/layout.png
+eco2-src: $(ECO2_SRC)/applied
+eco2-synth: $(ECO2_DIR)/synth/$(DESIGN).v
+
+$(STAMPS)/eco2_src.sum: $(ECO2_SOURCES) $(ECO2_PATCH) FORCE
+	$(content_stamp)
+$(ECO2_SRC)/applied: $(STAMPS)/eco2_src.sum
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	echo "$(ECO2_PATCH) applied to the released sources" > $@
+$(ECO2_RTL): $(ECO2_SRC)/applied
+
+$(STAMPS)/eco2_synth.sum: $(ECO2_RTL) tools/synth.tcl constraints/$(DESIGN).func.sdc FORCE
+	$(content_stamp)
+$(ECO2_DIR)/synth/$(DESIGN).v: $(STAMPS)/eco2_synth.sum
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(ECO2_DIR)/synth,$(ECO2_RTL))
+
+ECO2_LIBERTY := $(KIT_LIBS)
+$(ECO2_DIR)/patch.tcl: $(BUILD_DIR)/synth/$(DESIGN).v $(ECO2_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/finish/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(BUILD_DIR)/synth/$(DESIGN).v --new $(ECO2_DIR)/synth/$(DESIGN).v \
+	    --liberty $(ECO2_LIBERTY) --layout $(BUILD_DIR)/finish/final.v --out $@ --report $(ECO2_DIR)/cones.rpt
+
+# The stage saves a database after placement, global route and detailed route,
+# and a rerun starts at the first step whose inputs changed. eco2-global stops
+# after global routing, to judge the placement and global route first.
+ECO2_STAGE := flow/eco2.tcl $(wildcard flow/eco2_*.tcl)
+$(STAMPS)/eco2.sum: $(ECO2_DIR)/patch.tcl $(BUILD_DIR)/eco/eco.def $(BUILD_DIR)/stitch/scan_chains.txt $(ECO2_STAGE) \
+    flow/regions.tcl $(LATE_COMMON) FORCE
+	$(content_stamp)
+$(ECO2_DIR)/final.def: $(STAMPS)/eco2.sum
+	$(call run_layout,flow/eco2.tcl,$(ECO2_DIR)/eco2.log)
+	@cat $(ECO2_DIR)/summary.txt
+
+.PHONY: eco2-global
+eco2-global: $(ECO2_DIR)/patch.tcl
+	ECO2_STOP=global_route $(call run_layout,flow/eco2.tcl,$(ECO2_DIR)/eco2_global.log)
+	@grep -E '^ECO (timing|route|region|chains)' $(ECO2_DIR)/eco2_global.log
