@@ -46,18 +46,21 @@ define run_job
 	tail -1 $(2)/equivalence.log
 endef
 
-# $(call prove,NETLIST,FOLDER): the netlist against the RTL, with scan_en and
-# test_mode held low and the scan outputs taken off both.
-define prove
+# $(call prove_sources,NETLIST,FOLDER,RTL_FILES,STAGES): the netlist against the
+# RTL, with scan_en and test_mode held low and the scan outputs taken off both.
+define prove_sources
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTHESIS) ref --top verdite_csc -G CHANNELS=3 --threads $(SYNTHESIS_THREADS) $(addprefix --lib ,$(KIT_LIBS)) \
-	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES) \
+	    --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) \
 	    > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	$(call scan_out_to_wire,$(1),$(2)/in/net.v)
-	cp -r $(BUILD_DIR)/synth/stages $(2)/in/stages
+	cp -r $(4) $(2)/in/stages
 	$(call run_job,tools/equivalence.yaml,$(2))
 endef
+
+# $(call prove,NETLIST,FOLDER): the netlist against the released RTL.
+prove = $(call prove_sources,$(1),$(2),$(RTL_FILES),$(BUILD_DIR)/synth/stages)
 
 # $(call prove_layout,GOLDEN,NETLIST,FOLDER): a layout netlist against the
 # synthesized one. Registers pair by name, so the register copies of the stitch
