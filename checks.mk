@@ -14,7 +14,7 @@ ROUTED_DEF := $(BUILD_DIR)/eco/eco.def
 ROUTED_SPEF := $(BUILD_DIR)/eco/eco.slow.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+OWN_CHECKS := check-release-def check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
     check-lef check-lef-pins check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
     check-regions check-sram-clocks equivalence-rtl
 # The strict antenna deck takes over half an hour, so it runs as its own target and
@@ -241,6 +241,26 @@ check-route-fault:
 	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \
 	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/eco_summary.txt \
 	    tests/cases/route_fault/pending
+
+# RELEASED LAYOUT
+
+# The ECO of release 3.1 starts from route-21, so the final DEF that make rebuilds
+# must stay route-21's byte for byte. The sum is that of the released DEF, which
+# signoff-21 rebuilt from a clean clone. The fault case changes one byte of a copy.
+RELEASE_DEF_SHA256 := 02434e4364c4b8bd7f377adae62a6a8e4e9f4c9ef9a094960c11b9f7a55e64cb
+RELEASE_DEF ?= $(BUILD_DIR)/finish/final.def
+CHECK_RELEASE_DEF = scripts/check_sum.sh $(RELEASE_DEF_SHA256)
+
+.PHONY: check-release-def check-release-def-fault
+check-release-def:
+	@$(CHECK_RELEASE_DEF) $(RELEASE_DEF)
+
+check-release-def-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@test -r $(RELEASE_DEF) || { echo "FAIL: no $(RELEASE_DEF) to damage"; exit 1; }
+	@sed '1s/^VERSION/version/' $(RELEASE_DEF) > $(CHECKS_DIR)/release_def_fault.def
+	@scripts/expect_failure.sh check_release_def tests/cases/release_def_fault/expected.txt \
+	    $(CHECKS_DIR)/release_def_fault.log $(CHECK_RELEASE_DEF) $(CHECKS_DIR)/release_def_fault.def
 
 # HAND-OFF PIN ORDER
 
