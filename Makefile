@@ -239,3 +239,96 @@ $(ECO2_DIR)/final.def: $(STAMPS)/eco2.sum
 eco2-global: $(ECO2_DIR)/patch.tcl
 	ECO2_STOP=global_route $(call run_layout,flow/eco2.tcl,$(ECO2_DIR)/eco2_global.log)
 	@grep -E '^ECO (timing|route|region|chains)' $(ECO2_DIR)/eco2_global.log
+
+$(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.def scripts/def_to_gds.py
+	$(KLAYOUT) -rd def_file=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -rd kit=$(PDK_ROOT)/ihp-sg13g2/libs.ref \
+	    -r scripts/def_to_gds.py > $(ECO2_DIR)/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/gds.log; exit 1; }
+	@tail -1 $(ECO2_DIR)/gds.log
+$(ECO2_DIR)/layout.png: $(ECO2_DIR)/final.def $(PICTURE_LEFS) scripts/layout_png.py
+	$(PYTHON_EXE) scripts/layout_png.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --png $@ --width 1800 \
+	    > $(ECO2_DIR)/png.log 2>&1 || { tail -20 $(ECO2_DIR)/png.log; exit 1; }
+	@tail -1 $(ECO2_DIR)/png.log
+
+# The change list is committed from the run.
+.PHONY: eco2-changes
+eco2-changes: $(ECO2_DIR)/final.def
+	cp $(ECO2_DIR)/changes.rpt runs/eco2.changes.rpt
+
+# 3.1's views: LEF and pin order must stay 3.0's. Liberty, chain order and the
+# constraints follow the ECO, and make eco2-views-update copies them into
+# views/eco2 with the frozen table of the sign-off configuration.
+ECO2_VIEWS := $(ECO2_DIR)/views
+.PHONY: eco2-views eco2-views-update
+eco2-views: private LAYOUT_THREADS := 4
+eco2-views: $(ECO2_DIR)/final.gds scripts/abstract_lef.py scripts/chain_order.py scripts/pin_order.py scripts/eco_frozen.py
+	@rm -rf $(ECO2_VIEWS) && mkdir -p $(ECO2_VIEWS)/work
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_LAYOUT=$(ECO2_DIR) VIEW_OUT=$(ECO2_VIEWS) \
+	        $(call run_layout,flow/views.tcl,$(ECO2_VIEWS)/work/views_$$corner.log) || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    VIEW_MODE=$$mode VIEW_LAYOUT=$(ECO2_DIR) VIEW_OUT=$(ECO2_VIEWS) \
+	        $(call run_layout,flow/view_sdc.tcl,$(ECO2_VIEWS)/work/sdc_$$mode.log) || exit 1; \
+	done
+	python3 scripts/pin_order.py $(ECO2_DIR)/final.def $(ECO2_VIEWS)/$(DESIGN).pin_order.txt
+	python3 scripts/chain_order.py $(ECO2_DIR)/scan_chains.txt $(ECO2_VIEWS)/$(DESIGN).scan_chains.txt
+	python3 scripts/eco_frozen.py $(ECO2_DIR)/changes.rpt $(BUILD_DIR)/eco/eco.def $(ECO2_DIR)/frozen.toml
+	cp $(ECO2_DIR)/final.gds $(ECO2_VIEWS)/$(DESIGN).gds
+	cp $(ECO2_DIR)/final.v $(ECO2_VIEWS)/$(DESIGN).v
+	cp $(ECO2_DIR)/final.slow.spef $(ECO2_VIEWS)/$(DESIGN).slow.spef
+	cp $(ECO2_DIR)/final.fast.spef $(ECO2_VIEWS)/$(DESIGN).fast.spef
+
+eco2-views-update: eco2-views
+	mkdir -p views/eco2
+	cp $(ECO2_VIEWS)/$(DESIGN)_slow.lib $(ECO2_VIEWS)/$(DESIGN)_fast.lib $(ECO2_VIEWS)/$(DESIGN).scan_chains.txt \
+	    $(addprefix $(ECO2_VIEWS)/$(DESIGN).,$(addsuffix .sdc,$(VIEW_MODES))) views/eco2/
+	cp $(ECO2_DIR)/frozen.toml signoff/verdite_csc-eco2.frozen.toml
+
+# The ECO's LEF against 3.0's, all but the pins' antenna figures. The fault case
+# moves the alarm pin by one site.
+.PHONY: eco2-check-lef eco2-check-lef-fault
+eco2-check-lef:
+	@python3 scripts/compare_lef.py views/$(DESIGN).lef $(ECO2_VIEWS)/$(DESIGN).lef
+
+eco2-check-lef-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@sed 's/RECT  3828.38 0 3828.58 0.72 ;/RECT  3828.86 0 3829.06 0.72 ;/' views/$(DESIGN).lef > $(CHECKS_DIR)/eco2_lef_fault.lef
+	@scripts/expect_failure.sh eco2_check_lef tests/cases/lef_released_fault/expected.txt $(CHECKS_DIR)/eco2_lef_fault.log \
+	    python3 scripts/compare_lef.py views/$(DESIGN).lef $(CHECKS_DIR)/eco2_lef_fault.lef
+
+# The own checks on the ECO's layout and netlists: each 3.0 check pointed at
+# build/eco2. Every one runs, and the target fails if any of them does.
+ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
+ECO2_CHECK_ARGS := FINAL_DIR=$(ECO2_DIR) CHECKS_DIR=$(ECO2_CHECKS_DIR) SIM_BUILD=$(ECO2_DIR)/sim \
+    STAGE_DEF=$(ECO2_DIR)/final.def STAGE_SPEF=$(ECO2_DIR)/final.slow.spef FANOUT_DEF=$(ECO2_DIR)/final.def \
+    SCAN_DEF=$(ECO2_DIR)/final.def SCAN_CHAINS=$(ECO2_DIR)/scan_chains.txt \
+    GATING_NETLISTS="synth:$(ECO2_DIR)/synth/$(DESIGN).v final:$(ECO2_DIR)/final.v" \
+    LANE_LATENCY_RTL="$(addprefix $(ECO2_SRC)/,rtl/csc_clock_gate.sv rtl/csc_sram_2p512x32.sv rtl/csc_lane.sv)"
+ECO2_OWN_CHECKS := check-regions check-sram-clocks check-clock-gating check-capture-hold check-stage-balance check-fanout \
+    check-scan-shift check-lane-latency
+.PHONY: eco2-checks
+eco2-checks:
+	@failed=""; \
+	for target in $(ECO2_OWN_CHECKS); do \
+	    echo "== $$target on the ECO"; \
+	    $(MAKE) --no-print-directory $$target $(ECO2_CHECK_ARGS) || failed="$$failed $$target"; \
+	done; \
+	for target in eco2-check-lef eco2-check-lef-fault; do \
+	    echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
+	echo "ECO checks passed"
+
+# The ECO's final netlist, its register copies folded, against the patched RTL in
+# the project's two steps: the patched RTL's synthesized netlist against the
+# patched RTL, then the folded final netlist against that netlist.
+ECO2_FOLDED := $(ECO2_DIR)/folded/final.v
+$(ECO2_FOLDED): $(ECO2_DIR)/final.def scripts/fold_register_copies.py
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(FOLD_COPIES) $(ECO2_DIR)/final.v $(ECO2_DIR)/register_copies.rpt $@ > $(@D)/fold.log 2>&1; \
+	    status=$$?; tail -3 $(@D)/fold.log; exit $$status
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_FOLDED) $(ECO2_DIR)/synth/$(DESIGN).v tools/equivalence.yaml tools/equivalence_layout.yaml
+	$(call prove_sources,$(ECO2_DIR)/synth/$(DESIGN).v,$(EQUIVALENCE_DIR)/eco2/synth,$(ECO2_RTL),$(ECO2_DIR)/synth/stages)
+	$(call prove_layout,$(ECO2_DIR)/synth/$(DESIGN).v,$(ECO2_FOLDED),$(EQUIVALENCE_DIR)/eco2/final)

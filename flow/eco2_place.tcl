@@ -5,6 +5,7 @@ set before_locations [dict create]
 foreach inst [$block getInsts] { dict set before_locations [$inst getName] [$inst getLocation] }
 
 set new_nets [dict create]
+set constant_ties {}
 
 # A reference is "net NAME" (made here), "pin INSTANCE PIN" (the net on a cell's
 # pin) or "port NAME".
@@ -27,6 +28,17 @@ proc reference_net {reference} {
         }
         port {
             set net [[$block findBTerm $name] getNet]
+        }
+        const {
+            # a tie cell for each constant pin, placed with its load
+            set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+            set tie_name "eco2_const_[llength $::constant_ties]"
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $tie_name]
+            set net [odb::dbNet_create $block "${tie_name}_net"]
+            dict set ::new_nets "${tie_name}_net" 1
+            [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
+            lappend ::constant_ties $tie_name
+            lappend ::new_insts $tie
         }
         default { error "ECO reference not understood: $reference" }
     }
@@ -286,8 +298,8 @@ foreach inst $new_insts {
 }
 foreach name $new_gates {
     set flops {}
-    foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend flops [inst_center [$iterm getInst]] }
+    dict for {flop clock} $flop_clocks {
+        if {[lindex $clock 0] eq "gate" && [lindex $clock 1] eq $name} { lappend flops [inst_center [$block findInst $flop]] }
     }
     if {![llength $flops]} { error "new clock gate $name clocks no flop" }
     set x [expr {round([tcl::mathop::+ {*}[lmap point $flops { lindex $point 0 }]] / double([llength $flops]))}]
