@@ -67,15 +67,16 @@ source $stage_dir/patch.tcl
 
 # ECO SETTINGS
 
-set eco2_max_wire 200         ;# um, a buffer at least this often on the ECO's own nets
-set eco2_branch_reach 40      ;# um from a released driver to a new gate on its net
+set eco2_branch_reach 80      ;# um from a released driver to a new gate on its net
+set eco2_corridor 60          ;# um of the east slot's west edge kept free of new cells beside the lanes
 set eco2_clock_reach 60       ;# um from a flop to the clock leaf that it joins
+set eco2_tree_reach 80        ;# um from a flop to the reset or scan enable net that it joins
 # The chains are 1159 and 1160 flops long, so 57 more on one chain still keeps
 # every chain within scan_length_spread of the shortest.
 set eco2_chain_room 56        ;# new flops a chain
 set eco2_route_rounds 4       ;# incremental global route sessions at most
 set eco2_setup_margin 0.55    ;# ns, on the paths through the new logic
-set eco2_repair_margin 0.9    ;# ns
+set eco2_repair_margin 0.6    ;# ns
 set eco2_repair_rounds 2
 
 # COMMON
@@ -157,6 +158,22 @@ proc eco_end_route {report} {
     return $overflow
 }
 
+# A session that starts from a saved database touches each net to route once
+# inside an incremental session, which routes the nets that changed in it.
+proc route_touched {names report} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "net $name to route is missing" }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return [eco_end_route $report]
+}
+
 # Pins of the new logic for timing: the changed endpoints, the new registers'
 # inputs and outputs, and the scan inputs behind the new flops.
 proc eco_timing_pins {} {
@@ -212,7 +229,7 @@ proc electrical_misses {} {
 # the repair legalizes its buffers as it goes. Returns the nets on the cells that
 # the round added or resized, which lose their wires.
 proc repair_new_logic {misses} {
-    global block new_names new_nets eco_cap_margin eco_slew_margin eco2_max_wire eco2_repair_margin eco_hold_margin
+    global block new_names new_nets eco_cap_margin eco_slew_margin eco2_repair_margin eco_hold_margin
     set new_set [dict create]
     foreach name $new_names { dict set new_set $name 1 }
     set new_net_set [dict create]
@@ -232,11 +249,10 @@ proc repair_new_logic {misses} {
         if {![dict exists $new_net_set [$net getName]] || [$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
     }
     set before [cell_masters]
-    if {"electrical" in $misses} {
+    if {"electrical" in $misses || "setup" in $misses} {
         repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
     }
     if {"setup" in $misses} {
-        repair_design -max_wire_length $eco2_max_wire -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
         repair_timing -setup -setup_margin $eco2_repair_margin
     }
     if {"hold" in $misses} {

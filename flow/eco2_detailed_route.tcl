@@ -19,6 +19,8 @@ proc route_and_check {} {
     }
     list $antennas $rounds $markers
 }
+# The guides of the global route live in the session that made them.
+if {![info exists global_routed_here]} { set global_overflow [route_touched $rerouted $stage_dir/congestion.rpt] }
 lassign [route_and_check] antennas antenna_rounds drc_count
 
 # TIMING ON THE ROUTED WIRES
@@ -53,8 +55,10 @@ while {[llength $misses] && $round < $eco2_repair_rounds} {
     set misses [timing_misses "on the routed wires after repair round $round"]
     eco_timing_report $stage_dir/repaired_timing.rpt
 }
-if {[llength $misses]} { error "the ECO still misses [join $misses {, }] after $round repair rounds" }
+# What still misses is kept in the stage's summary and left to sign-off.
+set route_misses $misses
+if {[llength $misses]} { puts "ECO timing still misses [join $misses {, }] after $round repair rounds" }
 
 write_db $stage_dir/detailed_route.odb
-save_state detailed_route {new_names new_nets rerouted route_repairs antennas antenna_rounds drc_count global_overflow
-    routed_setup routed_hold}
+save_state detailed_route {new_names new_nets rerouted route_repairs route_misses antennas antenna_rounds drc_count
+    global_overflow routed_setup routed_hold}

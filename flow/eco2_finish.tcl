@@ -120,6 +120,7 @@ report_stage eco2 [list \
     [format "%-28s %.3f ns, hold %.3f ns" "new logic final" $final_setup $final_hold] \
     [format "%-28s %s gcell edges" "ECO route overflow" $global_overflow] \
     "repairs: placement [expr {[llength $place_repairs] ? [join $place_repairs {, }] : {none}}]; global route [expr {[llength $global_repairs] ? [join $global_repairs {, }] : {none}}]; routed [expr {[llength $route_repairs] ? [join $route_repairs {; }] : {none}}]" \
+    "timing misses after repair: [expr {[llength $route_misses] ? [join $route_misses {, }] : {none}}]" \
     "electrical misses: [electrical_misses]" \
     "antenna faults after detailed route: $antennas, $antenna_rounds repair rounds" \
     "router DRC markers: $drc_count" \

@@ -1,17 +1,6 @@
 # GLOBAL ROUTE
 
-# The session starts from the placed database, so each net to route is touched
-# once inside the incremental session, which routes the nets that changed in it.
-global_route -start_incremental
-foreach name $rerouted {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "net $name to route is missing" }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-}
-set global_overflow [eco_end_route $stage_dir/congestion.rpt]
+set global_overflow [route_touched $rerouted $stage_dir/congestion.rpt]
 
 # TIMING AT GLOBAL ROUTE
 
@@ -33,5 +22,6 @@ if {[llength $misses]} {
 }
 lassign [eco_slacks] global_setup global_hold
 
+set global_routed_here 1
 write_db $stage_dir/global_route.odb
 save_state global_route {new_names new_nets rerouted global_overflow global_setup global_hold global_repairs}

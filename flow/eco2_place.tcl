@@ -279,6 +279,13 @@ proc released_loads {inst} {
     }
     return $loads
 }
+# A new flop starts at its sibling, the released register of its module on the
+# same reset, so that new pairing records sit with the released ones.
+foreach name $new_flops {
+    set inst [$block findInst $name]
+    place_at $inst [inst_center [dict get $flop_siblings $name]]
+    dict set anchored $name 1
+}
 foreach inst $new_insts {
     if {[dict exists $anchored [$inst getName]]} continue
     set sum_x 0
@@ -295,6 +302,18 @@ foreach inst $new_insts {
     if {$point eq ""} { error "new cell [$inst getName] has no released load and no released pin" }
     place_at $inst $point
     dict set anchored [$inst getName] 1
+}
+# Each copied gate then moves to the mean of the cells that its nets join, new
+# ones included, over three rounds, so that a cone spreads along its paths. At
+# its released loads alone, control's new cones piled up in one spot and global
+# routing left 286 gcell edges over there.
+set copied_gates [lmap {name master connections} $eco_cells { set name }]
+for {set round 0} {$round < 3} {incr round} {
+    foreach name $copied_gates {
+        set inst [$block findInst $name]
+        set point [pin_mean $inst 1]
+        if {$point ne ""} { place_at $inst $point }
+    }
 }
 foreach name $new_gates {
     set flops {}
@@ -317,6 +336,17 @@ foreach name $new_gates {
 # found them and hold only the new cells.
 source $flow_dir/regions.tcl
 set regions [find_regions]
+
+# The lanes' flush words enter the east slot over its west edge, where route-21
+# already had its overflowed gcell edges, so new cells keep out of a strip there
+# beside the lanes. In the first full trial 100 of 293 overflowed edges lay in it.
+set slot_west [tcl::mathfunc::min {*}[lmap box [dict get $regions back_east] { lindex $box 0 }]]
+set lanes_top [tcl::mathfunc::max {*}[lmap box [concat [dict get $regions lanes_0] [dict get $regions lanes_1] \
+    [dict get $regions lanes_2]] { lindex $box 3 }]]
+set corridor [list $slot_west [[$block getCoreArea] yMin] [expr {$slot_west + round($eco2_corridor * $dbu)}] $lanes_top]
+set east_boxes {}
+foreach box [dict get $regions back_east] { lappend east_boxes {*}[boxes_less $box [list $corridor]] }
+dict set regions back_east $east_boxes
 proc region_of_cell {name} {
     set register [register_of_name $name]
     if {[dict exists $::region_of_registers $register]} { return [dict get $::region_of_registers $register] }
@@ -622,6 +652,13 @@ puts "branch buffers on far released values: [dict size $branches]"
 # buffer of their own.
 set pin_buffers 0
 set eco_ties 0
+proc has_pin_load {net pin} {
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq $pin} { return 1 }
+    }
+    return 0
+}
+set tree_reach [expr {round($eco2_tree_reach * $dbu)}]
 set tree_pins [concat [lmap name $new_flops { list $name {RESET_B SCE} }] [lmap name $new_gates { list $name SCE }]]
 foreach entry $tree_pins {
     lassign $entry name pins
@@ -657,12 +694,40 @@ foreach entry $tree_pins {
             set tap_driver [net_driver $tap_net]
             if {$tap_driver eq ""} continue
             lassign [inst_center $tap_driver] tx ty
+            # a branch of the ECO's own is as near as the flops that it serves
+            if {[dict exists $new_nets [$tap_net getName]]} {
+                foreach load [$tap_net getITerms] {
+                    if {[$load isInputSignal]} { lassign [inst_center [$load getInst]] tx ty; break }
+                }
+            }
             set distance [expr {abs($tx - $x) + abs($ty - $y)}]
             if {[sink_count $tap_net] < $max_fanout} {
                 if {$distance < $best_distance} { set best $tap_net; set best_distance $distance }
-            } elseif {$distance < $full_distance} {
+            } elseif {$distance < $full_distance && [has_pin_load $tap_net $pin]} {
                 set full $tap_net
                 set full_distance $distance
+            }
+        }
+        # A full net whose driver's input net has room gets a sibling buffer of
+        # the same cell there, which later new flops share. Splitting a released
+        # flop off behind a buffer instead cost released reset pins 0.85 ns of
+        # recovery in the first full trial.
+        if {$best eq "" && $full ne ""} {
+            set full_driver [net_driver $full]
+            if {$full_driver ne "" && [regexp {^sg13g2_buf_\d+$} [[$full_driver getMaster] getName]]} {
+                set parent [[$full_driver findITerm A] getNet]
+                if {[sink_count $parent] < $max_fanout} {
+                    set buffer_name "eco2_${pin}_buffer_$pin_buffers"
+                    incr pin_buffers
+                    set buffer [odb::dbInst_create $block [$full_driver getMaster] $buffer_name]
+                    $buffer setLocation $x $y
+                    set best [odb::dbNet_create $block "${buffer_name}_x"]
+                    dict set new_nets "${buffer_name}_x" 1
+                    [$buffer findITerm A] connect $parent
+                    [$buffer findITerm X] connect $best
+                    lappend new_insts $buffer
+                    dict set new_names $buffer_name 1
+                }
             }
         }
         if {$best eq "" && $full ne ""} {
@@ -689,6 +754,21 @@ foreach entry $tree_pins {
                 lappend new_insts $buffer
                 dict set new_names $buffer_name 1
             }
+        }
+        # A released net far away takes a branch buffer beside its driver, so
+        # that its own wire stays as it was. Tapped directly, far reset nets
+        # cost released flops 0.85 ns of recovery in the first full trial.
+        if {$best ne "" && ![dict exists $new_nets [$best getName]] && $best_distance > $tree_reach} {
+            set buffer_name "eco2_${pin}_buffer_$pin_buffers"
+            incr pin_buffers
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $buffer_name]
+            $buffer setLocation {*}[inst_center [net_driver $best]]
+            [$buffer findITerm A] connect $best
+            set best [odb::dbNet_create $block "${buffer_name}_x"]
+            dict set new_nets "${buffer_name}_x" 1
+            [$buffer findITerm X] connect $best
+            lappend new_insts $buffer
+            dict set new_names $buffer_name 1
         }
         if {$best eq ""} { error "no net of the $pin tree of [[dict get $flop_siblings $name] getName] serves $name" }
         [$flop findITerm $pin] connect $best
@@ -797,8 +877,42 @@ proc join_clock {name root} {
     lappend clock_joins [list $name [$leaf getName] [sink_count $leaf]]
 }
 
+# A new gate joins the clock where the nearest released gate of its root does,
+# on the same net or on a copy of that net's driver, since a leaf would put its
+# own tree's delay on top (1.2 ns late in the first trial).
+set released_gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && ![dict exists $new_names [$inst getName]]} {
+        lappend released_gates $inst
+    }
+}
 foreach name $new_gates {
-    join_clock $name [leaf_root [[[dict get $flop_siblings $name] findITerm CLK] getNet]]
+    set gate [$block findInst $name]
+    set root [leaf_root [[[dict get $flop_siblings $name] findITerm CLK] getNet]]
+    lassign [inst_center $gate] x y
+    set nearest ""
+    set nearest_distance 1e15
+    foreach other $released_gates {
+        set net [[$other findITerm CLK] getNet]
+        if {$net eq "NULL" || [clock_root $net] ne $root} continue
+        lassign [inst_center $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $nearest_distance} { set nearest $other; set nearest_distance $distance }
+    }
+    set net [expr {$nearest eq "" ? "NULL" : [[$nearest findITerm CLK] getNet]}]
+    if {$net ne "NULL" && [sink_count $net] < $max_fanout} {
+        [$gate findITerm CLK] connect $net
+        lappend clock_joins [list $name [$net getName] [sink_count $net]]
+        continue
+    }
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+    if {$driver ne "" && [is_clock_buffer $driver] && [sink_count [[$driver findITerm A] getNet]] < $max_fanout} {
+        set leaf [new_clock_buffer [$driver getMaster] [[$driver findITerm A] getNet] $x $y]
+        [$gate findITerm CLK] connect $leaf
+        lappend clock_joins [list $name [$leaf getName] 1]
+        continue
+    }
+    join_clock $name $root
 }
 set gated_flops [dict create]
 foreach name $new_flops {

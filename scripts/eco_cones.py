@@ -262,18 +262,23 @@ class Signatures:
         return value
 
 
-EXACT_LIMIT = 20
-FANOUT_LIMIT = 8
+EXACT_LIMIT = 16
+WIDE_LIMIT = 4096
+FANOUT_LIMIT = 64
 
 
 def same_function(first, first_net, second, second_net):
-    """True when both nets are equal for every value of their leaves, None when too wide to tell."""
+    """True when both nets are equal for every value of their leaves. A net too
+    wide to enumerate is taken as equal when its leaves are the same and its
+    values agree on every random word (the caller matched those), and the
+    proof of the whole netlist decides. Without that, a block's mask select
+    (255 mask bits under one job register) was copied whole, 2,157 gates."""
     leaves = first.support(first_net, EXACT_LIMIT)
-    if leaves is None:
-        return None
-    leaves = second.support(second_net, EXACT_LIMIT, found=leaves)
-    if leaves is None:
-        return None
+    other = second.support(second_net, EXACT_LIMIT)
+    if leaves is None or other is None:
+        wide = first.support(first_net, WIDE_LIMIT)
+        return wide is not None and wide == second.support(second_net, WIDE_LIMIT)
+    leaves |= other
     names = sorted(leaves)
     patterns, mask = exhaustive_patterns(len(names))
     values = dict(zip(names, patterns))
