@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/stage_report.tcl
 set_thread_count $thread_count
 
-set stage_dir $build_dir/eco2
+# ECO2_DIR names another folder for a trial beside the ECO, with its own patch.
+set stage_dir [expr {[info exists ::env(ECO2_DIR)] ? $::env(ECO2_DIR) : "$build_dir/eco2"}]
 file mkdir $stage_dir
 
 # STEPS
@@ -70,7 +71,7 @@ source $stage_dir/patch.tcl
 set eco2_branch_reach 80      ;# um from a released driver to a new gate on its net
 set eco2_corridor 60          ;# um of the east slot's west edge kept free of new cells beside the lanes
 set eco2_clock_reach 60       ;# um from a flop to the clock leaf that it joins
-set eco2_tree_reach 80        ;# um from a flop to the reset or scan enable net that it joins
+set eco2_tree_reach 80        ;# um from a flop to a released reset or scan enable net that it joins
 # The chains are 1159 and 1160 flops long, so 57 more on one chain still keeps
 # every chain within scan_length_spread of the shortest.
 set eco2_chain_room 56        ;# new flops a chain
@@ -234,6 +235,25 @@ proc repair_new_logic {misses} {
     foreach name $new_names { dict set new_set $name 1 }
     set new_net_set [dict create]
     foreach name $new_nets { dict set new_net_set $name 1 }
+    # New flops on released clock leaves make those leaves later, so a released
+    # scan input on them can miss hold (-0.30 ns in capture mode in the first
+    # routed trial). The nets into such hold ends may take hold buffers too.
+    if {"hold" in $misses} {
+        foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin is_port]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            if {[catch { set name [[sta::sta_to_db_net $net] getName] }]} {
+                set name [string map {[ \\[ ] \\]} [get_full_name $net]]
+            }
+            if {[$block findNet $name] eq "NULL"} { error "hold end net $name not found in the database" }
+            if {![dict exists $new_net_set $name]} {
+                dict set new_net_set $name 1
+                lappend new_nets $name
+            }
+        }
+    }
     set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $new_set [$inst getName]]} continue
@@ -252,11 +272,13 @@ proc repair_new_logic {misses} {
     if {"electrical" in $misses || "setup" in $misses} {
         repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
     }
+    # The repair places a crowded die again behind the clock tree unless told
+    # not to, which would move released cells.
     if {"setup" in $misses} {
-        repair_timing -setup -setup_margin $eco2_repair_margin
+        repair_timing -setup -setup_margin $eco2_repair_margin -skip_placing_again
     }
     if {"hold" in $misses} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_placing_again
     }
     set repaired {}
     dict for {name master} [cell_masters] {

@@ -33,9 +33,22 @@ dict for {name location} $before_locations {
 }
 
 # Cells by unit and by the region that the unit's cells are placed in.
+set regions [find_regions]
 proc cell_group {name} {
     set unit [unit_of_name $name]
-    if {![dict exists $::region_of_unit $unit]} { return "top -" }
+    if {![dict exists $::region_of_unit $unit]} {
+        # the top's own cells by the region that they stand in
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { return "top -" }
+        lassign [inst_center $inst] x y
+        dict for {region boxes} $::regions {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return "top $region" }
+            }
+        }
+        return "top -"
+    }
     set register [register_of_name $name]
     set region [expr {[dict exists $::region_of_registers $register] ? [dict get $::region_of_registers $register] : [dict get $::region_of_unit $unit]}]
     return "$unit $region"
@@ -105,7 +118,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $stage_d
 eco_timing_report $stage_dir/final_timing.rpt
 
 set flop_count [llength $new_flops]
-report_stage eco2 [list \
+report_stage [file tail $stage_dir] [list \
     [format "%-28s %d" "new flops" $flop_count] \
     [format "%-28s %d" "new clock gates" [llength $new_gates]] \
     [format "%-28s %d" "new clock buffers" [llength $clock_buffers]] \

@@ -396,10 +396,12 @@ foreach line [lrange [split [read $copy_file] \n] 1 end] {
     if {[regexp {^((\S+)_copy\d+)\s} $line -> copy original]} { dict lappend register_copies $original $copy }
 }
 close $copy_file
-# the nets of a released value through buffers and inverter pairs, from the
-# driver's own net and, for a register, from its copies' outputs
+# the nets of a released value through released buffers and inverter pairs,
+# from the driver's own net and, for a register, from its copies' outputs. A
+# new inverter pair is no tap: a copied inverter moved to the output of the
+# copied inverter behind it closed a loop in the first routed ECO.
 proc value_taps {net} {
-    global register_copies block
+    global register_copies block new_names
     set driver [net_driver $net]
     set front [list [list $net 0 $driver]]
     if {$driver ne "" && [dict exists $register_copies [$driver getName]]} {
@@ -418,7 +420,7 @@ proc value_taps {net} {
             dict set seen [$net getName] 1
             if {!$inverted} { lappend taps [list $net $root] }
             foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
+                if {![$load isInputSignal] || [dict exists $new_names [[$load getInst] getName]]} continue
                 set master [[[$load getInst] getMaster] getName]
                 if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
                     set out [[[$load getInst] findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]] getNet]
@@ -1110,6 +1112,22 @@ set longest [tcl::mathfunc::max {*}$lengths]
 if {$longest > $shortest * (1.0 + $scan_length_spread)} { error "chains of $shortest to $longest flops after the ECO" }
 
 puts "ECO chains: $shortest to $longest flops, new flops a chain: [lsort -integer -decreasing [dict values $chain_added]]"
+
+# The stitch stage's copy list with the ECO's copies added, for the fold before
+# the equivalence proof.
+set input [open $build_dir/stitch/register_copies.rpt]
+set output [open $stage_dir/register_copies.rpt w]
+puts -nonewline $output [read $input]
+close $input
+dict for {register_name iterms} $copy_needs {
+    set base [regsub {_copy\d+$} $register_name ""]
+    foreach name $new_flops {
+        if {[string equal -length [string length "${base}_copy"] "${base}_copy" $name]} {
+            puts $output [format "%-72s %6d %10s %10s %8s" $name [llength $iterms] - - -]
+        }
+    }
+}
+close $output
 
 # TIMING AT PLACEMENT
 
