@@ -308,6 +308,8 @@ foreach inst $new_insts {
 # its released loads alone, control's new cones piled up in one spot and global
 # routing left 286 gcell edges over there.
 set copied_gates [lmap {name master connections} $eco_cells { set name }]
+set copied_set [dict create]
+foreach name $copied_gates { dict set copied_set $name 1 }
 for {set round 0} {$round < 3} {incr round} {
     foreach name $copied_gates {
         set inst [$block findInst $name]
@@ -398,10 +400,10 @@ foreach line [lrange [split [read $copy_file] \n] 1 end] {
 close $copy_file
 # the nets of a released value through released buffers and inverter pairs,
 # from the driver's own net and, for a register, from its copies' outputs. A
-# new inverter pair is no tap: a copied inverter moved to the output of the
+# copied inverter pair is no tap: a copied inverter moved to the output of the
 # copied inverter behind it closed a loop in the first routed ECO.
 proc value_taps {net} {
-    global register_copies block new_names
+    global register_copies block copied_set
     set driver [net_driver $net]
     set front [list [list $net 0 $driver]]
     if {$driver ne "" && [dict exists $register_copies [$driver getName]]} {
@@ -420,7 +422,7 @@ proc value_taps {net} {
             dict set seen [$net getName] 1
             if {!$inverted} { lappend taps [list $net $root] }
             foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [dict exists $new_names [[$load getInst] getName]]} continue
+                if {![$load isInputSignal] || [dict exists $copied_set [[$load getInst] getName]]} continue
                 set master [[[$load getInst] getMaster] getName]
                 if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
                     set out [[[$load getInst] findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Y"}]] getNet]
