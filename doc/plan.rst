@@ -346,7 +346,10 @@ Records
    two records a channel, chosen by the frame number's parity and loaded at
    the display ``sof``. The matcher reads a frame's pairing and candidates at
    the two low bits of the frame number that comes with its blocks and its
-   end, and its mask by parity.
+   end, and its mask by parity. On the pairing buses records 0 and 1 keep
+   2.0's places (``2c + p``) and records 2 and 3 follow them (``2C + 2c + p -
+   2``), so the layout ECO keeps 3.0's registers and multiplexers for the first
+   two.
 
    A display frame keeps its pairing until the channel decides its fourth next
    frame, whose decision takes the same record. That changes the frame's
@@ -472,11 +475,16 @@ Display ends
    counts nothing of the time it was off.
 
 Camera ends
-   Control keeps the number of each channel's last camera end. The lost frames
-   before an arriving end act as one error end with its own frame number,
+   Control keeps the number that follows each channel's last camera end
+   (``next_end_number``), so an arriving end with another number comes after
+   lost ones. The lost frames act as one error end with its own frame number,
    taken just before the arriving end:
 
-   * A threshold change armed on one of the lost frames is disarmed. The
+   * A threshold change armed on one of the lost frames is disarmed. The armed
+     frame is one of them when the arriving end's number less the armed
+     number, less one, modulo 1024, is below 512, which holds exactly for an
+     armed frame before the arriving end, since a run of lost ends is far
+     shorter (about two rounds of one-beat frames, 110 at most). The
      arriving end is then judged stale or armed against the flag as cleared.
    * The history restarts as for a camera frame with a geometry error. A clean
      arriving end that is not stale is then the first valid frame, so no
@@ -1340,7 +1348,7 @@ records and the camera geometry drive the output ports of the same meaning
      - 30
    * - ``g_channel[c].u_gate_last_end`` (3.1)
      - ``camera_end | ~rst_n``
-     - ``last_end_number``, ``last_end_known``
+     - ``next_end_number``, ``last_end_known``
      - 11
      - 33
    * - ``g_channel[c].u_gate_mask_written``
@@ -1513,8 +1521,9 @@ The deepest enable is that of ``u_gate_geometry``, which adds the 10-bit
 compare of ``fin_end_frame_number`` with ``armed_number`` to the frame end
 decode. Both are registers, and the frame end cannot be decoded a cycle
 earlier, since it arrives with ``fin_end_valid``. In 3.1 ``armed_lost`` joins
-that enable through ``end_is_stale``, with two 10-bit differences from
-``last_end_number`` and their compare, so the gating check must cover it.
+that enable through ``end_is_stale``, with the equality compare of
+``fin_end_frame_number`` with ``next_end_number`` and the top bit of one 10-bit
+difference, so the gating check must cover it.
 ``u_gate_last_end`` has a one-level enable.
 
 Matcher
