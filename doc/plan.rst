@@ -482,9 +482,12 @@ Camera ends
 
    * A threshold change armed on one of the lost frames is disarmed. The armed
      frame is one of them when the arriving end's number less the armed
-     number, less one, modulo 1024, is below 512, which holds exactly for an
-     armed frame before the arriving end, since a run of lost ends is far
-     shorter (about two rounds of one-beat frames, 110 at most). The
+     number, less one, modulo 1024, is below 512. That is exact for runs of
+     fewer than 512 lost ends. A burst of one-beat frames loses about two
+     rounds of ends at most, but a tap that keeps sending frames shorter than
+     a round, each with a flush pending in its decision cycle, can lose ends
+     without bound. Past 511 the armed test can miss, and past 1023 the gap,
+     and with it the dropped count, wraps. The
      arriving end is then judged stale or armed against the flag as cleared.
    * The history restarts as for a camera frame with a geometry error. A clean
      arriving end that is not stale is then the first valid frame, so no

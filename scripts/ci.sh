@@ -113,9 +113,23 @@ step check_liberty_fault make check-liberty-fault
 step check_chains make check-chains
 step check_chains_fault make check-chains-fault
 
-# KNOWN MISS
+# RELEASE 3.1: THE PATCHED SOURCES
 
-pending_step check_end_burst check-end-burst make check-end-burst
+step check_release_def make check-release-def
+step check_release_def_fault make check-release-def-fault
+step eco2_model_tests make eco2-model-test
+step signoff_function_31 signoff run signoff/verdite_csc-eco2.toml --only lock,design,bench,coverage,mutants \
+    --out "$build/signoff/ci-function-31"
+step check_end_burst make check-end-burst
+step check_bursts make check-bursts
+step check_bursts_fault make check-bursts-fault
+
+# RELEASE 3.1: THE ECO ON ROUTE-21
+
+step eco2 make eco2
+pending_step check_eco2_timing check-eco2-timing make check-eco2-timing
+step eco2_checks make eco2-checks
+step eco2_views make eco2-views
 
 # EQUIVALENCE
 
@@ -123,6 +137,7 @@ step equivalence_synth make equivalence-synth
 step equivalence_final make equivalence
 step equivalence_rtl make equivalence-rtl
 step equivalence_rtl_fault make equivalence-rtl-fault
+step eco2_equivalence make eco2-equivalence
 
 echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
