@@ -24,7 +24,13 @@ Function
     armed on a lost frame, restarts the channel's history and sets the
     geometry flag of the channel's next display verdict.
 
-  A loss with no later end on its tap is never reported.
+  A loss with no later end on its tap is never reported. The gap is taken
+  modulo 1024 and the lost armed frame is told within 512 frames. A burst of
+  one-beat frames loses about two rounds of ends at most, but by reasoning a
+  tap that keeps sending frames shorter than a round, each with a flush
+  pending in its decision cycle, can lose ends without bound, so past 511
+  lost ends the armed test can miss and past 1023 the dropped count wraps. No
+  run sends such a source.
 * A late frame whose successor ends within its drain (a two-line frame, for
   example) never hands over its last block row. The testbench's ``blanking``
   run treats that frame's scores as unknown and checks its flags.
