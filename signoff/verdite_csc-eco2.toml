@@ -13,12 +13,26 @@ gds = "build/eco2/final.gds"
 
 # ECO SIZE
 
-# No released cell may move. The bounds on added cells and rerouted nets are set
-# from the ECO's own figures below, with a fifth in hand, as sign-off also counts
-# the neighbours whose wires the router shifts.
+# No released cell may move. The ECO adds 5,542 cells, removes 700 and reroutes
+# 7,261 nets (the ECO 2 note, Size). The cell bounds leave a fifth over those.
+# Sign-off counts every net whose wiring changed, neighbours that the router
+# shifted included, which came to 1.57 times the rerouted nets in ECO 1, so the
+# net bound leaves that much.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 6650
+
+[[goal]]
+figure = "cells_removed"
+max = 840
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11400
 
 # HAND-OFF VIEWS
 

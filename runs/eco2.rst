@@ -1,0 +1,202 @@
+eco2: release 3.1's frame-end ECO on route-21
+=============================================
+
+``make eco2`` on route-21's routed database (``build/eco/eco.odb``, the one
+that 3.0's finish stage reads), with ``eco/end_queue.patch`` from the RTL of
+release 3.1. The patched RTL synthesizes to 75,643 cells against 3.0's 73,408.
+``scripts/eco_cones.py`` finds 277 changed endpoints, 345 new flops and 12 new
+clock gates, with 2,466 gates to copy. Every try kept the released cells in
+place and was judged at placement and global route before it was routed.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - result
+   * - 1
+     - sum memory part only (150 flops, 1,880 copied gates), gates at the mean
+       of all released loads of their cone
+     - global route 27 gcell edges over, setup -4.48 ns and hold -0.69 ns at
+       global route; a new flop's scan input behind a link flop on another
+       clock tree, 1.3 ns apart
+   * - 2
+     - branch buffers from 40 um, repair at placement
+     - 2,553 edges over: the legalizer kept the branch buffers out of the
+       new cells' regions and moved them up to 1,348 um
+   * - 3
+     - the whole patch
+     - 5,715 gates to copy, 2,157 of them under ``job_pair_slot`` (the block
+       mask select, which did not change but has 255 leaves); wide nets reused
+       on equal leaves and random words: 2,466
+   * - 4
+     - cells of no unit join the region they start in
+     - 286 edges over, piled up around control's new cones; new gates clocked
+       at a leaf were 1.2 ns late (hold -0.48 ns)
+   * - 5
+     - copied gates spread over three rounds, new flops at their siblings, new
+       gates clocked where the nearest released gate is
+     - 293 edges over, 100 of them at the east slot's west edge; recovery
+       -0.85 ns at released reset pins whose nets new flops had joined
+   * - 6
+     - no new cells within 60 um of the east slot's west edge beside the lanes
+     - 312 edges over at global route, 0 router markers; setup -2.74 ns on the
+       routed wires, two repair rounds gained little
+   * - 7
+     - reset and scan enable through branch buffers beyond 80 um
+     - setup -0.96 ns on the new logic, -1.11 ns in all, hold -0.30 ns in
+       capture at ``queue_tail`` scan inputs on leaves that the new flops made
+       later, 38 electrical misses, ``back_north`` at 81.6%
+   * - 8
+     - every reset and scan enable pin through a branch, branches from the top
+       of a value's buffers
+     - setup -4.02 ns on the routed wires: taken back
+   * - 9
+     - hold ends behind the later leaves may take hold buffers, repairs never
+       place the die again
+     - setup -0.54 ns on the new logic, -0.77 ns in all, hold +0.051 ns;
+       equivalence refused a loop through two copied inverters, each taken as
+       the other's tap
+   * - 10
+     - only copied inverter pairs left out of a value's taps, the ECO's own
+       reset and scan enable branches kept as taps
+     - the layout below
+
+Try 10 is the ECO as committed (``build/eco2/summary.txt``, our own timing on
+the flow's extraction, six scenes):
+
+.. code-block:: text
+
+   run time                     673 s
+   setup WNS (all scenes)       -1.391 ns
+   hold WNS (all scenes)        0.052 ns
+   new flops                    345
+   new clock gates              12
+   new clock buffers            63
+   cells added                  5542
+   cells resized                0
+   cells removed                700
+   cells moved                  0
+   nets rerouted                7261
+   new logic at placement       -1.188 ns, hold -0.323 ns
+   new logic at global route    0.162 ns, hold 0.082 ns
+   new logic after routing      -1.378 ns, hold 0.007 ns
+   new logic final              -1.391 ns, hold 0.058 ns
+   electrical misses: 23
+   antenna faults after detailed route: 0, 0 repair rounds
+   router DRC markers: 0
+   chains: 1160 to 1216 flops
+
+Global routing of the ECO's nets left 314 gcell edges over their adjusted
+capacity, and 225 after its repair, against route-21's 5. The detailed router
+took them all and ended with 0 markers, and the later incremental sessions of
+the repair rounds left 4 and then 70 edges in the regions they rerouted. The
+hot spots are the north band where control's and the matcher's new cones meet
+(x = 1,500 to 1,650 um, y = 900 to 1,050 um) and the sum memory's column
+beside the fifth and sixth lanes (x = 2,950 to 3,100 um, y = 100 to 450 um).
+
+The setup misses are all on the new lost-end logic of control. Each
+channel's ``slot_ok`` and geometry gate enable take two 10-bit differences of
+frame numbers and their comparison in the cycle in which the finalizer's end
+arrives (``u_finalizer.fin_end_frame_number[1]`` to
+``u_control.g_channel[1].slot_ok[3]``, -1.39 ns). Synthesis left the copied
+cones as ripple chains, because the whole clock was out of its reach (FLOW-042
+at -2.18 ns). The estimates of the global route saw +0.16 ns on the same
+paths, and the extracted wires 1.5 ns less, and the repair rounds on the
+routed wires gained nothing on them.
+
+Checks on the ECO
+-----------------
+
+``make eco2-checks`` on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-regions``
+     - fails: ``back_north`` at 81.0% (591,084 of 729,443 um2) against the 80%
+       ceiling, 76.3% before the ECO; every other region keeps its ceiling, and
+       every unit has under 5% of its area outside its region
+   * - ``check-sram-clocks``
+     - passes, every read path of the 12 SRAM ports at or below zero skew
+   * - ``check-clock-gating``
+     - passes, 96.0% of 18,619 synthesized and 18,904 final registers behind a
+       gate
+   * - ``check-capture-hold``
+     - passes, +0.084 ns slow and +0.034 ns fast
+   * - ``check-stage-balance``
+     - passes, spread 1.495 ns (limit 1.9 ns)
+   * - ``check-fanout``
+     - passes, worst 16 sinks
+   * - ``check-scan-shift`` on the ECO netlist
+     - passes, 16 chains of 1,160 to 1,216 flops (4.83%)
+   * - ``check-lane-latency``
+     - passes, 8 cycles on all 6 taps
+   * - ``eco2-check-lef`` and its fault case
+     - passes, size, 423 pins, shapes and obstructions equal to 3.0's; the
+       fault case is refused
+   * - ``check-release-def`` and its fault case
+     - passes on the rebuilt route-21 DEF; the fault case is refused
+
+The LEF built from the ECO is not byte for byte 3.0's: the antenna figures of
+6 pins (``disp_pixels[101]``, ``disp_pixels[143]``, ``msg_in_data[1]``, ``[2]``,
+``[3]``, ``[8]``) follow the wires of their nets, which the incremental global
+route rerouted around its congestion. Pin order is 3.0's.
+
+Sign-off's slack and electrical groups (``signoff run
+signoff/verdite_csc-eco2.toml --only slack,electrical --out
+build/signoff-eco2-trial``) fail on the same paths:
+
+.. code-block:: text
+
+   fail recovery/func/slow_1p08V_125C: -0.096376 ns (at least 0), u_core_reset.second$_DFF_PN0_/Q to u_control.g_channel[2].g_pair[3].record_number[6]$_DFF_PP0_/RESET_B; 5 of 7352 endpoints miss, by 0.4116 ns in all
+   fail setup/func/slow_1p08V_125C: -1.3878 ns (at least 0), u_finalizer.fin_end_frame_number[1]$_DFF_PP0_/Q to u_control.g_channel[1].slot_ok[3]$_DFFE_PP0P_/D; 37 of 38862 endpoints miss, by 29.42 ns in all
+   fail slew/func/slow_1p08V_125C: 22 pins over; worst u_control.g_channel[1].last_end_number[1]$_DFF_PP0_/SCE 3.434 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst rebuffer13385/X 417.6 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 2 pins over; worst u_sum_memory._04672_/X 9 (at most 8)
+
+The capacitance and fanout misses are on released cells whose nets the new
+cells joined within the branch reach, which the repair may not touch. The
+slew misses are on a new scan enable branch.
+
+Equivalence
+-----------
+
+``make eco2-equivalence`` runs the project's two steps. The patched RTL
+against its synthesized netlist is proved (``build/equivalence/eco2/synth``):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
+
+The folded final netlist (285 register copies of 219 registers and 81 clock
+gate copies folded) against that netlist is not (``build/equivalence/eco2/final``):
+
+.. code-block:: text
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+   Found difference for PO: msg_out_data[16] (index 0)
+   diagnosis: points that differ, with registers paired by name or behaviour (12): u_matcher.g_channel[0].u_gate_dropped.u_cell:input, u_sum_memory.g_tap[1].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[2].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[3].queue_tail[23]$_DFFE_PP0P_:data and 8 more
+
+Bit 23 of a queue entry is its ``late`` flag. The likely causes, not yet
+separated, are a wide net reused on random words that misses a rare
+condition, and the matcher's reads past the end of a table (channel 3), whose
+values the two syntheses chose apart. The try before this one ended on a loop
+instead, so this is the first proof of the ECO's layout.
+
+Open
+----
+
+* The final netlist is not yet proved equal to the patched RTL (12 points).
+
+* Setup on control's lost-end paths (-1.39 ns), recovery at 5 new reset pins
+  and 23 electrical misses: the layout is not ready for sign-off.
+* Global routing overflow of the ECO's nets (314 gcell edges, 225 after
+  repair) against route-21's 5.
+* ``back_north`` over its ceiling by 1.0% (7,530 um2).
+* The LEF's antenna figures on 6 pins.
