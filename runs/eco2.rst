@@ -183,11 +183,15 @@ gate copies folded) against that netlist is not (``build/equivalence/eco2/final`
    Found difference for PO: msg_out_data[16] (index 0)
    diagnosis: points that differ, with registers paired by name or behaviour (12): u_matcher.g_channel[0].u_gate_dropped.u_cell:input, u_sum_memory.g_tap[1].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[2].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[3].queue_tail[23]$_DFFE_PP0P_:data and 8 more
 
-Bit 23 of a queue entry is its ``late`` flag. The likely causes, not yet
-separated, are a wide net reused on random words that misses a rare
-condition, and the matcher's reads past the end of a table (channel 3), whose
-values the two syntheses chose apart. The try before this one ended on a loop
-instead, so this is the first proof of the ECO's layout.
+Bit 23 of a queue entry is its ``late`` flag. A scratch try in
+``build/eco2_fix`` reused no wide net whose random words are less than an
+eighth ones or zeros (2,588 copied gates, the cone of ``g_tap[1]``'s
+``queue_tail[23]`` grew from 12 to 30 gates) and ended with the same 12
+points, so a wide net matched on random words is not their cause. The matcher's
+reads past the end of a table (channel 3), whose values the two syntheses
+chose apart, remain to be looked at, with the late flag's cone. The try before
+this one ended on a loop instead, so this is the first proof of the ECO's
+layout.
 
 Open
 ----
