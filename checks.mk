@@ -237,6 +237,11 @@ include tools/checks.mk
 check-route:
 	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt signoff/pending
 
+# The ECO's routing after route-21's: its summary's figures replace the flow's.
+eco2-check-route:
+	@python3 scripts/check_route.py --name verdite_csc-eco2 $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt \
+	    $(BUILD_DIR)/eco2/summary.txt signoff/pending
+
 check-route-fault:
 	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \
 	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/eco_summary.txt \

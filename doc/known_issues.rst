@@ -116,6 +116,20 @@ line buffer reads are 1.1's, and the sum memory's emit and end queue keep
 1.1's function behind their new gates. Release 3.1 changes the end queue,
 control and the matcher, so these arguments do not cover its draw.
 
+Sign-off's own draw on release 3.1's RTL (the function check on the patched
+sources) passes with four survivors: the two lane survivors above, and two in
+control's new lost-end logic that no legal input can show.
+
+* ``csc_control`` ``armed_after`` with its constant 1 read as 0: the lost armed
+  frame is then also found when the arriving end is the armed frame itself
+  after a gap. Both designs then clear ``armed`` and take the end as not
+  stale, since ``end_is_armed`` only clears ``armed``. They differ otherwise
+  only for an arriving end 512 frames after the armed one.
+* ``csc_control`` ``last_end_known`` stuck at 1: ``next_end_number`` resets to
+  0 and the first camera frame after a core reset is frame 0, whose end is the
+  first that the tap's queue takes and hands on, so the first end never shows
+  a gap either way.
+
 Release 3.1's second draw of the mutant check (``--seed 2``, an extra probe
 beside sign-off's own draw) left nine survivors, so that draw caught fewer than
 the 26 of 30 that sign-off asks of its own. New parts of the combined runs now

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Fail on overflow, router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list."""
+"""Fail on overflow, router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list.
+
+With --name NAME the sign-off keys are those of the configuration NAME."""
 import re
 import sys
 
@@ -32,11 +34,16 @@ def listed(key, keys):
 
 def main():
     # The summaries go in stage order, and a later stage's figure replaces an earlier one.
-    summary_paths, pending_path = sys.argv[1:-1], sys.argv[-1]
+    arguments = sys.argv[1:]
+    name = "verdite_csc"
+    if arguments[:1] == ["--name"]:
+        name, arguments = arguments[1], arguments[2:]
+    summary_paths, pending_path = arguments[:-1], arguments[-1]
     texts = [(path, open(path).read()) for path in summary_paths]
     keys = pending_keys(pending_path)
     failures = 0
     for label, key, misses in RULES:
+        key = key.replace("verdite_csc:", name + ":")
         value = None
         for path, text in texts:
             found = re.search(r"^" + re.escape(label) + r":?\s+(-?[0-9.]+)", text, re.MULTILINE)
