@@ -20,6 +20,9 @@ OWN_CHECKS := check-release-def check-floorplan check-route check-capture-hold c
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
+# Release 3.1's checks: the patched sources' end burst and burst runs, and the
+# 3.0 checks pointed at the ECO's layout, its routing and its equivalence.
+OWN_CHECKS_31 := check-end-burst check-bursts check-bursts-fault eco2-check-route eco2-checks eco2-equivalence
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -27,7 +30,7 @@ OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fau
 # check whose miss stands in signoff/pending under its target's name is open.
 own-checks:
 	@failed=""; open=""; \
-	for target in $(OWN_CHECKS) $(OWN_FAULTS); do \
+	for target in $(OWN_CHECKS) $(OWN_FAULTS) $(OWN_CHECKS_31); do \
 	    echo "== $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target; then \
 	        if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
@@ -274,22 +277,28 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # SIGN-OFF
 
-# Every stage from a clean checkout to GDS and the views, the sign-off command in
-# full, then the checks it does not make, and the end_burst run, which is open and
-# listed, so that its failure fails nothing. SIGNOFF_ARGS passes options such as
-# --record or --release. The own checks run whatever the verdict, and the target
-# fails if any part fails.
-.PHONY: signoff pin-order
-signoff: finish views
-	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
+# Every stage from a clean checkout to release 3.0's GDS and views, the check
+# that its final DEF is the released one, release 3.1's ECO and views, the
+# sign-off command in full on the ECO's layout, then the checks it does not
+# make. SIGNOFF_ARGS passes options such as --record or --release. The own
+# checks run whatever the verdict, and the target fails if any part fails.
+# make signoff-30 signs off release 3.0's layout alone, as signoff-21 did.
+.PHONY: signoff signoff-30 pin-order
+signoff: finish views check-release-def eco2 eco2-views
+	@{ signoff run signoff/$(DESIGN)-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-eco2; \
 	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
 	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
-	    if $(MAKE) --no-print-directory check-end-burst > $(BUILD_DIR)/end_burst.log 2>&1; then burst=0; \
-	    elif grep -q "^check-end-burst[[:space:]]" signoff/pending; then burst=0; echo "check-end-burst open, listed in signoff/pending"; \
-	    else burst=1; fi; \
 	    status=$$(cat $(BUILD_DIR)/signoff.status); \
-	    echo "sign-off command exit $$status, own checks exit $$checks, end_burst $$burst"; \
-	    [ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$burst -eq 0 ]
+	    echo "sign-off command exit $$status, own checks exit $$checks"; \
+	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+
+signoff-30: finish views
+	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
+	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_31=; checks=$$?; \
+	    status=$$(cat $(BUILD_DIR)/signoff.status); \
+	    echo "sign-off command exit $$status, own checks exit $$checks"; \
+	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # HAND-OFF VIEWS
 

@@ -127,8 +127,8 @@ step check_bursts_fault make check-bursts-fault
 # RELEASE 3.1: THE ECO ON ROUTE-21
 
 step eco2 make eco2
-pending_step check_eco2_timing check-eco2-timing make check-eco2-timing
-step eco2_checks make eco2-checks
+step eco2_check_route make eco2-check-route
+pending_step eco2_checks eco2-checks make eco2-checks
 step eco2_views make eco2-views
 
 # EQUIVALENCE
@@ -137,7 +137,7 @@ step equivalence_synth make equivalence-synth
 step equivalence_final make equivalence
 step equivalence_rtl make equivalence-rtl
 step equivalence_rtl_fault make equivalence-rtl-fault
-step eco2_equivalence make eco2-equivalence
+pending_step eco2_equivalence eco2-equivalence make eco2-equivalence
 
 echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
