@@ -184,8 +184,9 @@ needs = ["build/place/placed.def", "build/place/place.log", "build/finish/final.
 [[fault]]
 name = "bursts_queue_two_deep"
 build = "sed -i 's/QUEUE_DEPTH = 3;/QUEUE_DEPTH = 2;/' build/eco2/src/rtl/csc_sum_memory.sv"
-command = "make --no-print-directory -f tools/sim.mk SRC_ROOT=build/eco2/src SIM_BUILD=build/checks/bursts_depth RUN_NAMES=bursts bench-bursts"
-says = "BENCH FAIL"
+command = """bash -c 'make --no-print-directory -f tools/sim.mk SRC_ROOT=build/eco2/src SIM_BUILD=build/checks/bursts_depth \
+    RUN_NAMES=bursts bench-bursts || { grep "BENCH FAIL" build/checks/bursts_depth/logs/bursts.log; exit 1; }'"""
+says = "missing verdict: channel 1 frame 6"
 needs = ["build/eco2/src/rtl/csc_sum_memory.sv"]
 
 [[fault]]
