@@ -594,8 +594,10 @@ The release 3.1 plan, every frame end kept or counted as a functional ECO on
 release 3.0's specification, interface and RTL. The review worked frame end
 bursts through the sum memory's queue, control's pairing records and armed
 frame and the matcher's dropped-verdict count, and the ECO's room, gating and
-scan (R28 to R31). No run for these rows has been made yet, so each result is
-open.
+scan (R28 to R31). The work on 3.1 found further faults, P18 to P26, with
+their fixes. The runs of R28 to R31 pass on 3.1's RTL and fail on 3.0's
+(function-31). Their runs on the ECO's final netlist, and P26, stay open while
+the ECO on route-21 is not closed.
 
 .. list-table::
    :header-rows: 1
@@ -621,7 +623,10 @@ open.
        names each unit that changes (sum memory, control, the matcher and the
        top's pairing buses) with its room, and the finalizer does not change
        (specification, Lost frame ends and Release 3.1).
-     - ``burst_depth`` and ``burst_disabled``, open (not yet run)
+     - the ``burst_depth`` and ``burst_disabled`` parts of the ``bursts`` run,
+       and each alone, pass on 3.1's RTL (function-31, ``make
+       check-bursts``); 3.0's RTL fails ``bursts`` (``make
+       check-bursts-fault``)
    * - R29
      - A third entry gated as the present ones are repeats an end. The tail's
        gate opens only on an event or a drain, which sufficed at depth 2,
@@ -633,8 +638,9 @@ open.
      - ``u_gate_queue_tail`` takes the head's enable, which contains every
        emit, and clocks ``queue_tail`` and the new ``queue_third``. The gate
        cells keep their names (specification, Clock gating).
-     - the ``end_burst`` run on 3.1's RTL and on the ECO's final netlist, open
-       (not yet run)
+     - the ``end_burst`` run passes on 3.1's RTL in sign-off's bench
+       (function-31) and in both simulators (``make check-end-burst``); on
+       the ECO's final netlist open
    * - R30
      - Three display ends of one channel share two pairing records. Display
        frame n is paired with camera frame p at its guard line, and the
@@ -650,7 +656,9 @@ open.
        by the exact bounds: the pairing until the fourth next decision, the
        mask and threshold until the second next ``sof`` (specification, Frame
        pairing and Corner cases).
-     - ``burst_pairing``, open (not yet run)
+     - the ``burst_pairing`` part of ``bursts``, and the run alone, pass on
+       3.1's RTL (function-31); 3.0's RTL flags the cut frame's successor
+       stalled
    * - R31
      - A restart alone leaves a lost camera frame armed. If a threshold write
        arms the fourth one-beat camera frame of a burst and that frame's end
@@ -665,7 +673,85 @@ open.
        which disarms a threshold change armed on a lost frame, restarts the
        history and sets the geometry flag of the next display verdict
        (specification, Lost frame ends).
-     - ``burst_armed``, open (not yet run)
+     - the ``burst_armed`` part of ``bursts``, and the run alone, pass on
+       3.1's RTL (function-31); on 3.0's RTL channel 1 keeps no valid
+       candidate and raises no history
+
+   * - P18
+     - With three ends of one parity, 3.0's matcher judges the replacing end
+       in the replaced one's turn, before the end between them, so verdicts
+       leave out of frame order and the middle end's gap wraps to 1022.
+     - serious
+     - An arrival while the other record waits makes the other record the
+       older (``oldest``), so verdicts keep frame order and a replaced end
+       is counted once (specification, Corner cases).
+     - reasoning and the RTL's review; no legal input reaches it (coverage
+       leaves that arm unreached, Verdite-CSC known issues)
+   * - P19
+     - A generate ``if`` for the mask part of four pairing records renames
+       about 1,590 mask and threshold registers in synthesis, which the
+       layout ECO would have to copy.
+     - minor
+     - Records 2 and 3 are a loop of their own (``g_pair``), so every 3.0
+       register keeps its name.
+     - synthesis of 3.1's RTL (every 3.0 register name present)
+   * - P20
+     - Read strictly, "a frame keeps its pairing until the channel decides its
+       fourth next frame" makes two lost display ends impossible, since frame
+       n is always unjudged when n + 4 is decided.
+     - minor
+     - The bound counts only a fourth next decision that pairs another camera
+       frame (specification, Frame pairing).
+     - the ``burst_depth`` part (two lost ends, dropped count 2)
+   * - P21
+     - Sign-off's function check takes twelve runs at most, and 3.1 adds
+       ``end_burst`` and four burst runs to 3.0's twelve.
+     - serious
+     - Combined runs: ``bursts`` (the four burst runs and further parts),
+       ``jitter_blanking`` and ``warmup_frozen``. Each part keeps its own
+       checks, and every separate case still regenerates byte for byte.
+     - function-31 (12 runs), ``make_cases.py --check``
+   * - P22
+     - Two mutants of sign-off's draw on 3.1 survive in the sum memory: the
+       late frame's first-line skip on tap 4 and its drain on tap 3.
+     - minor
+     - The ``late_rows`` part of ``bursts`` with late frames on display 1 and
+       camera 2.
+     - function-31 (both caught)
+   * - P23
+     - A second mutant draw (``--seed 2``) leaves nine survivors, under the
+       26 of 30 that sign-off asks of its own draw.
+     - minor
+     - Parts ``shape_mismatch``, ``disabled_watchdog``, ``far_delay`` and
+       ``full_fifo`` catch four. Three are argued equivalent, and two change
+       function out of the locked testbench's reach (Verdite-CSC known
+       issues).
+     - the second draw again, 2 of 2 items passed
+   * - P24
+     - The model compares geometry by line count where the RTL compares block
+       rows, and takes stale camera ends into its last valid geometry.
+     - minor
+     - Open in the model; the runs keep clear of both (Verdite-CSC known
+       issues).
+     - reasoning, and a first pairing of runs that failed on both RTLs
+   * - P25
+     - By reasoning, a tap that keeps sending frames shorter than a round,
+       each with a flush pending in its decision cycle, loses ends without
+       bound, so the gap modulo 1024 and the armed test within 512 can miss.
+     - minor
+     - Stated as the bound (specification, Lost frame ends).
+     - reasoning; no run sends such a source
+   * - P26
+     - The first layout ECO of the change missed setup by 1.39 ns on
+       control's lost-end paths (two 10-bit differences and a compare on the
+       geometry gate's enable), overflowed global routing and left the north
+       band over its ceiling.
+     - serious
+     - Control compares the arriving number with a registered next expected
+       one and tells a lost armed frame from one difference's top bit, and
+       pairing records 0 and 1 keep 3.0's bus places, so 3.0's candidate
+       registers and multiplexers stay. The ECO itself is open.
+     - the ECO's run record (runs/eco2.rst), open
 
 Cases worked without a fault: about 150 entry registers in ``back_east`` at
 65.8% with about 50,500 um2 below the ceiling, the clock gating share (about

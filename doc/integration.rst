@@ -712,55 +712,9 @@ formats and registers are otherwise 3.0's.
 Figures of 3.1
 ~~~~~~~~~~~~~~
 
-3.1's timing, power and cell counts will come from its sign-off record run and
-our own checks on the ECO's layout, which have not run yet. The table names the
-figures that the ECO can change, beside 3.0's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 3.0 (signoff-20, route-21)
-     - 3.1
-   * - setup, func, slow corner
-     - +0.591 ns
-     - [signoff-22]
-   * - hold, fast corner, func and shift
-     - +0.049 ns
-     - [signoff-22]
-   * - setup, shift, slow corner
-     - +1.090 ns
-     - [signoff-22]
-   * - ``core_clk`` insertion, func, slow corner
-     - 2.631 ns
-     - [signoff-22]
-   * - ``fabric_clk`` insertion, func, slow corner
-     - 1.031 ns
-     - [signoff-22]
-   * - power at the workload
-     - 91.3 mW
-     - [signoff-22]
-   * - worst static IR drop, VDD and VSS
-     - 0.083%, 0.067%
-     - [signoff-22]
-   * - placed cells
-     - 95,807
-     - [signoff-22]
-   * - flops, and behind a clock gate
-     - 18,559, 17,824 (96.0%)
-     - [signoff-22]
-   * - chain lengths
-     - 1159 to 1160
-     - [signoff-22]
-   * - hold buffers
-     - 3,565
-     - [signoff-22, make hold-causes]
-   * - wire
-     - 8.31 m
-     - [signoff-22]
-   * - overflowed gcell edges after global routing
-     - 5
-     - [3.1 ECO run]
+3.1's timing, power and cell counts will come from its sign-off record run on
+the ECO's layout, which is not closed yet (Verdite-CSC known issues, and the
+ECO's run record). Until then the chip keeps release 3.0's views.
 
 Changes for the chip from 2.1
 -----------------------------
@@ -1100,14 +1054,14 @@ Verdite-CSC runs table.
   leads the block by the new clock insertion (Changes for the chip from 2.1).
   Pin names, directions, edges, layers and order, the port budgets and the test
   procedure are 2.1's.
-* Release 3.1 ([tag and commit], recorded as [signoff-22] on the ECO of
-  route-21) is 3.0 with a frame end queue three deep, lost frame ends counted
-  in the dropped-verdict field or taken as camera error ends, and four pairing
-  records a channel, made as an ECO that moves no cell of 3.0. The chip takes
-  a new netlist, GDS, SPEF, Liberty views and chain order, and has the safety
-  manager read the dropped-verdict field as the verdicts not received (Changes
-  for the chip from 3.0). The outline, pins, LEF, supply pins, obstructions,
-  macro places, port budgets and test procedure are 3.0's.
+* Release 3.1, under way, is 3.0 with a frame end queue three deep, lost
+  frame ends counted in the dropped-verdict field or taken as camera error
+  ends, and four pairing records a channel, made as an ECO that moves no cell
+  of 3.0. The chip will take a new netlist, GDS, SPEF, Liberty views and chain
+  order, and has the safety manager read the dropped-verdict field as the
+  verdicts not received (Changes for the chip from 3.0). The outline, pins,
+  LEF, supply pins, obstructions, macro places, port budgets and test
+  procedure stay 3.0's.
 
 Open items
 ----------
