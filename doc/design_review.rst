@@ -726,7 +726,8 @@ the ECO on route-21 is not closed.
        ``full_fifo`` catch four. Three are argued equivalent, and two change
        function out of the locked testbench's reach (Verdite-CSC known
        issues).
-     - the second draw again, 2 of 2 items passed
+     - the second draw again on 3.1's RTL before the change of P26, 2 of 2
+       items passed; not repeated since
    * - P24
      - The model compares geometry by line count where the RTL compares block
        rows, and takes stale camera ends into its last valid geometry.
