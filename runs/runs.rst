@@ -551,6 +551,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.01
      - `signoff-21 <signoff-21.rst>`_
+   * - function-31
+     - 6ed7479
+     - release 3.1's RTL: sign-off's function check (design, bench, coverage, mutants) on the patched copy, 4 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function-31 <function-31.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
