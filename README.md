@@ -114,10 +114,15 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, the listed `end_burst` run, and equivalence |
+| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks and equivalence for release 3.0; then release 3.1's model tests, sign-off function checks, end burst and burst runs, the ECO on route-21 with its checks, views and equivalence |
 | `make` | every stage to GDS, the floorplan check and the hand-off views |
-| `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on), `make own-checks` and the listed `end_burst` run |
+| `make signoff` | every stage from a clean build to release 3.0's GDS and views, the check that its final DEF is the released one, release 3.1's ECO and views, the sign-off command in full on the ECO's layout (`SIGNOFF_ARGS=--record` or `--release` pass on) and `make own-checks` |
+| `make signoff-30` | release 3.0's sign-off alone, on route-21 |
 | `make eco` | the scripted ECO stage on the routed database, its changes in `build/eco/changes.rpt` |
+| `make eco2-src` / `make eco2` | release 3.1's sources, 3.0's with `eco/end_queue.patch` applied, in `build/eco2/src` / the functional ECO on route-21, its changes in `build/eco2/changes.rpt` (`make eco2-global` stops after global routing) |
+| `make eco2-checks` / `make eco2-check-route` / `make eco2-equivalence` | 3.0's own checks on the ECO's layout and its LEF against 3.0's / its routing and slack figures / its final netlist against 3.1's RTL in two steps |
+| `make eco2-views` / `make eco2-views-update` | 3.1's views in `build/eco2/views` / copied into `views/eco2` |
+| `make eco2-bench` / `make eco2-sim` / `make eco2-model-test` | 3.1's twelve sign-off runs and the four burst runs in Verilator / in the four-state simulator / 3.1's model tests |
 | `make own-checks` | the checks that sign-off does not make, each with its fault case |
 | `make check-clock-gating` | the gating share by unit and group on the synthesized and final netlists, failing below 95% |
 | `make equivalence-rtl` | the proof of the RTL against release 1.1's, unit by unit, with clock gates taken as load enables |
@@ -133,7 +138,8 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
 | `make run-record RUN=NAME` | timing excerpts of a sign-off run into `runs/NAME.timing.rst`, with the gating checks and clock insertion |
 | `make bench` / `make sim` | the twelve testbench runs in Verilator / in the four-state simulator |
-| `make check-end-burst` | the `end_burst` run, a listed miss |
+| `make check-end-burst` / `make check-bursts` | the `end_burst` run / the four burst runs, on 3.1's sources in both simulators (`make check-bursts-fault` runs 3.0's RTL on the `bursts` case, which must fail) |
+| `make check-release-def` | the rebuilt final DEF against release 3.0's, byte for byte |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
