@@ -46,7 +46,7 @@
   "bench": {
     "top": "verdite_csc_tb",
     "files": [
-      "build/eco2/src/tb/verdite_csc_tb.sv"
+      "tb/verdite_csc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -56,21 +56,16 @@
     "plusargs": [
       "+test=workload +cases=build/eco2/src/tests/cases",
       "+test=delays +cases=build/eco2/src/tests/cases",
-      "+test=jitter +cases=build/eco2/src/tests/cases",
-      "+test=warmup +cases=build/eco2/src/tests/cases",
-      "+test=frozen +cases=build/eco2/src/tests/cases",
+      "+test=jitter_blanking +cases=build/eco2/src/tests/cases",
+      "+test=warmup_frozen +cases=build/eco2/src/tests/cases",
       "+test=stalls +cases=build/eco2/src/tests/cases",
       "+test=settings +cases=build/eco2/src/tests/cases",
-      "+test=blanking +cases=build/eco2/src/tests/cases",
       "+test=geometry +cases=build/eco2/src/tests/cases",
+      "+test=end_burst +cases=build/eco2/src/tests/cases",
+      "+test=bursts +cases=build/eco2/src/tests/cases",
       "+test=link +cases=build/eco2/src/tests/cases",
       "+test=resets +cases=build/eco2/src/tests/cases",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco2/src/tests/cases",
-      "+test=end_burst +cases=build/eco2/src/tests/cases",
-      "+test=burst_depth +cases=build/eco2/src/tests/cases",
-      "+test=burst_pairing +cases=build/eco2/src/tests/cases",
-      "+test=burst_armed +cases=build/eco2/src/tests/cases",
-      "+test=burst_disabled +cases=build/eco2/src/tests/cases"
+      "+test=reset_random +cases=build/eco2/src/tests/cases +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",
