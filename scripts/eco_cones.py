@@ -142,6 +142,34 @@ def random_word(key):
     return (fair("fair", WIDTH // 2) << (WIDTH // 2)) | (low << quarter) | high
 
 
+CHECK_WIDTH = 4096
+CHECK_MASK = (1 << CHECK_WIDTH) - 1
+CHECK_DENSITIES = (1, 2, 4, 8, 16, 24, 28, 31)
+
+
+class CheckWords(dict):
+    """Leaf values for a second look at a net too wide to enumerate, drawn apart
+    from random_word. Reuse is matched on random_word, so agreement there proves
+    nothing on its own. Each leaf is one at a density of k/32 in each of eight
+    blocks, so that a condition on several rare leaves shows."""
+
+    def __missing__(self, key):
+        block = CHECK_WIDTH // len(CHECK_DENSITIES)
+        word = 0
+        for index, density in enumerate(CHECK_DENSITIES):
+            # each binary digit of the density, lowest first, halves and shifts it
+            bits = 0
+            for digit in range(5):
+                fair = int.from_bytes(hashlib.shake_256(f"check:{index}:{digit}:{key}".encode()).digest(block // 8), "big")
+                bits = (fair | bits) if density >> digit & 1 else (fair & bits)
+            word = (word << block) | bits
+        self[key] = word
+        return word
+
+
+CHECK_WORDS = CheckWords()
+
+
 def exhaustive_patterns(count):
     """Leaf i of count takes bit i of the pattern index, over all 2**count patterns."""
     size = 1 << count
@@ -166,6 +194,9 @@ def compile_function(text, inputs):
     expression = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
     for name in sorted(inputs, key=len, reverse=True):
         expression = re.sub(rf"\b{name}\b", f"v['{name}']", expression)
+    # a tie cell's "1" must set every bit of the word, not only the lowest
+    if expression.strip() == "1":
+        expression = "-1"
     return compile(expression.strip(), text, "eval")
 
 
@@ -177,6 +208,7 @@ class Signatures:
         self.memo = {}
         self.code = {}
         self.fold_copies = fold_copies
+        self.check_memo = {}
 
     def leaf(self, net):
         driver = self.netlist.drivers.get(net)
@@ -272,17 +304,42 @@ def same_function(first, first_net, second, second_net):
     wide to enumerate is taken as equal when its leaves are the same and its
     values agree on every random word (the caller matched those), and the
     proof of the whole netlist decides. Without that, a block's mask select
-    (255 mask bits under one job register) was copied whole, 2,157 gates."""
+    (255 mask bits under one job register) was copied whole, 2,157 gates. The
+    wide net must also agree on the check words: one under a queue tail's late
+    flag (62 leaves) agreed on every random word and differed with three entries
+    queued."""
     leaves = first.support(first_net, EXACT_LIMIT)
     other = second.support(second_net, EXACT_LIMIT)
     if leaves is None or other is None:
         wide = first.support(first_net, WIDE_LIMIT)
-        return wide is not None and wide == second.support(second_net, WIDE_LIMIT)
+        if wide is None or wide != second.support(second_net, WIDE_LIMIT):
+            return False
+        return agree_on_check_words(first, first_net, second, second_net)
     leaves |= other
     names = sorted(leaves)
     patterns, mask = exhaustive_patterns(len(names))
     values = dict(zip(names, patterns))
     return first.exact(first_net, values, mask, {}) == second.exact(second_net, values, mask, {})
+
+
+def agree_on_check_words(first, first_net, second, second_net):
+    return (first.exact(first_net, CHECK_WORDS, CHECK_MASK, first.check_memo)
+            == second.exact(second_net, CHECK_WORDS, CHECK_MASK, second.check_memo))
+
+
+def endpoint_changed(new, new_net, old, old_net):
+    """Random words alone missed the dropped gate's enable of one channel, which
+    differs only with all eight bits of a count set."""
+    if new.net(new_net) != old.net(old_net):
+        return True
+    leaves = new.support(new_net, EXACT_LIMIT)
+    other = old.support(old_net, EXACT_LIMIT)
+    if leaves is not None and other is not None:
+        names = sorted(leaves | other)
+        patterns, mask = exhaustive_patterns(len(names))
+        values = dict(zip(names, patterns))
+        return new.exact(new_net, values, mask, {}) != old.exact(old_net, values, mask, {})
+    return not agree_on_check_words(new, new_net, old, old_net)
 
 
 def endpoints(netlist):
@@ -389,6 +446,10 @@ def main():
         master = layout.instances[instance][0]
         if is_tie(master) or layout.is_state(instance):
             continue
+        # a new load on a port's own net would reroute it and change the
+        # abstract's antenna figures
+        if net in layout.outputs or net in layout.inputs:
+            continue
         value = layout_hash.net(net)
         if min(bin(value).count("1"), WIDTH - bin(value).count("1")) < WIDTH // 64:
             continue
@@ -407,7 +468,7 @@ def main():
         if (instance, pin) not in old_points:
             raise SystemExit(f"eco_cones: {instance}/{pin} is new on a released cell")
         old_net = old_points[(instance, pin)]
-        if new_hash.net(net) != old_hash.net(old_net):
+        if endpoint_changed(new_hash, net, old_hash, old_net):
             changed.append((instance, pin, net))
     # Every endpoint that a new register reaches through logic has changed, since
     # random values can miss a difference that needs a long carry to show.
