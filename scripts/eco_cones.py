@@ -296,6 +296,10 @@ class Signatures:
 
 EXACT_LIMIT = 16
 WIDE_LIMIT = 4096
+# A wide net of up to this many leaves is copied, not reused. The proof could not
+# relate the late flag's cones (63 leaves) built on the layout's restructured nets
+# to the synthesized ones, and gave no verdict.
+REUSE_MIN_LEAVES = 64
 FANOUT_LIMIT = 64
 
 
@@ -312,7 +316,7 @@ def same_function(first, first_net, second, second_net):
     other = second.support(second_net, EXACT_LIMIT)
     if leaves is None or other is None:
         wide = first.support(first_net, WIDE_LIMIT)
-        if wide is None or wide != second.support(second_net, WIDE_LIMIT):
+        if wide is None or len(wide) <= REUSE_MIN_LEAVES or wide != second.support(second_net, WIDE_LIMIT):
             return False
         return agree_on_check_words(first, first_net, second, second_net)
     leaves |= other
