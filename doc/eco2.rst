@@ -65,17 +65,32 @@ Synthesis restructures the changed cones, so the ECO copies them from the new
 netlist and removes what the layout is left with unloaded. Every register,
 clock gate input, macro input and output port of the new netlist is an
 endpoint. An endpoint has changed when a new register reaches it through logic
-or when simulation of both netlists on the same random leaf values tells them
-apart. Its cone is copied gate by gate until it meets a net of the released
-layout's own netlist that computes the same value:
+or when the two netlists differ at it. Endpoints with up to 16 leaves are
+compared for every value of the leaves, and wider ones on the random leaf
+values and on a second set of check words with eight densities from 1/32 to
+31/32. Random values alone took the dropped gate enable of the matcher's
+channel 0 as unchanged, because it differs only with all eight bits of the
+dropped count set. A changed endpoint's cone is copied gate by gate until it
+meets a net of the released layout's own netlist that computes the same value:
 
 * A net with up to 16 leaves is reused only when both nets are equal for every
   value of the leaves.
+* A net with 17 to 64 leaves is copied. The layout's repair restructured most
+  of these cones (inverter pairs and complement nets under the synthesized
+  names), and the proof could not relate the late flag's cones built on them to
+  the synthesized ones.
 * A wider net is reused when its leaves are the same and its values agree on
-  every random word. The proof of the final netlist against the patched RTL
-  decides. Without this the cone finder copied 5,715 gates, among them the
-  block mask select of the matcher's job registers (2,157 gates under
-  ``job_pair_slot``), which did not change. With it, 2,466 gates are copied.
+  every random word and on every check word. The proof of the final netlist
+  against the patched RTL decides. The check words are needed because reuse
+  is matched on the random words: a net of 62 leaves under tap 2's late flag
+  agreed on all of them and differed with three ends queued. Without wide
+  reuse the cone finder copied 5,715 gates, among them the block mask select
+  of the matcher's job registers (2,157 gates under ``job_pair_slot``), which
+  did not change.
+* Nets of the top's ports are never reused, and a dead cell on a port's net
+  stays with its output left open, so that the stage never routes a port net
+  again. The detailed router can still move a port net's wires while it clears
+  its markers, which changes the abstract's antenna figures on that pin.
 * A register whose cell suffix changed keeps its name
   (``camera_started$_DFF_PP0_`` became ``camera_started$_DFFE_PP0P_`` in
   channels 0 and 1), so the new netlist's register takes the released name.
@@ -165,16 +180,18 @@ Size
    * - new flops
      - 345: 153 in the sum memory, 147 in control, 42 in the matcher, 3 in the
        finalizer
+   * - register copies for registers at the sink limit
+     - 6
    * - new clock gates and clock buffers
-     - 12 and 63
+     - 12 and 66
    * - changed endpoints
-     - 277
+     - 259
    * - copied gates
-     - 2,466 planned by the cone finder
+     - 3,058 planned by the cone finder
    * - cells added, removed, resized, moved
-     - 5,542, 700, 0, 0
+     - 6,270, 779, 0, 0
    * - nets rerouted
-     - 7,261
+     - 8,168
 
 The change list by unit and region is committed as ``runs/eco2.changes.rpt``,
 and the run record eco2 gives the trials, the timing and the checks.

@@ -145,6 +145,7 @@ foreach {name pin reference} $eco_endpoints {
 # Gates and buffers left without loads are removed, back through their inputs. A
 # net with only antenna diodes on it counts as unloaded.
 set removed {}
+set kept_on_ports {}
 set dead_nets {}
 set lost_loads [dict create]
 while {[llength $released_nets]} {
@@ -168,6 +169,23 @@ while {[llength $released_nets]} {
     if {$driver ne ""} {
         set driver_master [[$driver getMaster] getName]
         if {[$driver isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $driver_master]} continue
+        # A dead cell on a port's net stays with its output left open. Removing it
+        # would reroute the port net and change the abstract's antenna figures.
+        set on_port 0
+        foreach input [signal_nets $driver] {
+            if {$input ne $net && [llength [$input getBTerms]]} { set on_port 1 }
+        }
+        if {$on_port} {
+            foreach iterm [$driver getITerms] { if {[$iterm isOutputSignal]} { $iterm disconnect } }
+            lappend kept_on_ports [$driver getName]
+            foreach diode $diodes {
+                lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+                odb::dbInst_destroy $diode
+            }
+            lappend dead_nets [$net getName]
+            odb::dbNet_destroy $net
+            continue
+        }
         foreach input [signal_nets $driver] {
             if {$input ne $net} {
                 lappend released_nets [$input getName]
@@ -1171,6 +1189,11 @@ dict for {name flag} $lost_loads {
     if {[$block findNet $name] ne "NULL"} { dict set rerouted $name 1 }
 }
 set rerouted [lsort [dict keys $rerouted]]
+set port_nets_rerouted {}
+foreach name $rerouted {
+    if {[llength [[$block findNet $name] getBTerms]]} { lappend port_nets_rerouted $name }
+}
+puts "ECO dead cells kept on port nets: [llength $kept_on_ports], port nets rerouted: [llength $port_nets_rerouted] [lrange $port_nets_rerouted 0 9]"
 foreach name $rerouted {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

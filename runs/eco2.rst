@@ -193,14 +193,156 @@ chose apart, remain to be looked at, with the late flag's cone. The try before
 this one ended on a loop instead, so this is the first proof of the ECO's
 layout.
 
+Second round
+------------
+
+The RTL changed after try 10 (``eco/end_queue.patch`` with control's next
+expected end number, and pairing records 0 and 1 at 3.0's places on the
+pairing and candidate buses). The patched RTL synthesizes to 75,205 cells,
+and the proof of that netlist against the patched RTL is EQUIVALENT (exit 0).
+With the released cone finder the patch needs 257 changed endpoints, 345 new
+flops, 12 new clock gates and 2,233 copied gates (try 11).
+
+We found two faults in the cone finder by simulating the patch on the layout's
+netlist against the patched netlist, on leaf values drawn apart from the
+cone finder's own:
+
+* A wide net was reused when its leaves were the same and it agreed on the
+  random words, but reuse is matched on those same words. The net under
+  tap 2's ``queue_tail[23]`` (the late flag, 62 leaves) agreed on every random
+  word and differed on 4 of 4,096 check words, with three ends queued. Wide
+  nets must now also agree on a second set of check words with densities
+  from 1/32 to 31/32.
+* The dropped gate enable of the matcher's channel 0 was taken as unchanged,
+  because it differs only with all eight bits of the dropped count set.
+  Endpoints with up to 16 leaves are now compared exhaustively, and wider ones
+  on the check words too. Two endpoints were added (the dropped gate of
+  channel 0 and tap 1's ``u_gate_queue_tail``).
+
+With both fixed (try 12) the patch agrees with the patched netlist at every
+endpoint, but the proof of try 12's final netlist gave no verdict:
+
+.. code-block:: text
+
+   diagnosis: points that differ, with registers paired by name or behaviour (6): u_sum_memory.g_tap[1].queue_tail[23]$_DFFE_PP0P_:data, ...
+   diagnosis: suspect: eco2_branch_496 (sg13g2_buf_2) net eco2_branch_496_x, may have to be the complement of the golden's u_sum_memory._00319_
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The late flag's cones were built on the layout's restructured nets (repair
+inverter pairs such as ``rebuffer12159`` under the synthesized names), which
+the proof could not relate to the synthesized cones. Try 13 copies every wide
+net of 64 leaves or fewer instead of reusing it, which takes 3,058 copied
+gates. Its placed netlist and its final netlist are both proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - try 10
+     - try 11
+     - try 12
+     - try 13
+   * - changed endpoints, copied gates
+     - 277, 2,466
+     - 257, 2,233
+     - 259, 2,236
+     - 259, 3,058
+   * - cells added, removed
+     - 5,542, 700
+     - 4,790, 701
+     - 4,733, 723
+     - 6,270, 779
+   * - new logic setup at placement, after its repair
+     - -1.19 ns
+     - -6.57 ns, +0.34 ns
+     - -6.84 ns, +0.47 ns
+     - -8.37 ns, -4.02 ns
+   * - setup at global route, after its repair (all paths)
+     - +0.16 ns
+     - +0.36 ns, +0.63 ns
+     - +0.36 ns, +0.63 ns
+     - -2.46 ns, -2.95 ns
+   * - final setup, slow func (all paths)
+     - -1.39 ns
+     - +0.036 ns
+     - -0.253 ns
+     - -5.424 ns
+   * - final setup, slow shift
+     -
+     - +0.286 ns
+     - +0.235 ns
+     - -1.752 ns
+   * - final hold, all scenes
+     - +0.052 ns
+     - +0.055 ns
+     - +0.056 ns
+     - +0.060 ns
+   * - global route overflow, after its repair (edges)
+     - 314, 225
+     - 476, 403
+     - 415, 329
+     - 512, 629
+   * - overflow after the last repair round (edges)
+     - 70
+     - 23
+     - 0
+     - 478
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``back_north`` after the ECO
+     - 81.0%
+     -
+     - 79.9%
+     - 79.8%
+   * - port nets whose wires changed
+     - 6
+     -
+     - 7
+     - 12
+   * - electrical misses
+     - 23
+     - 12
+     - 18
+     - 12
+   * - equivalence of the final netlist
+     - NOT-EQUIVALENT (12 points)
+     - not run
+     - INCONCLUSIVE (6 points)
+     - EQUIVALENT (exit 0)
+
+Try 11 is the released cone finder on the new RTL, so its proof would fail
+as try 10's did. Route-21 alone has +0.583 ns of setup and 5 edges over.
+
+The setup of try 13 is lost in the copied cones. The worst path runs from
+``u_sum_memory.g_tap[4].row_frame[4]`` through the copied frame number
+comparison of the late flag to ``g_tap[4].queue_tail[21]`` (-5.42 ns). These
+cones were the layout's own fast structure in try 12, and copied from the
+synthesized netlist they are ripple chains placed at the mean of their pins.
+In try 12 the worst paths were control's ``slot_ok[1]`` of channels 1 and 2
+(-0.25 ns) and the released ``u_history.u_gate_macro`` enable (+0.05 ns, +0.58
+ns in route-21), whose nets the new cells joined.
+
+No port net is in the ECO's list of nets to route (the stage now reports it,
+and a dead cell on a port's net would stay with its output open, which did not
+occur). The port nets whose wires changed (``msg_in_data[1]``, ``[2]``,
+``[3]``, ``[8]``, ``disp_pixels[143]`` and more) keep their pins and loads.
+The detailed router rerouted them while it cleared its markers near the south
+edge, so the abstract's antenna figures on those pins can change.
+
 Open
 ----
 
-* The final netlist is not yet proved equal to the patched RTL (12 points).
-
-* Setup on control's lost-end paths (-1.39 ns), recovery at 5 new reset pins
-  and 23 electrical misses: the layout is not ready for sign-off.
-* Global routing overflow of the ECO's nets (314 gcell edges, 225 after
-  repair) against route-21's 5.
-* ``back_north`` over its ceiling by 1.0% (7,530 um2).
-* The LEF's antenna figures on 6 pins.
+* Setup of try 13 (-5.42 ns at the slow corner, -1.75 ns in shift) is far
+  from the +0.5 ns aim. The copied late flag cones must be placed by the
+  placer (released cells fixed, new ones in their region groups) and sized,
+  or reused where the proof can relate them. This was not tried.
+* Global routing overflow (512 edges, 478 after the last round) against
+  route-21's 5.
+* The detailed router changes the wires of up to 12 port nets. The LEF's
+  antenna figures were not compared for try 13.
+* 12 electrical misses.
+* The own checks other than ``check-regions`` were not run on try 13, nor
+  sign-off's groups.
