@@ -332,6 +332,26 @@ occur). The port nets whose wires changed (``msg_in_data[1]``, ``[2]``,
 The detailed router rerouted them while it cleared its markers near the south
 edge, so the abstract's antenna figures on those pins can change.
 
+``make eco2-checks`` on try 13 passes every check but one. ``check-regions``
+passes with ``back_north`` at 79.8%, the clock gating check at 95.9% of 18,910
+registers, capture hold at +0.114 ns slow and +0.031 ns fast, stage balance at
+a spread of 1.523 ns, scan shift with 16 chains of 1,160 to 1,216 flops
+(4.83%), and the lane latency at 8 cycles on all 6 taps. The LEF check passes
+and its fault case is refused. ``check-fanout`` fails:
+
+.. code-block:: text
+
+   FAIL: 2 of 9207 front-end registers drive more than 16 sinks, the worst g_lane[3].u_lane.event_valid$_DFF_PN0__copy2 drives 21
+
+The six register copies that try 13 added for lane registers at the sink
+limit take the loads of the copied cones, and the electrical repair then adds
+more loads beside them.
+
+The LEF of try 13 differs from 3.0's in the antenna figures of 12 pins
+(``cam_pixels[105]``, ``disp_pixels[94]``, ``[130]``, ``[143]`` and
+``msg_in_data[1]``, ``[2]``, ``[3]``, ``[5]``, ``[6]``, ``[8]``, ``[9]``,
+``[15]``).
+
 Open
 ----
 
@@ -341,8 +361,7 @@ Open
   or reused where the proof can relate them. This was not tried.
 * Global routing overflow (512 edges, 478 after the last round) against
   route-21's 5.
-* The detailed router changes the wires of up to 12 port nets. The LEF's
-  antenna figures were not compared for try 13.
-* 12 electrical misses.
-* The own checks other than ``check-regions`` were not run on try 13, nor
-  sign-off's groups.
+* The detailed router changes the wires of up to 12 port nets, so the LEF's
+  antenna figures on those pins change.
+* 12 electrical misses, and ``check-fanout`` on two lane register copies.
+* Sign-off's groups were not run on this round.
