@@ -142,7 +142,14 @@ the other's output and close a loop.
 Placement and scan
 ------------------
 
-Every new cell of a unit with a region is legalized inside its region. The
+The new cells start where the rules above put them. The placer then moves only
+the new cells (every released cell fixed, target density 0.92), each inside
+its region group, and the legalizer follows with the released cells locked.
+In try 13 the starts alone left the copied cones of the late flag spread at
+the mean of their pins, at -2.95 ns of setup after the global route's repair,
+and with the placer the same patch had -0.12 ns there.
+
+Every new cell of a unit with a region is placed inside its region. The
 regions are found from the macros as placement found them, and hold only the
 new cells. A new cell of no unit joins the region that it starts in, because
 the legalizer keeps all other cells out of a group's region. The new cells of

@@ -79,6 +79,8 @@ set eco2_route_rounds 4       ;# incremental global route sessions at most
 set eco2_setup_margin 0.55    ;# ns, on the paths through the new logic
 set eco2_repair_margin 0.6    ;# ns
 set eco2_repair_rounds 2
+set eco2_placer 1             ;# the placer moves the new cells before legalization
+set eco2_placer_density 0.92
 
 # COMMON
 

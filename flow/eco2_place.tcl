@@ -1031,6 +1031,12 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# The placer moves only the new cells, from the starts above, inside their
+# region groups.
+if {$eco2_placer} {
+    global_placement -skip_initial_place -density $eco2_placer_density
+    foreach inst $held { $inst setPlacementStatus LOCKED }
+}
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -242,52 +242,63 @@ gates. Its placed netlist and its final netlist are both proved.
      - try 11
      - try 12
      - try 13
+     - try 14
    * - changed endpoints, copied gates
      - 277, 2,466
      - 257, 2,233
      - 259, 2,236
+     - 259, 3,058
      - 259, 3,058
    * - cells added, removed
      - 5,542, 700
      - 4,790, 701
      - 4,733, 723
      - 6,270, 779
+     - 6,527, 779
    * - new logic setup at placement, after its repair
      - -1.19 ns
      - -6.57 ns, +0.34 ns
      - -6.84 ns, +0.47 ns
      - -8.37 ns, -4.02 ns
+     - -6.12 ns, -1.36 ns
    * - setup at global route, after its repair (all paths)
      - +0.16 ns
      - +0.36 ns, +0.63 ns
      - +0.36 ns, +0.63 ns
      - -2.46 ns, -2.95 ns
+     - -1.00 ns, -0.12 ns
    * - final setup, slow func (all paths)
      - -1.39 ns
      - +0.036 ns
      - -0.253 ns
      - -5.424 ns
+     - -1.463 ns
    * - final setup, slow shift
      -
      - +0.286 ns
      - +0.235 ns
      - -1.752 ns
+     - -1.329 ns
    * - final hold, all scenes
      - +0.052 ns
      - +0.055 ns
      - +0.056 ns
      - +0.060 ns
+     - +0.050 ns
    * - global route overflow, after its repair (edges)
      - 314, 225
      - 476, 403
      - 415, 329
      - 512, 629
+     - 380, 403
    * - overflow after the last repair round (edges)
      - 70
      - 23
      - 0
      - 478
+     - 102
    * - router markers
+     - 0
      - 0
      - 0
      - 0
@@ -297,24 +308,37 @@ gates. Its placed netlist and its final netlist are both proved.
      -
      - 79.9%
      - 79.8%
+     - 79.9%
    * - port nets whose wires changed
      - 6
      -
      - 7
      - 12
+     - 16
    * - electrical misses
      - 23
      - 12
      - 18
      - 12
+     - 14
    * - equivalence of the final netlist
      - NOT-EQUIVALENT (12 points)
      - not run
      - INCONCLUSIVE (6 points)
      - EQUIVALENT (exit 0)
+     - EQUIVALENT (exit 0)
 
 Try 11 is the released cone finder on the new RTL, so its proof would fail
 as try 10's did. Route-21 alone has +0.583 ns of setup and 5 edges over.
+
+Try 14 is try 13's patch with the placer moving the new cells before
+legalization (every released cell fixed, the new cells in their region
+groups, target density 0.92), run beside the ECO in ``build/eco2_try14``. Its
+placed and final netlists are both proved. Its worst setup paths run to tap
+1's ``queue_tail`` data (-1.24 ns), and its worst check is the recovery of
+``g_lane[1].u_lane.event_valid$_DFF_PN0__copy2/RESET_B`` (-1.46 ns), a register
+copy that the ECO added. The placer is now the stage's default, so
+``build/eco2`` still holds try 13 until the stage runs again.
 
 The setup of try 13 is lost in the copied cones. The worst path runs from
 ``u_sum_memory.g_tap[4].row_frame[4]`` through the copied frame number
@@ -355,12 +379,12 @@ The LEF of try 13 differs from 3.0's in the antenna figures of 12 pins
 Open
 ----
 
-* Setup of try 13 (-5.42 ns at the slow corner, -1.75 ns in shift) is far
-  from the +0.5 ns aim. The copied late flag cones must be placed by the
-  placer (released cells fixed, new ones in their region groups) and sized,
-  or reused where the proof can relate them. This was not tried.
-* Global routing overflow (512 edges, 478 after the last round) against
-  route-21's 5.
+* Setup of try 14 (-1.46 ns at the slow corner, -1.33 ns in shift) is still
+  far from the +0.5 ns aim. The copied queue cones need sizing on their worst
+  paths, and the ECO's register copies need their reset from a nearer branch.
+  Neither was tried.
+* Global routing overflow (380 edges, 102 after the last round in try 14)
+  against route-21's 5.
 * The detailed router changes the wires of up to 12 port nets, so the LEF's
   antenna figures on those pins change.
 * 12 electrical misses, and ``check-fanout`` on two lane register copies.
