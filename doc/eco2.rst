@@ -196,9 +196,9 @@ Size
    * - copied gates
      - 3,058 planned by the cone finder
    * - cells added, removed, resized, moved
-     - 6,270, 779, 0, 0
+     - 6,527, 779, 0, 0
    * - nets rerouted
-     - 8,168
+     - 9,022
 
 The change list by unit and region is committed as ``runs/eco2.changes.rpt``,
 and the run record eco2 gives the trials, the timing and the checks.
