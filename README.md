@@ -29,6 +29,37 @@ it, tap and link pins along the south edge and scan pins on the west edge.
 
 ## Status
 
+Release 3.0 (tag `v3.0`) is the signed-off release. Release 3.1, under way, is
+3.0 with every frame end kept or counted, made as one functional ECO on 3.0's
+routed layout (specification, Frame end queue, Lost frame ends and Release
+3.1): each tap's end queue in the sum memory is three deep, so the `end_burst`
+run keeps all its ends; an end beyond the queue's depth is found from the gap
+in frame numbers, counted in the channel's next verdict when it is a display
+end and taken as a camera error end otherwise; and control keeps four pairing
+records a channel. Its sources are 3.0's with [eco/end_queue.patch](eco/end_queue.patch)
+applied in a copy (`make eco2-src`), so `make` still rebuilds 3.0 byte for
+byte, and `make check-release-def` holds the rebuilt final DEF to the
+released one.
+
+* 3.1's RTL, model and runs are done: sign-off's function check on the patched
+  sources passes with its twelve runs, `end_burst` and the combined `bursts`
+  run among them, coverage 97.4% of lines and 96.4% of branches, mutants 27 of
+  30 and 19 of 20 ([runs/function-31.rst](runs/function-31.rst)). The four
+  burst runs fail on 3.0's RTL and pass on 3.1's, and every existing case
+  regenerates byte for byte.
+* The ECO on route-21 (`make eco2`, [doc/eco2.rst](doc/eco2.rst), run record
+  [runs/eco2.rst](runs/eco2.rst)) is not closed. Its last try (try 14) adds 345 scan flops, 12
+  clock gates and 6,527 cells in all, moves no cell of 3.0, holds hold at
+  +0.050 ns with no router marker and keeps the north band at 79.9%, and its
+  final netlist is proved equal to 3.1's RTL; but it misses setup by 1.46 ns
+  (the ECO's own register copies and copied queue cones), its global routing
+  ends 380 gcell edges over (102 after its last round) against route-21's 5,
+  the router gave 16 port nets new wires, so the LEF's antenna figures differ
+  from 3.0's, and two register copies drive 21 sinks against 16. The stage as
+  committed makes try 14's placement its default.
+* Until 3.1 is signed off, the chip keeps 3.0's views, and the figures below
+  are 3.0's.
+
 Release 3.0 is release 2.1's RTL re-implemented in a new outline of 3875 x 1550
 um, where the synthesized cells start at the specification's 64% (63.9%) of the
 core less macros and halos, with the back end placed along its data flow: the
@@ -91,19 +122,21 @@ README's figures come from commit e9b9d82 (the record's tree) and its build, and
 | hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.0's in [views](views), proved current (rebuilt 9 of 9) | signoff-20 |
 | cells | about 105,000 placed | 95,807 placed (73,408 synthesized, 626 of them without a unit) | signoff-20 |
 
-Closed: the outline at 64% with its floorplan check, the finalizer's region and
-the register groups in the band, every region under its ceiling after the
-flow, the row-exact line buffer stacks, the SRAM clock rule per read path in the
-clock tree stage and in its own check on the final layout (also run on
-route-20), the pin check against 2.1's LEF, the specification and review of
-3.0, the integration notes' changes for the chip, sign-off in both modes, our
-own checks with their fault cases, and CI. Open: the `end_burst` run (`make
-check-end-burst`), which loses the third of three frame ends in one round at
-the sum memory's two-deep end queue; the residual global-route overflow of 5
-gcell edges by one track (`check-route-overflow`), both in
-[signoff/pending](signoff/pending); and the aims missed, listed in the known
-issues: the hold buffers (3,565 against 2.1's 3,034) and the wire, which fell to
-8.31 m against 2.1's 8.76 m but stays above 2.0's 6.64 m.
+Closed for 3.0: the outline at 64% with its floorplan check, the finalizer's
+region and the register groups in the band, every region under its ceiling
+after the flow, the row-exact line buffer stacks, the SRAM clock rule per read
+path in the clock tree stage and in its own check on the final layout (also
+run on route-20), the pin check against 2.1's LEF, the specification and review
+of 3.0, the integration notes' changes for the chip, sign-off in both modes,
+our own checks with their fault cases, and CI. Closed for 3.1: the
+specification and review (R28 to R31, P18 to P26), the RTL, the model, the
+burst runs and the combined runs, sign-off's function check on the patched
+sources, and the `end_burst` run, which leaves the pending list. Open, in
+[signoff/pending](signoff/pending): the residual global-route overflow of
+route-21, 5 gcell edges by one track (`check-route-overflow`), and the ECO of
+3.1 on route-21 (its slack, its checks and its equivalence). The aims missed for 3.0 are listed in the known issues: the hold buffers
+(3,565 against 2.1's 3,034) and the wire, which fell to 8.31 m against 2.1's
+8.76 m but stays above 2.0's 6.64 m.
 
 ## Using it
 
