@@ -3,8 +3,11 @@ Verdite-CSC known issues
 
 These are weaknesses found by tests, by reasoning or by the tools, that are not
 fixed yet. Each stays listed until a change removes it. The function items are
-release 3.1's. The layout, timing and hold items are those of release 3.0's
-layout (route-21, signoff-20), on which 3.1 is a functional ECO.
+release 3.1's, whose RTL is done while its ECO is open. In release 3.0, the
+signed-off release, the end queue is two deep and the ``end_burst`` run loses
+its third end (Fixed in release 3.1's RTL). The layout, timing and hold items
+are those of release 3.0's layout (route-21, signoff-20), on which 3.1 is a
+functional ECO.
 
 Function
 --------
@@ -384,8 +387,12 @@ Release 1.1
   released line buffer write path that the ECO did not list. It stays as 1.1's
   record gives it; release 2.0 is a new layout.
 
-Fixed in release 3.1
---------------------
+Fixed in release 3.1's RTL
+--------------------------
+
+Release 3.1 is not signed off yet: its RTL and runs are done, and its ECO on
+route-21 is open (the ECO's run record). Release 3.0, the signed-off release,
+keeps the two-deep queue.
 
 * Frames a few beats long could queue three ends in a tap within a round, and
   the two-deep queue of releases 1.0 to 3.0 dropped the third without a trace.
@@ -393,7 +400,7 @@ Fixed in release 3.1
   which the own check ``check-end-burst`` (the ``end_burst`` run) kept in the
   pending list since 1.1. Release 3.1's queue is three deep, so every end of
   the run is kept and each of its frames gets its own verdict, as the run's
-  expected verdicts give. The new bound is under Function.
+  expected verdicts give (function-31). The new bound is under Function.
 
 Fixed in release 3.0
 --------------------
