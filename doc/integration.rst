@@ -686,6 +686,12 @@ resets and the test procedure. The chip takes a new netlist, GDS, SPEF and
 Liberty views, and a new chain order, because the ECO's new registers join the
 scan chains as scan flops.
 
+The ECO is not closed yet. Its last try keeps the outline, pins, supply pins,
+obstructions and macro places, but the router gave 16 port nets new wires, so
+the LEF's antenna figures of those pins differ from 3.0's. A drop-in must keep
+them, and the ECO's own check against 3.0's LEF compares them (the ECO's run
+record).
+
 Function
 ~~~~~~~~
 
