@@ -689,8 +689,9 @@ scan chains as scan flops.
 The ECO is not closed yet. Its last try keeps the outline, pins, supply pins,
 obstructions and macro places, but the router gave 16 port nets new wires, so
 the LEF's antenna figures of those pins differ from 3.0's. A drop-in must keep
-them, and the ECO's own check against 3.0's LEF compares them (the ECO's run
-record).
+them. Sign-off's rebuilt check, which holds the ECO's LEF to 3.0's committed
+one, compares them, while the ECO's own LEF check leaves antenna figures out
+(the ECO's run record).
 
 Function
 ~~~~~~~~
