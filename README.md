@@ -48,7 +48,7 @@ released one.
   burst runs fail on 3.0's RTL and pass on 3.1's, and every existing case
   regenerates byte for byte.
 * The ECO on route-21 (`make eco2`, [doc/eco2.rst](doc/eco2.rst), run record
-  [runs/eco2.rst](runs/eco2.rst)) is not closed. Its last try (try 14) adds 345 scan flops, 12
+  [runs/eco2.rst](runs/eco2.rst)) is not closed. Its last try (try 14, the stage of be76878) adds 345 scan flops, 12
   clock gates and 6,527 cells in all, moves no cell of 3.0, holds hold at
   +0.050 ns with no router marker and keeps the north band at 79.9%, and its
   final netlist is proved equal to 3.1's RTL; but it misses setup by 1.46 ns
