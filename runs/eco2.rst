@@ -170,18 +170,15 @@ Equivalence
 ``make eco2-equivalence`` runs the project's two steps. The patched RTL
 against its synthesized netlist is proved (``build/equivalence/eco2/synth``):
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, test_mode=0
+The proof ends equivalent (exit 0), with the scan inputs held at 0 (excerpt
+in the tools' README, Log excerpts).
 
 The folded final netlist (285 register copies of 219 registers and 81 clock
 gate copies folded) against that netlist is not (``build/equivalence/eco2/final``):
 
-.. code-block:: text
-
-   Verdict: NOT-EQUIVALENT (exit 1)
-   Found difference for PO: msg_out_data[16] (index 0)
-   diagnosis: points that differ, with registers paired by name or behaviour (12): u_matcher.g_channel[0].u_gate_dropped.u_cell:input, u_sum_memory.g_tap[1].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[2].queue_tail[23]$_DFFE_PP0P_:data, u_sum_memory.g_tap[3].queue_tail[23]$_DFFE_PP0P_:data and 8 more
+The proof ends not equivalent (exit 1) at 12 points that differ: the
+matcher's ``g_channel[0].u_gate_dropped`` enable and the ``queue_tail[23]``
+data of several taps (excerpt in the tools' README, Log excerpts).
 
 Bit 23 of a queue entry is its ``late`` flag. A scratch try in
 ``build/eco2_fix`` reused no wide net whose random words are less than an
@@ -222,11 +219,9 @@ cone finder's own:
 With both fixed (try 12) the patch agrees with the patched netlist at every
 endpoint, but the proof of try 12's final netlist gave no verdict:
 
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (6): u_sum_memory.g_tap[1].queue_tail[23]$_DFFE_PP0P_:data, ...
-   diagnosis: suspect: eco2_branch_496 (sg13g2_buf_2) net eco2_branch_496_x, may have to be the complement of the golden's u_sum_memory._00319_
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The proof then ends undecided (exit 2) at 6 points of the ``queue_tail[23]``
+data, with a repair buffer named as a suspect (excerpt in the tools' README,
+Log excerpts).
 
 The late flag's cones were built on the layout's restructured nets (repair
 inverter pairs such as ``rebuffer12159`` under the synthesized names), which
