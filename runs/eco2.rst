@@ -384,3 +384,173 @@ Open
   antenna figures on those pins change.
 * 12 electrical misses, and ``check-fanout`` on two lane register copies.
 * Sign-off's groups were not run on this round.
+
+Third round, not landed
+-----------------------
+
+The changes of tries 15 to 17 were made after the stage above landed, and
+are not in it. They stand in ``runs/eco2-round3.patch``, the ``git diff`` of
+the stage's scripts from the landed ones, so the next round can start from
+them. The landed stage makes try 14's placement its default.
+
+Tries 15 and 16 start from try 14's patch in ``build/eco2_try15`` and
+``build/eco2_try16``, with the layout tool at 6 threads.
+
+The recovery miss of try 14 was a wire, not a cone. The register copy
+``g_lane[1].u_lane.event_valid$_DFF_PN0__copy2`` had taken its reset beside
+its register (x = 3,213 um), and the placer then moved it to its loads at
+x = 878 um. The repair built a chain of 40 buffers along the way, and the last
+one drove 0.53 pF:
+
+.. code-block:: text
+
+   2    0.532    1.591    0.993   11.277 ^ load_slew20962/X (sg13g2_buf_2)
+                 2.263    0.867   12.144 ^ g_lane[1].u_lane.event_valid$_DFF_PN0__copy2/RESET_B (sg13g2_sdfrbpq_1)
+                                  -1.463   slack (VIOLATED)
+
+Every reset pin of the lanes and the sum memory hangs from one tree (the
+reset mux ``_5161_``), so each copy now takes its reset again after placement,
+from the net of that tree with room whose loads are nearest to its placed
+point (6 to 135 um in try 16). A copy also takes at most 12 sinks, and the
+loads are shared out in the order of their x (9 copies against 6).
+
+The worst setup path of try 14 ran from ``g_lane[1].u_lane.flush_frame_number[2]``
+through a repair buffer that drove 0.31 pF at 0.97 ns of slew into the copied
+queue cone of tap 1. The routed repair sizes only new cells, so drivers on the
+200 worst routed paths with a slew over 0.25 ns now take the next drive of
+their cell, released ones too. In try 15 the legalizer moved 17 sized cells
+over 12 rows (up to 289 um), so a sized cell that moves more than 10 um keeps
+its old size from try 16 on.
+
+The overflow of try 14 lies in two places. At the global route 189 of the 380
+edges are in back_east at x = 2,920 to 3,190 um and y = 90 to 430 um, just
+east of the corridor kept free beside the lanes, where the placer packed the
+sum memory's new cones at density 0.92 (147 of them vertical), and 174 are in
+back_north's control and matcher band at x = 1,340 to 1,500 um and y = 840 to
+1,090 um. After the last round 94 of the 102 are in the back_east column.
+Try 16 makes the placer routability driven, so that it swells the new cells in
+congested gcells.
+
+Port nets are marked dont_touch (``setDoNotTouch`` on every net with a port)
+in both routing steps, set again after each repair, since the repair clears
+every net's mark. The detailed router still moved wires of 7 port nets in try
+15 (marked in the detailed route only) and 8 in try 16 (``msg_in_data[0]``,
+``[2]``, ``[8]``, ``[25]``, ``[28]`` to ``[31]``). Each left 0 router markers.
+The counts compare the routing of every port net in the final DEF with
+route-21's, and 421 port nets are compared.
+
+A scratch try 17 on try 16 also gave the port nets to the detailed router as
+``-first_nets``, which routes them first and lets them give way last. It
+moved 7 of them (``msg_in_data[25]`` kept its wires), with setup +0.077 ns,
+hold +0.052 ns and 0 markers, so the option is not kept. Every moved port net
+enters at the south edge near x = 3,006 um, below the congested back_east
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - try 14
+     - try 15
+     - try 16
+   * - change
+     - default of round 2
+     - copies split and reset again, sizing, port nets held in detailed route
+     - try 15, sizing within 10 um, port nets held in both routing steps,
+       placer routability driven
+   * - new logic setup at placement, after its repair
+     - -6.12 ns, -1.36 ns
+     - -4.72 ns, -1.90 ns
+     - -9.09 ns, -0.88 ns
+   * - setup at global route, after its repair (all paths)
+     - -1.00 ns, -0.12 ns
+     - -0.22 ns, -0.33 ns
+     - +0.03 ns, +0.51 ns
+   * - setup on the routed wires, before repair
+     - -1.76 ns
+     - -2.04 ns
+     - -0.91 ns
+   * - final setup, slow func, slow shift
+     - -1.463 ns, -1.329 ns
+     - -1.906 ns, +0.366 ns
+     - +0.170 ns, +0.078 ns
+   * - worst recovery at a register copy
+     - -1.46 ns
+     - +0.18 ns
+     - +0.26 ns
+   * - final hold, all scenes
+     - +0.050 ns
+     - +0.021 ns
+     - +0.054 ns
+   * - global route overflow, after its repair (edges)
+     - 380, 403
+     - 400, 393
+     - 460, 289
+   * - overflow after the last repair round (edges)
+     - 102
+     - 169
+     - 264
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - cells sized on the worst paths (released)
+     - 0
+     - 117 (32) in round 1
+     - 4 (4)
+   * - lane registers over 16 sinks
+     - 2, worst 21
+     -
+     - 1, worst 18
+   * - port nets whose wires changed
+     - 16
+     - 7
+     - 8
+   * - electrical misses
+     - 14
+     - 20
+     - 28
+   * - equivalence of the final netlist
+     - EQUIVALENT (exit 0)
+     - not run
+     - EQUIVALENT (exit 0)
+
+The proof of its folded final netlist (294
+register copies of 219 registers and 81 clock gate copies) against the patched
+RTL's netlist:
+
+The proof ends equivalent (exit 0), with the scan inputs held at 0.
+
+``check-fanout`` on try 16 still fails on a copy of the stitch stage:
+
+.. code-block:: text
+
+   FAIL: 1 of 9210 front-end registers drive more than 16 sinks, the worst g_lane[5].u_lane.event_valid$_DFF_PN0__copy1 drives 18
+
+The copy had room when the new gates took it as a tap, and the setup repair
+then rebuilt the cone behind the branch buffer ``eco2_branch_577``, where one
+inverter now reads it for five gates. The routability-driven placer spread the
+new cells. That cost setup at placement but gave the routed wires 0.85 ns
+back. The overflow after the global route's repair fell, and the last round's
+rose (264 edges, 112 of them at x = 1,350 to 1,500 um). The other own
+checks, sign-off's groups, the views and the LEF were not run on tries 15 and
+16, and ``build/eco2`` still holds try 13.
+
+Open
+----
+
+* Setup of try 16 is +0.078 ns (shift) and +0.170 ns (func), still short of
+  the +0.5 ns aim.
+* The detailed router moves the wires of 8 port nets although they are marked
+  dont_touch, so the LEF's antenna figures on those pins can still change.
+* Global routing overflow (264 edges after the last round in try 16, 102 in
+  try 14) against route-21's 5, most of it in back_north's band and the
+  column east of the corridor.
+* 28 electrical misses, and ``check-fanout`` on one stitch copy whose cone the
+  repair rebuilt.
+* Try 16's change list counts 1 released cell moved (4 resized): a sized cell
+  that the legalizer moved within the 10 um that the sizing allows. The ECO
+  may move no cell of 3.0, so the sizing must legalize without moving
+  released cells, or undo every move.
+* Sign-off's groups, the views and the own checks other than the fanout were
+  not run on this round.
