@@ -128,8 +128,8 @@ step check_bursts_fault make check-bursts-fault
 
 step eco2 make eco2
 step eco2_check_route make eco2-check-route
-pending_step eco2_checks eco2-checks make eco2-checks
 step eco2_views make eco2-views
+pending_step eco2_checks eco2-checks make eco2-checks
 
 # EQUIVALENCE
 

@@ -48,15 +48,17 @@ released one.
   burst runs fail on 3.0's RTL and pass on 3.1's, and every existing case
   regenerates byte for byte.
 * The ECO on route-21 (`make eco2`, [doc/eco2.rst](doc/eco2.rst), run record
-  [runs/eco2.rst](runs/eco2.rst)) is not closed. Its last try (try 14, the stage of be76878) adds 345 scan flops, 12
-  clock gates and 6,527 cells in all, moves no cell of 3.0, holds hold at
-  +0.050 ns with no router marker and keeps the north band at 79.9%, and its
-  final netlist is proved equal to 3.1's RTL; but it misses setup by 1.46 ns
-  (the ECO's own register copies and copied queue cones), its global routing
-  ends 380 gcell edges over (102 after its last round) against route-21's 5,
-  the router gave 16 port nets new wires, so the LEF's antenna figures differ
-  from 3.0's, and two register copies drive 21 sinks against 16. The stage as
-  committed makes try 14's placement its default.
+  [runs/eco2.rst](runs/eco2.rst)) is not closed. The stage as landed, run by
+  CI on 9e48bdd, adds 351 scan flops (6 of them register copies), 12 clock
+  gates and 6,065 cells in all, removes 779 and moves no cell of 3.0, holds
+  hold at +0.057 ns with no router marker, keeps the north band at 79.9%, and
+  its final netlist is proved equal to 3.1's RTL (`make eco2-equivalence`);
+  but it misses setup by 1.251 ns (func, slow corner), its global routing ends
+  380 gcell edges over (116 after its last round) against route-21's 5, three
+  lane registers drive more than 16 sinks (21 at worst), and in the tries
+  that were counted the router gave 12 to 16 port nets new wires, which
+  changes the LEF's antenna figures. A third round of trials, not landed,
+  reached +0.078 ns ([runs/eco2-round3.patch](runs/eco2-round3.patch)).
 * Until 3.1 is signed off, the chip keeps 3.0's views, and the figures below
   are 3.0's.
 
