@@ -554,3 +554,37 @@ Open
   released cells, or undo every move.
 * Sign-off's groups, the views and the own checks other than the fanout were
   not run on this round.
+
+The landed stage in CI
+----------------------
+
+CI's run of commit 9e48bdd from a clean clone (``make eco2``, 437 s of the
+stage, then ``make eco2-check-route``, ``make eco2-checks`` and ``make
+eco2-equivalence``) is the stage as it landed, with try 14's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - CI on 9e48bdd
+   * - new flops, clock gates, clock leaf buffers
+     - 351 (6 register copies), 12, 66
+   * - cells added, removed, resized, moved
+     - 6,065, 779, 0, 0
+   * - new logic setup at placement after repair, at global route after repair, final
+     - -1.357 ns, +0.095 ns, -1.043 ns
+   * - setup, slow corner, func and shift
+     - -1.251 ns, -1.053 ns
+   * - hold, all scenes
+     - +0.057 ns
+   * - gcell edges over at global route, after its repair, after the last round
+     - 380, 393, 116
+   * - router markers, antenna faults
+     - 0, 0
+   * - back_north after the ECO
+     - 79.9%
+   * - ``check-fanout``
+     - 3 lane registers over 16 sinks, the worst
+       ``g_lane[3].u_lane.event_valid`` copy at 21
+   * - equivalence, both steps
+     - equal (exit 0)

@@ -551,6 +551,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.01
      - `signoff-21 <signoff-21.rst>`_
+   * - eco2 (CI)
+     - 9e48bdd
+     - release 3.1's ECO on route-21, the stage as landed, run by CI from a clean clone: setup missed, overflow over route-21's, final netlist proved equal to 3.1's RTL
+     - 101,105
+     - -1.251
+     - -42.89
+     - +0.057
+     - 116 (380 at global route)
+     - 0
+     - 6.01
+     - `eco2 <eco2.rst>`_
    * - function-31
      - 6ed7479
      - release 3.1's RTL: sign-off's function check (design, bench, coverage, mutants) on the patched copy, 4 passed
