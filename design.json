@@ -56,13 +56,13 @@
     "plusargs": [
       "+test=workload",
       "+test=delays",
-      "+test=jitter",
-      "+test=warmup",
-      "+test=frozen",
+      "+test=jitter_blanking",
+      "+test=warmup_frozen",
       "+test=stalls",
       "+test=settings",
-      "+test=blanking",
       "+test=geometry",
+      "+test=end_burst",
+      "+test=bursts",
       "+test=link",
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"

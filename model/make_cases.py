@@ -1,8 +1,11 @@
 """Write the testbench vectors of every run into tests/cases."""
 
 import argparse
+import dataclasses
+import filecmp
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -54,7 +57,7 @@ def flags_of(scenario, channel):
     """Decoded verdicts of a channel, with only the flags that the model fixes."""
     result = []
     for verdict in scenario.verdicts:
-        if verdict.channel == channel:
+        if verdict.channel == channel and not verdict.lost:
             fields = m.decode_verdict(verdict.words)
             fields["flags"] &= verdict.masks[0]
             result.append(fields)
@@ -63,8 +66,74 @@ def flags_of(scenario, channel):
 
 def verdicts_from(scenario, channel, time):
     """Decoded verdicts of a channel judged from `time` on."""
-    judged = [v.judged.lo for v in scenario.verdicts if v.channel == channel]
+    judged = [v.judged.lo for v in scenario.verdicts if v.channel == channel and not v.lost]
     return [v for v, lo in zip(flags_of(scenario, channel), judged) if lo >= time]
+
+
+# PARTS OF A RUN
+
+class Part:
+    """One part of a combined run, its frames and verdicts numbered from the part's first frame."""
+
+    def __init__(self, scenario, start, end):
+        self.taps = {}
+        bases = {}
+        for tap, tap_frames in scenario.taps.items():
+            inside = [f for f in tap_frames if start <= f.sof < end]
+            bases[tap] = inside[0].number if inside else 0
+            self.taps[tap] = inside
+        for tap, inside in self.taps.items():
+            camera = tap & ~1
+            self.taps[tap] = [dataclasses.replace(
+                f, number=f.number - bases[tap],
+                paired=f.paired and dataclasses.replace(f.paired,
+                                                        number=f.paired.number - bases[camera]))
+                for f in inside]
+        self.verdicts = []
+        for verdict in scenario.verdicts:
+            display = 2 * verdict.channel + 1
+            number = m.decode_verdict(verdict.words)["frame"] - bases[display]
+            if 0 <= number < len(self.taps[display]):
+                words = [verdict.words[0] & ~(1023 << 16) | number << 16] + verdict.words[1:]
+                self.verdicts.append(dataclasses.replace(verdict, words=words))
+
+
+def alone(name, stimulus, checks):
+    scenario = s.Scenario(name)
+    context = stimulus(scenario)
+    scenario.run()
+    checks(scenario, **(context or {}))
+    return scenario
+
+
+def restore_settings(scenario, time):
+    """Write back the reset value of every setting and mask that an earlier part changed."""
+    now = scenario.registers_at(time)
+    fresh = m.RegisterFile(scenario.channels)
+    changed = {name: fresh.values[name] for address, (name, writable, *_rest) in m.REGISTERS.items()
+               if writable and now.values[name] != fresh.values[name]}
+    settings(scenario, time, **changed)
+    for channel in range(scenario.channels):
+        if now.masks[channel] != fresh.masks[channel]:
+            scenario.mask_write(time + 4 * (len(changed) + channel), channel,
+                                fresh.masks[channel])
+
+
+def combined(name, *parts):
+    """Parts one after the other, each from the end of the one before, with no reset between."""
+    scenario = s.Scenario(name)
+    windows = []
+    for stimulus, checks in parts:
+        origin = scenario.end_time
+        if windows:
+            restore_settings(scenario, origin)
+        context = stimulus(scenario, origin)
+        windows.append((origin, scenario.end_time, checks, context))
+    scenario.run()
+    for start, end, checks, context in windows:
+        checks(Part(scenario, start, end), **(context or {}))
+    return scenario
+
 
 # RUNS
 
@@ -125,15 +194,14 @@ def delays():
     return scenario
 
 
-def jitter():
+def jitter_stimulus(scenario, origin=0):
     """R1: sof jitter of a few cycles and one line between camera and display."""
-    scenario = s.Scenario("jitter")
     count = 12
     period = PERIOD + 8
     pattern = [-2, -1, 0, 1, 2, 1, -1, 0, 2, -2, 0, 1]
     wobble = [1, -1, 0, 1, 0, -1, -1, 1, 0, 1, -1, 0]
     for n in range(count):
-        t = START + n * period
+        t = origin + START + n * period
         scenario.add_frame(tap=0, start=t, content=20 + n, seed=5)
         scenario.add_frame(tap=1, start=t + pattern[n], content=20 + n - 1, seed=5)
         scenario.add_frame(tap=2, start=t + 10, content=40 + n, seed=6)
@@ -141,24 +209,28 @@ def jitter():
         # display a line ahead: the camera sof lands one cycle after the pairing eol
         scenario.add_frame(tap=4, start=t + LINE + 20, content=60 + n, seed=7)
         scenario.add_frame(tap=5, start=t + 20, content=60 + n - 3, seed=7)
-    mid_frame_checks(scenario, count, period=period)
-    scenario.end_time = START + count * period + 1500
-    scenario.run()
+    mid_frame_checks(scenario, count, period=period, start=origin + START)
+    scenario.end_time = origin + START + count * period + 1500
+
+
+def jitter_checks(scenario):
     for channel, delay in ((0, 1), (1, 3), (2, 2)):
         verdicts = flags_of(scenario, channel)
         assert all(v["delay"] == delay for v in verdicts[6:]), (channel, verdicts)
         assert all(v["flags"] == 0 for v in verdicts[7:]), (channel, verdicts)
-    return scenario
 
 
-def warmup():
+def jitter():
+    return alone("jitter", jitter_stimulus, jitter_checks)
+
+
+def warmup_stimulus(scenario, origin=0):
     """R2, R8: warm-up from reset at delays 1, 3 and 4, a geometry change at delay 2, a freeze."""
-    scenario = s.Scenario("warmup")
     small = short_period(32)
     wide = 32 * 64 * 3 + 54 * 5 + 200
-    settings(scenario, 40, FROZEN_MARGIN=8, MAX_DELAY=5)
+    settings(scenario, origin + 40, FROZEN_MARGIN=8, MAX_DELAY=5)
     count = 21
-    t = START
+    t = origin + START
     for n in range(count):
         shape = dict(lines=32)
         period = small
@@ -182,22 +254,26 @@ def warmup():
         scenario.check_alarm_at(t + 1500)
         t += period
     scenario.end_time = t + 1500
-    scenario.run()
+
+
+def warmup_checks(scenario):
     for channel in range(3):
         verdicts = flags_of(scenario, channel)
         assert all(v["flags"] & m.ALARM_FLAGS == 0 for v in verdicts[:14]), (channel, verdicts)
     assert any(v["flags"] & m.FLAG_FROZEN for v in flags_of(scenario, 0)[14:])
-    return scenario
 
 
-def frozen():
+def warmup():
+    return alone("warmup", warmup_stimulus, warmup_checks)
+
+
+def frozen_stimulus(scenario, origin=0):
     """S1, R2: a static scene starts to move, a freeze at delay 5, a sustained freeze."""
-    scenario = s.Scenario("frozen")
     period = short_period(32)
-    settings(scenario, 40, FROZEN_MARGIN=8)
+    settings(scenario, origin + 40, FROZEN_MARGIN=8)
     count = 18
     for n in range(count):
-        t = START + n * period
+        t = origin + START + n * period
         camera = 20 + max(0, n - 9)
         display = 20 + max(0, n - 9 - 2)
         scenario.add_frame(tap=0, start=t, content=camera, seed=11, lines=32)
@@ -206,14 +282,19 @@ def frozen():
         scenario.add_frame(tap=3, start=t + LINE, content=40 + min(n, 10) - 5, seed=12, lines=32)
         scenario.add_frame(tap=4, start=t + 2, content=60 + n, seed=13, lines=32)
         scenario.add_frame(tap=5, start=t + 9, content=60 + min(n, 8) - 3, seed=13, lines=32)
-    mid_frame_checks(scenario, count, period=period, at=1800)
-    scenario.end_time = START + count * period + 1500
-    scenario.run()
+    mid_frame_checks(scenario, count, period=period, at=1800, start=origin + START)
+    scenario.end_time = origin + START + count * period + 1500
+
+
+def frozen_checks(scenario):
     assert not any(v["flags"] & m.ALARM_FLAGS for v in flags_of(scenario, 0))
     assert any(v["flags"] & m.FLAG_FROZEN for v in flags_of(scenario, 1))
     held = [bool(v["flags"] & m.FLAG_FROZEN) for v in flags_of(scenario, 2)]
     assert held[-1] and held[-2] and held[-3], held
-    return scenario
+
+
+def frozen():
+    return alone("frozen", frozen_stimulus, frozen_checks)
 
 
 def stalls():
@@ -321,11 +402,10 @@ def settings_run():
     return scenario
 
 
-def blanking():
+def blanking_stimulus(scenario, origin=0):
     """R10: vertical blanking from 0 to the minimum at 256x64."""
-    scenario = s.Scenario("blanking")
     sweep = [BLANK_MIN, 0, 0, 40, 120, 200, 300, 415, BLANK_MIN, BLANK_MIN, 1, 208, BLANK_MIN]
-    t = START
+    t = origin + START
     displays = {}
     for n, blank in enumerate(sweep):
         for channel in range(3):
@@ -348,14 +428,19 @@ def blanking():
                            seed=seed)
     t += 64 * LINE + BLANK_MIN
     scenario.end_time = t + 3000
-    scenario.run()
+
+
+def blanking_checks(scenario):
     for verdict in scenario.verdicts:
         fields = m.decode_verdict(verdict.words)
         if verdict.masks[1] & 0xFF00:
             assert fields["blocks"] == 2
     ch0 = flags_of(scenario, 0)
     assert any(v["flags"] & m.FLAG_GEOMETRY for v in ch0)
-    return scenario
+
+
+def blanking():
+    return alone("blanking", blanking_stimulus, blanking_checks)
 
 
 def geometry():
@@ -499,6 +584,521 @@ def end_burst():
     assert after[0]["flags"] & m.FLAG_GEOMETRY and after[0]["valid"] == 0, after[0]
     assert after[1]["valid"] == 0 and after[2]["valid"] == 1, after[:3]
     return scenario
+
+
+def cut_burst(scenario, tap, start, content, seed, one_beats, sent=20, lines=32):
+    """A frame cut after line `sent` by `one_beats` one-beat frames on consecutive cycles."""
+    frame = scenario.add_frame(tap=tap, start=start, content=content, seed=seed, lines=lines,
+                               sent=sent)
+    cut = frame.end_of_beats() + 1
+    for k in range(one_beats):
+        scenario.add_frame(tap=tap, start=cut + k, content=0, seed=seed, beats=1, lines=1)
+    return cut
+
+
+def numbered(scenario, channel):
+    """Verdicts of a channel by frame number, lost ends left out."""
+    return {v["frame"]: v for v in flags_of(scenario, channel)}
+
+
+def lost_frames(scenario, channel):
+    return [m.decode_verdict(v.words)["frame"] for v in scenario.verdicts
+            if v.channel == channel and v.lost]
+
+
+def dropped_fixed(scenario, channel, frame):
+    """The dropped field of a verdict when the model fixes it, else None."""
+    for verdict in scenario.verdicts:
+        fields = m.decode_verdict(verdict.words)
+        if verdict.channel == channel and not verdict.lost and fields["frame"] == frame:
+            return fields["dropped"] if verdict.masks[1] >> 24 == 0xFF else None
+    raise KeyError(frame)
+
+
+def burst_depth_stimulus(scenario, origin=0):
+    """Five ends in a round on display 1 and on camera 2, two of each lost."""
+    period = short_period(32) + 200
+    count = 12
+    cuts = {}
+    for n in range(count):
+        t = origin + START + n * period
+        for channel in range(3):
+            seed = 61 + channel
+            # display 2 runs three lines behind, so the end after camera 2's lost ends is in first
+            display = t + (3 * LINE if channel == 2 else LINE + 5 * channel)
+            for tap, start, content in ((2 * channel, t + 3 * channel, 20 + n),
+                                        (2 * channel + 1, display, 20 + n - 1)):
+                if (tap, n) in ((3, 4), (4, 6)):
+                    cuts[tap] = cut_burst(scenario, tap, start, content, seed, 4)
+                else:
+                    scenario.add_frame(tap=tap, start=start, content=content, seed=seed, lines=32)
+        scenario.check_alarm_at(t + 2000)
+    scenario.end_time = origin + START + count * period + 1500
+    return dict(cuts=cuts)
+
+
+def burst_depth_checks(scenario, cuts):
+    # display 1: the cut and two one-beat frames are queued, the other two are lost
+    assert lost_frames(scenario, 1) == [7, 8], lost_frames(scenario, 1)
+    ch1 = numbered(scenario, 1)
+    assert ch1[4]["flags"] & m.FLAG_TRUNCATED, ch1[4]
+    for n in (5, 6):
+        assert ch1[n]["blocks"] == 0 and ch1[n]["flags"] & m.FLAG_GEOMETRY, ch1[n]
+    # the next frame carries the count, paired with its own camera frame
+    assert dropped_fixed(scenario, 1, 9) == 2, ch1[9]
+    assert ch1[9]["valid"] == 0x1F and ch1[9]["delay"] == 1 and ch1[9]["score"] == 0, ch1[9]
+    assert not ch1[9]["flags"] & m.FLAG_STALLED, ch1[9]
+    assert dropped_fixed(scenario, 1, 10) == 0 and ch1[10]["flags"] == 0, ch1[10]
+
+    # camera 2: its lost ends restart the history when the next end comes, and the display
+    # verdict after that end sees a camera error
+    assert [f.number for f in scenario.taps[4] if f.lost] == [9, 10]
+    assert lost_frames(scenario, 2) == []
+    after = verdicts_from(scenario, 2, cuts[4])
+    assert after[0]["flags"] & m.FLAG_GEOMETRY and after[0]["valid"] == 0, after[0]
+    assert after[1]["flags"] & m.FLAG_GEOMETRY and after[1]["valid"] == 0, after[1]
+    assert [v["valid"] for v in after[2:5]] == [0x1, 0x3, 0x7], after[2:5]
+    assert not any(v["flags"] & m.FLAG_GEOMETRY for v in after[2:]), after[2:]
+
+    # channel 0 runs clean through both bursts
+    for v in flags_of(scenario, 0)[6:]:
+        assert v["flags"] == 0 and v["valid"] == 0x1F and v["delay"] == 1, v
+        assert v["dropped"] == 0, v
+
+
+def burst_depth():
+    return alone("burst_depth", burst_depth_stimulus, burst_depth_checks)
+
+
+def burst_pairing_stimulus(scenario, origin=0):
+    """One-beat display frames after a cut that the camera's next sof precedes by a line."""
+    lines = 72
+    period = lines * LINE + BLANK_MIN + 200
+    # the display runs behind so that every camera sof lands in display line 69
+    offset = period - 69 * LINE - 64
+    count = 10
+    bursts = {0: (5, 2), 2: (6, 3)}     # channel: display frame cut, one-beat frames
+    cuts = {}
+    for n in range(count):
+        t = origin + START + n * period
+        for channel in range(3):
+            seed = 71 + channel
+            scenario.add_frame(tap=2 * channel, start=t + channel, content=20 + n, seed=seed,
+                               lines=lines)
+            cut, one_beats = bursts.get(channel, (None, 0))
+            if n == cut:
+                cuts[channel] = cut_burst(scenario, 2 * channel + 1, t + offset + channel,
+                                          20 + n - 1, seed, one_beats, sent=70, lines=lines)
+            elif cut is None or n != cut + 1:
+                # the display skips a period after the burst, so it pairs with a new camera frame
+                scenario.add_frame(tap=2 * channel + 1, start=t + offset + channel,
+                                   content=20 + n - 1, seed=seed, lines=lines)
+        scenario.check_alarm_at(t + 5000)
+    scenario.end_time = origin + START + count * period + offset + 1500
+    return dict(bursts=bursts, cuts=cuts)
+
+
+def burst_pairing_checks(scenario, bursts, cuts):
+    for channel, (cut, one_beats) in bursts.items():
+        cameras = [f for f in scenario.taps[2 * channel] if f.sof < cuts[channel]]
+        assert cuts[channel] - LINE < cameras[-1].sof, (channel, cameras[-1].sof)
+        verdicts = numbered(scenario, channel)
+        # the cut frame is judged against its own camera frame, which is a frame older
+        # than the one that the one-beat frames pair with
+        first = verdicts[cut]
+        assert first["flags"] & m.FLAG_TRUNCATED and first["blocks"] == 2, first
+        assert first["delay"] == 1 and first["score"] == 0 and first["valid"] == 0x1F, first
+        one_beat = [verdicts[n] for n in range(cut + 1, cut + 3)]
+        assert not one_beat[0]["flags"] & m.FLAG_STALLED, one_beat
+        assert one_beat[1]["flags"] & m.FLAG_STALLED, one_beat
+        assert all(v["blocks"] == 0 and v["flags"] & m.FLAG_GEOMETRY for v in one_beat), one_beat
+        displays = scenario.taps[2 * channel + 1]
+        assert displays[cut].paired.number == cut, displays[cut].paired
+        assert all(d.paired.number == cut + 1 for d in displays[cut + 1:cut + 1 + one_beats])
+        # the next frame pairs with the camera frame after, and is not stalled
+        following = cut + 1 + one_beats
+        assert displays[following].paired.number == cut + 2, displays[following].paired
+        after = verdicts[following]
+        assert not after["flags"] & m.FLAG_STALLED and after["valid"] == 0x1F, after
+        assert after["delay"] == 1 and after["score"] == 0, after
+        assert dropped_fixed(scenario, channel, following) == one_beats - 2, after
+        assert lost_frames(scenario, channel) == list(range(cut + 3, following)), channel
+    for v in flags_of(scenario, 1)[6:]:
+        assert v["flags"] == 0 and v["valid"] == 0x1F and v["dropped"] == 0, v
+
+
+def burst_pairing():
+    return alone("burst_pairing", burst_pairing_stimulus, burst_pairing_checks)
+
+
+def burst_armed_stimulus(scenario, origin=0):
+    """A new EDGE_THRESHOLD whose armed camera frame is lost behind a burst on camera 1."""
+    period = short_period(32) + 200
+    count = 14
+    burst = 4
+    armed = None
+    for n in range(count):
+        t = origin + START + n * period
+        for channel in range(3):
+            seed = 81 + channel
+            camera = t + channel
+            if channel == 1 and n == burst:
+                cut = cut_burst(scenario, 2, camera, 20 + n, seed, 2)
+                # a one-line frame drains while the queue holds two ends, so the one-beat frame
+                # that ends in its drain finds the queue full once the drained end is in
+                scenario.add_frame(tap=2, start=cut + 44, content=0, seed=seed, beats=64, lines=1)
+                scenario.write(cut + 45, 0x2, 40)
+                armed = scenario.add_frame(tap=2, start=cut + 130, content=0, seed=seed, beats=1,
+                                           lines=1)
+            else:
+                scenario.add_frame(tap=2 * channel, start=camera, content=20 + n, seed=seed,
+                                   lines=32)
+            # display 1 runs three lines behind, so the end after the lost one is in first
+            display = t + (3 * LINE if channel == 1 else LINE + 5 * channel)
+            scenario.add_frame(tap=2 * channel + 1, start=display, content=20 + n - 1, seed=seed,
+                               lines=32)
+        scenario.check_alarm_at(t + 2000)
+    scenario.end_time = origin + START + count * period + 1500
+    return dict(armed=armed)
+
+
+def burst_armed_checks(scenario, armed):
+    cameras = scenario.taps[2]
+    armed_frame = [f for f in cameras if f.frame is armed][0]
+    assert armed_frame.threshold_changed and armed_frame.lost, armed_frame
+    assert [f.number for f in cameras if f.lost] == [armed_frame.number]
+    assert cameras[armed_frame.number + 1].after_loss
+    assert not any(f.threshold_changed for f in cameras if f.sof < armed.start)
+    # every channel restarts at the new threshold; channel 1 recovers from the frame after the
+    # lost one
+    for channel in range(3):
+        verdicts = flags_of(scenario, channel)
+        for v in verdicts[-3:]:
+            assert v["valid"] == 0x1F and v["flags"] == 0 and v["dropped"] == 0, (channel, v)
+            assert v["delay"] == 1 and v["score"] == 0, (channel, v)
+        assert not any(v["flags"] & m.FLAG_NO_HISTORY for v in verdicts), channel
+    after = verdicts_from(scenario, 1, armed.start)
+    assert [v["valid"] for v in after[:7]] == [0, 0, 1, 3, 7, 0xF, 0x1F], after[:7]
+
+
+def burst_armed():
+    return alone("burst_armed", burst_armed_stimulus, burst_armed_checks)
+
+
+def burst_disabled_stimulus(scenario, origin=0):
+    """Five ends in a round on display 1 while channel 1 is disabled, and three on display 2."""
+    period = short_period(32) + 200
+    count = 11
+    burst = 4
+    cuts = {}
+    for n in range(count):
+        t = origin + START + n * period
+        for channel in range(3):
+            seed = 91 + channel
+            scenario.add_frame(tap=2 * channel, start=t + 3 * channel, content=20 + n, seed=seed,
+                               lines=32)
+            display = t + LINE + 5 * channel
+            if n == burst and channel > 0:
+                cuts[channel] = cut_burst(scenario, 2 * channel + 1, display, 20 + n - 1, seed,
+                                          6 - 2 * channel)
+            else:
+                scenario.add_frame(tap=2 * channel + 1, start=display, content=20 + n - 1,
+                                   seed=seed, lines=32)
+        scenario.check_alarm_at(t + 2000)
+    # channel 1 is off from before its burst until the frame after it is judged
+    off = origin + START + burst * period + 1000
+    on = origin + START + (burst + 2) * period + 1000
+    scenario.write(off, 0x1, 0b101)
+    scenario.write(on, 0x1, 0b111)
+    scenario.end_time = origin + START + count * period + 1500
+
+
+def burst_disabled_checks(scenario):
+    displays = scenario.taps[3]
+    assert [f.number for f in displays if f.lost] == [7, 8]
+    assert lost_frames(scenario, 1) == []
+    ch1 = numbered(scenario, 1)
+    assert sorted(ch1) == [0, 1, 2, 3] + list(range(10, 15)), sorted(ch1)
+    for n in range(10, 15):
+        assert dropped_fixed(scenario, 1, n) == 0, ch1[n]
+        assert not ch1[n]["flags"] & m.FLAG_STALLED and ch1[n]["valid"] == 0x1F, ch1[n]
+        assert ch1[n]["delay"] == 1 and ch1[n]["score"] == 0, ch1[n]
+    assert all(v["flags"] == 0 for v in flags_of(scenario, 1)[-4:]), ch1
+
+    # display 2 keeps all three ends of its burst
+    assert [f.number for f in scenario.taps[5] if f.lost] == []
+    ch2 = numbered(scenario, 2)
+    assert sorted(ch2) == list(range(13)), sorted(ch2)
+    assert ch2[4]["flags"] & m.FLAG_TRUNCATED, ch2[4]
+    assert all(ch2[n]["blocks"] == 0 and ch2[n]["flags"] & m.FLAG_GEOMETRY for n in (5, 6))
+    assert dropped_fixed(scenario, 2, 7) == 0 and ch2[7]["valid"] == 0x1F, ch2[7]
+    for v in flags_of(scenario, 0)[6:]:
+        assert v["flags"] == 0 and v["valid"] == 0x1F and v["dropped"] == 0, v
+
+
+def burst_disabled():
+    return alone("burst_disabled", burst_disabled_stimulus, burst_disabled_checks)
+
+
+def late_rows_stimulus(scenario, origin=0):
+    """Late frames whose last block row is part drained (camera 2) or not drained (display 1)."""
+    count = 5
+    start = origin + START
+
+    # channel 1: frames 2, 3 and 4 back to back
+    # A gap after every beat puts the first flush of the next frame two rounds after its sof,
+    # so a drain that went on after the sof would empty the one-column row before it.
+    slow = dict(beats=64, lines=32, gap_every=1)
+    t = start
+    for n in range(count):
+        camera = scenario.add_frame(tap=2, start=t, content=40 + n, seed=97, **slow)
+        scenario.add_frame(tap=3, start=t + 300, content=40 + n - 1, seed=97, **slow)
+        t = camera.end_of_beats() + (1 if n in (2, 3) else 600)
+
+    # channel 2: camera frame 3 starts while frame 2 drains its second or third column
+    wide = dict(beats=256, lines=32)
+    period = short_period(32, 4) + 200
+    blank = 160
+    t = start
+    for n in range(count):
+        camera = scenario.add_frame(tap=4, start=t, content=60 + n, seed=98, **wide)
+        scenario.add_frame(tap=5, start=t + 3 * 256, content=60 + n - 1, seed=98, **wide)
+        t = camera.end_of_beats() + blank if n == 2 else t + period
+    scenario.end_time = t + 1500
+    return dict(blank=blank)
+
+
+def late_rows_checks(scenario, blank):
+    round_cycles = 18 * m.CHANNELS
+
+    # display 1: frames 2 and 3 are surely late, and their verdicts say so
+    ch1 = numbered(scenario, 1)
+    displays = scenario.taps[3]
+    for n in (2, 3):
+        assert displays[n].late is True and displays[n].signatures is not None, displays[n]
+        assert ch1[n]["flags"] & m.FLAG_LATE, ch1[n]
+        assert ch1[n]["delay"] == 1 and ch1[n]["score"] == 0 and ch1[n]["blocks"] == 1, ch1[n]
+    assert not ch1[4]["flags"] & m.FLAG_LATE, ch1[4]
+
+    # camera 2: frame 2 has drained one or two of its four columns at the next sof, and the
+    # first line of frame 3 hands over the rest
+    camera = scenario.taps[4][2]
+    assert 2 * round_cycles < blank < (camera.geometry[0] - 1) * round_cycles, blank
+    assert camera.late is None and camera.signatures is not None, camera
+    ch2 = numbered(scenario, 2)
+    for n in (3, 4):
+        assert ch2[n]["delay"] == 1 and ch2[n]["score"] == 0 and ch2[n]["blocks"] == 4, ch2[n]
+        assert ch2[n]["mismatched"] == 0, ch2[n]
+    assert ch2[4]["valid"] == 0xF, ch2[4]
+
+
+def late_rows():
+    return alone("late_rows", late_rows_stimulus, late_rows_checks)
+
+
+def stale_end_stimulus(scenario, origin=0):
+    """A clean camera end after two lost ones, armed on the frame after it and so stale."""
+    period = short_period(32) + 200
+    count = 8
+    seed = 99
+    t = origin + START
+    for n in range(count):
+        camera = t
+        if n == 3:
+            cut_burst(scenario, 0, camera, 20 + n, seed, 4)
+        else:
+            frame = scenario.add_frame(tap=0, start=camera, content=20 + n, seed=seed, lines=32)
+        # the display runs four lines behind, so the stale end is in before its frame is judged
+        scenario.add_frame(tap=1, start=camera + 4 * LINE, content=20 + n - 1, seed=seed,
+                           lines=32)
+        # The next frame starts right after this one, so this frame's end comes in after that
+        # sof has armed the new threshold.
+        if n == 4:
+            scenario.write(camera + 1000, 0x2, 48)
+            t = frame.end_of_beats() + 1
+        else:
+            t += period
+        scenario.check_alarm_at(camera + 2000)
+    scenario.end_time = t + 1500
+
+
+def stale_end_checks(scenario):
+    cameras = scenario.taps[0]
+    assert [f.number for f in cameras if f.lost] == [6, 7], cameras
+    stale = cameras[8]
+    assert stale.after_loss and stale.late is True, stale
+    assert not (stale.truncated or stale.error or stale.threshold_changed), stale
+    assert cameras[9].threshold_changed and cameras[9].sof == stale.frame.end_of_beats() + 1
+    assert not any(f.threshold_changed for f in cameras[1:9]), cameras
+
+    # the lost ends show as a camera error on the verdict after the stale end, and the history
+    # restarts from the armed frame
+    ch0 = numbered(scenario, 0)
+    assert ch0[4]["flags"] & m.FLAG_GEOMETRY, ch0[4]
+    assert not ch0[5]["flags"] & m.FLAG_GEOMETRY, ch0[5]
+    assert [ch0[n]["valid"] for n in range(4, 8)] == [0, 0, 1, 3], ch0
+    for n in (6, 7):
+        assert ch0[n]["delay"] == 1 and ch0[n]["score"] == 0 and ch0[n]["dropped"] == 0, ch0[n]
+
+
+def stale_end():
+    return alone("stale_end", stale_end_stimulus, stale_end_checks)
+
+
+def saturated_drops_stimulus(scenario, origin=0):
+    """Display 0 verdicts dropped past 255 while msg_out is held off, then two lost ends."""
+    spacing = 60
+    count = 262
+    low_from = origin + START
+    scenario.command(low_from, s.OP_READY, 1, 0)
+
+    # one-beat frames a round apart, so every end is queued and judged
+    t = low_from + 200
+    for n in range(count):
+        scenario.add_frame(tap=1, start=t + spacing * n, content=0, seed=100, beats=1, lines=1)
+    t += spacing * count + 200
+    # The dropped count is saturated by now, and the two ends lost here take the sum of it and
+    # the lost count past 255. The first verdict sent after ready returns must still say 255.
+    cut = cut_burst(scenario, 1, t, 0, 100, 4, sent=3)
+    scenario.add_frame(tap=1, start=cut + 300, content=0, seed=100, beats=1, lines=1)
+
+    low_to = cut + 1000
+    scenario.command(low_to, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(low_from - 400, low_to + 400))
+    t = low_to + 1000
+    for n in range(3):
+        scenario.add_frame(tap=1, start=t + 300 * n, content=0, seed=100, beats=1, lines=1)
+    scenario.end_time = t + 3000
+    return dict(window=(low_from, low_to))
+
+
+def saturated_drops_checks(scenario, window):
+    low_from, low_to = window
+    verdicts = [v for v in scenario.verdicts if v.channel == 0]
+    inside = [v for v in verdicts if low_from < v.judged.lo and v.judged.hi < low_to]
+    # four verdicts wait in the outbound FIFO, the rest are dropped
+    assert len(inside) > 255 + 16 // 4, len(inside)
+    assert len(lost_frames(scenario, 0)) == 2, lost_frames(scenario, 0)
+    after = [v for v in verdicts if v.judged.lo > low_to + 400]
+    assert len(after) == 3 and not any(v.droppable for v in after), after
+
+
+def saturated_drops():
+    return alone("saturated_drops", saturated_drops_stimulus, saturated_drops_checks)
+
+
+def shape_mismatch_stimulus(scenario, origin=0):
+    """Display 1 frames a column wider than the camera frames they show, so every verdict flags the geometry."""
+    period = short_period(32, 3) + 200
+    t = origin + START
+    for n in range(5):
+        scenario.add_frame(tap=2, start=t, content=40 + n, seed=61, lines=32)
+        # the display end comes in after the camera end, and the judge compares it with the
+        # camera geometry held in control, not with the end that came last
+        scenario.add_frame(tap=3, start=t + 300, content=40 + n - 1, seed=61, lines=32,
+                           beats=192)
+        t += period
+    scenario.end_time = t + 1500
+
+
+def shape_mismatch_checks(scenario):
+    ch1 = numbered(scenario, 1)
+    assert len(ch1) == 5, ch1
+    for n in range(5):
+        assert ch1[n]["flags"] & m.FLAG_GEOMETRY, ch1[n]
+    for n in range(1, 5):
+        assert ch1[n]["delay"] == 1 and ch1[n]["score"] == 0, ch1[n]
+
+
+def shape_mismatch():
+    return alone("shape_mismatch", shape_mismatch_stimulus, shape_mismatch_checks)
+
+
+def disabled_watchdog_stimulus(scenario, origin=0):
+    """A one-cycle watchdog while every channel is off, inside a camera 2 frame."""
+    period = short_period(32) + 200
+    t = origin + START
+    scenario.add_frame(tap=4, start=t, content=70, seed=62, lines=32)
+
+    # The model takes WATCHDOG_CYCLES at the start of an epoch. A disabled channel holds its
+    # watchdog counts at 0, so the short setting must be gone before any channel is enabled.
+    settings(scenario, t + 200, CHANNEL_ENABLE=0, WATCHDOG_CYCLES=1)
+    settings(scenario, t + 800, WATCHDOG_CYCLES=2250000, CHANNEL_ENABLE=7)
+
+    # display frame 0 pairs with camera frame 0 and is judged before camera frame 1 starts
+    scenario.add_frame(tap=5, start=t + 1000, content=70, seed=62, lines=32)
+    for n in range(1, 4):
+        camera = t + 1000 + n * period
+        scenario.add_frame(tap=4, start=camera, content=70 + n, seed=62, lines=32)
+        scenario.add_frame(tap=5, start=camera + 1000, content=70 + n - 1, seed=62, lines=32)
+    scenario.end_time = t + 1000 + 4 * period + 1500
+
+
+def disabled_watchdog_checks(scenario):
+    ch2 = [v for v in scenario.verdicts if v.channel == 2 and not v.lost]
+    assert len(ch2) == 4 and not any(v.watchdog for v in ch2), ch2
+    first = ch2[0]
+    assert first.masks[0] & m.FLAG_STALLED, first
+    assert not m.decode_verdict(first.words)["flags"] & m.FLAG_STALLED, first
+
+
+def disabled_watchdog():
+    return alone("disabled_watchdog", disabled_watchdog_stimulus, disabled_watchdog_checks)
+
+
+def far_delay_stimulus(scenario, origin=0):
+    """Channel 0 four frames behind with MAX_DELAY at 5, so delay 4 wins on both parities."""
+    settings(scenario, origin + 40, MAX_DELAY=5)
+    period = short_period(32) + 200
+    t = origin + START
+    for n in range(8):
+        scenario.add_frame(tap=0, start=t, content=20 + n, seed=65, lines=32)
+        scenario.add_frame(tap=1, start=t + 300, content=20 + n - 4, seed=65, lines=32)
+        t += period
+    scenario.end_time = t + 1500
+
+
+def far_delay_checks(scenario):
+    ch0 = numbered(scenario, 0)
+    assert len(ch0) == 8, ch0
+    for n in range(4, 8):
+        assert ch0[n]["delay"] == 4 and ch0[n]["score"] == 0, ch0[n]
+        assert ch0[n]["mismatched"] == 0 and ch0[n]["valid"] & 0x8, ch0[n]
+
+
+def far_delay():
+    return alone("far_delay", far_delay_stimulus, far_delay_checks)
+
+
+def full_fifo_stimulus(scenario, origin=0):
+    """Four fills of the outbound FIFO past its sixteen words while msg_out is held off."""
+    # Each fill sends 21 reads of unknown addresses, one word of response each and each its own,
+    # so the last ones wait for room. One word goes on to the output register, so the fills hold the read
+    # pointer at four successive values modulo 4, and one of them at 2 modulo 4.
+    t = origin + 200
+    windows = []
+    for fill in range(4):
+        scenario.command(t, s.OP_WAIT_IDLE, 3000)
+        t += 100
+        low_from = t
+        scenario.command(low_from, s.OP_READY, 1, 0)
+        for k in range(21):
+            scenario.raw_packet(t + 10, m.register_read_packet(0x10 + 0x20 * fill + k))
+        t += 2500
+        scenario.command(t, s.OP_READY, 0, 100)
+        scenario.ready_low.append(s.Interval(low_from - 400, t + 400))
+        windows.append((low_from, t))
+        t += 800
+    scenario.end_time = t + 1000
+    return dict(windows=windows)
+
+
+def full_fifo_checks(scenario, windows):
+    assert len(windows) == 4 and not scenario.verdicts, scenario.verdicts
+
+
+def full_fifo():
+    return alone("full_fifo", full_fifo_stimulus, full_fifo_checks)
 
 
 def link():
@@ -718,6 +1318,32 @@ def reset_random():
     return scenario
 
 
+def warmup_frozen():
+    return combined("warmup_frozen", (warmup_stimulus, warmup_checks),
+                    (frozen_stimulus, frozen_checks),
+                    (shape_mismatch_stimulus, shape_mismatch_checks),
+                    (disabled_watchdog_stimulus, disabled_watchdog_checks))
+
+
+def jitter_blanking():
+    return combined("jitter_blanking", (jitter_stimulus, jitter_checks),
+                    (blanking_stimulus, blanking_checks),
+                    (saturated_drops_stimulus, saturated_drops_checks),
+                    (far_delay_stimulus, far_delay_checks))
+
+
+def bursts():
+    # burst_armed goes last, since writing its EDGE_THRESHOLD back would restart the next
+    # part's history
+    return combined("bursts", (burst_depth_stimulus, burst_depth_checks),
+                    (burst_pairing_stimulus, burst_pairing_checks),
+                    (burst_disabled_stimulus, burst_disabled_checks),
+                    (burst_armed_stimulus, burst_armed_checks),
+                    (late_rows_stimulus, late_rows_checks),
+                    (stale_end_stimulus, stale_end_checks),
+                    (full_fifo_stimulus, full_fifo_checks))
+
+
 RUNS = {
     "workload": workload,
     "delays": delays,
@@ -729,9 +1355,23 @@ RUNS = {
     "blanking": blanking,
     "geometry": geometry,
     "end_burst": end_burst,
+    "burst_depth": burst_depth,
+    "burst_pairing": burst_pairing,
+    "burst_armed": burst_armed,
+    "burst_disabled": burst_disabled,
+    "late_rows": late_rows,
+    "stale_end": stale_end,
+    "saturated_drops": saturated_drops,
+    "shape_mismatch": shape_mismatch,
+    "disabled_watchdog": disabled_watchdog,
+    "far_delay": far_delay,
+    "full_fifo": full_fifo,
     "link": link,
     "resets": resets,
     "reset_random": reset_random,
+    "warmup_frozen": warmup_frozen,
+    "jitter_blanking": jitter_blanking,
+    "bursts": bursts,
 }
 
 # OUTPUT
@@ -755,13 +1395,35 @@ def write_run(directory, scenario):
                 [v.record() for v in scenario.verdicts] + [[0xFFFFFFFF] * 11], 11)
 
 
+def compare_runs(directory, names=None):
+    """Regenerate runs in a scratch folder; the files that differ from those in `directory`."""
+    differ = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names or RUNS:
+            write_run(scratch, RUNS[name]())
+        for file in sorted(os.listdir(scratch)):
+            committed = os.path.join(directory, file)
+            if not os.path.isfile(committed) or not filecmp.cmp(os.path.join(scratch, file),
+                                                               committed, shallow=False):
+                differ.append(file)
+    return differ
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..",
                                                       "tests", "cases"))
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--show", action="store_true")
+    parser.add_argument("--check", action="store_true",
+                        help="compare regenerated files with those in --out, write nothing")
     options = parser.parse_args()
+    if options.check:
+        differ = compare_runs(options.out, options.runs)
+        for file in differ:
+            print(f"differs from the generator: {file}")
+        print(f"{len(options.runs or RUNS) * 3 - len(differ)} files equal, {len(differ)} differ")
+        sys.exit(1 if differ else 0)
     os.makedirs(options.out, exist_ok=True)
     for name in options.runs or RUNS:
         scenario = RUNS[name]()

@@ -1,5 +1,6 @@
 """Timed scenarios of the testbench: tap frames, link traffic and resets, and their expected results."""
 
+import bisect
 import copy
 import itertools
 from dataclasses import dataclass, field
@@ -10,6 +11,10 @@ FULL = 0xFFFFFFFF
 NO_LINE = 0xFFFFFFFF
 LINK_LATENCY = 60               # core cycles from a request's time to its decode, at most
 FIFO_ROOM = 16
+LANE_DELAY = 8                  # tap pins to the lane's stage 8: ends, flushes and start pulses
+QUEUE_DEPTH = 3
+ARRIVAL = 20                    # an end's emit to its arrival at control and matcher, at most
+JUDGE_SLACK = 65                # an end's arrival to its verdict, at most
 
 # TAP FRAMES
 
@@ -51,6 +56,30 @@ class Frame:
     def end_of_beats(self):
         eols = self.eol_times()
         return eols[-1] if eols else self.start
+
+    def line_starts(self):
+        starts = []
+        t = self.start
+        for line in range(self.sent):
+            starts.append(t)
+            t += self.line_cycles(line) + self.hblank
+        return starts
+
+    def beat_time(self, line_start, beat):
+        return line_start + beat + (beat // self.gap_every if self.gap_every else 0)
+
+    def segment_ends(self):
+        """(time, column, row, row start) of every segment end that the lane flushes."""
+        first = self.line_beats(0)
+        columns = min(first // 64, m.MAX_COLUMNS)
+        segments = []
+        for line, start in enumerate(self.line_starts()[:m.MAX_LINES]):
+            beats = self.line_beats(line)
+            limit = m.MAX_COLUMNS if line == 0 else columns
+            for column in range(min(beats // 64, limit)):
+                segments.append((self.beat_time(start, 64 * column + 63), column, line // 64,
+                                 line % 64 == 0))
+        return segments
 
     @property
     def has_eof(self):
@@ -102,11 +131,158 @@ class TapFrame:
     threshold_changed: bool = False
     blocks_lost: bool = False   # a late end whose last row the next frame never hands over
     cuts_open: bool = False     # a one-beat frame whose sof cut an open frame
+    lost: bool = False          # its end found the end queue full
+    maybe_lost: bool = False    # the slot phase decides whether its end is lost
+    after_loss: bool = False    # the first end of its tap that follows a lost one
+    held: bool = False          # the end queue holds its end past the lane's own timing
+    emit: tuple = None          # earliest and latest emit of its end from the queue
     decision: int = None
     paired: object = None       # camera TapFrame or None
     signatures: dict = None
     mask: int = 0
     block_threshold: int = 64
+
+
+# END QUEUE
+
+@dataclass
+class Row:
+    """A tap's last block row while it drains."""
+    frame: TapFrame
+    columns: int
+    active: bool = True
+    late: bool = False
+    drained: int = 0
+
+
+class EndQueue:
+    """One tap's frame ends in the sum memory, cycle by cycle at one slot phase."""
+
+    def __init__(self, tap_frames, round_cycles, depth=QUEUE_DEPTH):
+        self.round = round_cycles
+        self.depth = depth
+        self.flushes = []
+        groups = {}
+        for k, tap_frame in enumerate(tap_frames):
+            frame = tap_frame.frame
+            groups.setdefault(tap_frame.sof + LANE_DELAY, []).append(("start", tap_frame))
+            for time, column, row, row_start in frame.segment_ends():
+                if not tap_frame.truncated or time < tap_frame.end.lo:
+                    self.flushes.append((time + LANE_DELAY, column, row, row_start,
+                                         tap_frame.number & 1023))
+            if not tap_frame.ended:
+                continue
+            columns = tap_frame.geometry[0]
+            if tap_frame.truncated:
+                time = tap_frame.end.lo
+                short = True
+            else:
+                time = frame.end_of_beats()
+                short = columns == 0 or tap_frame.geometry[1] == 0
+                if self.end_pending(tap_frames, k):
+                    time += 1
+            groups.setdefault(time + LANE_DELAY, []).append(("end", (tap_frame, short)))
+        self.flushes.sort(key=lambda f: f[0])
+        self.arrivals = [f[0] for f in self.flushes]
+        self.groups = sorted(groups.items())
+
+    @staticmethod
+    def end_pending(tap_frames, k):
+        """A one-beat frame that cuts an open frame, or follows one that does a cycle later,
+        sends its end a cycle after its beat."""
+        tap_frame = tap_frames[k]
+        frame = tap_frame.frame
+        if not (frame.lines == 1 and frame.line_beats(0) == 1 and frame.has_eof):
+            return False
+        if k == 0:
+            return False
+        before = tap_frames[k - 1]
+        if before.truncated and before.end.lo == frame.start:
+            return True
+        return (before.frame.start == frame.start - 1
+                and EndQueue.end_pending(tap_frames, k - 1))
+
+    def pending(self, time):
+        index = bisect.bisect_right(self.arrivals, time) - 1
+        if index >= 0 and self.arrivals[index] > time - self.round:
+            return self.flushes[index]
+        return None
+
+    def run(self, phase, until):
+        """Fate of each end: ("lost", push), ("queued", push, behind) or ("emit", push, behind,
+        emit), where `behind` tells that the end found another end in the queue."""
+        self.phase = phase
+        self.row = None
+        self.queue = []
+        self.results = {}
+        decision = self.next_decision(0)
+        for time, items in self.groups:
+            if time >= until:
+                break
+            while decision < time and self.busy():
+                self.step(decision, True, [])
+                decision += self.round
+            decision = max(decision, self.next_decision(time))
+            turn = decision == time
+            self.step(time, turn, items)
+            if turn:
+                decision += self.round
+        while decision < until and self.busy():
+            self.step(decision, True, [])
+            decision += self.round
+        return self.results
+
+    def next_decision(self, time):
+        return time + (self.phase - time) % self.round
+
+    def busy(self):
+        return bool(self.queue) or (self.row is not None and self.row.active)
+
+    def step(self, time, turn, items):
+        row = self.row
+        active = row is not None and row.active
+        pushes = []
+        flush = self.pending(time) if turn else None
+        if turn and active:
+            new_frame = flush is not None and flush[4] != (row.frame.number & 1023)
+            first_line = flush is not None and flush[3] and flush[2] == 0
+            late_hand = (new_frame and first_line and flush[1] < row.columns
+                         and flush[1] >= row.drained)
+            late_skip = new_frame and first_line and flush[1] < row.drained
+            late_close = new_frame and not late_hand and not late_skip
+            drain = flush is None and not row.late
+            if new_frame:
+                row.late = True
+            if late_hand or drain:
+                column = flush[1] if late_hand else row.drained
+                row.drained = column + 1
+                if column + 1 == row.columns:
+                    pushes.append(row.frame)
+                    row.active = False
+            if late_close:
+                pushes.append(row.frame)
+                row.active = False
+        ends = [item for kind, item in items if kind == "end"]
+        started = any(kind == "start" for kind, _ in items)
+        for tap_frame, short in ends:
+            if self.row is not None and self.row.active:
+                pushes = [self.row.frame]
+                self.row.active = False
+            if short:
+                pushes.append(tap_frame)
+            else:
+                self.row = Row(tap_frame, tap_frame.geometry[0])
+        if not ends and started and self.row is not None and self.row.active:
+            self.row.late = True
+        if turn and flush is None and self.queue:
+            head = self.queue.pop(0)
+            self.results[id(head)] = ("emit",) + self.results[id(head)][1:3] + (time,)
+        for tap_frame in pushes:
+            if len(self.queue) < self.depth:
+                self.results[id(tap_frame)] = ("queued", time, bool(self.queue))
+                self.queue.append(tap_frame)
+            else:
+                self.results[id(tap_frame)] = ("lost", time)
 
 # LINK COMMANDS
 
@@ -162,6 +338,7 @@ class Verdict:
     droppable: bool = False
     deadline: int = 0
     watchdog: bool = False
+    lost: bool = False          # stands for a display end that the end queue lost
 
     def record(self):
         flags = (1 if self.droppable else 0)
@@ -183,6 +360,7 @@ class Scenario:
         self.end_time = 0
         self.verdicts = []
         self.ready_low = []
+        self.taps = {}
 
     # stimulus
 
@@ -322,6 +500,10 @@ class Scenario:
                 elif blank is None or blank >= drain + 80:
                     tap_frame.late = False
                     tap_frame.end = Interval(eof + 17, eof + drain + 135)
+                elif blank <= 2 and columns == 0:
+                    # a frame with no block column sends its end at once, never late
+                    tap_frame.late = False
+                    tap_frame.end = Interval(eof + 17, eof + drain + 135)
                 elif blank <= 2:
                     # the drain can overlap the last flushes, so only back-to-back frames are surely late
                     tap_frame.late = True
@@ -379,8 +561,51 @@ class Scenario:
 
     # judging
 
+    def queue_ends(self, tap, tap_frames):
+        """Mark the ends that the sum memory's end queue loses, and those it holds back."""
+        round_cycles = 18 * self.channels
+        for epoch in sorted({f.epoch for f in tap_frames}):
+            frames = [f for f in tap_frames if f.epoch == epoch]
+            queue = EndQueue(frames, round_cycles)
+            until = self.epoch_end(epoch)
+            outcomes = [queue.run(phase, until) for phase in range(round_cycles)]
+            for tap_frame in frames:
+                if not tap_frame.ended:
+                    continue
+                fates = [outcome.get(id(tap_frame)) for outcome in outcomes]
+                lost = [fate is not None and fate[0] == "lost" for fate in fates]
+                if any(lost) and not all(lost):
+                    # a display end may then have a verdict or not, a camera end is refused
+                    if tap % 2 == 0:
+                        raise ValueError(f"{self.name}: tap {tap} frame {tap_frame.number}: "
+                                         "the slot phase decides whether its end is lost")
+                    tap_frame.maybe_lost = True
+                if all(lost):
+                    tap_frame.lost = True
+                    tap_frame.ended = False
+                    continue
+                emits = [fate[3] for fate in fates if fate is not None and fate[0] == "emit"]
+                behind = any(fate is not None and fate[0] != "lost" and fate[2] for fate in fates)
+                if emits:
+                    tap_frame.emit = (min(emits), max(emits))
+                    # only a wait behind other ends moves the lane's own end time
+                    if behind and max(emits) + ARRIVAL > tap_frame.end.hi:
+                        tap_frame.end = Interval(tap_frame.end.lo, max(emits) + ARRIVAL)
+                        tap_frame.held = True
+            # the next end that arrives shows the gap in frame numbers
+            gap = False
+            for tap_frame in frames:
+                if tap_frame.lost:
+                    gap = True
+                elif tap_frame.ended:
+                    tap_frame.after_loss = gap
+                    gap = False
+
     def run(self):
         taps = {t: self.lane_frames(t) for t in range(2 * self.channels)}
+        for tap, tap_frames in taps.items():
+            self.queue_ends(tap, tap_frames)
+        self.taps = taps
         for tap_frames in taps.values():
             for tap_frame in tap_frames:
                 tap_frame.signatures = self.frame_signatures(tap_frame)
@@ -405,18 +630,23 @@ class Scenario:
                 display.decision = eols[-1]
             display.mask = registers.masks[channel]
             display.block_threshold = registers.values["BLOCK_THRESHOLD"]
+            if display.decision is not None:
+                display.paired = self.pairing(display, cameras)
             if display.ended:
                 events.append((display.end.lo, "frame", display))
         expiries = self.watchdog_expiries(2 * channel + 1, displays, self.end_time)
         for epoch, t in expiries:
             events.append((t, "watchdog", (epoch, t)))
         camera_expiries = self.watchdog_expiries(2 * channel, cameras, self.end_time)
+        if (expiries or camera_expiries) and self.ever_disabled(channel):
+            raise ValueError(f"{self.name}: channel {channel} is disabled in a run with watchdogs")
         events.sort(key=lambda e: e[0])
 
         verdicts = []
         states = {epoch: [m.ChannelJudge()] for epoch in range(len(self.resets) + 1)}
         previous_paired = {}
         previous_judged = {}
+        end_numbers = {}
         for _, kind, item in events:
             if kind == "watchdog":
                 epoch, t = item
@@ -440,13 +670,77 @@ class Scenario:
                 continue
             display = item
             epoch = display.epoch
-            verdict, states[epoch] = self.judge_display(
+            verdict, new_states = self.judge_display(
                 channel, display, cameras, camera_expiries, states[epoch],
-                previous_paired.get(epoch, "none"), previous_judged.get(epoch))
-            previous_paired[epoch] = display.paired
+                previous_paired.get(epoch, ["none"]), previous_judged.get(epoch))
+            self.check_records(display, displays, verdict.judged)
+
+            # the gap in frame numbers since the channel's last display end, enabled or not
+            last = end_numbers.get(epoch)
+            end_numbers[epoch] = display.number
+            lost = [d for d in displays if d.epoch == epoch and d.lost and last is not None
+                    and last < d.number < display.number]
             previous_judged[epoch] = verdict.judged
+            if not self.enabled_during(channel, verdict.judged):
+                if display.maybe_lost:
+                    raise ValueError(f"{self.name}: display frame {display.number} may be lost "
+                                     "on a disabled channel")
+                continue
+
+            if display.maybe_lost:
+                # the next verdicts follow this one or the one before it
+                verdict.droppable = True
+                states[epoch] = dedupe(states[epoch] + new_states)
+                options = previous_paired.get(epoch, ["none"]) + [display.paired]
+                previous_paired[epoch] = list({id(p): p for p in options}.values())
+            else:
+                states[epoch] = new_states
+                previous_paired[epoch] = [display.paired]
+            for missing in lost:
+                words = m.verdict_words(channel, missing.number, 0, 0, 0, 0, 0, 0, 0, 0)
+                verdicts.append(Verdict(channel, words, [FULL] * 4, verdict.judged,
+                                        droppable=True, lost=True))
+            verdict.words[1] |= min(len(lost), 255) << 24
             verdicts.append(verdict)
         return verdicts
+
+    def pairing(self, display, cameras):
+        paired = None
+        for camera in cameras:
+            if camera.epoch == display.epoch and camera.sof <= display.decision:
+                paired = camera
+        return paired
+
+    def check_records(self, display, displays, judged):
+        """Refuse a frame whose pairing or mask record takes other values before its verdict."""
+        for other in displays:
+            if other.epoch != display.epoch or other.number <= display.number:
+                continue
+            ahead = other.number - display.number
+            if (ahead % 4 == 0 and other.decision is not None and other.decision <= judged.hi
+                    and other.paired is not display.paired):
+                raise ValueError(f"{self.name}: display frame {display.number} of tap "
+                                 f"{display.frame.tap} loses its pairing to frame {other.number}")
+            if (ahead % 2 == 0 and other.sof <= judged.hi and display.signatures
+                    and (other.mask, other.block_threshold)
+                    != (display.mask, display.block_threshold)):
+                raise ValueError(f"{self.name}: display frame {display.number} of tap "
+                                 f"{display.frame.tap} loses its mask to frame {other.number}")
+
+    def enable_writes(self, channel):
+        return [(t, (data >> channel) & 1) for t, address, data in self.writes if address == 0x1]
+
+    def ever_disabled(self, channel):
+        return any(not bit for _, bit in self.enable_writes(channel))
+
+    def enabled_during(self, channel, window):
+        """The channel's enable over a window; a write that may land inside it is refused."""
+        enabled = (self.registers_at(window.lo).values["CHANNEL_ENABLE"] >> channel) & 1
+        for t, bit in self.enable_writes(channel):
+            if window.lo < t <= window.hi + LINK_LATENCY and bit != enabled:
+                raise ValueError(f"{self.name}: channel {channel} enable changes near a verdict "
+                                 f"judged at {window.lo}..{window.hi}")
+        return bool(enabled)
 
     def judge_display(self, channel, display, cameras, camera_expiries, states,
                       previous_paired, previous_judged):
@@ -459,6 +753,8 @@ class Scenario:
             judged = Interval(frame.end_of_beats() + 17, frame.end_of_beats() + 54 * columns + 200)
         else:
             judged = Interval(frame.end_of_beats() + 17, display.end.hi + late_fuzz)
+        if display.held:
+            judged = Interval(judged.lo, max(judged.hi, display.end.hi + JUDGE_SLACK))
         epoch_cameras = [c for c in cameras if c.epoch == display.epoch]
         if display.decision is None:
             raise ValueError(f"{self.name}: display frame {display.number} has no pairing decision")
@@ -499,11 +795,11 @@ class Scenario:
                     return seen_expiry[t]
                 return Interval(t - 20, t + 40).before(judged)
 
-            for state in states:
+            for state, previous in itertools.product(states, previous_paired):
                 state = copy.deepcopy(state)
                 words, masks = self.judge_once(channel, display, epoch_cameras, paired, state,
                                                ended, expired, camera_expiries, judged,
-                                               previous_paired, previous_judged)
+                                               previous, previous_judged)
                 outcomes.append((words, masks))
                 new_states.append(state)
 
@@ -534,7 +830,11 @@ class Scenario:
                 restart = max(restart, camera.end.lo)
             elif ended(camera) and camera.error:
                 restart = max(restart, camera.end.hi)
-            previous = camera
+            # lost ends act as an error end just before this one, which disarms a lost armed frame
+            if ended(camera) and camera.after_loss:
+                restart = max(restart, camera.sof)
+            if not camera.lost:
+                previous = camera
 
         def valid(camera):
             return (ended(camera) and not camera.truncated and not camera.error
@@ -588,7 +888,7 @@ class Scenario:
             geometry = True
         geometry_unknown = False
         for camera in cameras:
-            if camera.error and ended(camera):
+            if (camera.error or camera.after_loss) and ended(camera):
                 if previous_judged is None or camera.end.after(previous_judged):
                     geometry = True
                 elif not camera.end.before(previous_judged):
@@ -630,7 +930,7 @@ class Scenario:
         for channel in range(self.channels):
             previous_sent = True
             for verdict in self.verdicts:
-                if verdict.channel != channel:
+                if verdict.channel != channel or verdict.lost:
                     continue
                 if previous_sent and not verdict.droppable:
                     verdict.masks[1] |= 0xFF000000
@@ -649,7 +949,8 @@ class Scenario:
                 continue
             latest = None
             for verdict in self.verdicts:
-                if verdict.channel != channel or verdict.judged.hi + 4 < epoch_start:
+                if (verdict.channel != channel or verdict.lost
+                        or verdict.judged.hi + 4 < epoch_start):
                     continue
                 if verdict.judged.lo <= time <= verdict.judged.hi + 4:
                     return None

@@ -1,5 +1,7 @@
 import os
+import shutil
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -7,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import numpy as np                                      # noqa: E402
 
 import csc_model as m                                   # noqa: E402
+import make_cases                                       # noqa: E402
 import scenario as s                                    # noqa: E402
 
 
@@ -218,6 +221,360 @@ class OneBeatCut(unittest.TestCase):
         self.assertTrue(verdicts[2]["flags"] & m.FLAG_GEOMETRY)
         self.assertEqual(verdicts[2]["valid"], 0)
         self.assertEqual(verdicts[3]["valid"], 0)
+
+
+def burst_scenario(tap, one_beats, burst=5, count=9, disabled=None):
+    """Frames of channel 0 with a cut and `one_beats` one-beat frames on `tap` in frame `burst`."""
+    scenario = s.Scenario("burst")
+    period = 32 * 128 + 1200
+    for n in range(count):
+        t = 100 + n * period
+        for own, start, content in ((0, t, 20 + n), (1, t + 3 * 128, 20 + n - 1)):
+            if own == tap and n == burst:
+                frame = scenario.add_frame(tap=own, start=start, content=content, seed=9,
+                                           lines=32, sent=20)
+                cut = frame.end_of_beats() + 1
+                for k in range(one_beats):
+                    scenario.add_frame(tap=own, start=cut + k, content=0, seed=9, beats=1, lines=1)
+            else:
+                scenario.add_frame(tap=own, start=start, content=content, seed=9, lines=32)
+    if disabled is not None:
+        scenario.write(100 + disabled[0] * period + 1000, 0x1, 0b110)
+        scenario.write(100 + disabled[1] * period + 1000, 0x1, 0b111)
+    scenario.end_time = 100 + count * period + 1000
+    return scenario
+
+
+def queue_fates(scenario, tap, depth=s.QUEUE_DEPTH):
+    """Fates of a tap's ends at every slot phase, by frame number."""
+    frames = scenario.lane_frames(tap)
+    queue = s.EndQueue(frames, 54, depth)
+    fates = []
+    for phase in range(54):
+        results = queue.run(phase, 1 << 40)
+        fates.append({f.number: results[id(f)] for f in frames if id(f) in results})
+    return fates
+
+
+class EndQueue(unittest.TestCase):
+
+    def test_three_ends_kept_in_order(self):
+        for fates in queue_fates(burst_scenario(0, 2), 0):
+            self.assertEqual([fates[n][0] for n in (5, 6, 7)], ["emit"] * 3)
+            emits = [fates[n][3] for n in (5, 6, 7)]
+            self.assertEqual([b - a for a, b in zip(emits, emits[1:])], [54, 54])
+
+    def test_two_deep_queue_drops_the_third(self):
+        for fates in queue_fates(burst_scenario(0, 2), 0, depth=2):
+            self.assertEqual([fates[n][0] for n in (5, 6, 7)], ["emit", "emit", "lost"])
+
+    def test_five_ends_lose_the_last_two(self):
+        for fates in queue_fates(burst_scenario(1, 4), 1):
+            self.assertEqual([fates[n][0] for n in range(5, 10)], ["emit"] * 3 + ["lost"] * 2)
+
+    def test_pending_flush_holds_the_first_emit(self):
+        scenario = burst_scenario(0, 2)
+        cut = [f for f in scenario.frames if f.tap == 0 and f.sent < f.lines][0]
+        flush = cut.end_of_beats() + s.LANE_DELAY
+        emits = [fates[5][3] for fates in queue_fates(scenario, 0)]
+        self.assertGreaterEqual(min(emits) - flush, 54)
+        self.assertLess(max(emits) - flush, 108)
+
+    def test_row_end_goes_in_before_the_event_end(self):
+        scenario = burst_scenario(0, 2)
+        cut = max(f.start for f in scenario.frames if f.tap == 0 and f.beats == 1) - 1
+        scenario.add_frame(tap=0, start=cut + 44, content=0, seed=9, beats=64, lines=1)
+        scenario.add_frame(tap=0, start=cut + 130, content=0, seed=9, beats=1, lines=1)
+        for fates in queue_fates(scenario, 0):
+            self.assertEqual([fates[n][0] for n in range(5, 10)], ["emit"] * 4 + ["lost"])
+
+    def test_slot_phase_that_decides_a_camera_loss_is_refused(self):
+        scenario = burst_scenario(0, 2)
+        cut = max(f.start for f in scenario.frames if f.tap == 0 and f.beats == 1) - 1
+        scenario.add_frame(tap=0, start=cut + 80, content=0, seed=9, beats=1, lines=1)
+        with self.assertRaisesRegex(ValueError, "slot phase decides"):
+            scenario.run()
+
+    def test_display_end_that_may_be_lost_is_droppable(self):
+        scenario = burst_scenario(1, 2)
+        cut = max(f.start for f in scenario.frames if f.tap == 1 and f.beats == 1) - 1
+        scenario.add_frame(tap=1, start=cut + 80, content=0, seed=9, beats=1, lines=1)
+        fates = queue_fates(scenario, 1)
+        self.assertEqual({fate[8][0] for fate in fates}, {"lost", "emit"})
+        scenario.run()
+        verdicts = {m.decode_verdict(v.words)["frame"]: v for v in scenario.verdicts}
+        self.assertEqual(sorted(verdicts), list(range(12)))
+        self.assertTrue(verdicts[8].droppable)
+        self.assertFalse(verdicts[7].droppable or verdicts[9].droppable)
+        # the next verdict's dropped count is 0 or 1, so the model leaves it open
+        self.assertEqual(verdicts[9].masks[1] >> 24, 0)
+        self.assertEqual(verdicts[10].masks[1] >> 24, 0xFF)
+
+
+class FrameNumberGap(unittest.TestCase):
+
+    def test_display_count_in_the_next_verdict(self):
+        scenario = burst_scenario(1, 4)
+        scenario.run()
+        lost = [v for v in scenario.verdicts if v.lost]
+        self.assertEqual([m.decode_verdict(v.words)["frame"] for v in lost], [8, 9])
+        self.assertTrue(all(v.droppable for v in lost))
+        following = [v for v in scenario.verdicts
+                     if not v.lost and m.decode_verdict(v.words)["frame"] == 10][0]
+        self.assertEqual(m.decode_verdict(following.words)["dropped"], 2)
+        self.assertEqual(following.masks[1] >> 24, 0xFF)
+        self.assertGreater(scenario.verdicts.index(following), scenario.verdicts.index(lost[-1]))
+
+    def test_disabled_channel_discards_the_count(self):
+        scenario = burst_scenario(1, 4, disabled=(5, 7))
+        scenario.run()
+        self.assertFalse(any(v.lost for v in scenario.verdicts))
+        frames = [m.decode_verdict(v.words) for v in scenario.verdicts]
+        self.assertEqual([v["frame"] for v in frames], [0, 1, 2, 3, 4, 11, 12])
+        self.assertEqual([v["dropped"] for v in frames], [0] * 7)
+
+    def test_camera_loss_restarts_the_history(self):
+        scenario = burst_scenario(0, 4)
+        scenario.run()
+        cameras = scenario.taps[0]
+        self.assertEqual([f.number for f in cameras if f.lost], [8, 9])
+        self.assertTrue(cameras[10].after_loss)
+        verdicts = {v["frame"]: v for v in (m.decode_verdict(v.words) for v in scenario.verdicts)}
+        # display 6 is judged after camera 10's end, with the camera error seen
+        self.assertTrue(verdicts[6]["flags"] & m.FLAG_GEOMETRY)
+        self.assertEqual([verdicts[n]["valid"] for n in (6, 7, 8)], [0, 1, 3])
+
+    def test_lost_armed_frame_is_disarmed(self):
+        scenario = burst_scenario(0, 2, count=13)
+        cut = max(f.start for f in scenario.frames if f.tap == 0 and f.beats == 1) - 1
+        scenario.add_frame(tap=0, start=cut + 44, content=0, seed=9, beats=64, lines=1)
+        scenario.write(cut + 45, 0x2, 40)
+        scenario.add_frame(tap=0, start=cut + 130, content=0, seed=9, beats=1, lines=1)
+        scenario.run()
+        cameras = scenario.taps[0]
+        self.assertTrue(cameras[9].lost and cameras[9].threshold_changed)
+        verdicts = [m.decode_verdict(v.words) for v in scenario.verdicts]
+        self.assertEqual(verdicts[-1]["valid"], 0x1F)
+        self.assertEqual(verdicts[-1]["flags"], 0)
+
+
+class PairingRecords(unittest.TestCase):
+
+    def displays(self, pairs, masks=None):
+        frames = []
+        for number, paired in enumerate(pairs):
+            frame = s.Frame(tap=1, start=100 * number, content=0)
+            display = s.TapFrame(frame, number, 0, frame.start, decision=frame.start + 10,
+                                 paired=paired, signatures={0: 0})
+            display.mask = (masks or [0] * len(pairs))[number]
+            frames.append(display)
+        return frames
+
+    def test_fourth_next_frame_with_other_camera_frame_is_refused(self):
+        camera, other = object(), object()
+        displays = self.displays([camera] * 4 + [other])
+        scenario = s.Scenario("records")
+        scenario.check_records(displays[0], displays, s.Interval(0, 390))
+        with self.assertRaisesRegex(ValueError, "loses its pairing"):
+            scenario.check_records(displays[0], displays, s.Interval(0, 420))
+
+    def test_fourth_next_frame_with_the_same_pairing_is_accepted(self):
+        camera = object()
+        displays = self.displays([camera] * 5)
+        s.Scenario("records").check_records(displays[0], displays, s.Interval(0, 420))
+
+    def test_mask_of_second_next_frame(self):
+        camera = object()
+        displays = self.displays([camera] * 3, masks=[0, 0, 1])
+        scenario = s.Scenario("records")
+        scenario.check_records(displays[0], displays, s.Interval(0, 199))
+        with self.assertRaisesRegex(ValueError, "loses its mask"):
+            scenario.check_records(displays[0], displays, s.Interval(0, 200))
+        displays[2].mask = 0
+        scenario.check_records(displays[0], displays, s.Interval(0, 200))
+
+    def test_cut_frame_keeps_its_own_camera_frame(self):
+        # camera 6 starts in the display's last line before the cut
+        scenario = s.Scenario("records")
+        period = 32 * 128 + 1200
+        offset = period - 19 * 128 - 64
+        for n in range(9):
+            t = 100 + n * period
+            scenario.add_frame(tap=0, start=t, content=20 + n, seed=9, lines=32)
+            if n == 5:
+                frame = scenario.add_frame(tap=1, start=t + offset, content=20 + n - 1, seed=9,
+                                           lines=32, sent=20)
+                cut = frame.end_of_beats() + 1
+                for k in range(2):
+                    scenario.add_frame(tap=1, start=cut + k, content=0, seed=9, beats=1, lines=1)
+            elif n != 6:
+                scenario.add_frame(tap=1, start=t + offset, content=20 + n - 1, seed=9, lines=32)
+        scenario.end_time = 100 + 9 * period + offset + 1000
+        scenario.run()
+        displays = scenario.taps[1]
+        self.assertEqual([d.paired.number for d in displays[4:9]], [4, 5, 6, 6, 7])
+        verdicts = {v["frame"]: v for v in (m.decode_verdict(v.words) for v in scenario.verdicts)}
+        self.assertFalse(verdicts[6]["flags"] & m.FLAG_STALLED)
+        self.assertTrue(verdicts[7]["flags"] & m.FLAG_STALLED)
+        self.assertFalse(verdicts[8]["flags"] & m.FLAG_STALLED)
+
+
+class CommittedCases(unittest.TestCase):
+
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+    def test_regenerated_cases_equal_the_committed_ones(self):
+        self.assertEqual(make_cases.compare_runs(self.cases), [])
+
+    def test_one_changed_byte_is_found(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            for kind in ("frames", "commands", "verdicts"):
+                shutil.copy(os.path.join(self.cases, f"workload.{kind}.hex"), scratch)
+            path = os.path.join(scratch, "workload.verdicts.hex")
+            with open(path, "r+b") as handle:
+                handle.seek(200)
+                byte = handle.read(1)
+                handle.seek(200)
+                handle.write(b"0" if byte != b"0" else b"1")
+            self.assertEqual(make_cases.compare_runs(scratch, ["workload"]),
+                             ["workload.verdicts.hex"])
+
+
+class CombinedRuns(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.alone = make_cases.jitter()
+        cls.combined = make_cases.jitter_blanking()
+
+    def test_first_part_equals_the_run_alone(self):
+        part = make_cases.Part(self.combined, 0, self.alone.end_time)
+        self.assertEqual([v.words for v in part.verdicts], [v.words for v in self.alone.verdicts])
+        self.assertEqual([f.number for f in part.taps[1]], list(range(12)))
+
+    def test_second_part_is_numbered_from_its_first_frame(self):
+        part = make_cases.Part(self.combined, self.alone.end_time, self.combined.end_time)
+        self.assertEqual(part.taps[1][0].number, 0)
+        self.assertEqual(m.decode_verdict(part.verdicts[0].words)["frame"], 0)
+
+    def test_checks_fail_on_other_parts(self):
+        part = make_cases.Part(self.combined, self.alone.end_time, self.combined.end_time)
+        with self.assertRaises(AssertionError):
+            make_cases.jitter_checks(part)
+
+
+class LastPartsOfBursts(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.combined = make_cases.bursts()
+        cls.alone = {name: make_cases.RUNS[name]() for name in ("late_rows", "stale_end")}
+        end = cls.combined.end_time - make_cases.full_fifo().end_time
+        middle = end - cls.alone["stale_end"].end_time
+        start = middle - cls.alone["late_rows"].end_time
+        cls.parts = {"late_rows": make_cases.Part(cls.combined, start, middle),
+                     "stale_end": make_cases.Part(cls.combined, middle, end),
+                     "burst_depth": make_cases.Part(cls.combined, 0,
+                                                    make_cases.burst_depth().end_time)}
+
+    def test_parts_equal_the_runs_alone(self):
+        for name, alone in self.alone.items():
+            part = self.parts[name]
+            self.assertEqual([v.words for v in part.verdicts], [v.words for v in alone.verdicts])
+            self.assertEqual([v.masks for v in part.verdicts], [v.masks for v in alone.verdicts])
+
+    def test_late_rows_checks_fail_on_a_blank_past_two_drained_columns(self):
+        with self.assertRaises(AssertionError):
+            make_cases.late_rows_checks(self.alone["late_rows"], blank=200)
+
+    def test_checks_fail_on_other_parts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.late_rows_checks(self.parts["burst_depth"], blank=160)
+        with self.assertRaises(AssertionError):
+            make_cases.stale_end_checks(self.parts["late_rows"])
+
+
+class SaturatedDrops(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.alone = make_cases.saturated_drops()
+        cls.combined = make_cases.jitter_blanking()
+
+    def test_checks_fail_on_a_short_window(self):
+        with self.assertRaises(AssertionError):
+            make_cases.saturated_drops_checks(self.alone, window=(0, 10000))
+
+    def test_third_part_of_jitter_blanking_holds_the_drops(self):
+        end = self.combined.end_time - make_cases.far_delay().end_time
+        start = end - self.alone.end_time
+        part = make_cases.Part(self.combined, start, end)
+        self.assertEqual(len(part.verdicts), len(self.alone.verdicts))
+        self.assertEqual(make_cases.lost_frames(part, 0), make_cases.lost_frames(self.alone, 0))
+
+
+class FarDelay(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.alone = make_cases.far_delay()
+        cls.combined = make_cases.jitter_blanking()
+        start = cls.combined.end_time - cls.alone.end_time
+        cls.part = make_cases.Part(cls.combined, start, cls.combined.end_time)
+
+    def test_last_part_of_jitter_blanking_equals_the_run_alone(self):
+        ours = make_cases.numbered(self.part, 0)
+        alone = make_cases.numbered(self.alone, 0)
+        for n in range(4, 8):
+            self.assertEqual(ours[n]["delay"], alone[n]["delay"])
+            self.assertEqual(ours[n]["score"], alone[n]["score"])
+
+    def test_checks_fail_on_other_parts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.far_delay_checks(make_cases.Part(self.combined, 0, 100000))
+
+
+class FullFifo(unittest.TestCase):
+
+    def test_every_response_word_is_its_own(self):
+        scenario = make_cases.full_fifo()
+        expected = [c.args[0] for c in scenario.commands if c.op == s.OP_EXPECT]
+        self.assertEqual(len(expected), 4 * 21)
+        self.assertEqual(len(set(expected)), len(expected))
+
+    def test_checks_fail_on_other_parts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.full_fifo_checks(make_cases.Part(make_cases.bursts(), 0, 100000),
+                                        windows=[(0, 1)] * 4)
+
+
+class LastPartsOfWarmupFrozen(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.combined = make_cases.warmup_frozen()
+        end = cls.combined.end_time
+        middle = end - make_cases.disabled_watchdog().end_time
+        start = middle - make_cases.shape_mismatch().end_time
+        cls.shape = make_cases.Part(cls.combined, start, middle)
+        cls.watchdog = make_cases.Part(cls.combined, middle, end)
+
+    def test_shape_mismatch_flags_every_verdict(self):
+        # the history of channel 1 goes on from frozen, so only the flags equal the run alone
+        make_cases.shape_mismatch_checks(self.shape)
+        flags = [m.decode_verdict(v.words)["flags"] & m.FLAG_GEOMETRY for v in self.shape.verdicts]
+        self.assertEqual(flags, [m.FLAG_GEOMETRY] * 5)
+
+    def test_disabled_watchdog_fixes_the_stalled_flag(self):
+        make_cases.disabled_watchdog_checks(self.watchdog)
+        first = [v for v in self.watchdog.verdicts if v.channel == 2][0]
+        self.assertEqual(m.decode_verdict(first.words)["frame"], 0)
+
+    def test_checks_fail_on_other_parts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.shape_mismatch_checks(self.watchdog)
+        with self.assertRaises(AssertionError):
+            make_cases.disabled_watchdog_checks(self.shape)
 
 
 class CheckerCatchesFaults(unittest.TestCase):

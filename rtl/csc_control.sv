@@ -2,7 +2,8 @@
 module csc_control #(
     parameter int CHANNELS = 3,
     localparam int TAPS = 2 * CHANNELS,
-    localparam int RECORDS = 2 * CHANNELS
+    localparam int RECORDS = 2 * CHANNELS,
+    localparam int PAIRS = 4 * CHANNELS
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -46,10 +47,10 @@ module csc_control #(
     output logic [RECORDS*10-1:0]   block_threshold,    // record 2c + frame parity
     output logic [RECORDS*255-1:0]  mask,
 
-    output logic [RECORDS-1:0]      pair_valid,
-    output logic [RECORDS*10-1:0]   pair_number,
-    output logic [RECORDS*3-1:0]    pair_slot,
-    output logic [RECORDS*5-1:0]    candidate_valid,    // delay d in bit d-1
+    output logic [PAIRS-1:0]        pair_valid,         // pairing 2c + parity, then 2C + 2c + parity for frame number bit 1
+    output logic [PAIRS*10-1:0]     pair_number,
+    output logic [PAIRS*3-1:0]      pair_slot,
+    output logic [PAIRS*5-1:0]      candidate_valid,    // delay d in bit d-1
     output logic [CHANNELS-1:0]     camera_stalled,
     output logic [CHANNELS-1:0]     camera_geometry_known,
     output logic [CHANNELS*4-1:0]   camera_columns,     // last valid camera frame
@@ -59,6 +60,20 @@ module csc_control #(
 );
 
     localparam logic [31:0] BLOCK_ID = 32'h4353_4310 + CHANNELS;
+
+    // delay d is valid when the slot d frames before the paired one is
+    function automatic logic [4:0] candidates_of(input logic valid, input logic [2:0] paired_slot, input logic [5:0] slot_ok);
+        logic [4:0] result;
+        for (int d = 1; d <= 5; d++) begin
+            logic [3:0] slot;
+            slot = {1'b0, paired_slot} + 4'd6 - 4'(d);
+            if (slot >= 4'd6) begin
+                slot = slot - 4'd6;
+            end
+            result[d-1] = valid && slot_ok[slot[2:0]];
+        end
+        return result;
+    endfunction
 
     // REGISTERS
     logic [9:0]  block_threshold_setting;
@@ -247,9 +262,15 @@ module csc_control #(
         logic       geometry_changed;
         logic       end_is_armed;
         logic       end_is_stale;
+        logic       end_lost;
+        logic [9:0] armed_after;
+        logic       armed_lost;
+        logic       armed_live;
         logic [5:0] slot_ok;
         logic       armed;
         logic [9:0] armed_number;
+        logic       last_end_known;
+        logic [9:0] next_end_number;        // number of the camera end that follows the last one
         logic       previous_known;
         logic [3:0] previous_columns;
         logic [4:0] previous_rows;
@@ -259,6 +280,7 @@ module csc_control #(
         logic       clk_armed;
         logic       clk_previous;
         logic       clk_geometry;
+        logic       clk_last_end;
 
         assign camera_number = camera_frame_number[c*10 +: 10];
         assign camera_slot = camera_frame_slot[c*3 +: 3];
@@ -268,8 +290,18 @@ module csc_control #(
         assign camera_take = camera_end && !restart;
         assign geometry_changed = previous_known
                                   && (fin_end_columns != previous_columns || fin_end_rows != previous_rows);
-        assign end_is_armed = armed && fin_end_frame_number == armed_number;
-        assign end_is_stale = armed && fin_end_frame_number != armed_number;
+        assign end_is_armed = armed_live && fin_end_frame_number == armed_number;
+        assign end_is_stale = armed_live && fin_end_frame_number != armed_number;
+
+        // ends lost ahead of this one
+        // Ends that a full queue lost show as a gap in the frame numbers. They count as one error end
+        // just before the arriving one, which may clear the armed frame if that frame was among them.
+        // The armed frame is lost when it lies before the arriving end, which a lost run of far
+        // fewer than 512 frames lets the difference's top bit tell.
+        assign end_lost = last_end_known && fin_end_frame_number != next_end_number;
+        assign armed_after = fin_end_frame_number - armed_number - 10'd1;
+        assign armed_lost = armed && end_lost && !armed_after[9];
+        assign armed_live = armed && !armed_lost;
 
         // history restart bookkeeping
         // After a threshold change, ends of older frames can still arrive, so they are ignored until the armed frame ends.
@@ -288,19 +320,21 @@ module csc_control #(
                     slot_ok <= '0;
                     armed <= 1'b1;
                 end else if (camera_end) begin
-                    if (end_is_armed) begin
+                    if (end_is_armed || armed_lost) begin
                         armed <= 1'b0;
                     end
                     if (!camera_clean) begin
                         slot_ok <= '0;
-                    end else if (!end_is_stale && geometry_changed) begin
+                    end else if (!end_is_stale && (geometry_changed || end_lost)) begin
                         slot_ok <= 6'(1) << fin_end_frame_slot;
+                    end else if (end_lost) begin
+                        slot_ok <= '0;
                     end else if (!end_is_stale) begin
                         slot_ok[fin_end_frame_slot] <= 1'b1;
                     end
                 end
 
-                if (camera_end && fin_end_error) begin
+                if (camera_end && (fin_end_error || end_lost)) begin
                     camera_error_seen[c] <= 1'b1;
                 end else if (verdict_judged[c]) begin
                     camera_error_seen[c] <= 1'b0;
@@ -327,6 +361,13 @@ module csc_control #(
             .enable      ((camera_take && camera_clean && !end_is_stale) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (clk_geometry)
+        );
+
+        csc_clock_gate u_gate_last_end (
+            .clk         (clk),
+            .enable      (camera_end || !rst_n),
+            .test_enable (scan_en),
+            .gated_clk   (clk_last_end)
         );
 
         always_ff @(posedge clk_armed or negedge rst_n) begin
@@ -361,6 +402,16 @@ module csc_control #(
             end
         end
 
+        always_ff @(posedge clk_last_end or negedge rst_n) begin
+            if (!rst_n) begin
+                last_end_known <= 1'b0;
+                next_end_number <= '0;
+            end else begin
+                last_end_known <= 1'b1;
+                next_end_number <= fin_end_frame_number + 10'd1;
+            end
+        end
+
         assign camera_geometry_known[c] = geometry_known;
         assign camera_columns[c*4 +: 4] = geometry_columns;
         assign camera_rows[c*5 +: 5] = geometry_rows;
@@ -386,7 +437,8 @@ module csc_control #(
         logic       guard_reached;
         logic       decide;
         logic       display_parity;
-        logic       decide_parity;
+        logic [1:0] display_index;
+        logic [1:0] decide_index;
 
         assign guard_reached = line_end[DISPLAY] && guard_due;
         // A sof that cuts an undecided frame decides it before the new frame starts.
@@ -395,8 +447,9 @@ module csc_control #(
                             || guard_reached
                             || (event_valid[DISPLAY] && !event_truncated[DISPLAY]));
         assign display_parity = display_frame_number[c*10];
-        // The lane shows the new number with its start pulse, so a frame cut by that sof is the other record.
-        assign decide_parity = frame_start[DISPLAY] ? !display_parity : display_parity;
+        assign display_index = display_frame_number[c*10 +: 2];
+        // The lane shows the new number with its start pulse, so a frame cut by that sof is the record before.
+        assign decide_index = frame_start[DISPLAY] ? display_index - 2'd1 : display_index;
 
         // The guard compare is taken a line ahead to keep it out of the record gates' enable.
         always_ff @(posedge clk or negedge rst_n) begin
@@ -442,6 +495,7 @@ module csc_control #(
 
         for (genvar p = 0; p < 2; p++) begin : g_record
             localparam int R = 2 * c + p;
+            localparam int Q = R;
 
             logic         record_valid;
             logic [9:0]   record_number;
@@ -453,7 +507,7 @@ module csc_control #(
 
             csc_clock_gate u_gate_pair (
                 .clk         (clk),
-                .enable      ((decide && decide_parity == 1'(p)) || !rst_n),
+                .enable      ((decide && decide_index == 2'(p)) || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (clk_pair)
             );
@@ -470,29 +524,16 @@ module csc_control #(
                 end
             end
 
-            assign pair_valid[R] = record_valid;
-            assign pair_number[R*10 +: 10] = record_number;
-            assign pair_slot[R*3 +: 3] = record_slot;
+            assign pair_valid[Q] = record_valid;
+            assign pair_number[Q*10 +: 10] = record_number;
+            assign pair_slot[Q*3 +: 3] = record_slot;
 
             // candidate validity
-            logic [4:0] candidate;
-
-            always_comb begin
-                for (int d = 1; d <= 5; d++) begin
-                    logic [3:0] slot;
-                    slot = {1'b0, record_slot} + 4'd6 - 4'(d);
-                    if (slot >= 4'd6) begin
-                        slot = slot - 4'd6;
-                    end
-                    candidate[d-1] = record_valid && slot_ok[slot[2:0]];
-                end
-            end
-
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    candidate_valid[R*5 +: 5] <= '0;
+                    candidate_valid[Q*5 +: 5] <= '0;
                 end else begin
-                    candidate_valid[R*5 +: 5] <= candidate;
+                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_slot, slot_ok);
                 end
             end
 
@@ -516,6 +557,47 @@ module csc_control #(
 
             assign mask[R*255 +: 255] = record_mask;
             assign block_threshold[R*10 +: 10] = record_threshold;
+        end
+
+        // Pairings 2 and 3 have no mask record of their own. Frames two apart share the parity's.
+        for (genvar p = 2; p < 4; p++) begin : g_pair
+            localparam int Q = RECORDS + 2 * c + p - 2;
+
+            logic       record_valid;
+            logic [9:0] record_number;
+            logic [2:0] record_slot;
+            logic       clk_pair;
+
+            csc_clock_gate u_gate_pair (
+                .clk         (clk),
+                .enable      ((decide && decide_index == 2'(p)) || !rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (clk_pair)
+            );
+
+            always_ff @(posedge clk_pair or negedge rst_n) begin
+                if (!rst_n) begin
+                    record_valid <= 1'b0;
+                    record_number <= '0;
+                    record_slot <= '0;
+                end else begin
+                    record_valid <= camera_started || frame_start[CAMERA];
+                    record_number <= camera_number;
+                    record_slot <= camera_slot;
+                end
+            end
+
+            assign pair_valid[Q] = record_valid;
+            assign pair_number[Q*10 +: 10] = record_number;
+            assign pair_slot[Q*3 +: 3] = record_slot;
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    candidate_valid[Q*5 +: 5] <= '0;
+                end else begin
+                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_slot, slot_ok);
+                end
+            end
         end
     end
 

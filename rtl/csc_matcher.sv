@@ -2,6 +2,7 @@
 module csc_matcher #(
     parameter int CHANNELS = 3,
     localparam int RECORDS = 2 * CHANNELS,
+    localparam int PAIRS = 4 * CHANNELS,
     localparam int TAG_WIDTH = 70
 ) (
     input  logic                    clk,
@@ -32,10 +33,10 @@ module csc_matcher #(
     input  logic [RECORDS*10-1:0]   block_threshold,    // record 2c + frame parity
     input  logic [RECORDS*255-1:0]  mask,
 
-    input  logic [RECORDS-1:0]      pair_valid,
-    input  logic [RECORDS*10-1:0]   pair_number,
-    input  logic [RECORDS*3-1:0]    pair_slot,
-    input  logic [RECORDS*5-1:0]    candidate_valid,
+    input  logic [PAIRS-1:0]        pair_valid,         // pairing 2c + parity, then 2C + 2c + parity for frame number bit 1
+    input  logic [PAIRS*10-1:0]     pair_number,
+    input  logic [PAIRS*3-1:0]      pair_slot,
+    input  logic [PAIRS*5-1:0]      candidate_valid,
     input  logic [CHANNELS-1:0]     camera_stalled,
     input  logic [CHANNELS-1:0]     camera_geometry_known,
     input  logic [CHANNELS*4-1:0]   camera_columns,
@@ -74,6 +75,7 @@ module csc_matcher #(
     logic [2:0]  in_tap;
     logic [7:0]  in_block;
     logic        in_parity;
+    logic        in_number_high;        // frame number bit 1
     logic [2:0]  in_slot;
     logic [63:0] in_data;
     logic        in_end_valid;
@@ -111,11 +113,13 @@ module csc_matcher #(
             in_tap <= '0;
             in_block <= '0;
             in_parity <= 1'b0;
+            in_number_high <= 1'b0;
             in_slot <= '0;
         end else begin
             in_tap <= sig_tap;
             in_block <= sig_block;
             in_parity <= sig_frame_number[0];
+            in_number_high <= sig_frame_number[1];
             in_slot <= sig_frame_slot;
         end
     end
@@ -161,7 +165,7 @@ module csc_matcher #(
         for (int r = 0; r < RECORDS; r++) begin
             if (in_record == 3'(r)) begin
                 in_mask = mask[r*255 +: 255];
-                push_pair_slot = pair_slot[r*3 +: 3];
+                push_pair_slot = in_number_high ? pair_slot[(RECORDS + r)*3 +: 3] : pair_slot[r*3 +: 3];
             end
         end
     end
@@ -491,6 +495,7 @@ module csc_matcher #(
     logic [CHANNELS-1:0] judge_pick;
     logic [1:0]          judge_channel;
     logic [2:0]          judge_record;
+    logic                judge_upper;       // frame number bit 1 picks the pairing record
     logic                judge_start;
 
     always_comb begin
@@ -508,6 +513,9 @@ module csc_matcher #(
             end
         end
     end
+
+    // pairing by the end's own frame number
+    assign judge_upper = end_info[judge_record][1];
 
     for (genvar c = 0; c < CHANNELS; c++) begin : g_end
         logic arrival;
@@ -558,8 +566,9 @@ module csc_matcher #(
                 oldest[c] <= 1'b0;
                 watchdog_pending[c] <= 1'b0;
             end else begin
-                if (arrival && !other_waits) begin
-                    oldest[c] <= arrival_parity;
+                // An end that overwrites an unjudged end of its parity leaves the other record the older.
+                if (arrival) begin
+                    oldest[c] <= other_waits ? !arrival_parity : arrival_parity;
                 end else if (judge_clear[2*c +: 2] != 2'b00) begin
                     oldest[c] <= !oldest[c];
                 end
@@ -630,12 +639,12 @@ module csc_matcher #(
             j_score[d] <= score[judge_record][d];
             j_mismatched[d] <= mismatched[judge_record][d];
         end
-        j_valid <= candidate_valid[judge_record*5 +: 5];
+        j_valid <= judge_upper ? candidate_valid[(RECORDS + judge_record)*5 +: 5] : candidate_valid[judge_record*5 +: 5];
         j_checksum <= checksum[judge_record];
         j_blocks <= blocks[judge_record];
         j_end <= end_info[judge_record];
-        j_pair_valid <= pair_valid[judge_record];
-        j_pair_number <= pair_number[judge_record*10 +: 10];
+        j_pair_valid <= judge_upper ? pair_valid[RECORDS + judge_record] : pair_valid[judge_record];
+        j_pair_number <= judge_upper ? pair_number[(RECORDS + judge_record)*10 +: 10] : pair_number[judge_record*10 +: 10];
         j_camera_stalled <= camera_stalled[judge_channel];
         j_geometry_known <= camera_geometry_known[judge_channel];
         j_columns <= camera_columns[judge_channel*4 +: 4];
@@ -653,6 +662,8 @@ module csc_matcher #(
     logic [CHANNELS-1:0] frozen_state;
     logic [7:0]  incomplete_run [CHANNELS];
     logic [7:0]  dropped [CHANNELS];
+    logic [CHANNELS-1:0] end_number_known;
+    logic [9:0]  end_number [CHANNELS];
 
     // first compares and frame flags
     logic        k_winner12_valid;
@@ -667,7 +678,12 @@ module csc_matcher #(
     logic [7:0]  k_incomplete_run;
     logic        k_first12;
     logic        k_first34;
+    logic [7:0]  k_lost;
+    logic [9:0]  lost_gap;
     logic        clk_compare;
+
+    // frames of the channel between its last judged end and this one
+    assign lost_gap = j_end[9:0] - end_number[j_channel] - 10'd1;
 
     assign k_first12 = j_valid[0] && (!j_valid[1] || j_score[0] <= j_score[1]);
     assign k_first34 = j_valid[2] && (!j_valid[3] || j_score[2] <= j_score[3]);
@@ -695,6 +711,13 @@ module csc_matcher #(
         k_incomplete <= !(&j_valid && previous_all_valid[j_channel]);
         k_previous_frozen <= frozen_state[j_channel];
         k_incomplete_run <= incomplete_run[j_channel];
+        if (!j_frame || !end_number_known[j_channel]) begin
+            k_lost <= 8'd0;
+        end else if (lost_gap > 10'd255) begin
+            k_lost <= 8'hFF;
+        end else begin
+            k_lost <= lost_gap[7:0];
+        end
     end
 
     // second compare
@@ -757,6 +780,8 @@ module csc_matcher #(
     logic        flags_alarm;
     logic        verdict_enabled;
     logic        verdict_load;
+    logic [8:0]  dropped_sum;
+    logic [7:0]  dropped_total;
     logic        clk_verdict;
 
     always_comb begin
@@ -793,6 +818,8 @@ module csc_matcher #(
     end
 
     assign verdict_load = judge_stage[3] && verdict_enabled;
+    assign dropped_sum = {1'b0, dropped[j_channel]} + {1'b0, k_lost};
+    assign dropped_total = dropped_sum[8] ? 8'hFF : dropped_sum[7:0];
 
     csc_clock_gate u_gate_verdict (
         .clk         (clk),
@@ -822,7 +849,7 @@ module csc_matcher #(
         end else if (j_frame) begin
             verdict_words <= {j_checksum,
                               12'd0, n_score,
-                              dropped[j_channel], j_valid, n_delay, j_blocks, n_mismatched,
+                              dropped_total, j_valid, n_delay, j_blocks, n_mismatched,
                               4'h8, j_channel, j_end[9:0], flags};
         end else begin
             verdict_words <= {32'd0,
@@ -835,8 +862,10 @@ module csc_matcher #(
     for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
         logic        previous_load;
         logic        dropped_load;
+        logic        end_number_load;
         logic        clk_previous;
         logic        clk_dropped;
+        logic        clk_end_number;
         logic [31:0] channel_checksum;
         logic        channel_checksum_known;
         logic        channel_all_valid;
@@ -845,6 +874,9 @@ module csc_matcher #(
         logic        channel_frozen;
         logic [7:0]  channel_incomplete_run;
         logic [7:0]  channel_dropped;
+        logic [7:0]  dropped_field;
+        logic [9:0]  channel_end_number;
+        logic        channel_end_known;
 
         // previous frame verdict
         assign previous_load = verdict_load && j_frame && j_channel == 2'(c);
@@ -892,9 +924,37 @@ module csc_matcher #(
         assign frozen_state[c] = channel_frozen;
         assign incomplete_run[c] = channel_incomplete_run;
 
+        // last judged frame end, whether the channel is enabled or not
+        assign end_number_load = judge_stage[3] && j_frame && j_channel == 2'(c);
+
+        csc_clock_gate u_gate_end_number (
+            .clk         (clk),
+            .enable      (end_number_load | reset_held),
+            .test_enable (scan_en),
+            .gated_clk   (clk_end_number)
+        );
+
+        always_ff @(posedge clk_end_number or negedge rst_n) begin
+            if (!rst_n) begin
+                channel_end_number <= '0;
+                channel_end_known <= 1'b0;
+            end else if (end_number_load) begin
+                channel_end_number <= j_end[9:0];
+                channel_end_known <= 1'b1;
+            end else begin
+                channel_end_number <= '0;
+                channel_end_known <= 1'b0;
+            end
+        end
+
+        assign end_number[c] = channel_end_number;
+        assign end_number_known[c] = channel_end_known;
+
         // dropped verdicts, saturating
+        // A dropped verdict passes its own count on, lost ends included.
+        assign dropped_field = verdict_words[63:56];
         assign dropped_load = verdict_valid && verdict_words[27:26] == 2'(c)
-                              && (verdict_taken || (verdict_dropped && channel_dropped != 8'hFF));
+                              && (verdict_taken || (verdict_dropped && dropped_field != 8'hFF));
 
         csc_clock_gate u_gate_dropped (
             .clk         (clk),
@@ -907,7 +967,7 @@ module csc_matcher #(
             if (!rst_n) begin
                 channel_dropped <= '0;
             end else if (dropped_load && !verdict_taken) begin
-                channel_dropped <= channel_dropped + 8'd1;
+                channel_dropped <= dropped_field + 8'd1;
             end else begin
                 channel_dropped <= '0;
             end

@@ -50,7 +50,7 @@ module csc_sum_memory #(
 
     // lane start pulses are in stage 1, events in stage 8
     localparam int START_DELAY = 7;
-    localparam int QUEUE_DEPTH = 2;
+    localparam int QUEUE_DEPTH = 3;
 
     typedef struct packed {
         logic       truncated;
@@ -169,6 +169,7 @@ module csc_sum_memory #(
         row_frame_t row_frame;
         frame_end_t queue_head;
         frame_end_t queue_tail;
+        frame_end_t queue_third;
         frame_end_t queue [QUEUE_DEPTH];
         logic [1:0] queue_count;
 
@@ -210,6 +211,7 @@ module csc_sum_memory #(
         assign last_row = {row_active, row_late, row_drained, row_frame};
         assign queue[0] = queue_head;
         assign queue[1] = queue_tail;
+        assign queue[2] = queue_third;
 
         // Ends are queued in order: the round's own, then an event's.
         frame_end_t push     [2];
@@ -279,7 +281,7 @@ module csc_sum_memory #(
             end
         end
 
-        // queue of frame ends, two deep
+        // queue of frame ends, three deep
         frame_end_t queue_next [QUEUE_DEPTH];
         logic [1:0] count_next;
 
@@ -288,11 +290,12 @@ module csc_sum_memory #(
             count_next = queue_count;
             if (my_turn & emit) begin
                 queue_next[0] = queue[1];
+                queue_next[1] = queue[2];
                 count_next = queue_count - 2'd1;
             end
             for (int k = 0; k < 2; k++) begin
                 if ((2'(k) < pushes) & (count_next < 2'(QUEUE_DEPTH))) begin
-                    queue_next[count_next[0]] = push[k];
+                    queue_next[count_next] = push[k];
                     count_next = count_next + 2'd1;
                 end
             end
@@ -311,8 +314,9 @@ module csc_sum_memory #(
         // The queue gates open in every cycle in which an entry can change, not
         // only on a push. The push is settled too deep in the decision cycle to
         // drive a gate, so D stays the next state and holds when nothing moves.
+        // Entries 1 and 2 shift on a pop, so the tail gate opens with the head gate.
         assign head_load = event_valid[t] | (my_turn & (row_active | (queue_count != 2'd0)));
-        assign tail_load = event_valid[t] | (my_turn & row_active);
+        assign tail_load = event_valid[t] | (my_turn & (row_active | (queue_count != 2'd0)));
 
         csc_clock_gate u_gate_row_frame (
             .clk         (clk),
@@ -371,8 +375,10 @@ module csc_sum_memory #(
         always_ff @(posedge clk_tail or negedge rst_n) begin
             if (!rst_n) begin
                 queue_tail <= '0;
+                queue_third <= '0;
             end else begin
                 queue_tail <= queue_next[1];
+                queue_third <= queue_next[2];
             end
         end
 

@@ -37,6 +37,7 @@ module verdite_csc #(
 
     localparam int TAPS = 2 * CHANNELS;
     localparam int RECORDS = 2 * CHANNELS;     // two display frames a channel
+    localparam int PAIRS = 4 * CHANNELS;       // four display frame pairings a channel
 
     // scan chains are stitched after placement
     assign scan_out = '0;
@@ -263,10 +264,10 @@ module verdite_csc #(
     logic                   mask_write_valid;
     logic [1:0]             mask_write_channel;
     logic [254:0]           mask_write_bits;
-    logic [RECORDS-1:0]     pair_valid;
-    logic [RECORDS*10-1:0]  pair_number;
-    logic [RECORDS*3-1:0]   pair_slot;
-    logic [RECORDS*5-1:0]   candidate_valid;
+    logic [PAIRS-1:0]       pair_valid;
+    logic [PAIRS*10-1:0]    pair_number;
+    logic [PAIRS*3-1:0]     pair_slot;
+    logic [PAIRS*5-1:0]     candidate_valid;
     logic [CHANNELS-1:0]    camera_stalled;
     logic [CHANNELS-1:0]    camera_geometry_known;
     logic [CHANNELS*4-1:0]  camera_columns;
