@@ -64,32 +64,25 @@ check-lane-latency-fault: $(LANE_LATENCY_DIR)/files.f
 
 # END BURST AND THE BURST RUNS
 
-# Release 3.1's sources are the patched copy of make eco2-src. Its end queue
-# keeps the three ends of the end_burst run, and the four burst runs take ends
-# beyond the queue's depth. Both simulators run them.
-ECO2_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SRC_ROOT=$(BUILD_DIR)/eco2/src SIM_BUILD=$(BUILD_DIR)/eco2/sim
+# The end queue keeps the three ends of the end_burst run, and the four burst
+# runs take ends beyond the queue's depth. Both simulators run them.
 BURSTS_FAULT := $(CHECKS_DIR)/bursts_fault
+SIM_MAKE = $(MAKE) --no-print-directory -f tools/sim.mk
 
-.PHONY: check-end-burst check-bursts check-bursts-fault eco2-bench eco2-sim eco2-model-test
-check-end-burst: eco2-src
-	$(ECO2_SIM) RUN_NAMES=end_burst bench-end_burst sim-end_burst
+.PHONY: check-end-burst check-bursts check-bursts-fault
+check-end-burst:
+	$(SIM_MAKE) bench-end_burst sim-end_burst
 
-check-bursts: eco2-src
-	$(ECO2_SIM) RUN_NAMES="$(BURST_RUNS)" $(addprefix bench-,$(BURST_RUNS)) $(addprefix sim-,$(BURST_RUNS))
+check-bursts:
+	$(SIM_MAKE) $(addprefix bench-,$(BURST_RUNS)) $(addprefix sim-,$(BURST_RUNS))
 
-# The fault case runs release 3.0's RTL on 3.1's bursts case, which it must fail.
-check-bursts-fault: eco2-src
+# The fault case runs the bursts case on a copy of the RTL whose end queue is two
+# deep, as 3.0's was.
+check-bursts-fault:
+	@rm -rf $(BURSTS_FAULT) && mkdir -p $(BURSTS_FAULT)
+	@cp -r rtl $(BURSTS_FAULT)/rtl
+	@sed -i 's/QUEUE_DEPTH = 3;/QUEUE_DEPTH = 2;/' $(BURSTS_FAULT)/rtl/csc_sum_memory.sv
+	@grep -q 'QUEUE_DEPTH = 2;' $(BURSTS_FAULT)/rtl/csc_sum_memory.sv
 	@scripts/expect_failure.sh check_bursts tests/cases/bursts_fault/expected.txt $(BURSTS_FAULT)/run.log \
-	    bash -c '$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BURSTS_FAULT) \
-	        CASES_DIR=$(BUILD_DIR)/eco2/src/tests/cases RUN_NAMES=bursts bench-bursts; status=$$?; \
-	        cat $(BURSTS_FAULT)/logs/bursts.log; test $$status -eq 0 || exit 1'
-
-# Sign-off's twelve runs of 3.1 and the burst runs, in each simulator
-eco2-bench: eco2-src
-	$(ECO2_SIM) RUN_NAMES="$(RUNS_31) $(BURST_RUNS)" $(addprefix bench-,$(RUNS_31) $(BURST_RUNS))
-
-eco2-sim: eco2-src
-	$(ECO2_SIM) RUN_NAMES="$(RUNS_31) $(BURST_RUNS)" $(addprefix sim-,$(RUNS_31) $(BURST_RUNS))
-
-eco2-model-test: eco2-src
-	$(ECO2_SIM) model-test
+	    bash -c '$(SIM_MAKE) SRC_ROOT=$(BURSTS_FAULT) CASES_DIR=tests/cases SIM_BUILD=$(BURSTS_FAULT)/sim bench-bursts; \
+	        status=$$?; cat $(BURSTS_FAULT)/sim/logs/bursts.log; test $$status -eq 0 || exit 1'

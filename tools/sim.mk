@@ -38,28 +38,15 @@ CASES_DIR   ?= $(SRC_ROOT)/tests/cases
 # RUNS
 
 # plusargs of each run; the sign-off command appends +period_ns itself
-RUN_NAMES := workload delays jitter warmup frozen stalls settings blanking geometry link resets reset_random
-RUN_ARGS_workload     := +test=workload
-RUN_ARGS_delays       := +test=delays
-RUN_ARGS_jitter       := +test=jitter
-RUN_ARGS_warmup       := +test=warmup
-RUN_ARGS_frozen       := +test=frozen
-RUN_ARGS_stalls       := +test=stalls
-RUN_ARGS_settings     := +test=settings
-RUN_ARGS_blanking     := +test=blanking
-RUN_ARGS_geometry     := +test=geometry
-RUN_ARGS_link         := +test=link
-RUN_ARGS_resets       := +test=resets
+RUN_NAMES := workload delays jitter_blanking warmup_frozen stalls settings geometry end_burst bursts link resets reset_random
 RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+seed+7
 
-# release 3.1's runs: sign-off's twelve, then the four burst runs alone
-RUNS_31 := workload delays jitter_blanking warmup_frozen stalls settings geometry end_burst bursts link resets reset_random
+# runs kept outside sign-off's twelve: the parts that the combined runs join,
+# and the burst runs
+PART_RUNS := jitter warmup frozen blanking
 BURST_RUNS := burst_depth burst_pairing burst_armed burst_disabled
-RUN_ARGS_jitter_blanking := +test=jitter_blanking
-RUN_ARGS_warmup_frozen   := +test=warmup_frozen
-RUN_ARGS_end_burst       := +test=end_burst
-RUN_ARGS_bursts          := +test=bursts
-$(foreach run,$(BURST_RUNS),$(eval RUN_ARGS_$(run) := +test=$(run)))
+ALL_RUNS := $(RUN_NAMES) $(PART_RUNS) $(BURST_RUNS)
+$(foreach run,$(filter-out reset_random,$(ALL_RUNS)),$(eval RUN_ARGS_$(run) := +test=$(run)))
 CORE_PERIOD_NS        := 9.259
 
 # VECTORS
@@ -85,10 +72,10 @@ $(VERILATOR_BIN): $(DESIGN_FILES) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 	$(VERILATOR) $(VERILATOR_ARGS) $(KIT_MODELS) $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) \
 	    > $(SIM_BUILD)/verilator_build.log 2>&1 || (tail -40 $(SIM_BUILD)/verilator_build.log; false)
 
-.PHONY: bench $(addprefix bench-,$(RUN_NAMES))
+.PHONY: bench $(addprefix bench-,$(ALL_RUNS))
 bench: $(addprefix bench-,$(RUN_NAMES))
 
-$(addprefix bench-,$(RUN_NAMES)): bench-%: $(VERILATOR_BIN)
+$(addprefix bench-,$(ALL_RUNS)): bench-%: $(VERILATOR_BIN)
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
 	$(VERILATOR_BIN) $(RUN_ARGS_$*) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/logs/$*.log 2>&1; \
@@ -108,13 +95,13 @@ $(POPPY_LIST): $(DESIGN_FILES) $(CELL_MODELS) $(BENCH_FILES)
 	@mkdir -p $(POPPY_DIR)
 	printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(abspath $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES)) > $@
 
-.PHONY: sim $(addprefix sim-,$(RUN_NAMES))
+.PHONY: sim $(addprefix sim-,$(ALL_RUNS))
 sim: $(addprefix sim-,$(RUN_NAMES))
 
 # the random start state of reset_random is Poppy's own option there
 POPPY_EXTRA_reset_random := --two-state=random:$(SEED) --two-state-module verdite_csc
 
-$(addprefix sim-,$(RUN_NAMES)): sim-%: $(POPPY_LIST)
+$(addprefix sim-,$(ALL_RUNS)): sim-%: $(POPPY_LIST)
 	@mkdir -p $(SIM_BUILD)/logs
 	$(POPPY) sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(SEED) $(POPPY_EXTRA_$*) \
 	    $(filter-out +verilator+%,$(RUN_ARGS_$*)) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) \
