@@ -14,15 +14,14 @@ ROUTED_DEF := $(BUILD_DIR)/eco/eco.def
 ROUTED_SPEF := $(BUILD_DIR)/eco/eco.slow.spef
 routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
-OWN_CHECKS := check-release-def check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
+OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
     check-lef check-lef-pins check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
-    check-regions check-sram-clocks equivalence-rtl
+    check-regions check-sram-clocks
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
-# Release 3.1's checks: the patched sources' end burst and burst runs, and the
-# 3.0 checks pointed at the ECO's layout, its routing and its equivalence.
-OWN_CHECKS_31 := check-end-burst check-bursts check-bursts-fault eco2-check-route eco2-checks eco2-equivalence
+# Runs of the top-level testbench kept outside sign-off's twelve, in both simulators.
+FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -30,7 +29,7 @@ OWN_CHECKS_31 := check-end-burst check-bursts check-bursts-fault eco2-check-rout
 # check whose miss stands in signoff/pending under its target's name is open.
 own-checks:
 	@failed=""; open=""; \
-	for target in $(OWN_CHECKS) $(OWN_FAULTS) $(OWN_CHECKS_31); do \
+	for target in $(OWN_CHECKS) $(OWN_FAULTS) $(FUNCTION_CHECKS); do \
 	    echo "== $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target; then \
 	        if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
@@ -240,35 +239,10 @@ include tools/checks.mk
 check-route:
 	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt signoff/pending
 
-# The ECO's routing after route-21's: its summary's figures replace the flow's.
-eco2-check-route:
-	@python3 scripts/check_route.py --name verdite_csc-eco2 $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt \
-	    $(BUILD_DIR)/eco2/summary.txt signoff/pending
-
 check-route-fault:
 	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \
 	    python3 scripts/check_route.py tests/cases/route_fault/summary.txt tests/cases/route_fault/eco_summary.txt \
 	    tests/cases/route_fault/pending
-
-# RELEASED LAYOUT
-
-# The ECO of release 3.1 starts from route-21, so the final DEF that make rebuilds
-# must stay route-21's byte for byte. The sum is that of the released DEF, which
-# signoff-21 rebuilt from a clean clone. The fault case changes one byte of a copy.
-RELEASE_DEF_SHA256 := 02434e4364c4b8bd7f377adae62a6a8e4e9f4c9ef9a094960c11b9f7a55e64cb
-RELEASE_DEF ?= $(BUILD_DIR)/finish/final.def
-CHECK_RELEASE_DEF = scripts/check_sum.sh $(RELEASE_DEF_SHA256)
-
-.PHONY: check-release-def check-release-def-fault
-check-release-def:
-	@$(CHECK_RELEASE_DEF) $(RELEASE_DEF)
-
-check-release-def-fault:
-	@mkdir -p $(CHECKS_DIR)
-	@test -r $(RELEASE_DEF) || { echo "FAIL: no $(RELEASE_DEF) to damage"; exit 1; }
-	@sed '1s/^VERSION/version/' $(RELEASE_DEF) > $(CHECKS_DIR)/release_def_fault.def
-	@scripts/expect_failure.sh check_release_def tests/cases/release_def_fault/expected.txt \
-	    $(CHECKS_DIR)/release_def_fault.log $(CHECK_RELEASE_DEF) $(CHECKS_DIR)/release_def_fault.def
 
 # HAND-OFF PIN ORDER
 
@@ -277,25 +251,15 @@ pin-order: $(BUILD_DIR)/finish/final.def
 
 # SIGN-OFF
 
-# Every stage from a clean checkout to release 3.0's GDS and views, the check
-# that its final DEF is the released one, release 3.1's ECO and views, the
-# sign-off command in full on the ECO's layout, then the checks it does not
-# make. SIGNOFF_ARGS passes options such as --record or --release. The own
-# checks run whatever the verdict, and the target fails if any part fails.
-# make signoff-30 signs off release 3.0's layout alone, as signoff-21 did.
-.PHONY: signoff signoff-30 pin-order
-signoff: finish views check-release-def eco2 eco2-views
-	@{ signoff run signoff/$(DESIGN)-eco2.toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-eco2; \
-	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
-	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
-	    status=$$(cat $(BUILD_DIR)/signoff.status); \
-	    echo "sign-off command exit $$status, own checks exit $$checks"; \
-	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]
-
-signoff-30: finish views
+# Every stage from a clean checkout to GDS and the views, the sign-off command in
+# full, then the checks it does not make. SIGNOFF_ARGS passes options such as
+# --record or --release. The own checks run whatever the verdict, and the target
+# fails if any part fails.
+.PHONY: signoff pin-order
+signoff: finish views
 	@{ signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN); \
 	    echo $$? > $(BUILD_DIR)/signoff.status; } | tee $(BUILD_DIR)/signoff.log
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS_31=; checks=$$?; \
+	@$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	    status=$$(cat $(BUILD_DIR)/signoff.status); \
 	    echo "sign-off command exit $$status, own checks exit $$checks"; \
 	    [ $$status -eq 0 ] && [ $$checks -eq 0 ]

@@ -58,6 +58,9 @@ signoff_step() {
 
 step model_tests make model-test
 step signoff_function signoff_step "$build/signoff/ci-function" --only lock,design,bench,coverage,mutants
+step check_end_burst make check-end-burst
+step check_bursts make check-bursts
+step check_bursts_fault make check-bursts-fault
 
 # LAYOUT
 
@@ -113,31 +116,10 @@ step check_liberty_fault make check-liberty-fault
 step check_chains make check-chains
 step check_chains_fault make check-chains-fault
 
-# RELEASE 3.1: THE PATCHED SOURCES
-
-step check_release_def make check-release-def
-step check_release_def_fault make check-release-def-fault
-step eco2_model_tests make eco2-model-test
-step signoff_function_31 signoff run signoff/verdite_csc-eco2.toml --only lock,design,bench,coverage,mutants \
-    --out "$build/signoff/ci-function-31"
-step check_end_burst make check-end-burst
-step check_bursts make check-bursts
-step check_bursts_fault make check-bursts-fault
-
-# RELEASE 3.1: THE ECO ON ROUTE-21
-
-step eco2 make eco2
-step eco2_check_route make eco2-check-route
-step eco2_views make eco2-views
-pending_step eco2_checks eco2-checks make eco2-checks
-
 # EQUIVALENCE
 
 step equivalence_synth make equivalence-synth
 step equivalence_final make equivalence
-step equivalence_rtl make equivalence-rtl
-step equivalence_rtl_fault make equivalence-rtl-fault
-pending_step eco2_equivalence eco2-equivalence make eco2-equivalence
 
 echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
