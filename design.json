@@ -3,6 +3,7 @@
   "files": [
     "rtl/csc_sync.sv",
     "rtl/csc_reset_sync.sv",
+    "rtl/csc_shared_reset_sync.sv",
     "rtl/csc_clock_gate.sv",
     "rtl/csc_clock_mux.sv",
     "rtl/csc_sram_2p512x32.sv",

@@ -38,7 +38,6 @@ module csc_link #(
     logic fabric_rst_n;         // fabric framing, fabric pin only
     logic link_fabric_rst_n;    // link as a unit, fabric side
     logic link_core_rst_n;      // link as a unit, core side
-    logic link_rst_pin_n;
     logic core_active_seen;
 
     // CLOCKS AND RESETS
@@ -49,8 +48,6 @@ module csc_link #(
         .clk_out     (fabric_side_clk)
     );
 
-    assign link_rst_pin_n = core_rst_pin_n & fabric_rst_pin_n;
-
     csc_reset_sync u_fabric_reset (
         .clk       (fabric_side_clk),
         .rst_in_n  (fabric_rst_pin_n),
@@ -58,18 +55,23 @@ module csc_link #(
         .rst_out_n (fabric_rst_n)
     );
 
-    csc_reset_sync u_link_fabric_reset (
-        .clk       (fabric_side_clk),
-        .rst_in_n  (link_rst_pin_n),
-        .test_mode (test_mode),
-        .rst_out_n (link_fabric_rst_n)
+    // Each pin clears its own side of the link at once and the other side
+    // through a synchronizer, so no register is cleared between the edges of
+    // a clock that keeps running.
+    csc_shared_reset_sync u_link_fabric_reset (
+        .clk          (fabric_side_clk),
+        .local_rst_n  (fabric_rst_pin_n),
+        .remote_rst_n (core_rst_pin_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (link_fabric_rst_n)
     );
 
-    csc_reset_sync u_link_core_reset (
-        .clk       (core_clk),
-        .rst_in_n  (link_rst_pin_n),
-        .test_mode (test_mode),
-        .rst_out_n (link_core_rst_n)
+    csc_shared_reset_sync u_link_core_reset (
+        .clk          (core_clk),
+        .local_rst_n  (core_rst_pin_n),
+        .remote_rst_n (fabric_rst_pin_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (link_core_rst_n)
     );
 
     csc_sync #(
@@ -502,7 +504,8 @@ module csc_link #(
     assign response_start = !encoder_busy
                             && response_state == RESPONSE_READY
                             && outbound_free >= (response_long ? 5'd2 : 5'd1);
-    assign verdict_start = !encoder_busy
+    assign verdict_start = link_core_rst_n
+                           && !encoder_busy
                            && response_state != RESPONSE_READY
                            && verdict_valid
                            && outbound_free >= 5'd4;
