@@ -11,6 +11,22 @@ synth = "build/eco2/synth/verdite_csc.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
+# RESET CROSSINGS
+
+# Route-21's layout keeps release 3.0's link resets: the two pins are joined
+# ahead of the link's reset synchronizer in each domain.
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_link.u_fabric_reset.first", "u_link.u_fabric_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
+reason = "the link resets as a unit: either reset pin is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
+reason = "the core reset is released through a synchronizer, and joins the link's release in both domains"
+
 # ECO SIZE
 
 # No released cell may move. The ECO adds 5,542 cells, removes 700 and reroutes

@@ -111,18 +111,6 @@ from = ["u_link.u_link_core_reset.second"]
 reason = "the core side's link reset is passed to the fabric side as a level through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["fabric_rst_n"]
-to = ["u_link.u_fabric_reset.first", "u_link.u_fabric_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
-reason = "the link resets as a unit: either reset pin is released through a synchronizer in each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.first", "u_core_reset.second", "u_link.u_link_core_reset.first", "u_link.u_link_core_reset.second", "u_link.u_link_fabric_reset.first", "u_link.u_link_fabric_reset.second"]
-reason = "the core reset is released through a synchronizer, and joins the link's release in both domains"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_link.u_inbound.store"]
 to = ["u_link.word_data", "u_link.word_last"]
@@ -133,3 +121,6 @@ scheme = "qualified"
 from = ["u_link.u_outbound.store"]
 to = ["u_link.out_data", "u_link.out_last"]
 reason = "outbound FIFO words are read only below the synchronized write pointer"
+
+# The reset pins' own crossings differ between the tree's RTL and the ECO's
+# layout, so each configuration lists them.
