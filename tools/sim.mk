@@ -124,3 +124,17 @@ $(addprefix sim-,$(RUN_NAMES)): sim-%: $(POPPY_LIST)
 
 .PHONY: all
 all: bench sim
+
+# RESET CROSSINGS
+
+# The link alone in its own bench, with wire delay to the safety manager and
+# reset tree skew. SRC_ROOT points it at a copy of the sources, and the file list
+# is written on every run so that it always names that copy.
+RESET_CROSSING_DIR ?= $(SIM_BUILD)/reset_crossing
+
+.PHONY: check-reset-crossing
+check-reset-crossing:
+	@mkdir -p $(RESET_CROSSING_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(abspath $(CELL_MODELS) $(DESIGN_FILES) tb/link_reset_tb.sv) \
+	    > $(RESET_CROSSING_DIR)/files.f
+	@tools/reset_crossing.sh $(RESET_CROSSING_DIR)/files.f $(RESET_CROSSING_DIR)/sim.log
