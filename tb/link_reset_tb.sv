@@ -36,6 +36,21 @@
 `define LINK_SKEWED_FIFOS \
     `LINK_SKEW(u_inbound) `LINK_SKEW(u_outbound)
 
+// A reset pin can reach the write pointer of the FIFO that its own side writes
+// before it reaches the other side's synchronizer. The pointer is then cleared
+// early.
+`define LINK_CLEAR_EARLY(FIFO) \
+    begin \
+        force dut.FIFO.write_pointer = '0; \
+        force dut.FIFO.write_gray = '0; \
+    end
+
+`define LINK_CLEAR_RELEASE(FIFO) \
+    begin \
+        release dut.FIFO.write_pointer; \
+        release dut.FIFO.write_gray; \
+    end
+
 module link_reset_tb;
 
     localparam int CHANNELS = 3;
@@ -94,7 +109,7 @@ module link_reset_tb;
         KINDS
     } failure_t;
 
-    localparam int SCENARIOS = 7;
+    localparam int SCENARIOS = 9;
     localparam int MAX_STEPS = 100;
 
     int failures = 0;
@@ -105,6 +120,8 @@ module link_reset_tb;
     int step = 0;
     string trial_label = "first reset";
     bit watching = 1'b0;
+    bit core_pin_early = 1'b0;
+    bit fabric_pin_early = 1'b0;
 
     function automatic string kind_name(failure_t kind);
         case (kind)
@@ -190,11 +207,12 @@ module link_reset_tb;
     always @(posedge fabric_clk) last_fabric_edge = $realtime;
 
     // A register may change at its own clock's edge, or at any time while its
-    // own side's reset pin is low. The other side's reset must reach it
-    // through a synchronizer, on an edge.
+    // own side's reset pin is low or reaching it early. The other side's reset
+    // must reach it through a synchronizer, on an edge.
     function automatic void check_edge(bit core_side, string name);
         real since = $realtime - (core_side ? last_core_edge : last_fabric_edge);
-        if (!watching || !(core_side ? core_rst_n : fabric_rst_n) || since <= SETTLE_NS) begin
+        bit own_reset = core_side ? !core_rst_n || core_pin_early : !fabric_rst_n || fabric_pin_early;
+        if (!watching || own_reset || since <= SETTLE_NS) begin
             return;
         end
         fail(OFF_EDGE, $sformatf("%s side %s changed %.1f ns after a %s edge, its own reset pin %s high",
@@ -726,9 +744,27 @@ module link_reset_tb;
         end
     endtask
 
-    task automatic pulse_reset(bit core_side);
+    // With the pin ahead, it clears its own side's write pointer of the
+    // crossing FIFO TREE_SKEW_NS before it falls at the other side.
+    task automatic pulse_reset(bit core_side, bit pin_ahead = 1'b0);
+        if (pin_ahead) begin
+            if (core_side) begin
+                core_pin_early = 1'b1;
+                `LINK_CLEAR_EARLY(u_outbound)
+            end else begin
+                fabric_pin_early = 1'b1;
+                `LINK_CLEAR_EARLY(u_inbound)
+            end
+            #(TREE_SKEW_NS);
+        end
         if (core_side) core_rst_n = 1'b0;
         else fabric_rst_n = 1'b0;
+        if (pin_ahead) begin
+            if (core_side) `LINK_CLEAR_RELEASE(u_outbound)
+            else `LINK_CLEAR_RELEASE(u_inbound)
+            core_pin_early = 1'b0;
+            fabric_pin_early = 1'b0;
+        end
         #(RESET_HOLD_NS);
         if (core_side) core_rst_n = 1'b1;
         else fabric_rst_n = 1'b1;
@@ -758,14 +794,35 @@ module link_reset_tb;
     // An error reply has left, both outbound pointers are at 1 and the link is
     // idle. After a read reply first, the pointers are at 3 and the oldest
     // word is a header without last.
-    task automatic outbound_trial(real lead, bit read_first);
+    task automatic outbound_trial(real lead, bit read_first, bit pin_ahead);
         if (read_first) send_queue.push_back(read_packet(MATCH_LIMIT));
         send_queue.push_back(read_packet(16'h0020));
         drain(200);
         @(posedge fabric_clk);
-        #(FABRIC_PERIOD_NS - lead);
-        pulse_reset(1'b1);
+        #(2.0 * FABRIC_PERIOD_NS - lead - (pin_ahead ? TREE_SKEW_NS : 0.0));
+        pulse_reset(1'b1, pin_ahead);
         drain(50);
+    endtask
+
+    // A write has left the inbound FIFO, both its pointers are at 2 and the
+    // link is idle when the fabric reset falls, ahead at the write pointer.
+    task automatic inbound_idle_trial(real lead);
+        logic [31:0] registers_before [0:10];
+        logic [254:0] masks_before [CHANNELS];
+
+        send_queue.push_back(write_packet(CHANNEL_ENABLE, 32'h7));
+        drain(200);
+        registers_before = registers;
+        masks_before = masks;
+        @(posedge core_clk);
+        #(2.0 * CORE_PERIOD_NS - lead - TREE_SKEW_NS);
+        pulse_reset(1'b0, 1'b1);
+        send_queue.push_back(read_packet(CHANNEL_ENABLE));
+        drain(200);
+
+        if (registers != registers_before || masks != masks_before) begin
+            fail(REGISTERS, "a register or mask changed across the fabric reset with no write in flight");
+        end
     endtask
 
     // The fabric reset falls just before the core_clk edge at which control
@@ -867,11 +924,13 @@ module link_reset_tb;
         "fabric reset, register write",
         "fabric reset, mask write",
         "core reset in traffic",
-        "fabric reset in traffic"
+        "fabric reset in traffic",
+        "core reset ahead at the outbound write pointer, idle after an error reply",
+        "fabric reset ahead at the inbound write pointer, idle after a write"
     };
     real scenario_periods [SCENARIOS] = '{
         FABRIC_PERIOD_NS, FABRIC_PERIOD_NS, FABRIC_PERIOD_NS, CORE_PERIOD_NS, CORE_PERIOD_NS,
-        FABRIC_PERIOD_NS, CORE_PERIOD_NS
+        FABRIC_PERIOD_NS, CORE_PERIOD_NS, FABRIC_PERIOD_NS, CORE_PERIOD_NS
     };
     int scenario_steps [SCENARIOS];
     int scenario_failed [SCENARIOS];
@@ -908,12 +967,14 @@ module link_reset_tb;
             trial_kinds = 0;
             case (s)
                 0: inbound_trial(lead);
-                1: outbound_trial(lead, 1'b0);
-                2: outbound_trial(lead, 1'b1);
+                1: outbound_trial(lead, 1'b0, 1'b0);
+                2: outbound_trial(lead, 1'b1, 1'b0);
                 3: fabric_trial(lead, 1'b0);
                 4: fabric_trial(lead, 1'b1);
                 5: traffic_trial(lead, 1'b1);
                 6: traffic_trial(lead, 1'b0);
+                7: outbound_trial(lead, 1'b0, 1'b1);
+                8: inbound_idle_trial(lead);
             endcase
             if (trial_kinds != 0) scenario_failed[s]++;
             for (int kind = 0; kind < KINDS; kind++) begin
