@@ -21,7 +21,7 @@ OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
 # Runs of the top-level testbench kept outside sign-off's twelve, in both simulators.
-FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault
+FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-reset-crossing check-reset-crossing-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -529,3 +529,20 @@ check-sram-clocks-fault:
 	@$(SRAM_CLOCKS_INPUTS) CHECK_FAULT=tests/cases/sram_clock_fault/below_leaf.tcl \
 	    scripts/expect_failure.sh check_sram_clocks tests/cases/sram_clock_fault/expected.txt \
 	    $(CHECKS_DIR)/sram_clocks_fault.log $(CHECK_RUN) scripts/check_sram_clocks.tcl
+
+# RESET CROSSINGS
+
+# The link's reset crossing bench. The fault case runs it on a copy of the RTL in
+# which either reset pin clears both sides of the link at once, between the
+# edges of the other side's clock.
+RESET_CROSSING_FAULT := $(CHECKS_DIR)/reset_crossing_fault
+.PHONY: check-reset-crossing-fault
+check-reset-crossing-fault:
+	@rm -rf $(RESET_CROSSING_FAULT) && mkdir -p $(RESET_CROSSING_FAULT)
+	@cp -r rtl $(RESET_CROSSING_FAULT)/rtl
+	@sed -i 's/negedge local_rst_n)/negedge local_rst_n or negedge remote_rst_n)/; s/if (!local_rst_n)/if (!local_rst_n || !remote_rst_n)/' \
+	    $(RESET_CROSSING_FAULT)/rtl/csc_shared_reset_sync.sv
+	@grep -q 'negedge remote_rst_n' $(RESET_CROSSING_FAULT)/rtl/csc_shared_reset_sync.sv
+	@scripts/expect_failure.sh check_reset_crossing tests/cases/reset_crossing_fault/expected.txt \
+	    $(RESET_CROSSING_FAULT)/run.log bash -c '$(MAKE) --no-print-directory check-reset-crossing \
+	    SRC_ROOT=$(RESET_CROSSING_FAULT) RESET_CROSSING_DIR=$(RESET_CROSSING_FAULT)/sim || exit 1'
