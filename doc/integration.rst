@@ -708,7 +708,8 @@ it there:
   was lost, saturating at 255 (Verdite-CSC interface, Outbound packets). The
   safety manager must therefore read it as the verdicts of this channel not
   received since the last one sent, and not as link drops alone. A watchdog
-  verdict adds no lost ends, and a disabled channel counts none.
+  verdict adds no lost ends, and a gap found at an end judged while the
+  channel is disabled is not counted.
 * A lost camera end raises the geometry flag of the channel's next display
   verdict and restarts that channel's history, as a camera frame with a
   geometry error does.

@@ -316,9 +316,10 @@ The dropped count has two sources:
 A watchdog verdict adds no lost ends and carries the count that the channel
 holds. Only the link's drops raise that count, and each drop leaves the dropped
 verdict's own count plus one, so lost ends that a dropped frame verdict carried
-stay in it. A disabled channel sends no verdicts, so its lost ends are not
-counted, and a channel that is enabled again counts none from the time it was
-off. A lost end with no later end on its tap is never reported.
+stay in it. A disabled channel sends no verdicts. A gap found at an end judged
+while the channel is disabled is not counted. One found after the enable is,
+even for ends lost while the channel was off. A lost end with no later end on
+its tap is never reported.
 
 Ordering on the link
 ~~~~~~~~~~~~~~~~~~~~

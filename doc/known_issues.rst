@@ -21,8 +21,8 @@ Function
   matcher, and is acted on there:
 
   * A lost display end is counted in the dropped field of the channel's next
-    frame verdict (word 1 [31:24]). A disabled channel's losses are not
-    counted.
+    frame verdict (word 1 [31:24]). A gap found at an end judged while the
+    channel is disabled is not counted.
   * A lost camera end is taken as an error end. It disarms a threshold change
     armed on a lost frame, restarts the channel's history and sets the
     geometry flag of the channel's next display verdict.
@@ -47,9 +47,9 @@ Function
   parity. Frame ``n``'s mask and threshold hold until frame ``n + 2``'s
   ``sof``, and blocks of ``n`` scored after it take ``n + 2``'s, so frame
   ``n + 2`` must score no block while ``n`` is unjudged. Within the queue's
-  depth these bounds hold, because only a frame with no whole block row can
-  end within two rounds of the frame before it. The model refuses a run that
-  breaks them.
+  depth these bounds hold, because only a frame that is cut, or whose first
+  line holds no whole column, can end within two rounds of the frame before
+  it. The model refuses a run that breaks them.
 * The matcher keeps a channel's pending frame ends in two records by parity. A
   third end of one parity that arrives before the first is judged replaces it.
   The replaced frame gets no verdict and is counted as a lost end in the

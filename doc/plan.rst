@@ -175,7 +175,8 @@ Signature
 ~~~~~~~~~
 
 For a block of ``L`` lines (``L = 64``, or fewer in a partial last row) the
-pixel count is ``N = 128 L``. With ``S`` the luma sum, ``B0`` to ``B7`` the bin
+pixel count is ``N = 128 L``. A frame of fewer than 64 lines has one block row
+of ``L`` lines. With ``S`` the luma sum, ``B0`` to ``B7`` the bin
 sums, ``T = B0 + ... + B7`` and ``E`` the edge count:
 
 .. list-table::
@@ -274,10 +275,10 @@ Frame end queue
 Each tap queues the ends of its frames in the sum memory, in the order in which
 they end, and hands the oldest to the finalizer in its decision cycle (the
 tap's word-8 slot). A tap therefore emits at most one end a round, and none in
-a round whose decision cycle has a flush pending. A frame that is cut, or has
-no whole block row or column, pushes its end at its end event. Any other frame
-pushes its end when its drain is done, or when it is closed late. One cycle can
-push two ends: the draining frame's own, then the new event's.
+a round whose decision cycle has a flush pending. A frame that is cut, or
+whose first line holds no whole column, pushes its end at its end event. Any
+other frame pushes its end when its drain is done, or when it is closed late.
+One cycle can push two ends: the draining frame's own, then the new event's.
 
 The queue is three ends deep on every tap. The ``end_burst`` run sets that
 depth: a cut followed by two one-beat frames on consecutive cycles pushes
@@ -321,10 +322,14 @@ comes first), with ``GUARD_LINES`` sampled at the display ``sof``. One cycle of
 If the display frame is paired with camera frame ``p``, candidate delay ``d``
 (1 to 5) is camera frame ``p - d``. The slot of frame ``p`` may be in writing,
 but it is never read. Camera frame ``p + 1`` overwrites the slot of ``p - 5``.
-Its block ``b`` is written at least ``GUARD_LINES`` lines after the display's
-block ``b`` less one round of slot phase, so the reads of a display block are
-done first when a line takes 128 cycles or more at ``GUARD_LINES = 1``. Shorter
-lines need ``GUARD_LINES = 2``.
+
+The camera and display taps of a channel must keep equal line periods (they
+are genlocked). Camera frame ``p + 1`` then writes its block ``b`` at least
+``GUARD_LINES`` lines after the display's block ``b`` less one round of slot
+phase, so the reads of a display block are done first when a line takes 128
+cycles or more at ``GUARD_LINES = 1``. Shorter lines need ``GUARD_LINES = 2``.
+A display whose block rows fall behind its camera's can have delay 5 scored
+against camera frame ``p + 1``.
 
 A candidate is valid when camera frame ``p - d`` started no earlier than the
 channel's last history restart and ended without truncation or geometry error.
@@ -361,9 +366,10 @@ Records
    frame ``n``'s mask after a different mask has reached frame ``n + 2`` while
    ``n`` is unjudged. The matcher's scores are also kept in two records by
    parity, so frame ``n + 2`` must score no block while frame ``n`` is
-   unjudged. Within the queue's depth this holds, because only a frame with no
-   whole block row can end within two rounds of the frame before it. The model
-   refuses a run that breaks any of these bounds.
+   unjudged. Within the queue's depth this holds, because only a frame that is
+   cut, or whose first line holds no whole column, can end within two rounds of
+   the frame before it. The model refuses a run that breaks any of these
+   bounds.
 
 Matching and verdicts
 ---------------------
@@ -471,8 +477,9 @@ Display ends
 
    The channel's enable filters the count as it filters verdicts. A disabled
    channel's verdict is not issued and its lost count goes with it, while the
-   last end number still follows its ends, so a channel that is enabled again
-   counts nothing of the time it was off.
+   last end number still follows its ends. A gap found at an end judged while
+   the channel is disabled is not counted. One found after the enable is, even
+   for ends lost while the channel was off.
 
 Camera ends
    Control keeps the number that follows each channel's last camera end
