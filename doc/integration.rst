@@ -1085,9 +1085,6 @@ weaknesses are listed in Verdite-CSC known issues. These touch integration:
   burst (Changes for the chip from 3.0).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
-* Frame ends of different channels are judged in the order in which they reach
-  the matcher, so verdicts keep the order of frame ends only while scoring
-  keeps up (Verdite-CSC known issues, section Function).
 * Sign-off proves the final netlist equal to the synthesized one and the
   synthesized netlist equal to the RTL (signoff-20), with ``scan_en`` and
   ``test_mode`` low, and the chains are checked by simulation. Its RTL proof

@@ -186,6 +186,8 @@ well formed. Otherwise it sends one error packet and changes nothing.
    * - mask write to a channel at or above C
      - 4
 
+A packet with several faults gets the lowest of their codes.
+
 Outbound packets
 ~~~~~~~~~~~~~~~~
 
@@ -300,8 +302,9 @@ Verdict flags, word 0:
      -
 
 A watchdog verdict has flags stalled and watchdog, and every other field 0
-but the channel, the frame number (that of the display's last frame) and the
-dropped count.
+but the channel, the frame number (that of the display's last frame, or 1023
+when the display has had no frame since the core reset) and the dropped
+count.
 
 The dropped count has two sources:
 
@@ -405,7 +408,7 @@ and are ignored on write.
      - RW
      - [23:0]
      - 2,250,000
-     - ``sof`` watchdog, about 1.25 frames at 60 frames/s
+     - ``sof`` watchdog, about 1.25 frames at 60 frames/s; 0 acts as 1
    * - 0x0009
      - ``WARMUP_LIMIT``
      - RW

@@ -73,10 +73,6 @@ Function
   which control ignores. A run in which such a stale end changes the geometry
   would expect the wrong geometry flag. The ``burst_armed`` run keeps clear
   of it by running display 1 three lines behind its camera.
-* Frame ends of different channels are judged in the order they reach the
-  matcher, so an end whose last block is still being scored can be overtaken
-  by another channel's later end. The specification orders verdicts by frame
-  end, so this is within it only while scoring keeps up.
 * The link decoder takes a ``last`` word at most every second cycle.
 
 Mutants that no test reaches

@@ -43,7 +43,9 @@ Pixel 0 is the left one. There is no ready; every valid beat is taken.
   on a beat whose ``valid`` is low.
 * Beats may come with gaps inside a line. Horizontal and vertical blanking have
   no minimum, except the vertical blanking below.
-* After a core reset a tap ignores everything up to its first ``sof``.
+* After a core reset a tap ignores everything up to its first ``sof``. After
+  ``core_rst_n`` rises, a tap may ignore the beats of the first three
+  ``core_clk`` cycles, and it takes every later beat.
 
 Frame geometry
 ~~~~~~~~~~~~~~
@@ -69,10 +71,12 @@ its flags are. A camera frame with a geometry error restarts its channel's
 history.
 
 A ``sof`` that arrives while a frame is open (after its ``sof``, before its
-``eof``) ends the open frame as truncated. Its partial block row is discarded
-and the new frame starts cleanly. A truncated display frame gets a verdict at
-once, flagged truncated. A truncated camera frame restarts the channel's
-history.
+``eof``) ends the open frame as truncated. Its last block row is discarded,
+and of the row above it only the columns that the last row's first line
+completed are kept. The new frame starts cleanly. A truncated display frame
+gets a verdict at once, flagged truncated. The geometry flag of a truncated
+display frame is not specified. A truncated camera frame restarts the
+channel's history.
 
 Front end arithmetic
 --------------------
@@ -233,7 +237,9 @@ Drain after eof
 Late frame
    If the next ``sof`` arrives before the drain is done, the drain stops. The
    first-line reads of the new frame hand over the remaining columns, and the
-   old frame's end carries the late flag.
+   old frame's end carries the late flag. A frame whose vertical blanking is
+   at least the minimum (Minimum vertical blanking) is never late. Below it,
+   whether the frame is flagged late depends on the slot phase.
 
 Minimum vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +395,9 @@ as they are then:
 
 Delay
    The valid candidate with the least score; ties go to the smaller delay. It
-   is 0 when there is no valid candidate, and the score and count are then 0.
+   is 0 when there is no valid candidate. The least score and the mismatched
+   count are then 0, while blocks scored and the checksum still cover every
+   unmasked block.
 
 History incomplete
    Set unless all five candidates are valid in this verdict and in the
@@ -418,10 +426,12 @@ Stalled
    as the channel's previous display frame.
 
 Geometry
-   Set when the display frame had a geometry error, when its geometry differs
-   from the last valid camera frame's, or when a camera frame of the channel
-   ended with a geometry error, or its end was lost, since the previous
-   verdict.
+   Set when the display frame had a geometry error, or when its geometry
+   differs from the last valid camera frame's. With no valid camera frame
+   since the core reset, that comparison is not made. Also set when a camera
+   frame of the channel ended with a geometry error, or its end was lost,
+   since the channel's previous display frame end, whether its verdict was
+   issued or not.
 
 Late
    The display frame ended late.
@@ -436,7 +446,8 @@ No history
 
 Watchdog
    Each tap has a ``sof`` watchdog, which expires when ``WATCHDOG_CYCLES``
-   cycles pass with no ``sof`` and starts again from that point. The count
+   cycles pass with no ``sof`` and starts again from that point. A count at or
+   past a newly written ``WATCHDOG_CYCLES`` expires at once. The count
    starts at the end of the core reset, so a tap that is dead from reset is
    caught. When a display tap's watchdog expires, its channel issues a
    verdict at once with only the stalled and watchdog flags set.
@@ -447,8 +458,10 @@ of its latest verdict. The ``alarm`` pin is the OR of the alarm bits of the
 enabled channels, registered. A disabled channel issues no verdicts and runs
 no watchdog.
 
-Verdicts are issued in the order their frames end; verdicts that end in the
-same cycle go out lowest channel first.
+Verdicts of one channel keep frame order. Between channels they go out in the
+order they are judged (a frame once its end has reached the matcher and its
+last block is scored, a watchdog expiry at once), lowest channel first within
+a cycle.
 
 Lost frame ends
 ~~~~~~~~~~~~~~~
@@ -515,11 +528,13 @@ Corner cases
 * The previous camera frame's geometry, for a restart, is that of the previous
   camera frame end of any kind. Geometry is the column and block row count.
 * A watchdog verdict sets the channel's alarm bit. It is not the channel's
-  previous verdict for the checksum, frozen, warm-up or pairing rules.
+  previous verdict for the checksum, frozen, warm-up, pairing or geometry
+  rules.
 * No history counts the verdict being judged, so with ``WARMUP_LIMIT = 12`` it
   rises on the 13th incomplete verdict in a row.
 * A disabled channel's frame ends change none of its verdict state, except the
-  matcher's last end number (Lost frame ends).
+  matcher's last end number (Lost frame ends) and the camera errors and lost
+  camera ends held for the geometry flag, which its display ends clear.
 * A watchdog expires in the cycle its count reaches ``WATCHDOG_CYCLES``.
 * A verdict judged while the link is in reset is dropped and counted.
 * An outbound packet is cut by a core reset, and closed by the abort word, when
