@@ -235,11 +235,13 @@ balanced again against the figures above.
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and clears every
-control register at once, and each is released through a two-stage
-synchronizer (``csc_reset_sync``) in every clock domain it reaches. A reset
-must be held low for at least 50 ns, five cycles of either clock, with both
-clocks running, so that every release synchronizer sees it.
+Both resets are active low. Each pin is asserted asynchronously in its own
+clock domain and clears the registers there at once, and it reaches the link's
+side in the other domain through a two-stage synchronizer on that domain's
+clock. Each is released through a two-stage synchronizer in every clock domain
+it reaches. A reset must be held low for at least 50 ns with both clocks
+running, so that both sides of the link are in reset together and every
+release synchronizer sees it (Verdite-CSC specification, Resets).
 
 The two resets are independent, and either can be asserted or released alone
 in any order:
@@ -258,16 +260,23 @@ in any order:
        ``last``.
    * - ``fabric_rst_n``
      - The fabric side restarts and the link resets as a unit. Video logic,
-       history, registers and masks keep running. Verdicts judged while the
-       link is in reset are dropped and counted.
+       history, registers and masks keep running. No verdict starts while the
+       link is in reset, so verdicts judged then are dropped and counted.
    * - both
      - Both of the above, and the fabric side starts with no open packet.
 
-The link resets as a unit. Either reset, synchronized into both domains, holds
-both FIFOs and both packet machines until each side has seen its release.
-``msg_in_ready`` is low while either side is in reset. The safety manager must
-reset its own packet state on the same ``fabric_rst_n``, so that the first
-word after the reset is a header on both sides.
+The link resets as a unit. Either reset holds both FIFOs and both packet
+machines until each side has seen its release. Verdicts already in the
+encoder or the outbound FIFO when the link resets are lost and not counted.
+The safety manager must reset its own packet state on the same
+``fabric_rst_n``, so that the first word after the reset is a header on both
+sides.
+
+``msg_in_ready`` is low while either side is in reset. It falls at once with
+``fabric_rst_n``. After ``core_rst_n`` falls it falls at a ``fabric_clk``
+edge, within three ``fabric_clk`` cycles. After both pins have risen it rises
+at the fourth ``fabric_clk`` edge after the later rise, or the sixth at the
+latest.
 
 The chip has no budget to meet on the reset pins. Inside the block they are
 bounded to 9.259 ns from the pin, with no hold check. In function mode the

@@ -133,7 +133,9 @@ the final word. A word moves in a cycle of ``fabric_clk`` where ``valid`` and
 ``ready`` are both high. Once ``msg_out_valid`` is high, the word and ``last``
 hold until taken, and ``msg_out_data`` and ``msg_out_last`` are 0 while
 ``msg_out_valid`` is low. ``msg_in_ready`` is low while either side of the link is in
-reset, and while the inbound FIFO is full.
+reset, and while the inbound FIFO is full. It changes only at ``fabric_clk``
+edges, except that it falls at once with ``fabric_rst_n`` (Verdite-CSC
+specification, Resets).
 
 Header
 ~~~~~~

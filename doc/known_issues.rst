@@ -183,11 +183,12 @@ and fabric clock edge, and found no difference.
   edge. The term matters only to a two-state simulator that starts with
   ``core_rst_n`` already low and applies the clear at an edge.
 * ``csc_link_fifo`` inbound read pointer synchronizer (``u_read_sync``)
-  without reset: every link reset clears the core side's read pointer at
-  once, and the pointer stays zero until the fabric side has left reset and
-  written a word. A reset held for the 50 ns that the integration notes ask
-  for in their Resets section, with both clocks running, shifts that zero
-  through both stages, so they hold their reset value when the reset ends.
+  without reset: every link reset clears the core side's read pointer, a
+  fabric reset within three ``core_clk`` cycles, and the pointer stays zero
+  until the fabric side has left reset and written a word. A reset held for
+  the 50 ns that the integration notes ask for in their Resets section, with
+  both clocks running, shifts that zero through both stages, so they hold
+  their reset value when the reset ends.
 
 Layout
 ------

@@ -539,7 +539,8 @@ Corner cases
 * A verdict judged while the link is in reset is dropped and counted.
 * An outbound packet is cut by a core reset, and closed by the abort word, when
   its header or a later word was offered and its ``last`` word was not yet
-  offered. A packet whose ``last`` word is on offer completes.
+  offered by the time the reset reaches the link's fabric side (Resets). A
+  packet whose ``last`` word is on offer then completes.
 * A late or truncated frame and its successor never share pairing, mask,
   threshold, scores or end record. Further frames of the channel are bounded
   as in Frame pairing: a frame keeps its pairing until the channel decides its
@@ -565,11 +566,19 @@ decoded.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-``csc_reset_sync`` in each clock domain. Each must be held low for at least
-50 ns, five cycles of either clock. Asynchronous assertion clears every
-control register at once; the minimum length lets both two-stage release
-synchronizers see the reset in each domain.
+Both resets are active low. Each pin asserts asynchronously in its own clock
+domain (``core_rst_n`` on ``core_clk``, ``fabric_rst_n`` on ``fabric_clk``) and
+clears the registers there at once. It reaches the link's side in the other
+domain through a two-stage synchronizer on that domain's clock, so it clears
+those registers just after a clock edge. Both pins are released through
+two-stage synchronizers in every domain they reach.
+
+Each reset must be held low for at least 50 ns with both clocks running. The
+other domain's side of the link is in reset at most three of its clock periods
+after the pin falls (30 ns on ``fabric_clk``, 27.8 ns on ``core_clk``), and
+the pin's own side is released at least one clock period after it rises. A
+50 ns reset therefore holds both sides of the link in reset together for at
+least 29 ns, and every release synchronizer sees it.
 
 .. list-table::
    :header-rows: 1
@@ -585,18 +594,28 @@ synchronizers see the reset in each domain.
        that was open is dropped up to its ``last``.
    * - ``fabric_rst_n`` alone
      - The fabric side restarts and the link resets as a unit. Video logic,
-       history, registers and masks keep running. Verdicts judged while the
-       link is in reset are dropped and counted. The safety manager resets its
-       own packet state on the same ``fabric_rst_n``, so the first word after
-       it is a header on both sides.
+       history, registers and masks keep running. No verdict starts while the
+       link's core side is in reset, from the third ``core_clk`` edge after
+       ``fabric_rst_n`` falls to the second after it rises (each one edge later
+       at the latest), so verdicts judged then are dropped and counted. The
+       safety manager resets its own packet state on the same
+       ``fabric_rst_n``, so the first word after it is a header on both
+       sides.
    * - both
      - Both of the above; the fabric side starts with no open packet.
 
-The link resets as a unit. Either reset, synchronized into both domains, holds
-both FIFOs' pointers and both packet machines until each side has seen its
-release. ``msg_in_ready`` is low while either side is in reset. The encoder
-starts a packet only when all of it fits in the outbound FIFO, and the decoder
-acts on a packet only when its ``last`` word arrives well formed.
+The link resets as a unit. Either reset holds both FIFOs' pointers and both
+packet machines until each side has seen its release. Verdicts already in the
+encoder or the outbound FIFO when the link resets are lost and not counted. The
+encoder starts a packet only when all of it fits in the outbound FIFO, and the
+decoder acts on a packet only when its ``last`` word arrives well formed.
+
+``msg_in_ready`` is low while either side is in reset. It falls with
+``fabric_rst_n`` at once, since the safety manager is in reset on the same pin.
+After ``core_rst_n`` falls it falls at a ``fabric_clk`` edge, within three
+``fabric_clk`` cycles (two in a zero-delay simulation). After both pins have
+risen it rises at the fourth ``fabric_clk`` edge after the later rise, or the
+sixth at the latest.
 
 Front-end stage balance
 -----------------------
@@ -662,8 +681,8 @@ Clocks, modes and test
      - the link's fabric side only
 
 There are no generated clocks. In ``test_mode`` the ``csc_clock_mux`` feeds
-the fabric side from ``core_clk`` and ``csc_reset_sync`` passes the reset pins
-straight through, so that shift runs on one clock.
+the fabric side from ``core_clk`` and the reset synchronizers pass the reset
+pins straight through, so that shift runs on one clock.
 
 .. list-table::
    :header-rows: 1
