@@ -304,9 +304,9 @@ Verdict flags, word 0:
      -
 
 A watchdog verdict has flags stalled and watchdog, and every other field 0
-but the channel, the frame number (that of the display's last frame, or 1023
-when the display has had no frame since the core reset) and the dropped
-count.
+but the channel, the frame number (that of the display's last frame when the
+watchdog expired, or 1023 when the display has had no frame since the core
+reset) and the dropped count.
 
 The dropped count has two sources:
 
@@ -416,7 +416,8 @@ and are ignored on write.
      - RW
      - [7:0]
      - 12
-     - verdicts in a row with history incomplete before no history is raised
+     - verdicts in a row with history incomplete that are allowed; no history
+       rises on the next one
    * - 0x000A
      - ``ALARM_STATUS``
      - RO

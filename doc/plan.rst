@@ -323,7 +323,10 @@ A display frame is paired with the last camera frame of its channel whose
 ``sof`` came no later than the pairing decision. The decision is taken on the
 display's ``GUARD_LINES``-th ``eol`` after its ``sof`` (or its ``eof`` if that
 comes first), with ``GUARD_LINES`` sampled at the display ``sof``. One cycle of
-``sof`` jitter between the taps then cannot move the pairing.
+``sof`` jitter between the taps then cannot move the pairing. Only the frame's
+own end decides it at its ``eof``, so a display frame that starts 1 to 6
+cycles after the previous frame's ``eof`` is still paired at its own guard
+line.
 
 If the display frame is paired with camera frame ``p``, candidate delay ``d``
 (1 to 5) is camera frame ``p - d``. The slot of frame ``p`` may be in writing,
@@ -337,8 +340,10 @@ cycles or more at ``GUARD_LINES = 1``. Shorter lines need ``GUARD_LINES = 2``.
 A display whose block rows fall behind its camera's can have delay 5 scored
 against camera frame ``p + 1``.
 
-A candidate is valid when camera frame ``p - d`` started no earlier than the
-channel's last history restart and ended without truncation or geometry error.
+A candidate is valid when camera frame ``p - d`` itself started no earlier than
+the channel's last history restart and ended without truncation or geometry
+error. Validity belongs to the frame, not to its slot, so a newer camera frame
+that has taken the slot never makes ``p - d`` valid.
 
 History restart
    The channel's history restarts when a camera frame ends truncated or with a
@@ -450,7 +455,10 @@ Watchdog
    past a newly written ``WATCHDOG_CYCLES`` expires at once. The count
    starts at the end of the core reset, so a tap that is dead from reset is
    caught. When a display tap's watchdog expires, its channel issues a
-   verdict at once with only the stalled and watchdog flags set.
+   verdict at once with only the stalled and watchdog flags set. Its frame
+   number is that of the display's last frame at the expiry. Expiries that
+   come while the channel's watchdog verdict waits give that one verdict,
+   which carries the number at the last of them.
 
 The alarm flags are no-match, frozen, over-delay, stalled, geometry, late,
 truncated and no history. A channel's alarm bit is the OR of the alarm flags
@@ -521,7 +529,8 @@ Camera ends
 Corner cases
 ~~~~~~~~~~~~
 
-* Candidate validity is judged with the verdict, not at the pairing.
+* Candidate validity is judged with the verdict, not at the pairing. A frame
+  ``p - d`` whose end has not reached control by then is not valid.
 * A display frame with no paired camera frame (no camera ``sof`` yet) has no
   valid candidate. The same-camera-frame rule applies only when this frame and
   the previous one were both paired.
@@ -531,7 +540,7 @@ Corner cases
   previous verdict for the checksum, frozen, warm-up, pairing or geometry
   rules.
 * No history counts the verdict being judged, so with ``WARMUP_LIMIT = 12`` it
-  rises on the 13th incomplete verdict in a row.
+  rises on the 13th incomplete verdict in a row, and with 255 on the 256th.
 * A disabled channel's frame ends change none of its verdict state, except the
   matcher's last end number (Lost frame ends) and the camera errors and lost
   camera ends held for the geometry flag, which its display ends clear.
