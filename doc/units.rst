@@ -39,6 +39,10 @@ Wrappers
    * - ``csc_reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
      - two-stage release; ``rst_in_n`` passes straight through in test mode
+   * - ``csc_shared_reset_sync``
+     - ``clk``, ``local_rst_n``, ``remote_rst_n``, ``test_mode``, ``rst_out_n``
+     - ``local_rst_n`` asserts at once, ``remote_rst_n`` through two stages;
+       two-stage release; the AND of both passes straight through in test mode
    * - ``csc_clock_mux``
      - ``clk_func``, ``clk_test``, ``select_test``, ``clk_out``
      - kit mux cell; ``select_test`` is ``test_mode``
@@ -197,8 +201,10 @@ csc_link
 --------
 
 The link takes the raw ``core_rst_n`` and ``fabric_rst_n`` pins and makes its
-own resets. The AND of both pins is released by one ``csc_reset_sync`` in each
-domain, and holds both FIFOs' pointers, the decoder and the encoder. A third
+own resets. In each domain a ``csc_shared_reset_sync`` makes the link's reset,
+which holds both FIFOs' pointers, the decoder and the encoder. That domain's
+own pin clears it at once, and the other domain's pin reaches it through two
+stages on that domain's clock, so it lands just after a clock edge. A third
 ``csc_reset_sync`` releases ``fabric_rst_n`` alone in the fabric domain; it
 resets the outbound word register and the packet framing of both directions,
 which therefore survive a core reset. The core side's link reset reaches the
@@ -269,8 +275,9 @@ history bookkeeping. It takes the link's register ports, the lanes'
 ``frame_start``, ``line_end`` and ``setting_changed`` (all taps), the camera
 lanes' ``frame_number`` and ``frame_slot`` (``camera_frame_number``,
 ``camera_frame_slot``), the display lanes' ``frame_number``
-(``display_frame_number``), all lanes' ``event_valid`` and
-``event_truncated``, and the finalizer's ``fin_end_*`` ports.
+(``display_frame_number``) and ``event_frame_number``, all lanes'
+``event_valid`` and ``event_truncated``, and the finalizer's ``fin_end_*``
+ports.
 ``reg_write_data`` is 24 bits wide, the widest register.
 
 A late or truncated display frame is judged after the next frame of its
@@ -321,16 +328,17 @@ later.
      - read back as ``ALARM_STATUS``
 
 The pairing is decided on the display's ``GUARD_LINES``-th ``line_end``, on its
-lane ``event_valid`` of an ``eof``, or on the next ``frame_start`` if the frame
-is cut before either. The camera's ``frame_start`` in the same cycle counts.
+lane ``event_valid`` of an ``eof`` whose ``event_frame_number`` is the frame's
+own, or on the next ``frame_start`` if the frame is cut before either. The camera's ``frame_start`` in the same cycle counts.
 The lane shows the new frame number in the cycle of its ``frame_start``, so a
 decision taken on a ``frame_start`` goes to the other record.
 
-Validity is kept as one bit a slot. A clean camera end sets its slot's bit. A
-truncated or faulty end clears all bits, and a geometry change leaves only the
-ending frame's bit set. A new ``EDGE_THRESHOLD`` at a camera ``sof`` clears
-all bits and ignores the ends of older frames until that frame ends. The
-candidates are then the bits of slots ``p - 1`` to ``p - 5``.
+Validity is that of camera frame ``p - d`` itself, kept from the camera ends
+since the channel's last history restart, so a newer frame in its slot never
+counts for it. A clean camera end adds its frame, and a geometry change or lost
+ends make the ending frame the first valid one. A truncated or faulty end
+leaves no frame valid. A new ``EDGE_THRESHOLD`` at a camera ``sof`` leaves no
+frame valid and ignores the ends of older frames until that frame ends.
 
 Each watchdog counts from the release of the core reset, restarts on its tap's
 ``frame_start`` and on expiry, and is held at 0 while its channel is disabled.
