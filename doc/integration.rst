@@ -691,7 +691,7 @@ routed layout (route-21). The ECO adds and resizes cells and reroutes the nets
 that it touches, but moves no cell of 3.0, so 3.1 is a drop-in for 3.0. The
 outline, the pins and their places, the LEF with its supply pins and
 obstructions, and the macro places are 3.0's, and so are the port budgets, the
-resets and the test procedure. The chip takes a new netlist, GDS, SPEF and
+reset requirements and the test procedure. The chip takes a new netlist, GDS, SPEF and
 Liberty views, and a new chain order, because the ECO's new registers join the
 scan chains as scan flops.
 
@@ -723,8 +723,12 @@ it there:
   verdict and restarts that channel's history, as a camera frame with a
   geometry error does.
 
-A loss with no later end on its tap is never reported. The pins, packet
-formats and registers are otherwise 3.0's.
+A loss with no later end on its tap is never reported.
+
+After ``core_rst_n`` falls, ``msg_in_ready`` now falls at a ``fabric_clk`` edge,
+within three cycles, and a word taken before then is taken on both sides.
+Verdicts judged while the link is in reset are counted in the dropped-verdict
+field (Resets). The pins, packet formats and registers are otherwise 3.0's.
 
 Figures of 3.1
 ~~~~~~~~~~~~~~

@@ -324,7 +324,7 @@ A display frame is paired with the last camera frame of its channel whose
 display's ``GUARD_LINES``-th ``eol`` after its ``sof`` (or its ``eof`` if that
 comes first), with ``GUARD_LINES`` sampled at the display ``sof``. One cycle of
 ``sof`` jitter between the taps then cannot move the pairing. Only the frame's
-own end decides it at its ``eof``, so a display frame that starts 1 to 6
+own ``eof`` can take the decision early, so a display frame that starts 1 to 6
 cycles after the previous frame's ``eof`` is still paired at its own guard
 line.
 
