@@ -235,11 +235,13 @@ balanced again against the figures above.
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and clears every
-control register at once, and each is released through a two-stage
-synchronizer (``csc_reset_sync``) in every clock domain it reaches. A reset
-must be held low for at least 50 ns, five cycles of either clock, with both
-clocks running, so that every release synchronizer sees it.
+Both resets are active low. Each pin is asserted asynchronously in its own
+clock domain and clears the registers there at once, and it reaches the link's
+side in the other domain through a two-stage synchronizer on that domain's
+clock. Each is released through a two-stage synchronizer in every clock domain
+it reaches. A reset must be held low for at least 50 ns with both clocks
+running, so that both sides of the link are in reset together and every
+release synchronizer sees it (Verdite-CSC specification, Resets).
 
 The two resets are independent, and either can be asserted or released alone
 in any order:
@@ -258,16 +260,23 @@ in any order:
        ``last``.
    * - ``fabric_rst_n``
      - The fabric side restarts and the link resets as a unit. Video logic,
-       history, registers and masks keep running. Verdicts judged while the
-       link is in reset are dropped and counted.
+       history, registers and masks keep running. No verdict starts while the
+       link is in reset, so verdicts judged then are dropped and counted.
    * - both
      - Both of the above, and the fabric side starts with no open packet.
 
-The link resets as a unit. Either reset, synchronized into both domains, holds
-both FIFOs and both packet machines until each side has seen its release.
-``msg_in_ready`` is low while either side is in reset. The safety manager must
-reset its own packet state on the same ``fabric_rst_n``, so that the first
-word after the reset is a header on both sides.
+The link resets as a unit. Either reset holds both FIFOs and both packet
+machines until each side has seen its release. Verdicts already in the
+encoder or the outbound FIFO when the link resets are lost and not counted.
+The safety manager must reset its own packet state on the same
+``fabric_rst_n``, so that the first word after the reset is a header on both
+sides.
+
+``msg_in_ready`` is low while either side is in reset. It falls at once with
+``fabric_rst_n``. After ``core_rst_n`` falls it falls at a ``fabric_clk``
+edge, within three ``fabric_clk`` cycles. After both pins have risen it rises
+at the fourth ``fabric_clk`` edge after the later rise, or the sixth at the
+latest.
 
 The chip has no budget to meet on the reset pins. Inside the block they are
 bounded to 9.259 ns from the pin, with no hold check. In function mode the
@@ -682,7 +691,7 @@ routed layout (route-21). The ECO adds and resizes cells and reroutes the nets
 that it touches, but moves no cell of 3.0, so 3.1 is a drop-in for 3.0. The
 outline, the pins and their places, the LEF with its supply pins and
 obstructions, and the macro places are 3.0's, and so are the port budgets, the
-resets and the test procedure. The chip takes a new netlist, GDS, SPEF and
+reset requirements and the test procedure. The chip takes a new netlist, GDS, SPEF and
 Liberty views, and a new chain order, because the ECO's new registers join the
 scan chains as scan flops.
 
@@ -708,13 +717,18 @@ it there:
   was lost, saturating at 255 (Verdite-CSC interface, Outbound packets). The
   safety manager must therefore read it as the verdicts of this channel not
   received since the last one sent, and not as link drops alone. A watchdog
-  verdict adds no lost ends, and a disabled channel counts none.
+  verdict adds no lost ends, and a gap found at an end judged while the
+  channel is disabled is not counted.
 * A lost camera end raises the geometry flag of the channel's next display
   verdict and restarts that channel's history, as a camera frame with a
   geometry error does.
 
-A loss with no later end on its tap is never reported. The pins, packet
-formats and registers are otherwise 3.0's.
+A loss with no later end on its tap is never reported.
+
+After ``core_rst_n`` falls, ``msg_in_ready`` now falls at a ``fabric_clk`` edge,
+within three cycles, and a word taken before then is taken on both sides.
+Verdicts judged while the link is in reset are counted in the dropped-verdict
+field (Resets). The pins, packet formats and registers are otherwise 3.0's.
 
 Figures of 3.1
 ~~~~~~~~~~~~~~
@@ -1084,9 +1098,6 @@ weaknesses are listed in Verdite-CSC known issues. These touch integration:
   burst (Changes for the chip from 3.0).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
-* Frame ends of different channels are judged in the order in which they reach
-  the matcher, so verdicts keep the order of frame ends only while scoring
-  keeps up (Verdite-CSC known issues, section Function).
 * Sign-off proves the final netlist equal to the synthesized one and the
   synthesized netlist equal to the RTL (signoff-20), with ``scan_en`` and
   ``test_mode`` low, and the chains are checked by simulation. Its RTL proof

@@ -133,7 +133,9 @@ the final word. A word moves in a cycle of ``fabric_clk`` where ``valid`` and
 ``ready`` are both high. Once ``msg_out_valid`` is high, the word and ``last``
 hold until taken, and ``msg_out_data`` and ``msg_out_last`` are 0 while
 ``msg_out_valid`` is low. ``msg_in_ready`` is low while either side of the link is in
-reset, and while the inbound FIFO is full.
+reset, and while the inbound FIFO is full. It changes only at ``fabric_clk``
+edges, except that it falls at once with ``fabric_rst_n`` (Verdite-CSC
+specification, Resets).
 
 Header
 ~~~~~~
@@ -185,6 +187,8 @@ well formed. Otherwise it sends one error packet and changes nothing.
      - 3
    * - mask write to a channel at or above C
      - 4
+
+A packet with several faults gets the lowest of their codes.
 
 Outbound packets
 ~~~~~~~~~~~~~~~~
@@ -300,8 +304,9 @@ Verdict flags, word 0:
      -
 
 A watchdog verdict has flags stalled and watchdog, and every other field 0
-but the channel, the frame number (that of the display's last frame) and the
-dropped count.
+but the channel, the frame number (that of the display's last frame when the
+watchdog expired, or 1023 when the display has had no frame since the core
+reset) and the dropped count.
 
 The dropped count has two sources:
 
@@ -316,9 +321,10 @@ The dropped count has two sources:
 A watchdog verdict adds no lost ends and carries the count that the channel
 holds. Only the link's drops raise that count, and each drop leaves the dropped
 verdict's own count plus one, so lost ends that a dropped frame verdict carried
-stay in it. A disabled channel sends no verdicts, so its lost ends are not
-counted, and a channel that is enabled again counts none from the time it was
-off. A lost end with no later end on its tap is never reported.
+stay in it. A disabled channel sends no verdicts. A gap found at an end judged
+while the channel is disabled is not counted. One found after the enable is,
+even for ends lost while the channel was off. A lost end with no later end on
+its tap is never reported.
 
 Ordering on the link
 ~~~~~~~~~~~~~~~~~~~~
@@ -404,13 +410,14 @@ and are ignored on write.
      - RW
      - [23:0]
      - 2,250,000
-     - ``sof`` watchdog, about 1.25 frames at 60 frames/s
+     - ``sof`` watchdog, about 1.25 frames at 60 frames/s; 0 acts as 1
    * - 0x0009
      - ``WARMUP_LIMIT``
      - RW
      - [7:0]
      - 12
-     - verdicts in a row with history incomplete before no history is raised
+     - verdicts in a row with history incomplete that are allowed; no history
+       rises on the next one
    * - 0x000A
      - ``ALARM_STATUS``
      - RO

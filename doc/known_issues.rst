@@ -21,8 +21,8 @@ Function
   matcher, and is acted on there:
 
   * A lost display end is counted in the dropped field of the channel's next
-    frame verdict (word 1 [31:24]). A disabled channel's losses are not
-    counted.
+    frame verdict (word 1 [31:24]). A gap found at an end judged while the
+    channel is disabled is not counted.
   * A lost camera end is taken as an error end. It disarms a threshold change
     armed on a lost frame, restarts the channel's history and sets the
     geometry flag of the channel's next display verdict.
@@ -47,9 +47,9 @@ Function
   parity. Frame ``n``'s mask and threshold hold until frame ``n + 2``'s
   ``sof``, and blocks of ``n`` scored after it take ``n + 2``'s, so frame
   ``n + 2`` must score no block while ``n`` is unjudged. Within the queue's
-  depth these bounds hold, because only a frame with no whole block row can
-  end within two rounds of the frame before it. The model refuses a run that
-  breaks them.
+  depth these bounds hold, because only a frame that is cut, or whose first
+  line holds no whole column, can end within two rounds of the frame before
+  it. The model refuses a run that breaks them.
 * The matcher keeps a channel's pending frame ends in two records by parity. A
   third end of one parity that arrives before the first is judged replaces it.
   The replaced frame gets no verdict and is counted as a lost end in the
@@ -73,10 +73,6 @@ Function
   which control ignores. A run in which such a stale end changes the geometry
   would expect the wrong geometry flag. The ``burst_armed`` run keeps clear
   of it by running display 1 three lines behind its camera.
-* Frame ends of different channels are judged in the order they reach the
-  matcher, so an end whose last block is still being scored can be overtaken
-  by another channel's later end. The specification orders verdicts by frame
-  end, so this is within it only while scoring keeps up.
 * The link decoder takes a ``last`` word at most every second cycle.
 
 Mutants that no test reaches
@@ -187,11 +183,12 @@ and fabric clock edge, and found no difference.
   edge. The term matters only to a two-state simulator that starts with
   ``core_rst_n`` already low and applies the clear at an edge.
 * ``csc_link_fifo`` inbound read pointer synchronizer (``u_read_sync``)
-  without reset: every link reset clears the core side's read pointer at
-  once, and the pointer stays zero until the fabric side has left reset and
-  written a word. A reset held for the 50 ns that the integration notes ask
-  for in their Resets section, with both clocks running, shifts that zero
-  through both stages, so they hold their reset value when the reset ends.
+  without reset: every link reset clears the core side's read pointer, a
+  fabric reset within three ``core_clk`` cycles, and the pointer stays zero
+  until the fabric side has left reset and written a word. A reset held for
+  the 50 ns that the integration notes ask for in their Resets section, with
+  both clocks running, shifts that zero through both stages, so they hold
+  their reset value when the reset ends.
 
 Layout
 ------

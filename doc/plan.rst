@@ -43,7 +43,9 @@ Pixel 0 is the left one. There is no ready; every valid beat is taken.
   on a beat whose ``valid`` is low.
 * Beats may come with gaps inside a line. Horizontal and vertical blanking have
   no minimum, except the vertical blanking below.
-* After a core reset a tap ignores everything up to its first ``sof``.
+* After a core reset a tap ignores everything up to its first ``sof``. After
+  ``core_rst_n`` rises, a tap may ignore the beats of the first three
+  ``core_clk`` cycles, and it takes every later beat.
 
 Frame geometry
 ~~~~~~~~~~~~~~
@@ -69,10 +71,12 @@ its flags are. A camera frame with a geometry error restarts its channel's
 history.
 
 A ``sof`` that arrives while a frame is open (after its ``sof``, before its
-``eof``) ends the open frame as truncated. Its partial block row is discarded
-and the new frame starts cleanly. A truncated display frame gets a verdict at
-once, flagged truncated. A truncated camera frame restarts the channel's
-history.
+``eof``) ends the open frame as truncated. Its last block row is discarded,
+and of the row above it only the columns that the last row's first line
+completed are kept. The new frame starts cleanly. A truncated display frame
+gets a verdict at once, flagged truncated. The geometry flag of a truncated
+display frame is not specified. A truncated camera frame restarts the
+channel's history.
 
 Front end arithmetic
 --------------------
@@ -175,7 +179,8 @@ Signature
 ~~~~~~~~~
 
 For a block of ``L`` lines (``L = 64``, or fewer in a partial last row) the
-pixel count is ``N = 128 L``. With ``S`` the luma sum, ``B0`` to ``B7`` the bin
+pixel count is ``N = 128 L``. A frame of fewer than 64 lines has one block row
+of ``L`` lines. With ``S`` the luma sum, ``B0`` to ``B7`` the bin
 sums, ``T = B0 + ... + B7`` and ``E`` the edge count:
 
 .. list-table::
@@ -232,7 +237,9 @@ Drain after eof
 Late frame
    If the next ``sof`` arrives before the drain is done, the drain stops. The
    first-line reads of the new frame hand over the remaining columns, and the
-   old frame's end carries the late flag.
+   old frame's end carries the late flag. A frame whose vertical blanking is
+   at least the minimum (Minimum vertical blanking) is never late. Below it,
+   whether the frame is flagged late depends on the slot phase.
 
 Minimum vertical blanking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,10 +281,10 @@ Frame end queue
 Each tap queues the ends of its frames in the sum memory, in the order in which
 they end, and hands the oldest to the finalizer in its decision cycle (the
 tap's word-8 slot). A tap therefore emits at most one end a round, and none in
-a round whose decision cycle has a flush pending. A frame that is cut, or has
-no whole block row or column, pushes its end at its end event. Any other frame
-pushes its end when its drain is done, or when it is closed late. One cycle can
-push two ends: the draining frame's own, then the new event's.
+a round whose decision cycle has a flush pending. A frame that is cut, or
+whose first line holds no whole column, pushes its end at its end event. Any
+other frame pushes its end when its drain is done, or when it is closed late.
+One cycle can push two ends: the draining frame's own, then the new event's.
 
 The queue is three ends deep on every tap. The ``end_burst`` run sets that
 depth: a cut followed by two one-beat frames on consecutive cycles pushes
@@ -316,18 +323,27 @@ A display frame is paired with the last camera frame of its channel whose
 ``sof`` came no later than the pairing decision. The decision is taken on the
 display's ``GUARD_LINES``-th ``eol`` after its ``sof`` (or its ``eof`` if that
 comes first), with ``GUARD_LINES`` sampled at the display ``sof``. One cycle of
-``sof`` jitter between the taps then cannot move the pairing.
+``sof`` jitter between the taps then cannot move the pairing. Only the frame's
+own ``eof`` can take the decision early, so a display frame that starts 1 to 6
+cycles after the previous frame's ``eof`` is still paired at its own guard
+line.
 
 If the display frame is paired with camera frame ``p``, candidate delay ``d``
 (1 to 5) is camera frame ``p - d``. The slot of frame ``p`` may be in writing,
 but it is never read. Camera frame ``p + 1`` overwrites the slot of ``p - 5``.
-Its block ``b`` is written at least ``GUARD_LINES`` lines after the display's
-block ``b`` less one round of slot phase, so the reads of a display block are
-done first when a line takes 128 cycles or more at ``GUARD_LINES = 1``. Shorter
-lines need ``GUARD_LINES = 2``.
 
-A candidate is valid when camera frame ``p - d`` started no earlier than the
-channel's last history restart and ended without truncation or geometry error.
+The camera and display taps of a channel must keep equal line periods (they
+are genlocked). Camera frame ``p + 1`` then writes its block ``b`` at least
+``GUARD_LINES`` lines after the display's block ``b`` less one round of slot
+phase, so the reads of a display block are done first when a line takes 128
+cycles or more at ``GUARD_LINES = 1``. Shorter lines need ``GUARD_LINES = 2``.
+A display whose block rows fall behind its camera's can have delay 5 scored
+against camera frame ``p + 1``.
+
+A candidate is valid when camera frame ``p - d`` itself started no earlier than
+the channel's last history restart and ended without truncation or geometry
+error. Validity belongs to the frame, not to its slot, so a newer camera frame
+that has taken the slot never makes ``p - d`` valid.
 
 History restart
    The channel's history restarts when a camera frame ends truncated or with a
@@ -361,9 +377,10 @@ Records
    frame ``n``'s mask after a different mask has reached frame ``n + 2`` while
    ``n`` is unjudged. The matcher's scores are also kept in two records by
    parity, so frame ``n + 2`` must score no block while frame ``n`` is
-   unjudged. Within the queue's depth this holds, because only a frame with no
-   whole block row can end within two rounds of the frame before it. The model
-   refuses a run that breaks any of these bounds.
+   unjudged. Within the queue's depth this holds, because only a frame that is
+   cut, or whose first line holds no whole column, can end within two rounds of
+   the frame before it. The model refuses a run that breaks any of these
+   bounds.
 
 Matching and verdicts
 ---------------------
@@ -383,7 +400,9 @@ as they are then:
 
 Delay
    The valid candidate with the least score; ties go to the smaller delay. It
-   is 0 when there is no valid candidate, and the score and count are then 0.
+   is 0 when there is no valid candidate. The least score and the mismatched
+   count are then 0, while blocks scored and the checksum still cover every
+   unmasked block.
 
 History incomplete
    Set unless all five candidates are valid in this verdict and in the
@@ -412,10 +431,12 @@ Stalled
    as the channel's previous display frame.
 
 Geometry
-   Set when the display frame had a geometry error, when its geometry differs
-   from the last valid camera frame's, or when a camera frame of the channel
-   ended with a geometry error, or its end was lost, since the previous
-   verdict.
+   Set when the display frame had a geometry error, or when its geometry
+   differs from the last valid camera frame's. With no valid camera frame
+   since the core reset, that comparison is not made. Also set when a camera
+   frame of the channel ended with a geometry error, or its end was lost,
+   since the channel's previous display frame end, whether its verdict was
+   issued or not.
 
 Late
    The display frame ended late.
@@ -430,10 +451,14 @@ No history
 
 Watchdog
    Each tap has a ``sof`` watchdog, which expires when ``WATCHDOG_CYCLES``
-   cycles pass with no ``sof`` and starts again from that point. The count
+   cycles pass with no ``sof`` and starts again from that point. A count at or
+   past a newly written ``WATCHDOG_CYCLES`` expires at once. The count
    starts at the end of the core reset, so a tap that is dead from reset is
    caught. When a display tap's watchdog expires, its channel issues a
-   verdict at once with only the stalled and watchdog flags set.
+   verdict at once with only the stalled and watchdog flags set. Its frame
+   number is that of the display's last frame at the expiry. Expiries that
+   come while the channel's watchdog verdict waits give that one verdict,
+   which carries the number at the last of them.
 
 The alarm flags are no-match, frozen, over-delay, stalled, geometry, late,
 truncated and no history. A channel's alarm bit is the OR of the alarm flags
@@ -441,8 +466,10 @@ of its latest verdict. The ``alarm`` pin is the OR of the alarm bits of the
 enabled channels, registered. A disabled channel issues no verdicts and runs
 no watchdog.
 
-Verdicts are issued in the order their frames end; verdicts that end in the
-same cycle go out lowest channel first.
+Verdicts of one channel keep frame order. Between channels they go out in the
+order they are judged (a frame once its end has reached the matcher and its
+last block is scored, a watchdog expiry at once), lowest channel first within
+a cycle.
 
 Lost frame ends
 ~~~~~~~~~~~~~~~
@@ -471,8 +498,9 @@ Display ends
 
    The channel's enable filters the count as it filters verdicts. A disabled
    channel's verdict is not issued and its lost count goes with it, while the
-   last end number still follows its ends, so a channel that is enabled again
-   counts nothing of the time it was off.
+   last end number still follows its ends. A gap found at an end judged while
+   the channel is disabled is not counted. One found after the enable is, even
+   for ends lost while the channel was off.
 
 Camera ends
    Control keeps the number that follows each channel's last camera end
@@ -501,23 +529,27 @@ Camera ends
 Corner cases
 ~~~~~~~~~~~~
 
-* Candidate validity is judged with the verdict, not at the pairing.
+* Candidate validity is judged with the verdict, not at the pairing. A frame
+  ``p - d`` whose end has not reached control by then is not valid.
 * A display frame with no paired camera frame (no camera ``sof`` yet) has no
   valid candidate. The same-camera-frame rule applies only when this frame and
   the previous one were both paired.
 * The previous camera frame's geometry, for a restart, is that of the previous
   camera frame end of any kind. Geometry is the column and block row count.
 * A watchdog verdict sets the channel's alarm bit. It is not the channel's
-  previous verdict for the checksum, frozen, warm-up or pairing rules.
+  previous verdict for the checksum, frozen, warm-up, pairing or geometry
+  rules.
 * No history counts the verdict being judged, so with ``WARMUP_LIMIT = 12`` it
-  rises on the 13th incomplete verdict in a row.
+  rises on the 13th incomplete verdict in a row, and with 255 on the 256th.
 * A disabled channel's frame ends change none of its verdict state, except the
-  matcher's last end number (Lost frame ends).
+  matcher's last end number (Lost frame ends) and the camera errors and lost
+  camera ends held for the geometry flag, which its display ends clear.
 * A watchdog expires in the cycle its count reaches ``WATCHDOG_CYCLES``.
 * A verdict judged while the link is in reset is dropped and counted.
 * An outbound packet is cut by a core reset, and closed by the abort word, when
   its header or a later word was offered and its ``last`` word was not yet
-  offered. A packet whose ``last`` word is on offer completes.
+  offered by the time the reset reaches the link's fabric side (Resets). A
+  packet whose ``last`` word is on offer then completes.
 * A late or truncated frame and its successor never share pairing, mask,
   threshold, scores or end record. Further frames of the channel are bounded
   as in Frame pairing: a frame keeps its pairing until the channel decides its
@@ -543,11 +575,19 @@ decoded.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through
-``csc_reset_sync`` in each clock domain. Each must be held low for at least
-50 ns, five cycles of either clock. Asynchronous assertion clears every
-control register at once; the minimum length lets both two-stage release
-synchronizers see the reset in each domain.
+Both resets are active low. Each pin asserts asynchronously in its own clock
+domain (``core_rst_n`` on ``core_clk``, ``fabric_rst_n`` on ``fabric_clk``) and
+clears the registers there at once. It reaches the link's side in the other
+domain through a two-stage synchronizer on that domain's clock, so it clears
+those registers just after a clock edge. Both pins are released through
+two-stage synchronizers in every domain they reach.
+
+Each reset must be held low for at least 50 ns with both clocks running. The
+other domain's side of the link is in reset at most three of its clock periods
+after the pin falls (30 ns on ``fabric_clk``, 27.8 ns on ``core_clk``), and
+the pin's own side is released at least one clock period after it rises. A
+50 ns reset therefore holds both sides of the link in reset together for at
+least 29 ns, and every release synchronizer sees it.
 
 .. list-table::
    :header-rows: 1
@@ -563,18 +603,28 @@ synchronizers see the reset in each domain.
        that was open is dropped up to its ``last``.
    * - ``fabric_rst_n`` alone
      - The fabric side restarts and the link resets as a unit. Video logic,
-       history, registers and masks keep running. Verdicts judged while the
-       link is in reset are dropped and counted. The safety manager resets its
-       own packet state on the same ``fabric_rst_n``, so the first word after
-       it is a header on both sides.
+       history, registers and masks keep running. No verdict starts while the
+       link's core side is in reset, from the third ``core_clk`` edge after
+       ``fabric_rst_n`` falls to the second after it rises (each one edge later
+       at the latest), so verdicts judged then are dropped and counted. The
+       safety manager resets its own packet state on the same
+       ``fabric_rst_n``, so the first word after it is a header on both
+       sides.
    * - both
      - Both of the above; the fabric side starts with no open packet.
 
-The link resets as a unit. Either reset, synchronized into both domains, holds
-both FIFOs' pointers and both packet machines until each side has seen its
-release. ``msg_in_ready`` is low while either side is in reset. The encoder
-starts a packet only when all of it fits in the outbound FIFO, and the decoder
-acts on a packet only when its ``last`` word arrives well formed.
+The link resets as a unit. Either reset holds both FIFOs' pointers and both
+packet machines until each side has seen its release. Verdicts already in the
+encoder or the outbound FIFO when the link resets are lost and not counted. The
+encoder starts a packet only when all of it fits in the outbound FIFO, and the
+decoder acts on a packet only when its ``last`` word arrives well formed.
+
+``msg_in_ready`` is low while either side is in reset. It falls with
+``fabric_rst_n`` at once, since the safety manager is in reset on the same pin.
+After ``core_rst_n`` falls it falls at a ``fabric_clk`` edge, within three
+``fabric_clk`` cycles (two in a zero-delay simulation). After both pins have
+risen it rises at the fourth ``fabric_clk`` edge after the later rise, or the
+sixth at the latest.
 
 Front-end stage balance
 -----------------------
@@ -640,8 +690,8 @@ Clocks, modes and test
      - the link's fabric side only
 
 There are no generated clocks. In ``test_mode`` the ``csc_clock_mux`` feeds
-the fabric side from ``core_clk`` and ``csc_reset_sync`` passes the reset pins
-straight through, so that shift runs on one clock.
+the fabric side from ``core_clk`` and the reset synchronizers pass the reset
+pins straight through, so that shift runs on one clock.
 
 .. list-table::
    :header-rows: 1
