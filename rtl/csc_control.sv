@@ -61,16 +61,21 @@ module csc_control #(
 
     localparam logic [31:0] BLOCK_ID = 32'h4353_4310 + CHANNELS;
 
-    // delay d is valid when the slot d frames before the paired one is
-    function automatic logic [4:0] candidates_of(input logic valid, input logic [2:0] paired_slot, input logic [5:0] slot_ok);
+    // Delay d is valid when camera frame p - d lies in the channel's run of valid frames, newest - span
+    // to newest. The slot of p - d may hold a newer frame by then, which must not count for p - d.
+    // The window is taken on p - newest as a signed number, so that one subtraction serves all delays.
+    function automatic logic [4:0] candidates_of(input logic paired,
+                                                 input logic [9:0] paired_number,
+                                                 input logic known,
+                                                 input logic [9:0] newest,
+                                                 input logic [8:0] span);
         logic [4:0] result;
+        logic signed [10:0] ahead;
+        logic signed [10:0] reach;
+        ahead = 11'(signed'(paired_number - newest));
+        reach = ahead + $signed({2'b00, span});
         for (int d = 1; d <= 5; d++) begin
-            logic [3:0] slot;
-            slot = {1'b0, paired_slot} + 4'd6 - 4'(d);
-            if (slot >= 4'd6) begin
-                slot = slot - 4'd6;
-            end
-            result[d-1] = valid && slot_ok[slot[2:0]];
+            result[d-1] = paired && known && ahead <= 11'(d) && reach >= 11'(d);
         end
         return result;
     endfunction
@@ -266,7 +271,10 @@ module csc_control #(
         logic [9:0] armed_after;
         logic       armed_lost;
         logic       armed_live;
-        logic [5:0] slot_ok;
+        logic       history_valid;          // some frame is valid since the last restart
+        logic [9:0] history_newest;         // newest valid frame
+        logic [8:0] history_span;           // valid frames before it, saturating
+        logic       history_first;          // this end starts the run of valid frames
         logic       armed;
         logic [9:0] armed_number;
         logic       last_end_known;
@@ -308,7 +316,7 @@ module csc_control #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 camera_started <= 1'b0;
-                slot_ok <= '0;
+                history_valid <= 1'b0;
                 armed <= 1'b0;
                 camera_error_seen[c] <= 1'b0;
             end else begin
@@ -317,20 +325,18 @@ module csc_control #(
                 end
 
                 if (restart) begin
-                    slot_ok <= '0;
+                    history_valid <= 1'b0;
                     armed <= 1'b1;
                 end else if (camera_end) begin
                     if (end_is_armed || armed_lost) begin
                         armed <= 1'b0;
                     end
                     if (!camera_clean) begin
-                        slot_ok <= '0;
-                    end else if (!end_is_stale && (geometry_changed || end_lost)) begin
-                        slot_ok <= 6'(1) << fin_end_frame_slot;
-                    end else if (end_lost) begin
-                        slot_ok <= '0;
+                        history_valid <= 1'b0;
                     end else if (!end_is_stale) begin
-                        slot_ok[fin_end_frame_slot] <= 1'b1;
+                        history_valid <= 1'b1;
+                    end else if (end_lost) begin
+                        history_valid <= 1'b0;
                     end
                 end
 
@@ -390,15 +396,26 @@ module csc_control #(
             end
         end
 
+        // A geometry change or lost ends start the run at this frame, as does any clean end after a restart.
+        assign history_first = geometry_changed || end_lost || !history_valid;
+
         always_ff @(posedge clk_geometry or negedge rst_n) begin
             if (!rst_n) begin
                 geometry_known <= 1'b0;
                 geometry_columns <= '0;
                 geometry_rows <= '0;
+                history_newest <= '0;
+                history_span <= '0;
             end else begin
                 geometry_known <= 1'b1;
                 geometry_columns <= fin_end_columns;
                 geometry_rows <= fin_end_rows;
+                history_newest <= fin_end_frame_number;
+                if (history_first) begin
+                    history_span <= '0;
+                end else if (history_span != 9'd511) begin
+                    history_span <= history_span + 9'd1;
+                end
             end
         end
 
@@ -533,7 +550,7 @@ module csc_control #(
                 if (!rst_n) begin
                     candidate_valid[Q*5 +: 5] <= '0;
                 end else begin
-                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_slot, slot_ok);
+                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_number, history_valid, history_newest, history_span);
                 end
             end
 
@@ -595,7 +612,7 @@ module csc_control #(
                 if (!rst_n) begin
                     candidate_valid[Q*5 +: 5] <= '0;
                 end else begin
-                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_slot, slot_ok);
+                    candidate_valid[Q*5 +: 5] <= candidates_of(record_valid, record_number, history_valid, history_newest, history_span);
                 end
             end
         end
