@@ -25,6 +25,7 @@ module csc_control #(
     input  logic [CHANNELS*10-1:0]  display_frame_number,
     input  logic [TAPS-1:0]         event_valid,
     input  logic [TAPS-1:0]         event_truncated,
+    input  logic [CHANNELS*10-1:0]  display_event_number,   // frame number of the display lane's end event
 
     input  logic                    fin_end_valid,
     input  logic [2:0]              fin_end_tap,
@@ -453,16 +454,22 @@ module csc_control #(
         logic       guard_due;          // the next line end is the guard line
         logic       guard_reached;
         logic       decide;
+        logic       own_end;
         logic       display_parity;
         logic [1:0] display_index;
         logic [1:0] decide_index;
 
         assign guard_reached = line_end[DISPLAY] && guard_due;
+        // The end event trails the eof beat by 7 cycles, so a sof in between has already opened
+        // the next frame. Only the undecided frame's own end may decide it.
+        assign own_end = event_valid[DISPLAY]
+                         && !event_truncated[DISPLAY]
+                         && display_event_number[c*10 +: 10] == display_frame_number[c*10 +: 10];
         // A sof that cuts an undecided frame decides it before the new frame starts.
         assign decide = undecided
                         && (frame_start[DISPLAY]
                             || guard_reached
-                            || (event_valid[DISPLAY] && !event_truncated[DISPLAY]));
+                            || own_end);
         assign display_parity = display_frame_number[c*10];
         assign display_index = display_frame_number[c*10 +: 2];
         // The lane shows the new number with its start pulse, so a frame cut by that sof is the record before.

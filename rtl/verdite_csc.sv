@@ -90,6 +90,7 @@ module verdite_csc #(
     logic [CHANNELS*10-1:0] camera_frame_number;
     logic [CHANNELS*3-1:0]  camera_frame_slot;
     logic [CHANNELS*10-1:0] display_frame_number;
+    logic [CHANNELS*10-1:0] display_event_number;
 
     for (genvar t = 0; t < TAPS; t++) begin : g_lane
         localparam int CHANNEL = t / 2;
@@ -137,6 +138,7 @@ module verdite_csc #(
         assign camera_frame_number[c*10 +: 10] = frame_number[(2*c)*10 +: 10];
         assign camera_frame_slot[c*3 +: 3] = frame_slot[(2*c)*3 +: 3];
         assign display_frame_number[c*10 +: 10] = frame_number[(2*c+1)*10 +: 10];
+        assign display_event_number[c*10 +: 10] = event_frame_number[(2*c+1)*10 +: 10];
     end
 
     // SUM MEMORY AND FINALIZER
@@ -298,6 +300,7 @@ module verdite_csc #(
         .display_frame_number  (display_frame_number),
         .event_valid           (event_valid),
         .event_truncated       (event_truncated),
+        .display_event_number  (display_event_number),
         .fin_end_valid         (fin_end_valid),
         .fin_end_tap           (fin_end_tap),
         .fin_end_truncated     (fin_end_truncated),
