@@ -810,7 +810,9 @@ module csc_matcher #(
         frame_flags[5] = j_end[20];
         frame_flags[6] = j_end[21];
         frame_flags[7] = k_incomplete;
-        frame_flags[8] = incomplete_run_next > warmup_limit;
+        // The run before this verdict is compared, so that the saturated count still
+        // exceeds a WARMUP_LIMIT of 255.
+        frame_flags[8] = k_incomplete && k_incomplete_run >= warmup_limit;
 
         flags = j_frame ? frame_flags : 16'h0208;
         flags_alarm = |flags[6:0] || flags[8];
