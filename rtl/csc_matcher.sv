@@ -490,6 +490,7 @@ module csc_matcher #(
     logic [21:0]         end_info [RECORDS];
     logic [CHANNELS-1:0] oldest;            // parity of the channel's older pending end
     logic [CHANNELS-1:0] watchdog_pending;
+    logic [9:0]          watchdog_number [CHANNELS];    // display frame number at the expiry
     logic [CHANNELS-1:0] frame_ready;
     logic [CHANNELS-1:0] judge_ready;
     logic [CHANNELS-1:0] judge_pick;
@@ -521,10 +522,12 @@ module csc_matcher #(
         logic arrival;
         logic arrival_parity;
         logic other_waits;
+        logic watchdog_judged;
 
         assign arrival = in_end_valid && in_end_tap == 3'(2 * c + 1);
         assign arrival_parity = in_end_info[0];
         assign other_waits = end_pending[2*c + !arrival_parity] && !judge_clear[2*c + !arrival_parity];
+        assign watchdog_judged = judge_start && judge_pick[c] && !frame_ready[c];
 
         for (genvar p = 0; p < 2; p++) begin : g_parity
             logic        record_arrival;
@@ -575,13 +578,37 @@ module csc_matcher #(
 
                 if (display_watchdog[c]) begin
                     watchdog_pending[c] <= 1'b1;
-                end else if (judge_start && judge_pick[c] && !frame_ready[c]) begin
+                end else if (watchdog_judged) begin
                     watchdog_pending[c] <= 1'b0;
                 end
             end
         end
 
         assign verdict_judged[c] = judge_clear[2*c +: 2] != 2'b00;
+
+        // display frame at the expiry
+        // The number follows the display until a watchdog verdict waits, and so holds the number of
+        // the expiry cycle until that verdict is judged. Taking it at the expiry itself would load
+        // the end of the watchdog compare, and the judge can start long after the display moved on.
+        logic [9:0] expiry_number;
+        logic       clk_expiry;
+
+        csc_clock_gate u_gate_expiry (
+            .clk         (clk),
+            .enable      (!watchdog_pending[c] | watchdog_judged),
+            .test_enable (scan_en),
+            .gated_clk   (clk_expiry)
+        );
+
+        always_ff @(posedge clk_expiry or negedge rst_n) begin
+            if (!rst_n) begin
+                expiry_number <= '0;
+            end else begin
+                expiry_number <= display_frame_number[c*10 +: 10];
+            end
+        end
+
+        assign watchdog_number[c] = expiry_number;
     end
 
     // JUDGE
@@ -650,7 +677,7 @@ module csc_matcher #(
         j_columns <= camera_columns[judge_channel*4 +: 4];
         j_rows <= camera_rows[judge_channel*5 +: 5];
         j_camera_error <= camera_error_seen[judge_channel];
-        j_display_number <= display_frame_number[judge_channel*10 +: 10];
+        j_display_number <= watchdog_number[judge_channel];
     end
 
     // per-channel judging state
