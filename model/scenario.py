@@ -3,6 +3,7 @@
 import bisect
 import copy
 import itertools
+import math
 from dataclasses import dataclass, field
 
 import csc_model as m
@@ -15,6 +16,10 @@ LANE_DELAY = 8                  # tap pins to the lane's stage 8: ends, flushes 
 QUEUE_DEPTH = 3
 ARRIVAL = 20                    # an end's emit to its arrival at control and matcher, at most
 JUDGE_SLACK = 65                # an end's arrival to its verdict, at most
+CORE_PERIOD_NS = 9.259
+FABRIC_PERIOD_NS = 10.0
+LINK_REFUSAL = 4                # core edges from fabric_rst_n low to the first refused verdict
+REFUSAL_MARGIN = 60             # a verdict's judge to its offer to the link, with room
 
 # TAP FRAMES
 
@@ -141,6 +146,12 @@ class TapFrame:
     signatures: dict = None
     mask: int = 0
     block_threshold: int = 64
+
+    @property
+    def shape(self):
+        """Columns and block rows, the geometry that the units compare."""
+        columns, lines = self.geometry
+        return columns, (lines + m.BLOCK_LINES - 1) // m.BLOCK_LINES
 
 
 # END QUEUE
@@ -339,6 +350,7 @@ class Verdict:
     deadline: int = 0
     watchdog: bool = False
     lost: bool = False          # stands for a display end that the end queue lost
+    epoch: int = 0
 
     def record(self):
         flags = (1 if self.droppable else 0)
@@ -356,6 +368,7 @@ class Scenario:
         self.mask_writes = []       # (time, channel, mask)
         self.resets = []            # core resets split the run into epochs
         self.link_down = []         # intervals in which a verdict may be dropped
+        self.link_refused = []      # intervals in which the link surely refuses every verdict
         self.alarm_times = []
         self.end_time = 0
         self.verdicts = []
@@ -405,10 +418,20 @@ class Scenario:
     def core_reset(self, time, kind=RESET_CORE, trigger=TRIGGER_NOW, count=0, offset=0,
                    flags=0, window=None, length_ns=50):
         self.command(time, OP_RESET, kind, length_ns, trigger, count, offset, flags)
-        window = window or Interval(time, time + 40)
+        cycles = math.ceil(length_ns / CORE_PERIOD_NS)
+        window = window or Interval(time, time + max(40, cycles + 10))
         if kind & RESET_CORE:
             self.resets.append(ResetEvent(kind, window))
         self.link_down.append(Interval(window.lo - 300, window.hi + 300))
+
+        # A fabric reset alone keeps the matcher running, so the verdicts that the link refuses
+        # are counted. The testbench pulls the pin at the first fabric edge after the offset.
+        if kind == RESET_FABRIC and trigger == TRIGGER_NOW:
+            fall = time + 2 + math.ceil(offset * FABRIC_PERIOD_NS / CORE_PERIOD_NS)
+            rise = time + math.floor(length_ns / CORE_PERIOD_NS)
+            refused = Interval(fall + LINK_REFUSAL + REFUSAL_MARGIN, rise - REFUSAL_MARGIN)
+            if refused.lo < refused.hi:
+                self.link_refused.append(refused)
 
     def capture_access(self, time, address, data):
         """After the run, a write and a read back with test_mode high, from a core reset."""
@@ -613,6 +636,11 @@ class Scenario:
         for channel in range(self.channels):
             self.verdicts += self.judge_channel(channel, taps[2 * channel], taps[2 * channel + 1])
         self.verdicts.sort(key=lambda v: v.judged.lo)
+        # the testbench takes a packet whose last word is the abort word as cut
+        for verdict in self.verdicts:
+            if verdict.words[3] == m.ABORT_WORD and not verdict.lost:
+                raise ValueError(f"{self.name}: channel {verdict.channel} verdict ends in the "
+                                 "abort word")
         self.mark_droppable()
         self.add_alarm_checks()
         return self.verdicts
@@ -656,7 +684,7 @@ class Scenario:
                 words = m.watchdog_words(channel, shown[-1].number)
                 masks = [FULL, 0x00FFFFFF, FULL, FULL]
                 judged = Interval(t - 20, t + 40)
-                verdicts.append(Verdict(channel, words, masks, judged, watchdog=True))
+                verdicts.append(Verdict(channel, words, masks, judged, watchdog=True, epoch=epoch))
                 # the next verdicts may or may not count this one as incomplete
                 new_states = []
                 for state in states[epoch]:
@@ -673,6 +701,7 @@ class Scenario:
             verdict, new_states = self.judge_display(
                 channel, display, cameras, camera_expiries, states[epoch],
                 previous_paired.get(epoch, ["none"]), previous_judged.get(epoch))
+            verdict.epoch = epoch
             self.check_records(display, displays, verdict.judged)
 
             # the gap in frame numbers since the channel's last display end, enabled or not
@@ -823,7 +852,7 @@ class Scenario:
         for camera in cameras:
             if camera.threshold_changed and camera.sof <= judged.hi:
                 restart = max(restart, camera.sof)
-            if previous is not None and camera.geometry != previous.geometry and ended(camera):
+            if previous is not None and camera.shape != previous.shape and ended(camera):
                 restart = max(restart, camera.sof)
             # the frame that cuts a camera frame is the first valid one
             if ended(camera) and camera.truncated:
@@ -850,7 +879,7 @@ class Scenario:
             if camera is None or not valid(camera):
                 candidates.append(None)
                 continue
-            if camera.geometry != display.geometry and not display.truncated:
+            if camera.shape != display.shape and not display.truncated:
                 unknown_scores = True
             if camera.signatures is None:
                 unknown_scores = True
@@ -884,7 +913,7 @@ class Scenario:
         for camera in cameras:
             if ended(camera) and not camera.truncated and not camera.error:
                 last_valid = camera
-        if last_valid is not None and last_valid.geometry != display.geometry:
+        if last_valid is not None and last_valid.shape != display.shape:
             geometry = True
         geometry_unknown = False
         for camera in cameras:
@@ -926,15 +955,33 @@ class Scenario:
                 verdict.droppable = True
         self.verdicts = [v for v in self.verdicts
                          if v.judged.lo < self.end_time]
-        # the dropped count is fixed at 0 only after a verdict that surely went out
+
+        # The dropped field is fixed while the channel's count is known. A verdict that surely
+        # went out clears the count, and one that the link surely refused passes its field on,
+        # plus one. A core reset clears the count, and a verdict that may or may not have gone
+        # out leaves it unknown.
         for channel in range(self.channels):
-            previous_sent = True
+            count = 0
+            epoch = None
             for verdict in self.verdicts:
                 if verdict.channel != channel or verdict.lost:
                     continue
-                if previous_sent and not verdict.droppable:
+                if verdict.epoch != epoch:
+                    count, epoch = 0, verdict.epoch
+                field = None
+                if count is not None:
+                    field = min(count + (verdict.words[1] >> 24), 255)
+                    verdict.words[1] = (verdict.words[1] & 0x00FFFFFF) | field << 24
                     verdict.masks[1] |= 0xFF000000
-                previous_sent = not verdict.droppable
+                refused = any(r.lo <= verdict.judged.lo and verdict.judged.hi <= r.hi
+                              for r in self.link_refused)
+                if refused:
+                    assert verdict.droppable
+                    count = None if field is None else min(field + 1, 255)
+                elif verdict.droppable:
+                    count = None
+                else:
+                    count = 0
 
     def alarm_at(self, time):
         """Expected alarm pin at `time`, or None when it is not fixed."""

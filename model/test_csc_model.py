@@ -577,6 +577,141 @@ class LastPartsOfWarmupFrozen(unittest.TestCase):
             make_cases.disabled_watchdog_checks(self.shape)
 
 
+class RepairedRules(unittest.TestCase):
+    """The rules of candidate validity, no history, the watchdog verdict, pairing and link drops."""
+
+    def one_channel(self, camera_lines, display_lines, count, period=9000, slow=()):
+        """Channel 0 with one-column frames, display n paired with camera n and showing n - 1."""
+        scenario = s.Scenario("repaired")
+        for n in range(count):
+            t = 100 + n * period
+            scenario.add_frame(tap=0, start=t, content=20 + n, seed=9, beats=64,
+                               lines=camera_lines(n))
+            scenario.add_frame(tap=1, start=t + period - 200, content=20 + n - 1, seed=9,
+                               beats=64, lines=display_lines(n), hblank=20 if n in slow else 0)
+        scenario.end_time = 100 + (count + 1) * period
+        scenario.run()
+        return {v["frame"]: v for v in (m.decode_verdict(v.words) for v in scenario.verdicts)}
+
+    def test_newer_camera_frame_leaves_older_candidates_invalid(self):
+        # camera frame 7 has one block row and ends long before display 6, paired with frame 6
+        verdicts = self.one_channel(lambda n: 128 if n < 7 else 64,
+                                    lambda n: 128 if n < 8 else 64, 10)
+        self.assertEqual([verdicts[n]["valid"] for n in range(5, 10)], [0x1F, 0, 0, 0x1, 0x3])
+        self.assertEqual(verdicts[6]["delay"], 0)
+        self.assertEqual(verdicts[6]["flags"], m.FLAG_INCOMPLETE | m.FLAG_GEOMETRY)
+
+    def test_start_up_candidates_before_frame_0_are_invalid(self):
+        # long display lines, so camera frame n + 1 ends before display n is judged
+        verdicts = self.one_channel(lambda n: 64, lambda n: 64, 7, period=5500, slow=range(5))
+        self.assertEqual([verdicts[n]["valid"] for n in range(6)], [0, 1, 3, 7, 0xF, 0x1F])
+
+    def test_no_history_from_the_256th_verdict_at_limit_255(self):
+        for limit, first in ((255, 255), (254, 254), (12, 12)):
+            judge = m.ChannelJudge()
+            settings = dict(Judging.settings, WARMUP_LIMIT=limit)
+            flags = [judge.judge([None] * 5, n, settings)[0] for n in range(300)]
+            rises = [bool(f & m.FLAG_NO_HISTORY) for f in flags]
+            self.assertEqual(rises, [False] * first + [True] * (300 - first), limit)
+
+    def test_watchdog_verdict_names_the_frame_at_the_expiry(self):
+        scenario = s.Scenario("watchdog")
+        scenario.write(40, 0x8, 1000)
+        sofs = [600, 1599, 2600]
+        for n, sof in enumerate(sofs):
+            scenario.add_frame(tap=1, start=sof, content=20 + n, seed=9, beats=64, lines=1)
+        for tap in (3, 5):
+            for n in range(5):
+                scenario.add_frame(tap=tap, start=600 + 900 * n, content=20, seed=9, beats=64,
+                                   lines=1)
+        scenario.end_time = 4100
+        scenario.run()
+        expiries = [(m.decode_verdict(v.words)["frame"], v.judged.lo + 20)
+                    for v in scenario.verdicts if v.watchdog and v.channel == 0]
+        self.assertEqual(expiries, [(1, 2599), (2, 3600)])
+
+    def test_display_paired_at_its_guard_line_after_a_late_end(self):
+        scenario = s.Scenario("pairing")
+        t = 100
+        for n in range(4):
+            display = scenario.add_frame(tap=1, start=t, content=20 + n - 1, seed=9, beats=64)
+            scenario.add_frame(tap=0, start=t + 4, content=20 + n, seed=9, beats=64)
+            t = display.end_of_beats() + 4
+        scenario.end_time = t + 1500
+        scenario.run()
+        displays = scenario.taps[1]
+        self.assertEqual([d.paired.number for d in displays], [0, 1, 2, 3])
+        self.assertEqual([d.decision - d.sof for d in displays], [63] * 4)
+
+    def link_scenario(self, **reset):
+        """Channel 0 video every 4,460 cycles, frame n judged from about 4,713 + 4,460 n."""
+        scenario = s.Scenario("link_reset")
+        for n in range(8):
+            t = 500 + 4460 * n
+            scenario.add_frame(tap=0, start=t, content=20 + n, seed=9, beats=64)
+            scenario.add_frame(tap=1, start=t + 4, content=20 + n - 1, seed=9, beats=64)
+        if reset:
+            scenario.core_reset(**reset)
+        scenario.end_time = 500 + 8 * 4460 + 1500
+        scenario.run()
+        return scenario
+
+    def dropped(self, scenario):
+        """Dropped field of each frame verdict, None where it is not fixed."""
+        return [m.decode_verdict(v.words)["dropped"] if v.masks[1] >> 24 == 0xFF else None
+                for v in scenario.verdicts]
+
+    def test_verdicts_refused_in_a_link_reset_are_counted(self):
+        cycles = 3 * 4460 + 500
+        scenario = self.link_scenario(time=12000, kind=s.RESET_FABRIC,
+                                      length_ns=round(cycles * s.CORE_PERIOD_NS),
+                                      window=s.Interval(12000, 12000 + cycles + 10))
+        # frames 2 to 4 are refused, each passing its field on plus one
+        self.assertEqual(self.dropped(scenario), [0, 0, 0, 1, 2, 3, 0, 0])
+        self.assertEqual([v.droppable for v in scenario.verdicts], [False] * 2 + [True] * 3
+                         + [False] * 3)
+
+    def test_short_link_reset_leaves_the_count_unknown(self):
+        # a 50 ns reset in frame 2's judge may or may not drop it
+        scenario = self.link_scenario(time=500 + 2 * 4460 + 4200, kind=s.RESET_FABRIC)
+        self.assertEqual(scenario.link_refused, [])
+        self.assertEqual(self.dropped(scenario), [0, 0, 0, None, 0, 0, 0, 0])
+
+    def test_core_reset_clears_the_count(self):
+        # a core reset between frames: frame 2's verdict may be lost, the next counts from 0
+        scenario = self.link_scenario(time=500 + 2 * 4460 + 4400)
+        frames = [m.decode_verdict(v.words)["frame"] for v in scenario.verdicts]
+        self.assertEqual(frames, [0, 1, 2, 0, 1, 2, 3, 4])
+        self.assertEqual(self.dropped(scenario), [0, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual([v.epoch for v in scenario.verdicts], [0, 0, 0, 1, 1, 1, 1, 1])
+
+    def test_geometry_is_compared_by_block_rows(self):
+        # a one-line display against 64-line camera frames: one block row each
+        scenario = s.Scenario("rows")
+        for n in range(4):
+            scenario.add_frame(tap=0, start=100 + 5000 * n, content=20 + n, seed=9, beats=64)
+            scenario.add_frame(tap=1, start=100 + 5000 * n + 4500, content=20 + n, seed=9,
+                               beats=64, lines=1)
+        scenario.end_time = 100 + 4 * 5000 + 1000
+        scenario.run()
+        flags = [m.decode_verdict(v.words)["flags"] for v in scenario.verdicts]
+        self.assertFalse(any(f & m.FLAG_GEOMETRY for f in flags), flags)
+        self.assertEqual(scenario.taps[1][0].shape, scenario.taps[0][0].shape)
+
+    def test_verdict_ending_in_the_abort_word_is_refused(self):
+        scenario = s.Scenario("abort")
+        scenario.add_frame(tap=1, start=100, content=0, seed=9, beats=64, lines=1)
+        scenario.end_time = 2000
+        signature = {0: m.ABORT_WORD >> 24 << 56}
+        original = m.frame_signatures
+        try:
+            m.frame_signatures = lambda *args, **kwargs: signature
+            with self.assertRaisesRegex(ValueError, "abort word"):
+                scenario.run()
+        finally:
+            m.frame_signatures = original
+
+
 class CheckerCatchesFaults(unittest.TestCase):
     """A wrong value must fail the checks above; each is run once on a bad input."""
 
