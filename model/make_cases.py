@@ -1344,6 +1344,249 @@ def bursts():
                     (full_fifo_stimulus, full_fifo_checks))
 
 
+# REPAIR RUNS
+
+def validity_part(scenario, origin, content, count, slow=(), held=(), slow_camera=()):
+    """Two-column 64-line frames every 10,000 cycles on every channel, each display paired with
+    the camera frame that started 9,800 cycles before it and showing the one before that.
+
+    Display n runs long lines when (channel, n) is in `slow` and stops after line 40 when it is
+    in `held`, so camera frame n + 1 ends before display n is judged. The channels in
+    `slow_camera` run long camera lines instead, so display n is judged first."""
+    period = 10000
+    for n in range(count):
+        t = origin + n * period
+        for channel in range(3):
+            seed = 17 * channel + 3
+            camera = dict(lines=64, hblank=8 if channel in slow_camera else 0)
+            scenario.add_frame(tap=2 * channel, start=t, content=content + n, seed=seed, **camera)
+            display = dict(lines=64, hblank=20 if (channel, n) in slow else 0)
+            if (channel, n) in held:
+                display["sent"] = 40
+            scenario.add_frame(tap=2 * channel + 1, start=t + period - 200,
+                               content=content + n - 1, seed=seed, **display)
+    return origin + (count + 1) * period
+
+
+def validity_stimulus(scenario, origin=0, change_at=10):
+    """Camera frame p + 1 ends before display p is judged, after a geometry change, a new
+    EDGE_THRESHOLD and a core reset."""
+    # Camera frame i starts at 500 + 17,000 i and has 128 lines, 64 from frame 10 on. Display n
+    # starts 200 cycles before camera frame n + 1, so camera frame 10 ends 8,000 cycles before
+    # display 9 does.
+    for n in range(13):
+        t = origin + 500 + 17000 * n
+        short = change_at is not None and n >= change_at
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t, content=20 + n, seed=seed,
+                               lines=64 if short else 128)
+            if n < 12:
+                shown = change_at is not None and n > change_at
+                scenario.add_frame(tap=2 * channel + 1, start=t + 17000 - 200,
+                                   content=20 + n - 1, seed=seed, lines=64 if shown else 128)
+
+    # camera frame 6 of the next part takes a new EDGE_THRESHOLD
+    threshold_from = origin + 500 + 17000 * 13
+    scenario.write(threshold_from + 5 * 10000 + 3000, 0x2, 40)
+    reset_at = validity_part(scenario, threshold_from, 33, 10, slow={(0, 5)}, held={(1, 5)},
+                             slow_camera={2})
+
+    # start-up: displays 0 to 4 run long lines
+    scenario.core_reset(reset_at)
+    startup_from = reset_at + 1000
+    scenario.end_time = validity_part(scenario, startup_from, 60, 10,
+                                      slow={(c, n) for c in range(3) for n in range(5)})
+    return dict(windows=(origin, threshold_from, reset_at, scenario.end_time))
+
+
+def numbered_in(scenario, channel, start, end):
+    """Verdicts of a channel by frame number, for the display frames that start in a window."""
+    frames = {f.number: f for f in scenario.taps[2 * channel + 1] if start <= f.sof < end}
+    result = {}
+    for verdict in scenario.verdicts:
+        if verdict.channel != channel or verdict.lost or verdict.watchdog:
+            continue
+        fields = m.decode_verdict(verdict.words)
+        frame = frames.get(fields["frame"])
+        if frame is not None and frame.epoch == verdict.epoch:
+            fields["flags"] &= verdict.masks[0]
+            result[fields["frame"]] = fields
+    return result
+
+
+def validity_checks(scenario, windows):
+    start, threshold_from, reset_at, end = windows
+    for channel in range(3):
+        # frames 4 to 8 are older than the restart at frame 10
+        verdicts = numbered_in(scenario, channel, start, threshold_from)
+        ninth = verdicts[9]
+        assert ninth["valid"] == 0 and ninth["delay"] == 0 and ninth["score"] == 0, ninth
+        assert ninth["mismatched"] == 0, ninth
+        assert ninth["flags"] == m.FLAG_INCOMPLETE | m.FLAG_GEOMETRY, ninth
+        assert [verdicts[n]["valid"] for n in range(8, 12)] == [0x1F, 0, 0, 0x1], verdicts
+
+        # camera frame 6 restarts the history; display 5 of channels 0 and 1 is judged after
+        # its end, and channel 2's before it
+        part = numbered_in(scenario, channel, threshold_from, reset_at)
+        first = min(part)
+        valid = [part[first + n]["valid"] for n in range(3, 10)]
+        assert valid == [0x1F, 0x1F, 0, 0, 0x1, 0x3, 0x7], (channel, valid)
+
+        startup = numbered_in(scenario, channel, reset_at, end)
+        assert [startup[n]["valid"] for n in range(7)] == [0, 1, 3, 7, 0xF, 0x1F, 0x1F], startup
+    held = [f for f in scenario.taps[3] if f.truncated]
+    assert len(held) == 1 and held[0].sof > threshold_from, held
+    for channel, display in ((0, 5), (1, 5), (0, 0)):
+        window = reset_at if display == 0 else threshold_from
+        frame = [f for f in scenario.taps[2 * channel + 1] if f.sof > window][display]
+        following = [c for c in scenario.taps[2 * channel] if c.number == frame.paired.number + 1
+                     and c.epoch == frame.epoch][0]
+        assert following.end.hi < frame.end.lo, (channel, display)
+
+
+def repair_validity():
+    return alone("repair_validity", validity_stimulus, validity_checks)
+
+
+def warmup_limit_stimulus(scenario, origin=0, limit=255):
+    """One-line display frames every 466 cycles and no camera frame, at WARMUP_LIMIT = 255."""
+    settings(scenario, origin + 40, WARMUP_LIMIT=limit, WATCHDOG_CYCLES=0xFFFFFF)
+    # the testbench holds 600 frames, so channel 2 stays idle
+    count = 299
+    for channel in range(2):
+        seed = 17 * channel + 3
+        # A one-line frame has no gradient, so its checksum is the sum of its blocks' mean lumas
+        # in the top byte. Contents whose checksum would read as the abort word are skipped.
+        contents = [c for c in range(20, 20 + 2 * count)
+                    if sum(m.checksum_term(word) for word in
+                           m.frame_signatures(c, seed, 256, 1, 64).values()) & 0xFFFFFFFF
+                    != m.ABORT_WORD]
+        for n in range(count):
+            scenario.add_frame(tap=2 * channel + 1, start=origin + START + 466 * n,
+                               content=contents[n], seed=seed, lines=1)
+    scenario.end_time = origin + START + 466 * count + 1500
+    return dict(count=count)
+
+
+def warmup_limit_checks(scenario, count):
+    for channel in range(2):
+        flags = [v["flags"] for v in flags_of(scenario, channel)]
+        assert len(flags) == count, len(flags)
+        assert flags[:255] == [m.FLAG_INCOMPLETE] * 255, flags[:255]
+        assert flags[255:] == [m.FLAG_INCOMPLETE | m.FLAG_NO_HISTORY] * (count - 255), flags[255:]
+
+
+def repair_warmup():
+    return alone("repair_warmup", warmup_limit_stimulus, warmup_limit_checks)
+
+
+def watchdog_number_stimulus(scenario, origin=0, gaps=(8999, 9000, 9001, 9002, 8998, 9003)):
+    """One-line frames on display 0 whose sofs come just before and after a 9,000-cycle watchdog."""
+    settings(scenario, origin + 40, WATCHDOG_CYCLES=9000)
+    sofs = [origin + START]
+    for gap in gaps:
+        sofs.append(sofs[-1] + gap)
+    for n, sof in enumerate(sofs):
+        scenario.add_frame(tap=1, start=sof, content=20 + n, seed=3, lines=1)
+    # steady video on the other taps, with a sof every PERIOD cycles
+    end = sofs[-1] + 9000 + 1500
+    for n in range((end - origin - START) // PERIOD + 1):
+        t = origin + START + n * PERIOD
+        scenario.add_frame(tap=0, start=t, content=20 + n, seed=3)
+        for channel in (1, 2):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + channel, content=20 + n, seed=seed)
+            scenario.add_frame(tap=2 * channel + 1, start=t + LINE + channel,
+                               content=20 + n - 1, seed=seed)
+    scenario.end_time = end
+    return dict(sofs=sofs)
+
+
+def watchdog_number_checks(scenario, sofs):
+    # expiries one, two and three cycles before a sof, then one after the last frame
+    expiries = [(m.decode_verdict(v.words)["frame"], v.judged.lo + 20) for v in scenario.verdicts
+                if v.watchdog]
+    assert [number for number, _ in expiries] == [2, 3, 5, 6], expiries
+    assert [sofs[number + 1] - time for number, time in expiries[:3]] == [1, 2, 3], expiries
+    assert all(v.masks[0] == s.FULL for v in scenario.verdicts if v.watchdog)
+    assert not any(v.watchdog for v in scenario.verdicts if v.channel != 0)
+
+
+def repair_watchdog():
+    return alone("repair_watchdog", watchdog_number_stimulus, watchdog_number_checks)
+
+
+def pairing_end_stimulus(scenario, origin=0, camera_delay=0):
+    """One-column 64-line display frames, each starting 1, 4 or 6 cycles after the eof beat
+    before it, with the camera sof a few cycles after the display sof."""
+    count = 12
+    # channel: eof beat to the next display sof, display sof to the camera sof
+    timing = {0: (4, 4), 1: (1, 7), 2: (6, 2)}
+    shape = dict(beats=64, lines=64)
+    end = origin
+    for channel, (gap, camera) in timing.items():
+        seed = 17 * channel + 3
+        t = origin + START + 10 * channel
+        for n in range(count):
+            display = scenario.add_frame(tap=2 * channel + 1, start=t, content=20 + n - 1,
+                                         seed=seed, **shape)
+            scenario.add_frame(tap=2 * channel, start=t + camera + camera_delay,
+                               content=20 + n, seed=seed, **shape)
+            t = display.end_of_beats() + gap
+        end = max(end, t)
+    scenario.end_time = end + 1500
+
+
+def pairing_end_checks(scenario):
+    for channel in range(3):
+        displays = scenario.taps[2 * channel + 1]
+        paired = [d.paired.number if d.paired else None for d in displays]
+        assert paired == [d.number for d in displays], (channel, paired)
+        for v in flags_of(scenario, channel)[6:]:
+            assert v["delay"] == 1 and v["score"] == 0 and v["valid"] == 0x1F, (channel, v)
+            assert not v["flags"] & m.FLAG_STALLED, (channel, v)
+    assert all(d.late is True for d in scenario.taps[3][:-1])
+
+
+def repair_pairing():
+    return alone("repair_pairing", pairing_end_stimulus, pairing_end_checks)
+
+
+def link_reset_stimulus(scenario, origin=0, cycles=39000):
+    """A fabric reset of 39,000 cycles from cycle 49,600 while one-column 64-line video runs."""
+    period = 4460
+    start = origin + 11800
+    count = 21
+    shape = dict(beats=64, lines=64)
+    for n in range(count):
+        t = start + n * period
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + channel, content=20 + n, seed=seed,
+                               **shape)
+            scenario.add_frame(tap=2 * channel + 1, start=t + 2 * channel + 4,
+                               content=20 + n - 1, seed=seed, **shape)
+    fall = origin + 49600
+    scenario.core_reset(fall, s.RESET_FABRIC, length_ns=round(cycles * s.CORE_PERIOD_NS),
+                        window=s.Interval(fall, fall + cycles + 10))
+    scenario.end_time = start + count * period + 1500
+
+
+def link_reset_checks(scenario):
+    assert len(scenario.link_refused) == 1, scenario.link_refused
+    refused = scenario.link_refused[0]
+    for channel in range(3):
+        inside = [m.decode_verdict(v.words)["frame"] for v in scenario.verdicts
+                  if v.channel == channel and refused.lo <= v.judged.lo <= refused.hi]
+        assert inside == list(range(8, 17)), (channel, inside)
+        assert [dropped_fixed(scenario, channel, n) for n in (7, 17, 18)] == [0, 9, 0], channel
+
+
+def repair_link_reset():
+    return alone("repair_link_reset", link_reset_stimulus, link_reset_checks)
+
+
 RUNS = {
     "workload": workload,
     "delays": delays,
@@ -1372,6 +1615,11 @@ RUNS = {
     "warmup_frozen": warmup_frozen,
     "jitter_blanking": jitter_blanking,
     "bursts": bursts,
+    "repair_validity": repair_validity,
+    "repair_warmup": repair_warmup,
+    "repair_watchdog": repair_watchdog,
+    "repair_pairing": repair_pairing,
+    "repair_link_reset": repair_link_reset,
 }
 
 # OUTPUT

@@ -712,6 +712,36 @@ class RepairedRules(unittest.TestCase):
             m.frame_signatures = original
 
 
+class RepairRuns(unittest.TestCase):
+    """The checks of each repair run fail on the input without the case it was built for."""
+
+    def test_validity_checks_fail_without_the_geometry_change(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.validity_stimulus(
+                scenario, change_at=None), make_cases.validity_checks)
+
+    def test_warmup_checks_fail_at_limit_254(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.warmup_limit_stimulus(
+                scenario, limit=254), make_cases.warmup_limit_checks)
+
+    def test_watchdog_checks_fail_with_later_sofs(self):
+        gaps = (8999, 9000, 9002, 9002, 8998, 9003)
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.watchdog_number_stimulus(
+                scenario, gaps=gaps), make_cases.watchdog_number_checks)
+
+    def test_pairing_checks_fail_with_cameras_after_the_guard_line(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.pairing_end_stimulus(
+                scenario, camera_delay=70), make_cases.pairing_end_checks)
+
+    def test_link_reset_checks_fail_on_a_shorter_reset(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.link_reset_stimulus(
+                scenario, cycles=30000), make_cases.link_reset_checks)
+
+
 class CheckerCatchesFaults(unittest.TestCase):
     """A wrong value must fail the checks above; each is run once on a bad input."""
 
