@@ -55,11 +55,13 @@ RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+s
 # release 3.1's runs: sign-off's twelve, then the four burst runs alone
 RUNS_31 := workload delays jitter_blanking warmup_frozen stalls settings geometry end_burst bursts link resets reset_random
 BURST_RUNS := burst_depth burst_pairing burst_armed burst_disabled
+# one run a function repair, each built to fail on the release 3.1 RTL before its repair
+REPAIR_RUNS := repair_validity repair_warmup repair_watchdog repair_pairing repair_link_reset
 RUN_ARGS_jitter_blanking := +test=jitter_blanking
 RUN_ARGS_warmup_frozen   := +test=warmup_frozen
 RUN_ARGS_end_burst       := +test=end_burst
 RUN_ARGS_bursts          := +test=bursts
-$(foreach run,$(BURST_RUNS),$(eval RUN_ARGS_$(run) := +test=$(run)))
+$(foreach run,$(BURST_RUNS) $(REPAIR_RUNS),$(eval RUN_ARGS_$(run) := +test=$(run)))
 CORE_PERIOD_NS        := 9.259
 
 # VECTORS
