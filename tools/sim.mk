@@ -90,7 +90,9 @@ $(VERILATOR_BIN): $(DESIGN_FILES) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 .PHONY: bench $(addprefix bench-,$(RUN_NAMES))
 bench: $(addprefix bench-,$(RUN_NAMES))
 
+# a run with no arguments would play the testbench's default run, and pass as that one
 $(addprefix bench-,$(RUN_NAMES)): bench-%: $(VERILATOR_BIN)
+	@test -n "$(RUN_ARGS_$*)" || { echo "$*: no test arguments"; false; }
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
 	$(VERILATOR_BIN) $(RUN_ARGS_$*) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/logs/$*.log 2>&1; \
@@ -117,6 +119,7 @@ sim: $(addprefix sim-,$(RUN_NAMES))
 POPPY_EXTRA_reset_random := --two-state=random:$(SEED) --two-state-module verdite_csc
 
 $(addprefix sim-,$(RUN_NAMES)): sim-%: $(POPPY_LIST)
+	@test -n "$(RUN_ARGS_$*)" || { echo "$*: no test arguments"; false; }
 	@mkdir -p $(SIM_BUILD)/logs
 	$(POPPY) sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(SEED) $(POPPY_EXTRA_$*) \
 	    $(filter-out +verilator+%,$(RUN_ARGS_$*)) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) \
