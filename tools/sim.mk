@@ -45,7 +45,9 @@ RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+s
 # and the burst runs
 PART_RUNS := jitter warmup frozen blanking
 BURST_RUNS := burst_depth burst_pairing burst_armed burst_disabled
-ALL_RUNS := $(RUN_NAMES) $(PART_RUNS) $(BURST_RUNS)
+# one run a function repair, each built to fail on the RTL before its repair
+REPAIR_RUNS := repair_validity repair_warmup repair_watchdog repair_pairing repair_link_reset
+ALL_RUNS := $(RUN_NAMES) $(PART_RUNS) $(BURST_RUNS) $(REPAIR_RUNS)
 $(foreach run,$(filter-out reset_random,$(ALL_RUNS)),$(eval RUN_ARGS_$(run) := +test=$(run)))
 CORE_PERIOD_NS        := 9.259
 
@@ -75,7 +77,9 @@ $(VERILATOR_BIN): $(DESIGN_FILES) $(KIT_MODELS) $(CELL_MODELS) $(BENCH_FILES)
 .PHONY: bench $(addprefix bench-,$(ALL_RUNS))
 bench: $(addprefix bench-,$(RUN_NAMES))
 
+# a run with no arguments would play the testbench's default run, and pass as that one
 $(addprefix bench-,$(ALL_RUNS)): bench-%: $(VERILATOR_BIN)
+	@test -n "$(RUN_ARGS_$*)" || { echo "$*: no test arguments"; false; }
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
 	$(VERILATOR_BIN) $(RUN_ARGS_$*) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/logs/$*.log 2>&1; \
@@ -102,6 +106,7 @@ sim: $(addprefix sim-,$(RUN_NAMES))
 POPPY_EXTRA_reset_random := --two-state=random:$(SEED) --two-state-module verdite_csc
 
 $(addprefix sim-,$(ALL_RUNS)): sim-%: $(POPPY_LIST)
+	@test -n "$(RUN_ARGS_$*)" || { echo "$*: no test arguments"; false; }
 	@mkdir -p $(SIM_BUILD)/logs
 	$(POPPY) sim -f $(POPPY_LIST) --top $(BENCH_TOP) --seed $(SEED) $(POPPY_EXTRA_$*) \
 	    $(filter-out +verilator+%,$(RUN_ARGS_$*)) +cases=$(CASES_DIR) +period_ns=$(CORE_PERIOD_NS) \
