@@ -86,3 +86,23 @@ check-bursts-fault:
 	@scripts/expect_failure.sh check_bursts tests/cases/bursts_fault/expected.txt $(BURSTS_FAULT)/run.log \
 	    bash -c '$(SIM_MAKE) SRC_ROOT=$(BURSTS_FAULT) CASES_DIR=tests/cases SIM_BUILD=$(BURSTS_FAULT)/sim bench-bursts; \
 	        status=$$?; cat $(BURSTS_FAULT)/sim/logs/bursts.log; test $$status -eq 0 || exit 1'
+
+# THE REPAIR RUNS
+
+# One run for each function repair of release 3.1, in both simulators.
+REPAIRS_FAULT := $(CHECKS_DIR)/repairs_fault
+
+.PHONY: check-repairs check-repairs-fault
+check-repairs:
+	$(SIM_MAKE) $(addprefix bench-,$(REPAIR_RUNS)) $(addprefix sim-,$(REPAIR_RUNS))
+
+# The fault case runs the link reset run on a copy of the RTL whose link starts a
+# verdict while it is in reset, so that verdict is lost and not counted.
+check-repairs-fault:
+	@rm -rf $(REPAIRS_FAULT) && mkdir -p $(REPAIRS_FAULT)
+	@cp -r rtl $(REPAIRS_FAULT)/rtl
+	@sed -i 's/assign verdict_start = link_core_rst_n$$/assign verdict_start = 1'"'"'b1/' $(REPAIRS_FAULT)/rtl/csc_link.sv
+	@grep -q "assign verdict_start = 1'b1" $(REPAIRS_FAULT)/rtl/csc_link.sv
+	@scripts/expect_failure.sh check_repairs tests/cases/repairs_fault/expected.txt $(REPAIRS_FAULT)/run.log \
+	    bash -c '$(SIM_MAKE) SRC_ROOT=$(REPAIRS_FAULT) CASES_DIR=tests/cases SIM_BUILD=$(REPAIRS_FAULT)/sim bench-repair_link_reset; \
+	        status=$$?; cat $(REPAIRS_FAULT)/sim/logs/repair_link_reset.log; test $$status -eq 0 || exit 1'
