@@ -21,7 +21,7 @@ OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
 # Runs of the top-level testbench kept outside sign-off's twelve, in both simulators.
-FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-reset-crossing check-reset-crossing-fault
+FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-repairs check-repairs-fault check-reset-crossing check-reset-crossing-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 

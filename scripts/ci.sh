@@ -61,6 +61,8 @@ step signoff_function signoff_step "$build/signoff/ci-function" --only lock,desi
 step check_end_burst make check-end-burst
 step check_bursts make check-bursts
 step check_bursts_fault make check-bursts-fault
+step check_repairs make check-repairs
+step check_repairs_fault make check-repairs-fault
 pending_step check_reset_crossing check-reset-crossing make check-reset-crossing
 step check_reset_crossing_fault make check-reset-crossing-fault
 
