@@ -45,11 +45,11 @@ set scan_twins {
 
 # FLOORPLAN
 
-# Release 3.0's outline. Its core less macros and halos is sized so that 2.1's
-# synthesized cells (1.679 mm2 scan-mapped) start at 64%, at 2.5:1 with 2.x's
-# margins: 2.62 to 2.63 mm2 free, a die of 3875 x 1550 um, where they start at 63.9%.
-set die_width 3875.0
-set die_height 1550.0
+# Release 3.1's outline. Its core less macros and halos is sized so that 3.1's
+# synthesized cells (1.72 mm2 scan-mapped) start near 64%, at 2.5:1 with 3.0's
+# margins: about 2.70 mm2 free, a die of 3900 x 1560 um.
+set die_width 3900.0
+set die_height 1560.0
 set die_aspect 2.5           ;# die width over height, long edge south
 set core_margin 40.0         ;# core to die on every side, room for the ring
 set max_die_area 7.0e6       ;# um2

@@ -24,7 +24,7 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # SETTINGS
 
-if {$die_width != 3875.0 || $die_height != 1550.0} { fail "die setting is $die_width x $die_height um, not release 3.0's 3875 x 1550" }
+if {$die_width != 3900.0 || $die_height != 1560.0} { fail "die setting is $die_width x $die_height um, not release 3.1's 3900 x 1560" }
 if {$die_aspect != 2.5} { fail "die aspect setting is $die_aspect, not 2.5" }
 if {$routing_layers ne "Metal1-Metal5"} { fail "signal layers are $routing_layers, not Metal1-Metal5" }
 if {$thread_count != 8} { fail "thread count is $thread_count, not 8" }
@@ -35,8 +35,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-if {abs($die_width - 3875.0) > 0.001 || abs($die_height - 1550.0) > 0.001} {
-    fail [format "die %.2f x %.2f um is not release 3.0's outline of 3875 x 1550 um" $die_width $die_height]
+if {abs($die_width - 3900.0) > 0.001 || abs($die_height - 1560.0) > 0.001} {
+    fail [format "die %.2f x %.2f um is not release 3.1's outline of 3900 x 1560 um" $die_width $die_height]
 }
 if {abs($die_width / $die_height - 2.5) > 1e-6} {
     fail [format "die %.2f x %.2f um is %.4f:1, not 2.5:1" $die_width $die_height [expr {$die_width / $die_height}]]
