@@ -458,7 +458,7 @@ Watchdog
    verdict at once with only the stalled and watchdog flags set. Its frame
    number is that of the display's last frame at the expiry. Expiries that
    come while the channel's watchdog verdict waits give that one verdict,
-   which carries the number at the last of them.
+   which carries the number at the first of them.
 
 The alarm flags are no-match, frozen, over-delay, stalled, geometry, late,
 truncated and no history. A channel's alarm bit is the OR of the alarm flags
