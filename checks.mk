@@ -26,16 +26,16 @@ FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-repairs
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
 # Every check and fault case runs, and the target fails if any of them does. A
-# check whose miss stands in signoff/pending under its target's name is open.
+# check whose miss stands in tb/pending under its target's name is open.
 own-checks:
 	@failed=""; open=""; \
 	for target in $(OWN_CHECKS) $(OWN_FAULTS) $(FUNCTION_CHECKS); do \
 	    echo "== $$target"; \
 	    if ! $(MAKE) --no-print-directory $$target; then \
-	        if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
+	        if grep -q "^$$target[[:space:]]" tb/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
 	    fi; \
 	done; \
-	if [ -n "$$open" ]; then echo "own checks open, listed in signoff/pending:$$open"; fi; \
+	if [ -n "$$open" ]; then echo "own checks open, listed in tb/pending:$$open"; fi; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
@@ -235,9 +235,9 @@ include tools/checks.mk
 # ROUTED DATABASE
 
 # Overflow, router DRC markers, wiring faults, unrouted nets and negative slack of
-# the route and the ECO fail unless signoff/pending lists them.
+# the route and the ECO fail unless tb/pending lists them.
 check-route:
-	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt signoff/pending
+	@python3 scripts/check_route.py $(BUILD_DIR)/route/summary.txt $(BUILD_DIR)/eco/summary.txt tb/pending
 
 check-route-fault:
 	@scripts/expect_failure.sh check_route tests/cases/route_fault/expected.txt $(CHECKS_DIR)/route_fault.log \

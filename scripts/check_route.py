@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on overflow, router DRC markers, wiring faults, unrouted nets or negative slack that signoff/pending does not list.
+"""Fail on overflow, router DRC markers, wiring faults, unrouted nets or negative slack that tb/pending does not list.
 
 With --name NAME the sign-off keys are those of the configuration NAME."""
 import re

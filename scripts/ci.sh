@@ -25,7 +25,7 @@ step() {
     fi
 }
 
-# A step whose miss stands in signoff/pending under KEY is reported as open, not
+# A step whose miss stands in tb/pending under KEY is reported as open, not
 # passed, and fails nothing; unlisted, it fails.
 pending=()
 pending_step() {
@@ -35,9 +35,9 @@ pending_step() {
     if "$@" > "$logs/$name.log" 2>&1; then
         passed=$((passed + 1))
         echo "PASS  $name  $((SECONDS - start)) s"
-    elif grep -q "^$key[[:space:]]" signoff/pending 2> /dev/null; then
+    elif grep -q "^$key[[:space:]]" tb/pending 2> /dev/null; then
         pending+=("$name")
-        echo "OPEN  $name  $((SECONDS - start)) s  (listed in signoff/pending as $key; log: $logs/$name.log)"
+        echo "OPEN  $name  $((SECONDS - start)) s  (listed in tb/pending as $key; log: $logs/$name.log)"
         tail -3 "$logs/$name.log" | sed 's/^/      /'
     else
         failed=$((failed + 1))
@@ -125,7 +125,7 @@ step check_chains_fault make check-chains-fault
 step equivalence_synth make equivalence-synth
 step equivalence_final make equivalence
 
-echo "open steps, listed in signoff/pending: ${pending[*]:-none}"
+echo "open steps, listed in tb/pending: ${pending[*]:-none}"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

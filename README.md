@@ -134,7 +134,7 @@ our own checks with their fault cases, and CI. Closed for 3.1: the
 specification and review (R28 to R31, P18 to P26), the RTL, the model, the
 burst runs and the combined runs, sign-off's function check on the patched
 sources, and the `end_burst` run, which leaves the pending list. Open, in
-[signoff/pending](signoff/pending): the residual global-route overflow of
+[tb/pending](tb/pending): the residual global-route overflow of
 route-21, 5 gcell edges by one track (`check-route-overflow`), and the ECO of
 3.1 on route-21 (its slack, its checks and its equivalence). The aims missed for 3.0 are listed in the known issues: the hold buffers
 (3,565 against 2.1's 3,034) and the wire, which fell to 8.31 m against 2.1's
