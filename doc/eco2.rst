@@ -1,6 +1,11 @@
 ECO 2: every frame end kept or counted
 ======================================
 
+This ECO is not part of release 3.1's layout, which is a new implementation run
+of the whole design (specification, Release 3.1). Its scripts, patch and
+sign-off configuration stay in the tree, outside the build and CI, and run at
+commit 2139ed7, whose make targets this note names.
+
 Release 3.1 is release 3.0 with one functional ECO on route-21's routed
 database. The sum memory keeps three frame ends a tap instead of two, control
 and the matcher count the ends that are still lost from the gap in the frame

@@ -1970,18 +1970,15 @@ Utilization throughout this specification is the scan-mapped standard cell
 area over the core less the macros and their 20 um halos, each halo taken
 inside the core only.
 
-Release 3.0 sizes the core from a start of 64% on that basis, and the die from
+Release 3.1 sizes the core from a start of 64% on that basis, and the die from
 the core with a 40 um margin for the ring, as release 1.0 did. Synthesis gives
-73,408 cells of 1,679,037 um2 with every flop at its scan twin's area, so the
-free area must be 2.62 to 2.63 mm2 at 64%, and 2.603 to 2.644 mm2 for a start
-of 63.5% to 64.5%. The macros with their halos take 2,937,659 um2 of the core.
-A die of 3875 x 1550 um (6.006 mm2) meets this. Its core of 3795 x 1470 um
-snaps to the rows at (40.32, 41.58) and (3834.72, 1508.22) um, which is
-3794.40 x 1466.64 um (5.565 mm2). The site grid alone would give 3794.88 um,
-and the width is one site less because the core's origin snaps up to 40.32 um.
-That leaves 2,627,359 um2 free, where the synthesized cells start at 63.9%.
-The next dies of 2.5:1 in whole microns, 3870 x 1548 and 3880 x 1552 um, would
-start at about 64.4% and 63.4%.
+75,653 cells of 1,720,929 um2 with every flop at its scan twin's area, so the
+free area must be 2.67 to 2.71 mm2 for a start of 63.5% to 64.5%. The macros
+with their halos take 2,937,659 um2 of the core. A die of 3900 x 1560 um
+(6.084 mm2) meets this. Its core of 3820 x 1480 um snaps to the rows at
+(40.32, 41.58) and (3859.68, 1519.56) um, which is 3819.36 x 1477.98 um
+(5.645 mm2). That leaves 2,707,278 um2 free, where the synthesized cells start
+at 63.6%. Release 3.0's die of 3875 x 1550 um would start them at 65.5%.
 
 The outline is fixed in the flow settings (``die_width``, ``die_height``) as the
 chip's floorplan will hold it. The floorplan check (``make check-floorplan``)
@@ -2359,78 +2356,72 @@ on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0 with one functional change. Every frame end is
-either queued by its tap or found lost and counted (Frame end queue, Lost frame
-ends), and every queued display end keeps its own pairing (Frame pairing). The
-change is made as one scripted functional ECO on route-21's routed database.
-The ECO adds and resizes cells and reroutes the nets that it touches. It moves
-no cell of 3.0 and keeps every pin, the outline, the LEF and the macro places,
-so 3.1 is a drop-in for 3.0. The sign-off build rebuilds route-21 byte for byte
-and then applies the ECO, and 3.0 stays buildable from its commit.
+Release 3.1 is release 3.0 with every frame end kept or counted and seven
+repairs of its function, taken through the flow again in a new outline.
+
+* Every frame end is either queued by its tap or found lost and counted (Frame
+  end queue, Lost frame ends), and every queued display end keeps its own
+  pairing in one of four records (Frame pairing).
+* A candidate's validity is that of camera frame p - d itself (Frame pairing).
+  Control keeps, a channel, the run of camera frames that ended clean since the
+  last history restart (its newest frame number and how many frames before it),
+  in place of one valid bit a history slot.
+* No history rises with ``WARMUP_LIMIT`` = 255 (Corner cases).
+* A watchdog verdict carries the display's frame number at the expiry
+  (Watchdog).
+* Only a display frame's own end event decides its pairing early (Frame
+  pairing).
+* No verdict starts while the link is in reset, so a verdict judged then is
+  dropped and counted (Resets).
+* Each reset pin clears its own side of the link at once and reaches the other
+  side through a synchronizer on that side's clock (Resets).
 
 .. list-table:: Units in release 3.1
    :header-rows: 1
 
    * - unit
      - change
-     - registers
-     - room
    * - sum memory
      - third end queue entry a tap, tail gate on the head's enable
-     - about 150
-     - the sum memory's part of the east slot, ``back_east``, at 65.8% after
-       3.0's flow, about 50,500 um2 below the 80% ceiling
    * - control
      - four pairing records a channel, last camera end number, lost camera
-       ends
-     - about 147
-     - north band, ``back_north``, 26,836 um2 below 80%
+       ends, the run of valid camera frames in place of the slot valid bits,
+       the early decision by the display lane's own end event
    * - matcher
      - lost count, last judged end numbers, pairing read by frame number
-       modulo 4
-     - about 42
-     - north band, with control
+       modulo 4, the incomplete run compared before its increment, the
+       display frame number held at a watchdog expiry
+   * - link
+     - the two reset synchronizers of the link take the other side's pin as
+       data (``csc_shared_reset_sync``), and the verdict start waits for the
+       core side's link reset to end
    * - top
      - pairing buses (``pair_valid``, ``pair_number``, ``pair_slot``,
-       ``candidate_valid``) from 2C to 4C records, mask and threshold buses
-       unchanged
-     - none
-     - wiring only
-   * - finalizer
-     - none, since its end bus already carries the frame number
-     - none
-     - its region has 3,269 um2 left, and nothing is added there
-   * - lanes, history, link, link FIFO, SRAM wrappers, clock gate, mux,
+       ``candidate_valid``) from 2C to 4C records, the display lanes' end
+       event frame numbers to control
+   * - lanes, finalizer, history, link FIFO, SRAM wrappers, clock gate, mux,
        synchronizers
      - none
-     - none
-     -
 
-The end path from the sum memory through the finalizer is unchanged, and no
-wire between units is added. The unchanged units must stay byte for byte
-3.0's. The flop counts are from the RTL's widths until it is synthesized.
+Release 3.1 is laid out by the whole flow from its RTL. Its outline of 3900 x
+1560 um keeps the start at 64% (Floorplan), so 3.1 is not a drop-in for 3.0:
+the pin places and the LEF change, while every pin keeps its name, direction,
+edge, layer and order.
 
-* Every existing run passes unchanged, and the regenerated case files equal
-  the committed ones. The ``end_burst`` run keeps its expected verdicts, in
-  which every frame gets its own verdict. It leaves the pending list
-  (``check-end-burst``) and joins sign-off's function runs.
-* The new registers are gated like their neighbours, placed in their unit's
-  region under its ceiling after the ECO, and stitched into the scan chains.
-  With 16 chains of about 1,160 flops within 5%, no chain may take more than
-  about 58 of them, so they are spread over several chains.
-* The ECO's global routing adds no overflowed gcell edge to route-21's five.
-* The ECO's final netlist is proved equal to 3.1's RTL, and 3.1's RTL is
-  proved equal to 3.0's unit by unit. The unchanged units must prove equal,
-  and each changed unit's difference is the one stated here.
-* Setup at the slow corner is at least +0.5 ns, hold is met at the fast corner,
-  clock gating stays at or above 95%, and power at the workload is at most
-  3.0's 91.3 mW plus the new registers' share.
+* Every existing run passes, with its case regenerated by the model. The
+  ``end_burst`` run joins sign-off's function runs. The burst runs and one run
+  a repair (``repair_validity``, ``repair_warmup``, ``repair_watchdog``,
+  ``repair_pairing``, ``repair_link_reset``) fail on the RTL before the change
+  and pass after it. The link's reset crossing bench (``make
+  check-reset-crossing``) covers the reset synchronizers with wire delay and
+  reset tree skew.
+* Every target of 3.0 holds on 3.1's layout, as the README's table gives.
 
 RTL freeze
 ----------
 
-Release 3.1 changes the RTL of the sum memory, control, the matcher and the
-top, and no other unit (Release 3.1).
+Release 3.1 changes the RTL of the sum memory, control, the matcher, the link
+and the top, and adds the link's shared reset synchronizer (Release 3.1).
 
 Release 3.0 keeps release 2.1's RTL, unchanged since commit 072fafa (tag
 v2.1), in a new outline with the back end placed along its data flow.

@@ -62,7 +62,9 @@ set row_min_width 55.0       ;# narrower row pieces beside macros are dropped, a
 set stack_gap_rows 3          ;# rows between the halos of a line buffer stack
 # Share of the free height under the line buffers given to the lanes. At 0.55 the
 # north band stood at 83% after the flow in 3.0's core, with the lanes at 74% to 75%.
-set lane_share 0.519
+# In 3.1's core 0.519 left the band at 81.1%, and 0.507 moves the stacks two rows
+# south.
+set lane_share 0.507
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
