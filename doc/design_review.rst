@@ -732,7 +732,8 @@ the ECO on route-21 is not closed.
      - The model compares geometry by line count where the RTL compares block
        rows, and takes stale camera ends into its last valid geometry.
      - minor
-     - Open in the model; the runs keep clear of both (Verdite-CSC known
+     - The model compares columns and block rows, as the RTL does. Stale
+       camera ends in its last valid geometry stay open (Verdite-CSC known
        issues).
      - reasoning, and a first pairing of runs that failed on both RTLs
    * - P25
@@ -751,8 +752,84 @@ the ECO on route-21 is not closed.
      - Control compares the arriving number with a registered next expected
        one and tells a lost armed frame from one difference's top bit, and
        pairing records 0 and 1 keep 3.0's bus places, so 3.0's candidate
-       registers and multiplexers stay. The ECO itself is open.
-     - the ECO's run record (runs/eco2.rst), open
+       registers and multiplexers stay. Release 3.1 is laid out by the
+       whole flow instead, in a larger outline.
+     - the ECO's run record (runs/eco2.rst); route-22
+   * - P27
+     - Control keeps one valid bit a history slot and reads the bit of slot
+       (p - d) mod 6, whatever frame now holds it. With a geometry change at
+       camera frame 10, display frame 9 gets valid 0x10 and delay 5 from
+       frame 10's bit. Restarts by ``EDGE_THRESHOLD``, start-up where p - 5
+       does not exist and a held judge do the same.
+     - serious
+     - Control keeps the run of camera frames that ended clean since the last
+       restart (newest number, frames before it), and delay d is valid when
+       p - d lies in that run.
+     - ``repair_validity``
+   * - P28
+     - The matcher's 8-bit incomplete count saturates at 255 and no history
+       needs count > ``WARMUP_LIMIT``, so it never rises at 255.
+     - minor
+     - The flag compares the run before this verdict with ``>=``.
+     - ``repair_warmup``
+   * - P29
+     - A watchdog verdict takes the display's frame number when the judge
+       starts, which can follow a new ``sof``.
+     - minor
+     - The matcher holds the number at the expiry.
+     - ``repair_watchdog``
+   * - P30
+     - The display lane's end event decides pairing whichever frame it ends,
+       so a frame that starts 1 to 6 cycles after the previous eof is decided
+       at the previous frame's end, with an older camera frame.
+     - serious
+     - An end event decides only when its frame number is the display lane's
+       current one.
+     - ``repair_pairing``
+   * - P31
+     - During a link reset the outbound FIFO reads 16 free, so verdicts start
+       and are counted as sent while the encoder is held clear.
+     - serious
+     - A verdict starts only when the core side of the link is out of reset.
+     - ``repair_link_reset``
+   * - P32
+     - The link ANDs the two reset pins ahead of each domain's synchronizer,
+       which asserts asynchronously, so each pin clears the other domain's
+       registers between its clock edges (a word taken on one side only, a
+       stale outbound word, a register write loaded with cleared data).
+     - serious
+     - Each pin clears its own side at once and reaches the other side
+       through a two-stage synchronizer on that side's clock
+       (``csc_shared_reset_sync``).
+     - ``make check-reset-crossing`` with wire delay and reset tree skew, and
+       its fault case
+   * - P33
+     - The reset synchronizer and the FIFOs' pointer synchronizers are both
+       two stages deep. Where a reset pin clears its own side's write pointer
+       0.2 ns before it reaches the other side's synchronizer, the other side
+       sees the cleared pointer one edge before its own reset and offers a
+       stale word (2 of 863 trials).
+     - minor
+     - Open. A third pointer stage passes the bench, but then a word written
+       just before a core reset can open a packet on ``msg_out`` after it,
+       which the locked testbench's resets run refuses. In the layout the
+       pin's wire to the other side's synchronizer is shorter than its path
+       through the reset tree to the pointer.
+     - ``make check-reset-crossing``, listed in the pending list
+   * - P34
+     - A display frame shorter than ``GUARD_LINES`` is decided at its end
+       event, 7 cycles after its eof beat, so a camera ``sof`` in those
+       cycles pairs the newer camera frame.
+     - minor
+     - Open (Verdite-CSC known issues).
+     - reasoning and a run outside the committed cases
+   * - P35
+     - A camera frame that starts before an earlier frame's geometry-error end
+       reaches control stays valid, where the specification restarts the
+       history at that end.
+     - minor
+     - Open (Verdite-CSC known issues).
+     - reasoning and a run outside the committed cases
 
 Cases worked without a fault: about 150 entry registers in ``back_east`` at
 65.8% with about 50,500 um2 below the ceiling, the clock gating share (about

@@ -2,12 +2,8 @@ Verdite-CSC known issues
 ========================
 
 These are weaknesses found by tests, by reasoning or by the tools, that are not
-fixed yet. Each stays listed until a change removes it. The function items are
-release 3.1's, whose RTL is done while its ECO is open. In release 3.0, the
-signed-off release, the end queue is two deep and the ``end_burst`` run loses
-its third end (Fixed in release 3.1's RTL). The layout, timing and hold items
-are those of release 3.0's layout (route-21, signoff-20), on which 3.1 is a
-functional ECO.
+fixed yet. Each stays listed until a change removes it. They are release 3.1's
+(route-22), the end queue and the function repairs laid out by the whole flow.
 
 Function
 --------
@@ -57,23 +53,64 @@ Function
   round apart, so this needs the judge held for two rounds with the first end
   pending. The model neither follows nor refuses this case, and no run
   reaches it.
-* The model compares frame geometry by line count, where the specification
-  and the RTL compare columns and block rows (History restart). A camera whose
-  frame height changes within one block row (32 to 64 lines, for example)
-  restarts the history in the model and not in the RTL, so the model's
-  expected verdicts would be wrong. No committed run contains such a change,
-  and the combined runs were paired to avoid one (``frozen`` followed by
-  ``delays`` would have had it). The display verdict's geometry flag has the
-  same difference: a display frame of 40 or 64 lines against camera frames of
-  32 lines is one block row on both sides, so the RTL sets no flag where the
-  model expects one. The ``shape_mismatch`` part of ``warmup_frozen`` makes
-  its display frames a column wider for that reason.
 * The model takes the last valid camera geometry from every clean camera end,
   including the stale ends of frames that started before a threshold change,
   which control ignores. A run in which such a stale end changes the geometry
   would expect the wrong geometry flag. The ``burst_armed`` run keeps clear
   of it by running display 1 three lines behind its camera.
 * The link decoder takes a ``last`` word at most every second cycle.
+* A display frame shorter than ``GUARD_LINES`` lines is decided at its own
+  end event, which reaches control 7 cycles after its eof beat, where the
+  specification decides it at the eof. A camera ``sof`` in those cycles pairs
+  the newer camera frame. A run of 4-line frames at ``GUARD_LINES`` = 8 showed
+  it at camera offsets of 1 to 7 cycles, before and after the pairing repair.
+  No committed run has such frames.
+* A camera frame that starts before an earlier frame's geometry-error end
+  reaches control stays valid, where the specification restarts the history at
+  that end and leaves it invalid. It needs a late frame whose successor starts
+  before the late frame's end is drained. No committed run reaches it.
+* When a dropped verdict's field saturates at 255 because of its lost count,
+  the RTL carries the old count to the next verdict instead of 255. No run
+  reaches it.
+* Candidate validity is exact while p - d is at most 511 camera frames older
+  than the channel's newest valid frame, and frame numbers alias after 1,024
+  frames. Both need a display far behind a camera that keeps running, which
+  genlocked taps do not give.
+* The reset synchronizers of the link and the FIFOs' pointer synchronizers are
+  both two stages deep. A reset pin that clears its own side's write pointer
+  before it reaches the other side's synchronizer, across that side's clock
+  edge, lets the other side see the cleared pointer one edge before its own
+  reset lands and offer one stale word. The reset crossing bench shows it with
+  0.2 ns of skew in 2 of 863 trials (``make check-reset-crossing``, listed in
+  the pending list). A third pointer stage passes the bench but lets a word
+  written just before a core reset open a packet on ``msg_out`` after it,
+  which the locked testbench's resets run refuses. In the layout the pin's
+  wire to the other side's synchronizer is shorter than its path through the
+  reset tree to the pointer register, and no constraint holds that order.
+* Verdicts already in the encoder or the outbound FIFO when the link resets are
+  lost and not counted, and so are verdicts taken in the two core cycles
+  before a fabric reset reaches the core side.
+
+Tests that cover less than they could
+-------------------------------------
+
+* The locked testbench skips the dropped-count check of the first verdict
+  after any reset. The ``repair_link_reset`` run checks the count after a long
+  fabric reset, but verdicts judged near the reset's edges are left unchecked,
+  so the first and last refused cycles are not tested.
+* ``repair_warmup`` covers channels 0 and 1 with 299 frames each, because the
+  testbench holds at most 600 frames.
+* No run forces the judge to wait a few cycles for another channel or for the
+  verdict register, so the watchdog number and candidate validity are not
+  checked across such a wait.
+* The model lets a watchdog verdict count toward warm-up or not, so the
+  incomplete flag after a watchdog verdict is unchecked.
+* The reset crossing bench drives the link alone with stand-ins for control
+  and the matcher, with fixed skews of 0.2 ns at named registers and one seed.
+  It names internal registers, so a renamed register stops it building, which
+  fails the check.
+* The repair runs are at ``CHANNELS`` = 3. The repairs were run at 2 channels
+  with a copy of the testbench outside the committed cases.
 
 Mutants that no test reaches
 ----------------------------
@@ -384,20 +421,28 @@ Release 1.1
   released line buffer write path that the ECO did not list. It stays as 1.1's
   record gives it; release 2.0 is a new layout.
 
-Fixed in release 3.1's RTL
---------------------------
-
-Release 3.1 is not signed off yet: its RTL and runs are done, and its ECO on
-route-21 is open (the ECO's run record). Release 3.0, the signed-off release,
-keeps the two-deep queue.
+Fixed in release 3.1
+--------------------
 
 * Frames a few beats long could queue three ends in a tap within a round, and
   the two-deep queue of releases 1.0 to 3.0 dropped the third without a trace.
   A cut followed by two one-beat frames on consecutive cycles is such a case,
   which the own check ``check-end-burst`` (the ``end_burst`` run) kept in the
   pending list since 1.1. Release 3.1's queue is three deep, so every end of
-  the run is kept and each of its frames gets its own verdict, as the run's
-  expected verdicts give (function-31). The new bound is under Function.
+  the run is kept and each of its frames gets its own verdict. The new bound
+  is under Function.
+* Candidate validity was read from whichever camera frame held the history
+  slot, so a newer frame's bit could make p - d valid after a geometry change,
+  a threshold restart or at start-up (``repair_validity``).
+* No history never rose with ``WARMUP_LIMIT`` = 255 (``repair_warmup``).
+* A watchdog verdict could name a display frame that started after the expiry
+  (``repair_watchdog``).
+* A display frame that started 1 to 6 cycles after the previous eof was paired
+  at the previous frame's end event (``repair_pairing``).
+* Verdicts judged while the link was in reset were lost and not counted
+  (``repair_link_reset``).
+* Each reset pin cleared the other clock domain's link registers between its
+  clock edges (``make check-reset-crossing``).
 
 Fixed in release 3.0
 --------------------
