@@ -48,6 +48,21 @@ source $flow_dir/sram_clocks.tcl
 # tree balances its clock pin with the registers, and it can land later than
 # they do, so the pin moves up the tree one buffer at a time until every read
 # path's skew is sram_clock_lead below zero. The buffer left without loads goes.
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 proc pull_sram_clocks {} {
     set moves 0
     foreach read [sram_read_ports] {
@@ -65,12 +80,15 @@ proc pull_sram_clocks {} {
             set parent [[$driver findITerm A] getNet]
 
             # A move that leaves the old buffer other loads adds one to the parent,
-            # which must stay within the fanout limit.
-            set parent_loads 0
-            foreach other [$parent getITerms] {
-                if {![$other isOutputSignal]} { incr parent_loads }
+            # which must stay within the fanout limit. Where the parent is full,
+            # the pin climbs on to the first net above it with room.
+            set keeps_driver [expr {[llength [$net getITerms]] > 2}]
+            while {$keeps_driver && [net_loads $parent] >= $::max_fanout} {
+                set above [net_driver $parent]
+                if {$above eq "" || ![regexp {^sg13g2_buf_[0-9]+$} [[$above getMaster] getName]]} break
+                set parent [[$above findITerm A] getNet]
             }
-            if {[llength [$net getITerms]] > 2 && $parent_loads >= $::max_fanout} break
+            if {$keeps_driver && [net_loads $parent] >= $::max_fanout} break
             $iterm disconnect
             $iterm connect $parent
             if {[llength [$net getITerms]] == 1} {

@@ -340,12 +340,24 @@ proc build_regions {} {
 }
 
 # Global placement is done: the regions go, so that the cells later stages add may
-# sit anywhere.
+# sit anywhere. Registers placed by name keep their region to the end, since
+# legalization after the tree and repair pushed the link's mask staging registers
+# across the band's north edge (5.8% of their area on route-22's first try).
 proc release_regions {} {
     set block [ord::get_db_block]
     foreach group [$block getGroups] {
-        foreach inst [$group getInsts] { $group removeInst $inst }
-        odb::dbGroup_destroy $group
+        set kept 0
+        foreach inst [$group getInsts] {
+            if {[dict exists $::region_of_registers [register_of_name [$inst getName]]]} {
+                incr kept
+            } else {
+                $group removeInst $inst
+            }
+        }
+        if {!$kept} {
+            set region [$group getRegion]
+            odb::dbGroup_destroy $group
+            odb::dbRegion_destroy $region
+        }
     }
-    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 }
