@@ -312,22 +312,24 @@ check-lef-fault:
 	@scripts/expect_failure.sh check_lef tests/cases/lef_fault/expected.txt $(CHECKS_DIR)/lef_fault.log \
 	    python3 scripts/check_lef.py --lef tests/cases/lef_fault/block.lef --def tests/cases/lef_fault/block.def --sites $(SITE_LEFS)
 
-# Release 3.0 has a smaller die, so its pins move, but every pin keeps its name,
-# direction, layers, die edge and order along that edge as in release 2.1. Supply
-# pins keep their names, directions and layers, and their shapes are not compared.
-# The fault case is 2.1's LEF with two taps swapped, a pin on another layer and
-# another on another edge, a direction changed, a pin renamed and VSS an input.
-PINS_LEF := 072fafa:views/$(DESIGN).lef
+# Release 3.1 has a larger die than 3.0, so its pins move, but every pin keeps its
+# name, direction, layers, die edge and order along that edge as in release 3.0.
+# Supply pins keep their names, directions and layers, and their shapes are not
+# compared. The fault case is 2.1's LEF with two taps swapped, a pin on another
+# layer and another on another edge, a direction changed, a pin renamed and VSS an
+# input, against 2.1's own LEF.
+PINS_LEF := f54fefd:views/$(DESIGN).lef
+PINS_FAULT_LEF := 072fafa:views/$(DESIGN).lef
 check-lef-pins:
 	@python3 scripts/compare_pins.py $(PINS_LEF) $(VIEW_DIR)/$(DESIGN).lef
 
 check-lef-pins-fault:
 	@mkdir -p $(CHECKS_DIR)
-	@git show $(PINS_LEF) | sed -f tests/cases/lef_pins_fault/faults.sed > $(CHECKS_DIR)/lef_pins_fault.lef
+	@git show $(PINS_FAULT_LEF) | sed -f tests/cases/lef_pins_fault/faults.sed > $(CHECKS_DIR)/lef_pins_fault.lef
 	@scripts/expect_failure.sh check_lef_pins tests/cases/lef_pins_fault/expected.txt $(CHECKS_DIR)/lef_pins_fault.log \
-	    python3 scripts/compare_pins.py $(PINS_LEF) $(CHECKS_DIR)/lef_pins_fault.lef
+	    python3 scripts/compare_pins.py $(PINS_FAULT_LEF) $(CHECKS_DIR)/lef_pins_fault.lef
 
-# Every signal pin's move from 2.1's LEF to the built one, for the release notes.
+# Every signal pin's move from 3.0's LEF to the built one, for the release notes.
 # The table is refused unless the pin check passes. PIN_MOVES_LEF names another LEF.
 .PHONY: pin-moves
 PIN_MOVES_LEF ?= $(VIEW_DIR)/$(DESIGN).lef

@@ -2196,7 +2196,11 @@ refuses a top level without cells of its own in the rows left to it. The regions
 are released after global placement, so that every later stage may put its
 cells where their loads are. Long nets, such as channel 0's flush words to the
 sum memory and the alarm from the matcher to the south-east pin, then get
-repeaters along their route.
+repeaters along their route. The registers that join a region by name (the
+link's mask staging registers and history's request and tag registers) are held
+where placement put them to the end of the flow, because
+later legalization pushed the staging registers over the band's north edge into
+the history strips' free rows.
 
 A tap's input registers have copies beside their loads, some of them beside the
 line buffer stack. At scan stitching, the loads of a tap port's buffer that lie

@@ -340,24 +340,26 @@ proc build_regions {} {
 }
 
 # Global placement is done: the regions go, so that the cells later stages add may
-# sit anywhere. Registers placed by name keep their region to the end, since
-# legalization after the tree and repair pushed the link's mask staging registers
-# across the band's north edge (5.8% of their area on route-22's first try).
+# sit anywhere.
 proc release_regions {} {
     set block [ord::get_db_block]
     foreach group [$block getGroups] {
-        set kept 0
-        foreach inst [$group getInsts] {
-            if {[dict exists $::region_of_registers [register_of_name [$inst getName]]]} {
-                incr kept
-            } else {
-                $group removeInst $inst
-            }
-        }
-        if {!$kept} {
-            set region [$group getRegion]
-            odb::dbGroup_destroy $group
-            odb::dbRegion_destroy $region
-        }
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
     }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
+
+# The registers placed by name are held where global placement put them to the
+# end of the flow. Legalization after the tree and the repairs
+# otherwise pushes the link's mask staging registers over the band's north edge
+# into the history strips' free rows.
+proc hold_named_registers {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::region_of_registers [register_of_name [$inst getName]]]} continue
+        $inst setPlacementStatus LOCKED
+        incr held
+    }
+    return $held
 }

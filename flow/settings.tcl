@@ -125,8 +125,11 @@ set cts_max_skew 0.15        ;# ns
 set hold_margin 0.0          ;# ns, on placement estimates; the rest is repaired on extracted wires
 # SRAM read paths are pulled to this setup skew below zero. On route-20 the sum
 # memory's worst read path came out 0.048 ns later on the final layout than on
-# this stage's estimates, more than the 0.02 ns that was kept before.
-set sram_clock_lead 0.05     ;# ns
+# this stage's estimates. A pin that climbs past full nets to one far above gets
+# a long wire, and on route-22's trials lane 4's read path came out 0.196 ns
+# later. The SRAM's input pins keep over 2 ns of setup slack, so the lead costs
+# nothing there.
+set sram_clock_lead 0.25     ;# ns
 
 # ROUTE
 
