@@ -73,27 +73,37 @@ def verdicts_from(scenario, channel, time):
 # PARTS OF A RUN
 
 class Part:
-    """One part of a combined run, its frames and verdicts numbered from the part's first frame."""
+    """One part of a combined run, its frames and verdicts numbered from the part's first frame.
+
+    A part that holds a core reset numbers its frames on from the first one after it, so that
+    every frame of the part keeps a number of its own."""
 
     def __init__(self, scenario, start, end):
         self.taps = {}
+        numbers = {}
         bases = {}
         for tap, tap_frames in scenario.taps.items():
             inside = [f for f in tap_frames if start <= f.sof < end]
+            numbers[tap] = {(f.epoch, f.number): k for k, f in enumerate(inside)}
             bases[tap] = inside[0].number if inside else 0
             self.taps[tap] = inside
+
+        def renumber(tap, frame):
+            return numbers[tap].get((frame.epoch, frame.number), frame.number - bases[tap])
+
         for tap, inside in self.taps.items():
             camera = tap & ~1
             self.taps[tap] = [dataclasses.replace(
-                f, number=f.number - bases[tap],
+                f, number=renumber(tap, f),
                 paired=f.paired and dataclasses.replace(f.paired,
-                                                        number=f.paired.number - bases[camera]))
+                                                        number=renumber(camera, f.paired)))
                 for f in inside]
         self.verdicts = []
         for verdict in scenario.verdicts:
             display = 2 * verdict.channel + 1
-            number = m.decode_verdict(verdict.words)["frame"] - bases[display]
-            if 0 <= number < len(self.taps[display]):
+            key = (verdict.epoch, m.decode_verdict(verdict.words)["frame"])
+            if key in numbers[display]:
+                number = numbers[display][key]
                 words = [verdict.words[0] & ~(1023 << 16) | number << 16] + verdict.words[1:]
                 self.verdicts.append(dataclasses.replace(verdict, words=words))
 
@@ -122,6 +132,7 @@ def restore_settings(scenario, time):
 def combined(name, *parts):
     """Parts one after the other, each from the end of the one before, with no reset between."""
     scenario = s.Scenario(name)
+    scenario.windows = {}
     windows = []
     for stimulus, checks in parts:
         origin = scenario.end_time
@@ -129,6 +140,7 @@ def combined(name, *parts):
             restore_settings(scenario, origin)
         context = stimulus(scenario, origin)
         windows.append((origin, scenario.end_time, checks, context))
+        scenario.windows[stimulus.__name__.removesuffix("_stimulus")] = (origin, scenario.end_time)
     scenario.run()
     for start, end, checks, context in windows:
         checks(Part(scenario, start, end), **(context or {}))

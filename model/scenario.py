@@ -728,7 +728,7 @@ class Scenario:
             for missing in lost:
                 words = m.verdict_words(channel, missing.number, 0, 0, 0, 0, 0, 0, 0, 0)
                 verdicts.append(Verdict(channel, words, [FULL] * 4, verdict.judged,
-                                        droppable=True, lost=True))
+                                        droppable=True, lost=True, epoch=epoch))
             verdict.words[1] |= min(len(lost), 255) << 24
             verdicts.append(verdict)
         return verdicts

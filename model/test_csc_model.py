@@ -463,19 +463,14 @@ class CombinedRuns(unittest.TestCase):
             make_cases.jitter_checks(part)
 
 
-class LastPartsOfBursts(unittest.TestCase):
+class LaterPartsOfBursts(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
         cls.combined = make_cases.bursts()
         cls.alone = {name: make_cases.RUNS[name]() for name in ("late_rows", "stale_end")}
-        end = cls.combined.end_time - make_cases.full_fifo().end_time
-        middle = end - cls.alone["stale_end"].end_time
-        start = middle - cls.alone["late_rows"].end_time
-        cls.parts = {"late_rows": make_cases.Part(cls.combined, start, middle),
-                     "stale_end": make_cases.Part(cls.combined, middle, end),
-                     "burst_depth": make_cases.Part(cls.combined, 0,
-                                                    make_cases.burst_depth().end_time)}
+        cls.parts = {name: make_cases.Part(cls.combined, *cls.combined.windows[name])
+                     for name in ("late_rows", "stale_end", "burst_depth")}
 
     def test_parts_equal_the_runs_alone(self):
         for name, alone in self.alone.items():
@@ -506,9 +501,7 @@ class SaturatedDrops(unittest.TestCase):
             make_cases.saturated_drops_checks(self.alone, window=(0, 10000))
 
     def test_third_part_of_jitter_blanking_holds_the_drops(self):
-        end = self.combined.end_time - make_cases.far_delay().end_time
-        start = end - self.alone.end_time
-        part = make_cases.Part(self.combined, start, end)
+        part = make_cases.Part(self.combined, *self.combined.windows["saturated_drops"])
         self.assertEqual(len(part.verdicts), len(self.alone.verdicts))
         self.assertEqual(make_cases.lost_frames(part, 0), make_cases.lost_frames(self.alone, 0))
 
@@ -519,10 +512,9 @@ class FarDelay(unittest.TestCase):
     def setUpClass(cls):
         cls.alone = make_cases.far_delay()
         cls.combined = make_cases.jitter_blanking()
-        start = cls.combined.end_time - cls.alone.end_time
-        cls.part = make_cases.Part(cls.combined, start, cls.combined.end_time)
+        cls.part = make_cases.Part(cls.combined, *cls.combined.windows["far_delay"])
 
-    def test_last_part_of_jitter_blanking_equals_the_run_alone(self):
+    def test_fourth_part_of_jitter_blanking_equals_the_run_alone(self):
         ours = make_cases.numbered(self.part, 0)
         alone = make_cases.numbered(self.alone, 0)
         for n in range(4, 8):
