@@ -1113,6 +1113,114 @@ def full_fifo():
     return alone("full_fifo", full_fifo_stimulus, full_fifo_checks)
 
 
+def first_ends_stimulus(scenario, origin=0, one_beats=4):
+    """A core reset, then a cut and four one-beat frames as the first five frames of every camera."""
+    reset_at = origin + 200
+    scenario.core_reset(reset_at)
+    period = short_period(32) + 200
+    count = 8
+    t = reset_at + 400
+    for n in range(count):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            camera = t + n * period + channel
+            if n == 0:
+                cut_burst(scenario, 2 * channel, camera, 20, seed, one_beats)
+            else:
+                scenario.add_frame(tap=2 * channel, start=camera, content=20 + n, seed=seed,
+                                   lines=32)
+            scenario.add_frame(tap=2 * channel + 1, start=camera + 3 * LINE, content=20 + n - 1,
+                               seed=seed, lines=32)
+        scenario.check_alarm_at(t + n * period + 2000)
+    scenario.end_time = t + count * period + 1500
+    return dict(reset_at=reset_at)
+
+
+def first_ends_checks(scenario, reset_at):
+    for channel in range(3):
+        # frame 0 is the first end that the queue takes after the reset, and ends 3 and 4 are lost
+        cameras = [f for f in scenario.taps[2 * channel] if f.sof > reset_at]
+        assert cameras[0].number == 0 and cameras[0].ended and cameras[0].truncated, cameras[0]
+        assert [f.number for f in cameras if f.lost] == [3, 4], cameras
+        assert cameras[5].after_loss, cameras[5]
+
+        verdicts = verdicts_from(scenario, channel, reset_at)
+        assert len(verdicts) == 8, verdicts
+        assert verdicts[1]["flags"] & m.FLAG_GEOMETRY and verdicts[1]["valid"] == 0, verdicts[1]
+        assert [v["valid"] for v in verdicts[2:5]] == [1, 3, 7], verdicts[2:5]
+        assert not any(v["flags"] & m.FLAG_GEOMETRY for v in verdicts[2:]), verdicts
+
+
+def first_ends():
+    return alone("first_ends", first_ends_stimulus, first_ends_checks)
+
+
+def watchdog_reset_stimulus(scenario, origin=0, after=8):
+    """A core reset while the watchdog verdicts of channels 1 and 2 wait behind channel 0's."""
+    # The model takes WATCHDOG_CYCLES at the start of an epoch, so the part opens with a reset.
+    first = origin + 200
+    scenario.core_reset(first)
+    watchdog = 3000
+    settings(scenario, first + 60, WATCHDOG_CYCLES=watchdog)
+    shape = dict(beats=64, lines=8)
+    period = 1000
+
+    # two frames on every tap, then all displays stop in one cycle, so their watchdogs expire together
+    t = first + 400
+    for n in range(2):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + n * period, content=20 + n, seed=seed,
+                               **shape)
+            scenario.add_frame(tap=2 * channel + 1, start=t + n * period + 3, content=20 + n - 1,
+                               seed=seed, **shape)
+    expiry = t + period + 3 + watchdog
+
+    # A read response waits on msg_out behind a low ready, so a word is on offer when the reset
+    # falls and the testbench takes the abort that follows. A verdict header offered only in the
+    # cycles before the reset reaches the fabric side would close with an abort that it refuses.
+    low_from = expiry - 500
+    scenario.command(low_from, s.OP_READY, 1, 0)
+    scenario.read(low_from + 100, 0x3)
+    reset_at = expiry + after
+    scenario.core_reset(reset_at)
+    low_to = reset_at + 100
+    scenario.command(low_to, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(low_from - 400, low_to + 400))
+
+    # frames after the reset, so every channel has a verdict whose dropped count is known
+    t = reset_at + 600
+    for n in range(2):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + n * period, content=30 + n, seed=seed,
+                               **shape)
+            scenario.add_frame(tap=2 * channel + 1, start=t + n * period + 3, content=30 + n - 1,
+                               seed=seed, **shape)
+    scenario.end_time = t + 2 * period + 1500
+    return dict(expiry=expiry, reset_at=reset_at)
+
+
+def watchdog_reset_checks(scenario, expiry, reset_at):
+    # one watchdog verdict a channel at the common expiry, which the reset may cut
+    watchdogs = [v for v in scenario.verdicts if v.watchdog]
+    assert [v.channel for v in watchdogs] == [0, 1, 2], watchdogs
+    for verdict in watchdogs:
+        assert verdict.judged.lo + 20 == expiry < reset_at < verdict.judged.hi, verdict.judged
+        assert verdict.droppable and m.decode_verdict(verdict.words)["frame"] == 1, verdict
+
+    # After the reset no watchdog verdict is pending, so each channel's first verdict carries a
+    # dropped count of 0.
+    for channel in range(3):
+        after = [v for v in scenario.verdicts if v.channel == channel and v.judged.lo > reset_at]
+        assert len(after) == 2 and not any(v.watchdog or v.droppable for v in after), after
+        assert after[0].masks[1] >> 24 == 0xFF and after[0].words[1] >> 24 == 0, after[0]
+
+
+def watchdog_reset():
+    return alone("watchdog_reset", watchdog_reset_stimulus, watchdog_reset_checks)
+
+
 def link():
     """Register map, malformed packets and back-pressure on both link directions."""
     scenario = s.Scenario("link")
@@ -1338,10 +1446,13 @@ def warmup_frozen():
 
 
 def jitter_blanking():
+    # the parts that open with a core reset go last
     return combined("jitter_blanking", (jitter_stimulus, jitter_checks),
                     (blanking_stimulus, blanking_checks),
                     (saturated_drops_stimulus, saturated_drops_checks),
-                    (far_delay_stimulus, far_delay_checks))
+                    (far_delay_stimulus, far_delay_checks),
+                    (watchdog_reset_stimulus, watchdog_reset_checks),
+                    (first_ends_stimulus, first_ends_checks))
 
 
 def bursts():
@@ -1621,6 +1732,8 @@ RUNS = {
     "disabled_watchdog": disabled_watchdog,
     "far_delay": far_delay,
     "full_fifo": full_fifo,
+    "first_ends": first_ends,
+    "watchdog_reset": watchdog_reset,
     "link": link,
     "resets": resets,
     "reset_random": reset_random,

@@ -569,6 +569,37 @@ class LastPartsOfWarmupFrozen(unittest.TestCase):
             make_cases.disabled_watchdog_checks(self.shape)
 
 
+class ResetPartsOfJitterBlanking(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.combined = make_cases.jitter_blanking()
+        cls.parts = {name: make_cases.Part(cls.combined, *cls.combined.windows[name])
+                     for name in ("watchdog_reset", "first_ends")}
+
+    def test_parts_equal_the_runs_alone(self):
+        for name, part in self.parts.items():
+            scenario = make_cases.RUNS[name]()
+            alone = make_cases.Part(scenario, 0, scenario.end_time)
+            self.assertEqual([v.words for v in part.verdicts], [v.words for v in alone.verdicts])
+            self.assertEqual([v.masks for v in part.verdicts], [v.masks for v in alone.verdicts])
+
+    def test_frames_after_a_reset_keep_numbers_of_their_own(self):
+        displays = self.parts["watchdog_reset"].taps[1]
+        self.assertEqual([f.number for f in displays], [0, 1, 2, 3])
+        self.assertEqual([f.epoch for f in displays], [1, 1, 2, 2])
+
+    def test_watchdog_checks_fail_on_a_reset_after_the_verdicts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("late_reset", lambda scenario: make_cases.watchdog_reset_stimulus(
+                scenario, after=60), make_cases.watchdog_reset_checks)
+
+    def test_first_ends_checks_fail_without_lost_ends(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("no_loss", lambda scenario: make_cases.first_ends_stimulus(
+                scenario, one_beats=2), make_cases.first_ends_checks)
+
+
 class RepairedRules(unittest.TestCase):
     """The rules of candidate validity, no history, the watchdog verdict, pairing and link drops."""
 
