@@ -1113,6 +1113,101 @@ def full_fifo():
     return alone("full_fifo", full_fifo_stimulus, full_fifo_checks)
 
 
+def error_line_stimulus(scenario, origin=0, count=6, display_after=310):
+    """A camera frame with a 15-column second line starts right after a late one-column frame, and a
+    one-beat display frame paired with it ends just after the late frame's end is due."""
+    # Later lines flush only the first line's columns, so the late frame's end leaves the queue
+    # within two rounds of its hand-over. The trials step through the slot phases, since the
+    # phase decides how many decision cycles a flush on every column would hold back.
+    round_cycles = 18 * m.CHANNELS
+    spacing = 63 * round_cycles + round_cycles // 6
+    trials = []
+    for k in range(count):
+        t = origin + START + k * spacing
+        for channel in range(3):
+            seed = 17 * channel + 3
+            late = scenario.add_frame(tap=2 * channel, start=t + channel, content=20 + k,
+                                      seed=seed, beats=64, lines=5)
+            error = scenario.add_frame(tap=2 * channel, start=late.end_of_beats() + 1, content=0,
+                                       seed=seed, beats=64, lines=8, bad_line=1, bad_beats=960)
+            display = scenario.add_frame(tap=2 * channel + 1, start=error.start + display_after,
+                                         content=0, seed=seed, beats=1, lines=1)
+            trials.append((late, error, display))
+    scenario.end_time = origin + START + count * spacing + 1500
+    return dict(trials=trials)
+
+
+def error_line_checks(scenario, trials):
+    for late, error, display in trials:
+        channel = display.tap // 2
+        cameras = {f.frame.start: f for f in scenario.taps[2 * channel]}
+        late_frame, error_frame = cameras[late.start], cameras[error.start]
+        assert late_frame.late is True and not late_frame.held, late_frame
+        assert error_frame.error and error_frame.number == late_frame.number + 1, error_frame
+        shown = [f for f in scenario.taps[display.tap] if f.frame is display][0]
+        assert shown.paired.number == error_frame.number, shown.paired
+        verdict = [v for v in scenario.verdicts if v.channel == channel and not v.lost
+                   and m.decode_verdict(v.words)["frame"] == shown.number][0]
+
+        # the late frame's end is surely in when the display frame is judged, so it is valid
+        assert late_frame.end.before(verdict.judged), (late_frame.end, verdict.judged)
+        assert m.decode_verdict(verdict.words)["valid"] & 1, verdict.words
+        assert verdict.masks[1] & 0x00F80000 == 0x00F80000, verdict.masks
+
+
+def error_line():
+    return alone("error_line", error_line_stimulus, error_line_checks)
+
+
+def armed_after_loss_stimulus(scenario, origin=0, lead=300):
+    """A new EDGE_THRESHOLD armed on the camera frame whose own end is the first after two lost ones."""
+    period = short_period(32) + 200
+    count = 10
+    burst = 3
+    t = origin + START
+    armed = {}
+    for n in range(count):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            camera = t + n * period + channel
+            if n == burst:
+                cut = cut_burst(scenario, 2 * channel, camera, 20 + n, seed, 4)
+                # the armed frame takes the place of the next period's frame
+                armed[channel] = scenario.add_frame(tap=2 * channel, start=cut + 400,
+                                                    content=20 + n + 1, seed=seed, lines=32)
+            elif n != burst + 1:
+                scenario.add_frame(tap=2 * channel, start=camera, content=20 + n, seed=seed,
+                                   lines=32)
+            # the display runs three lines behind, so the armed frame's end is in first
+            scenario.add_frame(tap=2 * channel + 1, start=camera + 3 * LINE, content=20 + n - 1,
+                               seed=seed, lines=32)
+        scenario.check_alarm_at(t + n * period + 2000)
+    scenario.write(armed[0].start - lead, 0x2, 40)
+    scenario.end_time = t + count * period + 1500
+    return dict(armed=armed)
+
+
+def armed_after_loss_checks(scenario, armed):
+    for channel in range(3):
+        cameras = scenario.taps[2 * channel]
+        frame = [f for f in cameras if f.frame is armed[channel]][0]
+        assert frame.threshold_changed and frame.after_loss and not frame.lost, frame
+        assert [f.number for f in cameras if f.lost] == [frame.number - 2, frame.number - 1]
+        assert [f.number for f in cameras if f.threshold_changed] == [frame.number], cameras
+
+        # the lost ends flag the verdict after them, and the armed frame is the first valid one
+        after = verdicts_from(scenario, channel, armed[channel].start)
+        assert [v["valid"] for v in after[:7]] == [0, 0, 1, 3, 7, 0xF, 0x1F], (channel, after)
+        assert after[1]["flags"] & m.FLAG_GEOMETRY, after[1]
+        for v in after[2:]:
+            assert not v["flags"] & m.FLAG_GEOMETRY, (channel, v)
+            assert v["delay"] == 1 and v["score"] == 0, (channel, v)
+
+
+def armed_after_loss():
+    return alone("armed_after_loss", armed_after_loss_stimulus, armed_after_loss_checks)
+
+
 def first_ends_stimulus(scenario, origin=0, one_beats=4):
     """A core reset, then a cut and four one-beat frames as the first five frames of every camera."""
     reset_at = origin + 200
@@ -1456,15 +1551,17 @@ def jitter_blanking():
 
 
 def bursts():
-    # burst_armed goes last, since writing its EDGE_THRESHOLD back would restart the next
-    # part's history
+    # Writing an EDGE_THRESHOLD back restarts the next part's history, so only parts that build
+    # their own follow burst_armed, and armed_after_loss goes last.
     return combined("bursts", (burst_depth_stimulus, burst_depth_checks),
                     (burst_pairing_stimulus, burst_pairing_checks),
                     (burst_disabled_stimulus, burst_disabled_checks),
                     (burst_armed_stimulus, burst_armed_checks),
                     (late_rows_stimulus, late_rows_checks),
                     (stale_end_stimulus, stale_end_checks),
-                    (full_fifo_stimulus, full_fifo_checks))
+                    (full_fifo_stimulus, full_fifo_checks),
+                    (error_line_stimulus, error_line_checks),
+                    (armed_after_loss_stimulus, armed_after_loss_checks))
 
 
 # REPAIR RUNS
@@ -1732,6 +1829,8 @@ RUNS = {
     "disabled_watchdog": disabled_watchdog,
     "far_delay": far_delay,
     "full_fifo": full_fifo,
+    "error_line": error_line,
+    "armed_after_loss": armed_after_loss,
     "first_ends": first_ends,
     "watchdog_reset": watchdog_reset,
     "link": link,

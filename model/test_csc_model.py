@@ -600,6 +600,21 @@ class ResetPartsOfJitterBlanking(unittest.TestCase):
                 scenario, one_beats=2), make_cases.first_ends_checks)
 
 
+class EndQueuePartsOfBursts(unittest.TestCase):
+
+    def test_error_line_checks_fail_on_an_earlier_display_end(self):
+        # the late frame's end may then come after the judging
+        with self.assertRaises(AssertionError):
+            make_cases.alone("early", lambda scenario: make_cases.error_line_stimulus(
+                scenario, display_after=290), make_cases.error_line_checks)
+
+    def test_armed_after_loss_checks_fail_on_a_later_write(self):
+        # the threshold then changes at the frame after the armed one
+        with self.assertRaises(AssertionError):
+            make_cases.alone("later", lambda scenario: make_cases.armed_after_loss_stimulus(
+                scenario, lead=-100), make_cases.armed_after_loss_checks)
+
+
 class RepairedRules(unittest.TestCase):
     """The rules of candidate validity, no history, the watchdog verdict, pairing and link drops."""
 
