@@ -73,27 +73,37 @@ def verdicts_from(scenario, channel, time):
 # PARTS OF A RUN
 
 class Part:
-    """One part of a combined run, its frames and verdicts numbered from the part's first frame."""
+    """One part of a combined run, its frames and verdicts numbered from the part's first frame.
+
+    A part that holds a core reset numbers its frames on from the first one after it, so that
+    every frame of the part keeps a number of its own."""
 
     def __init__(self, scenario, start, end):
         self.taps = {}
+        numbers = {}
         bases = {}
         for tap, tap_frames in scenario.taps.items():
             inside = [f for f in tap_frames if start <= f.sof < end]
+            numbers[tap] = {(f.epoch, f.number): k for k, f in enumerate(inside)}
             bases[tap] = inside[0].number if inside else 0
             self.taps[tap] = inside
+
+        def renumber(tap, frame):
+            return numbers[tap].get((frame.epoch, frame.number), frame.number - bases[tap])
+
         for tap, inside in self.taps.items():
             camera = tap & ~1
             self.taps[tap] = [dataclasses.replace(
-                f, number=f.number - bases[tap],
+                f, number=renumber(tap, f),
                 paired=f.paired and dataclasses.replace(f.paired,
-                                                        number=f.paired.number - bases[camera]))
+                                                        number=renumber(camera, f.paired)))
                 for f in inside]
         self.verdicts = []
         for verdict in scenario.verdicts:
             display = 2 * verdict.channel + 1
-            number = m.decode_verdict(verdict.words)["frame"] - bases[display]
-            if 0 <= number < len(self.taps[display]):
+            key = (verdict.epoch, m.decode_verdict(verdict.words)["frame"])
+            if key in numbers[display]:
+                number = numbers[display][key]
                 words = [verdict.words[0] & ~(1023 << 16) | number << 16] + verdict.words[1:]
                 self.verdicts.append(dataclasses.replace(verdict, words=words))
 
@@ -122,6 +132,7 @@ def restore_settings(scenario, time):
 def combined(name, *parts):
     """Parts one after the other, each from the end of the one before, with no reset between."""
     scenario = s.Scenario(name)
+    scenario.windows = {}
     windows = []
     for stimulus, checks in parts:
         origin = scenario.end_time
@@ -129,6 +140,7 @@ def combined(name, *parts):
             restore_settings(scenario, origin)
         context = stimulus(scenario, origin)
         windows.append((origin, scenario.end_time, checks, context))
+        scenario.windows[stimulus.__name__.removesuffix("_stimulus")] = (origin, scenario.end_time)
     scenario.run()
     for start, end, checks, context in windows:
         checks(Part(scenario, start, end), **(context or {}))
@@ -1101,6 +1113,209 @@ def full_fifo():
     return alone("full_fifo", full_fifo_stimulus, full_fifo_checks)
 
 
+def error_line_stimulus(scenario, origin=0, count=6, display_after=310):
+    """A camera frame with a 15-column second line starts right after a late one-column frame, and a
+    one-beat display frame paired with it ends just after the late frame's end is due."""
+    # Later lines flush only the first line's columns, so the late frame's end leaves the queue
+    # within two rounds of its hand-over. The trials step through the slot phases, since the
+    # phase decides how many decision cycles a flush on every column would hold back.
+    round_cycles = 18 * m.CHANNELS
+    spacing = 63 * round_cycles + round_cycles // 6
+    trials = []
+    for k in range(count):
+        t = origin + START + k * spacing
+        for channel in range(3):
+            seed = 17 * channel + 3
+            late = scenario.add_frame(tap=2 * channel, start=t + channel, content=20 + k,
+                                      seed=seed, beats=64, lines=5)
+            error = scenario.add_frame(tap=2 * channel, start=late.end_of_beats() + 1, content=0,
+                                       seed=seed, beats=64, lines=8, bad_line=1, bad_beats=960)
+            display = scenario.add_frame(tap=2 * channel + 1, start=error.start + display_after,
+                                         content=0, seed=seed, beats=1, lines=1)
+            trials.append((late, error, display))
+    scenario.end_time = origin + START + count * spacing + 1500
+    return dict(trials=trials)
+
+
+def error_line_checks(scenario, trials):
+    for late, error, display in trials:
+        channel = display.tap // 2
+        cameras = {f.frame.start: f for f in scenario.taps[2 * channel]}
+        late_frame, error_frame = cameras[late.start], cameras[error.start]
+        assert late_frame.late is True and not late_frame.held, late_frame
+        assert error_frame.error and error_frame.number == late_frame.number + 1, error_frame
+        shown = [f for f in scenario.taps[display.tap] if f.frame is display][0]
+        assert shown.paired.number == error_frame.number, shown.paired
+        verdict = [v for v in scenario.verdicts if v.channel == channel and not v.lost
+                   and m.decode_verdict(v.words)["frame"] == shown.number][0]
+
+        # the late frame's end is surely in when the display frame is judged, so it is valid
+        assert late_frame.end.before(verdict.judged), (late_frame.end, verdict.judged)
+        assert m.decode_verdict(verdict.words)["valid"] & 1, verdict.words
+        assert verdict.masks[1] & 0x00F80000 == 0x00F80000, verdict.masks
+
+
+def error_line():
+    return alone("error_line", error_line_stimulus, error_line_checks)
+
+
+def armed_after_loss_stimulus(scenario, origin=0, lead=300):
+    """A new EDGE_THRESHOLD armed on the camera frame whose own end is the first after two lost ones."""
+    period = short_period(32) + 200
+    count = 10
+    burst = 3
+    t = origin + START
+    armed = {}
+    for n in range(count):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            camera = t + n * period + channel
+            if n == burst:
+                cut = cut_burst(scenario, 2 * channel, camera, 20 + n, seed, 4)
+                # the armed frame takes the place of the next period's frame
+                armed[channel] = scenario.add_frame(tap=2 * channel, start=cut + 400,
+                                                    content=20 + n + 1, seed=seed, lines=32)
+            elif n != burst + 1:
+                scenario.add_frame(tap=2 * channel, start=camera, content=20 + n, seed=seed,
+                                   lines=32)
+            # the display runs three lines behind, so the armed frame's end is in first
+            scenario.add_frame(tap=2 * channel + 1, start=camera + 3 * LINE, content=20 + n - 1,
+                               seed=seed, lines=32)
+        scenario.check_alarm_at(t + n * period + 2000)
+    scenario.write(armed[0].start - lead, 0x2, 40)
+    scenario.end_time = t + count * period + 1500
+    return dict(armed=armed)
+
+
+def armed_after_loss_checks(scenario, armed):
+    for channel in range(3):
+        cameras = scenario.taps[2 * channel]
+        frame = [f for f in cameras if f.frame is armed[channel]][0]
+        assert frame.threshold_changed and frame.after_loss and not frame.lost, frame
+        assert [f.number for f in cameras if f.lost] == [frame.number - 2, frame.number - 1]
+        assert [f.number for f in cameras if f.threshold_changed] == [frame.number], cameras
+
+        # the lost ends flag the verdict after them, and the armed frame is the first valid one
+        after = verdicts_from(scenario, channel, armed[channel].start)
+        assert [v["valid"] for v in after[:7]] == [0, 0, 1, 3, 7, 0xF, 0x1F], (channel, after)
+        assert after[1]["flags"] & m.FLAG_GEOMETRY, after[1]
+        for v in after[2:]:
+            assert not v["flags"] & m.FLAG_GEOMETRY, (channel, v)
+            assert v["delay"] == 1 and v["score"] == 0, (channel, v)
+
+
+def armed_after_loss():
+    return alone("armed_after_loss", armed_after_loss_stimulus, armed_after_loss_checks)
+
+
+def first_ends_stimulus(scenario, origin=0, one_beats=4):
+    """A core reset, then a cut and four one-beat frames as the first five frames of every camera."""
+    reset_at = origin + 200
+    scenario.core_reset(reset_at)
+    period = short_period(32) + 200
+    count = 8
+    t = reset_at + 400
+    for n in range(count):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            camera = t + n * period + channel
+            if n == 0:
+                cut_burst(scenario, 2 * channel, camera, 20, seed, one_beats)
+            else:
+                scenario.add_frame(tap=2 * channel, start=camera, content=20 + n, seed=seed,
+                                   lines=32)
+            scenario.add_frame(tap=2 * channel + 1, start=camera + 3 * LINE, content=20 + n - 1,
+                               seed=seed, lines=32)
+        scenario.check_alarm_at(t + n * period + 2000)
+    scenario.end_time = t + count * period + 1500
+    return dict(reset_at=reset_at)
+
+
+def first_ends_checks(scenario, reset_at):
+    for channel in range(3):
+        # frame 0 is the first end that the queue takes after the reset, and ends 3 and 4 are lost
+        cameras = [f for f in scenario.taps[2 * channel] if f.sof > reset_at]
+        assert cameras[0].number == 0 and cameras[0].ended and cameras[0].truncated, cameras[0]
+        assert [f.number for f in cameras if f.lost] == [3, 4], cameras
+        assert cameras[5].after_loss, cameras[5]
+
+        verdicts = verdicts_from(scenario, channel, reset_at)
+        assert len(verdicts) == 8, verdicts
+        assert verdicts[1]["flags"] & m.FLAG_GEOMETRY and verdicts[1]["valid"] == 0, verdicts[1]
+        assert [v["valid"] for v in verdicts[2:5]] == [1, 3, 7], verdicts[2:5]
+        assert not any(v["flags"] & m.FLAG_GEOMETRY for v in verdicts[2:]), verdicts
+
+
+def first_ends():
+    return alone("first_ends", first_ends_stimulus, first_ends_checks)
+
+
+def watchdog_reset_stimulus(scenario, origin=0, after=8):
+    """A core reset while the watchdog verdicts of channels 1 and 2 wait behind channel 0's."""
+    # The model takes WATCHDOG_CYCLES at the start of an epoch, so the part opens with a reset.
+    first = origin + 200
+    scenario.core_reset(first)
+    watchdog = 3000
+    settings(scenario, first + 60, WATCHDOG_CYCLES=watchdog)
+    shape = dict(beats=64, lines=8)
+    period = 1000
+
+    # two frames on every tap, then all displays stop in one cycle, so their watchdogs expire together
+    t = first + 400
+    for n in range(2):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + n * period, content=20 + n, seed=seed,
+                               **shape)
+            scenario.add_frame(tap=2 * channel + 1, start=t + n * period + 3, content=20 + n - 1,
+                               seed=seed, **shape)
+    expiry = t + period + 3 + watchdog
+
+    # A read response waits on msg_out behind a low ready, so a word is on offer when the reset
+    # falls and the testbench takes the abort that follows. A verdict header offered only in the
+    # cycles before the reset reaches the fabric side would close with an abort that it refuses.
+    low_from = expiry - 500
+    scenario.command(low_from, s.OP_READY, 1, 0)
+    scenario.read(low_from + 100, 0x3)
+    reset_at = expiry + after
+    scenario.core_reset(reset_at)
+    low_to = reset_at + 100
+    scenario.command(low_to, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(low_from - 400, low_to + 400))
+
+    # frames after the reset, so every channel has a verdict whose dropped count is known
+    t = reset_at + 600
+    for n in range(2):
+        for channel in range(3):
+            seed = 17 * channel + 3
+            scenario.add_frame(tap=2 * channel, start=t + n * period, content=30 + n, seed=seed,
+                               **shape)
+            scenario.add_frame(tap=2 * channel + 1, start=t + n * period + 3, content=30 + n - 1,
+                               seed=seed, **shape)
+    scenario.end_time = t + 2 * period + 1500
+    return dict(expiry=expiry, reset_at=reset_at)
+
+
+def watchdog_reset_checks(scenario, expiry, reset_at):
+    # one watchdog verdict a channel at the common expiry, which the reset may cut
+    watchdogs = [v for v in scenario.verdicts if v.watchdog]
+    assert [v.channel for v in watchdogs] == [0, 1, 2], watchdogs
+    for verdict in watchdogs:
+        assert verdict.judged.lo + 20 == expiry < reset_at < verdict.judged.hi, verdict.judged
+        assert verdict.droppable and m.decode_verdict(verdict.words)["frame"] == 1, verdict
+
+    # After the reset no watchdog verdict is pending, so each channel's first verdict carries a
+    # dropped count of 0.
+    for channel in range(3):
+        after = [v for v in scenario.verdicts if v.channel == channel and v.judged.lo > reset_at]
+        assert len(after) == 2 and not any(v.watchdog or v.droppable for v in after), after
+        assert after[0].masks[1] >> 24 == 0xFF and after[0].words[1] >> 24 == 0, after[0]
+
+
+def watchdog_reset():
+    return alone("watchdog_reset", watchdog_reset_stimulus, watchdog_reset_checks)
+
+
 def link():
     """Register map, malformed packets and back-pressure on both link directions."""
     scenario = s.Scenario("link")
@@ -1326,22 +1541,27 @@ def warmup_frozen():
 
 
 def jitter_blanking():
+    # the parts that open with a core reset go last
     return combined("jitter_blanking", (jitter_stimulus, jitter_checks),
                     (blanking_stimulus, blanking_checks),
                     (saturated_drops_stimulus, saturated_drops_checks),
-                    (far_delay_stimulus, far_delay_checks))
+                    (far_delay_stimulus, far_delay_checks),
+                    (watchdog_reset_stimulus, watchdog_reset_checks),
+                    (first_ends_stimulus, first_ends_checks))
 
 
 def bursts():
-    # burst_armed goes last, since writing its EDGE_THRESHOLD back would restart the next
-    # part's history
+    # Writing an EDGE_THRESHOLD back restarts the next part's history, so only parts that build
+    # their own follow burst_armed, and armed_after_loss goes last.
     return combined("bursts", (burst_depth_stimulus, burst_depth_checks),
                     (burst_pairing_stimulus, burst_pairing_checks),
                     (burst_disabled_stimulus, burst_disabled_checks),
                     (burst_armed_stimulus, burst_armed_checks),
                     (late_rows_stimulus, late_rows_checks),
                     (stale_end_stimulus, stale_end_checks),
-                    (full_fifo_stimulus, full_fifo_checks))
+                    (full_fifo_stimulus, full_fifo_checks),
+                    (error_line_stimulus, error_line_checks),
+                    (armed_after_loss_stimulus, armed_after_loss_checks))
 
 
 # REPAIR RUNS
@@ -1609,6 +1829,10 @@ RUNS = {
     "disabled_watchdog": disabled_watchdog,
     "far_delay": far_delay,
     "full_fifo": full_fifo,
+    "error_line": error_line,
+    "armed_after_loss": armed_after_loss,
+    "first_ends": first_ends,
+    "watchdog_reset": watchdog_reset,
     "link": link,
     "resets": resets,
     "reset_random": reset_random,

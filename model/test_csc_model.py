@@ -463,19 +463,14 @@ class CombinedRuns(unittest.TestCase):
             make_cases.jitter_checks(part)
 
 
-class LastPartsOfBursts(unittest.TestCase):
+class LaterPartsOfBursts(unittest.TestCase):
 
     @classmethod
     def setUpClass(cls):
         cls.combined = make_cases.bursts()
         cls.alone = {name: make_cases.RUNS[name]() for name in ("late_rows", "stale_end")}
-        end = cls.combined.end_time - make_cases.full_fifo().end_time
-        middle = end - cls.alone["stale_end"].end_time
-        start = middle - cls.alone["late_rows"].end_time
-        cls.parts = {"late_rows": make_cases.Part(cls.combined, start, middle),
-                     "stale_end": make_cases.Part(cls.combined, middle, end),
-                     "burst_depth": make_cases.Part(cls.combined, 0,
-                                                    make_cases.burst_depth().end_time)}
+        cls.parts = {name: make_cases.Part(cls.combined, *cls.combined.windows[name])
+                     for name in ("late_rows", "stale_end", "burst_depth")}
 
     def test_parts_equal_the_runs_alone(self):
         for name, alone in self.alone.items():
@@ -506,9 +501,7 @@ class SaturatedDrops(unittest.TestCase):
             make_cases.saturated_drops_checks(self.alone, window=(0, 10000))
 
     def test_third_part_of_jitter_blanking_holds_the_drops(self):
-        end = self.combined.end_time - make_cases.far_delay().end_time
-        start = end - self.alone.end_time
-        part = make_cases.Part(self.combined, start, end)
+        part = make_cases.Part(self.combined, *self.combined.windows["saturated_drops"])
         self.assertEqual(len(part.verdicts), len(self.alone.verdicts))
         self.assertEqual(make_cases.lost_frames(part, 0), make_cases.lost_frames(self.alone, 0))
 
@@ -519,10 +512,9 @@ class FarDelay(unittest.TestCase):
     def setUpClass(cls):
         cls.alone = make_cases.far_delay()
         cls.combined = make_cases.jitter_blanking()
-        start = cls.combined.end_time - cls.alone.end_time
-        cls.part = make_cases.Part(cls.combined, start, cls.combined.end_time)
+        cls.part = make_cases.Part(cls.combined, *cls.combined.windows["far_delay"])
 
-    def test_last_part_of_jitter_blanking_equals_the_run_alone(self):
+    def test_fourth_part_of_jitter_blanking_equals_the_run_alone(self):
         ours = make_cases.numbered(self.part, 0)
         alone = make_cases.numbered(self.alone, 0)
         for n in range(4, 8):
@@ -575,6 +567,52 @@ class LastPartsOfWarmupFrozen(unittest.TestCase):
             make_cases.shape_mismatch_checks(self.watchdog)
         with self.assertRaises(AssertionError):
             make_cases.disabled_watchdog_checks(self.shape)
+
+
+class ResetPartsOfJitterBlanking(unittest.TestCase):
+
+    @classmethod
+    def setUpClass(cls):
+        cls.combined = make_cases.jitter_blanking()
+        cls.parts = {name: make_cases.Part(cls.combined, *cls.combined.windows[name])
+                     for name in ("watchdog_reset", "first_ends")}
+
+    def test_parts_equal_the_runs_alone(self):
+        for name, part in self.parts.items():
+            scenario = make_cases.RUNS[name]()
+            alone = make_cases.Part(scenario, 0, scenario.end_time)
+            self.assertEqual([v.words for v in part.verdicts], [v.words for v in alone.verdicts])
+            self.assertEqual([v.masks for v in part.verdicts], [v.masks for v in alone.verdicts])
+
+    def test_frames_after_a_reset_keep_numbers_of_their_own(self):
+        displays = self.parts["watchdog_reset"].taps[1]
+        self.assertEqual([f.number for f in displays], [0, 1, 2, 3])
+        self.assertEqual([f.epoch for f in displays], [1, 1, 2, 2])
+
+    def test_watchdog_checks_fail_on_a_reset_after_the_verdicts(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("late_reset", lambda scenario: make_cases.watchdog_reset_stimulus(
+                scenario, after=60), make_cases.watchdog_reset_checks)
+
+    def test_first_ends_checks_fail_without_lost_ends(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("no_loss", lambda scenario: make_cases.first_ends_stimulus(
+                scenario, one_beats=2), make_cases.first_ends_checks)
+
+
+class EndQueuePartsOfBursts(unittest.TestCase):
+
+    def test_error_line_checks_fail_on_an_earlier_display_end(self):
+        # the late frame's end may then come after the judging
+        with self.assertRaises(AssertionError):
+            make_cases.alone("early", lambda scenario: make_cases.error_line_stimulus(
+                scenario, display_after=290), make_cases.error_line_checks)
+
+    def test_armed_after_loss_checks_fail_on_a_later_write(self):
+        # the threshold then changes at the frame after the armed one
+        with self.assertRaises(AssertionError):
+            make_cases.alone("later", lambda scenario: make_cases.armed_after_loss_stimulus(
+                scenario, lead=-100), make_cases.armed_after_loss_checks)
 
 
 class RepairedRules(unittest.TestCase):
