@@ -87,6 +87,13 @@ Function
   which the locked testbench's resets run refuses. In the layout the pin's
   wire to the other side's synchronizer is shorter than its path through the
   reset tree to the pointer register, and no constraint holds that order.
+* The locked testbench lets an abort word close a packet only if the packet
+  was open, or a word was on offer, when ``core_rst_n`` fell. Since the fabric
+  side of the link now enters a core reset two or three ``fabric_clk`` edges
+  after the pin, a packet whose first word the link offers in those cycles is
+  cut by an abort, as the specification allows, and the testbench refuses it.
+  The ``resets`` run and the ``watchdog_reset`` part do not meet that timing
+  (a read response held on offer covers the part), but other reset times can.
 * Verdicts already in the encoder or the outbound FIFO when the link resets are
   lost and not counted, and so are verdicts taken in the two core cycles
   before a fabric reset reaches the core side.
@@ -152,19 +159,30 @@ line buffer reads are 1.1's, and the sum memory's emit and end queue keep
 1.1's function behind their new gates. Release 3.1 changes the end queue,
 control and the matcher, so these arguments do not cover its draw.
 
-Sign-off's own draw on release 3.1's RTL (the function check on the patched
-sources) passes with four survivors: the two lane survivors above, and two in
-control's new lost-end logic that no legal input can show.
+Sign-off's own draw on release 3.1's RTL passes with four survivors (28 of 30
+and 18 of 20). The lane's ``in_columns`` survivor of earlier draws is now
+caught by the ``error_line`` part of ``bursts``. The lane's ``first_pending``
+survivor keeps its argument above, and three in control and the matcher
+change nothing that a legal input can show.
 
 * ``csc_control`` ``armed_after`` with its constant 1 read as 0: the lost armed
   frame is then also found when the arriving end is the armed frame itself
   after a gap. Both designs then clear ``armed`` and take the end as not
-  stale, since ``end_is_armed`` only clears ``armed``. They differ otherwise
-  only for an arriving end 512 frames after the armed one.
+  stale, since ``end_is_armed`` only clears ``armed``. The ``armed_after_loss``
+  part of ``bursts`` reaches that case on every channel. The designs differ
+  otherwise only for an arriving end 512 frames after the armed one, and
+  consecutive arriving ends lie at most about 55 frames apart, since a flush
+  needs 64 beats and at most about 11 decision cycles in a row can be blocked.
 * ``csc_control`` ``last_end_known`` stuck at 1: ``next_end_number`` resets to
-  0 and the first camera frame after a core reset is frame 0, whose end is the
-  first that the tap's queue takes and hands on, so the first end never shows
-  a gap either way.
+  0 and the first camera frame after a core reset is frame 0, whose end finds
+  the queue empty and is the first that the tap hands on, so the first end
+  never shows a gap either way. The ``first_ends`` part of ``jitter_blanking``
+  loses ends 3 and 4 among the first ends after a reset and passes on both.
+* ``csc_matcher`` ``watchdog_pending`` without reset: the judge keeps running
+  while the reset is low and clears one pending channel a cycle, so a reset of
+  the specified 50 ns clears all three. The ``watchdog_reset`` part of
+  ``jitter_blanking`` resets while two channels wait and catches a register
+  that holds its value through the reset.
 
 Release 3.1's second draw of the mutant check (``--seed 2``, an extra probe
 beside sign-off's own draw) left nine survivors, so that draw caught fewer than

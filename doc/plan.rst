@@ -505,7 +505,8 @@ Display ends
 Camera ends
    Control keeps the number that follows each channel's last camera end
    (``next_end_number``), so an arriving end with another number comes after
-   lost ones. The lost frames act as one error end with its own frame number,
+   lost ones. The channel's first camera end after the core reset sets that
+   number and finds no loss, as the display's first judged end does. The lost frames act as one error end with its own frame number,
    taken just before the arriving end:
 
    * A threshold change armed on one of the lost frames is disarmed. The armed
@@ -2196,11 +2197,10 @@ refuses a top level without cells of its own in the rows left to it. The regions
 are released after global placement, so that every later stage may put its
 cells where their loads are. Long nets, such as channel 0's flush words to the
 sum memory and the alarm from the matcher to the south-east pin, then get
-repeaters along their route. The registers that join a region by name (the
-link's mask staging registers and history's request and tag registers) are held
-where placement put them to the end of the flow, because
-later legalization pushed the staging registers over the band's north edge into
-the history strips' free rows.
+repeaters along their route. The link's mask staging registers are placed at
+least 10 rows (37.8 um) inside the band's north edge, because the legalization
+of later stages moves them by up to 32 um, and beyond that edge lie the history
+strips' free rows.
 
 A tap's input registers have copies beside their loads, some of them beside the
 line buffer stack. At scan stitching, the loads of a tap port's buffer that lie

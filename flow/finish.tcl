@@ -22,12 +22,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The registers held since placement are released for the hand-off.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    $inst setPlacementStatus PLACED
-}
-
 # OUTPUTS
 
 # The DEF and database go first, as extraction drops the router's patches.

@@ -253,7 +253,6 @@ if {$scan_loads > $max_fanout} {
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
-puts "registers held in their regions: [hold_named_registers]"
 
 # Legalization can carry a few registers of a group over a region edge. Groups
 # that now hold gate_region_min registers in a second region are split again.

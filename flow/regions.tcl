@@ -281,13 +281,31 @@ proc build_regions {} {
         }
         dict set groups $name [odb::dbGroup_create $region $name]
     }
+
+    # The link's mask staging registers keep named_register_inset away from the
+    # band's north edge during global placement, since the legalization of later
+    # stages moves them by up to 32 um and the history strips' free rows lie
+    # beyond it.
+    set inset [expr {round($::named_register_inset * $::dbu)}]
+    set inner [odb::dbRegion_create $block back_north_inner]
+    $inner setRegionType INCLUSIVE
+    foreach box [dict get $regions back_north] {
+        lassign $box x0 y0 x1 y1
+        if {$y1 - $y0 > 2 * $inset} { set y1 [expr {$y1 - $inset}] }
+        odb::dbBox_create $inner $x0 $y0 $x1 $y1
+    }
+    set inner_group [odb::dbGroup_create $inner back_north_inner]
     set members [dict create]
     set loose {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set unit [unit_of_name [$inst getName]]
         set register [register_of_name [$inst getName]]
-        if {[dict exists $::region_of_registers $register]} {
+        if {[dict exists $::region_of_registers $register] && [string match u_link.* $register]} {
+            $inner_group addInst $inst
+            dict incr members back_north
+            continue
+        } elseif {[dict exists $::region_of_registers $register]} {
             set name [dict get $::region_of_registers $register]
         } elseif {[dict exists $::region_of_unit $unit]} {
             set name [dict get $::region_of_unit $unit]
@@ -312,7 +330,10 @@ proc build_regions {} {
                 if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 64} continue
                 foreach other [$net getITerms] {
                     set group [[$other getInst] getGroup]
-                    if {$group ne "NULL"} { dict incr votes [$group getName] }
+                    if {$group eq "NULL"} continue
+                    set voted [$group getName]
+                    if {$voted eq "back_north_inner"} { set voted back_north }
+                    dict incr votes $voted
                 }
             }
             if {![dict size $votes]} {
@@ -348,18 +369,4 @@ proc release_regions {} {
         odb::dbGroup_destroy $group
     }
     foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-}
-
-# The registers placed by name are held where global placement put them to the
-# end of the flow. Legalization after the tree and the repairs
-# otherwise pushes the link's mask staging registers over the band's north edge
-# into the history strips' free rows.
-proc hold_named_registers {} {
-    set held 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::region_of_registers [register_of_name [$inst getName]]]} continue
-        $inst setPlacementStatus LOCKED
-        incr held
-    }
-    return $held
 }
