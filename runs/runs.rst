@@ -573,6 +573,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      -
      -
      - `function-31 <function-31.rst>`_
+   * - route-22
+     - 0581152
+     - release 3.1 (the end queue and seven repairs), the whole flow in the 3900 x 1560 um outline, after eight trials
+     - 99,366
+     - +0.911
+     - 0
+     - +0.057
+     - 1 (0 at global route)
+     - 0
+     - 6.08
+     - `route-22 <route-22.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
