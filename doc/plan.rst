@@ -855,15 +855,57 @@ their multiplexer. The share's floor is therefore 481 of 18,268 (2.6%). Each uni
 ungated groups follow. Counts are registers of the synthesized netlist at
 ``CHANNELS = 3``.
 
-Release 3.1 adds 345 registers to the synthesized netlist (18,619 against
-18,274) and 12 gates (321 against 309). Of the new registers, 315 are behind
-gates: the third end queue entry of each tap (150), control's last camera end
-numbers (33) and two more pairing records a channel (84), the matcher's lost
-count, last end numbers and a second frame number bit of the signature stage
-(42), and 6 frame number bits that synthesis no longer drops, because bit 1
-now reaches the matcher (3 in the sum memory's round and hand registers and 3
-in the finalizer). The other 30 are the new records' candidate decode, which
-stays ungated as before. The share is 96.0% (17,869 of 18,619; 3.0: 96.1%).
+Release 3.1 has 18,625 registers in the synthesized netlist against 3.0's
+18,274, and 324 gates against 309. Its new registers are gated like their
+neighbours: the third end queue entry of each tap, control's last camera end
+numbers, two more pairing records a channel and the run of valid camera frames
+(on the geometry gate), and the matcher's lost count, last end numbers and
+watchdog expiry numbers. The new records' candidate decode stays ungated, as
+before. Control's slot valid bits go, and synthesis drops the end slot
+registers of the sum memory and the finalizer, which nothing reads once
+validity no longer goes by slot. The share is 96.1% (17,890 of 18,625; 3.0:
+96.1%), and by unit:
+
+.. list-table:: Registers of release 3.1 by unit, synthesized netlist (make check-clock-gating, route-22)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - behind a gate
+     - not behind
+   * - lanes
+     - 8,916
+     - 8,796
+     - 120
+   * - control
+     - 3,042
+     - 2,783
+     - 259
+   * - matcher
+     - 2,315
+     - 2,263
+     - 52
+   * - link
+     - 1,967
+     - 1,866
+     - 101
+   * - sum memory
+     - 918
+     - 799
+     - 119
+   * - finalizer
+     - 843
+     - 830
+     - 13
+   * - history
+     - 622
+     - 553
+     - 69
+   * - core reset synchronizer
+     - 2
+     - 0
+     - 2
+
 The tables below give 3.1's gates and registers where they differ from 2.0's.
 
 Lane
@@ -1488,12 +1530,12 @@ Ungated registers
      - 10
      - fewer than 8 registers on their own write decode, so they keep their
        muxes
-   * - ``camera_started``, ``armed``, ``slot_ok``, ``camera_error_seen``,
+   * - ``camera_started``, ``armed``, ``history_valid``, ``camera_error_seen``,
        ``camera_stalled``
-     - 10 a channel
-     - 30
-     - set and clear flags and slot validity, each with a load condition of
-       its own and fewer than 8 registers, so they keep their muxes
+     - 5 a channel
+     - 15
+     - set and clear flags, each with a load condition of its own and fewer
+       than 8 registers, so they keep their muxes
    * - ``undecided``, ``lines_seen``, ``lines_needed``, ``guard_due``
      - 10 a channel
      - 30
