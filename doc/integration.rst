@@ -2,25 +2,25 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-95,807 placed cells on a die of 3875 x 1550 um. Its long edge faces south.
+99,354 placed cells on a die of 3900 x 1560 um. Its long edge faces south.
 The video taps, both clocks and resets, the message link and ``alarm`` have
 their pins on the south edge, and the scan and test pins are on the west edge.
 The north and east edges have no signal pins. The supplies are VDD and VSS,
 with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. These notes describe release 3.0, which is release
-2.1's RTL implemented again in a smaller outline, sized for a start of 64% of
-the core less the macros and their halos, with the back end placed along its
-data flow. Release 3.0 is not a drop-in for
-2.1. The outline, the pin places and the LEF change, while every pin keeps its
-name, direction, edge, layer and order along the edge. The port budgets, the
-SDC structure and the test procedure are 2.1's. Section Changes for the chip
-from 2.1 lists what the chip has to redo. The figures come from release 3.0's
-sign-off record run, signoff-20 on layout route-21, or from our own checks that
-ran with it on that layout, and each names its run. Release 3.1 is a drop-in
-for 3.0 that changes the function only, and section Changes for the chip from
-3.0 gives what it changes.
+the Verdite-CSC interface. These notes describe release 3.1. It is release 3.0
+with seven repairs of the function, among them a frame end queue three deep,
+with lost frame ends counted and four pairing records a channel. It was
+implemented again from its RTL in an outline of 3900 x 1560 um, sized for a
+start of 64% of the core less the macros and their halos. Release 3.1 is not a
+drop-in for 3.0. The outline, the pin places, the LEF, the supply pins and the
+grid crossings change, while every pin keeps its name, direction, edge, layer
+and order along the edge. The port budgets, the SDC structure and the test
+procedure are 3.0's. Section Changes for the chip from 3.0 lists what the chip
+has to redo. The figures come from release 3.1's sign-off record run,
+signoff-22 on layout route-22, or from our own checks that ran with it on that
+layout, and each names its run.
 
 Pins
 ----
@@ -28,10 +28,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-20). The exact place of every pin is in the pin
+just inside its pin (signoff-22). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-21):
+South edge, west to east (route-22):
 
 .. list-table::
    :header-rows: 1
@@ -45,62 +45,62 @@ South edge, west to east (route-21):
      - ``cam_valid[0]``, ``cam_sof[0]``, ``cam_eol[0]``, ``cam_eof[0]``,
        ``cam_pixels[0]`` up to ``cam_pixels[47]``
      - 45.12
-     - 510.24
+     - 513.12
      - Metal2
    * - display tap 0
      - ``disp_valid[0]``, ``disp_sof[0]``, ``disp_eol[0]``, ``disp_eof[0]``,
        ``disp_pixels[0]`` up to ``disp_pixels[47]``
-     - 519.36
-     - 984.48
+     - 522.24
+     - 990.72
      - Metal2
    * - camera tap 1
      - as tap 0 with index 1, ``cam_pixels[48]`` up to ``cam_pixels[95]``
-     - 993.60
-     - 1458.72
+     - 999.84
+     - 1467.84
      - Metal2
    * - display tap 1
      - as tap 0 with index 1, ``disp_pixels[48]`` up to ``disp_pixels[95]``
-     - 1467.84
-     - 1932.96
+     - 1476.96
+     - 1945.44
      - Metal2
    * - camera tap 2
      - as tap 0 with index 2, ``cam_pixels[96]`` up to ``cam_pixels[143]``
-     - 1942.08
-     - 2407.20
+     - 1954.56
+     - 2423.04
      - Metal2
    * - display tap 2
      - as tap 0 with index 2, ``disp_pixels[96]`` up to ``disp_pixels[143]``
-     - 2416.32
-     - 2881.44
+     - 2432.16
+     - 2900.16
      - Metal2
    * - clocks and resets
      - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
-     - 2892.48
-     - 2930.40
+     - 2911.20
+     - 2949.60
      - Metal2
    * - inbound link
      - ``msg_in_valid``, ``msg_in_data[0]`` up to ``msg_in_data[31]``,
        ``msg_in_last``, ``msg_in_ready``
-     - 2942.88
-     - 3372.96
+     - 2962.08
+     - 3395.04
      - Metal2
    * - outbound link
      - ``msg_out_valid``, ``msg_out_data[0]`` up to ``msg_out_data[31]``,
        ``msg_out_last``, ``msg_out_ready``
-     - 3385.92
-     - 3815.52
+     - 3407.52
+     - 3840.48
      - Metal2
    * - alarm
      - ``alarm``
-     - 3828.48
-     - 3828.48
+     - 3853.44
+     - 3853.44
      - Metal2
 
-The tap pins are 9.12 um apart, and each channel's two taps lie under its own
-column of the floorplan. The clock, reset, link and alarm pins are at 12.48 or
-12.96 um.
+The tap pins are 9.12 or 9.60 um apart, and each channel's two taps lie under
+its own column of the floorplan. The clock, reset, link and alarm pins are at
+12.48 or 12.96 um.
 
-West edge, south to north (route-21):
+West edge, south to north (route-22):
 
 .. list-table::
    :header-rows: 1
@@ -112,21 +112,21 @@ West edge, south to north (route-21):
      - layer
    * - scan inputs
      - ``scan_in[0]`` up to ``scan_in[15]``
-     - 63.00
-     - 710.22
+     - 63.42
+     - 715.26
      - Metal3
    * - scan outputs
      - ``scan_out[0]`` up to ``scan_out[15]``
-     - 753.48
-     - 1400.28
+     - 758.94
+     - 1410.78
      - Metal3
    * - test
      - ``scan_en``, ``test_mode``
-     - 1443.54
-     - 1486.80
+     - 1454.46
+     - 1497.72
      - Metal3
 
-The west pins are 42.84 or 43.26 um apart.
+The west pins are 43.26 or 43.68 um apart.
 
 Signals inside the block route on Metal1 to Metal5, and the grid takes Metal5
 and TopMetal1. TopMetal2 is left free for the chip.
@@ -163,7 +163,7 @@ delay below, at each corner, or the difference comes out of the budgets. The
 insertion delay is the mean arrival over the clock pins of the block's
 registers.
 
-.. list-table:: Clock insertion, signoff-20, route-21
+.. list-table:: Clock insertion, signoff-22, route-22
    :header-rows: 1
 
    * - clock
@@ -174,63 +174,64 @@ registers.
    * - ``core_clk``
      - func
      - slow_1p08V_125C
-     - 2.631 ns
-     - 0.159 ns
+     - 2.922 ns
+     - 0.109 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
-     - 1.689 ns
-     - 0.078 ns
+     - 1.854 ns
+     - 0.076 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
-     - 1.156 ns
-     - 0.043 ns
+     - 1.253 ns
+     - 0.052 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
-     - 1.031 ns
-     - 0.055 ns
+     - 1.320 ns
+     - 0.053 ns
    * - ``fabric_clk``
      - func
      - typ_1p20V_25C
-     - 0.657 ns
-     - 0.036 ns
+     - 0.822 ns
+     - 0.039 ns
    * - ``fabric_clk``
      - func
      - fast_1p32V_m40C
-     - 0.445 ns
-     - 0.031 ns
+     - 0.542 ns
+     - 0.028 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
-     - 2.630 ns
-     - 0.158 ns
+     - 2.921 ns
+     - 0.107 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
-     - 1.688 ns
-     - 0.081 ns
+     - 1.852 ns
+     - 0.086 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
-     - 1.154 ns
-     - 0.080 ns
+     - 1.252 ns
+     - 0.068 ns
 
 The offset is the largest distance of a port register's arrival from the mean,
-over the 350 registers that ``core_clk`` ports reach in func (942 in shift)
-and the 593 that ``fabric_clk`` ports reach. At the slow and typical corners
-the worst ``core_clk`` port register in func is ``g_lane[0].u_lane.input_pixels[38]``,
-clocked early (2.472 ns against the mean of 2.631 ns at the slow corner).
+over the 349 registers that ``core_clk`` ports reach in func (941 in shift)
+and the 593 that ``fabric_clk`` ports reach. At every corner the worst
+``core_clk`` port register in func is ``g_lane[0].u_lane.input_pixels[24]``,
+clocked early (2.813 ns against the mean of 2.922 ns at the slow corner).
 Sign-off holds the offset to 0.5 ns in func and 1.2 ns in shift. Over all
-register clock pins of ``core_clk`` the skew is 0.377 ns at the slow corner,
-and the worst clock pin slew is 77 ps at the typical corner (signoff-20,
-route-21).
+register clock pins of ``core_clk`` the skew is 0.302 ns at the slow corner,
+and the worst clock pin slew is 87 ps at the typical corner (signoff-22,
+route-22).
 
-The insertion of ``core_clk`` is within 0.01 ns of release 2.1's at every
-corner, but that of ``fabric_clk`` is 0.517 ns shorter at the slow corner
-(2.1: 1.548 ns). A chip clock tree that was balanced against 2.1 must be
-balanced again against the figures above.
+The insertion of ``core_clk`` is 0.291 ns longer than release 3.0's at the
+slow corner (3.0: 2.631 ns), and that of ``fabric_clk`` 0.289 ns longer (3.0:
+1.031 ns). At the typical and fast corners both grow by 0.165 and 0.097 ns. A
+chip clock tree that was balanced against 3.0 must be balanced again against
+the figures above.
 
 Resets
 ------
@@ -348,32 +349,39 @@ the link's fabric side as well.
      - none
      - none
 
-Sign-off timed the block against these budgets in signoff-20 (route-21). Over
-all paths the worst setup slack in function is +0.591 ns at the slow corner,
-and the worst hold slack is +0.049 ns at the fast corner in both modes. In
+Sign-off timed the block against these budgets in signoff-22 (route-22). Over
+all paths the worst setup slack in function is +0.911 ns at the slow corner,
+and the worst hold slack is +0.057 ns at the fast corner in both modes. In
 shift the worst check at the slow corner is a recovery path from
-``core_rst_n`` to a copy of lane 1's ``flush_pending`` at +1.090 ns, and the
-worst setup path has +1.532 ns. The output groups' worst paths, from sign-off's
-slacks by endpoint, are:
+``core_rst_n`` to control's ``g_channel[0].g_record[0].record_number[9]`` at
++1.549 ns, and the worst setup path has +2.730 ns. Sign-off does not split
+the paths by port group, so each group's worst paths come from our own timing
+of signoff-22's layout and parasitics:
 
-.. list-table:: Worst output port paths, signoff-20, route-21
+.. list-table:: Worst port paths by group, signoff-22, route-22
    :header-rows: 1
 
    * - port group
      - setup slack, slow corner
      - hold slack, fast corner
+   * - tap inputs
+     - +2.735 ns (``cam_sof[1]``)
+     - +0.163 ns (``disp_valid[1]``)
+   * - link inputs
+     - +1.492 ns (``msg_in_valid``)
+     - +0.227 ns (``msg_in_data[6]``)
    * - link outputs
-     - +2.216 ns (``msg_in_ready``)
-     - +0.428 ns (``msg_out_data[16]``)
+     - +1.911 ns (``msg_in_ready``)
+     - +0.318 ns (``msg_out_last``)
    * - ``alarm``
-     - +2.128 ns
-     - +0.645 ns
+     - +1.841 ns
+     - +0.702 ns
+   * - ``scan_in``, shift
+     - +27.846 ns (``scan_in[14]``)
+     - +0.167 ns (``scan_in[11]``)
    * - ``scan_out``, shift
-     - +28.427 ns (``scan_out[13]``)
-     - +0.323 ns (``scan_out[1]``)
-
-Sign-off does not split the input paths by port group, and our own timing of
-the input groups on route-21 is not recorded yet.
+     - +28.573 ns (``scan_out[9]``)
+     - +0.192 ns (``scan_out[12]``)
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -385,7 +393,7 @@ Power
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
 the ring, and the ring's east and west sides. VDD has 77 pin shapes and VSS
-has 77 (route-21).
+has 78 (route-22).
 
 .. list-table::
    :header-rows: 1
@@ -422,27 +430,27 @@ has 77 (route-21).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on route-21's GDS, with signoff-20). It is left to the chip, whose
+(own check on route-22's GDS, with signoff-22). It is left to the chip, whose
 grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power, signoff-20, route-21
+.. list-table:: Power, signoff-22, route-22
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 91.3 mW
+     - 92.6 mW
    * - of which internal, switching, leakage
-     - 67.8 mW, 23.5 mW, 0.03 mW
+     - 68.7 mW, 23.9 mW, 0.03 mW
    * - by group: flops, clock buffers, clock gates, SRAMs, hold buffers,
        other logic
-     - 42.5 mW, 18.9 mW, 1.1 mW, 18.1 mW, 0.6 mW, 10.2 mW
+     - 42.7 mW, 19.9 mW, 1.1 mW, 18.0 mW, 0.8 mW, 10.2 mW
    * - mean supply current at 1.2 V
-     - about 76 mA
+     - about 77 mA
 
-The groups are summed from sign-off's power by instance in signoff-20. Release
-2.1 took 94.9 mW, and most of the 3.6 mW saved is in the clock buffers
-(22.0 mW in 2.1).
+The groups are summed from sign-off's power by instance in signoff-22. Release
+3.0 took 91.3 mW, and most of the 1.3 mW added is in the clock buffers
+(18.9 mW in 3.0) and the hold buffers (0.6 mW in 3.0).
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
@@ -464,7 +472,7 @@ pin of the same net:
      - width
      - pitch
    * - VDD
-     - y = 45 + k x 100 um, k = 0 to 14
+     - y = 45 + k x 100 um, k = 0 to 15
      - 10 um
      - 100 um
    * - VSS
@@ -474,24 +482,26 @@ pin of the same net:
 
 VDD and VSS straps then alternate 50 um apart, which keeps the 5 um spacing
 that the kit's TM2.bR asks between wide TopMetal2 lines. A denser grid is
-allowed, a sparser one is not. Sign-off feeds each rail at exactly these
-crossings (1,155 VDD points on 77 pins, 1,155 VSS points on 77), which are
-listed in ``signoff/verdite_csc.power.toml`` (written by ``make
-power-sources``). The worst static drop is then 0.083% on VDD (0.994 mV) and
-0.067% on VSS (0.798 mV) against 3% a rail (signoff-20, route-21). The drop in
-the chip's own grid down to the crossings comes on top and is the chip's.
+allowed, a sparser one is not. A strap is fed only where its centre line lies
+on a pin, so the last VDD row, at y = 1545 um, crosses the pins 2.56 um below
+their top. Sign-off feeds each rail at exactly these crossings (1,232 VDD
+points on 77 pins, 1,170 VSS points on 78), which are listed in
+``signoff/verdite_csc.power.toml`` (written by ``make power-sources``). The
+worst static drop is then 0.065% on VDD (0.783 mV) and 0.087% on VSS
+(1.042 mV) against 3% a rail (signoff-22, route-22). The drop in the chip's
+own grid down to the crossings comes on top and is the chip's.
 
 Scan
 ----
 
-The block has 16 scan chains over its 18,559 flops. Chain ``i`` runs from
+The block has 16 scan chains over its 18,891 flops. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. The flops are the kit's scan flops, swapped
 in before placement. After global placement each chain is stitched along one
 horizontal band of the die, east along its lower half and back west along its
 upper half, and along each half the flops of one clock net follow each other.
 The chains are within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-21
+.. list-table:: Chain lengths, route-22
    :header-rows: 1
 
    * - chain
@@ -499,43 +509,43 @@ The chains are within 5% of each other in length.
      - chain
      - flops
    * - 0
-     - 1159
+     - 1180
      - 8
-     - 1160
+     - 1181
    * - 1
-     - 1160
+     - 1181
      - 9
-     - 1160
+     - 1180
    * - 2
-     - 1160
+     - 1181
      - 10
-     - 1160
+     - 1181
    * - 3
-     - 1160
+     - 1180
      - 11
-     - 1160
+     - 1181
    * - 4
-     - 1160
+     - 1181
      - 12
-     - 1160
+     - 1180
    * - 5
-     - 1160
+     - 1181
      - 13
-     - 1160
+     - 1181
    * - 6
-     - 1160
+     - 1180
      - 14
-     - 1160
+     - 1181
    * - 7
-     - 1160
+     - 1181
      - 15
-     - 1160
+     - 1181
 
 Every chain was shifted through in simulation, on the stitched netlist and on
-the final netlist of the views, with 1,256 shifts a chain (own checks on
-route-21, with signoff-20). The order of the flops in each chain is one of the
-views. 17,824 of the flops (96.0%) sit behind one of the 390 clock gates, which
-are the RTL's 309 and 81 copies that placement makes by region (route-21).
+the final netlist of the views, with 1,277 shifts a chain (own checks on
+route-22, with signoff-22). The order of the flops in each chain is one of the
+views. 18,142 of the flops (96.0%) sit behind one of the 404 clock gates, which
+are the RTL's 324 and 80 copies that placement makes by region (route-22).
 
 .. list-table::
    :header-rows: 1
@@ -570,15 +580,15 @@ which neither func nor shift times, and we check their hold at the slow and
 fast corners. Only hold is checked in capture. The flow's hold repair covers
 capture too, at both corners.
 
-.. list-table:: Capture hold, route-21 (own check, with signoff-20)
+.. list-table:: Capture hold, route-22 (own check, with signoff-22)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.242 ns
+     - +0.265 ns
    * - fast_1p32V_m40C
-     - +0.049 ns
+     - +0.057 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -658,25 +668,25 @@ Liberty views are written from the functional constraints without their
 driving cells.
 
 The SDC views hold the port budgets as plain port delays against a reference
-register, the one at the mean clock arrival of its clock. In release 3.0's
-views they are ``u_control.g_channel[0].mask_written[121]`` for ``core_clk``
-and ``u_link.u_inbound.u_read_sync.stage[0][1]`` for ``fabric_clk`` in func,
-and ``u_control.candidate_valid[8]`` in shift and capture, where ``core_clk``
-clocks every port. The reference register changes with every layout, and the
-budgets do not.
+register, the one at the mean clock arrival of its clock. In release 3.1's
+views they are ``g_lane[3].u_lane.tag_7[34]`` for ``core_clk`` and
+``u_link.out_data[31]`` for ``fabric_clk`` in func, and
+``u_control.g_channel[1].g_record[1].record_mask[19]`` in shift and capture,
+where ``core_clk`` clocks every port. The reference register changes with
+every layout, and the budgets do not.
 
 The text views are committed under ``views/`` as generated files, written by
 ``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. In signoff-20 it passed 9 of 9,
-the pin order list included. Our own view checks passed on route-21 in the same
+sign-off run that passes proves them current. In signoff-22 it passed 9 of 9,
+the pin order list included. Our own view checks passed on route-22 in the same
 run:
 
 * The LEF agrees with the final layout in its 423 pins, supply pins and
   obstructions, with nothing on TopMetal2 (``check-lef``).
-* Every pin of 2.1's LEF is in 3.0's with its direction, layers, edge and order
+* Every pin of 3.0's LEF is in 3.1's with its direction, layers, edge and order
   along the edge (``check-lef-pins``).
-* The Liberty views agree with flat timing of the routed block within 6.2 ps at
+* The Liberty views agree with flat timing of the routed block within 8.3 ps at
   every port, against a tolerance of 20 ps (``check-liberty``).
 * The chain order holds the final netlist's chains, and they shift
   (``check-chains``).
@@ -686,21 +696,177 @@ The GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
 Changes for the chip from 3.0
 -----------------------------
 
-Release 3.1 is release 3.0 with one functional change, made as an ECO on 3.0's
-routed layout (route-21). The ECO adds and resizes cells and reroutes the nets
-that it touches, but moves no cell of 3.0, so 3.1 is a drop-in for 3.0. The
-outline, the pins and their places, the LEF with its supply pins and
-obstructions, and the macro places are 3.0's, and so are the port budgets, the
-reset requirements and the test procedure. The chip takes a new netlist, GDS, SPEF and
-Liberty views, and a new chain order, because the ECO's new registers join the
-scan chains as scan flops.
+Release 3.1 has a larger outline, and with it new places for all signal pins
+but the eight westmost on the south edge, one VSS pin more and one VDD strap
+row more in the chip's grid. The chip must place the block from the new LEF,
+route to the new pin places, feed the crossings below and take every other
+view again. The port budgets, the SDC structure, the reset requirements and
+the test procedure are 3.0's.
 
-The ECO is not closed yet. Its last try keeps the outline, pins, supply pins,
-obstructions and macro places, but the router gave 16 port nets new wires, so
-the LEF's antenna figures of those pins differ from 3.0's. A drop-in must keep
-them. Sign-off's rebuilt check, which holds the ECO's LEF to 3.0's committed
-one, compares them, while the ECO's own LEF check leaves antenna figures out
-(the ECO's run record).
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (route-21)
+     - 3.1 (route-22)
+   * - die
+     - 3875 x 1550 um (6,006,250 um2)
+     - 3900 x 1560 um (6,084,000 um2)
+   * - core
+     - 3794.40 x 1466.64 um from (40.32, 41.58)
+     - 3819.36 x 1477.98 um from (40.32, 41.58)
+   * - rows
+     - 388 of 7,905 sites
+     - 391 of 7,957 sites
+   * - start of the synthesized cells, core less macros and halos
+     - 63.9% (73,408 cells)
+     - 63.6% (75,653 cells)
+
+In 3.0's outline the synthesized cells of 3.1 would start at 65.5%, over the
+specification's 64.5% (Verdite-CSC specification, Floorplan). The core keeps
+its origin and the 40 um margin for the ring, and the aspect stays 2.5:1. The
+die is 25 um wider and 10 um higher.
+
+Pin places
+~~~~~~~~~~
+
+Every signal pin keeps its name, direction, edge, layer and rank along its
+edge, checked against 3.0's LEF (``check-lef-pins`` on route-22), and its
+shape of 0.20 x 0.72 um on Metal2 or 0.72 x 0.20 um on Metal3. Only the
+positions move. The tap pins now stand at 9.12 or 9.60 um, where 3.0 kept
+9.12 um throughout, so the moves grow from west to east along the south edge,
+and the pins east of the taps move furthest. The west pins open up from 42.84
+or 43.26 um to 43.26 or 43.68 um.
+
+.. list-table:: Pin moves against 3.0 (make pin-moves)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - largest move
+     - at
+     - mean move
+   * - channel 0 taps
+     - 104
+     - 6.24 um
+     - ``disp_pixels[46]``
+     - 2.94 um
+   * - channel 1 taps
+     - 104
+     - 12.48 um
+     - ``disp_pixels[92]``
+     - 9.30 um
+   * - channel 2 taps
+     - 104
+     - 18.72 um
+     - ``disp_pixels[139]``
+     - 15.66 um
+   * - clocks, resets, link and ``alarm``
+     - 75
+     - 24.96 um
+     - ``alarm``
+     - 21.86 um
+   * - west pins
+     - 34
+     - 10.92 um
+     - ``scan_en``
+     - 5.67 um
+
+Each pin's old and new centre is in the generated list Pin moves.
+
+Supply pins
+~~~~~~~~~~~
+
+The TopMetal1 straps keep their x positions and their pitch of 50.4 um a net,
+so every strap of 3.0 sits where it was. The east end gains one VSS strap, the
+ring's east sides move 24.96 um east with the die edge, and every supply pin
+reaches 11.34 um higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (route-21)
+     - 3.1 (route-22)
+   * - VDD pin shapes
+     - 77: straps at x = 90.72 to 3820.32 um (75), ring sides at 17.32 and
+       3857.72 um
+     - 77: straps at x = 90.72 to 3820.32 um (75), ring sides at 17.32 and
+       3882.68 um
+   * - VSS pin shapes
+     - 77: straps at x = 65.52 to 3795.12 um (75), ring sides at 31.32 and
+       3843.72 um
+     - 78: straps at x = 65.52 to 3845.52 um (76), ring sides at 31.32 and
+       3868.68 um
+   * - pin height
+     - y = 13.58 to 1536.22 um (VSS ring sides 27.58 to 1522.22 um)
+     - y = 13.58 to 1547.56 um (VSS ring sides 27.58 to 1533.56 um)
+
+Grid crossings
+~~~~~~~~~~~~~~
+
+The chip's TopMetal2 straps take VDD's row at y = 1545 um again, since it now
+lies under the pins' top at 1547.56 um (Chip power grid gives the rule). The
+new VSS strap adds one crossing for each VSS row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - rows, 3.0
+     - rows, 3.1
+     - crossings, 3.0
+     - crossings, 3.1
+   * - VDD
+     - 15, y = 45 to 1445 um
+     - 16, y = 45 to 1545 um
+     - 1,155 on 77 pins
+     - 1,232 on 77 pins
+   * - VSS
+     - 15, y = 95 to 1495 um
+     - 15, y = 95 to 1495 um
+     - 1,155 on 77 pins
+     - 1,170 on 78 pins
+
+Obstructions
+~~~~~~~~~~~~
+
+The LEF obstructs the same layers with the same rectangles as 3.0's, over the
+new die and at the new pin places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - obstruction
+     - rectangles
+   * - Metal1, Metal4, Metal5
+     - the whole die, 3900 x 1560 um
+     - 1 each
+   * - Metal2
+     - the whole die less a strip 1.2 um deep along the south edge, which is
+       obstructed too except for a 1.16 um opening at each of the 387 south
+       pins
+     - 389
+   * - Metal3
+     - the whole die less a 1.14 x 1.04 um opening at each of the 34 west pins
+     - 69
+   * - TopMetal1, TopMetal2
+     - none, TopMetal1 holding only the supply pins
+     - 0
+
+Chain order
+~~~~~~~~~~~
+
+The 16 chains keep their scan pins and were stitched again on the new
+placement. They hold 18,891 flops in chains of 1180 or 1181, where 3.0 held
+18,559 in chains of 1159 or 1160 (Scan). 5,323 flops stay in the chain they
+were in, and 1,864 of the 18,875 hops from one flop to the next are kept.
+Chains 0 to 8 run through the lanes and the east slot, chain 9 runs from the
+lanes into the north band, and chains 10 to 15 run through the band.
 
 Function
 ~~~~~~~~
@@ -730,313 +896,73 @@ within three cycles, and a word taken before then is taken on both sides.
 Verdicts judged while the link is in reset are counted in the dropped-verdict
 field (Resets). The pins, packet formats and registers are otherwise 3.0's.
 
-Figures of 3.1
-~~~~~~~~~~~~~~
+Release 3.1 repairs seven faults of 3.0's function (Verdite-CSC
+specification, Release 3.1). As the chip sees them:
 
-3.1's timing, power and cell counts will come from its sign-off record run on
-the ECO's layout, which is not closed yet (Verdite-CSC known issues, and the
-ECO's run record). Until then the chip keeps release 3.0's views.
-
-Changes for the chip from 2.1
------------------------------
-
-Release 3.0 has a smaller outline, and with it new places for every signal
-pin, fewer supply pins and one VDD strap row fewer in the chip's grid. The chip must
-place the block from the new LEF, route to the new pin places, feed the
-crossings below and take every other view again. The RTL, the port budgets,
-the SDC structure, the resets and the test procedure are 2.1's.
-
-Outline
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 2.1 (route-20)
-     - 3.0 (route-21)
-   * - die
-     - 3950 x 1580 um (6,241,000 um2)
-     - 3875 x 1550 um (6,006,250 um2)
-   * - core
-     - 3869.28 x 1496.88 um from (40.32, 41.58)
-     - 3794.40 x 1466.64 um from (40.32, 41.58)
-   * - rows
-     - 396 of 8,061 sites
-     - 388 of 7,905 sites
-   * - start of the synthesized cells, core less macros and halos
-     - 58.8%
-     - 63.9%
-
-The core keeps its origin and the 40 um margin for the ring, and the aspect
-stays 2.5:1. The die is 75 um narrower and 30 um lower.
-
-Pin places
-~~~~~~~~~~
-
-Every signal pin keeps its name, direction, edge, layer and rank along its
-edge (``check-lef-pins`` on route-21), and its shape of 0.20 x 0.72 um on Metal2
-or 0.72 x 0.20 um on Metal3. Only the positions move. The tap
-pins now stand at one pitch of 9.12 um, where 2.1 mixed 9.12 and 9.60 um, so the
-moves grow from west to east along the south edge, and the pins east of the
-taps move furthest. The west pins close up from 43.68 or 44.10 um to 42.84 or
-43.26 um.
-
-.. list-table:: Pin moves against 2.1 (make pin-moves)
-   :header-rows: 1
-
-   * - group
-     - pins
-     - largest move
-     - at
-     - mean move
-   * - channel 0 taps
-     - 104
-     - 18.72 um
-     - ``disp_pixels[47]``
-     - 9.18 um
-   * - channel 1 taps
-     - 104
-     - 37.44 um
-     - ``disp_pixels[95]``
-     - 28.02 um
-   * - channel 2 taps
-     - 104
-     - 56.16 um
-     - ``disp_pixels[142]``
-     - 46.86 um
-   * - clocks, resets, link and ``alarm``
-     - 75
-     - 74.88 um
-     - ``alarm``
-     - 65.53 um
-   * - west pins
-     - 34
-     - 29.82 um
-     - ``test_mode``
-     - 15.12 um
-
-Each pin's old and new centre is in the generated list Pin moves.
-
-Supply pins
-~~~~~~~~~~~
-
-The TopMetal1 straps keep their x positions and their pitch of 50.4 um a net,
-so every strap that remains sits where it was. The east end loses one VDD strap
-and two VSS straps, and the ring's east sides move 74.88 um west with the die
-edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 2.1 (route-20)
-     - 3.0 (route-21)
-   * - VDD pin shapes
-     - 78: straps at x = 90.72 to 3870.72 um (76), ring sides at 17.32 and
-       3932.60 um
-     - 77: straps at x = 90.72 to 3820.32 um (75), ring sides at 17.32 and
-       3857.72 um
-   * - VSS pin shapes
-     - 79: straps at x = 65.52 to 3895.92 um (77), ring sides at 31.32 and
-       3918.60 um
-     - 77: straps at x = 65.52 to 3795.12 um (75), ring sides at 31.32 and
-       3843.72 um
-   * - pin height
-     - y = 13.58 to 1566.46 um (VSS ring sides 27.58 to 1552.46 um)
-     - y = 13.58 to 1536.22 um (VSS ring sides 27.58 to 1522.22 um)
-
-Grid crossings
-~~~~~~~~~~~~~~
-
-The chip's TopMetal2 straps keep 2.1's rows, less VDD's row at y = 1545 um,
-which would lie beyond the new pins' top at 1536.22 um and at the die's north
-edge (Chip power grid gives the rule).
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - rows, 2.1
-     - rows, 3.0
-     - crossings, 2.1
-     - crossings, 3.0
-   * - VDD
-     - 16, y = 45 to 1545 um
-     - 15, y = 45 to 1445 um
-     - 1,248 on 78 pins
-     - 1,155 on 77 pins
-   * - VSS
-     - 15, y = 95 to 1495 um
-     - 15, y = 95 to 1495 um
-     - 1,185 on 79 pins
-     - 1,155 on 77 pins
-
-Obstructions
-~~~~~~~~~~~~
-
-The LEF obstructs the same layers in the same way as 2.1's, over the new die
-and at the new pin places.
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - obstruction in 3.0
-     - rectangles
-   * - Metal1, Metal4, Metal5
-     - the whole die, 3875 x 1550 um
-     - 1 each
-   * - Metal2
-     - the whole die less a strip 1.2 um deep along the south edge, which is
-       obstructed too except for a 1.16 um opening at each of the 387 south
-       pins
-     - 389
-   * - Metal3
-     - the whole die less a 1.14 x 1.04 um opening at each of the 34 west pins
-     - 69
-   * - TopMetal1, TopMetal2
-     - none, TopMetal1 holding only the supply pins
-     - 0
-
-2.1's obstructions had the same rectangles over 3950 x 1580 um.
-
-Chain order
-~~~~~~~~~~~
-
-The 16 chains keep their scan pins, their lengths and their 18,559 flops, but
-were stitched again on the new placement. 6,596 flops stay in the chain they
-were in, and 1,963 of the 18,543 hops from one flop to the next are kept.
-Chains 0 to 9 run through the lanes and the east slot, and chains 10 to 15
-through the north band, as in 2.1. The band's chains now start and end in
-control's mask records and the link's mask staging registers, where 2.1's
-started and ended in the finalizer, which has moved from the band's west end to
-its east end.
-
-The first and last flop of every chain, in 2.1 and in 3.0:
-
-.. list-table:: Chain ends, route-20 (2.1) and route-21 (3.0)
-   :header-rows: 1
-
-   * - chain
-     - flops
-     - first flop, 2.1 and 3.0
-     - last flop, 2.1 and 3.0
-   * - 0
-     - 1159
-     - | ``g_lane[1].u_lane.root_1_5[2]$_DFF_P_``
-       | ``g_lane[1].u_lane.square_x_0_3[13]$_DFF_P_``
-     - | ``g_lane[0].u_lane.input_pixels[13]$_DFF_P_``
-       | ``g_lane[0].u_lane.input_pixels[13]$_DFF_P_``
-   * - 1
-     - 1160
-     - | ``g_lane[1].u_lane.remainder_1_4[1]$_DFF_P_``
-       | ``g_lane[0].u_lane.luma_0_1[0]$_DFF_P_``
-     - | ``g_lane[0].u_lane.luma_0_1[7]$_DFF_P_``
-       | ``g_lane[1].u_lane.low_bound_0_3[3]$_DFF_P_``
-   * - 2
-     - 1160
-     - | ``g_lane[1].u_lane.square_x_1_3[13]$_DFF_P_``
-       | ``g_lane[1].u_lane.low_bound_1_3[5]$_DFF_P_``
-     - | ``g_lane[1].u_lane.square_x_1_3[4]$_DFF_P_``
-       | ``g_lane[1].u_lane.low_bound_1_3[3]$_DFF_P_``
-   * - 3
-     - 1160
-     - | ``g_lane[1].u_lane.gx_abs_1_2[8]$_DFF_P__copy1``
-       | ``g_lane[1].u_lane.ay_1_3[3]$_DFF_P_``
-     - | ``g_lane[0].u_lane.input_eof$_DFF_P_``
-       | ``g_lane[0].u_lane.root_0_4[2]$_DFF_P_``
-   * - 4
-     - 1160
-     - | ``g_lane[0].u_lane.square_y_0_3[12]$_DFF_P_``
-       | ``g_lane[0].u_lane.square_y_0_3[16]$_DFF_P_``
-     - | ``g_lane[0].u_lane.square_y_0_3[15]$_DFF_P_``
-       | ``g_lane[0].u_lane.square_y_0_3[15]$_DFF_P_``
-   * - 5
-     - 1160
-     - | ``g_lane[0].u_lane.square_x_0_3[13]$_DFF_P_``
-       | ``g_lane[0].u_lane.gy_abs_0_2[8]$_DFF_P__copy1``
-     - | ``g_lane[0].u_lane.gy_abs_0_2[3]$_DFF_P__copy1``
-       | ``g_lane[0].u_lane.gy_abs_0_2[7]$_DFF_P__copy1``
-   * - 6
-     - 1160
-     - | ``g_lane[0].u_lane.gx_abs_0_2[7]$_DFF_P__copy1``
-       | ``g_lane[0].u_lane.gx_abs_0_2[5]$_DFF_P__copy1``
-     - | ``g_lane[0].u_lane.gx_abs_0_2[8]$_DFF_P_``
-       | ``g_lane[0].u_lane.gx_abs_0_2[6]$_DFF_P_``
-   * - 7
-     - 1160
-     - | ``g_lane[0].u_lane.above_left[6]$_DFF_P_``
-       | ``g_lane[0].u_lane.luma_left[7]$_DFF_P_``
-     - | ``g_lane[0].u_lane.pack_low[5]$_DFF_P_``
-       | ``g_lane[0].u_lane.next_word[8]$_DFF_P_``
-   * - 8
-     - 1160
-     - | ``g_lane[0].u_lane.next_word[11]$_DFF_P_``
-       | ``g_lane[0].u_lane.above_high_2[8]$_DFF_P_``
-     - | ``g_lane[0].u_lane.above_high_2[12]$_DFF_P_``
-       | ``g_lane[0].u_lane.above_high_2[12]$_DFF_P_``
-   * - 9
-     - 1160
-     - | ``g_lane[0].u_lane.above_high_2[3]$_DFF_P_``
-       | ``g_lane[0].u_lane.next_word[0]$_DFF_P_``
-     - | ``g_lane[0].u_lane.gx_abs_1_2[1]$_DFF_P__copy1``
-       | ``g_lane[0].u_lane.gx_abs_1_2[1]$_DFF_P__copy1``
-   * - 10
-     - 1160
-     - | ``u_finalizer.bin_remainder[7][0]$_DFF_P_``
-       | ``u_control.g_channel[2].g_record[0].record_mask[105]$_DFF_PP0_``
-     - | ``u_finalizer.bin_remainder[7][2]$_DFF_P_``
-       | ``u_control.g_channel[1].g_record[0].record_mask[97]$_DFF_PP0_``
-   * - 11
-     - 1160
-     - | ``u_finalizer.g_bin[4].sum[0]$_DFF_P_``
-       | ``u_control.g_channel[1].g_record[1].record_mask[97]$_DFF_PP0_``
-     - | ``u_finalizer.g_bin[3].sum[0]$_DFF_P_``
-       | ``u_control.g_channel[0].g_record[0].record_mask[96]$_DFF_PP0_``
-   * - 12
-     - 1160
-     - | ``u_finalizer.g_bin[3].sum[2]$_DFF_P_``
-       | ``u_link.mask_write_bits[101]$_DFF_PP0_``
-     - | ``u_finalizer.g_bin[6].sum[1]$_DFF_P_``
-       | ``u_link.mask_buffer[80]$_DFF_PP0_``
-   * - 13
-     - 1160
-     - | ``u_finalizer.g_bin[1].sum[15]$_DFF_P_``
-       | ``u_link.mask_buffer[66]$_DFF_PP0_``
-     - | ``u_finalizer.g_bin[5].sum[15]$_DFF_P_``
-       | ``u_link.mask_buffer[78]$_DFF_PP0_``
-   * - 14
-     - 1160
-     - | ``u_finalizer.bin_remainder[0][23]$_DFF_P_``
-       | ``u_link.mask_write_bits[77]$_DFF_PP0_``
-     - | ``u_finalizer.bin_remainder[0][20]$_DFF_P_``
-       | ``u_link.mask_buffer[65]$_DFF_PP0_``
-   * - 15
-     - 1160
-     - | ``u_finalizer.g_bin[0].sum[8]$_DFF_P_``
-       | ``u_control.g_channel[0].g_record[0].record_mask[67]$_DFF_PP0_``
-     - | ``u_finalizer.g_bin[0].sum[0]$_DFF_P_``
-       | ``u_control.g_channel[0].mask_written[71]$_DFF_PP0_``
+* Every frame end is kept or counted, as above, and each queued display end
+  keeps its own pairing in one of four records a channel.
+* A candidate delay d is valid only if camera frame p - d itself ended clean
+  since the last history restart, so a slot that a newer camera frame has
+  taken no longer makes it valid.
+* No history rises with ``WARMUP_LIMIT`` = 255, on the 256th incomplete
+  verdict in a row.
+* A watchdog verdict carries the frame number of the display's last frame at
+  the expiry, and no longer that of a frame that started after it.
+* Only a display frame's own end event decides its pairing early, so a frame
+  that starts 1 to 6 cycles after the previous ``eof`` is paired at its guard
+  line.
+* No verdict starts while the link is in reset. Verdicts judged then are
+  dropped and counted in the dropped-verdict field.
+* Each reset pin clears its own side of the link at once and reaches the other
+  side through a two-stage synchronizer on that side's clock (Resets).
 
 Other views
 ~~~~~~~~~~~
 
 Every other view is new too: the netlist, GDS, SPEF, both Liberty views, the
 antenna figures of the LEF pins, and the SDC views with their new reference
-registers (Views). The SDC views' port budgets, clocks and exceptions are 2.1's,
-line for line. The insertion of ``fabric_clk`` is 0.517 ns shorter at the slow
-corner than in 2.1, and that of ``core_clk`` 0.007 ns shorter, so the chip's
-clock tree must be balanced again (Clocks). Power at the workload falls from
-94.9 mW to 91.3 mW.
+registers (Views). The SDC views' port budgets, clocks and exceptions are
+3.0's, line for line. The clock insertion grows by 0.291 ns at the slow
+corner, so the chip's clock tree must be balanced again (Clocks).
+
+.. list-table:: Figures, 3.0 and 3.1
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (signoff-20, route-21)
+     - 3.1 (signoff-22, route-22)
+   * - placed cells
+     - 95,807
+     - 99,354
+   * - scan flops, chains
+     - 18,559, 1159 to 1160 a chain
+     - 18,891, 1180 to 1181 a chain
+   * - ``core_clk`` insertion, func, slow corner
+     - 2.631 ns
+     - 2.922 ns
+   * - ``fabric_clk`` insertion, func, slow corner
+     - 1.031 ns
+     - 1.320 ns
+   * - setup, func, slow corner
+     - +0.591 ns
+     - +0.911 ns
+   * - hold, worst (fast corner)
+     - +0.049 ns
+     - +0.057 ns
+   * - power at the workload, typical corner
+     - 91.3 mW
+     - 92.6 mW
+   * - static IR drop, VDD / VSS
+     - 0.083% / 0.067%
+     - 0.065% / 0.087%
 
 History
 -------
 
 Releases 1.0 to 2.1 kept the outline of 3950 x 1580 um and the pins and pin
 order of 1.0. Release 3.0 keeps the pins and their order in a new outline, and
-release 3.1 keeps 3.0's outline, pins and LEF. The runs are those of the
-Verdite-CSC runs table.
+release 3.1 keeps them in a larger one. The runs are those of the Verdite-CSC
+runs table, and the figures of each release are in Verdite-CSC releases.
 
 * Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
   hand-off. The chip was to place the block, take every view and feed the
@@ -1065,50 +991,58 @@ Verdite-CSC runs table.
   its antenna check read the pins' new antenna figures, and led the block by
   the new clock insertion. Pins, LEF shapes, obstructions, port budgets and the
   test procedure were 2.0's.
-* Release 3.0 (tag ``v3.0``, commit f54fefd, signoff-21, recorded as signoff-20 on route-21) is 2.1's RTL in a new
-  floorplan. The die of 3875 x 1550 um starts the synthesized cells at 63.9%,
-  and the back end follows its data flow: the finalizer has a region of its
-  own at the north band's east end, near the sum memory in the east slot. The
-  chip takes every view again. It places the block from the new LEF, routes to
-  the new pin places, feeds the new supply pins at the grid crossings that
-  remain (VDD's row at y = 1545 um is gone), takes the new chain order and
-  leads the block by the new clock insertion (Changes for the chip from 2.1).
-  Pin names, directions, edges, layers and order, the port budgets and the test
-  procedure are 2.1's.
-* Release 3.1, under way, is 3.0 with a frame end queue three deep, lost
-  frame ends counted in the dropped-verdict field or taken as camera error
-  ends, and four pairing records a channel, made as an ECO that moves no cell
-  of 3.0. The chip will take a new netlist, GDS, SPEF, Liberty views and chain
-  order, and has the safety manager read the dropped-verdict field as the
-  verdicts not received (Changes for the chip from 3.0). The outline, pins,
-  LEF, supply pins, obstructions, macro places, port budgets and test
-  procedure stay 3.0's.
+* Release 3.0 (tag ``v3.0``, commit f54fefd, signoff-21, recorded as
+  signoff-20 on route-21) is 2.1's RTL in a new floorplan. The die of
+  3875 x 1550 um starts the synthesized cells at 63.9%, and the back end
+  follows its data flow: the finalizer has a region of its own at the north
+  band's east end, near the sum memory in the east slot. The chip took every
+  view again. It placed the block from the new LEF, routed to pin places that
+  moved by up to 74.88 um, fed 77 VDD and 77 VSS pins at 1,155 crossings each,
+  with VDD's row at y = 1545 um gone, took the new chain order and led the
+  block by the new clock insertion. Pin names, directions, edges, layers and
+  order, the port budgets and the test procedure were 2.1's.
+* Release 3.1 (recorded as signoff-22 on route-22, commit c4a1eea) is 3.0
+  with seven repairs of the function: every frame end kept or counted, with a
+  frame end queue three deep and four pairing records a channel, and the
+  repairs of candidate validity, no history at a ``WARMUP_LIMIT`` of 255, the
+  watchdog verdict's frame number, early pairing, verdicts during a link reset
+  and the link's reset crossings. It was implemented again from its RTL in a
+  die of 3900 x 1560 um, which starts the synthesized cells at 63.6%. The chip
+  takes every view again. It places the block from the new LEF, routes to pin
+  places that move by up to 24.96 um, feeds 77 VDD and 78 VSS pins at the
+  crossings of 16 VDD and 15 VSS rows, takes the new chain order, leads the
+  block by the new clock insertion, and has the safety manager read the
+  dropped-verdict field as the verdicts of a channel not received (Changes for
+  the chip from 3.0). Pin names, directions, edges, layers and order, the port
+  budgets and the test procedure are 3.0's.
 
 Open items
 ----------
 
-Sign-off passes on route-21 (signoff-20, faults 15 of 15). The known
+Sign-off passes on route-22 (signoff-22, faults 16 of 16). The known
 weaknesses are listed in Verdite-CSC known issues. These touch integration:
 
-* Three frame ends of one tap within a round of the sum memory (a cut followed
-  by two one-beat frames, for example) lose the third end, because the sum
-  memory's end queue is two deep. ``check-end-burst`` shows it and stands in
-  the pending list. Release 3.0 keeps 2.1's RTL, which is 2.0's, and the ``end_burst`` run
-  failed as listed after signoff-20. Release 3.1 keeps every end of such a
-  burst (Changes for the chip from 3.0).
+* A frame end that finds the tap's queue full is lost. It is reported at the
+  tap's next end, so a loss with no later end on its tap is never reported,
+  and a tap that keeps sending frames shorter than a round can lose more ends
+  than the dropped-verdict field counts (Verdite-CSC known issues, section
+  Function).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
+* A reset pin that clears its own side's FIFO write pointer before it reaches
+  the other side's synchronizer can let the other side offer one stale word.
+  ``check-reset-crossing`` shows it and stands in the pending list
+  (Verdite-CSC known issues, section Function).
 * Sign-off proves the final netlist equal to the synthesized one and the
-  synthesized netlist equal to the RTL (signoff-20), with ``scan_en`` and
+  synthesized netlist equal to the RTL (signoff-22), with ``scan_en`` and
   ``test_mode`` low, and the chains are checked by simulation. Its RTL proof
-  leaves 157 of its 59,364 compare points (``g_lane[0].u_lane.luma_0_1``
-  among them) to 64 random runs of 20,000 cycles, which found no difference. Our own fold finds each of the 285 register copies (of 219
-  registers) and 81 clock gate copies (of 79 gates) on the same cell and
-  sources as its original (``check-register-copies`` on route-21). The limits
-  of that fold are given in Verdite-CSC known issues, section Equivalence. The
-  proofs take a reset's release as never falling on a clock edge, which in
-  ``test_mode`` holds only if the tester keeps to Resets.
-* The input port groups' worst paths by group are not recorded for route-21
-  (Port budgets).
+  leaves 161 of its 60,357 compare points (``g_lane[0].u_lane.luma_0_1``
+  among them) to 64 random runs of 20,000 cycles, which found no difference.
+  Our own fold finds each of the 266 register copies (of 200 registers) and
+  80 clock gate copies (of 77 gates) on the same cell and sources as its
+  original (``check-register-copies`` on route-22). The limits of that fold
+  are given in Verdite-CSC known issues, section Equivalence. The proofs take
+  a reset's release as never falling on a clock edge, which in ``test_mode``
+  holds only if the tester keeps to Resets.
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-20).
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-22).
