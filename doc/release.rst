@@ -1,6 +1,128 @@
 Verdite-CSC releases
 ====================
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with seven repairs of its function, and it is not a
+drop-in for 3.0. Each tap's frame end queue in the sum memory is three deep, a
+frame end lost beyond it is found from the gap in frame numbers and counted in
+the channel's next verdict or taken as a camera error end, and control keeps
+four pairing records a channel. Candidate validity, no history at a
+``WARMUP_LIMIT`` of 255, the watchdog verdict's frame number, early pairing,
+verdicts during a link reset and the link's reset crossings are repaired
+(specification, Release 3.1). The RTL was taken through the whole flow again
+in an outline of 3900 x 1560 um, which starts the synthesized cells at 63.6%
+of the core less macros and halos, where 3.0's outline would start them at
+65.5% (specification, Floorplan). The link's mask staging registers are placed
+10 rows inside the north band's edge, so that they stay in the band, and the
+clock tree stage lets an SRAM clock pin climb past a full parent net and pulls
+the read paths 0.25 ns below zero (run record route-22). The pins keep their
+names, directions, edges, layers and order, and the port budgets are 3.0's.
+
+Release 3.1's record run is signoff-22, ``make signoff SIGNOFF_ARGS=--record``
+on the build of route-22 at commit c4a1eea, whose layout is commit 0581152's
+and whose views were committed at 102919a. Sign-off passed with 31 checks and
+faults 16 of 16, and our own checks passed with ``check-reset-crossing`` open
+as listed, 66 minutes in all. The release run, from a clean clone with the
+lock beside it, is still to come.
+
+.. list-table:: Release 3.1 figures
+   :header-rows: 1
+
+   * - figure
+     - 3.1
+     - 3.0
+   * - setup, func, slow corner
+     - +0.911 ns
+     - +0.591 ns
+   * - hold, worst (fast corner)
+     - +0.057 ns
+     - +0.049 ns
+   * - shift setup, slow corner
+     - +1.549 ns (a recovery path from ``core_rst_n``)
+     - +1.090 ns (a recovery path from ``core_rst_n``)
+   * - capture hold, slow / fast (own check)
+     - +0.265 / +0.057 ns
+     - +0.242 / +0.049 ns
+   * - registers behind a clock gate, synthesized / final netlist
+     - 96.1% / 96.0% (17,890 of 18,625 / 18,142 of 18,891)
+     - 96.1% / 96.0% (17,554 of 18,274 / 17,824 of 18,559)
+   * - stage balance, spread of the worst stage paths (own check, limit 1.9 ns)
+     - 1.008 ns
+     - 1.474 ns
+   * - fanout, worst front-end register (own check)
+     - 16 sinks
+     - 16 sinks
+   * - scan chains
+     - 16, 1180 to 1181 flops
+     - 16, 1159 to 1160 flops
+   * - power, workload, typical
+     - 92.6 mW
+     - 91.3 mW
+   * - hold buffers (SRAM inputs, port paths, scan hops, gated against gated
+       at two gates, other causes)
+     - 3,845 (682, 625, 459, 2,068, 11)
+     - 3,565 (741, 317, 612, 1,856, 39)
+   * - wire length after the ECO stage
+     - 8.66 m
+     - 8.31 m
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.065% / 0.087%
+     - 0.083% / 0.067%
+   * - die area
+     - 6,084,000 um2 (3900 x 1560 um)
+     - 6,006,250 um2 (3875 x 1550 um)
+   * - starting utilization, core less macros and halos
+     - 63.6%
+     - 63.9%
+   * - synthesized / placed cells
+     - 75,653 / 99,354
+     - 73,408 / 95,807
+   * - global route overflow, first pass / after repair
+     - 0 / 1 gcell edge, one track (listed)
+     - 4 / 5 gcell edges, one track each (listed)
+   * - fullest region after the flow (own check, ceiling 80%)
+     - 77.1% (north band)
+     - 77.8% (finalizer)
+   * - SRAM read skew, closest read port (own check)
+     - -0.057 ns (history bank 0)
+     - -0.087 ns (history bank 1)
+   * - longest tap net, one net
+     - 815 um (lane 4, bound 1,292 um)
+     - 860 um (lane 4, bound 1,289 um)
+   * - antennas, the kit's stricter deck (own check)
+     - no violation
+     - no violation
+
+The 3.1 figures come from signoff-22 and from our own checks on route-22 that
+ran with it, and the hold buffers by cause from ``make hold-causes`` on
+route-22's final layout. The shift figure is sign-off's worst over setup,
+recovery and output paths at the slow corner. In 3.1 as in 3.0 a reset
+recovery path sets it, and the worst shift setup path proper has +2.730 ns
+(3.0: +1.532 ns). Sign-off counts the placed cells without the 12 SRAMs.
+
+What the chip sees change is in Verdite-CSC integration, sections Changes for
+the chip from 3.0 and History: a new outline and LEF, with new pin places, one
+VSS pin more and the crossings of VDD's row at y = 1545 um again, a new chain
+order and clock insertion, every other view, and the dropped-verdict field
+that also counts lost display frame ends. Pin names, directions, edges, layers
+and order, the port budgets and the test procedure are unchanged.
+
+Open items of 3.1
+~~~~~~~~~~~~~~~~~
+
+* ``check-route-overflow`` (in the pending list): global routing's repair
+  leaves one gcell edge over by one track in lane 4's rows south of the third
+  line buffer stack. Detailed routing starts with it through
+  ``route_overflow_allowed`` and is clean.
+* ``check-reset-crossing`` (in the pending list): a reset pin that clears its
+  own side's write pointer before it reaches the other side's synchronizer
+  lets the other side offer one stale word (known issues, Function).
+* More hold buffers than 2.1 (3,845 against the aim of 3,034), most of them
+  between two gated groups, and more wire than 2.0 (8.66 m against 6.64 m),
+  though less than 2.1's 8.76 m (known issues, Layout, and Power and hold).
+
 Release 3.0
 -----------
 
@@ -96,12 +218,11 @@ route-21's final layout. The shift figure is sign-off's worst over setup,
 recovery and output paths at the slow corner, and in 3.0 a reset recovery
 path sets it. The worst shift setup path proper has +1.532 ns.
 
-What the chip sees change is in Verdite-CSC integration, sections Changes for
-the chip from 2.1 and History: a new outline and LEF, with new pin places,
-supply pins and obstructions, the grid crossings without VDD's row at
-y = 1545 um, a new chain order and clock insertion, and every other view.
-Pin names, directions, edges, layers and order, the port budgets and the test
-procedure are unchanged.
+What the chip sees change is in Verdite-CSC integration, section History: a
+new outline and LEF, with new pin places, supply pins and obstructions, the
+grid crossings without VDD's row at y = 1545 um, a new chain order and clock
+insertion, and every other view. Pin names, directions, edges, layers and
+order, the port budgets and the test procedure are unchanged.
 
 Open items of 3.0
 ~~~~~~~~~~~~~~~~~
