@@ -253,27 +253,23 @@ Layout
   there at their pins, and their outputs run to the channel's west end.
 * The router leaves a loop on one net (a ring on Metal1 beside its pins,
   route-15 and every later route of 1.0's layout, and one net of 2.0's
-  route-19; route-20 and route-21 have none). The router does not count it as
+  route-19; route-20 to route-22 have none). The router does not count it as
   a violation and the sign-off routing check passes. Rerouting the net brings
   the same loop back, so it is counted apart from the wiring faults.
-* Global routing of route-21 ends with 5 gcell edges over their capacity by one
-  track each (route-20: 14). The specification lets detailed routing start
-  only with none, and the flow setting ``route_overflow_allowed`` (8) lets it
-  start with these. Detailed routing leaves no marker, and sign-off's routing
-  check passes. Four of the
-  edges are horizontal edges at the east slot's west edge (x = 2,930 um,
-  y = 122 to 238 um), where the six lanes' nets into the sum memory's pipeline
-  converge. The final netlist has 1,319 such nets: 1,108 flush word bits, 205
-  end event bits and 6 frame starts, which the flow's repeaters cut into 2,539
-  pieces. They are 88 of the 100 nets on those four edges, 79 of them flush
-  words. The fifth edge is under the third line buffer stack (x = 2,376 um,
-  y = 288 um), with 13 flush words among its 21 nets. Over the trials towards
-  route-21 small changes of the floorplan moved the overflow between 4 and 20
-  edges, and the layouts with 4 and 6 edges left the north band over its
-  ceiling (route-21 run record, Trials), so a change of the floorplan alone
-  does not remove it. The own route check lists it as ``check-route-overflow``
-  in the pending list.
-* Every region of route-21 keeps the 80% ceiling after the flow, but with
+* Global routing of route-22 ends with one gcell edge over its capacity by one
+  track (route-21: 5). Its first pass leaves none, and the repair after it
+  leaves the one. The specification lets detailed routing start only with none,
+  and the flow setting ``route_overflow_allowed`` (8) lets it start with this
+  one. Detailed routing leaves no marker, and sign-off's routing check passes
+  (signoff-22). The edge is horizontal, at x = 2,124 um and y = 281 to
+  288 um, in lane 4's rows south of the third line buffer stack, where 21 nets
+  meet 20 tracks: 10 of lane 4's own nets, 7 flush words of lanes 1 to 3 on
+  their way to the east slot, and 4 nets of the repair's buffers. Over the
+  trials towards route-22 the overflow after repair moved between 1 and 8
+  edges with each change of the floorplan and the flow (route-22 run record,
+  Trials), so a change of the floorplan alone does not remove it. The own
+  route check lists it as ``check-route-overflow`` in the pending list.
+* Every region of route-22 keeps the 80% ceiling after the flow, but with
   little room left for an ECO's buffers (``make check-regions`` on the final
   layout):
 
@@ -283,101 +279,103 @@ Layout
      * - region
        - after the flow
        - left below 80%
-     * - finalizer
-       - 77.8%
-       - 3,269 um2
-     * - lanes_1
-       - 77.4%
-       - 10,456 um2
      * - back_north
-       - 76.3%
-       - 26,836 um2
+       - 77.1%
+       - 22,422 um2
+     * - finalizer
+       - 76.8%
+       - 4,758 um2
      * - lanes_0
        - 76.0%
-       - 16,385 um2
+       - 16,539 um2
+     * - lanes_1
+       - 76.0%
+       - 16,285 um2
 
   The north band is ``back_north`` and the finalizer's region at its east end.
-  History's request and tag registers in the band have 5.0% of their cell area
-  outside it, at the limit of 5%.
+  Every unit keeps at least 97.5% of its cell area in its region (history
+  2.5% outside), and the link's mask staging registers, placed 10 rows inside
+  the band's north edge, have 0.6% of theirs outside the band.
 * The link's cells string north along the east edge, beside H3 and H4. The
-  link's region, ``back_east``, includes the strip of 61.5 um between the two
+  link's region, ``back_east``, includes the strip of 64.9 um between the two
   banks' halos and the core's east edge, so the region check passes them. We
-  measured route-21's final DEF from cell centres, with the link's cells as
-  the region check groups them (``u_link``, its mask staging registers
-  apart), and with the Manhattan distance to the nearest ``msg_*`` or
-  ``fabric_*`` pin. The pins lie on the south edge from x = 2,918 to 3,816 um.
+  measured route-22's final DEF from cell centres, with the link's cells named
+  ``u_link`` less its mask staging registers, and with the Manhattan distance
+  to the nearest ``msg_*`` or ``fabric_*`` pin. The pins lie on the south edge
+  from x = 2,937 to 3,840 um.
 
   .. list-table::
      :header-rows: 1
 
      * - figure
-       - route-21
+       - route-22
      * - the link's cells
-       - 3,264 (112,075 um2)
+       - 3,308 (112,467 um2)
      * - half of them within
-       - 195 um of a link pin
-     * - above the sum memory's halo (y > 726.67 um)
-       - 801 cells, 20.9% of the area
+       - 222 um of a link pin
+     * - above the sum memory's halo (y > 738.01 um)
+       - 955 cells, 23.5% of the area
      * - of those, in the strip east of H3 and H4
-       - 681 cells (290 flops), 19.7% of the area, up to y = 1,503 um
+       - 809 cells (319 flops), 22.1% of the area, up to y = 1,514 um
+     * - in the channel between H4 and H3
+       - 101 cells, 2.7% of the area
      * - farthest cell in the east slot
-       - ``response_data[26]`` at (3826.3, 1498.8) um, 1,509 um from
-         ``msg_out_ready``
+       - ``u_link._3413_`` at (3110.6, 1128.3) um, in that channel, 1,858 um
+         from ``msg_out_ready``
      * - west of the east slot
-       - 75 cells, 0.9% of the area
+       - 126 cells, 1.3% of the area
 
   The flops in the strip are the encoder's words, the response data and
-  header, the packet header, the outbound FIFO's store and the register write
-  data and address. The cells west of the slot include the gates of the mask
-  staging registers, which sit in the band with those registers, up to
-  3,472 um from the pins. The link's nets come to 0.57 m, against route-20's
-  0.53 m (route-21 run record, Regions).
-* Release 3.0 has 8.31 m of wire after the ECO stage, 5% less than 2.1's
-  8.76 m but still more than 2.0's 6.64 m, so the aim of less wire than 2.0 is
-  missed. Metal3 carries 2.90 m and Metal5 2.57 m (signoff-20). The back end
-  now follows its data flow, and the sum memory pipeline's longest path to the
-  finalizer through the flow's buffers fell from 4.23 mm to 1.95 mm. The lanes'
-  flush words still cross the columns to the east slot, and the band's units
-  spread over its full width (route-21 run record, Regions).
+  header, the packet header, the decoder's word, the register write data and
+  address, and the inbound FIFO's pointers with their synchronizers. Of the
+  cells west of the slot, 122 lie within 465 um of its edge, and the clock
+  gates of the mask staging registers sit in the band with those registers,
+  up to 3,514 um from the pins. The link's nets with their buffers come to
+  0.63 m, against route-21's 0.57 m (``make check-regions``, half-perimeter).
+* Release 3.1 has 8.66 m of wire after the ECO stage, 4% more than 3.0's
+  8.31 m in a die 1.3% larger. It stays under 2.1's 8.76 m but above 2.0's
+  6.64 m, so the aim of less wire than 2.0 is missed. Metal3 carries 2.93 m
+  and Metal5 2.76 m (signoff-22). The back end follows its data flow, and the
+  sum memory pipeline's longest path to the finalizer through the flow's
+  buffers is 2.28 mm (route-21: 1.95 mm, route-20: 4.23 mm, ``make
+  check-regions``). The lanes' flush words still cross the columns to the
+  east slot, and the band's units spread over its full width.
 
 Timing
 ------
 
-* The worst setup path in function at the slow corner is history bank 0's
-  read into its own capture register (``u_history.g_bank[0].data[3]``, depth
-  2, +0.591 ns), and history into the matcher comes next
-  (``u_history.captured_bank[2]`` to ``u_matcher.difference[10][7]``, depth
-  24, +0.654 ns) (signoff-20). In 2.1 history into the matcher was the worst,
-  at +0.582 ns. The read path has two cells, so the repair can do little for
-  it, and it is 0.091 ns above the 0.5 ns target. Release 3.1 changes the
-  matcher, at the capture end of the second path.
-* The ECO stage repairs hold with a margin of 0.05 ns. The flow's view of the
-  fast corner matches sign-off's within 0.002 ns at 99% of endpoints, but input
-  ports read up to 0.043 ns more optimistic with several corners in one
-  session, since the reference pin's latency mixes the corners. A session per
-  corner for the ECO's hold repair would remove that margin.
+* The ECO stage repairs hold with a margin of 0.05 ns, sized on route-19,
+  where input ports read up to 0.043 ns more optimistic in the flow than at
+  sign-off with several corners in one session, since the reference pin's
+  latency mixes the corners. On route-22 the flow's view of the fast corner
+  is at most 0.0023 ns more optimistic than signoff-22's over 38,775
+  endpoints, and within 0.0006 ns at 99% of them (``make hold-gap``), so on
+  this layout most of the margin goes into hold buffers that sign-off does not
+  ask for. A session per corner for the ECO's hold repair would remove that
+  margin.
 
 Power and hold
 --------------
 
-* Route-21 has 3,565 hold buffers (route-20, release 2.1: 3,034) of
-  34,336 um2, which draw 0.622 mW of the 91.3 mW at the workload
-  (signoff-20). Of these, 1,856 sit between two gated groups (route-20:
-  1,454) and come from the clock tree builder's coarse balance of gated
+* Route-22 has 3,845 hold buffers (route-21, release 3.0: 3,565) of
+  36,725 um2, which draw 0.822 mW of the 92.6 mW at the workload
+  (signoff-22). Of these, 2,068 sit between two gated groups (route-21:
+  1,856) and come from the clock tree builder's coarse balance of gated
   against ungated branches. Useful skew per gate was not tried. Of the rest,
-  741 serve SRAM inputs (route-20: 788) and 612 scan hops (route-20: 445), as
-  ``make hold-causes`` counts them on route-21.
+  682 serve SRAM inputs (route-21: 741), 625 port paths (route-21: 317) and
+  459 scan hops (route-21: 612), as ``make hold-causes`` counts them on
+  route-22.
 
 Equivalence
 -----------
 
 The final netlist is proved equal to the RTL in two steps: the synthesized
 netlist against the RTL, then the final netlist against the synthesized one.
-For the second step the register copies that the stitch stage makes (285 of
-219 registers in route-21 and in route-20, 286 of 220 in route-19, 261 of 201
-in 1.0) are folded into their originals, because the equivalence checker found
-no relation for them on its own. Route-21 also has 81 clock gate copies of 79
-gates, folded the same way.
+For the second step the register copies that the stitch stage makes (266 of
+200 registers in route-22, 285 of 219 in route-21 and in route-20, 286 of 220
+in route-19, 261 of 201 in 1.0) are folded into their originals, because the
+equivalence checker found no relation for them on its own. Route-22 also has
+80 clock gate copies of 77 gates, folded the same way.
 
 * The fold is sound once each copy has loaded. A copy is folded only if it is
   its original's cell apart from drive strength, and its D, clock, reset and
@@ -394,8 +392,8 @@ gates, folded the same way.
   Scan shift is checked by simulation instead.
 * The two steps are two certificates. Their composition is not checked by the
   tool.
-* Sign-off's own proof of 3.0's netlist against the RTL (signoff-20) leaves 157
-  of its 59,364 compare points, ``g_lane[0].u_lane.luma_0_1`` among them, to 64
+* Sign-off's own proof of 3.1's netlist against the RTL (signoff-22) leaves 161
+  of its 60,357 compare points, ``g_lane[0].u_lane.luma_0_1`` among them, to 64
   random runs of 20,000 cycles. The runs found no difference, but those points
   are not proved.
 * 2.0's RTL is proved equal to 1.1's unit by unit (``make equivalence-rtl``),
@@ -423,9 +421,12 @@ Clock gating
   showed another value than 1.1's until the first packet; every fetch loads
   the address first, and no pin differs.
 * Enables are held to the gating check's slack rather than to one level of
-  decode. The matcher's job, checksum and score enables run through the lookup
-  of one bit of the 1,530-bit mask (up to 30 cells from a register), and the
-  reset term brings the core reset's buffer tree into 105 enables.
+  decode. On route-22 the worst gating check over the 404 gates has +1.492 ns
+  of setup and +0.162 ns of hold (our timing of signoff-22's layout). The
+  matcher's job, checksum and score enables run through the lookup of one bit
+  of the 1,530-bit mask (up to 30 cells from a register), and the reset term
+  brings the core reset's buffer tree into the enables of 117 of the 324 gates
+  in release 3.1's synthesized netlist.
 * The gates of the sum memory's end queue entries open whenever an entry
   could change, since whether an end is pushed is known only a dozen gate
   levels into the decision cycle, so their D keeps the next-state logic with
