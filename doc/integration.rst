@@ -10,8 +10,9 @@ with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
 the Verdite-CSC interface. These notes describe release 3.1. It is release 3.0
-with seven repairs of the function, among them a frame end queue three deep,
-with lost frame ends counted and four pairing records a channel. It was
+with every frame end kept or counted (a frame end queue three deep, lost
+frame ends counted and four pairing records a channel) and six repairs of its
+function. It was
 implemented again from its RTL in an outline of 3900 x 1560 um, sized for a
 start of 64% of the core less the macros and their halos. Release 3.1 is not a
 drop-in for 3.0. The outline, the pin places, the LEF, the supply pins and the
@@ -896,8 +897,8 @@ within three cycles, and a word taken before then is taken on both sides.
 Verdicts judged while the link is in reset are counted in the dropped-verdict
 field (Resets). The pins, packet formats and registers are otherwise 3.0's.
 
-Release 3.1 repairs seven faults of 3.0's function (Verdite-CSC
-specification, Release 3.1). As the chip sees them:
+Besides the end queue, release 3.1 repairs six faults of 3.0's function
+(Verdite-CSC specification, Release 3.1). As the chip sees them:
 
 * Every frame end is kept or counted, as above, and each queued display end
   keeps its own pairing in one of four records a channel.
@@ -1001,10 +1002,10 @@ runs table, and the figures of each release are in Verdite-CSC releases.
   with VDD's row at y = 1545 um gone, took the new chain order and led the
   block by the new clock insertion. Pin names, directions, edges, layers and
   order, the port budgets and the test procedure were 2.1's.
-* Release 3.1 (recorded as signoff-22 on route-22, commit c4a1eea) is 3.0
-  with seven repairs of the function: every frame end kept or counted, with a
-  frame end queue three deep and four pairing records a channel, and the
-  repairs of candidate validity, no history at a ``WARMUP_LIMIT`` of 255, the
+* Release 3.1 (recorded as signoff-22 on route-22, commit 102919a) is 3.0
+  with every frame end kept or counted (a frame end queue three deep and four
+  pairing records a channel) and six repairs of the function: candidate
+  validity, no history at a ``WARMUP_LIMIT`` of 255, the
   watchdog verdict's frame number, early pairing, verdicts during a link reset
   and the link's reset crossings. It was implemented again from its RTL in a
   die of 3900 x 1560 um, which starts the synthesized cells at 63.6%. The chip

@@ -2249,7 +2249,7 @@ line buffer stack. At scan stitching, the loads of a tap port's buffer that lie
 further than ``tap_reach`` (1,000 um) from it share a buffer placed halfway to
 them. Route-21 has 3 such buffers, one on each camera's ``sof``.
 
-.. list-table:: Regions of route-21, release 3.0's layout (make check-regions), with route-20's after the flow
+.. list-table:: Regions of route-22, release 3.1's layout (make check-regions), with route-21's after the flow
    :header-rows: 1
 
    * - region
@@ -2258,56 +2258,56 @@ them. Route-21 has 3 such buffers, one on each camera's ``sof``.
      - placed, unit cells
      - placed, all cells
      - after the flow
-     - route-20 after the flow
+     - route-21 after the flow
    * - lanes_0
      - lanes 0 and 1
-     - 404,751
-     - 68.2%
-     - 70.6%
+     - 410,091
+     - 67.3%
+     - 69.7%
      - 76.0%
-     - 68% to 70%
+     - 76.0%
    * - lanes_1
      - lanes 2 and 3
-     - 404,862
-     - 68.0%
-     - 71.1%
+     - 409,806
+     - 67.1%
+     - 70.4%
+     - 76.0%
      - 77.4%
-     - 68% to 70%
    * - lanes_2
      - lanes 4 and 5
-     - 450,745
-     - 61.2%
-     - 64.4%
+     - 457,073
+     - 60.4%
+     - 63.5%
+     - 69.9%
      - 70.0%
-     - 68% to 70%
    * - back_north
      - matcher, control, the link's mask staging registers, history's request and tag registers
-     - 729,443
-     - 67.1%
-     - 72.8%
+     - 775,560
+     - 66.8%
+     - 74.0%
+     - 77.1%
      - 76.3%
-     - 71%, with the finalizer
    * - finalizer
      - finalizer
-     - 150,816
-     - 64.8%
-     - 71.9%
+     - 150,004
+     - 64.4%
+     - 73.5%
+     - 76.8%
      - 77.8%
-     - in back_north
    * - back_east
      - link, sum memory pipeline
-     - 355,336
-     - 57.3%
-     - 62.4%
+     - 372,037
+     - 57.5%
+     - 62.8%
+     - 65.2%
      - 65.8%
-     - 57%
    * - history
      - history, at all five banks
      - 107,628
      - 19.5%
-     - 31.3%
+     - 33.2%
+     - 35.9%
      - 33.8%
-     - 50%
 
 The utilizations count every cell whose centre lies in the region, the flow's
 own included, on the placed layout and on the final one before fill. Every
@@ -2318,14 +2318,11 @@ the ceiling and a unit with more than 5% of its cell area outside its own
 region, and bounds each tap net by its lane region's depth plus the tap's pin
 span.
 
-Route-21 keeps these limits. Its fullest region after the flow is the
-finalizer at 77.8%, and ``back_north``, where 3.0's first layout ended at
-83.0%, stands at 76.3%. Of the units and register groups, history's request and
-tag registers have the largest share outside their region, 5.0% outside the
-band, which is at the limit. History has 4.3% of its strip cells outside the
-strips and the link's mask staging registers 3.3% outside the band, and no
-other unit has more than 1.5% outside. The longest tap net is 860 um, against
-its lane's bound of 1,289 um.
+Route-22 keeps these limits. Its fullest region after the flow is the band
+(``back_north``) at 77.1%. Of the units and register groups, history has the
+largest share outside its region, 2.5% of its strip cells, and the link's mask
+staging registers have 0.6% outside the band. The longest tap net is 815 um,
+against its lane's bound of 1,292 um.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -2340,14 +2337,17 @@ zero on the final layout, so that no SRAM is clocked later than its capture
 registers.
 
 The clock tree stage pulls SRAM clock pins up the tree until every read path's
-skew is at most -0.05 ns on its own estimates (``sram_clock_lead``). That margin
-covers what routing adds, which came to 0.048 ns on release 2.1's sum memory.
-The own check ``make check-sram-clocks`` reads the final layout and fails any
-read path with a skew above zero and any read port without a path. Its fault
-case moves lane 2's line buffer clock pin behind a buffer on the leaf of its
-capture registers. On route-21 every read path keeps the rule, and the closest
-port is history bank 1 at -0.087 ns. The read path with the least setup slack
-is history bank 0's, at 0.591 ns (+0.091 ns over the 0.5 ns target).
+skew is at most -0.25 ns on its own estimates (``sram_clock_lead``). A pin whose
+parent net is at the fanout limit climbs on to the first net above it with room.
+Such a pin can get a long wire, and the margin covers what routing adds, which
+came to 0.196 ns on one of route-22's trials. An earlier SRAM clock costs the
+SRAM's inputs setup slack, and they keep over 1.6 ns of it. The own check ``make
+check-sram-clocks`` reads the final layout and fails any read path with a skew
+above zero and any read port without a path. Its fault case moves lane 2's line
+buffer clock pin behind a buffer on the leaf of its capture registers. On
+route-22 every read path keeps the rule, and the closest port is history bank 0
+at -0.057 ns. The read path with the least setup slack is history bank 0's, at
+1.003 ns.
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -2358,16 +2358,12 @@ the database saved, so that a layout is judged before detailed routing. The
 setup repair at global route makes no pin swaps, because they cost hold slack
 that is only repaired later on extracted wires.
 
-Release 3.0's layout does not meet that rule. Route-21's global route leaves 4
-gcell edges over by one track each, and 5 after its repair, against route-20's
-14. Over route-21's trials the count moved between 4 and 20 with small changes
-of the floorplan, and most of the edges lay in the flush-word corridor under the
-third stack and at the east slot's edge, where the lanes' flush words enter the
-sum memory's pipeline. Both are close to their capacity. The flow setting
-``route_overflow_allowed`` (8) lets detailed routing start with these, and the
-pending row ``check-route-overflow`` keeps the overflow open with its figure
-and cause. Detailed routing of route-21 leaves no marker. Setup at the slow
-corner is +0.630 ns after the repair at global route.
+Release 3.1's layout does not quite meet that rule. Route-22's global route
+leaves no gcell edge over, and its repair leaves one, over by one track, in
+lane 4's rows. The flow setting ``route_overflow_allowed`` (8) lets detailed
+routing start with it, and the pending row ``check-route-overflow`` keeps the
+overflow open with its figure and cause. Detailed routing of route-22 leaves no
+marker.
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2402,7 +2398,7 @@ on the scan enable. Such hops took 4,434 of 2.0's 7,104 hold buffers.
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0 with every frame end kept or counted and seven
+Release 3.1 is release 3.0 with every frame end kept or counted and six
 repairs of its function, taken through the flow again in a new outline.
 
 * Every frame end is either queued by its tap or found lost and counted (Frame

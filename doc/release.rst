@@ -4,7 +4,8 @@ Verdite-CSC releases
 Release 3.1
 -----------
 
-Release 3.1 is release 3.0 with seven repairs of its function, and it is not a
+Release 3.1 is release 3.0 with every frame end kept or counted and six
+repairs of its function, and it is not a
 drop-in for 3.0. Each tap's frame end queue in the sum memory is three deep, a
 frame end lost beyond it is found from the gap in frame numbers and counted in
 the channel's next verdict or taken as a camera error end, and control keeps
@@ -21,7 +22,7 @@ the read paths 0.25 ns below zero (run record route-22). The pins keep their
 names, directions, edges, layers and order, and the port budgets are 3.0's.
 
 Release 3.1's record run is signoff-22, ``make signoff SIGNOFF_ARGS=--record``
-on the build of route-22 at commit c4a1eea, whose layout is commit 0581152's
+on the build of route-22 at commit 102919a, whose layout is commit 0581152's
 and whose views were committed at 102919a. Sign-off passed with 31 checks and
 faults 16 of 16, and our own checks passed with ``check-reset-crossing`` open
 as listed, 66 minutes in all. The release run, from a clean clone with the
