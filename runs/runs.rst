@@ -584,6 +584,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.08
      - `route-22 <route-22.rst>`_
+   * - signoff-22
+     - 102919a
+     - release 3.1 recorded: sign-off in full on route-22, SIGNOFF PASS, 31 passed, faults 16 of 16, own checks passed, the reset crossing bench open as listed
+     - 99,354
+     - +0.911
+     - 0
+     - +0.057
+     - 1 (0 at global route)
+     - 0
+     - 6.08
+     - `signoff-22 <signoff-22.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
