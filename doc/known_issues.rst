@@ -396,8 +396,8 @@ equivalence checker found no relation for them on its own. Route-22 also has
   of its 60,357 compare points, ``g_lane[0].u_lane.luma_0_1`` among them, to 64
   random runs of 20,000 cycles. The runs found no difference, but those points
   are not proved.
-* 2.0's RTL is proved equal to 1.1's unit by unit (``make equivalence-rtl``),
-  each unit from a reset or settled as its job says, with the top's wiring
+* 2.0's RTL is proved equal to 1.1's unit by unit (``make equivalence-rtl``,
+  run at 2.0's commit 6c096d7), each unit from a reset or settled as its job says, with the top's wiring
   proved with the units as boxes. The units' proofs compose into the whole
   design's because each unit sees the same inputs through that wiring; the
   tool does not check the composition. The lane is proved at ``TAP = 0``, and
