@@ -25,8 +25,10 @@ Release 3.1's record run is signoff-22, ``make signoff SIGNOFF_ARGS=--record``
 on the build of route-22 at commit 102919a, whose layout is commit 0581152's
 and whose views were committed at 102919a. Sign-off passed with 31 checks and
 faults 16 of 16, and our own checks passed with ``check-reset-crossing`` open
-as listed, 66 minutes in all. The release run, from a clean clone with the
-lock beside it, is still to come.
+as listed, 66 minutes in all. Release 3.1 is commit e8731d5. It was built from
+a clean clone with the lock beside it by ``make signoff SIGNOFF_ARGS=--release``
+(signoff-23), which passed with 32 checks, the record 17 of 17 and faults 16 of
+16, with the final DEF byte for byte route-22's.
 
 .. list-table:: Release 3.1 figures
    :header-rows: 1

@@ -595,6 +595,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.08
      - `signoff-22 <signoff-22.rst>`_
+   * - signoff-23
+     - e8731d5
+     - release 3.1: make signoff --release on a clean clone with the lock beside it, SIGNOFF PASS, 32 passed, record 17 of 17, faults 16 of 16, final DEF byte for byte route-22's, own checks passed, the reset crossing bench open as listed
+     - 99,354
+     - +0.911
+     - 0
+     - +0.057
+     - 1 (0 at global route)
+     - 0
+     - 6.08
+     - `signoff-23 <signoff-23.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

@@ -48,7 +48,12 @@ order, but their places, the LEF and the chip's grid crossings change
   SIGNOFF PASS with 31 passed and faults 16 of 16, our own checks passed, and
   the two rows of [tb/pending](tb/pending) open. Its layout and trials are in
   [runs/route-22.rst](runs/route-22.rst).
-* The release run of 3.1 on a clean clone is not made yet.
+* Release 3.1 is commit e8731d5: signoff-23, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 75
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-22,
+  faults 16 of 16, the final DEF byte for byte route-22's, our own checks
+  passed with `check-reset-crossing` open as listed
+  ([runs/signoff-23.rst](runs/signoff-23.rst)).
 * Release 3.0 (tag `v3.0`, commit f54fefd) is the previous release, signed off
   as signoff-21. Earlier releases are rebuilt from their commits (tags where
   the clone has them): 3.0 from f54fefd, 2.1 from 072fafa (`v2.1`), 2.0 from
@@ -63,7 +68,8 @@ order, but their places, the LEF and the chip's grid crossings change
 
 The figures below are 3.1's, from signoff-22 and from our own checks on its
 layout (route-22); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 102919a (the record's tree) and its build.
+README's figures come from commit 102919a (the record's tree) and its build, and
+equal signoff-23's on e8731d5.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -99,8 +105,10 @@ Closed for 3.1: the specification and interface (end queue, lost ends, the six
 repairs and the gaps a reader could not settle), the review table (R28 to R31,
 P18 to P35), the RTL, the model and the runs, the reset crossing bench, the
 outline at 64% and its floorplan, every region under its ceiling, the SRAM
-clock rule, sign-off in both modes with its record, our own checks with their
-fault cases, the views, the integration and release notes, and CI. Open, in
+clock rule, sign-off in both modes with its record and the release run, our own
+checks with their fault cases, the views, the integration and release notes,
+and CI (`.ci/run` on a clean clone of e8731d5 with an empty HOME: 52 passed, 0
+failed, 1 open, 44 minutes beside the release run). Open, in
 [tb/pending](tb/pending): the residual global-route overflow of 1 gcell edge
 after repair (`check-route-overflow`) and the two failing trials of the reset
 crossing bench (`check-reset-crossing`). The hold buffers (3,845 against the
