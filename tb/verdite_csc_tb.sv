@@ -693,6 +693,19 @@ module verdite_csc_tb;
             // a word on offer must still be taken, so its packet may close with an abort
             abort_allowed = packet.size() > 0 || msg_out_valid;
         end
+        if (kind[0] && !kind[1]) begin
+            // the core reset reaches the link's fabric side within three fabric_clk cycles, and a packet
+            // whose first word is offered before then may be cut by the abort word as well
+            fork
+                begin
+                    repeat (3) begin
+                        @(posedge fabric_clk);
+                        #1;
+                        if (msg_out_valid) abort_allowed = 1'b1;
+                    end
+                end
+            join_none
+        end
         if (kind[1]) begin
             fabric_rst_n = 1'b0;
             drop_open_packet();
