@@ -19,13 +19,11 @@ module csc_control #(
 
     input  logic [TAPS-1:0]         frame_start,
     input  logic [TAPS-1:0]         line_end,
+    input  logic [TAPS-1:0]         frame_end,
     input  logic [TAPS-1:0]         setting_changed,
     input  logic [CHANNELS*10-1:0]  camera_frame_number,
     input  logic [CHANNELS*3-1:0]   camera_frame_slot,
     input  logic [CHANNELS*10-1:0]  display_frame_number,
-    input  logic [TAPS-1:0]         event_valid,
-    input  logic [TAPS-1:0]         event_truncated,
-    input  logic [CHANNELS*10-1:0]  display_event_number,   // frame number of the display lane's end event
 
     input  logic                    fin_end_valid,
     input  logic [2:0]              fin_end_tap,
@@ -454,22 +452,19 @@ module csc_control #(
         logic       guard_due;          // the next line end is the guard line
         logic       guard_reached;
         logic       decide;
-        logic       own_end;
+        logic       decide_own;
         logic       display_parity;
         logic [1:0] display_index;
         logic [1:0] decide_index;
 
         assign guard_reached = line_end[DISPLAY] && guard_due;
-        // The end event trails the eof beat by 7 cycles, so a sof in between has already opened
-        // the next frame. Only the undecided frame's own end may decide it.
-        assign own_end = event_valid[DISPLAY]
-                         && !event_truncated[DISPLAY]
-                         && display_event_number[c*10 +: 10] == display_frame_number[c*10 +: 10];
         // A sof that cuts an undecided frame decides it before the new frame starts.
         assign decide = undecided
                         && (frame_start[DISPLAY]
                             || guard_reached
-                            || own_end);
+                            || frame_end[DISPLAY]);
+        // A frame whose sof beat is also its eof is decided on that beat, beside the frame it cuts.
+        assign decide_own = frame_start[DISPLAY] && frame_end[DISPLAY];
         assign display_parity = display_frame_number[c*10];
         assign display_index = display_frame_number[c*10 +: 2];
         // The lane shows the new number with its start pulse, so a frame cut by that sof is the record before.
@@ -484,7 +479,7 @@ module csc_control #(
                 guard_due <= 1'b1;
             end else begin
                 if (frame_start[DISPLAY]) begin
-                    undecided <= 1'b1;
+                    undecided <= !frame_end[DISPLAY];
                     lines_seen <= '0;
                     lines_needed <= guard_lines == 4'd0 ? 4'd1 : guard_lines;
                     guard_due <= guard_lines[3:1] == 3'd0;
@@ -531,7 +526,7 @@ module csc_control #(
 
             csc_clock_gate u_gate_pair (
                 .clk         (clk),
-                .enable      ((decide && decide_index == 2'(p)) || !rst_n),
+                .enable      ((decide && decide_index == 2'(p)) || (decide_own && display_index == 2'(p)) || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (clk_pair)
             );
@@ -594,7 +589,7 @@ module csc_control #(
 
             csc_clock_gate u_gate_pair (
                 .clk         (clk),
-                .enable      ((decide && decide_index == 2'(p)) || !rst_n),
+                .enable      ((decide && decide_index == 2'(p)) || (decide_own && display_index == 2'(p)) || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (clk_pair)
             );

@@ -15,6 +15,7 @@ module csc_lane #(
 
     output logic         frame_start,
     output logic         line_end,
+    output logic         frame_end,
     output logic         setting_changed,
     output logic [9:0]   frame_number,
     output logic [2:0]   frame_slot,
@@ -291,10 +292,12 @@ module csc_lane #(
         if (!rst_n) begin
             frame_start <= 1'b0;
             line_end <= 1'b0;
+            frame_end <= 1'b0;
             setting_changed <= 1'b0;
         end else begin
             frame_start <= take_sof;
             line_end <= take_eol;
+            frame_end <= take_eof;
             setting_changed <= take_sof & (edge_threshold != threshold_taken);
         end
     end

@@ -39,6 +39,8 @@ module csc_link #(
     logic link_fabric_rst_n;    // link as a unit, fabric side
     logic link_core_rst_n;      // link as a unit, core side
     logic core_active_seen;
+    logic core_pin_seen_n;      // core pin, first stage in the fabric domain
+    logic fabric_pin_seen_n;    // fabric pin, first stage in the core domain
 
     // CLOCKS AND RESETS
     csc_clock_mux u_fabric_clock (
@@ -59,19 +61,21 @@ module csc_link #(
     // through a synchronizer, so no register is cleared between the edges of
     // a clock that keeps running.
     csc_shared_reset_sync u_link_fabric_reset (
-        .clk          (fabric_side_clk),
-        .local_rst_n  (fabric_rst_pin_n),
-        .remote_rst_n (core_rst_pin_n),
-        .test_mode    (test_mode),
-        .rst_out_n    (link_fabric_rst_n)
+        .clk           (fabric_side_clk),
+        .local_rst_n   (fabric_rst_pin_n),
+        .remote_rst_n  (core_rst_pin_n),
+        .test_mode     (test_mode),
+        .rst_out_n     (link_fabric_rst_n),
+        .remote_seen_n (core_pin_seen_n)
     );
 
     csc_shared_reset_sync u_link_core_reset (
-        .clk          (core_clk),
-        .local_rst_n  (core_rst_pin_n),
-        .remote_rst_n (fabric_rst_pin_n),
-        .test_mode    (test_mode),
-        .rst_out_n    (link_core_rst_n)
+        .clk           (core_clk),
+        .local_rst_n   (core_rst_pin_n),
+        .remote_rst_n  (fabric_rst_pin_n),
+        .test_mode     (test_mode),
+        .rst_out_n     (link_core_rst_n),
+        .remote_seen_n (fabric_pin_seen_n)
     );
 
     csc_sync #(
@@ -108,6 +112,7 @@ module csc_link #(
         .read_clk     (core_clk),
         .read_rst_n   (link_core_rst_n),
         .read_enable  (inbound_read),
+        .read_stop    (!fabric_pin_seen_n),
         .read_valid   (inbound_valid),
         .read_data    (inbound_word),
         .scan_en      (scan_en)
@@ -125,6 +130,7 @@ module csc_link #(
         .read_clk     (fabric_side_clk),
         .read_rst_n   (link_fabric_rst_n),
         .read_enable  (outbound_read),
+        .read_stop    (!core_pin_seen_n),
         .read_valid   (outbound_valid),
         .read_data    (outbound_word),
         .scan_en      (scan_en)

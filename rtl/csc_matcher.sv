@@ -983,7 +983,7 @@ module csc_matcher #(
         // A dropped verdict passes its own count on, lost ends included.
         assign dropped_field = verdict_words[63:56];
         assign dropped_load = verdict_valid && verdict_words[27:26] == 2'(c)
-                              && (verdict_taken || (verdict_dropped && dropped_field != 8'hFF));
+                              && (verdict_taken || verdict_dropped);
 
         csc_clock_gate u_gate_dropped (
             .clk         (clk),
@@ -996,7 +996,7 @@ module csc_matcher #(
             if (!rst_n) begin
                 channel_dropped <= '0;
             end else if (dropped_load && !verdict_taken) begin
-                channel_dropped <= dropped_field + 8'd1;
+                channel_dropped <= dropped_field == 8'hFF ? 8'hFF : dropped_field + 8'd1;
             end else begin
                 channel_dropped <= '0;
             end

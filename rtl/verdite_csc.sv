@@ -65,6 +65,7 @@ module verdite_csc #(
     // LANES
     logic [TAPS-1:0]     frame_start;
     logic [TAPS-1:0]     line_end;
+    logic [TAPS-1:0]     frame_end;
     logic [TAPS-1:0]     setting_changed;
     logic [TAPS*10-1:0]  frame_number;
     logic [TAPS*3-1:0]   frame_slot;
@@ -90,7 +91,6 @@ module verdite_csc #(
     logic [CHANNELS*10-1:0] camera_frame_number;
     logic [CHANNELS*3-1:0]  camera_frame_slot;
     logic [CHANNELS*10-1:0] display_frame_number;
-    logic [CHANNELS*10-1:0] display_event_number;
 
     for (genvar t = 0; t < TAPS; t++) begin : g_lane
         localparam int CHANNEL = t / 2;
@@ -110,6 +110,7 @@ module verdite_csc #(
             .edge_threshold     (edge_threshold),
             .frame_start        (frame_start[t]),
             .line_end           (line_end[t]),
+            .frame_end          (frame_end[t]),
             .setting_changed    (setting_changed[t]),
             .frame_number       (frame_number[t*10 +: 10]),
             .frame_slot         (frame_slot[t*3 +: 3]),
@@ -138,7 +139,6 @@ module verdite_csc #(
         assign camera_frame_number[c*10 +: 10] = frame_number[(2*c)*10 +: 10];
         assign camera_frame_slot[c*3 +: 3] = frame_slot[(2*c)*3 +: 3];
         assign display_frame_number[c*10 +: 10] = frame_number[(2*c+1)*10 +: 10];
-        assign display_event_number[c*10 +: 10] = event_frame_number[(2*c+1)*10 +: 10];
     end
 
     // SUM MEMORY AND FINALIZER
@@ -294,13 +294,11 @@ module verdite_csc #(
         .mask_write_bits       (mask_write_bits),
         .frame_start           (frame_start),
         .line_end              (line_end),
+        .frame_end             (frame_end),
         .setting_changed       (setting_changed),
         .camera_frame_number   (camera_frame_number),
         .camera_frame_slot     (camera_frame_slot),
         .display_frame_number  (display_frame_number),
-        .event_valid           (event_valid),
-        .event_truncated       (event_truncated),
-        .display_event_number  (display_event_number),
         .fin_end_valid         (fin_end_valid),
         .fin_end_tap           (fin_end_tap),
         .fin_end_truncated     (fin_end_truncated),
