@@ -1807,6 +1807,135 @@ def repair_link_reset():
     return alone("repair_link_reset", link_reset_stimulus, link_reset_checks)
 
 
+def short_frame_stimulus(scenario, origin=0, guard=8):
+    """Four-line frames at GUARD_LINES = 8, so each display frame is paired at its eof beat,
+    with the next camera sof from 3 cycles before to 10 cycles after that beat."""
+    settings(scenario, origin + 40, GUARD_LINES=guard)
+    # every channel runs the whole sweep, rotated so that the channels differ at each frame
+    # The offsets up to 0 come last, because the display after one that takes the next camera
+    # frame would pair with that frame again and be stalled.
+    after = list(range(1, 11))
+    before = list(range(-3, 1))
+    shape = dict(beats=64, lines=4)
+    sweeps = {}
+    end = origin
+    for channel in range(3):
+        sweep = [5] + after[channel:] + after[:channel] + before[channel:] + before[:channel]
+        sweeps[channel] = sweep
+        seed = 17 * channel + 3
+        first = origin + START + 1000 + 3 * channel
+        camera = scenario.add_frame(tap=2 * channel, start=first - 1000, content=20, seed=seed,
+                                    **shape)
+        for n, offset in enumerate(sweep):
+            display = scenario.add_frame(tap=2 * channel + 1, start=first + 1256 * n,
+                                         content=20 + n - 1, seed=seed, **shape)
+            camera = scenario.add_frame(tap=2 * channel, start=display.end_of_beats() + offset,
+                                        content=20 + n + 1, seed=seed, **shape)
+        end = max(end, camera.end_of_beats())
+    scenario.end_time = end + 1500
+    return dict(sweeps=sweeps)
+
+
+def short_frame_checks(scenario, sweeps):
+    for channel, sweep in sweeps.items():
+        displays = scenario.taps[2 * channel + 1]
+        cameras = scenario.taps[2 * channel]
+        verdicts = numbered(scenario, channel)
+        assert len(displays) == len(sweep), (channel, len(displays))
+        for display, offset in zip(displays, sweep):
+            n = display.number
+            eof = display.frame.end_of_beats()
+            assert display.decision == eof, (channel, n, display.decision, eof)
+            assert cameras[n + 1].sof - eof == offset, (channel, n)
+            # the eof comes first from an offset of 1 on, else the next camera frame is in
+            expected = n if offset >= 1 else n + 1
+            assert display.paired.number == expected, (channel, n, offset, display.paired.number)
+            if n == 0:
+                continue
+            verdict = verdicts[n]
+            delay = 1 if offset >= 1 else 2
+            assert verdict["delay"] == delay and verdict["score"] == 0, (channel, n, verdict)
+            assert verdict["valid"] >> (delay - 1) & 1, (channel, n, verdict)
+            assert not verdict["flags"] & m.FLAG_STALLED, (channel, n, verdict)
+
+
+def repair_short_frame():
+    return alone("repair_short_frame", short_frame_stimulus, short_frame_checks)
+
+
+def dropped_saturation_stimulus(scenario, origin=0, one_beats=300):
+    """Display 0 verdicts dropped while msg_out is held off, the lost ends of a one-beat burst
+    carried by dropped verdicts, and the next verdict sent after ready returns."""
+    settings(scenario, origin + 40, WATCHDOG_CYCLES=0xFFFFFF)
+    seed = 100
+    line = dict(beats=64, lines=1)
+    t = origin + START
+    scenario.add_frame(tap=1, start=t, content=0, seed=seed, **line)
+    low_from = t + 1000
+    scenario.command(low_from, s.OP_READY, 1, 0)
+
+    spacing = 500
+    count = 240
+    t = low_from + 500
+    for n in range(count):
+        scenario.add_frame(tap=1, start=t + spacing * n, content=0, seed=seed, **line)
+    # The first four verdicts fill the outbound FIFO and are sent once ready returns. Every
+    # verdict judged after them finds the FIFO full, so the link surely drops it.
+    refused_from = t + spacing * 3 + 400
+
+    t += spacing * count + 200
+    for k in range(one_beats):
+        scenario.add_frame(tap=1, start=t + k, content=0, seed=seed, beats=1, lines=1)
+    last = scenario.add_frame(tap=1, start=t + one_beats + 1000, content=0, seed=seed)
+
+    low_to = last.end_of_beats() + 3000
+    scenario.command(low_to, s.OP_READY, 0, 100)
+    scenario.ready_low.append(s.Interval(refused_from, low_to + 400))
+    scenario.link_refused.append(s.Interval(refused_from, low_to))
+    final = scenario.add_frame(tap=1, start=low_to + 3000, content=0, seed=seed, **line)
+    scenario.end_time = final.end_of_beats() + 1500
+    return dict(window=(low_from, refused_from, low_to))
+
+
+def kept_ends(scenario, tap, frames):
+    """The most of these frames' ends that the end queue keeps, over every slot phase."""
+    tap_frames = scenario.taps[tap]
+    queue = s.EndQueue(tap_frames, 18 * scenario.channels)
+    ids = {id(f) for f in frames}
+    kept = []
+    for phase in range(queue.round):
+        fates = queue.run(phase, scenario.end_time)
+        kept.append(sum(1 for key, fate in fates.items() if key in ids and fate[0] != "lost"))
+    return max(kept)
+
+
+def dropped_saturation_checks(scenario, window):
+    low_from, refused_from, low_to = window
+    verdicts = [v for v in scenario.verdicts if v.channel == 0]
+    kept = [v for v in verdicts if low_from < v.judged.lo < refused_from]
+    assert len(kept) == 4 and not any(v.droppable for v in kept), kept
+    refused = [v for v in verdicts if refused_from <= v.judged.lo and v.judged.hi <= low_to]
+    assert len(verdicts) == 1 + len(kept) + len(refused) + 1, len(verdicts)
+
+    # Every frame judged in the window is dropped or has its end lost, but the verdicts that
+    # the link can drop stay below 255 at every slot phase, so only the lost ends that dropped
+    # verdicts carry take the count to 255.
+    burst = [f for f in scenario.taps[1] if f.frame.beats == 1]
+    assert all(f.maybe_lost or f.lost for f in burst[3:]), burst
+    most_dropped = len(refused) - len(burst) + kept_ends(scenario, 1, burst)
+    assert most_dropped < 255 <= len(refused), (most_dropped, len(refused))
+
+    final = verdicts[-1]
+    assert not final.droppable and final.judged.lo > low_to, final
+    number = m.decode_verdict(final.words)["frame"]
+    assert dropped_fixed(scenario, 0, number) == 255, dropped_fixed(scenario, 0, number)
+
+
+def repair_dropped_saturation():
+    return alone("repair_dropped_saturation", dropped_saturation_stimulus,
+                 dropped_saturation_checks)
+
+
 RUNS = {
     "workload": workload,
     "delays": delays,
@@ -1844,6 +1973,8 @@ RUNS = {
     "repair_watchdog": repair_watchdog,
     "repair_pairing": repair_pairing,
     "repair_link_reset": repair_link_reset,
+    "repair_short_frame": repair_short_frame,
+    "repair_dropped_saturation": repair_dropped_saturation,
 }
 
 # OUTPUT

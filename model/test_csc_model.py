@@ -779,6 +779,16 @@ class RepairRuns(unittest.TestCase):
             make_cases.alone("bad", lambda scenario: make_cases.link_reset_stimulus(
                 scenario, cycles=30000), make_cases.link_reset_checks)
 
+    def test_short_frame_checks_fail_with_frames_as_long_as_the_guard(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.short_frame_stimulus(
+                scenario, guard=2), make_cases.short_frame_checks)
+
+    def test_dropped_saturation_checks_fail_on_a_short_burst(self):
+        with self.assertRaises(AssertionError):
+            make_cases.alone("bad", lambda scenario: make_cases.dropped_saturation_stimulus(
+                scenario, one_beats=10), make_cases.dropped_saturation_checks)
+
 
 class CheckerCatchesFaults(unittest.TestCase):
     """A wrong value must fail the checks above; each is run once on a bad input."""
