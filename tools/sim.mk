@@ -46,7 +46,8 @@ RUN_ARGS_reset_random := +test=reset_random +verilator+rand+reset+2 +verilator+s
 PART_RUNS := jitter warmup frozen blanking
 BURST_RUNS := burst_depth burst_pairing burst_armed burst_disabled
 # one run a function repair, each built to fail on the RTL before its repair
-REPAIR_RUNS := repair_validity repair_warmup repair_watchdog repair_pairing repair_link_reset
+REPAIR_RUNS := repair_validity repair_warmup repair_watchdog repair_pairing repair_link_reset \
+    repair_short_frame repair_dropped_saturation
 ALL_RUNS := $(RUN_NAMES) $(PART_RUNS) $(BURST_RUNS) $(REPAIR_RUNS)
 $(foreach run,$(filter-out reset_random,$(ALL_RUNS)),$(eval RUN_ARGS_$(run) := +test=$(run)))
 CORE_PERIOD_NS        := 9.259
