@@ -51,6 +51,28 @@
         release dut.FIFO.write_gray; \
     end
 
+// A FIFO's read side may take only words that its write side pushed while the
+// read side was out of reset. The count is not cleared by the write side's
+// reset, since words queued before it can still leave in the cycle before the
+// read side's own reset lands.
+`define LINK_FIFO_WORDS(FIFO) \
+    int FIFO``_pending = 0; \
+    always @(posedge dut.FIFO.write_clk) begin \
+        if (dut.FIFO.read_rst_n && dut.FIFO.write_enable && !dut.FIFO.write_full) FIFO``_pending++; \
+    end \
+    always @(posedge dut.FIFO.read_clk) begin \
+        if (dut.FIFO.read_rst_n && dut.FIFO.read_enable && dut.FIFO.read_valid) begin \
+            if (FIFO``_pending > 0) FIFO``_pending--; \
+            else fail(UNWRITTEN, $sformatf("%s took word %0d (%08h%s) with none written since its read side's reset", \
+                                           `"FIFO`", dut.FIFO.read_pointer[3:0], dut.FIFO.read_data[31:0], \
+                                           dut.FIFO.read_data[32] ? "(last)" : "")); \
+        end \
+    end \
+    always @(negedge dut.FIFO.read_rst_n) FIFO``_pending = 0;
+
+`define LINK_COUNTED_FIFOS \
+    `LINK_FIFO_WORDS(u_inbound) `LINK_FIFO_WORDS(u_outbound)
+
 module link_reset_tb;
 
     localparam int CHANNELS = 3;
@@ -106,6 +128,7 @@ module link_reset_tb;
         NOT_ACTED_ON,
         REGISTERS,
         VERDICTS,
+        UNWRITTEN,
         KINDS
     } failure_t;
 
@@ -132,6 +155,7 @@ module link_reset_tb;
             NOT_ACTED_ON:   return "request not acted on";
             REGISTERS:      return "register changed by no write packet";
             VERDICTS:       return "verdict both taken and dropped";
+            UNWRITTEN:      return "FIFO word taken that its write side never wrote";
             default:        return "unknown";
         endcase
     endfunction
@@ -583,6 +607,10 @@ module link_reset_tb;
         end
     end
 
+    // WORDS THROUGH EACH FIFO
+
+    `LINK_COUNTED_FIFOS
+
     // REGISTER LOADS
 
     // Every load must be that of a write the manager sent, in order. A write
@@ -804,8 +832,11 @@ module link_reset_tb;
         drain(50);
     endtask
 
-    // A write has left the inbound FIFO, both its pointers are at 2 and the
-    // link is idle when the fabric reset falls, ahead at the write pointer.
+    // A write has left the inbound FIFO, both its pointers are at 3 (2 in the
+    // first trial, after the reset of both pins) and the link is idle when the
+    // fabric reset falls, ahead at the write pointer. Where a core_clk edge
+    // falls between the early clear and the pin, the core side sees the
+    // cleared pointer first, as in the outbound series.
     task automatic inbound_idle_trial(real lead);
         logic [31:0] registers_before [0:10];
         logic [254:0] masks_before [CHANNELS];
