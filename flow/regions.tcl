@@ -295,6 +295,24 @@ proc build_regions {} {
         odb::dbBox_create $inner $x0 $y0 $x1 $y1
     }
     set inner_group [odb::dbGroup_create $inner back_north_inner]
+    # A lane's tap input registers stay within tap_register_depth of the core's
+    # south edge during global placement, beside their pins. Their fan-out pulls
+    # them into the lane otherwise, and on one layout lane 4's input_valid went
+    # 840 um east and 470 um north of its pin.
+    set core [[ord::get_db_block] getCoreArea]
+    set south [expr {[$core yMin] + round($::tap_register_depth * $::dbu)}]
+    set tap_groups [dict create]
+    foreach lanes {lanes_0 lanes_1 lanes_2} {
+        set taps [odb::dbRegion_create $block ${lanes}_taps]
+        $taps setRegionType INCLUSIVE
+        foreach box [dict get $regions $lanes] {
+            lassign $box x0 y0 x1 y1
+            if {$y0 >= $south} continue
+            odb::dbBox_create $taps $x0 $y0 $x1 [expr {min($y1, $south)}]
+        }
+        dict set tap_groups $lanes [odb::dbGroup_create $taps ${lanes}_taps]
+    }
+
     set members [dict create]
     set loose {}
     foreach inst [$block getInsts] {
@@ -304,6 +322,11 @@ proc build_regions {} {
         if {[dict exists $::region_of_registers $register] && [string match u_link.* $register]} {
             $inner_group addInst $inst
             dict incr members back_north
+            continue
+        } elseif {[string match {g_lane\\\[?\\\].u_lane.input_*} [$inst getName]] && [dict exists $::region_of_unit $unit]} {
+            set lanes [dict get $::region_of_unit $unit]
+            [dict get $tap_groups $lanes] addInst $inst
+            dict incr members $lanes
             continue
         } elseif {[dict exists $::region_of_registers $register]} {
             set name [dict get $::region_of_registers $register]
@@ -333,6 +356,7 @@ proc build_regions {} {
                     if {$group eq "NULL"} continue
                     set voted [$group getName]
                     if {$voted eq "back_north_inner"} { set voted back_north }
+                    regsub {_taps$} $voted {} voted
                     dict incr votes $voted
                 }
             }

@@ -101,6 +101,7 @@ set cell_padding 1           ;# sites each side in placement
 # Depth of the strips at the history banks' pin edges that belong to history.
 set history_strip_depth 26.46 ;# 7 rows
 set named_register_inset 37.8 ;# 10 rows, for the link's mask staging registers in the band
+set tap_register_depth 75.6  ;# 20 rows, for each lane's tap input registers
 # The finalizer's region is sized so that its cells, with the cells the flow
 # adds among them, fill it to the ceiling. In 3.0's first layout its region grew
 # from 98,088 um2 of unit cells at placement to 116,417 um2 of all cells after
