@@ -38,9 +38,9 @@ module csc_link #(
     logic fabric_rst_n;         // fabric framing, fabric pin only
     logic link_fabric_rst_n;    // link as a unit, fabric side
     logic link_core_rst_n;      // link as a unit, core side
-    logic core_active_seen;
-    logic core_pin_seen_n;      // core pin, first stage in the fabric domain
-    logic fabric_pin_seen_n;    // fabric pin, first stage in the core domain
+    logic core_side_rst_n;      // core side, by the pins alone
+    logic outbound_clear_n;     // outbound write pointer, after the fabric side
+    logic inbound_clear_n;      // inbound write pointer, after the core side
 
     // CLOCKS AND RESETS
     csc_clock_mux u_fabric_clock (
@@ -61,30 +61,42 @@ module csc_link #(
     // through a synchronizer, so no register is cleared between the edges of
     // a clock that keeps running.
     csc_shared_reset_sync u_link_fabric_reset (
-        .clk           (fabric_side_clk),
-        .local_rst_n   (fabric_rst_pin_n),
-        .remote_rst_n  (core_rst_pin_n),
-        .test_mode     (test_mode),
-        .rst_out_n     (link_fabric_rst_n),
-        .remote_seen_n (core_pin_seen_n)
+        .clk          (fabric_side_clk),
+        .local_rst_n  (fabric_rst_pin_n),
+        .remote_rst_n (core_rst_pin_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (link_fabric_rst_n)
     );
 
     csc_shared_reset_sync u_link_core_reset (
-        .clk           (core_clk),
-        .local_rst_n   (core_rst_pin_n),
-        .remote_rst_n  (fabric_rst_pin_n),
-        .test_mode     (test_mode),
-        .rst_out_n     (link_core_rst_n),
-        .remote_seen_n (fabric_pin_seen_n)
+        .clk          (core_clk),
+        .local_rst_n  (core_rst_pin_n),
+        .remote_rst_n (fabric_rst_pin_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (core_side_rst_n)
     );
 
-    csc_sync #(
-        .WIDTH (1)
-    ) u_core_active_sync (
-        .clk   (fabric_side_clk),
-        .rst_n (link_fabric_rst_n),
-        .d     (link_core_rst_n),
-        .q     (core_active_seen)
+    // A FIFO's write pointer is cleared only by its read side's reset, brought
+    // over on the write clock, so that the cleared pointer reaches a read side
+    // that is already in reset. A pin clearing it at once could reach the other
+    // side's pointer synchronizer an edge before that side's own reset. The core
+    // side also waits for its clear, so it never writes a held pointer.
+    csc_shared_reset_sync u_outbound_clear (
+        .clk          (core_clk),
+        .local_rst_n  (1'b1),
+        .remote_rst_n (link_fabric_rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (outbound_clear_n)
+    );
+
+    assign link_core_rst_n = core_side_rst_n && outbound_clear_n;
+
+    csc_shared_reset_sync u_inbound_clear (
+        .clk          (fabric_side_clk),
+        .local_rst_n  (1'b1),
+        .remote_rst_n (link_core_rst_n),
+        .test_mode    (test_mode),
+        .rst_out_n    (inbound_clear_n)
     );
 
     // FIFOS
@@ -104,7 +116,7 @@ module csc_link #(
         .WIDTH (33)
     ) u_inbound (
         .write_clk    (fabric_side_clk),
-        .write_rst_n  (link_fabric_rst_n),
+        .write_rst_n  (inbound_clear_n),
         .write_enable (inbound_write),
         .write_data   ({msg_in_last, msg_in_data}),
         .write_free   (),
@@ -112,7 +124,6 @@ module csc_link #(
         .read_clk     (core_clk),
         .read_rst_n   (link_core_rst_n),
         .read_enable  (inbound_read),
-        .read_stop    (!fabric_pin_seen_n),
         .read_valid   (inbound_valid),
         .read_data    (inbound_word),
         .scan_en      (scan_en)
@@ -122,7 +133,7 @@ module csc_link #(
         .WIDTH (33)
     ) u_outbound (
         .write_clk    (core_clk),
-        .write_rst_n  (link_core_rst_n),
+        .write_rst_n  (outbound_clear_n),
         .write_enable (outbound_write),
         .write_data   (outbound_write_word),
         .write_free   (outbound_free),
@@ -130,7 +141,6 @@ module csc_link #(
         .read_clk     (fabric_side_clk),
         .read_rst_n   (link_fabric_rst_n),
         .read_enable  (outbound_read),
-        .read_stop    (!core_pin_seen_n),
         .read_valid   (outbound_valid),
         .read_data    (outbound_word),
         .scan_en      (scan_en)
@@ -142,7 +152,7 @@ module csc_link #(
     logic inbound_open;
     logic inbound_drop;
 
-    assign link_fabric_idle = !link_fabric_rst_n || !core_active_seen;
+    assign link_fabric_idle = !link_fabric_rst_n || !inbound_clear_n;
     assign msg_in_ready = !link_fabric_idle && !inbound_full;
     assign inbound_accept = msg_in_valid && msg_in_ready;
     assign inbound_write = inbound_accept && !inbound_drop;

@@ -12,7 +12,6 @@ module csc_link_fifo #(
     input  logic             read_clk,
     input  logic             read_rst_n,
     input  logic             read_enable,
-    input  logic             read_stop,     // the write side's reset is on its way
     output logic             read_valid,
     output logic [WIDTH-1:0] read_data,
 
@@ -102,11 +101,7 @@ module csc_link_fifo #(
         .q     (write_gray_seen)
     );
 
-    // The write side clears its pointer as its reset falls, which can reach
-    // the pointer synchronizer before this side's reset does. A read side
-    // told of the reset a clock early never takes a word from the cleared
-    // pointer.
-    assign read_valid = !read_stop && read_gray != write_gray_seen;
+    assign read_valid = read_gray != write_gray_seen;
     assign read_data = store[read_pointer[3:0]];
 
 endmodule

@@ -4,8 +4,7 @@ module csc_shared_reset_sync (
     input  logic local_rst_n,   // this domain's pin, asserts at once
     input  logic remote_rst_n,  // other domain's pin, asserts on a clock edge
     input  logic test_mode,
-    output logic rst_out_n,
-    output logic remote_seen_n  // first stage, the other pin seen a clock ahead of the reset
+    output logic rst_out_n
 );
 
     logic first;
@@ -25,6 +24,5 @@ module csc_shared_reset_sync (
 
     // scan drives the reset straight from the pins
     assign rst_out_n = test_mode ? local_rst_n && remote_rst_n : second;
-    assign remote_seen_n = test_mode ? local_rst_n && remote_rst_n : first;
 
 endmodule
