@@ -36,20 +36,14 @@
 `define LINK_SKEWED_FIFOS \
     `LINK_SKEW(u_inbound) `LINK_SKEW(u_outbound)
 
-// A reset pin can reach the write pointer of the FIFO that its own side writes
-// before it reaches the other side's synchronizer. The pointer is then cleared
-// early.
-`define LINK_CLEAR_EARLY(FIFO) \
-    begin \
-        force dut.FIFO.write_pointer = '0; \
-        force dut.FIFO.write_gray = '0; \
-    end
+// A reset pin can reach its own side of the link before it reaches the other
+// side's reset synchronizer, across that side's clock edge. The synchronizer's
+// first stage then keeps the pin's old value over any edge in the skew.
+`define LINK_PIN_LATE(SYNC) \
+    force dut.SYNC.first = 1'b1;
 
-`define LINK_CLEAR_RELEASE(FIFO) \
-    begin \
-        release dut.FIFO.write_pointer; \
-        release dut.FIFO.write_gray; \
-    end
+`define LINK_PIN_ARRIVES(SYNC) \
+    release dut.SYNC.first;
 
 // A FIFO's read side may take only words that its write side pushed while the
 // read side was out of reset. The count is not cleared by the write side's
@@ -58,7 +52,8 @@
 `define LINK_FIFO_WORDS(FIFO) \
     int FIFO``_pending = 0; \
     always @(posedge dut.FIFO.write_clk) begin \
-        if (dut.FIFO.read_rst_n && dut.FIFO.write_enable && !dut.FIFO.write_full) FIFO``_pending++; \
+        if (dut.FIFO.read_rst_n && dut.FIFO.write_rst_n && dut.FIFO.write_enable && !dut.FIFO.write_full) \
+            FIFO``_pending++; \
     end \
     always @(posedge dut.FIFO.read_clk) begin \
         if (dut.FIFO.read_rst_n && dut.FIFO.read_enable && dut.FIFO.read_valid) begin \
@@ -143,8 +138,6 @@ module link_reset_tb;
     int step = 0;
     string trial_label = "first reset";
     bit watching = 1'b0;
-    bit core_pin_early = 1'b0;
-    bit fabric_pin_early = 1'b0;
 
     function automatic string kind_name(failure_t kind);
         case (kind)
@@ -235,7 +228,7 @@ module link_reset_tb;
     // must reach it through a synchronizer, on an edge.
     function automatic void check_edge(bit core_side, string name);
         real since = $realtime - (core_side ? last_core_edge : last_fabric_edge);
-        bit own_reset = core_side ? !core_rst_n || core_pin_early : !fabric_rst_n || fabric_pin_early;
+        bit own_reset = core_side ? !core_rst_n : !fabric_rst_n;
         if (!watching || own_reset || since <= SETTLE_NS) begin
             return;
         end
@@ -772,28 +765,21 @@ module link_reset_tb;
         end
     endtask
 
-    // With the pin ahead, it clears its own side's write pointer of the
-    // crossing FIFO TREE_SKEW_NS before it falls at the other side.
+    // With the pin ahead, it reaches its own side TREE_SKEW_NS before the other
+    // side's synchronizer.
     task automatic pulse_reset(bit core_side, bit pin_ahead = 1'b0);
         if (pin_ahead) begin
-            if (core_side) begin
-                core_pin_early = 1'b1;
-                `LINK_CLEAR_EARLY(u_outbound)
-            end else begin
-                fabric_pin_early = 1'b1;
-                `LINK_CLEAR_EARLY(u_inbound)
-            end
-            #(TREE_SKEW_NS);
+            if (core_side) `LINK_PIN_LATE(u_link_fabric_reset)
+            else `LINK_PIN_LATE(u_link_core_reset)
         end
         if (core_side) core_rst_n = 1'b0;
         else fabric_rst_n = 1'b0;
         if (pin_ahead) begin
-            if (core_side) `LINK_CLEAR_RELEASE(u_outbound)
-            else `LINK_CLEAR_RELEASE(u_inbound)
-            core_pin_early = 1'b0;
-            fabric_pin_early = 1'b0;
+            #(TREE_SKEW_NS);
+            if (core_side) `LINK_PIN_ARRIVES(u_link_fabric_reset)
+            else `LINK_PIN_ARRIVES(u_link_core_reset)
         end
-        #(RESET_HOLD_NS);
+        #(RESET_HOLD_NS - (pin_ahead ? TREE_SKEW_NS : 0.0));
         if (core_side) core_rst_n = 1'b1;
         else fabric_rst_n = 1'b1;
         wait_ready();
@@ -834,9 +820,9 @@ module link_reset_tb;
 
     // A write has left the inbound FIFO, both its pointers are at 3 (2 in the
     // first trial, after the reset of both pins) and the link is idle when the
-    // fabric reset falls, ahead at the write pointer. Where a core_clk edge
-    // falls between the early clear and the pin, the core side sees the
-    // cleared pointer first, as in the outbound series.
+    // fabric reset falls, ahead at its own side. Where a core_clk edge falls
+    // between the pin at the fabric side and at the core side's synchronizer,
+    // the core side sees the reset an edge later, as in the outbound series.
     task automatic inbound_idle_trial(real lead);
         logic [31:0] registers_before [0:10];
         logic [254:0] masks_before [CHANNELS];
@@ -956,8 +942,8 @@ module link_reset_tb;
         "fabric reset, mask write",
         "core reset in traffic",
         "fabric reset in traffic",
-        "core reset ahead at the outbound write pointer, idle after an error reply",
-        "fabric reset ahead at the inbound write pointer, idle after a write"
+        "core reset ahead at its own side, outbound idle after an error reply",
+        "fabric reset ahead at its own side, inbound idle after a write"
     };
     real scenario_periods [SCENARIOS] = '{
         FABRIC_PERIOD_NS, FABRIC_PERIOD_NS, FABRIC_PERIOD_NS, CORE_PERIOD_NS, CORE_PERIOD_NS,
