@@ -783,8 +783,9 @@ the ECO on route-21 is not closed.
        so a frame that starts 1 to 6 cycles after the previous eof is decided
        at the previous frame's end, with an older camera frame.
      - serious
-     - An end event decides only when its frame number is the display lane's
-       current one.
+     - Only a frame's own end decides it early: in 3.1 an end event whose
+       frame number is the display lane's current one, in 3.2 the frame's
+       ``eof`` beat (P34).
      - ``repair_pairing``
    * - P31
      - During a link reset the outbound FIFO reads 16 free, so verdicts start
@@ -809,20 +810,22 @@ the ECO on route-21 is not closed.
        0.2 ns before it reaches the other side's synchronizer, the other side
        sees the cleared pointer one edge before its own reset and offers a
        stale word (2 of 863 trials).
-     - minor
-     - Open. A third pointer stage passes the bench, but then a word written
-       just before a core reset can open a packet on ``msg_out`` after it,
-       which the locked testbench's resets run refuses. In the layout the
-       pin's wire to the other side's synchronizer is shorter than its path
-       through the reset tree to the pointer.
-     - ``make check-reset-crossing``, listed in the pending list
+     - serious
+     - No pin clears a FIFO's write pointer. Its read side's link reset,
+       taken through two stages on the write clock, clears it, so the cleared
+       pointer only reaches a read side in reset (3.2). A read stop from the
+       first stage of the other pin's synchronizer also removed the stale
+       word, but sign-off's crossing check refuses logic on a first stage.
+     - ``make check-reset-crossing``, whose count of words through each FIFO
+       fails 3.1's RTL in both directions (3 of 863 trials)
    * - P34
      - A display frame shorter than ``GUARD_LINES`` is decided at its end
        event, 7 cycles after its eof beat, so a camera ``sof`` in those
        cycles pairs the newer camera frame.
      - minor
-     - Open (Verdite-CSC known issues).
-     - reasoning and a run outside the committed cases
+     - The display lane's ``eof`` beat decides in the stage where the guard
+       line's ``eol`` does (3.2).
+     - ``repair_short_frame``
    * - P35
      - A camera frame that starts before an earlier frame's geometry-error end
        reaches control stays valid, where the specification restarts the
@@ -830,6 +833,13 @@ the ECO on route-21 is not closed.
      - minor
      - Open (Verdite-CSC known issues).
      - reasoning and a run outside the committed cases
+   * - P36
+     - A dropped verdict whose own dropped field is 255 leaves the channel's
+       count as it was, so lost ends that took the field to 255 are lost
+       again and the next verdict sent can show less than 255.
+     - minor
+     - Every drop leaves the field plus one, saturating at 255 (3.2).
+     - ``repair_dropped_saturation``
 
 Cases worked without a fault: about 150 entry registers in ``back_east`` at
 65.8% with about 50,500 um2 below the ceiling, the clock gating share (about

@@ -268,7 +268,9 @@ in any order:
      - Both of the above, and the fabric side starts with no open packet.
 
 The link resets as a unit. Either reset holds both FIFOs and both packet
-machines until each side has seen its release. Verdicts already in the
+machines until each side has seen its release. After a reset the link offers
+nothing on ``msg_out`` but words queued before it, and an abort word only for
+a packet that was open. Verdicts already in the
 encoder or the outbound FIFO when the link resets are lost and not counted.
 The safety manager must reset its own packet state on the same
 ``fabric_rst_n``, so that the first word after the reset is a header on both
@@ -277,8 +279,8 @@ sides.
 ``msg_in_ready`` is low while either side is in reset. It falls at once with
 ``fabric_rst_n``. After ``core_rst_n`` falls it falls at a ``fabric_clk``
 edge, within three ``fabric_clk`` cycles. After both pins have risen it rises
-at the fourth ``fabric_clk`` edge after the later rise, or the sixth at the
-latest.
+at the fourth or fifth ``fabric_clk`` edge after the later rise, or the
+seventh at the latest (3.1: the fourth, or the sixth).
 
 The chip has no budget to meet on the reset pins. Inside the block they are
 bounded to 9.259 ns from the pin, with no hold check. In function mode the

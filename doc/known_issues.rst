@@ -59,41 +59,14 @@ Function
   would expect the wrong geometry flag. The ``burst_armed`` run keeps clear
   of it by running display 1 three lines behind its camera.
 * The link decoder takes a ``last`` word at most every second cycle.
-* A display frame shorter than ``GUARD_LINES`` lines is decided at its own
-  end event, which reaches control 7 cycles after its eof beat, where the
-  specification decides it at the eof. A camera ``sof`` in those cycles pairs
-  the newer camera frame. A run of 4-line frames at ``GUARD_LINES`` = 8 showed
-  it at camera offsets of 1 to 7 cycles, before and after the pairing repair.
-  No committed run has such frames.
 * A camera frame that starts before an earlier frame's geometry-error end
   reaches control stays valid, where the specification restarts the history at
   that end and leaves it invalid. It needs a late frame whose successor starts
   before the late frame's end is drained. No committed run reaches it.
-* When a dropped verdict's field saturates at 255 because of its lost count,
-  the RTL carries the old count to the next verdict instead of 255. No run
-  reaches it.
 * Candidate validity is exact while p - d is at most 511 camera frames older
   than the channel's newest valid frame, and frame numbers alias after 1,024
   frames. Both need a display far behind a camera that keeps running, which
   genlocked taps do not give.
-* The reset synchronizers of the link and the FIFOs' pointer synchronizers are
-  both two stages deep. A reset pin that clears its own side's write pointer
-  before it reaches the other side's synchronizer, across that side's clock
-  edge, lets the other side see the cleared pointer one edge before its own
-  reset lands and offer one stale word. The reset crossing bench shows it with
-  0.2 ns of skew in 2 of 863 trials (``make check-reset-crossing``, listed in
-  the pending list). A third pointer stage passes the bench but lets a word
-  written just before a core reset open a packet on ``msg_out`` after it,
-  which the locked testbench's resets run refuses. In the layout the pin's
-  wire to the other side's synchronizer is shorter than its path through the
-  reset tree to the pointer register, and no constraint holds that order.
-* The locked testbench lets an abort word close a packet only if the packet
-  was open, or a word was on offer, when ``core_rst_n`` fell. Since the fabric
-  side of the link now enters a core reset two or three ``fabric_clk`` edges
-  after the pin, a packet whose first word the link offers in those cycles is
-  cut by an abort, as the specification allows, and the testbench refuses it.
-  The ``resets`` run and the ``watchdog_reset`` part do not meet that timing
-  (a read response held on offer covers the part), but other reset times can.
 * Verdicts already in the encoder or the outbound FIFO when the link resets are
   lost and not counted, and so are verdicts taken in the two core cycles
   before a fabric reset reaches the core side.
@@ -115,9 +88,27 @@ Tests that cover less than they could
 * The reset crossing bench drives the link alone with stand-ins for control
   and the matcher, with fixed skews of 0.2 ns at named registers and one seed.
   It names internal registers, so a renamed register stops it building, which
-  fails the check.
-* The repair runs are at ``CHANNELS`` = 3. The repairs were run at 2 channels
-  with a copy of the testbench outside the committed cases.
+  fails the check. Its count of words through each FIFO fails a word taken
+  with none written, not a wrong word taken while others are pending. The two
+  series with a pin ahead at its own side fail 3.1's RTL at only one and two
+  steps of 0.1 ns with the bench's skew of 0.2 ns. Copies of the bench with
+  1 ns and 3 ns of skew, and with 50 ns resets, pass on 3.2's RTL and are not
+  committed. The fault case (a pin clearing both sides at once) fails by other
+  kinds, not by the word count.
+* ``repair_dropped_saturation`` names in its generator the verdicts that surely
+  leave and those the link surely drops while ``msg_out_ready`` is low (the
+  first four fill the outbound FIFO), which the model takes as given. At one
+  slot phase in 54 the RTL before the repair would also reach 255 there, and
+  the testbench's phase is fixed.
+* ``repair_short_frame`` runs each channel's camera offsets from +10 down to
+  -3, so a frame paired at its eof never follows one paired with the newer
+  camera frame.
+* The repair runs are at ``CHANNELS`` = 3, the locked testbench's count. The
+  testbench passes no channel count to the block, so a 2-channel run needs the
+  block's default changed as well. ``repair_short_frame`` and
+  ``repair_dropped_saturation`` were run that way at 2 channels, outside the
+  committed cases, in both simulators: they pass on 3.2's RTL and fail on
+  3.1's (dropped count 249).
 
 Mutants that no test reaches
 ----------------------------

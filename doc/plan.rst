@@ -326,7 +326,10 @@ comes first), with ``GUARD_LINES`` sampled at the display ``sof``. One cycle of
 ``sof`` jitter between the taps then cannot move the pairing. Only the frame's
 own ``eof`` can take the decision early, so a display frame that starts 1 to 6
 cycles after the previous frame's ``eof`` is still paired at its own guard
-line.
+line. The ``eof`` beat decides in the control stage where the guard line's
+``eol`` does, so a camera ``sof`` one cycle after a short display frame's
+``eof`` pairs no newer frame. A ``sof`` beat that also carries ``eof`` decides
+its own one-beat frame there, as well as the frame it cuts.
 
 If the display frame is paired with camera frame ``p``, candidate delay ``d``
 (1 to 5) is camera frame ``p - d``. The slot of frame ``p`` may be in writing,
@@ -615,7 +618,15 @@ least 29 ns, and every release synchronizer sees it.
      - Both of the above; the fabric side starts with no open packet.
 
 The link resets as a unit. Either reset holds both FIFOs' pointers and both
-packet machines until each side has seen its release. Verdicts already in the
+packet machines until each side has seen its release. Each pin clears its own
+side at once and reaches the other side through two stages on that side's
+clock (``csc_shared_reset_sync``). No pin clears a FIFO's write pointer. It is
+cleared by its read side's link reset, taken through two more stages on the
+write clock, so the cleared pointer only ever reaches a read side already in
+reset, whatever the delays of the pins' wires. The core side's link reset
+also holds until the outbound pointer's clear has ended, and the fabric side
+accepts no word until the inbound pointer's clear has ended. A 50 ns reset
+clears both pointers about 18 ns before the read sides are released. Verdicts already in the
 encoder or the outbound FIFO when the link resets are lost and not counted. The
 encoder starts a packet only when all of it fits in the outbound FIFO, and the
 decoder acts on a packet only when its ``last`` word arrives well formed.
@@ -624,8 +635,9 @@ decoder acts on a packet only when its ``last`` word arrives well formed.
 ``fabric_rst_n`` at once, since the safety manager is in reset on the same pin.
 After ``core_rst_n`` falls it falls at a ``fabric_clk`` edge, within three
 ``fabric_clk`` cycles (two in a zero-delay simulation). After both pins have
-risen it rises at the fourth ``fabric_clk`` edge after the later rise, or the
-sixth at the latest.
+risen it rises at the fourth or fifth ``fabric_clk`` edge after the later rise
+in a zero-delay simulation, or the seventh at the latest, since the core side
+also waits for the outbound pointer's clear (3.1: the fourth, or the sixth).
 
 Front-end stage balance
 -----------------------
@@ -1453,7 +1465,8 @@ records and the camera geometry drive the output ports of the same meaning
      - 255
      - 765
    * - ``g_record[p].u_gate_pair``, ``g_pair[p].u_gate_pair`` (3.1)
-     - ``decide`` and the deciding frame's number modulo 4 equal to ``p``
+     - ``decide`` and the deciding frame's number modulo 4 equal to ``p``,
+       or ``decide_own`` and the display number modulo 4 equal to ``p``
        (2.0: ``decide & (decide_parity == p)``)
      - ``record_valid``, ``record_number``, ``record_slot``
      - 14
@@ -1501,7 +1514,9 @@ The terms of a channel ``c`` are:
   ``armed_lost`` is set when the armed frame is one of the lost frames before
   the arriving end (Lost frame ends).
 * ``decide`` is ``undecided & (frame_start[2c+1] | line_end[2c+1] & guard_due
-  | event_valid[2c+1] & ~event_truncated[2c+1])``.
+  | frame_end[2c+1])``, where the lane registers ``frame_end`` from its taken
+  ``eof`` beside ``line_end``, and ``decide_own`` is ``frame_start[2c+1] &
+  frame_end[2c+1]`` (3.2).
 * ``display_parity`` is bit 0 of the display lane's ``frame_number``, and
   ``decide_parity`` is ``display_parity ^ frame_start[2c+1]``. In 3.1 the
   deciding frame's number is the display lane's ``frame_number``, less one
@@ -2459,11 +2474,56 @@ edge, layer and order.
   reset tree skew.
 * Every target of 3.0 holds on 3.1's layout, as the README's table gives.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with three more repairs of its function, taken
+through the flow again in 3.1's outline.
+
+* A link FIFO's write pointer is cleared only by its read side's link reset,
+  brought over on the write clock, in both directions of the link (Resets).
+* A display frame's ``eof`` beat decides its pairing in the stage where the
+  guard line's ``eol`` does (Frame pairing).
+* Every dropped verdict leaves its own dropped field plus one, saturating at
+  255, so lost ends that took a dropped verdict's field to 255 stay counted.
+
+.. list-table:: Units in release 3.2
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - lanes
+     - ``frame_end``, the taken ``eof`` registered beside ``line_end``
+   * - control
+     - the early decision by the display lane's ``frame_end`` in place of its
+       end event, and the one-beat frame's own decision at its ``sof``
+   * - matcher
+     - the dropped count loaded at every drop, saturating
+   * - link
+     - each FIFO's write pointer cleared by its read side's link reset through
+       a synchronizer on the write clock (``u_outbound_clear``,
+       ``u_inbound_clear``), which replaces the fabric side's synchronizer of
+       the core side's reset
+   * - top
+     - ``frame_end`` to control, the display end event numbers no longer
+   * - sum memory, finalizer, history, link FIFO, SRAM wrappers, clock gate,
+       mux, synchronizers
+     - none
+
+* Every existing run passes unchanged. Two repair runs
+  (``repair_short_frame``, ``repair_dropped_saturation``) fail on 3.1's RTL
+  and pass after the change, and the reset crossing bench counts the words
+  through each FIFO, which fails 3.1's RTL in both directions.
+* Every target of 3.1 holds on 3.2's layout, as the README's table gives. The
+  pins keep 3.1's places.
+
 RTL freeze
 ----------
 
-Release 3.1 changes the RTL of the sum memory, control, the matcher, the link
-and the top, and adds the link's shared reset synchronizer (Release 3.1).
+Release 3.2 changes the RTL of the lanes, control, the matcher, the link and
+the top (Release 3.2). Release 3.1
+changed the RTL of the sum memory, control, the matcher, the link and the top,
+and added the link's shared reset synchronizer (Release 3.1).
 
 Release 3.0 keeps release 2.1's RTL, unchanged since commit 072fafa (tag
 v2.1), in a new outline with the back end placed along its data flow.

@@ -107,8 +107,13 @@ reason = "FIFO pointers cross in Gray code through two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_link_core_reset.second"]
-reason = "the core side's link reset is passed to the fabric side as a level through a two-stage synchronizer"
+from = ["u_link.u_link_core_reset.second", "u_link.u_outbound_clear.second"]
+reason = "the core side's link reset is passed to the fabric side as a level through a two-stage synchronizer, which clears the inbound write pointer and holds msg_in_ready low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_link_fabric_reset.second"]
+reason = "the fabric side's link reset is passed to the core side as a level through a two-stage synchronizer, which clears the outbound write pointer and holds the core side of the link in reset"
 
 [[crossing]]
 scheme = "qualified"
