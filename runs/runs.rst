@@ -606,6 +606,50 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.08
      - `signoff-23 <signoff-23.rst>`_
+   * - route-23
+     - 48ab8aa
+     - release 3.2's repairs with a read stop from the first synchronizer stage, 3.1's flow; a tap net over its bound at placement
+     - 98,127
+     - +0.890
+     - 0
+     - +0.051
+     - 5 (4 at global route)
+     - 0
+     - 6.08
+     - `route-25 <route-25.rst>`_
+   * - route-24
+     - 706dbba
+     - the tap input registers kept near the south edge during global placement
+     - 
+     - +0.775
+     - 0
+     - +0.050
+     - 5 (7 at global route)
+     - 0
+     - 6.08
+     - `route-25 <route-25.rst>`_
+   * - route-25
+     - 9693baa
+     - release 3.2: the FIFO write pointers cleared by their read side's reset, the whole flow
+     - 97,808
+     - +0.648
+     - 0
+     - +0.052
+     - 1 (1 at global route)
+     - 0
+     - 6.08
+     - `route-25 <route-25.rst>`_
+   * - signoff-24
+     - 5215ab7
+     - release 3.2 recorded: sign-off in full on route-25, SIGNOFF PASS, 31 passed, faults 16 of 16, own checks passed
+     - 97,796
+     - +0.648
+     - 0
+     - +0.052
+     - 1 (1 at global route)
+     - 0
+     - 6.08
+     - `signoff-24 <signoff-24.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
