@@ -175,6 +175,18 @@ change nothing that a legal input can show.
   ``jitter_blanking`` resets while two channels wait and catches a register
   that holds its value through the reset.
 
+Sign-off's draw on release 3.2's RTL (signoff-24) passes with five survivors
+(27 of 30 and 18 of 20). The lane's ``first_pending``, control's
+``armed_after`` and ``last_end_known`` and the matcher's ``watchdog_pending``
+keep their arguments above. The fifth is new.
+
+* ``csc_link`` inbound FIFO's read pointer synchronizer (``u_read_sync``, on
+  the fabric side) without reset: its reset is now the inbound pointer's clear,
+  which falls two ``fabric_clk`` edges after the core side's link reset and
+  rises two edges after it ends. The read pointer that it samples is 0 from
+  the core side's reset on, so the stages hold 0 long before the clear ends
+  and the fabric side may write again, with a reset or without.
+
 Release 3.1's second draw of the mutant check (``--seed 2``, an extra probe
 beside sign-off's own draw) left nine survivors, so that draw caught fewer than
 the 26 of 30 that sign-off asks of its own. New parts of the combined runs now

@@ -64,7 +64,7 @@ in both simulators, the reset crossing bench 863 of 863 trials, and the
 global-route overflow of 1 edge open as listed.
 
 The function part of the run: bench 16 of 16, coverage 97.4% of lines and
-96.3% of branches, mutants 28 of 30 and 18 of 20 (the survivors are argued in
+96.3% of branches, mutants 27 of 30 and 18 of 20 (the survivors are argued in
 the known issues), gatesim 24 of 24. The crossing check passes 11 of 11 with
 the two pointer-clear synchronizers declared. Its preview on route-23 had
 refused a read stop from a synchronizer's first stage (run record route-25).

@@ -17,9 +17,9 @@ needs is in [doc/integration.rst](doc/integration.rst), the review table is
 [doc/release.rst](doc/release.rst) and the views are described in
 [doc/views.rst](doc/views.rst).
 
-![Release 3.1 placement by unit, signoff-22](runs/signoff-22.png)
+![Release 3.2 placement by unit, signoff-24](runs/signoff-24.png)
 
-The picture is release 3.1's placement (route-22, recorded as signoff-22),
+The picture is release 3.2's placement (route-25, recorded as signoff-24),
 cells shaded by unit and macros outlined: history banks on the north edge (the
 fifth mirrored below the fourth in the east slot), each channel's two line
 buffers stacked in its column with its two lanes around and below them, the
@@ -29,90 +29,82 @@ it, tap and link pins along the south edge and scan pins on the west edge.
 
 ## Status
 
-Release 3.1 is release 3.0 with every frame end kept or counted and six repairs
-of its function, laid out by the whole flow in a new outline of 3900 x 1560 um
-(specification, Release 3.1). Each tap's frame end queue is three deep, a lost
-end is found from the gap in frame numbers and counted, and control keeps four
-pairing records a channel. The repairs: a candidate's validity is that of its
-own camera frame, no history rises with `WARMUP_LIMIT` at 255, a watchdog
-verdict names the display frame of its expiry, only a display frame's own end
-event decides its pairing, verdicts judged during a link reset are counted,
-and each reset pin reaches the link's other clock domain through a
-synchronizer. The larger outline keeps the start at 64%, so 3.1 is not a
-drop-in for 3.0: its pins keep their names, directions, edges, layers and
-order, but their places, the LEF and the chip's grid crossings change
-(Verdite-CSC integration, Changes for the chip from 3.0).
+Release 3.2 is release 3.1 with three more repairs of its function, laid out
+by the whole flow again in 3.1's outline (specification, Release 3.2). No reset
+pin clears a link FIFO's write pointer any more: the read side's own link
+reset, brought over on the write clock, clears it, so neither side can act on
+a pointer cleared before its own reset lands. A display frame's eof beat
+decides its pairing in the stage where the guard line does, so frames shorter
+than `GUARD_LINES` pair as the specification says. Every dropped verdict
+leaves its own dropped field plus one, so the field saturates at 255. Pins,
+LEF shapes, obstructions and supply pins are 3.1's. The chip takes the other
+views again, and `msg_in_ready` may rise one `fabric_clk` edge later after a
+reset (Verdite-CSC integration, Changes for the chip from 3.1).
 
-* Release 3.1's record is signoff-22 (`make signoff SIGNOFF_ARGS=--record` on
-  the build of route-22, commit 102919a, [runs/signoff-22.rst](runs/signoff-22.rst)):
+* Release 3.2's record is signoff-24 (`make signoff SIGNOFF_ARGS=--record` on
+  the build of route-25, commit 5215ab7, [runs/signoff-24.rst](runs/signoff-24.rst)):
   SIGNOFF PASS with 31 passed and faults 16 of 16, our own checks passed, and
-  the two rows of [tb/pending](tb/pending) open. Its layout and trials are in
-  [runs/route-22.rst](runs/route-22.rst).
-* Release 3.1 is commit e8731d5: signoff-23, `make signoff
-  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 75
-  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-22,
-  faults 16 of 16, the final DEF byte for byte route-22's, our own checks
-  passed with `check-reset-crossing` open as listed
-  ([runs/signoff-23.rst](runs/signoff-23.rst)).
-* Release 3.0 (tag `v3.0`, commit f54fefd) is the previous release, signed off
-  as signoff-21. Earlier releases are rebuilt from their commits (tags where
-  the clone has them): 3.0 from f54fefd, 2.1 from 072fafa (`v2.1`), 2.0 from
+  the one row of [tb/pending](tb/pending) open. Its layouts and trials are in
+  [runs/route-25.rst](runs/route-25.rst).
+* Release 3.2's release run (`make signoff SIGNOFF_ARGS=--release` on a clean
+  clone with the lock beside it) is signoff-25, recorded in
+  [doc/release.rst](doc/release.rst) once it has run.
+* Release 3.1 (commit e8731d5, signoff-23) is the previous release. Earlier
+  releases are rebuilt from their commits (tags where the clone has them): 3.1
+  from e8731d5, 3.0 from f54fefd (`v3.0`), 2.1 from 072fafa (`v2.1`), 2.0 from
   6c096d7 (`v2.0`), 1.0 and 1.1 from c03c6e9 (`v1.1`). `make signoff` on a
-  checkout of one rebuilds and signs off what it holds, as signoff-21,
-  signoff-19, signoff-16 and signoff-13 did.
-* The functional ECO of the end queue alone on 3.0's layout, tried first, is not
-  part of 3.1. Its scripts, patch and configuration (`flow/eco2*.tcl`,
-  `eco/end_queue.patch`, `signoff/verdite_csc-eco2.toml`,
+  checkout of one rebuilds and signs off what it holds, as signoff-23,
+  signoff-21, signoff-19, signoff-16 and signoff-13 did.
+* The functional ECO of the end queue alone on 3.0's layout, tried for 3.1, is
+  not part of any release. Its scripts, patch and configuration
+  (`flow/eco2*.tcl`, `eco/end_queue.patch`, `signoff/verdite_csc-eco2.toml`,
   [doc/eco2.rst](doc/eco2.rst)) stay in the tree outside the build and CI, and
-  run at commit 2139ed7.
+  run at commit 2139ed7. Release 3.2 was laid out by the whole flow, so it
+  adds no ECO scripts.
 
-The figures below are 3.1's, from signoff-22 and from our own checks on its
-layout (route-22); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 102919a (the record's tree) and its build, and
-equal signoff-23's on e8731d5.
+The figures below are 3.2's, from signoff-24 and from our own checks on its
+layout (route-25); run names are those of [runs/runs.rst](runs/runs.rst). This
+README's figures come from commit 5215ab7 (the record's tree) and its build.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.911 ns (3.0: +0.591) | signoff-22 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.057 ns worst (fast corner) | signoff-22 |
-| scan shift mode | 40 ns | +1.549 ns setup (a recovery path from `core_rst_n`) | signoff-22 |
-| scan capture hold | our capture mode, slow and fast corners | +0.265 ns, +0.057 ns (`make check-capture-hold`) | route-22 |
-| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.1% on the synthesized (17,890 of 18,625) and 96.0% on the final (18,142 of 18,891) netlists; 404 gates placed (`make check-clock-gating`) | route-22 |
-| power | at most 115 mW at the workload, typical corner | 92.6 mW (3.0: 91.3 mW); by group and by unit in the run record | signoff-22 |
-| hold buffers | aim at most 2.1's 3,034 | 3,845, missed (3.0: 3,565); by cause in the run record (`make hold-causes`) | route-22 |
-| starting utilization | 63.5% to 64.5% of the core less macros and halos, 2.5:1 | 63.6% (75,653 cells, 1,720,929 um2 over 2,707,278 um2) (`make check-floorplan`) | route-22 |
-| placement regions | each under 80% after the flow; at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 77.1% fullest (the band), lanes 69.9% to 76.0%, finalizer 76.8%; 2.5% worst outside (history); longest tap net 815 um against 1,292 um (`make check-regions`) | route-22 |
-| SRAM clocks | no read path's setup skew above zero, pessimism removed, func, slow corner, maximum RC | -0.057 ns closest (bank 0), every read path at or below zero (`make check-sram-clocks`) | route-22 |
-| wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.66 m (3.0: 8.31 m) | signoff-22 |
-| function | the specification, with the model bit-exact | the twelve runs pass in both simulators; the burst runs and one run a repair fail on the RTL before the change and pass on 3.1's; coverage 97.4% of lines, 96.3% of branches; mutants 28 of 30 and 18 of 20 | signoff-22, CI |
-| link resets | each reset alone safe in mid-traffic, with wire delay and reset tree skew | 861 of 863 trials pass; 2 fail where a reset pin reaches the other side's FIFO pointer 0.2 ns before its synchronizer, open (`make check-reset-crossing`, pending list) | CI |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-22, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-22 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.008 ns (3.0: 1.474 ns) | route-22 |
-| register fanout | at most 16 sinks in the front end | worst 16 | route-22 |
-| scan | 16 chains within 5% | 1180 to 1181 flops, shifted through the final netlist | route-22 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.065%, VSS 0.087% | signoff-22 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most (locked goal, within the 7 mm2 budget) | 3900 x 1560 um, 6,084,000 um2 (3.0: 6,006,250) | signoff-22 |
-| routing | no overflow, no router marker | 0 markers; global routing 0 gcell edges over, 1 after its repair by one track, open (pending list, `check-route-overflow`) | route-22, signoff-22 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; the strict deck on route-22's GDS found no violation (`make check-antenna-strict`, 49 minutes) | signoff-22, route-22 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; every pin's name, direction, edge, layer and order equal to 3.0's (`make check-lef-pins`), positions moved by 24.96 um at most ([doc/pin_moves.rst](doc/pin_moves.rst)) | signoff-22 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers | signoff-22 |
-| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence-synth` and `make equivalence` prove the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-22, CI |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.1's in [views](views), proved current (rebuilt 9 of 9) | signoff-22 |
-| cells | about 105,000 placed | 99,354 placed (75,653 synthesized) | signoff-22 |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.648 ns (3.1: +0.911) | signoff-24 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.052 ns worst (fast corner) | signoff-24 |
+| scan shift mode | 40 ns | +0.912 ns setup (a path from `core_rst_n` under its 9.259 ns bound) | signoff-24 |
+| scan capture hold | our capture mode, slow and fast corners | +0.239 ns, +0.052 ns (`make check-capture-hold`) | route-25 |
+| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.0% on the synthesized (17,890 of 18,633) and 96.0% on the final (18,154 of 18,908) netlists; 398 gates placed (`make check-clock-gating`) | route-25 |
+| power | at most 115 mW at the workload, typical corner | 95.8 mW (3.1: 92.6 mW), 3.4 mW more in a clock tree of buffers where 3.1's was of inverters; by group and by unit in the run record | signoff-24 |
+| hold buffers | aim at most 2.1's 3,034 | 3,138, missed (3.1: 3,845); by cause in the run record (`make hold-causes`) | route-25 |
+| starting utilization | 63.5% to 64.5% of the core less macros and halos, 2.5:1 | 63.6% (75,250 cells, 1,721,456 um2 over 2,707,278 um2) (`make check-floorplan`) | route-25 |
+| placement regions | each under 80% after the flow; at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 77.3% fullest (the band), lanes 70.6% to 76.3%, finalizer 76.0%; 2.4% worst outside (history); longest tap net 768 um against 1,292 um (`make check-regions`) | route-25 |
+| SRAM clocks | no read path's setup skew above zero, pessimism removed, func, slow corner, maximum RC | -0.299 ns closest (the sum memory), every read path at or below zero (`make check-sram-clocks`) | route-25 |
+| wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.60 m (3.1: 8.66 m) | signoff-24 |
+| function | the specification, with the model bit-exact | the twelve runs pass in both simulators; the burst runs and the seven repair runs fail on the RTL before their change and pass on 3.2's; coverage 97.4% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 | signoff-24, CI |
+| link resets | each reset alone safe in mid-traffic, with wire delay and reset tree skew | 863 of 863 trials pass, the words through each FIFO counted (`make check-reset-crossing`); 3.1's RTL fails 3 | CI |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-24, bench `workload` |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-25 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.616 ns (3.1: 1.008 ns) | route-25 |
+| register fanout | at most 16 sinks in the front end | worst 16 | route-25 |
+| scan | 16 chains within 5% | 1181 to 1182 flops, shifted through the final netlist | route-25 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.059%, VSS 0.076% | signoff-24 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most (locked goal, within the 7 mm2 budget) | 3900 x 1560 um, 6,084,000 um2 | signoff-24 |
+| routing | no overflow, no router marker | 0 markers; global routing 1 gcell edge over by one track, before and after its repair, open (pending list, `check-route-overflow`) | route-25, signoff-24 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; the strict deck on route-25's GDS found no violation (`make check-antenna-strict`, 35 minutes) | signoff-24, route-25 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; every pin's name, direction, edge, layer and order equal to 3.0's (`make check-lef-pins`), places, shapes and obstructions equal to 3.1's | signoff-24 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers | signoff-24 |
+| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence-synth` and `make equivalence` prove the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-24, CI |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.2's in [views](views), proved current (rebuilt 9 of 9) | signoff-24 |
+| cells | about 105,000 placed | 97,796 placed (75,250 synthesized) | signoff-24 |
 
-Closed for 3.1: the specification and interface (end queue, lost ends, the six
-repairs and the gaps a reader could not settle), the review table (R28 to R31,
-P18 to P35), the RTL, the model and the runs, the reset crossing bench, the
-outline at 64% and its floorplan, every region under its ceiling, the SRAM
-clock rule, sign-off in both modes with its record and the release run, our own
-checks with their fault cases, the views, the integration and release notes,
-and CI (`.ci/run` on a clean clone of e8731d5 with an empty HOME: 52 passed, 0
-failed, 1 open, 44 minutes beside the release run). Open, in
-[tb/pending](tb/pending): the residual global-route overflow of 1 gcell edge
-after repair (`check-route-overflow`) and the two failing trials of the reset
-crossing bench (`check-reset-crossing`). The hold buffers (3,845 against the
-aim of 3,034) are missed, as in 3.0. The known issues list the rest.
+Closed for 3.2: the three repairs (the link's pointer race in both
+directions, the early pairing of short display frames, the dropped count at
+saturation) in the RTL, the specification, interface and integration notes,
+the review (P33, P34, P36), two repair runs and the reset crossing bench's
+word count, each failing on 3.1's RTL, the layout by the whole flow, sign-off
+with its record, our own checks with their fault cases and the views. Open, in
+[tb/pending](tb/pending): the global-route overflow of 1 gcell edge
+(`check-route-overflow`). The hold buffers (3,138 against the aim of 3,034)
+are missed. The known issues list the rest.
 
 ## Using it
 
@@ -142,8 +134,8 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make check-antenna-strict` | the kit's antenna deck in its stricter form on the final GDS (over half an hour) |
 | `make run-record RUN=NAME` | timing excerpts of a sign-off run into `runs/NAME.timing.rst`, with the gating checks and clock insertion |
 | `make bench` / `make sim` | the twelve testbench runs in Verilator / in the four-state simulator |
-| `make check-end-burst` / `make check-bursts` / `make check-repairs` | the `end_burst` run / the four burst runs / the five repair runs, in both simulators (`make check-bursts-fault` and `make check-repairs-fault` run a two-deep queue and a link that starts verdicts in reset, which must fail) |
-| `make check-reset-crossing` | the link's reset crossing bench with wire delay and reset tree skew, in the four-state simulator (`make check-reset-crossing-fault` runs it on a link whose reset pins clear both sides at once) |
+| `make check-end-burst` / `make check-bursts` / `make check-repairs` | the `end_burst` run / the four burst runs / the seven repair runs, in both simulators (`make check-bursts-fault` and `make check-repairs-fault` run a two-deep queue and a link that starts verdicts in reset, which must fail) |
+| `make check-reset-crossing` | the link's reset crossing bench with wire delay, reset tree skew and a count of the words through each FIFO, in the four-state simulator (`make check-reset-crossing-fault` runs it on a link whose reset pins clear both sides at once) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
