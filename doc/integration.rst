@@ -164,75 +164,69 @@ delay below, at each corner, or the difference comes out of the budgets. The
 insertion delay is the mean arrival over the clock pins of the block's
 registers.
 
-.. list-table:: Clock insertion, signoff-22, route-22
+.. list-table:: Clock insertion, signoff-24, route-25
    :header-rows: 1
 
    * - clock
      - mode
      - corner
      - insertion delay
-     - worst port register offset
+     - 3.1 (signoff-22)
    * - ``core_clk``
      - func
      - slow_1p08V_125C
+     - 2.626 ns
      - 2.922 ns
-     - 0.109 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
+     - 1.666 ns
      - 1.854 ns
-     - 0.076 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
+     - 1.121 ns
      - 1.253 ns
-     - 0.052 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
+     - 1.562 ns
      - 1.320 ns
-     - 0.053 ns
    * - ``fabric_clk``
      - func
      - typ_1p20V_25C
+     - 0.987 ns
      - 0.822 ns
-     - 0.039 ns
    * - ``fabric_clk``
      - func
      - fast_1p32V_m40C
+     - 0.662 ns
      - 0.542 ns
-     - 0.028 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
+     - 2.622 ns
      - 2.921 ns
-     - 0.107 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
+     - 1.664 ns
      - 1.852 ns
-     - 0.086 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
+     - 1.120 ns
      - 1.252 ns
-     - 0.068 ns
 
-The offset is the largest distance of a port register's arrival from the mean,
-over the 349 registers that ``core_clk`` ports reach in func (941 in shift)
-and the 593 that ``fabric_clk`` ports reach. At every corner the worst
-``core_clk`` port register in func is ``g_lane[0].u_lane.input_pixels[24]``,
-clocked early (2.813 ns against the mean of 2.922 ns at the slow corner).
-Sign-off holds the offset to 0.5 ns in func and 1.2 ns in shift. Over all
-register clock pins of ``core_clk`` the skew is 0.302 ns at the slow corner,
-and the worst clock pin slew is 87 ps at the typical corner (signoff-22,
-route-22).
+Sign-off holds the distance of each port register's arrival from the mean to
+0.5 ns in func and 1.2 ns in shift, and the worst is 0.158 ns (signoff-24).
+Over all register clock pins of ``core_clk`` the skew is 0.315 ns at the slow
+corner, and the worst clock pin slew is 68 ps (signoff-24, route-25).
 
-The insertion of ``core_clk`` is 0.291 ns longer than release 3.0's at the
-slow corner (3.0: 2.631 ns), and that of ``fabric_clk`` 0.289 ns longer (3.0:
-1.031 ns). At the typical and fast corners both grow by 0.165 and 0.097 ns. A
-chip clock tree that was balanced against 3.0 must be balanced again against
-the figures above.
+The insertion of ``core_clk`` is 0.296 ns shorter than release 3.1's at the
+slow corner, and that of ``fabric_clk`` 0.242 ns longer. A chip clock tree
+that was balanced against 3.1 must be balanced again against the figures
+above.
 
 Resets
 ------
@@ -352,39 +346,38 @@ the link's fabric side as well.
      - none
      - none
 
-Sign-off timed the block against these budgets in signoff-22 (route-22). Over
-all paths the worst setup slack in function is +0.911 ns at the slow corner,
-and the worst hold slack is +0.057 ns at the fast corner in both modes. In
-shift the worst check at the slow corner is a recovery path from
-``core_rst_n`` to control's ``g_channel[0].g_record[0].record_number[9]`` at
-+1.549 ns, and the worst setup path has +2.730 ns. Sign-off does not split
-the paths by port group, so each group's worst paths come from our own timing
-of signoff-22's layout and parasitics:
+Sign-off timed the block against these budgets in signoff-24 (route-25). Over
+all paths the worst setup slack in function is +0.648 ns at the slow corner,
+and the worst hold slack is +0.052 ns at the fast corner in both modes. In
+shift the worst check at the slow corner is a path from ``core_rst_n`` under
+its 9.259 ns bound, to lane 2's ``flush_pending``, at +0.912 ns. Sign-off does
+not split the paths by port group, so each group's worst paths come from our
+own timing of signoff-24's layout and parasitics:
 
-.. list-table:: Worst port paths by group, signoff-22, route-22
+.. list-table:: Worst port paths by group, signoff-24, route-25
    :header-rows: 1
 
    * - port group
      - setup slack, slow corner
      - hold slack, fast corner
    * - tap inputs
-     - +2.735 ns (``cam_sof[1]``)
-     - +0.163 ns (``disp_valid[1]``)
+     - +3.492 ns (``cam_sof[2]``)
+     - +0.121 ns (``cam_pixels[10]``)
    * - link inputs
-     - +1.492 ns (``msg_in_valid``)
-     - +0.227 ns (``msg_in_data[6]``)
+     - +2.052 ns (``msg_out_ready``)
+     - +0.154 ns (``msg_in_data[13]``)
    * - link outputs
-     - +1.911 ns (``msg_in_ready``)
-     - +0.318 ns (``msg_out_last``)
+     - +2.543 ns (``msg_in_ready``)
+     - +0.268 ns (``msg_out_data[9]``)
    * - ``alarm``
-     - +1.841 ns
-     - +0.702 ns
+     - +1.569 ns
+     - +0.778 ns
    * - ``scan_in``, shift
-     - +27.846 ns (``scan_in[14]``)
-     - +0.167 ns (``scan_in[11]``)
+     - +28.156 ns (``scan_in[13]``)
+     - +0.169 ns (``scan_in[9]``)
    * - ``scan_out``, shift
-     - +28.573 ns (``scan_out[9]``)
-     - +0.192 ns (``scan_out[12]``)
+     - +28.587 ns (``scan_out[15]``)
+     - +0.191 ns (``scan_out[0]``)
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -396,7 +389,7 @@ Power
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
 the ring, and the ring's east and west sides. VDD has 77 pin shapes and VSS
-has 78 (route-22).
+has 78 (route-25, as in route-22).
 
 .. list-table::
    :header-rows: 1
@@ -433,27 +426,28 @@ has 78 (route-22).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on route-22's GDS, with signoff-22). It is left to the chip, whose
+(own check on route-25's GDS, with signoff-24). It is left to the chip, whose
 grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power, signoff-22, route-22
+.. list-table:: Power, signoff-24, route-25
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 92.6 mW
+     - 95.8 mW
    * - of which internal, switching, leakage
-     - 68.7 mW, 23.9 mW, 0.03 mW
+     - 73.5 mW, 22.2 mW, 0.03 mW
    * - by group: flops, clock buffers, clock gates, SRAMs, hold buffers,
        other logic
-     - 42.7 mW, 19.9 mW, 1.1 mW, 18.0 mW, 0.8 mW, 10.2 mW
+     - 42.8 mW, 23.3 mW, 1.0 mW, 18.1 mW, 0.5 mW, 10.2 mW
    * - mean supply current at 1.2 V
-     - about 77 mA
+     - about 80 mA
 
-The groups are summed from sign-off's power by instance in signoff-22. Release
-3.0 took 91.3 mW, and most of the 1.3 mW added is in the clock buffers
-(18.9 mW in 3.0) and the hold buffers (0.6 mW in 3.0).
+The groups are summed from sign-off's power by instance in signoff-24. Release
+3.1 took 92.6 mW. The 3.2 mW added is in the clock buffers (19.9 mW in 3.1),
+where the tree builder chose buffers throughout instead of 3.1's inverters,
+while the hold buffers fell from 0.8 to 0.5 mW.
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
