@@ -876,7 +876,10 @@ watchdog expiry numbers. The new records' candidate decode stays ungated, as
 before. Control's slot valid bits go, and synthesis drops the end slot
 registers of the sum memory and the finalizer, which nothing reads once
 validity no longer goes by slot. The share is 96.1% (17,890 of 18,625; 3.0:
-96.1%), and by unit:
+96.1%), and by unit below. Release 3.2 adds a registered ``frame_end`` to each
+lane and the link's two pointer-clear synchronizers, and drops the fabric
+side's synchronizer of the core side's reset: 18,633 registers, 17,890 of them
+behind a gate (96.0%).
 
 .. list-table:: Registers of release 3.1 by unit, synthesized netlist (make check-clock-gating, route-22)
    :header-rows: 1
@@ -2028,9 +2031,9 @@ Utilization throughout this specification is the scan-mapped standard cell
 area over the core less the macros and their 20 um halos, each halo taken
 inside the core only.
 
-Release 3.1 sizes the core from a start of 64% on that basis, and the die from
-the core with a 40 um margin for the ring, as release 1.0 did. Synthesis gives
-75,653 cells of 1,720,929 um2 with every flop at its scan twin's area, so the
+Releases 3.1 and 3.2 size the core from a start of 64% on that basis, and the
+die from the core with a 40 um margin for the ring, as release 1.0 did.
+Synthesis of 3.2 gives 75,250 cells of 1,721,456 um2 (3.1: 75,653 of 1,720,929 um2) with every flop at its scan twin's area, so the
 free area must be 2.67 to 2.71 mm2 for a start of 63.5% to 64.5%. The macros
 with their halos take 2,937,659 um2 of the core. A die of 3900 x 1560 um
 (6.084 mm2) meets this. Its core of 3820 x 1480 um snaps to the rows at
@@ -2333,11 +2336,18 @@ the ceiling and a unit with more than 5% of its cell area outside its own
 region, and bounds each tap net by its lane region's depth plus the tap's pin
 span.
 
-Route-22 keeps these limits. Its fullest region after the flow is the band
-(``back_north``) at 77.1%. Of the units and register groups, history has the
-largest share outside its region, 2.5% of its strip cells, and the link's mask
-staging registers have 0.6% outside the band. The longest tap net is 815 um,
-against its lane's bound of 1,292 um.
+Each lane's tap input registers (``input_*``) are held in the 20 rows above
+the core's south edge (``tap_register_depth``) while global placement runs, in
+a region nested in their lanes' region, so that they stay beside their pins.
+Their fan-out otherwise pulls them into the lane, and on route-23 it took lane
+4's ``input_valid`` 840 um east and 470 um north of its pin, past the tap net
+bound.
+
+Route-25 keeps these limits. Its fullest region after the flow is the band
+(``back_north``) at 77.3% (route-22: 77.1%). Of the units and register groups,
+history has the largest share outside its region, 2.4% of its strip cells, and
+the link's mask staging registers have 0.4% outside the band. The longest tap
+net is 768 um, against its lane's bound of 1,292 um (route-22: 815 um).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -2360,9 +2370,9 @@ SRAM's inputs setup slack, and they keep over 1.6 ns of it. The own check ``make
 check-sram-clocks`` reads the final layout and fails any read path with a skew
 above zero and any read port without a path. Its fault case moves lane 2's line
 buffer clock pin behind a buffer on the leaf of its capture registers. On
-route-22 every read path keeps the rule, and the closest port is history bank 0
-at -0.057 ns. The read path with the least setup slack is history bank 0's, at
-1.003 ns.
+route-25 every read path keeps the rule, and the closest port is the sum
+memory's at -0.299 ns (route-22: history bank 0 at -0.057 ns). The read path
+with the least setup slack is history bank 0's, at 0.921 ns.
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -2373,12 +2383,13 @@ the database saved, so that a layout is judged before detailed routing. The
 setup repair at global route makes no pin swaps, because they cost hold slack
 that is only repaired later on extracted wires.
 
-Release 3.1's layout does not quite meet that rule. Route-22's global route
-leaves no gcell edge over, and its repair leaves one, over by one track, in
-lane 4's rows. The flow setting ``route_overflow_allowed`` (8) lets detailed
-routing start with it, and the pending row ``check-route-overflow`` keeps the
-overflow open with its figure and cause. Detailed routing of route-22 leaves no
-marker.
+Release 3.2's layout does not quite meet that rule. Route-25's global route
+leaves one gcell edge over by one track, before and after its repair, in lane
+4's rows below lane 5's line buffer halo, where other lanes' flush words pass
+on their way to the sum memory (route-22: none, then one). The flow setting
+``route_overflow_allowed`` (8) lets detailed routing start with it, and the
+pending row ``check-route-overflow`` keeps the overflow open with its figure
+and cause. Detailed routing of route-25 leaves no marker.
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,120 @@
 Verdite-CSC releases
 ====================
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with three more repairs of its function, and it is
+a drop-in for 3.1 in outline, pins, LEF shapes, obstructions and supply pins.
+No reset pin clears a link FIFO's write pointer any more. The read side's own
+link reset, brought over on the write clock, clears it, so neither direction
+of the link can act on a pointer cleared before its own reset lands. A display
+frame's eof beat decides its pairing, and every dropped verdict leaves its own
+dropped field plus one, saturating at 255 (specification, Release 3.2). The RTL
+was taken through the whole flow again in 3.1's outline, with each lane's tap
+input registers kept beside their pins during global placement (run record
+route-25).
+
+Release 3.2's record run is signoff-24, ``make signoff SIGNOFF_ARGS=--record``
+on the build of route-25 at commit 5215ab7. Sign-off passed with 31 checks and
+faults 16 of 16, and our own checks passed with the global-route overflow open
+as listed, 39 minutes for the sign-off command. The release run on a clean
+clone with the lock beside it is signoff-25.
+
+.. list-table:: Release 3.2 figures
+   :header-rows: 1
+
+   * - figure
+     - 3.2
+     - 3.1
+   * - setup, func, slow corner
+     - +0.648 ns
+     - +0.911 ns
+   * - hold, worst (fast corner)
+     - +0.052 ns
+     - +0.057 ns
+   * - shift, slow corner
+     - +0.912 ns (a path from ``core_rst_n``)
+     - +1.549 ns (a recovery path from ``core_rst_n``)
+   * - capture hold, slow / fast (own check)
+     - +0.239 / +0.052 ns
+     - +0.265 / +0.057 ns
+   * - registers behind a clock gate, synthesized / final netlist
+     - 96.0% / 96.0% (17,890 of 18,633 / 18,154 of 18,908)
+     - 96.1% / 96.0% (17,890 of 18,625 / 18,142 of 18,891)
+   * - stage balance, spread of the worst stage paths (own check, limit 1.9 ns)
+     - 1.616 ns
+     - 1.008 ns
+   * - fanout, worst front-end register (own check)
+     - 16 sinks
+     - 16 sinks
+   * - scan chains
+     - 16, 1181 to 1182 flops
+     - 16, 1180 to 1181 flops
+   * - power, workload, typical
+     - 95.8 mW
+     - 92.6 mW
+   * - hold buffers (SRAM inputs, port paths, scan hops, gated against gated
+       at two gates, other causes)
+     - 3,138 (635, 282, 494, 1,708, 19)
+     - 3,845 (682, 625, 459, 2,068, 11)
+   * - wire length after the ECO stage
+     - 8.60 m
+     - 8.66 m
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.059% / 0.076%
+     - 0.065% / 0.087%
+   * - die area
+     - 6,084,000 um2 (3900 x 1560 um)
+     - 6,084,000 um2 (3900 x 1560 um)
+   * - starting utilization, core less macros and halos
+     - 63.6%
+     - 63.6%
+   * - synthesized / placed cells
+     - 75,250 / 97,796
+     - 75,653 / 99,354
+   * - global route overflow, first pass / after repair
+     - 1 / 1 gcell edge, one track (listed)
+     - 0 / 1 gcell edge, one track (listed)
+   * - fullest region after the flow (own check, ceiling 80%)
+     - 77.3% (north band)
+     - 77.1% (north band)
+   * - SRAM read skew, closest read port (own check)
+     - -0.299 ns (sum memory)
+     - -0.057 ns (history bank 0)
+   * - longest tap net, one net
+     - 768 um (lane 4, bound 1,292 um)
+     - 815 um (lane 4, bound 1,292 um)
+   * - antennas, the kit's stricter deck (own check)
+     - no violation
+     - no violation
+   * - reset crossing bench
+     - 863 of 863 trials
+     - 861 of 863 trials
+
+The 3.2 figures come from signoff-24 and from our own checks on route-25 that
+ran with it, and the hold buffers by cause from ``make hold-causes`` on
+route-25's final layout. The power rises by 3.2 mW in the clock tree, which the
+tree builder built of buffers where 3.1's was mostly of inverters
+(signoff-24's record). The stage balance stays within its limit with stage 1
+slowest.
+
+What the chip sees change is in Verdite-CSC integration, sections Changes for
+the chip from 3.1 and History: every view but the LEF's shapes again, a new
+clock insertion, ``msg_in_ready`` up to one ``fabric_clk`` edge later after a
+reset, and the three repaired functions.
+
+Open items of 3.2
+~~~~~~~~~~~~~~~~~
+
+* ``check-route-overflow`` (in the pending list): global routing leaves one
+  gcell edge over by one track in lane 4's rows below lane 5's line buffer
+  halo. Detailed routing starts with it through ``route_overflow_allowed``
+  and is clean.
+* More hold buffers than 2.1 (3,138 against the aim of 3,034), most of them
+  between two gated groups, and more wire than 2.0 (8.60 m against 6.64 m)
+  (known issues, Layout, and Power and hold).
+
 Release 3.1
 -----------
 
