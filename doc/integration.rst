@@ -2,26 +2,21 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-99,354 placed cells on a die of 3900 x 1560 um. Its long edge faces south.
+97,796 placed cells on a die of 3900 x 1560 um. Its long edge faces south.
 The video taps, both clocks and resets, the message link and ``alarm`` have
 their pins on the south edge, and the scan and test pins are on the west edge.
 The north and east edges have no signal pins. The supplies are VDD and VSS,
 with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. These notes describe release 3.1. It is release 3.0
-with every frame end kept or counted (a frame end queue three deep, lost
-frame ends counted and four pairing records a channel) and six repairs of its
-function. It was
-implemented again from its RTL in an outline of 3900 x 1560 um, sized for a
-start of 64% of the core less the macros and their halos. Release 3.1 is not a
-drop-in for 3.0. The outline, the pin places, the LEF, the supply pins and the
-grid crossings change, while every pin keeps its name, direction, edge, layer
-and order along the edge. The port budgets, the SDC structure and the test
-procedure are 3.0's. Section Changes for the chip from 3.0 lists what the chip
-has to redo. The figures come from release 3.1's sign-off record run,
-signoff-22 on layout route-22, or from our own checks that ran with it on that
-layout, and each names its run.
+the Verdite-CSC interface. These notes describe release 3.2. It is release 3.1
+with three more repairs of its function, in the link's reset, the pairing of
+short display frames and the dropped-verdict count. It was taken through the
+whole flow again in 3.1's outline and is a drop-in for 3.1, with the port
+budgets, the SDC structure and the test procedure unchanged. Section Changes
+for the chip from 3.1 lists what the chip has to redo. The figures come from
+release 3.2's sign-off record run, signoff-24 on layout route-25, or from our
+own checks that ran with it on that layout, and each names its run.
 
 Pins
 ----
@@ -29,10 +24,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-22). The exact place of every pin is in the pin
+just inside its pin (signoff-24). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-22):
+South edge, west to east (route-25, as in route-22):
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +96,7 @@ The tap pins are 9.12 or 9.60 um apart, and each channel's two taps lie under
 its own column of the floorplan. The clock, reset, link and alarm pins are at
 12.48 or 12.96 um.
 
-West edge, south to north (route-22):
+West edge, south to north (route-25, as in route-22):
 
 .. list-table::
    :header-rows: 1
@@ -484,21 +479,21 @@ on a pin, so the last VDD row, at y = 1545 um, crosses the pins 2.56 um below
 their top. Sign-off feeds each rail at exactly these crossings (1,232 VDD
 points on 77 pins, 1,170 VSS points on 78), which are listed in
 ``signoff/verdite_csc.power.toml`` (written by ``make power-sources``). The
-worst static drop is then 0.065% on VDD (0.783 mV) and 0.087% on VSS
-(1.042 mV) against 3% a rail (signoff-22, route-22). The drop in the chip's
+worst static drop is then 0.059% on VDD (0.713 mV) and 0.076% on VSS
+(0.913 mV) against 3% a rail (signoff-24, route-25). The drop in the chip's
 own grid down to the crossings comes on top and is the chip's.
 
 Scan
 ----
 
-The block has 16 scan chains over its 18,891 flops. Chain ``i`` runs from
+The block has 16 scan chains over its 18,908 flops. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. The flops are the kit's scan flops, swapped
 in before placement. After global placement each chain is stitched along one
 horizontal band of the die, east along its lower half and back west along its
 upper half, and along each half the flops of one clock net follow each other.
 The chains are within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-22
+.. list-table:: Chain lengths, route-25
    :header-rows: 1
 
    * - chain
@@ -506,43 +501,43 @@ The chains are within 5% of each other in length.
      - chain
      - flops
    * - 0
-     - 1180
+     - 1181
      - 8
      - 1181
    * - 1
-     - 1181
+     - 1182
      - 9
-     - 1180
+     - 1182
    * - 2
-     - 1181
+     - 1182
      - 10
-     - 1181
+     - 1182
    * - 3
-     - 1180
+     - 1182
      - 11
-     - 1181
+     - 1182
    * - 4
      - 1181
      - 12
-     - 1180
+     - 1181
    * - 5
-     - 1181
+     - 1182
      - 13
-     - 1181
+     - 1182
    * - 6
-     - 1180
+     - 1182
      - 14
-     - 1181
+     - 1182
    * - 7
-     - 1181
+     - 1182
      - 15
-     - 1181
+     - 1182
 
 Every chain was shifted through in simulation, on the stitched netlist and on
-the final netlist of the views, with 1,277 shifts a chain (own checks on
-route-22, with signoff-22). The order of the flops in each chain is one of the
-views. 18,142 of the flops (96.0%) sit behind one of the 404 clock gates, which
-are the RTL's 324 and 80 copies that placement makes by region (route-22).
+the final netlist of the views, with 1,278 shifts a chain (own checks on
+route-25, with signoff-24). The order of the flops in each chain is one of the
+views. 18,154 of the flops (96.0%) sit behind one of the 398 clock gates, which
+are the RTL's 324 and 74 copies that placement makes by region (route-25).
 
 .. list-table::
    :header-rows: 1
@@ -577,15 +572,15 @@ which neither func nor shift times, and we check their hold at the slow and
 fast corners. Only hold is checked in capture. The flow's hold repair covers
 capture too, at both corners.
 
-.. list-table:: Capture hold, route-22 (own check, with signoff-22)
+.. list-table:: Capture hold, route-25 (own check, with signoff-24)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.265 ns
+     - +0.239 ns
    * - fast_1p32V_m40C
-     - +0.057 ns
+     - +0.052 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -665,30 +660,97 @@ Liberty views are written from the functional constraints without their
 driving cells.
 
 The SDC views hold the port budgets as plain port delays against a reference
-register, the one at the mean clock arrival of its clock. In release 3.1's
-views they are ``g_lane[3].u_lane.tag_7[34]`` for ``core_clk`` and
-``u_link.out_data[31]`` for ``fabric_clk`` in func, and
-``u_control.g_channel[1].g_record[1].record_mask[19]`` in shift and capture,
+register, the one at the mean clock arrival of its clock. In release 3.2's
+views they are ``u_history.g_bank[2].data[57]`` for ``core_clk`` and
+``u_link.u_inbound.store[12]`` for ``fabric_clk`` in func, and
+``u_matcher.g_accumulate[2].record_checksum[17]`` in shift and capture,
 where ``core_clk`` clocks every port. The reference register changes with
 every layout, and the budgets do not.
 
 The text views are committed under ``views/`` as generated files, written by
 ``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. In signoff-22 it passed 9 of 9,
-the pin order list included. Our own view checks passed on route-22 in the same
+sign-off run that passes proves them current. In signoff-24 it passed 9 of 9,
+the pin order list included. Our own view checks passed on route-25 in the same
 run:
 
 * The LEF agrees with the final layout in its 423 pins, supply pins and
   obstructions, with nothing on TopMetal2 (``check-lef``).
-* Every pin of 3.0's LEF is in 3.1's with its direction, layers, edge and order
+* Every pin of 3.0's LEF is in 3.2's with its direction, layers, edge and order
   along the edge (``check-lef-pins``).
-* The Liberty views agree with flat timing of the routed block within 8.3 ps at
+* The Liberty views agree with flat timing of the routed block within 7.2 ps at
   every port, against a tolerance of 20 ps (``check-liberty``).
 * The chain order holds the final netlist's chains, and they shift
   (``check-chains``).
 
 The GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
+
+Changes for the chip from 3.1
+-----------------------------
+
+Release 3.2 is a drop-in for 3.1 in its outline, pins, LEF shapes,
+obstructions, supply pins and grid crossings. Its LEF holds 3.1's 423 pins at
+their places with their shapes, the same obstructions, and 77 VDD and 78 VSS
+pin shapes, so the chip keeps its placement of the block, its routes to the
+pins and its TopMetal2 straps. Every other view is new and must be taken
+again: the netlist, GDS, SPEF, both Liberty views, the antenna figures of the
+LEF pins, the chain order and the SDC views with their new reference registers
+(Views). The SDC views' port budgets, clocks and exceptions are 3.1's, line for
+line. The clock insertion changes, so the chip's clock tree must be balanced
+against the new figures (Clocks).
+
+Function
+~~~~~~~~
+
+Release 3.2 repairs three more faults of the function (Verdite-CSC
+specification, Release 3.2). As the chip sees them:
+
+* After a reset the link offers nothing on ``msg_out`` but words queued before
+  it, and it sends an abort word only for a packet that was open. No reset pin
+  clears a FIFO's write pointer any more. The pointer is cleared by the read
+  side's own reset, brought over on the write clock (Resets).
+* ``msg_in_ready`` rises at the fourth or fifth ``fabric_clk`` edge after the
+  later pin's rise, or the seventh at the latest, where 3.1 gave the fourth,
+  or the sixth.
+* A display frame shorter than ``GUARD_LINES`` lines is paired at its ``eof``
+  beat, so a camera ``sof`` just after that beat no longer pairs the newer
+  camera frame.
+* The dropped-verdict field reaches 255 when the fields of dropped verdicts
+  saturate. In 3.1 a dropped verdict whose field was 255 left the channel's
+  count as it was, so the next verdict sent could show less.
+
+The pins, packet formats and registers are 3.1's.
+
+.. list-table:: Figures, 3.1 and 3.2
+   :header-rows: 1
+
+   * - figure
+     - 3.1 (signoff-22, route-22)
+     - 3.2 (signoff-24, route-25)
+   * - placed cells
+     - 99,354
+     - 97,796
+   * - scan flops, chains
+     - 18,891, 1180 to 1181 a chain
+     - 18,908, 1181 to 1182 a chain
+   * - ``core_clk`` insertion, func, slow corner
+     - 2.922 ns
+     - 2.626 ns
+   * - ``fabric_clk`` insertion, func, slow corner
+     - 1.320 ns
+     - 1.562 ns
+   * - setup, func, slow corner
+     - +0.911 ns
+     - +0.648 ns
+   * - hold, worst (fast corner)
+     - +0.057 ns
+     - +0.052 ns
+   * - power at the workload, typical corner
+     - 92.6 mW
+     - 95.8 mW
+   * - static IR drop, VDD / VSS
+     - 0.065% / 0.087%
+     - 0.059% / 0.076%
 
 Changes for the chip from 3.0
 -----------------------------
@@ -957,8 +1019,9 @@ History
 -------
 
 Releases 1.0 to 2.1 kept the outline of 3950 x 1580 um and the pins and pin
-order of 1.0. Release 3.0 keeps the pins and their order in a new outline, and
-release 3.1 keeps them in a larger one. The runs are those of the Verdite-CSC
+order of 1.0. Release 3.0 keeps the pins and their order in a new outline,
+release 3.1 keeps them in a larger one, and release 3.2 keeps 3.1's outline and
+pin places. The runs are those of the Verdite-CSC
 runs table, and the figures of each release are in Verdite-CSC releases.
 
 * Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
@@ -998,25 +1061,35 @@ runs table, and the figures of each release are in Verdite-CSC releases.
   with VDD's row at y = 1545 um gone, took the new chain order and led the
   block by the new clock insertion. Pin names, directions, edges, layers and
   order, the port budgets and the test procedure were 2.1's.
-* Release 3.1 (recorded as signoff-22 on route-22, commit 102919a) is 3.0
-  with every frame end kept or counted (a frame end queue three deep and four
-  pairing records a channel) and six repairs of the function: candidate
-  validity, no history at a ``WARMUP_LIMIT`` of 255, the
+* Release 3.1 (commit e8731d5, signoff-23, recorded as signoff-22 on route-22)
+  is 3.0 with every frame end kept or counted (a frame end queue three deep
+  and four pairing records a channel) and six repairs of the function:
+  candidate validity, no history at a ``WARMUP_LIMIT`` of 255, the
   watchdog verdict's frame number, early pairing, verdicts during a link reset
   and the link's reset crossings. It was implemented again from its RTL in a
   die of 3900 x 1560 um, which starts the synthesized cells at 63.6%. The chip
-  takes every view again. It places the block from the new LEF, routes to pin
-  places that move by up to 24.96 um, feeds 77 VDD and 78 VSS pins at the
-  crossings of 16 VDD and 15 VSS rows, takes the new chain order, leads the
-  block by the new clock insertion, and has the safety manager read the
+  took every view again. It placed the block from the new LEF, routed to pin
+  places that moved by up to 24.96 um, fed 77 VDD and 78 VSS pins at the
+  crossings of 16 VDD and 15 VSS rows, took the new chain order, led the
+  block by the new clock insertion, and had the safety manager read the
   dropped-verdict field as the verdicts of a channel not received (Changes for
   the chip from 3.0). Pin names, directions, edges, layers and order, the port
-  budgets and the test procedure are 3.0's.
+  budgets and the test procedure were 3.0's.
+* Release 3.2 (recorded as signoff-24 on route-25, commit 5215ab7) is 3.1
+  with three more repairs of the function: the link's FIFO write pointers
+  cleared by their read side's reset, the pairing of display frames shorter
+  than ``GUARD_LINES`` at their ``eof`` beat, and a dropped-verdict count that
+  saturates at 255. It was taken through the whole flow again in 3.1's
+  outline, with each lane's tap input registers kept beside their pins during
+  global placement. The chip keeps its placement, pin routes and power grid,
+  takes every other view again, including the new chain order and SDC
+  reference registers, and leads the block by the new clock insertion
+  (Changes for the chip from 3.1). Its release run, signoff-25, is pending.
 
 Open items
 ----------
 
-Sign-off passes on route-22 (signoff-22, faults 16 of 16). The known
+Sign-off passes on route-25 (signoff-24, faults 16 of 16). The known
 weaknesses are listed in Verdite-CSC known issues. These touch integration:
 
 * A frame end that finds the tap's queue full is lost. It is reported at the
@@ -1026,20 +1099,16 @@ weaknesses are listed in Verdite-CSC known issues. These touch integration:
   Function).
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
-* A reset pin that clears its own side's FIFO write pointer before it reaches
-  the other side's synchronizer can let the other side offer one stale word.
-  ``check-reset-crossing`` shows it and stands in the pending list
-  (Verdite-CSC known issues, section Function).
 * Sign-off proves the final netlist equal to the synthesized one and the
-  synthesized netlist equal to the RTL (signoff-22), with ``scan_en`` and
+  synthesized netlist equal to the RTL (signoff-24), with ``scan_en`` and
   ``test_mode`` low, and the chains are checked by simulation. Its RTL proof
-  leaves 161 of its 60,357 compare points (``g_lane[0].u_lane.luma_0_1``
+  leaves 156 of its 60,402 compare points (``g_lane[0].u_lane.luma_0_1``
   among them) to 64 random runs of 20,000 cycles, which found no difference.
-  Our own fold finds each of the 266 register copies (of 200 registers) and
-  80 clock gate copies (of 77 gates) on the same cell and sources as its
-  original (``check-register-copies`` on route-22). The limits of that fold
+  Our own fold finds each of the 275 register copies (of 209 registers) and
+  74 clock gate copies (of 70 gates) on the same cell and sources as its
+  original (``check-register-copies`` on route-25). The limits of that fold
   are given in Verdite-CSC known issues, section Equivalence. The proofs take
   a reset's release as never falling on a clock edge, which in ``test_mode``
   holds only if the tester keeps to Resets.
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-22).
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-24).
