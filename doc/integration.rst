@@ -440,9 +440,9 @@ grid lands on the TopMetal1 pins from above.
      - about 80 mA
 
 The groups are summed from sign-off's power by instance in signoff-24. Release
-3.1 took 92.6 mW. The 3.2 mW added is in the clock buffers (19.9 mW in 3.1),
-where the tree builder chose buffers throughout instead of 3.1's inverters,
-while the hold buffers fell from 0.8 to 0.5 mW.
+3.1 took 92.6 mW. The clock buffers draw 3.4 mW more (19.9 mW in 3.1), since
+the tree builder chose buffers throughout instead of 3.1's inverters, and the
+hold buffers 0.3 mW less (0.8 mW in 3.1).
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
