@@ -1084,7 +1084,7 @@ runs table, and the figures of each release are in Verdite-CSC releases.
   global placement. The chip keeps its placement, pin routes and power grid,
   takes every other view again, including the new chain order and SDC
   reference registers, and leads the block by the new clock insertion
-  (Changes for the chip from 3.1). Its release run, signoff-25, is pending.
+  (Changes for the chip from 3.1). It was released as commit 3cce4f3 (signoff-25).
 
 Open items
 ----------

@@ -18,8 +18,11 @@ route-25).
 Release 3.2's record run is signoff-24, ``make signoff SIGNOFF_ARGS=--record``
 on the build of route-25 at commit 5215ab7. Sign-off passed with 31 checks and
 faults 16 of 16, and our own checks passed with the global-route overflow open
-as listed, 39 minutes for the sign-off command. The release run on a clean
-clone with the lock beside it is signoff-25.
+as listed, 39 minutes for the sign-off command. Release 3.2 is commit
+3cce4f3. It was built from a clean clone with the lock beside it by ``make
+signoff SIGNOFF_ARGS=--release`` (signoff-25), which passed with 32 checks, the
+record 17 of 17 and faults 16 of 16, with the final DEF byte for byte
+route-25's.
 
 .. list-table:: Release 3.2 figures
    :header-rows: 1

@@ -650,6 +650,17 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.08
      - `signoff-24 <signoff-24.rst>`_
+   * - signoff-25
+     - 3cce4f3
+     - release 3.2: make signoff --release on a clean clone with the lock beside it, SIGNOFF PASS, 32 passed, record 17 of 17, faults 16 of 16, final DEF byte for byte route-25's, own checks passed
+     - 97,796
+     - +0.648
+     - 0
+     - +0.052
+     - 1 (1 at global route)
+     - 0
+     - 6.08
+     - `signoff-25 <signoff-25.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and

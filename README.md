@@ -46,9 +46,12 @@ reset (Verdite-CSC integration, Changes for the chip from 3.1).
   SIGNOFF PASS with 31 passed and faults 16 of 16, our own checks passed, and
   the one row of [tb/pending](tb/pending) open. Its layouts and trials are in
   [runs/route-25.rst](runs/route-25.rst).
-* Release 3.2's release run (`make signoff SIGNOFF_ARGS=--release` on a clean
-  clone with the lock beside it) is signoff-25, recorded in
-  [doc/release.rst](doc/release.rst) once it has run.
+* Release 3.2 is commit 3cce4f3: signoff-25, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 58
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-24,
+  faults 16 of 16, the final DEF byte for byte route-25's, our own checks
+  passed ([runs/signoff-25.rst](runs/signoff-25.rst)). Later commits touch only
+  documents and run records.
 * Release 3.1 (commit e8731d5, signoff-23) is the previous release. Earlier
   releases are rebuilt from their commits (tags where the clone has them): 3.1
   from e8731d5, 3.0 from f54fefd (`v3.0`), 2.1 from 072fafa (`v2.1`), 2.0 from
@@ -64,7 +67,8 @@ reset (Verdite-CSC integration, Changes for the chip from 3.1).
 
 The figures below are 3.2's, from signoff-24 and from our own checks on its
 layout (route-25); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 5215ab7 (the record's tree) and its build.
+README's figures come from commit 5215ab7 (the record's tree) and its build,
+and equal signoff-25's on 3cce4f3.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -101,7 +105,10 @@ directions, the early pairing of short display frames, the dropped count at
 saturation) in the RTL, the specification, interface and integration notes,
 the review (P33, P34, P36), two repair runs and the reset crossing bench's
 word count, each failing on 3.1's RTL, the layout by the whole flow, sign-off
-with its record, our own checks with their fault cases and the views. Open, in
+with its record and the release run, our own checks with their fault cases,
+the views, the integration and release notes, and CI (`.ci/run` on a clean
+clone of 3cce4f3 with an empty HOME: 53 passed, 0 failed, 32 minutes beside
+the release run). Open, in
 [tb/pending](tb/pending): the global-route overflow of 1 gcell edge
 (`check-route-overflow`). The hold buffers (3,138 against the aim of 3,034)
 are missed. The known issues list the rest.
