@@ -131,3 +131,16 @@ check-reset-crossing:
 	@printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(abspath $(CELL_MODELS) $(DESIGN_FILES) tb/link_reset_tb.sv) \
 	    > $(RESET_CROSSING_DIR)/files.f
 	@tools/reset_crossing.sh $(RESET_CROSSING_DIR)/files.f $(RESET_CROSSING_DIR)/sim.log
+
+# RESET WINDOWS
+
+# The link alone in zero delay: the edges at which its sides leave and enter
+# reset after the pins, against the specification's Resets section.
+RESET_WINDOW_DIR ?= $(SIM_BUILD)/reset_window
+
+.PHONY: check-reset-window
+check-reset-window:
+	@mkdir -p $(RESET_WINDOW_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(abspath $(CELL_MODELS) $(DESIGN_FILES) tb/link_reset_window_tb.sv) \
+	    > $(RESET_WINDOW_DIR)/files.f
+	@tools/reset_crossing.sh $(RESET_WINDOW_DIR)/files.f $(RESET_WINDOW_DIR)/sim.log link_reset_window_tb 'RESET WINDOW'
