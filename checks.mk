@@ -16,12 +16,13 @@ routed = $(and $(wildcard $(ROUTED_DEF)),$(wildcard $(ROUTED_SPEF)))
 
 OWN_CHECKS := check-floorplan check-route check-capture-hold check-stage-balance check-fanout check-topmetal2 check-reset-x check-scan-shift \
     check-lef check-lef-pins check-liberty check-chains check-lane-latency check-register-copies check-clock-gating \
-    check-regions check-sram-clocks
+    check-regions check-sram-clocks check-reset-delays
 # The strict antenna deck takes over half an hour, so it runs as its own target and
 # only its fault case joins the others.
 OWN_FAULTS := $(addsuffix -fault,$(OWN_CHECKS)) run-record-fault power-table-fault check-antenna-strict-fault hold-gap-fault hold-causes-fault check-regions-good
 # Runs of the top-level testbench kept outside sign-off's twelve, in both simulators.
-FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-repairs check-repairs-fault check-reset-crossing check-reset-crossing-fault
+FUNCTION_CHECKS := check-end-burst check-bursts check-bursts-fault check-repairs check-repairs-fault check-reset-crossing check-reset-crossing-fault \
+    check-reset-window check-reset-window-fault
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_FAULTS)
 
@@ -548,3 +549,38 @@ check-reset-crossing-fault:
 	@scripts/expect_failure.sh check_reset_crossing tests/cases/reset_crossing_fault/expected.txt \
 	    $(RESET_CROSSING_FAULT)/run.log bash -c '$(MAKE) --no-print-directory check-reset-crossing \
 	    SRC_ROOT=$(RESET_CROSSING_FAULT) RESET_CROSSING_DIR=$(RESET_CROSSING_FAULT)/sim || exit 1'
+
+# RESET DELAYS
+
+# The latest edges of the link's reset windows on the final layout: each chain
+# of synchronizers ends, with its periods and its delays at the slow corner,
+# before the edge after the latest that the specification gives. The fault case
+# makes every data path delay five times as long.
+RESET_DELAYS_INPUTS = CHECK_DEF=$(BUILD_DIR)/finish/final.def CHECK_SPEF=$(BUILD_DIR)/finish/final.slow.spef
+.PHONY: check-reset-delays check-reset-delays-fault
+check-reset-delays: $(BUILD_DIR)/finish/final.def
+	@mkdir -p $(CHECKS_DIR)
+	@$(RESET_DELAYS_INPUTS) $(CHECK_RUN) scripts/check_reset_delays.tcl > $(CHECKS_DIR)/reset_delays.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO\|^read \|^wrote ' $(CHECKS_DIR)/reset_delays.log; exit $$status
+
+check-reset-delays-fault: $(BUILD_DIR)/finish/final.def
+	@$(RESET_DELAYS_INPUTS) CHECK_FAULT=tests/cases/reset_delays_fault/slow_layout.tcl \
+	    scripts/expect_failure.sh check_reset_delays tests/cases/reset_delays_fault/expected.txt \
+	    $(CHECKS_DIR)/reset_delays_fault.log $(CHECK_RUN) scripts/check_reset_delays.tcl
+
+# RESET WINDOWS
+
+# The edges of the link's reset windows in zero delay. The fault case runs the
+# bench on a copy of the RTL whose core side leaves reset without waiting for
+# the outbound pointer's clear.
+RESET_WINDOW_FAULT := $(CHECKS_DIR)/reset_window_fault
+.PHONY: check-reset-window-fault
+check-reset-window-fault:
+	@rm -rf $(RESET_WINDOW_FAULT) && mkdir -p $(RESET_WINDOW_FAULT)
+	@cp -r rtl $(RESET_WINDOW_FAULT)/rtl
+	@sed -i 's/^    assign link_core_rst_n = core_side_rst_n && outbound_clear_n;/    assign link_core_rst_n = core_side_rst_n;/' \
+	    $(RESET_WINDOW_FAULT)/rtl/csc_link.sv
+	@grep -q '^    assign link_core_rst_n = core_side_rst_n;' $(RESET_WINDOW_FAULT)/rtl/csc_link.sv
+	@scripts/expect_failure.sh check_reset_window tests/cases/reset_window_fault/expected.txt \
+	    $(RESET_WINDOW_FAULT)/run.log bash -c '$(MAKE) --no-print-directory check-reset-window \
+	    SRC_ROOT=$(RESET_WINDOW_FAULT) RESET_WINDOW_DIR=$(RESET_WINDOW_FAULT)/sim || exit 1'

@@ -65,6 +65,8 @@ step check_repairs make check-repairs
 step check_repairs_fault make check-repairs-fault
 pending_step check_reset_crossing check-reset-crossing make check-reset-crossing
 step check_reset_crossing_fault make check-reset-crossing-fault
+step check_reset_window make check-reset-window
+step check_reset_window_fault make check-reset-window-fault
 
 # LAYOUT
 
@@ -87,6 +89,8 @@ step check_stage_balance make check-stage-balance
 step check_stage_balance_fault make check-stage-balance-fault
 step check_sram_clocks make check-sram-clocks
 step check_sram_clocks_fault make check-sram-clocks-fault
+step check_reset_delays make check-reset-delays
+step check_reset_delays_fault make check-reset-delays-fault
 step check_fanout make check-fanout
 step check_fanout_fault make check-fanout-fault
 step check_topmetal2 make check-topmetal2

@@ -85,6 +85,7 @@ and equal signoff-25's on 3cce4f3.
 | wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.60 m (3.1: 8.66 m) | signoff-24 |
 | function | the specification, with the model bit-exact | the twelve runs pass in both simulators; the burst runs and the seven repair runs fail on the RTL before their change and pass on 3.2's; coverage 97.4% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 | signoff-24, CI |
 | link resets | each reset alone safe in mid-traffic, with wire delay and reset tree skew | 863 of 863 trials pass, the words through each FIFO counted (`make check-reset-crossing`); 3.1's RTL fails 3 | CI |
+| reset windows | the edges of the specification's Resets section | zero delay, 400 phases: the core side leaves reset at core_clk edge 3, 4 or 5 after `fabric_rst_n` rises, `msg_in_ready` rises at fabric_clk edge 4 or 5 (`make check-reset-window`); latest edges held with 4.1 ns and 6.4 ns of delays where 7.7 ns and 11.4 ns would still hold them (`make check-reset-delays`) | CI, route-25 |
 | sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-24, bench `workload` |
 | lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-25 |
 | front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.616 ns (3.1: 1.008 ns) | route-25 |
@@ -122,7 +123,7 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the end burst, burst and repair runs and the reset crossing bench, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, and equivalence |
+| `make ci` | the test command: model tests, sign-off function checks with coverage and mutants, the end burst, burst and repair runs, the reset crossing and reset window benches, the flow to GDS, the floorplan check, the early sign-off, our own checks with their fault cases, the views and their checks, and equivalence |
 | `make` | every stage to GDS, the floorplan check and the hand-off views |
 | `make signoff` | every stage from a clean build to GDS and the views, the sign-off command in full (`SIGNOFF_ARGS=--record` or `--release` pass on) and `make own-checks` |
 | `make eco` | the scripted ECO stage on the routed database, its changes in `build/eco/changes.rpt` |
@@ -143,6 +144,8 @@ with NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make bench` / `make sim` | the twelve testbench runs in Verilator / in the four-state simulator |
 | `make check-end-burst` / `make check-bursts` / `make check-repairs` | the `end_burst` run / the four burst runs / the seven repair runs, in both simulators (`make check-bursts-fault` and `make check-repairs-fault` run a two-deep queue and a link that starts verdicts in reset, which must fail) |
 | `make check-reset-crossing` | the link's reset crossing bench with wire delay, reset tree skew and a count of the words through each FIFO, in the four-state simulator (`make check-reset-crossing-fault` runs it on a link whose reset pins clear both sides at once) |
+| `make check-reset-window` | the link alone in zero delay, its pins at 400 phases against both clocks: the edges at which its sides enter and leave reset, against the specification's Resets (`make check-reset-window-fault` runs it on a link whose core side leaves reset without waiting for the outbound pointer's clear) |
+| `make check-reset-delays` | the latest of those edges on the final layout: each chain of reset synchronizers, its clock periods and its delays at the slow corner, ends before the edge after the latest (the fault case makes every data path delay five times as long) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. A stage reruns only when the content
