@@ -269,7 +269,8 @@ sides.
 ``fabric_rst_n``. After ``core_rst_n`` falls it falls at a ``fabric_clk``
 edge, within three ``fabric_clk`` cycles. After both pins have risen it rises
 at the fourth or fifth ``fabric_clk`` edge after the later rise, or the
-seventh at the latest (3.1: the fourth, or the sixth).
+seventh at the latest (Verdite-CSC specification, Resets, derives the latest
+edges).
 
 The chip has no budget to meet on the reset pins. Inside the block they are
 bounded to 9.259 ns from the pin, with no hold check. In function mode the
@@ -712,6 +713,11 @@ specification, Release 3.2). As the chip sees them:
 * ``msg_in_ready`` rises at the fourth or fifth ``fabric_clk`` edge after the
   later pin's rise, or the seventh at the latest, where 3.1 gave the fourth,
   or the sixth.
+* After ``fabric_rst_n`` alone, the link's core side leaves reset at the
+  third, fourth or fifth ``core_clk`` edge after the rise, or the fifth at the
+  latest, where 3.1 gave the second, or the third. Verdicts judged up to two
+  ``core_clk`` cycles later after the rise are dropped and counted in the
+  channel's next verdict.
 * A display frame shorter than ``GUARD_LINES`` lines is paired at its ``eof``
   beat, so a camera ``sof`` just after that beat no longer pairs the newer
   camera frame.

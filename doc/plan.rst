@@ -609,8 +609,9 @@ least 29 ns, and every release synchronizer sees it.
      - The fabric side restarts and the link resets as a unit. Video logic,
        history, registers and masks keep running. No verdict starts while the
        link's core side is in reset, from the third ``core_clk`` edge after
-       ``fabric_rst_n`` falls to the second after it rises (each one edge later
-       at the latest), so verdicts judged then are dropped and counted. The
+       ``fabric_rst_n`` falls (the fourth at the latest) to the third, fourth
+       or fifth after it rises in a zero-delay simulation (the fifth at the
+       latest, below), so verdicts judged then are dropped and counted. The
        safety manager resets its own packet state on the same
        ``fabric_rst_n``, so the first word after it is a header on both
        sides.
@@ -636,8 +637,41 @@ decoder acts on a packet only when its ``last`` word arrives well formed.
 After ``core_rst_n`` falls it falls at a ``fabric_clk`` edge, within three
 ``fabric_clk`` cycles (two in a zero-delay simulation). After both pins have
 risen it rises at the fourth or fifth ``fabric_clk`` edge after the later rise
-in a zero-delay simulation, or the seventh at the latest, since the core side
-also waits for the outbound pointer's clear (3.1: the fourth, or the sixth).
+in a zero-delay simulation, or the seventh at the latest, since the fabric side
+waits for the inbound pointer's clear, which follows the core side's release.
+
+The latest edges are counted in time. A two-stage synchronizer passes a change
+at the second edge of its clock after it, or at the third when the first edge
+meets the change, so always within two periods of its clock. Along a chain of
+synchronizers the periods add, and so do the delays from each flop's clock pin
+(or the pin) through the wires to the next flop's setup or recovery point.
+Clock insertion is left out, which only makes the bound later.
+
+* The core side's link reset ends at a ``core_clk`` edge within two
+  ``fabric_clk`` periods (the fabric side's release) and two ``core_clk``
+  periods (the outbound pointer's clear) of ``fabric_rst_n``'s rise, 38.5 ns,
+  plus the delays: 4.1 ns on route-25 at the slow corner, 2.1 ns from the pin
+  to the fabric side's synchronizer and 2.0 ns from it to the clear's. The
+  sixth ``core_clk`` edge after the rise comes at least five periods, 46.3 ns,
+  after it, so the core side leaves reset at the fifth edge at the latest while
+  the delays stay under 7.7 ns.
+* ``msg_in_ready`` rises at a ``fabric_clk`` edge within two ``fabric_clk``,
+  two ``core_clk`` and two more ``fabric_clk`` periods of the later rise, 58.5
+  ns, since the inbound pointer's clear waits for the core side's release,
+  plus the delays: at most 6.4 ns on route-25, the same 4.1 ns when
+  ``fabric_rst_n`` rises later and 2.3 ns from the outbound clear's
+  synchronizer to the inbound clear's. The eighth edge after the rise comes at
+  least 70 ns after it, so ``msg_in_ready`` rises at the seventh at the latest
+  while the delays stay under 11.4 ns.
+* The core side's link reset is asserted within two ``core_clk`` periods of
+  ``fabric_rst_n``'s fall plus 3.6 ns of delays on route-25 (through the
+  fabric side's clear to the outbound clear's synchronizer), so after the
+  second ``core_clk`` edge, or the third at the latest.
+
+``make check-reset-window`` holds the zero-delay edges of this section, with
+the pins at 400 phases against both clocks, and ``make check-reset-delays``
+measures each chain's delays on the final layout and holds its end before the
+edge after the latest.
 
 Front-end stage balance
 -----------------------
