@@ -34,7 +34,8 @@ file delete $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
 
 # A route that still overflows the real capacity stops here, before detailed
 # routing. Overflow against the adjusted capacity alone is reported and goes on.
-global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
+global_route -critical_nets_percentage $route_critical_nets -congestion_iterations 100 \
+    -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 set grt_overflow [overflow_edges $stage_dir/congestion.rpt]
 estimate_parasitics -global_routing

@@ -139,10 +139,16 @@ set sram_clock_lead 0.25     ;# ns
 # mouths of the gaps between macros, with Metal4 and Metal5 a third used. The upper
 # layers keep less in reserve, so the router can lift wires off Metal2 there.
 set route_layer_adjustments {Metal1-Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
-# Detailed routing waits for a global route with no more overflow than this.
-# Release 3.0's trials in the run record route-21 ended with 4 to 20 gcell edges
-# over by one track each, route-21 itself with 5 (pending row check-route-overflow).
-set route_overflow_allowed 8 ;# gcell edges
+# Global routing weighs nets by their slack unless this is 0. The last overflowed
+# edge of route-25 (lane 4's rows below lane 5's halo) carried 27 nets, 16 of them
+# driven by repair buffers and 13 of those running east to the sum memory, most
+# with flush words. Weighed by slack they kept their straight paths while the edge
+# stayed one track over. Routed for congestion alone, some detour, and the setup
+# repair after global routing makes up what their longer wires cost (route-26:
+# no overflow, +0.989 ns after that repair against route-25's +0.897 ns).
+set route_critical_nets 0    ;# percent of nets routed by slack
+# Detailed routing waits for a global route with no overflow.
+set route_overflow_allowed 0 ;# gcell edges
 # Extracted loads came out about 8% over the routed estimates on SRAM outputs.
 set route_cap_margin 15      ;# percent under Liberty's capacitance limits
 set route_slew_margin 10     ;# percent under the slew limits
