@@ -650,7 +650,7 @@ Clock insertion is left out, which only makes the bound later.
 * The core side's link reset ends at a ``core_clk`` edge within two
   ``fabric_clk`` periods (the fabric side's release) and two ``core_clk``
   periods (the outbound pointer's clear) of ``fabric_rst_n``'s rise, 38.5 ns,
-  plus the delays: 4.1 ns on route-25 at the slow corner, 2.1 ns from the pin
+  plus the delays: 4.1 ns on route-26 at the slow corner, 2.1 ns from the pin
   to the fabric side's synchronizer and 2.0 ns from it to the clear's. The
   sixth ``core_clk`` edge after the rise comes at least five periods, 46.3 ns,
   after it, so the core side leaves reset at the fifth edge at the latest while
@@ -658,13 +658,13 @@ Clock insertion is left out, which only makes the bound later.
 * ``msg_in_ready`` rises at a ``fabric_clk`` edge within two ``fabric_clk``,
   two ``core_clk`` and two more ``fabric_clk`` periods of the later rise, 58.5
   ns, since the inbound pointer's clear waits for the core side's release,
-  plus the delays: at most 6.4 ns on route-25, the same 4.1 ns when
-  ``fabric_rst_n`` rises later and 2.3 ns from the outbound clear's
+  plus the delays: at most 6.8 ns on route-26, the same 4.1 ns when
+  ``fabric_rst_n`` rises later and 2.8 ns from the outbound clear's
   synchronizer to the inbound clear's. The eighth edge after the rise comes at
   least 70 ns after it, so ``msg_in_ready`` rises at the seventh at the latest
   while the delays stay under 11.4 ns.
 * The core side's link reset is asserted within two ``core_clk`` periods of
-  ``fabric_rst_n``'s fall plus 3.6 ns of delays on route-25 (through the
+  ``fabric_rst_n``'s fall plus 3.5 ns of delays on route-26 (through the
   fabric side's clear to the outbound clear's synchronizer), so after the
   second ``core_clk`` edge, or the third at the latest.
 
@@ -2377,11 +2377,11 @@ Their fan-out otherwise pulls them into the lane, and on route-23 it took lane
 4's ``input_valid`` 840 um east and 470 um north of its pin, past the tap net
 bound.
 
-Route-25 keeps these limits. Its fullest region after the flow is the band
-(``back_north``) at 77.3% (route-22: 77.1%). Of the units and register groups,
-history has the largest share outside its region, 2.4% of its strip cells, and
-the link's mask staging registers have 0.4% outside the band. The longest tap
-net is 768 um, against its lane's bound of 1,292 um (route-22: 815 um).
+Route-26 keeps these limits. Its fullest region after the flow is the band
+(``back_north``) at 78.5%. Of the units and register groups, history has the
+largest share outside its region, 2.4% of its strip cells, and the link's mask
+staging registers have 0.4% outside the band. The longest tap net is 768 um,
+lane 4's, against its lane's bound of 1,292 um.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -2404,9 +2404,9 @@ SRAM's inputs setup slack, and they keep over 1.6 ns of it. The own check ``make
 check-sram-clocks`` reads the final layout and fails any read path with a skew
 above zero and any read port without a path. Its fault case moves lane 2's line
 buffer clock pin behind a buffer on the leaf of its capture registers. On
-route-25 every read path keeps the rule, and the closest port is the sum
-memory's at -0.299 ns (route-22: history bank 0 at -0.057 ns). The read path
-with the least setup slack is history bank 0's, at 0.921 ns.
+route-26 every read path keeps the rule, and the closest port is lane 5's line
+buffer at -0.309 ns. The read path with the least setup slack is the sum
+memory's, at 1.103 ns.
 
 Global routing
 ~~~~~~~~~~~~~~
@@ -2417,13 +2417,15 @@ the database saved, so that a layout is judged before detailed routing. The
 setup repair at global route makes no pin swaps, because they cost hold slack
 that is only repaired later on extracted wires.
 
-Release 3.2's layout does not quite meet that rule. Route-25's global route
-leaves one gcell edge over by one track, before and after its repair, in lane
-4's rows below lane 5's line buffer halo, where other lanes' flush words pass
-on their way to the sum memory (route-22: none, then one). The flow setting
-``route_overflow_allowed`` (8) lets detailed routing start with it, and the
-pending row ``check-route-overflow`` keeps the overflow open with its figure
-and cause. Detailed routing of route-25 leaves no marker.
+Global routing weighs every net alike, by congestion alone
+(``route_critical_nets`` 0 in the flow settings), and the setup repair after it
+makes up what detours cost. Weighed by slack, nets of the setup repair's
+buffers kept their straight paths east to the sum memory, and route-25's
+global route left one gcell edge over by one track in lane 4's rows below lane
+5's line buffer halo, where the other lanes' flush words pass. Route-26, release
+3.3's layout, has no gcell edge over at global route, after its repair or in
+the ECO stage, and detailed routing leaves no marker. The flow stops before
+detailed routing at any overflow (``route_overflow_allowed`` 0).
 
 Timing corners and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2562,11 +2564,23 @@ through the flow again in 3.1's outline.
 * Every target of 3.1 holds on 3.2's layout, as the README's table gives. The
   pins keep 3.1's places.
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's RTL laid out again by the whole flow in the same
+outline, with global routing by congestion alone (Global routing). Its layout,
+route-26, is the first of this outline that detailed routing starts with no
+gcell edge over its capacity. Pins, LEF shapes, obstructions, supply pins,
+scan chains and pin order are 3.2's. The port nets' antenna figures in the LEF
+and the timing views change with the wires.
+
+* Every target of 3.2 holds on 3.3's layout, as the README's table gives.
+
 RTL freeze
 ----------
 
-Release 3.2 changes the RTL of the lanes, control, the matcher, the link and
-the top (Release 3.2). Release 3.1
+Release 3.3 keeps release 3.2's RTL. Release 3.2 changes the RTL of the
+lanes, control, the matcher, the link and the top (Release 3.2). Release 3.1
 changed the RTL of the sum memory, control, the matcher, the link and the top,
 and added the link's shared reset synchronizer (Release 3.1).
 
