@@ -661,6 +661,39 @@ the adjusted capacity at the end of global routing; DRC counts router markers
      - 0
      - 6.08
      - `signoff-25 <signoff-25.rst>`_
+   * - route-26
+     - a486718
+     - release 3.3: 3.2's RTL, global routing by congestion alone, no overflow allowed before detailed routing, the whole flow
+     - 98,326
+     - +0.829
+     - 0
+     - +0.048
+     - 0 (0 at global route)
+     - 0
+     - 6.08
+     - `route-26 <route-26.rst>`_
+   * - signoff-26
+     - 289309e
+     - release 3.3 recorded: sign-off in full on route-26, SIGNOFF PASS, 31 passed, faults 16 of 16, own checks passed, nothing pending
+     - 98,314
+     - +0.831
+     - 0
+     - +0.048
+     - 0 (0 at global route)
+     - 0
+     - 6.08
+     - `signoff-26 <signoff-26.rst>`_
+   * - signoff-27
+     - ad3b44a
+     - release 3.3: make signoff --release on a clean clone with the lock beside it, SIGNOFF PASS, 32 passed, record 17 of 17, faults 16 of 16, final DEF byte for byte route-26's, own checks passed
+     - 98,314
+     - +0.831
+     - 0
+     - +0.048
+     - 0 (0 at global route)
+     - 0
+     - 6.08
+     - `signoff-27 <signoff-27.rst>`_
 
 Commits name the tree that was built; the flow scripts of place-1 and place-2
 are those that landed in 409cafe. Cells are synthesized cells to place-3 and
