@@ -509,10 +509,14 @@ one fault stays open on route-21 (P11).
        one, left 6 edges at +0.743 ns where the incremental route left 6 at
        +0.813 ns, and was taken back.
      - minor
-     - Open. ``route_overflow_allowed`` (8) lets detailed routing start, and
-       the pending row ``check-route-overflow`` holds the figure and cause.
-     - the route stage's overflow lines, and the router's markers (none on
-       route-21)
+     - Closed in release 3.3. Global routing weighs every net by congestion
+       alone (``route_critical_nets`` 0): the last over edge, on route-25, was
+       held by repair buffers' nets to the sum memory that kept their straight
+       paths by slack. Route-26 has no edge over at global route, after repair
+       or in the ECO stage, and the flow now stops before detailed routing at
+       any overflow (``route_overflow_allowed`` 0).
+     - ``make check-route`` (global route, repair and ECO overflow lines), the
+       route stage's overflow lines (route-26: none), run record route-26
    * - P12
      - With the sum memory at the east edge and the setup repair without pin
        swaps, the layout taken through the flow left ``back_north`` at 83.0%,

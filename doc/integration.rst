@@ -2,21 +2,23 @@ Verdite-CSC integration
 =======================
 
 ``verdite_csc`` is one flat hard block in IHP SG13G2, with 12 kit SRAMs and
-97,796 placed cells on a die of 3900 x 1560 um. Its long edge faces south.
+98,314 placed cells on a die of 3900 x 1560 um. Its long edge faces south.
 The video taps, both clocks and resets, the message link and ``alarm`` have
 their pins on the south edge, and the scan and test pins are on the west edge.
 The north and east edges have no signal pins. The supplies are VDD and VSS,
 with their pins on TopMetal1.
 
 The behaviour behind the ports is given in the Verdite-CSC specification and
-the Verdite-CSC interface. These notes describe release 3.2. It is release 3.1
-with three more repairs of its function, in the link's reset, the pairing of
-short display frames and the dropped-verdict count. It was taken through the
-whole flow again in 3.1's outline and is a drop-in for 3.1, with the port
-budgets, the SDC structure and the test procedure unchanged. Section Changes
-for the chip from 3.1 lists what the chip has to redo. The figures come from
-release 3.2's sign-off record run, signoff-24 on layout route-25, or from our
-own checks that ran with it on that layout, and each names its run.
+the Verdite-CSC interface. These notes describe release 3.3. It is release
+3.2's RTL laid out again with global routing by congestion alone, a drop-in
+for 3.2 in function, outline, pins, LEF shapes and chain order, with the port
+budgets, the SDC structure and the test procedure unchanged. Release 3.2 is
+release 3.1 with three more repairs of its function, in the link's reset, the
+pairing of short display frames and the dropped-verdict count. Sections
+Changes for the chip from 3.2 and from 3.1 list what the chip has to redo. The
+figures come from release 3.3's sign-off record run, signoff-26 on layout
+route-26, or from our own checks that ran with it on that layout, and each
+names its run.
 
 Pins
 ----
@@ -24,10 +26,10 @@ Pins
 Pin positions are in um along the edge from the die's south-west corner. Each
 pin is a 0.20 x 0.72 um shape on Metal2 at the south edge, or 0.72 x 0.20 um
 on Metal3 at the west edge, touching the die edge. Every port meets a buffer
-just inside its pin (signoff-24). The exact place of every pin is in the pin
+just inside its pin (signoff-26). The exact place of every pin is in the pin
 order list, which ``make pin-order`` writes from the final layout.
 
-South edge, west to east (route-25, as in route-22):
+South edge, west to east (route-26, as in route-22):
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +98,7 @@ The tap pins are 9.12 or 9.60 um apart, and each channel's two taps lie under
 its own column of the floorplan. The clock, reset, link and alarm pins are at
 12.48 or 12.96 um.
 
-West edge, south to north (route-25, as in route-22):
+West edge, south to north (route-26, as in route-22):
 
 .. list-table::
    :header-rows: 1
@@ -159,68 +161,68 @@ delay below, at each corner, or the difference comes out of the budgets. The
 insertion delay is the mean arrival over the clock pins of the block's
 registers.
 
-.. list-table:: Clock insertion, signoff-24, route-25
+.. list-table:: Clock insertion, signoff-26, route-26
    :header-rows: 1
 
    * - clock
      - mode
      - corner
      - insertion delay
-     - 3.1 (signoff-22)
+     - 3.2 (signoff-24)
    * - ``core_clk``
      - func
      - slow_1p08V_125C
+     - 2.580 ns
      - 2.626 ns
-     - 2.922 ns
    * - ``core_clk``
      - func
      - typ_1p20V_25C
+     - 1.634 ns
      - 1.666 ns
-     - 1.854 ns
    * - ``core_clk``
      - func
      - fast_1p32V_m40C
+     - 1.097 ns
      - 1.121 ns
-     - 1.253 ns
    * - ``fabric_clk``
      - func
      - slow_1p08V_125C
+     - 1.567 ns
      - 1.562 ns
-     - 1.320 ns
    * - ``fabric_clk``
      - func
      - typ_1p20V_25C
+     - 0.988 ns
      - 0.987 ns
-     - 0.822 ns
    * - ``fabric_clk``
      - func
      - fast_1p32V_m40C
+     - 0.661 ns
      - 0.662 ns
-     - 0.542 ns
    * - ``core_clk``
      - shift
      - slow_1p08V_125C
+     - 2.577 ns
      - 2.622 ns
-     - 2.921 ns
    * - ``core_clk``
      - shift
      - typ_1p20V_25C
+     - 1.632 ns
      - 1.664 ns
-     - 1.852 ns
    * - ``core_clk``
      - shift
      - fast_1p32V_m40C
+     - 1.096 ns
      - 1.120 ns
-     - 1.252 ns
 
 Sign-off holds the distance of each port register's arrival from the mean to
-0.5 ns in func and 1.2 ns in shift, and the worst is 0.158 ns (signoff-24).
-Over all register clock pins of ``core_clk`` the skew is 0.315 ns at the slow
-corner, and the worst clock pin slew is 68 ps (signoff-24, route-25).
+0.5 ns in func and 1.2 ns in shift, and the worst is 0.159 ns (signoff-26).
+Over all register clock pins of ``core_clk`` the skew is 0.328 ns at the slow
+corner, and the worst clock pin slew is 67 ps (signoff-26, route-26).
 
-The insertion of ``core_clk`` is 0.296 ns shorter than release 3.1's at the
-slow corner, and that of ``fabric_clk`` 0.242 ns longer. A chip clock tree
-that was balanced against 3.1 must be balanced again against the figures
+The insertion of ``core_clk`` is 0.046 ns shorter than release 3.2's at the
+slow corner, and that of ``fabric_clk`` 0.005 ns longer. A chip clock tree
+that was balanced against 3.2 must be balanced again against the figures
 above.
 
 Resets
@@ -342,38 +344,38 @@ the link's fabric side as well.
      - none
      - none
 
-Sign-off timed the block against these budgets in signoff-24 (route-25). Over
-all paths the worst setup slack in function is +0.648 ns at the slow corner,
-and the worst hold slack is +0.052 ns at the fast corner in both modes. In
+Sign-off timed the block against these budgets in signoff-26 (route-26). Over
+all paths the worst setup slack in function is +0.831 ns at the slow corner,
+and the worst hold slack is +0.048 ns at the fast corner in both modes. In
 shift the worst check at the slow corner is a path from ``core_rst_n`` under
-its 9.259 ns bound, to lane 2's ``flush_pending``, at +0.912 ns. Sign-off does
-not split the paths by port group, so each group's worst paths come from our
-own timing of signoff-24's layout and parasitics:
+its 9.259 ns bound, to a mask register of channel 0's control, at +1.318 ns.
+Sign-off does not split the paths by port group, so each group's worst paths
+come from our own timing of signoff-26's layout and parasitics:
 
-.. list-table:: Worst port paths by group, signoff-24, route-25
+.. list-table:: Worst port paths by group, signoff-26, route-26
    :header-rows: 1
 
    * - port group
      - setup slack, slow corner
      - hold slack, fast corner
    * - tap inputs
-     - +3.492 ns (``cam_sof[2]``)
-     - +0.121 ns (``cam_pixels[10]``)
+     - +3.549 ns (``cam_sof[2]``)
+     - +0.136 ns (``cam_pixels[10]``)
    * - link inputs
-     - +2.052 ns (``msg_out_ready``)
-     - +0.154 ns (``msg_in_data[13]``)
+     - +2.078 ns (``msg_out_ready``)
+     - +0.145 ns (``msg_in_data[12]``)
    * - link outputs
-     - +2.543 ns (``msg_in_ready``)
-     - +0.268 ns (``msg_out_data[9]``)
+     - +2.542 ns (``msg_in_ready``)
+     - +0.267 ns (``msg_out_data[11]``)
    * - ``alarm``
-     - +1.569 ns
-     - +0.778 ns
+     - +2.280 ns
+     - +0.611 ns
    * - ``scan_in``, shift
-     - +28.156 ns (``scan_in[13]``)
-     - +0.169 ns (``scan_in[9]``)
+     - +28.283 ns (``scan_in[14]``)
+     - +0.115 ns (``scan_in[12]``)
    * - ``scan_out``, shift
-     - +28.587 ns (``scan_out[15]``)
-     - +0.191 ns (``scan_out[0]``)
+     - +28.592 ns (``scan_out[15]``)
+     - +0.206 ns (``scan_out[0]``)
 
 ``test_mode`` and ``scan_en`` are held constant in every mode, so no path from
 them is timed. In function the chip must hold both low. ``scan_en`` must
@@ -385,7 +387,7 @@ Power
 The block has one supply domain, VDD and VSS, at 1.2 V nominal. Its pins are
 the vertical TopMetal1 shapes of the grid: the straps over the full height of
 the ring, and the ring's east and west sides. VDD has 77 pin shapes and VSS
-has 78 (route-25, as in route-22).
+has 78 (route-26, as in route-22).
 
 .. list-table::
    :header-rows: 1
@@ -422,28 +424,28 @@ has 78 (route-25, as in route-22).
      - 20 um
 
 TopMetal2 carries nothing in the block, no wire, pin or shape in any cell
-(own check on route-25's GDS, with signoff-24). It is left to the chip, whose
+(own check on route-26's GDS, with signoff-26). It is left to the chip, whose
 grid lands on the TopMetal1 pins from above.
 
-.. list-table:: Power, signoff-24, route-25
+.. list-table:: Power, signoff-26, route-26
    :header-rows: 1
 
    * - figure
      - value
    * - power at the workload, mode func, corner typ_1p20V_25C
-     - 95.8 mW
+     - 95.9 mW
    * - of which internal, switching, leakage
-     - 73.5 mW, 22.2 mW, 0.03 mW
+     - 73.5 mW, 22.3 mW, 0.03 mW
    * - by group: flops, clock buffers, clock gates, SRAMs, hold buffers,
        other logic
-     - 42.8 mW, 23.3 mW, 1.0 mW, 18.1 mW, 0.5 mW, 10.2 mW
+     - 42.8 mW, 23.4 mW, 1.0 mW, 18.1 mW, 0.5 mW, 10.2 mW
    * - mean supply current at 1.2 V
      - about 80 mA
 
-The groups are summed from sign-off's power by instance in signoff-24. Release
-3.1 took 92.6 mW. The clock buffers draw 3.4 mW more (19.9 mW in 3.1), since
-the tree builder chose buffers throughout instead of 3.1's inverters, and the
-hold buffers 0.3 mW less (0.8 mW in 3.1).
+The groups are summed from sign-off's power by instance in signoff-26. Release
+3.2 took 95.8 mW with the same groups within 0.1 mW, and release 3.1 92.6 mW,
+whose clock tree of inverters drew 19.9 mW where 3.2's and 3.3's trees of
+buffers draw 23.3 and 23.4 mW.
 
 The workload is the testbench's ``workload`` run, with two pixels a cycle on
 all six taps, ``core_clk`` at 108 MHz and ``fabric_clk`` at 100 MHz. Its
@@ -480,8 +482,8 @@ on a pin, so the last VDD row, at y = 1545 um, crosses the pins 2.56 um below
 their top. Sign-off feeds each rail at exactly these crossings (1,232 VDD
 points on 77 pins, 1,170 VSS points on 78), which are listed in
 ``signoff/verdite_csc.power.toml`` (written by ``make power-sources``). The
-worst static drop is then 0.059% on VDD (0.713 mV) and 0.076% on VSS
-(0.913 mV) against 3% a rail (signoff-24, route-25). The drop in the chip's
+worst static drop is then 0.061% on VDD (0.727 mV) and 0.076% on VSS
+(0.914 mV) against 3% a rail (signoff-26, route-26). The drop in the chip's
 own grid down to the crossings comes on top and is the chip's.
 
 Scan
@@ -494,7 +496,7 @@ horizontal band of the die, east along its lower half and back west along its
 upper half, and along each half the flops of one clock net follow each other.
 The chains are within 5% of each other in length.
 
-.. list-table:: Chain lengths, route-25
+.. list-table:: Chain lengths, route-26
    :header-rows: 1
 
    * - chain
@@ -536,9 +538,9 @@ The chains are within 5% of each other in length.
 
 Every chain was shifted through in simulation, on the stitched netlist and on
 the final netlist of the views, with 1,278 shifts a chain (own checks on
-route-25, with signoff-24). The order of the flops in each chain is one of the
+route-26, with signoff-26). The order of the flops in each chain is one of the
 views. 18,154 of the flops (96.0%) sit behind one of the 398 clock gates, which
-are the RTL's 324 and 74 copies that placement makes by region (route-25).
+are the RTL's 324 and 74 copies that placement makes by region (route-26).
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +575,15 @@ which neither func nor shift times, and we check their hold at the slow and
 fast corners. Only hold is checked in capture. The flow's hold repair covers
 capture too, at both corners.
 
-.. list-table:: Capture hold, route-25 (own check, with signoff-24)
+.. list-table:: Capture hold, route-26 (own check, with signoff-26)
    :header-rows: 1
 
    * - corner
      - hold slack
    * - slow_1p08V_125C
-     - +0.239 ns
+     - +0.196 ns
    * - fast_1p32V_m40C
-     - +0.052 ns
+     - +0.048 ns
 
 The SRAMs' BIST ports are tied idle inside the block and are not brought out,
 so the memories cannot be tested from the block's pins.
@@ -661,30 +663,75 @@ Liberty views are written from the functional constraints without their
 driving cells.
 
 The SDC views hold the port budgets as plain port delays against a reference
-register, the one at the mean clock arrival of its clock. In release 3.2's
-views they are ``u_history.g_bank[2].data[57]`` for ``core_clk`` and
-``u_link.u_inbound.store[12]`` for ``fabric_clk`` in func, and
-``u_matcher.g_accumulate[2].record_checksum[17]`` in shift and capture,
+register, the one at the mean clock arrival of its clock. In release 3.3's
+views they are ``u_link.word_count[1]`` for ``core_clk`` and
+``u_link.u_inbound.store[237]`` for ``fabric_clk`` in func, and
+``g_lane[4].u_lane.low_bound_0_3[8]`` in shift and capture,
 where ``core_clk`` clocks every port. The reference register changes with
 every layout, and the budgets do not.
 
 The text views are committed under ``views/`` as generated files, written by
 ``make views-update``, which also copies the pin order list. Sign-off's
 ``rebuilt`` check compares each with the one it has just built, so every
-sign-off run that passes proves them current. In signoff-24 it passed 9 of 9,
-the pin order list included. Our own view checks passed on route-25 in the same
+sign-off run that passes proves them current. In signoff-26 it passed 9 of 9,
+the pin order list included. Our own view checks passed on route-26 in the same
 run:
 
 * The LEF agrees with the final layout in its 423 pins, supply pins and
   obstructions, with nothing on TopMetal2 (``check-lef``).
-* Every pin of 3.0's LEF is in 3.2's with its direction, layers, edge and order
+* Every pin of 3.0's LEF is in 3.3's with its direction, layers, edge and order
   along the edge (``check-lef-pins``).
-* The Liberty views agree with flat timing of the routed block within 7.2 ps at
+* The Liberty views agree with flat timing of the routed block within 14.0 ps at
   every port, against a tolerance of 20 ps (``check-liberty``).
 * The chain order holds the final netlist's chains, and they shift
   (``check-chains``).
 
 The GDS, netlist and SPEF are not committed, and ``make views`` rebuilds them.
+
+Changes for the chip from 3.2
+-----------------------------
+
+Release 3.3 is release 3.2's RTL laid out again with global routing by
+congestion alone (Verdite-CSC specification, Release 3.3). Its function,
+outline, pins, LEF shapes, obstructions, supply pins, grid crossings, pin order
+and chain order are 3.2's, so the chip keeps its placement of the block, its
+routes to the pins, its TopMetal2 straps and its scan patterns' chain order.
+The wires inside the block changed, so the chip takes again the netlist, GDS,
+SPEF, both Liberty views, the antenna figures of the LEF pins and the SDC
+views with their new reference registers (Views), and balances its clock tree
+against the new insertion (Clocks). The SDC views' port budgets, clocks and
+exceptions are 3.2's, line for line.
+
+.. list-table:: Figures, 3.2 and 3.3
+   :header-rows: 1
+
+   * - figure
+     - 3.2 (signoff-24, route-25)
+     - 3.3 (signoff-26, route-26)
+   * - placed cells
+     - 97,796
+     - 98,314
+   * - ``core_clk`` insertion, func, slow corner
+     - 2.626 ns
+     - 2.580 ns
+   * - ``fabric_clk`` insertion, func, slow corner
+     - 1.562 ns
+     - 1.567 ns
+   * - setup, func, slow corner
+     - +0.648 ns
+     - +0.831 ns
+   * - hold, worst (fast corner)
+     - +0.052 ns
+     - +0.048 ns
+   * - power at the workload, typical corner
+     - 95.8 mW
+     - 95.9 mW
+   * - static IR drop, VDD / VSS
+     - 0.059% / 0.076%
+     - 0.061% / 0.076%
+   * - global routing overflow
+     - 1 gcell edge, one track
+     - none
 
 Changes for the chip from 3.1
 -----------------------------
@@ -1026,8 +1073,8 @@ History
 
 Releases 1.0 to 2.1 kept the outline of 3950 x 1580 um and the pins and pin
 order of 1.0. Release 3.0 keeps the pins and their order in a new outline,
-release 3.1 keeps them in a larger one, and release 3.2 keeps 3.1's outline and
-pin places. The runs are those of the Verdite-CSC
+release 3.1 keeps them in a larger one, and releases 3.2 and 3.3 keep 3.1's
+outline and pin places. The runs are those of the Verdite-CSC
 runs table, and the figures of each release are in Verdite-CSC releases.
 
 * Release 1.0 (tag ``v1.0``, signoff-8, layout route-16) was the first
@@ -1091,11 +1138,18 @@ runs table, and the figures of each release are in Verdite-CSC releases.
   takes every other view again, including the new chain order and SDC
   reference registers, and leads the block by the new clock insertion
   (Changes for the chip from 3.1). It was released as commit 3cce4f3 (signoff-25).
+* Release 3.3 (recorded as signoff-26 on route-26, commit 289309e) is 3.2's
+  RTL laid out again with global routing by congestion alone, so that
+  detailed routing starts with no gcell edge over its capacity. The chip keeps
+  its placement, pin routes, power grid and chain order, takes the netlist,
+  GDS, SPEF, Liberty views, the LEF pins' antenna figures and the SDC views
+  again, and leads the block by the new clock insertion (Changes for the chip
+  from 3.2). It was released as commit ad3b44a (signoff-27).
 
 Open items
 ----------
 
-Sign-off passes on route-25 (signoff-24, faults 16 of 16). The known
+Sign-off passes on route-26 (signoff-26, faults 16 of 16). The known
 weaknesses are listed in Verdite-CSC known issues. These touch integration:
 
 * A frame end that finds the tap's queue full is lost. It is reported at the
@@ -1106,15 +1160,15 @@ weaknesses are listed in Verdite-CSC known issues. These touch integration:
 * The link decoder takes a ``last`` word at most every second cycle
   (Verdite-CSC known issues, section Function).
 * Sign-off proves the final netlist equal to the synthesized one and the
-  synthesized netlist equal to the RTL (signoff-24), with ``scan_en`` and
+  synthesized netlist equal to the RTL (signoff-26), with ``scan_en`` and
   ``test_mode`` low, and the chains are checked by simulation. Its RTL proof
-  leaves 156 of its 60,402 compare points (``g_lane[0].u_lane.luma_0_1``
+  leaves 157 of its 60,402 compare points (``g_lane[0].u_lane.luma_0_1``
   among them) to 64 random runs of 20,000 cycles, which found no difference.
   Our own fold finds each of the 275 register copies (of 209 registers) and
   74 clock gate copies (of 70 gates) on the same cell and sources as its
-  original (``check-register-copies`` on route-25). The limits of that fold
+  original (``check-register-copies`` on route-26). The limits of that fold
   are given in Verdite-CSC known issues, section Equivalence. The proofs take
   a reset's release as never falling on a clock edge, which in ``test_mode``
   holds only if the tester keeps to Resets.
 * DRC ran the kit's main rules only. The extra rules and metal density were
-  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-24).
+  not checked, and DRC and LVS treat the SRAMs as black boxes (signoff-26).

@@ -2,8 +2,9 @@ Verdite-CSC known issues
 ========================
 
 These are weaknesses found by tests, by reasoning or by the tools, that are not
-fixed yet. Each stays listed until a change removes it. They are release 3.2's
-(route-25), the end queue and the function repairs laid out by the whole flow.
+fixed yet. Each stays listed until a change removes it. They are release 3.3's
+(route-26): release 3.2's RTL, with the end queue and the function repairs,
+laid out by the whole flow with global routing by congestion alone.
 
 Function
 --------
@@ -175,8 +176,8 @@ change nothing that a legal input can show.
   ``jitter_blanking`` resets while two channels wait and catches a register
   that holds its value through the reset.
 
-Sign-off's draw on release 3.2's RTL (signoff-24) passes with five survivors
-(27 of 30 and 18 of 20). The lane's ``first_pending``, control's
+Sign-off's draw on release 3.2's RTL (signoff-24, and again on the same RTL
+in signoff-26) passes with five survivors (27 of 30 and 18 of 20). The lane's ``first_pending``, control's
 ``armed_after`` and ``last_end_known`` and the matcher's ``watchdog_pending``
 keep their arguments above. The fifth is new.
 
@@ -259,21 +260,7 @@ Layout
   route-19; route-20 to route-22 have none). The router does not count it as
   a violation and the sign-off routing check passes. Rerouting the net brings
   the same loop back, so it is counted apart from the wiring faults.
-* Global routing of route-25 ends with one gcell edge over its capacity by one
-  track, after its first pass and after its repair (route-22: none, then one;
-  route-21: 5). The specification lets detailed routing start only with none,
-  and the flow setting ``route_overflow_allowed`` (8) lets it start with this
-  one. Detailed routing leaves no marker, and sign-off's routing check passes
-  (signoff-24). The edge is horizontal, at x = 2,459 um and y = 317 to 324 um,
-  in lane 4's rows just below lane 5's line buffer halo, where 10 of lane 4's
-  own nets, 4 flush words of other lanes on their way to the sum memory and 2
-  repair buffer nets cross. Over the trials of route-22 and route-25 the
-  overflow after repair moved between 1 and 8 edges with each change of the
-  floorplan, the flow and the RTL (their run records), always where the
-  lanes' flush words cross the third column, so a change of the floorplan
-  alone does not remove it. The own route check lists it as
-  ``check-route-overflow`` in the pending list.
-* Every region of route-25 keeps the 80% ceiling after the flow, but with
+* Every region of route-26 keeps the 80% ceiling after the flow, but with
   little room left for an ECO's buffers (``make check-regions`` on the final
   layout):
 
@@ -284,17 +271,17 @@ Layout
        - after the flow
        - left below 80%
      * - back_north
-       - 77.3%
-       - 21,075 um2
+       - 78.5%
+       - 11,716 um2
      * - finalizer
-       - 76.0%
-       - 5,963 um2
+       - 76.5%
+       - 5,313 um2
      * - lanes_0
-       - 76.1%
-       - 15,980 um2
+       - 76.0%
+       - 16,261 um2
      * - lanes_1
        - 76.3%
-       - 15,135 um2
+       - 15,070 um2
 
   The north band is ``back_north`` and the finalizer's region at its east end.
   Every unit keeps at least 97.6% of its cell area in its region (history
@@ -336,13 +323,14 @@ Layout
   gates of the mask staging registers sit in the band with those registers,
   up to 3,514 um from the pins. The link's nets with their buffers come to
   0.63 m, against route-21's 0.57 m (``make check-regions``, half-perimeter).
-* Release 3.2 has 8.60 m of wire after the ECO stage (3.1: 8.66 m, 3.0:
-  8.31 m in a die 1.3% smaller). It stays under 2.1's 8.76 m but above 2.0's
-  6.64 m, so the aim of less wire than 2.0 is missed. Metal3 carries 2.92 m
-  and Metal5 2.66 m (signoff-24). The back end follows its data flow, and the
+* Release 3.3 has 8.70 m of wire after the ECO stage (3.2: 8.60 m, 3.1:
+  8.66 m, 3.0: 8.31 m in a die 1.3% smaller), 0.10 m more than 3.2 where
+  nets detour round congestion. It stays under 2.1's 8.76 m but above 2.0's
+  6.64 m, so the aim of less wire than 2.0 is missed. Metal3 carries 2.95 m
+  and Metal5 2.72 m (signoff-26). The back end follows its data flow, and the
   sum memory pipeline's longest path to the finalizer through the flow's
-  buffers is 2.28 mm (route-21: 1.95 mm, route-20: 4.23 mm, ``make
-  check-regions``). The lanes' flush words still cross the columns to the
+  buffers is 2.15 mm (route-21: 1.95 mm, route-20: 4.23 mm, ``make
+  check-regions`` on route-26). The lanes' flush words still cross the columns to the
   east slot, and the band's units spread over its full width.
 
 Timing
@@ -361,21 +349,25 @@ Timing
 Power and hold
 --------------
 
-* Route-25 has 3,138 hold buffers (route-22, release 3.1: 3,845; route-21,
-  release 3.0: 3,565) of 28,404 um2, which draw 0.50 mW of the 95.8 mW at the
-  workload (signoff-24), so the aim of 2.1's 3,034 is missed. Of these, 1,708
-  sit between two gated groups (route-22: 2,068) and come from the clock tree
+* Route-26 has 3,149 hold buffers (route-25, release 3.2: 3,138; route-22,
+  release 3.1: 3,845) of 28,452 um2, which draw 0.47 mW of the 95.9 mW at the
+  workload (signoff-26), so the aim of 2.1's 3,034 is missed. Of these, 1,803
+  sit between two gated groups (route-25: 1,708) and come from the clock tree
   builder's coarse balance of gated against ungated branches. Useful skew per
-  gate was not tried. Of the rest, 635 serve SRAM inputs (route-22: 682), 282
-  port paths (route-22: 625) and 494 scan hops (route-22: 459), as ``make
-  hold-causes`` counts them on route-25.
-* The clock tree of route-25 is built of buffers (1,874 ``sg13g2_buf_8`` and
-  1,695 ``sg13g2_buf_4`` among 4,676 cells), where route-22's and the route-24
-  trial's were mostly inverters (1,908 ``sg13g2_inv_4`` among 4,171 cells on
-  route-22). The tree's power rose from 19.9 to 23.3 mW, most of the 3.2 mW
-  that 3.2 draws more than 3.1 (signoff-24). Between route-24 and route-25
-  only the link's RTL changed, and we have not found why the tree builder
-  chose otherwise. The flow sets no cell list for the tree.
+  gate was not tried. Of the rest, 632 serve SRAM inputs (route-25: 635), 188
+  port paths (route-25: 282) and 504 scan hops (route-25: 494), as ``make
+  hold-causes`` counts them on route-26.
+* The clock trees of route-25 and route-26 are built of buffers (1,874
+  ``sg13g2_buf_8`` and 1,695 ``sg13g2_buf_4`` among 4,676 cells), where
+  route-22's and the route-24 trial's were mostly inverters (1,908
+  ``sg13g2_inv_4`` among 4,171 cells on route-22). The tree's power rose from
+  19.9 to 23.3 mW (23.4 mW on route-26), most of the 3.2 mW that 3.2 drew more
+  than 3.1 (signoff-24). The tree builder's log on route-26 says that it keeps
+  the whole tree to one cell family, so that every path from a clock to its
+  registers is alike, and names the buffers' family; between route-24 and
+  route-25 only the link's RTL changed, and we have not found what made it
+  take that family rather than the inverters'. The flow sets no cell list for
+  the tree, and one was not tried.
 
 Equivalence
 -----------

@@ -650,21 +650,21 @@ Clock insertion is left out, which only makes the bound later.
 * The core side's link reset ends at a ``core_clk`` edge within two
   ``fabric_clk`` periods (the fabric side's release) and two ``core_clk``
   periods (the outbound pointer's clear) of ``fabric_rst_n``'s rise, 38.5 ns,
-  plus the delays: 4.1 ns on route-26 at the slow corner, 2.1 ns from the pin
-  to the fabric side's synchronizer and 2.0 ns from it to the clear's. The
+  plus the delays: 4.05 ns on route-26 at the slow corner, 2.09 ns from the pin
+  to the fabric side's synchronizer and 1.97 ns from it to the clear's. The
   sixth ``core_clk`` edge after the rise comes at least five periods, 46.3 ns,
   after it, so the core side leaves reset at the fifth edge at the latest while
   the delays stay under 7.7 ns.
 * ``msg_in_ready`` rises at a ``fabric_clk`` edge within two ``fabric_clk``,
   two ``core_clk`` and two more ``fabric_clk`` periods of the later rise, 58.5
   ns, since the inbound pointer's clear waits for the core side's release,
-  plus the delays: at most 6.8 ns on route-26, the same 4.1 ns when
-  ``fabric_rst_n`` rises later and 2.8 ns from the outbound clear's
+  plus the delays: at most 6.82 ns on route-26, the same 4.05 ns when
+  ``fabric_rst_n`` rises later and 2.77 ns from the outbound clear's
   synchronizer to the inbound clear's. The eighth edge after the rise comes at
   least 70 ns after it, so ``msg_in_ready`` rises at the seventh at the latest
   while the delays stay under 11.4 ns.
 * The core side's link reset is asserted within two ``core_clk`` periods of
-  ``fabric_rst_n``'s fall plus 3.5 ns of delays on route-26 (through the
+  ``fabric_rst_n``'s fall plus 3.53 ns of delays on route-26 (through the
   fabric side's clear to the outbound clear's synchronizer), so after the
   second ``core_clk`` edge, or the third at the latest.
 

@@ -1,6 +1,114 @@
 Verdite-CSC releases
 ====================
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's RTL laid out again by the whole flow in the same
+outline, with global routing by congestion alone, so that detailed routing
+starts with no gcell edge over its capacity (specification, Release 3.3 and
+Global routing). It is a drop-in for 3.2 in function, outline, pins, LEF
+shapes, obstructions, supply pins, pin order and chain order (run record
+route-26).
+
+Release 3.3's record run is signoff-26, ``make signoff SIGNOFF_ARGS=--record``
+on the build of route-26 at commit 289309e. Sign-off passed with 31 checks and
+faults 16 of 16, and our own checks passed with nothing open, 67 minutes in
+all while the strict antenna deck shared the machine. Release 3.3 is commit
+ad3b44a. It was built from a clean clone with the lock beside it by ``make
+signoff SIGNOFF_ARGS=--release`` (signoff-27), which passed with 32 checks, the
+record 17 of 17 and faults 16 of 16, with the final DEF byte for byte
+route-26's, in 62 minutes.
+
+.. list-table:: Release 3.3 figures
+   :header-rows: 1
+
+   * - figure
+     - 3.3
+     - 3.2
+   * - setup, func, slow corner
+     - +0.831 ns
+     - +0.648 ns
+   * - hold, worst (fast corner)
+     - +0.048 ns
+     - +0.052 ns
+   * - shift, slow corner
+     - +1.318 ns (a path from ``core_rst_n``)
+     - +0.912 ns (a path from ``core_rst_n``)
+   * - capture hold, slow / fast (own check)
+     - +0.196 / +0.048 ns
+     - +0.239 / +0.052 ns
+   * - registers behind a clock gate, synthesized / final netlist
+     - 96.0% / 96.0% (17,890 of 18,633 / 18,154 of 18,908)
+     - 96.0% / 96.0% (17,890 of 18,633 / 18,154 of 18,908)
+   * - stage balance, spread of the worst stage paths (own check, limit 1.9 ns)
+     - 1.173 ns
+     - 1.616 ns
+   * - fanout, worst front-end register (own check)
+     - 16 sinks
+     - 16 sinks
+   * - scan chains
+     - 16, 1181 to 1182 flops
+     - 16, 1181 to 1182 flops
+   * - power, workload, typical
+     - 95.9 mW
+     - 95.8 mW
+   * - hold buffers (SRAM inputs, port paths, scan hops, gated against gated
+       at two gates, other causes)
+     - 3,149 (632, 188, 504, 1,803, 22)
+     - 3,138 (635, 282, 494, 1,708, 19)
+   * - wire length after the ECO stage
+     - 8.70 m
+     - 8.60 m
+   * - IR drop VDD / VSS, chip grid feed
+     - 0.061% / 0.076%
+     - 0.059% / 0.076%
+   * - die area
+     - 6,084,000 um2 (3900 x 1560 um)
+     - 6,084,000 um2 (3900 x 1560 um)
+   * - starting utilization, core less macros and halos
+     - 63.6%
+     - 63.6%
+   * - synthesized / placed cells
+     - 75,250 / 98,314
+     - 75,250 / 97,796
+   * - global route overflow, first pass / after repair / ECO stage
+     - 0 / 0 / 0
+     - 1 / 1 / 0 gcell edges, one track (listed)
+   * - fullest region after the flow (own check, ceiling 80%)
+     - 78.5% (north band)
+     - 77.3% (north band)
+   * - SRAM read skew, closest read port (own check)
+     - -0.309 ns (lane 5's line buffer)
+     - -0.299 ns (sum memory)
+   * - longest tap net, one net
+     - 768 um (lane 4, bound 1,292 um)
+     - 768 um (lane 4, bound 1,292 um)
+   * - antennas, the kit's stricter deck (own check)
+     - no violation
+     - no violation
+   * - reset chain delays, core side / ``msg_in_ready`` (own check)
+     - 4.05 / 6.82 ns, under 7.7 / 11.4 ns
+     - 4.08 / 6.42 ns, under 7.7 / 11.4 ns
+
+The 3.3 figures come from signoff-26 and from our own checks on route-26 that
+ran with it, and the hold buffers by cause from ``make hold-causes`` on
+route-26's final layout. The 3.2 reset chain delays were measured on route-25
+with the same check once it was written.
+
+What the chip sees change is in Verdite-CSC integration, section Changes for
+the chip from 3.2: the netlist, GDS, SPEF, Liberty views, the LEF pins'
+antenna figures and the SDC views with new reference registers, and a new
+clock insertion.
+
+Open items of 3.3
+~~~~~~~~~~~~~~~~~
+
+* None in the pending list.
+* More hold buffers than 2.1 (3,149 against the aim of 3,034), most of them
+  between two gated groups, and more wire than 2.0 (8.70 m against 6.64 m)
+  (known issues, Layout, and Power and hold).
+
 Release 3.2
 -----------
 

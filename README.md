@@ -17,9 +17,9 @@ needs is in [doc/integration.rst](doc/integration.rst), the review table is
 [doc/release.rst](doc/release.rst) and the views are described in
 [doc/views.rst](doc/views.rst).
 
-![Release 3.2 placement by unit, signoff-24](runs/signoff-24.png)
+![Release 3.3 placement by unit, signoff-26](runs/signoff-26.png)
 
-The picture is release 3.2's placement (route-25, recorded as signoff-24),
+The picture is release 3.3's placement (route-26, recorded as signoff-26),
 cells shaded by unit and macros outlined: history banks on the north edge (the
 fifth mirrored below the fourth in the east slot), each channel's two line
 buffers stacked in its column with its two lanes around and below them, the
@@ -29,90 +29,94 @@ it, tap and link pins along the south edge and scan pins on the west edge.
 
 ## Status
 
-Release 3.2 is release 3.1 with three more repairs of its function, laid out
-by the whole flow again in 3.1's outline (specification, Release 3.2). No reset
-pin clears a link FIFO's write pointer any more: the read side's own link
-reset, brought over on the write clock, clears it, so neither side can act on
-a pointer cleared before its own reset lands. A display frame's eof beat
-decides its pairing in the stage where the guard line does, so frames shorter
-than `GUARD_LINES` pair as the specification says. Every dropped verdict
-leaves its own dropped field plus one, so the field saturates at 255. Pins,
-LEF shapes, obstructions and supply pins are 3.1's. The chip takes the other
-views again, and `msg_in_ready` may rise one `fabric_clk` edge later after a
-reset (Verdite-CSC integration, Changes for the chip from 3.1).
+Release 3.3 is release 3.2's RTL laid out again by the whole flow in the same
+outline, with global routing by congestion alone, so that detailed routing now
+starts with no gcell edge over its capacity (specification, Release 3.3, and
+Global routing). Function, pins, LEF shapes, obstructions, supply pins, pin
+order and chain order are 3.2's; the chip takes the netlist, GDS, SPEF,
+Liberty and SDC views and the LEF pins' antenna figures again (Verdite-CSC
+integration, Changes for the chip from 3.2). Release 3.2 is release 3.1 with
+three more repairs of its function: no reset pin clears a link FIFO's write
+pointer, a display frame's eof beat decides its pairing, and every dropped
+verdict leaves its own dropped field plus one, saturating at 255.
 
-* Release 3.2's record is signoff-24 (`make signoff SIGNOFF_ARGS=--record` on
-  the build of route-25, commit 5215ab7, [runs/signoff-24.rst](runs/signoff-24.rst)):
+* Release 3.3's record is signoff-26 (`make signoff SIGNOFF_ARGS=--record` on
+  the build of route-26, commit 289309e, [runs/signoff-26.rst](runs/signoff-26.rst)):
   SIGNOFF PASS with 31 passed and faults 16 of 16, our own checks passed, and
-  the one row of [tb/pending](tb/pending) open. Its layouts and trials are in
-  [runs/route-25.rst](runs/route-25.rst).
-* Release 3.2 is commit 3cce4f3: signoff-25, `make signoff
-  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 58
-  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-24,
-  faults 16 of 16, the final DEF byte for byte route-25's, our own checks
-  passed ([runs/signoff-25.rst](runs/signoff-25.rst)). Later commits touch only
+  [tb/pending](tb/pending) empty. Its cause and trials are in
+  [runs/route-26.rst](runs/route-26.rst).
+* Release 3.3 is commit ad3b44a: signoff-27, `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone with the lock beside it, 62
+  minutes: SIGNOFF PASS with 32 passed, record 17 of 17 against signoff-26,
+  faults 16 of 16, the final DEF byte for byte route-26's, our own checks
+  passed
+  ([runs/signoff-27.rst](runs/signoff-27.rst)). Later commits touch only
   documents and run records.
-* Release 3.1 (commit e8731d5, signoff-23) is the previous release. Earlier
-  releases are rebuilt from their commits (tags where the clone has them): 3.1
-  from e8731d5, 3.0 from f54fefd (`v3.0`), 2.1 from 072fafa (`v2.1`), 2.0 from
-  6c096d7 (`v2.0`), 1.0 and 1.1 from c03c6e9 (`v1.1`). `make signoff` on a
-  checkout of one rebuilds and signs off what it holds, as signoff-23,
-  signoff-21, signoff-19, signoff-16 and signoff-13 did.
+* Release 3.2 (commit 3cce4f3, signoff-25, recorded as signoff-24 on route-25)
+  is the previous release.
+* Earlier releases are rebuilt from their commits (tags where the clone has
+  them): 3.2 from 3cce4f3, 3.1 from e8731d5, 3.0 from f54fefd (`v3.0`), 2.1
+  from 072fafa (`v2.1`), 2.0 from 6c096d7 (`v2.0`), 1.0 and 1.1 from c03c6e9
+  (`v1.1`). `make signoff` on a
+  checkout of one rebuilds and signs off what it holds, as signoff-25,
+  signoff-23, signoff-21, signoff-19, signoff-16 and signoff-13 did.
 * The functional ECO of the end queue alone on 3.0's layout, tried for 3.1, is
   not part of any release. Its scripts, patch and configuration
   (`flow/eco2*.tcl`, `eco/end_queue.patch`, `signoff/verdite_csc-eco2.toml`,
   [doc/eco2.rst](doc/eco2.rst)) stay in the tree outside the build and CI, and
-  run at commit 2139ed7. Release 3.2 was laid out by the whole flow, so it
-  adds no ECO scripts.
+  run at commit 2139ed7. Releases 3.2 and 3.3 were laid out by the whole
+  flow, so they add no ECO scripts.
 
-The figures below are 3.2's, from signoff-24 and from our own checks on its
-layout (route-25); run names are those of [runs/runs.rst](runs/runs.rst). This
-README's figures come from commit 5215ab7 (the record's tree) and its build,
-and equal signoff-25's on 3cce4f3.
+The figures below are 3.3's, from signoff-26 and from our own checks on its
+layout (route-26); run names are those of [runs/runs.rst](runs/runs.rst). This
+README's figures come from commit 289309e (the record's tree) and its build,
+and equal signoff-27's on ad3b44a.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.648 ns (3.1: +0.911) | signoff-24 |
-| hold, three corners, both modes | 50 ps uncertainty | +0.052 ns worst (fast corner) | signoff-24 |
-| scan shift mode | 40 ns | +0.912 ns setup (a path from `core_rst_n` under its 9.259 ns bound) | signoff-24 |
-| scan capture hold | our capture mode, slow and fast corners | +0.239 ns, +0.052 ns (`make check-capture-hold`) | route-25 |
-| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.0% on the synthesized (17,890 of 18,633) and 96.0% on the final (18,154 of 18,908) netlists; 398 gates placed (`make check-clock-gating`) | route-25 |
-| power | at most 115 mW at the workload, typical corner | 95.8 mW (3.1: 92.6 mW), 3.4 mW more in a clock tree of buffers where 3.1's was of inverters; by group and by unit in the run record | signoff-24 |
-| hold buffers | aim at most 2.1's 3,034 | 3,138, missed (3.1: 3,845); by cause in the run record (`make hold-causes`) | route-25 |
-| starting utilization | 63.5% to 64.5% of the core less macros and halos, 2.5:1 | 63.6% (75,250 cells, 1,721,456 um2 over 2,707,278 um2) (`make check-floorplan`) | route-25 |
-| placement regions | each under 80% after the flow; at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 77.3% fullest (the band), lanes 70.6% to 76.3%, finalizer 76.0%; 2.4% worst outside (history); longest tap net 768 um against 1,292 um (`make check-regions`) | route-25 |
-| SRAM clocks | no read path's setup skew above zero, pessimism removed, func, slow corner, maximum RC | -0.299 ns closest (the sum memory), every read path at or below zero (`make check-sram-clocks`) | route-25 |
-| wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.60 m (3.1: 8.66 m) | signoff-24 |
-| function | the specification, with the model bit-exact | the twelve runs pass in both simulators; the burst runs and the seven repair runs fail on the RTL before their change and pass on 3.2's; coverage 97.4% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 | signoff-24, CI |
+| core clock, setup, slow corner | 9.259 ns, 0.28 ns uncertainty, 5% OCV, at least +0.5 ns kept | +0.831 ns (3.2: +0.648) | signoff-26 |
+| hold, three corners, both modes | 50 ps uncertainty | +0.048 ns worst (fast corner) | signoff-26 |
+| scan shift mode | 40 ns | +1.318 ns setup (a path from `core_rst_n` under its 9.259 ns bound) | signoff-26 |
+| scan capture hold | our capture mode, slow and fast corners | +0.196 ns, +0.048 ns (`make check-capture-hold`) | route-26 |
+| clock gating | every group that holds on a gate, at least 95% of registers behind one | 96.0% on the synthesized (17,890 of 18,633) and 96.0% on the final (18,154 of 18,908) netlists; 398 gates placed (`make check-clock-gating`) | route-26 |
+| power | at most 115 mW at the workload, typical corner | 95.9 mW (3.2: 95.8 mW, 3.1: 92.6 mW), 23.4 mW of it in a clock tree of buffers where 3.1's of inverters drew 19.9 mW; by group and by unit in the run record | signoff-26 |
+| hold buffers | aim at most 2.1's 3,034 | 3,149, missed (3.2: 3,138); by cause in the run record (`make hold-causes`) | route-26 |
+| starting utilization | 63.5% to 64.5% of the core less macros and halos, 2.5:1 | 63.6% (75,250 cells, 1,721,456 um2 over 2,707,278 um2) (`make check-floorplan`) | route-26 |
+| placement regions | each under 80% after the flow; at most 5% of a unit's cell area outside its region; tap nets within the region's depth plus the tap's pin span | 78.5% fullest (the band), lanes 70.7% to 76.3%, finalizer 76.5%; 2.4% worst outside (history); longest tap net 768 um against 1,292 um (`make check-regions`) | route-26 |
+| SRAM clocks | no read path's setup skew above zero, pessimism removed, func, slow corner, maximum RC | -0.309 ns closest (lane 5's line buffer), every read path at or below zero (`make check-sram-clocks`) | route-26 |
+| wire length | aim: below 2.1's 8.76 m, toward 2.0's 6.64 m | 8.70 m (3.2: 8.60 m) | signoff-26 |
+| function | the specification, with the model bit-exact | the twelve runs pass in both simulators; the burst runs and the seven repair runs fail on the RTL before their change and pass on 3.2's; coverage 97.4% of lines, 96.3% of branches; mutants 27 of 30 and 18 of 20 | signoff-26, CI |
 | link resets | each reset alone safe in mid-traffic, with wire delay and reset tree skew | 863 of 863 trials pass, the words through each FIFO counted (`make check-reset-crossing`); 3.1's RTL fails 3 | CI |
-| reset windows | the edges of the specification's Resets section | zero delay, 400 phases: the core side leaves reset at core_clk edge 3, 4 or 5 after `fabric_rst_n` rises, `msg_in_ready` rises at fabric_clk edge 4 or 5 (`make check-reset-window`); latest edges held with 4.1 ns and 6.4 ns of delays where 7.7 ns and 11.4 ns would still hold them (`make check-reset-delays`) | CI, route-25 |
-| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-24, bench `workload` |
-| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-25 |
-| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.616 ns (3.1: 1.008 ns) | route-25 |
-| register fanout | at most 16 sinks in the front end | worst 16 | route-25 |
-| scan | 16 chains within 5% | 1181 to 1182 flops, shifted through the final netlist | route-25 |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.059%, VSS 0.076% | signoff-24 |
-| outline | 2.5:1, long edge south, 6,300,000 um2 at most (locked goal, within the 7 mm2 budget) | 3900 x 1560 um, 6,084,000 um2 | signoff-24 |
-| routing | no overflow, no router marker | 0 markers; global routing 1 gcell edge over by one track, before and after its repair, open (pending list, `check-route-overflow`) | route-25, signoff-24 |
-| antennas | kit rules, and the kit's stricter deck | sign-off pass; the strict deck on route-25's GDS found no violation (`make check-antenna-strict`, 35 minutes) | signoff-24, route-25 |
-| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; every pin's name, direction, edge, layer and order equal to 3.0's (`make check-lef-pins`), places, shapes and obstructions equal to 3.1's | signoff-24 |
-| DRC and LVS | kit decks, no waiver | pass, 0 markers | signoff-24 |
-| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence-synth` and `make equivalence` prove the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-24, CI |
-| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.2's in [views](views), proved current (rebuilt 9 of 9) | signoff-24 |
-| cells | about 105,000 placed | 97,796 placed (75,250 synthesized) | signoff-24 |
+| reset windows | the edges of the specification's Resets section | zero delay, 400 phases: the core side leaves reset at core_clk edge 3, 4 or 5 after `fabric_rst_n` rises, `msg_in_ready` rises at fabric_clk edge 4 or 5 (`make check-reset-window`); latest edges held with 4.05 ns and 6.82 ns of delays where 7.7 ns and 11.4 ns would still hold them (`make check-reset-delays`) | CI, route-26 |
+| sustained throughput | 2 pixels a cycle on all six taps, verdicts bit-exact | 2.000, every verdict equal to the model | signoff-26, bench `workload` |
+| lane latency | equal on all taps, at most 12 cycles | 8 cycles on all six taps | route-26 |
+| front-end stage balance | worst stage paths within 1.9 ns, routed, slow corner | 1.173 ns (3.2: 1.616 ns) | route-26 |
+| register fanout | at most 16 sinks in the front end | worst 16 | route-26 |
+| scan | 16 chains within 5% | 1181 to 1182 flops, shifted through the final netlist | route-26 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | VDD 0.061%, VSS 0.076% | signoff-26 |
+| outline | 2.5:1, long edge south, 6,300,000 um2 at most (locked goal, within the 7 mm2 budget) | 3900 x 1560 um, 6,084,000 um2 | signoff-26 |
+| routing | no overflow, no router marker | 0 markers; no gcell edge over at global route, after its repair or in the ECO stage (`make check-route`; 3.2: 1 edge, listed) | route-26, signoff-26 |
+| antennas | kit rules, and the kit's stricter deck | sign-off pass; the strict deck on route-26's GDS found no violation (`make check-antenna-strict`, 40 minutes) | signoff-26, route-26 |
+| pins, layers | south edge in tap order, scan west; Metal1 to Metal5, nothing on TopMetal2 | met; every pin's name, direction, edge, layer and order equal to 3.0's (`make check-lef-pins`), places, shapes and obstructions equal to 3.1's | signoff-26 |
+| DRC and LVS | kit decks, no waiver | pass, 0 markers | signoff-26 |
+| equivalence | synthesized and final netlists equal to the RTL | sign-off's equiv and rtl pass; `make equivalence-synth` and `make equivalence` prove the synthesized netlist equal to the RTL and the final netlist, copies folded, equal to the synthesized one | signoff-26, CI |
+| hand-off views | LEF, Liberty slow and fast, GDS, netlist with chain order, pin order | 3.3's in [views](views), proved current (rebuilt 9 of 9) | signoff-26 |
+| cells | about 105,000 placed | 98,314 placed (75,250 synthesized) | signoff-26 |
 
-Closed for 3.2: the three repairs (the link's pointer race in both
-directions, the early pairing of short display frames, the dropped count at
-saturation) in the RTL, the specification, interface and integration notes,
-the review (P33, P34, P36), two repair runs and the reset crossing bench's
-word count, each failing on 3.1's RTL, the layout by the whole flow, sign-off
-with its record and the release run, our own checks with their fault cases,
-the views, the integration and release notes, and CI (`.ci/run` on a clean
-clone of 3cce4f3 with an empty HOME: 53 passed, 0 failed, 32 minutes beside
-the release run). Open, in
-[tb/pending](tb/pending): the global-route overflow of 1 gcell edge
-(`check-route-overflow`). The hold buffers (3,138 against the aim of 3,034)
-are missed. The known issues list the rest.
+Closed for 3.3: the global-route overflow (`check-route-overflow`, open
+since 3.0) by global routing for congestion alone, with detailed routing now
+held to a route with no overflow; the layout by the whole flow, sign-off with
+its record and the release run, our own checks with their fault cases, the
+views, the integration and release notes. Issue 37: the specification's
+and the integration notes' reset windows as 3.2 has them, with the latest
+edges derived along each synchronizer chain, a zero-delay bench of the link's
+reset windows (`make check-reset-window`) and a check of the latest edges on
+the layout (`make check-reset-delays`), each failing on its fault case.
+CI: `.ci/run` on a clean clone of ad3b44a with an empty HOME and only PATH in
+the environment passed 57 steps with none failed and none open, in 35 minutes
+beside the release run, and built route-26's final DEF byte for byte. Open: nothing in [tb/pending](tb/pending). The hold buffers (3,149
+against the aim of 3,034) and the wire (8.70 m against 2.0's 6.64 m) are
+missed aims. The known issues list the rest.
 
 ## Using it
 
